@@ -1,0 +1,129 @@
+Raster engine design
+====================
+
+The RTL is SystemVerilog in ``rtl/``. The top level ``ldi_top`` holds the
+clock, reset and I/O primitives and connects the units below. Every unit has one
+clock domain except the crossings, which sit in ``rtl/common``.
+
+==================  ===============  ==========  ========================================
+Unit                Module           Clock       Function
+==================  ===============  ==========  ========================================
+RGMII port (x2)     ``eth_port``     rx, tx      IDDRX1F/ODDRX1F, MAC, FCS, frame buffer,
+                                                 parser, sequence check, replies
+Register unit       ``reg_unit``     ctrl        register frames, reply and status frames,
+                                                 MDIO, the register bus
+Control unit        ``ctl_unit``     ctrl        registers 0x0000 to 0x004F, stripe buffer
+                                                 states, commands, counters
+Supervisor          ``supervisor``   ctrl        locks, clock activity, resets, failure
+                                                 latch, outage timer, shutter enable
+Fitter              ``fit_unit``     ctrl        fiducial table, least-squares fit,
+                                                 rejection, coefficient store writes
+Coefficient store   ``coef_store``   ctrl, core  dual-clock EBR, 400 zones
+Seam blender        ``blend_unit``   core        per-line descriptors for the lanes
+SDRAM channel (x2)  ``sdram_chan``   core        controller, stripe DMA write, line
+                                                 broadcast read
+Warp lane (x16)     ``warp_lane``    core        displacement, source address, tile
+                                                 cache, output chain stage
+Line sequencer      ``line_seq``     core        arming, priming, trigger, line timing,
+                                                 fill control, underrun, shutter register
+Modulator link      ``mod_link``     core, edge  line double buffer, ODDRX2F serializer
+==================  ===============  ==========  ========================================
+
+
+Internal buses
+--------------
+
+Signals are active high. A stream moves a word in every cycle in which both
+``valid`` and ``ready`` are high.
+
+Register bus (ctrl)
+~~~~~~~~~~~~~~~~~~~
+
+The register unit is the only master and runs one request at a time. A slave
+answers each request exactly once with ``ack`` in a later cycle, with
+``rdata`` and ``status`` valid in that cycle (status 0 done, 1 address error,
+2 busy).
+
+==============  =====  ==============================================
+Signal          Width  Meaning
+==============  =====  ==============================================
+reg_req         1      request, held until ack
+reg_we          1      write
+reg_addr        16     word address
+reg_wdata       32     write data
+reg_ack         1      one-cycle answer
+reg_rdata       32     read data
+reg_status      2      0 done, 1 address error, 2 busy
+==============  =====  ==============================================
+
+Addresses 0x0000 to 0x00FF go to the control unit, 0x1000 to 0x1FFF and
+0x2000 to 0x2FFF to the fitter. Anything else answers status 1 in the register
+unit.
+
+Frame stream (core, one per link)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only accepted stripe data frames reach the core. Each frame is a record of
+three header words and its data words, with ``first`` on word 0 and ``last`` on
+the final data word:
+
+====  ===================================================================
+Word  Content
+====  ===================================================================
+0     sequence number
+1     bits 31:14 line index, bits 13:7 word offset in the line (0 to 67)
+2     bit 31 last frame of the half-stripe, bits 8:0 data words (1 to 367)
+3..   data words in network byte order
+====  ===================================================================
+
+The SDRAM channel writes each data word to its buffer at
+``68 * line + offset`` and counting on, and raises ``commit_valid`` with the
+sequence number once the last word of the frame is written. The link keeps
+the frame whole in its own buffer until ``ready`` takes it, so a stalled
+SDRAM never splits a frame.
+
+Line broadcast (core, one per channel)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =====  ==============================================
+Signal          Width  Meaning
+==============  =====  ==============================================
+bc_valid        1      a word of a source line
+bc_ring         8      source line modulo 256
+bc_word         7      word index in the half-stripe line (0 to 67)
+bc_data         32     the word
+bc_line_done    1      one cycle after the last word of a line
+==============  =====  ==============================================
+
+The sequencer asks for source lines in order with ``fill_req`` and the line
+index. The channel broadcasts all 68 words of each requested line and marks
+the end with ``bc_line_done``. Lane k' of the channel writes words 8k' to
+8k'+11 into its cache.
+
+Descriptor bus (core)
+~~~~~~~~~~~~~~~~~~~~~
+
+The blender sends one descriptor per lane per line, tagged with the lane index,
+before that lane starts the line. A lane loads it into its next-line register
+and moves it to the working register when its line starts.
+
+==============  =====  ==============================================
+Field           Width  Meaning
+==============  =====  ==============================================
+desc_valid      1      descriptor present
+desc_lane       4      lane index
+v_lx, v_rx      32     start values, x axis, left and right side
+g_lx, g_rx      24     slopes, x axis
+v_ly, v_ry      32     start values, y axis
+g_ly, g_ry      24     slopes, y axis
+n0              10     signed band start, -255 to 256
+==============  =====  ==============================================
+
+Line timing (core)
+~~~~~~~~~~~~~~~~~~
+
+The sequencer raises ``line_go`` with the line index for lane 0. The pulse
+travels the lanes through two registers per lane, so lane k sees it 2k cycles
+later. Lanes compute a line in 256 cycles and put 16 words on the output chain,
+which the line buffer receives on 256 consecutive cycles as stated in the
+specification.

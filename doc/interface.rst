@@ -1,0 +1,171 @@
+Raster engine interface
+=======================
+
+You control the engine through register frames on either link and see its
+state in replies, status frames and the pins below. Formats, arithmetic and
+timing are defined in the specification. This document lists what is seen at
+every port and register, and what happens where requests meet.
+
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Reserved bits read zero and
+ignore writes. A read of a write-only register returns zero. An address outside
+the table answers with status 1.
+
+Control and status
+~~~~~~~~~~~~~~~~~~
+
+=======  ===============  ====  ==========  =================================================
+Address  Name             Mode  Reset       Content
+=======  ===============  ====  ==========  =================================================
+0x0000   ID               R     0x4C444931  "LDI1"
+0x0001   BUILD            R     --          bits 7:0 GRID_MAX, bits 15:8 lanes (16)
+0x0002   COMMAND          W     --          write 1 to act: bit 0 FIT_START, bit 1 OPEN,
+                                            bit 2 ARM, bit 3 ABORT, bit 4 CLOSE,
+                                            bit 5 CLEAR_COUNTERS, bit 6 CLEAR_EVENTS
+0x0003   STATE            R     0           bits 2:0 buffer 0 state, bits 6:4 buffer 1
+                                            state, bit 8 port A qualified, bit 9 port B
+                                            qualified, bit 10 core running, bit 11 fit
+                                            running, bit 12 fit accepted, bit 13 modulator
+                                            ready, bit 14 shutter
+0x0004   FAILURE          R     0           read clears: bit 0 core PLL lock lost, bit 1
+                                            core clock stopped, bit 2 Ethernet PLL lock
+                                            lost, bit 3 outage over 30 ms, bit 4 underrun,
+                                            bit 5 modulator not ready during a stripe
+0x0005   EVENT            R     0           sticky until CLEAR_EVENTS: bit 0 stripe
+                                            complete, bit 1 stripe bad, bit 2 fit done,
+                                            bit 3 exposure done, bit 4 trigger before
+                                            armed, bit 5 trigger while exposing, bit 6
+                                            command refused, bit 7 port qualification
+                                            changed, bit 8 failure
+0x0006   REFUSE           R     0           reason of the last refused command: 1 no free
+                                            buffer, 2 no complete stripe of that number,
+                                            3 fit not accepted, 4 stripe outside the grid,
+                                            5 busy exposing or arming, 6 modulator not
+                                            ready, 7 fit running, 8 core not running
+0x0007   UNDERRUN_LINE    R     0           line index of the last underrun
+0x0008   BUFFER0_STRIPE   R     0           stripe number held in buffer 0
+0x0009   BUFFER1_STRIPE   R     0           stripe number held in buffer 1
+0x000A   EXPOSE_LINE      R     0           line being sent, or lines sent after a stripe
+0x000B   OUTAGE_TIME      R     0           length of the last core outage in µs,
+                                            saturating
+0x000C   FIT_STATUS       R     0           bits 1:0 0 none, 1 running, 2 accepted,
+                                            3 rejected; bits 6:4 reason code; bits 12:8
+                                            zone column; bits 20:16 zone row
+0x000D   FIT_DETAIL       R     0           N for reason 1, fiducial index for reason 4
+0x000E   TRIGGER_COUNT    R     0           triggers seen
+0x000F   FIT_CYCLES       R     0           ctrl cycles taken by the last fit
+=======  ===============  ====  ==========  =================================================
+
+Buffer states are coded 0 FREE, 1 RECEIVING, 2 GAP, 3 COMPLETE, 4 BAD,
+5 ARMED, 6 EXPOSING, 7 PRIMING.
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration registers take effect at the next ``FIT_START`` (grid and fit
+settings) or ``ARM`` (stripe geometry). Writing a grid or fit setting clears the
+accepted fit.
+
+=======  ===============  ====  ==========  =================================================
+Address  Name             Mode  Reset       Content
+=======  ===============  ====  ==========  =================================================
+0x0010   GRID_NX          RW    1           zone columns, 1 to GRID_MAX
+0x0011   GRID_NY          RW    1           zone rows, 1 to GRID_MAX
+0x0012   ORIGIN_X         RW    0           bits 19:0, panel column of the grid's left edge
+0x0013   ORIGIN_Y         RW    0           bits 19:0, panel line of the grid's top edge
+0x0014   PITCH_X          RW    4096        bits 14:0, even, 512 to 16,384
+0x0015   PITCH_Y          RW    4096        bits 14:0, even, 512 to 16,384
+0x0016   SEAM_LOG2        RW    6           bits 2:0, B = 2^value pixels
+0x0017   MARGIN_X         RW    0x80000000  bit 31 set: half the pitch, else bits 14:0,
+                                            at most the pitch
+0x0018   MARGIN_Y         RW    0x80000000  as MARGIN_X
+0x0019   FID_MIN          RW    4           bits 10:0, values below 4 act as 4
+0x001A   RESID_LIMIT      RW    128         bits 15:0, residual limit in 2^-8 px
+0x001B   FID_COUNT        RW    0           bits 10:0, 0 to 1,024
+0x0020   STRIPE_NUMBER    RW    0           number of the stripe that OPEN and ARM name
+0x0021   STRIPE_LINES     RW    1           bits 17:0, 1 to 240,000
+0x0022   STRIPE_X0        RW    0           bits 19:0, panel column of output column 0
+0x0023   STRIPE_Y0        RW    0           bits 19:0, panel line of line 0
+0x0024   SEQ_START_A      RW    0           first sequence number of link A
+0x0025   SEQ_START_B      RW    0           first sequence number of link B
+0x0026   MAC_HI           RW    0x0000024C  bits 15:0, first two bytes of port A's address
+0x0027   MAC_LO           RW    0x44490000  last four bytes; port B adds one
+0x0028   TEST             RW    0           bit 0 force the shutter enable low, bit 1 LED
+                                            test
+=======  ===============  ====  ==========  =================================================
+
+Writes to 0x0010 to 0x001B while a fit runs are refused (status 2).
+Writes to 0x0020 to 0x0023 do not change an armed or exposing stripe.
+
+Links
+~~~~~
+
+Link A's registers start at 0x0030 and link B's at 0x0040. Counters count
+frames, saturate at 2^32 - 1 and clear with ``CLEAR_COUNTERS``.
+
+======  ===============  ====  ==================================================
+Offset  Name             Mode  Content
+======  ===============  ====  ==================================================
+0x0     RESUME           R     sequence number after the last frame written to
+                               SDRAM
+0x1     EXPECT           R     next sequence number the link accepts
+0x2     ACCEPTED         R     stripe data frames accepted
+0x3     DROP_FCS         R     frames with a bad FCS, length, EtherType or magic
+0x4     DROP_UNQUAL      R     frames received while the port is not qualified
+0x5     DROP_NOSTRIPE    R     stripe data frames with no open stripe or another
+                               stripe number
+0x6     DROP_AHEAD       R     stripe data frames ahead of EXPECT
+0x7     DROP_BEHIND      R     stripe data frames behind EXPECT
+0x8     DROP_CUT         R     frames cut by a reset or by a full crossing
+0x9     STRIPE_LOST      R     frames dropped from the open or last stripe
+0xA     PHY_STATUS       R     last PHY specific status value read over MDIO,
+                               bit 16 qualified
+0xB     REGISTER_FRAMES  R     register frames accepted
+0xC     MAX_AHEAD        R     highest sequence number dropped as ahead
+======  ===============  ====  ==================================================
+
+Fiducials and coefficients
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ====  ===============================================
+Address            Mode  Content
+=================  ====  ===============================================
+0x1000 to 0x1FFF   RW    fiducial table, four registers an entry
+0x2000 to 0x2C7F   R     coefficient store, eight registers a zone:
+                         c0x, c1x, c2x, c0y, c1y, c2y, 0, 0 for zone
+                         (i, j) at 0x2000 + 8 * (j * GRID_MAX + i)
+=================  ====  ===============================================
+
+Fiducial writes while a fit runs are refused (status 2). A coefficient read
+while a fit runs answers with status 2 and zero data, because the store then
+belongs to the fitter.
+
+
+Where requests meet
+-------------------
+
+=============================================  ==============================================
+Case                                           Outcome
+=============================================  ==============================================
+Both links write one register                  Register frames are applied whole, one at a
+                                               time, in the order that they reach the
+                                               register unit. The order between links is
+                                               free, and the later frame's value stays.
+FIT_START during exposure                      Refused with reason 5 while a stripe is
+                                               PRIMING, ARMED or EXPOSING, so the store
+                                               never changes under the lanes.
+Register read during a fit                     Served, except the coefficient store, which
+                                               answers status 2.
+Trigger during priming                         Reported as trigger before armed, no
+                                               exposure, priming goes on.
+SDRAM read and write due in one cycle          The read for the lanes goes first. The write
+                                               waits in its frame buffer.
+Coefficient reads while a fit writes           Cannot happen in the core domain, because a
+                                               fit is refused while a stripe is armed.
+Reset during a transfer                        The crossing accepts nothing until both sides
+                                               are out of reset. A frame cut by it counts in
+                                               DROP_CUT, and EXPECT returns to RESUME.
+=============================================  ==============================================

@@ -1,0 +1,552 @@
+Raster engine specification
+===========================
+
+The raster engine receives each exposure stripe from the host over two gigabit
+RGMII links, stores it in two SDR SDRAM channels, and sends it to the modulator
+board remapped through a piecewise-affine map that it fits from the panel's
+fiducials. The device is an LFE5U-85F, speed grade 8, in the CABGA381 package.
+This document is the authority for every format, arithmetic rule and timing
+figure that the RTL, the reference model and the testbench share. The ports and
+registers as the host sees them are tabled in the interface document, and the
+pins in the pin and bank plan.
+
+A stripe is 4,096 output columns wide and up to 240,000 lines long, at one bit
+per pixel. It is split into two half-stripes of 2,048 columns. Each half-stripe
+travels on its own link with 64 overlap columns on each side:
+
+========  ===============  ======================  =====================
+Link      SDRAM channel    Source columns          Lanes
+========  ===============  ======================  =====================
+A         A                -64 to 2,111            0 to 7
+B         B                1,984 to 4,159          8 to 15
+========  ===============  ======================  =====================
+
+A half-stripe line is 2,176 bits, 272 bytes or 68 words of 32 bits.
+
+
+Coordinates
+-----------
+
+Panel coordinates are whole pixels, unsigned, 20 bits wide (0 to 1,048,575)
+in both axes. Column x and line y of a stripe sit at panel position
+(``STRIPE_X0`` + x, ``STRIPE_Y0`` + y). The host sends source data in the same
+frame, so a displacement found in panel coordinates applies to stripe columns
+and lines unchanged.
+
+The map runs from exposure coordinates to source coordinates. The output pixel
+at panel position P shows the source pixel at P + D(P), where D is the fitted
+displacement. A fiducial designed at Q and measured at M gives the sample
+D(M) = Q - M.
+
+Pixel order in a line is column order. Byte b of a half-stripe line holds its
+columns 8b to 8b+7 with the first column in bit 7. A 32-bit word w holds bytes
+4w to 4w+3 in network byte order, so bit 31 of word w is column 32w of that
+half-stripe line and bit 0 is column 32w+31.
+
+
+Link frames
+-----------
+
+Every frame is an Ethernet II frame on EtherType 0x88B5 with a payload of
+exactly 1,500 bytes: a 32-byte fixed header and 1,468 data bytes, all in network
+byte order, as in the raw recorder reference (section Raw Ethernet protocol).
+The FCS is checked in hardware before anything in a frame takes effect. A frame
+whose FCS fails, whose length is not exactly 1,518 bytes from destination
+address to FCS, whose EtherType or magic differs, or whose type is unknown is
+dropped and counted.
+
+A port accepts frames addressed to its own MAC address or to the broadcast
+address. Port A's address is the ``MAC_HI``/``MAC_LO`` value and port B's is
+that value plus one. Replies go to the source address of the request. Status
+frames go to the source address of the last register frame accepted on that
+port, or to the broadcast address before any.
+
+Header
+~~~~~~
+
+=======  ======  ==========================================================
+Offset   Bytes   Field
+=======  ======  ==========================================================
+0        2       Magic 0x4C44
+2        1       Version 0x01
+3        1       Type (table below)
+4        4       Stripe number (stripe data), zero otherwise
+8        4       Sequence number (stripe data), tag (register, reply),
+                 status frame count (status)
+12       4       Line index of the first data byte (stripe data), first
+                 register address (register, reply)
+16       2       Byte offset of the first data byte within its line (stripe
+                 data), word count (register, reply)
+18       2       Number of valid data bytes (1 to 1,468)
+20       1       Flags: bit 0 first frame of the half-stripe, bit 1 last frame
+21       1       Link, 0 for A and 1 for B, as sent (informational)
+22       1       Reply status: 0 done, 1 address error, 2 busy, 3 refused
+23       9       Reserved, sent as zero and ignored
+=======  ======  ==========================================================
+
+=====  ================  =============================================
+Type   Name              Direction
+=====  ================  =============================================
+0x01   Stripe data       host to engine
+0x02   Register write    host to engine
+0x03   Register read     host to engine
+0x04   Reply             engine to host, on the port of the request
+0x05   Status            engine to host, on each qualified port
+=====  ================  =============================================
+
+Stripe data
+~~~~~~~~~~~
+
+Data bytes run through the half-stripe line after line. Frame n of a
+half-stripe (counted from zero) carries bytes 1,468n to 1,468n+1,467 of the
+half-stripe, so its line index is floor(1,468n / 272) and its byte offset is
+1,468n mod 272. Both 1,468 and 272 are multiples of four, so every frame starts
+on a word and carries 367 whole words. Only the last frame may carry fewer valid
+bytes. Its padding is zero and is not written. A half-stripe of L lines takes
+ceil(272L / 1,468) frames.
+
+The engine writes a data word to SDRAM word address
+``buffer_base + 68 * line + offset / 4``, so the header decides the address and
+not the frame count.
+
+Register frames
+~~~~~~~~~~~~~~~
+
+A register write carries a first address A and a count N (1 to 367). Data words
+1 to N are written to A, A+1, ... in order. A register read carries A and N and
+its reply carries the N words read. Every register write is answered with a
+reply of zero words that carries the tag and the status. A frame with any
+address out of range is answered with status 1 and changes nothing. Register
+frames are not subject to the stripe sequence rule, so a command always gets
+through on a qualified port.
+
+Status frames
+~~~~~~~~~~~~~
+
+A status frame carries the status block (registers 0x0003 to 0x000F and 0x0030
+to 0x004F) in its data bytes, at 4 bytes a register in address order. It is sent
+on every qualified port when any bit of ``EVENT`` newly sets, at most once every
+65,536 ctrl cycles (1.09 ms) per port.
+
+
+Stripe reception
+----------------
+
+Each SDRAM channel holds two buffers. The host opens a stripe with the
+``OPEN`` command after writing ``STRIPE_NUMBER``, ``STRIPE_LINES`` and each
+link's first sequence number (``SEQ_START_A``, ``SEQ_START_B``). The engine
+takes the buffer that is neither armed nor exposing nor complete and unexposed;
+if none is free, ``OPEN`` is refused. Opening a stripe while another stripe is
+still receiving closes that one as bad.
+
+Sequence rule
+~~~~~~~~~~~~~
+
+Each link accepts a stripe data frame only when all of these hold: its FCS is
+good, its port is qualified, a stripe is open on it, the stripe number matches,
+and its sequence number equals the link's expected number. Every other stripe
+data frame is dropped and counted under one reason in this order: FCS or
+format, not qualified, no open stripe, wrong stripe, sequence ahead (a gap),
+sequence behind (a duplicate). An accepted frame advances the expected number
+by one.
+
+The engine reports each link's resume point, which is the sequence number after
+the last frame whose final word has been written to SDRAM. It lags the expected
+number by the frames still in flight. After a reset of the core domain or of a
+link's rx domain, the expected number is reloaded from the resume point, so
+frames that had been accepted but not written are taken again when the host
+resends from the resume point.
+
+A stripe has these states per buffer:
+
+===========  ===============================================================
+State        Meaning
+===========  ===============================================================
+FREE         holds nothing that will be exposed
+RECEIVING    open, no gap seen on either link
+GAP          open, at least one frame ahead of the expected number was dropped
+             and the resend has not yet passed it
+COMPLETE     both links accepted their last frame in order and its words are
+             in SDRAM
+BAD          closed without completing; permanent until the buffer is opened
+             again
+ARMED        primed and waiting for the trigger
+EXPOSING     lines are being sent
+===========  ===============================================================
+
+GAP returns to RECEIVING once each link's resume point passes the highest
+sequence number it dropped as ahead. Only a COMPLETE stripe can be armed. The
+``CLOSE`` command closes the receiving stripe as BAD and loads each link's
+expected number from its ``SEQ_START`` register, so a link that lost the last
+frame of a stripe is not left waiting for it. The loss count of each link is
+kept in the buffer's status in every state.
+
+A core outage of more than 30 ms (see Failures) sets both buffers to FREE and
+moves each link's resume point back to its ``SEQ_START`` value, because the
+SDRAM was not refreshed in time.
+
+
+SDRAM layout
+------------
+
+Each channel has 128 MB as 4 banks of 8,192 rows by 1,024 columns of 32 bits
+(2^25 words). A word address A (25 bits) maps as follows:
+
+=========  =============
+Field      Address bits
+=========  =============
+Bank       {A[24], A[10]}
+Row        A[23:11]
+Column     A[9:0]
+=========  =============
+
+Buffer b occupies A[24] = b, so buffer 0 is in banks 0 and 1 and buffer 1 in
+banks 2 and 3, and consecutive 1,024-word pages alternate between the two banks
+of a pair. Line y of a half-stripe starts at word 68y of its buffer. A
+half-stripe of 240,000 lines takes 16,320,000 of the 16,777,216 words of a
+buffer.
+
+The controller runs at the core clock, 120 MHz, at CAS latency 3. It refreshes
+every row within 32 ms, twice the rate that the SDRAM requires, so its content
+survives a stop of up to 30 ms (32 + 30 < 64 ms).
+
+
+Fiducial table
+--------------
+
+The host writes up to 1,024 fiducials to the table at register 0x1000 and the
+count to ``FID_COUNT``. Entry f occupies four registers:
+
+==========  =====  ========================================================
+Register    Bits   Field
+==========  =====  ========================================================
+0x1000+4f   19:0   xm, measured panel column, whole pixels
+0x1001+4f   19:0   ym, measured panel line, whole pixels
+0x1002+4f   15:0   dx, displacement Q - M in x, signed, 2^-8 px
+0x1002+4f   31:16  dy, displacement Q - M in y, signed, 2^-8 px
+0x1003+4f   --     reserved, reads zero
+==========  =====  ========================================================
+
+
+Fit
+---
+
+The fit runs in the ctrl domain when the host writes ``FIT_START``. It visits
+the zones in row-major order (row j from 0, column i from 0) and stops at the
+first zone that it rejects. All arithmetic is exact integer arithmetic with
+floor shifts, so the RTL, whose registers are wide enough for every value
+below, matches the reference model bit for bit.
+
+Zone geometry
+~~~~~~~~~~~~~
+
+========================  ====================================================
+Quantity                  Definition
+========================  ====================================================
+Zone bounds               x_lo(i) = ORIGIN_X + i * PX, x_hi(i) = x_lo(i) + PX,
+                          and likewise y_lo(j), y_hi(j) with ORIGIN_Y and PY
+Zone centre               cx(i) = x_lo(i) + PX/2, cy(j) = y_lo(j) + PY/2
+                          (PX and PY are even)
+Seam half-width           B = 2^b with b = ``SEAM_LOG2`` from 0 to 7
+Margin                    MX, MY from ``MARGIN_X``, ``MARGIN_Y``, each
+                          half the pitch unless set
+Members of zone (i, j)    fiducials f < FID_COUNT with
+                          x_lo(i) - MX <= xm < x_hi(i) + MX and
+                          y_lo(j) - MY <= ym < y_hi(j) + MY
+Coordinate shift          Sx = max(0, clog2(PX) - 10), Sy likewise
+Fit coordinates           u = (xm - cx) >>> Sx, v = (ym - cy) >>> Sy
+Pitch in fit units        Qx = PX >> Sx, Qy = PY >> Sy (at most 1,024)
+========================  ====================================================
+
+``>>>`` is an arithmetic shift right (floor division by a power of two) and
+clog2(P) is the smallest k with 2^k >= P. The pitch lies between 512 and 16,384
+and the margin between 0 and the pitch, so ``|u|`` and ``|v|`` stay below
+1,536.
+
+Sums
+~~~~
+
+Over the members of the zone:
+
+=========  ===============  =========  =====================
+Sum        Term             Sum        Term
+=========  ===============  =========  =====================
+N          1                Sx         dx
+Su         u                Sux        u * dx
+Sv         v                Svx        v * dx
+Suu        u * u            Sy         dy
+Suv        u * v            Suy        u * dy
+Svv        v * v            Svy        v * dy
+=========  ===============  =========  =====================
+
+Solve
+~~~~~
+
+The normal matrix is M = [[N, Su, Sv], [Su, Suu, Suv], [Sv, Suv, Svv]]. Its
+cofactors and determinant are::
+
+    A00 = Suu*Svv - Suv*Suv      A01 = Sv*Suv - Su*Svv      A02 = Su*Suv - Suu*Sv
+    A11 = N*Svv - Sv*Sv          A12 = Su*Sv - N*Suv        A22 = N*Suu - Su*Su
+    det = N*A00 + Su*A01 + Sv*A02
+
+For each axis, with (S0, S1, S2) = (Sx, Sux, Svx) or (Sy, Suy, Svy)::
+
+    n0 = A00*S0 + A01*S1 + A02*S2
+    n1 = A01*S0 + A11*S1 + A12*S2
+    n2 = A02*S0 + A12*S1 + A22*S2
+
+    c0 = rdiv(n0 * 2^16, det)
+    c1 = rdiv(n1 * 2^(16 - Sx), det)
+    c2 = rdiv(n2 * 2^(16 - Sy), det)
+
+where rdiv(n, d) = sign(n) * floor((2|n| + d) / (2d)) for d > 0, which rounds
+half away from zero. The zone's map for that axis is then::
+
+    E(x, y) = c0 + c1*(x - cx) + c2*(y - cy)
+
+in units of 2^-24 pixel, with c1 and c2 in 2^-24 pixel per pixel. Sizes: N
+below 2^11, the u sums below 2^21, the uu sums below 2^32, the d sums below
+2^26, the ud sums below 2^37, cofactors below 2^65, det below 2^77 and the
+numerators below 2^92, so signed 112-bit registers hold every dividend.
+
+Rejection
+~~~~~~~~~
+
+The checks run in this order, and the first that fails rejects the panel with
+its reason code, zone column and zone row:
+
+====  ============  =======================================================
+Code  Reason        Condition
+====  ============  =======================================================
+1     Too few       N < max(4, FID_MIN)
+2     Degenerate    det * 2^10 < N^3 * (Qx * Qy)^2
+3     Window        \|c0\| >= 2^31, or \|c1\| or \|c2\| >= 2^23, or
+                    \|E\| > 64 * 2^24 at any corner (x, y) with
+                    x in {x_lo - B, x_hi + B - 1} and
+                    y in {y_lo - B, y_hi + B - 1}, for either axis
+4     Residual      any member with \|dx * 2^16 - Ex(xm, ym)\| or
+                    \|dy * 2^16 - Ey(xm, ym)\| above RESID_LIMIT * 2^16
+====  ============  =======================================================
+
+The degenerate test compares the determinant with N^3 times the squared area
+of a zone. det equals N^3 times the determinant of the fiducials' covariance,
+so the test rejects a zone whose fiducials spread over less than about a
+sixth of the pitch in either direction, whatever the zone size. Four is the
+smallest count that leaves the residual test something to measure, because
+three fiducials always fit with zero residual.
+
+The window test bounds every source address, because the blend below is a
+convex combination of maps evaluated inside the zone grown by B, and its
+floors move a value by less than 2^16 units. ``FIT_DETAIL`` gives N for code 1
+and the index of the first failing fiducial for code 4.
+
+Coefficient store
+~~~~~~~~~~~~~~~~~
+
+An accepted fit leaves six coefficients per zone: c0x (32 bits), c1x and c2x
+(24 bits each), c0y, c1y and c2y, all signed. The store is sized for
+GRID_MAX by GRID_MAX zones, with GRID_MAX = 20, and zone (i, j) is entry
+j * GRID_MAX + i. A new ``FIT_START`` clears the accepted state before the
+store is written, so a stripe can never be armed on a partly written store.
+
+
+Seam blend and remap
+--------------------
+
+The displacement of every output pixel follows from the coefficient store by
+the steps below, which the blender and the lanes perform in the core domain.
+
+Per line
+~~~~~~~~
+
+For output line y at panel line Y = STRIPE_Y0 + y, let j be the zone row with
+y_lo(j) <= Y < y_hi(j). The line blends zone rows j0 and j1 with weight wy:
+
+==========================================  ==========  ==========  =================
+Case                                        j0          j1          wy
+==========================================  ==========  ==========  =================
+j > 0 and Y < y_lo(j) + B                   j - 1       j           Y - y_lo(j) + B
+j < NY - 1 and Y >= y_hi(j) - B             j           j + 1       Y - y_hi(j) + B
+otherwise                                   j           j           0
+==========================================  ==========  ==========  =================
+
+For lane k, with X_k = STRIPE_X0 + 256k and i its zone column, the lane blends
+zone columns L and R across the seam at X_s:
+
+============================================  ========  ========  ===========
+Case                                          L         R         n0
+============================================  ========  ========  ===========
+i > 0 and X_k < x_lo(i) + B                   i - 1     i         x_lo(i) - B - X_k
+i < NX - 1 and X_k + 255 >= x_hi(i) - B       i         i + 1     x_hi(i) - B - X_k
+otherwise                                     i         i         256
+============================================  ========  ========  ===========
+
+A pitch of at least 512 and B of at most 128 leave at least 256 columns between
+seam bands, so a lane meets at most one column seam and the first matching
+case applies.
+
+For each side s in {L, R} and each axis, the blender forms a start value and a
+slope, where E and c1 are that zone's map and x-slope for the axis::
+
+    e0 = E_(s,j0)(X_k, Y)        e1 = E_(s,j1)(X_k, Y)
+    v  = e0 + ((e1 - e0) * wy) >>> (b + 1)
+    g  = c1_(s,j0) + ((c1_(s,j1) - c1_(s,j0)) * wy) >>> (b + 1)
+
+v is computed exactly and delivered modulo 2^32. g fits 24 bits.
+
+Per pixel
+~~~~~~~~~
+
+Pixel n (0 to 255) of lane k is output column 256k + n. For each side and
+axis, ``D = v + n*g`` modulo 2^32, which the lane forms by adding g once per
+pixel, and ``t = D >>> 16`` in 2^-8 pixel. Then, per axis::
+
+    d = t_L                                          if n < n0
+    d = t_R                                          if n >= n0 + 2B
+    d = t_L + ((t_R - t_L) * (n - n0)) >>> (b + 1)   otherwise
+
+    r = (d + 128) >>> 8
+
+which rounds to the nearest pixel with halves upward. A value of D is used only
+where its zone's map is inside the grown zone, where the window test keeps it
+within 64 pixels, so the wrap modulo 2^32 never shows and r lies between -64
+and 64.
+
+The pixel is then the source pixel at column 256k + n + r_x and line y + r_y of
+the stripe, or zero when that line is outside 0 to ``STRIPE_LINES`` - 1. Source
+columns from -64 to 4,159 exist, so no column test is needed. Columns below
+2,048 come from channel A and the rest from channel B, through the lanes'
+caches.
+
+A stripe can be armed only when it lies inside the grid, that is
+``STRIPE_X0 >= ORIGIN_X``, ``STRIPE_X0 + 4096 <= ORIGIN_X + NX*PX``,
+``STRIPE_Y0 >= ORIGIN_Y`` and ``STRIPE_Y0 + STRIPE_LINES <= ORIGIN_Y + NY*PY``.
+
+
+Lanes and caches
+----------------
+
+Lane k produces output columns 256k to 256k+255, one pixel per core cycle, so a
+line takes 256 cycles (2.133 µs). Lane k' of a channel (k' = k mod 8) caches
+words 8k' to 8k'+11 of that channel's line, which are source columns 256k-64 to
+256k+319, for a ring of 256 lines. The cache is six PDPW16KD, each holding 64
+columns of every ring line as two 36-bit words at write address 2*(y mod 256)
++ h. Its 32 pixels sit on DI[7:0], DI[16:9], DI[25:18] and DI[34:27], because
+a 1-bit read reaches only those bits. Lines are written once, in order, by the
+channel's broadcast of each source line.
+
+The fill pointer F of a channel is the number of lines written. Line y may be
+computed when F >= min(y + 65, STRIPE_LINES), and line F may be written only
+when F < y + 192, where y is the oldest line still being computed. The fill
+thus runs up to 127 lines ahead of the 129-line window that a line needs.
+
+Output chain
+~~~~~~~~~~~~
+
+Each lane packs its pixels into 16-bit words (word m holds pixels 16m to 16m+15
+with pixel 16m in bit 15) and puts each word on a chain that runs from lane 0
+to lane 15 and ends at the line buffer, with one register per lane. Lane k
+starts each line 2k cycles after lane 0. Its word m therefore reaches the end of
+the chain at cycle T + k + 16m for a fixed T, so the 256 words of a line arrive
+on 256 consecutive cycles, one per cycle. Because the stagger (2) minus the
+registers per hop (1) is odd, no two words arrive together. The word from lane
+k with index m is written to line buffer address 16k + m, which is output
+columns 256k + 16m to 256k + 16m + 15.
+
+The line buffer holds two lines. The lanes write line y+1 while the serializer
+sends line y.
+
+
+Modulator link
+--------------
+
+The link has four data pairs, a frame pair and a forwarded clock pair, all
+LVDS25 on bank 2, each driven by an ODDRX2F from the 240 MHz edge clock and the
+120 MHz core clock. A pair sends four bits per core cycle at 480 Mb/s, first
+bit first, and the forwarded clock is the pattern 1010, so the receiver samples
+on both edges of a 240 MHz clock.
+
+In core cycle c of a line (0 to 255) the link sends line buffer word c, that is
+columns 16c to 16c+15. Data pair p carries columns 16c + 4t + p at bit time t
+(0 to 3). The frame pair sends 1111 in cycle 0 of every line and 0000 in every
+other cycle, and it idles at 0000 with the data pairs at zero between stripes,
+so the receiver finds both the word boundary and the line start at each rising
+edge of the frame pair. Lines of a stripe follow back to back.
+
+
+Exposure
+--------
+
+The host arms a COMPLETE stripe with the ``ARM`` command once a fit is
+accepted. The engine checks the stripe against the grid, primes every cache
+with lines 0 to 64 and lets the lanes compute line 0 into the line buffer, and
+only then reports ARMED. A trigger that arrives before ARMED, priming included,
+is reported in ``EVENT`` and starts nothing.
+
+The encoder trigger is synchronized into the core domain by two registers. The
+first bit of line 0 leaves the pins a fixed number of core cycles after the
+core edge that first samples the trigger high, so the delay from the trigger
+to the first pixel varies only by where the trigger falls within a core cycle.
+Lines then follow back to back without a gap.
+
+The shutter output is the AND of the sequencer's shutter register, the ctrl
+domain's enable, and the lock outputs of the core and control PLLs. It is set
+in the cycle that line 0 starts and cleared after the last line.
+
+
+Failures
+--------
+
+===============================  ============================================
+Event                            Action
+===============================  ============================================
+Lost or corrupt frame            dropped and counted by reason, stripe in
+                                 GAP until the resend passes it
+Port not gigabit full duplex     port not qualified, its frames are counted
+                                 and dropped, the status frame on the other
+                                 port reports it
+Rejected zone                    ``FIT_STATUS`` gives the zone and reason,
+                                 ``ARM`` is refused
+Cache not filled for a line      shutter register cleared before that line,
+                                 rest of the stripe discarded, underrun and
+                                 line index reported, the next stripe runs
+Core PLL lock lost               shutter falls through the AND, core held in
+                                 reset until relock plus settling, outage
+                                 timed by ctrl and reported
+Core clock stopped, lock held    ctrl's activity monitor clears the enable
+                                 within 1 µs
+Core outage longer than 30 ms    both buffers FREE, resume points moved back
+                                 to ``SEQ_START``
+Oscillator lost                  every PLL unlocks, shutter falls at once,
+                                 failure latch survives, host reloads the
+                                 configuration after relock
+Trigger before ARMED             reported, no exposure
+Modulator not ready              ``ARM`` refused, and during a stripe the
+                                 shutter register clears and the stripe ends
+===============================  ============================================
+
+The failure latch (``FAILURE``) is set asynchronously by any lock loss, survives
+every reset but power-up, and clears when the host reads it.
+
+
+Derivations
+-----------
+
+================================  ============================================
+Figure                            Derivation
+================================  ============================================
+Line time                         256 core cycles at 120 MHz = 2.133 µs
+Output rate                       16 lanes x 120 MHz = 1.92 Gpix/s
+Link payload                      1,468 of 1,538 byte times of 8 ns =
+                                  954.5 Mb/s
+Lines received per link           954.5 Mb/s / 2,176 bits = 438,650 lines/s
+Stripe of 240,000 lines           received in 547.1 ms, exposed in 512.0 ms,
+                                  so stripes back to back need at least 35.1 ms
+                                  between exposures (an assumed stage
+                                  turnaround)
+SDRAM write time per channel      954.5 Mb/s / 32 bits / 120 MHz = 24.9 %
+SDRAM read time per channel       68 words per 256 cycles = 26.6 %
+Refresh                           8,192 rows per 32 ms = one per 468 cycles
+Buffer capacity                   240,000 x 68 = 16,320,000 of 16,777,216
+                                  words
+================================  ============================================
