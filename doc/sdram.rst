@@ -1,0 +1,436 @@
+SDRAM channel
+=============
+
+Each of the two SDRAM channels is one ``sdram_chan`` in the core domain at
+120 MHz. It drives a 32-bit SDR SDRAM built from two x16 devices side by side
+(4 banks of 8,192 rows by 1,024 columns, 128 MB), writes the stripe data that
+its link delivers, and reads source lines for the eight lanes of its half of
+the stripe. All SDRAM figures below are assumed for a 133 MHz-grade part at CAS
+latency 3 and must be checked against the data sheet of the part that is
+fitted.
+
+==============  ==========================================================
+Module          Function
+==============  ==========================================================
+``sdram_chan``  the channel: logic and pins
+``sdram_core``  the logic without the I/O primitives, used for the
+                out-of-context build
+``sdram_wdma``  frame stream parser, 16-word write queue, commit queue
+``sdram_rdma``  fill request queue, line address generator, broadcast
+``sdram_ctrl``  initialization, refresh, bank state, command scheduler
+``sdram_io``    ODDRX1F, OFS1P3BX, BB and IDDRX1F on every SDRAM pin
+==============  ==========================================================
+
+
+Ports
+-----
+
+All ports are in the core domain. ``rst`` is asserted asynchronously and
+released on the clock.
+
+================  =====  ===  ==================================================
+Port              Width  Dir  Meaning
+================  =====  ===  ==================================================
+clk               1      in   core clock, 120 MHz
+rst               1      in   core reset
+keep_content      1      in   sampled in the first cycle after reset: 1 keeps
+                              the SDRAM content, 0 runs the power-up sequence
+ready             1      out  initialization done, commands flow
+fs_valid          1      in   frame stream word present
+fs_ready          1      out  frame stream word taken
+fs_data           32     in   frame stream word
+fs_first          1      in   header word 0
+fs_last           1      in   final data word of the frame
+wr_buffer         1      in   buffer that receives, sampled at header word 2
+commit_valid      1      out  one-cycle pulse, the frame's last word is in the
+                              SDRAM
+commit_seq        32     out  sequence number of the committed frame
+commit_last       1      out  the committed frame is the last of its
+                              half-stripe
+fill_req          1      in   line request present
+fill_ready        1      out  line request taken
+fill_line         18     in   source line index
+fill_buffer       1      in   buffer that is read
+bc_valid          1      out  a word of a source line
+bc_ring           8      out  source line modulo 256
+bc_word           7      out  word index in the line, 0 to 67
+bc_data           32     out  the word
+bc_line_done      1      out  one cycle after word 67
+sd_clk            2      out  one SDRAM clock per device
+sd_cke            1      out  clock enable, always high
+sd_cs_n           1      out  chip select
+sd_ras_n          1      out  command
+sd_cas_n          1      out  command
+sd_we_n           1      out  command
+sd_ba             2      out  bank
+sd_addr           13     out  row or column address
+sd_dqm            4      out  byte masks, high until ``ready``
+sd_dq             32     io   SDRAM data
+stat_refresh      1      out  pulse per periodic REFRESH, for statistics
+================  =====  ===  ==================================================
+
+
+Operation
+---------
+
+Stripe write
+~~~~~~~~~~~~
+
+The write DMA takes the three header words of a frame and then its data words.
+From header word 1 it forms the start address ``68 * line + offset`` and
+places it in the buffer given by ``wr_buffer`` (address bit 24). Every data
+word goes to the next word address. The address wraps inside the 2^24 words of
+the buffer, so a bad header can never write the other buffer. The word count in
+header word 2 is not used, because ``fs_last`` ends the frame.
+
+Data words enter a 16-word queue, so ``fs_ready`` falls only when the queue is
+full, for example while a line is read. The sequence number and last-frame flag
+of each frame wait in a four-entry commit queue. ``commit_valid`` pulses in the
+cycle after the WRITE command of the frame's last word has reached the pins,
+which is half a cycle after the SDRAM has latched it. A header is not taken
+while four frames wait for their commit.
+
+Line read and broadcast
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A fill request is a valid/ready handshake that carries a line index and a
+buffer. The channel holds two requests: the line being read and the next one,
+so the sequencer can ask for the next line while the current one is read and
+priming runs back to back. Lines are read in request order. The 68 words of a
+line are read from word address ``68 * line`` and leave on the broadcast bus
+in order, with ``bc_ring`` equal to the line index modulo 256 and
+``bc_line_done`` in the cycle after word 67. A refresh can split a line, so
+``bc_valid`` can have gaps inside a line.
+
+Arbitration
+~~~~~~~~~~~
+
+The scheduler serves one stream at a time. A pending line read goes first, so
+writes stop as soon as a fill request is queued and wait in the write queue
+and in the link's frame buffer. Writes resume when the line's last READ has
+been issued. Refresh is due after 400 cycles and is then taken at the next
+point where no line is being read. After 440 cycles it is taken at once, even
+inside a line. From then on at most tRAS (6), tRP (3) and two command cycles
+pass before the REFRESH, so REFRESH commands are at most 452 cycles apart,
+below the 468 cycles that 8,192 rows in 32 ms allow.
+
+Burst length and page policy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mode register sets burst length 1 and CAS latency 3, and the scheduler
+issues a new READ or WRITE in every cycle of a transfer. Lines start at
+multiples of four words and frames at any word, and both cross 1,024-word
+pages at any column. With burst length 1 every word is addressed on its own, so there is no
+burst alignment, no masking of partial bursts and no burst terminate, and a
+read can stop a write after any word. Full-page bursts would need a BURST
+TERMINATE at every line end and at every preemption, and burst length 8 would
+need masked partial bursts at both ends of most lines. The cost of burst
+length 1 is that a row command takes a slot in the column stream.
+
+Rows stay open until a refresh or a conflicting access closes them. Buffers
+sit in separate bank pairs, so writes to the receiving buffer and reads from
+the exposing buffer do not close each other's rows. Consecutive pages of a
+buffer alternate between the two banks of its pair. When a stream comes within
+8 words of the end of its page, the scheduler opens the next page in the other
+bank (PRECHARGE if needed, then ACTIVE), taking one column slot for each
+command, so the stream goes on in the new page after a pause of about two
+cycles instead of tRP plus tRCD.
+
+SDRAM timing in cycles
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clock period is 8.333 ns. Each interval is the assumed figure rounded up to
+whole cycles.
+
+==========  ================  ======  ===========================================
+Figure      Assumed value     Cycles  Use
+==========  ================  ======  ===========================================
+tRCD        20 ns             3       ACTIVE to READ or WRITE
+tRP         20 ns             3       PRECHARGE to ACTIVE or REFRESH
+tRAS        44 ns             6       ACTIVE to PRECHARGE
+tRC         66 ns             8       ACTIVE to ACTIVE, same bank
+tWR         15 ns             2       last WRITE to PRECHARGE
+tRRD        15 ns             2       ACTIVE to ACTIVE, other bank
+tRFC        66 ns             8       REFRESH to any command
+tMRD        2 clocks          2       MODE REGISTER SET to any command
+READ to     bus turnaround    5       last READ to first WRITE (see the
+WRITE                                 input budget below)
+==========  ================  ======  ===========================================
+
+
+Initialization and reset
+------------------------
+
+After a power-up reset (``keep_content`` low) the channel waits 24,000 cycles
+(200 µs) with the SDRAM deselected, issues PRECHARGE ALL, eight AUTO REFRESH
+commands tRFC apart and MODE REGISTER SET (``0x030``: burst length 1,
+sequential, CAS latency 3), and raises ``ready`` tMRD later. DQM is held high
+until then.
+
+When ``keep_content`` is high in the first cycle after reset, the channel
+waits 8 cycles so that tRC and tWR of a command cut by the reset are over,
+issues PRECHARGE ALL to close the rows that the reset left open, one AUTO
+REFRESH at once and MODE REGISTER SET, and raises ``ready`` 24 cycles after
+reset. The refresh timer restarts from that REFRESH. The content is not
+touched. The mode register is written again because it costs two cycles and
+leaves the SDRAM in a known mode whatever the reset cut on the bus. You must hold ``keep_content`` low for the first reset after power-up
+and after an outage of more than 30 ms.
+
+Chip select leaves the FPGA through an output register with an asynchronous
+preset on the core reset, so the SDRAM is deselected as soon as the reset is
+asserted and stays so while the core clock is missing. The DQ output enables
+are preset the same way, so the FPGA releases the data bus. CKE stays high.
+A reset that lands close to an SDRAM clock edge can violate the chip select
+setup time at that edge. The other command pins are stable at that moment, so
+the SDRAM sees either a deselect or the complete command, and PRECHARGE ALL on
+restart closes any row that such a command opened.
+
+
+Pins and I/O registers
+----------------------
+
+===============================  ===================================================
+Pin                              Register
+===============================  ===================================================
+sd_clk (2)                       ODDRX1F, D0 = 0, D1 = 1, never reset
+sd_cke, sd_ras_n, sd_cas_n,      ODDRX1F, D0 = D1
+sd_we_n, sd_ba, sd_addr and
+sd_dqm, 23 pins in all
+sd_cs_n                          OFS1P3BX, asynchronous preset from ``rst``
+sd_dq (32)                       ODDRX1F (D0 = D1) for write data, OFS1P3BX for the
+                                 output enable (tristate register, preset from
+                                 ``rst``), IDDRX1F for capture, BB
+===============================  ===================================================
+
+nextpnr places all of these in the IOLOGIC. The four registers of a DQ pin
+share one reset, because the IOLOGIC has a single LSR. The scheduler's
+command, address, data and enable registers sit in the fabric one cycle ahead
+of the I/O registers, so every output reaches its pin on the second core edge
+after the decision.
+
+The SDRAM clock is low in the first half of each core cycle and high in the
+second, so the SDRAM samples commands and write data on the falling core edge,
+half a cycle after they leave the FPGA. Read data is captured by the IDDRX1F on
+the rising core edge four cycles after the edge that launches the READ, and
+Q0 is used. The IDDRX1F simulation model presents Q0 on the following rising
+edge, and one fabric register follows, so the word reaches the broadcast
+stage eight cycles after the scheduler's decision (``READ_LATENCY`` = 8).
+This number follows the primitive's latency and must be changed with it.
+
+
+Interface timing budget
+-----------------------
+
+The budget refers every time to the core clock edge at the I/O registers
+that launches a command (0 ns), so the clock insertion delay from the PLL
+drops out. Commands and the SDRAM clock leave through the same kind of
+register, and only their skew counts on the output side. On the input side the
+whole round trip counts.
+
+Assumed figures
+~~~~~~~~~~~~~~~
+
+==================================  ===============  =========================================
+Figure                              Value            Source
+==================================  ===============  =========================================
+SDRAM input setup tIS               1.5 ns           assumed
+SDRAM input hold tIH                0.8 ns           assumed
+SDRAM access time from clock tAC    5.4 ns max       assumed, CAS latency 3
+SDRAM output hold tOH               2.7 ns min       assumed
+SDRAM output low-Z tLZ              1.0 ns min       assumed
+SDRAM output high-Z tHZ             5.4 ns max       assumed
+Output register to pin (ODDRX1F,    2.0 to 3.2 ns    assumed
+LVCMOS33, 8 mA, fast slew)
+Skew between ODDRX1F outputs        ±0.5 ns          assumed, three times the 0.16 ns that
+                                                     the ECP5 and ECP5-5G High-Speed I/O
+                                                     Interface technical note gives as its
+                                                     example for an aligned GDDRX2 transmit
+                                                     interface (section Timing Analysis for
+                                                     High-Speed GDDR Interfaces), because
+                                                     the pins span two banks
+Extra skew of the OFS1P3BX          ±0.3 ns          assumed
+chip select
+Core clock duty-cycle error         ±0.2 ns          assumed
+Pin setup at the IDDRX1F, referred  1.0 ns           assumed
+to the core clock at the register
+Pin hold at the IDDRX1F             0.0 ns           assumed
+Board delay, clock and signals      0.3 to 0.6 ns    assumed, traces under 90 mm
+==================================  ===============  =========================================
+
+The External Switching Characteristics section of the ECP5 and ECP5-5G
+Family Data Sheet gives the ECP5 figures that replace the assumed ones above.
+The technical note cited above gives the method used here, in which the
+forwarded clock and the data leave through the same DDR output registers.
+
+Output budget
+~~~~~~~~~~~~~
+
+A command leaves on core edge 0 and the SDRAM samples it on the rising SDRAM
+clock edge at T/2 = 4.167 ns. The next command leaves on edge T, so the setup
+and hold windows are both T/2 wide before the losses.
+
+==================================  =========  =========
+Item                                Setup      Hold
+==================================  =========  =========
+Half clock period                   4.167      4.167
+ODDRX1F output skew                 -0.500     -0.500
+Duty-cycle error (the SDRAM clock   -0.200     -0.200
+edge comes from the D1 half)
+Board delay difference              -0.300     -0.300
+SDRAM tIS, tIH                      -1.500     -0.800
+**Margin, address, command, DQ**    **1.667**  **2.367**
+Chip select register skew           -0.300     -0.300
+**Margin, chip select**             **1.367**  **2.067**
+==================================  =========  =========
+
+Input budget
+~~~~~~~~~~~~
+
+A READ leaves on core edge 0. The SDRAM takes it on its clock edge at
+T/2 + tOUT + board, drives the word from tAC after the second following edge,
+and holds it until tOH after the third. The word is captured on core edge 4T
+(33.333 ns). The slow corner sets the setup margin and the fast corner the
+hold margin.
+
+==================================  ===========  ===========
+Item                                Slow (ns)    Fast (ns)
+==================================  ===========  ===========
+Half clock period                   4.167        4.167
+Duty-cycle error                    0.200        -0.200
+Output register to pin              3.200        2.000
+Board, clock                        0.600        0.300
+Two (slow) or three (fast) periods  16.667       25.000
+tAC (slow) or tOH (fast)            5.400        2.700
+Board, DQ                           0.600        0.300
+**Word valid from / until**         **30.834**   **34.267**
+Capture edge 4T                     33.333       33.333
+Pin setup, hold                     1.000        0.000
+**Margin**                          **1.499**    **0.934**
+==================================  ===========  ===========
+
+The window at the pins runs from 30.8 to 34.3 ns. The rising edge at 4T lies
+inside it with margin on both sides, and the falling edges at 3.5T
+(29.2 ns) and 4.5T (37.5 ns) lie outside, so Q0 of the IDDRX1F is used and
+Q1 is not. In general the edge at 4T holds for any board on which the slow
+round trip (duty-cycle error, output register, both board delays and pin
+setup) stays below 1.5T - tAC = 7.1 ns and the fast round trip (output
+register and both board delays, less duty-cycle error and pin hold) stays
+above T/2 - tOH = 1.47 ns. With the figures above they are 5.6 and 2.4 ns.
+
+Bus turnaround
+~~~~~~~~~~~~~~
+
+After the last READ on edge 0 the SDRAM releases DQ by T/2 + 3.2 + 0.6 + 3T +
+tHZ = 38.4 ns at its pins, 39.0 ns at the FPGA. The first WRITE and its output
+enable leave on edge 5T (41.7 ns) and drive the pins from 43.7 ns, which
+leaves 4.7 ns without contention. After the last WRITE on edge 0 the enable
+falls on edge T and the pins are released by T + 3.2 = 11.5 ns. A READ issued
+on that same edge makes the SDRAM drive from T + T/2 + 2.0 + 0.3 + 2T + tLZ =
+32.5 ns at the earliest, so a READ can follow a WRITE directly.
+
+
+Bandwidth
+---------
+
+At full rate a link brings a frame of 367 words every 1,476 cycles (12.3 µs),
+which is 24.9 % of the cycles, and the sequencer asks for a line of 68 words
+every 256 cycles, which is 26.6 %. The overhead per 1,476 cycles is estimated
+as follows.
+
+==========================================  =======  =============================
+Item                                        Cycles   Basis
+==========================================  =======  =============================
+WRITE commands                              367      one per word
+READ commands                               392      5.77 lines of 68 words
+Refresh                                     40       3.4 refreshes of PRECHARGE
+                                                     ALL, tRP and tRFC
+Rows opened again after each refresh        34       two streams, tRP plus tRCD
+READ to WRITE turnaround                    29       5 cycles per line
+Start of each line                          12       2 cycles per line
+Page changes                                3        0.74 a frame time, 4 cycles
+**Total**                                   **877**  **59 % of 1,476**
+==========================================  =======  =============================
+
+The estimate stays inside the 70 % budget. The unit simulation below runs
+the same load and measures it.
+
+
+Verification
+------------
+
+The unit tests run under Verilator with timing, against a behavioural SDRAM
+written for them. The stand-in checks every interval of the table above, the
+refresh spacing, the mode word, the initialization order, commands to idle
+banks, bus contention, and the setup and hold of the commands at its pins. It
+adds the whole round trip of 4.5 ns to the read data and drives unknown values
+outside the tAC to tOH window, so a wrong capture edge reads back wrong data.
+Where the project's primitive models exist they are used, and simple test
+stand-ins take the place of the others.
+
+You run the tests with ``tests/unit/sdram/run.sh``, the planted faults with
+``tests/unit/sdram/run.sh faults``, the out-of-context build with
+``tests/unit/sdram/ooc.sh`` and the pin-placed build with
+``tests/unit/sdram/io.sh``. Each prints its progress and ends with a pass or
+fail line.
+
+==========  ===============================================================
+Test        Check
+==========  ===============================================================
+data        60 lines written to each buffer through frames, read back bit
+            for bit, commit order and flags, each committed word present at
+            its layout address in the SDRAM
+straddle    50 lines around page and row boundaries at three places,
+            including the end of buffer 1
+crossing    2,400 straddling lines read back to back, so that the forced
+            refreshes cut page changes at every point
+refresh     65 lines read back to back during writes, then idle and 200
+            lines, with no REFRESH gap above 468 cycles
+reset       chip select high at all times in reset, clock stopped for 3 µs,
+            restart with ``keep_content`` within 40 cycles and the data kept,
+            then a restart without it that waits 200 µs
+bandwidth   full rate for 20 frames, utilization at most 70 %, every line
+            within 256 cycles of its request, no frame falling behind
+==========  ===============================================================
+
+Full-rate results
+~~~~~~~~~~~~~~~~~
+
+==========================================  ============
+Result                                      Value
+==========================================  ============
+Cycles measured                             29,696
+Busy (any request, refresh or row command   56.7 %
+outstanding)
+Data cycles (READ and WRITE commands)       51.3 %
+Reads, writes                               26.6 %, 24.7 %
+REFRESH commands                            72
+Longest write stall (``fs_valid`` without   89 cycles
+``fs_ready``)
+Longest time to take a whole frame          624 cycles
+Worst ``fill_req`` to last broadcast word   98 cycles
+==========================================  ============
+
+The measured busy fraction is close to the estimate and inside the budget.
+Every line arrives well within one line period, and each frame is taken in
+well under its 1,476-cycle interval, so neither stream falls behind.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``run.sh faults`` shows each check failing once. A fault passes when its test
+fails.
+
+====================  =================================================  ==========
+Fault                 Change                                             Caught by
+====================  =================================================  ==========
+corrupt-word          the stand-in flips one bit of one stored word      data
+overload              a frame every 850 cycles instead of 1,476          bandwidth
+buffer                the buffer input is ignored                        data
+wrap                  the read address wraps inside its page             straddle
+page                  the read stream never starts a new page            crossing
+select                chip select register without its preset            reset
+collide               a READ may go out with a next-page row command     crossing
+refresh               refresh limits raised to 470 and 476 cycles        refresh
+capture               read tags one cycle late                           data
+window                round trip of 8.0 ns instead of 4.5 ns             data
+====================  =================================================  ==========

@@ -1,0 +1,95 @@
+// SDRAM channel logic
+
+`default_nettype none
+
+module sdram_core #(
+  parameter int INIT_WAIT    = 24_000,
+  parameter int REFRESH_SOFT = 400,
+  parameter int REFRESH_HARD = 440,
+  parameter int READ_LATENCY = 8
+) (
+  input  wire logic        clk,
+  input  wire logic        rst,
+  input  wire logic        keep_content,
+  output logic             ready,
+
+  // frame stream
+  input  wire logic        fs_valid,
+  output logic             fs_ready,
+  input  wire logic [31:0] fs_data,
+  input  wire logic        fs_first,
+  input  wire logic        fs_last,
+  input  wire logic        wr_buffer,
+  output logic             commit_valid,
+  output logic [31:0]      commit_seq,
+  output logic             commit_last,
+
+  // fill requests
+  input  wire logic        fill_req,
+  output logic             fill_ready,
+  input  wire logic [17:0] fill_line,
+  input  wire logic        fill_buffer,
+
+  // line broadcast
+  output logic             bc_valid,
+  output logic [7:0]       bc_ring,
+  output logic [6:0]       bc_word,
+  output logic [31:0]      bc_data,
+  output logic             bc_line_done,
+
+  // registered pin values
+  output logic             pin_cs_n,
+  output logic             pin_ras_n,
+  output logic             pin_cas_n,
+  output logic             pin_we_n,
+  output logic [1:0]       pin_ba,
+  output logic [12:0]      pin_addr,
+  output logic             pin_dqm,
+  output logic [31:0]      pin_dq_out,
+  output logic             pin_dq_oe,
+  input  wire logic [31:0] pin_dq_in,
+
+  output logic             stat_refresh
+);
+
+  logic        wr_valid, wr_newpage, wr_last, wr_pop, wr_commit;
+  logic [24:0] wr_addr;
+  logic [31:0] wr_data;
+  logic        rd_valid, rd_newpage, rd_pop, rd_return;
+  logic [24:0] rd_addr;
+  logic [14:0] rd_tag, rd_return_tag;
+  logic [31:0] capture;
+
+  sdram_wdma wdma (
+    .clk, .rst,
+    .fs_valid, .fs_ready, .fs_data, .fs_first, .fs_last, .wr_buffer,
+    .wr_valid, .wr_addr, .wr_newpage, .wr_last, .wr_data, .wr_pop, .wr_commit,
+    .commit_valid, .commit_seq, .commit_last
+  );
+
+  sdram_rdma rdma (
+    .clk, .rst,
+    .fill_req, .fill_ready, .fill_line, .fill_buffer,
+    .rd_valid, .rd_addr, .rd_newpage, .rd_tag, .rd_pop,
+    .rd_return, .rd_return_tag, .rd_return_data(capture),
+    .bc_valid, .bc_ring, .bc_word, .bc_data, .bc_line_done
+  );
+
+  sdram_ctrl #(
+    .INIT_WAIT(INIT_WAIT), .REFRESH_SOFT(REFRESH_SOFT), .REFRESH_HARD(REFRESH_HARD),
+    .READ_LATENCY(READ_LATENCY)
+  ) ctrl (
+    .clk, .rst, .keep_content, .ready,
+    .wr_valid, .wr_addr, .wr_newpage, .wr_last, .wr_data, .wr_pop, .wr_commit,
+    .rd_valid, .rd_addr, .rd_newpage, .rd_tag, .rd_pop, .rd_return, .rd_return_tag,
+    .pin_cs_n, .pin_ras_n, .pin_cas_n, .pin_we_n, .pin_ba, .pin_addr, .pin_dqm,
+    .pin_dq_out, .pin_dq_oe, .stat_refresh
+  );
+
+  // register the IDDRX1F output
+  always_ff @(posedge clk)
+    capture <= pin_dq_in;
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,493 @@
+// SDRAM command scheduler
+
+`default_nettype none
+
+module sdram_ctrl #(
+  parameter int INIT_WAIT      = 24_000,
+  parameter int INIT_REFRESHES = 8,
+  parameter int REFRESH_SOFT   = 400,
+  parameter int REFRESH_HARD   = 440,
+  parameter int T_RCD          = 3,
+  parameter int T_RP           = 3,
+  parameter int T_RAS          = 6,
+  parameter int T_RC           = 8,
+  parameter int T_WR           = 2,
+  parameter int T_RRD          = 2,
+  parameter int T_RFC          = 8,
+  parameter int T_MRD          = 2,
+  parameter int READ_TO_WRITE  = 5,
+  parameter int READ_LATENCY   = 8,
+  parameter int PREP_WINDOW    = 8,
+  parameter int TAG_BITS       = 15
+) (
+  input  wire logic                clk,
+  input  wire logic                rst,
+  input  wire logic                keep_content,
+  output logic                     ready,
+
+  // write stream
+  input  wire logic                wr_valid,
+  input  wire logic [24:0]         wr_addr,
+  input  wire logic                wr_newpage,
+  input  wire logic                wr_last,
+  input  wire logic [31:0]         wr_data,
+  output logic                     wr_pop,
+  output logic                     wr_commit,
+
+  // read stream
+  input  wire logic                rd_valid,
+  input  wire logic [24:0]         rd_addr,
+  input  wire logic                rd_newpage,
+  input  wire logic [TAG_BITS-1:0] rd_tag,
+  output logic                     rd_pop,
+  output logic                     rd_return,
+  output logic [TAG_BITS-1:0]      rd_return_tag,
+
+  // registered pin values, one IOLOGIC register ahead of the pins
+  output logic                     pin_cs_n,
+  output logic                     pin_ras_n,
+  output logic                     pin_cas_n,
+  output logic                     pin_we_n,
+  output logic [1:0]               pin_ba,
+  output logic [12:0]              pin_addr,
+  output logic                     pin_dqm,
+  output logic [31:0]              pin_dq_out,
+  output logic                     pin_dq_oe,
+
+  // statistics
+  output logic                     stat_refresh
+);
+
+  localparam logic [2:0] CMD_LMR   = 3'b000;
+  localparam logic [2:0] CMD_REF   = 3'b001;
+  localparam logic [2:0] CMD_PRE   = 3'b010;
+  localparam logic [2:0] CMD_ACT   = 3'b011;
+  localparam logic [2:0] CMD_WRITE = 3'b100;
+  localparam logic [2:0] CMD_READ  = 3'b101;
+  localparam logic [2:0] CMD_NOP   = 3'b111;
+
+  // burst length 1, sequential, CAS latency 3, burst write
+  localparam logic [12:0] MODE_WORD = 13'b000_0_00_011_0_000;
+
+  localparam int WR = 0;
+  localparam int RD = 1;
+
+  typedef enum logic [2:0] {
+    S_POWER, S_PRECHARGE, S_REFRESH, S_MODE, S_RUN
+  } state_t;
+
+  state_t      state;
+  logic        first_cycle;
+  logic [15:0] wait_count;
+  logic [3:0]  refresh_left;
+
+  // bank state
+  logic [3:0]  bank_open;
+  logic [12:0] bank_row [4];
+  logic [3:0]  act_count [4];
+  logic [3:0]  pre_count [4];
+  logic [3:0]  rcd_count [4];
+  logic [3:0]  act_ok;
+  logic [3:0]  pre_ok;
+  logic [3:0]  rrd_count;
+  logic        rrd_ok;
+  logic [3:0]  rtw_count;
+  logic        rtw_ok;
+
+  // stream targets
+  logic [1:0]  target_bank [2];
+  logic [12:0] target_row  [2];
+  logic [1:0]  next_bank   [2];
+  logic [12:0] next_row    [2];
+  logic [1:0]  loaded;
+  logic [1:0]  load_q;
+  logic [1:0]  hit;
+  logic [1:0]  page_ok;
+  logic [1:0]  next_hit;
+  logic [1:0]  settle [2];
+
+  // refresh
+  logic [8:0]  refresh_count;
+  logic        refresh_pending;
+
+  logic        bank_cmd_q;
+  logic        column_q;
+  logic        prep_pre_q, prep_act_q;
+  logic [1:0]  prep_bank_q;
+  logic [12:0] prep_row_q;
+  logic        setup_pre_q, setup_act_q;
+  logic [1:0]  setup_bank_q;
+  logic [12:0] setup_row_q;
+
+  // stream heads
+  wire         read_mode  = rd_valid;
+  wire logic [1:0] load   = {rd_valid && rd_newpage && !loaded[RD],
+                             wr_valid && wr_newpage && !loaded[WR]};
+  wire logic [1:0] head_ok = {rd_valid && (!rd_newpage || loaded[RD]),
+                              wr_valid && (!wr_newpage || loaded[WR])};
+  localparam int PREP_LOG2 = $clog2(PREP_WINDOW);
+  wire logic [1:0] near_end = {&rd_addr[9:PREP_LOG2], &wr_addr[9:PREP_LOG2]};
+
+  wire logic   active  = read_mode;
+  wire logic [1:0]  tb = target_bank[active];
+  wire logic [1:0]  nb = next_bank[active];
+
+  // pick the next command
+  logic        run;
+  logic        issue_read, issue_write;
+  logic        setup_pre, setup_act, prep_pre, prep_act, prep_go;
+  logic        refresh_pre, refresh_ref;
+  logic        any_pre, any_act, pre_all;
+  logic [1:0]  cmd_bank;
+  logic [12:0] act_row;
+
+  always_comb begin
+    // next page of the active stream, from the candidate registered a cycle ago
+    prep_pre = run && !refresh_pending && !bank_cmd_q && prep_pre_q;
+    prep_act = run && !refresh_pending && !bank_cmd_q && prep_act_q;
+    prep_go  = prep_pre || prep_act;
+
+    // issue column commands
+    issue_read  = run && !refresh_pending && !prep_go && read_mode && head_ok[RD] && page_ok[RD];
+    issue_write = run && !refresh_pending && !prep_go && !read_mode && head_ok[WR] && page_ok[WR] &&
+                  rtw_ok;
+
+    // open the row of the active stream, from the candidate registered a cycle ago
+    setup_pre = run && !refresh_pending && !bank_cmd_q && !column_q && setup_pre_q;
+    setup_act = run && !refresh_pending && !bank_cmd_q && !column_q && setup_act_q;
+
+    // close all banks and refresh
+    refresh_pre = run && refresh_pending && !bank_cmd_q && |bank_open && &pre_ok;
+    refresh_ref = run && refresh_pending && !bank_cmd_q && ~|bank_open && &act_ok;
+
+    any_pre  = setup_pre || prep_pre || refresh_pre || (state == S_PRECHARGE && wait_count == 0);
+    pre_all  = refresh_pre || state == S_PRECHARGE;
+    any_act  = setup_act || prep_act;
+    cmd_bank = prep_go ? prep_bank_q : setup_bank_q;
+    act_row  = prep_act ? prep_row_q : setup_row_q;
+  end
+
+  wire init_ref  = state == S_REFRESH && wait_count == 0;
+  wire init_mode = state == S_MODE && wait_count == 0;
+  wire any_ref   = refresh_ref || init_ref;
+
+  assign wr_pop = issue_write;
+  assign rd_pop = issue_read;
+
+  // sequence the start-up and time refresh
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state           <= S_POWER;
+      first_cycle     <= 1'b1;
+      wait_count      <= 16'(INIT_WAIT);
+      refresh_left    <= 4'(INIT_REFRESHES);
+      ready           <= 1'b0;
+      run             <= 1'b0;
+      refresh_count   <= '0;
+      refresh_pending <= 1'b0;
+    end else begin
+      first_cycle <= 1'b0;
+      if (wait_count != 0)
+        wait_count <= wait_count - 1'b1;
+
+      case (state)
+        S_POWER:
+          // When the content is kept, wait out tRC of a command cut by the reset, then precharge and refresh.
+          if (first_cycle && keep_content) begin
+            wait_count   <= 16'(T_RC);
+            refresh_left <= 4'd1;
+          end else if (wait_count == 0)
+            state <= S_PRECHARGE;
+        S_PRECHARGE: begin
+          state      <= S_REFRESH;
+          wait_count <= 16'(T_RP - 1);
+        end
+        S_REFRESH:
+          if (wait_count == 0) begin
+            wait_count   <= 16'(T_RFC - 1);
+            refresh_left <= refresh_left - 1'b1;
+            if (refresh_left == 1)
+              state <= S_MODE;
+          end
+        S_MODE:
+          if (wait_count == 0) begin
+            state      <= S_RUN;
+            run        <= 1'b1;
+            wait_count <= 16'(T_MRD - 1);
+          end
+        default: ready <= wait_count == 0 || ready;
+      endcase
+
+      // count from the last REFRESH
+      if (any_ref)
+        refresh_count <= '0;
+      else if (refresh_count != '1)
+        refresh_count <= refresh_count + 1'b1;
+
+      // Wait for the read line at the soft limit, so a line is not split, but never past the hard one.
+      if (refresh_ref)
+        refresh_pending <= 1'b0;
+      else if (run && ((refresh_count >= 9'(REFRESH_SOFT) && !rd_valid) ||
+                       refresh_count >= 9'(REFRESH_HARD)))
+        refresh_pending <= 1'b1;
+    end
+
+  // time the bank commands
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bank_open  <= '0;
+      act_ok     <= '0;
+      pre_ok     <= '1;
+      rrd_count  <= '0;
+      rrd_ok     <= 1'b1;
+      rtw_count  <= '0;
+      rtw_ok     <= 1'b1;
+      bank_cmd_q <= 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        bank_row[b]  <= '0;
+        act_count[b] <= 4'd15;
+        pre_count[b] <= '0;
+        rcd_count[b] <= '0;
+      end
+    end else begin
+      bank_cmd_q <= any_pre || any_act || any_ref || init_mode;
+
+      for (int b = 0; b < 4; b++) begin
+        logic [3:0] act_down, pre_down, act_after_pre, pre_after_write;
+        logic       act_b, pre_b, write_b;
+        act_down        = (act_count[b] != 0) ? act_count[b] - 1'b1 : 4'd0;
+        pre_down        = (pre_count[b] != 0) ? pre_count[b] - 1'b1 : 4'd0;
+        act_after_pre   = (act_down < 4'(T_RP - 1)) ? 4'(T_RP - 1) : act_down;
+        pre_after_write = (pre_down < 4'(T_WR - 1)) ? 4'(T_WR - 1) : pre_down;
+        act_b   = any_act && cmd_bank == 2'(b);
+        pre_b   = any_pre && (pre_all || cmd_bank == 2'(b));
+        write_b = issue_write && target_bank[WR] == 2'(b);
+
+        // Form the ok flags from the count before the update, so that the decision is not
+        // in series with a compare.
+        if (act_b) begin
+          bank_open[b] <= 1'b1;
+          bank_row[b]  <= act_row;
+          rcd_count[b] <= 4'(T_RCD - 1);
+          act_count[b] <= 4'(T_RC - 1);
+          pre_count[b] <= 4'(T_RAS - 1);
+          act_ok[b]    <= 1'b0;
+          pre_ok[b]    <= 1'b0;
+        end else begin
+          if (rcd_count[b] != 0)
+            rcd_count[b] <= rcd_count[b] - 1'b1;
+          if (pre_b)
+            bank_open[b] <= 1'b0;
+          if (any_ref) begin
+            act_count[b] <= 4'(T_RFC - 1);
+            act_ok[b]    <= 1'b0;
+          end else if (init_mode) begin
+            act_count[b] <= 4'(T_MRD - 1);
+            act_ok[b]    <= T_MRD <= 1;
+          end else if (pre_b) begin
+            act_count[b] <= act_after_pre;
+            act_ok[b]    <= T_RP <= 1 && act_count[b] <= 1;
+          end else begin
+            act_count[b] <= act_down;
+            act_ok[b]    <= act_count[b] <= 1;
+          end
+          if (write_b) begin
+            pre_count[b] <= pre_after_write;
+            pre_ok[b]    <= T_WR <= 1 && pre_count[b] <= 1;
+          end else begin
+            pre_count[b] <= pre_down;
+            pre_ok[b]    <= pre_count[b] <= 1;
+          end
+        end
+      end
+
+      if (any_act) begin
+        rrd_count <= 4'(T_RRD - 1);
+        rrd_ok    <= T_RRD <= 1;
+      end else begin
+        if (rrd_count != 0)
+          rrd_count <= rrd_count - 1'b1;
+        rrd_ok <= rrd_count <= 1;
+      end
+
+      if (issue_read) begin
+        rtw_count <= 4'(READ_TO_WRITE - 1);
+        rtw_ok    <= READ_TO_WRITE <= 1;
+      end else begin
+        if (rtw_count != 0)
+          rtw_count <= rtw_count - 1'b1;
+        rtw_ok <= rtw_count <= 1;
+      end
+    end
+
+  // track stream targets and page state
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      loaded  <= '0;
+      load_q  <= '0;
+      hit     <= '0;
+      page_ok <= '0;
+      for (int s = 0; s < 2; s++) begin
+        target_bank[s] <= '0;
+        target_row[s]  <= '0;
+        next_bank[s]   <= '0;
+        next_row[s]    <= '0;
+        next_hit[s]    <= 1'b0;
+        settle[s]      <= '0;
+      end
+    end else begin
+      load_q <= load;
+
+      for (int s = 0; s < 2; s++) begin
+        logic [24:10] head;
+        logic        touched;
+        head = (s == RD) ? rd_addr[24:10] : wr_addr[24:10];
+
+        // load the page of a new head
+        if (load[s]) begin
+          target_bank[s] <= {head[24], head[10]};
+          target_row[s]  <= head[23:11];
+          settle[s]      <= '0;
+        end else if (settle[s] != 2'd3)
+          settle[s] <= settle[s] + 1'b1;
+
+        if ((s == RD) ? issue_read : issue_write)
+          loaded[s] <= 1'b0;
+        else if (load[s])
+          loaded[s] <= 1'b1;
+
+        // Consecutive pages alternate between the two banks of a pair, and the row steps after the odd bank.
+        next_bank[s] <= {target_bank[s][1], ~target_bank[s][0]};
+        next_row[s]  <= target_bank[s][0] ? target_row[s] + 1'b1 : target_row[s];
+
+        // These flags lag the bank state by one cycle, so a bank command or a load clears them at once.
+        touched = (any_pre && (pre_all || cmd_bank == target_bank[s])) ||
+                  (any_act && cmd_bank == target_bank[s]);
+        hit[s]      <= !load[s] && !touched && bank_open[target_bank[s]] &&
+                       bank_row[target_bank[s]] == target_row[s];
+        page_ok[s]  <= !load[s] && !touched && bank_open[target_bank[s]] &&
+                       bank_row[target_bank[s]] == target_row[s] && rcd_count[target_bank[s]] <= 1;
+        next_hit[s] <= bank_open[next_bank[s]] && bank_row[next_bank[s]] == next_row[s];
+      end
+    end
+
+  // Register the row command candidates. A bank or column command in between blocks them, and
+  // the timers they checked can only have relaxed since, so they are still legal a cycle later.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      column_q     <= 1'b0;
+      prep_pre_q   <= 1'b0;
+      prep_act_q   <= 1'b0;
+      prep_bank_q  <= '0;
+      prep_row_q   <= '0;
+      setup_pre_q  <= 1'b0;
+      setup_act_q  <= 1'b0;
+      setup_bank_q <= '0;
+      setup_row_q  <= '0;
+    end else begin
+      logic next_page, this_page;
+      column_q     <= issue_read || issue_write;
+
+      next_page    = head_ok[active] && page_ok[active] && near_end[active] &&
+                     settle[active] == 2'd3 && !prep_go;
+      prep_pre_q   <= next_page && bank_open[nb] && !next_hit[active] && pre_ok[nb];
+      prep_act_q   <= next_page && !bank_open[nb] && act_ok[nb] && rrd_ok;
+      prep_bank_q  <= nb;
+      prep_row_q   <= next_row[active];
+
+      this_page    = head_ok[active] && !page_ok[active] && !load_q[active] && !bank_cmd_q;
+      setup_pre_q  <= this_page && bank_open[tb] && !hit[active] && pre_ok[tb];
+      setup_act_q  <= this_page && !bank_open[tb] && act_ok[tb] && rrd_ok;
+      setup_bank_q <= tb;
+      setup_row_q  <= target_row[active];
+    end
+
+  // register the command and pin values
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pin_cs_n  <= 1'b1;
+      pin_ras_n <= 1'b1;
+      pin_cas_n <= 1'b1;
+      pin_we_n  <= 1'b1;
+      pin_ba    <= '0;
+      pin_addr  <= '0;
+      pin_dqm   <= 1'b1;
+      pin_dq_oe <= 1'b0;
+    end else begin
+      logic [2:0]  cmd;
+      logic [1:0]  other_ba;
+      logic [12:0] other_addr;
+
+      // Take the row command first and let a column command override it, to keep the column decision shallow.
+      cmd        = CMD_NOP;
+      other_ba   = cmd_bank;
+      other_addr = act_row;
+      if (any_act)
+        cmd = CMD_ACT;
+      else if (any_pre) begin
+        cmd        = CMD_PRE;
+        other_addr = {2'b00, pre_all, 10'd0};
+      end else if (any_ref)
+        cmd = CMD_REF;
+      else if (init_mode) begin
+        cmd        = CMD_LMR;
+        other_ba   = 2'b00;
+        other_addr = MODE_WORD;
+      end
+      if (issue_write)
+        cmd = CMD_WRITE;
+      else if (issue_read)
+        cmd = CMD_READ;
+
+      if (issue_write || issue_read) begin
+        pin_ba   <= read_mode ? {rd_addr[24], rd_addr[10]} : {wr_addr[24], wr_addr[10]};
+        pin_addr <= {3'b000, read_mode ? rd_addr[9:0] : wr_addr[9:0]};
+      end else begin
+        pin_ba   <= other_ba;
+        pin_addr <= other_addr;
+      end
+      pin_cs_n  <= cmd == CMD_NOP;
+      {pin_ras_n, pin_cas_n, pin_we_n} <= cmd;
+      pin_dq_oe <= issue_write;
+      pin_dqm   <= state != S_RUN;
+    end
+
+  always_ff @(posedge clk)
+    if (issue_write)
+      pin_dq_out <= wr_data;
+
+  // commit once the last word's WRITE is at the pins
+  logic [1:0] commit_pipe;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) commit_pipe <= '0;
+    else     commit_pipe <= {commit_pipe[0], issue_write && wr_last};
+  assign wr_commit = commit_pipe[1];
+
+  // delay read tags to meet the captured data
+  logic [READ_LATENCY-1:0] tag_valid;
+  logic [TAG_BITS-1:0]     tag_pipe [READ_LATENCY];
+  always_ff @(posedge clk or posedge rst)
+    if (rst) tag_valid <= '0;
+    else     tag_valid <= {tag_valid[READ_LATENCY-2:0], issue_read};
+
+  always_ff @(posedge clk) begin
+    tag_pipe[0] <= rd_tag;
+    for (int i = 1; i < READ_LATENCY; i++)
+      tag_pipe[i] <= tag_pipe[i-1];
+  end
+
+`ifndef SYNTHESIS
+  // check one command per cycle
+  always_ff @(posedge clk)
+    if (run)
+      assert (!((issue_read || issue_write) && (any_act || any_pre || any_ref)) && !(any_act && any_pre))
+        else $error("sdram_ctrl: two commands in one cycle");
+`endif
+
+  assign rd_return     = tag_valid[READ_LATENCY-1];
+  assign rd_return_tag = tag_pipe[READ_LATENCY-1];
+  assign stat_refresh  = refresh_ref;
+
+endmodule
+
+`default_nettype wire

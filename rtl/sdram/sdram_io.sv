@@ -1,0 +1,61 @@
+// SDRAM pins
+
+`default_nettype none
+
+module sdram_io (
+  input  wire logic        clk,
+  input  wire logic        rst,
+
+  // registered values from the scheduler
+  input  wire logic        cs_n,
+  input  wire logic        ras_n,
+  input  wire logic        cas_n,
+  input  wire logic        we_n,
+  input  wire logic [1:0]  ba,
+  input  wire logic [12:0] addr,
+  input  wire logic        dqm,
+  input  wire logic [31:0] dq_out,
+  input  wire logic        dq_oe,
+  output logic [31:0]      dq_in,
+
+  // pins
+  output wire logic [1:0]  sd_clk,
+  output wire logic        sd_cke,
+  output wire logic        sd_cs_n,
+  output wire logic        sd_ras_n,
+  output wire logic        sd_cas_n,
+  output wire logic        sd_we_n,
+  output wire logic [1:0]  sd_ba,
+  output wire logic [12:0] sd_addr,
+  output wire logic [3:0]  sd_dqm,
+  inout  wire logic [31:0] sd_dq
+);
+
+  // Drive the clock low then high in each core cycle, so the SDRAM samples on the falling core edge.
+  for (genvar i = 0; i < 2; i++) begin : g_clk
+    ODDRX1F clock_out (.SCLK(clk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sd_clk[i]));
+  end
+
+  // register command and address in the IOLOGIC
+  wire logic [22:0] command = {1'b1, ras_n, cas_n, we_n, ba, addr, {4{dqm}}};
+  wire logic [22:0] command_pin;
+  for (genvar i = 0; i < 23; i++) begin : g_cmd
+    ODDRX1F command_out (.SCLK(clk), .RST(1'b0), .D0(command[i]), .D1(command[i]), .Q(command_pin[i]));
+  end
+  assign {sd_cke, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_addr, sd_dqm} = command_pin;
+
+  // Preset chip select asynchronously, so the SDRAM sees no command while the core is in reset.
+  OFS1P3BX select_out (.PD(rst), .D(cs_n), .SP(1'b1), .SCLK(clk), .Q(sd_cs_n));
+
+  // drive and capture DQ, sharing the IOLOGIC reset
+  for (genvar i = 0; i < 32; i++) begin : g_dq
+    wire logic dq_o, dq_t, dq_i, unused_q1;
+    ODDRX1F   data_out    (.SCLK(clk), .RST(rst), .D0(dq_out[i]), .D1(dq_out[i]), .Q(dq_o));
+    OFS1P3BX  data_enable (.PD(rst), .D(!dq_oe), .SP(1'b1), .SCLK(clk), .Q(dq_t));
+    BB        data_pad    (.I(dq_o), .T(dq_t), .O(dq_i), .B(sd_dq[i]));
+    IDDRX1F   data_in     (.D(dq_i), .SCLK(clk), .RST(rst), .Q0(dq_in[i]), .Q1(unused_q1));
+  end
+
+endmodule
+
+`default_nettype wire

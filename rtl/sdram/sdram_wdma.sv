@@ -1,0 +1,190 @@
+// Stripe DMA write
+
+`default_nettype none
+
+module sdram_wdma #(
+  parameter int FIFO_LOG2 = 4,
+  parameter int COMMITS   = 4
+) (
+  input  wire logic        clk,
+  input  wire logic        rst,
+
+  // frame stream
+  input  wire logic        fs_valid,
+  output logic             fs_ready,
+  input  wire logic [31:0] fs_data,
+  input  wire logic        fs_first,
+  input  wire logic        fs_last,
+  input  wire logic        wr_buffer,
+
+  // write stream to the scheduler
+  output logic             wr_valid,
+  output logic [24:0]      wr_addr,
+  output logic             wr_newpage,
+  output logic             wr_last,
+  output logic [31:0]      wr_data,
+  input  wire logic        wr_pop,
+  input  wire logic        wr_commit,
+
+  // commit
+  output logic             commit_valid,
+  output logic [31:0]      commit_seq,
+  output logic             commit_last
+);
+
+  localparam int DEPTH = 1 << FIFO_LOG2;
+
+  typedef enum logic [1:0] {H_SEQ, H_PLACE, H_COUNT, H_DATA} phase_t;
+
+  phase_t      phase;
+  logic [31:0] seq_q;
+  logic [17:0] line_q;
+  logic [6:0]  offset_q;
+  logic [24:0] next_addr;
+  logic [24:0] follow_addr;
+  logic        follow_valid;
+  logic        first_word;
+
+  logic [FIFO_LOG2:0]   count;
+  wire  [FIFO_LOG2:0]   count_up   = count + 1'b1;
+  wire  [FIFO_LOG2:0]   count_down = count - 1'b1;
+  logic [FIFO_LOG2-1:0] wr_ptr, rd_ptr;
+  logic [58:0]          mem [DEPTH];
+
+  logic [31:0]               commit_seq_q  [COMMITS];
+  logic [COMMITS-1:0]        commit_last_q;
+  logic [$clog2(COMMITS):0]  commit_count;
+  logic [$clog2(COMMITS)-1:0] commit_head, commit_tail;
+
+  always_comb
+    case (phase)
+      H_SEQ:   fs_ready = commit_count != ($clog2(COMMITS)+1)'(COMMITS);
+      H_DATA:  fs_ready = count != (FIFO_LOG2+1)'(DEPTH);
+      default: fs_ready = 1'b1;
+    endcase
+
+  wire take = fs_valid && fs_ready;
+  wire push = take && phase == H_DATA;
+
+  // follow the header
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      phase        <= H_SEQ;
+      follow_valid <= 1'b0;
+      first_word   <= 1'b0;
+    end else if (take)
+      case (phase)
+        H_SEQ:   phase <= H_PLACE;
+        H_PLACE: phase <= H_COUNT;
+        H_COUNT: begin
+          phase      <= H_DATA;
+          first_word <= 1'b1;
+        end
+        default: begin
+          first_word   <= 1'b0;
+          follow_valid <= 1'b1;
+          if (fs_last)
+            phase <= H_SEQ;
+        end
+      endcase
+
+  // address the next data word
+  always_ff @(posedge clk)
+    if (take)
+      case (phase)
+        H_SEQ: seq_q <= fs_data;
+        H_PLACE: begin
+          line_q   <= fs_data[31:14];
+          offset_q <= fs_data[13:7];
+        end
+        H_COUNT: begin
+          // The address wraps inside the buffer, so a bad header can never reach the other one.
+          next_addr <= {wr_buffer, 24'({line_q, 6'd0}) + 24'({line_q, 2'd0}) + 24'(offset_q)};
+        end
+        default: begin
+          next_addr   <= {next_addr[24], next_addr[23:0] + 1'b1};
+          follow_addr <= {next_addr[24], next_addr[23:0] + 1'b1};
+        end
+      endcase
+
+  // queue the data words
+  wire newpage = next_addr[9:0] == 10'd0 ||
+                 (first_word && (!follow_valid || next_addr != follow_addr));
+
+  always_ff @(posedge clk)
+    if (push)
+      mem[wr_ptr] <= {newpage, fs_last, next_addr, fs_data};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      wr_ptr <= '0;
+      count  <= '0;
+    end else begin
+      if (push)
+        wr_ptr <= wr_ptr + 1'b1;
+      // step the count from precomputed neighbours, keeping the adder out of the pop path
+      case ({push, wr_pop})
+        2'b10:   count <= count_up;
+        2'b01:   count <= count_down;
+        default: ;
+      endcase
+    end
+
+  // hold the queue head in a register
+  wire stored    = count != (FIFO_LOG2+1)'(wr_valid);
+  wire load_head = stored && (!wr_valid || wr_pop);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rd_ptr   <= '0;
+      wr_valid <= 1'b0;
+    end else if (load_head) begin
+      rd_ptr   <= rd_ptr + 1'b1;
+      wr_valid <= 1'b1;
+    end else if (wr_pop)
+      wr_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (load_head)
+      {wr_newpage, wr_last, wr_addr, wr_data} <= mem[rd_ptr];
+
+  // keep sequence numbers until commit
+  always_ff @(posedge clk)
+    if (take && phase == H_COUNT) begin
+      commit_seq_q[commit_tail]  <= seq_q;
+      commit_last_q[commit_tail] <= fs_data[31];
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      commit_head  <= '0;
+      commit_tail  <= '0;
+      commit_count <= '0;
+      commit_valid <= 1'b0;
+      commit_seq   <= '0;
+      commit_last  <= 1'b0;
+    end else begin
+      if (take && phase == H_COUNT)
+        commit_tail <= commit_tail + 1'b1;
+      if (wr_commit)
+        commit_head <= commit_head + 1'b1;
+      commit_count <= commit_count + ($clog2(COMMITS)+1)'(take && phase == H_COUNT) -
+                      ($clog2(COMMITS)+1)'(wr_commit);
+      commit_valid <= wr_commit;
+      if (wr_commit) begin
+        commit_seq  <= commit_seq_q[commit_head];
+        commit_last <= commit_last_q[commit_head];
+      end
+    end
+
+`ifndef SYNTHESIS
+  // check the framing from the link
+  always_ff @(posedge clk)
+    if (take)
+      assert (fs_first == (phase == H_SEQ))
+        else $error("sdram_wdma: first flag out of place");
+`endif
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,158 @@
+#!/usr/bin/env bash
+# SDRAM channel unit tests
+#   run.sh           run every test
+#   run.sh faults    run every planted fault, each of which must make its check fail
+set -uo pipefail
+
+root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
+here=$root/tests/unit/sdram
+out=$root/build/sdram/unit
+mkdir -p "$out"
+mode=${1:-tests}
+
+passed=0
+failed=0
+
+# Use the project's primitive models where they exist, otherwise write test stand-ins.
+prims=()
+missing=()
+for cell in ODDRX1F IDDRX1F OFS1P3BX BB; do
+  found=$(grep -l "^module $cell\b" "$root"/sim/prim/*.sv 2>/dev/null | head -1 || true)
+  if [ -n "$found" ]; then prims+=("$found"); else missing+=("$cell"); fi
+done
+if [ ${#missing[@]} -gt 0 ]; then
+  echo "run: test stand-ins for ${missing[*]}"
+  standin=$out/prim_standin.sv
+  echo '`timescale 1ns / 1ps' > "$standin"
+  for cell in "${missing[@]}"; do
+    case $cell in
+      ODDRX1F) cat >> "$standin" <<'EOF'
+module ODDRX1F (input wire SCLK, input wire RST, input wire D0, input wire D1, output wire Q);
+  logic first, second;
+  always @(posedge SCLK or posedge RST)
+    if (RST) begin first <= 0; second <= 0; end
+    else begin first <= D0; second <= D1; end
+  assign Q = SCLK ? first : second;
+endmodule
+EOF
+      ;;
+      IDDRX1F) cat >> "$standin" <<'EOF'
+module IDDRX1F (input wire D, input wire SCLK, input wire RST, output logic Q0, output logic Q1);
+  always @(posedge SCLK or posedge RST) if (RST) Q0 <= 0; else Q0 <= D;
+  always @(negedge SCLK or posedge RST) if (RST) Q1 <= 0; else Q1 <= D;
+endmodule
+EOF
+      ;;
+      OFS1P3BX) cat >> "$standin" <<'EOF'
+module OFS1P3BX (input wire PD, input wire D, input wire SP, input wire SCLK, output logic Q);
+  always @(posedge SCLK or posedge PD) if (PD) Q <= 1; else if (SP) Q <= D;
+endmodule
+EOF
+      ;;
+      BB) cat >> "$standin" <<'EOF'
+module BB (input wire I, input wire T, output wire O, inout wire B);
+  assign B = T ? 1'bz : I;
+  assign O = B;
+endmodule
+EOF
+      ;;
+    esac
+  done
+  prims+=("$standin")
+fi
+
+# Build one simulator from an RTL folder, refresh limits and round trip in ns.
+build() {
+  local name=$1 rtl=$2 soft=${3:-400} hard=${4:-440} trip=${5:-4.5}
+  local dir=$out/$name
+  echo "run: build $name"
+  rm -rf "$dir"
+  if ! verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+      --top-module tb_sdram_chan -Mdir "$dir" -o sim \
+      -DREFRESH_SOFT="$soft" -DREFRESH_HARD="$hard" -DROUND_TRIP="$trip" \
+      "${prims[@]}" "$rtl"/sdram_ctrl.sv "$rtl"/sdram_wdma.sv "$rtl"/sdram_rdma.sv \
+      "$rtl"/sdram_core.sv "$rtl"/sdram_io.sv "$rtl"/sdram_chan.sv \
+      "$here"/sdram_standin.sv "$here"/tb_sdram_chan.sv > "$dir.build.log" 2>&1; then
+    echo "run: build $name FAILED, see $dir.build.log"
+    return 1
+  fi
+}
+
+# Run one test and expect PASS (or FAIL for a planted fault).
+check() {
+  local name=$1 sim=$2 want=$3; shift 3
+  local log=$out/$name.log
+  echo "run: $name"
+  if [ ! -x "$sim" ]; then
+    echo "run: $name FAIL, no simulator"
+    failed=$((failed + 1))
+    return
+  fi
+  timeout 600 "$sim" "$@" > "$log" 2>&1
+  grep -E "^tb: (utilization|longest|worst|[0-9]+ (refreshes|cycles|lines|frames)|ready)" "$log" | sed "s/^/run:   /"
+  local verdict
+  if grep -q "^tb: PASS" "$log" && ! grep -q "^tb: FAIL\|%Error" "$log"; then verdict=PASS
+  elif grep -q "^tb: FAIL\|%Error" "$log"; then verdict=FAIL
+  else verdict=BROKEN
+  fi
+  if [ "$verdict" = "$want" ]; then
+    [ "$want" = FAIL ] && grep -m 3 "FAIL\|%Error\|sdram_standin:" "$log" | sed "s/^/run:   caught: /"
+    echo "run: $name passed ($verdict as expected)"
+    passed=$((passed + 1))
+  else
+    echo "run: $name FAILED ($verdict, expected $want), see $log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Copy the RTL with one line changed, and fail if the change did not apply.
+mutant() {
+  local name=$1 file=$2 from=$3 to=$4
+  local dir=$out/mutant-$name
+  rm -rf "$dir"
+  cp -r "$root/rtl/sdram" "$dir"
+  python3 - "$dir/$file" "$from" "$to" <<'EOF' || return 1
+import sys
+path, old, new = sys.argv[1:]
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit(f"mutant: '{old}' found {text.count(old)} times in {path}")
+open(path, "w").write(text.replace(old, new))
+EOF
+  echo "$dir"
+}
+
+if [ "$mode" = tests ]; then
+  build main "$root/rtl/sdram" || exit 1
+  for t in data straddle crossing refresh reset bandwidth; do
+    check "$t" "$out/main/sim" PASS "+test=$t"
+  done
+elif [ "$mode" = faults ]; then
+  build main "$root/rtl/sdram" || exit 1
+  check fault-corrupt-word "$out/main/sim" FAIL +test=data +corrupt
+  check fault-overload "$out/main/sim" FAIL +test=overload
+
+  dir=$(mutant buffer sdram_wdma.sv "next_addr <= {wr_buffer," "next_addr <= {1'b0,") &&
+    build fault-buffer "$dir" && check fault-buffer "$out/fault-buffer/sim" FAIL +test=data
+  dir=$(mutant wrap sdram_rdma.sv "rd_addr    <= {rd_addr[24], rd_addr[23:0] + 1'b1};" "rd_addr    <= {rd_addr[24:10], rd_addr[9:0] + 1'b1};") &&
+    build fault-wrap "$dir" && check fault-wrap "$out/fault-wrap/sim" FAIL +test=straddle
+  dir=$(mutant page sdram_rdma.sv "rd_newpage <= rd_addr[9:0] == 10'h3FF;" "rd_newpage <= 1'b0;") &&
+    build fault-page "$dir" && check fault-page "$out/fault-page/sim" FAIL +test=crossing
+  dir=$(mutant select sdram_io.sv "OFS1P3BX select_out (.PD(rst)" "OFS1P3BX select_out (.PD(1'b0)") &&
+    build fault-select "$dir" && check fault-select "$out/fault-select/sim" FAIL +test=reset
+  dir=$(mutant collide sdram_ctrl.sv "issue_read  = run && !refresh_pending && !prep_go &&" "issue_read  = run && !refresh_pending &&") &&
+    build fault-collide "$dir" && check fault-collide "$out/fault-collide/sim" FAIL +test=crossing
+  build fault-refresh "$root/rtl/sdram" 470 476 &&
+    check fault-refresh "$out/fault-refresh/sim" FAIL +test=refresh
+  dir=$(mutant capture sdram_core.sv ".READ_LATENCY(READ_LATENCY)
+  ) ctrl" ".READ_LATENCY(READ_LATENCY + 1)
+  ) ctrl") && build fault-capture "$dir" && check fault-capture "$out/fault-capture/sim" FAIL +test=data
+  build fault-window "$root/rtl/sdram" 400 440 8.0 &&
+    check fault-window "$out/fault-window/sim" FAIL +test=data
+else
+  echo "run: unknown mode $mode"
+  exit 2
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
