@@ -134,10 +134,12 @@ Stripe reception
 
 Each SDRAM channel holds two buffers. The host opens a stripe with the
 ``OPEN`` command after writing ``STRIPE_NUMBER``, ``STRIPE_LINES`` and each
-link's first sequence number (``SEQ_START_A``, ``SEQ_START_B``). The engine
-takes the buffer that is neither armed nor exposing nor complete and unexposed;
-if none is free, ``OPEN`` is refused. Opening a stripe while another stripe is
-still receiving closes that one as bad.
+link's first sequence number (``SEQ_START_A``, ``SEQ_START_B``). ``OPEN`` takes
+only a FREE or BAD buffer and never one that is COMPLETE, PRIMING, ARMED or
+EXPOSING. With none available it is refused with reason 1. ``OPEN`` loads each
+link's EXPECT and RESUME from its ``SEQ_START`` and clears ``MAX_AHEAD``.
+Opening a stripe while another stripe is still receiving closes that one first,
+as ``CLOSE`` does.
 
 Sequence rule
 ~~~~~~~~~~~~~
@@ -174,16 +176,39 @@ ARMED        primed and waiting for the trigger
 EXPOSING     lines are being sent
 ===========  ===============================================================
 
-GAP returns to RECEIVING once each link's resume point passes the highest
-sequence number it dropped as ahead. Only a COMPLETE stripe can be armed. The
-``CLOSE`` command closes the receiving stripe as BAD and loads each link's
-expected number from its ``SEQ_START`` register, so a link that lost the last
-frame of a stripe is not left waiting for it. The loss count of each link is
+A commit, which the SDRAM channel sends when the last word of a frame is in
+the SDRAM, advances RESUME by one when it equals RESUME. A commit behind RESUME
+changes nothing, and a commit ahead of RESUME or with no receiving stripe
+cannot occur. GAP is a level: the receiving buffer is in GAP exactly while some
+link's RESUME is at or below the highest sequence number that the link dropped
+as ahead since ``OPEN`` (``MAX_AHEAD``). Only a COMPLETE stripe can be armed.
+
+``CLOSE`` stops acceptance on both links at once. Because the frame stream
+carries no stripe number, the close then waits until RESUME equals EXPECT on
+each link, or until a reset has emptied the frame path. Only then does the
+buffer become BAD, EXPECT and RESUME are loaded from ``SEQ_START``, and an
+``OPEN`` that caused the close takes its buffer. An ``OPEN`` or ``CLOSE`` that
+arrives during the wait is refused with reason 5, and a stripe whose last frame
+commits during the wait still ends BAD. A link that lost the last frame of a
+stripe is therefore not left waiting for it. The loss count of each link is
 kept in the buffer's status in every state.
 
-A core outage of more than 30 ms (see Failures) sets both buffers to FREE and
-moves each link's resume point back to its ``SEQ_START`` value, because the
-SDRAM was not refreshed in time.
+A reset of a link's rx domain or of the core domain does four things, in this
+order: it empties that link's crossing, abandons the frame that the DMA is
+writing (its words may be partial), discards the commits that ctrl has not yet
+taken, and only then loads EXPECT from RESUME. The abandoned frames are taken
+again when the host resends from RESUME. A core lock loss returns a PRIMING or
+ARMED buffer to COMPLETE, so that it can be armed again, and ends an EXPOSING
+stripe with its buffer FREE. ``OPEN`` and ``ARM`` are refused with reason 8
+while the core is held in reset.
+
+A core outage of more than 30 ms (see Failures) sets both buffers to FREE,
+closes the open stripe on both links, so that its frames count as having no
+open stripe, cancels a pending ``OPEN``, and moves each link's resume point
+back to its ``SEQ_START`` value, because the SDRAM was not refreshed in time.
+The host must open the stripe again.
+
+These rules were checked in the stripe protocol model (Protocol models).
 
 
 SDRAM layout
@@ -413,10 +438,10 @@ within 64 pixels, so the wrap modulo 2^32 never shows and r lies between -64
 and 64.
 
 The pixel is then the source pixel at column 256k + n + r_x and line y + r_y of
-the stripe, or zero when that line is outside 0 to ``STRIPE_LINES`` - 1. Source
-columns from -64 to 4,159 exist, so no column test is needed. Columns below
-2,048 come from channel A and the rest from channel B, through the lanes'
-caches.
+the stripe, or zero when that line is outside 0 to ``STRIPE_LINES`` - 1. Lanes
+0 to 7 read channel A, whose source columns run from -64 to 2,111, and lanes 8
+to 15 read channel B, whose columns run from 1,984 to 4,159. The source column
+of lane k lies within 64 pixels of its span, so no column test is needed.
 
 A stripe can be armed only when it lies inside the grid, that is
 ``STRIPE_X0 >= ORIGIN_X``, ``STRIPE_X0 + 4096 <= ORIGIN_X + NX*PX``,
@@ -436,9 +461,15 @@ a 1-bit read reaches only those bits. Lines are written once, in order, by the
 channel's broadcast of each source line.
 
 The fill pointer F of a channel is the number of lines written. Line y may be
-computed when F >= min(y + 65, STRIPE_LINES), and line F may be written only
-when F < y + 192, where y is the oldest line still being computed. The fill
-thus runs up to 127 lines ahead of the 129-line window that a line needs.
+computed when F >= min(y + 65, STRIPE_LINES), checked at lane 0's start of the
+line. Line F may be written only when F < y + 192, where y is the number of
+lines finished by the channel's last lane (lane 7 or 15), checked when the
+broadcast of line F starts. The ring slot belongs to the fill from then until
+its last word. A lane reads its cache only during the 256 cycles of its own
+line. The fill thus runs up to 127 lines ahead of the 129-line window that a
+line needs, and no underrun occurs while each line's broadcast, SDRAM stalls
+included, finishes within one line time. These rules were checked in the cache
+ring model (Protocol models).
 
 Output chain
 ~~~~~~~~~~~~
@@ -482,6 +513,12 @@ accepted. The engine checks the stripe against the grid, primes every cache
 with lines 0 to 64 and lets the lanes compute line 0 into the line buffer, and
 only then reports ARMED. A trigger that arrives before ARMED, priming included,
 is reported in ``EVENT`` and starts nothing.
+
+The compute rule is first checked for line 1, whose computation the trigger
+starts while line 0 is sent. An underrun at line y means that a line of y-64 to
+y+64 inside the stripe is not fully in the ring when line y is due. Line y and
+every later line are then neither computed nor sent, the fill stops, and
+``UNDERRUN_LINE`` holds y.
 
 The encoder trigger is synchronized into the core domain by two registers. The
 first bit of line 0 leaves the pins a fixed number of core cycles after the
