@@ -1,0 +1,318 @@
+Clock and reset plan
+====================
+
+One 25 MHz oscillator on the board feeds three dedicated PLL inputs. The core
+PLL makes the 240 MHz edge clock for the modulator serializers, and a CLKDIVF
+divides it by two into the 120 MHz core clock. The Ethernet PLL makes the
+125 MHz transmit clock and its copy at +90 degrees. The control PLL makes the
+60 MHz ctrl clock, which runs the supervisor, so the supervisor keeps running
+and reports when the core PLL loses lock. The two receive clocks come from the
+PHYs. The clock module ``ldi_clocks`` holds the PLLs, the edge clock buffer,
+the divider and the gearbox start sequencer.
+
+
+Clocks
+------
+
+=======  ==============  ================  ======================================  =========================================
+Domain   Net             Frequency         Source                                  Drives
+=======  ==============  ================  ======================================  =========================================
+edge     ``clk_edge``    240 MHz           core PLL CLKOP through ECLKSYNCB,       ODDRX2F of the modulator pairs only
+                                           bank 2
+core     ``clk_core``    120 MHz           CLKDIVF, DIV 2.0, of ``clk_edge``       lanes, blender, SDRAM channels,
+                                                                                   sequencer, SDRAM clock pins through
+                                                                                   ODDRX1F
+rx0      ``eth0_rxc``    125 MHz           PHY of port 0, ball F2 (PCLKT7_0)       RGMII receive, MAC, parser of link A
+rx1      ``eth1_rxc``    125 MHz           PHY of port 1, ball G3 (PCLKT7_1)       RGMII receive, MAC, parser of link B
+tx       ``clk_tx``      125 MHz           Ethernet PLL CLKOP                      MAC transmit of both ports
+tx90     ``clk_tx90``    125 MHz, +90 deg  Ethernet PLL CLKOS                      ODDRX1F of the two TXC pins only
+ctrl     ``clk_ctrl``    60 MHz            control PLL CLKOP                       register unit, MDIO, fitter,
+                                                                                   supervisor, control unit, gearbox
+                                                                                   sequencer
+=======  ==============  ================  ======================================  =========================================
+
+The receive clocks run at 25 MHz when a PHY links at 100 Mb/s. Such a port is
+not qualified, and its logic still runs and counts frames. The LPF constrains
+every clock of the table and the three references at 25 MHz.
+
+
+PLL settings
+------------
+
+The dividers come from ``ecppll``. With the feedback taken from CLKOP, the
+phase detector runs at f_PFD = 25 MHz / CLKI_DIV, the VCO at
+f_VCO = f_PFD x CLKFB_DIV x CLKOP_DIV and each output at f_VCO / CLKOx_DIV.
+``ecppll`` keeps f_PFD between 3.125 and 400 MHz, f_VCO between 400 and
+800 MHz and every output between 10 and 400 MHz, and every setting below lies
+inside those limits.
+
+=========  =========  ========  =========  =========  =====  =====  ==================================
+PLL        Placed at  CLKI_DIV  CLKFB_DIV  CLKOP_DIV  f_PFD  f_VCO  Outputs
+=========  =========  ========  =========  =========  =====  =====  ==================================
+core       UR, A19    5         48         2          5      480    CLKOP 240 MHz, CPHASE 0
+Ethernet   UL, A6     1         5          5          25     625    CLKOP 125 MHz, CPHASE 2, FPHASE 0,
+                                                                    and CLKOS 125 MHz, DIV 5,
+                                                                    CPHASE 3, FPHASE 2
+control    LR, U16    5         12         10         5      600    CLKOP 60 MHz, CPHASE 4
+=========  =========  ========  =========  =========  =====  =====  ==================================
+
+Frequencies are in MHz. A CPHASE step is one VCO period and an FPHASE step an
+eighth of one, so CLKOS lags CLKOP by (3 + 2/8 - 2) x 1.6 ns = 2.0 ns, which
+is 90 degrees of 8 ns.
+
+The SDRAM clock pins are driven from the core clock by ODDRX1F with D0 low and
+D1 high, inside the SDRAM channels. No PLL output is used for them, because
+CLKDIVF may start on either edge of the 240 MHz clock and the phase of a
+separate 120 MHz output against the core clock would change from one start to
+the next.
+
+
+Clock module
+------------
+
+==================  =====  ====  ===============================================
+Port                Dir    Dom   Meaning
+==================  =====  ====  ===============================================
+``ref_clk_core``    in     --    25 MHz reference of the core PLL
+``ref_clk_eth``     in     --    25 MHz reference of the Ethernet PLL
+``ref_clk_ctrl``    in     --    25 MHz reference of the control PLL
+``clk_edge``        out    --    240 MHz, only to ODDRX2F ECLK
+``clk_core``        out    --    120 MHz core clock, also ODDRX2F SCLK
+``clk_tx``          out    --    125 MHz transmit clock
+``clk_tx90``        out    --    125 MHz at +90 degrees, only to the TXC ODDRX1F
+``clk_ctrl``        out    --    60 MHz ctrl clock
+``core_locked``     out    --    core PLL lock, raw
+``eth_locked``      out    --    Ethernet PLL lock, raw
+``ctrl_locked``     out    --    control PLL lock, raw
+``gearbox_reset``   out    ctrl  reset of CLKDIVF and of every ODDRX2F on the
+                                 edge clock, high while the gearbox is stopped
+``gearbox_ready``   out    ctrl  high once the start sequence has finished
+==================  =====  ====  ===============================================
+
+The lock outputs are asynchronous. Every user synchronizes them with two
+registers in its own domain, except the shutter gate, which uses them raw.
+
+Gearbox start
+~~~~~~~~~~~~~
+
+The edge clock and the core clock must start on the same edge in CLKDIVF and
+in every ODDRX2F, or the four bits of a core cycle leave the pins in a rotated
+order. The sequencer in ``ldi_clocks`` runs on the ctrl clock and drives the
+ECLKSYNCB ``STOP`` input and ``gearbox_reset`` in this order:
+
+=====================  ======  =================  ====================================
+State                  STOP    ``gearbox_reset``  Leaves after
+=====================  ======  =================  ====================================
+``WAIT_LOCK``          low     high               both locks high, synchronized, then
+                                                  1,024 ctrl cycles (17.1 µs)
+``STOP_EDGE``          high    high               8 ctrl cycles
+``RELEASE_DIVIDER``    high    low                8 ctrl cycles
+``START_EDGE``         low     low                8 ctrl cycles
+``RUNNING``            low     low                lock loss
+=====================  ======  =================  ====================================
+
+``gearbox_ready`` is high in ``RUNNING`` only. The divider and the serializers
+leave reset while the edge clock is stopped, so both clocks start together at
+the first edge after STOP falls. Eight ctrl cycles are 32 edge clock cycles.
+The latency of STOP inside ECLKSYNCB was not found in the documents read for
+this plan, so the 32 cycles are an assumed margin.
+
+A fall of either the core or the control PLL lock clears the sequencer
+asynchronously, which raises ``gearbox_reset`` at once and stops the core clock
+until the sequence has run again. The supervisor must hold the core domain in
+reset until ``gearbox_ready`` is high and its own settling count has expired,
+because the core clock does not run before that.
+
+``gearbox_reset`` crosses from ctrl into the IOLOGIC of the core and edge
+domains. nextpnr times it as the ctrl to core path
+``clocks.gearbox_reset_TRELLIS_FF_Q.Q`` to ``data0_buffer$IOL.LSR`` (2.04 ns in
+the placement check). The path needs no timing, because its release happens
+only while STOP holds the edge clock, and therefore the core clock, still. The
+clock module testbench asserts that order on every start.
+
+
+Clock-domain crossings
+----------------------
+
+All domains are asynchronous to one another, except edge and core, which meet
+only in the IOLOGIC gearbox, and tx and tx90, which meet only at the TXC pins.
+
+===================  ==============================================  =========================================
+From, to             Data                                            Kind and synchronizer
+===================  ==============================================  =========================================
+rx0, rx1 to core     accepted stripe data frames                     asynchronous FIFO, Gray-coded pointers,
+                                                                     two registers on each pointer
+rx0, rx1 to ctrl     register frames and per-frame drop reasons      asynchronous FIFO, Gray-coded pointers
+ctrl to tx           reply and status frames                         asynchronous FIFO, Gray-coded pointers
+ctrl to core         configuration, commands                         request and acknowledge handshake, two
+                                                                     registers on each of the two levels
+core to ctrl         status, events, resume points                   request and acknowledge handshake
+core to rx0, rx1     resume point for the reload of the expected     request and acknowledge handshake
+                     number
+ctrl to core         coefficient store                               dual-clock EBR, ownership passed by
+                                                                     handshake, written in ctrl, read in core
+pin to core          encoder trigger                                 two registers
+pins to ctrl         modulator ready                                 two registers
+PLLs to ctrl, core   lock levels                                     two registers
+core, rx0, rx1, tx   clock activity toggles                          two registers in ctrl, then an edge
+to ctrl                                                              detector
+ctrl to pin          MDC, MDIO                                       made in ctrl with a clock enable, no
+                                                                     crossing
+ctrl to IOLOGIC      ``gearbox_reset``, STOP                         sequenced, see Gearbox start
+edge and core        serializer words                                ODDRX2F only
+tx and tx90          TXC                                             ODDRX1F on tx90 only
+core, ctrl, PLLs to  shutter                                         AND gate, no register
+pin
+===================  ==============================================  =========================================
+
+Every FIFO and handshake is reset as a unit. A reset on either side is passed
+to the other side, both pointers clear, and the crossing accepts nothing until
+both sides are out of reset. It reports that to its writer meanwhile, and a
+frame that a reset cuts is counted as lost.
+
+
+Resets
+------
+
+The ctrl domain is the reset master. Every other domain has a reset that is
+asserted asynchronously and released through two registers in its own clock.
+
+======  ==================================================  =====================================================
+Domain  Asserted while                                      Released
+======  ==================================================  =====================================================
+ctrl    control PLL unlocked                                two ctrl cycles after lock
+core    core or control PLL unlocked, gearbox not ready,    by the supervisor after ``gearbox_ready`` and its
+        core clock stopped, ctrl in reset                   settling count, two core cycles later
+edge    with core (``gearbox_reset``)                       by the gearbox sequence
+rx0,    RXC of that port absent, ctrl in reset              two RXC cycles after the clock returns
+rx1
+tx,     Ethernet PLL unlocked, ctrl in reset                two tx cycles after lock
+tx90
+======  ==================================================  =====================================================
+
+What a reset of one domain alone does:
+
+* ctrl: the register unit, control unit, fitter and supervisor restart with
+  their reset values, and the supervisor holds the core, tx and rx domains in
+  reset meanwhile. The host reloads the configuration after relock. Only a loss
+  of the oscillator causes it, which unlocks every PLL. The length of such an
+  outage is not known to ctrl, so both buffers are set to FREE and the resume
+  points return to their ``SEQ_START`` values.
+* core: the lanes, blender, sequencer and SDRAM channels restart. Both SDRAM
+  chip selects are held inactive by the asynchronous reset of their output
+  registers. The crossings on the core side refuse transfers, and each link
+  reloads its expected number from its resume point. The ctrl domain times the
+  outage, and an outage above 30 ms sets both buffers to FREE.
+* rx0 or rx1: the receive logic of that port restarts. A frame in progress is
+  cut and counted in ``DROP_CUT``, and the expected number returns to the
+  resume point. The rx logic runs whenever its RXC is present.
+  Qualification gates only its writes into the crossings, so frames on an
+  unqualified port are still seen and counted. Counters live in ctrl and
+  survive the reset.
+* tx: the transmit MAC of both ports restarts, and a frame in progress is cut
+  short, which the host drops by its FCS. Replies queued in the ctrl to tx FIFO
+  are lost. The register unit answers the next request as usual.
+
+Shutter and failure latch
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shutter pin is the AND of the sequencer's shutter register, the ctrl
+domain's enable, ``core_locked`` and ``ctrl_locked``. The gate has no register
+after it, so the shutter falls when any input falls, even with every clock
+stopped. The gate sits in ``ldi_top`` next to the output buffer. Every path
+into it is asynchronous to the pin, so no timing applies to it beyond the
+delay to the pin.
+
+The failure latch arms once the three locks have been high together since
+power-up. From then on a low level on any lock output sets it asynchronously.
+It is outside every reset but power-up and is cleared by a host read of
+``FAILURE``. A clear is ignored while the lock that set it is still low.
+
+
+Simulation models
+-----------------
+
+The behavioural models of the primitives are in ``sim/prim``, one per file:
+EHXPLLL, ECLKSYNCB, CLKDIVF, ODDRX2F, ODDRX1F, IDDRX1F, OB, IB and BB. They
+compile with Verilator (``--timing``) and with Icarus Verilog (``-g2012``) and
+use ``timescale 1ns / 1ps``.
+
+=============  ===============================================================
+Model          Behaviour
+=============  ===============================================================
+EHXPLLL        Measures the CLKI period and produces every enabled output at
+               f_VCO / CLKOx_DIV with a 50 % duty cycle. The feedback output
+               rises with CLKI, and every other output is delayed by its
+               CPHASE and FPHASE difference to the feedback output. LOCK rises
+               after ``lock_delay_cycles`` stable reference cycles (64) and
+               falls, with every output stopped, when CLKI stops for 2.5
+               periods, when RST or STDBY is high, or through the test hooks.
+               Dynamic phase shift and ``USERCLOCK`` feedback stop the
+               simulation with an error.
+ECLKSYNCB      STOP is taken on two falling edges of ECLKI and gates ECLKO
+               while ECLKI is low, so ECLKO carries no runt pulse.
+CLKDIVF        DIV 2.0, 3.5 and 4.0, of which the test covers 2.0. RST holds
+               CDIVX low, and CDIVX rises on the first CLKI rising edge after
+               RST falls. Each rising edge of ALIGNWD holds the count for one
+               CLKI cycle.
+ODDRX2F        Takes D0 to D3 on the SCLK rising edge and sends D0 first, on
+               the next ECLK rising edge, then D1, D2 and D3 on the following
+               ECLK edges, so a word leaves one ECLK period after its SCLK
+               edge. RST clears Q.
+ODDRX1F        Q shows D0 while SCLK is high and D1 while SCLK is low, both
+               taken on the rising edge, with no added latency.
+IDDRX1F        Q0 is D at a rising edge and Q1 is D at the following falling
+               edge, both presented on the next rising edge.
+OB, IB, BB     Wires. BB releases its pad while T is high.
+=============  ===============================================================
+
+The latencies of ODDRX2F, ODDRX1F and IDDRX1F are those of the models. The
+specification asks only for a fixed latency, so no unit may depend on the
+exact number of cycles.
+
+A testbench changes the PLL through the hierarchy, because the primitive has no
+spare port:
+
+============================================  =====================================
+Hook                                          Effect
+============================================  =====================================
+``pll.lock_delay_cycles = n``                 lock delay in reference cycles, set
+                                              before the reference starts
+``pll.lose_lock(t)``                          LOCK low and outputs stopped for
+                                              ``t`` ns, then relock after the
+                                              lock delay (call in a ``fork``)
+``force pll.hold_unlocked = 1'b1``            as ``lose_lock`` until ``release``
+``pll.stop_outputs(t)``                       outputs stopped for ``t`` ns with
+                                              LOCK held high
+``force pll.hold_stopped = 1'b1``             as ``stop_outputs`` until ``release``
+stop the reference                            LOCK falls within 2.5 reference
+                                              periods, outputs stop
+============================================  =====================================
+
+For example, ``fork dut.clocks.core_pll.lose_lock(5000.0); join_none`` drops the
+core PLL lock for 5 µs in the top-level testbench.
+
+Run the model tests with ``tests/unit/prim/run.sh``. It builds every testbench
+with both simulators under ``build/pins/prim``, prints each step and ends with
+a line such as ``10 passed, 0 failed``. A missing simulator counts as a failed
+test.
+
+=================  ============================================================
+Testbench          Checks
+=================  ============================================================
+``tb_pll``         lock delay, output periods of the three PLL settings, CLKOS
+                   lag of 2.0 ns, CLKOP rising with CLKI, ``lose_lock``,
+                   forced ``hold_unlocked``, ``stop_outputs`` with LOCK held,
+                   loss and return of the reference
+``tb_gearbox``     ECLKSYNCB stop without runt pulses, CDIVX held in reset and
+                   rising with the first ECLKO edge, period of two ECLK cycles,
+                   800 ODDRX2F bits in the order D0 to D3, pattern 1010 as a
+                   clock, ALIGNWD slip, reset
+``tb_ddr``         ODDRX1F phases, D0 low and D1 high as the inverted SCLK,
+                   IDDRX1F pairing, reset
+``tb_buffers``     OB, IB, BB in both directions
+``tb_clocks``      ``ldi_clocks`` with the models: gearbox held before lock,
+                   STOP and reset order, core clock of 120 MHz on edge clock
+                   edges, tx90 lag, ctrl period, restart after a core or a
+                   control lock loss
+=================  ============================================================

@@ -1,0 +1,15 @@
+// Output buffer model
+
+`timescale 1ns / 1ps
+`default_nettype none
+
+module OB (
+    input  wire I,
+    output wire O
+);
+
+    assign O = I;
+
+endmodule
+
+`default_nettype wire
