@@ -83,7 +83,7 @@ Address  Name             Mode  Reset       Content
                                             at most the pitch
 0x0018   MARGIN_Y         RW    0x80000000  as MARGIN_X
 0x0019   FID_MIN          RW    4           bits 10:0, values below 4 act as 4
-0x001A   RESID_LIMIT      RW    128         bits 15:0, residual limit in 2^-8 px
+0x001A   RESID_LIMIT      RW    256         bits 15:0, residual limit in 2^-8 px
 0x001B   FID_COUNT        RW    0           bits 10:0, 0 to 1,024
 0x0020   STRIPE_NUMBER    RW    0           number of the stripe that OPEN and ARM name
 0x0021   STRIPE_LINES     RW    1           bits 17:0, 1 to 240,000

@@ -113,7 +113,9 @@ Register frames
 ~~~~~~~~~~~~~~~
 
 A register write carries a first address A and a count N (1 to 367). Data words
-1 to N are written to A, A+1, ... in order. A register read carries A and N and
+1 to N are written to A, A+1, ... in order. The valid byte count of a register
+frame is four times the data words that it carries, so a read request and a
+write reply carry zero. The range of 1 to 1,468 applies to stripe data frames. A register read carries A and N and
 its reply carries the N words read. Every register write is answered with a
 reply of zero words that carries the tag and the status. A frame with any
 address out of range is answered with status 1 and changes nothing. Register
@@ -362,8 +364,9 @@ three fiducials always fit with zero residual.
 
 The window test bounds every source address, because the blend below is a
 convex combination of maps evaluated inside the zone grown by B, and its
-floors move a value by less than 2^16 units. ``FIT_DETAIL`` gives N for code 1
-and the index of the first failing fiducial for code 4.
+floors move a value by less than 2^16 units. After an accepted fit ``FIT_STATUS`` reads 2 with the reason and zone
+fields zero. ``FIT_DETAIL`` reads N for code 1, the lowest table index among
+the failing members (either axis) for code 4, and zero otherwise.
 
 Coefficient store
 ~~~~~~~~~~~~~~~~~
@@ -373,6 +376,9 @@ An accepted fit leaves six coefficients per zone: c0x (32 bits), c1x and c2x
 GRID_MAX by GRID_MAX zones, with GRID_MAX = 20, and zone (i, j) is entry
 j * GRID_MAX + i. A new ``FIT_START`` clears the accepted state before the
 store is written, so a stripe can never be armed on a partly written store.
+After a rejection the store holds the zones accepted before the rejected one
+and keeps older values elsewhere, which no stripe can use. Register reads
+return c1 and c2 sign-extended to 32 bits.
 
 
 Seam blend and remap
@@ -587,3 +593,27 @@ Refresh                           8,192 rows per 32 ms = one per 468 cycles
 Buffer capacity                   240,000 x 68 = 16,320,000 of 16,777,216
                                   words
 ================================  ============================================
+
+
+Verification
+------------
+
+The reference model (Reference model) performs the fit, the blend and the
+remap in the arithmetic above. Its own acceptance is measured on generated
+panels with held-out check points that the fit never sees.
+
+The engine displacement at panel position P is the per-pixel d (2^-8 px,
+before rounding) computed for the stripe, lane and pixel covering P. The error
+per axis is d/256 minus the true displacement D(P) = W^-1(P) - P of the
+generated warp W. A check point lands when both axes are within 0.5 px, and at
+least 95 % of a run's held-out points must land. Points of a rejected panel
+count as not landed. The seam step of two neighbouring pixels (in x or y) that
+straddle a zone boundary or lie in a seam band is the change in d/256 minus the
+change in D, per axis, and no seam step may exceed 0.25 px.
+
+Acceptance runs use 20 seeded panels of 60,000 px square per grid (16 by 16
+and 20 by 20), 1,024 fiducials, 0.1 px rms noise, half-pitch margins, B = 64
+and ``RESID_LIMIT`` of 256 (1.0 px). The residual limit allows 0.5 px for noise
+(five standard deviations) and 0.5 px for the affine misfit inside a grown
+zone. At 0.5 px, half of the fan-out panels of the 16 by 16 run would be
+rejected although every one of them lands, so 256 is also the reset value.

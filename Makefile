@@ -1,0 +1,86 @@
+# Raster engine build
+
+BUILD ?= build
+PYTHON ?= python3
+export TMPDIR ?= /tmp
+
+TOP := ldi_top
+DEVICE := --85k --package CABGA381 --speed 8
+LPF := constraints/ldi.lpf
+RTL := $(shell cat rtl/files.f)
+PRIM := $(wildcard sim/prim/*.sv)
+ECP5_BLACKBOXES = $(shell yosys-config --datdir)/ecp5/cells_bb.v
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+
+# Stage folders are named after the content of their inputs, so a stage reruns
+# when a file changes and not when a checkout only touches its date.
+SYNTH_HASH = $(shell cat rtl/files.f $(RTL) | sha256sum | cut -c1-12)
+SYNTH := $(BUILD)/synth-$(SYNTH_HASH)
+PNR_HASH = $(shell cat $(SYNTH)/ldi.json.sha $(LPF) 2>/dev/null | sha256sum | cut -c1-12)
+
+.PHONY: ci lint test unit tb synth pack pnr bit model accept mutants release clean
+
+ci: lint pins test synth pack mutants
+
+# lint
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	    -Wno-PINCONNECTEMPTY --top-module $(TOP) $(PRIM) $(RTL)
+	@echo "lint: clean"
+
+# pins
+pins:
+	$(PYTHON) scripts/pinplan.py --check
+	$(PYTHON) scripts/pinplan.py --selftest
+
+# simulation
+test:
+	$(PYTHON) scripts/run_tests.py --build $(BUILD)/test
+
+# synthesis
+synth: $(SYNTH)/ldi.json
+
+$(SYNTH)/ldi.json:
+	mkdir -p $(SYNTH)
+	yosys -q -l $(SYNTH)/yosys.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
+	    read_slang -v $(ECP5_BLACKBOXES) --empty-blackboxes $(RTL) --top $(TOP); \
+	    synth_ecp5 -top $(TOP) -nowidelut -json $@; tee -q -o $(SYNTH)/stat.txt stat"
+	sha256sum $@ | cut -c1-64 > $@.sha
+	@grep -A40 "=== design hierarchy ===" $(SYNTH)/stat.txt | tail -40 || true
+
+# packing
+pack: $(SYNTH)/ldi.json
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only \
+	    -l $(SYNTH)/pack.log
+	@grep -E "Device utilisation|TRELLIS_SLICE|DP16KD|MULT18X18D|TRELLIS_IO" $(SYNTH)/pack.log | head -12
+
+# full-size place and route, every seed side by side
+pnr: $(SYNTH)/ldi.json
+	$(PYTHON) scripts/pnr_run.py --json $< --lpf $(LPF) --out $(BUILD)/pnr-$(PNR_HASH) \
+	    --seeds $(SEEDS) --committed $(SEED)
+
+bit: pnr
+	ecppack --compress $(BUILD)/pnr-$(PNR_HASH)/seed$(SEED)/ldi.config $(BUILD)/pnr-$(PNR_HASH)/ldi.bit
+
+# protocol models
+model:
+	$(MAKE) -C formal model
+
+# reference model acceptance at full size
+accept:
+	PYTHONPATH=model $(PYTHON) -m ldimodel accept --grid 16 --fiducials 1024 --panels 20 --seed 1 \
+	    --profile pcb --out $(BUILD)/accept/grid16_pcb.json
+	PYTHONPATH=model $(PYTHON) -m ldimodel accept --grid 20 --fiducials 1024 --panels 20 --seed 2 \
+	    --profile pcb --out $(BUILD)/accept/grid20_pcb.json
+	PYTHONPATH=model $(PYTHON) -m ldimodel accept --grid 16 --fiducials 1024 --panels 20 --seed 3 \
+	    --profile fanout --out $(BUILD)/accept/grid16_fanout.json
+	PYTHONPATH=model $(PYTHON) -m ldimodel accept --grid 20 --fiducials 1024 --panels 20 --seed 4 \
+	    --profile fanout --out $(BUILD)/accept/grid20_fanout.json
+
+# planted faults
+mutants:
+	$(PYTHON) scripts/mutants.py run
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,1 @@
+# Raster engine reference model

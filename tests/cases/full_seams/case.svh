@@ -1,0 +1,44 @@
+// full_seams case parameters
+
+localparam string CASE_NAME = "full_seams";
+localparam longint CASE_GRID_NX = 6;
+localparam longint CASE_GRID_NY = 3;
+localparam longint CASE_ORIGIN_X = 2000;
+localparam longint CASE_ORIGIN_Y = 3000;
+localparam longint CASE_PITCH_X = 1000;
+localparam longint CASE_PITCH_Y = 512;
+localparam longint CASE_SEAM_LOG2 = 6;
+localparam longint CASE_MARGIN_X = 500;
+localparam longint CASE_MARGIN_Y = 256;
+localparam longint CASE_FID_MIN = 4;
+localparam longint CASE_RESID_LIMIT = 512;
+localparam longint CASE_FID_COUNT = 64;
+localparam longint CASE_STRIPE_NUMBER = 7;
+localparam longint CASE_STRIPE_LINES = 300;
+localparam longint CASE_STRIPE_X0 = 2700;
+localparam longint CASE_STRIPE_Y0 = 3362;
+localparam longint CASE_SEQ_START_A = 4096;
+localparam longint CASE_SEQ_START_B = 8192;
+localparam longint CASE_FRAMES_A = 56;
+localparam longint CASE_FRAMES_B = 56;
+localparam longint CASE_ACCEPTED = 1;
+localparam longint CASE_FIT_STATUS = 2;
+localparam longint CASE_FIT_DETAIL = 0;
+localparam longint CASE_REJECT_CODE = 0;
+localparam longint CASE_REJECT_ZONE_X = 0;
+localparam longint CASE_REJECT_ZONE_Y = 0;
+localparam longint CASE_ARM_REFUSE = 0;
+localparam longint CASE_REG_CONFIG_FRAMES = 3;
+localparam longint CASE_REG_FIT_START_FRAMES = 1;
+localparam longint CASE_REG_READBACK_FRAMES = 4;
+localparam longint CASE_REG_OPEN_FRAMES = 1;
+localparam longint CASE_REG_ARM_FRAMES = 1;
+localparam longint CASE_READBACK_WORDS = 146;
+localparam longint CASE_RX_MIN = -21;
+localparam longint CASE_RX_MAX = -17;
+localparam longint CASE_RY_MIN = 22;
+localparam longint CASE_RY_MAX = 37;
+localparam int CASE_REG_COUNT = 18;
+// register n is CASE_REG_ADDR[16*n +: 16] and CASE_REG_DATA[32*n +: 32]
+localparam logic [287:0] CASE_REG_ADDR = {16'h0025, 16'h0024, 16'h0023, 16'h0022, 16'h0021, 16'h0020, 16'h001b, 16'h001a, 16'h0019, 16'h0018, 16'h0017, 16'h0016, 16'h0015, 16'h0014, 16'h0013, 16'h0012, 16'h0011, 16'h0010};
+localparam logic [575:0] CASE_REG_DATA = {32'h00002000, 32'h00001000, 32'h00000d22, 32'h00000a8c, 32'h0000012c, 32'h00000007, 32'h00000040, 32'h00000200, 32'h00000004, 32'h80000000, 32'h80000000, 32'h00000006, 32'h00000200, 32'h000003e8, 32'h00000bb8, 32'h000007d0, 32'h00000003, 32'h00000006};

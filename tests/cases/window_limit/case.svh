@@ -1,0 +1,44 @@
+// window_limit case parameters
+
+localparam string CASE_NAME = "window_limit";
+localparam longint CASE_GRID_NX = 8;
+localparam longint CASE_GRID_NY = 1;
+localparam longint CASE_ORIGIN_X = 1000;
+localparam longint CASE_ORIGIN_Y = 1000;
+localparam longint CASE_PITCH_X = 512;
+localparam longint CASE_PITCH_Y = 512;
+localparam longint CASE_SEAM_LOG2 = 7;
+localparam longint CASE_MARGIN_X = 0;
+localparam longint CASE_MARGIN_Y = 0;
+localparam longint CASE_FID_MIN = 4;
+localparam longint CASE_RESID_LIMIT = 128;
+localparam longint CASE_FID_COUNT = 72;
+localparam longint CASE_STRIPE_NUMBER = 7;
+localparam longint CASE_STRIPE_LINES = 16;
+localparam longint CASE_STRIPE_X0 = 1000;
+localparam longint CASE_STRIPE_Y0 = 1100;
+localparam longint CASE_SEQ_START_A = 4096;
+localparam longint CASE_SEQ_START_B = 8192;
+localparam longint CASE_FRAMES_A = 3;
+localparam longint CASE_FRAMES_B = 3;
+localparam longint CASE_ACCEPTED = 0;
+localparam longint CASE_FIT_STATUS = 563;
+localparam longint CASE_FIT_DETAIL = 0;
+localparam longint CASE_REJECT_CODE = 3;
+localparam longint CASE_REJECT_ZONE_X = 2;
+localparam longint CASE_REJECT_ZONE_Y = 0;
+localparam longint CASE_ARM_REFUSE = 3;
+localparam longint CASE_REG_CONFIG_FRAMES = 3;
+localparam longint CASE_REG_FIT_START_FRAMES = 1;
+localparam longint CASE_REG_READBACK_FRAMES = 1;
+localparam longint CASE_REG_OPEN_FRAMES = 1;
+localparam longint CASE_REG_ARM_FRAMES = 1;
+localparam longint CASE_READBACK_WORDS = 2;
+localparam longint CASE_RX_MIN = 0;
+localparam longint CASE_RX_MAX = 0;
+localparam longint CASE_RY_MIN = 0;
+localparam longint CASE_RY_MAX = 0;
+localparam int CASE_REG_COUNT = 18;
+// register n is CASE_REG_ADDR[16*n +: 16] and CASE_REG_DATA[32*n +: 32]
+localparam logic [287:0] CASE_REG_ADDR = {16'h0025, 16'h0024, 16'h0023, 16'h0022, 16'h0021, 16'h0020, 16'h001b, 16'h001a, 16'h0019, 16'h0018, 16'h0017, 16'h0016, 16'h0015, 16'h0014, 16'h0013, 16'h0012, 16'h0011, 16'h0010};
+localparam logic [575:0] CASE_REG_DATA = {32'h00002000, 32'h00001000, 32'h0000044c, 32'h000003e8, 32'h00000010, 32'h00000007, 32'h00000048, 32'h00000080, 32'h00000004, 32'h00000000, 32'h00000000, 32'h00000007, 32'h00000200, 32'h00000200, 32'h000003e8, 32'h000003e8, 32'h00000001, 32'h00000008};
