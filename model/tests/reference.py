@@ -35,8 +35,6 @@ def signed32(value):
 
 
 class Geometry:
-    """Zone geometry of one grid, written out from the specification."""
-
     def __init__(self, nx=1, ny=1, origin_x=0, origin_y=0, pitch_x=4096, pitch_y=4096,
                  seam_log2=6, margin_x=None, margin_y=None, fid_min=4, resid_limit=128):
         self.nx, self.ny = nx, ny

@@ -2,12 +2,16 @@
 """Model unit test runner"""
 
 import argparse
+import faulthandler
 import os
 import sys
 import time
 import unittest
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+TEST_TIMEOUT = float(os.environ.get("MODEL_TEST_TIMEOUT", "300"))
 
 
 class ProgressResult(unittest.TestResult):
@@ -17,11 +21,17 @@ class ProgressResult(unittest.TestResult):
         self.passed = 0
         self.started = 0.0
 
+    # A stalled test ends the run with a traceback and no closing count, so it cannot pass.
     def startTest(self, test):
         super().startTest(test)
         self.started = time.time()
         self.stream.write(f"  {test.id()} ... ")
         self.stream.flush()
+        faulthandler.dump_traceback_later(TEST_TIMEOUT, exit=True)
+
+    def stopTest(self, test):
+        faulthandler.cancel_dump_traceback_later()
+        super().stopTest(test)
 
     def addSuccess(self, test):
         super().addSuccess(test)

@@ -123,18 +123,22 @@ class Errors(unittest.TestCase):
 
 class SeamSteps(unittest.TestCase):
     def test_step_across_seams(self):
-        # odd zone columns sit 300/256 px to the right and the second row 200/256 px up, so
-        # the largest step is ceil(300 / 128) = 3 with B = 64 and 300 / 2 = 150 with B = 1
+        # every column seam steps 300/256 px right and the row seam 200/256 px up, so d moves
+        # by at most ceil(300 / 128) = 3 units a pixel with B = 64 and by 150 with B = 1
         grids = [fit.Grid(nx=5, ny=2, origin_x=1000, origin_y=1000, pitch_x=1024, pitch_y=1024,
                           seam_log2=log) for log in (6, 0)]
-        coef = {(i, j): ((300 * (i % 2)) << 16, 0, 0, (-200 * j) << 16, 0, 0) for i in range(5) for j in range(2)}
-        checks = make_panel(linear_warp((0.4, -0.2)), [2000], [2000])
+        coef = {(i, j): ((300 * i) << 16, 0, 0, (-200 * j) << 16, 0, 0) for i in range(5) for j in range(2)}
+
+        # a scale of 200 ppm in x changes D by 1 / (1 + s) - 1 a pixel, against the step
+        scale = 200e-6
+        checks = make_panel(linear_warp((0.4, -0.2), scale=(scale, 0.0)), [2000], [2000])
+        slope = abs(1 / (1 + scale) - 1)
         layout = accept.Layout(grids[0], 5120)
         steps, pairs = accept.band_steps(layout, grids, table_of(grids[0], coef), checks, 32)
         self.assertEqual(len(steps), 2)
         self.assertGreater(pairs, 0)
-        self.assertAlmostEqual(float(steps[0]), 3 / 256, delta=1e-9)
-        self.assertAlmostEqual(float(steps[1]), 150 / 256, delta=1e-9)
+        self.assertAlmostEqual(float(steps[0]), 3 / 256 + slope, delta=1e-8)
+        self.assertAlmostEqual(float(steps[1]), 150 / 256 + slope, delta=1e-8)
 
     def test_row_seam_dominates(self):
         # with 100/256 px between columns and 1,000/256 px between rows the row seam sets the step

@@ -35,6 +35,15 @@ def labelled_coef(grid):
     return coef
 
 
+def mismatch(got, expected):
+    """Describe the first differing columns, because a full list diff is slow."""
+    got, expected = np.asarray(got), np.asarray(expected)
+    wrong = np.flatnonzero(got != expected)
+    if wrong.size == 0:
+        return None
+    return f"{wrong.size} columns differ, first at {wrong[:8].tolist()}"
+
+
 def random_coef(rng, grid, spread=60):
     coef = {}
     for j in range(grid.ny):
@@ -220,10 +229,10 @@ class Vectorized(unittest.TestCase):
         for y in range(4):
             for lane in range(16):
                 desc = reference.descriptor(shape, coef, stripe.y0 + y, stripe.x0 + 256 * lane)
-                expected = [reference.pixel(shape, desc, n) for n in range(256)]
+                expected = np.array([reference.pixel(shape, desc, n) for n in range(256)])
                 columns = slice(256 * lane, 256 * lane + 256)
-                self.assertEqual([(int(a), int(b)) for a, b in zip(dx[y, columns], dy[y, columns])], expected,
-                                 f"line {y}, lane {lane}")
+                self.assertIsNone(mismatch(dx[y, columns], expected[:, 0]), f"x, line {y}, lane {lane}")
+                self.assertIsNone(mismatch(dy[y, columns], expected[:, 1]), f"y, line {y}, lane {lane}")
 
 
 class Exposure(unittest.TestCase):
@@ -297,7 +306,7 @@ class Exposure(unittest.TestCase):
         for y in (0, 1, 60, 111, 112, 139):
             expected = reference.exposed_line(geometry(grid), coef, stripe.x0, stripe.y0, lines, y,
                                               source_a, source_b)
-            self.assertEqual(got[y].tolist(), expected, f"line {y}")
+            self.assertIsNone(mismatch(got[y], expected), f"line {y}")
 
 
 class Arming(unittest.TestCase):

@@ -378,8 +378,7 @@ class Window(unittest.TestCase):
         # u = +-64, v = +-512 and dx = 128 u give c1 = 2^23 exactly
         grid = fit.Grid(pitch_x=1024, pitch_y=1024, resid_limit=0)
         rows = [(x, y, 128 * (x - 512), 0) for x, y, _, _ in square(512, 512, 64, 512)]
-        _, _, _, reference_coef = reference.fit(geometry(grid), rows)
-        code, detail, record = reference.fit_zone(geometry(grid), rows, 0, 0)
+        record = reference.fit_zone(geometry(grid), rows, 0, 0)[2]
         self.assertEqual(record["coef"][1], 1 << 23)
         self.assertEqual(fit.fit(grid, fiducials(rows)).code, 3)
 
@@ -399,8 +398,7 @@ class Window(unittest.TestCase):
 
 
 def residual_of(grid, rows, index):
-    code, detail, record = reference.fit_zone(geometry(grid), rows, 0, 0)
-    coef = record["coef"]
+    coef = reference.fit_zone(geometry(grid), rows, 0, 0)[2]["coef"]
     xm, ym, dx, dy = rows[index]
     cx, cy = grid.cx(0), grid.cy(0)
     return ((dx << 16) - reference.zone_map(coef[0:3], xm, ym, cx, cy),

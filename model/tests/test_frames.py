@@ -292,7 +292,7 @@ class WireFile(unittest.TestCase):
     def test_preamble_and_digits(self):
         scratch = os.environ.get("MODEL_TEST_SCRATCH")
         self.assertTrue(scratch, "no scratch folder, run through run.py")
-        frame = self.frame = frames.register_write(0x0020, [7], 1, 0, DESTINATION, SOURCE)
+        frame = frames.register_write(0x0020, [7], 1, 0, DESTINATION, SOURCE)
         with tempfile.TemporaryDirectory(dir=scratch) as folder:
             path = os.path.join(folder, "wire.hex")
             frames.write_wire_file(path, [frame, frame])
