@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Full-size place and route"""
+import argparse
+import os
+import subprocess
+import sys
+import time
+
+UNITS = [
+    "lane=u_lane|warp_lane",
+    "blend=u_blend",
+    "fit=u_fit|u_coef",
+    "sdram_a=u_sdram_a",
+    "sdram_b=u_sdram_b",
+    "eth=u_eth|u_reg|u_link",
+    "control=u_ctl|u_sup",
+    "sequencer=u_seq|u_mod",
+    "clocks=u_clocks",
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--lpf", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seeds", nargs="+", type=int, required=True)
+    parser.add_argument("--committed", type=int, required=True)
+    parser.add_argument("--placer", default="static")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    # start one nextpnr per seed
+    runs = {}
+    for seed in args.seeds:
+        folder = os.path.join(args.out, f"seed{seed}")
+        os.makedirs(folder, exist_ok=True)
+        command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
+                   "--json", args.json, "--lpf", args.lpf, "--seed", str(seed),
+                   "--placer", args.placer, "--report", os.path.join(folder, "report.json"),
+                   "--write", os.path.join(folder, "routed.json"),
+                   "--textcfg", os.path.join(folder, "ldi.config"),
+                   "-l", os.path.join(folder, "nextpnr.log")]
+        print("pnr_run: " + " ".join(command), flush=True)
+        runs[seed] = (subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT), time.time())
+
+    # collect each seed's figures
+    verdicts = {}
+    for seed, (process, start) in runs.items():
+        code = process.wait()
+        minutes = (time.time() - start) / 60
+        folder = os.path.join(args.out, f"seed{seed}")
+        print(f"pnr_run: seed {seed} exited {code} after {minutes:.1f} min", flush=True)
+        if code != 0:
+            verdicts[seed] = f"nextpnr exit {code}"
+            continue
+        report = subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "pnr_report.py"),
+                                 "--log", os.path.join(folder, "nextpnr.log"),
+                                 "--report", os.path.join(folder, "report.json"),
+                                 "--routed", os.path.join(folder, "routed.json"),
+                                 "--markdown", os.path.join(folder, "summary.md")]
+                                + [f"--unit={unit}" for unit in UNITS],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        print(report.stdout, flush=True)
+        verdicts[seed] = "PASS" if report.returncode == 0 else "FAIL"
+
+    # draw the committed seed
+    committed = os.path.join(args.out, f"seed{args.committed}")
+    if os.path.exists(os.path.join(committed, "routed.json")):
+        subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "placement_png.py"),
+                        os.path.join(committed, "routed.json"), os.path.join(args.out, "placement.png"),
+                        "--scale", "3"] + [f"--group={unit}" for unit in UNITS], check=False)
+
+    for seed in args.seeds:
+        print(f"pnr_run: seed {seed}: {verdicts[seed]}")
+    passed = [seed for seed in args.seeds if verdicts[seed] == "PASS"]
+    if args.committed not in passed or len(passed) < 2:
+        print("pnr_run: FAIL: the committed seed and at least one other must meet every clock")
+        sys.exit(1)
+    print("pnr_run: PASS")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Test suite runner"""
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+import time
+
+SUMMARY = re.compile(r"^(?:\w+:\s*)?(\d+) passed, (\d+) failed")
+
+
+def runner_of(folder):
+    for name in ("run.sh", "run.py"):
+        path = os.path.join(folder, name)
+        if os.path.exists(path):
+            return ["bash", path] if name.endswith(".sh") else [sys.executable, path]
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--only", nargs="*", help="suite folders to run")
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+
+    suites = sorted(glob.glob("tests/unit/*/")) + sorted(glob.glob("tests/top/"))
+    if args.only:
+        suites = [suite for suite in suites if os.path.basename(suite.rstrip("/")) in args.only]
+    total_passed = total_failed = 0
+    broken = []
+    for suite in suites:
+        name = os.path.basename(suite.rstrip("/"))
+        command = runner_of(suite)
+        if command is None:
+            print(f"run_tests: {name}: no runner")
+            broken.append(name)
+            continue
+
+        # run one suite in its own build folder
+        environment = dict(os.environ, BUILD=os.path.abspath(os.path.join(args.build, name)))
+        os.makedirs(environment["BUILD"], exist_ok=True)
+        start = time.time()
+        print(f"run_tests: {name}: running", flush=True)
+        try:
+            result = subprocess.run(command, env=environment, stdout=subprocess.PIPE,
+                                    stderr=subprocess.STDOUT, text=True, timeout=args.timeout)
+            output, code = result.stdout, result.returncode
+        except subprocess.TimeoutExpired as expired:
+            output, code = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) else (expired.stdout or ""), -1
+            print(f"run_tests: {name}: timed out after {args.timeout} s")
+        with open(os.path.join(environment["BUILD"], "output.log"), "w") as handle:
+            handle.write(output)
+
+        # read its closing count
+        counts = None
+        for line in output.splitlines():
+            match = SUMMARY.match(line.strip())
+            if match:
+                counts = (int(match.group(1)), int(match.group(2)))
+        seconds = time.time() - start
+        if counts is None or code < 0:
+            print(f"run_tests: {name}: no result line (exit {code}), counted as failed")
+            print("\n".join(output.splitlines()[-15:]))
+            broken.append(name)
+            continue
+        passed, failed = counts
+        if code != 0 and failed == 0:
+            failed = 1
+        total_passed += passed
+        total_failed += failed
+        print(f"run_tests: {name}: {passed} passed, {failed} failed in {seconds:.0f} s", flush=True)
+        if failed:
+            print("\n".join(output.splitlines()[-25:]))
+
+    total_failed += len(broken)
+    print(f"{total_passed} passed, {total_failed} failed")
+    sys.exit(1 if total_failed else 0)
+
+
+if __name__ == "__main__":
+    main()
