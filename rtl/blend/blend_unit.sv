@@ -1,0 +1,600 @@
+// Seam blender
+
+`default_nettype none
+
+module blend_unit #(
+  parameter int GRID_MAX = 20,
+  localparam int ZONE_BITS = $clog2(GRID_MAX * GRID_MAX),
+  localparam int STORE_BITS = ZONE_BITS + 1
+) (
+  input  wire logic                  clk,
+  input  wire logic                  rst,
+
+  input  wire logic [4:0]            nx,
+  input  wire logic [4:0]            ny,
+  input  wire logic [19:0]           origin_x,
+  input  wire logic [19:0]           origin_y,
+  input  wire logic [14:0]           pitch_x,
+  input  wire logic [14:0]           pitch_y,
+  input  wire logic [2:0]            seam_log2,
+  input  wire logic [19:0]           stripe_x0,
+  input  wire logic [19:0]           stripe_y0,
+
+  input  wire logic                  stripe_setup,
+  output logic                       setup_done,
+  input  wire logic                  blend_start,
+  input  wire logic [17:0]           line,
+  output logic                       blend_busy,
+  output logic                       blend_done,
+
+  output logic [STORE_BITS-1:0]      store_addr,
+  input  wire logic [79:0]           store_rdata,
+
+  output logic                       desc_valid,
+  output logic [3:0]                 desc_lane,
+  output logic [31:0]                v_lx,
+  output logic [31:0]                v_rx,
+  output logic [23:0]                g_lx,
+  output logic [23:0]                g_rx,
+  output logic [31:0]                v_ly,
+  output logic [31:0]                v_ry,
+  output logic [23:0]                g_ly,
+  output logic [23:0]                g_ry,
+  output logic [9:0]                 n0
+);
+
+  localparam int CW = 23;
+  localparam int EW = 40;
+
+  logic signed [CW-1:0] seam, half_x, half_y;
+  assign seam   = CW'(9'd1 << seam_log2);
+  assign half_x = CW'(pitch_x[14:1]);
+  assign half_y = CW'(pitch_y[14:1]);
+
+  // lane columns, found once per stripe by stepping through the zones
+
+  logic [3:0]           lane_left [16];
+  logic [3:0]           lane_right [16];
+  logic [9:0]           lane_n0 [16];
+  logic signed [15:0]   lane_dx_left [16];
+  logic signed [15:0]   lane_dx_right [16];
+
+  // Each step takes two cycles: the first compares registered edges and forms
+  // every candidate, the second moves on a zone or settles the lane.
+  logic                 setup_run, setup_phase;
+  logic [4:0]           setup_lane;
+  logic [4:0]           column, column_base;
+  logic [3:0]           column_last;
+  logic signed [CW-1:0] lane_x, lane_end;
+  logic signed [CW-1:0] column_hi, left_band, right_band, left_seam, right_seam;
+  logic signed [CW-1:0] centre_prev, centre, centre_next;
+
+  logic                 step_on, on_left, on_right;
+  logic signed [CW-1:0] n0_left, n0_right, dx_prev, dx_here, dx_next;
+
+  logic [4:0] left_column, right_column, base_now;
+  assign left_column  = on_left ? column - 5'd1 : column;
+  assign right_column = on_right ? column + 5'd1 : column;
+  assign base_now     = setup_lane == 0 ? left_column : column_base;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      setup_run  <= 1'b0;
+      setup_done <= 1'b0;
+    end else if (stripe_setup) begin
+      setup_run   <= 1'b1;
+      setup_done  <= 1'b0;
+      setup_phase <= 1'b0;
+      setup_lane  <= '0;
+      column      <= '0;
+      column_hi   <= CW'(origin_x) + CW'(pitch_x);
+      left_band   <= CW'(origin_x) + seam;
+      left_seam   <= CW'(origin_x) - seam;
+      right_band  <= CW'(origin_x) + CW'(pitch_x) - seam;
+      right_seam  <= CW'(origin_x) + CW'(pitch_x) - seam;
+      centre_prev <= CW'(origin_x) - half_x;
+      centre      <= CW'(origin_x) + half_x;
+      centre_next <= CW'(origin_x) + CW'(pitch_x) + half_x;
+      lane_x      <= CW'(stripe_x0);
+      lane_end    <= CW'(stripe_x0) + CW'(255);
+    end else if (setup_run && !setup_phase) begin
+      step_on     <= column + 5'd1 < nx && lane_x >= column_hi;
+      on_left     <= column != 0 && lane_x < left_band;
+      on_right    <= column + 5'd1 < nx && lane_end >= right_band && !(column != 0 && lane_x < left_band);
+      n0_left     <= left_seam - lane_x;
+      n0_right    <= right_seam - lane_x;
+      dx_prev     <= lane_x - centre_prev;
+      dx_here     <= lane_x - centre;
+      dx_next     <= lane_x - centre_next;
+      setup_phase <= 1'b1;
+    end else if (setup_run) begin
+      setup_phase <= 1'b0;
+      if (step_on) begin
+        column      <= column + 5'd1;
+        column_hi   <= column_hi + CW'(pitch_x);
+        left_band   <= left_band + CW'(pitch_x);
+        left_seam   <= left_seam + CW'(pitch_x);
+        right_band  <= right_band + CW'(pitch_x);
+        right_seam  <= right_seam + CW'(pitch_x);
+        centre_prev <= centre_prev + CW'(pitch_x);
+        centre      <= centre + CW'(pitch_x);
+        centre_next <= centre_next + CW'(pitch_x);
+      end else begin
+        // settle this lane
+        lane_left[setup_lane[3:0]]     <= 4'(left_column - base_now);
+        lane_right[setup_lane[3:0]]    <= 4'(right_column - base_now);
+        lane_n0[setup_lane[3:0]]       <= on_left ? 10'(n0_left) : on_right ? 10'(n0_right) : 10'd256;
+        lane_dx_left[setup_lane[3:0]]  <= on_left ? 16'(dx_prev) : 16'(dx_here);
+        lane_dx_right[setup_lane[3:0]] <= on_right ? 16'(dx_next) : 16'(dx_here);
+        if (setup_lane == 0)
+          column_base <= left_column;
+        lane_x     <= lane_x + CW'(256);
+        lane_end   <= lane_end + CW'(256);
+        setup_lane <= setup_lane + 5'd1;
+        if (setup_lane == 5'd15) begin
+          column_last <= 4'(right_column - base_now);
+          setup_run   <= 1'b0;
+          setup_done  <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // zone row of the line, stepped from the previous line
+
+  typedef enum logic [2:0] {
+    LINE_IDLE, LINE_ROW, LINE_PREP, LINE_COLUMNS, LINE_DRAIN, LINE_LANES, LINE_FINISH
+  } line_state_t;
+
+  line_state_t          line_state;
+  logic [1:0]           prep_phase;
+  logic                 row_phase, row_down, row_up;
+  logic signed [CW-1:0] line_y;
+  logic [4:0]           row;
+  logic [ZONE_BITS-1:0] row_zone;
+  logic signed [CW-1:0] row_lo, row_hi, row_band_lo, row_band_hi, row_seam_lo;
+  logic signed [CW-1:0] row_centre_up, row_centre, row_centre_down;
+
+  logic                 row_upper, row_lower;
+  logic signed [CW-1:0] weight_upper, weight_lower, dy_up, dy_here, dy_down;
+
+  logic [7:0]           weight;
+  logic signed [15:0]   dy_top, dy_bottom;
+  logic [ZONE_BITS-1:0] zone_top, zone_bottom;
+
+  // job pipeline: e0 = base0 + coef0*d0, e1 = base1 + coef1*d1,
+  // v = e0 + ((e1 - e0)*wy >>> (b+1)), all modulo 2^40
+
+  localparam logic [1:0] JOB_ROW = 2'd0, JOB_SLOPE = 2'd1, JOB_LANE = 2'd2;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [4:0]  entry;
+    logic [3:0]  lane;
+    logic        side;
+    logic [23:0] slope;
+  } tag_t;
+
+  localparam int DEPTH = 10;
+
+  logic                 job_valid;
+  tag_t                 job_tag;
+  logic [EW-1:0]        job_base0, job_base1;
+  logic signed [23:0]   job_coef0, job_coef1;
+  logic signed [15:0]   job_d0, job_d1;
+
+  logic                 stage_valid [DEPTH];
+  tag_t                 stage_tag [DEPTH];
+
+  // Each multiplier gets its own copy of the operands, placed next to it,
+  // because the multiplier has no input register in this flow.
+  (* keep *) logic signed [17:0] coef_low0, coef_low1;
+  (* keep *) logic signed [6:0]  coef_high0, coef_high1;
+  (* keep *) logic signed [15:0] d_low0, d_low1, d_high0, d_high1;
+  logic [EW-1:0]                 base0_0, base1_0;
+  always_ff @(posedge clk) begin
+    coef_low0  <= $signed({1'b0, job_coef0[16:0]});
+    coef_low1  <= $signed({1'b0, job_coef1[16:0]});
+    coef_high0 <= job_coef0[23:17];
+    coef_high1 <= job_coef1[23:17];
+    d_low0     <= job_d0;
+    d_high0    <= job_d0;
+    d_low1     <= job_d1;
+    d_high1    <= job_d1;
+    base0_0    <= job_base0;
+    base1_0    <= job_base1;
+  end
+
+  // coefficient times offset, split over two multipliers each
+  logic signed [33:0]   low0, low1;
+  logic signed [22:0]   high0, high1;
+  logic [EW-1:0]        base0_1, base1_1;
+  always_ff @(posedge clk) begin
+    low0    <= coef_low0 * d_low0;
+    high0   <= coef_high0 * d_high0;
+    low1    <= coef_low1 * d_low1;
+    high1   <= coef_high1 * d_high1;
+    base0_1 <= base0_0;
+    base1_1 <= base1_0;
+  end
+
+  logic [EW-1:0] product0, product1, base0_2, base1_2;
+  always_ff @(posedge clk) begin
+    product0 <= (EW'(high0) << 17) + EW'(low0);
+    product1 <= (EW'(high1) << 17) + EW'(low1);
+    base0_2  <= base0_1;
+    base1_2  <= base1_1;
+  end
+
+  logic [EW-1:0] e0_3, e1_3;
+  always_ff @(posedge clk) begin
+    e0_3 <= base0_2 + product0;
+    e1_3 <= base1_2 + product1;
+  end
+
+  logic [EW-1:0] diff_4, e0_4, e1_4;
+  always_ff @(posedge clk) begin
+    diff_4 <= e1_3 - e0_3;
+    e0_4   <= e0_3;
+    e1_4   <= e1_3;
+  end
+
+  // difference times weight in three pieces
+  logic [24:0]   weighted_low, weighted_mid;
+  logic [13:0]   weighted_top;
+  logic [EW-1:0] e0_5, e1_5;
+  always_ff @(posedge clk) begin
+    weighted_low <= diff_4[16:0] * weight;
+    weighted_mid <= diff_4[33:17] * weight;
+    weighted_top <= diff_4[39:34] * weight;
+    e0_5 <= e0_4;
+    e1_5 <= e1_4;
+  end
+
+  logic [EW-1:0] weighted_6, top_6, e0_6, e1_6;
+  always_ff @(posedge clk) begin
+    weighted_6 <= EW'(weighted_low) + (EW'(weighted_mid) << 17);
+    top_6      <= EW'(weighted_top) << 34;
+    e0_6       <= e0_5;
+    e1_6       <= e1_5;
+  end
+
+  logic [EW-1:0] weighted_7, e0_7, e1_7;
+  always_ff @(posedge clk) begin
+    weighted_7 <= weighted_6 + top_6;
+    e0_7       <= e0_6;
+    e1_7       <= e1_6;
+  end
+
+  logic [EW-1:0] shifted_8, e0_8, e1_8;
+  always_ff @(posedge clk) begin
+    shifted_8 <= weighted_7 >> ({1'b0, seam_log2} + 4'd1);
+    e0_8      <= e0_7;
+    e1_8      <= e1_7;
+  end
+
+  logic [EW-1:0] blended_9, e0_9, e1_9;
+  always_ff @(posedge clk) begin
+    blended_9 <= e0_8 + shifted_8;
+    e0_9      <= e0_8;
+    e1_9      <= e1_8;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < DEPTH; k++)
+        stage_valid[k] <= 1'b0;
+    end else begin
+      stage_valid[0] <= job_valid;
+      for (int k = 1; k < DEPTH; k++)
+        stage_valid[k] <= stage_valid[k-1];
+    end
+    stage_tag[0] <= job_tag;
+    for (int k = 1; k < DEPTH; k++)
+      stage_tag[k] <= stage_tag[k-1];
+  end
+
+  logic out_valid;
+  tag_t out_tag;
+  assign out_valid = stage_valid[DEPTH-1];
+  assign out_tag   = stage_tag[DEPTH-1];
+
+  // per-column results of the row blend, entry {column, axis}
+
+  logic [47:0] table_slopes [32];
+  logic [79:0] table_rows [32];
+  logic [23:0] table_blended [32];
+
+  logic        slopes_we;
+  logic [4:0]  slopes_entry;
+  logic [47:0] slopes_data;
+
+  always_ff @(posedge clk) begin
+    if (slopes_we)
+      table_slopes[slopes_entry] <= slopes_data;
+    if (out_valid && out_tag.kind == JOB_ROW)
+      table_rows[out_tag.entry] <= {e1_9, e0_9};
+    if (out_valid && out_tag.kind == JOB_SLOPE)
+      table_blended[out_tag.entry] <= blended_9[23:0];
+  end
+
+  // line sequence
+
+  logic [5:0]  count;
+  logic [3:0]  drain;
+  logic [79:0] word_top;
+  logic        read_valid1, read_valid2;
+  logic [5:0]  read_index1, read_index2;
+  logic        slope_pending;
+  logic [47:0] slope_pair;
+  logic [4:0]  slope_entry;
+
+  // read order per column: axis x top row, x bottom row, y top, y bottom
+  logic [3:0]           read_column;
+  logic                 read_axis, read_bottom;
+  assign read_column = count[5:2];
+  assign read_axis   = count[1];
+  assign read_bottom = count[0];
+
+  logic [ZONE_BITS-1:0] read_zone;
+  assign read_zone = (read_bottom ? zone_bottom : zone_top) + ZONE_BITS'(read_column);
+
+  // lane jobs in the order L x, L y, R x, R y
+  logic [3:0] job_lane;
+  logic       job_side, job_axis;
+  logic [4:0] lane_entry;
+
+  logic               pick_valid, pick_side;
+  logic [4:0]         pick_entry;
+  logic [3:0]         pick_lane;
+  logic signed [15:0] pick_d;
+  assign job_lane   = count[5:2];
+  assign job_side   = count[1];
+  assign job_axis   = count[0];
+  assign lane_entry = {job_side ? lane_right[job_lane] : lane_left[job_lane], job_axis};
+
+  always_ff @(posedge clk) begin
+    blend_done  <= 1'b0;
+    job_valid   <= 1'b0;
+    slopes_we   <= 1'b0;
+    read_valid1 <= 1'b0;
+    pick_valid  <= 1'b0;
+    read_valid2 <= read_valid1;
+    read_index2 <= read_index1;
+
+    if (rst) begin
+      line_state <= LINE_IDLE;
+      blend_busy <= 1'b0;
+      row        <= '0;
+      row_lo     <= '0;
+      row_zone   <= '0;
+    end else begin
+      if (stripe_setup) begin
+        row             <= '0;
+        row_zone        <= '0;
+        row_lo          <= CW'(origin_y);
+        row_hi          <= CW'(origin_y) + CW'(pitch_y);
+        row_band_lo     <= CW'(origin_y) + seam;
+        row_band_hi     <= CW'(origin_y) + CW'(pitch_y) - seam;
+        row_seam_lo     <= CW'(origin_y) - seam;
+        row_centre_up   <= CW'(origin_y) - half_y;
+        row_centre      <= CW'(origin_y) + half_y;
+        row_centre_down <= CW'(origin_y) + CW'(pitch_y) + half_y;
+      end
+
+      case (line_state)
+        LINE_IDLE:
+          if (blend_start && setup_done && !stripe_setup) begin
+            blend_busy <= 1'b1;
+            line_y     <= CW'(stripe_y0) + CW'(line);
+            row_phase  <= 1'b0;
+            line_state <= LINE_ROW;
+          end
+
+        // step one zone row a cycle until the line lies in it
+        // compare in one cycle and step in the next
+        LINE_ROW:
+          if (!row_phase) begin
+            row_phase <= 1'b1;
+            row_down  <= row + 5'd1 < ny && line_y >= row_hi;
+            row_up    <= row != 0 && line_y < row_lo;
+          end else if (row_down) begin
+            row_phase       <= 1'b0;
+            row             <= row + 5'd1;
+            row_zone        <= row_zone + ZONE_BITS'(GRID_MAX);
+            row_lo          <= row_lo + CW'(pitch_y);
+            row_hi          <= row_hi + CW'(pitch_y);
+            row_band_lo     <= row_band_lo + CW'(pitch_y);
+            row_band_hi     <= row_band_hi + CW'(pitch_y);
+            row_seam_lo     <= row_seam_lo + CW'(pitch_y);
+            row_centre_up   <= row_centre_up + CW'(pitch_y);
+            row_centre      <= row_centre + CW'(pitch_y);
+            row_centre_down <= row_centre_down + CW'(pitch_y);
+          end else if (row_up) begin
+            row_phase       <= 1'b0;
+            row             <= row - 5'd1;
+            row_zone        <= row_zone - ZONE_BITS'(GRID_MAX);
+            row_lo          <= row_lo - CW'(pitch_y);
+            row_hi          <= row_hi - CW'(pitch_y);
+            row_band_lo     <= row_band_lo - CW'(pitch_y);
+            row_band_hi     <= row_band_hi - CW'(pitch_y);
+            row_seam_lo     <= row_seam_lo - CW'(pitch_y);
+            row_centre_up   <= row_centre_up - CW'(pitch_y);
+            row_centre      <= row_centre - CW'(pitch_y);
+            row_centre_down <= row_centre_down - CW'(pitch_y);
+          end else begin
+            prep_phase <= 2'd0;
+            line_state <= LINE_PREP;
+          end
+
+        // compare, then choose the rows, then add the column base
+        LINE_PREP: begin
+          prep_phase <= prep_phase + 2'd1;
+          if (prep_phase == 2'd0) begin
+            row_upper    <= row != 0 && line_y < row_band_lo;
+            row_lower    <= !(row != 0 && line_y < row_band_lo) && row + 5'd1 < ny &&
+                            line_y >= row_band_hi;
+            weight_upper <= line_y - row_seam_lo;
+            weight_lower <= line_y - row_band_hi;
+            dy_up        <= line_y - row_centre_up;
+            dy_here      <= line_y - row_centre;
+            dy_down      <= line_y - row_centre_down;
+          end else if (prep_phase == 2'd1) begin
+            if (row_upper) begin
+              zone_top    <= row_zone - ZONE_BITS'(GRID_MAX);
+              zone_bottom <= row_zone;
+              weight      <= 8'(weight_upper);
+              dy_top      <= 16'(dy_up);
+              dy_bottom   <= 16'(dy_here);
+            end else if (row_lower) begin
+              zone_top    <= row_zone;
+              zone_bottom <= row_zone + ZONE_BITS'(GRID_MAX);
+              weight      <= 8'(weight_lower);
+              dy_top      <= 16'(dy_here);
+              dy_bottom   <= 16'(dy_down);
+            end else begin
+              zone_top    <= row_zone;
+              zone_bottom <= row_zone;
+              weight      <= 8'd0;
+              dy_top      <= 16'(dy_here);
+              dy_bottom   <= 16'(dy_here);
+            end
+          end else begin
+            zone_top    <= zone_top + ZONE_BITS'(column_base);
+            zone_bottom <= zone_bottom + ZONE_BITS'(column_base);
+            count       <= '0;
+            line_state  <= LINE_COLUMNS;
+          end
+        end
+
+        // read four words a column, and start two jobs a column and axis
+        LINE_COLUMNS: begin
+          if (read_column <= column_last) begin
+            store_addr  <= {read_zone, read_axis};
+            read_valid1 <= 1'b1;
+            read_index1 <= count;
+            count       <= count + 6'd1;
+          end else if (!read_valid1 && !read_valid2 && !slope_pending) begin
+            drain      <= '0;
+            line_state <= LINE_DRAIN;
+          end
+        end
+
+        // let the last row results reach the tables
+        LINE_DRAIN: begin
+          drain <= drain + 4'd1;
+          if (drain == 4'(DEPTH + 1)) begin
+            count      <= '0;
+            line_state <= LINE_LANES;
+          end
+        end
+
+        LINE_LANES: begin
+          pick_valid <= 1'b1;
+          pick_entry <= lane_entry;
+          pick_lane  <= job_lane;
+          pick_side  <= job_side;
+          pick_d     <= job_side ? lane_dx_right[job_lane] : lane_dx_left[job_lane];
+          count      <= count + 6'd1;
+          if (count == 6'd63)
+            line_state <= LINE_FINISH;
+        end
+
+        LINE_FINISH:
+          if (desc_valid && desc_lane == 4'd15) begin
+            blend_busy <= 1'b0;
+            blend_done <= 1'b1;
+            line_state <= LINE_IDLE;
+          end
+
+        default:
+          line_state <= LINE_IDLE;
+      endcase
+
+      // lane jobs from the tables
+      if (pick_valid) begin
+        job_valid     <= 1'b1;
+        job_tag.kind  <= JOB_LANE;
+        job_tag.entry <= pick_entry;
+        job_tag.lane  <= pick_lane;
+        job_tag.side  <= pick_side;
+        job_tag.slope <= table_blended[pick_entry];
+        job_base0     <= table_rows[pick_entry][39:0];
+        job_base1     <= table_rows[pick_entry][79:40];
+        job_coef0     <= table_slopes[pick_entry][23:0];
+        job_coef1     <= table_slopes[pick_entry][47:24];
+        job_d0        <= pick_d;
+        job_d1        <= pick_d;
+      end
+
+      // row and slope jobs from the words read
+      if (read_valid2) begin
+        if (!read_index2[0]) begin
+          word_top <= store_rdata;
+        end else begin
+          job_valid     <= 1'b1;
+          job_tag.kind  <= JOB_ROW;
+          job_tag.entry <= {read_index2[5:2], read_index2[1]};
+          job_base0     <= EW'($signed(word_top[31:0]));
+          job_base1     <= EW'($signed(store_rdata[31:0]));
+          job_coef0     <= word_top[79:56];
+          job_coef1     <= store_rdata[79:56];
+          job_d0        <= dy_top;
+          job_d1        <= dy_bottom;
+          slopes_we     <= 1'b1;
+          slopes_entry  <= {read_index2[5:2], read_index2[1]};
+          slopes_data   <= {store_rdata[55:32], word_top[55:32]};
+          slope_pending <= 1'b1;
+          slope_pair    <= {store_rdata[55:32], word_top[55:32]};
+          slope_entry   <= {read_index2[5:2], read_index2[1]};
+        end
+      end
+      if (slope_pending) begin
+        job_valid     <= 1'b1;
+        job_tag.kind  <= JOB_SLOPE;
+        job_tag.entry <= slope_entry;
+        job_base0     <= EW'($signed(slope_pair[23:0]));
+        job_base1     <= EW'($signed(slope_pair[47:24]));
+        job_coef0     <= '0;
+        job_coef1     <= '0;
+        job_d0        <= '0;
+        job_d1        <= '0;
+        slope_pending <= 1'b0;
+      end
+    end
+  end
+
+  // descriptors, complete after the fourth job of a lane
+
+  always_ff @(posedge clk) begin
+    desc_valid <= 1'b0;
+    if (rst) begin
+      desc_lane <= '0;
+    end else if (out_valid && out_tag.kind == JOB_LANE) begin
+      case ({out_tag.side, out_tag.entry[0]})
+        2'b00: begin
+          v_lx <= blended_9[31:0];
+          g_lx <= out_tag.slope;
+        end
+        2'b01: begin
+          v_ly <= blended_9[31:0];
+          g_ly <= out_tag.slope;
+        end
+        2'b10: begin
+          v_rx <= blended_9[31:0];
+          g_rx <= out_tag.slope;
+        end
+        default: begin
+          v_ry       <= blended_9[31:0];
+          g_ry       <= out_tag.slope;
+          desc_valid <= 1'b1;
+          desc_lane  <= out_tag.lane;
+          n0         <= lane_n0[out_tag.lane];
+        end
+      endcase
+    end
+  end
+
+endmodule
+
+`default_nettype wire
