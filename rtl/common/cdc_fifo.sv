@@ -1,0 +1,175 @@
+// Asynchronous FIFO with Gray pointers
+
+`default_nettype none
+
+module cdc_fifo #(
+  parameter int WIDTH  = 32,
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit FRAMED = 1'b0
+) (
+  input  wire logic             wr_clk,
+  input  wire logic             wr_rst,
+  input  wire logic             wr_valid,
+  output logic                  wr_ready,
+  input  wire logic [WIDTH-1:0] wr_data,
+  input  wire logic             wr_commit,
+  input  wire logic             wr_discard,
+  output logic                  wr_cut,
+  output logic                  wr_in_reset,
+
+  input  wire logic             rd_clk,
+  input  wire logic             rd_rst,
+  output logic                  rd_valid,
+  input  wire logic             rd_ready,
+  output logic      [WIDTH-1:0] rd_data,
+  output logic                  rd_in_reset
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  typedef logic [DEPTH_LOG2:0] pointer_t;
+
+  function automatic pointer_t to_gray(pointer_t value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic pointer_t from_gray(pointer_t value);
+    pointer_t result;
+    result[DEPTH_LOG2] = value[DEPTH_LOG2];
+    for (int i = DEPTH_LOG2 - 1; i >= 0; i--)
+      result[i] = result[i + 1] ^ value[i];
+    return result;
+  endfunction
+
+  logic wr_unit_rst, rd_unit_rst;
+
+  cdc_unit_reset unit_reset (
+    .wr_clk      (wr_clk),
+    .wr_rst      (wr_rst),
+    .rd_clk      (rd_clk),
+    .rd_rst      (rd_rst),
+    .wr_unit_rst (wr_unit_rst),
+    .rd_unit_rst (rd_unit_rst)
+  );
+
+  assign wr_in_reset = wr_unit_rst;
+  assign rd_in_reset = rd_unit_rst;
+
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  // write side
+  pointer_t wr_pointer, wr_published, wr_gray;
+  pointer_t rd_gray, rd_gray_sync, rd_pointer_wr;
+  logic     frame_open, cut;
+  logic     write, full;
+  pointer_t wr_pointer_next, wr_pointer_new;
+  logic     wr_pointer_rewind;
+
+  cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) read_pointer_synchronizer (
+    .clk (wr_clk),
+    .rst (wr_unit_rst),
+    .d   (rd_gray),
+    .q   (rd_gray_sync)
+  );
+
+  assign wr_ready = ~wr_unit_rst & ~full & ~cut;
+  assign write    = wr_valid & wr_ready;
+
+  always_ff @(posedge wr_clk)
+    if (write) memory[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+
+  assign wr_pointer_next = wr_pointer + pointer_t'(write);
+  assign wr_pointer_new  = wr_pointer_rewind ? wr_published : wr_pointer_next;
+
+  // Full is registered from the pointer after this cycle's write and a read
+  // pointer one cycle older, so it can only err towards full.
+  always_ff @(posedge wr_clk or posedge wr_unit_rst)
+    if (wr_unit_rst) begin
+      wr_pointer    <= '0;
+      wr_gray       <= '0;
+      rd_pointer_wr <= '0;
+      full          <= 1'b0;
+    end else begin
+      wr_pointer    <= wr_pointer_new;
+      wr_gray       <= to_gray(wr_published);
+      rd_pointer_wr <= from_gray(rd_gray_sync);
+      full          <= wr_pointer_new[DEPTH_LOG2] != rd_pointer_wr[DEPTH_LOG2] &&
+                       wr_pointer_new[DEPTH_LOG2-1:0] == rd_pointer_wr[DEPTH_LOG2-1:0];
+    end
+
+  // publish whole frames only, or every word when not framed
+  if (FRAMED) begin : framed_publish
+    assign wr_pointer_rewind = wr_discard || (wr_commit && cut);
+
+    always_ff @(posedge wr_clk or posedge wr_unit_rst)
+      if (wr_unit_rst) wr_published <= '0;
+      else if (wr_commit && !cut) wr_published <= wr_pointer_next;
+  end else begin : plain_publish
+    assign wr_pointer_rewind = 1'b0;
+    assign wr_published      = wr_pointer;
+  end
+
+  // A frame open across a unit reset has lost its first words, so it is
+  // marked cut outside the unit reset and its commit is refused. The reset
+  // asserts asynchronously, so wr_cut shows it at once and the flag holds it
+  // from the next edge on.
+  if (FRAMED) begin : framed_cut
+    /* verilator lint_off SYNCASYNCNET */
+    always_ff @(posedge wr_clk or posedge wr_rst)
+      if (wr_rst) begin
+        frame_open <= 1'b0;
+        cut        <= 1'b0;
+      end else if (wr_commit || wr_discard) begin
+        frame_open <= 1'b0;
+        cut        <= 1'b0;
+      end else begin
+        if (write) frame_open <= 1'b1;
+        if ((wr_valid && !wr_ready) || (wr_unit_rst && frame_open)) cut <= 1'b1;
+      end
+    /* verilator lint_on SYNCASYNCNET */
+  end else begin : plain_cut
+    assign frame_open = 1'b0;
+    assign cut        = 1'b0;
+  end
+
+  assign wr_cut = cut | (wr_unit_rst & frame_open);
+
+  // read side
+  pointer_t rd_pointer, wr_gray_sync, wr_pointer_rd;
+  logic     empty, fetch;
+  logic [WIDTH-1:0] fetched;
+
+  cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) write_pointer_synchronizer (
+    .clk (rd_clk),
+    .rst (rd_unit_rst),
+    .d   (wr_gray),
+    .q   (wr_gray_sync)
+  );
+
+  always_ff @(posedge rd_clk or posedge rd_unit_rst)
+    if (rd_unit_rst) wr_pointer_rd <= '0;
+    else             wr_pointer_rd <= from_gray(wr_gray_sync);
+
+  assign empty = rd_pointer == wr_pointer_rd;
+  assign fetch = ~rd_unit_rst & ~empty & (~rd_valid | rd_ready);
+
+  always_ff @(posedge rd_clk)
+    if (fetch) fetched <= memory[rd_pointer[DEPTH_LOG2-1:0]];
+
+  assign rd_data = fetched;
+
+  always_ff @(posedge rd_clk or posedge rd_unit_rst)
+    if (rd_unit_rst) begin
+      rd_pointer <= '0;
+      rd_gray    <= '0;
+      rd_valid   <= 1'b0;
+    end else begin
+      if (fetch) rd_pointer <= rd_pointer + 1'b1;
+      if (fetch) rd_valid <= 1'b1;
+      else if (rd_ready) rd_valid <= 1'b0;
+      rd_gray <= to_gray(fetch ? rd_pointer + 1'b1 : rd_pointer);
+    end
+
+endmodule
+
+`default_nettype wire

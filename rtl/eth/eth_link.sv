@@ -1,0 +1,267 @@
+// Link MAC and crossings
+
+`default_nettype none
+
+module eth_link
+  import eth_pkg::*;
+(
+  // rx domain, reset released here on RXC
+  input  wire logic        rx_clk,
+  input  wire logic        rx_rst,
+  input  wire logic        rx_dv,
+  input  wire logic        rx_er,
+  input  wire logic [7:0]  rx_byte,
+
+  // tx domain
+  input  wire logic        tx_clk,
+  input  wire logic        tx_rst,
+  output logic             tx_en,
+  output logic [7:0]       tx_byte,
+
+  // core domain
+  input  wire logic        core_clk,
+  input  wire logic        core_rst,
+  output logic             fs_valid,
+  input  wire logic        fs_ready,
+  output logic [31:0]      fs_data,
+  output logic             fs_first,
+  output logic             fs_last,
+  input  wire logic        commit_valid,
+  input  wire logic [31:0] commit_seq,
+
+  // ctrl domain
+  input  wire logic        ctrl_clk,
+  input  wire logic        ctrl_rst,
+  input  wire logic        qualified,
+
+  input  wire logic        cfg_valid,
+  output logic             cfg_ready,
+  input  wire logic [CONFIG_WIDTH-1:0] cfg_data,
+  output logic             cfg_in_reset,
+
+  output logic             ev_valid,
+  input  wire logic        ev_ready,
+  output logic [EVENT_WIDTH-1:0] ev_data,
+
+  output logic             rf_valid,
+  input  wire logic        rf_ready,
+  output logic [32:0]      rf_data,
+
+  input  wire logic        tf_valid,
+  output logic             tf_ready,
+  input  wire logic [32:0] tf_data,
+  input  wire logic        tf_commit,
+  input  wire logic        tf_discard,
+  output logic             tf_cut,
+  output logic             tf_in_reset,
+
+  output logic             resume_valid,
+  output logic [31:0]      resume_seq
+);
+
+  // rx reset
+  logic rx_reset;
+
+  cdc_reset rx_reset_sync (
+    .clk  (rx_clk),
+    .arst (rx_rst),
+    .rst  (rx_reset)
+  );
+
+  // receive MAC
+  logic rx_qualified;
+
+  cdc_sync qualified_sync (
+    .clk (rx_clk),
+    .rst (rx_reset),
+    .d   (qualified),
+    .q   (rx_qualified)
+  );
+
+  logic                    rx_cfg_valid, rx_cfg_in_reset;
+  logic [CONFIG_WIDTH-1:0] rx_cfg_data;
+
+  cdc_handshake #(.WIDTH(CONFIG_WIDTH)) config_crossing (
+    .src_clk      (ctrl_clk),
+    .src_rst      (ctrl_rst),
+    .src_valid    (cfg_valid),
+    .src_ready    (cfg_ready),
+    .src_data     (cfg_data),
+    .src_in_reset (cfg_in_reset),
+    .dst_clk      (rx_clk),
+    .dst_rst      (rx_reset),
+    .dst_valid    (rx_cfg_valid),
+    .dst_data     (rx_cfg_data),
+    .dst_in_reset (rx_cfg_in_reset)
+  );
+
+  logic        sd_valid, sd_ready, sd_commit, sd_discard, sd_cut, sd_in_reset;
+  logic [33:0] sd_data;
+  logic        rx_rf_valid, rx_rf_ready, rf_commit, rf_discard, rf_cut;
+  logic [32:0] rx_rf_data;
+  logic        rx_ev_valid, rx_ev_ready, ev_in_reset;
+  logic [EVENT_WIDTH-1:0] rx_ev_data;
+  logic [31:0] rx_expect;
+
+  eth_rx receiver (
+    .clk          (rx_clk),
+    .rst          (rx_reset),
+    .rx_dv        (rx_dv),
+    .rx_er        (rx_er),
+    .rx_byte      (rx_byte),
+    .qualified    (rx_qualified),
+    .cfg_valid    (rx_cfg_valid),
+    .cfg_data     (rx_cfg_data),
+    .cfg_in_reset (rx_cfg_in_reset),
+    .sd_valid     (sd_valid),
+    .sd_ready     (sd_ready),
+    .sd_data      (sd_data),
+    .sd_commit    (sd_commit),
+    .sd_discard   (sd_discard),
+    .sd_cut       (sd_cut),
+    .sd_in_reset  (sd_in_reset),
+    .rf_valid     (rx_rf_valid),
+    .rf_ready     (rx_rf_ready),
+    .rf_data      (rx_rf_data),
+    .rf_commit    (rf_commit),
+    .rf_discard   (rf_discard),
+    .rf_cut       (rf_cut),
+    .ev_valid     (rx_ev_valid),
+    .ev_ready     (rx_ev_ready),
+    .ev_data      (rx_ev_data),
+    .ev_in_reset  (ev_in_reset),
+    .expect_seq   (rx_expect)
+  );
+
+  // stripe frames to core, 1,024 words for two whole frames and more
+  logic [33:0] fs_word;
+  logic        fs_in_reset;
+
+  cdc_fifo #(.WIDTH(34), .DEPTH_LOG2(10), .FRAMED(1'b1)) stripe_crossing (
+    .wr_clk      (rx_clk),
+    .wr_rst      (rx_reset),
+    .wr_valid    (sd_valid),
+    .wr_ready    (sd_ready),
+    .wr_data     (sd_data),
+    .wr_commit   (sd_commit),
+    .wr_discard  (sd_discard),
+    .wr_cut      (sd_cut),
+    .wr_in_reset (sd_in_reset),
+    .rd_clk      (core_clk),
+    .rd_rst      (core_rst),
+    .rd_valid    (fs_valid),
+    .rd_ready    (fs_ready),
+    .rd_data     (fs_word),
+    .rd_in_reset (fs_in_reset)
+  );
+
+  assign {fs_first, fs_last, fs_data} = fs_word;
+
+  // register frames to ctrl
+  logic rf_in_reset, rf_wr_in_reset;
+
+  cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .FRAMED(1'b1)) register_crossing (
+    .wr_clk      (rx_clk),
+    .wr_rst      (rx_reset),
+    .wr_valid    (rx_rf_valid),
+    .wr_ready    (rx_rf_ready),
+    .wr_data     (rx_rf_data),
+    .wr_commit   (rf_commit),
+    .wr_discard  (rf_discard),
+    .wr_cut      (rf_cut),
+    .wr_in_reset (rf_wr_in_reset),
+    .rd_clk      (ctrl_clk),
+    .rd_rst      (ctrl_rst),
+    .rd_valid    (rf_valid),
+    .rd_ready    (rf_ready),
+    .rd_data     (rf_data),
+    .rd_in_reset (rf_in_reset)
+  );
+
+  // events to ctrl
+  logic ev_cut, ev_rd_in_reset;
+
+  cdc_fifo #(.WIDTH(EVENT_WIDTH), .DEPTH_LOG2(4), .FRAMED(1'b0)) event_crossing (
+    .wr_clk      (rx_clk),
+    .wr_rst      (rx_reset),
+    .wr_valid    (rx_ev_valid),
+    .wr_ready    (rx_ev_ready),
+    .wr_data     (rx_ev_data),
+    .wr_commit   (1'b0),
+    .wr_discard  (1'b0),
+    .wr_cut      (ev_cut),
+    .wr_in_reset (ev_in_reset),
+    .rd_clk      (ctrl_clk),
+    .rd_rst      (ctrl_rst),
+    .rd_valid    (ev_valid),
+    .rd_ready    (ev_ready),
+    .rd_data     (ev_data),
+    .rd_in_reset (ev_rd_in_reset)
+  );
+
+  // transmit records from ctrl
+  logic        tx_rd_valid, tx_rd_ready, tx_rd_in_reset;
+  logic [32:0] tx_rd_data;
+
+  cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .FRAMED(1'b1)) transmit_crossing (
+    .wr_clk      (ctrl_clk),
+    .wr_rst      (ctrl_rst),
+    .wr_valid    (tf_valid),
+    .wr_ready    (tf_ready),
+    .wr_data     (tf_data),
+    .wr_commit   (tf_commit),
+    .wr_discard  (tf_discard),
+    .wr_cut      (tf_cut),
+    .wr_in_reset (tf_in_reset),
+    .rd_clk      (tx_clk),
+    .rd_rst      (tx_rst),
+    .rd_valid    (tx_rd_valid),
+    .rd_ready    (tx_rd_ready),
+    .rd_data     (tx_rd_data),
+    .rd_in_reset (tx_rd_in_reset)
+  );
+
+  eth_tx transmitter (
+    .clk      (tx_clk),
+    .rst      (tx_rst),
+    .rd_valid (tx_rd_valid),
+    .rd_ready (tx_rd_ready),
+    .rd_data  (tx_rd_data),
+    .tx_en    (tx_en),
+    .tx_byte  (tx_byte)
+  );
+
+  // Keep only the latest commit while the handshake is busy, because the
+  // resume point needs nothing older.
+  logic        commit_pending, commit_ready, commit_in_reset, resume_in_reset;
+  logic [31:0] commit_hold;
+
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      commit_pending <= 1'b0;
+      commit_hold    <= '0;
+    end else begin
+      if (commit_pending && commit_ready) commit_pending <= 1'b0;
+      if (commit_valid) begin
+        commit_pending <= 1'b1;
+        commit_hold    <= commit_seq;
+      end
+    end
+
+  cdc_handshake #(.WIDTH(32)) commit_crossing (
+    .src_clk      (core_clk),
+    .src_rst      (core_rst),
+    .src_valid    (commit_pending),
+    .src_ready    (commit_ready),
+    .src_data     (commit_hold),
+    .src_in_reset (commit_in_reset),
+    .dst_clk      (ctrl_clk),
+    .dst_rst      (ctrl_rst),
+    .dst_valid    (resume_valid),
+    .dst_data     (resume_seq),
+    .dst_in_reset (resume_in_reset)
+  );
+
+endmodule
+
+`default_nettype wire

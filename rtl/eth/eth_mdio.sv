@@ -1,0 +1,192 @@
+// PHY reset and MDIO status poller
+
+`default_nettype none
+
+module eth_mdio #(
+  parameter int         CTRL_HZ       = 60_000_000,
+  parameter logic [4:0] PHY_ADDRESS_A = 5'd1,
+  parameter logic [4:0] PHY_ADDRESS_B = 5'd2,
+  parameter int         MDC_HALF      = (CTRL_HZ + 4_999_999) / 5_000_000,
+  parameter int         RESET_CYCLES  = CTRL_HZ / 1000 * 11,
+  parameter int         SETTLE_CYCLES = CTRL_HZ / 1000 * 31,
+  parameter int         POLL_CYCLES   = CTRL_HZ / 1000
+) (
+  input  wire logic             clk,
+  input  wire logic             rst,
+
+  output logic                  mdc,
+  output logic                  mdio_out,
+  output logic                  mdio_oe,
+  input  wire logic             mdio_in,
+  output logic [1:0]            phy_reset_n,
+
+  output logic [1:0]            qualified,
+  output logic [1:0][15:0]      phy_status,
+  output logic                  poll_done
+);
+
+  // page select and PHY specific status register
+  localparam logic [4:0]  PAGE_REGISTER   = 5'h1F;
+  localparam logic [15:0] STATUS_PAGE     = 16'h0A43;
+  localparam logic [4:0]  STATUS_REGISTER = 5'h1A;
+
+  // PHY specific status: speed in bits 5:4 (2 for 1000 Mb/s), duplex in
+  // bit 3, real-time link in bit 2
+  function automatic logic gigabit_full(logic [15:0] value);
+    return value[2] && value[3] && value[5:4] == 2'b10;
+  endfunction
+
+  // MDIO input synchronizer
+  logic mdio_sync;
+
+  cdc_sync #(.RESET_VALUE(1'b1)) mdio_synchronizer (
+    .clk (clk),
+    .rst (rst),
+    .d   (mdio_in),
+    .q   (mdio_sync)
+  );
+
+  // management frame shifter
+  logic        start, reading, busy;
+  logic [4:0]  start_phy, start_register;
+  logic [15:0] start_data;
+  logic [63:0] frame;
+  logic [6:0]  bit_index;
+  logic [$clog2(MDC_HALF + 1)-1:0] phase_count;
+  logic [15:0] read_data;
+
+  logic half;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      busy        <= 1'b0;
+      half        <= 1'b0;
+      frame       <= '1;
+      bit_index   <= '0;
+      phase_count <= '0;
+      mdc         <= 1'b0;
+      mdio_out    <= 1'b1;
+      mdio_oe     <= 1'b0;
+      read_data   <= '0;
+    end else if (start && !busy) begin
+      busy        <= 1'b1;
+      half        <= 1'b0;
+      bit_index   <= '0;
+      phase_count <= ($bits(phase_count))'(MDC_HALF - 1);
+      mdc         <= 1'b0;
+      frame       <= {32'hFFFF_FFFF, 2'b01, reading ? 2'b10 : 2'b01, start_phy, start_register,
+                      2'b10, reading ? 16'hFFFF : start_data};
+      mdio_out    <= 1'b1;
+      mdio_oe     <= 1'b1;
+    end else if (busy) begin
+      if (phase_count != '0) begin
+        phase_count <= phase_count - 1'b1;
+      end else begin
+        phase_count <= ($bits(phase_count))'(MDC_HALF - 1);
+        if (!half) begin
+          // raise MDC and sample, or finish after the released last bit
+          if (bit_index == 7'd64) begin
+            busy <= 1'b0;
+          end else begin
+            mdc  <= 1'b1;
+            half <= 1'b1;
+            if (bit_index >= 7'd48) read_data <= {read_data[14:0], mdio_sync};
+          end
+        end else begin
+          // lower MDC and drive the next bit, turning round for a read
+          mdc       <= 1'b0;
+          half      <= 1'b0;
+          bit_index <= bit_index + 1'b1;
+          frame     <= {frame[62:0], 1'b1};
+          mdio_out  <= frame[62];
+          mdio_oe   <= bit_index < 7'd63 && !(reading && bit_index >= 7'd45);
+        end
+      end
+    end
+
+  // reset, settle and poll sequence
+  typedef enum logic [2:0] {HOLD, SETTLE, SELECT, READ, RESTORE, WAIT_DONE, IDLE} poll_state_t;
+
+  poll_state_t state, after;
+  logic [$clog2(SETTLE_CYCLES + RESET_CYCLES + 1)-1:0] timer;
+  logic [$clog2(POLL_CYCLES + 1)-1:0] poll_timer;
+  logic        phy;
+
+  assign start_phy = phy ? PHY_ADDRESS_B : PHY_ADDRESS_A;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state          <= HOLD;
+      after          <= IDLE;
+      timer          <= '0;
+      poll_timer     <= '0;
+      phy            <= 1'b0;
+      start          <= 1'b0;
+      reading        <= 1'b0;
+      start_register <= '0;
+      start_data     <= '0;
+      phy_reset_n    <= 2'b00;
+      qualified      <= 2'b00;
+      phy_status     <= '0;
+      poll_done      <= 1'b0;
+    end else begin
+      start     <= 1'b0;
+      poll_done <= 1'b0;
+      if (poll_timer != '0) poll_timer <= poll_timer - 1'b1;
+
+      case (state)
+        HOLD: begin
+          timer <= timer + 1'b1;
+          if (timer == ($bits(timer))'(RESET_CYCLES - 1)) begin
+            phy_reset_n <= 2'b11;
+            timer       <= '0;
+            state       <= SETTLE;
+          end
+        end
+        SETTLE: begin
+          timer <= timer + 1'b1;
+          if (timer == ($bits(timer))'(SETTLE_CYCLES - 1)) state <= SELECT;
+        end
+        SELECT: begin
+          if (!phy) poll_timer <= ($bits(poll_timer))'(POLL_CYCLES - 1);
+          start          <= 1'b1;
+          reading        <= 1'b0;
+          start_register <= PAGE_REGISTER;
+          start_data     <= STATUS_PAGE;
+          state          <= WAIT_DONE;
+          after          <= READ;
+        end
+        READ: begin
+          start          <= 1'b1;
+          reading        <= 1'b1;
+          start_register <= STATUS_REGISTER;
+          state          <= WAIT_DONE;
+          after          <= RESTORE;
+        end
+        RESTORE: begin
+          phy_status[phy] <= read_data;
+          qualified[phy]  <= gigabit_full(read_data);
+          start           <= 1'b1;
+          reading         <= 1'b0;
+          start_register  <= PAGE_REGISTER;
+          start_data      <= 16'h0000;
+          state           <= WAIT_DONE;
+          after           <= IDLE;
+        end
+        WAIT_DONE:
+          if (!start && !busy) state <= after;
+        default:
+          if (phy == 1'b0) begin
+            phy   <= 1'b1;
+            state <= SELECT;
+          end else if (poll_timer == '0) begin
+            phy       <= 1'b0;
+            poll_done <= 1'b1;
+            state     <= SELECT;
+          end
+      endcase
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,432 @@
+// Link receive MAC and frame filter
+
+`default_nettype none
+
+module eth_rx
+  import eth_pkg::*;
+(
+  input  wire logic        clk,
+  input  wire logic        rst,
+
+  input  wire logic        rx_dv,
+  input  wire logic        rx_er,
+  input  wire logic [7:0]  rx_byte,
+
+  input  wire logic        qualified,
+  input  wire logic        cfg_valid,
+  input  wire logic [CONFIG_WIDTH-1:0] cfg_data,
+  input  wire logic        cfg_in_reset,
+
+  output logic             sd_valid,
+  input  wire logic        sd_ready,
+  output logic [33:0]      sd_data,
+  output logic             sd_commit,
+  output logic             sd_discard,
+  input  wire logic        sd_cut,
+  input  wire logic        sd_in_reset,
+
+  output logic             rf_valid,
+  input  wire logic        rf_ready,
+  output logic [32:0]      rf_data,
+  output logic             rf_commit,
+  output logic             rf_discard,
+  input  wire logic        rf_cut,
+
+  output logic             ev_valid,
+  input  wire logic        ev_ready,
+  output logic [EVENT_WIDTH-1:0] ev_data,
+  input  wire logic        ev_in_reset,
+
+  output logic [31:0]      expect_seq
+);
+
+  // configuration from ctrl
+  logic        cfg_load, cfg_open;
+  logic [31:0] cfg_expect, cfg_stripe;
+  logic [47:0] cfg_mac;
+  logic        stripe_open;
+  logic [31:0] stripe_number;
+  logic [47:0] own_mac;
+
+  assign {cfg_load, cfg_expect, cfg_open, cfg_stripe, cfg_mac} = cfg_data;
+
+  // receive state
+  typedef enum logic [1:0] {IDLE, PREAMBLE, FRAME, NOSFD} state_t;
+
+  state_t      state;
+  logic [10:0] count;
+  logic [31:0] crc;
+  logic        error_seen;
+  logic        dst_own, dst_broadcast;
+  logic [47:0] src_mac;
+  logic [15:0] ethertype, magic;
+  logic [7:0]  version, frame_type, flags;
+  logic [31:0] stripe, sequence_number, address;
+  logic [15:0] offset, valid_bytes;
+  logic [23:0] shift;
+  logic [8:0]  data_words;
+  logic        finish, finish_nosfd, startup, burst_cut;
+
+  logic ethertype_ok, magic_ok, version_ok, dst_ok, type_known;
+  assign ethertype_ok = ethertype == ETHERTYPE;
+  assign magic_ok     = magic == MAGIC;
+  assign version_ok   = version == VERSION;
+  assign dst_ok       = dst_own | dst_broadcast;
+  assign type_known   = frame_type == TYPE_STRIPE || frame_type == TYPE_WRITE ||
+                        frame_type == TYPE_READ;
+
+  logic [7:0] own_byte;
+  always_comb begin
+    case (count[2:0])
+      3'd0:    own_byte = own_mac[47:40];
+      3'd1:    own_byte = own_mac[39:32];
+      3'd2:    own_byte = own_mac[31:24];
+      3'd3:    own_byte = own_mac[23:16];
+      3'd4:    own_byte = own_mac[15:8];
+      default: own_byte = own_mac[7:0];
+    endcase
+  end
+
+  // header verdict, latched once the header is in
+  logic        stripe_header_ok, header_qualified, header_open, header_match;
+  logic        write_stripe, write_register, reload_during_frame;
+  logic [31:0] sequence_difference;
+  logic [8:0]  register_words;
+  logic        need_reload;
+
+  logic in_frame_byte;
+  assign in_frame_byte = state == FRAME && rx_dv;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state         <= IDLE;
+      count         <= '0;
+      crc           <= '1;
+      error_seen    <= 1'b0;
+      finish        <= 1'b0;
+      finish_nosfd  <= 1'b0;
+      startup       <= 1'b1;
+      burst_cut     <= 1'b0;
+    end else begin
+      finish       <= 1'b0;
+      finish_nosfd <= 1'b0;
+      if (!rx_dv) startup <= 1'b0;
+      case (state)
+        IDLE:
+          if (rx_dv) begin
+            count      <= '0;
+            crc        <= '1;
+            error_seen <= rx_er;
+            burst_cut  <= startup;
+            // a frame already under way when the reset ends was cut by it
+            if (startup)               state <= NOSFD;
+            else if (rx_byte == 8'h55) state <= PREAMBLE;
+            else if (rx_byte == 8'hD5) state <= FRAME;
+            else                       state <= NOSFD;
+          end
+        PREAMBLE:
+          if (!rx_dv) begin
+            state        <= IDLE;
+            finish_nosfd <= 1'b1;
+          end else if (rx_byte == 8'hD5) state <= FRAME;
+          else if (rx_byte != 8'h55)     state <= NOSFD;
+        FRAME:
+          if (!rx_dv) begin
+            state  <= IDLE;
+            finish <= 1'b1;
+          end else begin
+            crc <= crc32_byte(crc, rx_byte);
+            if (count != '1) count <= count + 1'b1;
+            if (rx_er) error_seen <= 1'b1;
+          end
+        default:
+          if (!rx_dv) begin
+            state        <= IDLE;
+            finish_nosfd <= 1'b1;
+          end
+      endcase
+    end
+
+  // header fields
+  // Clear at the start of a burst, so that the decision after the frame
+  // still sees this frame's fields.
+  logic burst_start;
+  assign burst_start = state == IDLE && rx_dv;
+
+  always_ff @(posedge clk) begin
+    if (burst_start) begin
+      dst_own       <= 1'b1;
+      dst_broadcast <= 1'b1;
+      ethertype     <= '0;
+      magic         <= '0;
+      version       <= '0;
+      frame_type    <= '0;
+    end else if (in_frame_byte) begin
+      if (count < 11'd6) begin
+        if (rx_byte != own_byte) dst_own <= 1'b0;
+        if (rx_byte != 8'hFF)    dst_broadcast <= 1'b0;
+      end
+      if (count >= 11'd6 && count < 11'd12) src_mac <= {src_mac[39:0], rx_byte};
+      case (count)
+        11'd12, 11'd13:                 ethertype   <= {ethertype[7:0], rx_byte};
+        11'd14, 11'd15:                 magic       <= {magic[7:0], rx_byte};
+        11'd16:                         version     <= rx_byte;
+        11'd17:                         frame_type  <= rx_byte;
+        11'd18, 11'd19, 11'd20, 11'd21: stripe      <= {stripe[23:0], rx_byte};
+        11'd22, 11'd23, 11'd24, 11'd25: sequence_number    <= {sequence_number[23:0], rx_byte};
+        11'd26, 11'd27, 11'd28, 11'd29: address     <= {address[23:0], rx_byte};
+        11'd30, 11'd31:                 offset      <= {offset[7:0], rx_byte};
+        11'd32, 11'd33:                 valid_bytes <= {valid_bytes[7:0], rx_byte};
+        11'd34:                         flags       <= rx_byte;
+        default: ;
+      endcase
+      shift <= {shift[15:0], rx_byte};
+    end
+  end
+
+  // Latch the verdict inputs at byte 35 so that the sequence_number test sees one
+  // EXPECT value for the whole frame.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stripe_header_ok    <= 1'b0;
+      header_qualified    <= 1'b0;
+      header_open         <= 1'b0;
+      header_match        <= 1'b0;
+      sequence_difference <= '0;
+      data_words          <= '0;
+      register_words      <= '0;
+      write_stripe        <= 1'b0;
+      write_register      <= 1'b0;
+      reload_during_frame <= 1'b0;
+    end else if (burst_start) begin
+      stripe_header_ok    <= 1'b0;
+      header_qualified    <= 1'b0;
+      write_stripe        <= 1'b0;
+      write_register      <= 1'b0;
+      reload_during_frame <= 1'b0;
+    end else if (in_frame_byte) begin
+      if (cfg_valid && cfg_load) reload_during_frame <= 1'b1;
+      if (count == 11'd18)
+        write_register <= dst_ok && ethertype_ok && magic_ok && version_ok && qualified &&
+                          (frame_type == TYPE_WRITE || frame_type == TYPE_READ);
+      if (count == 11'd33)
+        register_words <= frame_type != TYPE_WRITE ? 9'd0 :
+                          offset > 16'(DATA_WORDS) ? 9'(DATA_WORDS) : offset[8:0];
+      if (count == 11'd35) begin
+        stripe_header_ok    <= offset[1:0] == 2'b00 && offset < 16'(LINE_BYTES) &&
+                               address[31:18] == '0 && valid_bytes != '0 &&
+                               valid_bytes <= 16'(DATA_BYTES);
+        header_qualified    <= qualified;
+        header_open         <= stripe_open;
+        header_match        <= stripe == stripe_number;
+        sequence_difference <= sequence_number - expect_seq;
+        data_words          <= 9'((valid_bytes + 16'd3) >> 2);
+      end
+      if (count == 11'd36)
+        write_stripe <= dst_ok && ethertype_ok && magic_ok && version_ok &&
+                        frame_type == TYPE_STRIPE && stripe_header_ok &&
+                        header_qualified && header_open && header_match && !need_reload &&
+                        sequence_difference == '0;
+    end
+
+  // crossing writes
+  logic data_byte_done;
+  assign data_byte_done = in_frame_byte && count >= 11'd49 && count[1:0] == 2'b01;
+
+  // words still to write, counted down so that no compare sits in the path
+  logic [8:0] stripe_left, register_left;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stripe_left   <= '0;
+      register_left <= '0;
+    end else if (in_frame_byte) begin
+      if (count == 11'd36) stripe_left <= data_words;
+      else if (data_byte_done && stripe_left != '0) stripe_left <= stripe_left - 1'b1;
+      if (count == 11'd34) register_left <= register_words;
+      else if (data_byte_done && register_left != '0) register_left <= register_left - 1'b1;
+    end
+
+  // Register the crossing writes, so that the count decode and the FIFO
+  // pointer logic fall in separate cycles. The verdict comes at least four
+  // bytes after the last write.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sd_valid <= 1'b0;
+      sd_data  <= '0;
+      rf_valid <= 1'b0;
+      rf_data  <= '0;
+    end else begin
+      sd_valid <= 1'b0;
+      rf_valid <= 1'b0;
+
+      if (in_frame_byte && write_stripe)
+        case (count)
+          11'd46: begin sd_valid <= 1'b1; sd_data <= {1'b1, 1'b0, sequence_number}; end
+          11'd47: begin sd_valid <= 1'b1; sd_data <= {2'b00, address[17:0], offset[8:2], 7'd0}; end
+          11'd48: begin sd_valid <= 1'b1; sd_data <= {2'b00, flags[1], 22'd0, data_words}; end
+          default:
+            if (data_byte_done && stripe_left != '0) begin
+              sd_valid <= 1'b1;
+              sd_data  <= {1'b0, stripe_left == 9'd1, shift, rx_byte};
+            end
+        endcase
+
+      if (in_frame_byte && write_register)
+        case (count)
+          11'd19: begin rf_valid <= 1'b1; rf_data <= {1'b0, frame_type, 8'd0, src_mac[47:32]}; end
+          11'd20: begin rf_valid <= 1'b1; rf_data <= {1'b0, src_mac[31:0]}; end
+          11'd26: begin rf_valid <= 1'b1; rf_data <= {1'b0, sequence_number}; end
+          11'd30: begin rf_valid <= 1'b1; rf_data <= {1'b0, address}; end
+          11'd34: begin rf_valid <= 1'b1; rf_data <= {register_words == '0, 16'd0, offset}; end
+          default:
+            if (data_byte_done && register_left != '0) begin
+              rf_valid <= 1'b1;
+              rf_data  <= {register_left == 9'd1, shift, rx_byte};
+            end
+        endcase
+    end
+
+  // Decide one cycle after the frame ends, from checks registered at its
+  // end, and apply the registered decision one cycle later still. The FIFO refuses a
+  // commit that a reset has cut in between, and the reset forces a reload.
+  logic frame_format_ok, crc_ok, format_ok, address_ok, nosfd_end, cut_burst;
+  logic qualified_at_end, sequence_equal, decide;
+
+  assign frame_format_ok = count == 11'(FRAME_BYTES) && ethertype_ok && magic_ok &&
+                           version_ok && type_known &&
+                           (frame_type != TYPE_STRIPE || stripe_header_ok);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      crc_ok           <= 1'b0;
+      format_ok        <= 1'b0;
+      address_ok       <= 1'b0;
+      nosfd_end        <= 1'b0;
+      cut_burst        <= 1'b0;
+      qualified_at_end <= 1'b0;
+      sequence_equal   <= 1'b0;
+      decide           <= 1'b0;
+    end else begin
+      decide <= finish | finish_nosfd;
+      if (finish | finish_nosfd) begin
+        crc_ok           <= crc == CRC_RESIDUE && !error_seen;
+        format_ok        <= frame_format_ok;
+        address_ok       <= dst_ok;
+        nosfd_end        <= finish_nosfd;
+        cut_burst        <= burst_cut;
+        qualified_at_end <= qualified;
+      end
+      if (in_frame_byte && count == 11'd36) sequence_equal <= sequence_difference == '0;
+    end
+
+  event_code_t decision, verdict;
+
+  always_comb begin
+    decision = EV_NONE;
+    if (decide) begin
+      if (nosfd_end)                           decision = cut_burst ? EV_CUT :
+                                                         qualified_at_end ? EV_FCS : EV_UNQUAL;
+      else if (!crc_ok)                        decision = EV_FCS;
+      else if (!address_ok)                    decision = EV_NONE;
+      else if (!format_ok)                     decision = EV_FCS;
+      else if (!header_qualified)              decision = EV_UNQUAL;
+      else if (frame_type != TYPE_STRIPE)      decision = rf_cut ? EV_CUT : EV_REGISTER;
+      else if (!header_open || !header_match)  decision = EV_NOSTRIPE;
+      else if (need_reload || reload_during_frame || (cfg_valid && cfg_load))
+                                               decision = EV_CUT;
+      else if (sequence_difference[31])        decision = EV_BEHIND;
+      else if (!sequence_equal)                decision = EV_AHEAD;
+      else if (sd_cut || !write_stripe)        decision = EV_CUT;
+      else                                     decision = EV_ACCEPTED;
+    end
+  end
+
+  logic applied;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      verdict <= EV_NONE;
+      applied <= 1'b0;
+    end else begin
+      verdict <= decision;
+      applied <= decide;
+    end
+
+  assign sd_commit  = applied && verdict == EV_ACCEPTED;
+  assign sd_discard = applied && verdict != EV_ACCEPTED;
+  assign rf_commit  = applied && verdict == EV_REGISTER;
+  assign rf_discard = applied && verdict != EV_REGISTER;
+
+  // expected sequence number, open stripe and reload
+  logic reload_requested, loaded_pending, verdict_pending;
+  logic crossing_reset;
+  logic [EVENT_WIDTH-1:0] verdict_event;
+
+  assign crossing_reset = sd_in_reset | ev_in_reset | cfg_in_reset;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      expect_seq       <= '0;
+      stripe_open      <= 1'b0;
+      stripe_number    <= '0;
+      own_mac          <= '0;
+      need_reload      <= 1'b1;
+      reload_requested <= 1'b0;
+    end else begin
+      if (verdict == EV_ACCEPTED) expect_seq <= sequence_number + 1'b1;
+
+      if (cfg_valid) begin
+        stripe_open   <= cfg_open;
+        stripe_number <= cfg_stripe;
+        own_mac       <= cfg_mac;
+        if (cfg_load) expect_seq <= cfg_expect;
+      end
+
+      if (crossing_reset) begin
+        need_reload      <= 1'b1;
+        reload_requested <= 1'b0;
+      end else begin
+        if (cfg_valid && cfg_load) need_reload <= 1'b0;
+        if (need_reload && !reload_requested && !verdict_pending && !loaded_pending &&
+            (!ev_valid || ev_ready))
+          reload_requested <= 1'b1;
+      end
+    end
+
+  // events to ctrl through an output register, the frame verdict first
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      verdict_pending <= 1'b0;
+      verdict_event   <= '0;
+      loaded_pending  <= 1'b0;
+      ev_valid        <= 1'b0;
+      ev_data         <= '0;
+    end else begin
+      if (verdict != EV_NONE) begin
+        verdict_pending <= 1'b1;
+        verdict_event   <= {verdict, flags[1], frame_type == TYPE_STRIPE && stripe == stripe_number,
+                            sequence_number, verdict == EV_ACCEPTED ? sequence_number + 1'b1 : expect_seq};
+      end
+      if (cfg_valid && cfg_load) loaded_pending <= 1'b1;
+
+      if (!ev_valid || ev_ready) begin
+        ev_valid <= 1'b0;
+        if (verdict_pending) begin
+          ev_valid        <= 1'b1;
+          ev_data         <= verdict_event;
+          verdict_pending <= verdict != EV_NONE;
+        end else if (loaded_pending) begin
+          ev_valid       <= 1'b1;
+          ev_data        <= {EV_LOADED, 2'b00, 32'd0, expect_seq};
+          loaded_pending <= cfg_valid && cfg_load;
+        end else if (need_reload && !reload_requested && !crossing_reset) begin
+          ev_valid <= 1'b1;
+          ev_data  <= {EV_RELOAD, 2'b00, 32'd0, expect_seq};
+        end
+      end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,227 @@
+// Link registers and counters
+
+`default_nettype none
+
+module link_regs
+  import eth_pkg::*;
+(
+  input  wire logic              clk,
+  input  wire logic              rst,
+
+  // register bus slave for 0x0030 to 0x004F
+  input  wire logic              reg_req,
+  input  wire logic              reg_we,
+  input  wire logic [15:0]       reg_addr,
+  input  wire logic [31:0]       reg_wdata,
+  output logic                   reg_ack,
+  output logic      [31:0]       reg_rdata,
+  output logic      [1:0]        reg_status,
+
+  // from the control unit
+  input  wire logic              open_stripe,
+  input  wire logic              close_stripe,
+  input  wire logic              resume_rewind,
+  input  wire logic              clear_counters,
+  input  wire logic              stripe_open,
+  input  wire logic [31:0]       stripe_number,
+  input  wire logic [1:0][31:0]  seq_start,
+  input  wire logic [47:0]       mac_address,
+
+  // from the register unit
+  input  wire logic [1:0]        qualified,
+  input  wire logic [1:0][15:0]  phy_status,
+
+  // per link, from and to eth_port
+  input  wire logic [1:0]        ev_valid,
+  output logic      [1:0]        ev_ready,
+  input  wire logic [1:0][EVENT_WIDTH-1:0] ev_data,
+  output logic      [1:0]        cfg_valid,
+  input  wire logic [1:0]        cfg_ready,
+  output logic      [1:0][CONFIG_WIDTH-1:0] cfg_data,
+  input  wire logic [1:0]        resume_valid,
+  input  wire logic [1:0][31:0]  resume_seq,
+
+  // to the control unit
+  output logic      [1:0][31:0]  resume,
+  output logic      [1:0][31:0]  expect_seq,
+  output logic      [1:0][31:0]  max_ahead,
+  output logic      [1:0]        ahead_seen,
+  output logic      [1:0]        last_accepted,
+  output logic      [1:0][31:0]  last_seq,
+  output logic      [1:0]        frame_accepted,
+  output logic      [1:0]        frame_lost
+);
+
+  localparam int COUNTERS = 9;
+
+  // counter slots, in register order from offset 0x2
+  localparam int C_ACCEPTED = 0;
+  localparam int C_FCS      = 1;
+  localparam int C_UNQUAL   = 2;
+  localparam int C_NOSTRIPE = 3;
+  localparam int C_AHEAD    = 4;
+  localparam int C_BEHIND   = 5;
+  localparam int C_CUT      = 6;
+  localparam int C_LOST     = 7;
+  localparam int C_REGISTER = 8;
+
+  logic [1:0][COUNTERS-1:0][31:0] counter;
+
+  assign ev_ready = 2'b11;
+
+  for (genvar link = 0; link < 2; link++) begin : per_link
+    event_code_t code;
+    logic        event_last, event_match;
+    logic [31:0] event_seq, event_expect;
+    logic        take;
+    logic [COUNTERS-1:0] bump;
+
+    assign {code, event_last, event_match, event_seq, event_expect} = ev_data[link];
+    assign take = ev_valid[link];
+
+    always_comb begin
+      bump = '0;
+      if (take)
+        case (code)
+          EV_ACCEPTED: bump[C_ACCEPTED] = 1'b1;
+          EV_FCS:      bump[C_FCS]      = 1'b1;
+          EV_UNQUAL:   bump[C_UNQUAL]   = 1'b1;
+          EV_NOSTRIPE: bump[C_NOSTRIPE] = 1'b1;
+          EV_AHEAD:    bump[C_AHEAD]    = 1'b1;
+          EV_BEHIND:   bump[C_BEHIND]   = 1'b1;
+          EV_CUT:      bump[C_CUT]      = 1'b1;
+          EV_REGISTER: bump[C_REGISTER] = 1'b1;
+          default: ;
+        endcase
+      if (take && event_match &&
+          (code == EV_UNQUAL || code == EV_NOSTRIPE || code == EV_AHEAD || code == EV_CUT))
+        bump[C_LOST] = 1'b1;
+    end
+
+    assign frame_accepted[link] = take && code == EV_ACCEPTED;
+    assign frame_lost[link]     = bump[C_LOST];
+
+    // saturating counters
+    for (genvar slot = 0; slot < COUNTERS; slot++) begin : count
+      always_ff @(posedge clk or posedge rst)
+        if (rst) counter[link][slot] <= '0;
+        else if (clear_counters || (slot == C_LOST && open_stripe)) counter[link][slot] <= '0;
+        else if (bump[slot] && counter[link][slot] != '1)
+          counter[link][slot] <= counter[link][slot] + 1'b1;
+    end
+
+    // resume point, expected number and configuration for rx
+    logic        load_pending;
+    logic [31:0] load_value;
+    logic        sent_open;
+    logic [31:0] sent_stripe;
+    logic [47:0] sent_mac;
+    logic [47:0] link_mac;
+
+    assign link_mac = mac_address + 48'(link);
+
+    assign cfg_valid[link] = load_pending || sent_open != stripe_open ||
+                             sent_stripe != stripe_number || sent_mac != link_mac;
+    assign cfg_data[link]  = {load_pending, load_value, stripe_open, stripe_number, link_mac};
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        resume[link]        <= '0;
+        expect_seq[link]    <= '0;
+        max_ahead[link]     <= '0;
+        ahead_seen[link]    <= 1'b0;
+        last_accepted[link] <= 1'b0;
+        last_seq[link]      <= '0;
+        load_pending        <= 1'b0;
+        load_value          <= '0;
+        sent_open           <= 1'b0;
+        sent_stripe         <= '0;
+        sent_mac            <= '0;
+      end else begin
+        if (cfg_valid[link] && cfg_ready[link]) begin
+          load_pending <= 1'b0;
+          sent_open    <= stripe_open;
+          sent_stripe  <= stripe_number;
+          sent_mac     <= link_mac;
+        end
+
+        if (resume_valid[link]) resume[link] <= resume_seq[link] + 1'b1;
+
+        if (take) begin
+          case (code)
+            EV_ACCEPTED: begin
+              expect_seq[link] <= event_expect;
+              if (event_last) begin
+                last_accepted[link] <= 1'b1;
+                last_seq[link]      <= event_seq;
+              end
+            end
+            EV_AHEAD:
+              if (!ahead_seen[link] || $signed(event_seq - max_ahead[link]) > 0) begin
+                ahead_seen[link] <= 1'b1;
+                max_ahead[link]  <= event_seq;
+              end
+            EV_LOADED: expect_seq[link] <= event_expect;
+            EV_RELOAD: begin
+              load_pending <= 1'b1;
+              load_value   <= resume_valid[link] ? resume_seq[link] + 1'b1 : resume[link];
+            end
+            default: ;
+          endcase
+        end
+
+        // A rewind or a new stripe overrides whatever was pending.
+        if (resume_rewind) begin
+          resume[link]  <= seq_start[link];
+          load_pending  <= 1'b1;
+          load_value    <= seq_start[link];
+        end
+
+        if (open_stripe || close_stripe) begin
+          resume[link]        <= seq_start[link];
+          expect_seq[link]    <= seq_start[link];
+          max_ahead[link]     <= '0;
+          ahead_seen[link]    <= 1'b0;
+          last_accepted[link] <= 1'b0;
+          load_pending        <= 1'b1;
+          load_value          <= seq_start[link];
+        end
+      end
+  end
+
+  // register reads
+  logic        link;
+  logic [3:0]  offset;
+  logic [31:0] read_value;
+  logic        in_range;
+
+  assign link     = reg_addr[6];
+  assign offset   = reg_addr[3:0];
+  assign in_range = (reg_addr[15:4] == 12'h003 || reg_addr[15:4] == 12'h004) && offset <= 4'hC;
+
+  always_comb begin
+    case (offset)
+      4'h0:    read_value = resume[link];
+      4'h1:    read_value = expect_seq[link];
+      4'hA:    read_value = {15'd0, qualified[link], phy_status[link]};
+      4'hB:    read_value = counter[link][C_REGISTER];
+      4'hC:    read_value = max_ahead[link];
+      default: read_value = counter[link][offset - 4'h2];
+    endcase
+  end
+
+  // Writes to these read-only registers are ignored and answered as done.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      reg_ack    <= 1'b0;
+      reg_rdata  <= '0;
+      reg_status <= '0;
+    end else begin
+      reg_ack    <= reg_req && !reg_ack;
+      reg_rdata  <= in_range && !reg_we ? read_value : 32'd0;
+      reg_status <= in_range ? 2'd0 : 2'd1;
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,78 @@
+#!/bin/sh
+# Planted faults, each must make a unit test fail
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out="$root/build/eth/faults"
+mkdir -p "$out"
+
+caught=0
+missed=0
+
+# plant NAME SUITE BENCHES FILE SED-EXPRESSION
+plant() {
+  name=$1 suite=$2 benches=$3 file=$4 expression=$5
+  case " ${ONLY:-$name} " in *" $name "*) ;; *) return ;; esac
+  copy="$out/$name"
+  rm -rf "$copy"
+  mkdir -p "$copy/rtl" "$copy/tests/unit" "$copy/sim" "$copy/build/eth"
+  cp -r "$root/rtl/eth" "$root/rtl/common" "$copy/rtl/"
+  cp -r "$root/tests/unit/eth" "$root/tests/unit/common" "$copy/tests/unit/"
+  [ -d "$root/sim/prim" ] && cp -r "$root/sim/prim" "$copy/sim/"
+  [ -d "$root/build/eth/prim" ] && cp -r "$root/build/eth/prim" "$copy/build/eth/"
+  if [ "$file" = none ]; then
+    rm -rf "$copy/sim/prim" "$copy/build/eth/prim"
+  else
+    sed -i "$expression" "$copy/$file"
+    if cmp -s "$root/$file" "$copy/$file"; then
+      echo "FAIL fault $name: the expression changed nothing in $file"
+      missed=$((missed + 1))
+      return
+    fi
+  fi
+  echo "planting $name"
+  if "$copy/tests/unit/$suite/run.sh" $benches > "$copy/run.log" 2>&1; then
+    echo "FAIL fault $name not caught"
+    missed=$((missed + 1))
+  else
+    echo "PASS fault $name caught by: $(grep '^FAIL' "$copy/run.log" | awk '{print $2}' | tr '\n' ' ')"
+    caught=$((caught + 1))
+  fi
+}
+
+# link port, register unit, link registers
+plant crc_residue eth tb_eth rtl/eth/eth_pkg.sv 's/32.hDEBB20E3/32'"'"'hDEBB20E2/'
+plant frame_length eth tb_eth rtl/eth/eth_pkg.sv 's/FRAME_BYTES = 1518/FRAME_BYTES = 1519/'
+plant broadcast_address eth tb_eth rtl/eth/eth_rx.sv "s/rx_byte != 8'hFF/rx_byte != 8'hFE/"
+plant ahead_behind eth tb_eth rtl/eth/eth_rx.sv "s/decision = EV_BEHIND;/decision = EV_AHEAD;/"
+plant unqualified_nibbles eth tb_eth rtl/eth/eth_rx.sv "s/qualified_at_end ? EV_FCS : EV_UNQUAL/qualified_at_end ? EV_UNQUAL : EV_FCS/"
+plant rx_reset_cut eth tb_eth rtl/eth/eth_rx.sv "s/burst_cut  <= startup;/burst_cut  <= 1'b0;/"
+plant no_reload eth tb_eth rtl/eth/eth_rx.sv "s/assign crossing_reset = sd_in_reset | ev_in_reset | cfg_in_reset;/assign crossing_reset = ev_in_reset | cfg_in_reset;/"
+plant commit_ignores_cut common rtl rtl/common/cdc_fifo.sv "s/else if (wr_commit \&\& !cut) wr_published/else if (wr_commit) wr_published/"
+plant qualify_half_duplex eth tb_eth rtl/eth/eth_mdio.sv "s/return value\[2\] \&\& value\[3\] \&\&/return value[2] \&\&/"
+plant page_not_restored eth tb_eth rtl/eth/eth_mdio.sv "s/start_data      <= 16'h0000;/start_data      <= 16'h0001;/"
+plant settle_short eth tb_mdio_timing rtl/eth/eth_mdio.sv "s/CTRL_HZ \/ 1000 \* 31/CTRL_HZ \/ 1000 * 29/"
+plant mdc_fast eth tb_mdio_timing rtl/eth/eth_mdio.sv "s/(CTRL_HZ + 4_999_999) \/ 5_000_000/(CTRL_HZ + 4_999_999) \/ 6_000_000/"
+plant range_check eth tb_eth rtl/eth/reg_unit.sv "s/(first >= 16'h0020 \&\& last <= 16'h0028)/(first >= 16'h0020 \&\& last <= 16'h002F)/"
+plant busy_status eth tb_eth rtl/eth/reg_unit.sv "s/reply_status <= reg_status;\$/reply_status <= 2'd0;/"
+plant no_holdoff eth tb_eth rtl/eth/reg_unit.sv "s/STATUS_HOLDOFF = 65_536/STATUS_HOLDOFF = 1/"
+plant fcs_byte_order eth tb_eth rtl/eth/eth_tx.sv "s/2'd0:    tx_byte <= ~crc\[7:0\];/2'd0:    tx_byte <= ~crc[15:8];/"
+plant short_gap eth tb_eth rtl/eth/eth_tx.sv "s/if (byte_count == 4'd10) state <= IDLE;/if (byte_count == 4'd8) state <= IDLE;/"
+plant transmit_crossing_not_reset eth tb_eth rtl/eth/eth_link.sv "s/    .rd_rst      (tx_rst),/    .rd_rst      (1'b0),/"
+plant clear_ignored eth tb_eth rtl/eth/link_regs.sv "s/else if (clear_counters || (slot == C_LOST \&\& open_stripe))/else if (slot == C_LOST \&\& open_stripe)/"
+plant rewind_no_load eth tb_eth rtl/eth/link_regs.sv "s/          load_value    <= seq_start\[link\];/          load_value    <= resume[link];/"
+plant link_register_map eth tb_eth rtl/eth/link_regs.sv "s/assign link     = reg_addr\[6\];/assign link     = reg_addr[4];/"
+plant peek_missing eth tb_eth rtl/eth/reg_unit.sv "s/reg_peek <= 1'b1;/reg_peek <= 1'b0;/"
+plant lint_width eth lint rtl/eth/eth_tx.sv "s/a_fcs_index <= byte_count\[1:0\];/a_fcs_index <= byte_count;/"
+plant no_primitive_models eth tb_eth none ''
+
+# crossing library
+plant write_before_read_side common rtl rtl/common/cdc_unit_reset.sv "s/.arst (wr_rst | rd_rst | rd_unit_rst),/.arst (wr_rst | rd_rst),/"
+plant one_sided_reset common rtl rtl/common/cdc_unit_reset.sv "s/.arst (wr_rst | rd_rst),/.arst (rd_rst),/"
+plant gray_decode common rtl rtl/common/cdc_fifo.sv "s/result\[i\] = result\[i + 1\] ^ value\[i\];/result[i] = value[i];/"
+plant handshake_ready_in_reset common rtl rtl/common/cdc_handshake.sv "s/assign src_ready = ~src_unit_rst \& (request == acknowledge_sync);/assign src_ready = request == acknowledge_sync;/"
+plant pulse_level common rtl rtl/common/cdc_pulse.sv "s/assign dst_pulse = toggle_sync ^ toggle_seen;/assign dst_pulse = toggle_sync;/"
+plant reset_sync_release common rtl rtl/common/cdc_reset.sv "s/else      chain <= {chain\[STAGES-2:0\], 1'b0};/else      chain <= '0;/"
+plant plain_cut_flop common netlist rtl/common/cdc_fifo.sv "s/    assign cut        = 1'b0;/    always_ff @(posedge wr_clk or posedge wr_rst) if (wr_rst) cut <= 1'b0;/"
+
+echo "$caught passed, $missed failed"
+[ "$missed" -eq 0 ]
