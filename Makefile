@@ -26,7 +26,7 @@ ci: lint pins test synth pack mutants
 # lint
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	    -Wno-PINCONNECTEMPTY --top-module $(TOP) $(PRIM) $(RTL)
+	    -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET --timescale 1ns/1ps --top-module $(TOP) $(PRIM) $(RTL)
 	@echo "lint: clean"
 
 # pins

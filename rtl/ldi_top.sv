@@ -2,7 +2,9 @@
 
 `default_nettype none
 
-module ldi_top (
+module ldi_top #(
+    parameter bit SIM_SHORT = 1'b0
+) (
     // PLL references
     input  wire logic        ref_clk_core,
     input  wire logic        ref_clk_eth,
@@ -66,6 +68,18 @@ module ldi_top (
     output wire logic [3:0]  led
 );
 
+    localparam int GRID_MAX = 20;
+
+    // Simulation shortens the long board timers, so that a testbench reaches
+    // the PHY poll and the SDRAM start within microseconds.
+    localparam int PHY_RESET_CYCLES  = SIM_SHORT ? 600 : 60_000 * 11;
+    localparam int PHY_SETTLE_CYCLES = SIM_SHORT ? 600 : 60_000 * 31;
+    localparam int PHY_POLL_CYCLES   = SIM_SHORT ? 3_000 : 60_000;
+    localparam int SDRAM_INIT_WAIT   = SIM_SHORT ? 2_400 : 24_000;
+    localparam int LONG_OUTAGE_US    = SIM_SHORT ? 300 : 30_000;
+    localparam int GEARBOX_SETTLE    = SIM_SHORT ? 64 : 1024;
+
+    // clocks
     wire logic clk_edge;
     wire logic clk_core;
     wire logic clk_tx;
@@ -77,7 +91,9 @@ module ldi_top (
     wire logic gearbox_reset;
     wire logic gearbox_ready;
 
-    ldi_clocks clocks (
+    ldi_clocks #(
+        .SETTLE_CYCLES(GEARBOX_SETTLE)
+    ) u_clocks (
         .ref_clk_core(ref_clk_core),
         .ref_clk_eth(ref_clk_eth),
         .ref_clk_ctrl(ref_clk_ctrl),
@@ -93,96 +109,669 @@ module ldi_top (
         .gearbox_ready(gearbox_ready)
     );
 
-    // send the idle pattern with the forwarded clock running
-    wire logic [5:0] link_serial;
-    wire logic [3:0] link_word [6];
+    // supervisor
+    logic       ctrl_rst, core_rst, tx_rst;
+    logic [1:0] rx_rst;
+    logic       keep_content;
+    logic       core_running, long_outage, shutter_enable;
+    logic [1:0] rxc_present;
+    logic [31:0] outage_time;
+    logic [5:0] failure, failure_clear_mask;
+    logic       failure_clear, force_shutter_low, set_underrun, set_modulator, led_test;
 
-    assign link_word[0] = 4'b0000;
-    assign link_word[1] = 4'b0000;
-    assign link_word[2] = 4'b0000;
-    assign link_word[3] = 4'b0000;
-    assign link_word[4] = 4'b0000;
-    assign link_word[5] = 4'b0101;
+    supervisor #(
+        .LONG_OUTAGE_US(LONG_OUTAGE_US)
+    ) u_sup (
+        .clk(clk_ctrl),
+        .core_clk(clk_core),
+        .tx_clk(clk_tx),
+        .rx_clk({eth1_rxc, eth0_rxc}),
+        .core_locked(core_locked),
+        .eth_locked(eth_locked),
+        .ctrl_locked(ctrl_locked),
+        .gearbox_ready(gearbox_ready),
+        .ctrl_rst(ctrl_rst),
+        .core_rst(core_rst),
+        .tx_rst(tx_rst),
+        .rx_rst(rx_rst),
+        .keep_content(keep_content),
+        .core_running(core_running),
+        .rxc_present(rxc_present),
+        .long_outage(long_outage),
+        .outage_time(outage_time),
+        .force_shutter_low(force_shutter_low),
+        .shutter_enable(shutter_enable),
+        .failure(failure),
+        .failure_clear(failure_clear),
+        .failure_clear_mask(failure_clear_mask),
+        .set_underrun(set_underrun),
+        .set_modulator(set_modulator)
+    );
 
-    for (genvar pair = 0; pair < 6; pair++) begin : link_pairs
-        ODDRX2F serializer (
-            .SCLK(clk_core),
-            .ECLK(clk_edge),
-            .RST(gearbox_reset),
-            .D0(link_word[pair][0]),
-            .D1(link_word[pair][1]),
-            .D2(link_word[pair][2]),
-            .D3(link_word[pair][3]),
-            .Q(link_serial[pair])
+    // register bus
+    logic        reg_req, reg_we, reg_peek;
+    logic [15:0] reg_addr;
+    logic [31:0] reg_wdata, reg_rdata;
+    logic        reg_ack;
+    logic [1:0]  reg_status;
+
+    logic        ctl_req, fit_req;
+    logic        ctl_ack, fit_ack;
+    logic [31:0] ctl_rdata, fit_rdata;
+    logic [1:0]  ctl_status, fit_status_bus;
+
+    assign ctl_req = reg_req && reg_addr[15:8] == 8'h00;
+    assign fit_req = reg_req && (reg_addr[15:12] == 4'h1 || reg_addr[15:12] == 4'h2);
+
+    // answer addresses outside every block
+    logic stray_ack;
+
+    always_ff @(posedge clk_ctrl or posedge ctrl_rst)
+        if (ctrl_rst) stray_ack <= 1'b0;
+        else          stray_ack <= reg_req && !ctl_req && !fit_req && !stray_ack;
+
+    assign reg_ack    = ctl_ack | fit_ack | stray_ack;
+    assign reg_rdata  = ctl_ack ? ctl_rdata : fit_ack ? fit_rdata : 32'd0;
+    assign reg_status = ctl_ack ? ctl_status : fit_ack ? fit_status_bus : 2'd1;
+
+    // link registers behind the control unit
+    logic        lr_req, lr_we, lr_ack;
+    logic [15:0] lr_addr;
+    logic [31:0] lr_wdata, lr_rdata;
+    logic [1:0]  lr_status;
+
+    // links
+    logic [1:0]        fs_valid, fs_ready, fs_first, fs_last;
+    logic [1:0][31:0]  fs_data;
+    logic [1:0]        commit_valid, commit_last;
+    logic [1:0][31:0]  commit_seq;
+    logic [1:0]        cfg_valid, cfg_ready, cfg_in_reset;
+    logic [1:0][eth_pkg::CONFIG_WIDTH-1:0] cfg_data;
+    logic [1:0]        ev_valid, ev_ready;
+    logic [1:0][eth_pkg::EVENT_WIDTH-1:0] ev_data;
+    logic [1:0]        rf_valid, rf_ready;
+    logic [1:0][32:0]  rf_data;
+    logic [1:0]        tf_valid, tf_ready, tf_commit, tf_discard, tf_cut, tf_in_reset;
+    logic [32:0]       tf_data;
+    logic [1:0]        resume_valid;
+    logic [1:0][31:0]  resume_seq;
+    logic [1:0]        qualified;
+    logic [1:0][15:0]  phy_status;
+    logic [1:0]        link_rxc;
+    logic [1:0][3:0]   link_rxd, link_txd;
+    logic [1:0]        link_rx_ctl, link_txc, link_tx_ctl;
+
+    assign link_rxc    = {eth1_rxc, eth0_rxc};
+    assign link_rxd    = {eth1_rxd, eth0_rxd};
+    assign link_rx_ctl = {eth1_rx_ctl, eth0_rx_ctl};
+    assign eth0_txc    = link_txc[0];
+    assign eth1_txc    = link_txc[1];
+    assign eth0_txd    = link_txd[0];
+    assign eth1_txd    = link_txd[1];
+    assign eth0_tx_ctl = link_tx_ctl[0];
+    assign eth1_tx_ctl = link_tx_ctl[1];
+
+    for (genvar link = 0; link < 2; link++) begin : u_eth
+        eth_port port (
+            .rgmii_rxc(link_rxc[link]),
+            .rgmii_rxd(link_rxd[link]),
+            .rgmii_rx_ctl(link_rx_ctl[link]),
+            .rgmii_txc(link_txc[link]),
+            .rgmii_txd(link_txd[link]),
+            .rgmii_tx_ctl(link_tx_ctl[link]),
+            .rx_rst(rx_rst[link]),
+            .tx_clk(clk_tx),
+            .tx90_clk(clk_tx90),
+            .tx_rst(tx_rst),
+            .core_clk(clk_core),
+            .core_rst(core_rst),
+            .fs_valid(fs_valid[link]),
+            .fs_ready(fs_ready[link]),
+            .fs_data(fs_data[link]),
+            .fs_first(fs_first[link]),
+            .fs_last(fs_last[link]),
+            .commit_valid(commit_valid[link]),
+            .commit_seq(commit_seq[link]),
+            .ctrl_clk(clk_ctrl),
+            .ctrl_rst(ctrl_rst),
+            .qualified(qualified[link]),
+            .cfg_valid(cfg_valid[link]),
+            .cfg_ready(cfg_ready[link]),
+            .cfg_data(cfg_data[link]),
+            .cfg_in_reset(cfg_in_reset[link]),
+            .ev_valid(ev_valid[link]),
+            .ev_ready(ev_ready[link]),
+            .ev_data(ev_data[link]),
+            .rf_valid(rf_valid[link]),
+            .rf_ready(rf_ready[link]),
+            .rf_data(rf_data[link]),
+            .tf_valid(tf_valid[link]),
+            .tf_ready(tf_ready[link]),
+            .tf_data(tf_data),
+            .tf_commit(tf_commit[link]),
+            .tf_discard(tf_discard[link]),
+            .tf_cut(tf_cut[link]),
+            .tf_in_reset(tf_in_reset[link]),
+            .resume_valid(resume_valid[link]),
+            .resume_seq(resume_seq[link])
         );
     end
 
-    OB data0_buffer (.I(link_serial[0]), .O(mod_data_p[0]));
-    OB data1_buffer (.I(link_serial[1]), .O(mod_data_p[1]));
-    OB data2_buffer (.I(link_serial[2]), .O(mod_data_p[2]));
-    OB data3_buffer (.I(link_serial[3]), .O(mod_data_p[3]));
-    OB frame_buffer (.I(link_serial[4]), .O(mod_frame_p));
-    OB clock_buffer (.I(link_serial[5]), .O(mod_clk_p));
+    // register unit and PHY management
+    logic [47:0] mac_address;
+    logic [8:0]  event_bits;
+    logic        mdio_out, mdio_oe, mdio_in;
+    logic [1:0]  phy_reset_n;
 
-    assign mod_shutter = 1'b0;
+    reg_unit #(
+        .RESET_CYCLES(PHY_RESET_CYCLES),
+        .SETTLE_CYCLES(PHY_SETTLE_CYCLES),
+        .POLL_CYCLES(PHY_POLL_CYCLES)
+    ) u_reg (
+        .clk(clk_ctrl),
+        .rst(ctrl_rst),
+        .rf_valid(rf_valid),
+        .rf_ready(rf_ready),
+        .rf_data(rf_data),
+        .tf_valid(tf_valid),
+        .tf_ready(tf_ready),
+        .tf_data(tf_data),
+        .tf_commit(tf_commit),
+        .tf_discard(tf_discard),
+        .tf_cut(tf_cut),
+        .tf_in_reset(tf_in_reset),
+        .reg_req(reg_req),
+        .reg_we(reg_we),
+        .reg_peek(reg_peek),
+        .reg_addr(reg_addr),
+        .reg_wdata(reg_wdata),
+        .reg_ack(reg_ack),
+        .reg_rdata(reg_rdata),
+        .reg_status(reg_status),
+        .mac_address(mac_address),
+        .event_bits(event_bits),
+        .mdc(eth_mdc),
+        .mdio_out(mdio_out),
+        .mdio_oe(mdio_oe),
+        .mdio_in(mdio_in),
+        .phy_reset_n(phy_reset_n),
+        .qualified(qualified),
+        .phy_status(phy_status)
+    );
 
-    // hold the PHYs in reset
-    assign eth0_txc = 1'b0;
-    assign eth0_tx_ctl = 1'b0;
-    assign eth0_txd = 4'b0000;
-    assign eth0_reset_n = 1'b0;
-    assign eth1_txc = 1'b0;
-    assign eth1_tx_ctl = 1'b0;
-    assign eth1_txd = 4'b0000;
-    assign eth1_reset_n = 1'b0;
-    assign eth_mdc = 1'b0;
-
-    // Release the pads through BB, because read_slang turns a plain 'z
+    // Release the pad through BB, because read_slang turns a plain 'z
     // assignment into X.
-    wire logic mdio_in;
-    BB mdio_buffer (.I(1'b0), .T(1'b1), .O(mdio_in), .B(eth_mdio));
+    BB mdio_buffer (.I(mdio_out), .T(!mdio_oe), .O(mdio_in), .B(eth_mdio));
 
-    // deselect the SDRAMs
-    assign sdram_a_clk = 2'b00;
-    assign sdram_a_cke = 1'b0;
-    assign sdram_a_cs_n = 1'b1;
-    assign sdram_a_ras_n = 1'b1;
-    assign sdram_a_cas_n = 1'b1;
-    assign sdram_a_we_n = 1'b1;
-    assign sdram_a_ba = 2'b00;
-    assign sdram_a_addr = 13'd0;
-    assign sdram_a_dqm = 4'b1111;
+    assign eth0_reset_n = phy_reset_n[0];
+    assign eth1_reset_n = phy_reset_n[1];
 
-    assign sdram_b_clk = 2'b00;
-    assign sdram_b_cke = 1'b0;
-    assign sdram_b_cs_n = 1'b1;
-    assign sdram_b_ras_n = 1'b1;
-    assign sdram_b_cas_n = 1'b1;
-    assign sdram_b_we_n = 1'b1;
-    assign sdram_b_ba = 2'b00;
-    assign sdram_b_addr = 13'd0;
-    assign sdram_b_dqm = 4'b1111;
+    // link registers
+    logic              open_stripe, close_stripe, resume_rewind, clear_counters, stripe_open;
+    logic [31:0]       stripe_number;
+    logic [1:0][31:0]  seq_start, resume, expect_seq, max_ahead, last_seq;
+    logic [1:0]        ahead_seen, last_accepted, frame_accepted, frame_lost;
 
-    wire logic [31:0] sdram_a_dq_in;
-    wire logic [31:0] sdram_b_dq_in;
+    link_regs u_link (
+        .clk(clk_ctrl),
+        .rst(ctrl_rst),
+        .reg_req(lr_req),
+        .reg_we(lr_we),
+        .reg_addr(lr_addr),
+        .reg_wdata(lr_wdata),
+        .reg_ack(lr_ack),
+        .reg_rdata(lr_rdata),
+        .reg_status(lr_status),
+        .open_stripe(open_stripe),
+        .close_stripe(close_stripe),
+        .resume_rewind(resume_rewind),
+        .clear_counters(clear_counters),
+        .stripe_open(stripe_open),
+        .stripe_number(stripe_number),
+        .seq_start(seq_start),
+        .mac_address(mac_address),
+        .qualified(qualified),
+        .phy_status(phy_status),
+        .ev_valid(ev_valid),
+        .ev_ready(ev_ready),
+        .ev_data(ev_data),
+        .cfg_valid(cfg_valid),
+        .cfg_ready(cfg_ready),
+        .cfg_data(cfg_data),
+        .resume_valid(resume_valid),
+        .resume_seq(resume_seq),
+        .resume(resume),
+        .expect_seq(expect_seq),
+        .max_ahead(max_ahead),
+        .ahead_seen(ahead_seen),
+        .last_accepted(last_accepted),
+        .last_seq(last_seq),
+        .frame_accepted(frame_accepted),
+        .frame_lost(frame_lost)
+    );
 
-    for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : sdram_dq_buffers
-        BB channel_a (.I(1'b0), .T(1'b1), .O(sdram_a_dq_in[bit_index]), .B(sdram_a_dq[bit_index]));
-        BB channel_b (.I(1'b0), .T(1'b1), .O(sdram_b_dq_in[bit_index]), .B(sdram_b_dq[bit_index]));
+    // fitter and coefficient store
+    logic [4:0]  nx, ny;
+    logic [19:0] origin_x, origin_y;
+    logic [14:0] pitch_x, pitch_y;
+    logic [2:0]  seam_log2_ctrl;
+    logic [31:0] margin_x, margin_y;
+    logic [10:0] fid_min, fid_count;
+    logic [15:0] resid_limit;
+    logic        fit_start, fit_clear, fit_busy, fit_done;
+    logic [1:0]  fit_status;
+    logic [2:0]  fit_reason;
+    logic [4:0]  fit_column, fit_row;
+    logic [31:0] fit_detail, fit_cycles;
+
+    localparam int STORE_BITS = $clog2(GRID_MAX * GRID_MAX) + 1;
+
+    logic                  store_we;
+    logic [STORE_BITS-1:0] store_addr, blend_store_addr;
+    logic [79:0]           store_wdata, store_rdata, blend_store_rdata;
+
+    fit_unit #(
+        .GRID_MAX(GRID_MAX)
+    ) u_fit (
+        .clk(clk_ctrl),
+        .rst(ctrl_rst),
+        .reg_req(fit_req),
+        .reg_we(reg_we),
+        .reg_addr(reg_addr),
+        .reg_wdata(reg_wdata),
+        .reg_ack(fit_ack),
+        .reg_rdata(fit_rdata),
+        .reg_status(fit_status_bus),
+        .nx(nx),
+        .ny(ny),
+        .origin_x(origin_x),
+        .origin_y(origin_y),
+        .pitch_x(pitch_x),
+        .pitch_y(pitch_y),
+        .seam_log2(seam_log2_ctrl),
+        .margin_x(margin_x),
+        .margin_y(margin_y),
+        .fid_min(fid_min),
+        .resid_limit(resid_limit),
+        .fid_count(fid_count),
+        .fit_start(fit_start),
+        .fit_clear(fit_clear),
+        .fit_busy(fit_busy),
+        .fit_done(fit_done),
+        .fit_status(fit_status),
+        .fit_reason(fit_reason),
+        .fit_column(fit_column),
+        .fit_row(fit_row),
+        .fit_detail(fit_detail),
+        .fit_cycles(fit_cycles),
+        .store_we(store_we),
+        .store_addr(store_addr),
+        .store_wdata(store_wdata),
+        .store_rdata(store_rdata)
+    );
+
+    coef_store #(
+        .GRID_MAX(GRID_MAX)
+    ) u_coef (
+        .ctrl_clk(clk_ctrl),
+        .ctrl_we(store_we),
+        .ctrl_addr(store_addr),
+        .ctrl_wdata(store_wdata),
+        .ctrl_rdata(store_rdata),
+        .core_clk(clk_core),
+        .core_addr(blend_store_addr),
+        .core_rdata(blend_store_rdata)
+    );
+
+    // control unit
+    logic         seq_cmd_valid, seq_status_valid, seq_status_ready;
+    logic [143:0] seq_cmd;
+    logic [80:0]  seq_status;
+    logic         wr_buffer;
+
+    ctl_unit #(
+        .GRID_MAX(GRID_MAX)
+    ) u_ctl (
+        .clk(clk_ctrl),
+        .rst(ctrl_rst),
+        .reg_req(ctl_req),
+        .reg_we(reg_we),
+        .reg_peek(reg_peek),
+        .reg_addr(reg_addr),
+        .reg_wdata(reg_wdata),
+        .reg_ack(ctl_ack),
+        .reg_rdata(ctl_rdata),
+        .reg_status(ctl_status),
+        .lr_req(lr_req),
+        .lr_we(lr_we),
+        .lr_addr(lr_addr),
+        .lr_wdata(lr_wdata),
+        .lr_ack(lr_ack),
+        .lr_rdata(lr_rdata),
+        .lr_status(lr_status),
+        .open_stripe(open_stripe),
+        .close_stripe(close_stripe),
+        .resume_rewind(resume_rewind),
+        .clear_counters(clear_counters),
+        .stripe_open(stripe_open),
+        .stripe_number(stripe_number),
+        .seq_start(seq_start),
+        .mac_address(mac_address),
+        .resume(resume),
+        .expect_seq(expect_seq),
+        .max_ahead(max_ahead),
+        .ahead_seen(ahead_seen),
+        .last_accepted(last_accepted),
+        .last_seq(last_seq),
+        .resume_valid(resume_valid),
+        .resume_seq(resume_seq),
+        .link_cfg_valid(cfg_valid),
+        .link_cfg_ready(cfg_ready),
+        .link_rx_reset(cfg_in_reset),
+        .qualified(qualified),
+        .event_bits(event_bits),
+        .nx(nx),
+        .ny(ny),
+        .origin_x(origin_x),
+        .origin_y(origin_y),
+        .pitch_x(pitch_x),
+        .pitch_y(pitch_y),
+        .seam_log2(seam_log2_ctrl),
+        .margin_x(margin_x),
+        .margin_y(margin_y),
+        .fid_min(fid_min),
+        .resid_limit(resid_limit),
+        .fid_count(fid_count),
+        .fit_start(fit_start),
+        .fit_clear(fit_clear),
+        .fit_busy(fit_busy),
+        .fit_done(fit_done),
+        .fit_status(fit_status),
+        .fit_reason(fit_reason),
+        .fit_column(fit_column),
+        .fit_row(fit_row),
+        .fit_detail(fit_detail),
+        .fit_cycles(fit_cycles),
+        .core_running(core_running),
+        .long_outage(long_outage),
+        .outage_time(outage_time),
+        .failure(failure),
+        .failure_clear(failure_clear),
+        .failure_clear_mask(failure_clear_mask),
+        .set_underrun(set_underrun),
+        .set_modulator(set_modulator),
+        .force_shutter_low(force_shutter_low),
+        .led_test(led_test),
+        .shutter_enable(shutter_enable),
+        .mod_ready(mod_ready),
+        .core_clk(clk_core),
+        .core_rst(core_rst),
+        .seq_cmd_valid(seq_cmd_valid),
+        .seq_cmd(seq_cmd),
+        .wr_buffer(wr_buffer),
+        .seq_status_valid(seq_status_valid),
+        .seq_status_ready(seq_status_ready),
+        .seq_status(seq_status)
+    );
+
+    // line sequencer
+    logic        stripe_setup, setup_done, blend_start, blend_done, blend_busy;
+    logic [17:0] stripe_lines, blend_line;
+    logic [19:0] stripe_x0, stripe_y0;
+    logic [82:0] stripe_grid;
+    logic [2:0]  seam_log2;
+    logic [1:0]  fill_req, fill_ready, bc_line_done;
+    logic [17:0] fill_line_a, fill_line_b;
+    logic        fill_buffer;
+    logic        line_go, line_start, link_stop, shutter_register;
+    logic [17:0] line_y;
+
+    line_seq u_seq (
+        .clk(clk_core),
+        .rst(core_rst),
+        .cmd_valid(seq_cmd_valid),
+        .cmd_data(seq_cmd),
+        .status_valid(seq_status_valid),
+        .status_ready(seq_status_ready),
+        .status_data(seq_status),
+        .trigger(encoder_trigger),
+        .mod_ready(mod_ready),
+        .stripe_setup(stripe_setup),
+        .stripe_lines(stripe_lines),
+        .stripe_x0(stripe_x0),
+        .stripe_y0(stripe_y0),
+        .stripe_grid(stripe_grid),
+        .seam_log2(seam_log2),
+        .blend_start(blend_start),
+        .blend_line(blend_line),
+        .blend_done(blend_done),
+        .fill_req(fill_req),
+        .fill_ready(fill_ready),
+        .fill_line_a(fill_line_a),
+        .fill_line_b(fill_line_b),
+        .fill_buffer(fill_buffer),
+        .bc_line_done(bc_line_done),
+        .line_go(line_go),
+        .line_y(line_y),
+        .line_start(line_start),
+        .link_stop(link_stop),
+        .shutter(shutter_register)
+    );
+
+    // seam blender
+    logic        desc_valid;
+    logic [3:0]  desc_lane;
+    logic [31:0] v_lx, v_rx, v_ly, v_ry;
+    logic [23:0] g_lx, g_rx, g_ly, g_ry;
+    logic [9:0]  n0;
+    logic [4:0]  core_nx, core_ny;
+    logic [19:0] core_origin_x, core_origin_y;
+    logic [14:0] core_pitch_x, core_pitch_y;
+
+    assign {core_nx, core_ny, core_origin_x, core_origin_y, core_pitch_x, core_pitch_y} = stripe_grid[82:3];
+
+    blend_unit #(
+        .GRID_MAX(GRID_MAX)
+    ) u_blend (
+        .clk(clk_core),
+        .rst(core_rst),
+        .nx(core_nx),
+        .ny(core_ny),
+        .origin_x(core_origin_x),
+        .origin_y(core_origin_y),
+        .pitch_x(core_pitch_x),
+        .pitch_y(core_pitch_y),
+        .seam_log2(seam_log2),
+        .stripe_x0(stripe_x0),
+        .stripe_y0(stripe_y0),
+        .stripe_setup(stripe_setup),
+        .setup_done(setup_done),
+        .blend_start(blend_start),
+        .line(blend_line),
+        .blend_busy(blend_busy),
+        .blend_done(blend_done),
+        .store_addr(blend_store_addr),
+        .store_rdata(blend_store_rdata),
+        .desc_valid(desc_valid),
+        .desc_lane(desc_lane),
+        .v_lx(v_lx),
+        .v_rx(v_rx),
+        .g_lx(g_lx),
+        .g_rx(g_rx),
+        .v_ly(v_ly),
+        .v_ry(v_ry),
+        .g_ly(g_ly),
+        .g_ry(g_ry),
+        .n0(n0)
+    );
+
+    // SDRAM channels
+    logic [1:0]       sdram_ready, bc_valid;
+    logic [1:0][7:0]  bc_ring;
+    logic [1:0][6:0]  bc_word;
+    logic [1:0][31:0] bc_data;
+    logic [1:0]       stat_refresh;
+
+    sdram_chan #(
+        .INIT_WAIT(SDRAM_INIT_WAIT)
+    ) u_sdram_a (
+        .clk(clk_core),
+        .rst(core_rst),
+        .keep_content(keep_content),
+        .ready(sdram_ready[0]),
+        .fs_valid(fs_valid[0]),
+        .fs_ready(fs_ready[0]),
+        .fs_data(fs_data[0]),
+        .fs_first(fs_first[0]),
+        .fs_last(fs_last[0]),
+        .wr_buffer(wr_buffer),
+        .commit_valid(commit_valid[0]),
+        .commit_seq(commit_seq[0]),
+        .commit_last(commit_last[0]),
+        .fill_req(fill_req[0]),
+        .fill_ready(fill_ready[0]),
+        .fill_line(fill_line_a),
+        .fill_buffer(fill_buffer),
+        .bc_valid(bc_valid[0]),
+        .bc_ring(bc_ring[0]),
+        .bc_word(bc_word[0]),
+        .bc_data(bc_data[0]),
+        .bc_line_done(bc_line_done[0]),
+        .sd_clk(sdram_a_clk),
+        .sd_cke(sdram_a_cke),
+        .sd_cs_n(sdram_a_cs_n),
+        .sd_ras_n(sdram_a_ras_n),
+        .sd_cas_n(sdram_a_cas_n),
+        .sd_we_n(sdram_a_we_n),
+        .sd_ba(sdram_a_ba),
+        .sd_addr(sdram_a_addr),
+        .sd_dqm(sdram_a_dqm),
+        .sd_dq(sdram_a_dq),
+        .stat_refresh(stat_refresh[0])
+    );
+
+    sdram_chan #(
+        .INIT_WAIT(SDRAM_INIT_WAIT)
+    ) u_sdram_b (
+        .clk(clk_core),
+        .rst(core_rst),
+        .keep_content(keep_content),
+        .ready(sdram_ready[1]),
+        .fs_valid(fs_valid[1]),
+        .fs_ready(fs_ready[1]),
+        .fs_data(fs_data[1]),
+        .fs_first(fs_first[1]),
+        .fs_last(fs_last[1]),
+        .wr_buffer(wr_buffer),
+        .commit_valid(commit_valid[1]),
+        .commit_seq(commit_seq[1]),
+        .commit_last(commit_last[1]),
+        .fill_req(fill_req[1]),
+        .fill_ready(fill_ready[1]),
+        .fill_line(fill_line_b),
+        .fill_buffer(fill_buffer),
+        .bc_valid(bc_valid[1]),
+        .bc_ring(bc_ring[1]),
+        .bc_word(bc_word[1]),
+        .bc_data(bc_data[1]),
+        .bc_line_done(bc_line_done[1]),
+        .sd_clk(sdram_b_clk),
+        .sd_cke(sdram_b_cke),
+        .sd_cs_n(sdram_b_cs_n),
+        .sd_ras_n(sdram_b_ras_n),
+        .sd_cas_n(sdram_b_cas_n),
+        .sd_we_n(sdram_b_we_n),
+        .sd_ba(sdram_b_ba),
+        .sd_addr(sdram_b_addr),
+        .sd_dqm(sdram_b_dqm),
+        .sd_dq(sdram_b_dq),
+        .stat_refresh(stat_refresh[1])
+    );
+
+    // warp lanes, chained from lane 0 to lane 15
+    logic [16:0]       chain_valid;
+    logic [16:0][15:0] chain_data;
+    logic [16:0][7:0]  chain_addr;
+    logic [16:0]       lane_go;
+    logic [16:0][17:0] lane_y;
+
+    assign chain_valid[0] = 1'b0;
+    assign chain_data[0]  = '0;
+    assign chain_addr[0]  = '0;
+    assign lane_go[0]     = line_go;
+    assign lane_y[0]      = line_y;
+
+    for (genvar lane = 0; lane < 16; lane++) begin : u_lane
+        warp_lane #(
+            .LANE(lane)
+        ) lane_unit (
+            .clk(clk_core),
+            .rst(core_rst),
+            .seam_log2(seam_log2),
+            .stripe_lines(stripe_lines),
+            .bc_valid(bc_valid[lane / 8]),
+            .bc_ring(bc_ring[lane / 8]),
+            .bc_word(bc_word[lane / 8]),
+            .bc_data(bc_data[lane / 8]),
+            .desc_valid(desc_valid),
+            .desc_lane(desc_lane),
+            .v_lx(v_lx),
+            .v_rx(v_rx),
+            .g_lx(g_lx),
+            .g_rx(g_rx),
+            .v_ly(v_ly),
+            .v_ry(v_ry),
+            .g_ly(g_ly),
+            .g_ry(g_ry),
+            .n0(n0),
+            .line_go_in(lane_go[lane]),
+            .line_y_in(lane_y[lane]),
+            .line_go_out(lane_go[lane + 1]),
+            .line_y_out(lane_y[lane + 1]),
+            .chain_in_valid(chain_valid[lane]),
+            .chain_in_data(chain_data[lane]),
+            .chain_in_addr(chain_addr[lane]),
+            .chain_out_valid(chain_valid[lane + 1]),
+            .chain_out_data(chain_data[lane + 1]),
+            .chain_out_addr(chain_addr[lane + 1])
+        );
     end
 
-    // count a heartbeat on the core clock
-    logic [26:0] heartbeat;
+    // modulator link
+    logic [3:0] link_data;
+    logic       link_frame, link_clock;
 
-    initial heartbeat = '0;
+    mod_link u_mod (
+        .clk(clk_core),
+        .rst(core_rst),
+        .edge_clk(clk_edge),
+        .gearbox_reset(gearbox_reset),
+        .chain_valid(chain_valid[16]),
+        .chain_data(chain_data[16]),
+        .chain_addr(chain_addr[16]),
+        .line_start(line_start),
+        .link_stop(link_stop),
+        .mod_data(link_data),
+        .mod_frame(link_frame),
+        .mod_clock(link_clock)
+    );
 
-    always_ff @(posedge clk_core)
-        heartbeat <= heartbeat + 1'b1;
+    OB data0_buffer (.I(link_data[0]), .O(mod_data_p[0]));
+    OB data1_buffer (.I(link_data[1]), .O(mod_data_p[1]));
+    OB data2_buffer (.I(link_data[2]), .O(mod_data_p[2]));
+    OB data3_buffer (.I(link_data[3]), .O(mod_data_p[3]));
+    OB frame_buffer (.I(link_frame), .O(mod_frame_p));
+    OB clock_buffer (.I(link_clock), .O(mod_clk_p));
 
-    assign led[0] = core_locked & gearbox_ready;
-    assign led[1] = eth_locked;
-    assign led[2] = ctrl_locked;
-    assign led[3] = heartbeat[26];
+    // The shutter is a plain AND of the sequencer's register, the ctrl enable
+    // and both locks, so it falls without any running clock.
+    assign mod_shutter = shutter_register & shutter_enable & core_locked & ctrl_locked;
+
+    // status lights
+    assign led[0] = core_running | led_test;
+    assign led[1] = qualified[0] | led_test;
+    assign led[2] = qualified[1] | led_test;
+    assign led[3] = (|failure) | led_test;
 
 endmodule
 
