@@ -9,6 +9,19 @@ import sys
 import time
 
 SUMMARY = re.compile(r"^(?:\w+:\s*)?(\d+) passed, (\d+) failed")
+FAIL_NAME = re.compile(r"\bFAIL:?\s+([\w.:-]+)")
+KNOWN = "tests/known_failures.txt"
+
+
+def read_known():
+    known = {}
+    if os.path.exists(KNOWN):
+        with open(KNOWN) as handle:
+            for line in handle:
+                fields = line.split("#")[0].split()
+                if len(fields) >= 2:
+                    known.setdefault(fields[0], {})[fields[1]] = " ".join(fields[2:])
+    return known
 
 
 def runner_of(folder):
@@ -29,8 +42,9 @@ def main():
     suites = sorted(glob.glob("tests/unit/*/")) + sorted(glob.glob("tests/top/"))
     if args.only:
         suites = [suite for suite in suites if os.path.basename(suite.rstrip("/")) in args.only]
-    total_passed = total_failed = 0
+    total_passed = total_failed = total_known = 0
     broken = []
+    known = read_known()
     for suite in suites:
         name = os.path.basename(suite.rstrip("/"))
         command = runner_of(suite)
@@ -69,6 +83,19 @@ def main():
         passed, failed = counts
         if code != 0 and failed == 0:
             failed = 1
+
+        # set apart the failures that the known issues list
+        expected = known.get(name, {})
+        failing = set(FAIL_NAME.findall(output))
+        listed = failing & set(expected)
+        if expected and failed == len(listed) and failed > 0:
+            for test in sorted(listed):
+                print(f"run_tests: {name}: {test} fails as listed in the known issues ({expected[test]})")
+            total_known += failed
+            failed = 0
+        for test in sorted(set(expected) - failing):
+            print(f"run_tests: {name}: {test} is listed as failing but did not fail, update the known issues")
+            failed += 1
         total_passed += passed
         total_failed += failed
         print(f"run_tests: {name}: {passed} passed, {failed} failed in {seconds:.0f} s", flush=True)
@@ -76,6 +103,8 @@ def main():
             print("\n".join(output.splitlines()[-25:]))
 
     total_failed += len(broken)
+    if total_known:
+        print(f"run_tests: {total_known} known failures, each listed in the known issues")
     print(f"{total_passed} passed, {total_failed} failed")
     sys.exit(1 if total_failed else 0)
 
