@@ -26,7 +26,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seeds", nargs="+", type=int, required=True)
     parser.add_argument("--committed", type=int, required=True)
-    parser.add_argument("--placer", default="static")
+    parser.add_argument("--placer", default="heap")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Test suite runner"""
 import argparse
+import concurrent.futures
 import glob
 import os
 import re
@@ -37,6 +38,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--only", nargs="*", help="suite folders to run")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     suites = sorted(glob.glob("tests/unit/*/")) + sorted(glob.glob("tests/top/"))
@@ -45,15 +47,12 @@ def main():
     total_passed = total_failed = total_known = 0
     broken = []
     known = read_known()
-    for suite in suites:
+
+    def run_suite(suite):
         name = os.path.basename(suite.rstrip("/"))
         command = runner_of(suite)
         if command is None:
-            print(f"run_tests: {name}: no runner")
-            broken.append(name)
-            continue
-
-        # run one suite in its own build folder
+            return name, None, "", 0.0
         environment = dict(os.environ, BUILD=os.path.abspath(os.path.join(args.build, name)))
         os.makedirs(environment["BUILD"], exist_ok=True)
         start = time.time()
@@ -63,10 +62,23 @@ def main():
                                     stderr=subprocess.STDOUT, text=True, timeout=args.timeout)
             output, code = result.stdout, result.returncode
         except subprocess.TimeoutExpired as expired:
-            output, code = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) else (expired.stdout or ""), -1
-            print(f"run_tests: {name}: timed out after {args.timeout} s")
+            partial = expired.stdout or ""
+            output = partial.decode(errors="replace") if isinstance(partial, bytes) else partial
+            output += f"\nrun_tests: timed out after {args.timeout} s\n"
+            code = -1
         with open(os.path.join(environment["BUILD"], "output.log"), "w") as handle:
             handle.write(output)
+        return name, code, output, time.time() - start
+
+    # run the suites side by side, report them in order
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(run_suite, suites))
+
+    for name, code, output, seconds in results:
+        if code is None:
+            print(f"run_tests: {name}: no runner")
+            broken.append(name)
+            continue
 
         # read its closing count
         counts = None
@@ -74,7 +86,6 @@ def main():
             match = SUMMARY.match(line.strip())
             if match:
                 counts = (int(match.group(1)), int(match.group(2)))
-        seconds = time.time() - start
         if counts is None or code < 0:
             print(f"run_tests: {name}: no result line (exit {code}), counted as failed")
             print("\n".join(output.splitlines()[-15:]))
