@@ -1,0 +1,164 @@
+// Modulator link
+
+`default_nettype none
+
+module mod_link (
+  input  wire logic        clk,
+  input  wire logic        rst,
+  input  wire logic        edge_clk,
+  input  wire logic        gearbox_reset,
+
+  // end of the lanes' output chain
+  input  wire logic        chain_valid,
+  input  wire logic [15:0] chain_data,
+  input  wire logic [7:0]  chain_addr,
+
+  // from the sequencer
+  input  wire logic        line_start,
+  input  wire logic        link_stop,
+
+  // serial outputs to the LVDS buffers
+  output wire logic [3:0]  mod_data,
+  output wire logic        mod_frame,
+  output wire logic        mod_clock
+);
+
+  logic [3:0] pair_bits [4];
+  logic [3:0] frame_bits;
+
+  mod_line_buffer words (
+    .clk, .rst,
+    .chain_valid, .chain_data, .chain_addr,
+    .line_start, .link_stop,
+    .pair_bits, .frame_bits
+  );
+
+  // serializers, D0 leaves first
+  for (genvar pair = 0; pair < 4; pair++) begin : data_pairs
+    ODDRX2F serializer (
+      .SCLK (clk),
+      .ECLK (edge_clk),
+      .RST  (gearbox_reset),
+      .D0   (pair_bits[pair][0]),
+      .D1   (pair_bits[pair][1]),
+      .D2   (pair_bits[pair][2]),
+      .D3   (pair_bits[pair][3]),
+      .Q    (mod_data[pair])
+    );
+  end
+
+  ODDRX2F frame_serializer (
+    .SCLK (clk),
+    .ECLK (edge_clk),
+    .RST  (gearbox_reset),
+    .D0   (frame_bits[0]),
+    .D1   (frame_bits[1]),
+    .D2   (frame_bits[2]),
+    .D3   (frame_bits[3]),
+    .Q    (mod_frame)
+  );
+
+  ODDRX2F clock_serializer (
+    .SCLK (clk),
+    .ECLK (edge_clk),
+    .RST  (gearbox_reset),
+    .D0   (1'b1),
+    .D1   (1'b0),
+    .D2   (1'b1),
+    .D3   (1'b0),
+    .Q    (mod_clock)
+  );
+
+endmodule
+
+// Line double buffer and serializer words
+
+module mod_line_buffer (
+  input  wire logic        clk,
+  input  wire logic        rst,
+  input  wire logic        chain_valid,
+  input  wire logic [15:0] chain_data,
+  input  wire logic [7:0]  chain_addr,
+  input  wire logic        line_start,
+  input  wire logic        link_stop,
+  output logic      [3:0]  pair_bits [4],
+  output logic      [3:0]  frame_bits
+);
+
+  // capture the chain with the bank it belongs to
+  logic        write_bank;
+  logic        store_valid, store_bank;
+  logic [15:0] store_data;
+  logic [7:0]  store_addr;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) store_valid <= 1'b0;
+    else     store_valid <= chain_valid;
+
+  always_ff @(posedge clk) begin
+    store_data <= chain_data;
+    store_addr <= chain_addr;
+    store_bank <= write_bank;
+  end
+
+  // The lanes write the line after the one being sent, so the write bank
+  // flips at every line start and the serializer reads the other bank.
+  logic       sending;
+  logic [7:0] word;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      write_bank <= 1'b0;
+      sending    <= 1'b0;
+      word       <= '0;
+    end else if (link_stop) begin
+      write_bank <= 1'b0;
+      sending    <= 1'b0;
+      word       <= '0;
+    end else if (line_start) begin
+      write_bank <= ~write_bank;
+      sending    <= 1'b1;
+      word       <= '0;
+    end else if (sending) begin
+      word <= word + 1'b1;
+      if (word == 8'd255) sending <= 1'b0;
+    end
+
+  // line double buffer
+  logic [15:0] line_buffer [512];
+  logic [15:0] read_data;
+
+  always_ff @(posedge clk)
+    if (store_valid) line_buffer[{store_bank, store_addr}] <= store_data;
+
+  always_ff @(posedge clk)
+    read_data <= line_buffer[{~write_bank, word}];
+
+  // follow the read latency
+  logic read_valid, read_first;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      read_valid <= 1'b0;
+      read_first <= 1'b0;
+    end else begin
+      read_valid <= sending && !link_stop;
+      read_first <= sending && !link_stop && word == 8'd0;
+    end
+
+  // Pair p sends column 16c + 4t + p at bit time t, and column 16c sits in
+  // bit 15 of the word, so D_t of pair p is bit 15 - 4t - p.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      for (int pair = 0; pair < 4; pair++) pair_bits[pair] <= '0;
+      frame_bits <= '0;
+    end else begin
+      for (int pair = 0; pair < 4; pair++)
+        for (int slot = 0; slot < 4; slot++)
+          pair_bits[pair][slot] <= read_valid && !link_stop && read_data[15 - 4 * slot - pair];
+      frame_bits <= {4{read_first && !link_stop}};
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,514 @@
+// Line sequencer
+
+`default_nettype none
+
+module line_seq #(
+  parameter int LINE_CYCLES     = 256,
+  // cycles from line_go to a lane's first word on the chain, and the pipeline
+  // stage of a lane that reads its cache, both as warp_lane has them
+  parameter int LANE_LATENCY    = 27,
+  parameter int LANE_READ_STAGE = 7,
+  // cycles from line_start to the word entering the serializers
+  parameter int LINK_LATENCY    = 3,
+  parameter int HALF_WINDOW     = 64,
+  parameter int FILL_LEAD       = 192,
+  parameter int FLUSH_CYCLES    = 320
+) (
+  input  wire logic         clk,
+  input  wire logic         rst,
+
+  // commands from ctrl
+  input  wire logic         cmd_valid,
+  input  wire logic [143:0] cmd_data,
+
+  // status to ctrl
+  output logic              status_valid,
+  input  wire logic         status_ready,
+  output logic [80:0]       status_data,
+
+  // pins, not yet synchronized
+  input  wire logic         trigger,
+  input  wire logic         mod_ready,
+
+  // blender
+  output logic              stripe_setup,
+  output logic [17:0]       stripe_lines,
+  output logic [19:0]       stripe_x0,
+  output logic [19:0]       stripe_y0,
+  output logic [82:0]       stripe_grid,
+  output logic [2:0]        seam_log2,
+  output logic              blend_start,
+  output logic [17:0]       blend_line,
+  input  wire logic         blend_done,
+
+  // SDRAM channels A and B
+  output logic      [1:0]   fill_req,
+  input  wire logic [1:0]   fill_ready,
+  output logic      [17:0]  fill_line_a,
+  output logic      [17:0]  fill_line_b,
+  output logic              fill_buffer,
+  input  wire logic [1:0]   bc_line_done,
+
+  // lanes
+  output logic              line_go,
+  output logic [17:0]       line_y,
+
+  // modulator link
+  output logic              line_start,
+  output logic              link_stop,
+
+  output logic              shutter
+);
+
+  localparam logic [1:0] CMD_ARM   = 2'd1;
+  localparam logic [1:0] CMD_ABORT = 2'd2;
+
+  // Lane 0's first word passes fifteen more chain registers. Lane k starts
+  // 2k cycles after lane 0 and reads its last cache word at LANE_READ_STAGE
+  // + 255, so lanes 7 and 15 have finished a line one cycle later.
+  localparam int CHAIN_LATENCY = LANE_LATENCY + 15;
+  localparam int DONE_DELAY_A  = 2 * 7 + LANE_READ_STAGE + LINE_CYCLES;
+  localparam int DONE_DELAY_B  = 2 * 15 + LANE_READ_STAGE + LINE_CYCLES;
+  localparam int START_PHASE   = CHAIN_LATENCY - 1;
+  localparam int SHUTTER_PHASE = START_PHASE + LINK_LATENCY;
+
+  typedef enum logic [2:0] {
+    IDLE, SETUP, PRIMING, LINE_ZERO, ARMED, EXPOSING, STOPPING
+  } state_t;
+
+  // synchronize the pins
+  logic trigger_sync, trigger_seen, trigger_rise, ready_sync;
+
+  cdc_sync trigger_synchronizer (
+    .clk (clk),
+    .rst (rst),
+    .d   (trigger),
+    .q   (trigger_sync)
+  );
+
+  cdc_sync ready_synchronizer (
+    .clk (clk),
+    .rst (rst),
+    .d   (mod_ready),
+    .q   (ready_sync)
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) trigger_seen <= 1'b0;
+    else     trigger_seen <= trigger_sync;
+
+  assign trigger_rise = trigger_sync && !trigger_seen;
+
+  // command fields
+  logic [1:0]  cmd_kind;
+  logic        cmd_buffer;
+  logic [17:0] cmd_lines;
+  logic [19:0] cmd_x0, cmd_y0;
+  logic [82:0] cmd_grid;
+
+  assign {cmd_kind, cmd_buffer, cmd_lines, cmd_x0, cmd_y0, cmd_grid} = cmd_data;
+
+  logic arm_command, abort_command;
+
+  assign arm_command   = cmd_valid && cmd_kind == CMD_ARM;
+  assign abort_command = cmd_valid && cmd_kind == CMD_ABORT;
+
+  state_t      state;
+  logic [17:0] lines;
+  logic [7:0]  phase;
+  logic [17:0] period;
+  logic [17:0] go_next;
+  logic [17:0] send_limit;
+  logic [17:0] lines_sent;
+  logic [17:0] underrun_line;
+  logic [8:0]  wait_count;
+  logic        fill_enable;
+  logic        blend_pending;
+
+  // fill pointers and finished lines per channel
+  logic [1:0][17:0] requested, filled, finished;
+  logic [17:0] window_need, window_end, line_zero_need;
+  logic [1:0]  window_ready, line_zero_ready, fill_drained;
+
+  // The compute rule is registered, so it is checked on fill counts two
+  // cycles before line_go rises. The counts only grow, so the check errs
+  // towards an underrun by at most those two cycles of fill.
+  assign window_end = go_next + 18'(HALF_WINDOW + 1);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) window_need <= '0;
+    else     window_need <= window_end > lines ? lines : window_end;
+
+  for (genvar channel = 0; channel < 2; channel++) begin : channels
+    localparam int DONE_DELAY = channel == 0 ? DONE_DELAY_A : DONE_DELAY_B;
+
+    logic [17:0] lead_limit;
+    logic        request_allowed;
+
+    assign lead_limit      = finished[channel] + 18'(FILL_LEAD);
+    assign request_allowed = fill_enable && requested[channel] < lead_limit && requested[channel] < lines;
+
+    // request the next line while the lead and the stripe allow
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        fill_req[channel]  <= 1'b0;
+        requested[channel] <= '0;
+      end else if (state == IDLE) begin
+        fill_req[channel]  <= 1'b0;
+        requested[channel] <= '0;
+      end else if (fill_req[channel]) begin
+        if (fill_ready[channel]) begin
+          fill_req[channel]  <= 1'b0;
+          requested[channel] <= requested[channel] + 1'b1;
+        end
+      end else begin
+        fill_req[channel] <= request_allowed;
+      end
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst)                          filled[channel] <= '0;
+      else if (state == IDLE)           filled[channel] <= '0;
+      else if (bc_line_done[channel])   filled[channel] <= filled[channel] + 1'b1;
+
+    // Lines start at least LINE_CYCLES apart and the delay is below two line
+    // times, so two timers cover every line still being read.
+    logic [1:0][9:0] timer;
+    logic            timer_select;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        timer             <= '0;
+        timer_select      <= 1'b0;
+        finished[channel] <= '0;
+      end else begin
+        for (int slot = 0; slot < 2; slot++)
+          if (timer[slot] != '0) timer[slot] <= timer[slot] - 1'b1;
+        if (line_go) begin
+          timer[timer_select] <= 10'(DONE_DELAY);
+          timer_select        <= ~timer_select;
+        end
+        if (state == IDLE) begin
+          timer             <= '0;
+          timer_select      <= 1'b0;
+          finished[channel] <= '0;
+        end else if (timer[0] == 10'd1 || timer[1] == 10'd1) begin
+          finished[channel] <= finished[channel] + 1'b1;
+        end
+      end
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        window_ready[channel]    <= 1'b0;
+        line_zero_ready[channel] <= 1'b0;
+        fill_drained[channel]    <= 1'b0;
+      end else begin
+        window_ready[channel]    <= filled[channel] >= window_need;
+        line_zero_ready[channel] <= filled[channel] >= line_zero_need;
+        fill_drained[channel]    <= !fill_req[channel] && filled[channel] == requested[channel];
+      end
+  end
+
+  assign fill_line_a = requested[0];
+  assign fill_line_b = requested[1];
+
+  // Comparisons for the line decisions, registered. Their operands change
+  // only at phase 255, at the trigger and at ARM, a cycle or more before the
+  // phases that use them.
+  logic        go_allowed, blend_next, send_allowed, stripe_done, lines_above_one, lines_above_two;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      line_zero_need  <= '0;
+      go_allowed      <= 1'b0;
+      blend_next      <= 1'b0;
+      send_allowed    <= 1'b0;
+      stripe_done     <= 1'b0;
+      lines_above_one <= 1'b0;
+      lines_above_two <= 1'b0;
+    end else begin
+      line_zero_need  <= lines > 18'(HALF_WINDOW + 1) ? 18'(HALF_WINDOW + 1) : lines;
+      go_allowed      <= go_next < send_limit;
+      blend_next      <= go_next + 1'b1 < lines;
+      send_allowed    <= period < send_limit;
+      stripe_done     <= period == send_limit;
+      lines_above_one <= lines > 18'd1;
+      lines_above_two <= lines > 18'd2;
+    end
+
+  // events and status fields
+  logic ev_primed, ev_started, ev_ended, ev_trigger_early, ev_trigger_late;
+  logic end_exposed, end_underrun, end_modulator, end_abort;
+  logic [31:0] trigger_count;
+
+  logic stop_request, stop_modulator;
+
+  assign stop_request   = abort_command || !ready_sync;
+  assign stop_modulator = !ready_sync && !abort_command;
+
+  // sequencer
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state          <= IDLE;
+      lines          <= 18'd1;
+      stripe_lines   <= 18'd1;
+      stripe_x0      <= '0;
+      stripe_y0      <= '0;
+      stripe_grid    <= '0;
+      seam_log2      <= '0;
+      fill_buffer    <= 1'b0;
+      stripe_setup   <= 1'b0;
+      blend_start    <= 1'b0;
+      blend_line     <= '0;
+      blend_pending  <= 1'b0;
+      line_go        <= 1'b0;
+      line_y         <= '0;
+      line_start     <= 1'b0;
+      link_stop      <= 1'b1;
+      shutter        <= 1'b0;
+      phase          <= '0;
+      period         <= '0;
+      go_next        <= '0;
+      send_limit     <= '0;
+      lines_sent     <= '0;
+      underrun_line  <= '0;
+      wait_count     <= '0;
+      fill_enable    <= 1'b0;
+      ev_primed      <= 1'b0;
+      ev_started     <= 1'b0;
+      ev_ended       <= 1'b0;
+      end_exposed    <= 1'b0;
+      end_underrun   <= 1'b0;
+      end_modulator  <= 1'b0;
+      end_abort      <= 1'b0;
+    end else begin
+      stripe_setup <= 1'b0;
+      blend_start  <= 1'b0;
+      line_go      <= 1'b0;
+      line_start   <= 1'b0;
+      if (blend_done) blend_pending <= 1'b0;
+
+      // clear the events that the word just taken carried
+      if (status_valid && status_ready) begin
+        if (status_data[80]) ev_primed  <= 1'b0;
+        if (status_data[79]) ev_started <= 1'b0;
+        if (status_data[78]) ev_ended   <= 1'b0;
+      end
+
+      case (state)
+        IDLE: begin
+          link_stop   <= 1'b1;
+          fill_enable <= 1'b0;
+          if (arm_command) begin
+            state        <= SETUP;
+            lines        <= cmd_lines;
+            stripe_lines <= cmd_lines;
+            stripe_x0    <= cmd_x0;
+            stripe_y0    <= cmd_y0;
+            stripe_grid  <= cmd_grid;
+            seam_log2    <= cmd_grid[2:0];
+            fill_buffer  <= cmd_buffer;
+            stripe_setup <= 1'b1;
+            link_stop    <= 1'b0;
+            go_next      <= '0;
+            lines_sent   <= '0;
+            end_exposed   <= 1'b0;
+            end_underrun  <= 1'b0;
+            end_modulator <= 1'b0;
+            end_abort     <= 1'b0;
+          end
+        end
+
+        // blender setup and line 0's descriptors, then the priming fill
+        SETUP: begin
+          state         <= PRIMING;
+          blend_start   <= 1'b1;
+          blend_line    <= '0;
+          blend_pending <= 1'b1;
+          fill_enable   <= 1'b1;
+        end
+
+        PRIMING:
+          if (&line_zero_ready && !blend_pending && !blend_start) begin
+            state       <= LINE_ZERO;
+            line_go     <= 1'b1;
+            line_y      <= '0;
+            go_next     <= 18'd1;
+            wait_count  <= '0;
+            if (lines_above_one) begin
+              blend_start   <= 1'b1;
+              blend_line    <= 18'd1;
+              blend_pending <= 1'b1;
+            end
+          end
+
+        // line 0 is in the line buffer once the chain has delivered it
+        LINE_ZERO: begin
+          wait_count <= wait_count + 1'b1;
+          if (wait_count == 9'(CHAIN_LATENCY + LINE_CYCLES + 2)) begin
+            state     <= ARMED;
+            ev_primed <= 1'b1;
+          end
+        end
+
+        ARMED:
+          if (trigger_rise) begin
+            state      <= EXPOSING;
+            ev_started <= 1'b1;
+            phase      <= '0;
+            period     <= '0;
+            send_limit <= lines;
+            // line 1 is computed while line 0 is sent
+            if (lines_above_one) begin
+              if (&window_ready) begin
+                line_go <= 1'b1;
+                line_y  <= 18'd1;
+                go_next <= 18'd2;
+                if (lines_above_two) begin
+                  blend_start   <= 1'b1;
+                  blend_line    <= 18'd2;
+                  blend_pending <= 1'b1;
+                end
+              end else begin
+                send_limit    <= 18'd1;
+                underrun_line <= 18'd1;
+                end_underrun  <= 1'b1;
+                fill_enable   <= 1'b0;
+              end
+            end
+          end
+
+        EXPOSING: begin
+          phase <= phase + 1'b1;
+          if (phase == 8'(LINE_CYCLES - 1)) period <= period + 1'b1;
+
+          // next line's computation, checked against the ring
+          if (phase == 8'(LINE_CYCLES - 1) && go_allowed) begin
+            if (&window_ready) begin
+              line_go <= 1'b1;
+              line_y  <= go_next;
+              go_next <= go_next + 1'b1;
+              if (blend_next) begin
+                blend_start   <= 1'b1;
+                blend_line    <= go_next + 1'b1;
+                blend_pending <= 1'b1;
+              end
+            end else begin
+              send_limit    <= go_next;
+              underrun_line <= go_next;
+              end_underrun  <= 1'b1;
+              fill_enable   <= 1'b0;
+            end
+          end
+
+          // send the line computed a period ago
+          if (phase == 8'(START_PHASE - 1) && send_allowed)
+            line_start <= 1'b1;
+          if (line_start)
+            lines_sent <= period + 1'b1;
+
+          // Open the shutter as the serializers load word 0 of line 0, and
+          // close it one cycle after the last line's final word, which then
+          // has left the pins.
+          if (phase == 8'(SHUTTER_PHASE) && period == '0)
+            shutter <= 1'b1;
+          if (phase == 8'(SHUTTER_PHASE + 1) && stripe_done) begin
+            shutter     <= 1'b0;
+            state       <= STOPPING;
+            fill_enable <= 1'b0;
+            wait_count  <= '0;
+            end_exposed <= 1'b1;
+          end
+        end
+
+        // let the fill and the lanes run dry before the next stripe
+        STOPPING: begin
+          fill_enable <= 1'b0;
+          if (wait_count != 9'(FLUSH_CYCLES)) wait_count <= wait_count + 1'b1;
+          if (wait_count == 9'(FLUSH_CYCLES) && &fill_drained) begin
+            state     <= IDLE;
+            ev_ended  <= 1'b1;
+            link_stop <= 1'b1;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+
+      // abort or modulator lost ends the stripe at once
+      if (stop_request && state != IDLE && state != STOPPING) begin
+        state         <= STOPPING;
+        shutter       <= 1'b0;
+        link_stop     <= 1'b1;
+        fill_enable   <= 1'b0;
+        wait_count    <= '0;
+        end_exposed   <= state == EXPOSING;
+        end_modulator <= stop_modulator;
+        end_abort     <= abort_command;
+      end
+    end
+
+  // triggers
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      trigger_count    <= '0;
+      ev_trigger_early <= 1'b0;
+      ev_trigger_late  <= 1'b0;
+    end else begin
+      if (status_valid && status_ready) begin
+        if (status_data[77]) ev_trigger_early <= 1'b0;
+        if (status_data[76]) ev_trigger_late  <= 1'b0;
+      end
+      if (trigger_rise) begin
+        trigger_count <= trigger_count + 1'b1;
+        if (state == EXPOSING || state == STOPPING) ev_trigger_late <= 1'b1;
+        else if (state != ARMED)                    ev_trigger_early <= 1'b1;
+      end
+    end
+
+  // status word, sent whenever something changed
+  logic [2:0]  state_code;
+  logic [17:0] expose_line;
+  logic [80:0] status_word, status_sent;
+  logic        events_pending;
+
+  assign state_code     = state == ARMED ? 3'd5 : state == EXPOSING ? 3'd6 :
+                          state == IDLE ? 3'd0 : state == STOPPING ? 3'd1 : 3'd7;
+  assign expose_line    = state == EXPOSING ? period : lines_sent;
+  assign events_pending = ev_primed | ev_started | ev_ended | ev_trigger_early | ev_trigger_late;
+
+  assign status_word = {ev_primed, ev_started, ev_ended, ev_trigger_early, ev_trigger_late,
+                        end_exposed, end_underrun, end_modulator, end_abort,
+                        shutter, state_code, expose_line, underrun_line, trigger_count};
+
+  // The change test is registered, so a word can follow an unchanged one.
+  // Events are cleared by the mask of the word taken, so none is counted twice.
+  logic status_changed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      status_valid   <= 1'b0;
+      status_data    <= '0;
+      status_sent    <= '0;
+      status_changed <= 1'b0;
+    end else begin
+      status_changed <= status_word != status_sent;
+      if (status_valid && status_ready) begin
+        status_valid <= 1'b0;
+        status_sent  <= status_data;
+      end else if (!status_valid && (events_pending || status_changed)) begin
+        status_valid <= 1'b1;
+        status_data  <= status_word;
+      end
+    end
+
+`ifndef SYNTHESIS
+  // every line starts with its descriptors delivered
+  always_ff @(posedge clk)
+    if (state == EXPOSING && phase == 8'(LINE_CYCLES - 1) && go_allowed &&
+        blend_pending && !blend_done)
+      $error("line_seq: line %0d is due before its blend_done", go_next);
+`endif
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+# Control unit and supervisor unit tests
+set -u
+
+root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
+out=$root/build/ctl/unit
+mkdir -p "$out/faults"
+export TMPDIR=${TMPDIR:-/tmp}
+passed=0
+failed=0
+
+verdict() {
+  if [ "$2" -eq 0 ]; then echo "PASS $1"; passed=$((passed + 1));
+  else echo "FAIL $1"; failed=$((failed + 1)); fi
+}
+
+common="$root/rtl/common/cdc_sync.sv $root/rtl/common/cdc_reset.sv $root/rtl/common/cdc_unit_reset.sv $root/rtl/common/cdc_handshake.sv"
+ctl_sources="$root/rtl/eth/eth_pkg.sv $common $root/rtl/eth/link_regs.sv"
+
+# build and run a bench, expect pass or fail
+run_bench() {
+  local name=$1 bench=$2 source=$3 expect=$4 dir=$out/$1
+  local sources
+  case $bench in
+    tb_ctl_unit) sources="$ctl_sources $source" ;;
+    tb_ctl_seq)  sources="$ctl_sources $source $root/rtl/seq/line_seq.sv" ;;
+    *)           sources="$common $source" ;;
+  esac
+  echo "ctl: building $name ($bench)"
+  rm -rf "$dir"
+  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
+      --Mdir "$dir" -o tb $sources "$root/tests/unit/ctl/$bench.sv" > "$dir.build.log" 2>&1; then
+    tail -5 "$dir.build.log"
+    verdict "$name" 1
+    return
+  fi
+  echo "ctl: running $name"
+  timeout 600 "$dir/tb" > "$dir.log" 2>&1
+  grep -E "^(ctl|ctl_seq|supervisor|PASS|FAIL)|%Error" "$dir.log" | head -30
+  if [ "$expect" = pass ]; then
+    grep -q "^PASS $bench" "$dir.log" && ! grep -q "%Error" "$dir.log"
+  else
+    # a time-out never counts as the fault being found
+    grep -E "^FAIL $bench|%Error" "$dir.log" | grep -qv "time-out"
+  fi
+  verdict "$name (expect $expect)" $?
+}
+
+# lint with both tools; empty pins, unused status fields and the crossings'
+# mixed reset use are waived
+for top in ctl_unit supervisor; do
+  echo "ctl: lint $top with verilator"
+  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET \
+    $common "$root/rtl/ctl/$top.sv" --top-module "$top" > "$out/lint.$top.log" 2>&1
+  status=$?
+  [ $status -eq 0 ] || head -10 "$out/lint.$top.log"
+  verdict "lint_verilator_$top" $status
+  echo "ctl: read $top with yosys read_slang"
+  rm -f "$out/slang.$top.log"
+  yosys -q -l "$out/slang.$top.log" -p "read_slang $common $root/rtl/ctl/$top.sv --top $top; hierarchy -check -top $top" > /dev/null 2>&1
+  status=$?
+  grep -q "Build succeeded: 0 errors, 0 warnings" "$out/slang.$top.log" 2>/dev/null || status=1
+  verdict "lint_slang_$top" $status
+done
+
+run_bench control tb_ctl_unit "$root/rtl/ctl/ctl_unit.sv" pass
+run_bench supervisor tb_supervisor "$root/rtl/ctl/supervisor.sv" pass
+run_bench control_sequencer tb_ctl_seq "$root/rtl/ctl/ctl_unit.sv" pass
+
+# planted faults: name, bench, unit, sed expression
+plant() {
+  local name=$1 bench=$2 unit=$3 expression=$4
+  local source=$root/rtl/ctl/$unit.sv file=$out/faults/$1.sv
+  sed "$expression" "$source" > "$file"
+  if cmp -s "$file" "$source"; then
+    echo "ctl: fault $name was not planted"
+    verdict "fault_$name" 1
+    return
+  fi
+  run_bench "fault_$name" "$bench" "$file" fail
+}
+
+plant open_takes_complete tb_ctl_unit ctl_unit 's/if (buffer_state\[index\] == BAD)  begin/if (buffer_state[index] == BAD || buffer_state[index] == COMPLETE) begin/'
+plant close_without_drain tb_ctl_unit ctl_unit 's/if (\&link_drained || core_reset_seen) begin/if (1'"'"'b1) begin/'
+plant open_before_load tb_ctl_unit ctl_unit 's/^            open_stripe                 <= 1.b1;/            open_stripe <= 1'"'"'b1; stripe_open <= 1'"'"'b1;/'
+plant gap_sticky tb_ctl_unit ctl_unit 's/\$signed(resume\[link\] - max_ahead\[link\]) <= 0/1'"'"'b1/'
+plant lock_loss_keeps_armed tb_ctl_unit ctl_unit 's/<= buffer_state\[sequence_buffer\] == EXPOSING ? FREE : COMPLETE;/<= buffer_state[sequence_buffer];/'
+plant arm_with_core_down tb_ctl_unit ctl_unit 's/^        if (!core_running)     refuse_reason = CORE_DOWN;/        if (1'"'"'b0) refuse_reason = CORE_DOWN;/'
+plant outage_keeps_open tb_ctl_unit ctl_unit 's/^        stripe_open     <= 1.b0;$//'
+plant drain_rx_reset_short tb_ctl_unit ctl_unit 's/parameter int DRAIN_RESET_CYCLES = 4096/parameter int DRAIN_RESET_CYCLES = 1000/'
+plant drain_ignores_core_reset tb_ctl_unit ctl_unit 's/if (!core_running) core_reset_seen <= 1.b1;//'
+plant status_order tb_ctl_seq ctl_unit 's/assign {st_primed, st_started, st_ended,/assign {st_started, st_primed, st_ended,/'
+plant peek_clears_failure tb_ctl_unit ctl_unit 's/if (address == 16.h0004 \&\& !reg_we \&\& !reg_peek)/if (address == 16'"'"'h0004 \&\& !reg_we)/'
+plant monitor_slow tb_supervisor supervisor 's/parameter int CORE_IDLE_LIMIT  = 16/parameter int CORE_IDLE_LIMIT  = 100/'
+plant latch_in_reset tb_supervisor supervisor 's/else if (!powered || (failure_clear/else if (!powered || ctrl_rst || (failure_clear/'
+plant outage_limit_low tb_supervisor supervisor 's/outage_time == 32.(LONG_OUTAGE_US)/outage_time == 32'"'"'(LONG_OUTAGE_US - 200)/'
+plant keep_after_outage tb_supervisor supervisor 's/if (long_outage) keep_ctrl <= 1.b0;//'
+plant no_settling tb_supervisor supervisor 's/core_hold    <= hold_condition || settle != .0;/core_hold    <= hold_condition;/'
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

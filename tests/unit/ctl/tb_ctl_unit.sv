@@ -1,0 +1,576 @@
+// Control unit testbench
+
+`timescale 1ns / 1ps
+`default_nettype none
+
+module tb_ctl_unit;
+
+  import eth_pkg::*;
+
+  logic clk = 1'b0;
+  logic core_clk = 1'b0;
+  logic rst = 1'b1;
+  logic core_rst = 1'b1;
+
+  always #8.333 clk = ~clk;
+  always #4.1667 core_clk = ~core_clk;
+
+  // register bus
+  logic        reg_req = 1'b0, reg_we = 1'b0, reg_peek = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic [1:0]  reg_status;
+
+  // link registers
+  logic        lr_req, lr_we, lr_ack;
+  logic [15:0] lr_addr;
+  logic [31:0] lr_wdata, lr_rdata;
+  logic [1:0]  lr_status;
+  logic        open_stripe, close_stripe, resume_rewind, clear_counters, stripe_open;
+  logic [31:0] stripe_number;
+  logic [1:0][31:0] seq_start;
+  logic [47:0] mac_address;
+  logic [1:0][31:0] resume, expect_seq, max_ahead, last_seq;
+  logic [1:0]  ahead_seen, last_accepted, frame_accepted, frame_lost;
+  logic [1:0]  ev_valid = '0, ev_ready;
+  logic [1:0][EVENT_WIDTH-1:0] ev_data = '0;
+  logic [1:0]  cfg_valid, cfg_ready;
+  logic [1:0][CONFIG_WIDTH-1:0] cfg_data;
+  logic [1:0]  resume_valid = '0;
+  logic [1:0][31:0] resume_seq = '0;
+  logic [1:0]  link_rx_reset = '0;
+  logic [1:0]  qualified = 2'b11;
+  logic [8:0]  event_bits;
+
+  // fitter
+  logic [4:0]  nx, ny;
+  logic [19:0] origin_x, origin_y;
+  logic [14:0] pitch_x, pitch_y;
+  logic [2:0]  seam_log2;
+  logic [31:0] margin_x, margin_y;
+  logic [10:0] fid_min, fid_count;
+  logic [15:0] resid_limit;
+  logic        fit_start, fit_clear;
+  logic        fit_busy = 1'b0, fit_done = 1'b0;
+  logic [1:0]  fit_status = 2'd2;
+
+  // supervisor
+  logic        core_running = 1'b1, long_outage = 1'b0;
+  logic [5:0]  failure = '0;
+  logic        failure_clear, set_underrun, set_modulator, force_shutter_low, led_test;
+  logic [5:0]  failure_clear_mask;
+  logic        mod_ready = 1'b1;
+
+  // core side
+  logic         seq_cmd_valid, wr_buffer;
+  logic [143:0] seq_cmd;
+  logic         seq_status_valid = 1'b0, seq_status_ready;
+  logic [80:0]  seq_status = '0;
+
+  ctl_unit dut (
+    .clk, .rst,
+    .reg_req, .reg_we, .reg_peek, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_status,
+    .lr_req, .lr_we, .lr_addr, .lr_wdata, .lr_ack, .lr_rdata, .lr_status,
+    .open_stripe, .close_stripe, .resume_rewind, .clear_counters, .stripe_open, .stripe_number,
+    .seq_start, .mac_address,
+    .resume, .expect_seq, .max_ahead, .ahead_seen, .last_accepted, .last_seq,
+    .resume_valid, .resume_seq,
+    .link_cfg_valid(cfg_valid), .link_cfg_ready(cfg_ready), .link_rx_reset,
+    .qualified, .event_bits,
+    .nx, .ny, .origin_x, .origin_y, .pitch_x, .pitch_y, .seam_log2, .margin_x, .margin_y,
+    .fid_min, .resid_limit, .fid_count,
+    .fit_start, .fit_clear, .fit_busy, .fit_done, .fit_status,
+    .fit_reason(3'd0), .fit_column(5'd0), .fit_row(5'd0), .fit_detail(32'd0), .fit_cycles(32'd0),
+    .core_running, .long_outage, .outage_time(32'd0), .failure,
+    .failure_clear, .failure_clear_mask, .set_underrun, .set_modulator,
+    .force_shutter_low, .led_test, .shutter_enable(1'b1),
+    .mod_ready,
+    .core_clk, .core_rst,
+    .seq_cmd_valid, .seq_cmd, .wr_buffer,
+    .seq_status_valid, .seq_status_ready, .seq_status
+  );
+
+  link_regs links (
+    .clk, .rst,
+    .reg_req(lr_req), .reg_we(lr_we), .reg_addr(lr_addr), .reg_wdata(lr_wdata),
+    .reg_ack(lr_ack), .reg_rdata(lr_rdata), .reg_status(lr_status),
+    .open_stripe, .close_stripe, .resume_rewind, .clear_counters, .stripe_open, .stripe_number,
+    .seq_start, .mac_address,
+    .qualified, .phy_status('0),
+    .ev_valid, .ev_ready, .ev_data,
+    .cfg_valid, .cfg_ready, .cfg_data,
+    .resume_valid, .resume_seq,
+    .resume, .expect_seq, .max_ahead, .ahead_seen, .last_accepted, .last_seq,
+    .frame_accepted, .frame_lost
+  );
+
+  int errors = 0;
+  int checks = 0;
+
+  function automatic void check(logic condition, string message);
+    checks++;
+    if (!condition) begin
+      errors++;
+      if (errors <= 30) $display("FAIL: %s (time %0t)", message, $time);
+    end
+  endfunction
+
+  // rx side of each link: a handshake that is busy for four cycles per word
+  logic [1:0] cfg_hold = '0;
+  int cfg_busy [2] = '{0, 0};
+  logic [1:0][CONFIG_WIDTH-1:0] rx_config;
+  int opens_seen [2] = '{0, 0};
+
+  for (genvar link = 0; link < 2; link++) begin : rx_links
+    assign cfg_ready[link] = !cfg_hold[link] && cfg_busy[link] == 0;
+    always @(posedge clk) begin
+      if (cfg_busy[link] > 0) cfg_busy[link] <= cfg_busy[link] - 1;
+      if (cfg_valid[link] && cfg_ready[link]) begin
+        cfg_busy[link] <= 4;
+        // a word that opens a new stripe must carry its expected number
+        // fields: load 113, expected number 112:81, open 80, stripe 79:48
+        if (cfg_data[link][80] && (!rx_config[link][80] || cfg_data[link][79:48] != rx_config[link][79:48]))
+          check(cfg_data[link][113], $sformatf("link %0d opened without a load of EXPECT", link));
+        if (cfg_data[link][80]) opens_seen[link]++;
+        rx_config[link] <= cfg_data[link];
+      end
+    end
+  end
+
+  // register bus master
+  task automatic bus(input logic write, input logic [15:0] address, input logic [31:0] data,
+                     input logic peek, output logic [31:0] value, output logic [1:0] status);
+    @(posedge clk);
+    reg_req   <= 1'b1;
+    reg_we    <= write;
+    reg_peek  <= peek;
+    reg_addr  <= address;
+    reg_wdata <= data;
+    do @(posedge clk); while (!reg_ack);
+    value  = reg_rdata;
+    status = reg_status;
+    reg_req <= 1'b0;
+  endtask
+
+  task automatic write_reg(input logic [15:0] address, input logic [31:0] data, output logic [1:0] status);
+    logic [31:0] value;
+    bus(1'b1, address, data, 1'b0, value, status);
+  endtask
+
+  task automatic read_reg(input logic [15:0] address, output logic [31:0] value);
+    logic [1:0] status;
+    bus(1'b0, address, '0, 1'b0, value, status);
+  endtask
+
+  task automatic command(input int bit_index, input int expect_reason, input string name);
+    logic [1:0] status;
+    logic [31:0] reason;
+    write_reg(16'h0002, 32'(1) << bit_index, status);
+    if (expect_reason == 0) begin
+      check(status == 2'd0, $sformatf("%s answered status %0d", name, status));
+    end else begin
+      check(status == 2'd3, $sformatf("%s not refused (status %0d)", name, status));
+      read_reg(16'h0006, reason);
+      check(reason == 32'(expect_reason), $sformatf("%s refused with reason %0d, expected %0d", name,
+                                                    reason, expect_reason));
+    end
+  endtask
+
+  localparam int FIT_START = 0, OPEN = 1, ARM = 2, ABORT = 3, CLOSE = 4, CLEAR_COUNTERS = 5, CLEAR_EVENTS = 6;
+
+  task automatic expect_state(int buffer, int code, string what);
+    logic [31:0] state;
+    repeat (4) @(posedge clk);
+    read_reg(16'h0003, state);
+    check(state[4 * buffer +: 3] == 3'(code), $sformatf("%s: buffer %0d state %0d, expected %0d",
+                                                         what, buffer, state[4 * buffer +: 3], code));
+  endtask
+
+  task automatic wait_state(int buffer, int code, int limit, string what);
+    logic [31:0] state;
+    for (int tries = 0; tries < limit; tries++) begin
+      read_reg(16'h0003, state);
+      if (state[4 * buffer +: 3] == 3'(code)) return;
+    end
+    check(1'b0, $sformatf("%s: buffer %0d never reached state %0d (now %0d)", what, buffer, code,
+                          state[4 * buffer +: 3]));
+  endtask
+
+  // rx events and commits
+  task automatic rx_event(int link, event_code_t code, logic last, int number, int expect_after);
+    @(posedge clk);
+    ev_valid[link] <= 1'b1;
+    ev_data[link]  <= {code, last, 1'b1, 32'(number), 32'(expect_after)};
+    @(posedge clk);
+    ev_valid[link] <= 1'b0;
+  endtask
+
+  task automatic accept(int link, int number, logic last = 1'b0);
+    rx_event(link, EV_ACCEPTED, last, number, number + 1);
+  endtask
+
+  task automatic commit(int link, int number);
+    @(posedge clk);
+    resume_valid[link] <= 1'b1;
+    resume_seq[link]   <= 32'(number);
+    @(posedge clk);
+    resume_valid[link] <= 1'b0;
+  endtask
+
+  task automatic check_link(int link, int resume_value, int expect_value, string what);
+    logic [31:0] value;
+    read_reg(16'h0030 + 16'(16 * link), value);
+    check(value == 32'(resume_value), $sformatf("%s: link %0d RESUME %0d, expected %0d", what, link, value,
+                                                resume_value));
+    read_reg(16'h0031 + 16'(16 * link), value);
+    check(value == 32'(expect_value), $sformatf("%s: link %0d EXPECT %0d, expected %0d", what, link, value,
+                                                expect_value));
+  endtask
+
+  // sequencer in the core: records commands, sends status words
+  int arm_commands = 0, abort_commands = 0;
+  logic last_arm_buffer;
+  logic [17:0] last_arm_lines;
+
+  always @(posedge core_clk)
+    if (seq_cmd_valid) begin
+      if (seq_cmd[143:142] == 2'd1) begin
+        arm_commands++;
+        last_arm_buffer = seq_cmd[141];
+        last_arm_lines  = seq_cmd[140:123];
+      end
+      if (seq_cmd[143:142] == 2'd2) abort_commands++;
+    end
+
+  task automatic core_status(logic primed, logic started, logic ended, logic exposed, logic underrun,
+                             int underrun_line = 0, int trigger_count = 0);
+    @(posedge core_clk);
+    seq_status_valid <= 1'b1;
+    seq_status       <= {primed, started, ended, 1'b0, 1'b0, exposed, underrun, 1'b0, 1'b0, 1'b0, 3'd0,
+                         18'd0, 18'(underrun_line), 32'(trigger_count)};
+    do @(posedge core_clk); while (!seq_status_ready);
+    seq_status_valid <= 1'b0;
+    repeat (20) @(posedge clk);
+  endtask
+
+  // a whole stripe of three frames per link
+  task automatic receive_stripe(int start_a, int start_b);
+    for (int frame = 0; frame < 3; frame++) begin
+      accept(0, start_a + frame, frame == 2);
+      accept(1, start_b + frame, frame == 2);
+    end
+    repeat (10) @(posedge clk);
+    for (int frame = 0; frame < 3; frame++) begin
+      commit(0, start_a + frame);
+      commit(1, start_b + frame);
+    end
+  endtask
+
+  initial begin
+    logic [1:0]  status;
+    logic [31:0] value;
+
+    repeat (5) @(posedge clk);
+    rst <= 1'b0;
+    repeat (5) @(posedge core_clk);
+    core_rst <= 1'b0;
+    repeat (20) @(posedge clk);
+
+    $display("ctl: registers");
+    read_reg(16'h0000, value);
+    check(value == 32'h4C444931, "ID");
+    read_reg(16'h0001, value);
+    check(value == 32'h00001014, $sformatf("BUILD %h", value));
+    bus(1'b0, 16'h001C, '0, 1'b0, value, status);
+    check(status == 2'd1, "unmapped address not answered with status 1");
+    fit_busy = 1'b1;
+    write_reg(16'h0010, 32'd3, status);
+    check(status == 2'd2, "grid write during a fit not answered busy");
+    fit_busy = 1'b0;
+    write_reg(16'h0024, 32'd100, status);
+    write_reg(16'h0025, 32'd200, status);
+    write_reg(16'h0012, 32'd1000, status);
+    write_reg(16'h0013, 32'd0, status);
+    write_reg(16'h0022, 32'd1000, status);
+    write_reg(16'h0021, 32'd3000, status);
+    write_reg(16'h0016, 32'd6, status);
+    read_reg(16'h0012, value);
+    check(value == 32'd1000, "ORIGIN_X readback");
+
+    $display("ctl: OPEN takes buffer 0 and loads EXPECT and RESUME");
+    write_reg(16'h0020, 32'd7, status);
+    command(OPEN, 0, "OPEN 7");
+    expect_state(0, 1, "after OPEN");
+    read_reg(16'h0008, value);
+    check(value == 32'd7, "BUFFER0_STRIPE");
+    check(wr_buffer == 1'b0, "write buffer not 0");
+    check_link(0, 100, 100, "after OPEN");
+    check_link(1, 200, 200, "after OPEN");
+
+    $display("ctl: frames, a gap and its resend");
+    accept(0, 100);
+    accept(1, 200);
+    commit(0, 100);
+    commit(1, 200);
+    rx_event(0, EV_AHEAD, 1'b0, 103, 101);
+    expect_state(0, 2, "after a frame ahead");
+    accept(0, 101);
+    accept(0, 102);
+    commit(0, 101);
+    expect_state(0, 2, "resend not yet past the gap");
+    commit(0, 102);
+    accept(0, 103);
+    commit(0, 103);
+    expect_state(0, 1, "resend past the gap");
+
+    $display("ctl: last frames complete the stripe");
+    accept(0, 104, 1'b1);
+    accept(1, 201);
+    accept(1, 202, 1'b1);
+    commit(1, 201);
+    commit(1, 202);
+    expect_state(0, 1, "last frame of A not yet written");
+    commit(0, 104);
+    expect_state(0, 3, "both last frames written");
+    check(event_bits[0], "EVENT stripe complete not set");
+    check(!stripe_open, "links still open after COMPLETE");
+
+    $display("ctl: ARM refused for each reason");
+    core_running = 1'b0;
+    repeat (3) @(posedge clk);
+    command(ARM, 8, "ARM with the core down");
+    command(OPEN, 8, "OPEN with the core down");
+    core_running = 1'b1;
+    write_reg(16'h0020, 32'd8, status);
+    command(ARM, 2, "ARM of an unknown stripe");
+    write_reg(16'h0020, 32'd7, status);
+    fit_busy = 1'b1;
+    command(ARM, 7, "ARM during a fit");
+    fit_busy = 1'b0;
+    fit_status = 2'd3;
+    command(ARM, 3, "ARM with a rejected fit");
+    fit_status = 2'd2;
+    write_reg(16'h0022, 32'd999, status);
+    command(ARM, 4, "ARM left of the grid");
+    write_reg(16'h0022, 32'd1000, status);
+    write_reg(16'h0021, 32'd4097, status);
+    command(ARM, 4, "ARM below the grid");
+    write_reg(16'h0021, 32'd3000, status);
+    mod_ready = 1'b0;
+    repeat (4) @(posedge clk);
+    command(ARM, 6, "ARM with the modulator not ready");
+    mod_ready = 1'b1;
+    repeat (4) @(posedge clk);
+    check(event_bits[6], "EVENT command refused not set");
+
+    $display("ctl: ARM, priming, exposure");
+    command(ARM, 0, "ARM 7");
+    expect_state(0, 7, "after ARM");
+    check(arm_commands == 1 && last_arm_buffer == 1'b0 && last_arm_lines == 18'd3000,
+          "ARM command did not reach the core");
+    command(ARM, 5, "second ARM while priming");
+    command(FIT_START, 5, "FIT_START while priming");
+    core_status(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    expect_state(0, 5, "after priming");
+    command(FIT_START, 5, "FIT_START while armed");
+    core_status(1'b0, 1'b1, 1'b0, 1'b0, 1'b0);
+    expect_state(0, 6, "after the trigger");
+    core_status(1'b0, 1'b0, 1'b1, 1'b1, 1'b0);
+    expect_state(0, 0, "after the exposure");
+    check(event_bits[3], "EVENT exposure done not set");
+    command(FIT_START, 0, "FIT_START after the exposure");
+
+    $display("ctl: CLOSE after a lost last frame");
+    write_reg(16'h0020, 32'd9, status);
+    command(OPEN, 0, "OPEN 9");
+    expect_state(0, 1, "OPEN 9");
+    accept(0, 100);
+    accept(1, 200);
+    accept(1, 201);
+    accept(1, 202, 1'b1);
+    for (int frame = 0; frame < 3; frame++) commit(1, 200 + frame);
+    commit(0, 100);
+    // A's frames 101 and 102 are lost, 101 is still in flight when CLOSE comes
+    accept(0, 101);
+    command(CLOSE, 0, "CLOSE 9");
+    repeat (200) @(posedge clk);
+    expect_state(0, 1, "CLOSE waits for the frame in flight");
+    command(CLOSE, 5, "CLOSE during the drain");
+    command(OPEN, 5, "OPEN during the drain");
+    commit(0, 101);
+    expect_state(0, 4, "after the drain");
+    check(event_bits[1], "EVENT stripe bad not set");
+    check_link(0, 100, 100, "after CLOSE");
+    check_link(1, 200, 200, "after CLOSE");
+
+    $display("ctl: a last frame that commits during the drain ends BAD");
+    command(OPEN, 0, "OPEN 9 again");
+    expect_state(1, 1, "OPEN 9 again prefers the FREE buffer");
+    accept(1, 200);
+    accept(1, 201);
+    accept(1, 202, 1'b1);
+    for (int frame = 0; frame < 3; frame++) commit(1, 200 + frame);
+    accept(0, 100);
+    accept(0, 101);
+    accept(0, 102, 1'b1);
+    commit(0, 100);
+    commit(0, 101);
+    command(CLOSE, 0, "CLOSE with the last frame in flight");
+    repeat (10) @(posedge clk);
+    commit(0, 102);
+    wait_state(1, 4, 100, "last frame committed during the drain");
+
+    $display("ctl: OPEN while receiving closes the stripe and then opens");
+    command(OPEN, 0, "OPEN 9 once more");
+    expect_state(0, 1, "reopened");
+    accept(0, 100);
+    commit(0, 100);
+    write_reg(16'h0020, 32'd10, status);
+    write_reg(16'h0024, 32'd500, status);
+    command(CLEAR_EVENTS, 0, "CLEAR_EVENTS");
+    command(OPEN, 0, "OPEN 10 while 9 is receiving");
+    repeat (300) @(posedge clk);
+    check(event_bits[1], "implied close did not report a bad stripe");
+    expect_state(0, 1, "pending OPEN took the closed buffer");
+    expect_state(1, 4, "other buffer stays BAD");
+    read_reg(16'h0008, value);
+    check(value == 32'd10, "BUFFER0_STRIPE");
+    check(wr_buffer == 1'b0, "write buffer not 0");
+    check_link(0, 500, 500, "after the implied close");
+    receive_stripe(500, 200);
+    expect_state(0, 3, "stripe 10 complete");
+
+    $display("ctl: OPEN with no free buffer");
+    write_reg(16'h0020, 32'd11, status);
+    write_reg(16'h0024, 32'd0, status);
+    command(OPEN, 0, "OPEN 11 into buffer 1");
+    expect_state(1, 1, "OPEN 11");
+    check(wr_buffer == 1'b1, "write buffer not 1");
+    receive_stripe(0, 200);
+    expect_state(1, 3, "stripe 11 complete");
+    command(OPEN, 1, "OPEN with both buffers complete");
+
+    $display("ctl: core lock loss during arming and exposure");
+    command(ARM, 0, "ARM 11");
+    expect_state(1, 7, "ARM 11");
+    check(last_arm_buffer == 1'b1, "ARM 11 named the wrong buffer");
+    core_status(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    expect_state(1, 5, "11 armed");
+    core_running = 1'b0;
+    repeat (4) @(posedge clk);
+    core_running = 1'b1;
+    expect_state(1, 3, "lock loss returns an armed stripe to COMPLETE");
+    write_reg(16'h0020, 32'd10, status);
+    command(ARM, 0, "ARM 10");
+    core_status(1'b1, 1'b1, 1'b0, 1'b0, 1'b0);
+    expect_state(0, 6, "10 exposing");
+    core_running = 1'b0;
+    repeat (4) @(posedge clk);
+    core_running = 1'b1;
+    expect_state(0, 0, "lock loss frees an exposing stripe");
+
+    $display("ctl: underrun");
+    write_reg(16'h0020, 32'd11, status);
+    command(ARM, 0, "ARM 11 again");
+    core_status(1'b1, 1'b1, 1'b0, 1'b0, 1'b0);
+    core_status(1'b0, 1'b0, 1'b1, 1'b1, 1'b1, 37);
+    expect_state(1, 0, "underrun frees the stripe");
+    read_reg(16'h0007, value);
+    check(value == 32'd37, $sformatf("UNDERRUN_LINE %0d", value));
+    check(set_underrun_seen, "FAILURE underrun not set");
+
+    $display("ctl: ABORT while armed gives the stripe back");
+    write_reg(16'h0020, 32'd12, status);
+    command(OPEN, 0, "OPEN 12");
+    receive_stripe(0, 200);
+    expect_state(0, 3, "stripe 12 complete");
+    command(ARM, 0, "ARM 12");
+    core_status(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    command(ABORT, 0, "ABORT");
+    repeat (20) @(posedge clk);
+    check(abort_commands == 1, "ABORT did not reach the core");
+    core_status(1'b0, 1'b0, 1'b1, 1'b0, 1'b0);
+    expect_state(0, 3, "aborted before the trigger");
+
+    $display("ctl: outage over 30 ms");
+    write_reg(16'h0020, 32'd13, status);
+    command(OPEN, 0, "OPEN 13");
+    expect_state(1, 1, "OPEN 13");
+    accept(0, 0);
+    core_running = 1'b0;
+    @(posedge clk);
+    long_outage = 1'b1;
+    @(posedge clk);
+    long_outage = 1'b0;
+    repeat (5) @(posedge clk);
+    core_running = 1'b1;
+    expect_state(0, 0, "long outage frees buffer 0");
+    expect_state(1, 0, "long outage frees buffer 1");
+    check(!stripe_open, "stripe still open after a long outage");
+    read_reg(16'h0030, value);
+    check(value == 32'd0, $sformatf("RESUME %0d after the long outage", value));
+    check(rx_config[0][113] && rx_config[0][112:81] == 32'd0 && !rx_config[0][80],
+          "link A not closed and rewound after the long outage");
+
+    $display("ctl: a drain ended by an rx reset and by a core reset");
+    write_reg(16'h0020, 32'd14, status);
+    command(OPEN, 0, "OPEN 14");
+    wait_state(0, 1, 50, "OPEN 14");
+    accept(0, 0);
+    command(CLOSE, 0, "CLOSE 14 with a frame in flight");
+    link_rx_reset[0] = 1'b1;
+    repeat (2000) @(posedge clk);
+    expect_state(0, 1, "drain waits while rx has been in reset for 2,000 cycles");
+    repeat (2200) @(posedge clk);
+    expect_state(0, 4, "drain ends after rx was held in reset for 4,096 cycles");
+    link_rx_reset[0] = 1'b0;
+    command(OPEN, 0, "OPEN 14 again");
+    wait_state(1, 1, 50, "OPEN 14 again takes the FREE buffer");
+    accept(0, 0);
+    command(CLOSE, 0, "CLOSE 14 with a frame in flight again");
+    repeat (200) @(posedge clk);
+    expect_state(1, 1, "drain waits for the frame in flight");
+    core_running = 1'b0;
+    repeat (4) @(posedge clk);
+    core_running = 1'b1;
+    wait_state(1, 4, 50, "drain ends after a core reset");
+
+    $display("ctl: FAILURE reads clear, peeks do not");
+    failure = 6'b000101;
+    repeat (3) @(posedge clk);
+    check(event_bits[8], "EVENT failure not set");
+    bus(1'b0, 16'h0004, '0, 1'b1, value, status);
+    repeat (2) @(posedge clk);
+    check(value == 32'h5 && !failure_clear_seen, "peek of FAILURE");
+    read_reg(16'h0004, value);
+    repeat (2) @(posedge clk);
+    check(value == 32'h5 && failure_clear_seen && clear_mask_seen == 6'b000101, "read of FAILURE did not clear it");
+    command(CLEAR_EVENTS, 0, "CLEAR_EVENTS");
+    check(event_bits == '0, "EVENT not cleared");
+
+    if (errors == 0) $display("PASS tb_ctl_unit: %0d checks", checks);
+    else             $display("FAIL tb_ctl_unit: %0d errors in %0d checks", errors, checks);
+    $finish;
+  end
+
+  logic set_underrun_seen = 1'b0, failure_clear_seen = 1'b0;
+  logic [5:0] clear_mask_seen;
+  always @(posedge clk) begin
+    if (set_underrun) set_underrun_seen <= 1'b1;
+    if (failure_clear) begin
+      failure_clear_seen <= 1'b1;
+      clear_mask_seen    <= failure_clear_mask;
+    end
+  end
+
+  initial begin
+    #20_000_000;
+    $display("FAIL tb_ctl_unit: time-out");
+    $finish;
+  end
+
+endmodule
+
+`default_nettype wire

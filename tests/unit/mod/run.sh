@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Modulator link unit tests
+set -u
+
+root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
+out=$root/build/ctl/mod
+mkdir -p "$out"
+export TMPDIR=${TMPDIR:-/tmp}
+passed=0
+failed=0
+
+verdict() {
+  if [ "$2" -eq 0 ]; then echo "PASS $1"; passed=$((passed + 1));
+  else echo "FAIL $1"; failed=$((failed + 1)); fi
+}
+
+# build and run one bench on the given mod_link source, expect PASS or FAIL
+run_bench() {
+  local name=$1 source=$2 expect=$3 dir=$out/$1
+  echo "mod: building $name"
+  rm -rf "$dir"
+  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_mod_link \
+      --Mdir "$dir" -o tb "$root/sim/prim/oddrx2f.sv" "$source" "$root/tests/unit/mod/tb_mod_link.sv" \
+      > "$dir.build.log" 2>&1; then
+    tail -5 "$dir.build.log"
+    verdict "$name" 1
+    return
+  fi
+  echo "mod: running $name"
+  timeout 300 "$dir/tb" > "$dir.log" 2>&1
+  grep -E "^(mod_link|PASS|FAIL)" "$dir.log" | head -12
+  if [ "$expect" = pass ]; then
+    grep -q "^PASS tb_mod_link" "$dir.log"
+  else
+    # a time-out never counts as the fault being found
+    grep "^FAIL tb_mod_link" "$dir.log" | grep -qv "time-out"
+  fi
+  verdict "$name (expect $expect)" $?
+}
+
+# lint with both tools
+echo "mod: lint with verilator"
+verilator --lint-only -Wall -Wno-DECLFILENAME "$root/sim/prim/oddrx2f.sv" "$root/rtl/mod/mod_link.sv" \
+  --top-module mod_link > "$out/lint.log" 2>&1
+verdict "lint_verilator" $?
+echo "mod: read with yosys read_slang"
+rm -f "$out/slang.log"
+yosys -q -l "$out/slang.log" -p "read_verilog -lib +/ecp5/cells_bb.v; read_slang $root/rtl/mod/mod_link.sv --top mod_link; hierarchy -check -top mod_link" > /dev/null 2>&1
+status=$?
+grep -q "Build succeeded: 0 errors, 0 warnings" "$out/slang.log" 2>/dev/null || status=1
+verdict "lint_slang" $status
+
+run_bench bit_order "$root/rtl/mod/mod_link.sv" pass
+
+# planted faults, each must fail
+mkdir -p "$out/faults"
+sed 's/read_data\[15 - 4 \* slot - pair\]/read_data[15 - slot - 4 * pair]/' "$root/rtl/mod/mod_link.sv" > "$out/faults/pair_order.sv"
+sed "s/frame_bits <= {4{read_first \&\& !link_stop}};/frame_bits <= {2'b00, {2{read_first \&\& !link_stop}}};/" "$root/rtl/mod/mod_link.sv" > "$out/faults/frame.sv"
+sed 's/write_bank <= ~write_bank;/write_bank <= write_bank;/' "$root/rtl/mod/mod_link.sv" > "$out/faults/bank.sv"
+for fault in pair_order frame bank; do
+  if cmp -s "$out/faults/$fault.sv" "$root/rtl/mod/mod_link.sv"; then
+    echo "mod: fault $fault was not planted"
+    verdict "fault_$fault" 1
+  else
+    run_bench "fault_$fault" "$out/faults/$fault.sv" fail
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
