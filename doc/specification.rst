@@ -179,9 +179,10 @@ EXPOSING     lines are being sent
 ===========  ===============================================================
 
 A commit, which the SDRAM channel sends when the last word of a frame is in
-the SDRAM, advances RESUME by one when it equals RESUME. A commit behind RESUME
-changes nothing, and a commit ahead of RESUME or with no receiving stripe
-cannot occur. GAP is a level: the receiving buffer is in GAP exactly while some
+the SDRAM, sets RESUME to its sequence number plus one. Commits leave the core
+in order, and the crossing to ctrl may merge several into the latest, so a
+commit at or past RESUME is taken, a commit behind RESUME changes nothing, and
+no commit arrives while no stripe is receiving. GAP is a level: the receiving buffer is in GAP exactly while some
 link's RESUME is at or below the highest sequence number that the link dropped
 as ahead since ``OPEN`` (``MAX_AHEAD``). Only a COMPLETE stripe can be armed.
 

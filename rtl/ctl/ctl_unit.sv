@@ -443,7 +443,7 @@ module ctl_unit #(
       margin_x           <= 32'h80000000;
       margin_y           <= 32'h80000000;
       fid_min            <= 11'd4;
-      resid_limit        <= 16'd128;
+      resid_limit        <= 16'd256;
       fid_count          <= '0;
       stripe_number_reg  <= '0;
       stripe_lines       <= 18'd1;

@@ -145,7 +145,10 @@ module link_regs
           sent_mac     <= link_mac;
         end
 
-        if (resume_valid[link]) resume[link] <= resume_seq[link] + 1'b1;
+        // Commits arrive in order but the crossing may merge them, so take any
+        // commit at or past RESUME and ignore one behind it.
+        if (resume_valid[link] && $signed(resume_seq[link] - resume[link]) >= 0)
+          resume[link] <= resume_seq[link] + 1'b1;
 
         if (take) begin
           case (code)
@@ -164,7 +167,8 @@ module link_regs
             EV_LOADED: expect_seq[link] <= event_expect;
             EV_RELOAD: begin
               load_pending <= 1'b1;
-              load_value   <= resume_valid[link] ? resume_seq[link] + 1'b1 : resume[link];
+              load_value   <= resume_valid[link] && $signed(resume_seq[link] - resume[link]) >= 0
+                              ? resume_seq[link] + 1'b1 : resume[link];
             end
             default: ;
           endcase
