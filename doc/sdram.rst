@@ -35,6 +35,8 @@ clk               1      in   core clock, 120 MHz
 rst               1      in   core reset
 keep_content      1      in   sampled in the first cycle after reset: 1 keeps
                               the SDRAM content, 0 runs the power-up sequence
+                              (after a PRECHARGE ALL on every restart but the
+                              first)
 ready             1      out  initialization done, commands flow
 fs_valid          1      in   frame stream word present
 fs_ready          1      out  frame stream word taken
@@ -127,7 +129,11 @@ TERMINATE at every line end and at every preemption, and burst length 8 would
 need masked partial bursts at both ends of most lines. The cost of burst
 length 1 is that a row command takes a slot in the column stream.
 
-Rows stay open until a refresh or a conflicting access closes them. Buffers
+Rows stay open while either stream has work, until a refresh or a
+conflicting access closes them. When both the read and the write stream have
+been empty for 16 cycles (``IDLE_CLOSE``), the scheduler issues PRECHARGE ALL,
+so that a core stop between transfers is less likely to find a row open. The
+next line or frame then starts with an ACTIVE. Buffers
 sit in separate bank pairs, so writes to the receiving buffer and reads from
 the exposing buffer do not close each other's rows. Consecutive pages of a
 buffer alternate between the two banks of its pair. When a stream comes within
@@ -148,6 +154,7 @@ Figure      Assumed value     Cycles  Use
 tRCD        20 ns             3       ACTIVE to READ or WRITE
 tRP         20 ns             3       PRECHARGE to ACTIVE or REFRESH
 tRAS        44 ns             6       ACTIVE to PRECHARGE
+tRAS max    120 µs            14,400  ACTIVE to PRECHARGE, longest
 tRC         66 ns             8       ACTIVE to ACTIVE, same bank
 tWR         15 ns             2       last WRITE to PRECHARGE
 tRRD        15 ns             2       ACTIVE to ACTIVE, other bank
@@ -167,6 +174,22 @@ commands tRFC apart and MODE REGISTER SET (``0x030``: burst length 1,
 sequential, CAS latency 3), and raises ``ready`` tMRD later. DQM is held high
 until then.
 
+A later restart with ``keep_content`` low (after an outage of more than
+30 ms, for example) must not hold the rows that the reset left open through
+the 200 µs wait, because that would exceed tRAS max. The channel therefore
+waits 8 cycles for tRC and tWR of a command cut by the reset, issues PRECHARGE
+ALL, and only then waits 24,000 cycles before the eight AUTO REFRESH commands
+and MODE REGISTER SET. The PRECHARGE ALL reaches the SDRAM about 12 clock
+cycles after the reset is released.
+
+The channel tells the two cases apart with a flag in ``sdram_ctrl``
+(``started``) that is set by the first PRECHARGE ALL after configuration and is
+left out of the core reset. Only configuration clears it, because the flop
+takes its reset value (REGSET RESET) when the device is configured. The core
+reset is the only reset that the flag has to survive, so a new input from the
+supervisor would carry nothing more and would change the channel's ports and
+the top level.
+
 When ``keep_content`` is high in the first cycle after reset, the channel
 waits 8 cycles so that tRC and tWR of a command cut by the reset are over,
 issues PRECHARGE ALL to close the rows that the reset left open, one AUTO
@@ -184,6 +207,22 @@ A reset that lands close to an SDRAM clock edge can violate the chip select
 setup time at that edge. The other command pins are stable at that moment, so
 the SDRAM sees either a deselect or the complete command, and PRECHARGE ALL on
 restart closes any row that such a command opened.
+
+Rows left open by a stop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No command can reach the SDRAM without the core clock, so a core stop or core
+reset that lands while a row is open leaves that row open for the whole stop.
+The restart closes it at once, but if the stop lasts longer than tRAS max
+(120 µs) the SDRAM's limit is exceeded and its content must be treated as
+suspect. This is a limit of the interface. The idle close reduces how often it
+happens, because rows are then open mainly during transfers (see the full-rate
+results below).
+
+A reconfiguration of the FPGA clears the ``started`` flag, so a row that was
+open when configuration began stays open through configuration and the 200 µs
+power-up wait. The first start after configuration runs the power-up sequence
+and the content is not used, so nothing is lost that would have been kept.
 
 
 Pins and I/O registers
@@ -345,10 +384,12 @@ READ commands                               392      5.77 lines of 68 words
 Refresh                                     40       3.4 refreshes of PRECHARGE
                                                      ALL, tRP and tRFC
 Rows opened again after each refresh        34       two streams, tRP plus tRCD
+Rows opened again after an idle close       27       6.8 lines and frames, ACTIVE
+                                                     and tRCD
 READ to WRITE turnaround                    29       5 cycles per line
 Start of each line                          12       2 cycles per line
 Page changes                                3        0.74 a frame time, 4 cycles
-**Total**                                   **877**  **59 % of 1,476**
+**Total**                                   **904**  **61 % of 1,476**
 ==========================================  =======  =============================
 
 The estimate stays inside the 70 % budget. The unit simulation below runs
@@ -387,10 +428,16 @@ refresh     65 lines read back to back during writes, then idle and 200
             lines, with no REFRESH gap above 468 cycles
 reset       chip select high at all times in reset, clock stopped for 3 µs,
             restart with ``keep_content`` within 40 cycles and the data kept,
-            then a restart without it that waits 200 µs
+            then a reset in a line read and a restart without
+            ``keep_content`` whose first command is PRECHARGE ALL within 40
+            cycles, followed by the 200 µs wait before the first REFRESH
 bandwidth   full rate for 20 frames, utilization at most 70 %, every line
-            within 256 cycles of its request, no frame falling behind
+            within 256 cycles of its request, no frame falling behind, no row
+            open for more than 24 cycles after the last READ or WRITE
 ==========  ===============================================================
+
+Every test also checks that the first start after configuration issues no
+command for 24,000 cycles.
 
 Full-rate results
 ~~~~~~~~~~~~~~~~~
@@ -399,15 +446,18 @@ Full-rate results
 Result                                      Value
 ==========================================  ============
 Cycles measured                             29,696
-Busy (any request, refresh or row command   56.7 %
+Busy (any request, refresh or row command   57.2 %
 outstanding)
 Data cycles (READ and WRITE commands)       51.3 %
 Reads, writes                               26.6 %, 24.7 %
 REFRESH commands                            72
 Longest write stall (``fs_valid`` without   89 cycles
 ``fs_ready``)
-Longest time to take a whole frame          624 cycles
-Worst ``fill_req`` to last broadcast word   98 cycles
+Longest time to take a whole frame          627 cycles
+Worst ``fill_req`` to last broadcast word   102 cycles
+Cycles with a row open                      58.5 %
+Longest time a row stays open after the     17 cycles
+last READ or WRITE
 ==========================================  ============
 
 The measured busy fraction is close to the estimate and inside the budget.
@@ -433,4 +483,9 @@ collide               a READ may go out with a next-page row command     crossin
 refresh               refresh limits raised to 470 and 476 cycles        refresh
 capture               read tags one cycle late                           data
 window                round trip of 8.0 ns instead of 4.5 ns             data
+idle                  idle close after 4,096 cycles instead of 16        bandwidth
+restart               a restart without ``keep_content`` takes the       reset
+                      power-up sequence
+close-one             start-up and refresh precharges close one bank     reset
+started               the started flag is set at configuration           data
 ====================  =================================================  ==========

@@ -18,6 +18,7 @@ module sdram_ctrl #(
   parameter int READ_TO_WRITE  = 5,
   parameter int READ_LATENCY   = 8,
   parameter int PREP_WINDOW    = 8,
+  parameter int IDLE_CLOSE     = 16,
   parameter int TAG_BITS       = 15
 ) (
   input  wire logic                clk,
@@ -73,11 +74,12 @@ module sdram_ctrl #(
   localparam int RD = 1;
 
   typedef enum logic [2:0] {
-    S_POWER, S_PRECHARGE, S_REFRESH, S_MODE, S_RUN
+    S_POWER, S_CLOSE, S_PRECHARGE, S_REFRESH, S_MODE, S_RUN
   } state_t;
 
   state_t      state;
   logic        first_cycle;
+  logic        started;
   logic [15:0] wait_count;
   logic [3:0]  refresh_left;
 
@@ -106,9 +108,12 @@ module sdram_ctrl #(
   logic [1:0]  next_hit;
   logic [1:0]  settle [2];
 
-  // refresh
+  // refresh and idle close
+  localparam int IDLE_BITS = $clog2(IDLE_CLOSE);
   logic [8:0]  refresh_count;
   logic        refresh_pending;
+  logic [IDLE_BITS-1:0] idle_count;
+  logic        idle_close;
 
   logic        bank_cmd_q;
   logic        column_q;
@@ -136,7 +141,7 @@ module sdram_ctrl #(
   logic        run;
   logic        issue_read, issue_write;
   logic        setup_pre, setup_act, prep_pre, prep_act, prep_go;
-  logic        refresh_pre, refresh_ref;
+  logic        close_pre, refresh_ref;
   logic        any_pre, any_act, pre_all;
   logic [1:0]  cmd_bank;
   logic [12:0] act_row;
@@ -156,12 +161,15 @@ module sdram_ctrl #(
     setup_pre = run && !refresh_pending && !bank_cmd_q && !column_q && setup_pre_q;
     setup_act = run && !refresh_pending && !bank_cmd_q && !column_q && setup_act_q;
 
-    // close all banks and refresh
-    refresh_pre = run && refresh_pending && !bank_cmd_q && |bank_open && &pre_ok;
+    // Close all banks for a refresh or after a quiet spell. The quiet close also needs both
+    // streams empty in this cycle, because a head that arrives now may issue a column command.
+    close_pre   = run && (refresh_pending || (idle_close && !rd_valid && !wr_valid)) && !bank_cmd_q &&
+                  |bank_open && &pre_ok;
     refresh_ref = run && refresh_pending && !bank_cmd_q && ~|bank_open && &act_ok;
 
-    any_pre  = setup_pre || prep_pre || refresh_pre || (state == S_PRECHARGE && wait_count == 0);
-    pre_all  = refresh_pre || state == S_PRECHARGE;
+    any_pre  = setup_pre || prep_pre || close_pre ||
+               ((state == S_PRECHARGE || state == S_CLOSE) && wait_count == 0);
+    pre_all  = close_pre || !run;
     any_act  = setup_act || prep_act;
     cmd_bank = prep_go ? prep_bank_q : setup_bank_q;
     act_row  = prep_act ? prep_row_q : setup_row_q;
@@ -185,6 +193,8 @@ module sdram_ctrl #(
       run             <= 1'b0;
       refresh_count   <= '0;
       refresh_pending <= 1'b0;
+      idle_count      <= '0;
+      idle_close      <= 1'b0;
     end else begin
       first_cycle <= 1'b0;
       if (wait_count != 0)
@@ -193,11 +203,20 @@ module sdram_ctrl #(
       case (state)
         S_POWER:
           // When the content is kept, wait out tRC of a command cut by the reset, then precharge and refresh.
+          // Any other restart closes the rows after the same tRC and only then takes the power-up wait.
           if (first_cycle && keep_content) begin
             wait_count   <= 16'(T_RC);
             refresh_left <= 4'd1;
+          end else if (first_cycle && started) begin
+            state      <= S_CLOSE;
+            wait_count <= 16'(T_RC);
           end else if (wait_count == 0)
             state <= S_PRECHARGE;
+        S_CLOSE:
+          if (wait_count == 0) begin
+            state      <= S_REFRESH;
+            wait_count <= 16'(INIT_WAIT - 1);
+          end
         S_PRECHARGE: begin
           state      <= S_REFRESH;
           wait_count <= 16'(T_RP - 1);
@@ -230,7 +249,24 @@ module sdram_ctrl #(
       else if (run && ((refresh_count >= 9'(REFRESH_SOFT) && !rd_valid) ||
                        refresh_count >= 9'(REFRESH_HARD)))
         refresh_pending <= 1'b1;
+
+      // count the cycles with both streams empty
+      if (rd_valid || wr_valid || !run) begin
+        idle_count <= '0;
+        idle_close <= 1'b0;
+      end else if (idle_count != IDLE_BITS'(IDLE_CLOSE - 1))
+        idle_count <= idle_count + 1'b1;
+      else
+        idle_close <= 1'b1;
     end
+
+  // The core reset clears the rest of the controller, so this flag is left out of it and only
+  // configuration clears it. Set at the first PRECHARGE ALL, it marks an SDRAM that has left its power-up.
+  initial started = 1'b0;
+
+  always_ff @(posedge clk)
+    if (state == S_PRECHARGE)
+      started <= 1'b1;
 
   // time the bank commands
   always_ff @(posedge clk or posedge rst)

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
-out=$root/build/sdram/io
+out=${OUT:-$root/build/sdram/io}
 mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
 freq=${FREQ:-160}

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
-out=$root/build/sdram/ooc
+out=${OUT:-$root/build/sdram/ooc}
 mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
 freq=${FREQ:-160}

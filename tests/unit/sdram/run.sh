@@ -6,7 +6,7 @@ set -uo pipefail
 
 root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
 here=$root/tests/unit/sdram
-out=$root/build/sdram/unit
+out=${OUT:-$root/build/sdram/unit}
 mkdir -p "$out"
 mode=${1:-tests}
 
@@ -89,7 +89,7 @@ check() {
     return
   fi
   timeout 600 "$sim" "$@" > "$log" 2>&1
-  grep -E "^tb: (utilization|longest|worst|[0-9]+ (refreshes|cycles|lines|frames)|ready)" "$log" | sed "s/^/run:   /"
+  grep -E "^tb: (utilization|longest|worst|rows|banks|[0-9]+ (refreshes|cycles|lines|frames)|ready)" "$log" | sed "s/^/run:   /"
   local verdict
   if grep -q "^tb: PASS" "$log" && ! grep -q "^tb: FAIL\|%Error" "$log"; then verdict=PASS
   elif grep -q "^tb: FAIL\|%Error" "$log"; then verdict=FAIL
@@ -149,6 +149,14 @@ elif [ "$mode" = faults ]; then
   ) ctrl") && build fault-capture "$dir" && check fault-capture "$out/fault-capture/sim" FAIL +test=data
   build fault-window "$root/rtl/sdram" 400 440 8.0 &&
     check fault-window "$out/fault-window/sim" FAIL +test=data
+  dir=$(mutant idle sdram_ctrl.sv "IDLE_CLOSE     = 16," "IDLE_CLOSE     = 4096,") &&
+    build fault-idle "$dir" && check fault-idle "$out/fault-idle/sim" FAIL +test=bandwidth
+  dir=$(mutant restart sdram_ctrl.sv "end else if (first_cycle && started) begin" "end else if (first_cycle && 1'b0) begin") &&
+    build fault-restart "$dir" && check fault-restart "$out/fault-restart/sim" FAIL +test=reset
+  dir=$(mutant close-one sdram_ctrl.sv "pre_all  = close_pre || !run;" "pre_all  = close_pre;") &&
+    build fault-close-one "$dir" && check fault-close-one "$out/fault-close-one/sim" FAIL +test=reset
+  dir=$(mutant started sdram_ctrl.sv "initial started = 1'b0;" "initial started = 1'b1;") &&
+    build fault-started "$dir" && check fault-started "$out/fault-started/sim" FAIL +test=data
 else
   echo "run: unknown mode $mode"
   exit 2

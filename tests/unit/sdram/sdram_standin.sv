@@ -58,6 +58,15 @@ module sdram_standin #(
   bit          mode_set = 0;
   bit          corrupt_next_write = 0;
 
+  // row and start-up records
+  longint      last_column = -100;
+  int          worst_idle_open = 0;
+  longint      open_cycles = 0;
+  longint      first_command_cycle = -1;
+  logic [2:0]  first_command = 3'b111;
+  bit          first_all = 0;
+  longint      first_refresh_cycle = -1;
+
   logic [31:0] out_value;
   bit          out_drive = 0;
   bit          bus_busy = 0;
@@ -85,6 +94,14 @@ module sdram_standin #(
     mode_set = 0;
     last_ref = -1;
     init_refreshes = 0;
+  endtask
+
+  // start recording the first commands after a reset
+  task automatic mark();
+    first_command_cycle = -1;
+    first_command = 3'b111;
+    first_all = 0;
+    first_refresh_cycle = -1;
   endtask
 
   task automatic flag(input string message);
@@ -143,10 +160,17 @@ module sdram_standin #(
     read_due[1]  = read_due[0];
     read_pipe[1] = read_pipe[0];
     read_due[0]  = 0;
+    if (open != 0)
+      open_cycles++;
 
     if (!cs_n && cke) begin
       automatic logic [2:0] command = {ras_n, cas_n, we_n};
       commands++;
+      if (first_command_cycle < 0) begin
+        first_command_cycle = cycle;
+        first_command = command;
+        first_all = a[10];
+      end
       case (command)
         3'b011: begin
           if (!mode_set) flag("ACTIVE before mode register");
@@ -165,6 +189,7 @@ module sdram_standin #(
           if (!open[ba]) flag($sformatf("column command to idle bank %0d", ba));
           if (cycle - last_act[ba] < C_RCD) flag("tRCD");
           if (a[10]) flag("auto precharge not expected");
+          last_column = cycle;
           if (command == 3'b101) begin
             reads++;
             read_due[0]  = 1;
@@ -189,6 +214,8 @@ module sdram_standin #(
             if (a[10] || ba == 2'(b)) begin
               if (open[b] && cycle - last_act[b] < C_RAS) flag("tRAS");
               if (open[b] && cycle - last_write[b] < C_WR) flag("tWR");
+              if (open[b] && cycle - (last_column > last_act[b] ? last_column : last_act[b]) > worst_idle_open)
+                worst_idle_open = int'(cycle - (last_column > last_act[b] ? last_column : last_act[b]));
               if (open[b]) last_pre[b] = cycle;
               open[b] = 0;
             end
@@ -204,6 +231,7 @@ module sdram_standin #(
             if (cycle - last_ref > REFRESH_MAX)
               flag($sformatf("REFRESH gap %0d cycles", cycle - last_ref));
           end
+          if (first_refresh_cycle < 0) first_refresh_cycle = cycle;
           refreshes++;
           init_refreshes++;
           last_ref = cycle;

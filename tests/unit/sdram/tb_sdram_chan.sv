@@ -10,6 +10,9 @@ module tb_sdram_chan;
   localparam int  LINE_WORDS   = 68;
   localparam int  REFRESH_SOFT = `REFRESH_SOFT;
   localparam int  REFRESH_HARD = `REFRESH_HARD;
+  localparam int  INIT_WAIT    = 24_000;
+  localparam int  CLOSE_LIMIT  = 40;
+  localparam int  IDLE_LIMIT   = 24;
 
   string test;
   int    errors = 0;
@@ -224,13 +227,21 @@ module tb_sdram_chan;
       fail($sformatf("%0d lines and %0d commits still open", lines_asked.size(), commits.size()));
   endtask
 
+  // The first start after configuration must keep the SDRAM deselected for the power-up wait.
   task automatic start_up(input bit keep);
+    longint released;
     keep_content = keep;
     rst = 1;
     repeat (4) @(negedge clk);
+    sdram.mark();
     rst = 0;
+    released = sdram.cycle;
     while (!ready) @(negedge clk);
-    $display("tb: ready at cycle %0d", cycle);
+    $display("tb: ready at cycle %0d, first command %0d cycles after reset", cycle,
+             sdram.first_command_cycle - released);
+    if (!keep && sdram.first_command_cycle - released < INIT_WAIT)
+      fail($sformatf("first command %0d cycles after the first reset, power-up needs %0d",
+                     sdram.first_command_cycle - released, INIT_WAIT));
   endtask
 
   task automatic write_stripe(input bit buffer, input int first_line, input int lines, input int pass,
@@ -354,22 +365,44 @@ module tb_sdram_chan;
     wait_idle(20000);
     $display("tb: %0d lines kept", lines_done);
 
-    $display("tb: reset without keeping content");
+    // reset in a line read, so a row is open
+    $display("tb: reset without keeping content, in a line read");
+    ask_line(3, 1);
+    repeat (20) @(negedge clk);
+    $display("tb: banks open at reset %b", sdram.open);
+    if (sdram.open == 0) fail("no row open at the reset, so the restart close is not tested");
     rst = 1;
     repeat (4) @(negedge clk);
+    lines_asked.delete();
+    word_index = 0;
     keep_content = 0;
     sdram.forget();
+    sdram.mark();
     rst = 0;
     released = cycle;
-    while (!ready) @(negedge clk);
-    $display("tb: ready %0d cycles after reset", cycle - released);
-    if (cycle - released < 24_000) fail("power-up wait skipped");
+    begin
+      longint released_sdram = sdram.cycle;
+      while (!ready) @(negedge clk);
+      $display("tb: ready %0d cycles after reset, PRECHARGE ALL after %0d, first REFRESH after %0d", cycle - released,
+               sdram.first_command_cycle - released_sdram, sdram.first_refresh_cycle - released_sdram);
+      if (cycle - released < INIT_WAIT) fail("power-up wait skipped");
+      if (sdram.first_command != 3'b010 || !sdram.first_all)
+        fail($sformatf("first command after reset %b (A10 %b), expected PRECHARGE ALL", sdram.first_command,
+                       sdram.first_all));
+      if (sdram.first_command_cycle - released_sdram > CLOSE_LIMIT)
+        fail($sformatf("rows closed %0d cycles after reset, limit %0d", sdram.first_command_cycle - released_sdram,
+                       CLOSE_LIMIT));
+      if (sdram.first_refresh_cycle - sdram.first_command_cycle < INIT_WAIT)
+        fail($sformatf("first REFRESH %0d cycles after PRECHARGE ALL, power-up wait is %0d",
+                       sdram.first_refresh_cycle - sdram.first_command_cycle, INIT_WAIT));
+    end
   endtask
 
   task automatic test_bandwidth(input int frame_period, input int frames);
     longint start, worst_backlog = 0;
     int     line_next = 0;
     int     reads0, writes0, refresh0;
+    longint open0, open1;
     $display("tb: full rate, a frame every %0d cycles and a line every 256", frame_period);
     start_up(0);
     write_stripe(1, 0, 300, 7, 0);
@@ -377,6 +410,7 @@ module tb_sdram_chan;
     reads0 = sdram.reads;
     writes0 = sdram.writes;
     refresh0 = sdram.refreshes;
+    open0 = sdram.open_cycles;
     worst_stall = 0;
     measure = 1;
     start = cycle;
@@ -394,6 +428,7 @@ module tb_sdram_chan;
       end
     join
     measure = 0;
+    open1 = sdram.open_cycles;
     wait_idle(20000);
     begin
       real use_busy = 100.0 * real'(busy) / real'(window);
@@ -407,6 +442,11 @@ module tb_sdram_chan;
       $display("tb: longest write stall %0d cycles, longest frame transfer %0d cycles", worst_stall,
                worst_backlog);
       $display("tb: worst fill_req to last word %0d cycles", worst_latency);
+      $display("tb: rows open %0.1f %% of the cycles, longest open row without a column command %0d cycles",
+               100.0 * real'(open1 - open0) / real'(window), sdram.worst_idle_open);
+      if (sdram.worst_idle_open > IDLE_LIMIT)
+        fail($sformatf("a row stayed open %0d cycles without a column command, limit %0d", sdram.worst_idle_open,
+                       IDLE_LIMIT));
       if (use_busy > 70.0) fail("utilization above the 70 % budget");
       if (worst_latency >= 256) fail("a line takes a line period or more");
       if (worst_backlog >= frame_period) fail("frames fall behind");

@@ -565,10 +565,11 @@ module tb_sdram_spec;
   endtask
 
   // Check the start-up commands against the power-up or the restart sequence
-  task automatic check_start(input bit keep, input longint restart, input longint took);
+  task automatic check_start(input bit keep, input bit first, input longint restart, input longint took);
     int index;
     int refreshes;
     longint previous;
+    longint wait_start;
     if (log_commands.size() == 0) begin
       fail("no command reached the SDRAM after reset");
       return;
@@ -576,9 +577,15 @@ module tb_sdram_spec;
     index = 0;
     if (log_commands[0].name != "PRECHARGE ALL")
       fail($sformatf("first command %s, expected PRECHARGE ALL", log_commands[0].name));
-    if (log_commands[0].cycle - restart < (keep ? KEEP_WAIT : INIT_CYCLES))
+    // A restart after the first start closes the rows at once and then waits.
+    wait_start = first ? restart : log_commands[0].cycle;
+    if (log_commands[0].cycle - restart < (keep || !first ? KEEP_WAIT : INIT_CYCLES))
       fail($sformatf("PRECHARGE ALL %0d cycles after reset, minimum %0d", log_commands[0].cycle - restart,
-                     keep ? KEEP_WAIT : INIT_CYCLES));
+                     keep || !first ? KEEP_WAIT : INIT_CYCLES));
+    if (!keep && !first && log_commands[0].cycle - restart > KEEP_READY)
+      fail($sformatf("PRECHARGE ALL %0d cycles after a restart, rows left open", log_commands[0].cycle - restart));
+    if (!keep && log_commands.size() > 1 && log_commands[1].cycle - wait_start < INIT_CYCLES - (first ? INIT_CYCLES : 0))
+      fail($sformatf("first REFRESH %0d cycles after the start of the wait", log_commands[1].cycle - wait_start));
     index = 1;
     refreshes = 0;
     previous = log_commands[0].cycle;
@@ -611,7 +618,7 @@ module tb_sdram_spec;
     repeat (20) @(posedge clk);
     leave_reset(0, restart);
     wait_ready(restart, INIT_CYCLES + 200, took);
-    check_start(0, restart, took);
+    check_start(0, 1'b1, restart, took);
     log_enable = 0;
   endtask
 
@@ -780,7 +787,7 @@ module tb_sdram_spec;
       repeat (round % 3 == 0 ? 100 : 1 + round % 3) @(posedge clk);
       leave_reset(1, restart);
       wait_ready(restart, 1000, took);
-      check_start(1, restart, took);
+      check_start(1, 1'b0, restart, took);
       log_enable = 0;
     end
 
@@ -803,7 +810,7 @@ module tb_sdram_spec;
     repeat (50) @(posedge clk);
     leave_reset(0, restart);
     wait_ready(restart, INIT_CYCLES + 200, took);
-    check_start(0, restart, took);
+    check_start(0, 1'b0, restart, took);
     log_enable = 0;
     send_frames(0, 60, 0, 3, 100, 50, 0);
     drain(5000);
@@ -830,7 +837,7 @@ module tb_sdram_spec;
     repeat (int'(1.0e6 / PERIOD)) @(posedge clk);
     leave_reset(1, restart);
     wait_ready(restart, 1000, took);
-    check_start(1, restart, took);
+    check_start(1, 1'b0, restart, took);
     log_enable = 0;
     for (int line = 0; line < 60; line++) lines.push_back(line);
     request_list(lines, 0);

@@ -98,3 +98,66 @@ SDRAM interface margins rest on the budget in the SDRAM channel document, whose
 ECP5 and SDRAM figures are assumed. The pin-placed build ran with one seed and
 with the clock from a pin rather than from CLKDIVF. The out-of-context figures
 leave out routing to the I/O registers at the die edge.
+
+## Restart close and idle close
+
+The SDRAM model tests showed rows held open far past the assumed tRAS maximum
+of 120 µs. A restart with `keep_content` low waited the whole 24,000-cycle
+power-up time before its PRECHARGE ALL (about 201 µs with a row open), and a
+1 ms core reset left the row of the last line read open for 1 ms. Both were
+reproduced on the committed controller.
+
+```
+run:   ERROR sdram tRAS max: bank 1 open for 201124.422 ns, maximum 120000.000 ns
+run:   ERROR sdram tRAS max: bank 1 open for 1000888.398 ns, maximum 120000.000 ns
+```
+
+`sdram_ctrl` now keeps a `started` flag outside the core reset, set by the
+first PRECHARGE ALL after configuration. Any later restart without
+`keep_content` waits tRC, issues PRECHARGE ALL and only then takes the 200 µs
+wait. The scheduler also issues PRECHARGE ALL once both streams have been
+empty for 16 cycles. Together the two changes add 7 flip-flops. In the netlist the flag is a
+TRELLIS_FF with `REGSET RESET` and no LSR from the core reset.
+
+```
+run:   tb: ready 24076 cycles after reset, PRECHARGE ALL after 12, first REFRESH after 24012
+run:   tb: rows open 58.5 % of the cycles, longest open row without a column command 17 cycles
+ooc: seed 1 Max frequency for clock 'clk': 181.49 MHz (PASS at 160.00 MHz)
+ooc: seed 2 Max frequency for clock 'clk': 175.81 MHz (PASS at 160.00 MHz)
+```
+
+The critical path on seed 1 now runs from a scheduler register to the clock
+enable of the fill request queue (5.51 ns, 1.42 ns logic, 4.09 ns routing).
+
+| Item | Before | After |
+|---|---|---|
+| Fmax, seed 1 | 186.78 MHz | 181.49 MHz |
+| Fmax, seed 2 | 175.44 MHz | 175.81 MHz |
+| TRELLIS_FF | 862 | 869 |
+| TRELLIS_COMB | 1,473 | 1,427 |
+| Unit test bandwidth, busy | 56.7 % | 57.2 % |
+| Worst `fill_req` to last word | 98 cycles | 102 cycles |
+| Cycles with a row open at full rate | 86.9 % | 58.5 % |
+| Longest open row after the last column command | 169 cycles | 17 cycles |
+| Restart without `keep_content`, PRECHARGE ALL after | 24,004 cycles | 12 cycles |
+| Pin-placed build (`io.sh`) | 176.24 MHz | 175.78 MHz |
+
+The "before" row figures came from the committed controller built against
+the new testbench, where the bandwidth and reset tests failed on the new
+checks as expected.
+
+`tests/unit/sdram/run.sh` passed all 6 tests and `run.sh faults` all 14
+planted faults, four of them new (idle, restart, close-one, started). The
+new check that a row is open at the reset was seen to fail once on a copy of
+the testbench that waited 300 cycles before the reset. The SDRAM model suite's
+26 planted faults were all still caught.
+
+## Still failing
+
+Of the SDRAM model tests, `fullrate` and `init` pass, `reset` and `outage`
+fail. `reset` now reports `PRECHARGE ALL 11 cycles after reset, minimum
+24000` for the restart without `keep_content`, because that test still expects
+the power-up order on every restart. Its tRAS maximum error is gone. `outage` still reports `tRAS max: bank 1 open for
+1000888.398 ns`, because the test asserts the reset as soon as the line's
+last word has been broadcast, which is sooner than the 16-cycle idle close, and
+no command reaches the SDRAM while the core is held in reset.
