@@ -520,7 +520,7 @@ module ldi_top #(
     logic [19:0] stripe_x0, stripe_y0;
     logic [82:0] stripe_grid;
     logic [2:0]  seam_log2;
-    logic [1:0]  fill_req, fill_ready, bc_line_done;
+    logic [1:0]  fill_req, fill_ready, bc_line_done, bc_line_done_lanes;
     logic [17:0] fill_line_a, fill_line_b;
     logic        fill_buffer;
     logic        line_go, line_start, link_stop, shutter_register;
@@ -550,7 +550,7 @@ module ldi_top #(
         .fill_line_a(fill_line_a),
         .fill_line_b(fill_line_b),
         .fill_buffer(fill_buffer),
-        .bc_line_done(bc_line_done),
+        .bc_line_done(bc_line_done_lanes),
         .line_go(line_go),
         .line_y(line_y),
         .line_start(line_start),
@@ -604,6 +604,24 @@ module ldi_top #(
         .g_ry(g_ry),
         .n0(n0)
     );
+
+    // Pipeline the descriptor bus in a tree of two register stages, one copy
+    // per group of four lanes, because the lanes spread over the whole fabric.
+    // The delay only moves each descriptor later inside its lane's window.
+    localparam int DESC_WIDTH = 1 + 4 + 4 * 32 + 4 * 24 + 10;
+
+    logic [DESC_WIDTH-1:0] desc_word;
+    (* keep *) logic [DESC_WIDTH-1:0] desc_half [2];
+    (* keep *) logic [DESC_WIDTH-1:0] desc_group [4];
+
+    assign desc_word = {desc_valid, desc_lane, v_lx, v_rx, g_lx, g_rx, v_ly, v_ry, g_ly, g_ry, n0};
+
+    always_ff @(posedge clk_core) begin
+        for (int half = 0; half < 2; half++)
+            desc_half[half] <= desc_word;
+        for (int group = 0; group < 4; group++)
+            desc_group[group] <= desc_half[group / 2];
+    end
 
     // SDRAM channels
     logic [1:0]       sdram_ready, bc_valid;
@@ -688,6 +706,29 @@ module ldi_top #(
         .stat_refresh(stat_refresh[1])
     );
 
+    // Pipeline each channel's line broadcast the same way, one copy per group
+    // of four lanes. The sequencer counts the delayed line ends, so the fill
+    // rules see a line exactly when the lanes do.
+    localparam int BC_WIDTH = 1 + 8 + 7 + 32 + 1;
+
+    logic [1:0][BC_WIDTH-1:0] bc_word_in;
+    (* keep *) logic [BC_WIDTH-1:0] bc_stage [2];
+    (* keep *) logic [BC_WIDTH-1:0] bc_group [4];
+
+    for (genvar channel = 0; channel < 2; channel++) begin : bc_pack
+        assign bc_word_in[channel] = {bc_valid[channel], bc_ring[channel], bc_word[channel],
+                                      bc_data[channel], bc_line_done[channel]};
+    end
+
+    always_ff @(posedge clk_core) begin
+        for (int channel = 0; channel < 2; channel++)
+            bc_stage[channel] <= bc_word_in[channel];
+        for (int group = 0; group < 4; group++)
+            bc_group[group] <= bc_stage[group / 2];
+    end
+
+    assign bc_line_done_lanes = {bc_group[2][0], bc_group[0][0]};
+
     // warp lanes, chained from lane 0 to lane 15
     logic [16:0]       chain_valid;
     logic [16:0][15:0] chain_data;
@@ -709,21 +750,21 @@ module ldi_top #(
             .rst(core_rst),
             .seam_log2(seam_log2),
             .stripe_lines(stripe_lines),
-            .bc_valid(bc_valid[lane / 8]),
-            .bc_ring(bc_ring[lane / 8]),
-            .bc_word(bc_word[lane / 8]),
-            .bc_data(bc_data[lane / 8]),
-            .desc_valid(desc_valid),
-            .desc_lane(desc_lane),
-            .v_lx(v_lx),
-            .v_rx(v_rx),
-            .g_lx(g_lx),
-            .g_rx(g_rx),
-            .v_ly(v_ly),
-            .v_ry(v_ry),
-            .g_ly(g_ly),
-            .g_ry(g_ry),
-            .n0(n0),
+            .bc_valid(bc_group[lane / 4][BC_WIDTH-1]),
+            .bc_ring(bc_group[lane / 4][BC_WIDTH-2 -: 8]),
+            .bc_word(bc_group[lane / 4][BC_WIDTH-10 -: 7]),
+            .bc_data(bc_group[lane / 4][32:1]),
+            .desc_valid(desc_group[lane / 4][DESC_WIDTH-1]),
+            .desc_lane(desc_group[lane / 4][DESC_WIDTH-2 -: 4]),
+            .v_lx(desc_group[lane / 4][DESC_WIDTH-6 -: 32]),
+            .v_rx(desc_group[lane / 4][DESC_WIDTH-38 -: 32]),
+            .g_lx(desc_group[lane / 4][DESC_WIDTH-70 -: 24]),
+            .g_rx(desc_group[lane / 4][DESC_WIDTH-94 -: 24]),
+            .v_ly(desc_group[lane / 4][DESC_WIDTH-118 -: 32]),
+            .v_ry(desc_group[lane / 4][DESC_WIDTH-150 -: 32]),
+            .g_ly(desc_group[lane / 4][DESC_WIDTH-182 -: 24]),
+            .g_ry(desc_group[lane / 4][DESC_WIDTH-206 -: 24]),
+            .n0(desc_group[lane / 4][9:0]),
             .line_go_in(lane_go[lane]),
             .line_y_in(lane_y[lane]),
             .line_go_out(lane_go[lane + 1]),

@@ -27,6 +27,8 @@ def main():
     parser.add_argument("--seeds", nargs="+", type=int, required=True)
     parser.add_argument("--committed", type=int, required=True)
     parser.add_argument("--placer", default="heap")
+    parser.add_argument("--router", default="router2")
+    parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -37,7 +39,8 @@ def main():
         os.makedirs(folder, exist_ok=True)
         command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
                    "--json", args.json, "--lpf", args.lpf, "--seed", str(seed),
-                   "--placer", args.placer, "--report", os.path.join(folder, "report.json"),
+                   "--placer", args.placer, "--router", args.router,
+                   "--threads", str(args.threads), "--report", os.path.join(folder, "report.json"),
                    "--write", os.path.join(folder, "routed.json"),
                    "--textcfg", os.path.join(folder, "ldi.config"),
                    "-l", os.path.join(folder, "nextpnr.log")]
