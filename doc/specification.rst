@@ -528,10 +528,15 @@ every later line are then neither computed nor sent, the fill stops, and
 ``UNDERRUN_LINE`` holds y.
 
 The encoder trigger is synchronized into the core domain by two registers. The
-first bit of line 0 leaves the pins a fixed number of core cycles after the
-core edge that first samples the trigger high, so the delay from the trigger
-to the first pixel varies only by where the trigger falls within a core cycle.
-Lines then follow back to back without a gap.
+first bit of line 0 leaves the pins 47 core cycles plus one edge-clock period
+(395.8 ns) after the core edge that first samples the trigger high: two cycles
+for the synchronizer and the start decision, 42 for the lanes and the output
+chain, so that line 1 reaches the line buffer while line 0 is sent, and three
+for the line buffer read and the serializer word register. The delay from the
+trigger to the first pixel therefore varies only by where the trigger falls
+within a core cycle, which is one core cycle of jitter. Lines then follow back
+to back without a gap, and ``line_go`` of line y+1 is issued 298 cycles
+before line y+1 is sent.
 
 The shutter output is the AND of the sequencer's shutter register, the ctrl
 domain's enable, and the lock outputs of the core and control PLLs. It is set

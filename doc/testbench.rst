@@ -469,3 +469,265 @@ Testbench            Tests
                      and unexpected lines, bad files, idle data, skew, pairs
                      and ready
 ===================  ==========================================================
+
+
+Top-level testbench
+-------------------
+
+``tb_top`` in ``tests/top`` places ``ldi_top`` on a model board and runs one
+case per simulation. The board has one 25 MHz oscillator on all three PLL
+references, PHY A and PHY B on one MDIO bus with a pull-up, an SDRAM model on
+each channel behind a trace of 2.0 ns transport delay each way, the modulator
+receiver on the link pins and the trigger source on ``encoder_trigger``, which
+also drives the receiver's ``marker``. ``ldi_top`` is built with
+``SIM_SHORT`` set to 1 when it has that parameter, so its long timers shrink.
+The SDRAM models' ``T_POWERUP`` is then set to the shortened wait of the
+channels (2,400 core cycles, 20 µs), because the model would otherwise flag
+their first command.
+
+=========================  ===================================================
+Connection                 Testbench side
+=========================  ===================================================
+``ref_clk_*``              one oscillator, which a case can stop
+``eth0_*``, ``eth1_*``     PHY models at MDIO addresses 1 and 2, each RXC
+                           gated low by the testbench to stop it cleanly
+``eth_mdio``               both PHY models and a pull-up
+``sdram_a_*``,             ``sdram_trace``, then one ``sdram_model`` per
+``sdram_b_*``              channel, with ``sd_clk[0]`` as the model clock
+``fpga_dq_oe``             the inverted ``dq_t`` of each DQ tristate register
+                           in the channel, carried through the trace
+``mod_*``                  ``modulator_rx``, negative sides tied off
+``encoder_trigger``        ``trigger_source``
+=========================  ===================================================
+
+The trace carries each side's own drive across, the FPGA's while its output
+enable is set and the SDRAM model's while its ``drive_enable`` is set, so a
+read sees a round trip of 4 ns. The trace
+also counts edges at which the two SDRAM clock pins differ.
+
+Host driver
+~~~~~~~~~~~
+
+``host_pkg`` builds register frames, checks the frames that the engine sends
+(length, FCS, EtherType, magic, version, reserved bytes and zero padding),
+reads the wire files and word files of a case folder, and cuts a stripe to its
+first lines with the last flag, valid count and FCS set again. The class
+``host_driver`` in ``host_driver.svh`` drives the PHY models with it. A
+background process per port takes every frame from the PHY model's transmit
+queue, checks its source address and link byte, and files replies and status
+frames apart.
+
+==============================  ===============================================
+Task                            Use
+==============================  ===============================================
+``transact``                    send a register frame and wait for the reply
+                                with its tag, other tags fail the case
+``read_registers``,             register access on either port, with a time-out
+``write_registers``,            that ends the case
+``command``
+``send_phase``                  send the frames of a ``reg_*.hex`` file in
+                                order and collect the replies
+``bring_up``                    wait for the PHY resets, retry a read of ``ID``
+                                until port A answers, then wait for both ports
+                                qualified and the core running
+``configure_and_fit``           configuration, ``FIT_START``, poll
+                                ``FIT_STATUS``, compare the readback with
+                                ``readback.hex`` and ``coef.hex``
+``wait_stripe``                 poll ``STATE`` until a buffer holds the stripe
+                                in the named state
+``check_buffer``                compare a buffer in the SDRAM model with
+                                ``source_*.hex`` through ``peek``
+``check_conservation``          the link's counters add up to the frames that
+                                its PHY model put on the wire
+``expose``, ``check_shutter``   trigger, count the lines, check the shutter
+                                edges against the first and last line
+==============================  ===============================================
+
+Register frames of the case files carry tags 1 and up, and frames that the
+driver builds carry tags from 0x100. The driver polls every 20 µs, and every
+wait has a time-out that fails the case with the state that it last read.
+
+Checks
+~~~~~~
+
+Besides the checks of every model, the testbench fails a case on these:
+
+* the shutter rises at most two core cycles before the first line starts and
+  falls at most two core cycles after the last line ends, exactly once per
+  stripe, and every line has the shutter high throughout
+* the trigger latency spreads by at most two core cycles over the triggers of
+  a case, the delay from the core edge that samples the trigger to the first
+  pixel varies by less than 0.1 ns, and it equals the number of cycles given
+  with ``+trigger_latency_cycles`` (without that number the check fails,
+  because the design does not yet state the latency)
+* a ``$error`` of a warp lane (output chain collision, a line without a
+  descriptor or a line started early), which stops the simulation
+* the cache ring rules, checked by ``ring_check.sv``, which is bound into every
+  ``warp_lane``: the broadcast of line F starts only when F < y + 192, where y
+  is the number of lines that the channel's last lane has finished, lines are
+  broadcast in order, and no broadcast word is written while the line that it
+  replaces is in the window of a lane of the channel
+
+A case that provokes a model check on purpose declares it with an ``ALLOW``
+line (one chip select setup per core reset, which the SDRAM channel design
+accepts, and ``refresh late`` after the long outage). The runner then passes
+the ``ERROR`` lines of that check only, and every other model count must
+still be zero.
+
+Cases
+~~~~~
+
+Each case prints its steps with the simulation time and ends with ``PASS
+<case>`` or ``FAIL <case>``. CI runs the cases marked CI, and ``--all`` runs
+every case.
+
+=================================  ===  =====================================
+Case                               CI   Checks
+=================================  ===  =====================================
+``selftest``                       yes  built frames equal the case files, the
+                                        reply parser, the cut stripe, an idle
+                                        link
+``ring_selftest``                  yes  ``ring_check.sv`` on lane stand-ins: a
+                                        legal fill passes, a fill one line
+                                        past the lead is flagged
+``full_seams``                     yes  fit and coefficients, counters, SDRAM
+                                        content, 300 lines against
+                                        ``bitmap.hex``, shutter, then four
+                                        stripes of 20 lines for the latency
+``reject_residual``,               yes  ``FIT_STATUS`` and ``FIT_DETAIL``,
+``window_limit``                        ``ARM`` refused with ``REFUSE`` 3
+``reject_few``, ``degenerate``     no   as above
+``link_100m``                      yes  port B at 100 Mb/s not qualified, its
+                                        frames in ``DROP_UNQUAL``, no write to
+                                        SDRAM B, status frames on port A only
+``reset_rx0``                      yes  RXC of port 0 stopped for 5 µs with
+                                        frames on both links, resend from
+                                        RESUME, counters, content, bitmap
+``reset_core``, ``reset_rx1``,     no   the same for the core (core lock lost
+``reset_tx``, ``reset_ctrl``            for 20 µs), RXC of port 1, the
+                                        Ethernet PLL (5 µs, reads kept in
+                                        flight) and the control PLL (5 µs,
+                                        then the whole set-up again)
+``trigger_in_priming``             yes  trigger during priming reported and
+                                        nothing sent, the next trigger sends
+                                        the stripe whole
+``link_drop``                      no   link A down for 3 ms mid-stripe with
+                                        three queued frames lost, resend,
+                                        counters, bitmap
+``core_lock_loss``                 no   shutter low 0.5 ns after the lock
+                                        falls, ``FAILURE``, the interrupted
+                                        stripe released, the next stripe whole
+``all_locks_lost``                 no   oscillator stopped during exposure,
+                                        shutter low, ``FAILURE`` after relock
+``long_outage``                    no   66 ms outage, both buffers FREE,
+                                        RESUME at SEQ_START, ``OUTAGE_TIME``,
+                                        decayed rows in the SDRAM model
+protocol cases                     no   ``gap_resend``, ``lost_last_frame``,
+                                        ``open_during_priming``,
+                                        ``close_with_frames_in_flight``,
+                                        ``reopen_resets_resume``,
+                                        ``rx_reset_with_frames_in_crossing``,
+                                        ``resume_only_on_commit``,
+                                        ``priming_short_stripes``,
+                                        ``trigger_at_armed`` and the long
+                                        outage variants
+=================================  ===  =====================================
+
+``gap_clears_after_resend`` runs the ``gap_resend`` sequence and
+``close_after_lost_last_frame`` the ``lost_last_frame`` sequence.
+``underrun_exact`` is listed and fails, because the testbench cannot yet stall
+a fill by a set number of cycles.
+
+Running
+~~~~~~~
+
+Run the CI cases from the repository root:
+
+.. code-block:: sh
+
+   tests/top/run.py
+
+The runner builds one Verilator binary under ``build/top`` (or ``$BUILD``),
+runs two cases at a time, prints a line per case with its wall time and ends
+with ``N passed, N failed``. A case passes only when its process exits
+cleanly, prints its ``PASS`` line and prints no ``FAIL``, ``ERROR`` or
+``%Error`` line, so a crash, a time-out or a missing tool is a failure. The
+RTL comes from ``rtl/files.f`` and the primitives from ``sim/prim``. The
+runner reads ``ldi_top`` for ``SIM_SHORT``, the channels' shortened power-up
+wait and the instance names that the testbench reaches into, and prints what
+it found.
+
+=====================  ======================================================
+Option                 Use
+=====================  ======================================================
+case names             run only those
+``--all``              every case
+``--no-build``         reuse the last binary
+``--plant``            run ``selftest`` and ``full_seams`` on copies of the
+                       case folder with one planted fault each, which must be
+                       caught
+``--jobs``             simulations at a time (2)
+=====================  ======================================================
+
+Set ``RTL_DIR`` to run the cases against a modified copy of ``rtl``, and
+``BUILD`` to keep its binary apart.
+
+The case parameters come from ``case.json`` as plusargs. A case also takes
+``+short_outage_us``, ``+long_outage_us``, ``+link_down_us``,
+``+reply_timeout_us``, ``+bringup_us`` and ``+trigger_latency_cycles``.
+
+Results
+~~~~~~~
+
+The cases below were run on the first connected top level, with every unit as
+committed. Wall times are for one core each, two cases at a time. The CI set
+took 5 minutes 46 seconds, of which 80 s were the build.
+
+====================================  ======  ========  =============================
+Case                                  Result  Wall (s)  First failure
+====================================  ======  ========  =============================
+``selftest``                          pass    5
+``ring_selftest``                     pass    1
+``full_seams``                        fail    110       stripe 7 stays PRIMING, so
+                                                        ARMED never comes (fit,
+                                                        coefficients, counters and
+                                                        SDRAM content pass)
+``reject_residual``                   pass    26
+``window_limit``                      pass    26
+``link_100m``                         pass    58
+``reset_rx0``                         fail    154       link A counts 124 frames
+                                                        where PHY A sent 125, then
+                                                        PRIMING as above
+``trigger_in_priming``                fail    130       PRIMING as above
+``reject_few``                        pass    35
+``degenerate``                        pass    31
+``resume_only_on_commit``             pass    62
+``rx_reset_with_frames_in_crossing``  fail    52        ``sdram_wdma`` assertion
+                                                        "first flag out of place" at
+                                                        1,637.4 µs, on the resend
+                                                        after the rx reset
+====================================  ======  ========  =============================
+
+The other cases were not run on this top level, because each of them exposes
+a stripe and would stop in PRIMING first.
+
+The sequencer pulses ``blend_start`` for line 0 in the cycle after
+``stripe_setup``, and ``blend_unit`` takes a start only once ``setup_done`` is
+high, which it raises 39 cycles later. ``blend_done`` therefore never comes
+and ``line_seq`` waits in PRIMING with its blend request pending.
+
+In ``reset_rx0`` RXC of port 0 stops for 5 µs at 1,069 µs. Afterwards RESUME
+is at frame 19, ``DROP_AHEAD`` counts frames 21 to 55 and ``DROP_CUT`` counts
+one frame, so one of frames 19 and 20 is in no counter although PHY A sent
+both.
+
+In ``rx_reset_with_frames_in_crossing`` RXC stops 300 ns after frame 7 has
+been accepted, while the core is taking it from the crossing. Frame 7 is not
+committed and RESUME stays at 4,103, as it should. The first resent frame then
+reaches ``sdram_wdma`` while the write DMA still waits for the rest of the
+abandoned frame, so the DMA is not told to abandon it.
+
+``--plant`` was seen to catch both planted faults: the changed FIT_START
+frame in ``selftest`` and the changed coefficient of zone 4 in ``full_seams``
+(``zone 4 coefficient 1 reads 0000389f, coef.hex gives 0000389e``). The
+changed line of ``bitmap.hex`` cannot be reached while no stripe is exposed.

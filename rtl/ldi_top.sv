@@ -181,7 +181,7 @@ module ldi_top #(
     logic [1:0]  lr_status;
 
     // links
-    logic [1:0]        fs_valid, fs_ready, fs_first, fs_last;
+    logic [1:0]        fs_valid, fs_ready, fs_first, fs_last, fs_flush;
     logic [1:0][31:0]  fs_data;
     logic [1:0]        commit_valid, commit_last;
     logic [1:0][31:0]  commit_seq;
@@ -230,6 +230,7 @@ module ldi_top #(
             .fs_data(fs_data[link]),
             .fs_first(fs_first[link]),
             .fs_last(fs_last[link]),
+            .fs_flush(fs_flush[link]),
             .commit_valid(commit_valid[link]),
             .commit_seq(commit_seq[link]),
             .ctrl_clk(clk_ctrl),
@@ -642,6 +643,7 @@ module ldi_top #(
         .fs_data(fs_data[0]),
         .fs_first(fs_first[0]),
         .fs_last(fs_last[0]),
+        .fs_flush(fs_flush[0]),
         .wr_buffer(wr_buffer),
         .commit_valid(commit_valid[0]),
         .commit_seq(commit_seq[0]),
@@ -680,6 +682,7 @@ module ldi_top #(
         .fs_data(fs_data[1]),
         .fs_first(fs_first[1]),
         .fs_last(fs_last[1]),
+        .fs_flush(fs_flush[1]),
         .wr_buffer(wr_buffer),
         .commit_valid(commit_valid[1]),
         .commit_seq(commit_seq[1]),

@@ -353,6 +353,10 @@ module blend_unit #(
   assign job_axis   = count[0];
   assign lane_entry = {job_side ? lane_right[job_lane] : lane_left[job_lane], job_axis};
 
+  // The sequencer may ask for line 0 before the lane setup is done, so a start
+  // that finds the setup still running is held until it ends.
+  logic start_held;
+
   always_ff @(posedge clk) begin
     blend_done  <= 1'b0;
     job_valid   <= 1'b0;
@@ -365,10 +369,18 @@ module blend_unit #(
     if (rst) begin
       line_state <= LINE_IDLE;
       blend_busy <= 1'b0;
+      start_held <= 1'b0;
       row        <= '0;
       row_lo     <= '0;
       row_zone   <= '0;
     end else begin
+      if (stripe_setup)
+        start_held <= 1'b0;
+      else if (blend_start && !(line_state == LINE_IDLE && setup_done))
+        start_held <= 1'b1;
+      else if (line_state == LINE_IDLE && setup_done)
+        start_held <= 1'b0;
+
       if (stripe_setup) begin
         row             <= '0;
         row_zone        <= '0;
@@ -384,7 +396,7 @@ module blend_unit #(
 
       case (line_state)
         LINE_IDLE:
-          if (blend_start && setup_done && !stripe_setup) begin
+          if ((blend_start || start_held) && setup_done && !stripe_setup) begin
             blend_busy <= 1'b1;
             line_y     <= CW'(stripe_y0) + CW'(line);
             row_phase  <= 1'b0;

@@ -26,6 +26,7 @@ module eth_link
   output logic [31:0]      fs_data,
   output logic             fs_first,
   output logic             fs_last,
+  output logic             fs_flush,
   input  wire logic        commit_valid,
   input  wire logic [31:0] commit_seq,
 
@@ -136,6 +137,9 @@ module eth_link
   // stripe frames to core, 1,024 words for two whole frames and more
   logic [33:0] fs_word;
   logic        fs_in_reset;
+
+  // tell the DMA to drop a frame that the crossing reset cut
+  assign fs_flush = fs_in_reset;
 
   cdc_fifo #(.WIDTH(34), .DEPTH_LOG2(10), .FRAMED(1'b1)) stripe_crossing (
     .wr_clk      (rx_clk),

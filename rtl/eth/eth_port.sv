@@ -29,6 +29,7 @@ module eth_port
   output logic [31:0]      fs_data,
   output logic             fs_first,
   output logic             fs_last,
+  output logic             fs_flush,
   input  wire logic        commit_valid,
   input  wire logic [31:0] commit_seq,
 
@@ -91,6 +92,7 @@ module eth_port
     .fs_data      (fs_data),
     .fs_first     (fs_first),
     .fs_last      (fs_last),
+    .fs_flush     (fs_flush),
     .commit_valid (commit_valid),
     .commit_seq   (commit_seq),
     .ctrl_clk     (ctrl_clk),

@@ -19,6 +19,7 @@ module sdram_chan #(
   input  wire logic [31:0] fs_data,
   input  wire logic        fs_first,
   input  wire logic        fs_last,
+  input  wire logic        fs_flush,
   input  wire logic        wr_buffer,
   output logic             commit_valid,
   output logic [31:0]      commit_seq,
@@ -62,7 +63,7 @@ module sdram_chan #(
     .READ_LATENCY(READ_LATENCY)
   ) core (
     .clk, .rst, .keep_content, .ready,
-    .fs_valid, .fs_ready, .fs_data, .fs_first, .fs_last, .wr_buffer,
+    .fs_valid, .fs_ready, .fs_data, .fs_first, .fs_last, .fs_flush, .wr_buffer,
     .commit_valid, .commit_seq, .commit_last,
     .fill_req, .fill_ready, .fill_line, .fill_buffer,
     .bc_valid, .bc_ring, .bc_word, .bc_data, .bc_line_done,

@@ -19,6 +19,7 @@ module sdram_core #(
   input  wire logic [31:0] fs_data,
   input  wire logic        fs_first,
   input  wire logic        fs_last,
+  input  wire logic        fs_flush,
   input  wire logic        wr_buffer,
   output logic             commit_valid,
   output logic [31:0]      commit_seq,
@@ -62,7 +63,7 @@ module sdram_core #(
 
   sdram_wdma wdma (
     .clk, .rst,
-    .fs_valid, .fs_ready, .fs_data, .fs_first, .fs_last, .wr_buffer,
+    .fs_valid, .fs_ready, .fs_data, .fs_first, .fs_last, .fs_flush, .wr_buffer,
     .wr_valid, .wr_addr, .wr_newpage, .wr_last, .wr_data, .wr_pop, .wr_commit,
     .commit_valid, .commit_seq, .commit_last
   );

@@ -15,6 +15,7 @@ module sdram_wdma #(
   input  wire logic [31:0] fs_data,
   input  wire logic        fs_first,
   input  wire logic        fs_last,
+  input  wire logic        fs_flush,
   input  wire logic        wr_buffer,
 
   // write stream to the scheduler
@@ -63,12 +64,28 @@ module sdram_wdma #(
       default: fs_ready = 1'b1;
     endcase
 
-  wire take = fs_valid && fs_ready;
+  // A crossing reset cuts the frame being taken. Drop it, its queued words
+  // and every commit not yet sent, and ignore the scheduler's commits for a
+  // few cycles more, so that no commit can move the resume point past the
+  // point from which the link is told to expect frames again.
+  logic [3:0] flush_count;
+  wire        flushing = fs_flush || flush_count != 0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)           flush_count <= '0;
+    else if (fs_flush) flush_count <= 4'd15;
+    else if (flushing) flush_count <= flush_count - 1'b1;
+
+  wire take = fs_valid && fs_ready && !flushing;
   wire push = take && phase == H_DATA;
 
   // follow the header
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      phase        <= H_SEQ;
+      follow_valid <= 1'b0;
+      first_word   <= 1'b0;
+    end else if (flushing) begin
       phase        <= H_SEQ;
       follow_valid <= 1'b0;
       first_word   <= 1'b0;
@@ -119,6 +136,9 @@ module sdram_wdma #(
     if (rst) begin
       wr_ptr <= '0;
       count  <= '0;
+    end else if (flushing) begin
+      wr_ptr <= rd_ptr;
+      count  <= '0;
     end else begin
       if (push)
         wr_ptr <= wr_ptr + 1'b1;
@@ -137,6 +157,8 @@ module sdram_wdma #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       rd_ptr   <= '0;
+      wr_valid <= 1'b0;
+    end else if (flushing) begin
       wr_valid <= 1'b0;
     end else if (load_head) begin
       rd_ptr   <= rd_ptr + 1'b1;
@@ -163,6 +185,11 @@ module sdram_wdma #(
       commit_valid <= 1'b0;
       commit_seq   <= '0;
       commit_last  <= 1'b0;
+    end else if (flushing) begin
+      commit_head  <= '0;
+      commit_tail  <= '0;
+      commit_count <= '0;
+      commit_valid <= 1'b0;
     end else begin
       if (take && phase == H_COUNT)
         commit_tail <= commit_tail + 1'b1;

@@ -1,0 +1,315 @@
+#!/usr/bin/env python3
+"""Top-level testbench runner."""
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = ROOT / "tests" / "top"
+BUILD = Path(os.environ.get("BUILD", ROOT / "build" / "top"))
+CASES_DIR = ROOT / "tests" / "cases"
+
+# name, case folder, CI case, limit in simulated us, extra plusargs
+CASES = [
+    ("selftest", "full_seams", True, 1000, []),
+    ("ring_selftest", None, True, 0, []),
+    ("full_seams", "full_seams", True, 12000, []),
+    ("reject_residual", "reject_residual", True, 6000, []),
+    ("window_limit", "window_limit", True, 6000, []),
+    ("link_100m", "full_seams", True, 8000, []),
+    ("reset_rx0", "full_seams", True, 12000, []),
+    ("trigger_in_priming", "full_seams", True, 12000, []),
+    ("reject_few", "reject_few", False, 6000, []),
+    ("degenerate", "degenerate", False, 6000, []),
+    ("link_drop", "full_seams", False, 12000, []),
+    ("reset_core", "full_seams", False, 12000, []),
+    ("reset_rx1", "full_seams", False, 12000, []),
+    ("reset_tx", "full_seams", False, 12000, []),
+    ("reset_ctrl", "full_seams", False, 30000, []),
+    ("core_lock_loss", "full_seams", False, 15000, []),
+    ("all_locks_lost", "full_seams", False, 30000, []),
+    ("long_outage", "full_seams", False, 90000, []),
+    ("lost_last_frame", "full_seams", False, 12000, []),
+    ("gap_resend", "full_seams", False, 12000, []),
+    ("open_during_priming", "full_seams", False, 12000, []),
+    ("close_with_frames_in_flight", "full_seams", False, 12000, []),
+    ("reopen_resets_resume", "full_seams", False, 12000, []),
+    ("rx_reset_with_frames_in_crossing", "full_seams", False, 12000, []),
+    ("late_commit_after_long_outage", "full_seams", False, 20000, ["+long_outage_us=1000"]),
+    ("frames_after_long_outage", "full_seams", False, 20000, ["+long_outage_us=1000"]),
+    ("resume_only_on_commit", "full_seams", False, 12000, []),
+    ("gap_clears_after_resend", "full_seams", False, 12000, []),
+    ("close_after_lost_last_frame", "full_seams", False, 12000, []),
+    ("underrun_exact", "full_seams", False, 12000, []),
+    ("priming_short_stripes", "full_seams", False, 12000, []),
+    ("trigger_at_armed", "full_seams", False, 12000, []),
+]
+
+def say(message):
+    print(f"run: {message}", flush=True)
+
+
+RTL = Path(os.environ.get("RTL_DIR", ROOT / "rtl"))
+
+
+def rtl_files():
+    files = []
+    for line in (RTL / "files.f").read_text().split():
+        path = Path(line)
+        if not path.is_absolute():
+            path = RTL / path.relative_to("rtl") if path.parts[0] == "rtl" else ROOT / path
+        files.append(str(path))
+    return files
+
+
+def instance_of(top_text, module):
+    match = re.search(r"\b" + module + r"\b\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(", top_text)
+    return match.group(1) if match else None
+
+
+def defines():
+    """Build options that follow what ldi_top holds today."""
+    top_text = (RTL / "ldi_top.sv").read_text()
+    flags = []
+    if re.search(r"parameter\b[^;)]*\bSIM_SHORT\b", top_text):
+        flags.append("-DTOP_SIM_SHORT")
+        say("ldi_top has SIM_SHORT, set to 1")
+    else:
+        say("ldi_top has no SIM_SHORT parameter, timers run at full length")
+    channels = re.findall(r"\bsdram_chan\b\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(", top_text)
+    if len(channels) == 2:
+        flags += [f"-DSDRAM_A_IO=dut.{channels[0]}.io", f"-DSDRAM_B_IO=dut.{channels[1]}.io"]
+        say(f"SDRAM output enables from dut.{channels[0]}.io and dut.{channels[1]}.io")
+    else:
+        say(f"ldi_top holds {len(channels)} sdram_chan instances, the SDRAM models see no FPGA output enable")
+    clocks = instance_of(top_text, "ldi_clocks")
+    if clocks:
+        flags.append(f"-DTOP_CLOCKS=dut.{clocks}")
+    init_wait = re.search(r"SDRAM_INIT_WAIT\s*=\s*SIM_SHORT\s*\?\s*([\d_]+)", top_text)
+    if init_wait and "-DTOP_SIM_SHORT" in flags:
+
+        # The SDRAM model's power-up wait follows the shortened channel wait.
+        powerup = int(init_wait.group(1).replace("_", "")) * 1000.0 / 120.0
+        flags.append(f"-DSDRAM_POWERUP={powerup:.1f}")
+        say(f"SDRAM model power-up wait {powerup / 1000.0:.1f} us, as the channel's under SIM_SHORT")
+    lanes = re.search(r"\bwarp_lane\b", top_text) is not None
+    if lanes:
+        flags.append("-DTOP_HAS_LANES")
+    return flags, lanes
+
+
+def build():
+    BUILD.mkdir(parents=True, exist_ok=True)
+    if not (RTL / "files.f").exists():
+        say("build FAILED, rtl/files.f is missing")
+        return False
+    prims = sorted(str(p) for p in (ROOT / "sim" / "prim").glob("*.sv"))
+    flags, lanes = defines()
+    sources = prims + sorted(str(p) for p in (ROOT / "sim" / "models").glob("*.sv"))
+    sources += [str(HERE / "host_pkg.sv")]
+    if lanes:
+        sources += [str(HERE / "ring_check.sv")]
+    sources += [str(HERE / "tb_top.sv")] + rtl_files()
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "-Wno-MULTIDRIVEN", "--top-module", "tb_top", "-Mdir", str(BUILD / "obj"),
+               "-o", "sim", f"-I{HERE}"] + flags
+    say(f"build from rtl/files.f into {os.path.relpath(BUILD / 'obj', ROOT)}")
+    started = time.time()
+    log = BUILD / "build.log"
+    env = dict(os.environ, TMPDIR="/tmp")
+    with open(log, "w") as out:
+        result = subprocess.run(command + sources, stdout=out, stderr=subprocess.STDOUT, env=env)
+    if result.returncode != 0 or not (BUILD / "obj" / "sim").exists():
+        say(f"build FAILED after {time.time() - started:.0f} s, see {log_name('build')}")
+        for line in log.read_text().splitlines():
+            if "%Error" in line:
+                print("    " + line)
+        return False
+    say(f"build done in {time.time() - started:.0f} s")
+    return True
+
+
+def build_ring():
+    """The cache ring checker against a lane stand-in, in its own binary."""
+    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", "tb_ring", "-Mdir", str(BUILD / "ring"), "-o", "sim",
+               str(HERE / "ring_check.sv"), str(HERE / "tb_ring.sv")]
+    with open(BUILD / "ring_build.log", "w") as out:
+        result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, env=dict(os.environ, TMPDIR="/tmp"))
+    return result.returncode == 0
+
+
+def run_ring(timeout):
+    started = time.time()
+    if not build_ring():
+        return False, time.time() - started, [f"build failed, see {log_name('ring_build')}"]
+    log = BUILD / "ring_selftest.log"
+    with open(log, "w") as out:
+        try:
+            code = subprocess.run([str(BUILD / "ring" / "sim")], stdout=out, stderr=subprocess.STDOUT,
+                                  timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            code = None
+    lines = log.read_text(errors="replace").splitlines()
+    problems = [l for l in lines if "FAIL" in l]
+    passed = code == 0 and "PASS ring_selftest" in lines and not problems
+    if code != 0:
+        problems.append(f"exit status {code}")
+    return passed, time.time() - started, problems
+
+
+def case_arguments(folder):
+    data = json.loads((folder / "case.json").read_text())
+    arguments = []
+    for name, value in data["params"].items():
+        if isinstance(value, bool):
+            value = int(value)
+        arguments.append(f"+{name}={value}")
+    return arguments
+
+
+def run_case(name, folder, limit_us, extra, timeout):
+    log = BUILD / f"{name}.log"
+    arguments = [f"+case={name}", f"+case_dir={os.path.relpath(folder, ROOT)}", f"+limit_us={limit_us}"]
+    arguments += case_arguments(folder) + extra
+    started = time.time()
+    with open(log, "w") as out:
+        try:
+            result = subprocess.run([str(BUILD / "obj" / "sim")] + arguments, stdout=out, stderr=subprocess.STDOUT,
+                                    cwd=ROOT, timeout=timeout)
+            code = result.returncode
+        except subprocess.TimeoutExpired:
+            code = None
+    seconds = time.time() - started
+    text = log.read_text(errors="replace")
+    lines = text.splitlines()
+    passed = code == 0 and any(re.search(r"\bPASS " + re.escape(arguments[0][6:]) + r"\b", l) for l in lines)
+    # a case may declare model checks that it expects to fire
+    allowed = [m.group(1) for m in (re.match(r"ALLOW (.+?): \d+ expected", l) for l in lines) if m]
+    problems = [l for l in lines if re.search(r"\bFAIL\b|%Error|ERROR", l)
+                and not any(f"ERROR {a}:" in l for a in allowed)]
+    if problems:
+        passed = False
+    if code is None:
+        problems.append(f"wall time limit of {timeout} s reached")
+    elif code != 0:
+        problems.append(f"exit status {code}")
+    if not passed and not problems:
+        problems.append("no PASS line")
+    return passed, seconds, problems
+
+
+def log_name(name):
+    return os.path.relpath(BUILD / f"{name}.log", ROOT)
+
+
+def plant(folder, name):
+    """Copy a case folder with one fault that the case must catch."""
+    planted = BUILD / "planted" / name
+    if planted.exists():
+        shutil.rmtree(planted)
+    shutil.copytree(folder, planted)
+    if name == "selftest":
+        frame = (planted / "reg_fit_start.hex").read_text()
+        position = 16 + 2 * (14 + 32) + 7
+        frame = frame[:position] + format(int(frame[position], 16) ^ 0x2, "x") + frame[position + 1:]
+        (planted / "reg_fit_start.hex").write_text(frame)
+        say("planted: bit 1 of the FIT_START data word inverted in reg_fit_start.hex")
+        return planted
+    lines = (planted / "bitmap.hex").read_text().splitlines()
+    line = lines[150]
+    lines[150] = line[:500] + format(int(line[500], 16) ^ 0x4, "x") + line[501:]
+    (planted / "bitmap.hex").write_text("\n".join(lines) + "\n")
+    words = (planted / "coef.hex").read_text().split("\n")
+    fields = words[4].split()
+    fields[1] = format(int(fields[1], 16) ^ 0x1, "08x")
+    words[4] = " ".join(fields)
+    (planted / "coef.hex").write_text("\n".join(words))
+    say("planted: bitmap.hex line 150 column 2001 and coef.hex zone 4 c1x bit 0 inverted")
+    return planted
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", help="case names, CI cases when none")
+    parser.add_argument("--all", action="store_true", help="run every case")
+    parser.add_argument("--no-build", action="store_true", help="reuse build/top/obj")
+    parser.add_argument("--plant", action="store_true", help="run selftest and full_seams on planted faults, which must be caught")
+    parser.add_argument("--timeout", type=int, default=1800, help="wall seconds per case")
+    parser.add_argument("--jobs", type=int, default=2, help="simulations at a time")
+    options = parser.parse_args()
+
+    if RTL != ROOT / "rtl":
+        say(f"RTL from {RTL}")
+    if shutil.which("verilator") is None:
+        say("FAIL verilator not found")
+        print("0 passed, 1 failed")
+        return 1
+    known = {case[0]: case for case in CASES}
+    if options.plant:
+        selected = [known["selftest"], known["full_seams"]]
+    elif options.cases:
+        unknown = [name for name in options.cases if name not in known]
+        if unknown:
+            say(f"FAIL unknown case {' '.join(unknown)}")
+            print("0 passed, 1 failed")
+            return 1
+        selected = [known[name] for name in options.cases]
+    else:
+        selected = [case for case in CASES if options.all or case[2]]
+
+    if not options.no_build and not build():
+        print(f"0 passed, {len(selected)} failed")
+        return 1
+
+    # run two simulations side by side, one core each
+    jobs = []
+    for name, folder_name, ci, limit_us, extra in selected:
+        folder = CASES_DIR / folder_name if folder_name else None
+        if options.plant:
+            folder = plant(folder, name)
+        jobs.append((name, folder_name, folder, ci, limit_us, extra))
+    passed = 0
+    failed = 0
+    timings = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        futures = {}
+        for name, folder_name, folder, ci, limit_us, extra in jobs:
+            say(f"case {name} ({'CI' if ci else 'all'}){' from ' + folder_name if folder_name else ''} started")
+            if folder is None:
+                futures[name] = pool.submit(run_ring, options.timeout)
+            else:
+                futures[name] = pool.submit(run_case, name, folder, limit_us, extra, options.timeout)
+        for name, folder_name, folder, ci, limit_us, extra in jobs:
+            ok, seconds, problems = futures[name].result()
+            timings.append((name, seconds))
+            if options.plant:
+                caught = [p for p in problems if re.search(r"bitmap\.hex|coef\.hex|line mismatch|FIT_START frame", p)]
+                ok = not ok and len(caught) > 0
+                say(f"planted fault in {name} {'caught' if ok else 'NOT caught'}")
+                problems = caught or problems
+            label = "planted " + name if options.plant else name
+            if ok:
+                passed += 1
+                say(f"  PASS {label} in {seconds:.0f} s")
+            else:
+                failed += 1
+                say(f"  FAIL {label} in {seconds:.0f} s, see {log_name(name)}")
+            # The suite runner reads names after FAIL, so the excerpts leave that word out.
+            for line in problems[:8]:
+                print("      " + re.sub(r"\bFAIL\s+[\w.-]+:?\s*", "", line.strip()), flush=True)
+    say("wall time per case: " + ", ".join(f"{name} {seconds:.0f} s" for name, seconds in timings))
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
