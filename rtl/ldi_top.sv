@@ -624,6 +624,18 @@ module ldi_top #(
             desc_group[group] <= desc_half[group / 2];
     end
 
+    // Copy the stripe's static settings next to each group of lanes. They
+    // only change between stripes, while no lane computes.
+    (* keep *) logic [20:0] static_half [2];
+    (* keep *) logic [20:0] static_group [4];
+
+    always_ff @(posedge clk_core) begin
+        for (int half = 0; half < 2; half++)
+            static_half[half] <= {seam_log2, stripe_lines};
+        for (int group = 0; group < 4; group++)
+            static_group[group] <= static_half[group / 2];
+    end
+
     // SDRAM channels
     logic [1:0]       sdram_ready, bc_valid;
     logic [1:0][7:0]  bc_ring;
@@ -751,8 +763,8 @@ module ldi_top #(
         ) lane_unit (
             .clk(clk_core),
             .rst(core_rst),
-            .seam_log2(seam_log2),
-            .stripe_lines(stripe_lines),
+            .seam_log2(static_group[lane / 4][20:18]),
+            .stripe_lines(static_group[lane / 4][17:0]),
             .bc_valid(bc_group[lane / 4][BC_WIDTH-1]),
             .bc_ring(bc_group[lane / 4][BC_WIDTH-2 -: 8]),
             .bc_word(bc_group[lane / 4][BC_WIDTH-10 -: 7]),

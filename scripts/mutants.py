@@ -100,16 +100,40 @@ def draw(args):
         writer.writerows(rows)
 
 
+def copy_tree():
+    work = tempfile.mkdtemp(prefix="mutant-")
+    tree = os.path.join(work, "tree")
+    shutil.copytree(".", tree, ignore=shutil.ignore_patterns(".git", "build", "__pycache__"))
+    return work, tree
+
+
+def run_check(check, work, tree):
+    environment = dict(os.environ, BUILD=os.path.join(work, "build"))
+    return subprocess.run(check, shell=True, cwd=tree, env=environment,
+                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+
+
 def run(args):
     rows = read_table()
     if not rows:
         sys.exit("mutants: the table is empty")
     selected = [row for row in rows if not args.only or row["id"] in args.only]
+
+    # every check must pass on the unchanged tree, or a catch means nothing
+    for check in sorted({row["check"] for row in selected}):
+        print(f"mutants: baseline: {check}", flush=True)
+        work, tree = copy_tree()
+        result = run_check(check, work, tree)
+        shutil.rmtree(work, ignore_errors=True)
+        if result.returncode != 0:
+            print("\n".join(result.stdout.strip().splitlines()[-10:]))
+            print(f"mutants: baseline of '{check}' fails on the unchanged tree")
+            print(f"0 passed, {len(selected)} failed")
+            sys.exit(1)
+
     survivors = []
     for row in selected:
-        work = tempfile.mkdtemp(prefix="mutant-")
-        tree = os.path.join(work, "tree")
-        shutil.copytree(".", tree, ignore=shutil.ignore_patterns(".git", "build", "__pycache__"))
+        work, tree = copy_tree()
 
         # plant the fault where its anchor line now stands
         target = os.path.join(tree, row["file"])
@@ -129,9 +153,7 @@ def run(args):
 
         # run its check, which must fail
         print(f"mutants: {row['id']} {row['operator']} {row['file']}: running {row['check']}", flush=True)
-        environment = dict(os.environ, BUILD=os.path.join(work, "build"))
-        result = subprocess.run(row["check"], shell=True, cwd=tree, env=environment,
-                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        result = run_check(row["check"], work, tree)
         tail = result.stdout.strip().splitlines()[-3:]
         if result.returncode == 0:
             survivors.append(row["id"])

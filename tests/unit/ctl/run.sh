@@ -2,7 +2,7 @@
 # Control unit and supervisor unit tests
 set -u
 
-root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
+root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/ctl/unit
 mkdir -p "$out/faults"
 export TMPDIR=${TMPDIR:-/tmp}

@@ -2,7 +2,7 @@
 # Modulator link unit tests
 set -u
 
-root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
+root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/ctl/mod
 mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}

@@ -4,7 +4,7 @@
 #   run.sh faults    run every planted fault, each of which must make its check fail
 set -uo pipefail
 
-root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
+root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/sdram
 out=${OUT:-$root/build/sdram/unit}
 mkdir -p "$out"

@@ -2,7 +2,7 @@
 # Line sequencer unit tests
 set -u
 
-root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
+root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/ctl/seq
 mkdir -p "$out/faults"
 export TMPDIR=${TMPDIR:-/tmp}
