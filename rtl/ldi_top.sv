@@ -609,31 +609,44 @@ module ldi_top #(
     // Pipeline the descriptor bus in a tree of two register stages, one copy
     // per group of four lanes, because the lanes spread over the whole fabric.
     // The delay only moves each descriptor later inside its lane's window.
+    // Each copy loads only the descriptors of its own lanes, so that the copies
+    // differ and synthesis cannot merge them back into one register.
     localparam int DESC_WIDTH = 1 + 4 + 4 * 32 + 4 * 24 + 10;
 
     logic [DESC_WIDTH-1:0] desc_word;
-    (* keep *) logic [DESC_WIDTH-1:0] desc_half [2];
-    (* keep *) logic [DESC_WIDTH-1:0] desc_group [4];
+    logic [DESC_WIDTH-1:0] desc_half [2];
+    logic [DESC_WIDTH-1:0] desc_group [4];
 
     assign desc_word = {desc_valid, desc_lane, v_lx, v_rx, g_lx, g_rx, v_ly, v_ry, g_ly, g_ry, n0};
 
     always_ff @(posedge clk_core) begin
         for (int half = 0; half < 2; half++)
-            desc_half[half] <= desc_word;
+            if (desc_valid && desc_lane[3] == half[0])
+                desc_half[half] <= desc_word;
+            else
+                desc_half[half][DESC_WIDTH-1] <= 1'b0;
         for (int group = 0; group < 4; group++)
-            desc_group[group] <= desc_half[group / 2];
+            if (desc_half[group / 2][DESC_WIDTH-1] && desc_half[group / 2][DESC_WIDTH-3] == group[0])
+                desc_group[group] <= desc_half[group / 2];
+            else
+                desc_group[group][DESC_WIDTH-1] <= 1'b0;
     end
 
     // Copy the stripe's static settings next to each group of lanes. They
-    // only change between stripes, while no lane computes.
-    (* keep *) logic [20:0] static_half [2];
-    (* keep *) logic [20:0] static_group [4];
+    // only change at a stripe setup, while no lane computes, and each copy
+    // loads on its own cycle after the setup so that the copies stay apart.
+    logic [4:0]  setup_delay;
+    logic [20:0] static_half [2];
+    logic [20:0] static_group [4];
 
     always_ff @(posedge clk_core) begin
+        setup_delay <= {setup_delay[3:0], stripe_setup};
         for (int half = 0; half < 2; half++)
-            static_half[half] <= {seam_log2, stripe_lines};
+            if (setup_delay[half])
+                static_half[half] <= {seam_log2, stripe_lines};
         for (int group = 0; group < 4; group++)
-            static_group[group] <= static_half[group / 2];
+            if (setup_delay[group + 1])
+                static_group[group] <= static_half[group / 2];
     end
 
     // SDRAM channels
@@ -722,13 +735,14 @@ module ldi_top #(
     );
 
     // Pipeline each channel's line broadcast the same way, one copy per group
-    // of four lanes. The sequencer counts the delayed line ends, so the fill
-    // rules see a line exactly when the lanes do.
+    // of four lanes, each loading only the words its lanes cache (group h of a
+    // channel takes words 32h to 32h+35). The sequencer counts the delayed
+    // line ends, so the fill rules see a line exactly when the lanes do.
     localparam int BC_WIDTH = 1 + 8 + 7 + 32 + 1;
 
     logic [1:0][BC_WIDTH-1:0] bc_word_in;
-    (* keep *) logic [BC_WIDTH-1:0] bc_stage [2];
-    (* keep *) logic [BC_WIDTH-1:0] bc_group [4];
+    logic [BC_WIDTH-1:0] bc_stage [2];
+    logic [BC_WIDTH-1:0] bc_group [4];
 
     for (genvar channel = 0; channel < 2; channel++) begin : bc_pack
         assign bc_word_in[channel] = {bc_valid[channel], bc_ring[channel], bc_word[channel],
@@ -738,8 +752,17 @@ module ldi_top #(
     always_ff @(posedge clk_core) begin
         for (int channel = 0; channel < 2; channel++)
             bc_stage[channel] <= bc_word_in[channel];
-        for (int group = 0; group < 4; group++)
-            bc_group[group] <= bc_stage[group / 2];
+        for (int group = 0; group < 4; group++) begin
+            logic [6:0] word;
+            logic       wanted;
+            word   = bc_stage[group / 2][BC_WIDTH-10 -: 7];
+            wanted = bc_stage[group / 2][BC_WIDTH-1] &&
+                     word >= 7'(32 * (group % 2)) && word < 7'(32 * (group % 2) + 36);
+            if (wanted)
+                bc_group[group][BC_WIDTH-2:1] <= bc_stage[group / 2][BC_WIDTH-2:1];
+            bc_group[group][BC_WIDTH-1] <= wanted;
+            bc_group[group][0] <= bc_stage[group / 2][0];
+        end
     end
 
     assign bc_line_done_lanes = {bc_group[2][0], bc_group[0][0]};

@@ -31,21 +31,31 @@ module lane_cache #(
 
     assign word_offset = bc_word - 7'(FIRST_WORD);
 
+    // Load the write registers only for this lane's own words. Registers that
+    // loaded every word would be the same in every lane of a channel, and
+    // synthesis would merge them into one register driving eight lanes.
+    logic own_word;
+
+    assign own_word = bc_valid && word_offset < 7'd12;
+
     always_ff @(posedge clk) begin
         if (rst)
             write_valid <= 1'b0;
         else
-            write_valid <= bc_valid && word_offset < 7'd12;
-        write_word <= word_offset[3:0];
-        write_ring <= bc_ring;
+            write_valid <= own_word;
+        if (own_word) begin
+            write_word <= word_offset[3:0];
+            write_ring <= bc_ring;
+        end
     end
 
     // Spread the word over the 1-bit-readable bits. Column 32w+p of the line
     // is bc_data[31-p], and it goes to DI[9*(p/8) + p%8] so that the 1-bit read
     // address of column p within a 36-bit word is p.
     always_ff @(posedge clk) begin
-        for (int p = 0; p < 32; p++)
-            write_data[9 * (p / 8) + p % 8] <= bc_data[31 - p];
+        if (own_word)
+            for (int p = 0; p < 32; p++)
+                write_data[9 * (p / 8) + p % 8] <= bc_data[31 - p];
         write_data[8] <= 1'b0;
         write_data[17] <= 1'b0;
         write_data[26] <= 1'b0;
