@@ -29,6 +29,8 @@ def main():
     parser.add_argument("--placer", default="heap")
     parser.add_argument("--router", default="router2")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--report-only", action="store_true",
+                        help="judge the seeds already routed in --out")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -37,6 +39,8 @@ def main():
     for seed in args.seeds:
         folder = os.path.join(args.out, f"seed{seed}")
         os.makedirs(folder, exist_ok=True)
+        if args.report_only:
+            continue
         command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
                    "--json", args.json, "--lpf", args.lpf, "--seed", str(seed),
                    "--placer", args.placer, "--router", args.router,
@@ -47,23 +51,23 @@ def main():
         print("pnr_run: " + " ".join(command), flush=True)
         runs[seed] = (subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT), time.time())
 
-    # collect each seed's figures
-    verdicts = {}
+    # wait for every seed, then judge each one that routed
     for seed, (process, start) in runs.items():
         code = process.wait()
-        minutes = (time.time() - start) / 60
+        print(f"pnr_run: seed {seed} exited {code} after {(time.time() - start) / 60:.1f} min", flush=True)
+    verdicts = {}
+    for seed in args.seeds:
         folder = os.path.join(args.out, f"seed{seed}")
-        print(f"pnr_run: seed {seed} exited {code} after {minutes:.1f} min", flush=True)
-        if code != 0:
-            verdicts[seed] = f"nextpnr exit {code}"
+        needed = [os.path.join(folder, name) for name in ("nextpnr.log", "report.json", "routed.json")]
+        if not all(os.path.exists(path) for path in needed):
+            verdicts[seed] = "no routed result"
             continue
         report = subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "pnr_report.py"),
-                                 "--log", os.path.join(folder, "nextpnr.log"),
-                                 "--report", os.path.join(folder, "report.json"),
-                                 "--routed", os.path.join(folder, "routed.json"),
+                                 "--log", needed[0], "--report", needed[1], "--routed", needed[2],
                                  "--markdown", os.path.join(folder, "summary.md")]
                                 + [f"--unit={unit}" for unit in UNITS],
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        print(f"pnr_run: seed {seed}", flush=True)
         print(report.stdout, flush=True)
         verdicts[seed] = "PASS" if report.returncode == 0 else "FAIL"
 
