@@ -19,7 +19,7 @@ SYNTH_HASH = $(shell cat rtl/files.f $(RTL) | sha256sum | cut -c1-12)
 SYNTH := $(BUILD)/synth-$(SYNTH_HASH)
 PNR_HASH = $(shell cat $(SYNTH)/ldi.json.sha $(LPF) 2>/dev/null | sha256sum | cut -c1-12)
 
-.PHONY: ci lint test unit tb synth pack pnr bit model accept mutants release clean
+.PHONY: ci lint pins test synth pack pnr bit model accept mutants release clean
 
 ci: lint pins test synth pack mutants
 
@@ -77,6 +77,13 @@ accept:
 	    --profile fanout --out $(BUILD)/accept/grid16_fanout.json
 	PYTHONPATH=model $(PYTHON) -m ldimodel accept --grid 20 --fiducials 1024 --panels 20 --seed 4 \
 	    --profile fanout --out $(BUILD)/accept/grid20_fanout.json
+
+# every full-size run of a release, from a clean checkout
+release: pnr bit model accept
+	$(PYTHON) tests/top/run.py --all
+	@echo "release: the full-length rate run, coverage, the netlist smoke test and the"
+	@echo "release: four-state run are not part of this target yet (README, Known issues)"
+	@false
 
 # planted faults
 mutants:

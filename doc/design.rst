@@ -54,6 +54,7 @@ reg_wdata       32     write data
 reg_ack         1      one-cycle answer
 reg_rdata       32     read data
 reg_status      2      0 done, 1 address error, 2 busy
+reg_peek        1      read without side effects, for status frames
 ==============  =====  ==============================================
 
 Addresses 0x0000 to 0x00FF go to the control unit, 0x1000 to 0x1FFF and
@@ -95,8 +96,9 @@ bc_data         32     the word
 bc_line_done    1      one cycle after the last word of a line
 ==============  =====  ==============================================
 
-The sequencer asks for source lines in order with ``fill_req`` and the line
-index. The channel broadcasts all 68 words of each requested line and marks
+The sequencer asks for source lines in order with a valid/ready handshake
+(``fill_req``, ``fill_ready``) carrying ``fill_line`` and ``fill_buffer``, and
+the channel holds two requests and serves them in order. The channel broadcasts all 68 words of each requested line and marks
 the end with ``bc_line_done``. Lane k' of the channel writes words 8k' to
 8k'+11 into its cache.
 
@@ -118,6 +120,12 @@ v_ly, v_ry      32     start values, y axis
 g_ly, g_ry      24     slopes, y axis
 n0              10     signed band start, -255 to 256
 ==============  =====  ==============================================
+
+In the top level the descriptor bus, each line broadcast and the stripe's
+static settings pass through two register stages, with one copy for each
+group of four lanes, because the lanes spread over the whole fabric. Each copy
+loads only what its own lanes use, so that synthesis cannot merge the copies
+into one register again, and the sequencer counts the delayed line ends.
 
 Line timing (core)
 ~~~~~~~~~~~~~~~~~~

@@ -5,8 +5,8 @@ The architecture was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. A second reading
 of the plan added the cases S1 to S5. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers it.
-The status column says whether that test exists and passes in the committed
-tree, and names the run.
+The last column names the covering test or run and gives its state in the
+committed tree, with the run that showed it.
 
 Findings
 --------
@@ -27,30 +27,34 @@ Findings
      - Two-cycle stagger and one register per hop, so word m of lane k
        arrives at cycle T + k + 16m (specification, Output chain).
      - Top-level case ``full_seams`` (bitmap equality) and the chain
-       assertion in every lane.
+       assertion in every lane, both passing, and the independent lane
+       tests, which check one word a cycle with every address once.
    * - R2
      - 400 zones at three fiducials each need 1,200 fiducials, and a zone
        with three always has zero residual.
      - medium
      - Each zone fits the fiducials of the zone grown by a margin, half a
        pitch by default, and the minimum count is four.
-     - Model acceptance at 16 by 16 and 20 by 20 with 1,024 fiducials, case
-       ``reject_residual`` in the model and the testbench.
+     - Model acceptance at 16 by 16 and 20 by 20 with 1,024 fiducials
+       (met, runs/model-acceptance.md), case ``reject_residual`` in the model
+       and the top-level testbench (passing).
    * - R3
      - A link reset clears the write pointer while the core holds its read
        pointer, and 212 stale words reach SDRAM.
      - high
      - Every crossing resets as a unit, releases only when both sides are out
        of reset, and counts a cut frame as lost.
-     - Crossing unit test with a reset of either side in mid-traffic, and
-       top-level case ``reset_each_domain``.
+     - Crossing unit tests with a reset of either side in mid-traffic
+       (passing), top-level cases ``reset_core``, ``reset_tx`` and
+       ``reset_ctrl`` (passing) and ``reset_rx0``, ``reset_rx1`` (one frame
+       uncounted, known issue KI-3).
    * - R4
      - Invalidating both buffers on a core reset loses the stripe being
        received, which takes 547 ms to resend against a 35 ms turnaround.
      - high
      - Chip selects inactive during the outage, refresh at twice the rate,
        in-order acceptance and resend from the resume point.
-     - Top-level case ``core_lock_loss``.
+     - Top-level case ``core_lock_loss`` (passing).
    * - R5
      - An oscillator dropout unlocks every PLL, so the control PLL cannot keep
        the supervisor running.
@@ -58,53 +62,58 @@ Findings
      - Shutter is the AND of its register, the ctrl enable and both locks.
        The failure latch is set asynchronously and survives every reset but
        power-up.
-     - Top-level case ``all_locks_lost``.
+     - Top-level case ``all_locks_lost`` (passing).
    * - R6
      - A trigger 20 µs after arming arrives before priming and line 0 are
        done.
      - medium
      - The stripe is armed only after priming and line 0, and an earlier
        trigger is reported.
-     - Top-level case ``trigger_in_priming``.
+     - Top-level case ``trigger_in_priming`` (passing).
    * - R7
      - Holding rx in reset while the port is unqualified stops the counting of
        its frames.
      - low
      - rx logic runs whenever RXC is present, and qualification gates only
        the crossing writes.
-     - Top-level case ``link_100m``.
+     - Top-level case ``link_100m`` (passing).
    * - R8
      - An in-phase SDRAM clock leaves 0.3 ns hold, and a separate PLL output
        lands at 0 or 180 degrees against CLKDIVF.
      - high
      - SDRAM clock from ODDRX1F on the core clock with D0 low and D1 high,
        capture on a fixed later edge.
-     - SDRAM interface timing budget, and the SDRAM model's setup, hold and
-       latency checks in every top-level case.
+     - SDRAM interface timing budget (SDRAM channel), and the SDRAM model's
+       setup, hold and latency checks in every top-level case and in the
+       independent SDRAM tests (passing).
    * - R9
      - Lanes 0 to 7, SDRAM A, MACs, register unit, fitter and sequencer put
        78 % of the upper half's LUTs there.
      - high
      - Fitter, register unit and blender go in the lower half.
-     - Full place and route with utilization by half.
+     - Full place and route with utilization by half (runs/pnr-02-router2.md
+       and later runs): the upper half still holds twice the lower half's
+       LUTs, known issue KI-5.
    * - R10
      - With B = 128 a blend of 38.4 and 64 pixels at weight 0.75 gives 64.8,
        which leaves the cache.
      - medium
      - Each map is checked at the corners of its zone grown by B.
-     - Case ``window_limit`` in the model and the testbench.
+     - Case ``window_limit`` in the model and the top-level testbench
+       (passing).
    * - R11
      - A 240,000-line stripe takes 547.2 ms to receive and 512.0 ms to
        expose.
      - medium
      - The 35.2 ms gap is an assumed external figure.
-     - Full-length Verilator run reporting reception and exposure times.
+     - Full-length Verilator run reporting reception and exposure times: not
+       built yet, known issue KI-6.
    * - R12
      - A 1-bit read of a PDPW16KD reaches only 16,384 of its 18,432 bits.
      - low
      - Pixels on DI[7:0], DI[16:9], DI[25:18] and DI[34:27].
-     - Lane test that writes and reads every cache address, and the smoke
-       test on the synthesized netlist.
+     - Lane test that writes and reads every cache address (passing). The
+       smoke test on the synthesized netlist is not built yet (KI-6).
    * - S1
      - A frame accepted by rx and still in the crossing when the core resets
        is lost, while the resume point already passed it.
@@ -112,33 +121,35 @@ Findings
      - The resume point advances only when the core reports the frame's
        last word written, and EXPECT reloads from it after a core or rx
        reset.
-     - Stripe protocol model, top-level case ``core_lock_loss``.
+     - Stripe protocol model (passing), top-level cases ``core_lock_loss``
+       and ``resume_only_on_commit`` (passing).
    * - S2
      - After the last frame of a stripe is lost, the link keeps waiting for
        it and drops every frame of the next stripe.
      - high
      - ``CLOSE`` closes the stripe as bad and loads EXPECT from
        ``SEQ_START``. Register frames are exempt from the sequence rule.
-     - Stripe protocol model, top-level case ``lost_last_frame``.
+     - Stripe protocol model (passing), top-level case ``lost_last_frame``.
    * - S3
      - Four nearly collinear fiducials in a tall zone pass a fixed
        determinant threshold, and the fit exposes a guess.
      - high
      - The threshold scales with N^3 and the squared zone area, and the
        minimum count is four.
-     - Model case ``degenerate`` and fitter unit test.
+     - Model case ``degenerate``, the fitter's own and independent unit
+       tests, and the top-level case ``degenerate`` (all passing).
    * - S4
      - A gap both marks a stripe as never exposed and lets a resend repair
        it.
      - medium
      - Two states: GAP blocks arming and clears when the resend passes it,
        BAD is permanent.
-     - Stripe protocol model, top-level case ``gap_resend``.
+     - Stripe protocol model (passing), top-level case ``gap_resend``.
    * - S5
      - A core outage longer than 30 ms lets SDRAM rows decay, while the
        stripe is still marked good.
      - high
      - ctrl times every outage, and beyond 30 ms frees both buffers and moves
        the resume points back to ``SEQ_START``.
-     - Stripe protocol model, top-level case ``long_outage`` with the SDRAM
-       model's decay.
+     - Stripe protocol model (passing), top-level case ``long_outage`` with
+       the SDRAM model's decay.

@@ -31,7 +31,8 @@ Address  Name             Mode  Reset       Content
                                             running, bit 12 fit accepted, bit 13 modulator
                                             ready, bit 14 shutter
 0x0004   FAILURE          R     0           read clears: bit 0 core PLL lock lost, bit 1
-                                            core clock stopped, bit 2 Ethernet PLL lock
+                                            core clock stopped or control PLL lock
+                                            lost, bit 2 Ethernet PLL lock
                                             lost, bit 3 outage over 30 ms, bit 4 underrun,
                                             bit 5 modulator not ready during a stripe
 0x0005   EVENT            R     0           sticky until CLEAR_EVENTS: bit 0 stripe

@@ -109,6 +109,27 @@ The engine writes a data word to SDRAM word address
 ``buffer_base + 68 * line + offset / 4``, so the header decides the address and
 not the frame count.
 
+Frame checks
+~~~~~~~~~~~~
+
+A frame with a good FCS addressed to neither the port's MAC address nor the
+broadcast address is ignored and not counted. Every other frame is counted once.
+A bad FCS or RX_ER, a length other than 1,518 bytes, another EtherType or magic,
+a version other than 0x01, a reply or status type arriving from the host, and a
+stripe data frame with a byte offset that is not a multiple of 4 or not below
+272, a line index of 2^18 or more, or a valid byte count outside 1 to 1,468 all
+count in ``DROP_FCS``. "Ahead" and "behind" use the 32-bit difference between
+the sequence number and EXPECT taken as signed. A burst without a start-of-frame
+delimiter, which is what a 100 Mb/s PHY produces, counts in ``DROP_UNQUAL`` on
+an unqualified port and in ``DROP_FCS`` on a qualified one. A burst already
+running when rx leaves reset counts in ``DROP_CUT``, and so does a stripe data
+frame that arrives before EXPECT has been reloaded after a crossing reset. A
+frame that ends entirely while its rx domain is held in reset is not seen, and
+shows only as the gap that the next frame reports as ahead. ``STRIPE_LOST``
+counts the stripe data frames of the open or last stripe dropped as not
+qualified, no open stripe, ahead or cut, and clears at ``OPEN`` and
+``CLEAR_COUNTERS``.
+
 Register frames
 ~~~~~~~~~~~~~~~
 
@@ -118,7 +139,14 @@ frame is four times the data words that it carries, so a read request and a
 write reply carry zero. The range of 1 to 1,468 applies to stripe data frames. A register read carries A and N and
 its reply carries the N words read. Every register write is answered with a
 reply of zero words that carries the tag and the status. A frame with any
-address out of range is answered with status 1 and changes nothing. Register
+address out of range, a word count of 0 or above 367, or a range that leaves a
+block of the register map is answered with status 1 and changes nothing. A
+write stops at the first access that answers a non-zero status and replies
+with that status, and the earlier words stay written. A read reads every word
+and replies with the first non-zero status. A reply carries the port in its
+link byte, the request's first address and word count (zero for a write), and
+four times that count as its valid bytes. When both ports hold a register
+frame, the port served less recently goes first. Register
 frames are not subject to the stripe sequence rule, so a command always gets
 through on a qualified port.
 
@@ -126,9 +154,23 @@ Status frames
 ~~~~~~~~~~~~~
 
 A status frame carries the status block (registers 0x0003 to 0x000F and 0x0030
-to 0x004F) in its data bytes, at 4 bytes a register in address order. It is sent
-on every qualified port when any bit of ``EVENT`` newly sets, at most once every
-65,536 ctrl cycles (1.09 ms) per port.
+to 0x004F, 45 registers) in its data bytes, at 4 bytes a register in address
+order, with a word count of 45 and 180 valid bytes. Its sequence field counts
+the status frames of that port. It is sent on every qualified port when any bit
+of ``EVENT`` newly sets, at most once every 65,536 ctrl cycles (1.09 ms) per
+port, and an event during that hold-off is sent when it ends. Reading the block
+for a status frame does not clear ``FAILURE``.
+
+MDIO
+~~~~
+
+The PHY resets are held low for 11 ms after the ctrl reset, and the first poll
+comes 31 ms after their release. Each PHY is then polled about every
+millisecond: page 0xA43 is selected with register 0x1F, the PHY specific status
+register 0x1A is read and page 0 is restored, as in the raw recorder reference
+(section Ethernet hardware). A port is qualified only with link up, 1000 Mb/s
+and full duplex (bits 2, 3 and 5:4 = 2). MDC never exceeds 2.5 MHz, and the
+PHY addresses are 1 and 2.
 
 
 Stripe reception
@@ -365,8 +407,8 @@ three fiducials always fit with zero residual.
 
 The window test bounds every source address, because the blend below is a
 convex combination of maps evaluated inside the zone grown by B, and its
-floors move a value by less than 2^16 units. After an accepted fit ``FIT_STATUS`` reads 2 with the reason and zone
-fields zero. ``FIT_DETAIL`` reads N for code 1, the lowest table index among
+floors move a value by less than 2^16 units. A ``FID_COUNT`` above 1,024 acts as 1,024. After an accepted fit
+``FIT_STATUS`` reads 2 with the reason and zone fields zero. ``FIT_DETAIL`` reads N for code 1, the lowest table index among
 the failing members (either axis) for code 4, and zero otherwise.
 
 Coefficient store
@@ -478,6 +520,16 @@ line needs, and no underrun occurs while each line's broadcast, SDRAM stalls
 included, finishes within one line time. These rules were checked in the cache
 ring model (Protocol models).
 
+Lane k puts word m of a line on its chain output 27 + 16m core cycles after
+it sees ``line_go``, so the line buffer receives word m of lane k at cycle
+L0 + 42 + k + 16m, where L0 is the cycle in which lane 0 sees ``line_go``. The
+descriptor of line y must reach lane k after it sees ``line_go`` of line y-1
+and before it sees that of line y. A pixel whose r_x or r_y lies outside -64
+to 64 is sent as zero, which an accepted fit never produces. Column 32w+p of a
+broadcast word (bit 31-p) is written to DI[9(p div 8) + p mod 8], and cache
+column c (0 to 383) is read from block c div 64 at 1-bit address
+64 (y mod 256) + c mod 64.
+
 Output chain
 ~~~~~~~~~~~~
 
@@ -539,8 +591,31 @@ to back without a gap, and ``line_go`` of line y+1 is issued 298 cycles
 before line y+1 is sent.
 
 The shutter output is the AND of the sequencer's shutter register, the ctrl
-domain's enable, and the lock outputs of the core and control PLLs. It is set
-in the cycle that line 0 starts and cleared after the last line.
+domain's enable, and the lock outputs of the core and control PLLs. The register
+rises at the core edge that loads word 0 of line 0 into the serializers and
+falls one core cycle after the edge that loads the last word of the last line.
+
+A trigger while the sequencer is idle, priming or arming sets ``EVENT`` bit 4,
+and every trigger counts in ``TRIGGER_COUNT``. ``ABORT`` returns a PRIMING or
+ARMED buffer to COMPLETE and ends an EXPOSING stripe with its buffer FREE and
+the shutter cleared at once. It does nothing without a stripe and is never
+refused. Modulator not ready in PRIMING, ARMED or EXPOSING ends the stripe the
+same way and sets ``FAILURE`` bit 5.
+
+Commands
+~~~~~~~~
+
+The bits of a ``COMMAND`` write act from bit 0 upwards. The write answers
+status 3 if any bit was refused, and ``REFUSE`` keeps the last reason. ``ARM``
+checks the reasons 8, 5, 2, 7, 3, 4 and 6 in that order, and a
+``STRIPE_LINES`` of 0 or above 240,000 counts as reason 4. ``FIT_START``
+checks 5 and then 7, ``OPEN`` checks 8, 5 and 1, and ``CLOSE`` checks 5.
+``OPEN`` takes the lowest FREE buffer, or else the lowest BAD one. ``CLOSE``
+with no receiving stripe only reloads EXPECT and RESUME from ``SEQ_START``.
+The close drain ends when each link's rx side has acknowledged its new
+configuration, or is in reset, and RESUME equals EXPECT 64 ctrl cycles later.
+A core reset during the wait also ends it, and so do 4,096 ctrl cycles with
+that link's rx held in reset.
 
 
 Failures
@@ -574,9 +649,28 @@ Modulator not ready              ``ARM`` refused, and during a stripe the
                                  shutter register clears and the stripe ends
 ===============================  ============================================
 
-The failure latch (``FAILURE``) is set asynchronously by any lock loss, survives
-every reset but power-up, and clears when the host reads it.
+The failure latch (``FAILURE``) is set by any lock loss, survives every reset
+but configuration, and clears when the host reads it. It arms once all three
+locks have been high together after configuration. A control PLL lock loss
+sets bit 1 with a stopped core clock. ``OUTAGE_TIME`` covers the whole core
+reset, relock and settling included. The core reset is released 600 ctrl
+cycles (10 µs) after the gearbox start, and the SDRAM channels keep their
+content on a restart once the core has run for 1 ms since configuration and
+no outage has exceeded 30 ms. A restart closes every open SDRAM row at once,
+and a row is also closed after 16 idle cycles. A core stop in the middle of a
+transfer still holds a row open for the whole stop, because no command can
+reach the SDRAM without the core clock (SDRAM channel, section Initialization
+and reset).
 
+
+Pins
+----
+
+Bank 8 carries no user signal, because every one of its balls has a
+configuration function, so SDRAM B's address sits in banks 6 (A[6:0]) and 3
+(A[12:7]). Each x16 SDRAM device has its own clock pin, both driven alike. The
+engine uses 166 of the 205 user I/O balls for 160 port bits, because each of
+the six LVDS pairs takes a second ball (Pin and bank plan).
 
 Derivations
 -----------
@@ -598,6 +692,10 @@ SDRAM read time per channel       68 words per 256 cycles = 26.6 %
 Refresh                           8,192 rows per 32 ms = one per 468 cycles
 Buffer capacity                   240,000 x 68 = 16,320,000 of 16,777,216
                                   words
+Fit time                          each zone scans the whole table, 16 x 16
+                                  zones of 1,024 fiducials take 509,863 ctrl
+                                  cycles (8.5 ms) and 20 x 20 take 736,377
+                                  (12.3 ms), between panels
 ================================  ============================================
 
 

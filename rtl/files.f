@@ -29,6 +29,7 @@ rtl/sdram/sdram_rdma.sv
 rtl/sdram/sdram_core.sv
 rtl/sdram/sdram_chan.sv
 rtl/lane/lane_cache.sv
+rtl/lane/lane_multiply.sv
 rtl/lane/warp_lane.sv
 rtl/seq/line_seq.sv
 rtl/mod/mod_link.sv

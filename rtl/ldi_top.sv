@@ -160,19 +160,42 @@ module ldi_top #(
     logic [31:0] ctl_rdata, fit_rdata;
     logic [1:0]  ctl_status, fit_status_bus;
 
-    assign ctl_req = reg_req && reg_addr[15:8] == 8'h00;
-    assign fit_req = reg_req && (reg_addr[15:12] == 4'h1 || reg_addr[15:12] == 4'h2);
+    // Register the answer on its way back to the register unit, because the
+    // read multiplexers of the slaves span the fabric. The request is held
+    // from the slaves while the registered answer is on its way, so that no
+    // slave sees one request twice.
+    logic        slave_req, answer_busy, answer_ack;
+    logic [31:0] answer_rdata;
+    logic [1:0]  answer_status;
+
+    assign slave_req = reg_req && !answer_busy && !answer_ack;
+    assign ctl_req = slave_req && reg_addr[15:8] == 8'h00;
+    assign fit_req = slave_req && (reg_addr[15:12] == 4'h1 || reg_addr[15:12] == 4'h2);
 
     // answer addresses outside every block
     logic stray_ack;
 
     always_ff @(posedge clk_ctrl or posedge ctrl_rst)
         if (ctrl_rst) stray_ack <= 1'b0;
-        else          stray_ack <= reg_req && !ctl_req && !fit_req && !stray_ack;
+        else          stray_ack <= slave_req && !ctl_req && !fit_req && !stray_ack;
 
-    assign reg_ack    = ctl_ack | fit_ack | stray_ack;
-    assign reg_rdata  = ctl_ack ? ctl_rdata : fit_ack ? fit_rdata : 32'd0;
-    assign reg_status = ctl_ack ? ctl_status : fit_ack ? fit_status_bus : 2'd1;
+    always_ff @(posedge clk_ctrl or posedge ctrl_rst)
+        if (ctrl_rst) begin
+            answer_ack    <= 1'b0;
+            answer_busy   <= 1'b0;
+            answer_rdata  <= '0;
+            answer_status <= '0;
+        end else begin
+            answer_ack    <= ctl_ack | fit_ack | stray_ack;
+            answer_rdata  <= ctl_ack ? ctl_rdata : fit_ack ? fit_rdata : 32'd0;
+            answer_status <= ctl_ack ? ctl_status : fit_ack ? fit_status_bus : 2'd1;
+            if (ctl_ack | fit_ack | stray_ack) answer_busy <= 1'b1;
+            else if (!reg_req)                 answer_busy <= 1'b0;
+        end
+
+    assign reg_ack    = answer_ack;
+    assign reg_rdata  = answer_rdata;
+    assign reg_status = answer_status;
 
     // link registers behind the control unit
     logic        lr_req, lr_we, lr_ack;

@@ -227,24 +227,29 @@ module warp_lane #(
             valid[stage] <= rst ? 1'b0 : stage == 2 ? active : valid[stage - 1];
     end
 
-    // Multiply across the band. The operand and product registers on both
-    // sides of the multiplier let the placer keep them next to the DSP row,
-    // because the route from the lane's logic to its multiplier was longer
-    // than 2 ns with sixteen lanes.
-    logic signed [16:0] diff_x3, diff_y3;
-    logic [7:0] alpha3;
-    logic signed [25:0] full_x, full_y;
+    // Multiply across the band in the DSP block's own input and output
+    // registers, which take the place of the operand and product registers.
+    logic signed [35:0] full_x, full_y;
     logic signed [24:0] product_x4, product_y4, product_x5, product_y5;
 
-    assign full_x = diff_x3 * $signed({1'b0, alpha3});
-    assign full_y = diff_y3 * $signed({1'b0, alpha3});
+    lane_multiply multiply_x (
+        .clk(clk),
+        .a(18'(diff_x2)),
+        .b({10'd0, alpha2}),
+        .p(full_x)
+    );
+
+    lane_multiply multiply_y (
+        .clk(clk),
+        .a(18'(diff_y2)),
+        .b({10'd0, alpha2}),
+        .p(full_y)
+    );
+
+    assign product_x4 = full_x[24:0];
+    assign product_y4 = full_y[24:0];
 
     always_ff @(posedge clk) begin
-        diff_x3 <= diff_x2;
-        diff_y3 <= diff_y2;
-        alpha3 <= alpha2;
-        product_x4 <= full_x[24:0];
-        product_y4 <= full_y[24:0];
         product_x5 <= product_x4;
         product_y5 <= product_y4;
     end

@@ -14,7 +14,7 @@ ROOT = Path(__file__).resolve().parents[3]
 HERE = Path(__file__).resolve().parent
 BUILD = ROOT / "build" / "lane" / "unit"
 
-RTL = ["rtl/lane/lane_cache.sv", "rtl/lane/warp_lane.sv"]
+RTL = ["rtl/lane/lane_cache.sv", "rtl/lane/lane_multiply.sv", "rtl/lane/warp_lane.sv"]
 MODEL = "sim/prim/pdpw16kd.sv"
 LANE_TB = "tests/unit/lane/tb_lane.sv"
 CACHE_TB = "tests/unit/lane/tb_cache.sv"
@@ -67,7 +67,7 @@ def lane_test(name, vector_set, root=ROOT, vectors=None):
     if vectors is None:
         vectors = BUILD / f"vectors_{vector_set}"
         lane_ref.generate(vector_set, vectors, seed=len(vector_set))
-    binary = build(name, "tb_lane", [MODEL] + RTL + [LANE_TB],
+    binary = build(name, "tb_lane", [MODEL, "sim/prim/mult18x18d.sv"] + RTL + [LANE_TB],
                    {"FIRST_LANE": first, "LANES": lanes}, root)
     if binary is None:
         return False, "build failed"
@@ -114,7 +114,7 @@ def main():
     print("== lint and elaboration", flush=True)
     code, output = run(["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDSIGNAL",
                         "-Wno-UNUSEDPARAM", "-Wno-DECLFILENAME", "--top-module", "warp_lane",
-                        MODEL] + RTL, BUILD / "lint.log")
+                        MODEL, "sim/prim/mult18x18d.sv"] + RTL, BUILD / "lint.log")
     report("verilator lint", code == 0, "clean" if code == 0 else last_line(output, "%"))
 
     datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True)

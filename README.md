@@ -51,3 +51,43 @@ packs it for the device and runs the planted-fault table.
 | `make release` | every full-size run of a release from a clean checkout |
 
 ## Status
+
+The figures below come from the commits and runs named with them. Each run
+record in runs/ gives its commands and report excerpts.
+
+| Target | State | Figure | Source |
+|---|---|---|---|
+| Datapath bit-exact to the reference model | met on the full-width case | 300 lines of 4,096 columns across column and row seams equal the model's bitmap, with the fit done by the RTL from the fiducial frames | top-level case `full_seams`, commit f099cf5 and later |
+| Model: 95 % of held-out points within 0.5 px | met | 100 % at 16 by 16 and 20 by 20, worst 0.489 px | runs/model-acceptance.md |
+| Model: no seam step above 0.25 px | met | worst 0.008 px | runs/model-acceptance.md |
+| Rejected zone, link drop, 100 Mb/s, trigger jitter with drifting PHY clocks | met | cases pass, trigger latency 47.5 core cycles from the sampling edge with no spread | top-level `--all` run, commit 1fc48af |
+| Stripe protocol and cache ring model-checked | met | both pass, 21 negative cases fail as they must | runs/model-check.md |
+| Core clock 120 MHz | not met | best 95.39 MHz | runs/pnr-03-distinct-copies.md, commit db284d7 |
+| ctrl clock 60 MHz | not met | best 59.89 MHz | runs/pnr-02-router2.md |
+| rx0, rx1, tx at 125 MHz | met on the best seed | 126.31, 142.17, 151.72 MHz | runs/pnr-03-distinct-copies.md |
+| Every port with its pin and I/O standard | met | 160 port bits on 166 balls, checker self-test 9 of 9 | doc/pins.rst |
+| Planted faults caught in CI | met | 4 of 4 | tests/mutants.csv |
+| Unit and top-level tests | passing apart from the listed known failures | see `make test` | tests/known_failures.txt |
+
+## Known issues
+
+| Id | Issue | Reason and state |
+|---|---|---|
+| KI-1 | A core stop in the middle of an SDRAM transfer holds a row open past the assumed 120 µs tRAS maximum. | No command reaches the SDRAM without the core clock. Restarts now close every row at once and idle rows close after 16 cycles, which shortens the exposure. Test `sdram_spec outage` fails and stays in. |
+| KI-2 | The sequencer's tests do not catch a lane read stage set two cycles early. | The fault stays inside the exact bound that the testbench checks at the sequencer's ports. Planted fault `seq fault_read_stage_early` stays listed. |
+| KI-3 | A frame that ends while its rx domain is held in reset is not counted in `DROP_CUT`. | The rx logic is in reset and cannot see it. The loss still shows as a gap, but the counters do not add up to the frames on the wire. Tests `eth_spec rx_reset_long`, `top reset_rx0` and `top reset_rx1` fail and stay in. |
+| KI-4 | A write-side reset of the framed crossing does not raise the cut flag of a frame left open. | In the design the writer is reset with the write side, so the open frame is cleared with the pointers, but the documented flag is not raised. Test `eth_spec fifo` fails and stays in. |
+| KI-5 | The core clock misses 120 MHz and the ctrl clock misses 60 MHz in the full-size runs. | Three runs, each with a fix for the cause that the previous one showed: router1 did not converge, then 77.12 MHz with merged lane registers, then 95.39 MHz with each lane's multiplier 38 rows from its logic. The ctrl paths are the fitter's microcode decode and the register bus read multiplexers. The fourth attempt (DSP registers, registered bus answer) is recorded in runs/ if it finished. |
+| KI-6 | Release runs not built: the full-length Verilator rate run, 90 % line coverage, the smoke test on the synthesized netlist and the four-state Icarus run of the whole top level. | `make release` fails on purpose until they exist. |
+| KI-7 | Top-level case `underrun_exact` is not written. | The testbench cannot yet stall a fill by a set number of cycles. It fails in `--all` runs. |
+| KI-8 | Several full-size seeds did not finish routing in 35 to 40 minutes. | router2 kept 2,000 to 6,000 overused wires on three of four seeds in runs 2 and 3, so the rule of the committed seed plus one other is not shown yet. |
+| KI-9 | The upper half of the fabric holds more logic than the lower half. | 22,959 against 17,155 LUT4 in run 3. No region constraint is applied. |
+
+## Pins and tools
+
+The pin plan in constraints/pins.csv is checked against the Trellis database
+by `scripts/pinplan.py --check`, which also writes the LPF. The PHYs are
+qualified over MDIO as in the raw recorder reference (section Ethernet
+hardware). Place and route uses the heap placer and router2, because the
+static placer of nextpnr-ecp5 0.11.1 did not converge on the lane's six
+block RAMs sharing address nets.
