@@ -16,6 +16,7 @@ BUILD = ROOT / "build" / "lane" / "unit"
 
 RTL = ["rtl/lane/lane_cache.sv", "rtl/lane/lane_multiply.sv", "rtl/lane/warp_lane.sv"]
 MODEL = "sim/prim/pdpw16kd.sv"
+MULTIPLIER = "sim/prim/mult18x18d.sv"
 LANE_TB = "tests/unit/lane/tb_lane.sv"
 CACHE_TB = "tests/unit/lane/tb_cache.sv"
 
@@ -67,7 +68,7 @@ def lane_test(name, vector_set, root=ROOT, vectors=None):
     if vectors is None:
         vectors = BUILD / f"vectors_{vector_set}"
         lane_ref.generate(vector_set, vectors, seed=len(vector_set))
-    binary = build(name, "tb_lane", [MODEL, "sim/prim/mult18x18d.sv"] + RTL + [LANE_TB],
+    binary = build(name, "tb_lane", [MODEL, MULTIPLIER] + RTL + [LANE_TB],
                    {"FIRST_LANE": first, "LANES": lanes}, root)
     if binary is None:
         return False, "build failed"
@@ -95,7 +96,7 @@ def mutant(name, path, old, new, check):
     tree = BUILD / (name.replace(" ", "_") + "_tree")
     if tree.exists():
         shutil.rmtree(tree)
-    for source in RTL + [MODEL, LANE_TB, CACHE_TB]:
+    for source in RTL + [MODEL, MULTIPLIER, LANE_TB, CACHE_TB]:
         (tree / source).parent.mkdir(parents=True, exist_ok=True)
         shutil.copy(ROOT / source, tree / source)
     text = (tree / path).read_text()
@@ -112,9 +113,9 @@ def main():
 
     # Lint
     print("== lint and elaboration", flush=True)
-    code, output = run(["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDSIGNAL",
+    code, output = run(["verilator", "--lint-only", "-Wall", "--timescale", "1ns/1ps", "-Wno-UNUSEDSIGNAL",
                         "-Wno-UNUSEDPARAM", "-Wno-DECLFILENAME", "--top-module", "warp_lane",
-                        MODEL, "sim/prim/mult18x18d.sv"] + RTL, BUILD / "lint.log")
+                        MODEL, MULTIPLIER] + RTL, BUILD / "lint.log")
     report("verilator lint", code == 0, "clean" if code == 0 else last_line(output, "%"))
 
     datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True)
