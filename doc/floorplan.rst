@@ -13,14 +13,14 @@ half holds less logic than the upper one.
 Figures
 -------
 
-The figures below come from seed 3 of the third full-size run
-(Full-size place and route 3, in runs/), on the netlist of commit db284d7.
+The figures below come from seed 4 of the fourth full-size run (Full-size
+place and route 4, in runs/), on the netlist of commit fb98c2c.
 
 =========================  =========  ===========
 Resource                   Used       Available
 =========================  =========  ===========
-LUT4 (TRELLIS_COMB)        40,114     83,640
-Registers                  38,804     83,640
+LUT4 (TRELLIS_COMB)        40,120     83,640
+Registers                  37,400     83,640
 Block RAM (DP16KD)         116        208
 Multipliers (MULT18X18D)   52         156
 I/O                        160        365 sites
@@ -29,22 +29,20 @@ I/O                        160        365 sites
 =========  =========  =========
 Half       LUT4       Registers
 =========  =========  =========
-Upper      22,959     22,689
-Lower      17,155     16,115
+Upper      24,433     22,590
+Lower      15,687     14,810
 =========  =========  =========
 
 =============  ========  =========  ==========  ===========
 Unit           LUT4      Registers  Block RAM   Multipliers
 =============  ========  =========  ==========  ===========
-Lanes          14,223    21,399     96          32
-Links          6,677     4,896      9           0
-Fitter         6,735     3,468      10          11
-Blender        3,820     3,131      0           7
-Control        2,234     1,585      0           2
-SDRAM A        1,101     860        0           0
-SDRAM B        1,107     859        0           0
-Sequencer      823       597        1           0
+Lanes          14,226    19,959     96          32
+Fitter         6,629     3,404      10          11
+Blender        3,687     3,092      0           7
 =============  ========  =========  ==========  ===========
+
+The links, control unit, SDRAM channels and sequencer take the rest, in the
+proportions of the third run's table in its run record.
 
 The unit estimates of the requirements add up to 52,000 LUTs and 104
 multipliers. The design takes fewer of both: each lane uses two multipliers
@@ -70,3 +68,7 @@ The answer of the register bus is registered in the top level, because the
 read multiplexers of the register slaves span the lower left of the fabric.
 Region constraints have not been needed to reach these figures, and none are
 applied.
+
+The core reset is still one register for the whole core domain, and the
+blender uses it synchronously, which is the core's critical path in the fourth
+run. A registered copy of the reset in each unit is the next step.

@@ -62,9 +62,11 @@ record in runs/ gives its commands and report excerpts.
 | Model: no seam step above 0.25 px | met | worst 0.008 px | runs/model-acceptance.md |
 | Rejected zone, link drop, 100 Mb/s, trigger jitter with drifting PHY clocks | met | cases pass, trigger latency 47.5 core cycles from the sampling edge with no spread | top-level `--all` run, commit 1fc48af |
 | Stripe protocol and cache ring model-checked | met | both pass, 21 negative cases fail as they must | runs/model-check.md |
-| Core clock 120 MHz | not met | best 95.39 MHz | runs/pnr-03-distinct-copies.md, commit db284d7 |
+| Core clock 120 MHz | not met | best 105.45 MHz | runs/pnr-04-dsp-registers.md, commit fb98c2c |
 | ctrl clock 60 MHz | not met | best 59.89 MHz | runs/pnr-02-router2.md |
-| rx0, rx1, tx at 125 MHz | met on the best seed | 126.31, 142.17, 151.72 MHz | runs/pnr-03-distinct-copies.md |
+| rx0, rx1, tx at 125 MHz | met in runs 3 and 4 | 132.86, 126.44, 152.11 MHz | runs/pnr-04-dsp-registers.md |
+| Hold | met on every routed seed | no violation reported | runs/pnr-02 to pnr-04 |
+| Utilization | inside the device | 40,120 LUT4 (48 %), 37,400 FF, 116 of 208 block RAMs, 52 of 156 multipliers | runs/pnr-04-dsp-registers.md |
 | Every port with its pin and I/O standard | met | 160 port bits on 166 balls, checker self-test 9 of 9 | doc/pins.rst |
 | Planted faults caught in CI | met | 4 of 4 | tests/mutants.csv |
 | Unit and top-level tests | passing apart from the listed known failures | see `make test` | tests/known_failures.txt |
@@ -77,11 +79,11 @@ record in runs/ gives its commands and report excerpts.
 | KI-2 | The sequencer's tests do not catch a lane read stage set two cycles early. | The fault stays inside the exact bound that the testbench checks at the sequencer's ports. Planted fault `seq fault_read_stage_early` stays listed. |
 | KI-3 | A frame that ends while its rx domain is held in reset is not counted in `DROP_CUT`. | The rx logic is in reset and cannot see it. The loss still shows as a gap, but the counters do not add up to the frames on the wire. Tests `eth_spec rx_reset_long`, `top reset_rx0` and `top reset_rx1` fail and stay in. |
 | KI-4 | A write-side reset of the framed crossing does not raise the cut flag of a frame left open. | In the design the writer is reset with the write side, so the open frame is cleared with the pointers, but the documented flag is not raised. Test `eth_spec fifo` fails and stays in. |
-| KI-5 | The core clock misses 120 MHz and the ctrl clock misses 60 MHz in the full-size runs. | Three runs, each with a fix for the cause that the previous one showed: router1 did not converge, then 77.12 MHz with merged lane registers, then 95.39 MHz with each lane's multiplier 38 rows from its logic. The ctrl paths are the fitter's microcode decode and the register bus read multiplexers. The fourth attempt (DSP registers, registered bus answer) is recorded in runs/ if it finished. |
+| KI-5 | The core clock misses 120 MHz and the ctrl clock misses 60 MHz in the full-size runs. | Four runs, each with a fix for the cause that the previous one showed: router1 did not converge, then 77.12 MHz with merged lane registers, 95.39 MHz with each lane's multiplier 38 rows from its logic, and 105.45 MHz with the multiplies in the DSP registers. The core path now starts at the single core reset register, which the blender uses synchronously. The ctrl path (best 59.89 MHz) runs through the fitter's microcode decode into its divider's range flag. Both next fixes are stated in runs/pnr-04-dsp-registers.md and were not run. |
 | KI-6 | Release runs not built: the full-length Verilator rate run, 90 % line coverage, the smoke test on the synthesized netlist and the four-state Icarus run of the whole top level. | `make release` fails on purpose until they exist. |
 | KI-7 | Top-level case `underrun_exact` is not written. | The testbench cannot yet stall a fill by a set number of cycles. It fails in `--all` runs. |
-| KI-8 | Several full-size seeds did not finish routing in 35 to 40 minutes. | router2 kept 2,000 to 6,000 overused wires on three of four seeds in runs 2 and 3, so the rule of the committed seed plus one other is not shown yet. |
-| KI-9 | The upper half of the fabric holds more logic than the lower half. | 22,959 against 17,155 LUT4 in run 3. No region constraint is applied. |
+| KI-8 | Several full-size seeds did not finish routing in 35 to 40 minutes. | router2 kept hundreds to thousands of overused wires on three of four seeds in runs 2 to 4, so the rule of the committed seed plus one other is not shown yet. |
+| KI-9 | The upper half of the fabric holds more logic than the lower half. | 24,433 against 15,687 LUT4 in run 4. No region constraint is applied. |
 
 ## Pins and tools
 
