@@ -6,7 +6,8 @@ working concrete cases through it and recomputing its budgets. A second reading
 of the plan added the cases S1 to S5. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers it.
 The last column names the covering test or run and gives its state in the
-committed tree, with the run that showed it.
+committed tree. Top-level states come from the run of every case on commit
+1fc48af and the CI cases on later commits.
 
 Findings
 --------
@@ -92,8 +93,8 @@ Findings
      - high
      - Fitter, register unit and blender go in the lower half.
      - Full place and route with utilization by half (runs/pnr-02-router2.md
-       and later runs): the upper half still holds twice the lower half's
-       LUTs, known issue KI-5.
+       to runs/pnr-04-dsp-registers.md): the upper half still holds 24,433
+       LUT4 against 15,687, known issue KI-9.
    * - R10
      - With B = 128 a blend of 38.4 and 64 pixels at weight 0.75 gives 64.8,
        which leaves the cache.
@@ -129,7 +130,8 @@ Findings
      - high
      - ``CLOSE`` closes the stripe as bad and loads EXPECT from
        ``SEQ_START``. Register frames are exempt from the sequence rule.
-     - Stripe protocol model (passing), top-level case ``lost_last_frame``.
+     - Stripe protocol model (passing), top-level cases ``lost_last_frame``
+       and ``close_after_lost_last_frame`` (passing).
    * - S3
      - Four nearly collinear fiducials in a tall zone pass a fixed
        determinant threshold, and the fit exposes a guess.
@@ -144,12 +146,14 @@ Findings
      - medium
      - Two states: GAP blocks arming and clears when the resend passes it,
        BAD is permanent.
-     - Stripe protocol model (passing), top-level case ``gap_resend``.
+     - Stripe protocol model (passing), top-level cases ``gap_resend`` and
+       ``gap_clears_after_resend`` (passing).
    * - S5
      - A core outage longer than 30 ms lets SDRAM rows decay, while the
        stripe is still marked good.
      - high
      - ctrl times every outage, and beyond 30 ms frees both buffers and moves
        the resume points back to ``SEQ_START``.
-     - Stripe protocol model (passing), top-level case ``long_outage`` with
-       the SDRAM model's decay.
+     - Stripe protocol model (passing), top-level cases ``long_outage`` with
+       the SDRAM model's decay, ``late_commit_after_long_outage`` and
+       ``frames_after_long_outage`` (passing).

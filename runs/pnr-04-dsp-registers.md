@@ -3,9 +3,9 @@
 The fourth run placed the netlist of commit fb98c2c, in which each lane
 multiply uses the input and output registers of its MULT18X18D and the
 register-bus answer is registered in the top level, with the heap placer and
-router2 on two threads per seed. Seed 4 routed first. Seeds 1 to 3 were still
-routing with a few hundred to about 1,300 overused wires when this record was
-written.
+router2 on two threads per seed. Seed 4 routed in 348 s after 1,180 s of
+placement. Seeds 1 to 3 still had 2,000 to 3,000 overused wires after about
+45 minutes, no longer falling, and were stopped.
 
 ## Seed 4
 
