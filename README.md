@@ -60,7 +60,7 @@ record in runs/ gives its commands and report excerpts.
 | Datapath bit-exact to the reference model | met on the full-width case | 300 lines of 4,096 columns across column and row seams equal the model's bitmap, with the fit done by the RTL from the fiducial frames | top-level case `full_seams`, commit f099cf5 and later |
 | Model: 95 % of held-out points within 0.5 px | met | 100 % at 16 by 16 and 20 by 20, worst 0.489 px | runs/model-acceptance.md |
 | Model: no seam step above 0.25 px | met | worst 0.008 px | runs/model-acceptance.md |
-| Rejected zone, link drop, 100 Mb/s, trigger jitter with drifting PHY clocks | met | cases pass, trigger latency 47.5 core cycles from the sampling edge with no spread | top-level `--all` run, commit 1fc48af |
+| Rejected zone, link drop, 100 Mb/s, trigger jitter with drifting PHY clocks | met | cases pass, first bit 47.5 core cycles after the sampling edge of the trigger, spread within one core cycle | top-level `--all` run, commit 1fc48af |
 | Stripe protocol and cache ring model-checked | met | both pass, 21 negative cases fail as they must | runs/model-check.md |
 | Core clock 120 MHz | not met | best 105.45 MHz | runs/pnr-04-dsp-registers.md, commit fb98c2c |
 | ctrl clock 60 MHz | not met | best 59.89 MHz | runs/pnr-02-router2.md |
@@ -69,7 +69,7 @@ record in runs/ gives its commands and report excerpts.
 | Utilization | inside the device | 40,120 LUT4 (48 %), 37,400 FF, 116 of 208 block RAMs, 52 of 156 multipliers | runs/pnr-04-dsp-registers.md |
 | Every port with its pin and I/O standard | met | 160 port bits on 166 balls, checker self-test 9 of 9 | doc/pins.rst |
 | Planted faults caught in CI | met | 4 of 4 | tests/mutants.csv |
-| Unit and top-level tests | passing apart from the listed known failures | see `make test` | tests/known_failures.txt |
+| Unit and top-level tests | passing apart from the listed known failures | 484 passed, 6 listed failures (KI-1 to KI-4) | `make ci` on commit 1a6615f, tests/known_failures.txt |
 
 ## Known issues
 
