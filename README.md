@@ -69,7 +69,7 @@ record in runs/ gives its commands and report excerpts.
 | Utilization | inside the device | 40,120 LUT4 (48 %), 37,400 FF, 116 of 208 block RAMs, 52 of 156 multipliers | runs/pnr-04-dsp-registers.md |
 | Every port with its pin and I/O standard | met | 160 port bits on 166 balls, checker self-test 9 of 9 | doc/pins.rst |
 | Planted faults caught in CI | met | 4 of 4 | tests/mutants.csv |
-| Unit and top-level tests | passing apart from the listed known failures | 484 passed, 6 listed failures (KI-1 to KI-4) | `make ci` on commit 1a6615f, tests/known_failures.txt |
+| Unit and top-level tests | passing apart from the listed known failures | 484 passed, 5 listed failures (KI-1 to KI-4) | `make ci` on commit 1a6615f, tests/known_failures.txt |
 
 ## Known issues
 
