@@ -12,12 +12,16 @@ PRIM := $(wildcard sim/prim/*.sv)
 ECP5_BLACKBOXES = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SEED ?= 1
 SEEDS ?= 1 2 3 4
+# unit copies of the core, ctrl and tx resets in ldi_top
+RESET_COPIES := 33
 
 # Stage folders are named after the content of their inputs, so a stage reruns
 # when a file changes and not when a checkout only touches its date.
 SYNTH_HASH = $(shell cat rtl/files.f $(RTL) | sha256sum | cut -c1-12)
 SYNTH := $(BUILD)/synth-$(SYNTH_HASH)
-PNR_HASH = $(shell cat $(SYNTH)/ldi.json.sha $(LPF) 2>/dev/null | sha256sum | cut -c1-12)
+PLACER ?= static
+PNR_HASH = $(shell (cat $(SYNTH)/ldi.json.sha $(LPF) scripts/floorplan.py scripts/pnr_run.py; echo $(PLACER)) \
+    2>/dev/null | sha256sum | cut -c1-12)
 
 .PHONY: ci lint pins test synth pack pnr bit model accept mutants release clean
 
@@ -45,7 +49,10 @@ $(SYNTH)/ldi.json:
 	mkdir -p $(SYNTH)
 	yosys -q -l $(SYNTH)/yosys.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
 	    read_slang -v $(ECP5_BLACKBOXES) --empty-blackboxes $(RTL) --top $(TOP); \
-	    synth_ecp5 -top $(TOP) -nowidelut -json $@; tee -q -o $(SYNTH)/stat.txt stat"
+	    hierarchy -top $(TOP); proc; select -assert-count $(RESET_COPIES) w:*.copy_hold; \
+	    setattr -set keep 1 w:*.copy_hold %ci1 c:* %i; \
+	    synth_ecp5 -top $(TOP) -nowidelut; select -assert-min $(RESET_COPIES) t:TRELLIS_FF a:keep %i; \
+	    write_json $@; tee -q -o $(SYNTH)/stat.txt stat"
 	sha256sum $@ | cut -c1-64 > $@.sha
 	@grep -A40 "=== design hierarchy ===" $(SYNTH)/stat.txt | tail -40 || true
 
@@ -58,7 +65,7 @@ pack: $(SYNTH)/ldi.json
 # full-size place and route, every seed side by side
 pnr: $(SYNTH)/ldi.json
 	$(PYTHON) scripts/pnr_run.py --json $< --lpf $(LPF) --out $(BUILD)/pnr-$(PNR_HASH) \
-	    --seeds $(SEEDS) --committed $(SEED)
+	    --seeds $(SEEDS) --committed $(SEED) --placer $(PLACER)
 
 bit: pnr
 	ecppack --compress $(BUILD)/pnr-$(PNR_HASH)/seed$(SEED)/ldi.config $(BUILD)/pnr-$(PNR_HASH)/ldi.bit

@@ -2,6 +2,7 @@ rtl/eth/eth_pkg.sv
 rtl/common/cdc_sync.sv
 rtl/common/cdc_reset.sv
 rtl/common/cdc_unit_reset.sv
+rtl/common/reset_copy.sv
 rtl/common/cdc_pulse.sv
 rtl/common/cdc_handshake.sv
 rtl/common/cdc_fifo.sv

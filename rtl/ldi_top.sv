@@ -148,6 +148,27 @@ module ldi_top #(
         .set_modulator(set_modulator)
     );
 
+    // per-unit reset copies
+    localparam int CORE_ETH = 0, CORE_CTL = 2, CORE_SEQ = 3, CORE_BLEND = 4, CORE_SDRAM = 5, CORE_MOD = 7,
+                   CORE_LANE = 8, CORE_COPIES = 24;
+    localparam int CTRL_ETH = 0, CTRL_REG = 2, CTRL_LINK = 3, CTRL_FIT = 4, CTRL_CTL = 5, CTRL_TOP = 6,
+                   CTRL_COPIES = 7;
+    logic [CORE_COPIES-1:0] core_unit_rst;
+    logic [CTRL_COPIES-1:0] ctrl_unit_rst;
+    logic [1:0]             tx_unit_rst;
+
+    for (genvar unit = 0; unit < CORE_COPIES; unit++) begin : u_core_rst
+        reset_copy copy (.clk(clk_core), .arst(core_rst), .rst(core_unit_rst[unit]));
+    end
+
+    for (genvar unit = 0; unit < CTRL_COPIES; unit++) begin : u_ctrl_rst
+        reset_copy copy (.clk(clk_ctrl), .arst(ctrl_rst), .rst(ctrl_unit_rst[unit]));
+    end
+
+    for (genvar unit = 0; unit < 2; unit++) begin : u_tx_rst
+        reset_copy copy (.clk(clk_tx), .arst(tx_rst), .rst(tx_unit_rst[unit]));
+    end
+
     // register bus
     logic        reg_req, reg_we, reg_peek;
     logic [15:0] reg_addr;
@@ -175,12 +196,12 @@ module ldi_top #(
     // answer addresses outside every block
     logic stray_ack;
 
-    always_ff @(posedge clk_ctrl or posedge ctrl_rst)
-        if (ctrl_rst) stray_ack <= 1'b0;
+    always_ff @(posedge clk_ctrl or posedge ctrl_unit_rst[CTRL_TOP])
+        if (ctrl_unit_rst[CTRL_TOP]) stray_ack <= 1'b0;
         else          stray_ack <= slave_req && !ctl_req && !fit_req && !stray_ack;
 
-    always_ff @(posedge clk_ctrl or posedge ctrl_rst)
-        if (ctrl_rst) begin
+    always_ff @(posedge clk_ctrl or posedge ctrl_unit_rst[CTRL_TOP])
+        if (ctrl_unit_rst[CTRL_TOP]) begin
             answer_ack    <= 1'b0;
             answer_busy   <= 1'b0;
             answer_rdata  <= '0;
@@ -245,9 +266,9 @@ module ldi_top #(
             .rx_rst(rx_rst[link]),
             .tx_clk(clk_tx),
             .tx90_clk(clk_tx90),
-            .tx_rst(tx_rst),
+            .tx_rst(tx_unit_rst[link]),
             .core_clk(clk_core),
-            .core_rst(core_rst),
+            .core_rst(core_unit_rst[CORE_ETH + link]),
             .fs_valid(fs_valid[link]),
             .fs_ready(fs_ready[link]),
             .fs_data(fs_data[link]),
@@ -257,7 +278,7 @@ module ldi_top #(
             .commit_valid(commit_valid[link]),
             .commit_seq(commit_seq[link]),
             .ctrl_clk(clk_ctrl),
-            .ctrl_rst(ctrl_rst),
+            .ctrl_rst(ctrl_unit_rst[CTRL_ETH + link]),
             .qualified(qualified[link]),
             .cfg_valid(cfg_valid[link]),
             .cfg_ready(cfg_ready[link]),
@@ -293,7 +314,7 @@ module ldi_top #(
         .POLL_CYCLES(PHY_POLL_CYCLES)
     ) u_reg (
         .clk(clk_ctrl),
-        .rst(ctrl_rst),
+        .rst(ctrl_unit_rst[CTRL_REG]),
         .rf_valid(rf_valid),
         .rf_ready(rf_ready),
         .rf_data(rf_data),
@@ -338,7 +359,7 @@ module ldi_top #(
 
     link_regs u_link (
         .clk(clk_ctrl),
-        .rst(ctrl_rst),
+        .rst(ctrl_unit_rst[CTRL_LINK]),
         .reg_req(lr_req),
         .reg_we(lr_we),
         .reg_addr(lr_addr),
@@ -398,7 +419,7 @@ module ldi_top #(
         .GRID_MAX(GRID_MAX)
     ) u_fit (
         .clk(clk_ctrl),
-        .rst(ctrl_rst),
+        .rst(ctrl_unit_rst[CTRL_FIT]),
         .reg_req(fit_req),
         .reg_we(reg_we),
         .reg_addr(reg_addr),
@@ -457,7 +478,7 @@ module ldi_top #(
         .GRID_MAX(GRID_MAX)
     ) u_ctl (
         .clk(clk_ctrl),
-        .rst(ctrl_rst),
+        .rst(ctrl_unit_rst[CTRL_CTL]),
         .reg_req(ctl_req),
         .reg_we(reg_we),
         .reg_peek(reg_peek),
@@ -529,7 +550,7 @@ module ldi_top #(
         .shutter_enable(shutter_enable),
         .mod_ready(mod_ready),
         .core_clk(clk_core),
-        .core_rst(core_rst),
+        .core_rst(core_unit_rst[CORE_CTL]),
         .seq_cmd_valid(seq_cmd_valid),
         .seq_cmd(seq_cmd),
         .wr_buffer(wr_buffer),
@@ -552,7 +573,7 @@ module ldi_top #(
 
     line_seq u_seq (
         .clk(clk_core),
-        .rst(core_rst),
+        .rst(core_unit_rst[CORE_SEQ]),
         .cmd_valid(seq_cmd_valid),
         .cmd_data(seq_cmd),
         .status_valid(seq_status_valid),
@@ -598,7 +619,7 @@ module ldi_top #(
         .GRID_MAX(GRID_MAX)
     ) u_blend (
         .clk(clk_core),
-        .rst(core_rst),
+        .rst(core_unit_rst[CORE_BLEND]),
         .nx(core_nx),
         .ny(core_ny),
         .origin_x(core_origin_x),
@@ -683,7 +704,7 @@ module ldi_top #(
         .INIT_WAIT(SDRAM_INIT_WAIT)
     ) u_sdram_a (
         .clk(clk_core),
-        .rst(core_rst),
+        .rst(core_unit_rst[CORE_SDRAM]),
         .keep_content(keep_content),
         .ready(sdram_ready[0]),
         .fs_valid(fs_valid[0]),
@@ -722,7 +743,7 @@ module ldi_top #(
         .INIT_WAIT(SDRAM_INIT_WAIT)
     ) u_sdram_b (
         .clk(clk_core),
-        .rst(core_rst),
+        .rst(core_unit_rst[CORE_SDRAM + 1]),
         .keep_content(keep_content),
         .ready(sdram_ready[1]),
         .fs_valid(fs_valid[1]),
@@ -808,7 +829,7 @@ module ldi_top #(
             .LANE(lane)
         ) lane_unit (
             .clk(clk_core),
-            .rst(core_rst),
+            .rst(core_unit_rst[CORE_LANE + lane]),
             .seam_log2(static_group[lane / 4][20:18]),
             .stripe_lines(static_group[lane / 4][17:0]),
             .bc_valid(bc_group[lane / 4][BC_WIDTH-1]),
@@ -845,7 +866,7 @@ module ldi_top #(
 
     mod_link u_mod (
         .clk(clk_core),
-        .rst(core_rst),
+        .rst(core_unit_rst[CORE_MOD]),
         .edge_clk(clk_edge),
         .gearbox_reset(gearbox_reset),
         .chain_valid(chain_valid[16]),

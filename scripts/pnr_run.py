@@ -29,10 +29,17 @@ def main():
     parser.add_argument("--placer", default="heap")
     parser.add_argument("--router", default="router2")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--timeout", type=float, default=100.0, help="minutes per seed")
     parser.add_argument("--report-only", action="store_true",
                         help="judge the seeds already routed in --out")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
+
+    # give the block RAMs their sites
+    floorplan = os.path.join(args.out, "floorplan.py")
+    if not args.report_only:
+        subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "floorplan.py"), args.json, floorplan],
+                       check=True)
 
     # start one nextpnr per seed
     runs = {}
@@ -44,7 +51,9 @@ def main():
         command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
                    "--json", args.json, "--lpf", args.lpf, "--seed", str(seed),
                    "--placer", args.placer, "--router", args.router,
-                   "--threads", str(args.threads), "--report", os.path.join(folder, "report.json"),
+                   "--threads", str(args.threads), "--pre-place", floorplan,
+                   "--router2-heatmap", os.path.join(folder, "heat"),
+                   "--report", os.path.join(folder, "report.json"),
                    "--write", os.path.join(folder, "routed.json"),
                    "--textcfg", os.path.join(folder, "ldi.config"),
                    "-l", os.path.join(folder, "nextpnr.log")]
@@ -53,7 +62,12 @@ def main():
 
     # wait for every seed, then judge each one that routed
     for seed, (process, start) in runs.items():
-        code = process.wait()
+        try:
+            code = process.wait(timeout=max(1.0, start + 60.0 * args.timeout - time.time()))
+        except subprocess.TimeoutExpired:
+            process.terminate()
+            code = process.wait()
+            print(f"pnr_run: seed {seed} stopped at the {args.timeout:.0f} min limit", flush=True)
         print(f"pnr_run: seed {seed} exited {code} after {(time.time() - start) / 60:.1f} min", flush=True)
     verdicts = {}
     for seed in args.seeds:

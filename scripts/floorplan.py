@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Block RAM floorplan"""
+import argparse
+import json
+import re
+import sys
+
+# EBR site columns of every EBR row, and the block index at each column
+EBR_COLUMNS = [4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53, 55,
+               58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107, 109,
+               111, 114, 116, 118, 120]
+UPPER_LANE_ROW = 22
+LOWER_LANE_ROW = 82
+SHARED_ROW = 46
+CACHE_BLOCKS = 6
+
+
+def site(row, index):
+    return f"X{EBR_COLUMNS[index]}/Y{row}/EBR{index % 4}"
+
+
+def lane_sites():
+    # Lanes 0 to 7 run from right to left in the upper row and lanes 8 to 15
+    # from left to right in the lower row, so the chain turns at the left edge
+    # and ends on the right, next to the modulator pins.
+    sites = {}
+    for lane in range(16):
+        slot = 7 - lane if lane < 8 else lane - 8
+        row = UPPER_LANE_ROW if lane < 8 else LOWER_LANE_ROW
+        for block in range(CACHE_BLOCKS):
+            sites[f"u_lane[{lane}].lane_unit.cache.gen_block[{block}].ebr"] = site(row, slot * CACHE_BLOCKS + block)
+    return sites
+
+
+# other block RAMs: unit pattern, row, first site index
+SHARED = [
+    (r"^u_eth\[0\]\.", SHARED_ROW, 0),
+    (r"^u_eth\[1\]\.", SHARED_ROW, 4),
+    (r"^u_reg\.", SHARED_ROW, 8),
+    (r"^u_fit\.", SHARED_ROW, 16),
+    (r"^u_coef\.", SHARED_ROW, 21),
+    (r"^u_mod\.", UPPER_LANE_ROW, 51),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("script", help="nextpnr pre-place script to write")
+    args = parser.parse_args()
+
+    # collect the block RAM cells
+    with open(args.netlist) as handle:
+        module = json.load(handle)["modules"]["ldi_top"]
+    blocks = sorted(name for name, cell in module["cells"].items() if cell["type"] in ("DP16KD", "PDPW16KD"))
+    print(f"floorplan: {len(blocks)} block RAMs in the netlist")
+
+    # give every block a site
+    sites = lane_sites()
+    missing = [name for name in sites if name not in blocks]
+    if missing:
+        sys.exit(f"floorplan: FAIL: lane cache blocks not in the netlist: {missing[:4]}")
+    for pattern, row, first in SHARED:
+        members = [name for name in blocks if re.search(pattern, name)]
+        if not members:
+            sys.exit(f"floorplan: FAIL: no block RAM matches {pattern}")
+        for offset, name in enumerate(members):
+            sites[name] = site(row, first + offset)
+    unplaced = [name for name in blocks if name not in sites]
+    if unplaced:
+        sys.exit(f"floorplan: FAIL: block RAMs without a site: {unplaced}")
+    taken = {}
+    for name, place in sites.items():
+        if place in taken:
+            sys.exit(f"floorplan: FAIL: {name} and {taken[place]} share {place}")
+        taken[place] = name
+
+    # write the pre-place script
+    with open(args.script, "w") as handle:
+        handle.write("# Block RAM sites, written by scripts/floorplan.py from the synthesized netlist\n")
+        handle.write(f"SITES = {json.dumps(sites, indent=0, sort_keys=True)}\n")
+        handle.write("for name, place in SITES.items():\n")
+        handle.write("    if name not in ctx.cells:\n")
+        handle.write("        raise RuntimeError('floorplan: no cell ' + name)\n")
+        handle.write("    ctx.cells[name].setAttr('BEL', place)\n")
+        handle.write("print(f'floorplan: {len(SITES)} block RAMs given sites')\n")
+    print(f"floorplan: {len(sites)} sites written to {args.script}")
+
+
+if __name__ == "__main__":
+    main()
