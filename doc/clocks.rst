@@ -229,6 +229,45 @@ It is outside every reset but power-up and is cleared by a host read of
 ``FAILURE``. A clear is ignored while the lock that set it is still low.
 
 
+Clocks at the pins
+------------------
+
+Two clocks of the plan have no fabric register, so nextpnr reports no
+frequency for them. The place-and-route report checks that each one still
+drives only the cells listed below and covers it with the budget of this
+section instead. A fabric load on either clock fails the report.
+
+=========  ============================================  ==========================================
+Clock      Loads                                         Covered by
+=========  ============================================  ==========================================
+edge       ECLKSYNCB, CLKDIVF and the ECLK of the six    the gearbox below
+           ODDRX2F of the modulator pairs
+tx90       CLK of the two TXC ODDRX1F, through its       the transmit clock below
+           global buffer
+=========  ============================================  ==========================================
+
+Edge clock
+~~~~~~~~~~
+
+The serializer words come from core registers, so the path into each ODDRX2F
+is timed as a core path to its SCLK input. The move from SCLK to ECLK happens
+inside the IOLOGIC, which CLKDIVF keeps in step with the edge clock, and needs
+no fabric timing. Data, frame and forwarded clock leave through the same cell
+type in bank 2, so the receiver sees only the output skew between the pairs of
+one bank, at 480 Mb/s a bit time of 2.08 ns.
+
+Transmit clock
+~~~~~~~~~~~~~~
+
+TXD and TX_CTL of a port leave from ODDRX1F on ``clk_tx`` and TXC from an
+ODDRX1F on ``clk_tx90``, all in one bank. TXC therefore trails every data edge
+by 2.0 ns, the 90 degrees of the PLL setting. RGMII version 2.0 with the delay
+in the transmitter asks for at least 1.2 ns of setup and of hold at the
+transmitter pins (TsetupT, TholdT), which leaves 0.8 ns on each side for the
+skew between the two global networks and between the output cells. That skew
+is not timed by nextpnr.
+
+
 Simulation models
 -----------------
 

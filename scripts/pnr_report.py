@@ -27,7 +27,7 @@ CLOCKS = [
 # them. The named nets and the cell ports that may load them.
 IOLOGIC_ONLY = {
     "edge": (["clk_edge", "clk_edge$eclk"], {("TRELLIS_ECLKBUF", "ECLKI"), ("IOLOGIC", "ECLK"), ("CLKDIVF", "CLKI")},
-             "core to edge inside ODDRX2F, modulator link budget (Specification, Modulator link)"),
+             "core to edge inside ODDRX2F, gearbox budget (Clock and reset plan, Edge clock)"),
     "tx90": (["$glbnet$clk_tx90", "clk_tx90"], {("IOLOGIC", "CLK"), ("DCCA", "CLKI")},
              "tx to tx90 at the TXC ODDRX1F, transmit clock budget (Clock and reset plan, Transmit clock)"),
 }

@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+"""Place-and-route report tests"""
+import json
+import os
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+REPORT = os.path.join(ROOT, "scripts", "pnr_report.py")
+
+CONSTRAINTS = [("clk_edge", 240), ("clk_core", 120), ("eth0_rxc", 125), ("eth1_rxc", 125),
+               ("clk_tx", 125), ("clk_tx90", 125), ("clk_ctrl", 60)]
+FMAX = [("$glbnet$clk_core", 131.2, 120), ("$glbnet$clk_ctrl", 70.1, 60), ("$glbnet$clk_tx", 150.0, 125),
+        ("$glbnet$eth0_rxc$TRELLIS_IO_IN", 140.0, 125), ("$glbnet$eth1_rxc$TRELLIS_IO_IN", 141.0, 125)]
+CROSSINGS = [("posedge $glbnet$clk_core", "posedge $glbnet$clk_ctrl", 4.7),
+             ("posedge $glbnet$eth0_rxc$TRELLIS_IO_IN", "posedge $glbnet$clk_core", 3.1),
+             ("<async>", "posedge $glbnet$clk_core", 6.3)]
+
+
+# Write one set of report inputs
+def write_inputs(folder, constraints=CONSTRAINTS, fmax=FMAX, crossings=CROSSINGS, hold=0, edge_load="IOLOGIC"):
+    lines = [f"Info: constraining clock net '{net}' to {mhz:.2f} MHz" for net, mhz in constraints]
+    lines.append("Info: Running router2...")
+    for clock, achieved, target in fmax:
+        verdict = "PASS" if achieved >= target else "FAIL"
+        lines.append(f"Info: Max frequency for clock '{clock}': {achieved:.2f} MHz ({verdict} at {target:.2f} MHz)")
+    for source, sink, delay in crossings:
+        lines.append(f"Info: Max delay {source} -> {sink}: {delay:.2f} ns")
+    if hold:
+        lines.append(f"Info: {hold} Hold/min time violations")
+    lines.append("Info: Program finished normally.")
+    with open(os.path.join(folder, "nextpnr.log"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(folder, "report.json"), "w") as handle:
+        json.dump({"fmax": {}, "utilization": {"TRELLIS_COMB": {"used": 100, "available": 83640}}}, handle)
+    cells = {
+        "lut": {"type": "TRELLIS_COMB", "attributes": {"NEXTPNR_BEL": "X10/Y20/SLICEA"},
+                "connections": {"A": [7]}, "port_directions": {"A": "input"}},
+        "ebuf": {"type": "TRELLIS_ECLKBUF", "attributes": {}, "connections": {"ECLKI": [2]},
+                 "port_directions": {"ECLKI": "input"}},
+        "oddr": {"type": edge_load, "attributes": {}, "connections": {"ECLK": [3]},
+                 "port_directions": {"ECLK": "input"}},
+        "txc": {"type": "IOLOGIC", "attributes": {}, "connections": {"CLK": [4]},
+                "port_directions": {"CLK": "input"}},
+    }
+    nets = {"clk_edge": {"bits": [2]}, "clk_edge$eclk2_0": {"bits": [3]}, "$glbnet$clk_tx90": {"bits": [4]},
+            "other": {"bits": [7]}}
+    with open(os.path.join(folder, "routed.json"), "w") as handle:
+        json.dump({"modules": {"ldi_top": {"cells": cells, "netnames": nets}}}, handle)
+
+
+# Run the report on one set of inputs
+def run_report(folder):
+    result = subprocess.run([sys.executable, REPORT, "--log", os.path.join(folder, "nextpnr.log"),
+                             "--report", os.path.join(folder, "report.json"),
+                             "--routed", os.path.join(folder, "routed.json"),
+                             "--markdown", os.path.join(folder, "summary.md")],
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    return result.returncode, result.stdout
+
+
+CASES = [
+    ("clean_run", {}, True, "pnr_report: PASS"),
+    ("missing_clock", {"fmax": FMAX[:-1]}, False, "no frequency line"),
+    ("core_below_target", {"fmax": [("$glbnet$clk_core", 110.0, 120)] + FMAX[1:]}, False, "core at 110.00"),
+    ("tx90_unconstrained", {"constraints": CONSTRAINTS[:5] + CONSTRAINTS[6:]}, False, "tx90: net clk_tx90"),
+    ("edge_fabric_load", {"edge_load": "TRELLIS_FF"}, False, "which nextpnr would time"),
+    ("crossing_not_in_plan", {"crossings": CROSSINGS + [("posedge $glbnet$clk_tx", "posedge $glbnet$clk_core", 2.0)]},
+     False, "not a crossing of the plan"),
+    ("crossing_too_slow", {"crossings": [("posedge $glbnet$clk_core", "posedge $glbnet$clk_ctrl", 9.0)]},
+     False, "limit 8.33"),
+    ("hold_violation", {"hold": 3}, False, "3 hold violations"),
+]
+
+
+def main():
+    passed = failed = 0
+    for name, change, should_pass, expected in CASES:
+        with tempfile.TemporaryDirectory() as folder:
+            write_inputs(folder, **change)
+            code, output = run_report(folder)
+        ok = (code == 0) == should_pass and expected in output
+        if ok:
+            passed += 1
+            print(f"  PASS  {name}", flush=True)
+        else:
+            failed += 1
+            print(f"  FAIL  {name}: exit {code}, expected '{expected}'", flush=True)
+            print("\n".join("        " + line for line in output.splitlines()[-4:]))
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
