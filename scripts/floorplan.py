@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Block RAM floorplan"""
+"""Floorplan of block RAM sites and lane regions"""
 import argparse
 import json
 import re
@@ -10,7 +10,10 @@ EBR_COLUMNS = [4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 
                58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107, 109,
                111, 114, 116, 118, 120]
 UPPER_LANE_ROW = 22
-LOWER_LANE_ROW = 82
+LOWER_LANE_ROW = 70
+# lane regions span the EBR row and the DSP rows on either side
+UPPER_LANE_ROWS = (10, 34)
+LOWER_LANE_ROWS = (58, 82)
 SHARED_ROW = 46
 CACHE_BLOCKS = 6
 
@@ -30,6 +33,17 @@ def lane_sites():
         for block in range(CACHE_BLOCKS):
             sites[f"u_lane[{lane}].lane_unit.cache.gen_block[{block}].ebr"] = site(row, slot * CACHE_BLOCKS + block)
     return sites
+
+
+def lane_regions():
+    regions = {}
+    for lane in range(16):
+        slot = 7 - lane if lane < 8 else lane - 8
+        first = 1 if slot == 0 else EBR_COLUMNS[slot * CACHE_BLOCKS]
+        last = EBR_COLUMNS[(slot + 1) * CACHE_BLOCKS] - 1
+        top, bottom = UPPER_LANE_ROWS if lane < 8 else LOWER_LANE_ROWS
+        regions[lane] = (first, top, last, bottom)
+    return regions
 
 
 # other block RAMs: unit pattern, row, first site index
@@ -78,12 +92,26 @@ def main():
     # write the pre-place script
     with open(args.script, "w") as handle:
         handle.write("# Block RAM sites, written by scripts/floorplan.py from the synthesized netlist\n")
+        handle.write("import re\n")
         handle.write(f"SITES = {json.dumps(sites, indent=0, sort_keys=True)}\n")
         handle.write("for name, place in SITES.items():\n")
         handle.write("    if name not in ctx.cells:\n")
         handle.write("        raise RuntimeError('floorplan: no cell ' + name)\n")
         handle.write("    ctx.cells[name].setAttr('BEL', place)\n")
         handle.write("print(f'floorplan: {len(SITES)} block RAMs given sites')\n")
+        handle.write("# Lane regions, as (first column, first row, last column, last row)\n")
+        handle.write(f"REGIONS = {json.dumps(lane_regions())}\n")
+        handle.write("counts = {}\n")
+        handle.write("for lane, (x0, y0, x1, y1) in REGIONS.items():\n")
+        handle.write("    ctx.createRectangularRegion(f'lane{lane}', x0, y0, x1, y1)\n")
+        handle.write("for name, cell in ctx.cells:\n")
+        handle.write("    match = re.match(r'u_lane\\[(\\d+)\\]\\.', name)\n")
+        handle.write("    if match:\n")
+        handle.write("        ctx.constrainCellToRegion(name, 'lane' + match.group(1))\n")
+        handle.write("        counts[match.group(1)] = counts.get(match.group(1), 0) + 1\n")
+        handle.write("if sorted(counts, key=int) != [str(lane) for lane in range(16)]:\n")
+        handle.write("    raise RuntimeError('floorplan: lanes without cells: ' + str(sorted(counts)))\n")
+        handle.write("print('floorplan: cells per lane region ' + ', '.join(str(counts[str(lane)]) for lane in range(16)))\n")
     print(f"floorplan: {len(sites)} sites written to {args.script}")
 
 
