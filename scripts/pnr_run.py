@@ -7,7 +7,8 @@ import sys
 import time
 
 UNITS = [
-    "lane=u_lane|warp_lane",
+    r"lanes_upper=u_lane\[[0-7]\]\.",
+    r"lanes_lower=u_lane\[(8|9|1[0-5])\]\.",
     "blend=u_blend",
     "fit=u_fit|u_coef",
     "sdram_a=u_sdram_a",
@@ -58,7 +59,8 @@ def main():
                    "--textcfg", os.path.join(folder, "ldi.config"),
                    "-l", os.path.join(folder, "nextpnr.log")]
         print("pnr_run: " + " ".join(command), flush=True)
-        runs[seed] = (subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT), time.time())
+        output = open(os.path.join(folder, "stdout.log"), "w")
+        runs[seed] = (subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT), time.time())
 
     # wait for every seed, then judge each one that routed
     for seed, (process, start) in runs.items():
