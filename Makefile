@@ -20,7 +20,8 @@ RESET_COPIES := 33
 SYNTH_HASH = $(shell cat rtl/files.f $(RTL) | sha256sum | cut -c1-12)
 SYNTH := $(BUILD)/synth-$(SYNTH_HASH)
 PLACER ?= static
-PNR_HASH = $(shell (cat $(SYNTH)/ldi.json.sha $(LPF) scripts/floorplan.py scripts/pnr_run.py; echo $(PLACER)) \
+FLOORPLAN ?= --lane-regions --lane-multipliers
+PNR_HASH = $(shell (cat $(SYNTH)/ldi.json.sha $(LPF) scripts/floorplan.py scripts/pnr_run.py; echo $(PLACER) $(FLOORPLAN)) \
     2>/dev/null | sha256sum | cut -c1-12)
 
 .PHONY: ci lint pins test synth pack pnr bit model accept mutants release clean
@@ -65,7 +66,7 @@ pack: $(SYNTH)/ldi.json
 # full-size place and route, every seed side by side
 pnr: $(SYNTH)/ldi.json
 	$(PYTHON) scripts/pnr_run.py --json $< --lpf $(LPF) --out $(BUILD)/pnr-$(PNR_HASH) \
-	    --seeds $(SEEDS) --committed $(SEED) --placer $(PLACER)
+	    --seeds $(SEEDS) --committed $(SEED) --placer $(PLACER) --floorplan="$(FLOORPLAN)"
 
 bit: pnr
 	ecppack --compress $(BUILD)/pnr-$(PNR_HASH)/seed$(SEED)/ldi.config $(BUILD)/pnr-$(PNR_HASH)/ldi.bit

@@ -46,6 +46,25 @@ def lane_regions():
     return regions
 
 
+# DSP columns of every DSP row, each with four multiplier sites
+DSP_BASES = [4, 13, 22, 31, 40, 49, 58, 69, 78, 87, 96, 105, 114]
+UPPER_DSP_ROW = 34
+LOWER_DSP_ROW = 58
+
+
+def lane_multipliers():
+    # Put both multipliers of a lane in the DSP row on the fabric's middle
+    # side of its EBR row, inside the lane's own columns.
+    sites = {}
+    dsp = [(base + offset, index) for base in DSP_BASES for offset, index in ((0, 0), (1, 1), (4, 4), (5, 5))]
+    for lane, (first, _, last, _) in lane_regions().items():
+        row = UPPER_DSP_ROW if lane < 8 else LOWER_DSP_ROW
+        inside = [(x, index) for x, index in dsp if first <= x <= last]
+        for axis, (x, index) in zip("xy", inside[:2]):
+            sites[f"u_lane[{lane}].lane_unit.multiply_{axis}.multiplier"] = f"X{x}/Y{row}/MULT18_{index}"
+    return sites
+
+
 # other block RAMs: unit pattern, row, first site index
 SHARED = [
     (r"^u_eth\[0\]\.", SHARED_ROW, 0),
@@ -61,6 +80,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("script", help="nextpnr pre-place script to write")
+    parser.add_argument("--lane-regions", action="store_true", help="keep each lane inside its own region")
+    parser.add_argument("--lane-multipliers", action="store_true", help="give each lane's multipliers sites")
     args = parser.parse_args()
 
     # collect the block RAM cells
@@ -83,6 +104,12 @@ def main():
     unplaced = [name for name in blocks if name not in sites]
     if unplaced:
         sys.exit(f"floorplan: FAIL: block RAMs without a site: {unplaced}")
+    if args.lane_multipliers:
+        multipliers = lane_multipliers()
+        absent = [name for name in multipliers if module["cells"].get(name, {}).get("type") != "MULT18X18D"]
+        if absent or len(multipliers) != 32:
+            sys.exit(f"floorplan: FAIL: lane multipliers not found: {absent[:4]}")
+        sites.update(multipliers)
     taken = {}
     for name, place in sites.items():
         if place in taken:
@@ -98,7 +125,10 @@ def main():
         handle.write("    if name not in ctx.cells:\n")
         handle.write("        raise RuntimeError('floorplan: no cell ' + name)\n")
         handle.write("    ctx.cells[name].setAttr('BEL', place)\n")
-        handle.write("print(f'floorplan: {len(SITES)} block RAMs given sites')\n")
+        handle.write("print(f'floorplan: {len(SITES)} block RAMs and multipliers given sites')\n")
+        if not args.lane_regions:
+            print(f"floorplan: {len(sites)} sites written to {args.script}, no lane regions")
+            return
         handle.write("# Lane regions, as (first column, first row, last column, last row)\n")
         handle.write(f"REGIONS = {json.dumps(lane_regions())}\n")
         handle.write("counts = {}\n")

@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--router", default="router2")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=float, default=100.0, help="minutes per seed")
+    parser.add_argument("--floorplan", default="", help="options of scripts/floorplan.py")
     parser.add_argument("--report-only", action="store_true",
                         help="judge the seeds already routed in --out")
     args = parser.parse_args()
@@ -39,8 +40,8 @@ def main():
     # give the block RAMs their sites
     floorplan = os.path.join(args.out, "floorplan.py")
     if not args.report_only:
-        subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "floorplan.py"), args.json, floorplan],
-                       check=True)
+        subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "floorplan.py"), args.json, floorplan]
+                       + args.floorplan.split(), check=True)
 
     # start one nextpnr per seed
     runs = {}
