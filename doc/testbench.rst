@@ -270,7 +270,9 @@ Memory access
 25-bit word address of the specification's SDRAM layout, with bank
 {A[24], A[10]}, row A[23:11] and column A[9:0]. They take no time and run no
 check. The counters ``reads``, ``writes``, ``refreshes`` and
-``unwritten_reads`` count bus traffic.
+``unwritten_reads`` count bus traffic. ``watch_read(address)`` names one word,
+and ``watch_time`` then holds the time of its latest read at the pins (-1 until
+it is read).
 
 Checks
 ~~~~~~
@@ -480,7 +482,7 @@ references, PHY A and PHY B on one MDIO bus with a pull-up, an SDRAM model on
 each channel behind a trace of 2.0 ns transport delay each way, the modulator
 receiver on the link pins and the trigger source on ``encoder_trigger``, which
 also drives the receiver's ``marker``. ``ldi_top`` is built with
-``SIM_SHORT`` set to 1 when it has that parameter, so its long timers shrink.
+``SIM_SHORT`` set to 1, so its long timers shrink.
 The SDRAM models' ``T_POWERUP`` is then set to the shortened wait of the
 channels (2,400 core cycles, 20 µs), because the model would otherwise flag
 their first command.
@@ -504,6 +506,16 @@ The trace carries each side's own drive across, the FPGA's while its output
 enable is set and the SDRAM model's while its ``drive_enable`` is set, so a
 read sees a round trip of 4 ns. The trace
 also counts edges at which the two SDRAM clock pins differ.
+
+Two hooks reach into the SDRAM channels. The fill stall holds ``fill_ready`` of
+channel A low for ``stall_cycles`` core cycles once the sequencer presents the
+request of line ``stall_line``. The force is applied just after the edge that
+accepts the line before, so the held line is never taken early, and it is
+released after exactly that many cycles with the request up. ``stall_begin``
+and ``stall_release`` record the two times, and ``stall_line`` returns to -1.
+The meet counter counts, per channel, the core cycles in which the controller
+has both a read and a write at the head of its streams (``heads_met``) and
+those of them in which it issued the write (``writes_before_reads``).
 
 Host driver
 ~~~~~~~~~~~
@@ -635,8 +647,80 @@ protocol cases                     no   ``gap_resend``, ``lost_last_frame``,
 
 ``gap_clears_after_resend`` runs the ``gap_resend`` sequence and
 ``close_after_lost_last_frame`` the ``lost_last_frame`` sequence.
-``underrun_exact`` is listed and fails, because the testbench cannot yet stall
-a fill by a set number of cycles.
+
+The cases below cover each place where requests meet, as the interface tables
+them, register traffic during stripe data at the full rate, and the underrun.
+Only ``meet_both_links_write`` is short enough for CI.
+
+==========================  ===  ==============================================
+Case                        CI   Checks
+==========================  ===  ==============================================
+``meet_both_links_write``   yes  both ports write ``STRIPE_NUMBER`` to
+                                 ``STRIPE_Y0`` in one window, four rounds: the
+                                 four words always come from one frame, with
+                                 the register unit busy the port served less
+                                 recently goes first, and when idle the port
+                                 answered last keeps its values
+``meet_read_in_fit``        no   while the fit runs, reads of the fiducial
+                                 table, configuration and link registers are
+                                 served with the written values, a coefficient
+                                 read answers status 2 with zero data, a
+                                 configuration or fiducial write answers
+                                 status 2 and changes nothing, and the fit
+                                 still ends as ``coef.hex`` gives
+``meet_fit_in_exposure``    no   ``FIT_START`` in PRIMING, ARMED and EXPOSING
+                                 answers status 3 with ``REFUSE`` 5 and leaves
+                                 the fit accepted, the store reads as before,
+                                 the stripe matches ``bitmap.hex``, and the
+                                 same fit runs after the stripe
+``meet_coef_fit``           no   ``ARM`` on port A and ``FIT_START`` on port B
+                                 in one window: exactly one is refused, with
+                                 reason 7 or 5, then store reads on port A and
+                                 refused fits on port B during the whole
+                                 exposure, with the bitmap checked
+``meet_trigger_in_arming``  no   a trigger while lines 0 to 64 are read and one
+                                 just after the last of them are reported in
+                                 ``EVENT`` bit 4 and counted, nothing is sent,
+                                 the next trigger sends the stripe whole, and a
+                                 trigger during it only sets ``EVENT`` bit 5
+``meet_sdram_read_write``   no   the next stripe arrives on both links while
+                                 the lanes read this one: no write is issued
+                                 in a cycle with a read due, the bitmap and
+                                 shutter hold, no frame is dropped, and the
+                                 next stripe's SDRAM content is checked
+``meet_reset_in_frame``     no   RXC of port 0 stops for 3 µs inside a stripe
+                                 frame: one ``DROP_CUT``, EXPECT equal to
+                                 RESUME, every frame counted, then a resend
+                                 from RESUME completes the stripe
+``registers_at_full_rate``  no   reads of every register block on both ports
+                                 while both links carry two stripes, each word
+                                 checked against what it must be at that
+                                 moment, and every status frame checked for
+                                 its sequence, length, destination and content
+``underrun_exact``          no   the fill of line 250 held 48,000 cycles: the
+                                 stripe stops at line 186, ``UNDERRUN_LINE``,
+                                 ``FAILURE`` bit 4 and ``EVENT`` bit 8, the
+                                 shutter falls after line 185 within two core
+                                 cycles, then stripe 8 with a 16,000-cycle
+                                 hold runs whole against ``bitmap.hex``
+==========================  ===  ==============================================
+
+A value that changes during ``registers_at_full_rate`` is checked against the
+window from sending its request to receiving its reply. A register that nothing
+in the flow touches must equal its value before the flow. ``EVENT`` bit 6 and
+``REFUSE`` must show the refused ``ARM`` exactly when the sample lies after it,
+and ``STRIPE_NUMBER``, ``BUFFER1_STRIPE`` and buffer 1's state follow the
+``OPEN`` of the second stripe the same way. ``ACCEPTED`` and ``REGISTER_FRAMES``
+never fall on one port, RESUME never passes EXPECT, and EXPECT minus
+``SEQ_START`` trails ``ACCEPTED`` by at most one frame, because EXPECT is read
+first.
+
+In ``underrun_exact`` line 250 is requested when lane 7 has finished line 59,
+and it is needed when line 186 is due, 298 core cycles before line 186 would
+leave the pins. The SDRAM model's ``watch_read`` gives the time at which the
+last word of line 250 was read, so the case shows that the underrun was owed
+(the word came after line 186 was due) and that the short hold left at least
+64 cycles of margin.
 
 Running
 ~~~~~~~
@@ -654,8 +738,11 @@ cleanly, prints its ``PASS`` line and prints no ``FAIL``, ``ERROR`` or
 ``%Error`` line, so a crash, a time-out or a missing tool is a failure. The
 RTL comes from ``rtl/files.f`` and the primitives from ``sim/prim``. The
 runner reads ``ldi_top`` for ``SIM_SHORT``, the channels' shortened power-up
-wait and the instance names that the testbench reaches into, and prints what
-it found.
+wait (``SDRAM_INIT_WAIT``), the two ``sdram_chan`` instances, the
+``ldi_clocks`` instance and ``warp_lane``, and it reads the SDRAM channel for
+the fill handshake and the controller's stream heads that the two hooks use.
+It prints what it found, and each of these items is required. When one is missing, the runner prints a ``FAIL`` line
+naming it and stops before the build, so no case runs without its checks.
 
 =====================  ======================================================
 Option                 Use
@@ -731,3 +818,65 @@ abandoned frame, so the DMA is not told to abandon it.
 frame in ``selftest`` and the changed coefficient of zone 4 in ``full_seams``
 (``zone 4 coefficient 1 reads 0000389f, coef.hex gives 0000389e``). The
 changed line of ``bitmap.hex`` cannot be reached while no stripe is exposed.
+
+Meeting requests and underrun
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases of the interface's meeting table, ``registers_at_full_rate`` and
+``underrun_exact`` were run on the committed RTL with ``--jobs 2``. Every one
+of them passes.
+
+==========================  ======  ========
+Case                        Result  Wall (s)
+==========================  ======  ========
+``meet_both_links_write``   pass    46
+``meet_read_in_fit``        pass    25
+``meet_fit_in_exposure``    pass    97
+``meet_coef_fit``           pass    97
+``meet_trigger_in_arming``  pass    79
+``meet_sdram_read_write``   pass    81
+``meet_reset_in_frame``     pass    47
+``registers_at_full_rate``  pass    144
+``underrun_exact``          pass    114
+==========================  ======  ========
+
+In ``underrun_exact`` the fill of line 250 was held from 2,701.7 µs to
+3,101.7 µs. Line 186 was due at 2,972.5 µs and the last word of line 250 was
+read at 3,102.4 µs, so 186 lines were sent and ``UNDERRUN_LINE`` read 186. The
+shutter fell 3.2 ns after the end of line 185, which is 298.4 core cycles
+after line 186 was due, because lines 184 and 185 were already computed.
+Buffer 0 was then FREE and ``EVENT`` read 0x108. Stripe 8, held for 16,000
+cycles, read line 250 16,413.9 cycles before it was due and ran whole.
+
+In ``registers_at_full_rate`` 63 register reads were checked while both links
+carried 112 stripe frames each, which took 2,085.6 µs because the register
+frames share the links. Each port sent two status frames in the flow. The
+first of them read ``EVENT`` 0, because it was sent for an event that the case
+had cleared with ``CLEAR_EVENTS`` while the hold-off ran. The second reported
+the refused ``ARM`` (``REFUSE`` 2) and stripe 7 COMPLETE together.
+
+Each new check was seen to fail on a bad input. The runner was given copies of
+``rtl`` with ``SIM_SHORT`` renamed, one ``sdram_chan`` and ``warp_lane``
+renamed, ``ldi_clocks`` renamed and ``issue_write`` renamed, and printed a
+``FAIL`` line for each. The cases ran against copies of ``rtl`` with one
+planted fault each, and all of them failed:
+
+==============================================  ==========================
+Planted fault                                   Case that failed
+==============================================  ==========================
+register unit serves the recent port first      ``meet_both_links_write``
+``UNDERRUN_LINE`` one line late                 ``underrun_exact``
+coefficient reads served during a fit           ``meet_read_in_fit``
+writes issued while a read waits for its page   ``meet_sdram_read_write``
+status frame sequence counts in steps of two    ``registers_at_full_rate``
+``FIT_START`` not refused while sequencing      ``meet_fit_in_exposure``,
+                                                ``meet_coef_fit``
+early trigger not reported in PRIMING or after  ``meet_trigger_in_arming``
+the priming reads
+cut burst not flagged when rx leaves reset      ``meet_reset_in_frame``
+==============================================  ==========================
+
+``underrun_exact`` with the two holds swapped (16,000 cycles on stripe 7 and
+48,000 on stripe 8) failed on the line count, the owed-underrun check, the
+shutter, ``UNDERRUN_LINE``, ``FAILURE`` and ``EVENT``, and on stripe 8 on the
+margin check.

@@ -281,11 +281,23 @@ module sdram_model #(
     return $realtime - reference;
   endfunction
 
+  // Record when one word is read at the pins
+  bit watching = 0;
+  int unsigned watch_key;
+  realtime watch_time = -1.0;
+
+  function automatic void watch_read(input int unsigned address);
+    watching = 1;
+    watch_key = word_key(address);
+    watch_time = -1.0;
+  endfunction
+
   // Read and write single words
   function automatic logic [31:0] read_word(input int unsigned key);
     int unsigned br;
     br = row_id(key);
     reads++;
+    if (watching && key == watch_key) watch_time = $realtime;
     if (decayed.exists(key) && !decay_reported[br]) begin
       decay_reported[br] = 1;
       flag(CHECK_EXPIRED, $sformatf("bank %0d row %0d read after its charge was lost (no REFRESH within %0.3f ms)",

@@ -977,6 +977,8 @@ class case_runner extends host_driver;
     check(mod_shutter === 1'b0, "shutter high on an idle engine");
   endtask
 
+  `include "cases_meet.svh"
+
   task automatic run();
     case (case_name)
       "selftest": case_selftest();
@@ -1002,7 +1004,15 @@ class case_runner extends host_driver;
       "resume_only_on_commit": case_resume_only_on_commit();
       "priming_short_stripes": case_priming_short_stripes();
       "trigger_at_armed": case_trigger_at_armed();
-      "underrun_exact": abort("underrun_exact is not written: the testbench has no way yet to stall a fill by a set number of cycles");
+      "underrun_exact": case_underrun_exact();
+      "meet_both_links_write": case_meet_both_links_write();
+      "meet_fit_in_exposure": case_meet_fit_in_exposure();
+      "meet_read_in_fit": case_meet_read_in_fit();
+      "meet_trigger_in_arming": case_meet_trigger_in_arming();
+      "meet_sdram_read_write": case_meet_sdram_read_write();
+      "meet_coef_fit": case_meet_coef_fit();
+      "meet_reset_in_frame": case_meet_reset_in_frame();
+      "registers_at_full_rate": case_registers_at_full_rate();
       default: abort($sformatf("no case named '%s'", case_name));
     endcase
     finish_case();

@@ -65,11 +65,9 @@ class host_driver;
     model_errors = phy_a.error_count() + phy_b.error_count() + sdram_a.error_count() + sdram_b.error_count() +
                    modulator.error_count() - allowed_model_errors;
     if (model_errors != 0) fail($sformatf("%0d model checks fired", model_errors));
-`ifdef TOP_HAS_LANES
     $display("ring: %0d and %0d lines broadcast, %0d violations", ring_pkg::broadcasts[0], ring_pkg::broadcasts[1],
              ring_pkg::violations);
     if (ring_pkg::violations != 0) fail($sformatf("%0d cache ring violations", ring_pkg::violations));
-`endif
     if (trace_a.clock_mismatches + trace_b.clock_mismatches != 0)
       fail($sformatf("SDRAM clock pins differ at %0d edges", trace_a.clock_mismatches + trace_b.clock_mismatches));
     if (failures == 0) $display("[%0.3f us] PASS %s (%0d checks)", $realtime / 1000.0, case_name, checks);
@@ -140,6 +138,7 @@ class host_driver;
       else phy_b.receive_frame(bytes, good);
       engine_frames[link]++;
       error = parse_frame(bytes, frame);
+      frame.received = $realtime;
       if (!good || error != "") begin
         fail($sformatf("port %s sent a bad frame: %s", link_name(link), good ? error : "PHY model flagged it"));
         continue;
@@ -376,16 +375,24 @@ class host_driver;
   // Configure, fit and check the fit against the case
   task automatic configure_and_fit();
     logic [31:0] words [$];
-    logic [31:0] fit_status;
     int status;
-    realtime deadline;
-    longint expected;
     step = "configure";
     send_phase("reg_config.hex", reg_config, words, status);
     check(status == STATUS_DONE, $sformatf("configuration answered status %0d", status));
     step = "fit";
     send_phase("reg_fit_start.hex", reg_fit_start, words, status);
     check(status == STATUS_DONE, $sformatf("FIT_START answered status %0d", status));
+    finish_fit();
+  endtask
+
+  // Poll FIT_STATUS until the fit ends, then compare it and the readback with the case
+  task automatic finish_fit();
+    logic [31:0] words [$];
+    logic [31:0] fit_status;
+    int status;
+    realtime deadline;
+    longint expected;
+    step = "fit";
     deadline = $realtime + 20.0e6;
     forever begin
       read_register(REG_FIT_STATUS, fit_status);

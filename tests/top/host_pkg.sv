@@ -119,6 +119,7 @@ package host_pkg;
     int link;
     int status;
     logic [31:0] words [$];
+    realtime received;
   } frame_t;
 
   function automatic logic [31:0] crc32(input bytes_t data, input int first, input int last);

@@ -48,9 +48,17 @@ CASES = [
     ("resume_only_on_commit", "full_seams", False, 12000, []),
     ("gap_clears_after_resend", "full_seams", False, 12000, []),
     ("close_after_lost_last_frame", "full_seams", False, 12000, []),
-    ("underrun_exact", "full_seams", False, 12000, []),
+    ("underrun_exact", "full_seams", False, 12000, ["+stall_line=250", "+stall_long=48000", "+stall_short=16000"]),
     ("priming_short_stripes", "full_seams", False, 12000, []),
     ("trigger_at_armed", "full_seams", False, 12000, []),
+    ("meet_both_links_write", "full_seams", True, 3000, []),
+    ("meet_fit_in_exposure", "full_seams", False, 12000, []),
+    ("meet_read_in_fit", "full_seams", False, 6000, []),
+    ("meet_trigger_in_arming", "full_seams", False, 12000, []),
+    ("meet_sdram_read_write", "full_seams", False, 12000, []),
+    ("meet_coef_fit", "full_seams", False, 12000, []),
+    ("meet_reset_in_frame", "full_seams", False, 12000, []),
+    ("registers_at_full_rate", "full_seams", False, 20000, []),
 ]
 
 def say(message):
@@ -76,34 +84,69 @@ def instance_of(top_text, module):
 
 
 def defines():
-    """Build options that follow what ldi_top holds today."""
+    """Build options taken from ldi_top, with a line for each item that it lacks."""
     top_text = (RTL / "ldi_top.sv").read_text()
     flags = []
+    missing = []
+
+    # shortened board timers
     if re.search(r"parameter\b[^;)]*\bSIM_SHORT\b", top_text):
-        flags.append("-DTOP_SIM_SHORT")
         say("ldi_top has SIM_SHORT, set to 1")
     else:
-        say("ldi_top has no SIM_SHORT parameter, timers run at full length")
-    channels = re.findall(r"\bsdram_chan\b\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(", top_text)
-    if len(channels) == 2:
-        flags += [f"-DSDRAM_A_IO=dut.{channels[0]}.io", f"-DSDRAM_B_IO=dut.{channels[1]}.io"]
-        say(f"SDRAM output enables from dut.{channels[0]}.io and dut.{channels[1]}.io")
-    else:
-        say(f"ldi_top holds {len(channels)} sdram_chan instances, the SDRAM models see no FPGA output enable")
-    clocks = instance_of(top_text, "ldi_clocks")
-    if clocks:
-        flags.append(f"-DTOP_CLOCKS=dut.{clocks}")
+        missing.append("ldi_top has no SIM_SHORT parameter, so its timers would run at full length")
     init_wait = re.search(r"SDRAM_INIT_WAIT\s*=\s*SIM_SHORT\s*\?\s*([\d_]+)", top_text)
-    if init_wait and "-DTOP_SIM_SHORT" in flags:
+    if init_wait:
 
         # The SDRAM model's power-up wait follows the shortened channel wait.
         powerup = int(init_wait.group(1).replace("_", "")) * 1000.0 / 120.0
         flags.append(f"-DSDRAM_POWERUP={powerup:.1f}")
         say(f"SDRAM model power-up wait {powerup / 1000.0:.1f} us, as the channel's under SIM_SHORT")
-    lanes = re.search(r"\bwarp_lane\b", top_text) is not None
-    if lanes:
-        flags.append("-DTOP_HAS_LANES")
-    return flags, lanes
+    else:
+        missing.append("ldi_top has no SDRAM_INIT_WAIT chosen by SIM_SHORT, which sets the SDRAM model's power-up wait")
+
+    # instances that the testbench reaches into
+    channels = re.findall(r"\bsdram_chan\b\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(", top_text)
+    if len(channels) == 2:
+        flags += [f"-DSDRAM_A=dut.{channels[0]}", f"-DSDRAM_B=dut.{channels[1]}"]
+        say(f"SDRAM channels dut.{channels[0]} and dut.{channels[1]}, output enables from their io")
+    else:
+        missing.append(f"ldi_top has {len(channels)} sdram_chan instances, where the SDRAM models need two")
+    clocks = instance_of(top_text, "ldi_clocks")
+    if clocks:
+        flags.append(f"-DTOP_CLOCKS=dut.{clocks}")
+        say(f"clock module dut.{clocks}")
+    else:
+        missing.append("ldi_top has no ldi_clocks instance, whose PLL models the lock cases drive")
+    if re.search(r"\bwarp_lane\b", top_text):
+        say("warp_lane found, the cache ring checker is bound into every lane")
+    else:
+        missing.append("ldi_top has no warp_lane instance for the cache ring checker")
+
+    # signals that the fill stall and the read and write meet counter reach
+    reached = [("sdram_chan", "sdram_core", "core", ["fill_req", "fill_ready", "fill_line"]),
+               ("sdram_core", "sdram_ctrl", "ctrl", []),
+               ("sdram_ctrl", None, None, ["rd_valid", "wr_valid", "issue_write"])]
+    for module, child, instance, names in reached:
+        text = module_text(module)
+        if text is None:
+            missing.append(f"rtl/files.f has no {module} module")
+            continue
+        if child and instance_of(text, child) != instance:
+            missing.append(f"{module} has no {child} instance named {instance}")
+        for name in names:
+            if not re.search(r"\b" + name + r"\b", text):
+                missing.append(f"{module} has no {name}")
+    if not any(item.startswith(("sdram_", "rtl/")) for item in missing):
+        say("fill handshake and controller stream heads found for the stall and the meet counter")
+    return flags, missing
+
+
+def module_text(name):
+    for path in rtl_files():
+        text = Path(path).read_text()
+        if re.search(r"^\s*module\s+" + name + r"\b", text, re.MULTILINE):
+            return text
+    return None
 
 
 def build():
@@ -111,12 +154,15 @@ def build():
     if not (RTL / "files.f").exists():
         say("build FAILED, rtl/files.f is missing")
         return False
+    flags, missing = defines()
+    for item in missing:
+        say(f"FAIL {item}")
+    if missing:
+        say("build FAILED, the testbench depends on every item above")
+        return False
     prims = sorted(str(p) for p in (ROOT / "sim" / "prim").glob("*.sv"))
-    flags, lanes = defines()
     sources = prims + sorted(str(p) for p in (ROOT / "sim" / "models").glob("*.sv"))
-    sources += [str(HERE / "host_pkg.sv")]
-    if lanes:
-        sources += [str(HERE / "ring_check.sv")]
+    sources += [str(HERE / "host_pkg.sv"), str(HERE / "ring_check.sv")]
     sources += [str(HERE / "tb_top.sv")] + rtl_files()
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-MULTIDRIVEN", "--top-module", "tb_top", "-Mdir", str(BUILD / "obj"),

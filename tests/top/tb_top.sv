@@ -100,10 +100,6 @@ module tb_top;
   localparam real CORE_PERIOD = 1000.0 / 120.0;
   localparam real OSCILLATOR_HALF = 20.0;
 
-`ifndef TOP_CLOCKS
-  `define TOP_CLOCKS dut.clocks
-`endif
-
   // run state
   string case_name = "";
   string case_dir = "";
@@ -170,11 +166,7 @@ module tb_top;
   wire eth0_rxc = phy0_rxc & rxc_gate[0];
   wire eth1_rxc = phy1_rxc & rxc_gate[1];
 
-  ldi_top
-`ifdef TOP_SIM_SHORT
-    #(.SIM_SHORT(1))
-`endif
-  dut (
+  ldi_top #(.SIM_SHORT(1)) dut (
     .ref_clk_core(oscillator),
     .ref_clk_eth(oscillator),
     .ref_clk_ctrl(oscillator),
@@ -252,15 +244,10 @@ module tb_top;
   wire [31:0] sdram_a_fpga_oe;
   wire [31:0] sdram_b_fpga_oe;
 
-`ifdef SDRAM_A_IO
   for (genvar index = 0; index < 32; index++) begin : g_oe
-    assign sdram_a_fpga_oe[index] = !`SDRAM_A_IO.g_dq[index].dq_t;
-    assign sdram_b_fpga_oe[index] = !`SDRAM_B_IO.g_dq[index].dq_t;
+    assign sdram_a_fpga_oe[index] = !`SDRAM_A.io.g_dq[index].dq_t;
+    assign sdram_b_fpga_oe[index] = !`SDRAM_B.io.g_dq[index].dq_t;
   end
-`else
-  assign sdram_a_fpga_oe = '0;
-  assign sdram_b_fpga_oe = '0;
-`endif
 
   wire a_clk, a_cke, a_cs_n, a_ras_n, a_cas_n, a_we_n;
   wire [1:0] a_ba;
@@ -292,10 +279,6 @@ module tb_top;
     .addr(b_addr), .dqm(b_dqm), .dq(b_dq), .dq_oe(b_oe),
     .model_oe(sdram_b.drive_enable), .model_value(sdram_b.drive_value)
   );
-
-`ifndef SDRAM_POWERUP
-  `define SDRAM_POWERUP 100000.0
-`endif
 
   sdram_model #(.NAME("sdram_a"), .T_POWERUP(`SDRAM_POWERUP)) sdram_a (
     .clk(a_clk), .cke(a_cke), .cs_n(a_cs_n), .ras_n(a_ras_n), .cas_n(a_cas_n), .we_n(a_we_n), .ba(a_ba),
@@ -342,6 +325,48 @@ module tb_top;
       sampling_edges.push_back($realtime);
       trigger_waiting = 0;
     end
+
+  // Hold channel A's fill handshake for stall_cycles core cycles once the request of stall_line is due.
+  // The force goes on just after the edge that accepts the line before, so the held line is never taken early.
+  int stall_line = -1;
+  int stall_cycles = 0;
+  int stall_left = 0;
+  bit stall_holding = 0;
+  realtime stall_begin = 0.0;
+  realtime stall_release = 0.0;
+
+  always @(posedge dut.clk_core) begin
+    #0.1;
+    if (stall_line >= 0 && !stall_holding && `SDRAM_A.fill_line == 18'(stall_line)) begin
+      force `SDRAM_A.fill_ready = 1'b0;
+      stall_holding = 1;
+      stall_left = stall_cycles;
+    end else if (stall_holding && `SDRAM_A.fill_req) begin
+      if (stall_left == stall_cycles) stall_begin = $realtime;
+      stall_left--;
+      if (stall_left == 0) begin
+        release `SDRAM_A.fill_ready;
+        stall_holding = 0;
+        stall_line = -1;
+        stall_release = $realtime;
+      end
+    end
+  end
+
+  // count cycles in which a read and a write are both due at an SDRAM controller
+  longint heads_met [2] = '{0, 0};
+  longint writes_before_reads [2] = '{0, 0};
+
+  always @(posedge dut.clk_core) begin
+    if (`SDRAM_A.core.ctrl.rd_valid && `SDRAM_A.core.ctrl.wr_valid) begin
+      heads_met[0]++;
+      if (`SDRAM_A.core.ctrl.issue_write) writes_before_reads[0]++;
+    end
+    if (`SDRAM_B.core.ctrl.rd_valid && `SDRAM_B.core.ctrl.wr_valid) begin
+      heads_met[1]++;
+      if (`SDRAM_B.core.ctrl.issue_write) writes_before_reads[1]++;
+    end
+  end
 
   // Driver and cases are class methods, because Verilator would inline tasks at every call.
   `include "host_driver.svh"
