@@ -152,16 +152,21 @@ Where requests meet
 Case                                           Outcome
 =============================================  ==============================================
 Both links write one register                  Register frames are applied whole, one at a
-                                               time, in the order that they reach the
-                                               register unit. The order between links is
-                                               free, and the later frame's value stays.
+                                               time. When frames of both links wait, the
+                                               port served less recently goes first, and
+                                               the later frame's value stays.
 FIT_START during exposure                      Refused with reason 5 while a stripe is
                                                PRIMING, ARMED or EXPOSING, so the store
                                                never changes under the lanes.
 Register read during a fit                     Served, except the coefficient store, which
                                                answers status 2.
-Trigger during priming                         Reported as trigger before armed, no
-                                               exposure, priming goes on.
+Trigger during arming                          A trigger before ARMED (setup, priming and
+                                               the computation of line 0) sets ``EVENT``
+                                               bit 4 and counts in ``TRIGGER_COUNT``, no
+                                               exposure starts and priming goes on. A
+                                               trigger while exposing sets bit 5 only.
+ARM and FIT_START together                     The command served first is taken, and the
+                                               other is refused with reason 7 or 5.
 SDRAM read and write due in one cycle          The read for the lanes goes first. The write
                                                waits in its frame buffer.
 Coefficient reads while a fit writes           Cannot happen in the core domain, because a

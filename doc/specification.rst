@@ -159,7 +159,10 @@ order, with a word count of 45 and 180 valid bytes. Its sequence field counts
 the status frames of that port. It is sent on every qualified port when any bit
 of ``EVENT`` newly sets, at most once every 65,536 ctrl cycles (1.09 ms) per
 port, and an event during that hold-off is sent when it ends. Reading the block
-for a status frame does not clear ``FAILURE``.
+for a status frame does not clear ``FAILURE``. The first status frame of a port
+carries sequence 0, and its address field is 0. The block is read when the
+frame is built, so a frame sent at the end of a hold-off shows the registers at
+that moment.
 
 MDIO
 ~~~~
@@ -578,6 +581,15 @@ starts while line 0 is sent. An underrun at line y means that a line of y-64 to
 y+64 inside the stripe is not fully in the ring when line y is due. Line y and
 every later line are then neither computed nor sent, the fill stops, and
 ``UNDERRUN_LINE`` holds y.
+
+The underrun at line y is decided at the ``line_go`` of line y, 298 core
+cycles before line y would leave the pins. Lines y-2 and y-1 are already
+computed and are still sent. The shutter register falls one core cycle after
+the last word of line y-1, when line y would have started, which is within one
+line time of the underrun. The buffer then becomes FREE, ``FAILURE`` bit 4 and
+``EVENT`` bits 3 and 8 are set, and ``EXPOSE_LINE`` reads y. A fill request
+that the channel has already taken is still served, and no other line is read.
+The next stripe is armed and exposed as usual.
 
 The encoder trigger is synchronized into the core domain by two registers. The
 first bit of line 0 leaves the pins 47 core cycles plus one edge-clock period
