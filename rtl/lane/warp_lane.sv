@@ -309,7 +309,11 @@ module warp_lane #(
         packed_bits <= {packed_bits[13:0], pixel_value};
     end
 
-    assign insert = valid[11] && pixel_index[11][3:0] == 4'd15;
+    // Decide the insertion one stage early to give the chain multiplexer a
+    // registered select, because the chain registers sit between two lanes
+    always_ff @(posedge clk) begin
+        insert <= !rst && valid[10] && pixel_index[10][3:0] == 4'd15;
+    end
 
     // Insert the own word or pass the chain on
     always_ff @(posedge clk) begin
