@@ -190,15 +190,40 @@ module ldi_top #(
     logic [1:0]  answer_status;
 
     assign slave_req = reg_req && !answer_busy && !answer_ack;
-    assign ctl_req = slave_req && reg_addr[15:8] == 8'h00;
-    assign fit_req = slave_req && (reg_addr[15:12] == 4'h1 || reg_addr[15:12] == 4'h2);
+
+    // Give each slave a registered copy of the request, so that its address
+    // decode starts at its own registers. A copy falls in the cycle after its
+    // slave answers, before the answer register clears the shared request.
+    logic        ctl_we, fit_we, ctl_peek;
+    logic [15:0] ctl_addr, fit_addr;
+    logic [31:0] ctl_wdata, fit_wdata;
+
+    always_ff @(posedge clk_ctrl or posedge ctrl_unit_rst[CTRL_TOP])
+        if (ctrl_unit_rst[CTRL_TOP]) begin
+            ctl_req <= 1'b0;
+            fit_req <= 1'b0;
+        end else begin
+            ctl_req <= slave_req && !ctl_ack && reg_addr[15:8] == 8'h00;
+            fit_req <= slave_req && !fit_ack && (reg_addr[15:12] == 4'h1 || reg_addr[15:12] == 4'h2);
+        end
+
+    always_ff @(posedge clk_ctrl) begin
+        ctl_we    <= reg_we;
+        ctl_peek  <= reg_peek;
+        ctl_addr  <= reg_addr;
+        ctl_wdata <= reg_wdata;
+        fit_we    <= reg_we;
+        fit_addr  <= reg_addr;
+        fit_wdata <= reg_wdata;
+    end
 
     // answer addresses outside every block
     logic stray_ack;
 
     always_ff @(posedge clk_ctrl or posedge ctrl_unit_rst[CTRL_TOP])
         if (ctrl_unit_rst[CTRL_TOP]) stray_ack <= 1'b0;
-        else          stray_ack <= slave_req && !ctl_req && !fit_req && !stray_ack;
+        else          stray_ack <= slave_req && !stray_ack && reg_addr[15:8] != 8'h00
+                                   && reg_addr[15:12] != 4'h1 && reg_addr[15:12] != 4'h2;
 
     always_ff @(posedge clk_ctrl or posedge ctrl_unit_rst[CTRL_TOP])
         if (ctrl_unit_rst[CTRL_TOP]) begin
@@ -421,9 +446,9 @@ module ldi_top #(
         .clk(clk_ctrl),
         .rst(ctrl_unit_rst[CTRL_FIT]),
         .reg_req(fit_req),
-        .reg_we(reg_we),
-        .reg_addr(reg_addr),
-        .reg_wdata(reg_wdata),
+        .reg_we(fit_we),
+        .reg_addr(fit_addr),
+        .reg_wdata(fit_wdata),
         .reg_ack(fit_ack),
         .reg_rdata(fit_rdata),
         .reg_status(fit_status_bus),
@@ -480,10 +505,10 @@ module ldi_top #(
         .clk(clk_ctrl),
         .rst(ctrl_unit_rst[CTRL_CTL]),
         .reg_req(ctl_req),
-        .reg_we(reg_we),
-        .reg_peek(reg_peek),
-        .reg_addr(reg_addr),
-        .reg_wdata(reg_wdata),
+        .reg_we(ctl_we),
+        .reg_peek(ctl_peek),
+        .reg_addr(ctl_addr),
+        .reg_wdata(ctl_wdata),
         .reg_ack(ctl_ack),
         .reg_rdata(ctl_rdata),
         .reg_status(ctl_status),
