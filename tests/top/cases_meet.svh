@@ -769,11 +769,13 @@
         samples++;
       end
 
-      // Ask for an ARM that must be refused, to raise a status frame
+      // Ask for an ARM that must be refused, to raise a status frame. The
+      // refusal stays in EVENT and REFUSE, so only the first window counts.
       if (port == 1 && round == 0) begin
-        arm_window[0] = $realtime;
+        realtime asked;
+        asked = $realtime;
         ask(1, TYPE_WRITE, REG_COMMAND, 1, one_word(CMD_ARM), reply);
-        arm_window[1] = $realtime;
+        if (arm_window[0] > asked) arm_window = '{asked, $realtime};
         check(reply.status == STATUS_REFUSED, $sformatf("ARM of a receiving stripe answered status %0d",
                                                         reply.status));
       end
