@@ -19,8 +19,8 @@ RESET_COPIES := 33
 # when a file changes and not when a checkout only touches its date.
 SYNTH_HASH = $(shell cat rtl/files.f $(RTL) | sha256sum | cut -c1-12)
 SYNTH := $(BUILD)/synth-$(SYNTH_HASH)
-PLACER ?= static
-FLOORPLAN ?= --lane-regions --lane-multipliers
+PLACER ?= heap
+FLOORPLAN ?= --lane-multipliers
 PNR_HASH = $(shell (cat $(SYNTH)/ldi.json.sha $(LPF) scripts/floorplan.py scripts/pnr_run.py; echo $(PLACER) $(FLOORPLAN)) \
     2>/dev/null | sha256sum | cut -c1-12)
 

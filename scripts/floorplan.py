@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan of block RAM sites and lane regions"""
+"""Floorplan of block RAM and multiplier sites"""
 import argparse
 import json
 import re
@@ -11,9 +11,6 @@ EBR_COLUMNS = [4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 
                111, 114, 116, 118, 120]
 UPPER_LANE_ROW = 22
 LOWER_LANE_ROW = 70
-# lane regions span the EBR row and the DSP rows on either side
-UPPER_LANE_ROWS = (10, 34)
-LOWER_LANE_ROWS = (58, 82)
 SHARED_ROW = 46
 CACHE_BLOCKS = 6
 
@@ -35,15 +32,14 @@ def lane_sites():
     return sites
 
 
-def lane_regions():
-    regions = {}
+def lane_columns():
+    columns = {}
     for lane in range(16):
         slot = 7 - lane if lane < 8 else lane - 8
         first = 1 if slot == 0 else EBR_COLUMNS[slot * CACHE_BLOCKS]
         last = EBR_COLUMNS[(slot + 1) * CACHE_BLOCKS] - 1
-        top, bottom = UPPER_LANE_ROWS if lane < 8 else LOWER_LANE_ROWS
-        regions[lane] = (first, top, last, bottom)
-    return regions
+        columns[lane] = (first, last)
+    return columns
 
 
 # DSP columns of every DSP row, each with four multiplier sites
@@ -57,7 +53,7 @@ def lane_multipliers():
     # side of its EBR row, inside the lane's own columns.
     sites = {}
     dsp = [(base + offset, index) for base in DSP_BASES for offset, index in ((0, 0), (1, 1), (4, 4), (5, 5))]
-    for lane, (first, _, last, _) in lane_regions().items():
+    for lane, (first, last) in lane_columns().items():
         row = UPPER_DSP_ROW if lane < 8 else LOWER_DSP_ROW
         inside = [(x, index) for x, index in dsp if first <= x <= last]
         for axis, (x, index) in zip("xy", inside[:2]):
@@ -80,7 +76,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("script", help="nextpnr pre-place script to write")
-    parser.add_argument("--lane-regions", action="store_true", help="keep each lane inside its own region")
     parser.add_argument("--lane-multipliers", action="store_true", help="give each lane's multipliers sites")
     args = parser.parse_args()
 
@@ -119,29 +114,12 @@ def main():
     # write the pre-place script
     with open(args.script, "w") as handle:
         handle.write("# Block RAM sites, written by scripts/floorplan.py from the synthesized netlist\n")
-        handle.write("import re\n")
         handle.write(f"SITES = {json.dumps(sites, indent=0, sort_keys=True)}\n")
         handle.write("for name, place in SITES.items():\n")
         handle.write("    if name not in ctx.cells:\n")
         handle.write("        raise RuntimeError('floorplan: no cell ' + name)\n")
         handle.write("    ctx.cells[name].setAttr('BEL', place)\n")
         handle.write("print(f'floorplan: {len(SITES)} block RAMs and multipliers given sites')\n")
-        if not args.lane_regions:
-            print(f"floorplan: {len(sites)} sites written to {args.script}, no lane regions")
-            return
-        handle.write("# Lane regions, as (first column, first row, last column, last row)\n")
-        handle.write(f"REGIONS = {json.dumps(lane_regions())}\n")
-        handle.write("counts = {}\n")
-        handle.write("for lane, (x0, y0, x1, y1) in REGIONS.items():\n")
-        handle.write("    ctx.createRectangularRegion(f'lane{lane}', x0, y0, x1, y1)\n")
-        handle.write("for name, cell in ctx.cells:\n")
-        handle.write("    match = re.match(r'u_lane\\[(\\d+)\\]\\.', name)\n")
-        handle.write("    if match:\n")
-        handle.write("        ctx.constrainCellToRegion(name, 'lane' + match.group(1))\n")
-        handle.write("        counts[match.group(1)] = counts.get(match.group(1), 0) + 1\n")
-        handle.write("if sorted(counts, key=int) != [str(lane) for lane in range(16)]:\n")
-        handle.write("    raise RuntimeError('floorplan: lanes without cells: ' + str(sorted(counts)))\n")
-        handle.write("print('floorplan: cells per lane region ' + ', '.join(str(counts[str(lane)]) for lane in range(16)))\n")
     print(f"floorplan: {len(sites)} sites written to {args.script}")
 
 
