@@ -486,9 +486,15 @@ module fit_unit #(
     endcase
   endfunction
 
-  logic [6:0] pc;
-  uop_t       uop;
-  assign uop = microcode(pc);
+  // The word of pc sits in uop and the word of pc + 1 is looked up a cycle
+  // ahead from a counter of its own, so no path runs from pc through the
+  // decode. The lookup has its cycle because pc never moves on two cycles in
+  // a row, since every operation takes at least two.
+  logic [6:0] pc, next_pc;
+  uop_t       uop, next_uop;
+
+  always_ff @(posedge clk)
+    next_uop <= microcode(next_pc);
 
   logic [W-1:0] regs [32];
   logic         reg_write;
@@ -663,7 +669,7 @@ module fit_unit #(
             fit_cycles <= 32'd1;
             fit_state  <= FIT_INIT;
             step       <= 2'd0;
-            pc         <= PC_INIT;
+            jump(PC_INIT);
 
             // latch the grid constants
             shift_x       <= coordinate_shift(pitch_x);
@@ -734,7 +740,7 @@ module fit_unit #(
           if (member_count < fid_needed) begin
             reject(CODE_FEW, 32'(member_count));
           end else begin
-            pc        <= PC_SOLVE;
+            jump(PC_SOLVE);
             step      <= 2'd0;
             fit_state <= FIT_SOLVE;
           end
@@ -765,7 +771,7 @@ module fit_unit #(
           res_dx    <= dx_read;
           res_dy    <= dy_read;
           res_entry <= list_rdata;
-          pc        <= PC_RESIDUAL;
+          jump(PC_RESIDUAL);
           step      <= 2'd0;
           fit_state <= FIT_RESIDUAL;
         end
@@ -843,17 +849,17 @@ module fit_unit #(
           step           <= 2'd1;
         end else begin
           step <= 2'd0;
-          pc   <= pc + 7'd1;
+          advance();
         end
 
       OP_MUL:
         if (settled && mac_ready)
-          pc <= pc + 7'd1;
+          advance();
 
       OP_STORE:
         if (step == 2'd1) begin
           step <= 2'd0;
-          pc   <= pc + 7'd1;
+          advance();
         end else if (mac_idle) begin
           reg_write      <= 1'b1;
           reg_write_addr <= uop.rd;
@@ -867,7 +873,7 @@ module fit_unit #(
           step      <= 2'd1;
         end else if (step == 2'd2) begin
           step <= 2'd0;
-          pc   <= pc + 7'd1;
+          advance();
         end else if (quotient_done) begin
           step <= 2'd2;
           if (quotient_wide) begin
@@ -911,9 +917,21 @@ module fit_unit #(
               default:       reject(CODE_RESIDUAL, 32'(res_entry));
             endcase
           else
-            pc <= pc + 7'd1;
+            advance();
         end
     endcase
+  endtask
+
+  task automatic jump(input logic [6:0] target);
+    pc      <= target;
+    next_pc <= target + 7'd1;
+    uop     <= microcode(target);
+  endtask
+
+  task automatic advance();
+    pc      <= next_pc;
+    next_pc <= next_pc + 7'd1;
+    uop     <= next_uop;
   endtask
 
   task automatic reject(input logic [2:0] code, input logic [31:0] detail);

@@ -74,6 +74,12 @@ module fit_tb;
     reg_req = 1'b0;
   endtask
 
+  // compare the microcode register with the decode of pc
+  int uop_mismatches = 0;
+  always @(negedge clk)
+    if (!rst && dut.executing && dut.uop != dut.microcode(dut.pc))
+      uop_mismatches++;
+
   logic [31:0] words [];
   int          word_index;
 
@@ -154,6 +160,7 @@ module fit_tb;
       word_index += 3 * entries;
 
       // run the fit, with refused requests while it runs
+      uop_mismatches = 0;
       @(negedge clk);
       fit_start = 1'b1;
       @(negedge clk);
@@ -194,6 +201,11 @@ module fit_tb;
       if (got_status != expect_status || fit_detail != expect_detail) begin
         $display("  status %h detail %0d, expected %h detail %0d", got_status, fit_detail,
                  expect_status, expect_detail);
+        errors++;
+      end
+
+      if (uop_mismatches != 0) begin
+        $display("  microcode word differs from the decode of pc on %0d cycles", uop_mismatches);
         errors++;
       end
 
