@@ -1,89 +1,90 @@
 #!/usr/bin/env bash
 # Out-of-context builds of the control unit, supervisor, sequencer and link
-set -u
+set -uf
 
 root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
 out=$root/build/ctl/ooc
 mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
 rtl=$root/rtl
-common="$rtl/common/cdc_sync.sv $rtl/common/cdc_reset.sv $rtl/common/cdc_unit_reset.sv $rtl/common/cdc_handshake.sv"
+seeds=${SEEDS:-1 2}
+units=${UNITS:-ctl_unit supervisor line_seq mod_line_buffer}
+common="$rtl/common/cdc_sync.sv $rtl/common/cdc_reset.sv $rtl/common/cdc_unit_reset.sv"
+common="$common $rtl/common/cdc_handshake.sv $rtl/common/reset_copy.sv"
 
-passed=0
-failed=0
+# sources and top of each unit
+declare -A sources=([ctl_unit]="$rtl/ctl/ctl_unit.sv $root/tests/unit/ctl/ooc_top.sv"
+                    [supervisor]="$rtl/ctl/supervisor.sv"
+                    [line_seq]="$rtl/seq/line_seq.sv"
+                    [mod_line_buffer]="$rtl/mod/mod_link.sv")
+declare -A tops=([ctl_unit]=ctl_unit_ooc [supervisor]=supervisor [line_seq]=line_seq
+                 [mod_line_buffer]=mod_line_buffer)
 
-# unit, source, target MHz
-units="ctl_unit:$rtl/ctl/ctl_unit.sv:80
-supervisor:$rtl/ctl/supervisor.sv:80
-line_seq:$rtl/seq/line_seq.sv:160
-mod_line_buffer:$rtl/mod/mod_link.sv:160"
+# Clock targets are a third above 60 MHz ctrl, 120 MHz core and the 125 MHz
+# Ethernet clocks. The sequencer and the link buffer run on the core clock
+# under the port name clk.
+declare -A clocks=([ctl_unit]="clk=80 core_clk=160"
+                   [supervisor]="clk=80 core_clk=160 tx_clk=167 rx_clk[0]=167 rx_clk[1]=167"
+                   [line_seq]="clk=160"
+                   [mod_line_buffer]="clk=160")
 
-build() {
-  local top=$1 source=$2 freq=$3
-  echo "ooc: $top synthesis"
-  if ! yosys -q -l "$out/$top.yosys.log" -p "
+# synthesize, two units at a time
+synthesize() {
+  local unit=$1 top=${tops[$1]}
+  echo "ooc: $unit synthesis"
+  rm -f "$out/$unit.json"
+  # shellcheck disable=SC2086
+  if ! yosys -q -l "$out/$unit.yosys.log" -p "
       read_verilog -lib +/ecp5/cells_bb.v;
-      read_slang $common $source --top $top;
-      synth_ecp5 -top $top -json $out/$top.json;
-      tee -o $out/$top.stat.txt stat" > /dev/null 2>&1; then
-    echo "ooc: $top FAIL, synthesis, see $out/$top.yosys.log"
-    return 1
+      read_slang $common ${sources[$unit]} --top $top;
+      hierarchy -top $top; proc;
+      setattr -set keep 1 w:*.copy_hold %ci1 c:* %i;
+      synth_ecp5 -top $top -json $out/$unit.json;
+      tee -q -o $out/$unit.stat.txt stat" > /dev/null 2>&1; then
+    echo "ooc: $unit FAIL, synthesis, see $out/$unit.yosys.log"
   fi
-  echo "ooc: $top place and route at $freq MHz"
-  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq "$freq" --placer static \
-    --timing-allow-fail --seed 1 --json "$out/$top.json" --report "$out/$top.report.json" \
-    > "$out/$top.pnr.log" 2>&1 || { echo "ooc: $top FAIL, nextpnr, see $out/$top.pnr.log"; return 1; }
 }
 
-# two builds at a time
-pids=()
-names=()
-for entry in $units; do
-  IFS=: read -r top source freq <<< "$entry"
-  build "$top" "$source" "$freq" &
-  pids+=($!)
-  names+=("$top")
-  if [ ${#pids[@]} -eq 2 ]; then
-    for index in 0 1; do wait "${pids[$index]}" || echo "ooc: ${names[$index]} build failed"; done
-    pids=()
-    names=()
-  fi
+running=0
+for unit in $units; do
+  synthesize "$unit" &
+  running=$((running + 1))
+  if [ $running -eq 2 ]; then wait; running=0; fi
 done
-for pid in "${pids[@]}"; do wait "$pid"; done
+wait
 
-# summarize, every clock must meet the unit's target
-for entry in $units; do
-  IFS=: read -r top source freq <<< "$entry"
-  log=$out/$top.pnr.log
-  stat=$out/$top.stat.txt
-  status=0
-  if [ ! -s "$log" ] || ! grep -q "Max frequency for clock" "$log"; then
-    echo "ooc: $top FAIL, no Fmax line in $log"
-    failed=$((failed + 1))
-    continue
-  fi
-  lut=$(awk '$2 == "LUT4" {n = $1} END {print n + 0}' "$stat")
-  ff=$(awk '$2 == "TRELLIS_FF" {n = $1} END {print n + 0}' "$stat")
-  ebr=$(awk '$2 == "DP16KD" || $2 == "PDPW16KD" {n += $1} END {print n + 0}' "$stat")
-  ccu=$(awk '$2 == "CCU2C" {n = $1} END {print n + 0}' "$stat")
-  echo "ooc: $top LUT4 $lut CCU2C $ccu FF $ff EBR $ebr"
-  while read -r line; do
-    clock=$(echo "$line" | sed -E "s/.*clock +'([^']+)'.*/\1/")
-    mhz=$(echo "$line" | sed -E 's/.*: *([0-9.]+) MHz.*/\1/')
-    # core logic aims at 160 MHz, the 125 MHz Ethernet clocks at a third above
-    target=$freq
-    case $clock in
-      core_clk) target=160 ;;
-      rx_clk*|tx_clk) target=167 ;;
-    esac
-    if awk -v f="$mhz" -v t="$target" 'BEGIN { exit !(f >= t) }'; then
-      echo "ooc: $top clock $clock $mhz MHz (target $target)"
+# place and route, the seeds side by side
+for unit in $units; do
+  [ -s "$out/$unit.json" ] || continue
+  : > "$out/$unit.clocks.py"
+  for entry in ${clocks[$unit]}; do
+    echo "ctx.addClock(\"${entry%=*}\", ${entry#*=})" >> "$out/$unit.clocks.py"
+  done
+  for seed in $seeds; do
+    echo "ooc: $unit place and route, seed $seed"
+    timeout 1800 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+      --threads 1 --seed "$seed" --freq 80 --pre-pack "$out/$unit.clocks.py" --timing-allow-fail \
+      --json "$out/$unit.json" --detailed-timing-report --report "$out/$unit.seed$seed.report.json" \
+      > "$out/$unit.seed$seed.log" 2>&1 &
+  done
+  wait
+done
+
+# judge every seed, every clock must meet its target
+passed=0
+failed=0
+for unit in $units; do
+  targets=()
+  for entry in ${clocks[$unit]}; do targets+=(--target "$entry"); done
+  for seed in $seeds; do
+    if python3 "$root/tests/unit/ctl/ooc_report.py" --name "$unit seed $seed" \
+        --log "$out/$unit.seed$seed.log" --report "$out/$unit.seed$seed.report.json" \
+        "${targets[@]}"; then
+      passed=$((passed + 1))
     else
-      echo "ooc: $top clock $clock $mhz MHz FAIL, target $target"
-      status=1
+      failed=$((failed + 1))
     fi
-  done < <(grep -E "Max frequency for clock" "$log" | tac | awk -F"'" '!seen[$2]++')
-  if [ $status -eq 0 ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+  done
 done
 
 echo "$passed passed, $failed failed"
