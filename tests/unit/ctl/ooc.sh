@@ -8,17 +8,19 @@ mkdir -p "$out"
 export TMPDIR=${TMPDIR:-/tmp}
 rtl=$root/rtl
 seeds=${SEEDS:-1 2}
-units=${UNITS:-ctl_unit supervisor line_seq mod_line_buffer}
+builds=${BUILDS:-ctl_unit supervisor line_seq mod_line_buffer ctl_unit_reset}
 common="$rtl/common/cdc_sync.sv $rtl/common/cdc_reset.sv $rtl/common/cdc_unit_reset.sv"
 common="$common $rtl/common/cdc_handshake.sv $rtl/common/reset_copy.sv"
 
-# sources and top of each unit
+# sources, top and parameters of each build
 declare -A sources=([ctl_unit]="$rtl/ctl/ctl_unit.sv $root/tests/unit/ctl/ooc_top.sv"
                     [supervisor]="$rtl/ctl/supervisor.sv"
                     [line_seq]="$rtl/seq/line_seq.sv"
-                    [mod_line_buffer]="$rtl/mod/mod_link.sv")
+                    [mod_line_buffer]="$rtl/mod/mod_link.sv"
+                    [ctl_unit_reset]="$rtl/ctl/ctl_unit.sv $root/tests/unit/ctl/ooc_top.sv")
 declare -A tops=([ctl_unit]=ctl_unit_ooc [supervisor]=supervisor [line_seq]=line_seq
-                 [mod_line_buffer]=mod_line_buffer)
+                 [mod_line_buffer]=mod_line_buffer [ctl_unit_reset]=ctl_unit_ooc)
+declare -A parameters=([ctl_unit_reset]="-G RESET_CLOCK=1")
 
 # Clock targets are a third above 60 MHz ctrl, 120 MHz core and the 125 MHz
 # Ethernet clocks. The sequencer and the link buffer run on the core clock
@@ -26,46 +28,48 @@ declare -A tops=([ctl_unit]=ctl_unit_ooc [supervisor]=supervisor [line_seq]=line
 declare -A clocks=([ctl_unit]="clk=80 core_clk=160"
                    [supervisor]="clk=80 core_clk=160 tx_clk=167 rx_clk[0]=167 rx_clk[1]=167"
                    [line_seq]="clk=160"
-                   [mod_line_buffer]="clk=160")
+                   [mod_line_buffer]="clk=160"
+                   [ctl_unit_reset]="clk=80 core_clk=160 reset_clk=80 core_reset_clk=160")
+declare -A reset_clocks=([ctl_unit_reset]="reset_clk core_reset_clk")
 
-# synthesize, two units at a time
+# synthesize, two builds at a time
 synthesize() {
-  local unit=$1 top=${tops[$1]}
-  echo "ooc: $unit synthesis"
-  rm -f "$out/$unit.json"
+  local build=$1 top=${tops[$1]}
+  echo "ooc: $build synthesis"
+  rm -f "$out/$build.json"
   # shellcheck disable=SC2086
-  if ! yosys -q -l "$out/$unit.yosys.log" -p "
+  if ! yosys -q -l "$out/$build.yosys.log" -p "
       read_verilog -lib +/ecp5/cells_bb.v;
-      read_slang $common ${sources[$unit]} --top $top;
+      read_slang $common ${sources[$build]} --top $top ${parameters[$build]:-};
       hierarchy -top $top; proc;
       setattr -set keep 1 w:*.copy_hold %ci1 c:* %i;
-      synth_ecp5 -top $top -json $out/$unit.json;
-      tee -q -o $out/$unit.stat.txt stat" > /dev/null 2>&1; then
-    echo "ooc: $unit FAIL, synthesis, see $out/$unit.yosys.log"
+      synth_ecp5 -top $top -json $out/$build.json;
+      tee -q -o $out/$build.stat.txt stat" > /dev/null 2>&1; then
+    echo "ooc: $build FAIL, synthesis, see $out/$build.yosys.log"
   fi
 }
 
 running=0
-for unit in $units; do
-  synthesize "$unit" &
+for build in $builds; do
+  synthesize "$build" &
   running=$((running + 1))
   if [ $running -eq 2 ]; then wait; running=0; fi
 done
 wait
 
 # place and route, the seeds side by side
-for unit in $units; do
-  [ -s "$out/$unit.json" ] || continue
-  : > "$out/$unit.clocks.py"
-  for entry in ${clocks[$unit]}; do
-    echo "ctx.addClock(\"${entry%=*}\", ${entry#*=})" >> "$out/$unit.clocks.py"
+for build in $builds; do
+  [ -s "$out/$build.json" ] || continue
+  : > "$out/$build.clocks.py"
+  for entry in ${clocks[$build]}; do
+    echo "ctx.addClock(\"${entry%=*}\", ${entry#*=})" >> "$out/$build.clocks.py"
   done
   for seed in $seeds; do
-    echo "ooc: $unit place and route, seed $seed"
+    echo "ooc: $build place and route, seed $seed"
     timeout 1800 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
-      --threads 1 --seed "$seed" --freq 80 --pre-pack "$out/$unit.clocks.py" --timing-allow-fail \
-      --json "$out/$unit.json" --detailed-timing-report --report "$out/$unit.seed$seed.report.json" \
-      > "$out/$unit.seed$seed.log" 2>&1 &
+      --threads 1 --seed "$seed" --freq 80 --pre-pack "$out/$build.clocks.py" --timing-allow-fail \
+      --json "$out/$build.json" --detailed-timing-report --report "$out/$build.seed$seed.report.json" \
+      > "$out/$build.seed$seed.log" 2>&1 &
   done
   wait
 done
@@ -73,13 +77,14 @@ done
 # judge every seed, every clock must meet its target
 passed=0
 failed=0
-for unit in $units; do
-  targets=()
-  for entry in ${clocks[$unit]}; do targets+=(--target "$entry"); done
+for build in $builds; do
+  options=()
+  for entry in ${clocks[$build]}; do options+=(--target "$entry"); done
+  for clock in ${reset_clocks[$build]:-}; do options+=(--reset-clock "$clock"); done
   for seed in $seeds; do
-    if python3 "$root/tests/unit/ctl/ooc_report.py" --name "$unit seed $seed" \
-        --log "$out/$unit.seed$seed.log" --report "$out/$unit.seed$seed.report.json" \
-        "${targets[@]}"; then
+    if python3 "$root/tests/unit/ctl/ooc_report.py" --name "$build seed $seed" \
+        --log "$out/$build.seed$seed.log" --report "$out/$build.seed$seed.report.json" \
+        "${options[@]}"; then
       passed=$((passed + 1))
     else
       failed=$((failed + 1))

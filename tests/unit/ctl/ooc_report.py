@@ -21,6 +21,9 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--target", action="append", default=[], metavar="CLOCK=MHZ",
                         help="target of one clock, every clock in the log needs one")
+    parser.add_argument("--reset-clock", action="append", default=[], metavar="CLOCK",
+                        help="clock of a reset copy alone, whose paths must fit the period "
+                             "of the clock that they reach")
     args = parser.parse_args()
 
     targets = {}
@@ -55,6 +58,8 @@ def main():
 
     status = 0
     for clock, mhz in sorted(fmax.items()):
+        if clock in args.reset_clock:
+            continue
         if clock not in targets:
             print(f"ooc: {args.name} clock {clock} {mhz:.2f} MHz FAIL, no target given")
             status = 1
@@ -63,7 +68,7 @@ def main():
         else:
             print(f"ooc: {args.name} clock {clock} {mhz:.2f} MHz FAIL, target {targets[clock]:g}")
             status = 1
-    for clock in sorted(set(targets) - set(fmax)):
+    for clock in sorted(set(targets) - set(fmax) - set(args.reset_clock)):
         print(f"ooc: {args.name} clock {clock} FAIL, no Fmax line")
         status = 1
 
@@ -82,6 +87,21 @@ def main():
                   for pair, delay in re.findall(r"Max delay (.+?) *: ([0-9.]+) ns", log))
     for pair, delay in delays.items():
         print(f"ooc: {args.name} crossing {pair} {delay} ns")
+
+    # paths from a reset copy on its own clock
+    for reset in args.reset_clock:
+        reached = [(pair.split()[-1], float(delay)) for pair, delay in delays.items()
+                   if pair.split()[1] == reset]
+        if not reached:
+            print(f"ooc: {args.name} reset clock {reset} FAIL, no path from it")
+            status = 1
+        for clock, delay in reached:
+            period = 1000.0 / targets.get(clock, float("inf"))
+            verdict = "" if delay <= period else " FAIL"
+            print(f"ooc: {args.name} reset clock {reset} to {clock} {delay:.2f} ns, "
+                  f"period {period:.2f} ns{verdict}")
+            if verdict:
+                status = 1
 
     # set/reset nets, their fan-out and slowest routed branch
     try:

@@ -3,11 +3,16 @@
 `default_nettype none
 
 // Give the control unit both resets from registered copies, as in the top
-// level, so that the reset nets are timed.
+// level, so that the reset nets are timed. With RESET_CLOCK set the copies run
+// on clocks of their own, and nextpnr then reports the worst paths from the
+// resets apart.
 module ctl_unit_ooc #(
-  parameter int GRID_MAX = 20
+  parameter int GRID_MAX = 20,
+  parameter bit RESET_CLOCK = 1'b0
 ) (
   input  wire logic              clk,
+  input  wire logic              reset_clk,
+  input  wire logic              core_reset_clk,
   input  wire logic              arst,
 
   // register bus slave for 0x0000 to 0x00FF
@@ -107,8 +112,8 @@ module ctl_unit_ooc #(
 
   logic rst, core_rst;
 
-  reset_copy ctrl_reset (.clk(clk), .arst(arst), .rst(rst));
-  reset_copy core_reset (.clk(core_clk), .arst(core_arst), .rst(core_rst));
+  reset_copy ctrl_reset (.clk(RESET_CLOCK ? reset_clk : clk), .arst(arst), .rst(rst));
+  reset_copy core_reset (.clk(RESET_CLOCK ? core_reset_clk : core_clk), .arst(core_arst), .rst(core_rst));
 
   ctl_unit #(.GRID_MAX(GRID_MAX)) control (.*);
 
