@@ -1,18 +1,29 @@
 # Control unit, supervisor, sequencer and link, out-of-context timing
 
 The four units were built alone for the LFE5U-85F, speed grade 8, CABGA381.
-The ctrl units aim at 80 MHz against their 60 MHz clock. The core logic aims at
-160 MHz, a third above the 120 MHz core clock, and the 125 MHz receive and
-transmit clocks of the supervisor at 167 MHz. You can repeat the runs with
-`tests/unit/ctl/ooc.sh`, which writes into `build/ctl/ooc/`, builds two units
-at a time and fails when any clock misses its target or a log has no Fmax line.
+Each clock is timed a third above its frequency: ctrl logic at 80 MHz, core
+logic at 160 MHz and the 125 MHz receive and transmit clocks of the supervisor
+at 167 MHz. The figures below come from commit cc792b4. The RTL of these units
+is unchanged since commit db44b9f, and only the flow and its checks changed
+since the first record.
 
 ## Flow
 
+You can repeat the runs with `tests/unit/ctl/ooc.sh`. It writes into
+`build/ctl/ooc/`, synthesizes two builds at a time, runs the two seeds of a
+build side by side and fails when any clock misses its target or a log or
+report lacks a figure. Each seed is judged by `tests/unit/ctl/ooc_report.py`.
+
 | Stage | Command |
 |---|---|
-| Synthesis | yosys 0.69, `read_verilog -lib +/ecp5/cells_bb.v`, `read_slang` with the crossing library, `synth_ecp5 -top <unit>` |
-| Place and route | nextpnr-ecp5 0.11.1, `--85k --package CABGA381 --speed 8 --out-of-context --freq F --placer static --seed 1` |
+| Synthesis | yosys 0.69, `read_verilog -lib +/ecp5/cells_bb.v`, `read_slang` with the crossing library, `synth_ecp5 -top <unit>`, `copy_hold` kept as in the full-size build |
+| Place and route | nextpnr-ecp5 0.11.1, `--85k --package CABGA381 --speed 8 --out-of-context --placer static --threads 1 --seed 1` (and `--seed 2`), `--detailed-timing-report` |
+| Clock targets | a pre-pack script with `ctx.addClock` for every clock net |
+
+The control unit is built inside `ctl_unit_ooc` (`tests/unit/ctl/ooc_top.sv`),
+which gives it its ctrl and core resets from two `reset_copy` registers, as in
+the top level. The supervisor makes its own resets. The sequencer and the link
+buffer take their reset from a port, so their reset nets are not timed here.
 
 The ODDRX2F of the modulator link must drive a top-level pad, so nextpnr
 refuses `mod_link` out of context (`ODDRX2F 'frame_serializer' Q output must be
@@ -22,19 +33,75 @@ to the top-level build.
 
 ## Resources and Fmax
 
-| Unit | LUT4 | CCU2C | TRELLIS_FF | DP16KD | Clock | Fmax (MHz) | Target |
+| Unit | Seed | LUT4 | FF | EBR | Clock | Fmax (MHz) | Target (MHz) |
 |---|---|---|---|---|---|---|---|
-| `ctl_unit` | 1,584 | 209 | 1,436 | 0 | ctrl | 110.19 | 80 |
-| | | | | | core | 357.53 | 160 |
-| `supervisor` | 180 | 43 | 143 | 0 | ctrl | 276.85 | 80 |
-| | | | | | core | 741.84 | 160 |
+| `ctl_unit` | 1 | 2,204 | 1,438 | 0 | ctrl, core | 114.59, 269.91 | 80, 160 |
+| `ctl_unit` | 2 | 2,204 | 1,438 | 0 | ctrl, core | 120.58, 290.28 | 80, 160 |
+| `supervisor` | 1 | 266 | 143 | 0 | ctrl, core | 276.85, 741.84 | 80, 160 |
 | | | | | | rx0, rx1, tx | 736.38, 737.46, 1,406.47 | 167 |
-| `line_seq` | 639 | 263 | 706 | 0 | core | 185.22 | 160 |
-| `mod_line_buffer` | 55 | 4 | 98 | 1 | core | 185.80 | 160 |
+| `supervisor` | 2 | 266 | 143 | 0 | ctrl, core | 254.65, 742.94 | 80, 160 |
+| | | | | | rx0, rx1, tx | 765.70, 742.94, 1,282.05 | 167 |
+| `line_seq` | 1 | 1,165 | 706 | 0 | core | 185.22 | 160 |
+| `line_seq` | 2 | 1,165 | 706 | 0 | core | 176.87 | 160 |
+| `mod_line_buffer` | 1 | 63 | 98 | 1 | core | 185.80 | 160 |
+| `mod_line_buffer` | 2 | 63 | 98 | 1 | core | 185.39 | 160 |
 
-The counts are those of yosys `stat`. About 600 flip-flops of `ctl_unit` hold
+LUT4 and FF are the placer's totals, and LUT4 counts the carry cells. The
+control unit also places two MULT18X18D, which form the grid ends from `nx` and
+`pitch_x` and from `ny` and `pitch_y`. About 600 flip-flops of `ctl_unit` hold
 the 144-bit ARM command and the 81-bit status word on both sides of their
 handshakes. Its core-clock logic is only the core side of its three crossings.
+
+The worst ctrl path of the control unit runs through the command checks and the
+refusal reason into the ARM command word (8.73 ns on seed 1). The worst core
+path starts at the reset flag of the status crossing and ends at the enables of
+its hold register.
+
+## Before and after
+
+The first record used one `--freq` for every clock of a unit, seed 1 only and
+no reset copy in front of the control unit. Its core-clock logic was therefore
+placed against 80 MHz and compared with 160 MHz afterwards. Now every clock has
+its own constraint and both seeds are run.
+
+| Unit | Clock | First record, seed 1 | This run, seed 1 | This run, seed 2 |
+|---|---|---|---|---|
+| `ctl_unit` | ctrl | 110.19 | 114.59 | 120.58 |
+| `ctl_unit` | core | 357.53 | 269.91 | 290.28 |
+| `supervisor` | ctrl | 276.85 | 276.85 | 254.65 |
+| `supervisor` | core | 741.84 | 741.84 | 742.94 |
+| `line_seq` | core | 185.22 | 185.22 | 176.87 |
+| `mod_line_buffer` | core | 185.80 | 185.80 | 185.39 |
+
+The core figure of the control unit dropped because the reset copies and the
+per-clock constraints change its placement, and it still keeps 69 % in hand.
+No unit needed a change to meet its target.
+
+## Reset fan-out
+
+The control unit's resets are asynchronous. The ctrl reset copy reaches 921
+set/reset pins, and its slowest routed branch is 2.43 ns on seed 1 and 2.47 ns
+on seed 2. Inside the unit each crossing derives reset flags of its own, and
+the largest of them reach 152, 151, 81 and 80 pins at no more than 2.26 ns.
+The supervisor's `ctrl_rst` reaches 111 pins at 1.53 ns.
+
+To see the worst path that starts at a reset copy, the build `ctl_unit_reset`
+clocks both copies from clock nets of their own, so that nextpnr reports their
+paths apart. The report fails when such a path does not fit the period of the
+clock that it reaches.
+
+| Reset copy | Reaches | Seed 1 | Seed 2 | Period |
+|---|---|---|---|---|
+| ctrl | ctrl logic | 2.69 ns | 2.82 ns | 12.50 ns |
+| ctrl | core logic | 2.84 ns | 3.11 ns | 6.25 ns |
+| core | ctrl logic | 1.81 ns | 2.04 ns | 12.50 ns |
+| core | core logic | 1.83 ns | 2.36 ns | 6.25 ns |
+
+The paths from the ctrl copy into the core logic are the asynchronous resets
+of the crossing synchronizers, which the crossing library releases through its
+own synchronizer. No reset copy sets a path. The reset flag of the status
+crossing does start the worst core path of the control unit, but at 269.91 MHz
+against 160 MHz.
 
 ## Sequencer timing closure
 
@@ -52,13 +119,12 @@ Info:                               rtl/seq/line_seq.sv:129.75-129.105
 The fix registers every comparison that a line decision uses. Their operands
 change only at the last cycle of a line, at the trigger and at ARM, so a
 registered value is current by the time the line start, shutter and next-line
-decisions read it. The compute rule is
-then checked on fill counts two cycles before `line_go` rises. Because the
-counts only grow, that can bring an underrun forward by at most the lines that
-finish in those two cycles, and it never lets a line through early. The change
-test of the status word was registered last, which can send one unchanged word
-after a change. Events are cleared by the mask of the word taken, so none is
-counted twice.
+decisions read it. The compute rule is then checked on fill counts two cycles
+before `line_go` rises. Because the counts only grow, that can bring an
+underrun forward by at most the lines that finish in those two cycles, and it
+never lets a line through early. The change test of the status word was
+registered last, which can send one unchanged word after a change. Events are
+cleared by the mask of the word taken, so none is counted twice.
 
 | Step | Seed 1 | Seed 2 |
 |---|---|---|
@@ -67,19 +133,28 @@ counted twice.
 | line decision comparisons registered | 153.54 | |
 | priming and drain comparisons registered | 175.16 | 151.45 |
 | status change test registered | 167.42 | 182.05 |
-| lane latency 27 and read stage 7 (final) | 185.22 | |
+| lane latency 27 and read stage 7 | 185.22 | |
 
 The last row only changes constants. The lanes gained two pipeline stages
-while this unit was built, so the sequencer now derives its chain latency and
-its finished-line delays from the lane latency and the lane's cache read
-stage, and the real-lane test found the old constants wrong before the change
-(79 of 80 lines with wrong pixels).
+while this unit was built, so the sequencer derives its chain latency and its
+finished-line delays from the lane latency and the lane's cache read stage.
+The real-lane test found the old constants wrong before the change (79 of 80
+lines with wrong pixels).
+
+## Tests
+
+| Command | Result |
+|---|---|
+| `tests/unit/ctl/ooc.sh` | 10 passed, 0 failed |
+| `python3 scripts/run_tests.py --build build/test --only ctl --jobs 1` | 23 passed, 0 failed |
+
+The report script was seen to fail on a target above the achieved Fmax, on a
+log cut short before the end of nextpnr, on a clock without a target, on a
+report without net timings and on a reset path longer than a 4 ns period.
 
 ## Not checked
 
-Only seed 1 is in the script. Seed 2 was run by hand for the sequencer alone.
 The ODDRX2F, the edge clock and the shutter gate are timed only in the
-top-level build. The core-side registers of the ctrl units were placed with an
-80 MHz constraint on the core clock as well, because the out-of-context build
-takes one `--freq` for every clock, and their Fmax is compared with 160 MHz
-afterwards.
+top-level build. Port-to-register paths are not timed out of context. The
+sequencer and the link buffer were rebuilt only to repeat their figures under
+the new flow.

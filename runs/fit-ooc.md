@@ -1,132 +1,187 @@
 # Fitter, coefficient store and seam blender out of context
 
-The fitter (`fit_unit`, ctrl clock), the seam blender (`blend_unit`, core clock)
-and the coefficient store (`coef_store`, both clocks) were synthesized and placed
-and routed on their own. The fitter is timed at 80 MHz and the blender at
-160 MHz, so each keeps a third in hand over its 60 MHz or 120 MHz clock. Every
-unit was run with two seeds.
+The fitter (`fit_unit`, ctrl clock), the coefficient store (`coef_store`, both
+clocks) and the seam blender (`blend_unit`, core clock) are placed and routed
+on their own. Each is timed a third above its clock, so the ctrl logic aims at
+80 MHz and the core logic at 160 MHz. The fitter and store figures below come
+from the RTL of commit 5bb8450, which registers the microcode word, built with
+the scripts of commit cc792b4. The blender was not rebuilt since its own
+record, and its figures are repeated from that run.
 
 ## Flow
 
-The commands below were run from `build/fit/`, with `TMPDIR=/tmp`.
+You can repeat the fitter and store runs with `tests/unit/fit/ooc.sh`. It
+writes into `build/fit/ooc/`, runs the two seeds of a build side by side and
+fails when a clock misses its target or a log or report lacks a figure. Each
+seed is judged by `tests/unit/ctl/ooc_report.py`.
 
-```
-yosys -p "read_slang fit_mac.sv fit_div.sv fit_unit.sv; synth_ecp5 -top fit_unit -json fit.json"
-yosys -p "read_slang blend_unit.sv; synth_ecp5 -top blend_unit -json blend.json"
-yosys -p "read_slang coef_store.sv; synth_ecp5 -top coef_store -json store.json"
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 80 \
-  --placer static --threads 1 --seed 1 --json fit.json --report fit_s1.rpt.json
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 160 \
-  --placer static --threads 1 --seed 1 --json blend.json --report blend_s1.rpt.json
-```
+| Stage | Command |
+|---|---|
+| Synthesis | yosys 0.69, `read_slang` with the tops in `tests/unit/fit/ooc_top.sv`, `synth_ecp5`, `copy_hold` kept as in the full-size build |
+| Place and route | nextpnr-ecp5 0.11.1, `--85k --package CABGA381 --speed 8 --out-of-context --placer static --threads 1 --seed 1` (and `--seed 2`), `--detailed-timing-report` |
+| Clock targets | a pre-pack script with `ctx.addClock` for every clock net |
 
-Seed 2 used the same commands with `--seed 2`. The unit tests were run with
-`tests/unit/fit/run.py` and `tests/unit/blend/run.py`.
+The tops give each unit what it sees in the full-size build. The fitter takes
+its reset from a `reset_copy` register, so that the reset net is placed and
+timed. Every port of the store is registered on its own clock, so that its
+block RAM paths start and end at flip-flops, and its five block RAMs are given
+the sites of the full-size floorplan (row 46, blocks 21 to 25).
+
+The static placer did not converge on the store. Its density penalty grew by
+one every iteration, to 986 after 1,300 iterations with free block RAMs and to
+489 after 724 iterations with fixed sites, and both runs were stopped. The
+store is therefore placed with `--placer heap`.
 
 ## Results
 
-| Unit | Seed | LUT4 | FF | EBR | MULT18X18D | Fmax | Target |
-|------|------|------|----|-----|------------|------|--------|
-| fit_unit | 1 | 6,770 | 3,342 | 5 | 11 | 83.38 MHz | 80 MHz |
-| fit_unit | 2 | 6,770 | 3,342 | 5 | 11 | 87.18 MHz | 80 MHz |
-| blend_unit | 1 | 3,482 | 2,922 | 0 | 7 | 174.31 MHz | 160 MHz |
-| blend_unit | 2 | 3,482 | 2,922 | 0 | 7 | 175.93 MHz | 160 MHz |
-| coef_store | 1 | 0 | 0 | 5 | 0 | no register path | 160 MHz |
+| Unit | Seed | LUT4 | FF | EBR | MULT18X18D | Clock | Fmax (MHz) | Target (MHz) |
+|---|---|---|---|---|---|---|---|---|
+| `fit_unit` | 1 | 6,850 | 3,411 | 5 | 11 | ctrl | 98.35 | 80 |
+| `fit_unit` | 2 | 6,850 | 3,411 | 5 | 11 | ctrl | 94.38 | 80 |
+| `coef_store` | 1 | 0 | 261 | 5 | 0 | ctrl, core | 202.02, 192.60 | 80, 160 |
+| `coef_store` | 2 | 0 | 261 | 5 | 0 | ctrl, core | 200.36, 191.28 | 80, 160 |
+| `blend_unit` | 1 | 3,482 | 2,922 | 0 | 7 | core | 174.31 | 160 |
+| `blend_unit` | 2 | 3,482 | 2,922 | 0 | 7 | core | 175.93 | 160 |
 
-LUT4 is the placer's total, which counts the carry cells and the distributed RAM.
-Before packing, yosys reported 3,772 LUT4, 1,211 CCU2C and 96 TRELLIS_DPR16X4 for
-the fitter, and 1,584 LUT4, 682 CCU2C and 89 TRELLIS_DPR16X4 for the blender. The
-fitter's five EBRs are the fiducial table (four) and the member list (one). The
-store's five EBRs hold 1,024 words of 80 bits.
+LUT4 is the placer's total, which counts the carry cells and the distributed
+RAM. Before packing, yosys reported 3,854 LUT4, 1,210 CCU2C and 96
+TRELLIS_DPR16X4 for the fitter. The fitter's five EBRs are the fiducial table
+(four) and the member list (one). The store's five EBRs hold 1,024 words of 80
+bits, and its 261 flip-flops are the port registers of the top.
 
-## Timing closure
+The worst fitter path of both seeds now runs from `resid_bound` through the
+residual comparison into the reject logic (10.17 ns into `fit_detail` on seed
+1, 10.60 ns into `uop` on seed 2). The store is limited by the block RAM
+clock-to-output time into the port register.
 
-The first fitter run reached 62.08 MHz. The worst path ran from the program
-counter through the microcode decode and the register-file read into the
-operand absolute value of the multiplier (16.11 ns). The register-file outputs
-are now registered, and an operation that reads them waits one cycle after the
-program counter moves. Two further paths then set the limit: the sign of the
-divider's quotient on its way to the register file, and the divider's start,
-which shifted and added the dividend in the same cycle as the operand select
-(13.39 ns). The quotient is now registered, and the divider latches its inputs
-one cycle before it forms the dividend. The final netlist, which differs only
-by removed dead signals, reached 83.38 MHz and 87.18 MHz. Its worst path now
-runs from the program counter through the load select into the register-file
-write data (11.99 ns), so the margin over 80 MHz is small.
+## Microcode register
+
+In the full-size runs the ctrl clock reached only 54.46 to 68.89 MHz. In one of
+them the worst path ran from the fitter's program counter through the
+combinational microcode decode (`uop = microcode(pc)`) into the range flag of
+the divider. The out-of-context build of the RTL before the change (commit
+45f8972) showed the same kind of path, from `pc` through the decode into the
+load select and the operand select:
+
+```
+Info:   clk-to-q  0.40  0.40 Source fit.pc_TRELLIS_FF_Q_1.Q
+Info:    routing  1.12  6.65 Net fit.uop[3] (72,62) -> (80,63)
+Info:      setup  0.00 11.52 Source fit.reg_write_data_TRELLIS_FF_Q_43.M
+Info: Max frequency for clock 'clk': 86.78 MHz (PASS at 80.00 MHz)
+```
+
+The word of the current `pc` is now held in the register `uop`. A second
+counter `next_pc` holds `pc + 1`, and the word for it is looked up one cycle
+ahead into `next_uop`. A step takes `next_uop`, and a jump to the INIT, SOLVE
+or RESIDUAL program takes the constant word of its target. Because every
+operation takes at least two cycles, `pc` never moves on two cycles in a row,
+so `next_uop` is always current when it is taken. No path now starts at `pc`
+and passes through the decode.
+
+The fit testbench compares `uop` with the decode of `pc` on every cycle that
+the sequencer executes microcode. A copy of the RTL in which a jump takes
+`next_uop` instead of its target's word failed all 24 quick cases, and on the
+case `panel 2x5 large pitch` only this comparison caught it.
+
+| Netlist | Seed 1 | Seed 2 | Worst path |
+|---|---|---|---|
+| 45f8972, decode from `pc` | 86.78 MHz | 86.10 MHz | `pc` through the decode into `reg_write_data` and `operand_b` |
+| 5bb8450, registered microcode word | 98.35 MHz | 94.38 MHz | `resid_bound` through the residual test into the reject logic |
+
+The first row was run by hand with the same commands on the RTL of commit
+45f8972. The register adds 68 flip-flops and changes no result and no
+cycle. The fit suite and the fitter and blender suite give the same cycle
+counts before and after:
+
+| Case | Zones | Fiducials | Cycles | Time at 60 MHz |
+|---|---|---|---|---|
+| fit suite, panel 16x16 | 16 x 16 | 1,024 | 509,807 | 8.50 ms |
+| fit suite, panel 20x20 | 20 x 20 | 1,024 | 736,287 | 12.27 ms |
+| fitter and blender suite, `panel16` | 16 x 16 | 1,024 | 509,863 | 8.50 ms |
+| fitter and blender suite, `panel20` | 20 x 20 | 1,024 | 736,377 | 12.27 ms |
+
+The fit time in the Raster engine specification (section Derivations) comes
+from `panel16` and `panel20`, so it stands. Every zone scans the whole table at
+one fiducial a cycle, so 1,024 of the 1,841 cycles of a zone on the 20 x 20
+grid are the scan.
+
+## Reset fan-out
+
+Out of context the fitter takes its reset from its own `reset_copy` register,
+as in the top level. That net reaches 67 set/reset pins, and its slowest
+routed branch is 1.99 ns on seed 1 and 2.17 ns on seed 2, against a period of
+12.5 ns. To see the worst path that starts at the reset, the build
+`fit_unit_reset` clocks the reset copy from a clock net of its own, so that
+nextpnr reports its paths apart:
+
+| Build | Seed | Worst path from the reset copy | Period | Fitter Fmax |
+|---|---|---|---|---|
+| `fit_unit_reset` | 1 | 4.94 ns, into a `coef_x` enable | 12.50 ns | 92.00 MHz |
+| `fit_unit_reset` | 2 | 5.05 ns, into a `uop` reset pin | 12.50 ns | 96.09 MHz |
+
+The worst path from the reset uses less than half the period, so the reset does
+not set a path in the fitter. The store has no reset. The other set/reset nets
+that the report lists for the fitter are not resets. A `uop` select bit zeroes
+the upper bits of the second operand (85 pins), and a digit select of the
+multiplier zeroes the low bits of its shifted sum (36 pins). Neither starts a
+critical path.
+
+## Earlier timing closure
+
+The first fitter run reached 62.08 MHz, with the worst path from the program
+counter through the decode and the register-file read into the operand
+absolute value of the multiplier (16.11 ns). The register-file outputs were
+then registered, and an operation that reads them waits one cycle after the
+program counter moves. The quotient sign and the divider start came next, so
+the quotient was registered, and the divider latches its inputs one cycle
+before it forms the dividend.
 
 The first blender runs reached 93.26 MHz and 91.93 MHz. The setup step chained
 an adder, a comparison and the lane table write (10.72 ns from `column_lo`).
 The column walk, the row walk and the line preparation now compare registered
-zone edges in one cycle and act in the next, the lane jobs read the lane table
+zone edges in one cycle and act in the next. The lane jobs read the lane table
 a cycle before the column tables, and the final shift and add have a stage
-each. The path was then the multiplier itself:
-
-```
-Info:      logic  3.07  4.73 Source job_d1_MULT18X18D_B9.P20
-Info:    routing  1.18  5.91 Net job_d1_MULT18X18D_B9_P9[20] (62,58) -> (62,62)
-```
-
-Seed 2 missed 160 MHz (151.63 MHz, 6.60 ns from `job_d0` into a multiplier).
-Each multiplier now gets its own copy of its operands, because yosys does not
-use the multiplier's input registers.
+each. Each multiplier then got its own copy of its operands, because yosys does
+not use the multiplier's input registers.
 
 | Unit | Step | Seed 1 | Seed 2 |
 |------|------|--------|--------|
-| fit_unit | first run | 62.08 MHz | not run |
-| fit_unit | registered operands | 74.51 MHz | not run |
-| fit_unit | registered quotient, latched divider inputs | 92.36 MHz | 86.72 MHz |
-| fit_unit | final netlist, dead signals removed | 83.38 MHz | 87.18 MHz |
-| blend_unit | first run | 93.26 MHz | 91.93 MHz |
-| blend_unit | two-cycle setup steps | 134.86 MHz | not run |
-| blend_unit | two-cycle row walk, pick stage, split shift | 169.18 MHz | 151.63 MHz |
-| blend_unit | operand copy per multiplier | 174.31 MHz | 175.93 MHz |
+| `fit_unit` | first run | 62.08 MHz | not run |
+| `fit_unit` | registered operands | 74.51 MHz | not run |
+| `fit_unit` | registered quotient, latched divider inputs | 92.36 MHz | 86.72 MHz |
+| `fit_unit` | dead signals removed | 83.38 MHz | 87.18 MHz |
+| `blend_unit` | first run | 93.26 MHz | 91.93 MHz |
+| `blend_unit` | two-cycle setup steps | 134.86 MHz | not run |
+| `blend_unit` | two-cycle row walk, pick stage, split shift | 169.18 MHz | 151.63 MHz |
+| `blend_unit` | operand copy per multiplier | 174.31 MHz | 175.93 MHz |
 
-## Fit time
-
-| Grid | Fiducials | Cycles | Time at 60 MHz |
-|------|-----------|--------|----------------|
-| 16 x 16 | 1,024 | 509,807 | 8.50 ms |
-| 20 x 20 | 1,024 | 736,287 | 12.27 ms |
-
-Every zone scans the whole table at one fiducial a cycle, so 1,024 of the
-1,841 cycles a zone on the 20 x 20 grid are the scan. The solve, the window
-test and the residual pass over the zone's members take the rest.
-
-## Blend time
+These fitter runs had no reset copy in front of the unit, so they differ
+slightly from the runs above.
 
 Over the 17 blender cases the stripe setup took at most 55 core cycles after
 `stripe_setup`, and a line took at most 137 cycles from `blend_start` to
-`blend_done` against the 256 allowed. The longest line was one whose zone row
-is several rows away from the previous line's.
+`blend_done` against the 256 allowed.
 
 ## Tests
 
-| Run | Result |
-|-----|--------|
-| `tests/unit/fit/run.py` | 26 passed, 0 failed |
-| `tests/unit/blend/run.py` | 17 passed, 0 failed |
-| `tests/unit/fit/run.py --quick --plant` | 0 passed, 24 failed, as intended |
-| `tests/unit/blend/run.py --plant` | 0 passed, 17 failed, as intended |
+| Command | Result |
+|---|---|
+| `python3 scripts/run_tests.py --build build/test --only fit fit_spec --jobs 1` | fit 26 passed, fit_spec 18 passed, 0 failed |
+| `python3 tests/top/run.py full_seams --jobs 1` | 1 passed, 0 failed |
+| `make lint` | clean |
+| `python3 tests/unit/fit/run.py --quick --rtl <copy with a jump that takes next_uop>` | 0 passed, 24 failed, as intended |
+| `tests/unit/fit/ooc.sh` | 6 passed, 0 failed |
 
-The fitter was also run on copies of its RTL with one fault each (`--rtl`), and
-the blender likewise. Every fault was caught, but two only after a case was
-added for it.
+The report script was seen to fail on a target above the achieved Fmax
+(`--target clk=100`), on a log cut short before the end of nextpnr, on a clock
+without a target and on a report without net timings.
 
-| Fault | Caught by |
-|-------|-----------|
-| rdiv without the rounding term | 12 cases |
-| degenerate test with 2^9 in place of 2^10 | degenerate threshold, accepted (case added) |
-| residual test blind to negative residuals | panel 2x5 large pitch |
-| corner test blind to negative values | corner below -64 px (case added) |
-| blend weight shift b+2 in place of b+1 | 15 of 17 cases |
-| lane end one column short | lane end on the right band edge |
+The blender tests and the fault table of the first record were not rerun.
 
 ## Not checked
 
-The store was not timed, because out of context every path starts or ends at a
-port. The static placer did not finish on the store alone within seven
-minutes, so that run was stopped and the store was placed with `--placer heap`.
-No test reads the store from the core side while ctrl writes it, because the
-design never does. The fitter uses 6,770 LUT4 out of context, and no area reduction was
-attempted.
-On seed 1 the fitter meets 80 MHz with only 3.38 MHz to spare.
+The blender was not rebuilt. The store was placed with the heap placer, not
+the static one. The ctrl clock of the full-size build was not rerun with the
+registered microcode word, so its gain there is not shown. Out of context,
+port-to-register paths are not timed, which leaves the bus inputs of the
+fitter and the store's address inputs to the full-size build.
