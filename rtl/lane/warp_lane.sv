@@ -326,6 +326,73 @@ module warp_lane #(
     end
 
 `ifndef SYNTHESIS
+    // Follow the line at the read stage (7) and at the block RAM read (8).
+    // Ring slots are followed through this lane's own words only, because a
+    // lane group in the top level sees only the words of its own lanes.
+    localparam int FIRST_OWN = 8 * (LANE % 8);
+
+    int                go_line, read_line, fetch_line;
+    logic              fetch_valid, fetch_zero;
+    logic [7:0]        fetch_ring, fetch_base;
+    logic signed [8:0] fetch_low, fetch_high;
+    logic [255:0]      slot_open;
+    int                closing_slot;
+
+    always_ff @(posedge clk) begin
+        if (line_go_in)
+            go_line <= int'(line_y_in);
+        if (go_delay[5])
+            read_line <= go_line;
+        fetch_valid <= !rst && valid[7];
+        fetch_zero <= !in_window;
+        fetch_ring <= ring_base + offset_y[7:0];
+        fetch_base <= ring_base;
+        fetch_low <= low_y;
+        fetch_high <= high_y;
+        fetch_line <= read_line;
+    end
+
+    function automatic bit in_ring_window(logic [7:0] slot, logic [7:0] base,
+                                          logic signed [8:0] low, logic signed [8:0] high);
+        logic [7:0] distance;
+        distance = slot - base;
+        return $signed({1'b0, distance}) >= low && $signed({1'b0, distance}) <= high;
+    endfunction
+
+    // Mark a slot open from this lane's first own word of a fill until the
+    // block RAM has written its last own word, one cycle after it arrives.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            slot_open <= '0;
+            closing_slot <= -1;
+        end else begin
+            closing_slot <= -1;
+            if (closing_slot >= 0)
+                slot_open[closing_slot] <= 1'b0;
+            if (bc_valid && bc_word == 7'(FIRST_OWN))
+                slot_open[bc_ring] <= 1'b1;
+            if (bc_valid && bc_word == 7'(FIRST_OWN + 11))
+                closing_slot <= int'(bc_ring);
+        end
+    end
+
+    // Check the ring rules at the read
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            if (fetch_valid && !fetch_zero && slot_open[fetch_ring])
+                $error("warp_lane %0d: line %0d reads ring slot %0d while a fill writes it",
+                       LANE, fetch_line, fetch_ring);
+            if (bc_valid && bc_word == 7'(FIRST_OWN)) begin
+                if (valid[7] && in_ring_window(bc_ring, ring_base, low_y, high_y))
+                    $error("warp_lane %0d: fill of ring slot %0d starts inside the window of line %0d",
+                           LANE, bc_ring, read_line);
+                else if (fetch_valid && in_ring_window(bc_ring, fetch_base, fetch_low, fetch_high))
+                    $error("warp_lane %0d: fill of ring slot %0d starts before the last read of line %0d",
+                           LANE, bc_ring, fetch_line);
+            end
+        end
+    end
+
     // Check the slot schedule and the line protocol
     always_ff @(posedge clk) begin
         if (!rst) begin

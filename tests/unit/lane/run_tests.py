@@ -19,6 +19,7 @@ MODEL = "sim/prim/pdpw16kd.sv"
 MULTIPLIER = "sim/prim/mult18x18d.sv"
 LANE_TB = "tests/unit/lane/tb_lane.sv"
 CACHE_TB = "tests/unit/lane/tb_cache.sv"
+RING_TB = "tests/unit/lane/tb_ring.sv"
 
 sys.path.insert(0, str(HERE))
 import lane_ref  # noqa: E402
@@ -148,6 +149,24 @@ def main():
     for vector_set in ("chain0", "chain13", "chain16"):
         passed, output = lane_test(vector_set, vector_set)
         report(f"chain {vector_set}", passed, last_line(output, "tb_lane: "))
+
+    # Ring rules at the read, each case against the message it must give
+    print("== ring rules", flush=True)
+    binary = build("ring", "tb_ring", [MODEL, MULTIPLIER] + RTL + [RING_TB], {"LANE": 7})
+    for case, message in (("clean", None), ("after_read", None),
+                          ("read_open", "while a fill writes it"),
+                          ("window_fill", "starts inside the window of line 300"),
+                          ("last_read", "starts before the last read of line 300")):
+        if binary is None:
+            report(f"ring {case}", False, "build failed")
+            continue
+        code, output = run([str(binary), f"+case={case}"], BUILD / "ring" / f"{case}.log")
+        if message is None:
+            passed = code == 0 and "tb_ring: PASS" in output and "%Error" not in output
+            report(f"ring {case}", passed, last_line(output, "tb_ring: " if passed else "%Error"))
+        else:
+            passed = code != 0 and message in output and "tb_ring: PASS" not in output
+            report(f"ring {case} caught", passed, last_line(output, message))
 
     # Reference model package
     print("== reference model package", flush=True)

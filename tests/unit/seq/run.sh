@@ -43,6 +43,16 @@ run_bench() {
   verdict "$name (expect $expect)" $?
 }
 
+source=$root/rtl/seq/line_seq.sv
+
+# Run only the sequencer with the real lanes, for the planted-fault table
+if [ "${1:-}" = lanes ]; then
+  run_bench lanes tb_lanes "$source" pass
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+  exit
+fi
+
 # lint with both tools
 echo "seq: lint with verilator"
 verilator --lint-only -Wall -Wno-DECLFILENAME "$root/rtl/common/cdc_sync.sv" "$root/rtl/seq/line_seq.sv" \
@@ -57,7 +67,6 @@ status=$?
 grep -q "Build succeeded: 0 errors, 0 warnings" "$out/slang.log" 2>/dev/null || status=1
 verdict "lint_slang" $status
 
-source=$root/rtl/seq/line_seq.sv
 run_bench sequencer tb_line_seq "$source" pass
 run_bench lanes tb_lanes "$source" pass
 
@@ -74,7 +83,7 @@ plant() {
 }
 
 plant chain_late tb_lanes 's/parameter int LANE_LATENCY    = 27/parameter int LANE_LATENCY    = 28/'
-plant read_stage_early tb_line_seq 's/parameter int LANE_READ_STAGE = 7/parameter int LANE_READ_STAGE = 5/'
+plant read_stage_early tb_lanes 's/parameter int LANE_READ_STAGE = 7/parameter int LANE_READ_STAGE = 5/'
 plant gate_short tb_line_seq 's/go_next + 18.(HALF_WINDOW + 1)/go_next + 18'"'"'(HALF_WINDOW)/'
 plant lead_plus_one tb_line_seq 's/finished\[channel\] + 18.(FILL_LEAD)/finished[channel] + 18'"'"'(FILL_LEAD + 1)/'
 plant lane0_oldest tb_line_seq 's/DONE_DELAY_A  = 2 \* 7 + /DONE_DELAY_A  = 2 * 0 + /'

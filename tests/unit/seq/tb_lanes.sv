@@ -4,7 +4,7 @@
 `default_nettype none
 
 module tb_lanes #(
-  parameter int LINES = 80
+  parameter int LINES = 300
 );
 
   localparam real EDGE_PERIOD = 1000.0 / 240.0;
@@ -89,6 +89,34 @@ module tb_lanes #(
     errors++;
     if (errors <= 20) $display("FAIL: %s (cycle %0d)", message, cycle);
   endfunction
+
+  // Check the ring counts at every lane read. A line counts as finished only
+  // after the channel's last lane has read it at the block RAM, and a line is
+  // read only when its window is filled.
+  int ring_reads = 0;
+
+  for (genvar lane = 0; lane < 16; lane++) begin : ring_checks
+    localparam int CHANNEL = lane / 8;
+
+    function automatic void check_line(string stage, int line);
+      int finished, filled, need;
+      finished = int'(sequencer.finished[CHANNEL]);
+      filled   = int'(sequencer.filled[CHANNEL]);
+      need     = line + 65 < int'(stripe_lines) ? line + 65 : int'(stripe_lines);
+      ring_reads++;
+      if (finished > line)
+        fail($sformatf("lane %0d reads line %0d at stage %s with %0d lines finished", lane, line,
+                       stage, finished));
+      if (filled < need)
+        fail($sformatf("lane %0d reads line %0d at stage %s with %0d lines filled", lane, line,
+                       stage, filled));
+    endfunction
+
+    always @(posedge clk) if (!rst) begin
+      if (lanes.gen_lane[lane].warp.valid[7]) check_line("7", lanes.gen_lane[lane].warp.read_line);
+      if (lanes.gen_lane[lane].warp.fetch_valid) check_line("8", lanes.gen_lane[lane].warp.fetch_line);
+    end
+  end
 
   // source word w of a half-stripe line
   function automatic logic [31:0] source_word(int channel, int line, int word);
@@ -213,6 +241,8 @@ module tb_lanes #(
     wait (ended);
     repeat (600) @(posedge clk);
     $display("lanes: %0d lines received, %0d with wrong pixels", line_count, bad_lines);
+    $display("lanes: %0d lane reads checked against the ring counts", ring_reads);
+    if (ring_reads < LINES * 16 * 256) fail($sformatf("only %0d lane reads checked", ring_reads));
     if (line_count != LINES) fail($sformatf("%0d lines received, expected %0d", line_count, LINES));
     if (errors == 0) $display("PASS tb_lanes: %0d lines through the real lanes", line_count);
     else             $display("FAIL tb_lanes: %0d errors", errors);
