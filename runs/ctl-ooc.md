@@ -152,6 +152,35 @@ The report script was seen to fail on a target above the achieved Fmax, on a
 log cut short before the end of nextpnr, on a clock without a target, on a
 report without net timings and on a reset path longer than a 4 ns period.
 
+The sequencer and the line buffer were timed again on the netlist of commit
+45f8972 with two seeds side by side, using `tests/unit/seq/ooc.sh 1 2`. That
+script builds only these two units with the flow above, adds `--threads 1`,
+and fails when a seed misses 160 MHz or its log has no Fmax line. The RTL of
+both units is unchanged since the final row above, and so are their resource
+counts.
+
+| Unit | Seed 1 | Seed 2 | Worst path (seed 1) |
+|---|---|---|---|
+| `line_seq` | 185.22 MHz | 176.87 MHz | line decision into the clock enable of `line_y`, 5.40 ns |
+| `mod_line_buffer` | 185.80 MHz | 185.39 MHz | line buffer block RAM output into the serializer word, 5.38 ns |
+
+Seed 2 of the sequencer ends in the carry chain that forms the next `line_y`
+(5.65 ns). The line buffer path is mostly the 4.26 ns clock-to-output of the
+DP16KD, which has no output register here:
+
+```
+Info:   clk-to-q  4.26  4.26 Source line_buffer.0.0.DOB8
+Info:                          Sink pair_bits_TRELLIS_FF_Q_7_DI_LUT4_Z.A
+Info:      logic  0.18  5.26 Source pair_bits_TRELLIS_FF_Q_7_DI_LUT4_Z.F
+Info: 4.44 ns logic, 0.94 ns routing
+Info: Max frequency for clock 'clk': 185.80 MHz (PASS at 160.00 MHz)
+```
+
+The script was seen to fail with the target raised to 200 MHz
+(`SEQ_FREQUENCY=200 tests/unit/seq/ooc.sh 1`), which printed
+`ooc: line_seq seed 1: 185.22 MHz, FAIL at 200 MHz` and the same for the line
+buffer, and exited with 1.
+
 ## Not checked
 
 The ODDRX2F, the edge clock and the shutter gate are timed only in the

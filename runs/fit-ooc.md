@@ -154,9 +154,19 @@ not use the multiplier's input registers.
 | `blend_unit` | two-cycle setup steps | 134.86 MHz | not run |
 | `blend_unit` | two-cycle row walk, pick stage, split shift | 169.18 MHz | 151.63 MHz |
 | `blend_unit` | operand copy per multiplier | 174.31 MHz | 175.93 MHz |
+| `blend_unit` | start held during the lane setup (commit f099cf5) | 164.31 MHz | 172.24 MHz |
 
 These fitter runs had no reset copy in front of the unit, so they differ
 slightly from the runs above.
+
+The last row was run with `tests/unit/blend/ooc.sh 1 2`, which builds the
+blender with the flow above and places both seeds side by side with
+`--threads 1`. Yosys reported 1,665 LUT4, 682 CCU2C and 2,923 TRELLIS_FF
+before packing. Seed 1 now ends in the row walk (6.09 ns from `row` through
+the compare `row + 1 < ny` into `row_lower`, 3.96 ns of it routing), and seed 2 in a
+multiplier of the job pipeline (5.81 ns). Both still meet 160 MHz, seed 1 by
+0.16 ns. The script was seen to fail on a copy of the blender with a syntax
+error (`BLEND_ROOT`), where it stopped with `ooc: blend_unit FAIL, synthesis`.
 
 Over the 17 blender cases the stripe setup took at most 55 core cycles after
 `stripe_setup`, and a line took at most 137 cycles from `blend_start` to

@@ -21,14 +21,18 @@ a register.
 
 ## Resources
 
-| Design | LUT4 | CCU2C | TRELLIS_FF | PDPW16KD | MULT18X18D |
-|---|---|---|---|---|---|
-| One lane (`warp_lane`, LANE=5) | 475 | 217 | 1,357 | 6 | 2 |
-| Sixteen chained lanes (`lanes16`) | 7,431 | 3,286 | 20,720 | 96 | 32 |
+| Design | Netlist | LUT4 | CCU2C | TRELLIS_FF | PDPW16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| One lane (`warp_lane`, LANE=5) | D | 475 | 217 | 1,357 | 6 | 2 |
+| One lane (`warp_lane`, LANE=5) | F | 477 | 217 | 1,263 | 6 | 2 |
+| Sixteen chained lanes (`lanes16`) | D | 7,431 | 3,286 | 20,720 | 96 | 32 |
+| Sixteen chained lanes (`lanes16`) | F | 7,454 | 3,297 | 19,830 | 96 | 32 |
 
-A CCU2C holds two LUT4, so one lane takes about 909 LUT4 and sixteen lanes
-about 14,000. The script fails unless the counts of PDPW16KD and MULT18X18D
-are exactly those in the table and no other RAM was inferred.
+A CCU2C holds two LUT4, so one lane takes about 911 LUT4 and sixteen lanes
+about 14,000. The flip-flop count fell from netlist D to F mostly because the
+operand and product registers of the multiplier moved into the MULT18X18D. The script
+fails unless the counts of PDPW16KD and MULT18X18D are exactly those in the
+table and no other RAM was inferred.
 
 ## Runs
 
@@ -41,6 +45,8 @@ are exactly those in the table and no other RAM was inferred.
 | 5 | C | sixteen lanes | heap | free | 138.18 MHz | | |
 | 6 | D | sixteen lanes | heap | free | 144.03 MHz | | |
 | 7 | D | one lane | static | pinned to row Y22 | 179.37 MHz | 174.67 MHz | 161.86 MHz |
+| 8 | E | one lane | static | pinned to row Y22 | 230.26 MHz | 228.73 MHz | |
+| 9 | F | one lane | static | pinned to row Y22 | 180.64 MHz | 183.02 MHz | |
 
 | Netlist | Change |
 |---|---|
@@ -48,6 +54,8 @@ are exactly those in the table and no other RAM was inferred.
 | B | ring base and line limits switch when pixel 0 reaches the cache address stage (a functional fix found by the lane testbench) |
 | C | line limits worked out over three cycles after `line_go` instead of in the `line_go` cycle |
 | D | operand and product registers around the multiplier, 27-cycle latency |
+| E | multiplies in the DSP block's own registers, per-lane registers kept apart (the netlist before commit 45f8972) |
+| F | chain insertion decided one stage early into a register (commit 45f8972) |
 
 ## Static placer and block RAMs
 
@@ -96,7 +104,7 @@ because synth_ecp5 does not move registers into the multiplier.
 
 ## Single lane
 
-Run 7 (final netlist, seed 1) reports the multiplier as the worst path:
+Run 7 (netlist D, seed 1) reported the multiplier as the worst path:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source alpha3_TRELLIS_FF_Q_1.Q
@@ -115,6 +123,46 @@ slack at 160 MHz for this reason. A second weight register marked
 `(* keep *)` was tried and merged by synthesis (the flip-flop count stayed at
 1,357), so it was dropped.
 
+## Registered chain insertion
+
+Netlist F registers the decision to insert the lane's own word, so the chain
+multiplexer between two lanes has a registered select. That path set the core
+clock of full-size run 5. Out of context it never showed, because a single
+lane has no neighbour, so the select does not have far to travel. Runs 8 and 9 time the
+netlists on either side of the change. Run 9 is `tests/unit/lane/ooc.sh 1 2`
+on commit 45f8972. For run 8 the lane sources of the parent commit were put
+into a copy of the tree, seed 1 was built with `LANE_ROOT` pointing at it, and
+seed 2 was placed by hand on the same netlist with the script's nextpnr
+command.
+
+| Netlist | Seed 1 | Seed 2 | Worst path |
+|---|---|---|---|
+| E, before | 230.26 MHz | 228.73 MHz | band weight shift into `scaled_y6`, 4.34 ns |
+| F, after | 180.64 MHz | 183.02 MHz | window test into the cache's zero flag, 5.54 ns |
+
+Both netlists meet 160 MHz on both seeds. From netlist E on the multiplier
+no longer shows, because its operand and product registers are those of the
+MULT18X18D. In netlist F the worst path of both
+seeds runs from the window limits through the two carry-chain compares of the
+window test into `zero_address` in the cache:
+
+```
+Info:   clk-to-q  0.40  0.40 Source low_y_TRELLIS_FF_Q.Q
+Info:    routing  0.81  1.21 Net low_y[0] (53,42) -> (53,43)
+Info:      logic  0.33  2.28 Source $nextpnr_CCU2C_17$CCU2_COMB0.F
+Info:    routing  0.76  4.32 Net cache.read_zero_L6MUX21_Z_SD_PFUMX_Z_C0[2] (55,43) -> (53,45)
+Info:    routing  0.21  5.54 Net cache.read_zero (53,44) -> (53,44)
+Info: 2.65 ns logic, 2.88 ns routing
+Info: Max frequency for clock 'clk': 180.64 MHz (PASS at 160.00 MHz)
+```
+
+The window test is the same RTL in E and F, and it was not critical in run 8.
+The lane as a whole has six more CCU2C in F (217 against 211). The drop from
+about 229 MHz to about 182 MHz therefore points to mapping and placement
+rather than to the registered insertion, but the path delay of the window test
+in run 8 was not extracted. Nothing misses the target, so no change was
+made.
+
 ## Checks of the script
 
 | Planted fault | Result |
@@ -125,7 +173,8 @@ slack at 160 MHz for this reason. A second weight register marked
 ## Not checked
 
 - Sixteen lanes do not reach 160 MHz (run 6, 144.03 MHz). They were placed
-  without regions, and the static placer was not tried on them.
+  without regions, and the static placer was not tried on them. Netlist F was
+  synthesized as sixteen lanes for the counts above but not placed.
 - Paths from the lane ports (descriptor bus, line broadcast) are not timed
   out of context. The descriptor compare feeds the next-line register enable
   without a register in between.
