@@ -6,6 +6,7 @@ rtl/common/reset_copy.sv
 rtl/common/cdc_pulse.sv
 rtl/common/cdc_handshake.sv
 rtl/common/cdc_fifo.sv
+rtl/common/stream_register.sv
 rtl/clocks/ldi_clocks.sv
 rtl/eth/eth_rgmii_rx.sv
 rtl/eth/eth_rgmii_tx.sv

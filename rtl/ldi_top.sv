@@ -725,6 +725,27 @@ module ldi_top #(
     logic [1:0][31:0] bc_data;
     logic [1:0]       stat_refresh;
 
+    // Register each frame stream between its link and its channel, because
+    // the link's crossing sits by the PHY pins and the channel by its SDRAM
+    logic [1:0]       stream_valid, stream_ready, stream_first, stream_last;
+    logic [1:0][31:0] stream_data;
+
+    for (genvar link = 0; link < 2; link++) begin : u_stream
+        stream_register #(
+            .WIDTH(34)
+        ) stage (
+            .clk(clk_core),
+            .rst(core_unit_rst[CORE_SDRAM + link]),
+            .flush(fs_flush[link]),
+            .in_valid(fs_valid[link]),
+            .in_ready(fs_ready[link]),
+            .in_data({fs_first[link], fs_last[link], fs_data[link]}),
+            .out_valid(stream_valid[link]),
+            .out_ready(stream_ready[link]),
+            .out_data({stream_first[link], stream_last[link], stream_data[link]})
+        );
+    end
+
     sdram_chan #(
         .INIT_WAIT(SDRAM_INIT_WAIT)
     ) u_sdram_a (
@@ -732,11 +753,11 @@ module ldi_top #(
         .rst(core_unit_rst[CORE_SDRAM]),
         .keep_content(keep_content),
         .ready(sdram_ready[0]),
-        .fs_valid(fs_valid[0]),
-        .fs_ready(fs_ready[0]),
-        .fs_data(fs_data[0]),
-        .fs_first(fs_first[0]),
-        .fs_last(fs_last[0]),
+        .fs_valid(stream_valid[0]),
+        .fs_ready(stream_ready[0]),
+        .fs_data(stream_data[0]),
+        .fs_first(stream_first[0]),
+        .fs_last(stream_last[0]),
         .fs_flush(fs_flush[0]),
         .wr_buffer(wr_buffer),
         .commit_valid(commit_valid[0]),
@@ -771,11 +792,11 @@ module ldi_top #(
         .rst(core_unit_rst[CORE_SDRAM + 1]),
         .keep_content(keep_content),
         .ready(sdram_ready[1]),
-        .fs_valid(fs_valid[1]),
-        .fs_ready(fs_ready[1]),
-        .fs_data(fs_data[1]),
-        .fs_first(fs_first[1]),
-        .fs_last(fs_last[1]),
+        .fs_valid(stream_valid[1]),
+        .fs_ready(stream_ready[1]),
+        .fs_data(stream_data[1]),
+        .fs_first(stream_first[1]),
+        .fs_last(stream_last[1]),
         .fs_flush(fs_flush[1]),
         .wr_buffer(wr_buffer),
         .commit_valid(commit_valid[1]),
