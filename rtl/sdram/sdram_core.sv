@@ -53,7 +53,7 @@ module sdram_core #(
   output logic             stat_refresh
 );
 
-  logic        wr_valid, wr_newpage, wr_last, wr_pop, wr_commit;
+  logic        wr_valid, wr_newpage, wr_last, wr_pop, wr_commit, rows_closed;
   logic [24:0] wr_addr;
   logic [31:0] wr_data;
   logic        rd_valid, rd_newpage, rd_pop, rd_return;
@@ -64,7 +64,7 @@ module sdram_core #(
   sdram_wdma wdma (
     .clk, .rst,
     .fs_valid, .fs_ready, .fs_data, .fs_first, .fs_last, .fs_flush, .wr_buffer,
-    .wr_valid, .wr_addr, .wr_newpage, .wr_last, .wr_data, .wr_pop, .wr_commit,
+    .wr_valid, .wr_addr, .wr_newpage, .wr_last, .wr_data, .wr_pop, .wr_commit, .rows_closed,
     .commit_valid, .commit_seq, .commit_last
   );
 
@@ -81,7 +81,7 @@ module sdram_core #(
     .READ_LATENCY(READ_LATENCY)
   ) ctrl (
     .clk, .rst, .keep_content, .ready,
-    .wr_valid, .wr_addr, .wr_newpage, .wr_last, .wr_data, .wr_pop, .wr_commit,
+    .wr_valid, .wr_addr, .wr_newpage, .wr_last, .wr_data, .wr_pop, .wr_commit, .rows_closed,
     .rd_valid, .rd_addr, .rd_newpage, .rd_tag, .rd_pop, .rd_return, .rd_return_tag,
     .pin_cs_n, .pin_ras_n, .pin_cas_n, .pin_we_n, .pin_ba, .pin_addr, .pin_dqm,
     .pin_dq_out, .pin_dq_oe, .stat_refresh

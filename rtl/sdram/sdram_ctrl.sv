@@ -18,7 +18,7 @@ module sdram_ctrl #(
   parameter int READ_TO_WRITE  = 5,
   parameter int READ_LATENCY   = 8,
   parameter int PREP_WINDOW    = 8,
-  parameter int IDLE_CLOSE     = 16,
+  parameter int IDLE_CLOSE     = 2,
   parameter int TAG_BITS       = 15
 ) (
   input  wire logic                clk,
@@ -34,6 +34,7 @@ module sdram_ctrl #(
   input  wire logic [31:0]         wr_data,
   output logic                     wr_pop,
   output logic                     wr_commit,
+  output logic                     rows_closed,
 
   // read stream
   input  wire logic                rd_valid,
@@ -112,8 +113,11 @@ module sdram_ctrl #(
   localparam int IDLE_BITS = $clog2(IDLE_CLOSE);
   logic [8:0]  refresh_count;
   logic        refresh_pending;
-  logic [IDLE_BITS-1:0] idle_count;
-  logic        idle_close;
+  logic        close_pending;
+  logic        hold;
+  logic [1:0]  stream_open;
+  logic [IDLE_BITS-1:0] idle_count [2];
+  logic [1:0]  quiet;
 
   logic        bank_cmd_q;
   logic        column_q;
@@ -123,6 +127,7 @@ module sdram_ctrl #(
   logic        setup_pre_q, setup_act_q;
   logic [1:0]  setup_bank_q;
   logic [12:0] setup_row_q;
+  logic        candidate_stream_q;
 
   // stream heads
   wire         read_mode  = rd_valid;
@@ -148,23 +153,20 @@ module sdram_ctrl #(
 
   always_comb begin
     // next page of the active stream, from the candidate registered a cycle ago
-    prep_pre = run && !refresh_pending && !bank_cmd_q && prep_pre_q;
-    prep_act = run && !refresh_pending && !bank_cmd_q && prep_act_q;
+    prep_pre = run && !hold && !bank_cmd_q && prep_pre_q;
+    prep_act = run && !hold && !bank_cmd_q && prep_act_q;
     prep_go  = prep_pre || prep_act;
 
     // issue column commands
-    issue_read  = run && !refresh_pending && !prep_go && read_mode && head_ok[RD] && page_ok[RD];
-    issue_write = run && !refresh_pending && !prep_go && !read_mode && head_ok[WR] && page_ok[WR] &&
-                  rtw_ok;
+    issue_read  = run && !hold && !prep_go && read_mode && head_ok[RD] && page_ok[RD];
+    issue_write = run && !hold && !prep_go && !read_mode && head_ok[WR] && page_ok[WR] && rtw_ok;
 
     // open the row of the active stream, from the candidate registered a cycle ago
-    setup_pre = run && !refresh_pending && !bank_cmd_q && !column_q && setup_pre_q;
-    setup_act = run && !refresh_pending && !bank_cmd_q && !column_q && setup_act_q;
+    setup_pre = run && !hold && !bank_cmd_q && !column_q && setup_pre_q;
+    setup_act = run && !hold && !bank_cmd_q && !column_q && setup_act_q;
 
-    // Close all banks for a refresh or after a quiet spell. The quiet close also needs both
-    // streams empty in this cycle, because a head that arrives now may issue a column command.
-    close_pre   = run && (refresh_pending || (idle_close && !rd_valid && !wr_valid)) && !bank_cmd_q &&
-                  |bank_open && &pre_ok;
+    // close all banks for a refresh or for a stream that has gone quiet
+    close_pre   = run && hold && !bank_cmd_q && |bank_open && &pre_ok;
     refresh_ref = run && refresh_pending && !bank_cmd_q && ~|bank_open && &act_ok;
 
     any_pre  = setup_pre || prep_pre || close_pre ||
@@ -193,9 +195,14 @@ module sdram_ctrl #(
       run             <= 1'b0;
       refresh_count   <= '0;
       refresh_pending <= 1'b0;
-      idle_count      <= '0;
-      idle_close      <= 1'b0;
+      close_pending   <= 1'b0;
+      hold            <= 1'b0;
+      stream_open     <= '0;
+      idle_count      <= '{default: '0};
+      quiet           <= '0;
     end else begin
+      logic refresh_next, close_next;
+
       first_cycle <= 1'b0;
       if (wait_count != 0)
         wait_count <= wait_count - 1'b1;
@@ -244,20 +251,48 @@ module sdram_ctrl #(
         refresh_count <= refresh_count + 1'b1;
 
       // Wait for the read line at the soft limit, so a line is not split, but never past the hard one.
+      refresh_next = refresh_pending;
       if (refresh_ref)
-        refresh_pending <= 1'b0;
+        refresh_next = 1'b0;
       else if (run && ((refresh_count >= 9'(REFRESH_SOFT) && !rd_valid) ||
                        refresh_count >= 9'(REFRESH_HARD)))
-        refresh_pending <= 1'b1;
+        refresh_next = 1'b1;
+      refresh_pending <= refresh_next;
 
-      // count the cycles with both streams empty
-      if (rd_valid || wr_valid || !run) begin
-        idle_count <= '0;
-        idle_close <= 1'b0;
-      end else if (idle_count != IDLE_BITS'(IDLE_CLOSE - 1))
-        idle_count <= idle_count + 1'b1;
-      else
-        idle_close <= 1'b1;
+      // Close the rows once a stream that used them has been empty for IDLE_CLOSE cycles. A row is
+      // then open only during a transfer, which bounds what a core stop can leave open.
+      for (int s = 0; s < 2; s++) begin
+        if ((s == RD ? rd_valid : wr_valid) || !run) begin
+          idle_count[s] <= '0;
+          quiet[s]      <= 1'b0;
+        end else if (idle_count[s] != IDLE_BITS'(IDLE_CLOSE - 1))
+          idle_count[s] <= idle_count[s] + 1'b1;
+        else
+          quiet[s] <= 1'b1;
+      end
+
+      // mark the streams that hold rows, forgetting them once every bank is closed
+      if (close_pre || !run)
+        stream_open <= '0;
+      else begin
+        logic [1:0] holding;
+        holding = |bank_open ? stream_open : 2'b00;
+        if (issue_read)
+          holding[RD] = 1'b1;
+        if (issue_write)
+          holding[WR] = 1'b1;
+        if (any_act)
+          holding[candidate_stream_q] = 1'b1;
+        stream_open <= holding;
+      end
+
+      close_next = close_pending;
+      if (close_pre || ~|bank_open)
+        close_next = 1'b0;
+      else if (run && |(stream_open & quiet & ~{rd_valid, wr_valid}))
+        close_next = 1'b1;
+      close_pending <= close_next;
+      hold          <= refresh_next || close_next;
     end
 
   // The core reset clears the rest of the controller, so this flag is left out of it and only
@@ -420,9 +455,11 @@ module sdram_ctrl #(
       setup_act_q  <= 1'b0;
       setup_bank_q <= '0;
       setup_row_q  <= '0;
+      candidate_stream_q <= 1'b0;
     end else begin
       logic next_page, this_page;
       column_q     <= issue_read || issue_write;
+      candidate_stream_q <= active;
 
       next_page    = head_ok[active] && page_ok[active] && near_end[active] &&
                      settle[active] == 2'd3 && !prep_go;
@@ -498,6 +535,13 @@ module sdram_ctrl #(
     if (rst) commit_pipe <= '0;
     else     commit_pipe <= {commit_pipe[0], issue_write && wr_last};
   assign wr_commit = commit_pipe[1];
+
+  // Report a cycle with no row open at the SDRAM. The bank state leads the pins by two cycles.
+  logic [1:0] closed_pipe;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) closed_pipe <= '0;
+    else     closed_pipe <= {closed_pipe[0], ~|bank_open};
+  assign rows_closed = closed_pipe[1];
 
   // delay read tags to meet the captured data
   logic [READ_LATENCY-1:0] tag_valid;

@@ -26,6 +26,7 @@ module sdram_wdma #(
   output logic [31:0]      wr_data,
   input  wire logic        wr_pop,
   input  wire logic        wr_commit,
+  input  wire logic        rows_closed,
 
   // commit
   output logic             commit_valid,
@@ -56,6 +57,7 @@ module sdram_wdma #(
   logic [COMMITS-1:0]        commit_last_q;
   logic [$clog2(COMMITS):0]  commit_count;
   logic [$clog2(COMMITS)-1:0] commit_head, commit_tail;
+  logic [$clog2(COMMITS):0]  commit_written, commit_closed;
 
   always_comb
     case (phase)
@@ -177,6 +179,26 @@ module sdram_wdma #(
       commit_last_q[commit_tail] <= fs_data[31];
     end
 
+  // A written frame is committed only after every row has been closed since its last WRITE. A core
+  // stop can then find a committed word in an open row only where a later frame has opened it again.
+  wire release_commit = commit_closed != 0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      commit_written <= '0;
+      commit_closed  <= '0;
+    end else if (flushing) begin
+      commit_written <= '0;
+      commit_closed  <= '0;
+    end else if (rows_closed) begin
+      commit_written <= '0;
+      commit_closed  <= commit_closed + commit_written + ($clog2(COMMITS)+1)'(wr_commit) -
+                        ($clog2(COMMITS)+1)'(release_commit);
+    end else begin
+      commit_written <= commit_written + ($clog2(COMMITS)+1)'(wr_commit);
+      commit_closed  <= commit_closed - ($clog2(COMMITS)+1)'(release_commit);
+    end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       commit_head  <= '0;
@@ -193,12 +215,12 @@ module sdram_wdma #(
     end else begin
       if (take && phase == H_COUNT)
         commit_tail <= commit_tail + 1'b1;
-      if (wr_commit)
+      if (release_commit)
         commit_head <= commit_head + 1'b1;
       commit_count <= commit_count + ($clog2(COMMITS)+1)'(take && phase == H_COUNT) -
-                      ($clog2(COMMITS)+1)'(wr_commit);
-      commit_valid <= wr_commit;
-      if (wr_commit) begin
+                      ($clog2(COMMITS)+1)'(release_commit);
+      commit_valid <= release_commit;
+      if (release_commit) begin
         commit_seq  <= commit_seq_q[commit_head];
         commit_last <= commit_last_q[commit_head];
       end

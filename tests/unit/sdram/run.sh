@@ -140,7 +140,7 @@ elif [ "$mode" = faults ]; then
     build fault-page "$dir" && check fault-page "$out/fault-page/sim" FAIL +test=crossing
   dir=$(mutant select sdram_io.sv "OFS1P3BX select_out (.PD(rst)" "OFS1P3BX select_out (.PD(1'b0)") &&
     build fault-select "$dir" && check fault-select "$out/fault-select/sim" FAIL +test=reset
-  dir=$(mutant collide sdram_ctrl.sv "issue_read  = run && !refresh_pending && !prep_go &&" "issue_read  = run && !refresh_pending &&") &&
+  dir=$(mutant collide sdram_ctrl.sv "issue_read  = run && !hold && !prep_go &&" "issue_read  = run && !hold &&") &&
     build fault-collide "$dir" && check fault-collide "$out/fault-collide/sim" FAIL +test=crossing
   build fault-refresh "$root/rtl/sdram" 470 476 &&
     check fault-refresh "$out/fault-refresh/sim" FAIL +test=refresh
@@ -149,7 +149,7 @@ elif [ "$mode" = faults ]; then
   ) ctrl") && build fault-capture "$dir" && check fault-capture "$out/fault-capture/sim" FAIL +test=data
   build fault-window "$root/rtl/sdram" 400 440 8.0 &&
     check fault-window "$out/fault-window/sim" FAIL +test=data
-  dir=$(mutant idle sdram_ctrl.sv "IDLE_CLOSE     = 16," "IDLE_CLOSE     = 4096,") &&
+  dir=$(mutant idle sdram_ctrl.sv "IDLE_CLOSE     = 2," "IDLE_CLOSE     = 4096,") &&
     build fault-idle "$dir" && check fault-idle "$out/fault-idle/sim" FAIL +test=bandwidth
   dir=$(mutant restart sdram_ctrl.sv "end else if (first_cycle && started) begin" "end else if (first_cycle && 1'b0) begin") &&
     build fault-restart "$dir" && check fault-restart "$out/fault-restart/sim" FAIL +test=reset
@@ -157,6 +157,10 @@ elif [ "$mode" = faults ]; then
     build fault-close-one "$dir" && check fault-close-one "$out/fault-close-one/sim" FAIL +test=reset
   dir=$(mutant started sdram_ctrl.sv "initial started = 1'b0;" "initial started = 1'b1;") &&
     build fault-started "$dir" && check fault-started "$out/fault-started/sim" FAIL +test=data
+  dir=$(mutant stream-close sdram_ctrl.sv "|(stream_open & quiet & ~{rd_valid, wr_valid})" "&(quiet & ~{rd_valid, wr_valid})") &&
+    build fault-stream-close "$dir" && check fault-stream-close "$out/fault-stream-close/sim" FAIL +test=bandwidth
+  dir=$(mutant commit-open sdram_wdma.sv "end else if (rows_closed) begin" "end else if (1'b1) begin") &&
+    build fault-commit-open "$dir" && check fault-commit-open "$out/fault-commit-open/sim" FAIL +test=data
 else
   echo "run: unknown mode $mode"
   exit 2

@@ -61,6 +61,8 @@ module sdram_standin #(
   // row and start-up records
   longint      last_column = -100;
   int          worst_idle_open = 0;
+  longint      written_at [longint];
+  longint      all_closed_at = -1;
   longint      open_cycles = 0;
   longint      first_command_cycle = -1;
   logic [2:0]  first_command = 3'b111;
@@ -206,6 +208,7 @@ module sdram_standin #(
               corrupt_next_write = 0;
             end
             mem[word_address(ba, row[ba], a[9:0])] = value;
+            written_at[word_address(ba, row[ba], a[9:0])] = cycle;
             last_write[ba] = cycle;
           end
         end
@@ -219,6 +222,7 @@ module sdram_standin #(
               if (open[b]) last_pre[b] = cycle;
               open[b] = 0;
             end
+          if (open == 0) all_closed_at = cycle;
         end
         3'b001: begin
           if (open != 0) flag("REFRESH with a bank open");

@@ -12,7 +12,8 @@ module tb_sdram_chan;
   localparam int  REFRESH_HARD = `REFRESH_HARD;
   localparam int  INIT_WAIT    = 24_000;
   localparam int  CLOSE_LIMIT  = 40;
-  localparam int  IDLE_LIMIT   = 24;
+  localparam int  IDLE_LIMIT   = 9;
+  localparam int  QUIET_LIMIT  = 12;
 
   string test;
   int    errors = 0;
@@ -162,6 +163,8 @@ module tb_sdram_chan;
         if (sdram.peek(c.last_address) !== expected[c.last_address])
           fail($sformatf("commit of frame %0d before its last word is at word %0h", c.seq,
                          c.last_address));
+        else if (sdram.all_closed_at <= sdram.written_at[c.last_address])
+          fail($sformatf("commit of frame %0d before every row was closed after its last WRITE", c.seq));
       end
     end
 
@@ -261,6 +264,19 @@ module tb_sdram_chan;
           dut.core.ctrl.refresh_pending || dut.core.ctrl.bank_cmd_q)
         busy++;
     end
+
+  // Time how long a buffer's rows stay open at the SDRAM after the last cycle with work for it. The limit
+  // is the scheduler's 9 cycles plus the two registers and half a cycle to the SDRAM, rounded up.
+  longint buffer_work [2] = '{0, 0};
+  int     worst_quiet_open = 0;
+  always @(posedge clk)
+    if (measure)
+      for (int b = 0; b < 2; b++) begin
+        if ((dut.core.wr_valid && dut.core.wr_addr[24] == 1'(b)) || (dut.core.rd_valid && dut.core.rd_addr[24] == 1'(b)))
+          buffer_work[b] = cycle;
+        else if (sdram.open[2 * b +: 2] != 0 && int'(cycle - buffer_work[b]) > worst_quiet_open)
+          worst_quiet_open = int'(cycle - buffer_work[b]);
+      end
 
   // tests
   task automatic test_data();
@@ -365,6 +381,13 @@ module tb_sdram_chan;
     wait_idle(20000);
     $display("tb: %0d lines kept", lines_done);
 
+    // a stop just after a transfer must find every row closed
+    ask_line(31, 1);
+    wait_idle(2000);
+    while (sdram.cycle - sdram.last_column < IDLE_LIMIT) @(negedge clk);
+    $display("tb: banks open %0d cycles after the last READ %b", sdram.cycle - sdram.last_column, sdram.open);
+    if (sdram.open != 0) fail("a row is still open after the line read ended");
+
     // reset in a line read, so a row is open
     $display("tb: reset without keeping content, in a line read");
     ask_line(3, 1);
@@ -444,9 +467,13 @@ module tb_sdram_chan;
       $display("tb: worst fill_req to last word %0d cycles", worst_latency);
       $display("tb: rows open %0.1f %% of the cycles, longest open row without a column command %0d cycles",
                100.0 * real'(open1 - open0) / real'(window), sdram.worst_idle_open);
+      $display("tb: longest open row after the last work for its buffer %0d cycles", worst_quiet_open);
       if (sdram.worst_idle_open > IDLE_LIMIT)
         fail($sformatf("a row stayed open %0d cycles without a column command, limit %0d", sdram.worst_idle_open,
                        IDLE_LIMIT));
+      if (worst_quiet_open > QUIET_LIMIT)
+        fail($sformatf("a row stayed open %0d cycles after the last work for its buffer, limit %0d",
+                       worst_quiet_open, QUIET_LIMIT));
       if (use_busy > 70.0) fail("utilization above the 70 % budget");
       if (worst_latency >= 256) fail("a line takes a line period or more");
       if (worst_backlog >= frame_period) fail("frames fall behind");
