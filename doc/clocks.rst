@@ -123,6 +123,18 @@ until the sequence has run again. The supervisor must hold the core domain in
 reset until ``gearbox_ready`` is high and its own settling count has expired,
 because the core clock does not run before that.
 
+No logic may count on core clock edges after a lock falls. The clock module
+stops the core clock itself at that moment, and the documents read for this
+plan give no frequency or duration for the PLL outputs of an unlocked PLL.
+The simulation model stops every output when LOCK falls. When the reference
+stops, LOCK can also stay high for a while, because the lock detector runs on
+the reference (Lattice describes this for its earlier PLLs), so the clock can
+stop with no lock fall at all. The activity monitor in ctrl catches that case
+within 1 µs. A unit that must leave its outputs in a safe state does so through
+an asynchronous preset on the core reset, as the SDRAM chip selects do, and
+the SDRAM channel bounds the rows that a stop can leave open instead of closing
+them at the stop (Raster engine specification, section SDRAM rows at a core stop).
+
 ``gearbox_reset`` crosses from ctrl into the IOLOGIC of the core and edge
 domains. nextpnr times it as the ctrl to core path
 ``clocks.gearbox_reset_TRELLIS_FF_Q.Q`` to ``data0_buffer$IOL.LSR`` (2.04 ns in

@@ -45,7 +45,7 @@ fs_first          1      in   header word 0
 fs_last           1      in   final data word of the frame
 wr_buffer         1      in   buffer that receives, sampled at header word 2
 commit_valid      1      out  one-cycle pulse, the frame's last word is in the
-                              SDRAM
+                              SDRAM and every row has been closed since
 commit_seq        32     out  sequence number of the committed frame
 commit_last       1      out  the committed frame is the last of its
                               half-stripe
@@ -87,10 +87,14 @@ header word 2 is not used, because ``fs_last`` ends the frame.
 
 Data words enter a 16-word queue, so ``fs_ready`` falls only when the queue is
 full, for example while a line is read. The sequence number and last-frame flag
-of each frame wait in a four-entry commit queue. ``commit_valid`` pulses in the
-cycle after the WRITE command of the frame's last word has reached the pins,
-which is half a cycle after the SDRAM has latched it. A header is not taken
-while four frames wait for their commit.
+of each frame wait in a four-entry commit queue. A frame is committed once the
+WRITE of its last word has reached the SDRAM and a later cycle has found every
+bank closed at the SDRAM (``rows_closed`` from ``sdram_ctrl``, the bank state
+delayed by the two output registers). ``commit_valid`` then pulses, one frame
+a cycle. Refresh closes every row at least every 452 cycles, so a commit waits
+at most that long, and a frame whose stream goes quiet is committed about 12
+cycles after its last WRITE. A header is not taken while four frames wait for
+their commit.
 
 Line read and broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -129,11 +133,14 @@ TERMINATE at every line end and at every preemption, and burst length 8 would
 need masked partial bursts at both ends of most lines. The cost of burst
 length 1 is that a row command takes a slot in the column stream.
 
-Rows stay open while either stream has work, until a refresh or a
-conflicting access closes them. When both the read and the write stream have
-been empty for 16 cycles (``IDLE_CLOSE``), the scheduler issues PRECHARGE ALL,
-so that a core stop between transfers is less likely to find a row open. The
-next line or frame then starts with an ACTIVE. Buffers
+A stream's rows stay open while it has work queued, until a refresh or a
+conflicting access closes them. Once a stream that has used a row since the
+last PRECHARGE ALL has been empty for 2 cycles (``IDLE_CLOSE``), the scheduler
+holds back every column and row command and issues PRECHARGE ALL as soon as
+tRAS and tWR allow. It reaches the SDRAM at most 9 cycles after the stream's
+last READ or WRITE. The close also takes the other stream's row, which then
+opens again with an ACTIVE. The next line or frame starts with an ACTIVE.
+Buffers
 sit in separate bank pairs, so writes to the receiving buffer and reads from
 the exposing buffer do not close each other's rows. Consecutive pages of a
 buffer alternate between the two banks of its pair. When a stream comes within
@@ -213,11 +220,23 @@ Rows left open by a stop
 
 No command can reach the SDRAM without the core clock, so a core stop or core
 reset that lands while a row is open leaves that row open for the whole stop.
-The restart closes it at once, but if the stop lasts longer than tRAS max
-(120 µs) the SDRAM's limit is exceeded and its content must be treated as
-suspect. This is a limit of the interface. The idle close reduces how often it
-happens, because rows are then open mainly during transfers (see the full-rate
-results below).
+The restart closes it at once, but a stop of more than tRAS max (120 µs)
+leaves the row's content suspect. Rows cannot be closed at the stop, because
+the core clock may already be gone when the lock falls (Clock and reset plan,
+section Gearbox start). The channel instead keeps rows open only while they
+are used and commits a frame only once its rows are closed, which bounds the
+data that an open row can hold. ctrl then marks that data after an outage of
+more than 100 µs (Raster engine specification, section SDRAM rows at a core
+stop). The bound rests on these properties of the channel:
+
+* The quiet close of the scheduler, at most 9 cycles after a stream's last
+  READ or WRITE at the SDRAM.
+* The commit rule of the write DMA, which waits for a cycle with every bank
+  closed at the SDRAM after the frame's last WRITE.
+* Refresh, which closes every row at least every 452 cycles.
+
+Note that a core stop between transfers finds no row open, so the SDRAM
+model's tRAS maximum check stays silent for it.
 
 A reconfiguration of the FPGA clears the ``started`` flag, so a row that was
 open when configuration began stays open through configuration and the 200 µs
@@ -384,12 +403,14 @@ READ commands                               392      5.77 lines of 68 words
 Refresh                                     40       3.4 refreshes of PRECHARGE
                                                      ALL, tRP and tRFC
 Rows opened again after each refresh        34       two streams, tRP plus tRCD
-Rows opened again after an idle close       27       6.8 lines and frames, ACTIVE
-                                                     and tRCD
+Rows opened again after a quiet close       54       6.8 lines and frames, ACTIVE
+                                                     and tRCD, then the other
+                                                     stream's row, PRECHARGE ALL
+                                                     and tRP
 READ to WRITE turnaround                    29       5 cycles per line
 Start of each line                          12       2 cycles per line
 Page changes                                3        0.74 a frame time, 4 cycles
-**Total**                                   **904**  **61 % of 1,476**
+**Total**                                   **931**  **63 % of 1,476**
 ==========================================  =======  =============================
 
 The estimate stays inside the 70 % budget. The unit simulation below runs
@@ -419,7 +440,8 @@ Test        Check
 ==========  ===============================================================
 data        60 lines written to each buffer through frames, read back bit
             for bit, commit order and flags, each committed word present at
-            its layout address in the SDRAM
+            its layout address in the SDRAM, and every bank closed at the
+            SDRAM between the frame's last WRITE and its commit
 straddle    50 lines around page and row boundaries at three places,
             including the end of buffer 1
 crossing    2,400 straddling lines read back to back, so that the forced
@@ -428,12 +450,15 @@ refresh     65 lines read back to back during writes, then idle and 200
             lines, with no REFRESH gap above 468 cycles
 reset       chip select high at all times in reset, clock stopped for 3 µs,
             restart with ``keep_content`` within 40 cycles and the data kept,
-            then a reset in a line read and a restart without
+            no row open 9 cycles after the last READ of a line, then a
+            reset in a line read and a restart without
             ``keep_content`` whose first command is PRECHARGE ALL within 40
             cycles, followed by the 200 µs wait before the first REFRESH
 bandwidth   full rate for 20 frames, utilization at most 70 %, every line
             within 256 cycles of its request, no frame falling behind, no row
-            open for more than 24 cycles after the last READ or WRITE
+            open for more than 9 cycles after the last READ or WRITE, and no
+            row of a buffer open more than 12 cycles after the last cycle with
+            work queued for that buffer (9 cycles plus the output registers)
 ==========  ===============================================================
 
 Every test also checks that the first start after configuration issues no
@@ -442,22 +467,27 @@ command for 24,000 cycles.
 Full-rate results
 ~~~~~~~~~~~~~~~~~
 
+The figures come from the ``bandwidth`` test of ``tests/unit/sdram/run.sh``
+on the committed channel.
+
 ==========================================  ============
 Result                                      Value
 ==========================================  ============
 Cycles measured                             29,696
-Busy (any request, refresh or row command   57.2 %
+Busy (any request, refresh or row command   58.7 %
 outstanding)
 Data cycles (READ and WRITE commands)       51.3 %
 Reads, writes                               26.6 %, 24.7 %
 REFRESH commands                            72
-Longest write stall (``fs_valid`` without   89 cycles
+Longest write stall (``fs_valid`` without   103 cycles
 ``fs_ready``)
-Longest time to take a whole frame          627 cycles
+Longest time to take a whole frame          646 cycles
 Worst ``fill_req`` to last broadcast word   102 cycles
-Cycles with a row open                      58.5 %
-Longest time a row stays open after the     17 cycles
+Cycles with a row open                      55.6 %
+Longest time a row stays open after the     8 cycles
 last READ or WRITE
+Longest time a buffer's row stays open      9 cycles
+after the last work for that buffer
 ==========================================  ============
 
 The measured busy fraction is close to the estimate and inside the budget.
@@ -483,7 +513,10 @@ collide               a READ may go out with a next-page row command     crossin
 refresh               refresh limits raised to 470 and 476 cycles        refresh
 capture               read tags one cycle late                           data
 window                round trip of 8.0 ns instead of 4.5 ns             data
-idle                  idle close after 4,096 cycles instead of 16        bandwidth
+idle                  quiet close after 4,096 cycles instead of 2        bandwidth,
+                                                                         reset
+stream-close          rows close only when both streams are quiet        bandwidth
+commit-open           a commit does not wait for the rows to close       data
 restart               a restart without ``keep_content`` takes the       reset
                       power-up sequence
 close-one             start-up and refresh precharges close one bank     reset

@@ -250,13 +250,28 @@ ARMED buffer to COMPLETE, so that it can be armed again, and ends an EXPOSING
 stripe with its buffer FREE. ``OPEN`` and ``ARM`` are refused with reason 8
 while the core is held in reset.
 
+A core outage of more than 100 µs can leave an SDRAM row open past the
+SDRAM's tRAS maximum of 120 µs, and the content of such a row must be treated
+as lost (see SDRAM rows at a core stop below). The outage then has two more
+effects when the core restarts:
+
+* Each link's RESUME of a receiving stripe moves back by 3 frames, but not
+  below its ``SEQ_START``, and its ``MAX_AHEAD`` is raised to at least the
+  old RESUME minus 1. The buffer is therefore in GAP until the resend has
+  committed every frame that was past the new RESUME.
+* A PRIMING or ARMED buffer becomes BAD instead of COMPLETE.
+
+The host sees a lower RESUME, the GAP or BAD state in ``STATE`` and the
+outage in ``OUTAGE_TIME``, and resends from RESUME as after any core reset.
+
 A core outage of more than 30 ms (see Failures) sets both buffers to FREE,
 closes the open stripe on both links, so that its frames count as having no
 open stripe, cancels a pending ``OPEN``, and moves each link's resume point
 back to its ``SEQ_START`` value, because the SDRAM was not refreshed in time.
 The host must open the stripe again.
 
-These rules were checked in the stripe protocol model (Protocol models).
+These rules, except the one for an outage of more than 100 µs, were checked in
+the stripe protocol model (Protocol models).
 
 
 SDRAM layout
@@ -651,6 +666,8 @@ Core PLL lock lost               shutter falls through the AND, core held in
                                  timed by ctrl and reported
 Core clock stopped, lock held    ctrl's activity monitor clears the enable
                                  within 1 µs
+Core outage longer than 100 µs  receiving stripe in GAP with each RESUME
+                                 3 frames back, PRIMING or ARMED buffer BAD
 Core outage longer than 30 ms    both buffers FREE, resume points moved back
                                  to ``SEQ_START``
 Oscillator lost                  every PLL unlocks, shutter falls at once,
@@ -668,11 +685,38 @@ sets bit 1 with a stopped core clock. ``OUTAGE_TIME`` covers the whole core
 reset, relock and settling included. The core reset is released 600 ctrl
 cycles (10 µs) after the gearbox start, and the SDRAM channels keep their
 content on a restart once the core has run for 1 ms since configuration and
-no outage has exceeded 30 ms. A restart closes every open SDRAM row at once,
-and a row is also closed after 16 idle cycles. A core stop in the middle of a
-transfer still holds a row open for the whole stop, because no command can
-reach the SDRAM without the core clock (SDRAM channel, section Initialization
-and reset).
+no outage has exceeded 30 ms.
+
+SDRAM rows at a core stop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No command reaches the SDRAM while the core clock is stopped, so a row that is
+open at a core stop stays open until the restart closes it, about 12 cycles
+after the core reset is released. The design cannot close rows when a lock
+falls, because the core clock stops at that moment and may stop earlier with
+the lock still high (Clock and reset plan, section Gearbox start). The SDRAM
+channel therefore bounds which rows can be open, and ctrl marks the data that
+such a row can hold:
+
+* A stream's rows are closed by a PRECHARGE ALL that reaches the SDRAM at most
+  9 cycles after the stream's last READ or WRITE, once nothing more of that
+  stream is queued. Refresh closes every row at least every 452 cycles. A stop
+  between transfers therefore finds no row open.
+* A frame is committed only after every row has been closed at the SDRAM since
+  its last WRITE. A row that a core stop finds open in a receiving buffer was
+  therefore opened for frame RESUME or a later one. It lies in the 1,024-word
+  page that holds word 367 x (RESUME - ``SEQ_START``) of the half-stripe or in
+  a later page, so besides uncommitted frames it can hold only words of the 3
+  frames before RESUME.
+* A row of a PRIMING or ARMED buffer is open only during a line read and the
+  9 cycles after it.
+* A COMPLETE buffer has no open row, because its last frames were committed
+  after every row was closed and nothing reads it.
+
+The row is open for the outage plus at most 452 cycles before the stop, 1 µs
+for ctrl to notice a stopped clock and the 12 restart cycles, about 5 µs in
+all. An outage of 100 µs or less therefore stays inside the tRAS maximum and
+changes nothing.
 
 
 Pins

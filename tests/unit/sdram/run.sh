@@ -150,7 +150,8 @@ elif [ "$mode" = faults ]; then
   build fault-window "$root/rtl/sdram" 400 440 8.0 &&
     check fault-window "$out/fault-window/sim" FAIL +test=data
   dir=$(mutant idle sdram_ctrl.sv "IDLE_CLOSE     = 2," "IDLE_CLOSE     = 4096,") &&
-    build fault-idle "$dir" && check fault-idle "$out/fault-idle/sim" FAIL +test=bandwidth
+    build fault-idle "$dir" && check fault-idle "$out/fault-idle/sim" FAIL +test=bandwidth &&
+    check fault-idle-reset "$out/fault-idle/sim" FAIL +test=reset
   dir=$(mutant restart sdram_ctrl.sv "end else if (first_cycle && started) begin" "end else if (first_cycle && 1'b0) begin") &&
     build fault-restart "$dir" && check fault-restart "$out/fault-restart/sim" FAIL +test=reset
   dir=$(mutant close-one sdram_ctrl.sv "pre_all  = close_pre || !run;" "pre_all  = close_pre;") &&

@@ -15,22 +15,29 @@ tests/unit/sdram/ooc.sh
 
 ## Result
 
+The figures below are those of commit 8697dae, which closes a stream's rows
+once it goes quiet and commits a frame only after its rows are closed (section
+Quiet close and commit after close). Both seeds meet 160 MHz.
+
 | Item | Seed 1 | Seed 2 |
 |---|---|---|
-| Fmax after routing | 186.78 MHz | 175.44 MHz |
-| Critical path | 5.35 ns (2.00 ns logic, 3.36 ns routing) | 5.70 ns (2.00 ns logic, 3.70 ns routing) |
-| TRELLIS_COMB | 1,473 | 1,473 |
-| TRELLIS_FF | 862 | 862 |
+| Fmax after routing | 174.61 MHz | 189.72 MHz |
+| Critical path | 5.73 ns (1.53 ns logic, 4.20 ns routing) | 5.27 ns (1.43 ns logic, 3.84 ns routing) |
+| TRELLIS_COMB | 1,421 | 1,421 |
+| TRELLIS_FF | 885 | 885 |
 | TRELLIS_RAMW | 23 | 23 |
 | DP16KD | 0 | 0 |
 
-Yosys counts 1,107 LUT4, 862 TRELLIS_FF, 87 CCU2C and 23 TRELLIS_DPR16X4 (the
+Yosys counts 1,055 LUT4, 885 TRELLIS_FF, 87 CCU2C and 23 TRELLIS_DPR16X4 (the
 16-word write queue). No EBR is used.
 
 ```
-Info: Max frequency for clock 'clk': 186.78 MHz (PASS at 160.00 MHz)
-Info: Max frequency for clock 'clk': 175.44 MHz (PASS at 160.00 MHz)
+ooc: seed 1 Max frequency for clock 'clk': 174.61 MHz (PASS at 160.00 MHz)
+ooc: seed 2 Max frequency for clock 'clk': 189.72 MHz (PASS at 160.00 MHz)
+ooc: PASS
 ```
+
+The earlier sections below record how the channel first reached 160 MHz.
 
 ## Cause and fix
 
@@ -152,9 +159,69 @@ new check that a row is open at the reset was seen to fail once on a copy of
 the testbench that waited 300 cycles before the reset. The SDRAM model suite's
 26 planted faults were all still caught.
 
-## Still failing
+## Quiet close and commit after close
 
-Of the SDRAM model tests, `fullrate` and `init` pass, `reset` and `outage`
+The SDRAM model suite's `outage` test held a core reset for 1 ms right after
+the last word of a line had been broadcast. The 16-cycle idle close had not
+yet fired, so the row of that line stayed open through the reset and the
+restart's PRECHARGE ALL found it open for 1 ms. The core clock cannot be used
+to close rows once a lock falls, so the channel now bounds what a stop can
+leave open instead. Each stream that has used a row since the last PRECHARGE
+ALL and has been empty for 2 cycles raises a close request. The request holds
+back every other command, like a refresh, until PRECHARGE ALL goes out. The
+write DMA commits a frame only after a cycle in which every bank is closed at
+the SDRAM (`rows_closed`, the bank state two cycles late). The change adds 12
+flip-flops and 80 LUT4.
+
+```
+run:   tb: banks open 9 cycles after the last READ 0000
+run:   tb: utilization 58.7 % busy, 51.3 % data (read 26.6 %, write 24.7 %)
+run:   tb: rows open 55.6 % of the cycles, longest open row without a column command 8 cycles
+run:   tb: longest open row after the last work for its buffer 9 cycles
+run:   [237082.465 ns] tb: core reset for 1 ms with banks 0000 open at the SDRAM
+run: PASS outage
+```
+
+| Item | Before (45f8972) | After (8697dae) |
+|---|---|---|
+| Fmax, seed 1 | 177.46 MHz | 174.61 MHz |
+| Fmax, seed 2 | 176.80 MHz | 189.72 MHz |
+| TRELLIS_FF | 873 | 885 |
+| TRELLIS_COMB | 1,341 | 1,421 |
+| LUT4 (yosys) | 975 | 1,055 |
+| Pin-placed build (`io.sh`) | 175.78 MHz (earlier record) | 175.35 MHz |
+| Unit test bandwidth, busy | 57.2 % | 58.7 % |
+| Longest write stall | 89 cycles | 103 cycles |
+| Longest time to take a frame | 627 cycles | 646 cycles |
+| Cycles with a row open at full rate | 58.5 % | 55.6 % |
+| Longest open row after the last column command | 17 cycles | 8 cycles |
+| Banks open at the `outage` reset | 0010 | 0000 |
+| SDRAM model suite `outage` | fails, tRAS max | passes |
+
+The "before" Fmax figures come from `OUT=build/ooc-before tests/unit/sdram/ooc.sh`
+on commit 45f8972 and the "after" figures from the same script on 8697dae. The
+seed 1 critical path now starts at the scheduler's page-load register and
+ends in the command and address logic of the output register (5.73 ns, 1.53 ns
+logic, 4.20 ns routing).
+
+`tests/unit/sdram/run.sh` passes all 6 tests. Its `bandwidth` test now checks
+the close against the last cycle with work for each buffer (limit 12 cycles),
+its `reset` test checks that no row is open 9 cycles after a line's last READ,
+and its `data` test checks that every bank was closed between a frame's last
+WRITE and its commit. Two planted faults were added for them, `stream-close`
+and `commit-open`. The SDRAM model suite passes `outage`, and its `reset` test
+still passes, but the restart without `keep_content` in that test now finds
+no row open (`banks open at the SDRAM at reset: 0000`), so it no longer covers
+a restart with an open row.
+
+Not checked: a stop in the middle of a transfer still leaves a row open, and
+the marking of its data after an outage of more than 100 µs belongs to ctrl,
+which does not implement it yet. No test holds a stop of more than 120 µs in
+the middle of a transfer. The top-level cases were not run on this change.
+
+## Model suite at the restart close change
+
+At that change, of the SDRAM model tests, `fullrate` and `init` pass, `reset` and `outage`
 fail. `reset` now reports `PRECHARGE ALL 11 cycles after reset, minimum
 24000` for the restart without `keep_content`, because that test still expects
 the power-up order on every restart. Its tRAS maximum error is gone. `outage` still reports `tRAS max: bank 1 open for
