@@ -131,9 +131,10 @@ stops, LOCK can also stay high for a while, because the lock detector runs on
 the reference (Lattice describes this for its earlier PLLs), so the clock can
 stop with no lock fall at all. The activity monitor in ctrl catches that case
 within 1 µs. A unit that must leave its outputs in a safe state does so through
-an asynchronous preset on the core reset, as the SDRAM chip selects do, and
-the SDRAM channel bounds the rows that a stop can leave open instead of closing
-them at the stop (Raster engine specification, section SDRAM rows at a core stop).
+an asynchronous preset on the core reset, as the SDRAM chip selects do. The
+SDRAM channel bounds the rows that a stop can leave open instead of closing
+them at the stop (Raster engine specification, section SDRAM rows at a core
+stop).
 
 ``gearbox_reset`` crosses from ctrl into the IOLOGIC of the core and edge
 domains. nextpnr times it as the ctrl to core path

@@ -92,8 +92,8 @@ WRITE of its last word has reached the SDRAM and a later cycle has found every
 bank closed at the SDRAM (``rows_closed`` from ``sdram_ctrl``, the bank state
 delayed by the two output registers). ``commit_valid`` then pulses, one frame
 a cycle. Refresh closes every row at least every 452 cycles, so a commit waits
-at most that long, and a frame whose stream goes quiet is committed about 12
-cycles after its last WRITE. A header is not taken while four frames wait for
+at most that long, and a frame whose stream goes quiet is committed at most 14
+cycles after the scheduler issues its last WRITE. A header is not taken while four frames wait for
 their commit.
 
 Line read and broadcast
@@ -140,9 +140,8 @@ holds back every column and row command and issues PRECHARGE ALL as soon as
 tRAS and tWR allow. It reaches the SDRAM at most 9 cycles after the stream's
 last READ or WRITE. The close also takes the other stream's row, which then
 opens again with an ACTIVE. The next line or frame starts with an ACTIVE.
-Buffers
-sit in separate bank pairs, so writes to the receiving buffer and reads from
-the exposing buffer do not close each other's rows. Consecutive pages of a
+Buffers sit in separate bank pairs, so writes to the receiving buffer and
+reads from the exposing buffer do not close each other's rows. Consecutive pages of a
 buffer alternate between the two banks of its pair. When a stream comes within
 8 words of the end of its page, the scheduler opens the next page in the other
 bank (PRECHARGE if needed, then ACTIVE), taking one column slot for each

@@ -666,7 +666,7 @@ Core PLL lock lost               shutter falls through the AND, core held in
                                  timed by ctrl and reported
 Core clock stopped, lock held    ctrl's activity monitor clears the enable
                                  within 1 µs
-Core outage longer than 100 µs  receiving stripe in GAP with each RESUME
+Core outage longer than 100 µs   receiving stripe in GAP with each RESUME
                                  3 frames back, PRIMING or ARMED buffer BAD
 Core outage longer than 30 ms    both buffers FREE, resume points moved back
                                  to ``SEQ_START``
