@@ -191,9 +191,8 @@ module sdram_wdma #(
       commit_written <= '0;
       commit_closed  <= '0;
     end else if (rows_closed) begin
-      commit_written <= '0;
-      commit_closed  <= commit_closed + commit_written + ($clog2(COMMITS)+1)'(wr_commit) -
-                        ($clog2(COMMITS)+1)'(release_commit);
+      commit_written <= ($clog2(COMMITS)+1)'(wr_commit);
+      commit_closed  <= commit_closed + commit_written - ($clog2(COMMITS)+1)'(release_commit);
     end else begin
       commit_written <= commit_written + ($clog2(COMMITS)+1)'(wr_commit);
       commit_closed  <= commit_closed - ($clog2(COMMITS)+1)'(release_commit);
