@@ -453,6 +453,11 @@ reset       chip select high at all times in reset, clock stopped for 3 µs,
             reset in a line read and a restart without
             ``keep_content`` whose first command is PRECHARGE ALL within 40
             cycles, followed by the 200 µs wait before the first REFRESH
+stop        40 core stops in the middle of a stripe write and of line
+            reads, each checking that a row open in the receiving buffer
+            lies in the page of word 367 r or later when r frames are
+            committed, and that a row of the read buffer is open only
+            during a line read
 bandwidth   full rate for 20 frames, utilization at most 70 %, every line
             within 256 cycles of its request, no frame falling behind, no row
             open for more than 9 cycles after the last READ or WRITE, and no

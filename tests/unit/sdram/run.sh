@@ -89,7 +89,7 @@ check() {
     return
   fi
   timeout 600 "$sim" "$@" > "$log" 2>&1
-  grep -E "^tb: (utilization|longest|worst|rows|banks|[0-9]+ (refreshes|cycles|lines|frames)|ready)" "$log" | sed "s/^/run:   /"
+  grep -E "^tb: (utilization|longest|worst|rows|banks|[0-9]+ (refreshes|cycles|lines|frames|stops)|ready)" "$log" | sed "s/^/run:   /"
   local verdict
   if grep -q "^tb: PASS" "$log" && ! grep -q "^tb: FAIL\|%Error" "$log"; then verdict=PASS
   elif grep -q "^tb: FAIL\|%Error" "$log"; then verdict=FAIL
@@ -124,7 +124,7 @@ EOF
 
 if [ "$mode" = tests ]; then
   build main "$root/rtl/sdram" || exit 1
-  for t in data straddle crossing refresh reset bandwidth; do
+  for t in data straddle crossing refresh reset stop bandwidth; do
     check "$t" "$out/main/sim" PASS "+test=$t"
   done
 elif [ "$mode" = faults ]; then

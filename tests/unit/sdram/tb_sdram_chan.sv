@@ -421,6 +421,68 @@ module tb_sdram_chan;
     end
   endtask
 
+  // Stop the core at many points of a stripe write and of line reads. A row left open in the receiving
+  // buffer must lie in the page of word 367 r or later, where r frames have been committed, and a row of
+  // the read buffer may be open only while a line is read.
+  task automatic test_stop();
+    int stops = 0, write_open = 0, read_open = 0, outside = 0;
+    $display("tb: core stops in the middle of transfers");
+    start_up(0);
+    write_stripe(1, 0, 200, 12, 0);
+    wait_idle(40000);
+    for (int round = 0; round < 40; round++) begin
+      int committed = commits_seen;
+      int cut = 150 + 97 * round;
+      int bound;
+      fork
+        write_stripe(0, 0, 60, 20 + round, 1000 * round);
+        for (int y = 0; y < 200; y++) begin
+          ask_line(y, 1);
+          repeat (round % 3 == 0 ? 0 : 180) @(negedge clk);
+        end
+        begin
+          repeat (cut) @(negedge clk);
+          #1.3 rst = 1;
+        end
+      join_any
+      disable fork;
+      #1;
+      stops++;
+      bound = 367 * (commits_seen - committed) / 1024;
+      for (int b = 0; b < 2; b++)
+        if (sdram.open[b]) begin
+          int page = 2 * int'(sdram.row[b]) + b;
+          write_open++;
+          if (page < bound) outside++;
+          if (page < bound)
+            fail($sformatf("stop %0d: page %0d open in the receiving buffer with %0d frames committed, first page %0d",
+                           round, page, commits_seen - committed, bound));
+        end
+      if (sdram.open[3:2] != 0) begin
+        read_open++;
+        if (lines_asked.size() == 0 && sdram.cycle - sdram.last_column > IDLE_LIMIT) begin
+          outside++;
+          fail($sformatf("stop %0d: a row of the read buffer open with no line in progress", round));
+        end
+      end
+
+      // restart with the content kept
+      fs_valid = 0;
+      fill_req = 0;
+      repeat (4) @(negedge clk);
+      commits.delete();
+      lines_asked.delete();
+      word_index = 0;
+      keep_content = 1;
+      rst = 0;
+      while (!ready) @(negedge clk);
+      keep_content = 0;
+    end
+    $display("tb: %0d stops, %0d rows open in the receiving buffer, %0d stops with a read row open, %0d outside the bound",
+             stops, write_open, read_open, outside);
+    if (write_open == 0 || read_open == 0) fail("no stop found a row open, so the bound is not tested");
+  endtask
+
   task automatic test_bandwidth(input int frame_period, input int frames);
     longint start, worst_backlog = 0;
     int     line_next = 0;
@@ -494,6 +556,7 @@ module tb_sdram_chan;
       "crossing":  test_crossing();
       "refresh":   test_refresh();
       "reset":     test_reset();
+      "stop":      test_stop();
       "bandwidth": test_bandwidth(1476, 20);
       "overload":  test_bandwidth(850, 20);
       default:     fail({"unknown test ", test});

@@ -15,25 +15,29 @@ tests/unit/sdram/ooc.sh
 
 ## Result
 
-The figures below are those of commit 8697dae, which closes a stream's rows
+The figures below are those of commit a6f6da6, which closes a stream's rows
 once it goes quiet and commits a frame only after its rows are closed (section
 Quiet close and commit after close). Both seeds meet 160 MHz.
 
 | Item | Seed 1 | Seed 2 |
 |---|---|---|
-| Fmax after routing | 174.61 MHz | 189.72 MHz |
-| Critical path | 5.73 ns (1.53 ns logic, 4.20 ns routing) | 5.27 ns (1.43 ns logic, 3.84 ns routing) |
-| TRELLIS_COMB | 1,421 | 1,421 |
+| Fmax after routing | 184.71 MHz | 174.03 MHz |
+| Critical path | 5.41 ns (2.00 ns logic, 3.41 ns routing) | 5.75 ns (1.42 ns logic, 4.32 ns routing) |
+| TRELLIS_COMB | 1,517 | 1,517 |
 | TRELLIS_FF | 885 | 885 |
 | TRELLIS_RAMW | 23 | 23 |
 | DP16KD | 0 | 0 |
 
-Yosys counts 1,055 LUT4, 885 TRELLIS_FF, 87 CCU2C and 23 TRELLIS_DPR16X4 (the
-16-word write queue). No EBR is used.
+Yosys counts 1,151 LUT4, 885 TRELLIS_FF, 87 CCU2C and 23 TRELLIS_DPR16X4 (the
+16-word write queue). No EBR is used. The seed 2 path runs from the fill
+request queue through the line start of the read DMA and the READ decision
+into the clock enable of the read DMA's word counter. The seed 1 path starts
+at the scheduler's page-load register and ends in the write queue's head
+logic.
 
 ```
-ooc: seed 1 Max frequency for clock 'clk': 174.61 MHz (PASS at 160.00 MHz)
-ooc: seed 2 Max frequency for clock 'clk': 189.72 MHz (PASS at 160.00 MHz)
+ooc: seed 1 Max frequency for clock 'clk': 184.71 MHz (PASS at 160.00 MHz)
+ooc: seed 2 Max frequency for clock 'clk': 174.03 MHz (PASS at 160.00 MHz)
 ooc: PASS
 ```
 
@@ -171,7 +175,8 @@ ALL and has been empty for 2 cycles raises a close request. The request holds
 back every other command, like a refresh, until PRECHARGE ALL goes out. The
 write DMA commits a frame only after a cycle in which every bank is closed at
 the SDRAM (`rows_closed`, the bank state two cycles late). The change adds 12
-flip-flops and 80 LUT4.
+flip-flops. Yosys gave 80 more LUT4 on commit 8697dae and 176 more on
+a6f6da6, whose only further change is one counter update in the write DMA.
 
 ```
 run:   tb: banks open 9 cycles after the last READ 0000
@@ -182,13 +187,13 @@ run:   [237082.465 ns] tb: core reset for 1 ms with banks 0000 open at the SDRAM
 run: PASS outage
 ```
 
-| Item | Before (45f8972) | After (8697dae) |
+| Item | Before (45f8972) | After (a6f6da6) |
 |---|---|---|
-| Fmax, seed 1 | 177.46 MHz | 174.61 MHz |
-| Fmax, seed 2 | 176.80 MHz | 189.72 MHz |
+| Fmax, seed 1 | 177.46 MHz | 184.71 MHz |
+| Fmax, seed 2 | 176.80 MHz | 174.03 MHz |
 | TRELLIS_FF | 873 | 885 |
-| TRELLIS_COMB | 1,341 | 1,421 |
-| LUT4 (yosys) | 975 | 1,055 |
+| TRELLIS_COMB | 1,341 | 1,517 |
+| LUT4 (yosys) | 975 | 1,151 |
 | Pin-placed build (`io.sh`) | 175.78 MHz (earlier record) | 175.35 MHz |
 | Unit test bandwidth, busy | 57.2 % | 58.7 % |
 | Longest write stall | 89 cycles | 103 cycles |
@@ -199,25 +204,43 @@ run: PASS outage
 | SDRAM model suite `outage` | fails, tRAS max | passes |
 
 The "before" Fmax figures come from `OUT=build/ooc-before tests/unit/sdram/ooc.sh`
-on commit 45f8972 and the "after" figures from the same script on 8697dae. The
-seed 1 critical path now starts at the scheduler's page-load register and
-ends in the command and address logic of the output register (5.73 ns, 1.53 ns
-logic, 4.20 ns routing).
+on commit 45f8972 and the "after" figures from the same script on a6f6da6.
+On 8697dae the same script gave 174.61 and 189.72 MHz. The test figures in
+the table come from `tests/unit/sdram/run.sh` on both commits.
 
-`tests/unit/sdram/run.sh` passes all 6 tests. Its `bandwidth` test now checks
+`tests/unit/sdram/run.sh` passes all 7 tests. Its `bandwidth` test now checks
 the close against the last cycle with work for each buffer (limit 12 cycles),
 its `reset` test checks that no row is open 9 cycles after a line's last READ,
 and its `data` test checks that every bank was closed between a frame's last
-WRITE and its commit. Two planted faults were added for them, `stream-close`
-and `commit-open`. The SDRAM model suite passes `outage`, and its `reset` test
-still passes, but the restart without `keep_content` in that test now finds
-no row open (`banks open at the SDRAM at reset: 0000`), so it no longer covers
-a restart with an open row.
+WRITE and its commit. The new `stop` test cuts a stripe write and line reads
+at 40 points and checks the rows left open against the resume point.
+
+```
+run:   tb: 40 stops, 24 rows open in the receiving buffer, 24 stops with a read row open, 0 outside the bound
+```
+
+Two planted faults were added, `stream-close` and `commit-open`, and the
+`idle` fault now also runs the `reset` test. The bound check of `stop` was
+shown to fail on a copy of the RTL whose commits neither wait for the close
+nor see a quiet close (`1 outside the bound`). It is not a planted fault in
+`run.sh`, because the commit check of the same run fails first.
+
+The SDRAM model suite passes `outage`, and its `reset` test still passes, but
+the restart without `keep_content` in that test now finds no row open (`banks
+open at the SDRAM at reset: 0000`), so it no longer covers a restart with an
+open row. Two of its 26 planted faults are no longer caught, `address` and
+`commit`, because both rely on the commit arriving before the next frame's
+first word is written. The top-level cases `full_seams`,
+`meet_sdram_read_write`, `core_lock_loss`, `resume_only_on_commit`,
+`reset_core`, `long_outage`, `late_commit_after_long_outage`,
+`frames_after_long_outage`, `close_with_frames_in_flight`,
+`rx_reset_with_frames_in_crossing`, `lost_last_frame`, `gap_resend` and
+`meet_reset_in_frame` pass on commit a6f6da6.
 
 Not checked: a stop in the middle of a transfer still leaves a row open, and
 the marking of its data after an outage of more than 100 µs belongs to ctrl,
 which does not implement it yet. No test holds a stop of more than 120 µs in
-the middle of a transfer. The top-level cases were not run on this change.
+the middle of a transfer at the top level.
 
 ## Model suite at the restart close change
 
