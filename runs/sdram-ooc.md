@@ -194,7 +194,7 @@ run: PASS outage
 | TRELLIS_FF | 873 | 885 |
 | TRELLIS_COMB | 1,341 | 1,517 |
 | LUT4 (yosys) | 975 | 1,151 |
-| Pin-placed build (`io.sh`) | 175.78 MHz (earlier record) | 175.35 MHz |
+| Pin-placed build (`io.sh`) | 175.78 MHz (earlier record) | 180.57 MHz |
 | Unit test bandwidth, busy | 57.2 % | 58.7 % |
 | Longest write stall | 89 cycles | 103 cycles |
 | Longest time to take a frame | 627 cycles | 646 cycles |
@@ -220,7 +220,8 @@ run:   tb: 40 stops, 24 rows open in the receiving buffer, 24 stops with a read 
 ```
 
 Two planted faults were added, `stream-close` and `commit-open`, and the
-`idle` fault now also runs the `reset` test. The bound check of `stop` was
+`idle` fault now also runs the `reset` test. `run.sh faults` catches all 17
+on commit 6734662. The bound check of `stop` was
 shown to fail on a copy of the RTL whose commits neither wait for the close
 nor see a quiet close (`1 outside the bound`). It is not a planted fault in
 `run.sh`, because the commit check of the same run fails first.
@@ -235,7 +236,8 @@ first word is written. The top-level cases `full_seams`,
 `reset_core`, `long_outage`, `late_commit_after_long_outage`,
 `frames_after_long_outage`, `close_with_frames_in_flight`,
 `rx_reset_with_frames_in_crossing`, `lost_last_frame`, `gap_resend` and
-`meet_reset_in_frame` pass on commit a6f6da6.
+`meet_reset_in_frame` pass on the RTL of commit 8697dae (the top-level
+build predates the one-line write DMA change of a6f6da6).
 
 Not checked: a stop in the middle of a transfer still leaves a row open, and
 the marking of its data after an outage of more than 100 µs belongs to ctrl,
