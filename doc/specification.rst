@@ -258,7 +258,7 @@ effects when the core restarts:
 * Each link's RESUME of a receiving stripe moves back by 3 frames, but not
   below its ``SEQ_START``, and its ``MAX_AHEAD`` is raised to at least the
   old RESUME minus 1. The buffer is therefore in GAP until the resend has
-  committed every frame that was past the new RESUME.
+  committed the frames from the new RESUME up to the old one.
 * A PRIMING or ARMED buffer becomes BAD instead of COMPLETE.
 
 The host sees a lower RESUME, the GAP or BAD state in ``STATE`` and the
