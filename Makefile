@@ -21,7 +21,9 @@ SYNTH_HASH = $(shell cat rtl/files.f $(RTL) | sha256sum | cut -c1-12)
 SYNTH := $(BUILD)/synth-$(SYNTH_HASH)
 PLACER ?= heap
 FLOORPLAN ?= --lane-multipliers
-PNR_HASH = $(shell (cat $(SYNTH)/ldi.json.sha $(LPF) scripts/floorplan.py scripts/pnr_run.py; echo $(PLACER) $(FLOORPLAN)) \
+PLACER_OPTIONS ?=
+PNR_HASH = $(shell (cat $(SYNTH)/ldi.json.sha $(LPF) scripts/floorplan.py scripts/pnr_run.py; \
+    echo $(PLACER) $(FLOORPLAN) $(PLACER_OPTIONS)) \
     2>/dev/null | sha256sum | cut -c1-12)
 
 .PHONY: ci lint pins test synth pack pnr bit model accept mutants release clean
@@ -66,7 +68,8 @@ pack: $(SYNTH)/ldi.json
 # full-size place and route, every seed side by side
 pnr: $(SYNTH)/ldi.json
 	$(PYTHON) scripts/pnr_run.py --json $< --lpf $(LPF) --out $(BUILD)/pnr-$(PNR_HASH) \
-	    --seeds $(SEEDS) --committed $(SEED) --placer $(PLACER) --floorplan="$(FLOORPLAN)"
+	    --seeds $(SEEDS) --committed $(SEED) --placer $(PLACER) --floorplan="$(FLOORPLAN)" \
+	    --placer-options="$(PLACER_OPTIONS)"
 
 bit: pnr
 	ecppack --compress $(BUILD)/pnr-$(PNR_HASH)/seed$(SEED)/ldi.config $(BUILD)/pnr-$(PNR_HASH)/ldi.bit
