@@ -12,8 +12,8 @@ PRIM := $(wildcard sim/prim/*.sv)
 ECP5_BLACKBOXES = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SEED ?= 1
 SEEDS ?= 1 2 3 4
-# unit copies of the core, ctrl and tx resets in ldi_top
-RESET_COPIES := 33
+# unit copies of the core, ctrl and tx resets, three more in each SDRAM channel
+RESET_COPIES := 39
 
 # Stage folders are named after the content of their inputs, so a stage reruns
 # when a file changes and not when a checkout only touches its date.

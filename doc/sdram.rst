@@ -199,8 +199,10 @@ the top level.
 When ``keep_content`` is high in the first cycle after reset, the channel
 waits 8 cycles so that tRC and tWR of a command cut by the reset are over,
 issues PRECHARGE ALL to close the rows that the reset left open, one AUTO
-REFRESH at once and MODE REGISTER SET, and raises ``ready`` 24 cycles after
-reset. The refresh timer restarts from that REFRESH. The content is not
+REFRESH at once and MODE REGISTER SET, and raises ``ready`` 25 cycles after
+reset. One of these cycles is taken by the reset registers of the controller
+and the two DMAs, which the channel keeps apart from its own so that each sits
+near its logic. The refresh timer restarts from that REFRESH. The content is not
 touched. The mode register is written again because it costs two cycles and
 leaves the SDRAM in a known mode whatever the reset cut on the bus. You must hold ``keep_content`` low for the first reset after power-up
 and after an outage of more than 30 ms.

@@ -61,15 +61,39 @@ module sdram_core #(
   logic [14:0] rd_tag, rd_return_tag;
   logic [31:0] capture;
 
+  // Give the DMAs and the controller a reset register each, because the
+  // channel's pins lie on two sides of the fabric on one of the channels.
+  // The synthesis script keeps every copy_hold register.
+  logic [2:0] block_rst;
+  logic       wdma_rst, rdma_rst, ctrl_rst;
+
+  for (genvar block = 0; block < 3; block++) begin : u_block_rst
+    logic copy_hold;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) copy_hold <= 1'b1;
+      else     copy_hold <= 1'b0;
+
+    assign block_rst[block] = copy_hold;
+  end
+
+  assign {ctrl_rst, rdma_rst, wdma_rst} = block_rst;
+
+  // delay keep_content with the controller's reset, which samples it
+  logic keep_content_q;
+
+  always_ff @(posedge clk)
+    keep_content_q <= keep_content;
+
   sdram_wdma wdma (
-    .clk, .rst,
+    .clk, .rst(wdma_rst),
     .fs_valid, .fs_ready, .fs_data, .fs_first, .fs_last, .fs_flush, .wr_buffer,
     .wr_valid, .wr_addr, .wr_newpage, .wr_last, .wr_data, .wr_pop, .wr_commit, .rows_closed,
     .commit_valid, .commit_seq, .commit_last
   );
 
   sdram_rdma rdma (
-    .clk, .rst,
+    .clk, .rst(rdma_rst),
     .fill_req, .fill_ready, .fill_line, .fill_buffer,
     .rd_valid, .rd_addr, .rd_newpage, .rd_tag, .rd_pop,
     .rd_return, .rd_return_tag, .rd_return_data(capture),
@@ -80,7 +104,7 @@ module sdram_core #(
     .INIT_WAIT(INIT_WAIT), .REFRESH_SOFT(REFRESH_SOFT), .REFRESH_HARD(REFRESH_HARD),
     .READ_LATENCY(READ_LATENCY)
   ) ctrl (
-    .clk, .rst, .keep_content, .ready,
+    .clk, .rst(ctrl_rst), .keep_content(keep_content_q), .ready,
     .wr_valid, .wr_addr, .wr_newpage, .wr_last, .wr_data, .wr_pop, .wr_commit, .rows_closed,
     .rd_valid, .rd_addr, .rd_newpage, .rd_tag, .rd_pop, .rd_return, .rd_return_tag,
     .pin_cs_n, .pin_ras_n, .pin_cas_n, .pin_we_n, .pin_ba, .pin_addr, .pin_dqm,

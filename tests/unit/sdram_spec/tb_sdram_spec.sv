@@ -27,7 +27,7 @@ module tb_sdram_spec;
   localparam int  LINE_INTERVAL  = 256;
   localparam int  REFRESH_LIMIT  = 468;
   localparam int  INIT_CYCLES    = 24_000;
-  localparam int  KEEP_READY     = 24;
+  localparam int  KEEP_READY     = 25;
   localparam int  KEEP_WAIT      = 8;
   localparam int  TRFC_CYCLES    = 8;
   localparam real WINDOW         = 32.0e6;
