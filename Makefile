@@ -13,14 +13,14 @@ ECP5_BLACKBOXES = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 # unit copies of the core, ctrl and tx resets, three more in each SDRAM channel
-RESET_COPIES := 39
+RESET_COPIES := 41
 
 # Stage folders are named after the content of their inputs, so a stage reruns
 # when a file changes and not when a checkout only touches its date.
 SYNTH_HASH = $(shell cat rtl/files.f $(RTL) | sha256sum | cut -c1-12)
 SYNTH := $(BUILD)/synth-$(SYNTH_HASH)
 PLACER ?= heap
-FLOORPLAN ?= --lane-multipliers
+FLOORPLAN ?= --lane-multipliers --unit-multipliers
 PLACER_OPTIONS ?=
 PNR_HASH = $(shell (cat $(SYNTH)/ldi.json.sha $(LPF) scripts/floorplan.py scripts/pnr_run.py; \
     echo $(PLACER) $(FLOORPLAN) $(PLACER_OPTIONS)) \

@@ -150,7 +150,7 @@ module ldi_top #(
 
     // per-unit reset copies
     localparam int CORE_ETH = 0, CORE_CTL = 2, CORE_SEQ = 3, CORE_BLEND = 4, CORE_SDRAM = 5, CORE_MOD = 7,
-                   CORE_LANE = 8, CORE_COPIES = 24;
+                   CORE_LANE = 8, CORE_STREAM = 24, CORE_COPIES = 26;
     localparam int CTRL_ETH = 0, CTRL_REG = 2, CTRL_LINK = 3, CTRL_FIT = 4, CTRL_CTL = 5, CTRL_TOP = 6,
                    CTRL_COPIES = 7;
     logic [CORE_COPIES-1:0] core_unit_rst;
@@ -735,7 +735,7 @@ module ldi_top #(
             .WIDTH(34)
         ) stage (
             .clk(clk_core),
-            .rst(core_unit_rst[CORE_SDRAM + link]),
+            .rst(core_unit_rst[CORE_STREAM + link]),
             .flush(fs_flush[link]),
             .in_valid(fs_valid[link]),
             .in_ready(fs_ready[link]),

@@ -19,11 +19,16 @@ module stream_register #(
 );
 
     // Hold a second word while the output stalls, so that in_ready comes
-    // from registers and no path runs from the sink's ready to the source
-    logic             spare_valid;
+    // from registers and no path runs from the sink's ready to the source.
+    // A register of its own keeps in_ready low during reset.
+    logic             spare_valid, accepting;
     logic [WIDTH-1:0] spare_data;
 
-    assign in_ready = !spare_valid && !rst;
+    assign in_ready = !spare_valid && accepting;
+
+    always_ff @(posedge clk or posedge rst)
+        if (rst) accepting <= 1'b0;
+        else     accepting <= 1'b1;
 
     always_ff @(posedge clk or posedge rst)
         if (rst) begin
@@ -33,9 +38,9 @@ module stream_register #(
             out_valid   <= 1'b0;
             spare_valid <= 1'b0;
         end else if (out_ready || !out_valid) begin
-            out_valid   <= spare_valid || in_valid;
+            out_valid   <= spare_valid || (in_valid && accepting);
             spare_valid <= 1'b0;
-        end else if (in_valid && !spare_valid) begin
+        end else if (in_valid && in_ready) begin
             spare_valid <= 1'b1;
         end
 
