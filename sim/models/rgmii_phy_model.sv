@@ -66,6 +66,10 @@ module rgmii_phy_model #(
   int frames_sent = 0;
   int frames_dropped = 0;
   int frames_cut = 0;
+  int last_started_id = -1;
+  int last_sent_id = -1;
+  realtime last_start_time = -1.0;
+  realtime last_sent_time = -1.0;
 
   // Transmit collection
   byte unsigned received_bytes [$];
@@ -332,6 +336,10 @@ module rgmii_phy_model #(
         foreach (drop_ids[index])
           if (drop_ids[index] == id) in_frame = 0;
         if (!in_frame) frames_dropped++;
+        else begin
+          last_started_id = id;
+          last_start_time = $realtime;
+        end
       end
 
       // Send one byte time
@@ -341,6 +349,8 @@ module rgmii_phy_model #(
         if (position == frame.size()) begin
           in_frame = 0;
           frames_sent++;
+          last_sent_id = last_started_id;
+          last_sent_time = $realtime;
           idle = 0;
         end else if (!link_up) begin
           in_frame = 0;

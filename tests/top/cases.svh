@@ -294,35 +294,131 @@ class case_runner extends host_driver;
     halt_feeding = 0;
   endtask
 
-  // link_drop: PHY A drops its link mid-stripe, the host resends from RESUME
+  // Poll STATE on one port until port A's qualified bit reads a value
+  task automatic wait_qualified_a(input bit wanted, input real timeout, input int port, output engine_state_t state);
+    realtime deadline;
+    deadline = $realtime + timeout;
+    forever begin
+      read_state(state, port);
+      if (state.state[STATE_QUALIFIED_A] == wanted) break;
+      if ($realtime > deadline)
+        abort($sformatf("port A qualified bit not %0d within %0.1f us: %s", wanted, timeout / 1000.0, describe(state)));
+    end
+  endtask
+
+  // Wait for a status frame on a port whose port A qualified bit and PHY_STATUS read as given
+  task automatic wait_status_frame(input int port, input bit qualified, input logic [31:0] phy_status,
+                                   input realtime after, input real timeout, output bit found);
+    realtime deadline;
+    deadline = $realtime + timeout;
+    found = 0;
+    while (!found) begin
+      foreach (status_frames[port][index])
+        if (status_frames[port][index].received > after && status_frames[port][index].words.size() == STATUS_WORDS &&
+            status_frames[port][index].words[0][STATE_QUALIFIED_A] == qualified &&
+            status_frames[port][index].words[23] == phy_status)
+          found = 1;
+      if (!found && $realtime > deadline) break;
+      if (!found) #5000;
+    end
+  endtask
+
+  // link_drop: PHY A drops its link mid-stripe and is qualified again, the host resends from RESUME
   task automatic case_link_drop();
     int buffer;
     int sent;
+    int cut;
+    int status;
+    int polls;
     int first_lost;
+    bit found;
+    logic [31:0] earlier [$];
     logic [31:0] words [$];
     real down_time;
+    realtime dropped;
+    realtime unqualified;
+    realtime returned;
+    realtime qualified;
+    engine_state_t state;
     start_case();
     down_time = 3000.0;
     void'($value$plusargs("link_down_us=%f", down_time));
     open_from_file();
+    command(CMD_CLEAR_EVENTS, status);
+    read_link(0, earlier, 1);
     step = "link drop";
     send_frames(0, stripe_a, 0, stripe_a.size() - 1);
     send_frames(1, stripe_b, 0, stripe_b.size() - 1);
     wait_frames_sent(0, phy_a.frames_sent + 20, 1.0e6);
     #5000;
+
+    // the frame on the wire is cut and the two queued in the host are lost
+    cut = phy_a.frames_cut;
     phy_a.set_link(0, 2, 1);
+    dropped = $realtime;
     sent = phy_a.frames_sent;
     first_lost = phy_a.last_frame_id() - pending(0) + 1;
     for (int id = first_lost; id <= phy_a.last_frame_id(); id++) phy_a.drop_frame(id);
     note($sformatf("link A down after %0d frames for %0.0f us, %0d queued frames lost", sent, down_time,
                    phy_a.last_frame_id() - first_lost + 1));
-    #(down_time * 1000.0);
+
+    // port A unqualified while down, which port B reports
+    wait_qualified_a(0, 1.0e6, 1, state);
+    unqualified = $realtime;
+    note($sformatf("port A unqualified %0.1f us after the link dropped", (unqualified - dropped) / 1000.0));
+    check(state.events[EVENT_QUALIFICATION], $sformatf("no qualification event: %s", describe(state)));
+    read_link(0, words, 1);
+    check(!words[LINK_PHY_STATUS][16] && !words[LINK_PHY_STATUS][2],
+          $sformatf("link A PHY_STATUS %05h with the link down", words[LINK_PHY_STATUS]));
+    wait_status_frame(1, 0, words[LINK_PHY_STATUS], dropped, 1.2e6, found);
+    check(found, "no status frame on port B reports port A unqualified");
+    command(CMD_CLEAR_EVENTS, status, 1);
+    if (dropped + down_time * 1000.0 > $realtime) #(dropped + down_time * 1000.0 - $realtime);
+
+    // Bring the link back just after a poll, so the held frames arrive before the next poll qualifies the port.
+    polls = phy_a.mdio_reads;
+    while (phy_a.mdio_reads == polls) #100;
     phy_a.set_link(1, 2, 1);
+    returned = $realtime;
+    wait_qualified_a(1, 1.0e6, 1, state);
+    qualified = $realtime;
+    note($sformatf("link A back at %0.1f us, qualified again by %0.1f us", returned / 1000.0, qualified / 1000.0));
+    check(state.events[EVENT_QUALIFICATION], $sformatf("no qualification event on the return: %s", describe(state)));
     wait_sent(4.0 * 12300.0 * (stripe_a.size() + 10));
-    read_link(0, words);
+
+    // lost frames counted by reason, the stripe in GAP
+    step = "after the return";
+    read_link(0, words, 1);
     dump_link(0, words);
-    check(words[LINK_STRIPE_LOST] >= 1, "link A lost no frame of the stripe");
-    check(words[LINK_RESUME] < seq_start[0] + stripe_a.size(), "link A RESUME reached the end without a resend");
+    check(words[LINK_DROP_FCS] - earlier[LINK_DROP_FCS] == phy_a.frames_cut - cut,
+          $sformatf("link A DROP_FCS rose by %0d, the PHY cut %0d frames", words[LINK_DROP_FCS] - earlier[LINK_DROP_FCS],
+                    phy_a.frames_cut - cut));
+    check(words[LINK_DROP_UNQUAL] > earlier[LINK_DROP_UNQUAL], "no frame counted between the return and the qualification");
+    check(words[LINK_DROP_AHEAD] > 0, "no frame counted ahead after the qualification");
+    check(words[LINK_STRIPE_LOST] == words[LINK_DROP_UNQUAL] - earlier[LINK_DROP_UNQUAL] + words[LINK_DROP_NOSTRIPE] -
+                                     earlier[LINK_DROP_NOSTRIPE] + words[LINK_DROP_AHEAD] + words[LINK_DROP_CUT],
+          $sformatf("link A STRIPE_LOST %0d, the stripe frames dropped as unqualified, no stripe, ahead or cut add up to %0d",
+                    words[LINK_STRIPE_LOST], words[LINK_DROP_UNQUAL] - earlier[LINK_DROP_UNQUAL] +
+                    words[LINK_DROP_NOSTRIPE] - earlier[LINK_DROP_NOSTRIPE] + words[LINK_DROP_AHEAD] +
+                    words[LINK_DROP_CUT]));
+    check(words[LINK_RESUME] == words[LINK_EXPECT] && words[LINK_RESUME] < seq_start[0] + stripe_a.size(),
+          $sformatf("link A RESUME %0d EXPECT %0d after the return", words[LINK_RESUME], words[LINK_EXPECT]));
+    check(words[LINK_MAX_AHEAD] == seq_start[0] + stripe_a.size() - 1,
+          $sformatf("link A MAX_AHEAD %0d, the last frame is %0d", words[LINK_MAX_AHEAD],
+                    seq_start[0] + stripe_a.size() - 1));
+    check(words[LINK_PHY_STATUS] == 32'h1002C, $sformatf("link A PHY_STATUS %05h after the return",
+                                                       words[LINK_PHY_STATUS]));
+    read_state(state, 1);
+    check(holding_buffer(state, stripe_number, ST_GAP) >= 0, $sformatf("after the return: %s", describe(state)));
+    check(state.state[STATE_QUALIFIED_A] && state.state[STATE_QUALIFIED_B], $sformatf("after the return: %s",
+                                                                                   describe(state)));
+    check_conservation(0);
+    foreach (status_frames[0][index])
+      check(status_frames[0][index].words.size() != STATUS_WORDS || status_frames[0][index].words[0][STATE_QUALIFIED_A],
+            $sformatf("port A sent a status frame at %0.1f us while it was not qualified",
+                      status_frames[0][index].received / 1000.0));
+
+    // resend from RESUME
     resend_until_complete(stripe_a, stripe_b, stripe_number, buffer);
     read_link(0, words);
     dump_link(0, words);
@@ -330,6 +426,8 @@ class case_runner extends host_driver;
                                                              words[LINK_ACCEPTED], stripe_a.size()));
     check(words[LINK_RESUME] == seq_start[0] + stripe_a.size() && words[LINK_EXPECT] == words[LINK_RESUME],
           "link A RESUME and EXPECT after the resend");
+    wait_status_frame(0, 1, 32'h1002C, returned, 1.2e6, found);
+    check(found, "no status frame on port A after it was qualified again");
     check_conservation(0);
     check_conservation(1);
     check_buffer(0, buffer, stripe_lines);
@@ -337,19 +435,23 @@ class case_runner extends host_driver;
     expose_and_compare(stripe_number, stripe_lines);
   endtask
 
-  // link_100m: port B at 100 Mb/s is not qualified and writes nothing
-  task automatic case_link_100m();
-    logic [31:0] words [$];
-    engine_state_t value;
+  // link_100m, link_1000_half: port B links without gigabit full duplex, so it is not qualified and writes nothing
+  task automatic case_link_unqualified(input int speed, input bit duplex);
+    int buffer;
+    int status;
     bit reported;
-    phy_b.set_link(1, 1, 1);
+    logic [31:0] words [$];
+    logic [31:0] phy_status;
+    engine_state_t value;
+    phy_status = 32'(speed << 4 | duplex << 3 | 4);
+    phy_b.set_link(1, speed, duplex);
     start_case(0);
     read_state(value);
     check(value.state[STATE_QUALIFIED_A] && !value.state[STATE_QUALIFIED_B],
-          $sformatf("STATE %08h with port B at 100 Mb/s", value.state));
+          $sformatf("STATE %08h with port B at speed %0d, %s duplex", value.state, speed, duplex ? "full" : "half"));
     read_link(1, words);
-    check(!words[LINK_PHY_STATUS][16] && words[LINK_PHY_STATUS][5:4] == 2'd1,
-          $sformatf("link B PHY_STATUS %05h, expected speed 1 and not qualified", words[LINK_PHY_STATUS]));
+    check(words[LINK_PHY_STATUS] == phy_status, $sformatf("link B PHY_STATUS %05h, expected %05h",
+                                                        words[LINK_PHY_STATUS], phy_status));
     open_from_file();
     step = "receive";
 
@@ -374,88 +476,32 @@ class case_runner extends host_driver;
     reported = 0;
     foreach (status_frames[0][index])
       if (status_frames[0][index].words.size() == STATUS_WORDS && status_frames[0][index].words[0][STATE_QUALIFIED_A] &&
-          !status_frames[0][index].words[0][STATE_QUALIFIED_B] && !status_frames[0][index].words[39][16] &&
-          status_frames[0][index].words[39][5:4] == 2'd1)
+          !status_frames[0][index].words[0][STATE_QUALIFIED_B] && status_frames[0][index].words[39] == phy_status)
         reported = 1;
-    check(reported, "no status frame on port A reports port B unqualified at 100 Mb/s");
-  endtask
+    check(reported, $sformatf("no status frame on port A reports port B unqualified with PHY_STATUS %05h", phy_status));
+    if (speed != 2) return;
 
-  // reset of one clock domain in mid-traffic
-  task automatic case_reset_domain(input string domain);
-    int buffer;
-    int sent;
-    logic [31:0] words [$];
-    logic [31:0] value;
-    frame_t reply;
-    bit ok;
-    words_t none;
-    int lost;
-    read_outage_settings();
-    start_case();
-    open_from_file();
-    step = {"reset ", domain};
-    send_frames(0, stripe_a, 0, stripe_a.size() - 1);
+    // renegotiated at full duplex, port B qualifies and its half-stripe goes through whole
+    step = "full duplex";
+    command(CMD_CLEAR_EVENTS, status);
+    phy_b.set_link(0, 2, 1);
+    #20000;
+    phy_b.set_link(1, 2, 1);
+    wait_state_bits(32'h1 << STATE_QUALIFIED_B, 1.0e6);
+    read_state(value);
+    check(value.events[EVENT_QUALIFICATION], $sformatf("no qualification event: %s", describe(value)));
+    read_link(1, words);
+    dump_link(1, words);
+    check(words[LINK_PHY_STATUS] == 32'h1002C && words[LINK_RESUME] == seq_start[1] && words[LINK_EXPECT] == seq_start[1]
+          && words[LINK_STRIPE_LOST] == 8, "link B after the full-duplex link");
     send_frames(1, stripe_b, 0, stripe_b.size() - 1);
-    wait_frames_sent(0, phy_a.frames_sent + 20, 1.0e6);
-    note($sformatf("%s reset with frames on both links", domain));
-    case (domain)
-      "core": begin
-        core_resets++;
-        fork `TOP_CLOCKS.core_pll.lose_lock(short_outage); join_none
-        #(short_outage);
-      end
-      "rx0", "rx1": begin
-        rxc_enable[domain == "rx0" ? 0 : 1] = 0;
-        #(5000.0);
-        rxc_enable[domain == "rx0" ? 0 : 1] = 1;
-      end
-      "tx": begin
-
-        // keep a read in flight across the outage and right after it
-        fork `TOP_CLOCKS.eth_pll.lose_lock(5000.0); join_none
-        lost = 0;
-        for (int attempt = 0; attempt < 20; attempt++) begin
-          transact(1, register_frame(1, TYPE_READ, next_tag++, REG_ID, 1, none), 100000.0, reply, ok);
-          if (ok) break;
-          lost++;
-        end
-        check(ok && reply.words[0] == 32'h4C44_4931, "no good reply on port B after the tx reset");
-        note($sformatf("%0d reads lost to the tx reset", lost));
-      end
-      "ctrl": begin
-        fork `TOP_CLOCKS.ctrl_pll.lose_lock(5000.0); join_none
-        #(5000.0);
-        stop_feeding();
-      end
-      default: abort($sformatf("no domain '%s'", domain));
-    endcase
-    wait_sent(4.0 * 12300.0 * (stripe_a.size() + 10));
-
-    // ctrl restarts with reset values and needs the whole set-up again
-    if (domain == "ctrl") begin
-      replies[0] = {};
-      replies[1] = {};
-      bring_up();
-      configure_and_fit();
-      open_from_file();
-      receive_whole(stripe_a, stripe_b, stripe_number, buffer);
-    end else begin
-      resend_until_complete(stripe_a, stripe_b, stripe_number, buffer);
-      for (int link = 0; link < 2; link++) begin
-        read_link(link, words);
-        dump_link(link, words);
-        check(words[LINK_ACCEPTED] >= (link == 0 ? stripe_a.size() : stripe_b.size()),
-              $sformatf("link %s accepted %0d frames", link_name(link), words[LINK_ACCEPTED]));
-        check(words[LINK_RESUME] == seq_start[link] + (link == 0 ? stripe_a.size() : stripe_b.size()),
-              $sformatf("link %s RESUME %0d at the end", link_name(link), words[LINK_RESUME]));
-      end
-      check_conservation(0);
-      check_conservation(1);
-    end
-    check_buffer(0, buffer, stripe_lines);
+    wait_sent(4.0 * 12300.0 * (stripe_b.size() + 10));
+    wait_stripe(stripe_number, ST_COMPLETE, 200000.0, buffer);
+    read_link(1, words);
+    dump_link(1, words);
+    check(words[LINK_ACCEPTED] == stripe_b.size() && words[LINK_DROP_UNQUAL] == 8 && words[LINK_STRIPE_LOST] == 8 &&
+          words[LINK_RESUME] == seq_start[1] + stripe_b.size(), "link B counters after its half-stripe");
     check_buffer(1, buffer, stripe_lines);
-    expose_and_compare(stripe_number, stripe_lines);
-    allow_select_setup();
   endtask
 
   // core_lock_loss: the core PLL unlocks while one stripe is sent and the next received
@@ -978,6 +1024,7 @@ class case_runner extends host_driver;
   endtask
 
   `include "cases_meet.svh"
+  `include "cases_reset.svh"
 
   task automatic run();
     case (case_name)
@@ -985,12 +1032,13 @@ class case_runner extends host_driver;
       "full_seams": case_full_seams();
       "reject_residual", "window_limit", "reject_few", "degenerate": case_rejected();
       "link_drop": case_link_drop();
-      "link_100m": case_link_100m();
-      "reset_core": case_reset_domain("core");
-      "reset_rx0": case_reset_domain("rx0");
-      "reset_rx1": case_reset_domain("rx1");
-      "reset_tx": case_reset_domain("tx");
-      "reset_ctrl": case_reset_domain("ctrl");
+      "link_100m": case_link_unqualified(1, 1);
+      "link_1000_half": case_link_unqualified(2, 0);
+      "reset_core": case_reset_core();
+      "reset_rx0": case_reset_rx(0);
+      "reset_rx1": case_reset_rx(1);
+      "reset_tx": case_reset_tx();
+      "reset_ctrl": case_reset_ctrl();
       "core_lock_loss": case_core_lock_loss();
       "all_locks_lost": case_all_locks_lost();
       "long_outage", "late_commit_after_long_outage", "frames_after_long_outage": case_long_outage(case_name);

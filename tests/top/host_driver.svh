@@ -19,6 +19,7 @@ class host_driver;
   int engine_frames [2] = '{0, 0};
   int next_tag = 'h100;
   logic [31:0] abandoned [$];
+  logic [31:0] late_tags [$];
 
   // report
   function automatic void note(input string message);
@@ -127,6 +128,14 @@ class host_driver;
                    readback_words.size(), coef_words.size() / 6));
   endtask
 
+  // A frame that ends while tx is in reset, or just after, may have been cut by the reset
+  int frames_cut_by_tx [2] = '{0, 0};
+
+  function automatic bit cut_by_tx_reset();
+    return domain_reset[DOMAIN_TX] === 1'b1 ||
+           (reset_fall[DOMAIN_TX] >= 0.0 && $realtime - reset_fall[DOMAIN_TX] < 3000.0);
+  endfunction
+
   // Collect every frame that the engine sends, checking its envelope
   task automatic collect(input int link);
     byte unsigned bytes [];
@@ -139,6 +148,12 @@ class host_driver;
       engine_frames[link]++;
       error = parse_frame(bytes, frame);
       frame.received = $realtime;
+      if ((!good || error != "") && cut_by_tx_reset()) begin
+        frames_cut_by_tx[link]++;
+        note($sformatf("port %s sent a frame cut by the tx reset: %s", link_name(link),
+                       good ? error : "PHY model flagged it"));
+        continue;
+      end
       if (!good || error != "") begin
         fail($sformatf("port %s sent a bad frame: %s", link_name(link), good ? error : "PHY model flagged it"));
         continue;
@@ -173,8 +188,10 @@ class host_driver;
       while (replies[link].size() > 0 && !ok) begin
         reply = replies[link].pop_front();
         if (reply.tag == tag) ok = 1;
-        else if (was_abandoned(reply.tag)) note($sformatf("late reply with tag %0d on port %s", reply.tag,
-                                                               link_name(link)));
+        else if (was_abandoned(reply.tag)) begin
+          late_tags.push_back(reply.tag);
+          note($sformatf("late reply with tag %0d on port %s", reply.tag, link_name(link)));
+        end
         else fail($sformatf("port %s reply with tag %0d while waiting for tag %0d", link_name(link), reply.tag, tag));
       end
       if (!ok) #200;
@@ -567,7 +584,7 @@ class host_driver;
   endtask
 
   // Every frame on the wire is counted once
-  task automatic check_conservation(input int link, input int port = 1 - link);
+  task automatic check_conservation(input int link, input int port = 1 - link, input int wire_base = 0);
     logic [31:0] words [$];
     longint counted;
     longint wire_frames;
@@ -576,7 +593,7 @@ class host_driver;
     counted = 0;
     for (int index = LINK_ACCEPTED; index <= LINK_DROP_CUT; index++) counted += words[index];
     counted += words[LINK_REGISTER_FRAMES];
-    wire_frames = link == 0 ? phy_a.frames_sent + phy_a.frames_cut : phy_b.frames_sent + phy_b.frames_cut;
+    wire_frames = (link == 0 ? phy_a.frames_sent + phy_a.frames_cut : phy_b.frames_sent + phy_b.frames_cut) - wire_base;
     check(counted == wire_frames || port == link && counted == wire_frames - 1,
           $sformatf("link %s counts %0d frames (accepted %0d, fcs %0d, unqual %0d, nostripe %0d, ahead %0d, behind %0d, cut %0d, register %0d), the PHY sent %0d",
                     link_name(link), counted, words[LINK_ACCEPTED], words[LINK_DROP_FCS], words[LINK_DROP_UNQUAL],

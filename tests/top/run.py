@@ -30,7 +30,8 @@ CASES = [
     ("reject_few", "reject_few", False, 6000, []),
     ("degenerate", "degenerate", False, 6000, []),
     ("link_drop", "full_seams", False, 12000, []),
-    ("reset_core", "full_seams", False, 12000, []),
+    ("link_1000_half", "full_seams", False, 8000, []),
+    ("reset_core", "full_seams", False, 12000, ["+short_outage_us=60"]),
     ("reset_rx1", "full_seams", False, 12000, []),
     ("reset_tx", "full_seams", False, 12000, []),
     ("reset_ctrl", "full_seams", False, 30000, []),
@@ -117,6 +118,20 @@ def defines():
         say(f"clock module dut.{clocks}")
     else:
         missing.append("ldi_top has no ldi_clocks instance, whose PLL models the lock cases drive")
+    # domain resets that the reset cases watch, and the shortened PHY reset
+    resets = [name for name in ("core_rst", "tx_rst", "ctrl_rst", "rx_rst")
+              if not re.search(r"\blogic\b[^;]*\b" + name + r"\b", top_text)]
+    if resets:
+        missing.append(f"ldi_top declares no {', '.join(resets)}, the domain resets that the reset cases watch")
+    else:
+        say("domain resets core_rst, tx_rst, ctrl_rst and rx_rst found")
+    phy_reset = re.search(r"PHY_RESET_CYCLES\s*=\s*SIM_SHORT\s*\?\s*([\d_]+)", top_text)
+    if phy_reset:
+        hold = int(phy_reset.group(1).replace("_", "")) * 1000.0 / 60.0
+        flags.append(f"-DPHY_RESET_HOLD={hold:.1f}")
+        say(f"PHY reset hold {hold / 1000.0:.1f} us after the ctrl reset under SIM_SHORT")
+    else:
+        missing.append("ldi_top has no PHY_RESET_CYCLES chosen by SIM_SHORT, which the ctrl reset case checks")
     if re.search(r"\bwarp_lane\b", top_text):
         say("warp_lane found, the cache ring checker is bound into every lane")
     else:

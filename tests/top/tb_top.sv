@@ -368,6 +368,44 @@ module tb_top;
     end
   end
 
+  // domain resets at the supervisor: core, tx, ctrl, rx0, rx1
+  localparam int DOMAIN_CORE = 0;
+  localparam int DOMAIN_TX = 1;
+  localparam int DOMAIN_CTRL = 2;
+  localparam int DOMAIN_RX = 3;
+
+  wire [4:0] domain_reset = {dut.rx_rst[1], dut.rx_rst[0], dut.ctrl_rst, dut.tx_rst, dut.core_rst};
+  realtime reset_rise [5] = '{-1.0, -1.0, -1.0, -1.0, -1.0};
+  realtime reset_fall [5] = '{-1.0, -1.0, -1.0, -1.0, -1.0};
+  int reset_pulses [5] = '{0, 0, 0, 0, 0};
+
+  for (genvar index = 0; index < 5; index++) begin : g_domain
+    always @(posedge domain_reset[index]) begin
+      reset_rise[index] = $realtime;
+      reset_pulses[index]++;
+    end
+    always @(negedge domain_reset[index]) reset_fall[index] = $realtime;
+  end
+
+  // Count chip selects low while the core is held in reset, once a case asks for it.
+  bit watch_selects = 0;
+  int selects_in_reset = 0;
+  realtime select_in_reset_time = -1.0;
+
+  always @(sdram_a_cs_n or sdram_b_cs_n or dut.core_rst) begin
+    #0.5;
+    if (watch_selects && dut.core_rst === 1'b1 && (sdram_a_cs_n !== 1'b1 || sdram_b_cs_n !== 1'b1)) begin
+      selects_in_reset++;
+      select_in_reset_time = $realtime;
+    end
+  end
+
+  // frame starts at the transmit pins
+  realtime tx_starts [2][$];
+
+  always @(posedge eth0_tx_ctl) tx_starts[0].push_back($realtime);
+  always @(posedge eth1_tx_ctl) tx_starts[1].push_back($realtime);
+
   // Driver and cases are class methods, because Verilator would inline tasks at every call.
   `include "host_driver.svh"
   `include "cases.svh"
