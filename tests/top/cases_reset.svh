@@ -195,6 +195,8 @@
     check(ok && reply.words.size() == 1 && reply.words[0] == 8,
           $sformatf("REFUSE %0d after ARM during the core reset, expected 8",
                     ok && reply.words.size() > 0 ? reply.words[0] : 0));
+    note($sformatf("OPEN and ARM answered during the core reset, REFUSE %0d",
+                   ok && reply.words.size() > 0 ? reply.words[0] : 0));
     while (domain_reset[DOMAIN_CORE] !== 1'b0) #1000;
     held_us = (reset_fall[DOMAIN_CORE] - reset_rise[DOMAIN_CORE]) / 1000.0;
     note($sformatf("core reset held %0.3f us, trigger 1 ns after its release", held_us));
@@ -217,6 +219,7 @@
     read_register(REG_FAILURE, value);
     check(value == 0, $sformatf("FAILURE %08h after its read", value));
     read_register(REG_OUTAGE_TIME, value);
+    note($sformatf("OUTAGE_TIME %0d us", value));
     check(value >= held_us - 2.0 && value <= held_us + 2.0,
           $sformatf("OUTAGE_TIME %0d us, the core reset was held %0.3f us", value, held_us));
     check_counters_kept(0, earlier_a, 1);
@@ -258,6 +261,7 @@
     int domain;
     int id;
     realtime deadline;
+    realtime clock_back;
     domain = DOMAIN_RX + link;
     mark_resets();
     rxc_enable[link] = 0;
@@ -271,6 +275,8 @@
       while ((link == 0 ? phy_a.last_started_id : phy_b.last_started_id) < id && $realtime < deadline) #4;
       #300;
       rxc_enable[link] = 1;
+      rx_edges(link, 1);
+      clock_back = $realtime;
       wait_rx_release(link);
       rx_edges(link, 2);
       first_edge = $realtime;
@@ -282,6 +288,8 @@
       // PHY puts the next byte on the pins for the edge after that.
       #200;
       rxc_enable[link] = 1;
+      rx_edges(link, 1);
+      clock_back = $realtime;
       wait_rx_release(link);
       rx_edges(link, 2);
       queue_frame(link, frame);
@@ -289,6 +297,8 @@
       rx_edges(link, 1);
       first_edge = $realtime;
     end
+    note($sformatf("rx%0d logic out of reset %0.0f RXC cycles after the clock returned", link,
+                   (first_edge - clock_back) / 8.0));
     started = link == 0 ? phy_a.last_start_time : phy_b.last_start_time;
     if ((link == 0 ? phy_a.last_started_id : phy_b.last_started_id) != id)
       abort($sformatf("PHY %s had not started the placed frame by %0.3f us", link_name(link), first_edge / 1000.0));
