@@ -1040,6 +1040,7 @@ class case_runner extends host_driver;
       "reset_tx": case_reset_tx();
       "reset_ctrl": case_reset_ctrl();
       "core_lock_loss": case_core_lock_loss();
+      "edge_clock_stop": case_edge_clock_stop();
       "all_locks_lost": case_all_locks_lost();
       "long_outage", "late_commit_after_long_outage", "frames_after_long_outage": case_long_outage(case_name);
       "trigger_in_priming": case_trigger_in_priming();

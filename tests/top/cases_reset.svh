@@ -806,3 +806,71 @@
     allow_select_setup();
     allow_tx_cuts();
   endtask
+
+  // edge_clock_stop: the core PLL stops the edge clock with its lock held during an exposure
+  task automatic case_edge_clock_stop();
+    int buffer;
+    int first;
+    int rises;
+    int mismatched;
+    logic [31:0] value;
+    realtime stopped;
+    read_outage_settings();
+    start_case();
+    watch_selects = 1;
+    read_register(REG_FAILURE, value);
+    open_from_file();
+    receive_whole(stripe_a, stripe_b, stripe_number, buffer);
+    modulator.load_expected({case_dir, "/bitmap.hex"});
+    arm_stripe(stripe_number, buffer);
+    trigger.fire(1000.0);
+    #(50 * 256 * CORE_PERIOD);
+    check(mod_shutter === 1'b1, "shutter low during the exposure");
+
+    // stop the edge clock, and with it the core clock, with the lock held
+    step = "edge clock stop";
+    note($sformatf("core PLL outputs stopped for %0.1f us with the lock held", short_outage / 1000.0));
+    modulator.compare_enable = 0;
+    mark_resets();
+    core_resets++;
+    stopped = $realtime;
+    fork `TOP_CLOCKS.core_pll.stop_outputs(short_outage); join_none
+    #1000;
+    check(mod_shutter === 1'b0, "shutter still high 1 us after the edge clock stopped");
+    check(shutter_falls.size() > 0 && shutter_falls[shutter_falls.size() - 1] >= stopped,
+          "shutter did not fall after the edge clock stopped");
+    if (shutter_falls.size() > 0)
+      note($sformatf("shutter fell %0.3f us after the edge clock stopped",
+                     (shutter_falls[shutter_falls.size() - 1] - stopped) / 1000.0));
+    wait_reset_rise(DOMAIN_CORE, pulses_before[DOMAIN_CORE], short_outage);
+    check(dut.core_locked === 1'b1, "core PLL lock fell with its outputs stopped");
+    #(short_outage);
+    wait_state_bits(32'h1 << STATE_CORE_RUNNING, 1.0e6);
+    read_register(REG_FAILURE, value);
+    check(value[1] && !value[0], $sformatf("FAILURE %08h after the edge clock stopped, expected bit 1", value));
+    check_resets_alone(DOMAIN_CORE);
+    check(selects_in_reset == 0, $sformatf("SDRAM chip select low during the core reset %0d times", selects_in_reset));
+
+    // the next stripe leaves the restarted serializers whole
+    make_stripe(stripe_number + 1, stripe_lines);
+    open_stripe(stripe_number + 1, stripe_lines);
+    receive_whole(copy_a, copy_b, stripe_number + 1, buffer);
+    modulator.expected_lines = {};
+    modulator.load_expected({case_dir, "/bitmap.hex"});
+    fork
+      begin
+        @(posedge mod_frame_p);
+        #3;
+        modulator.compare_enable = 1;
+      end
+    join_none
+    mismatched = modulator.mismatched_lines;
+    arm_stripe(stripe_number + 1, buffer);
+    first = modulator.lines;
+    rises = shutter_rises.size();
+    expose(stripe_lines, first, 1000.0, 1000.0 + CORE_PERIOD);
+    check(modulator.mismatched_lines == mismatched, $sformatf("%0d lines of the next stripe differ from bitmap.hex",
+                                                            modulator.mismatched_lines - mismatched));
+    check_shutter(first, stripe_lines, rises);
+    allow_select_setup();
+  endtask

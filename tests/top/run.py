@@ -36,6 +36,7 @@ CASES = [
     ("reset_tx", "full_seams", False, 12000, []),
     ("reset_ctrl", "full_seams", False, 30000, []),
     ("core_lock_loss", "full_seams", False, 15000, []),
+    ("edge_clock_stop", "full_seams", False, 15000, []),
     ("all_locks_lost", "full_seams", False, 30000, []),
     ("long_outage", "full_seams", False, 90000, []),
     ("lost_last_frame", "full_seams", False, 12000, []),
