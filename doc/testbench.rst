@@ -151,6 +151,11 @@ Task, function or variable                 Use
 ``phy_address``, ``gap_bytes``             MDIO address and idle bytes
 ``frames_sent``, ``frames_dropped``,       receive statistics
 ``frames_cut``
+``last_started_id``, ``last_start_time``   id of the last frame started on the
+                                           wire and the time of its first byte
+``last_sent_id``, ``last_sent_time``       id of the last frame sent whole and
+                                           the time at which its last byte
+                                           ended
 ``frames_received``, ``frames_bad``        transmit statistics
 ``mdio_reads``, ``mdio_writes``            answered MDIO frames
 =========================================  ====================================
@@ -609,23 +614,9 @@ Case                               CI   Checks
 ``reject_residual``,               yes  ``FIT_STATUS`` and ``FIT_DETAIL``,
 ``window_limit``                        ``ARM`` refused with ``REFUSE`` 3
 ``reject_few``, ``degenerate``     no   as above
-``link_100m``                      yes  port B at 100 Mb/s not qualified, its
-                                        frames in ``DROP_UNQUAL``, no write to
-                                        SDRAM B, status frames on port A only
-``reset_rx0``                      yes  RXC of port 0 stopped for 5 µs with
-                                        frames on both links, resend from
-                                        RESUME, counters, content, bitmap
-``reset_core``, ``reset_rx1``,     no   the same for the core (core lock lost
-``reset_tx``, ``reset_ctrl``            for 20 µs), RXC of port 1, the
-                                        Ethernet PLL (5 µs, reads kept in
-                                        flight) and the control PLL (5 µs,
-                                        then the whole set-up again)
 ``trigger_in_priming``             yes  trigger during priming reported and
                                         nothing sent, the next trigger sends
                                         the stripe whole
-``link_drop``                      no   link A down for 3 ms mid-stripe with
-                                        three queued frames lost, resend,
-                                        counters, bitmap
 ``core_lock_loss``                 no   shutter low 0.5 ns after the lock
                                         falls, ``FAILURE``, the interrupted
                                         stripe released, the next stripe whole
@@ -722,6 +713,118 @@ last word of line 250 was read, so the case shows that the underrun was owed
 (the word came after line 186 was due) and that the short hold left at least
 64 cycles of margin.
 
+Resets and PHY qualification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset case resets one clock domain while stripe frames arrive on both
+links, checks what the clock and reset plan says that reset does, and places an
+access of the kind that the domain serves against the end of the reset. The
+testbench drives every reset at its source in the plan and watches the domain
+resets at the supervisor outputs (``core_rst``, ``tx_rst``, ``ctrl_rst`` and
+``rx_rst`` in ``ldi_top``). A case fails when any other domain reset pulses
+meanwhile, except in ``reset_ctrl``, where the supervisor must hold the others.
+
+======  =================================  =============================================
+Domain  Driven by                          Access placed against the release
+======  =================================  =============================================
+core    core PLL lock lost for 60 µs       trigger rising 1 ns after the core reset
+                                           falls
+rx0,    RXC of that port gated low until   a frame already running when the rx logic
+rx1     its rx reset asserts               leaves reset, a stripe frame and a register
+                                           read whose first nibble is taken at the
+                                           first RXC edge out of reset
+tx,     Ethernet PLL lock lost for 5 µs    a read timed so that its reply would start
+tx90                                       a set number of tx cycles after the release
+ctrl    control PLL lock lost for 5 µs     an ID read queued on each port in the first
+                                           ctrl cycle after the reset
+======  =================================  =============================================
+
+The plan releases each reset through two registers in its own clock, so the
+rx logic first runs at the third RXC edge after ``rx_rst`` falls. The PHY model
+puts the first preamble nibble on the pins 2 ns before that edge.
+
+The tx placement is measured in the case. A read without a reset gives the
+time from the end of a request to the start of its reply at the PHY pins, and
+a lock loss called on an oscillator edge gives the time to the tx release. The
+case then times each read so that, without the reset, its reply would start
+from 8 tx cycles before the release to 16 cycles beyond a request that ends
+after it. It places one read every 8 cycles and then one every cycle where the
+outcome changes. The measured placement of every read is printed.
+
+The edge domain cannot be reset alone. Its only reset is ``gearbox_reset``,
+which the gearbox sequencer raises when the core or control PLL lock falls,
+and the same signal holds CLKDIVF, whose output is the core clock. Every edge
+reset is therefore a core reset as well, and ``reset_core`` covers it. A reset
+of the serializers alone would need a reset of the ODDRX2F cells of its own,
+sequenced under STOP like the gearbox start, and the core clock would still
+stop while STOP is high. The nearest case is ``edge_clock_stop``, in which the
+core PLL hook ``stop_outputs`` stops the edge clock for 20 µs with the lock
+held. The specification treats that as a stopped core clock, and the gearbox
+does not run its start sequence again, so the next stripe shows whether the
+divider and the serializers come back in step.
+
+===================  ===  =======================================================
+Case                 CI   Checks
+===================  ===  =======================================================
+``reset_core``       no   core reset asserted with the lock, OPEN and ARM during
+                          the reset refused with ``REFUSE`` 8, STATE read during
+                          the reset without core running, chip selects high
+                          throughout the reset, the trigger counted in
+                          ``TRIGGER_COUNT`` and ``EVENT`` bit 4 with no line and no
+                          shutter, ``FAILURE`` bit 0 alone, ``OUTAGE_TIME`` within
+                          2 µs of the reset, counters and RESUME kept, EXPECT at
+                          RESUME, the stripe in GAP, then resend, content, bitmap
+``reset_rx0``        yes  the other link untouched without a resend, counters and
+``reset_rx1``        no   RESUME kept, EXPECT at RESUME, the stripe in GAP, the
+                          running frame counted in ``DROP_CUT``, the stripe frame
+                          at the first rx cycle accepted or counted in ``DROP_CUT``
+                          and ``STRIPE_LOST``, the read at that cycle answered or
+                          counted in ``DROP_CUT``, every other counter unchanged,
+                          then resend, conservation, content and bitmap
+``reset_tx``         no   a read kept in flight, the stripe complete without a
+                          resend and nothing dropped, ``FAILURE`` bit 2 alone,
+                          both ports still qualified, every placed reply either
+                          sent whole after the release or lost, sent from one
+                          placement on and always when its request ends after the
+                          release, and the next read answered every time
+``reset_ctrl``       no   core, tx, rx and PHY resets asserted during the ctrl
+                          reset and still at its release, the PHY resets held for
+                          at least the ``SIM_SHORT`` hold of 10 µs, the early
+                          reads unanswered and counted once, ``FAILURE`` bit 1,
+                          the control, configuration and link registers at their
+                          reset values, then the whole set-up and the stripe
+``edge_clock_stop``  no   during an exposure: the shutter low within 1 µs, the
+                          core reset asserted with the lock still high,
+                          ``FAILURE`` bit 1 without bit 0, chip selects high, then
+                          the next stripe whole against ``bitmap.hex`` with its
+                          shutter
+``link_100m``        yes  port B at 100 Mb/s not qualified, ``PHY_STATUS`` 0x1C,
+                          its frames in ``DROP_UNQUAL``, no write to SDRAM B,
+                          status frames on port A only and reporting port B
+``link_1000_half``   no   the same at 1 Gb/s half duplex (``PHY_STATUS`` 0x24),
+                          then the PHY links at full duplex, port B qualifies with
+                          ``EVENT`` bit 7 and its half-stripe is accepted whole
+                          with ``STRIPE_LOST`` 8
+``link_drop``        no   link A down for 3 ms mid-stripe: port A unqualified with
+                          ``EVENT`` bit 7 and a status frame on port B reporting
+                          it, no status frame on port A meanwhile, the link back
+                          just after a poll, frames until the next poll counted in
+                          ``DROP_UNQUAL``, the cut frame in ``DROP_FCS``, the rest
+                          ahead, ``STRIPE_LOST`` equal to the frames dropped as
+                          unqualified, no stripe, ahead or cut, the stripe in GAP,
+                          ``EVENT`` bit 7 and a status frame on port A once it is
+                          qualified again, then resend, bitmap
+===================  ===  =======================================================
+
+The rx logic joins a burst that is running at its release after the header, so
+it cannot tell a stripe frame from another. ``reset_rx0`` and ``reset_rx1``
+therefore accept ``STRIPE_LOST`` rising by one or not at all for that frame.
+A frame that a tx reset cuts short reaches the host with a bad FCS or length.
+The host driver notes such a frame instead of failing when it ends during a tx
+reset or within 3 µs of its release, and ``reset_tx`` and ``reset_ctrl`` then
+allow the PHY model's ``tx fcs``, ``tx short`` and ``tx preamble`` checks up to
+the number of frames noted.
+
 Running
 ~~~~~~~
 
@@ -739,7 +842,8 @@ cleanly, prints its ``PASS`` line and prints no ``FAIL``, ``ERROR`` or
 RTL comes from ``rtl/files.f`` and the primitives from ``sim/prim``. The
 runner reads ``ldi_top`` for ``SIM_SHORT``, the channels' shortened power-up
 wait (``SDRAM_INIT_WAIT``), the two ``sdram_chan`` instances, the
-``ldi_clocks`` instance and ``warp_lane``, and it reads the SDRAM channel for
+``ldi_clocks`` instance, the domain resets, the shortened PHY reset hold
+(``PHY_RESET_CYCLES``) and ``warp_lane``, and it reads the SDRAM channel for
 the fill handshake and the controller's stream heads that the two hooks use.
 It prints what it found, and each of these items is required. When one is missing, the runner prints a ``FAIL`` line
 naming it and stops before the build, so no case runs without its checks.
@@ -880,3 +984,58 @@ cut burst not flagged when rx leaves reset      ``meet_reset_in_frame``
 48,000 on stripe 8) failed on the line count, the owed-underrun check, the
 shutter, ``UNDERRUN_LINE``, ``FAILURE`` and ``EVENT``, and on stripe 8 on the
 margin check.
+
+Reset and qualification runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases of Resets and PHY qualification ran with ``tests/top/run.py --all
+--jobs 2`` on commit 97e952d.
+
+====================  ======  ========  =============================================
+Case                  Result  Wall (s)  First failure
+====================  ======  ========  =============================================
+``reset_core``        pass    127
+``reset_rx0``         fail    123       the stripe frame at the first rx cycle is
+                                        neither accepted nor counted
+``reset_rx1``         fail    127       as ``reset_rx0``
+``reset_tx``          pass    165
+``reset_ctrl``        pass    132
+``edge_clock_stop``   pass    102
+``link_100m``         pass    65
+``link_1000_half``    pass    96
+``link_drop``         pass    220
+====================  ======  ========  =============================================
+
+In ``reset_rx0`` and ``reset_rx1`` the frame running into the release is
+counted in ``DROP_CUT``, without ``STRIPE_LOST``. The stripe frame and the
+register read whose preamble meets the first rx cycle are lost without a
+trace: no counter moves, the read gets no reply, and conservation then finds
+two frames fewer than the PHY sent. A build of the case that held the
+placement back by a further number of RXC edges, which was not committed, lost
+the frames 1 and 8 edges later as well, and both frames were taken 16 and 40
+edges later. The same cases print that the rx logic leaves reset 11 to 14 RXC
+cycles after the clock returns, where the clock and reset plan states two.
+
+In ``reset_tx`` a reply reaches the pins 781 ns after the end of its request,
+and the tx reset is released 7.575 µs after a 5 µs lock loss. Of 23 placed
+replies, every one timed to start 63 or fewer tx cycles after the release was
+lost, and every one from 64 cycles on was sent whole. The read after each
+placement was answered, and no stripe frame was lost to the resets.
+
+In ``reset_core`` the core reset lasted 74.099 µs and ``OUTAGE_TIME`` read 74.
+``OPEN`` and ``ARM`` during the reset were refused with ``REFUSE`` 8, and the
+trigger 1 ns after the release was counted and reported with nothing sent. In
+``edge_clock_stop`` the shutter fell 0.300 µs after the edge clock stopped. In
+``link_drop`` port A was unqualified 119.2 µs after the link dropped and
+qualified again 221 µs after the link came back, with 14 frames counted in
+``DROP_UNQUAL``, 19 ahead and ``STRIPE_LOST`` 33.
+
+Each new check was seen to fail. The checks were given wrong expected values
+in a copy of the cases, 80 in all, one change per check, and the copy was
+built apart and run once per case. Every changed check printed its ``FAIL``
+line. The waits and guards that end a case were made to fire once each:
+``link_drop`` without its link drop, a wait in ``reset_core`` for a frame that
+is never sent, a wait in ``reset_tx`` for a core reset, and the ctrl release
+and placed-frame guards of ``reset_ctrl`` and ``reset_rx1`` with their
+conditions inverted. Each ended its case with a ``FAIL`` line. The checks of ``reset_rx0`` and ``reset_rx1`` at the
+first rx cycle fail on the committed RTL.
