@@ -87,16 +87,8 @@ class case_runner extends host_driver;
 
   // Counters after a clean stripe
   task automatic check_clean_links(input int frames_a, input int frames_b);
-    longint expected [LINK_WORDS];
-    for (int link = 0; link < 2; link++) begin
-      no_check(expected);
-      expected[LINK_RESUME] = seq_start[link] + (link == 0 ? frames_a : frames_b);
-      expected[LINK_EXPECT] = expected[LINK_RESUME];
-      expected[LINK_ACCEPTED] = link == 0 ? frames_a : frames_b;
-      for (int index = LINK_DROP_FCS; index <= LINK_STRIPE_LOST; index++)
-        if (index != LINK_DROP_UNQUAL) expected[index] = 0;
-      check_link(link, expected);
-    end
+    check_link_untouched(0, frames_a);
+    check_link_untouched(1, frames_b);
   endtask
 
   // Expose a stripe against bitmap.hex and check its shutter

@@ -553,7 +553,6 @@
     bit ok;
     frame_t reply;
     words_t none;
-    logic [31:0] tag;
     logic [31:0] value;
     logic [31:0] earlier_a [$];
     logic [31:0] earlier_b [$];
@@ -592,8 +591,7 @@
     wait_stripe(stripe_number, ST_COMPLETE, 200000.0, buffer);
     check_counters_kept(0, earlier_a, 1);
     check_counters_kept(1, earlier_b, 0);
-    check_link_untouched(0, stripe_a.size());
-    check_link_untouched(1, stripe_b.size());
+    check_clean_links(stripe_a.size(), stripe_b.size());
     check_conservation(0);
     check_conservation(1);
     read_register(REG_FAILURE, value);
@@ -687,7 +685,6 @@
     int buffer;
     int status;
     int ids [2];
-    bit ok;
     logic [31:0] tags [2];
     logic [31:0] value;
     logic [31:0] words [$];
@@ -798,8 +795,7 @@
     configure_and_fit();
     open_from_file();
     receive_whole(stripe_a, stripe_b, stripe_number, buffer);
-    check_link_untouched(0, stripe_a.size());
-    check_link_untouched(1, stripe_b.size());
+    check_clean_links(stripe_a.size(), stripe_b.size());
     check_buffer(0, buffer, stripe_lines);
     check_buffer(1, buffer, stripe_lines);
     expose_and_compare(stripe_number, stripe_lines);
