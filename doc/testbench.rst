@@ -989,7 +989,9 @@ Reset and qualification runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The cases of Resets and PHY qualification ran with ``tests/top/run.py --all
---jobs 2`` on commit 97e952d.
+--jobs 2`` on commit 97e952d, where 40 of the 42 cases passed and
+``reset_rx0`` and ``reset_rx1`` failed. On commit e9e49cc, which shares one clean-link check between the
+cases, ``full_seams``, ``reset_tx`` and ``reset_ctrl`` ran again and passed.
 
 ====================  ======  ========  =============================================
 Case                  Result  Wall (s)  First failure
