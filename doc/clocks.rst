@@ -197,11 +197,16 @@ ctrl    control PLL unlocked                                two ctrl cycles afte
 core    core or control PLL unlocked, gearbox not ready,    by the supervisor after ``gearbox_ready`` and its
         core clock stopped, ctrl in reset                   settling count, two core cycles later
 edge    with core (``gearbox_reset``)                       by the gearbox sequence
-rx0,    RXC of that port absent, ctrl in reset              two RXC cycles after the clock returns
-rx1
+rx0,    RXC of that port absent, ctrl in reset              two RXC cycles after the supervisor sees RXC again,
+rx1                                                         11 to 20 RXC cycles after the clock returns
 tx,     Ethernet PLL unlocked, ctrl in reset                two tx cycles after lock
 tx90
 ======  ==================================================  =====================================================
+
+The supervisor watches each RXC through bit 3 of a counter in that clock,
+which toggles every 8 RXC cycles and reaches ctrl through two registers. The rx
+reset is therefore released 11 to 20 RXC cycles after the clock returns, and
+the cases ``reset_rx0`` and ``reset_rx1`` measure 11 to 14.
 
 What a reset of one domain alone does:
 
