@@ -20,7 +20,7 @@ RESET_COPIES := 41
 SYNTH_HASH = $(shell cat rtl/files.f $(RTL) | sha256sum | cut -c1-12)
 SYNTH := $(BUILD)/synth-$(SYNTH_HASH)
 PLACER ?= heap
-FLOORPLAN ?= --lane-multipliers --unit-multipliers
+FLOORPLAN ?= --lane-multipliers
 PLACER_OPTIONS ?=
 PNR_HASH = $(shell (cat $(SYNTH)/ldi.json.sha $(LPF) scripts/floorplan.py scripts/pnr_run.py; \
     echo $(PLACER) $(FLOORPLAN) $(PLACER_OPTIONS)) \

@@ -61,32 +61,6 @@ def lane_multipliers():
     return sites
 
 
-# Multipliers of the blender and the fitter: unit prefix, DSP row, column
-# that the sites are taken nearest to (next to the coefficient store and the
-# fitter's tables in EBR row 46)
-UNIT_MULTIPLIERS = [
-    ("u_blend.", LOWER_DSP_ROW, 62),
-    ("u_fit.", UPPER_DSP_ROW, 45),
-]
-
-
-def unit_multipliers(module, taken):
-    sites = {}
-    dsp = [(base + offset, index) for base in DSP_BASES for offset, index in ((0, 0), (1, 1), (4, 4), (5, 5))]
-    for prefix, row, column in UNIT_MULTIPLIERS:
-        cells = sorted(name for name, cell in module["cells"].items()
-                       if cell["type"] == "MULT18X18D" and name.startswith(prefix))
-        if not cells:
-            sys.exit(f"floorplan: FAIL: no multiplier in {prefix}")
-        free = sorted((abs(x - column), x, index) for x, index in dsp if f"X{x}/Y{row}/MULT18_{index}" not in taken)
-        if len(free) < len(cells):
-            sys.exit(f"floorplan: FAIL: {len(cells)} multipliers of {prefix} and {len(free)} free sites in row {row}")
-        for name, (_, x, index) in zip(cells, free):
-            sites[name] = f"X{x}/Y{row}/MULT18_{index}"
-            taken[sites[name]] = name
-    return sites
-
-
 # other block RAMs: unit pattern, row, first site index
 SHARED = [
     (r"^u_eth\[0\]\.", SHARED_ROW, 0),
@@ -103,8 +77,6 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("script", help="nextpnr pre-place script to write")
     parser.add_argument("--lane-multipliers", action="store_true", help="give each lane's multipliers sites")
-    parser.add_argument("--unit-multipliers", action="store_true",
-                        help="give the blender's and the fitter's multipliers sites")
     args = parser.parse_args()
 
     # collect the block RAM cells
@@ -138,8 +110,6 @@ def main():
         if place in taken:
             sys.exit(f"floorplan: FAIL: {name} and {taken[place]} share {place}")
         taken[place] = name
-    if args.unit_multipliers:
-        sites.update(unit_multipliers(module, taken))
 
     # write the pre-place script
     with open(args.script, "w") as handle:
