@@ -109,17 +109,20 @@ module cdc_fifo #(
     assign wr_published      = wr_pointer;
   end
 
-  // A frame open across a unit reset has lost its first words, so it is
-  // marked cut outside the unit reset and its commit is refused. The reset
-  // asserts asynchronously, so wr_cut shows it at once and the flag holds it
-  // from the next edge on.
+  // The open-frame and cut flags have no reset, so that a frame left open by
+  // a reset of either side stays cut until the writer commits or discards it.
+  // A writer that is reset with the write side must discard once as it leaves
+  // reset. The unit reset asserts asynchronously, so wr_cut shows the cut at
+  // once and the flag holds it from the next edge on.
   if (FRAMED) begin : framed_cut
+    initial begin
+      frame_open = 1'b0;
+      cut        = 1'b0;
+    end
+
     /* verilator lint_off SYNCASYNCNET */
-    always_ff @(posedge wr_clk or posedge wr_rst)
-      if (wr_rst) begin
-        frame_open <= 1'b0;
-        cut        <= 1'b0;
-      end else if (wr_commit || wr_discard) begin
+    always_ff @(posedge wr_clk)
+      if (wr_commit || wr_discard) begin
         frame_open <= 1'b0;
         cut        <= 1'b0;
       end else begin
@@ -146,12 +149,17 @@ module cdc_fifo #(
     .q   (wr_gray_sync)
   );
 
-  always_ff @(posedge rd_clk or posedge rd_unit_rst)
-    if (rd_unit_rst) wr_pointer_rd <= '0;
-    else             wr_pointer_rd <= from_gray(wr_gray_sync);
+  // Empty is registered from the pointer after this cycle's fetch and a
+  // write pointer one cycle older, so it can only err towards empty. Both
+  // compares are made from registers, and the fetch, which is one LUT of
+  // registers, only selects between them.
+  pointer_t rd_pointer_next;
+  logic     empty_now, empty_after_fetch;
 
-  assign empty = rd_pointer == wr_pointer_rd;
-  assign fetch = ~rd_unit_rst & ~empty & (~rd_valid | rd_ready);
+  assign fetch             = ~rd_unit_rst & ~empty & (~rd_valid | rd_ready);
+  assign rd_pointer_next   = rd_pointer + 1'b1;
+  assign empty_now         = rd_pointer == wr_pointer_rd;
+  assign empty_after_fetch = rd_pointer_next == wr_pointer_rd;
 
   always_ff @(posedge rd_clk)
     if (fetch) fetched <= memory[rd_pointer[DEPTH_LOG2-1:0]];
@@ -160,14 +168,20 @@ module cdc_fifo #(
 
   always_ff @(posedge rd_clk or posedge rd_unit_rst)
     if (rd_unit_rst) begin
-      rd_pointer <= '0;
-      rd_gray    <= '0;
-      rd_valid   <= 1'b0;
+      rd_pointer    <= '0;
+      rd_gray       <= '0;
+      rd_valid      <= 1'b0;
+      wr_pointer_rd <= '0;
+      empty         <= 1'b1;
     end else begin
-      if (fetch) rd_pointer <= rd_pointer + 1'b1;
+      wr_pointer_rd <= from_gray(wr_gray_sync);
+      empty         <= fetch ? empty_after_fetch : empty_now;
+      if (fetch) begin
+        rd_pointer <= rd_pointer_next;
+        rd_gray    <= to_gray(rd_pointer_next);
+      end
       if (fetch) rd_valid <= 1'b1;
       else if (rd_ready) rd_valid <= 1'b0;
-      rd_gray <= to_gray(fetch ? rd_pointer + 1'b1 : rd_pointer);
     end
 
 endmodule

@@ -33,10 +33,13 @@ package eth_pkg;
     EV_CUT       = 4'd7,
     EV_REGISTER  = 4'd8,
     EV_RELOAD    = 4'd9,
-    EV_LOADED    = 4'd10
+    EV_LOADED    = 4'd10,
+    EV_LOST      = 4'd11
   } event_code_t;
 
-  // rx event word: code, last frame, stripe match, sequence, expect after
+  // rx event word: code, last frame, stripe match, sequence, expect after.
+  // EV_LOST carries the frames to add to DROP_CUT in place of the sequence
+  // and those to add to STRIPE_LOST in place of the expected number.
   localparam int EVENT_WIDTH = 4 + 1 + 1 + 32 + 32;
 
   // ctrl to rx configuration: load, expect, open, stripe, MAC address

@@ -65,7 +65,7 @@ module eth_rx
   logic [15:0] offset, valid_bytes;
   logic [23:0] shift;
   logic [8:0]  data_words;
-  logic        finish, finish_nosfd, startup, burst_cut;
+  logic        finish, finish_nosfd, startup, burst_cut, reset_held, leaving_reset;
 
   logic ethertype_ok, magic_ok, version_ok, dst_ok, type_known;
   assign ethertype_ok = ethertype == ETHERTYPE;
@@ -97,6 +97,8 @@ module eth_rx
   logic in_frame_byte;
   assign in_frame_byte = state == FRAME && rx_dv;
 
+  // leaving_reset pulses in the second cycle after the reset, because a
+  // flag set by the reset itself would also show while the reset is held.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state         <= IDLE;
@@ -107,9 +109,13 @@ module eth_rx
       finish_nosfd  <= 1'b0;
       startup       <= 1'b1;
       burst_cut     <= 1'b0;
+      reset_held    <= 1'b1;
+      leaving_reset <= 1'b0;
     end else begin
-      finish       <= 1'b0;
-      finish_nosfd <= 1'b0;
+      finish        <= 1'b0;
+      finish_nosfd  <= 1'b0;
+      reset_held    <= 1'b0;
+      leaving_reset <= reset_held;
       if (!rx_dv) startup <= 1'b0;
       case (state)
         IDLE:
@@ -247,9 +253,57 @@ module eth_rx
       else if (data_byte_done && register_left != '0) register_left <= register_left - 1'b1;
     end
 
-  // Register the crossing writes, so that the count decode and the FIFO
-  // pointer logic fall in separate cycles. The verdict comes at least four
-  // bytes after the last write.
+  // Decode each crossing write into a registered slot first and build the
+  // word from the slot in the next cycle, so that neither the count decode
+  // nor the header checks reach the word registers or the FIFO write enable.
+  // The verdict still comes at least three bytes after the last write.
+  typedef enum logic [2:0] {
+    SLOT_DATA, SLOT_TYPE, SLOT_SOURCE, SLOT_SEQUENCE, SLOT_ADDRESS, SLOT_COUNT,
+    SLOT_POSITION, SLOT_LENGTH
+  } slot_t;
+
+  logic        sd_take, rf_take, sd_take_last, rf_take_last;
+  slot_t       sd_slot, rf_slot;
+  logic [31:0] data_word;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sd_take      <= 1'b0;
+      rf_take      <= 1'b0;
+      sd_slot      <= SLOT_DATA;
+      rf_slot      <= SLOT_DATA;
+      sd_take_last <= 1'b0;
+      rf_take_last <= 1'b0;
+      data_word    <= '0;
+    end else begin
+      sd_take      <= 1'b0;
+      rf_take      <= 1'b0;
+      sd_slot      <= SLOT_DATA;
+      rf_slot      <= SLOT_DATA;
+      sd_take_last <= stripe_left == 9'd1;
+      rf_take_last <= register_left == 9'd1;
+      data_word    <= {shift, rx_byte};
+
+      if (in_frame_byte && write_stripe)
+        case (count)
+          11'd46: begin sd_take <= 1'b1; sd_slot <= SLOT_SEQUENCE; end
+          11'd47: begin sd_take <= 1'b1; sd_slot <= SLOT_POSITION; end
+          11'd48: begin sd_take <= 1'b1; sd_slot <= SLOT_LENGTH; end
+          default: sd_take <= data_byte_done && stripe_left != '0;
+        endcase
+
+      if (in_frame_byte && write_register)
+        case (count)
+          11'd19: begin rf_take <= 1'b1; rf_slot <= SLOT_TYPE; end
+          11'd20: begin rf_take <= 1'b1; rf_slot <= SLOT_SOURCE; end
+          11'd26: begin rf_take <= 1'b1; rf_slot <= SLOT_SEQUENCE; end
+          11'd30: begin rf_take <= 1'b1; rf_slot <= SLOT_ADDRESS; end
+          11'd34: begin rf_take <= 1'b1; rf_slot <= SLOT_COUNT; end
+          default: rf_take <= data_byte_done && register_left != '0;
+        endcase
+    end
+
+  // Load the word registers in every cycle, so that they need no enable.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       sd_valid <= 1'b0;
@@ -257,34 +311,23 @@ module eth_rx
       rf_valid <= 1'b0;
       rf_data  <= '0;
     end else begin
-      sd_valid <= 1'b0;
-      rf_valid <= 1'b0;
+      sd_valid <= sd_take;
+      case (sd_slot)
+        SLOT_SEQUENCE: sd_data <= {1'b1, 1'b0, sequence_number};
+        SLOT_POSITION: sd_data <= {2'b00, address[17:0], offset[8:2], 7'd0};
+        SLOT_LENGTH:   sd_data <= {2'b00, flags[1], 22'd0, data_words};
+        default:       sd_data <= {1'b0, sd_take_last, data_word};
+      endcase
 
-      if (in_frame_byte && write_stripe)
-        case (count)
-          11'd46: begin sd_valid <= 1'b1; sd_data <= {1'b1, 1'b0, sequence_number}; end
-          11'd47: begin sd_valid <= 1'b1; sd_data <= {2'b00, address[17:0], offset[8:2], 7'd0}; end
-          11'd48: begin sd_valid <= 1'b1; sd_data <= {2'b00, flags[1], 22'd0, data_words}; end
-          default:
-            if (data_byte_done && stripe_left != '0) begin
-              sd_valid <= 1'b1;
-              sd_data  <= {1'b0, stripe_left == 9'd1, shift, rx_byte};
-            end
-        endcase
-
-      if (in_frame_byte && write_register)
-        case (count)
-          11'd19: begin rf_valid <= 1'b1; rf_data <= {1'b0, frame_type, 8'd0, src_mac[47:32]}; end
-          11'd20: begin rf_valid <= 1'b1; rf_data <= {1'b0, src_mac[31:0]}; end
-          11'd26: begin rf_valid <= 1'b1; rf_data <= {1'b0, sequence_number}; end
-          11'd30: begin rf_valid <= 1'b1; rf_data <= {1'b0, address}; end
-          11'd34: begin rf_valid <= 1'b1; rf_data <= {register_words == '0, 16'd0, offset}; end
-          default:
-            if (data_byte_done && register_left != '0) begin
-              rf_valid <= 1'b1;
-              rf_data  <= {register_left == 9'd1, shift, rx_byte};
-            end
-        endcase
+      rf_valid <= rf_take;
+      case (rf_slot)
+        SLOT_TYPE:     rf_data <= {1'b0, frame_type, 8'd0, src_mac[47:32]};
+        SLOT_SOURCE:   rf_data <= {1'b0, src_mac[31:0]};
+        SLOT_SEQUENCE: rf_data <= {1'b0, sequence_number};
+        SLOT_ADDRESS:  rf_data <= {1'b0, address};
+        SLOT_COUNT:    rf_data <= {register_words == '0, 16'd0, offset};
+        default:       rf_data <= {rf_take_last, data_word};
+      endcase
     end
 
   // Decide one cycle after the frame ends, from checks registered at its
@@ -320,10 +363,26 @@ module eth_rx
       if (in_frame_byte && count == 11'd36) sequence_equal <= sequence_difference == '0;
     end
 
+  // A burst under way when the reset began, or one that ran inside the
+  // reset, leaves this flag set, because it has no reset. When rx leaves
+  // reset with the line idle, that burst is counted as cut at once. A burst
+  // still running then is counted at its end instead, as the startup burst.
+  logic burst_open, release_cut;
+
+  initial burst_open = 1'b0;
+
+  always_ff @(posedge clk)
+    if (burst_start)                burst_open <= 1'b1;
+    else if (decide || release_cut) burst_open <= 1'b0;
+
+  assign release_cut = leaving_reset && burst_open && !rx_dv;
+
   event_code_t decision, verdict;
+  logic        sequenced, decision_match;
 
   always_comb begin
-    decision = EV_NONE;
+    decision  = EV_NONE;
+    sequenced = 1'b0;
     if (decide) begin
       if (nosfd_end)                           decision = cut_burst ? EV_CUT :
                                                          qualified_at_end ? EV_FCS : EV_UNQUAL;
@@ -333,55 +392,111 @@ module eth_rx
       else if (!header_qualified)              decision = EV_UNQUAL;
       else if (frame_type != TYPE_STRIPE)      decision = rf_cut ? EV_CUT : EV_REGISTER;
       else if (!header_open || !header_match)  decision = EV_NOSTRIPE;
-      else if (need_reload || reload_during_frame || (cfg_valid && cfg_load))
+      else begin
+        sequenced = 1'b1;
+        if (need_reload || reload_during_frame || (cfg_valid && cfg_load))
                                                decision = EV_CUT;
-      else if (sequence_difference[31])        decision = EV_BEHIND;
-      else if (!sequence_equal)                decision = EV_AHEAD;
-      else if (sd_cut || !write_stripe)        decision = EV_CUT;
-      else                                     decision = EV_ACCEPTED;
+        else if (sequence_difference[31])      decision = EV_BEHIND;
+        else if (!sequence_equal)              decision = EV_AHEAD;
+        else if (sd_cut || !write_stripe)      decision = EV_CUT;
+        else                                   decision = EV_ACCEPTED;
+      end
+    end else if (release_cut) begin
+      decision = EV_CUT;
     end
   end
 
-  logic applied;
+  assign decision_match = decide && frame_type == TYPE_STRIPE && stripe == stripe_number;
+
+  logic applied, verdict_match, verdict_sequenced, verdict_startup;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      verdict <= EV_NONE;
-      applied <= 1'b0;
+      verdict           <= EV_NONE;
+      applied           <= 1'b0;
+      verdict_match     <= 1'b0;
+      verdict_sequenced <= 1'b0;
+      verdict_startup   <= 1'b0;
     end else begin
-      verdict <= decision;
-      applied <= decide;
+      verdict           <= decision;
+      applied           <= decide;
+      verdict_match     <= decision_match;
+      verdict_sequenced <= sequenced;
+      verdict_startup   <= release_cut || (decide && nosfd_end && cut_burst);
     end
 
+  // Discard once on leaving reset, so that a frame left open in a crossing
+  // by the reset is dropped before the first new word.
   assign sd_commit  = applied && verdict == EV_ACCEPTED;
-  assign sd_discard = applied && verdict != EV_ACCEPTED;
+  assign sd_discard = (applied && verdict != EV_ACCEPTED) || leaving_reset;
   assign rf_commit  = applied && verdict == EV_REGISTER;
-  assign rf_discard = applied && verdict != EV_REGISTER;
+  assign rf_discard = (applied && verdict != EV_REGISTER) || leaving_reset;
+
+  // Frames lost inside an rx reset show as a gap in the sequence numbers
+  // of the first frame judged after it. The number after the last stripe
+  // data frame judged before the reset has no reset, so it survives.
+  logic [31:0] wire_next;
+  logic        wire_known;
+
+  initial begin
+    wire_next  = '0;
+    wire_known = 1'b0;
+  end
+
+  always_ff @(posedge clk)
+    if (verdict_sequenced) begin
+      wire_next  <= sequence_number + 1'b1;
+      wire_known <= 1'b1;
+    end else if (cfg_valid && cfg_load && !need_reload) begin
+      wire_next  <= cfg_expect;
+      wire_known <= 1'b1;
+    end
+
+  // gap of this frame, less the burst already counted as cut
+  logic        gap_armed, startup_counted, gap_seen;
+  logic [31:0] wire_gap, gap_cut;
+  logic        gap_cut_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      gap_armed       <= 1'b1;
+      startup_counted <= 1'b0;
+      wire_gap        <= '0;
+      gap_cut         <= '0;
+      gap_seen        <= 1'b0;
+      gap_cut_seen    <= 1'b0;
+    end else begin
+      if (in_frame_byte && count == 11'd36) wire_gap <= sequence_number - wire_next;
+      if (in_frame_byte && count == 11'd37) begin
+        gap_cut  <= wire_gap - 32'(startup_counted);
+        gap_seen <= !wire_gap[31] && wire_gap != '0;
+      end
+      if (in_frame_byte && count == 11'd38) gap_cut_seen <= !gap_cut[31] && gap_cut != '0;
+
+      if (verdict_startup) startup_counted <= 1'b1;
+      if ((applied && !verdict_startup) || (cfg_valid && cfg_load && !need_reload))
+        gap_armed <= 1'b0;
+    end
+
+  logic gap_found;
+  assign gap_found = verdict_sequenced && gap_armed && wire_known && gap_seen;
 
   // expected sequence number, open stripe and reload
-  logic reload_requested, loaded_pending, verdict_pending;
+  logic reload_requested, loaded_pending, verdict_pending, lost_pending;
   logic crossing_reset;
-  logic [EVENT_WIDTH-1:0] verdict_event;
+  logic [EVENT_WIDTH-1:0] verdict_event, lost_event;
 
   assign crossing_reset = sd_in_reset | ev_in_reset | cfg_in_reset;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       expect_seq       <= '0;
-      stripe_open      <= 1'b0;
-      stripe_number    <= '0;
-      own_mac          <= '0;
       need_reload      <= 1'b1;
       reload_requested <= 1'b0;
     end else begin
       if (verdict == EV_ACCEPTED) expect_seq <= sequence_number + 1'b1;
 
-      if (cfg_valid) begin
-        stripe_open   <= cfg_open;
-        stripe_number <= cfg_stripe;
-        own_mac       <= cfg_mac;
-        if (cfg_load) expect_seq <= cfg_expect;
-      end
+      if (cfg_valid && cfg_load) expect_seq <= cfg_expect;
 
       if (crossing_reset) begin
         need_reload      <= 1'b1;
@@ -394,19 +509,41 @@ module eth_rx
       end
     end
 
+  // Keep the link configuration through an rx reset, so that frames right
+  // after it are judged against the same address and stripe until ctrl
+  // sends the reload.
+  initial begin
+    stripe_open   = 1'b0;
+    stripe_number = '0;
+    own_mac       = '0;
+  end
+
+  always_ff @(posedge clk)
+    if (cfg_valid) begin
+      stripe_open   <= cfg_open;
+      stripe_number <= cfg_stripe;
+      own_mac       <= cfg_mac;
+    end
+
   // events to ctrl through an output register, the frame verdict first
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       verdict_pending <= 1'b0;
       verdict_event   <= '0;
+      lost_pending    <= 1'b0;
+      lost_event      <= '0;
       loaded_pending  <= 1'b0;
       ev_valid        <= 1'b0;
       ev_data         <= '0;
     end else begin
       if (verdict != EV_NONE) begin
         verdict_pending <= 1'b1;
-        verdict_event   <= {verdict, flags[1], frame_type == TYPE_STRIPE && stripe == stripe_number,
-                            sequence_number, verdict == EV_ACCEPTED ? sequence_number + 1'b1 : expect_seq};
+        verdict_event   <= {verdict, flags[1], verdict_match, sequence_number,
+                            verdict == EV_ACCEPTED ? sequence_number + 1'b1 : expect_seq};
+      end
+      if (gap_found) begin
+        lost_pending <= 1'b1;
+        lost_event   <= {EV_LOST, 2'b00, gap_cut_seen ? gap_cut : 32'd0, wire_gap};
       end
       if (cfg_valid && cfg_load) loaded_pending <= 1'b1;
 
@@ -416,6 +553,10 @@ module eth_rx
           ev_valid        <= 1'b1;
           ev_data         <= verdict_event;
           verdict_pending <= verdict != EV_NONE;
+        end else if (lost_pending) begin
+          ev_valid     <= 1'b1;
+          ev_data      <= lost_event;
+          lost_pending <= gap_found;
         end else if (loaded_pending) begin
           ev_valid       <= 1'b1;
           ev_data        <= {EV_LOADED, 2'b00, 32'd0, expect_seq};

@@ -25,23 +25,27 @@ module eth_tx
   logic        staged_valid, fetch_done, word_load;
 
   // Stage the next record word in a register, because the EBR output is
-  // too slow to feed the byte mux and the CRC in one cycle.
-  assign rd_ready = !staged_valid && !fetch_done && state != IDLE && state != GAP;
+  // too slow to feed the byte mux and the CRC in one cycle. rd_ready is a
+  // register made from the next staging state, so that the crossing's fetch
+  // starts at a flop. It rises one cycle into the preamble, which still
+  // leaves seven cycles for the first word.
+  logic take, staged_valid_next, fetch_done_next;
+
+  assign take              = rd_valid && rd_ready;
+  assign staged_valid_next = take || (staged_valid && !word_load);
+  assign fetch_done_next   = take ? rd_data[32] : fetch_done && state != IDLE;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       staged       <= '0;
       staged_valid <= 1'b0;
       fetch_done   <= 1'b0;
+      rd_ready     <= 1'b0;
     end else begin
-      if (state == IDLE) fetch_done <= 1'b0;
-      if (rd_valid && rd_ready) begin
-        staged       <= rd_data[31:0];
-        staged_valid <= 1'b1;
-        fetch_done   <= rd_data[32];
-      end else if (word_load) begin
-        staged_valid <= 1'b0;
-      end
+      if (take) staged <= rd_data[31:0];
+      staged_valid <= staged_valid_next;
+      fetch_done   <= fetch_done_next;
+      rd_ready     <= !staged_valid_next && !fetch_done_next && state != IDLE && state != GAP;
     end
 
   // stage A: the frame bytes before the FCS

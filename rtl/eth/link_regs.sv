@@ -75,6 +75,7 @@ module link_regs
     logic [31:0] event_seq, event_expect;
     logic        take;
     logic [COUNTERS-1:0] bump;
+    logic [31:0] cut_amount, lost_amount;
 
     assign {code, event_last, event_match, event_seq, event_expect} = ev_data[link];
     assign take = ev_valid[link];
@@ -91,6 +92,10 @@ module link_regs
           EV_BEHIND:   bump[C_BEHIND]   = 1'b1;
           EV_CUT:      bump[C_CUT]      = 1'b1;
           EV_REGISTER: bump[C_REGISTER] = 1'b1;
+          EV_LOST: begin
+            bump[C_CUT]  = event_seq != '0;
+            bump[C_LOST] = event_expect != '0;
+          end
           default: ;
         endcase
       if (take && event_match &&
@@ -98,16 +103,24 @@ module link_regs
         bump[C_LOST] = 1'b1;
     end
 
+    assign cut_amount  = take && code == EV_LOST ? event_seq : 32'd1;
+    assign lost_amount = take && code == EV_LOST ? event_expect : 32'd1;
+
     assign frame_accepted[link] = take && code == EV_ACCEPTED;
     assign frame_lost[link]     = bump[C_LOST];
 
-    // saturating counters
+    // saturating counters, the cut and lost ones by more than one frame
     for (genvar slot = 0; slot < COUNTERS; slot++) begin : count
+      logic [31:0] amount;
+      logic [32:0] sum;
+
+      assign amount = slot == C_CUT ? cut_amount : slot == C_LOST ? lost_amount : 32'd1;
+      assign sum    = {1'b0, counter[link][slot]} + {1'b0, amount};
+
       always_ff @(posedge clk or posedge rst)
         if (rst) counter[link][slot] <= '0;
         else if (clear_counters || (slot == C_LOST && open_stripe)) counter[link][slot] <= '0;
-        else if (bump[slot] && counter[link][slot] != '1)
-          counter[link][slot] <= counter[link][slot] + 1'b1;
+        else if (bump[slot]) counter[link][slot] <= sum[32] ? '1 : sum[31:0];
     end
 
     // resume point, expected number and configuration for rx

@@ -184,13 +184,21 @@ module reg_unit
   assign offering = state == SEND_WORD && tf_ready[port];
   assign tf_data  = {send_last, send_word};
 
+  // Discard on both ports once on leaving reset, because a record left open
+  // by the reset stays cut in the crossing until then.
+  logic leaving_reset;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) leaving_reset <= 1'b1;
+    else     leaving_reset <= 1'b0;
+
   always_comb begin
     tf_valid   = '0;
     tf_commit  = '0;
-    tf_discard = '0;
+    tf_discard = {2{leaving_reset}};
     tf_valid[port]  = offering;
     tf_commit[port] = offering && send_last;
-    tf_discard[port] = state == SEND_WORD && tf_in_reset[port];
+    if (state == SEND_WORD && tf_in_reset[port]) tf_discard[port] = 1'b1;
   end
 
   always_comb begin

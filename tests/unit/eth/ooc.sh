@@ -30,8 +30,8 @@ done
 
 # clock targets, a third above the 125 MHz and 120 MHz clocks and 80 MHz ctrl
 cat > "$out/eth_link.clocks.py" <<'PY'
-ctx.addClock("rx_clk", 165)
-ctx.addClock("tx_clk", 165)
+ctx.addClock("rx_clk", 167)
+ctx.addClock("tx_clk", 167)
 ctx.addClock("core_clk", 160)
 ctx.addClock("ctrl_clk", 80)
 PY
@@ -42,7 +42,7 @@ echo 'ctx.addClock("clk", 80)' > "$out/link_regs.clocks.py"
 for design in $designs; do
   for seed in $seeds; do
     echo "placing and routing $design with seed $seed"
-    timeout 1800 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 165 \
+    timeout 1800 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 167 \
       --placer static --seed "$seed" --json "$out/$design.json" \
       --pre-pack "$out/$design.clocks.py" --report "$out/$design.seed$seed.report.json" \
       > "$out/$design.seed$seed.log" 2>&1 &
