@@ -181,7 +181,10 @@ pin
 Every FIFO and handshake is reset as a unit. A reset on either side is passed
 to the other side, both pointers clear, and the crossing accepts nothing until
 both sides are out of reset. It reports that to its writer meanwhile, and a
-frame that a reset cuts is counted as lost.
+frame that a reset cuts is counted as lost. A framed FIFO keeps a frame left
+open by a reset of either side marked as cut until its writer commits or
+discards it. Each writer in this design is reset with its write side, so it
+discards once as it leaves reset.
 
 
 Resets
@@ -221,9 +224,12 @@ What a reset of one domain alone does:
   registers. The crossings on the core side refuse transfers, and each link
   reloads its expected number from its resume point. The ctrl domain times the
   outage, and an outage above 30 ms sets both buffers to FREE.
-* rx0 or rx1: the receive logic of that port restarts. A frame in progress is
-  cut and counted in ``DROP_CUT``, and the expected number returns to the
-  resume point. The rx logic runs whenever its RXC is present.
+* rx0 or rx1: the receive logic of that port restarts, and the expected
+  number returns to the resume point. The frames lost meanwhile are counted
+  in ``DROP_CUT`` as the specification gives (section Frames lost in an rx
+  reset). The link configuration and the number that follows the last stripe
+  data frame judged are kept through the reset, so that the frames after it
+  are judged as before. The rx logic runs whenever its RXC is present.
   Qualification gates only its writes into the crossings, so frames on an
   unqualified port are still seen and counted. Counters live in ctrl and
   survive the reset.

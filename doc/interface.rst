@@ -120,7 +120,8 @@ Offset  Name             Mode  Content
                                stripe number
 0x6     DROP_AHEAD       R     stripe data frames ahead of EXPECT
 0x7     DROP_BEHIND      R     stripe data frames behind EXPECT
-0x8     DROP_CUT         R     frames cut by a reset or by a full crossing
+0x8     DROP_CUT         R     frames cut or lost by a reset, or cut by a full
+                               crossing
 0x9     STRIPE_LOST      R     frames dropped from the open or last stripe
 0xA     PHY_STATUS       R     last PHY specific status value read over MDIO,
                                bit 16 qualified
@@ -173,5 +174,8 @@ Coefficient reads while a fit writes           Cannot happen in the core domain,
                                                fit is refused while a stripe is armed.
 Reset during a transfer                        The crossing accepts nothing until both sides
                                                are out of reset. A frame cut by it counts in
-                                               DROP_CUT, and EXPECT returns to RESUME.
+                                               DROP_CUT, and EXPECT returns to RESUME. Frames
+                                               lost while rx is held in reset count as the
+                                               specification gives (section Frames lost in
+                                               an rx reset).
 =============================================  ==============================================

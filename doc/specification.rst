@@ -121,14 +121,41 @@ stripe data frame with a byte offset that is not a multiple of 4 or not below
 count in ``DROP_FCS``. "Ahead" and "behind" use the 32-bit difference between
 the sequence number and EXPECT taken as signed. A burst without a start-of-frame
 delimiter, which is what a 100 Mb/s PHY produces, counts in ``DROP_UNQUAL`` on
-an unqualified port and in ``DROP_FCS`` on a qualified one. A burst already
-running when rx leaves reset counts in ``DROP_CUT``, and so does a stripe data
-frame that arrives before EXPECT has been reloaded after a crossing reset. A
-frame that ends entirely while its rx domain is held in reset is not seen, and
-shows only as the gap that the next frame reports as ahead. ``STRIPE_LOST``
-counts the stripe data frames of the open or last stripe dropped as not
-qualified, no open stripe, ahead or cut, and clears at ``OPEN`` and
-``CLEAR_COUNTERS``.
+an unqualified port and in ``DROP_FCS`` on a qualified one. A stripe data
+frame that arrives before EXPECT has been reloaded after a crossing reset
+counts in ``DROP_CUT``. ``STRIPE_LOST`` counts the stripe data frames of the
+open or last stripe dropped as not qualified, no open stripe, ahead or cut,
+and clears at ``OPEN`` and ``CLEAR_COUNTERS``.
+
+Frames lost in an rx reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frames on the wire while a link's rx domain is held in reset are lost,
+and the link often cannot see them, because the reset usually means that RXC
+has stopped. They are counted by these rules:
+
+* A burst that is running when rx leaves reset counts once in ``DROP_CUT``
+  when it ends.
+* If the line is idle when rx leaves reset, one frame counts in ``DROP_CUT``
+  at once when a burst was under way as the reset began, or started during
+  it while RXC ran.
+* The first frame that the link judges after that is checked for a gap, if it
+  is a stripe data frame of the open stripe with a good FCS and format on a
+  qualified port. The gap G is its sequence number minus the number that
+  follows the last such frame judged before the reset (``SEQ_START`` after an
+  ``OPEN`` or ``CLOSE``). When G is positive, G frames count in
+  ``STRIPE_LOST``, and G less the frame already counted under the first two
+  rules count in ``DROP_CUT``.
+
+Any other first frame, or an ``OPEN`` or ``CLOSE``, ends the check without a
+count. The frame that is judged counts under its own reason as usual, so no
+frame is counted twice. The counters therefore add up to the frames on the
+wire when the host sends its stripe data frames in sequence order and keeps
+that order across the reset. Two losses are not counted in full. If the frame
+counted under the first two rules was a register frame, ``DROP_CUT`` is one
+short of the frames lost. Stripe data frames lost at the end of what the host
+had queued are not counted when the host resends from RESUME first, because
+no later frame shows the gap.
 
 Register frames
 ~~~~~~~~~~~~~~~

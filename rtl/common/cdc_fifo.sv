@@ -62,8 +62,9 @@ module cdc_fifo #(
   pointer_t rd_gray, rd_gray_sync, rd_pointer_wr;
   logic     frame_open, cut;
   logic     write, full;
-  pointer_t wr_pointer_next, wr_pointer_new;
+  pointer_t wr_pointer_plus_one, wr_pointer_next, wr_pointer_new;
   logic     wr_pointer_rewind;
+  logic     full_now, full_after_write, full_at_published;
 
   cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) read_pointer_synchronizer (
     .clk (wr_clk),
@@ -78,11 +79,22 @@ module cdc_fifo #(
   always_ff @(posedge wr_clk)
     if (write) memory[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
 
-  assign wr_pointer_next = wr_pointer + pointer_t'(write);
-  assign wr_pointer_new  = wr_pointer_rewind ? wr_published : wr_pointer_next;
-
   // Full is registered from the pointer after this cycle's write and a read
-  // pointer one cycle older, so it can only err towards full.
+  // pointer one cycle older, so it can only err towards full. The adder and
+  // the three compares start at registers, and the write and the rewind
+  // only select among them.
+  function automatic logic full_at(pointer_t pointer);
+    return pointer[DEPTH_LOG2] != rd_pointer_wr[DEPTH_LOG2] &&
+           pointer[DEPTH_LOG2-1:0] == rd_pointer_wr[DEPTH_LOG2-1:0];
+  endfunction
+
+  assign wr_pointer_plus_one = wr_pointer + 1'b1;
+  assign wr_pointer_next     = write ? wr_pointer_plus_one : wr_pointer;
+  assign wr_pointer_new      = wr_pointer_rewind ? wr_published : wr_pointer_next;
+  assign full_now            = full_at(wr_pointer);
+  assign full_after_write    = full_at(wr_pointer_plus_one);
+  assign full_at_published   = full_at(wr_published);
+
   always_ff @(posedge wr_clk or posedge wr_unit_rst)
     if (wr_unit_rst) begin
       wr_pointer    <= '0;
@@ -93,8 +105,7 @@ module cdc_fifo #(
       wr_pointer    <= wr_pointer_new;
       wr_gray       <= to_gray(wr_published);
       rd_pointer_wr <= from_gray(rd_gray_sync);
-      full          <= wr_pointer_new[DEPTH_LOG2] != rd_pointer_wr[DEPTH_LOG2] &&
-                       wr_pointer_new[DEPTH_LOG2-1:0] == rd_pointer_wr[DEPTH_LOG2-1:0];
+      full          <= wr_pointer_rewind ? full_at_published : write ? full_after_write : full_now;
     end
 
   // publish whole frames only, or every word when not framed

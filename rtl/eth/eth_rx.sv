@@ -55,6 +55,8 @@ module eth_rx
 
   state_t      state;
   logic [10:0] count;
+  logic [49:0] position;
+  logic        word_due;
   logic [31:0] crc;
   logic        error_seen;
   logic        dst_own, dst_broadcast;
@@ -103,6 +105,8 @@ module eth_rx
     if (rst) begin
       state         <= IDLE;
       count         <= '0;
+      position      <= '0;
+      word_due      <= 1'b0;
       crc           <= '1;
       error_seen    <= 1'b0;
       finish        <= 1'b0;
@@ -121,6 +125,8 @@ module eth_rx
         IDLE:
           if (rx_dv) begin
             count      <= '0;
+            position   <= 50'd1;
+            word_due   <= 1'b0;
             crc        <= '1;
             error_seen <= rx_er;
             burst_cut  <= startup;
@@ -143,6 +149,8 @@ module eth_rx
           end else begin
             crc <= crc32_byte(crc, rx_byte);
             if (count != '1) count <= count + 1'b1;
+            position <= {position[48:0], 1'b0};
+            word_due <= count >= 11'd48 && count[1:0] == 2'b00;
             if (rx_er) error_seen <= 1'b1;
           end
         default:
@@ -168,24 +176,21 @@ module eth_rx
       version       <= '0;
       frame_type    <= '0;
     end else if (in_frame_byte) begin
-      if (count < 11'd6) begin
+      if (|position[5:0]) begin
         if (rx_byte != own_byte) dst_own <= 1'b0;
         if (rx_byte != 8'hFF)    dst_broadcast <= 1'b0;
       end
-      if (count >= 11'd6 && count < 11'd12) src_mac <= {src_mac[39:0], rx_byte};
-      case (count)
-        11'd12, 11'd13:                 ethertype   <= {ethertype[7:0], rx_byte};
-        11'd14, 11'd15:                 magic       <= {magic[7:0], rx_byte};
-        11'd16:                         version     <= rx_byte;
-        11'd17:                         frame_type  <= rx_byte;
-        11'd18, 11'd19, 11'd20, 11'd21: stripe      <= {stripe[23:0], rx_byte};
-        11'd22, 11'd23, 11'd24, 11'd25: sequence_number    <= {sequence_number[23:0], rx_byte};
-        11'd26, 11'd27, 11'd28, 11'd29: address     <= {address[23:0], rx_byte};
-        11'd30, 11'd31:                 offset      <= {offset[7:0], rx_byte};
-        11'd32, 11'd33:                 valid_bytes <= {valid_bytes[7:0], rx_byte};
-        11'd34:                         flags       <= rx_byte;
-        default: ;
-      endcase
+      if (|position[11:6])              src_mac         <= {src_mac[39:0], rx_byte};
+      if (|position[13:12])             ethertype       <= {ethertype[7:0], rx_byte};
+      if (|position[15:14])             magic           <= {magic[7:0], rx_byte};
+      if (position[16])                 version         <= rx_byte;
+      if (position[17])                 frame_type      <= rx_byte;
+      if (|position[21:18])             stripe          <= {stripe[23:0], rx_byte};
+      if (|position[25:22])             sequence_number <= {sequence_number[23:0], rx_byte};
+      if (|position[29:26])             address         <= {address[23:0], rx_byte};
+      if (|position[31:30])             offset          <= {offset[7:0], rx_byte};
+      if (|position[33:32])             valid_bytes     <= {valid_bytes[7:0], rx_byte};
+      if (position[34])                 flags           <= rx_byte;
       shift <= {shift[15:0], rx_byte};
     end
   end
@@ -212,13 +217,13 @@ module eth_rx
       reload_during_frame <= 1'b0;
     end else if (in_frame_byte) begin
       if (cfg_valid && cfg_load) reload_during_frame <= 1'b1;
-      if (count == 11'd18)
+      if (position[18])
         write_register <= dst_ok && ethertype_ok && magic_ok && version_ok && qualified &&
                           (frame_type == TYPE_WRITE || frame_type == TYPE_READ);
-      if (count == 11'd33)
+      if (position[33])
         register_words <= frame_type != TYPE_WRITE ? 9'd0 :
                           offset > 16'(DATA_WORDS) ? 9'(DATA_WORDS) : offset[8:0];
-      if (count == 11'd35) begin
+      if (position[35]) begin
         stripe_header_ok    <= offset[1:0] == 2'b00 && offset < 16'(LINE_BYTES) &&
                                address[31:18] == '0 && valid_bytes != '0 &&
                                valid_bytes <= 16'(DATA_BYTES);
@@ -228,7 +233,7 @@ module eth_rx
         sequence_difference <= sequence_number - expect_seq;
         data_words          <= 9'((valid_bytes + 16'd3) >> 2);
       end
-      if (count == 11'd36)
+      if (position[36])
         write_stripe <= dst_ok && ethertype_ok && magic_ok && version_ok &&
                         frame_type == TYPE_STRIPE && stripe_header_ok &&
                         header_qualified && header_open && header_match && !need_reload &&
@@ -237,20 +242,27 @@ module eth_rx
 
   // crossing writes
   logic data_byte_done;
-  assign data_byte_done = in_frame_byte && count >= 11'd49 && count[1:0] == 2'b01;
+  assign data_byte_done = in_frame_byte && word_due;
 
   // words still to write, counted down so that no compare sits in the path
   logic [8:0] stripe_left, register_left;
+  logic       stripe_more, register_more;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       stripe_left   <= '0;
       register_left <= '0;
-    end else if (in_frame_byte) begin
-      if (count == 11'd36) stripe_left <= data_words;
-      else if (data_byte_done && stripe_left != '0) stripe_left <= stripe_left - 1'b1;
-      if (count == 11'd34) register_left <= register_words;
-      else if (data_byte_done && register_left != '0) register_left <= register_left - 1'b1;
+      stripe_more   <= 1'b0;
+      register_more <= 1'b0;
+    end else begin
+      stripe_more   <= stripe_left != '0;
+      register_more <= register_left != '0;
+      if (in_frame_byte) begin
+        if (position[36]) stripe_left <= data_words;
+        else if (data_byte_done && stripe_more) stripe_left <= stripe_left - 1'b1;
+        if (position[34]) register_left <= register_words;
+        else if (data_byte_done && register_more) register_left <= register_left - 1'b1;
+      end
     end
 
   // Decode each crossing write into a registered slot first and build the
@@ -284,23 +296,22 @@ module eth_rx
       rf_take_last <= register_left == 9'd1;
       data_word    <= {shift, rx_byte};
 
-      if (in_frame_byte && write_stripe)
-        case (count)
-          11'd46: begin sd_take <= 1'b1; sd_slot <= SLOT_SEQUENCE; end
-          11'd47: begin sd_take <= 1'b1; sd_slot <= SLOT_POSITION; end
-          11'd48: begin sd_take <= 1'b1; sd_slot <= SLOT_LENGTH; end
-          default: sd_take <= data_byte_done && stripe_left != '0;
-        endcase
+      if (in_frame_byte && write_stripe) begin
+        sd_take <= position[46] || position[47] || position[48] || (data_byte_done && stripe_more);
+        if (position[46]) sd_slot <= SLOT_SEQUENCE;
+        if (position[47]) sd_slot <= SLOT_POSITION;
+        if (position[48]) sd_slot <= SLOT_LENGTH;
+      end
 
-      if (in_frame_byte && write_register)
-        case (count)
-          11'd19: begin rf_take <= 1'b1; rf_slot <= SLOT_TYPE; end
-          11'd20: begin rf_take <= 1'b1; rf_slot <= SLOT_SOURCE; end
-          11'd26: begin rf_take <= 1'b1; rf_slot <= SLOT_SEQUENCE; end
-          11'd30: begin rf_take <= 1'b1; rf_slot <= SLOT_ADDRESS; end
-          11'd34: begin rf_take <= 1'b1; rf_slot <= SLOT_COUNT; end
-          default: rf_take <= data_byte_done && register_left != '0;
-        endcase
+      if (in_frame_byte && write_register) begin
+        rf_take <= position[19] || position[20] || position[26] || position[30] || position[34] ||
+                   (data_byte_done && register_more);
+        if (position[19]) rf_slot <= SLOT_TYPE;
+        if (position[20]) rf_slot <= SLOT_SOURCE;
+        if (position[26]) rf_slot <= SLOT_SEQUENCE;
+        if (position[30]) rf_slot <= SLOT_ADDRESS;
+        if (position[34]) rf_slot <= SLOT_COUNT;
+      end
     end
 
   // Load the word registers in every cycle, so that they need no enable.
@@ -360,7 +371,7 @@ module eth_rx
         cut_burst        <= burst_cut;
         qualified_at_end <= qualified;
       end
-      if (in_frame_byte && count == 11'd36) sequence_equal <= sequence_difference == '0;
+      if (in_frame_byte && position[36]) sequence_equal <= sequence_difference == '0;
     end
 
   // A burst under way when the reset began, or one that ran inside the
@@ -409,6 +420,7 @@ module eth_rx
   assign decision_match = decide && frame_type == TYPE_STRIPE && stripe == stripe_number;
 
   logic applied, verdict_match, verdict_sequenced, verdict_startup;
+  logic verdict_accepted, verdict_register;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -417,20 +429,24 @@ module eth_rx
       verdict_match     <= 1'b0;
       verdict_sequenced <= 1'b0;
       verdict_startup   <= 1'b0;
+      verdict_accepted  <= 1'b0;
+      verdict_register  <= 1'b0;
     end else begin
       verdict           <= decision;
       applied           <= decide;
       verdict_match     <= decision_match;
       verdict_sequenced <= sequenced;
       verdict_startup   <= release_cut || (decide && nosfd_end && cut_burst);
+      verdict_accepted  <= decision == EV_ACCEPTED;
+      verdict_register  <= decision == EV_REGISTER;
     end
 
   // Discard once on leaving reset, so that a frame left open in a crossing
   // by the reset is dropped before the first new word.
-  assign sd_commit  = applied && verdict == EV_ACCEPTED;
-  assign sd_discard = (applied && verdict != EV_ACCEPTED) || leaving_reset;
-  assign rf_commit  = applied && verdict == EV_REGISTER;
-  assign rf_discard = (applied && verdict != EV_REGISTER) || leaving_reset;
+  assign sd_commit  = applied && verdict_accepted;
+  assign sd_discard = (applied && !verdict_accepted) || leaving_reset;
+  assign rf_commit  = applied && verdict_register;
+  assign rf_discard = (applied && !verdict_register) || leaving_reset;
 
   // Frames lost inside an rx reset show as a gap in the sequence numbers
   // of the first frame judged after it. The number after the last stripe
@@ -466,12 +482,12 @@ module eth_rx
       gap_seen        <= 1'b0;
       gap_cut_seen    <= 1'b0;
     end else begin
-      if (in_frame_byte && count == 11'd36) wire_gap <= sequence_number - wire_next;
-      if (in_frame_byte && count == 11'd37) begin
+      if (in_frame_byte && position[36]) wire_gap <= sequence_number - wire_next;
+      if (in_frame_byte && position[37]) begin
         gap_cut  <= wire_gap - 32'(startup_counted);
         gap_seen <= !wire_gap[31] && wire_gap != '0;
       end
-      if (in_frame_byte && count == 11'd38) gap_cut_seen <= !gap_cut[31] && gap_cut != '0;
+      if (in_frame_byte && position[38]) gap_cut_seen <= !gap_cut[31] && gap_cut != '0;
 
       if (verdict_startup) startup_counted <= 1'b1;
       if ((applied && !verdict_startup) || (cfg_valid && cfg_load && !need_reload))

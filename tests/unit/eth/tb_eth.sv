@@ -41,6 +41,13 @@ module tb_eth;
 
   logic rx_rst_a = 0, rx_rst_b = 0, tx_rst = 0, core_rst = 0, ctrl_rst = 0;
 
+  // RXC of port A as the port sees it, stopped while the gate is low
+  logic rxc_gate_a = 1;
+
+  task automatic stop_rxc_a(input bit stop);
+    @(negedge rxc_a) rxc_gate_a = !stop;
+  endtask
+
   // RGMII wires
   logic [1:0][3:0] rxd, txd;
   logic [1:0]      rx_ctl, txc, tx_ctl;
@@ -65,7 +72,7 @@ module tb_eth;
 
   for (genvar p = 0; p < 2; p++) begin : port
     eth_port dut (
-      .rgmii_rxc    (p == 0 ? rxc_a : rxc_b),
+      .rgmii_rxc    (p == 0 ? rxc_a & rxc_gate_a : rxc_b),
       .rgmii_rxd    (rxd[p]),
       .rgmii_rx_ctl (rx_ctl[p]),
       .rgmii_txc    (txc[p]),
@@ -737,6 +744,60 @@ module tb_eth;
     rgmii_send(0, stripe_frame(0, 7, 9));
     settle();
     check("frame_after_rx_reset", core_frame_ok(0, 9) && resume[0] == 10);
+
+    // rx reset held past the end of a frame, line idle at the release
+    $display("rx reset from mid-frame to past its end");
+    for (int slot = 0; slot < 9; slot++) previous[0][slot] = count_of(0, slot);
+    pulse_after(1, 4us, 9us);
+    rgmii_send(0, stripe_frame(0, 7, 10));
+    #3us;
+    check("rx_reset_frame_ended_in_reset_counted", count_of(0, 6) == previous[0][6] + 1 &&
+          count_of(0, 0) == previous[0][0] && expect_seq[0] == 10,
+          $sformatf("cut %0d expect %0d", count_of(0, 6) - previous[0][6], expect_seq[0]));
+    rgmii_send(0, stripe_frame(0, 7, 11));
+    settle();
+    check("rx_reset_gap_not_counted_twice", count_of(0, 6) == previous[0][6] + 1 &&
+          count_of(0, 4) == previous[0][4] + 1 && count_of(0, 7) == previous[0][7] + 2,
+          $sformatf("cut %0d ahead %0d lost %0d", count_of(0, 6) - previous[0][6],
+                    count_of(0, 4) - previous[0][4], count_of(0, 7) - previous[0][7]));
+    rgmii_send(0, stripe_frame(0, 7, 10));
+    rgmii_send(0, stripe_frame(0, 7, 11));
+    settle();
+    check("rx_reset_resend_after_gap", core_frame_ok(0, 10) && core_frame_ok(0, 11) &&
+          resume[0] == 12 && expect_seq[0] == 12);
+
+    // RXC stopped across a frame boundary, as a PHY that loses its clock
+    $display("RXC of port A stopped across a frame boundary");
+    for (int slot = 0; slot < 9; slot++) previous[0][slot] = count_of(0, slot);
+    fork
+      begin
+        rgmii_send(0, stripe_frame(0, 7, 12));
+        rgmii_send(0, stripe_frame(0, 7, 13));
+        rgmii_send(0, stripe_frame(0, 7, 14));
+        rgmii_send(0, stripe_frame(0, 7, 15));
+      end
+      begin
+        #21us;
+        stop_rxc_a(1);
+        #0.5us rx_rst_a = 1;
+        #7us;
+        stop_rxc_a(0);
+        #0.3us rx_rst_a = 0;
+      end
+    join
+    settle();
+    check("rxc_stop_every_frame_counted", count_of(0, 0) == previous[0][0] + 1 &&
+          count_of(0, 6) == previous[0][6] + 2 && count_of(0, 4) == previous[0][4] + 1 &&
+          count_of(0, 7) == previous[0][7] + 3 && expect_seq[0] == 13 && core_frame_ok(0, 12),
+          $sformatf("accepted %0d cut %0d ahead %0d lost %0d expect %0d",
+                    count_of(0, 0) - previous[0][0], count_of(0, 6) - previous[0][6],
+                    count_of(0, 4) - previous[0][4], count_of(0, 7) - previous[0][7], expect_seq[0]));
+    rgmii_send(0, stripe_frame(0, 7, 13));
+    rgmii_send(0, stripe_frame(0, 7, 14));
+    rgmii_send(0, stripe_frame(0, 7, 15));
+    settle();
+    check("rxc_stop_resend", core_frame_ok(0, 13) && core_frame_ok(0, 14) && core_frame_ok(0, 15) &&
+          resume[0] == 16 && count_of(0, 6) == previous[0][6] + 2);
 
     // CLOSE loads SEQ_START
     seq_start[0] = 32'd100;
