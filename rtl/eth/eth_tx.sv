@@ -28,7 +28,9 @@ module eth_tx
   // too slow to feed the byte mux and the CRC in one cycle. rd_ready is a
   // register made from the next staging state, so that the crossing's fetch
   // starts at a flop. It rises one cycle into the preamble, which still
-  // leaves seven cycles for the first word.
+  // leaves seven cycles for the first word. A word taken now keeps it low
+  // through staged_valid_next, so its last-word bit, which comes late from
+  // the EBR, is left out.
   logic take, staged_valid_next, fetch_done_next;
 
   assign take              = rd_valid && rd_ready;
@@ -45,7 +47,7 @@ module eth_tx
       if (take) staged <= rd_data[31:0];
       staged_valid <= staged_valid_next;
       fetch_done   <= fetch_done_next;
-      rd_ready     <= !staged_valid_next && !fetch_done_next && state != IDLE && state != GAP;
+      rd_ready     <= !staged_valid_next && !fetch_done && state != IDLE && state != GAP;
     end
 
   // stage A: the frame bytes before the FCS
