@@ -1,118 +1,137 @@
 # Link units out of context
 
-This record covers out-of-context synthesis, placement and routing of the link
-logic (`eth_link`, the fabric part of `eth_port`), the register unit
-(`reg_unit`) and the link registers (`link_regs`) on the LFE5U-85F, speed grade
-8, CABGA381. The flow is `tests/unit/eth/ooc.sh`, which runs yosys 0.69
-`synth_ecp5` and then nextpnr-ecp5 0.11.1 with seeds 1 and 2 side by side:
+The link logic (`eth_link`, which holds every fabric register of a port), the
+register unit (`reg_unit`) and the link registers (`link_regs`) were
+synthesized, placed and routed on their own on the LFE5U-85F, speed grade 8,
+CABGA381. `tests/unit/eth/ooc.sh` runs yosys 0.69 `synth_ecp5` and then
+nextpnr-ecp5 0.11.1 with seeds 1 and 2 side by side:
 
-    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 165 \
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 167 \
       --placer static --seed N --json eth_link.json --pre-pack eth_link.clocks.py
 
-The targets are a third above the operating clocks: 165 MHz for rx and tx
-(125 MHz), 160 MHz for the core side of the stripe FIFO (120 MHz) and 80 MHz
-for ctrl (60 MHz). The IDDRX1F and ODDRX1F cells of `eth_port` are left out,
-because nextpnr cannot place IOLOGIC without top-level pins.
+Each clock is timed at least a third above its own frequency: 167 MHz for rx
+and tx (125 MHz), 160 MHz for the core side of the stripe FIFO (120 MHz) and
+80 MHz for ctrl (60 MHz). Earlier runs used 165 MHz for rx and tx, which is
+less than a third above 125 MHz. The IDDRX1F and ODDRX1F cells of `eth_port`
+are left out, because nextpnr cannot place IOLOGIC without top-level pins.
 
 ## Result
 
-| Design | Seed | rx_clk | tx_clk | core_clk | ctrl_clk |
-|---|---|---|---|---|---|
-| eth_link | 1 | 170.10 | 185.15 | 212.40 | 182.95 |
-| eth_link | 2 | 171.97 | 175.25 | 206.70 | 196.00 |
-| reg_unit | 1 | | | | 120.60 |
-| reg_unit | 2 | | | | 122.47 |
-| link_regs | 1 | | | | 152.98 |
-| link_regs | 2 | | | | 162.42 |
+Every figure is the router's final Fmax in MHz from `tests/unit/eth/ooc.sh`.
+"Before" is the netlist of commit 45f8972, "after" that of commit 6434f5f.
 
-Every figure is the router's final Fmax in MHz, and every clock passes its
-target on both seeds.
+| Design | Clock | Target | Before, seed 1 / 2 | After, seed 1 / 2 |
+|---|---|---|---|---|
+| eth_link | rx_clk | 167 | 158.60 / 163.35 (fail) | 180.64 / 194.55 |
+| eth_link | tx_clk | 167 | 185.87 / 191.90 | 184.47 / 194.55 |
+| eth_link | core_clk | 160 | 204.88 / 214.59 | 247.40 / 218.91 |
+| eth_link | ctrl_clk | 80 | 188.11 / 181.23 | 212.00 / 214.41 |
+| reg_unit | clk | 80 | 120.60 / 122.47 | 133.99 / 133.28 |
+| link_regs | clk | 80 | 152.56 / 158.15 | 160.59 / 174.89 |
+
+Every clock now passes its target on both seeds, and the script ends with
+`ooc: PASS`.
 
 | Design | LUT4 | CCU2C | FF | DP16KD | DPR16X4 | TRELLIS_COMB |
 |---|---|---|---|---|---|---|
-| eth_link (one link) | 1,235 | 132 | 1,679 | 4 | 18 | 1,693 |
-| reg_unit | 811 | 195 | 726 | 1 | 0 | 1,311 |
-| link_regs (both links) | 2,070 | 376 | 1,098 | 0 | 0 | 2,916 |
+| eth_link (one link), before | 1,222 | 132 | 1,679 | 4 | 18 | 1,680 |
+| eth_link (one link), after | 1,499 | 153 | 1,955 | 4 | 18 | 1,999 |
+| reg_unit, before | 811 | 195 | 726 | 1 | 0 | 1,311 |
+| reg_unit, after | 801 | 182 | 727 | 1 | 0 | 1,267 |
+| link_regs (both links), before | 2,053 | 408 | 1,098 | 0 | 0 | 2,971 |
+| link_regs (both links), after | 2,072 | 426 | 1,098 | 0 | 0 | 3,026 |
 
 LUT4, CCU2C, FF, DP16KD and DPR16X4 come from the yosys statistics and
-TRELLIS_COMB from the nextpnr utilization of seed 1. Two links therefore take
-about 4,540 LUT4 with their counters and 8 EBR, and the register unit 811 LUT4
-and 1 EBR.
+TRELLIS_COMB from the nextpnr utilization of seed 1. The link grows by 276
+flops, mostly the one-hot byte position (50), the gap check of an rx reset
+(three 32-bit registers) and the number that follows the last stripe data
+frame judged (32).
 
 ## Timing closure
 
-The first routed run missed three of the four link clocks:
+At 167 MHz the rx clock missed on both seeds. Its worst path ran from the
+byte counter through the count decode into the crossing word registers, whose
+enables and data selects were decoded from the 11-bit count in the same
+cycle:
 
-    ERROR: Max frequency for clock   'tx_clk': 112.55 MHz (FAIL at 165.02 MHz)
-    ERROR: Max frequency for clock 'core_clk': 150.63 MHz (FAIL at 160.00 MHz)
-    ERROR: Max frequency for clock   'rx_clk': 105.10 MHz (FAIL at 165.02 MHz)
+    clk-to-q  0.40  0.40 Source receiver.startup_LUT4_A_C_LUT4_C_Z_TRELLIS_FF_Q.Q
+    ...
+    setup     0.00  6.30 Source receiver.sd_data_TRELLIS_FF_Q_31.M
+    1.49 ns logic, 4.82 ns routing
 
-On tx the path started at the unregistered DP16KD output of the transmit FIFO
-(4.26 ns clock to output) and ran through the byte multiplexer into the CRC
-register. The transmit MAC now stages the next record word in a register
-before it is needed, and computes the CRC one stage behind the byte stream, so
-that the FCS bytes come from a settled register.
+This is the pattern that limited rx0 in the fifth full-size run, where the
+path ended at the register-frame crossing data (`rf_data`). Each crossing write is now decoded into a registered slot, and
+the word is built from the slot in the next cycle with no enable. That moved
+the miss to the word counters and the header captures, whose enables still
+held the count decode (153.12 and 164.69 MHz). The receiver now keeps a
+one-hot byte position over the 50 header bytes and registered decodes of the
+data word phase and of the word counts, so every enable is one or two LUTs of
+flops (165.54 and 161.81 MHz). The last miss ran from the crossing's cut flag
+through the write, the pointer adder and the rewind multiplexer into the
+compare for `full`:
 
-On core and on rx the paths ran through the FIFO pointer logic: the Gray
-decode, a subtraction and a compare fed `full` and `empty` in the same cycle as
-the pointer update. Both flags are now registered from the converted pointer
-of the previous cycle, which can only make them err towards full and empty.
+    clk-to-q  0.40  0.40 Source stripe_crossing.cut_TRELLIS_FF_Q.Q
+    logic     0.18  1.80 Source stripe_crossing.write_LUT4_Z.F
+    logic     0.35  2.80 Source stripe_crossing.wr_pointer_next_CCU2C_S1$CCU2_COMB0.FCO
+    ...
+    setup     0.00  6.04 Source receiver.sd_take_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.M
+    2.34 ns logic, 3.70 ns routing
 
-On rx the byte counter decode drove the FIFO writes directly, and the frame
-verdict (CRC compare, address, format, sequence) drove the commit, the event
-FIFO write and the expected number in one cycle. The crossing writes are now
-registered, the checks are registered when the frame ends, the verdict is taken
-in the next cycle and applied in the one after, and the data word counts run
-down instead of being compared.
+The write side of `cdc_fifo` now forms the incremented pointer and the three
+candidate compares from registers, and the write and the rewind select among
+them at the last level. The receiver's commit and discard come from
+registered verdict flags. The read side was changed the same way: `empty` is
+registered, so the fetch is one LUT of flops, and the transmitter's `rd_ready`
+is a register. This removes the path of the full-size run from the
+transmitter into the transmit crossing's fetch and read pointer.
 
-| Step | rx_clk seed 1 / 2 | tx_clk seed 1 / 2 | core_clk seed 1 / 2 |
-|---|---|---|---|
-| First RTL | 105.10 / not kept | 112.55 / not kept | 150.63 / not kept |
-| Registered flags, tx staging, registered writes | 106.53 / 110.88 | 167.81 / 172.86 | 167.36 / 183.72 |
-| Verdict one cycle after the frame end | 149.90 / 157.83 | 188.64 / 181.79 | 206.02 / 199.88 |
-| Registered verdict, word counts run down | 170.10 / 171.97 | 185.15 / 175.25 | 212.40 / 206.70 |
+| Step | rx_clk seed 1 / 2 | tx_clk seed 1 / 2 |
+|---|---|---|
+| Before, commit 45f8972 | 158.60 / 163.35 | 185.87 / 191.90 |
+| Registered write slots, registered `empty` and `rd_ready`, commit 3f3ae8d | 153.12 / 164.69 | 172.27 / 169.38 |
+| One-hot byte position and registered word decodes, not committed | 165.54 / 161.81 | 186.60 / 191.64 |
+| FIFO write flags selected at the last level, registered verdict flags, commit 2500be1 | 180.44 / 184.47 | 176.21 / 184.33 |
+| Last-word bit left out of the transmitter's `rd_ready`, commit 6434f5f | 180.64 / 194.55 | 184.47 / 194.55 |
 
-The remaining rx path (5.88 ns against 6.06 ns) runs from the decision logic to
-the register-frame write data, with 1.60 ns of logic and 4.28 ns of routing.
+In commit 2500be1 the worst tx path ran from the unregistered DP16KD output
+of the transmit FIFO (4.26 ns clock to output) through the last-word bit into
+the new `rd_ready` register. A word taken in that cycle already holds
+`rd_ready` low through the staging flag, so the bit was left out. yosys
+`equiv_induct` proves the transmitter equivalent to that of commit 2500be1,
+and the same proof fails when `rd_ready` is made from the current staging
+flag instead.
 
-## Synthesis fault in the plain FIFO
-
-The first synthesis of `eth_port` also showed this in the yosys log:
-
-    Handling D = Q on $driver$event_crossing.wr_published ($adff) from module eth_port (removing D path).
-    Setting constant 0-bit at position 0 on $driver$event_crossing.wr_published ($dlatch) from module eth_port.
-
-In the unframed FIFO the `cut` flag had an asynchronous reset and no other
-assignment. yosys gave it an undefined value before reset and folded
-`wr_ready` to zero, so the event FIFO never accepted a word, while the RTL
-simulation passed. The framed-only logic now sits in generate branches, and
-the crossing testbench runs on the synthesized gate netlist as well as on the
-RTL. Planting the old flop back makes only the netlist run fail.
+The worst rx path is now the destination address check into the enable of
+`dst_own` (5.54 ns against 5.99 ns on seed 1). The worst tx path runs from the
+DP16KD output into the transmitter's `fetch_done` flag through one LUT
+(5.42 ns on seed 1).
 
 ## Crossings and routed delays
 
 These are the largest routed delays between clock domains in the final
 `eth_link` runs, from the nextpnr reports:
 
-| From | To | Seed 1 (ns) | Seed 2 (ns) | Crossings |
-|---|---|---|---|---|
-| rx_clk | core_clk | 2.44 | 2.88 | stripe FIFO write pointer, reset |
-| rx_clk | ctrl_clk | 2.33 | 2.00 | register and event FIFO write pointers, configuration acknowledge, reset |
-| core_clk | rx_clk | 1.47 | 1.49 | stripe FIFO read pointer |
-| ctrl_clk | rx_clk | 2.21 | 1.96 | configuration word and request, qualification level, FIFO read pointers |
-| core_clk | ctrl_clk | 1.13 | 0.96 | commit word and request |
-| ctrl_clk | core_clk | 1.69 | 1.44 | commit acknowledge |
-| ctrl_clk | tx_clk | 0.94 | 1.12 | transmit FIFO write pointer |
-| tx_clk | ctrl_clk | 1.69 | 1.71 | transmit FIFO read pointer |
+| From | To | Seed 1 (ns) | Seed 2 (ns) |
+|---|---|---|---|
+| rx_clk | core_clk | 2.38 | 1.74 |
+| rx_clk | ctrl_clk | 2.19 | 1.99 |
+| core_clk | rx_clk | 2.20 | 2.29 |
+| ctrl_clk | rx_clk | 2.58 | 2.56 |
+| core_clk | ctrl_clk | 0.96 | 0.96 |
+| ctrl_clk | core_clk | 1.61 | 1.46 |
+| ctrl_clk | tx_clk | 0.95 | 0.98 |
+| tx_clk | ctrl_clk | 1.88 | 1.44 |
 
-Every Gray pointer path is shorter than one period of the faster clock (6.06
-ns), and the handshake data paths are shorter than two destination periods,
-as the crossing library requires.
+The rx to ctrl figure is the asynchronous assertion of the configuration
+crossing's unit reset, which needs no timing. Every figure is below one period
+of the faster clock (5.99 ns), as the crossing library requires for the Gray
+pointers, and below two destination periods for the handshake data.
 
 ## Not checked
 
 The IOLOGIC registers and the RGMII pin timing are not part of these runs. The
 RXC sampling window relies on the PHY's receive delay and the TXC quarter
-cycle on the tx90 clock, and both need the board-level budget. nextpnr does not
-report hold in these runs, so hold is unchecked. No full-chip run with the
-other units was made.
+cycle on the tx90 clock, and both need the board-level budget. nextpnr does
+not report hold in these runs, so hold is unchecked. No full-size place and
+route was run with this netlist, so the rx0, rx1 and tx figures of the fifth
+full-size run (119.40, 122.10 and 124.94 MHz at worst) are not yet replaced.
