@@ -99,8 +99,8 @@ module eth_rx
   logic in_frame_byte;
   assign in_frame_byte = state == FRAME && rx_dv;
 
-  // leaving_reset pulses in the second cycle after the reset, because a
-  // flag set by the reset itself would also show while the reset is held.
+  // reset_held is also high in the first cycle after the reset, and
+  // leaving_reset pulses in the second.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state         <= IDLE;
@@ -378,15 +378,17 @@ module eth_rx
   // reset, leaves this flag set, because it has no reset. When rx leaves
   // reset with the line idle, that burst is counted as cut at once. A burst
   // still running then is counted at its end instead, as the startup burst.
-  logic burst_open, release_cut;
+  // release_cut also shows while the reset is held, so the flag is cleared
+  // only from the registered verdict, whose flops are held in reset.
+  logic burst_open, release_cut, release_counted;
 
   initial burst_open = 1'b0;
 
   always_ff @(posedge clk)
-    if (burst_start)                burst_open <= 1'b1;
-    else if (decide || release_cut) burst_open <= 1'b0;
+    if (burst_start)                    burst_open <= 1'b1;
+    else if (decide || release_counted) burst_open <= 1'b0;
 
-  assign release_cut = leaving_reset && burst_open && !rx_dv;
+  assign release_cut = reset_held && burst_open && !rx_dv;
 
   event_code_t decision, verdict;
   logic        sequenced, decision_match;
@@ -421,6 +423,8 @@ module eth_rx
 
   logic applied, verdict_match, verdict_sequenced, verdict_startup;
   logic verdict_accepted, verdict_register;
+
+  assign release_counted = verdict_startup && !applied;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

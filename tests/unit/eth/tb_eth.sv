@@ -799,6 +799,43 @@ module tb_eth;
     check("rxc_stop_resend", core_frame_ok(0, 13) && core_frame_ok(0, 14) && core_frame_ok(0, 15) &&
           resume[0] == 16 && count_of(0, 6) == previous[0][6] + 2);
 
+    // rx reset released around the start of the next frame, at six offsets
+    for (int offset = 0; offset < 6; offset++) begin
+      int first;
+      first = 16 + 3 * offset;
+      $display("rx reset released %0d RXC cycles into the preamble of the next frame", offset);
+      for (int slot = 0; slot < 9; slot++) previous[0][slot] = count_of(0, slot);
+      fork
+        rgmii_send(0, stripe_frame(0, 7, first));
+        begin
+          #4us rx_rst_a = 1;
+        end
+      join
+      fork
+        begin
+          repeat (offset) @(posedge rxc_a);
+          #1 rx_rst_a = 0;
+        end
+        begin
+          rgmii_send(0, stripe_frame(0, 7, first + 1));
+          rgmii_send(0, stripe_frame(0, 7, first + 2));
+        end
+      join
+      settle();
+      check($sformatf("rx_reset_release_offset_%0d_counted_once", offset),
+            count_of(0, 6) == previous[0][6] + 2 && count_of(0, 4) == previous[0][4] + 1 &&
+            count_of(0, 0) == previous[0][0] && expect_seq[0] == first,
+            $sformatf("cut %0d ahead %0d accepted %0d expect %0d", count_of(0, 6) - previous[0][6],
+                      count_of(0, 4) - previous[0][4], count_of(0, 0) - previous[0][0], expect_seq[0]));
+      rgmii_send(0, stripe_frame(0, 7, first));
+      rgmii_send(0, stripe_frame(0, 7, first + 1));
+      rgmii_send(0, stripe_frame(0, 7, first + 2));
+      settle();
+      check($sformatf("rx_reset_release_offset_%0d_resend", offset),
+            core_frame_ok(0, first) && core_frame_ok(0, first + 1) && core_frame_ok(0, first + 2) &&
+            resume[0] == first + 3);
+    end
+
     // CLOSE loads SEQ_START
     seq_start[0] = 32'd100;
     ctrl_pulse(close_stripe);
