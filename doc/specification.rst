@@ -139,13 +139,13 @@ has stopped. They are counted by these rules:
 * If the line is idle when rx leaves reset, one frame counts in ``DROP_CUT``
   at once when a burst was under way as the reset began, or started during
   it while RXC ran.
-* The first frame that the link judges after that is checked for a gap, if it
-  is a stripe data frame of the open stripe with a good FCS and format on a
-  qualified port. The gap G is its sequence number minus the number that
+* The first frame that the link judges after the reset is checked for a gap,
+  if it is a stripe data frame of the open stripe with a good FCS and format
+  on a qualified port. The gap G is its sequence number minus the number that
   follows the last such frame judged before the reset (``SEQ_START`` after an
   ``OPEN`` or ``CLOSE``). When G is positive, G frames count in
-  ``STRIPE_LOST``, and G less the frame already counted under the first two
-  rules count in ``DROP_CUT``.
+  ``STRIPE_LOST``, and ``DROP_CUT`` takes G less the frame already counted
+  under the first two rules.
 
 Any other first frame, or an ``OPEN`` or ``CLOSE``, ends the check without a
 count. The frame that is judged counts under its own reason as usual, so no
