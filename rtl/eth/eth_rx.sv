@@ -77,18 +77,6 @@ module eth_rx
   assign type_known   = frame_type == TYPE_STRIPE || frame_type == TYPE_WRITE ||
                         frame_type == TYPE_READ;
 
-  logic [7:0] own_byte;
-  always_comb begin
-    case (count[2:0])
-      3'd0:    own_byte = own_mac[47:40];
-      3'd1:    own_byte = own_mac[39:32];
-      3'd2:    own_byte = own_mac[31:24];
-      3'd3:    own_byte = own_mac[23:16];
-      3'd4:    own_byte = own_mac[15:8];
-      default: own_byte = own_mac[7:0];
-    endcase
-  end
-
   // header verdict, latched once the header is in
   logic        stripe_header_ok, header_qualified, header_open, header_match;
   logic        write_stripe, write_register, reload_during_frame;
@@ -167,6 +155,25 @@ module eth_rx
   logic burst_start;
   assign burst_start = state == IDLE && rx_dv;
 
+  // Hold the address byte due next in a register, so that the destination
+  // compare needs no byte select.
+  logic [7:0] own_byte;
+  logic       in_destination;
+
+  always_ff @(posedge clk) begin
+    if (burst_start) begin
+      own_byte       <= own_mac[47:40];
+      in_destination <= 1'b1;
+    end else if (in_frame_byte) begin
+      if (position[0]) own_byte <= own_mac[39:32];
+      if (position[1]) own_byte <= own_mac[31:24];
+      if (position[2]) own_byte <= own_mac[23:16];
+      if (position[3]) own_byte <= own_mac[15:8];
+      if (position[4]) own_byte <= own_mac[7:0];
+      if (position[5]) in_destination <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (burst_start) begin
       dst_own       <= 1'b1;
@@ -176,9 +183,9 @@ module eth_rx
       version       <= '0;
       frame_type    <= '0;
     end else if (in_frame_byte) begin
-      if (|position[5:0]) begin
-        if (rx_byte != own_byte) dst_own <= 1'b0;
-        if (rx_byte != 8'hFF)    dst_broadcast <= 1'b0;
+      if (in_destination) begin
+        dst_own       <= dst_own && rx_byte == own_byte;
+        dst_broadcast <= dst_broadcast && rx_byte == 8'hFF;
       end
       if (|position[11:6])              src_mac         <= {src_mac[39:0], rx_byte};
       if (|position[13:12])             ethertype       <= {ethertype[7:0], rx_byte};
@@ -345,7 +352,7 @@ module eth_rx
   // end, and apply the registered decision one cycle later still. The FIFO refuses a
   // commit that a reset has cut in between, and the reset forces a reload.
   logic frame_format_ok, crc_ok, format_ok, address_ok, nosfd_end, cut_burst;
-  logic qualified_at_end, sequence_equal, decide;
+  logic qualified_at_end, sequence_equal, decide, stripe_match;
 
   assign frame_format_ok = count == 11'(FRAME_BYTES) && ethertype_ok && magic_ok &&
                            version_ok && type_known &&
@@ -359,6 +366,7 @@ module eth_rx
       nosfd_end        <= 1'b0;
       cut_burst        <= 1'b0;
       qualified_at_end <= 1'b0;
+      stripe_match     <= 1'b0;
       sequence_equal   <= 1'b0;
       decide           <= 1'b0;
     end else begin
@@ -370,6 +378,7 @@ module eth_rx
         nosfd_end        <= finish_nosfd;
         cut_burst        <= burst_cut;
         qualified_at_end <= qualified;
+        stripe_match     <= frame_type == TYPE_STRIPE && stripe == stripe_number;
       end
       if (in_frame_byte && position[36]) sequence_equal <= sequence_difference == '0;
     end
@@ -419,7 +428,7 @@ module eth_rx
     end
   end
 
-  assign decision_match = decide && frame_type == TYPE_STRIPE && stripe == stripe_number;
+  assign decision_match = decide && stripe_match;
 
   logic applied, verdict_match, verdict_sequenced, verdict_startup;
   logic verdict_accepted, verdict_register;
