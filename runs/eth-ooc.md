@@ -18,14 +18,14 @@ are left out, because nextpnr cannot place IOLOGIC without top-level pins.
 ## Result
 
 Every figure is the router's final Fmax in MHz from `tests/unit/eth/ooc.sh`.
-"Before" is the netlist of commit 45f8972, "after" that of commit 6434f5f.
+"Before" is the netlist of commit 45f8972, "after" that of commit 7d35f83.
 
 | Design | Clock | Target | Before, seed 1 / 2 | After, seed 1 / 2 |
 |---|---|---|---|---|
-| eth_link | rx_clk | 167 | 158.60 / 163.35 (fail) | 180.64 / 194.55 |
-| eth_link | tx_clk | 167 | 185.87 / 191.90 | 184.47 / 194.55 |
-| eth_link | core_clk | 160 | 204.88 / 214.59 | 247.40 / 218.91 |
-| eth_link | ctrl_clk | 80 | 188.11 / 181.23 | 212.00 / 214.41 |
+| eth_link | rx_clk | 167 | 158.60 / 163.35 (fail) | 182.52 / 200.84 |
+| eth_link | tx_clk | 167 | 185.87 / 191.90 | 185.77 / 194.70 |
+| eth_link | core_clk | 160 | 204.88 / 214.59 | 210.35 / 216.12 |
+| eth_link | ctrl_clk | 80 | 188.11 / 181.23 | 197.67 / 200.16 |
 | reg_unit | clk | 80 | 120.60 / 122.47 | 133.99 / 133.28 |
 | link_regs | clk | 80 | 152.56 / 158.15 | 160.59 / 174.89 |
 
@@ -35,14 +35,14 @@ Every clock now passes its target on both seeds, and the script ends with
 | Design | LUT4 | CCU2C | FF | DP16KD | DPR16X4 | TRELLIS_COMB |
 |---|---|---|---|---|---|---|
 | eth_link (one link), before | 1,222 | 132 | 1,679 | 4 | 18 | 1,680 |
-| eth_link (one link), after | 1,499 | 153 | 1,955 | 4 | 18 | 1,999 |
+| eth_link (one link), after | 1,495 | 153 | 1,965 | 4 | 18 | 1,995 |
 | reg_unit, before | 811 | 195 | 726 | 1 | 0 | 1,311 |
 | reg_unit, after | 801 | 182 | 727 | 1 | 0 | 1,267 |
 | link_regs (both links), before | 2,053 | 408 | 1,098 | 0 | 0 | 2,971 |
 | link_regs (both links), after | 2,072 | 426 | 1,098 | 0 | 0 | 3,026 |
 
 LUT4, CCU2C, FF, DP16KD and DPR16X4 come from the yosys statistics and
-TRELLIS_COMB from the nextpnr utilization of seed 1. The link grows by 276
+TRELLIS_COMB from the nextpnr utilization of seed 1. The link grows by 286
 flops, mostly the one-hot byte position (50), the gap check of an rx reset
 (three 32-bit registers) and the number that follows the last stripe data
 frame judged (32).
@@ -92,6 +92,8 @@ transmitter into the transmit crossing's fetch and read pointer.
 | One-hot byte position and registered word decodes, not committed | 165.54 / 161.81 | 186.60 / 191.64 |
 | FIFO write flags selected at the last level, registered verdict flags, commit 2500be1 | 180.44 / 184.47 | 176.21 / 184.33 |
 | Last-word bit left out of the transmitter's `rd_ready`, commit 6434f5f | 180.64 / 194.55 | 184.47 / 194.55 |
+| Open burst counted in the first cycle after an rx reset, commit e2f70f7 | 150.92 / 177.97 | 194.14 / 188.64 |
+| Next address byte and stripe match registered, commit 7d35f83 | 182.52 / 200.84 | 185.77 / 194.70 |
 
 In commit 2500be1 the worst tx path ran from the unregistered DP16KD output
 of the transmit FIFO (4.26 ns clock to output) through the last-word bit into
@@ -101,10 +103,19 @@ the new `rd_ready` register. A word taken in that cycle already holds
 and the same proof fails when `rd_ready` is made from the current staging
 flag instead.
 
-The worst rx path is now the destination address check into the enable of
-`dst_own` (5.54 ns against 5.99 ns on seed 1). The worst tx path runs from the
-DP16KD output into the transmitter's `fetch_done` flag through one LUT
-(5.42 ns on seed 1).
+A small change to the reset logic in commit e2f70f7 moved the placement, and
+seed 1 of rx then failed on the destination address check, whose expected
+byte was still selected from the count in the same cycle:
+
+    setup     0.00  6.63 Source receiver.dst_own_TRELLIS_FF_Q.CE
+
+The byte due next is now held in a register, the destination range is a flag
+of its own, and the stripe match of the verdict is registered at the frame end
+with the other checks. The worst rx path now runs from the stripe crossing's
+write pointer through the incremented pointer into the compare for `full`
+(5.48 ns against 5.99 ns on seed 1), which starts and ends at registers. The
+worst tx path runs from the DP16KD output into the transmitter's `fetch_done`
+flag through one LUT (5.38 ns on seed 1).
 
 ## Crossings and routed delays
 
@@ -113,14 +124,14 @@ These are the largest routed delays between clock domains in the final
 
 | From | To | Seed 1 (ns) | Seed 2 (ns) |
 |---|---|---|---|
-| rx_clk | core_clk | 2.38 | 1.74 |
-| rx_clk | ctrl_clk | 2.19 | 1.99 |
-| core_clk | rx_clk | 2.20 | 2.29 |
-| ctrl_clk | rx_clk | 2.58 | 2.56 |
-| core_clk | ctrl_clk | 0.96 | 0.96 |
-| ctrl_clk | core_clk | 1.61 | 1.46 |
-| ctrl_clk | tx_clk | 0.95 | 0.98 |
-| tx_clk | ctrl_clk | 1.88 | 1.44 |
+| rx_clk | core_clk | 1.93 | 2.58 |
+| rx_clk | ctrl_clk | 3.00 | 2.39 |
+| core_clk | rx_clk | 2.04 | 1.71 |
+| ctrl_clk | rx_clk | 2.13 | 1.64 |
+| core_clk | ctrl_clk | 1.14 | 1.13 |
+| ctrl_clk | core_clk | 1.71 | 1.44 |
+| ctrl_clk | tx_clk | 0.92 | 0.95 |
+| tx_clk | ctrl_clk | 1.62 | 1.76 |
 
 The rx to ctrl figure is the asynchronous assertion of the configuration
 crossing's unit reset, which needs no timing. Every figure is below one period
