@@ -42,10 +42,12 @@ plant() {
 # link port, register unit, link registers
 plant crc_residue eth tb_eth rtl/eth/eth_pkg.sv 's/32.hDEBB20E3/32'"'"'hDEBB20E2/'
 plant frame_length eth tb_eth rtl/eth/eth_pkg.sv 's/FRAME_BYTES = 1518/FRAME_BYTES = 1519/'
-plant broadcast_address eth tb_eth rtl/eth/eth_rx.sv "s/rx_byte != 8'hFF/rx_byte != 8'hFE/"
+plant broadcast_address eth tb_eth rtl/eth/eth_rx.sv "s/rx_byte == 8'hFF/rx_byte == 8'hFE/"
 plant ahead_behind eth tb_eth rtl/eth/eth_rx.sv "s/decision = EV_BEHIND;/decision = EV_AHEAD;/"
 plant unqualified_nibbles eth tb_eth rtl/eth/eth_rx.sv "s/qualified_at_end ? EV_FCS : EV_UNQUAL/qualified_at_end ? EV_UNQUAL : EV_FCS/"
 plant rx_reset_cut eth tb_eth rtl/eth/eth_rx.sv "s/burst_cut  <= startup;/burst_cut  <= 1'b0;/"
+plant release_not_counted eth tb_eth rtl/eth/eth_rx.sv "s/assign release_cut = reset_held \&\& burst_open \&\& !rx_dv;/assign release_cut = 1'b0;/"
+plant gap_not_counted eth tb_eth rtl/eth/eth_rx.sv "s/assign gap_found = verdict_sequenced \&\& gap_armed/assign gap_found = 1'b0 \&\& gap_armed/"
 plant no_reload eth tb_eth rtl/eth/eth_rx.sv "s/assign crossing_reset = sd_in_reset | ev_in_reset | cfg_in_reset;/assign crossing_reset = ev_in_reset | cfg_in_reset;/"
 plant commit_ignores_cut common rtl rtl/common/cdc_fifo.sv "s/else if (wr_commit \&\& !cut) wr_published/else if (wr_commit) wr_published/"
 plant qualify_half_duplex eth tb_eth rtl/eth/eth_mdio.sv "s/return value\[2\] \&\& value\[3\] \&\&/return value[2] \&\&/"
