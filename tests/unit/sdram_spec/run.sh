@@ -96,12 +96,20 @@ check() {
   local start=$SECONDS
   timeout 3000 "$sim" "+limit_ms=$limit" "$@" > "$log" 2>&1
   local status=$?
-  grep -E "tb: (start-up|[0-9]+ |full rate|buffer|read back|restart|idle|lines|reads)|^sdram:" "$log" |
+  grep -E "tb: (start-up|[0-9]+ |full rate|buffer|read back|restart|idle|lines|reads|core|stop|frames|RESUME|line reads)|^sdram:" "$log" |
     sed "s/^/run:   /"
-  if [ $status -eq 0 ] && grep -q "^tb: PASS" "$log" && ! grep -q "FAIL\|%Error\|ERROR" "$log"; then
+
+  # The testbench names a model check that its core stops must trip and compares the count itself.
+  local allowed problems
+  allowed=$(sed -n 's/.*tb: allow \(.*\): [0-9]* expected$/\1/p' "$log" | head -1)
+  problems=$(grep "FAIL\|%Error\|ERROR" "$log" | { if [ -n "$allowed" ]; then grep -vF "ERROR $allowed:"; else cat; fi; })
+  if [ -n "$allowed" ]; then
+    grep "tb: allow" "$log" | sed "s/^/run:   /"
+  fi
+  if [ $status -eq 0 ] && grep -q "^tb: PASS" "$log" && [ -z "$problems" ]; then
     record "$name" 1 "($((SECONDS - start)) s)"
   else
-    grep -m 5 "FAIL\|%Error\|ERROR" "$log" | sed "s/^/run:   /"
+    printf "%s\n" "$problems" | head -5 | sed "s/^/run:   /"
     record "$name" 0 "(exit $status, $((SECONDS - start)) s, see build/sdram_spec/$name.log)"
   fi
 }
@@ -129,7 +137,7 @@ fault() {
 }
 
 tests=(init write lines fullrate refresh reset outage retention)
-declare -A limits=([init]=1 [write]=2 [lines]=2 [fullrate]=2 [refresh]=3 [reset]=3 [outage]=3 [retention]=40)
+declare -A limits=([init]=1 [write]=2 [lines]=2 [fullrate]=2 [refresh]=3 [reset]=3 [outage]=8 [retention]=40)
 
 run_tests() {
   local sim=$out/main/sim
@@ -153,6 +161,11 @@ run_faults() {
   fault line "$sim" 2 "broadcast ring" +test=lines +plant=line
   fault done "$sim" 2 "bc_line_done" +test=lines +plant=done
   fault address "$sim" 2 "commit of sequence .* reads" +test=write +plant=address
+  fault reset-late "$sim" 3 "no row open when the reset was asserted in the line read" +test=reset +plant=reset-late
+  fault step-back "$sim" 8 "line .* buffer 1 .* read .* expected" +test=outage +plant=step-back
+  fault stop-shorter "$sim" 8 "tRAS max check flagged 0 banks after a stop of 125 us" +test=outage +plant=stop-shorter
+  fault stop-longer "$sim" 8 "tRAS max check flagged [1-9][0-9]* banks after a stop of 100 us, expected 0" \
+    +test=outage +plant=stop-longer
   fault keep-data "$sim" 3 "line 30 buffer 0 word 5 .* read deadbeef" +test=reset +plant=keep
   fault overload "$sim" 2 "frame .* taken .* after it was due" +test=fullrate +frame_interval=400
 
@@ -161,8 +174,18 @@ run_faults() {
   variant trcd sdram_ctrl.sv "T_RCD          = 3," "T_RCD          = 2,"
   fault trcd "$out/fault-trcd/sim" 2 "ERROR sdram tRCD" +test=write
 
-  variant commit sdram_ctrl.sv "assign wr_commit = commit_pipe[1];" "assign wr_commit = commit_pipe[0];"
-  fault commit "$out/fault-commit/sim" 2 "commit of sequence .* reads" +test=write
+  # the commit no longer waits for a cycle with every bank closed
+  variant commit sdram_wdma.sv "end else if (rows_closed) begin" "end else if (1'b1) begin"
+  fault commit "$out/fault-commit/sim" 2 "commit of sequence .* before every row was closed" +test=write
+
+  # each commit reports a sequence number 2 frames on, so RESUME runs ahead of the open rows
+  variant resume sdram_wdma.sv "commit_seq  <= commit_seq_q[commit_head];" \
+    "commit_seq  <= commit_seq_q[commit_head] + 32'd2;"
+  fault resume "$out/fault-resume/sim" 8 "page .* open at the stop holds frame" +test=outage
+
+  variant idle sdram_ctrl.sv "IDLE_CLOSE     = 2," "IDLE_CLOSE     = 4096,"
+  fault idle "$out/fault-idle/sim" 8 "open at a stop between transfers|outside a line read|between paced lines" \
+    +test=outage
 
   variant commit-last sdram_wdma.sv "commit_last_q[commit_tail] <= fs_data[31];" \
     "commit_last_q[commit_tail] <= fs_data[30];"
@@ -204,6 +227,9 @@ run_faults() {
 
   variant dqm sdram_ctrl.sv "pin_dqm   <= state != S_RUN;" "pin_dqm   <= 1'b0;"
   fault dqm "$out/fault-dqm/sim" 1 "DQM 0000 before the mode register" +test=init
+
+  build fault-row-age "$root/rtl/sdram" +define+REFRESH_SOFT=2400 +define+REFRESH_HARD=2440
+  fault row-age "$out/fault-row-age/sim" 8 "opened .* cycles before the stop, limit 452" +test=outage
 
   build fault-refresh "$root/rtl/sdram" +define+REFRESH_SOFT=470 +define+REFRESH_HARD=476
   fault refresh "$out/fault-refresh/sim" 3 "REFRESH .* cycles after the previous one, limit 468" +test=refresh

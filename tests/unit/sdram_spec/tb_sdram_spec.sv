@@ -38,8 +38,10 @@ module tb_sdram_spec;
   int    errors = 0;
 
   // clock and cycle count
+  // The clock stays low while clock_on is clear, as a stopped core PLL output would.
   logic clk = 0;
-  always #(PERIOD / 2) clk = !clk;
+  bit   clock_on = 1;
+  always #(PERIOD / 2) clk = clock_on ? !clk : 1'b0;
 
   longint cycle = 0;
   always @(posedge clk) cycle++;
@@ -166,6 +168,11 @@ module tb_sdram_spec;
   longint   refresh_worst = 0;
   longint   refresh_count = 0;
   longint   mode_cycle = -1;
+  longint   read_commands = 0;
+  longint   write_commands = 0;
+  longint   last_read_cycle = -1000;
+  realtime  write_time [int unsigned];
+  realtime  closed_time = -1.0;
 
   function automatic string decode(input logic [2:0] code, input logic a10);
     case (code)
@@ -190,6 +197,14 @@ module tb_sdram_spec;
         log_commands.push_back('{cycle, name, m_ba, m_a, m_dqm});
       if (name == "LOAD MODE")
         mode_cycle = cycle;
+      if (name == "READ") begin
+        read_commands++;
+        last_read_cycle = cycle;
+      end
+      if (name == "WRITE") begin
+        write_commands++;
+        write_time[{7'd0, m_ba[1], 13'(sdram.open_row[m_ba]), m_ba[0], m_a[9:0]}] = $realtime;
+      end
       if (name == "REFRESH") begin
         refresh_count++;
         if (refresh_last >= 0) begin
@@ -205,6 +220,15 @@ module tb_sdram_spec;
     if (mode_cycle < 0 && m_dqm !== 4'hF && !m_rst)
       fail($sformatf("DQM %b before the mode register was loaded", m_dqm));
   end
+
+  // Last moment with every bank closed at the SDRAM
+  always @(negedge m_clk)
+    if (!sdram.bank_active[0] && !sdram.bank_active[1] && !sdram.bank_active[2] && !sdram.bank_active[3])
+      closed_time = $realtime;
+
+  function automatic logic [3:0] open_banks();
+    return {sdram.bank_active[3], sdram.bank_active[2], sdram.bank_active[1], sdram.bank_active[0]};
+  endfunction
 
   // Chip select and DQ enables while in reset
   realtime reset_time = 0;
@@ -349,11 +373,16 @@ module tb_sdram_spec;
   endtask
 
   // Commits
+  int resume_seq = 0;
+
   always @(negedge clk) begin
     frame_t frame;
     int unsigned address;
+    int unsigned shown;
+    int unsigned final_word;
     int missing;
     if (!rst && commit_valid) begin
+      if (int'(commit_seq) + 1 > resume_seq) resume_seq = int'(commit_seq) + 1;
       if (commits_due.size() == 0)
         fail($sformatf("commit of sequence %0d with no frame outstanding", commit_seq));
       else begin
@@ -362,14 +391,24 @@ module tb_sdram_spec;
         if (commit_seq != 32'(frame.seq) || commit_last != frame.last)
           fail($sformatf("commit sequence %0d last %0d, expected sequence %0d last %0d", commit_seq,
                          commit_last, frame.seq, frame.last));
+
+        // Check that every bank was closed at the SDRAM after the frame's last WRITE.
+        final_word = word_address(frame.buffer, 24'(frame.start) + frame.words - 1);
+        if (!write_time.exists(final_word))
+          fail($sformatf("commit of sequence %0d, its last word 0x%07h was never written", frame.seq, final_word));
+        else if (closed_time <= write_time[final_word])
+          fail($sformatf("commit of sequence %0d before every row was closed after its last WRITE at %0.3f ns",
+                         frame.seq, write_time[final_word]));
+
+        // The address plant reads the neighbouring word and keeps this word's expected pattern.
         missing = 0;
         for (int index = 0; index < frame.words; index++) begin
           address = word_address(frame.buffer, 24'(frame.start) + index);
-          if (planted("address")) address++;
-          if (sdram.peek(address) !== pattern_of(address)) begin
+          shown = planted("address") ? word_address(frame.buffer, 24'(frame.start) + index + 1) : address;
+          if (sdram.peek(shown) !== pattern_of(address)) begin
             if (missing == 0)
               fail($sformatf("commit of sequence %0d, word %0d at address 0x%07h reads %h, expected %h",
-                             frame.seq, index, address, sdram.peek(address), pattern_of(address)));
+                             frame.seq, index, shown, sdram.peek(shown), pattern_of(address)));
             missing++;
           end
         end
@@ -765,6 +804,7 @@ module tb_sdram_spec;
   // Restarts with and without keep_content, cutting traffic at several points
   task automatic test_reset();
     longint restart, took;
+    longint reads_before;
     int     cut;
     int     lines [$];
     power_up();
@@ -800,12 +840,19 @@ module tb_sdram_spec;
     request_list(lines, 0);
     drain(5000);
 
-    say("restart without keep_content, right after a line read, with its rows open");
-    request_list('{77}, 0);
-    drain(1000);
-    enter_reset();
-    say($sformatf("banks open at the SDRAM at reset: %b", {sdram.bank_active[3], sdram.bank_active[2],
-                                                         sdram.bank_active[1], sdram.bank_active[0]}));
+    say("restart without keep_content, reset in the middle of a line read");
+    fork
+      request_list('{77}, 0);
+      begin
+        reads_before = read_commands;
+        if (planted("reset-late")) drain(1000);
+        else
+          for (int waited = 0; waited < 1000 && read_commands < reads_before + 30; waited++) @(negedge clk);
+        enter_reset();
+      end
+    join
+    say($sformatf("banks open at the SDRAM at reset: %b", open_banks()));
+    if (open_banks() == 0) fail("no row open when the reset was asserted in the line read");
     abandon();
     repeat (50) @(posedge clk);
     leave_reset(0, restart);
@@ -821,28 +868,220 @@ module tb_sdram_spec;
     say($sformatf("%0d commits, %0d lines", commits_seen, lines_seen));
   endtask
 
-  // A long core reset with keep_content, taken while rows are open
-  task automatic test_outage();
+  // Core stops
+  // A stop halts the clock, asserts the reset 1 us later, as ctrl notices a stopped clock, and
+  // restarts the clock after the outage. The reset is released 20 cycles after the restart.
+  localparam int  QUIET_CLOSE  = 9;
+  localparam int  REFRESH_GAP  = 452;
+  localparam int  STEP_BACK    = 3;
+  localparam int  FRAME_WORDS  = FRAME_BYTES / 4;
+  localparam int  PAGE_WORDS   = 1024;
+  localparam real TRAS_MAX     = 120.0e3;
+
+  int     tras_allowed = 0;
+  longint stop_cycle;
+  realtime stop_at;
+  logic [3:0] stop_banks;
+  int     stop_rows [4];
+  realtime stop_opened [4];
+
+  task automatic stop_core(input real outage);
+    @(negedge clk);
+    stop_cycle = cycle;
+    stop_at = $realtime;
+    clock_on = 0;
+    #1000.0;
+    rst = 1;
+    halt = 1;
+    log_enable = 0;
+
+    // Withdraw the stream and line requests, which the core reset empties at their sources too.
+    fs_valid = 0;
+    fill_req = 0;
+    stop_banks = open_banks();
+    for (int bank = 0; bank < 4; bank++) begin
+      stop_rows[bank] = sdram.open_row[bank];
+      stop_opened[bank] = sdram.activate_time[bank];
+    end
+
+    // The stop plants move the real stop away from the one that the checks expect.
+    if (planted("stop-shorter")) #(outage - 15.0e3);
+    else if (planted("stop-longer")) #(outage + 21.0e3);
+    else #(outage);
+    clock_on = 1;
+    repeat (20) @(posedge clk);
+  endtask
+
+  // Restart with the content kept and count the banks that the model finds open past tRAS max
+  task automatic restart_after_stop(input real outage, input bit past_tras);
     longint restart, took;
-    int     lines [$];
-    power_up();
-    send_frames(0, 60, 0, frames_of(60) - 1, 100, 1, 0);
-    drain(5000);
-    request_list('{20}, 0);
-    drain(1000);
-    enter_reset();
+    int     flags_before, flagged, expected_flags;
+    flags_before = sdram.violation_count("tRAS max");
     abandon();
-    say($sformatf("core reset for 1 ms with banks %b open at the SDRAM", {sdram.bank_active[3],
-                  sdram.bank_active[2], sdram.bank_active[1], sdram.bank_active[0]}));
-    repeat (int'(1.0e6 / PERIOD)) @(posedge clk);
     leave_reset(1, restart);
     wait_ready(restart, 1000, took);
     check_start(1, 1'b0, restart, took);
     log_enable = 0;
+    flagged = sdram.violation_count("tRAS max") - flags_before;
+    expected_flags = past_tras ? $countones(stop_banks) : 0;
+    say($sformatf("stop of %0.0f us, banks %b open, %0d flagged by the tRAS max check", outage / 1000.0,
+                  stop_banks, flagged));
+    if (flagged != expected_flags)
+      fail($sformatf("tRAS max check flagged %0d banks after a stop of %0.0f us, expected %0d", flagged,
+                     outage / 1000.0, expected_flags));
+    tras_allowed += flagged;
+  endtask
+
+  // Check the open rows against the receiving buffer's resume point and the read buffer's line reads
+  task automatic check_open_rows(input bit receiving, input int resume, input bit reading);
+    int page, first_page, oldest_frame;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!stop_banks[bank]) continue;
+      if (stop_age(bank) > REFRESH_GAP)
+        fail($sformatf("bank %0d row %0d opened %0d cycles before the stop, limit %0d", bank, stop_rows[bank],
+                       stop_age(bank), REFRESH_GAP));
+      if (bank[1] == receiving) begin
+        page = stop_rows[bank] * 2 + bank[0];
+        first_page = FRAME_WORDS * resume / PAGE_WORDS;
+        oldest_frame = page * PAGE_WORDS / FRAME_WORDS;
+        say($sformatf("buffer %0d page %0d open, RESUME frame %0d in page %0d", receiving, page, resume,
+                      first_page));
+        if (page < first_page || oldest_frame < resume - STEP_BACK)
+          fail($sformatf("buffer %0d page %0d open at the stop holds frame %0d, RESUME frame %0d is in page %0d",
+                         receiving, page, oldest_frame, resume, first_page));
+      end else begin
+        say($sformatf("buffer %0d row %0d open, %0d lines outstanding, last READ %0d cycles before the stop",
+                      bank[1], stop_rows[bank], lines_due.size(), stop_cycle - last_read_cycle));
+        if (!reading || (lines_due.size() == 0 && stop_cycle - last_read_cycle > QUIET_CLOSE))
+          fail($sformatf("buffer %0d row %0d open at the stop outside a line read, last READ %0d cycles before",
+                         bank[1], stop_rows[bank], stop_cycle - last_read_cycle));
+      end
+    end
+  endtask
+
+  function automatic int stop_age(input int bank);
+    return int'((stop_at - stop_opened[bank]) / PERIOD);
+  endfunction
+
+  // Invert the words of every receiving row that the stop held open past tRAS max
+  task automatic lose_rows(input bit receiving);
+    int unsigned address;
+    int lost;
+    lost = 0;
+    for (int bank = 0; bank < 4; bank++)
+      if (stop_banks[bank] && bank[1] == receiving)
+        for (int column = 0; column < PAGE_WORDS; column++) begin
+          address = {7'd0, receiving, 13'(stop_rows[bank]), bank[0], 10'(column)};
+          if (expected.exists(address)) begin
+            sdram.poke(address, ~expected[address]);
+            lost++;
+          end
+        end
+    say($sformatf("%0d written words of the open rows inverted as lost", lost));
+  endtask
+
+  typedef struct {
+    int writes;
+    int interval;
+    bit reading;
+    bit past_tras;
+  } round_t;
+
+  // Stops between transfers, in a stripe write, in line reads and in both at once
+  task automatic test_outage();
+    localparam int SEQ = 500;
+    localparam int LAST_FRAME = 29;
+    real long_stop, short_stop;
+    int  first, resume, cut, writes_before, reads_before;
+    int  lines [$];
+    string reads;
+    round_t rounds [$];
+
+    if (!$value$plusargs("long_stop_us=%f", long_stop)) long_stop = 125.0;
+    if (!$value$plusargs("short_stop_us=%f", short_stop)) short_stop = 100.0;
+    long_stop *= 1000.0;
+    short_stop *= 1000.0;
+    power_up();
+    send_frames(0, 60, 0, frames_of(60) - 1, 100, 1, 0);
+    drain(5000);
+
+    // stop between transfers
+    request_list('{20}, 0);
+    drain(1000);
+    repeat (20) @(negedge clk);
+    say("core stopped for 1 ms, 20 cycles after a line read");
+    stop_core(1.0e6);
+    if (stop_banks != 0)
+      fail($sformatf("banks %b open at a stop between transfers", stop_banks));
+    restart_after_stop(1.0e6, 1);
     for (int line = 0; line < 60; line++) lines.push_back(line);
     request_list(lines, 0);
     drain(5000);
-    say($sformatf("%0d lines read back", lines_seen));
+    lines.delete();
+
+    // stops in a stripe write to buffer 1, resent from RESUME less 3 frames after a long one
+    preload(0, 100, 300, 61);
+    rounds = '{'{150, FRAME_INTERVAL, 0, 1}, '{1900, 0, 0, 1}, '{1200, FRAME_INTERVAL, 0, 0},
+               '{2500, FRAME_INTERVAL, 0, 1}, '{1700, FRAME_INTERVAL, 1, 1}};
+    first = 0;
+    resume_seq = SEQ;
+    foreach (rounds[index]) begin
+      writes_before = write_commands;
+      reads = rounds[index].reading ? "with line reads from buffer 0" : "without line reads";
+      say($sformatf("frames %0d to %0d into buffer 1 %s, stop after %0d WRITEs", first, LAST_FRAME, reads,
+                    rounds[index].writes));
+      fork
+        send_frames(1, 240_000, first, LAST_FRAME, SEQ, 62, rounds[index].interval);
+        if (rounds[index].reading) request_lines(100, 300, 0, LINE_INTERVAL);
+        begin
+          while (write_commands < writes_before + rounds[index].writes) @(negedge clk);
+          stop_core(rounds[index].past_tras ? long_stop : short_stop);
+        end
+      join
+      resume = resume_seq - SEQ;
+      if (stop_banks[3:2] == 0) fail("no row of buffer 1 open at a stop in the stripe write");
+      check_open_rows(1, resume, rounds[index].reading);
+      if (rounds[index].past_tras) lose_rows(1);
+      restart_after_stop(rounds[index].past_tras ? long_stop : short_stop, rounds[index].past_tras);
+      first = rounds[index].past_tras && !planted("step-back") ? resume - STEP_BACK : resume;
+      if (first < 0) first = 0;
+      say($sformatf("RESUME frame %0d, resending from frame %0d", resume, first));
+    end
+    send_frames(1, 240_000, first, LAST_FRAME, SEQ, 62, 0);
+    drain(5000);
+
+    // stops in line reads, one inside a line and one between paced lines
+    for (int round = 0; round < 2; round++) begin
+      reads_before = read_commands;
+      say($sformatf("line reads from buffer 0, stop %s", round == 0 ? "inside a line" : "between lines"));
+      fork
+        request_lines(100, 40, 0, LINE_INTERVAL);
+        begin
+          if (round == 0)
+            while (read_commands < reads_before + 500) @(negedge clk);
+          else begin
+            cut = lines_seen;
+            while (lines_seen == cut) @(negedge clk);
+            repeat (20) @(negedge clk);
+          end
+          stop_core(long_stop);
+        end
+      join
+      if (round == 0 && stop_banks[1:0] == 0) fail("no row of buffer 0 open at a stop inside a line read");
+      if (round == 1 && stop_banks != 0) fail($sformatf("banks %b open at a stop between paced lines", stop_banks));
+      check_open_rows(1, resume_seq - SEQ, 1);
+      restart_after_stop(long_stop, 1);
+    end
+
+    say("read back buffer 1 frames 0 to 29 and buffer 0 lines 100 to 399");
+    for (int line = 0; line <= (FRAME_BYTES * (LAST_FRAME + 1) - 1) / LINE_BYTES; line++) lines.push_back(line);
+    request_list(lines, 1);
+    lines.delete();
+    for (int line = 100; line < 400; line++) lines.push_back(line);
+    request_list(lines, 0);
+    drain(20_000);
+    say($sformatf("%0d commits, %0d lines read back, %0d banks flagged past tRAS max", commits_seen, lines_seen,
+                  tras_allowed));
   endtask
 
   // Watchdog
@@ -873,8 +1112,13 @@ module tb_sdram_spec;
     repeat (20) @(negedge clk);
     loud = 1;
     sdram.report();
-    if (sdram.error_count() != 0)
-      fail($sformatf("SDRAM model counted %0d violations", sdram.error_count()));
+    if (tras_allowed > 0)
+      say($sformatf("allow sdram tRAS max: %0d expected", tras_allowed));
+    if (sdram.violation_count("tRAS max") != tras_allowed)
+      fail($sformatf("SDRAM model flagged %0d banks past tRAS max, the stops explain %0d",
+                     sdram.violation_count("tRAS max"), tras_allowed));
+    if (sdram.error_count() - sdram.violation_count("tRAS max") != 0)
+      fail($sformatf("SDRAM model counted %0d violations", sdram.error_count() - sdram.violation_count("tRAS max")));
     if (errors == 0) $display("tb: PASS %s", test);
     else $display("tb: FAIL %s, %0d errors", test, errors);
     $finish;
