@@ -1017,6 +1017,7 @@ class case_runner extends host_driver;
 
   `include "cases_meet.svh"
   `include "cases_reset.svh"
+  `include "cases_outage.svh"
 
   task automatic run();
     case (case_name)
@@ -1054,6 +1055,7 @@ class case_runner extends host_driver;
       "meet_coef_fit": case_meet_coef_fit();
       "meet_reset_in_frame": case_meet_reset_in_frame();
       "registers_at_full_rate": case_registers_at_full_rate();
+      "outage_mid_transfer", "outage_in_priming": case_outage(case_name);
       default: abort($sformatf("no case named '%s'", case_name));
     endcase
     finish_case();

@@ -61,6 +61,8 @@ CASES = [
     ("meet_coef_fit", "full_seams", False, 12000, []),
     ("meet_reset_in_frame", "full_seams", False, 12000, []),
     ("registers_at_full_rate", "full_seams", False, 20000, []),
+    ("outage_mid_transfer", "full_seams", False, 20000, []),
+    ("outage_in_priming", "full_seams", False, 20000, []),
 ]
 
 def say(message):
