@@ -54,19 +54,22 @@ build() {
   fi
 }
 
-# Copy the RTL with one text change, failing unless the text occurs exactly once.
+# Copy the RTL with text changes in one file, given as pairs, failing unless each text occurs exactly once.
 mutant() {
-  local name=$1 file=$2 from=$3 to=$4
+  local name=$1 file=$2
+  shift 2
   local dir=$out/rtl-$name
   rm -rf "$dir"
   cp -r "$root/rtl/sdram" "$dir"
-  python3 - "$dir/$file" "$from" "$to" <<'PY' || return 1
+  python3 - "$dir/$file" "$@" <<'PY' || return 1
 import sys
-path, old, new = sys.argv[1:]
+path, *pairs = sys.argv[1:]
 text = open(path).read()
-if text.count(old) != 1:
-    sys.exit(f"run: mutant text found {text.count(old)} times in {path}")
-open(path, "w").write(text.replace(old, new))
+for old, new in zip(pairs[0::2], pairs[1::2]):
+    if text.count(old) != 1:
+        sys.exit(f"run: mutant text found {text.count(old)} times in {path}")
+    text = text.replace(old, new)
+open(path, "w").write(text)
 PY
   echo "$dir"
 }
@@ -228,7 +231,9 @@ run_faults() {
   variant dqm sdram_ctrl.sv "pin_dqm   <= state != S_RUN;" "pin_dqm   <= 1'b0;"
   fault dqm "$out/fault-dqm/sim" 1 "DQM 0000 before the mode register" +test=init
 
-  build fault-row-age "$root/rtl/sdram" +define+REFRESH_SOFT=2400 +define+REFRESH_HARD=2440
+  # Quiet close and refresh both bound the age of an open row, so this fault removes both.
+  variant row-age sdram_ctrl.sv "IDLE_CLOSE     = 2," "IDLE_CLOSE     = 4096," \
+    "else if (run && ((refresh_count" "else if (1'b0 && ((refresh_count"
   fault row-age "$out/fault-row-age/sim" 8 "opened .* cycles before the stop, limit 452" +test=outage
 
   build fault-refresh "$root/rtl/sdram" +define+REFRESH_SOFT=470 +define+REFRESH_HARD=476
