@@ -876,7 +876,6 @@ module tb_sdram_spec;
   localparam int  STEP_BACK    = 3;
   localparam int  FRAME_WORDS  = FRAME_BYTES / 4;
   localparam int  PAGE_WORDS   = 1024;
-  localparam real TRAS_MAX     = 120.0e3;
 
   int     tras_allowed = 0;
   longint stop_cycle;
