@@ -253,3 +253,20 @@ the power-up order on every restart. Its tRAS maximum error is gone. `outage` st
 1000888.398 ns`, because the test asserts the reset as soon as the line's
 last word has been broadcast, which is sooner than the 16-cycle idle close, and
 no command reaches the SDRAM while the core is held in reset.
+
+## Reset registers of the controller and the DMAs
+
+Commit fe08e3c gives the controller and both DMAs a reset register each,
+because the channel's single reset register set a 9.51 ns core path in
+full-size run 8. The channel logic was timed again with
+`OUT=build/sdram-ooc-fe08 bash tests/unit/sdram/ooc.sh`:
+
+| Item | a6f6da6 | fe08e3c |
+|---|---|---|
+| Fmax, seed 1 | 184.71 MHz | 182.45 MHz |
+| Fmax, seed 2 | 174.03 MHz | 180.93 MHz |
+| TRELLIS_FF | 885 | 887 |
+
+Both seeds pass 160 MHz. The sdram and sdram_spec suites pass (15 of 15),
+with the model suite's ready time after a restart with `keep_content` at 25
+cycles.
