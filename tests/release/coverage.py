@@ -71,6 +71,20 @@ def parse_info(path, rtl_dir):
     return files
 
 
+def without_points(name, listed, rtl_dir):
+    """Why a file of files.f may carry no line coverage point, or None."""
+    text = (rtl_dir.parent / name).read_text()
+    code = re.sub(r"//[^\n]*", "", text)
+    modules = re.findall(r"^\s*module\s+(\w+)", code, re.MULTILINE)
+    others = "".join(re.sub(r"//[^\n]*", "", (rtl_dir.parent / other).read_text())
+                     for other in listed if other != name)
+    if modules and not any(re.search(r"\b" + module + r"\b", others) for module in modules):
+        return "no other RTL file instantiates " + ", ".join(modules)
+    if not re.search(r"\b(always|always_ff|always_comb|always_latch|initial)\b", code):
+        return "no always or initial block, only assignments, instances or declarations"
+    return None
+
+
 def summarize(files, rtl_dir, report):
     """Write the per-unit table and the uncovered lines, and return the total figure."""
     units = {}
@@ -168,9 +182,16 @@ def main():
     # sum the RTL files only
     files = parse_info(info, rtl_dir)
     listed = [line for line in (rtl_dir / "files.f").read_text().split() if line.endswith((".sv", ".v"))]
-    absent = [name for name in listed if name not in files]
-    for name in absent:
-        say(f"FAIL {name} has no coverage points in the merged data")
+    absent = []
+    for name in listed:
+        if name in files:
+            continue
+        reason = without_points(name, listed, rtl_dir)
+        if reason:
+            say(f"  {name} has no coverage point: {reason}")
+        else:
+            say(f"FAIL {name} has procedural code in an instantiated module but no coverage point")
+            absent.append(name)
     report = build / "uncovered.txt"
     points, hit = summarize(files, rtl_dir, report)
     if points == 0:

@@ -217,10 +217,12 @@ def main():
 
     # one CRC per exposed line
     crcs = []
-    reach = [0, 0, 0, 0]
+    reach = None
     for first in range(0, lines, CHUNK):
         count = min(CHUNK, lines - first)
         bitmap, span = exposed_lines(table, stripe, first, count)
+        if reach is None:
+            reach = list(span)
         reach = [min(reach[0], span[0]), max(reach[1], span[1]), min(reach[2], span[2]), max(reach[3], span[3])]
         crcs += line_crcs(bitmap)
         if first // CHUNK % 16 == 15:
