@@ -1041,3 +1041,145 @@ is never sent, a wait in ``reset_tx`` for a core reset, and the ctrl release
 and placed-frame guards of ``reset_ctrl`` and ``reset_rx1`` with their
 conditions inverted. Each ended its case with a ``FAIL`` line. The checks of ``reset_rx0`` and ``reset_rx1`` at the
 first rx cycle fail on the committed RTL.
+
+
+Release runs
+------------
+
+Two release runs use the top-level testbench beyond its cases: the rate run,
+which exposes one long stripe while the next arrives on both links at the full
+rate, and the line coverage of the RTL over every top-level case. Their files
+are in ``tests/release``, and ``tests/release/release.mk`` gives the make
+targets:
+
+.. code-block:: sh
+
+   make rate RATE_LINES=60000
+   make coverage
+
+``make rate`` runs a stripe of 240,000 lines unless you set ``RATE_LINES``.
+Both targets print their progress and end with ``rate PASS`` or ``coverage
+PASS``. A missing tool, a failed build, a crash, a missing figure or an
+unparsed result line makes them fail.
+
+Rate bench
+~~~~~~~~~~
+
+``tests/release/rate.py`` writes a copy of ``tb_top.sv`` into its build folder
+with the case runner replaced by ``rate_runner`` from
+``tests/release/rate_bench.svh``, so the board, the models and the host driver
+are those of the top-level testbench. The copy changes three lines (the module
+name, the runner class and one include), and the script stops with a
+``FAIL`` line when ``tb_top.sv`` no longer holds exactly one of each. It reads
+``ldi_top`` through the top-level runner, so it needs the same items listed
+under Running. It builds with ``-O2`` and runs one simulation on one core.
+
+The case is written by ``tests/release/rate_case.py`` with the reference model
+into the build folder:
+
+===========================  ================================================
+Item                         Value
+===========================  ================================================
+Grid                         6 by 16 zones of 1,000 by 16,000 px from
+                             (2,000, 3,000), B = 64, ``RESID_LIMIT`` 512
+Fiducials                    864, nine a zone, on a smooth warp of up to
+                             about 35 px with 0.1 px rms noise
+Stripe                       at (2,700, 3,500), 240,000 lines or fewer, first
+                             stripe 21 and then stripe 22
+Source                       each 32-bit word a hash of the stripe number,
+                             the line and the word (``source_word`` in the
+                             bench, ``source_words`` in the script)
+Expected lines               one CRC-32 per exposed line (``crc.hex``),
+                             computed from the model's blend and remap
+===========================  ================================================
+
+The grid covers a 240,000-line stripe whatever length you run. Because the
+source is a hash, the bench builds every stripe frame as it sends it and no
+stripe file is written. The script checks its chunked expected lines against
+``blend.exposed_bitmap`` on 400 lines across a row seam and against the exact
+path on three of them. Before the bring-up the bench compares frames 0, 1 and
+the last of each link, and frame 0 of the next stripe, with the model's frames
+byte for byte.
+
+The sequence is:
+
+#. bring-up, configuration and fit, with the readback compared with
+   ``coef.hex``
+#. stripe 21 streamed alone on both links, then COMPLETE
+#. ``OPEN`` of stripe 22, ``ARM`` of stripe 21
+#. stripe 22 streamed on both links, with the trigger after its fourth frame,
+   so that reception covers the whole exposure
+#. the CRC of every exposed line compared with ``crc.hex`` as it arrives, and
+   the shutter checked as in the cases
+#. stripe 22 COMPLETE in the other buffer, the link counters, and every word
+   of stripe 22 in both SDRAM models compared with the source
+
+No register frame is sent while a stripe is streamed, because a register
+frame on port A takes one frame time from the stripe. The feeder keeps two
+frames queued at the PHY model, so frames leave with the 12-byte gap. The PHY
+clocks run 60 ppm fast and 70 ppm slow with a slow drift, as in every case.
+
+Figures
+~~~~~~~
+
+The bench prints each figure as a ``RESULT`` line, and ``rate.py`` judges them.
+The SDRAM figures are taken between lines 256 and L - 256 of the exposure,
+because the fill ends about 200 lines before the last line.
+
+==============================  ============================================  ==================
+Figure                          Measured as                                   Target
+==============================  ============================================  ==================
+Pixel rate                      4,096 / line period from the receiver's       at least 1.9199
+                                line start times                              Gpix/s
+Line CRC                        lines whose CRC equals the model's            every line
+Fill lead                       least ``filled - (y + 65)`` at each           above 0 lines
+                                ``line_go`` while the fill is running
+Fill time                       longest time from an accepted fill request    below 256 cycles
+                                to the last broadcast word
+Link payload                    1,468 bytes per frame over the spacing of     at least
+                                frame ends at the PHY model, per link, alone  954.0 Mb/s
+                                and during the exposure
+Frame take                      longest time from the first to the last word  below 1,476
+                                of a frame at the SDRAM write stream          cycles
+SDRAM written, read             words at the SDRAM model times 32 bits over   0.95 and
+                                the steady part of the exposure               1.019 Gb/s
+Words read per line             SDRAM reads over lines exposed                68 +- 0.5 %
+Command cycles                  SDRAM clocks with a command                   at most 70 %
+Turnaround                      44,470 frame periods and the commit latency,  35.2 +- 0.1 ms
+                                less 240,000 line periods
+==============================  ============================================  ==================
+
+A run shorter than 240,000 lines scales the turnaround from its own frame and
+line periods, because both are constant once the links and the lanes run.
+
+==================  ==========================================================
+Option              Use
+==================  ==========================================================
+``--lines``         stripe length, 240,000 by default
+``--build``         build folder (``build/release/rate``)
+``--no-build``      reuse the last binary
+``--plant``         a wrong CRC for line 100 and a 13-byte gap on link B,
+                    which must fail the CRC check and both link B payload
+                    figures
+``--judge LOG``     judge the ``RESULT`` lines of a log again
+==================  ==========================================================
+
+Line coverage
+~~~~~~~~~~~~~
+
+``tests/release/coverage.py`` loads the top-level runner, adds
+``--coverage-line`` and ``-O2`` to its build, gives every case its own data
+file and runs every case, three at a time by default. It then merges the data
+with ``verilator_coverage``, writes ``merged.info`` and an annotated copy of
+the sources, and counts the lines of ``rtl`` only. ``uncovered.txt`` in the
+build folder lists the figure of every file and each uncovered line.
+
+The target is 90 % of the RTL lines that carry a coverage point. The run fails
+when a case leaves no data file, when a file of ``rtl/files.f`` with an
+``always`` or ``initial`` block in an instantiated module carries no point, or
+when the figure is below the target. A file without such a block (a package or
+a module of instances and assignments) and a file that no other RTL file
+instantiates are listed with that reason. Note that Verilator 5.046 counts the
+items of a ``case`` inside a function as never run, even when they are.
+``--merge-only`` merges the data files of the last run again, and ``--target``
+sets another figure.

@@ -228,6 +228,8 @@ class rate_runner extends case_runner;
       frame = stripe_frame(link, stripe, n);
       while (pending(link) >= 2) #200;
       queue_frame(link, frame);
+      if (link == 0 && n > 0 && n % 2000 == 0)
+        note($sformatf("stripe %0d frame %0d of %0d queued on link A", stripe, n, frame_count));
     end
     streaming[link]--;
   endtask
