@@ -1145,7 +1145,7 @@ SDRAM written, read             words at the SDRAM model times 32 bits over   0.
                                 the steady part of the exposure               1.019 Gb/s
 Words read per line             SDRAM reads over lines exposed                68 +- 0.5 %
 Command cycles                  SDRAM clocks with a command                   at most 70 %
-Turnaround                      44,470 frame periods and the commit latency,  35.2 +- 0.1 ms
+Turnaround                      44,469 frame periods and the commit latency,  35.2 +- 0.1 ms
                                 less 240,000 line periods
 ==============================  ============================================  ==================
 

@@ -222,7 +222,7 @@ def judge(results, lines):
     commit = max(results["next_commit_latency_a"], results["next_commit_latency_b"])
     receive_full = (frame_period * frames_full + commit) / 1.0e6
     expose_full = results["line_period"] * FULL_LINES / 1.0e6
-    row("reception of 240,000 lines (44,470 frame periods and the commit)", receive_full,
+    row("reception of 240,000 lines (44,469 frame periods and the commit)", receive_full,
         f"{R11_RECEIVE_MS} ms +- 0.1 %", abs(receive_full - R11_RECEIVE_MS) <= 0.001 * R11_RECEIVE_MS, "ms")
     row("exposure of 240,000 lines (240,000 line periods)", expose_full,
         f"{R11_EXPOSE_MS} ms +- 0.1 %", abs(expose_full - R11_EXPOSE_MS) <= 0.001 * R11_EXPOSE_MS, "ms")
