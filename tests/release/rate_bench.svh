@@ -100,12 +100,10 @@ class rate_runner extends case_runner;
   int sample_picks [$];
   int crc_mismatches = 0;
   int crc_checked = 0;
-  int results = 0;
 
   // Print a figure for the run script
   function automatic void result(input string name, input real value, input string unit);
     $display("RESULT %s %0.6f %s", name, value, unit);
-    results++;
   endfunction
 
   // Source word g of a full line, columns -64 + 32g to -33 + 32g
@@ -389,7 +387,6 @@ class rate_runner extends case_runner;
     longint expected [LINK_WORDS];
     logic [31:0] value;
     realtime written;
-    realtime complete_time;
     realtime exposure_start;
     realtime exposure_end;
     realtime deadline;

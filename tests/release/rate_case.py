@@ -3,7 +3,6 @@
 
 import argparse
 import json
-import os
 import sys
 import time
 import zlib
