@@ -180,6 +180,16 @@ module ctl_unit #(
     assign buffer_code[index] = buffer_state[index] == RECEIVING && |gap_level ? GAP : buffer_state[index];
   end
 
+  // Compare the buffer stripes with STRIPE_NUMBER a cycle ahead. Neither
+  // changes in the cycle before an ARM is decided, because a command waits
+  // three cycles after its register write and OPEN leaves its buffer
+  // RECEIVING, which ARM does not take.
+  logic [1:0] stripe_match;
+
+  always_ff @(posedge clk)
+    for (int index = 0; index < 2; index++)
+      stripe_match[index] <= buffer_stripe[index] == stripe_number_reg;
+
   // buffers that OPEN and ARM can take
   logic       free_found, bad_found, open_found, arm_found;
   logic       free_index, bad_index, open_index, arm_index;
@@ -194,7 +204,7 @@ module ctl_unit #(
     for (int index = 1; index >= 0; index--) begin
       if (buffer_state[index] == FREE) begin free_found = 1'b1; free_index = 1'(index); end
       if (buffer_state[index] == BAD)  begin bad_found  = 1'b1; bad_index  = 1'(index); end
-      if (buffer_state[index] == COMPLETE && buffer_stripe[index] == stripe_number_reg) begin
+      if (buffer_state[index] == COMPLETE && stripe_match[index]) begin
         arm_found = 1'b1;
         arm_index = 1'(index);
       end
@@ -779,6 +789,13 @@ module ctl_unit #(
     end
 
 `ifndef SYNTHESIS
+  // the registered stripe compare holds whenever ARM is decided
+  always_ff @(posedge clk)
+    if (!rst && command_active && command_index == 3'd2)
+      for (int index = 0; index < 2; index++)
+        if (buffer_state[index] == COMPLETE && stripe_match[index] != (buffer_stripe[index] == stripe_number_reg))
+          $error("ctl_unit: stale stripe compare of buffer %0d at ARM", index);
+
   // commits come in order and only for a stripe that is still receiving
   always_ff @(posedge clk)
     for (int link = 0; link < 2; link++)
