@@ -113,7 +113,7 @@ module ldi_top #(
     logic       ctrl_rst, core_rst, tx_rst;
     logic [1:0] rx_rst;
     logic       keep_content;
-    logic       core_running, long_outage, shutter_enable;
+    logic       core_running, row_outage, long_outage, shutter_enable;
     logic [1:0] rxc_present;
     logic [31:0] outage_time;
     logic [5:0] failure, failure_clear_mask;
@@ -137,6 +137,7 @@ module ldi_top #(
         .keep_content(keep_content),
         .core_running(core_running),
         .rxc_present(rxc_present),
+        .row_outage(row_outage),
         .long_outage(long_outage),
         .outage_time(outage_time),
         .force_shutter_low(force_shutter_low),
@@ -395,6 +396,7 @@ module ldi_top #(
         .open_stripe(open_stripe),
         .close_stripe(close_stripe),
         .resume_rewind(resume_rewind),
+        .row_outage(row_outage),
         .clear_counters(clear_counters),
         .stripe_open(stripe_open),
         .stripe_number(stripe_number),
@@ -563,6 +565,7 @@ module ldi_top #(
         .fit_detail(fit_detail),
         .fit_cycles(fit_cycles),
         .core_running(core_running),
+        .row_outage(row_outage),
         .long_outage(long_outage),
         .outage_time(outage_time),
         .failure(failure),

@@ -82,6 +82,7 @@ module ctl_unit #(
 
   // supervisor
   input  wire logic              core_running,
+  input  wire logic              row_outage,
   input  wire logic              long_outage,
   input  wire logic [31:0]       outage_time,
   input  wire logic [5:0]        failure,
@@ -554,6 +555,7 @@ module ctl_unit #(
   logic [1:0] qualified_seen;
   logic [5:0] failure_seen;
   logic       buffer_closed;
+  logic       returned, returned_buffer;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -593,6 +595,8 @@ module ctl_unit #(
       qualified_seen     <= '0;
       failure_seen       <= '0;
       buffer_closed      <= 1'b0;
+      returned           <= 1'b0;
+      returned_buffer    <= 1'b0;
     end else begin
       open_stripe    <= 1'b0;
       close_stripe   <= 1'b0;
@@ -763,7 +767,19 @@ module ctl_unit #(
         if (sequencing) begin
           sequencing <= 1'b0;
           buffer_state[sequence_buffer] <= buffer_state[sequence_buffer] == EXPOSING ? FREE : COMPLETE;
+          returned        <= buffer_state[sequence_buffer] != EXPOSING;
+          returned_buffer <= sequence_buffer;
         end
+      end else begin
+        returned <= 1'b0;
+      end
+
+      // An outage above 100 us may have held a row of the given-back stripe
+      // open past tRAS, so that stripe ends BAD. link_regs moves RESUME back.
+      if (row_outage && returned && buffer_state[returned_buffer] == COMPLETE) begin
+        buffer_state[returned_buffer] <= BAD;
+        returned                      <= 1'b0;
+        event_reg[1]                  <= 1'b1;
       end
 
       // an outage above 30 ms loses the SDRAM content and closes the links
@@ -795,6 +811,12 @@ module ctl_unit #(
       for (int index = 0; index < 2; index++)
         if (buffer_state[index] == COMPLETE && stripe_match[index] != (buffer_stripe[index] == stripe_number_reg))
           $error("ctl_unit: stale stripe compare of buffer %0d at ARM", index);
+
+  // The RESUME step-back must land before the links reload EXPECT, which
+  // they do only after the core restarts.
+  always_ff @(posedge clk)
+    if (!rst && row_outage && core_running)
+      $error("ctl_unit: 100 us outage flag while the core is running");
 
   // commits come in order and only for a stripe that is still receiving
   always_ff @(posedge clk)

@@ -4,6 +4,7 @@
 
 module supervisor #(
   parameter int US_CYCLES        = 60,
+  parameter int ROW_OUTAGE_US    = 100,
   parameter int LONG_OUTAGE_US   = 30_000,
   parameter int SETTLE_CYCLES    = 600,
   parameter int KEEP_AFTER_US    = 1_000,
@@ -33,6 +34,7 @@ module supervisor #(
   // to and from the control unit
   output logic             core_running,
   output logic      [1:0]  rxc_present,
+  output logic             row_outage,
   output logic             long_outage,
   output logic      [31:0] outage_time,
   input  wire logic        force_shutter_low,
@@ -180,10 +182,12 @@ module supervisor #(
     .rst  (core_rst)
   );
 
-  // outage timer
+  // Outage timer. Both limit pulses come while the core is still held in
+  // reset, so RESUME has moved back before the links reload EXPECT from it
+  // at the restart.
   logic has_run, outage_active, outage_seen;
   logic [US_BITS-1:0] outage_prescale;
-  logic long_set;
+  logic row_set, long_set;
 
   assign outage_active = core_hold && has_run;
 
@@ -193,9 +197,12 @@ module supervisor #(
       outage_seen     <= 1'b0;
       outage_prescale <= '0;
       outage_time     <= '0;
+      row_outage      <= 1'b0;
+      row_set         <= 1'b0;
       long_outage     <= 1'b0;
       long_set        <= 1'b0;
     end else begin
+      row_outage  <= 1'b0;
       long_outage <= 1'b0;
       if (core_running) has_run <= 1'b1;
       outage_seen <= outage_active;
@@ -204,12 +211,17 @@ module supervisor #(
       if (outage_active && !outage_seen) begin
         outage_prescale <= '0;
         outage_time     <= '0;
+        row_set         <= 1'b0;
         long_set        <= 1'b0;
       end else if (outage_active) begin
         outage_prescale <= outage_prescale + 1'b1;
         if (outage_prescale == US_BITS'(US_CYCLES - 1)) begin
           outage_prescale <= '0;
           if (outage_time != '1) outage_time <= outage_time + 1'b1;
+          if (outage_time == 32'(ROW_OUTAGE_US) && !row_set) begin
+            row_outage <= 1'b1;
+            row_set    <= 1'b1;
+          end
           if (outage_time == 32'(LONG_OUTAGE_US) && !long_set) begin
             long_outage <= 1'b1;
             long_set    <= 1'b1;

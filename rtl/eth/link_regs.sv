@@ -21,6 +21,7 @@ module link_regs
   input  wire logic              open_stripe,
   input  wire logic              close_stripe,
   input  wire logic              resume_rewind,
+  input  wire logic              row_outage,
   input  wire logic              clear_counters,
   input  wire logic              stripe_open,
   input  wire logic [31:0]       stripe_number,
@@ -185,6 +186,19 @@ module link_regs
             end
             default: ;
           endcase
+        end
+
+        // After an outage above 100 us the 3 frames before RESUME may sit in
+        // a row that stayed open past tRAS, so step RESUME back over them,
+        // never below SEQ_START, and hold GAP until the resend passes the old
+        // RESUME.
+        if (row_outage && stripe_open) begin
+          if ($signed(resume[link] - seq_start[link]) >= 3) resume[link] <= resume[link] - 32'd3;
+          else if ($signed(resume[link] - seq_start[link]) > 0) resume[link] <= seq_start[link];
+          if (!ahead_seen[link] || $signed(resume[link] - 1'b1 - max_ahead[link]) > 0) begin
+            ahead_seen[link] <= 1'b1;
+            max_ahead[link]  <= resume[link] - 1'b1;
+          end
         end
 
         // A rewind or a new stripe overrides whatever was pending.

@@ -85,6 +85,7 @@ module ctl_unit_ooc #(
 
   // supervisor
   input  wire logic              core_running,
+  input  wire logic              row_outage,
   input  wire logic              long_outage,
   input  wire logic [31:0]       outage_time,
   input  wire logic [5:0]        failure,

@@ -15,12 +15,12 @@ verdict() {
 }
 
 common="$root/rtl/common/cdc_sync.sv $root/rtl/common/cdc_reset.sv $root/rtl/common/cdc_unit_reset.sv $root/rtl/common/cdc_handshake.sv"
-ctl_sources="$root/rtl/eth/eth_pkg.sv $common $root/rtl/eth/link_regs.sv"
+link_source=$root/rtl/eth/link_regs.sv
 
 # build and run a bench, expect pass or fail
 run_bench() {
   local name=$1 bench=$2 source=$3 expect=$4 dir=$out/$1
-  local sources
+  local sources ctl_sources="$root/rtl/eth/eth_pkg.sv $common $link_source"
   case $bench in
     tb_ctl_unit) sources="$ctl_sources $source" ;;
     tb_ctl_seq)  sources="$ctl_sources $source $root/rtl/seq/line_seq.sv" ;;
@@ -28,7 +28,7 @@ run_bench() {
   esac
   echo "ctl: building $name ($bench)"
   rm -rf "$dir"
-  if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
+  if ! verilator --binary --timing -j "${JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
       --Mdir "$dir" -o tb $sources "$root/tests/unit/ctl/$bench.sv" > "$dir.build.log" 2>&1; then
     tail -5 "$dir.build.log"
     verdict "$name" 1
@@ -96,6 +96,31 @@ plant latch_in_reset tb_supervisor supervisor 's/else if (!powered || (failure_c
 plant outage_limit_low tb_supervisor supervisor 's/outage_time == 32.(LONG_OUTAGE_US)/outage_time == 32'"'"'(LONG_OUTAGE_US - 200)/'
 plant keep_after_outage tb_supervisor supervisor 's/if (long_outage) keep_ctrl <= 1.b0;//'
 plant no_settling tb_supervisor supervisor 's/core_hold    <= hold_condition || settle != .0;/core_hold    <= hold_condition;/'
+plant row_limit_low tb_supervisor supervisor 's/outage_time == 32.(ROW_OUTAGE_US)/outage_time == 32'"'"'(ROW_OUTAGE_US - 40)/'
+plant row_limit_high tb_supervisor supervisor 's/outage_time == 32.(ROW_OUTAGE_US)/outage_time == 32'"'"'(ROW_OUTAGE_US + 20)/'
+plant row_keeps_armed tb_ctl_unit ctl_unit 's/^        buffer_state\[returned_buffer\] <= BAD;//'
+plant row_bad_exposed tb_ctl_unit ctl_unit 's/returned        <= buffer_state\[sequence_buffer\] != EXPOSING;/returned        <= 1'"'"'b1;/'
+plant row_marker_kept tb_ctl_unit ctl_unit 's/^        returned <= 1.b0;$//'
+
+# planted faults in the link registers, run against the control unit bench
+plant_link() {
+  local name=$1 expression=$2
+  local file=$out/faults/link_$1.sv
+  sed "$expression" "$root/rtl/eth/link_regs.sv" > "$file"
+  if cmp -s "$file" "$root/rtl/eth/link_regs.sv"; then
+    echo "ctl: fault $name was not planted"
+    verdict "fault_$name" 1
+    return
+  fi
+  link_source=$file run_bench "fault_$name" tb_ctl_unit "$root/rtl/ctl/ctl_unit.sv" fail
+}
+
+plant_link step_unsigned 's/if (\$signed(resume\[link\] - seq_start\[link\]) >= 3)/if (resume[link] - 32'"'"'d3 >= seq_start[link])/'
+plant_link step_no_floor 's/if (\$signed(resume\[link\] - seq_start\[link\]) >= 3)/if (1'"'"'b1)/'
+plant_link step_two 's/resume\[link\] <= resume\[link\] - 32.d3;/resume[link] <= resume[link] - 32'"'"'d2;/'
+plant_link ahead_unsigned 's/\$signed(resume\[link\] - 1.b1 - max_ahead\[link\]) > 0/resume[link] - 1'"'"'b1 > max_ahead[link]/'
+plant_link ahead_not_raised 's/if (!ahead_seen\[link\] || \$signed(resume\[link\] - 1.b1 - max_ahead\[link\]) > 0)/if (1'"'"'b0)/'
+plant_link step_when_closed 's/if (row_outage \&\& stripe_open)/if (row_outage)/'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

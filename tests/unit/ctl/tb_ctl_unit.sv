@@ -57,7 +57,7 @@ module tb_ctl_unit;
   logic [1:0]  fit_status = 2'd2;
 
   // supervisor
-  logic        core_running = 1'b1, long_outage = 1'b0;
+  logic        core_running = 1'b1, row_outage = 1'b0, long_outage = 1'b0;
   logic [5:0]  failure = '0;
   logic        failure_clear, set_underrun, set_modulator, force_shutter_low, led_test;
   logic [5:0]  failure_clear_mask;
@@ -83,7 +83,7 @@ module tb_ctl_unit;
     .fid_min, .resid_limit, .fid_count,
     .fit_start, .fit_clear, .fit_busy, .fit_done, .fit_status,
     .fit_reason(3'd0), .fit_column(5'd0), .fit_row(5'd0), .fit_detail(32'd0), .fit_cycles(32'd0),
-    .core_running, .long_outage, .outage_time(32'd0), .failure,
+    .core_running, .row_outage, .long_outage, .outage_time(32'd0), .failure,
     .failure_clear, .failure_clear_mask, .set_underrun, .set_modulator,
     .force_shutter_low, .led_test, .shutter_enable(1'b1),
     .mod_ready,
@@ -96,7 +96,7 @@ module tb_ctl_unit;
     .clk, .rst,
     .reg_req(lr_req), .reg_we(lr_we), .reg_addr(lr_addr), .reg_wdata(lr_wdata),
     .reg_ack(lr_ack), .reg_rdata(lr_rdata), .reg_status(lr_status),
-    .open_stripe, .close_stripe, .resume_rewind, .clear_counters, .stripe_open, .stripe_number,
+    .open_stripe, .close_stripe, .resume_rewind, .row_outage, .clear_counters, .stripe_open, .stripe_number,
     .seq_start, .mac_address,
     .qualified, .phy_status('0),
     .ev_valid, .ev_ready, .ev_data,
@@ -227,6 +227,48 @@ module tb_ctl_unit;
     read_reg(16'h0031 + 16'(16 * link), value);
     check(value == 32'(expect_value), $sformatf("%s: link %0d EXPECT %0d, expected %0d", what, link, value,
                                                 expect_value));
+  endtask
+
+  task automatic check_ahead(int link, int max_value, string what);
+    logic [31:0] value;
+    read_reg(16'h003C + 16'(16 * link), value);
+    check(value == 32'(max_value), $sformatf("%s: link %0d MAX_AHEAD %0h, expected %0h", what, link, value,
+                                             max_value));
+  endtask
+
+  // A core outage as the supervisor reports it: core_running low, then the
+  // 100 us pulse and, for a long one, the 30 ms pulse after a given gap.
+  task automatic core_outage(bit row, bit long, int long_after = 8);
+    core_running = 1'b0;
+    repeat (8) @(posedge clk);
+    if (row && long && long_after < 0) begin
+      long_outage = 1'b1;
+      repeat (-long_after) @(posedge clk);
+      long_outage = 1'b0;
+    end
+    if (row) begin
+      row_outage = 1'b1;
+      @(posedge clk);
+      row_outage = 1'b0;
+    end
+    if (long && !(row && long_after < 0)) begin
+      repeat (long_after) @(posedge clk);
+      long_outage = 1'b1;
+      @(posedge clk);
+      long_outage = 1'b0;
+    end
+    repeat (8) @(posedge clk);
+    core_running = 1'b1;
+  endtask
+
+  // the reload that rx asks for once the core crossing leaves reset
+  task automatic reload(int link, int expect_value, string what);
+    rx_event(link, EV_RELOAD, 1'b0, 0, 0);
+    repeat (10) @(posedge clk);
+    check(rx_config[link][113] && rx_config[link][112:81] == 32'(expect_value),
+          $sformatf("%s: link %0d reloaded EXPECT with %0h, expected %0h", what, link, rx_config[link][112:81],
+                    expect_value));
+    rx_event(link, EV_LOADED, 1'b0, 0, expect_value);
   endtask
 
   // sequencer in the core: records commands, sends status words
@@ -549,6 +591,124 @@ module tb_ctl_unit;
     check(value == 32'h5 && failure_clear_seen && clear_mask_seen == 6'b000101, "read of FAILURE did not clear it");
     command(CLEAR_EVENTS, 0, "CLEAR_EVENTS");
     check(event_bits == '0, "EVENT not cleared");
+
+    $display("ctl: outage over 100 us with an armed and a receiving stripe");
+    failure = '0;
+    command(CLEAR_EVENTS, 0, "CLEAR_EVENTS");
+    write_reg(16'h0020, 32'd15, status);
+    write_reg(16'h0024, 32'd0, status);
+    command(OPEN, 0, "OPEN 15");
+    wait_state(0, 1, 50, "OPEN 15 takes BAD buffer 0");
+    receive_stripe(0, 200);
+    expect_state(0, 3, "stripe 15 complete");
+    command(ARM, 0, "ARM 15");
+    core_status(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    expect_state(0, 5, "15 armed");
+
+    // link A starts 16 frames before the wrap and drops one frame ahead
+    write_reg(16'h0020, 32'd16, status);
+    write_reg(16'h0024, 32'hFFFF_FFF0, status);
+    command(OPEN, 0, "OPEN 16");
+    wait_state(1, 1, 50, "OPEN 16 takes BAD buffer 1");
+    rx_event(0, EV_AHEAD, 1'b0, 32'hFFFF_FFF8, 32'hFFFF_FFF0);
+    for (int frame = 0; frame < 32; frame++) accept(0, 32'hFFFF_FFF0 + frame);
+    for (int frame = 0; frame < 32; frame++) commit(0, 32'hFFFF_FFF0 + frame);
+    accept(0, 32'h10);
+    accept(1, 200);
+    accept(1, 201);
+    commit(1, 200);
+    commit(1, 201);
+    expect_state(1, 1, "16 receiving past the wrap");
+    check_link(0, 32'h10, 32'h11, "before the outage");
+    check_link(1, 202, 202, "before the outage");
+
+    core_outage(1'b1, 1'b0);
+    expect_state(0, 4, "100 us outage ends the armed stripe BAD");
+    expect_state(1, 2, "100 us outage puts the receiving stripe in GAP");
+    check_link(0, 32'hD, 32'h11, "RESUME 3 frames back across the wrap");
+    check_link(1, 200, 202, "RESUME back to SEQ_START");
+    check_ahead(0, 32'hF, "raised across the wrap");
+    check_ahead(1, 201, "raised from none");
+    check(event_bits[1], "EVENT stripe bad not set by the outage");
+    reload(0, 32'hD, "after the restart");
+    reload(1, 200, "after the restart");
+    check_link(0, 32'hD, 32'hD, "after the reload");
+
+    // the resend clears GAP only once both links pass the old RESUME
+    accept(1, 200);
+    commit(1, 200);
+    accept(1, 201);
+    commit(1, 201);
+    expect_state(1, 2, "link A still short of the old RESUME");
+    for (int frame = 'hD; frame <= 'hF; frame++) begin
+      accept(0, frame);
+      commit(0, frame);
+      if (frame < 'hF) expect_state(1, 2, $sformatf("link A resent up to %0h", frame));
+    end
+    expect_state(1, 1, "resend passed the old RESUME");
+    accept(0, 32'h10, 1'b1);
+    commit(0, 32'h10);
+    accept(1, 202, 1'b1);
+    commit(1, 202);
+    expect_state(1, 3, "stripe 16 complete after the resend");
+    write_reg(16'h0020, 32'd15, status);
+    command(ARM, 2, "ARM of the stripe that the outage made BAD");
+
+    $display("ctl: outage over 100 us with only complete stripes");
+    write_reg(16'h0020, 32'd16, status);
+    command(ARM, 0, "ARM 16");
+    core_status(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    expect_state(1, 5, "16 armed");
+    core_outage(1'b0, 1'b0);
+    expect_state(1, 3, "short outage gives 16 back");
+    core_outage(1'b1, 1'b0);
+    expect_state(1, 3, "16 given back earlier stays COMPLETE");
+    check_link(0, 32'h11, 32'h11, "complete stripe keeps RESUME");
+    check_ahead(0, 32'hF, "complete stripe keeps MAX_AHEAD");
+
+    $display("ctl: outage over 100 us with a fresh stripe");
+    write_reg(16'h0020, 32'd17, status);
+    write_reg(16'h0024, 32'd1000, status);
+    command(OPEN, 0, "OPEN 17");
+    wait_state(0, 1, 50, "OPEN 17 takes BAD buffer 0");
+    core_outage(1'b1, 1'b0);
+    expect_state(0, 1, "nothing committed, no GAP");
+    expect_state(1, 3, "16 stays COMPLETE");
+    check_link(0, 1000, 1000, "nothing committed");
+    check_ahead(0, 999, "nothing committed");
+
+    $display("ctl: outage over 30 ms after the 100 us pulse");
+    accept(0, 1000);
+    accept(0, 1001);
+    commit(0, 1000);
+    commit(0, 1001);
+    write_reg(16'h0020, 32'd16, status);
+    command(ARM, 0, "ARM 16 again");
+    core_status(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    core_outage(1'b1, 1'b1);
+    expect_state(0, 0, "30 ms rule frees the receiving buffer");
+    expect_state(1, 0, "30 ms rule frees the armed buffer");
+    check_link(0, 1000, 1002, "30 ms rule rewinds to SEQ_START");
+    check(rx_config[0][113] && rx_config[0][112:81] == 32'd1000 && !rx_config[0][80],
+          "link A not closed and rewound after the 30 ms outage");
+
+    $display("ctl: 30 ms pulse in the cycle before the 100 us pulse");
+    write_reg(16'h0020, 32'd18, status);
+    command(OPEN, 0, "OPEN 18");
+    wait_state(0, 1, 50, "OPEN 18");
+    receive_stripe(1000, 200);
+    expect_state(0, 3, "stripe 18 complete");
+    command(ARM, 0, "ARM 18");
+    core_status(1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    write_reg(16'h0020, 32'd19, status);
+    command(OPEN, 0, "OPEN 19");
+    wait_state(1, 1, 50, "OPEN 19");
+    accept(0, 1000);
+    commit(0, 1000);
+    core_outage(1'b1, 1'b1, -1);
+    expect_state(0, 0, "30 ms rule frees the armed buffer");
+    expect_state(1, 0, "30 ms rule frees the receiving buffer");
+    check_link(0, 1000, 1001, "30 ms rule rewinds to SEQ_START");
 
     if (errors == 0) $display("PASS tb_ctl_unit: %0d checks", checks);
     else             $display("FAIL tb_ctl_unit: %0d errors in %0d checks", errors, checks);

@@ -3,13 +3,14 @@
 `timescale 1ns / 1ps
 `default_nettype none
 
-// The outage limit and the SDRAM keep delay are divided by SCALE, so the
+// The 30 ms limit and the SDRAM keep delay are divided by SCALE, so the
 // 29 ms and 31 ms outages run as 2.9 ms and 3.1 ms with SCALE = 10. The
-// relock and settling time (about 28 us) is not scaled.
+// 100 us limit, the relock and the settling time (about 28 us) are not scaled.
 module tb_supervisor #(
   parameter int SCALE = 10
 );
 
+  localparam int ROW_US    = 100;
   localparam int LONG_US   = 30_000 / SCALE;
   localparam int SETTLE    = 600;
 
@@ -30,13 +31,14 @@ module tb_supervisor #(
   initial #1 {core_locked, eth_locked, ctrl_locked} = 3'b000;
   logic ctrl_rst, core_rst, tx_rst;
   logic [1:0] rx_rst, rxc_present;
-  logic keep_content, core_running, long_outage, shutter_enable;
+  logic keep_content, core_running, row_outage, long_outage, shutter_enable;
   logic [31:0] outage_time;
   logic [5:0] failure;
   logic failure_clear = 1'b0, set_underrun = 1'b0, set_modulator = 1'b0, force_shutter_low = 1'b0;
   logic [5:0] failure_clear_mask = '0;
 
   supervisor #(
+    .ROW_OUTAGE_US  (ROW_US),
     .LONG_OUTAGE_US (LONG_US),
     .SETTLE_CYCLES  (SETTLE),
     .KEEP_AFTER_US  (1000 / SCALE)
@@ -45,7 +47,7 @@ module tb_supervisor #(
     .core_locked, .eth_locked, .ctrl_locked, .gearbox_ready,
     .ctrl_rst, .core_rst, .tx_rst, .rx_rst,
     .keep_content,
-    .core_running, .rxc_present, .long_outage, .outage_time,
+    .core_running, .rxc_present, .row_outage, .long_outage, .outage_time,
     .force_shutter_low, .shutter_enable,
     .failure, .failure_clear, .failure_clear_mask, .set_underrun, .set_modulator
   );
@@ -72,6 +74,20 @@ module tb_supervisor #(
   end
 
   always @(posedge clk) if (long_outage) long_pulses++;
+
+  // time of each limit pulse and whether the core was still held at it
+  int      row_pulses = 0;
+  realtime outage_start = 0, row_at = 0, long_at = 0;
+  logic    row_in_reset = 1'b1;
+
+  always @(posedge clk) begin
+    if (row_outage) begin
+      row_pulses++;
+      row_at = $realtime - outage_start;
+      if (!core_rst) row_in_reset = 1'b0;
+    end
+    if (long_outage) long_at = $realtime - outage_start;
+  end
 
   // gearbox start as the clock module runs it, 1,048 ctrl cycles after lock
   task automatic lock_core();
@@ -104,6 +120,7 @@ module tb_supervisor #(
     $display("supervisor: keep_content %b before the outage", keep_content);
     lose_core();
     start = $realtime;
+    outage_start = start;
     #(microseconds * 1000.0);
     lock_core();
     wait (!core_rst);
@@ -238,8 +255,27 @@ module tb_supervisor #(
     // let keep_content rise again after the restart
     repeat (2000 * 60 / SCALE + 100) @(posedge clk);
 
+    $display("supervisor: outage of 68 us with relock and settling");
+    outage(40.0);
+    check(row_pulses == 0, $sformatf("%0d row pulses after %0d us", row_pulses, outage_time));
+    check(outage_time >= 32'd60 && outage_time < 32'(ROW_US),
+          $sformatf("OUTAGE_TIME %0d after 68 us", outage_time));
+
+    $display("supervisor: outage of 148 us with relock and settling");
+    repeat (2000 * 60 / SCALE) @(posedge clk);
+    outage(120.0);
+    check(row_pulses == 1, $sformatf("%0d row pulses after %0d us", row_pulses, outage_time));
+    check(row_at >= ROW_US * 1000.0 && row_at <= (ROW_US + 2) * 1000.0,
+          $sformatf("row pulse %.2f us after the lock fell", row_at / 1000.0));
+    check(row_in_reset, "row pulse after the core reset was released");
+    check(long_pulses == 0 && !failure[3], "148 us outage reported as long");
+    check(keep_sampled == 1'b1, "content not kept after 148 us");
+    $display("supervisor: row pulse %.2f us after the lock fell", row_at / 1000.0);
+
     $display("supervisor: outage of 29 ms (scaled by %0d)", SCALE);
+    repeat (2000 * 60 / SCALE) @(posedge clk);
     outage(29_000.0 / SCALE);
+    check(row_pulses == 2, $sformatf("%0d row pulses after 29 ms", row_pulses));
     check(long_pulses == 0, "29 ms outage reported as long");
     check(!failure[3], "29 ms outage set FAILURE bit 3");
     check(keep_sampled == 1'b1, "content not kept after 29 ms");
@@ -251,6 +287,9 @@ module tb_supervisor #(
     repeat (2000 * 60 / SCALE) @(posedge clk);
     outage(31_000.0 / SCALE);
     check(long_pulses == 1, $sformatf("%0d long outage pulses after 31 ms", long_pulses));
+    check(row_pulses == 3 && row_at < long_at, $sformatf("%0d row pulses after 31 ms, last at %.1f us, long at %.1f us",
+                                                         row_pulses, row_at / 1000.0, long_at / 1000.0));
+    check(row_in_reset, "row pulse after the core reset was released");
     check(failure[3], "31 ms outage did not set FAILURE bit 3");
     check(keep_sampled == 1'b0, "content kept after 31 ms");
 
