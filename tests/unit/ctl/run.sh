@@ -99,7 +99,7 @@ plant no_settling tb_supervisor supervisor 's/core_hold    <= hold_condition || 
 plant row_limit_low tb_supervisor supervisor 's/outage_time == 32.(ROW_OUTAGE_US)/outage_time == 32'"'"'(ROW_OUTAGE_US - 40)/'
 plant row_limit_high tb_supervisor supervisor 's/outage_time == 32.(ROW_OUTAGE_US)/outage_time == 32'"'"'(ROW_OUTAGE_US + 20)/'
 plant row_keeps_armed tb_ctl_unit ctl_unit 's/^        buffer_state\[returned_buffer\] <= BAD;//'
-plant row_bad_exposed tb_ctl_unit ctl_unit 's/returned        <= buffer_state\[sequence_buffer\] != EXPOSING;/returned        <= 1'"'"'b1;/'
+plant row_ignores_marker tb_ctl_unit ctl_unit 's/if (row_outage \&\& returned \&\& /if (row_outage \&\& /'
 plant row_marker_kept tb_ctl_unit ctl_unit 's/^        returned <= 1.b0;$//'
 
 # planted faults in the link registers, run against the control unit bench
