@@ -101,6 +101,7 @@ plant row_limit_high tb_supervisor supervisor 's/outage_time == 32.(ROW_OUTAGE_U
 plant row_keeps_armed tb_ctl_unit ctl_unit 's/^        buffer_state\[returned_buffer\] <= BAD;//'
 plant row_ignores_marker tb_ctl_unit ctl_unit 's/if (row_outage \&\& returned \&\& /if (row_outage \&\& /'
 plant row_marker_kept tb_ctl_unit ctl_unit 's/^        returned <= 1.b0;$//'
+plant row_bad_exposed tb_ctl_unit ctl_unit 's/<= buffer_state\[sequence_buffer\] != EXPOSING;/<= 1'"'"'b1;/;s/ \&\& buffer_state\[returned_buffer\] == COMPLETE) begin/) begin/'
 
 # planted faults in the link registers, run against the control unit bench
 plant_link() {

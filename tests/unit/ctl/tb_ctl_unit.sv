@@ -710,6 +710,28 @@ module tb_ctl_unit;
     expect_state(1, 0, "30 ms rule frees the receiving buffer");
     check_link(0, 1000, 1001, "30 ms rule rewinds to SEQ_START");
 
+    $display("ctl: outage over 100 us while priming and while exposing");
+    write_reg(16'h0020, 32'd20, status);
+    command(OPEN, 0, "OPEN 20");
+    wait_state(0, 1, 50, "OPEN 20");
+    receive_stripe(1000, 200);
+    expect_state(0, 3, "stripe 20 complete");
+    command(ARM, 0, "ARM 20");
+    expect_state(0, 7, "20 priming");
+    core_outage(1'b1, 1'b0);
+    expect_state(0, 4, "100 us outage ends the priming stripe BAD");
+    write_reg(16'h0020, 32'd21, status);
+    command(OPEN, 0, "OPEN 21");
+    wait_state(1, 1, 50, "OPEN 21");
+    receive_stripe(1000, 200);
+    expect_state(1, 3, "stripe 21 complete");
+    command(ARM, 0, "ARM 21");
+    core_status(1'b1, 1'b1, 1'b0, 1'b0, 1'b0);
+    expect_state(1, 6, "21 exposing");
+    core_outage(1'b1, 1'b0);
+    expect_state(1, 0, "100 us outage frees the exposing stripe");
+    expect_state(0, 4, "20 stays BAD");
+
     if (errors == 0) $display("PASS tb_ctl_unit: %0d checks", checks);
     else             $display("FAIL tb_ctl_unit: %0d errors in %0d checks", errors, checks);
     $finish;
