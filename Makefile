@@ -26,7 +26,7 @@ PNR_HASH = $(shell (cat $(SYNTH)/ldi.json.sha $(LPF) scripts/floorplan.py script
     echo $(PLACER) $(FLOORPLAN) $(PLACER_OPTIONS)) \
     2>/dev/null | sha256sum | cut -c1-12)
 
-.PHONY: ci lint pins test synth pack pnr bit model accept mutants release clean
+.PHONY: ci lint pins test synth pack pnr bit model accept top-all mutants release clean
 
 ci: lint pins test synth pack mutants
 
@@ -71,7 +71,8 @@ pnr: $(SYNTH)/ldi.json
 	    --seeds $(SEEDS) --committed $(SEED) --placer $(PLACER) --floorplan="$(FLOORPLAN)" \
 	    --placer-options="$(PLACER_OPTIONS)"
 
-bit: pnr
+# bitstream of the committed seed, after make pnr
+bit: $(SYNTH)/ldi.json
 	ecppack --compress $(BUILD)/pnr-$(PNR_HASH)/seed$(SEED)/ldi.config $(BUILD)/pnr-$(PNR_HASH)/ldi.bit
 
 # protocol models
@@ -89,12 +90,25 @@ accept:
 	PYTHONPATH=model $(PYTHON) -m ldimodel accept --grid 20 --fiducials 1024 --panels 20 --seed 4 \
 	    --profile fanout --out $(BUILD)/accept/grid20_fanout.json
 
-# every full-size run of a release, from a clean checkout
-release: pnr bit model accept
+# every top-level case
+top-all:
 	$(PYTHON) tests/top/run.py --all
-	@echo "release: the full-length rate run, coverage, the netlist smoke test and the"
-	@echo "release: four-state run are not part of this target yet (README, Known issues)"
-	@false
+
+# Every full-size run of a release, from a clean checkout. Each run goes on
+# after another one fails, and the target fails when any of them did.
+RELEASE_RUNS := pnr bit model accept top-all rate coverage netlist-smoke four-state
+
+release:
+	@failed=""; \
+	for run in $(RELEASE_RUNS); do \
+	    echo "release: $$run"; \
+	    $(MAKE) --no-print-directory $$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: FAIL:$$failed"; exit 1; fi; \
+	echo "release: PASS"
+
+include tests/release/release.mk
+include tests/gate/gate.mk
 
 # planted faults
 mutants:

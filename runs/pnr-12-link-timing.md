@@ -31,7 +31,7 @@ seed reported a hold violation. Seed 1 used 40,925 LUT4, 38,306 registers,
 
 | Seed | Clock | Path | Logic / routing (ns) |
 |---|---|---|---|
-| 1 | core | a blender column compare, carry chain output routed 4.96 ns | |
+| 1 | core | a blender column compare through a carry chain, one net routed 4.96 ns | 2.61 / 8.57 |
 | 2 | core | lane 4's group settings at (58,12) through its band compare to a register at (3,8), outside the lane's columns 44 to 57 | 1.12 / 8.40 |
 | 4 | core | coefficient store block RAM output (4.26 ns clock to out, no output register) to the blender 41 columns away | 4.80 / 4.20 |
 | 1, 4 | ctrl | STRIPE_NUMBER through the stripe compares and the ARM decision into the buffer state | 2.19 to 2.56 / 13.93 to 15.84 |
