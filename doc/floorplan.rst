@@ -97,4 +97,121 @@ therefore holds more logic than the lower one.
 Figures
 -------
 
-FIGURES
+The figures below come from the twelfth full-size run (Full-size place and
+route 12, in runs/) on the netlist of commit 35f39c0, with the heap placer,
+router2 and the floorplan above. Seed 3 did not finish routing.
+
+=====  ========  ========  ========  ========  ========  ========  ======
+Seed   core      ctrl      rx0       rx1       tx        routed    hold
+=====  ========  ========  ========  ========  ========  ========  ======
+1      89.45     62.01     126.33    126.92    165.23    yes       met
+2      105.12    67.53     128.42    139.00    155.55    yes       met
+3                                                        no
+4      111.05    54.36     126.20    127.36    154.25    yes       met
+=====  ========  ========  ========  ========  ========  ========  ======
+
+Frequencies are in MHz against 120, 60 and 125 MHz. The edge clock (240 MHz)
+loads only CLKDIVF, ECLKSYNCB and the ODDRX2F cells, and tx90 only the TXC
+output cell, so nextpnr times no register path in either. Both are covered by
+the pin budgets of the clock and reset plan (sections Edge clock and Transmit
+clock), and the report lists them as budget items.
+
+=========================  =========  ===========
+Resource (seed 1)          Used       Available
+=========================  =========  ===========
+LUT4 (TRELLIS_COMB)        40,925     83,640
+Registers                  38,306     83,640
+Block RAM (DP16KD)         116        208
+Multipliers (MULT18X18D)   52         156
+I/O                        160        365 sites
+=========================  =========  ===========
+
+=====  ==========  ==========
+Half   LUT4        Registers
+=====  ==========  ==========
+Upper  25,604      21,809
+Lower  15,321      16,497
+=====  ==========  ==========
+
+The unit estimates of the requirements add up to 52,000 LUTs and 104
+multipliers. The design takes fewer of both: each lane uses two multipliers
+(one per axis in the seam band) instead of five, and the per-line work that
+the estimate gave the lanes sits once in the blender.
+
+Units out of context
+--------------------
+
+Every unit was placed and routed alone with ``--out-of-context`` on two seeds,
+at a third above its clock: 160 MHz for the core clock, 80 MHz for ctrl and
+167 MHz for rx and tx. Each row names the run record that gives its commands.
+
+========================  =======  ===============  ==========  =================================
+Unit                      Clock    Seed 1 / 2 (MHz)  Target      Record
+========================  =======  ===============  ==========  =================================
+Warp lane                 core     180.64 / 183.02  160         runs/lane-ooc.md
+Seam blender              core     164.31 / 172.24  160         runs/fit-ooc.md
+Fitter                    ctrl     98.35 / 94.38    80          runs/fit-ooc.md
+Coefficient store         ctrl     202.02 / 200.36  80          runs/fit-ooc.md
+                          core     192.60 / 191.28  160
+SDRAM channel logic       core     182.45 / 180.93  160         runs/sdram-ooc.md
+Ethernet link             rx       182.52 / 200.84  167         runs/eth-ooc.md
+                          tx       185.77 / 194.70  167
+                          core     210.35 / 216.12  160
+                          ctrl     197.67 / 200.16  80
+Register unit             ctrl     133.99 / 133.28  80          runs/eth-ooc.md
+Link registers            ctrl     160.59 / 174.89  80          runs/eth-ooc.md
+Control unit              ctrl     137.72 / 139.08  80          runs/ctl-ooc.md
+                          core     320.62 / 333.89  160
+Supervisor                ctrl     276.85 / 254.65  80          runs/ctl-ooc.md
+                          core     741.84 / 742.94  160
+Line sequencer            core     185.22 / 176.87  160         runs/ctl-ooc.md
+Modulator line buffer     core     185.80 / 185.39  160         runs/ctl-ooc.md
+========================  =======  ===============  ==========  =================================
+
+Every unit keeps its third in hand alone. The full device takes it back and
+more, because the paths that set the core clock at full size are routes of 7
+to 10 ns between registers that the placer puts 30 to 90 columns apart.
+
+What limits the core clock
+--------------------------
+
+Twelve full-size runs have each removed the path that the one before showed:
+router convergence, merged lane registers, the lane multipliers, the shared
+core reset, the chain insertion, the register request, the frame stream
+between the links and the SDRAM channels, the SDRAM reset, and the rx and tx
+crossing enables. The best core figure is 111.07 MHz (run 7, seed 2) and
+111.05 MHz (run 12, seed 4), against 120 MHz. The worst paths that remain
+have one to three LUT levels and 7 to 10 ns of routing:
+
+* inside a lane, from the group's stripe settings through the band compare
+  to a register that the placer put outside the lane's columns
+* inside the blender, which has no anchor and spreads over 30 to 40 rows
+* from the coefficient store's block RAM, which has no output register
+  (4.26 ns clock to out), to the blender 41 columns away
+
+The ctrl clock passes on four of the five routed seeds of runs 9 and 12, and
+its worst path crosses the congested tiles between the control unit and EBR
+row 46, where the register read multiplexers of the control unit and the
+fitter meet.
+
+The changes below would remove these paths. None of them changes a rate,
+a clock or a pin.
+
+=====================================  ================================================  ==========================================
+Change                                 Effect                                            Cost
+=====================================  ================================================  ==========================================
+Lane, blender and control unit         keeps each lane's logic in its 286 to 330 tiles   a pre-place step that sees the packer's
+regions applied to packed clusters     and the blender and control unit in their own     clusters (not in the Python interface of
+                                       area                                              nextpnr-ecp5 0.11.1), no logic
+Output register of the coefficient     removes 4.26 ns of block RAM clock to out from    one cycle more per store read in the
+store's block RAMs                     the blender's store read                          blender's line setup, which has 119 of
+                                                                                         256 cycles spare
+One more register stage for each       lets the band compare start next to the lane      about 60 registers per lane, 1,000 in all
+lane's stripe settings
+Two-stage register read multiplexer    spreads the read logic of the control unit and    one more ctrl cycle per register access,
+in the control unit and the fitter     the fitter out of the congested tiles             about 100 registers
+=====================================  ================================================  ==========================================
+
+The blender figure of 119 spare cycles comes from its cases, in which a line
+took at most 137 of its 256 cycles (Fitter, coefficient store and seam blender
+out of context).

@@ -187,3 +187,18 @@ The ODDRX2F, the edge clock and the shutter gate are timed only in the
 top-level build. Port-to-register paths are not timed out of context. The
 sequencer and the link buffer were rebuilt only to repeat their figures under
 the new flow.
+
+## Control unit after the 100 µs outage rule and the registered ARM compare
+
+Commit 7cd2268 adds the 100 µs outage input to the control unit and registers
+its stripe compares for ARM, after full-size run 12 found the ARM decision on
+the ctrl clock's worst path. `BUILDS="ctl_unit" bash tests/unit/ctl/ooc.sh`
+gave:
+
+| Clock | Seed 1 | Seed 2 | Target |
+|---|---|---|---|
+| ctrl | 137.72 MHz | 139.08 MHz | 80 MHz |
+| core | 320.62 MHz | 333.89 MHz | 160 MHz |
+
+The ctrl figure rose from 114.59 and 120.58 MHz. The ctrl reset copy reaches
+923 pins with a slowest branch of 2.35 ns on seed 2.
