@@ -6,8 +6,8 @@ working concrete cases through it and recomputing its budgets. A second reading
 of the plan added the cases S1 to S5. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers it.
 The last column names the covering test or run and gives its state in the
-committed tree. Top-level states come from the run of every case on commit
-1fc48af and the CI cases on later commits.
+committed tree. Top-level states come from the run of every case named in the
+README (Status).
 
 Findings
 --------
@@ -46,9 +46,8 @@ Findings
      - Every crossing resets as a unit, releases only when both sides are out
        of reset, and counts a cut frame as lost.
      - Crossing unit tests with a reset of either side in mid-traffic
-       (passing), top-level cases ``reset_core``, ``reset_tx`` and
-       ``reset_ctrl`` (passing) and ``reset_rx0``, ``reset_rx1`` (one frame
-       uncounted, known issue KI-3).
+       (passing), top-level cases ``reset_core``, ``reset_tx``,
+       ``reset_ctrl``, ``reset_rx0`` and ``reset_rx1`` (passing).
    * - R4
      - Invalidating both buffers on a core reset loses the stripe being
        received, which takes 547 ms to resend against a 35 ms turnaround.
@@ -93,8 +92,10 @@ Findings
      - high
      - Fitter, register unit and blender go in the lower half.
      - Full place and route with utilization by half (runs/pnr-02-router2.md
-       to runs/pnr-04-dsp-registers.md): the upper half still holds 24,433
-       LUT4 against 15,687, known issue KI-9.
+       to runs/pnr-12-link-timing.md). The fitter, register unit and blender
+       sit between the lane rows instead, and the upper half holds 24,070 to
+       25,604 LUT4 against 15,321 to 16,855 in run 12, because the pins pull
+       logic upwards (Floorplan, Why the halves differ).
    * - R10
      - With B = 128 a blend of 38.4 and 64 pixels at weight 0.75 gives 64.8,
        which leaves the cache.
@@ -107,14 +108,16 @@ Findings
        expose.
      - medium
      - The 35.2 ms gap is an assumed external figure.
-     - Full-length Verilator run reporting reception and exposure times: not
-       built yet, known issue KI-6.
+     - Rate run of 60,000 lines (runs/release-rate.md): reception 547.20 ms,
+       exposure 512.00 ms and turnaround 35.20 ms derived for 240,000 lines
+       from the measured frame and line periods (passing).
    * - R12
      - A 1-bit read of a PDPW16KD reaches only 16,384 of its 18,432 bits.
      - low
      - Pixels on DI[7:0], DI[16:9], DI[25:18] and DI[34:27].
-     - Lane test that writes and reads every cache address (passing). The
-       smoke test on the synthesized netlist is not built yet (KI-6).
+     - Lane test that writes and reads every cache address (passing), and the
+       smoke test on the synthesized netlist, whose 32 exposed lines equal the
+       model's (runs/release-netlist.md, passing).
    * - S1
      - A frame accepted by rx and still in the crossing when the core resets
        is lost, while the resume point already passed it.
@@ -157,3 +160,32 @@ Findings
      - Stripe protocol model (passing), top-level cases ``long_outage`` with
        the SDRAM model's decay, ``late_commit_after_long_outage`` and
        ``frames_after_long_outage`` (passing).
+   * - S6
+     - A core stop longer than tRAS max (120 µs) in the middle of a transfer
+       leaves an SDRAM row open, while the host is told that a frame sharing
+       that row is committed, or a PRIMING or ARMED stripe is armed again.
+     - high
+     - The channel closes a stream's rows within 9 cycles of its last access
+       and commits a frame only after its rows are closed. After an outage
+       above 100 µs, ctrl moves RESUME back 3 frames under GAP and turns a
+       PRIMING or ARMED buffer BAD (Specification, SDRAM rows at a core stop).
+     - SDRAM unit test ``stop`` and model suite ``outage`` (passing), case
+       ``outage_in_priming`` (passing), case ``outage_mid_transfer`` (every
+       check passes, fails on one SDRAM hold violation at the clock stop,
+       known issue KI-1).
+   * - S7
+     - The clock plan released an rx reset two RXC cycles after the clock
+       returns, while the supervisor's clock monitor takes 11 to 20.
+     - low
+     - The clock plan states the release as the monitor gives it.
+     - Cases ``reset_rx0`` and ``reset_rx1``, which print the release delay
+       (11 to 14 RXC cycles, passing).
+   * - S8
+     - The requirements give 1.44 Gb/s of SDRAM reads per channel during
+       exposure, which counts the overlapping 12-word windows of the eight
+       lanes of a channel separately.
+     - low
+     - The channel reads each of the 68 source words of a line once and
+       broadcasts it, which is 1.02 Gb/s (Specification, Derivations).
+     - Rate run, 68.0 words a line and 1.020 Gb/s read per channel (passing
+       against 1.02 Gb/s, known issue KI-12).

@@ -772,6 +772,10 @@ Stripe of 240,000 lines           received in 547.1 ms, exposed in 512.0 ms,
                                   turnaround)
 SDRAM write time per channel      954.5 Mb/s / 32 bits / 120 MHz = 24.9 %
 SDRAM read time per channel       68 words per 256 cycles = 26.6 %
+SDRAM read rate per channel       68 x 32 bits per 2.133 µs = 1.02 Gb/s,
+                                  against the 1.44 Gb/s of the requirements,
+                                  which count the eight lanes' 12-word
+                                  windows (8 x 12 = 96 words a line)
 Refresh                           8,192 rows per 32 ms = one per 468 cycles
 Buffer capacity                   240,000 x 68 = 16,320,000 of 16,777,216
                                   words
