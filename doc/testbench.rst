@@ -1039,8 +1039,39 @@ line. The waits and guards that end a case were made to fire once each:
 ``link_drop`` without its link drop, a wait in ``reset_core`` for a frame that
 is never sent, a wait in ``reset_tx`` for a core reset, and the ctrl release
 and placed-frame guards of ``reset_ctrl`` and ``reset_rx1`` with their
-conditions inverted. Each ended its case with a ``FAIL`` line. The checks of ``reset_rx0`` and ``reset_rx1`` at the
-first rx cycle fail on the committed RTL.
+conditions inverted. Each ended its case with a ``FAIL`` line. The checks of
+``reset_rx0`` and ``reset_rx1`` at the first rx cycle failed on the RTL of
+commit 97e952d. On commit 35f39c0, which counts the frames lost in an rx
+reset, ``reset_rx0``, ``reset_rx1``, ``link_drop``, ``link_1000_half``,
+``full_seams`` and ``registers_at_full_rate`` pass.
+
+Core outage cases
+~~~~~~~~~~~~~~~~~
+
+Two cases stop the core PLL for 150 µs, longer than the 100 µs of the SDRAM
+rule (Specification, SDRAM rows at a core stop). At each stop they invert in
+the SDRAM models the content of every row that is open, as a row held open
+past tRAS max would lose it, and they expect the model's tRAS max error for
+exactly those rows.
+
+========================  ===  ======================================================
+Case                      CI   Checks
+========================  ===  ======================================================
+``outage_mid_transfer``   no   stops after 2 frames, with both links idle at frame
+                               20, and with frames flowing: RESUME moved back 3
+                               frames but not below ``SEQ_START``, ``MAX_AHEAD`` at
+                               least the old RESUME minus 1, GAP until the resend
+                               passes the old RESUME, no row open at the idle stop,
+                               then COMPLETE, SDRAM content and bitmap
+``outage_in_priming``     no   one stop while ARMED and one right after ``ARM``:
+                               the buffer BAD both times, then a third reception
+                               exposed whole
+========================  ===  ======================================================
+
+On commit 7cd2268 ``outage_in_priming`` passes. Every one of the 988 checks of
+``outage_mid_transfer`` passes, but the SDRAM models each report one hold
+violation at the instant the case stops the core clock while commands are in
+flight, so the case fails.
 
 
 Release runs
