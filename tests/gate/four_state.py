@@ -1,0 +1,172 @@
+#!/usr/bin/env python3
+"""Four-state start-up run of the whole top level under Icarus Verilog."""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = ROOT / "tests" / "gate"
+
+
+def say(message):
+    print(f"four_state: {message}", flush=True)
+
+
+def fail(message):
+    say(f"FAIL {message}")
+    print("0 passed, 1 failed", flush=True)
+    sys.exit(1)
+
+
+def struct_pattern(text, match):
+    """A named assignment pattern of a packed struct as a concatenation in field order."""
+    fields = re.search(r"typedef\s+struct\s+packed\s*\{(.*?)\}\s*uop_t\s*;", text, flags=re.S)
+    order = re.findall(r"(\w+)\s*;", fields.group(1))
+    items = {}
+    for item in match.group(1).split(","):
+        name, value = item.split(":", 1)
+        items[name.strip()] = " ".join(value.split())
+    if set(items) != set(order):
+        raise ValueError(f"pattern fields {sorted(items)} differ from uop_t {order}")
+    return "{" + ", ".join(items[name] for name in order) + "}"
+
+
+# Icarus 13 rejects these lines of the RTL. Each rewrite keeps the meaning and must match
+# exactly as often as given, so that a changed line stops the run instead of passing unseen.
+REWRITES = [
+    ("rtl/ctl/ctl_unit.sv", r"'\{default: FREE\}", lambda text, match: "{2{FREE}}", 2,
+     "default pattern of the two buffer states as a replication"),
+    ("rtl/fit/fit_unit.sv", r"'\{(op:[^}]*)\}", struct_pattern, 3,
+     "named uop_t patterns as concatenations"),
+    ("rtl/fit/fit_unit.sv", r"(fit_state\s*<= )(fid_total == 0 \? FIT_DRAIN : FIT_SCAN);",
+     lambda text, match: f"{match.group(1)}fit_state_t'({match.group(2)});", 1,
+     "enum conditional with an explicit cast"),
+    ("rtl/eth/eth_rx.sv", r"(decision = )(cut_burst \? EV_CUT :\s*qualified_at_end \? EV_FCS : EV_UNQUAL);",
+     lambda text, match: f"{match.group(1)}event_code_t'({match.group(2)});", 1,
+     "enum conditional with an explicit cast"),
+    ("rtl/eth/eth_rx.sv", r"(decision = )(rf_cut \? EV_CUT : EV_REGISTER);",
+     lambda text, match: f"{match.group(1)}event_code_t'({match.group(2)});", 1,
+     "enum conditional with an explicit cast"),
+    ("rtl/eth/reg_unit.sv", r"(state\s*<= )(\w+ \? \w+ : \w+);",
+     lambda text, match: f"{match.group(1)}state_t'({match.group(2)});", 4,
+     "enum conditionals with an explicit cast"),
+    ("rtl/eth/link_regs.sv", r"(read_value = )counter\[link\]\[([^\]]+)\]",
+     lambda text, match: f"{match.group(1)}(link ? counter[1][{match.group(2)}] : counter[0][{match.group(2)}])", 2,
+     "read of a packed counter by a variable link as a select of two constants"),
+]
+
+ICARUS_MODEL_MESSAGE = "internal error: 18vvp_fun_anyedge_aa: recv_object(...) not implemented"
+
+PRIMITIVE_REWRITES = [
+    ("sim/prim/pdpw16kd.sv", r"\{CSDECODE_([WR])\[16\], CSDECODE_\1\[8\], CSDECODE_\1\[0\]\}",
+     lambda text, match: (f"3'(((CSDECODE_{match.group(1)} >> 14) & 4) | ((CSDECODE_{match.group(1)} >> 7) & 2) | "
+                          f"(CSDECODE_{match.group(1)} & 1))"), 2,
+     "chip select decode of the string parameter by shifts, because Icarus 13 aborts on its bit selects"),
+]
+
+
+def rewrite(name, target, pattern, replace, count, reason):
+    text = target.read_text()
+    matches = list(re.finditer(pattern, text, flags=re.S))
+    if len(matches) != count:
+        fail(f"{name}: '{reason}' matches {len(matches)} times, expected {count}")
+    target.write_text(re.sub(pattern, lambda match: replace(text, match), text, flags=re.S))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default=str(ROOT / "build" / "gate" / "four"))
+    parser.add_argument("--run-us", type=float, default=150.0)
+    parser.add_argument("--timeout", type=int, default=3600)
+    options = parser.parse_args()
+
+    started = time.time()
+    build = Path(options.build)
+    for tool in ("iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            fail(f"{tool} not found")
+
+    # copy the RTL and the primitives, then apply the rewrites
+    copy = build / "src"
+    if copy.exists():
+        shutil.rmtree(copy)
+    files = [line for line in (ROOT / "rtl" / "files.f").read_text().split() if line]
+    for name in files + [str(path.relative_to(ROOT)) for path in (ROOT / "sim" / "prim").glob("*.sv")]:
+        target = copy / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(ROOT / name, target)
+    for name, pattern, replace, count, reason in REWRITES + PRIMITIVE_REWRITES:
+        rewrite(name, copy / name, pattern, replace, count, reason)
+        say(f"rewrote {name}: {reason} ({count})")
+
+    # compile
+    prims = sorted(str(path) for path in (copy / "sim" / "prim").glob("*.sv"))
+    models = [str(ROOT / "sim" / "models" / name) for name in
+              ("rgmii_phy_model.sv", "modulator_rx.sv", "trigger_source.sv")]
+    sources = prims + models + [str(copy / name) for name in files] + [str(HERE / "tb_four_state.sv")]
+    command = ["iverilog", "-g2012", "-s", "tb_four_state", "-o", str(build / "four_state.vvp")] + sources
+    log = build / "compile.log"
+    say("compiling ldi_top with SIM_SHORT 1, the primitives of sim/prim and the PHY, modulator and trigger models")
+    with open(log, "w") as out:
+        result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
+    errors = [line for line in log.read_text(errors="replace").splitlines()
+              if re.search(r": error:|assert|Aborted|I give up", line)]
+    for line in errors[:20]:
+        print("    " + line)
+    if result.returncode != 0 or errors:
+        fail(f"iverilog failed with {len(errors)} error lines, see {os.path.relpath(log, ROOT)}")
+    say(f"compiled in {time.time() - started:.0f} s")
+
+    # run
+    log = build / "four_state.log"
+    say(f"running {options.run_us:.0f} us of simulated time, log {os.path.relpath(log, ROOT)}")
+    run_started = time.time()
+    code = None
+    with open(log, "w") as out:
+        process = subprocess.Popen(["vvp", "-n", str(build / "four_state.vvp"), f"+run_us={options.run_us}"],
+                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        for line in process.stdout:
+            out.write(line)
+            out.flush()
+            print("    " + line.rstrip(), flush=True)
+            if time.time() - run_started > options.timeout:
+                process.kill()
+                break
+        code = process.wait()
+    seconds = time.time() - run_started
+    lines = log.read_text(errors="replace").splitlines()
+
+    # Icarus 13 prints this once for the board models alone as well (tb_icarus_smoke), so it is noted, not counted.
+    known = [line for line in lines if line == ICARUS_MODEL_MESSAGE]
+    if known:
+        say(f"noted {len(known)} Icarus message from the board models: {ICARUS_MODEL_MESSAGE}")
+    lines = [line for line in lines if line != ICARUS_MODEL_MESSAGE]
+    problems = [line for line in lines if re.search(r"\bFAIL\b|ERROR|error", line)]
+    if len(known) > 1:
+        problems.append(f"the Icarus model message came {len(known)} times, once is known")
+    table = [line for line in lines if re.match(r"four_state: \S+\s+(never|[\d.]+)\s+[01XZ-]\s+[01XZ]\s+\d+", line)]
+    passed = code == 0 and any(line.startswith("PASS four_state") for line in lines) and not problems
+    if len(table) != 21:
+        problems.append(f"the output table has {len(table)} rows, expected 21")
+        passed = False
+    if seconds > options.timeout:
+        problems.append(f"wall time limit of {options.timeout} s reached")
+    elif code != 0:
+        problems.append(f"exit status {code}")
+    if not passed and not problems:
+        problems.append("no PASS line")
+    say(f"simulation took {seconds:.0f} s of wall time, {time.time() - started:.0f} s in all")
+    for problem in problems[:10]:
+        print("      " + re.sub(r"\bFAIL\s+[\w.-]+:?\s*", "", problem.strip()), flush=True)
+    print(f"{1 if passed else 0} passed, {0 if passed else 1} failed", flush=True)
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
