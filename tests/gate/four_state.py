@@ -71,6 +71,11 @@ PRIMITIVE_REWRITES = [
 ]
 
 
+# A register left without its reset, which the run must catch.
+PLANTED = ("rtl/ctl/ctl_unit.sv", r"(test_bits\s*<= )'0;", lambda text, match: f"{match.group(1)}2'bxx;", 1,
+           "planted: test register left unknown at reset")
+
+
 def rewrite(name, target, pattern, replace, count, reason):
     text = target.read_text()
     matches = list(re.finditer(pattern, text, flags=re.S))
@@ -84,6 +89,7 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build" / "gate" / "four"))
     parser.add_argument("--run-us", type=float, default=150.0)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--plant", action="store_true", help="leave the test register without reset, which must fail")
     options = parser.parse_args()
 
     started = time.time()
@@ -101,7 +107,7 @@ def main():
         target = copy / name
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy(ROOT / name, target)
-    for name, pattern, replace, count, reason in REWRITES + PRIMITIVE_REWRITES:
+    for name, pattern, replace, count, reason in REWRITES + PRIMITIVE_REWRITES + ([PLANTED] if options.plant else []):
         rewrite(name, copy / name, pattern, replace, count, reason)
         say(f"rewrote {name}: {reason} ({count})")
 
@@ -161,6 +167,11 @@ def main():
         problems.append(f"exit status {code}")
     if not passed and not problems:
         problems.append("no PASS line")
+    if options.plant:
+        caught = [line for line in lines if re.search(r"FAIL unknown", line)]
+        passed = code == 0 and len(caught) > 0 and len(table) == 21
+        say(f"planted fault {'caught' if passed else 'NOT caught'}")
+        problems = caught or problems
     say(f"simulation took {seconds:.0f} s of wall time, {time.time() - started:.0f} s in all")
     for problem in problems[:10]:
         print("      " + re.sub(r"\bFAIL\s+[\w.-]+:?\s*", "", problem.strip()), flush=True)
