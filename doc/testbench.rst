@@ -1214,3 +1214,145 @@ instantiates are listed with that reason. Note that Verilator 5.046 counts the
 items of a ``case`` inside a function as never run, even when they are.
 ``--merge-only`` merges the data files of the last run again, and ``--target``
 sets another figure.
+
+
+Netlist and four-state runs
+---------------------------
+
+Two release runs check what the Verilator testbench cannot see. The netlist
+smoke test simulates the netlist that yosys writes after ``synth_ecp5``, so a
+synthesis step that changes behaviour shows up as a wrong bitmap. The
+four-state run simulates the RTL of the whole top level under Icarus Verilog,
+which keeps X and Z, so a control output that depends on an unreset register
+shows up as unknown after the reset.
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+The netlist comes from the synthesis script of ``make synth`` with
+``SIM_SHORT`` set to 1 and ``write_verilog -noattr`` added, because the full
+board timers hold the PHYs in reset for 42 ms. ``SIM_SHORT`` only shortens
+six timer constants, so the runner compares the netlist with the release
+netlist (the ``synth`` JSON written out as Verilog) and fails when a count of
+any hard cell differs. Counts of LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4
+differ slightly because the counters are narrower, and the runner prints them.
+
+The cells are simulated with these models:
+
+=======================================  ======================================
+Cells                                    Model
+=======================================  ======================================
+LUT4, TRELLIS_FF, CCU2C,                 ``common_sim.vh`` and ``ccu2c_sim.vh``
+TRELLIS_DPR16X4                          of the installed yosys
+                                         (``share/ecp5``), read where they lie
+DP16KD                                   ``tests/gate/dp16kd.sv``
+PDPW16KD, MULT18X18D, EHXPLLL,           ``sim/prim``
+ECLKSYNCB, CLKDIVF, ODDRX1F, ODDRX2F,
+IDDRX1F
+TRELLIS_IO                               BB or OB of ``sim/prim``
+=======================================  ======================================
+
+Note that the DP16KD in the ``cells_sim.v`` of yosys 0.69 is an empty
+blackbox, so the bench takes the two files that ``cells_sim.v`` includes and
+adds its own DP16KD model. That model covers the 18/18 and 36/36 bit
+configurations that the netlist uses, with the pin mapping of the yosys ECP5
+memory library, and stops at any other. Each TRELLIS_IO is simulated as the
+BB or OB that synthesis mapped it from, because Verilator rejects the
+``T === 1'bz`` test of the yosys model.
+
+Before the build the runner copies the netlist and removes every parameter
+and pin that a model does not declare, and it prints each one. A removed pin
+must be tied to a constant and a removed ``INITVAL`` must be zero, or the run
+fails. In the netlist of commit 45f8972 these were the C, SOURCEA and SOURCEB
+inputs of MULT18X18D, all tied to 0, the MULT18X18D settings that the model
+leaves out (``CAS_MATCH_REG``, ``CLK0_DIV`` to ``CLK3_DIV``,
+``HIGHSPEED_CLK``, ``MULT_BYPASS``, ``REG_INPUTC_*``, ``REG_PIPELINE_CE``,
+``REG_PIPELINE_RST`` and ``SOURCEB_MODE``), the ``GSR`` of the DDR registers
+and the zero ``INITVAL`` of the block RAMs.
+
+The bench ``tb_netlist`` places the netlist on the board of ``tb_top``, with
+``sdram_trace`` taken from ``tb_top.sv`` and the host driver included. The
+DQ output enables for the SDRAM models come from the ``dq_t`` nets that the
+netlist keeps, and the runner writes one assignment per pad. The case uses
+the ``full_seams`` folder: bring-up, configuration and fit with the readback
+and coefficients checked, then stripe 7 cut to its first 32 lines, the link
+counters, the SDRAM content, the 32 exposed lines, the shutter and
+``EXPOSE_LINE``. Every line of a cut stripe reads source lines past the cut,
+where the lanes insert zeros, so the runner computes the expected bitmap
+with the reference model from the case files. It first runs the model on the
+whole stripe and fails unless the result equals ``bitmap.hex``.
+
+The netlist has no ``warp_lane``, so the cache ring checker is not bound,
+and the trigger latency, fill stall and meet counter hooks are not used.
+
+The run uses Verilator. Icarus cannot run the SDRAM model, which needs
+associative arrays, and the case needs both SDRAM channels.
+
+Four-state start-up run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench ``tb_four_state`` places ``ldi_top`` with ``SIM_SHORT`` set to 1 on
+one 25 MHz oscillator, with both PHY models on the MDIO bus and its pull-up,
+the modulator receiver and the trigger source. Icarus cannot run the SDRAM
+model, so the SDRAM pins are left open and DQ floats. No pull is fitted, so a
+pad that the design leaves floating would still show as Z.
+
+The reset ends when every unit copy of the ctrl, core and tx resets and both
+rx resets are known low. From then on every control output listed below must
+stay 0 or 1 until the end of the run (150 µs by default). The bench prints
+one row per output with the time at which it last became known, that value,
+its value at the end of the reset and at the end of the run, and the number
+of unknown values after the reset. A run fails when the reset never ends,
+when a row is missing or when any output is X or Z after the reset.
+
+Icarus 13 rejects fourteen constructs in five RTL files and aborts on the
+chip select decode of the PDPW16KD model. The runner copies ``rtl`` and ``sim/prim``
+into the build folder and rewrites those lines without changing their
+meaning. Each rewrite must match exactly as often as listed, so a changed
+line stops the run instead of passing unseen.
+
+================================  ===  ========================================
+File                              N    Rewrite
+================================  ===  ========================================
+``rtl/ctl/ctl_unit.sv``           2    ``'{default: FREE}`` as a replication
+``rtl/fit/fit_unit.sv``           3    named ``uop_t`` patterns as
+                                       concatenations in field order
+``rtl/fit/fit_unit.sv``,          7    enum conditionals with a cast to their
+``rtl/eth/eth_rx.sv``,                 type
+``rtl/eth/reg_unit.sv``
+``rtl/eth/link_regs.sv``          2    read of ``counter[link]`` by a variable
+                                       as a choice of two constant selects
+``sim/prim/pdpw16kd.sv``          2    chip select decode by shifts instead of
+                                       bit selects of a string parameter
+================================  ===  ========================================
+
+Icarus prints ``internal error: 18vvp_fun_anyedge_aa: recv_object(...) not
+implemented`` once at the start. The same line appears in
+``tb_icarus_smoke``, which contains only the board models, so the runner
+notes it once and fails if it appears more often.
+
+Running
+~~~~~~~
+
+``tests/gate/gate.mk`` defines two targets for the main ``Makefile``, which
+includes it. You can also run the two scripts directly with the options
+below.
+
+========================  =====================================================
+Command or option         Use
+========================  =====================================================
+``make netlist-smoke``    synthesizes the ``SIM_SHORT`` netlist, writes the
+                          release netlist as Verilog and runs
+                          ``tests/gate/netlist_smoke.py``
+``make four-state``       runs ``tests/gate/four_state.py``
+``--lines``               lines of the cut stripe (32)
+``--no-build``            reuse the netlist binary
+``--plant``               netlist: one pixel of the expected bitmap inverted.
+                          Four-state: the test register left unknown at reset.
+                          The run passes only when the fault is caught.
+``--run-us``              four-state run length (150)
+========================  =====================================================
+
+Each script prints its steps and ends with ``N passed, N failed``. A missing
+tool, netlist or case file, a failed build, a crash, a time-out or a missing
+``PASS`` line is a failure.

@@ -156,7 +156,8 @@ def main():
     problems = [line for line in lines if re.search(r"\bFAIL\b|ERROR|error", line)]
     if len(known) > 1:
         problems.append(f"the Icarus model message came {len(known)} times, once is known")
-    table = [line for line in lines if re.match(r"four_state: \S+\s+(never|[\d.]+)\s+[01XZ-]\s+[01XZ]\s+\d+", line)]
+    table = [line for line in lines
+             if re.match(r"four_state: \S+\s+(never|[\d.]+)\s+[01XZ-]\s+[01XZ-]\s+[01XZ]\s+\d+", line)]
     passed = code == 0 and any(line.startswith("PASS four_state") for line in lines) and not problems
     if len(table) != 21:
         problems.append(f"the output table has {len(table)} rows, expected 21")

@@ -252,6 +252,7 @@ def main():
     parser.add_argument("--limit-us", type=float, default=4000.0)
     parser.add_argument("--timeout", type=int, default=5400, help="wall seconds for the simulation")
     parser.add_argument("--no-build", action="store_true")
+    parser.add_argument("--plant", action="store_true", help="invert one expected pixel, which must be caught")
     options = parser.parse_args()
 
     started = time.time()
@@ -269,7 +270,10 @@ def main():
 
     # expected lines
     params, short = model_bitmap(case_dir, options.lines)
-    bitmap = build / f"bitmap_{options.lines}.hex"
+    if options.plant:
+        short[options.lines // 2, 2001] ^= 1
+        say(f"planted: pixel 2001 of line {options.lines // 2} inverted in the expected bitmap")
+    bitmap = build / f"bitmap_{options.lines}{'_planted' if options.plant else ''}.hex"
     with open(bitmap, "w") as handle:
         for row in np.packbits(short, axis=1, bitorder="big"):
             handle.write(row.tobytes().hex() + "\n")
@@ -386,6 +390,11 @@ def main():
         problems.append(f"exit status {code}")
     if not passed and not problems:
         problems.append("no PASS line")
+    if options.plant:
+        caught = [line for line in lines if re.search(r"line mismatch|differ from the model", line)]
+        passed = code == 0 and len(caught) > 0 and not any(re.search(r"\bPASS netlist_smoke\b", line) for line in lines)
+        say(f"planted fault {'caught' if passed else 'NOT caught'}")
+        problems = caught or problems
     say(f"simulation took {seconds:.0f} s of wall time, {time.time() - started:.0f} s in all")
     for problem in problems[:10]:
         print("      " + re.sub(r"\bFAIL\s+[\w.-]+:?\s*", "", problem.strip()), flush=True)

@@ -104,6 +104,7 @@ module tb_four_state;
 
   // Record when each output last became known, and every unknown value after the reset
   realtime known_since [OUTPUTS];
+  logic known_value [OUTPUTS];
   int unknown_after_reset [OUTPUTS];
   realtime first_unknown_after_reset [OUTPUTS];
   logic value_at_reset_end [OUTPUTS];
@@ -123,7 +124,10 @@ module tb_four_state;
     for (int index = 0; index < OUTPUTS; index++) begin
       if (watched[index] !== previous[index]) begin
         if (watched[index] === 1'b0 || watched[index] === 1'b1) begin
-          if (!(previous[index] === 1'b0 || previous[index] === 1'b1)) known_since[index] = $realtime;
+          if (!(previous[index] === 1'b0 || previous[index] === 1'b1)) begin
+            known_since[index] = $realtime;
+            known_value[index] = watched[index];
+          end
         end else if (reset_end >= 0.0) begin
           if (unknown_after_reset[index] == 0) first_unknown_after_reset[index] = $realtime;
           unknown_after_reset[index]++;
@@ -184,12 +188,18 @@ module tb_four_state;
       $display("FAIL four_state: the unit resets were still asserted or unknown at %0.1f us", $realtime / 1000.0);
     end else
       $display("four_state: reset ended at %0.3f us", reset_end / 1000.0);
-    $display("four_state: %-14s %14s %9s %9s %9s", "output", "known at (us)", "at reset", "at end", "unknown");
+    $display("four_state: %-14s %14s %6s %9s %9s %9s", "output", "known at (us)", "value", "at reset", "at end",
+             "unknown");
     for (int index = 0; index < OUTPUTS; index++) begin
       string known;
+      string first;
       string at_reset;
       known = "never";
-      if (known_since[index] >= 0.0) known = $sformatf("%0.3f", known_since[index] / 1000.0);
+      first = "-";
+      if (known_since[index] >= 0.0) begin
+        known = $sformatf("%0.3f", known_since[index] / 1000.0);
+        first = level(known_value[index]);
+      end
       at_reset = "-";
       if (reset_end >= 0.0) at_reset = level(value_at_reset_end[index]);
       verdict = "";
@@ -201,8 +211,8 @@ module tb_four_state;
       else if (!(watched[index] === 1'b0 || watched[index] === 1'b1))
         verdict = " FAIL unknown at the end";
       if (verdict != "") failures++;
-      $display("four_state: %-14s %14s %9s %9s %9d%s", output_name(index), known, at_reset, level(watched[index]),
-               unknown_after_reset[index], verdict);
+      $display("four_state: %-14s %14s %6s %9s %9s %9d%s", output_name(index), known, first, at_reset,
+               level(watched[index]), unknown_after_reset[index], verdict);
     end
     model_errors = phy_a.error_count() + phy_b.error_count() + modulator.error_count();
     $display("four_state: PHY A %0d, PHY B %0d MDIO reads answered", phy_a.mdio_reads, phy_b.mdio_reads);
