@@ -22,8 +22,9 @@ $(SYNTH)/ldi.v: $(SYNTH)/ldi.json
 	yosys -q -p "read_json $<; delete t:\$$scopeinfo; write_verilog -noattr $@.part"
 	mv $@.part $@
 
-# netlist smoke test
+# netlist smoke test, after the DP16KD model is checked against synthesized memories
 netlist-smoke: $(GATE_SYNTH)/ldi_short.v $(SYNTH)/ldi.v
+	$(PYTHON) tests/gate/dp16kd_probe.py --build $(GATE)/probe
 	$(PYTHON) tests/gate/netlist_smoke.py --netlist $(GATE_SYNTH)/ldi_short.v --release $(SYNTH)/ldi.v \
 	    --build $(GATE)/smoke
 

@@ -384,6 +384,16 @@ def main():
     lines = log.read_text(errors="replace").splitlines()
     problems = [line for line in lines if re.search(r"\bFAIL\b|%Error|ERROR", line)]
     passed = code == 0 and any(re.search(r"\bPASS netlist_smoke\b", line) for line in lines) and not problems
+    figures = [re.search(r"(\d+) lines exposed, (\d+) differ from the model", line) for line in lines]
+    figures = [match for match in figures if match]
+    if not figures:
+        problems.append("no line count of the exposed stripe in the log")
+        passed = False
+    else:
+        exposed, differ = int(figures[-1].group(1)), int(figures[-1].group(2))
+        say(f"{exposed} lines exposed, {differ} differ from the reference model")
+        if exposed != options.lines or differ != 0:
+            passed = False
     if seconds > options.timeout:
         problems.append(f"wall time limit of {options.timeout} s reached")
     elif code != 0:
