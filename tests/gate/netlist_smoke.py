@@ -247,7 +247,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist written by write_verilog after synth_ecp5")
     parser.add_argument("--release", help="the release netlist, whose hard cells the simulated one must match")
     parser.add_argument("--build", default=str(ROOT / "build" / "gate" / "smoke"))
-    parser.add_argument("--case", default="full_seams")
+    parser.add_argument("--case", default="full_seams", help="case name under tests/cases, or a case folder")
     parser.add_argument("--lines", type=int, default=32)
     parser.add_argument("--limit-us", type=float, default=4000.0)
     parser.add_argument("--timeout", type=int, default=5400, help="wall seconds for the simulation")
@@ -259,7 +259,7 @@ def main():
     build = Path(options.build)
     build.mkdir(parents=True, exist_ok=True)
     netlist = Path(options.netlist)
-    case_dir = ROOT / "tests" / "cases" / options.case
+    case_dir = Path(options.case) if Path(options.case).is_dir() else ROOT / "tests" / "cases" / options.case
     for tool in ("verilator", "yosys-config"):
         if shutil.which(tool) is None:
             fail(f"{tool} not found")
@@ -289,6 +289,24 @@ def main():
     prims = sorted((ROOT / "sim" / "prim").glob("*.sv"))
     library = declarations(cells + prims + [HERE / "dp16kd.sv"])
 
+    # The shortened timers change counter widths only, so every hard cell must match the release netlist.
+    instances = cell_counts(netlist)
+    for cell in ("DP16KD", "PDPW16KD", "MULT18X18D", "TRELLIS_IO"):
+        if instances.get(cell, 0) == 0:
+            fail(f"the netlist has no {cell}, so it is not the design's synthesized netlist")
+    if options.release:
+        release = cell_counts(Path(options.release))
+        soft = ("LUT4", "TRELLIS_FF", "CCU2C", "TRELLIS_DPR16X4")
+        for cell in sorted(set(release) | set(instances)):
+            here, there = instances.get(cell, 0), release.get(cell, 0)
+            if cell in soft:
+                say(f"{cell}: {here} simulated, {there} in the release netlist")
+            elif here != there:
+                fail(f"{here} {cell} in the simulated netlist, {there} in the release netlist")
+        say("every hard cell count equals the release netlist's")
+    else:
+        say("no release netlist given, hard cells not compared")
+
     sim = build / "obj" / "sim"
     if not options.no_build:
         adapted = build / "netlist_sim.v"
@@ -308,23 +326,6 @@ def main():
             grouped.setdefault((cell, re.sub(r"\d+$", "", name), ", ".join(sorted(values))), []).append(name)
         for (cell, stem, values), names in grouped.items():
             say(f"{len(names)} pins {cell}.{stem}* not in the model, dropped (tied to {values})")
-        for cell in ("DP16KD", "PDPW16KD", "MULT18X18D", "TRELLIS_IO"):
-            if instances.get(cell, 0) == 0:
-                fail(f"the netlist has no {cell}, so it is not the design's synthesized netlist")
-
-        # The shortened timers change counter widths only, so every hard cell must match the release netlist.
-        if options.release:
-            release = cell_counts(Path(options.release))
-            soft = ("LUT4", "TRELLIS_FF", "CCU2C", "TRELLIS_DPR16X4")
-            for cell in sorted(set(release) | set(instances)):
-                here, there = instances.get(cell, 0), release.get(cell, 0)
-                if cell in soft:
-                    say(f"{cell}: {here} simulated, {there} in the release netlist")
-                elif here != there:
-                    fail(f"{here} {cell} in the simulated netlist, {there} in the release netlist")
-            say("every hard cell count equals the release netlist's")
-        else:
-            say("no release netlist given, hard cells not compared")
         hooks(adapted.read_text(), build / "netlist_hooks.svh")
 
         # Verilator build, with sdram_trace taken from tb_top.sv, whose own module is left out
@@ -356,11 +357,11 @@ def main():
         fail("--no-build given but no binary was built")
 
     # simulation
-    arguments = [f"+case_dir={os.path.relpath(case_dir, ROOT)}", f"+limit_us={options.limit_us}",
+    arguments = [f"+case_dir={os.path.relpath(case_dir.resolve(), ROOT)}", f"+limit_us={options.limit_us}",
                  f"+lines={options.lines}", f"+bitmap={bitmap}"]
     for name, value in params.items():
         arguments.append(f"+{name}={int(value) if isinstance(value, bool) else value}")
-    log = build / "netlist_smoke.log"
+    log = build / ("netlist_smoke_planted.log" if options.plant else "netlist_smoke.log")
     say(f"simulating {options.lines} lines of {options.case}, log {os.path.relpath(log, ROOT)}")
     run_started = time.time()
     with open(log, "w") as out:
