@@ -1235,7 +1235,8 @@ board timers hold the PHYs in reset for 42 ms. ``SIM_SHORT`` only shortens
 six timer constants, so the runner compares the netlist with the release
 netlist (the ``synth`` JSON written out as Verilog) and fails when a count of
 any hard cell differs. Counts of LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4
-differ slightly because the counters are narrower, and the runner prints them.
+may differ slightly because the counters are narrower, and the runner prints
+them.
 
 The cells are simulated with these models:
 
@@ -1259,6 +1260,13 @@ configurations that the netlist uses, with the pin mapping of the yosys ECP5
 memory library, and stops at any other. Each TRELLIS_IO is simulated as the
 BB or OB that synthesis mapped it from, because Verilator rejects the
 ``T === 1'bz`` test of the yosys model.
+
+Before the netlist run, ``tests/gate/dp16kd_probe.py`` checks the DP16KD
+model. It synthesizes an 18-bit and a 36-bit memory with byte enables
+(``tests/gate/dp16kd_probe.sv``) with ``synth_ecp5``, simulates the netlist
+beside the RTL under random writes and reads on a few addresses and compares
+every read. With ``--plant`` it swaps the two halves of a 36-bit read in a
+copy of the model, which must fail.
 
 Before the build the runner copies the netlist and removes every parameter
 and pin that a model does not declare, and it prints each one. A removed pin
@@ -1297,18 +1305,22 @@ the modulator receiver and the trigger source. Icarus cannot run the SDRAM
 model, so the SDRAM pins are left open and DQ floats. No pull is fitted, so a
 pad that the design leaves floating would still show as Z.
 
+The watched control outputs are ``mod_shutter``, ``mod_frame_p``, CS#, CKE,
+RAS#, CAS# and WE# of both SDRAM channels, both PHY resets, both TX_CTL,
+``eth_mdc`` and the four LEDs, 21 pins in all.
+
 The reset ends when every unit copy of the ctrl, core and tx resets and both
-rx resets are known low. From then on every control output listed below must
-stay 0 or 1 until the end of the run (150 µs by default). The bench prints
+rx resets are known low. From then on every watched output must stay 0 or 1
+until the end of the run (150 µs by default). The bench prints
 one row per output with the time at which it last became known, that value,
 its value at the end of the reset and at the end of the run, and the number
 of unknown values after the reset. A run fails when the reset never ends,
 when a row is missing or when any output is X or Z after the reset.
 
 Icarus 13 rejects fourteen constructs in five RTL files and aborts on the
-chip select decode of the PDPW16KD model. The runner copies ``rtl`` and ``sim/prim``
-into the build folder and rewrites those lines without changing their
-meaning. Each rewrite must match exactly as often as listed, so a changed
+chip select decode of the PDPW16KD model. The runner copies ``rtl`` and
+``sim/prim`` into the build folder and rewrites those lines without changing
+their meaning. Each rewrite must match exactly as often as listed, so a changed
 line stops the run instead of passing unseen.
 
 ================================  ===  ========================================
@@ -1356,3 +1368,22 @@ Command or option         Use
 Each script prints its steps and ends with ``N passed, N failed``. A missing
 tool, netlist or case file, a failed build, a crash, a time-out or a missing
 ``PASS`` line is a failure.
+
+Results
+~~~~~~~
+
+Both runs pass on the RTL of commit 45f8972. Each run record gives its
+commands, report lines and what was left unchecked.
+
+=======================  ======  ==============================================
+Run                      Result  Figures
+=======================  ======  ==============================================
+DP16KD probe             pass    19,995 cycles, no read differs
+netlist smoke test       pass    32 of 32 lines equal to the model, 498
+                                 checks, 1,233.8 µs simulated in 145 s
+four-state start-up      pass    21 outputs known from the end of the reset
+                                 at 14.133 µs to 150 µs
+=======================  ======  ==============================================
+
+The figures come from the run records "Release run 3: netlist smoke test"
+and "Release run 4: four-state start-up under Icarus".

@@ -1,0 +1,105 @@
+# Release run 4: four-state start-up under Icarus
+
+The whole top level was simulated as RTL under Icarus Verilog 13.0 with
+`SIM_SHORT` set to 1, the primitive models of `sim/prim`, both PHY models, the
+modulator receiver and the trigger source. The run covers the first 150 µs
+after power-up, in which the PLLs lock, every domain leaves reset, the PHY
+resets are released and the first MDIO reads are answered. Every control
+output was known at the end of the reset and stayed known to the end of the
+run, so the run passes.
+
+```
+make -f Makefile -f tests/gate/gate.mk four-state
+  tests/gate/four_state.py --build build/gate/four
+  iverilog -g2012 -s tb_four_state ...
+  vvp -n four_state.vvp +run_us=150
+```
+
+The run used commit b537a5b, whose RTL is that of commit 45f8972. It took
+2 min 40 s of wall time on one core, of which 157 s were the simulation and
+about 1 s the compile.
+
+## Why the RTL needed rewrites
+
+Icarus 13 stops on the RTL as committed. It reports five syntax errors, for
+the `'{default: FREE}` pattern in `ctl_unit.sv` and the named `uop_t`
+patterns in `fit_unit.sv`, and then aborts on the chip select decode of the
+PDPW16KD model (`eval_tree.cc:570: failed assertion`). With those rewritten,
+it reports 13 elaboration errors: conditionals between enum constants need a
+cast, and `link_regs.sv` reads `counter[link]` with a variable index.
+
+The runner copies `rtl` and `sim/prim` into the build folder and rewrites
+these constructs with the same meaning. Each rewrite must match exactly as
+often as listed in the testbench document (section Netlist and four-state
+runs), so a changed RTL line stops the run.
+
+| RTL | Icarus 13 |
+|---|---|
+| as committed | 5 syntax errors, then the compiler aborts on `pdpw16kd.sv` |
+| patterns and decode rewritten | 13 elaboration errors |
+| all 16 rewrites | compiles, run passes |
+
+## Result
+
+The reset ended at 14.133 µs, when the last unit reset copy went low.
+
+```
+four_state: reset ended at 14.133 us
+four_state: output          known at (us)  value  at reset    at end   unknown
+four_state: mod_shutter             0.000      0         0         0         0
+four_state: mod_frame_p             3.954      0         0         0         0
+four_state: sdram_a_cs_n            3.942      1         1         1         0
+four_state: sdram_a_cke             0.000      0         1         1         0
+...
+PASS four_state (21 outputs known from 14.133 us)
+```
+
+| Output | Known at (µs) | Value then | At reset end | At 150 µs |
+|---|---|---|---|---|
+| `mod_shutter` | 0.000 | 0 | 0 | 0 |
+| `mod_frame_p` | 3.954 | 0 | 0 | 0 |
+| `sdram_a_cs_n`, `sdram_b_cs_n` | 3.942 | 1 | 1 | 1 |
+| `sdram_a_cke`, `sdram_b_cke` | 0.000 | 0 | 1 | 1 |
+| `sdram_a_ras_n`, `sdram_b_ras_n` | 3.950 | 1 | 1 | 1 |
+| `sdram_a_cas_n`, `sdram_b_cas_n` | 3.950 | 1 | 1 | 1 |
+| `sdram_a_we_n`, `sdram_b_we_n` | 3.950 | 1 | 1 | 1 |
+| `eth0_reset_n`, `eth1_reset_n` | 0.100 | 0 | 1 | 1 |
+| `eth0_tx_ctl`, `eth1_tx_ctl` | 0.108 | 0 | 0 | 0 |
+| `eth_mdc` | 0.100 | 0 | 0 | 1 |
+| `led[0]` | 0.100 | 0 | 1 | 1 |
+| `led[1]` | 0.100 | 0 | 0 | 1 |
+| `led[2]`, `led[3]` | 0.100 | 0 | 0 | 0 |
+
+No output was X or Z after the reset, and the PHY and modulator models
+counted no violation.
+
+The SDRAM command pins and the frame pin are unknown before 3.94 µs. Their
+output registers run on the core clock, which first ticks after the core PLL
+locks, and the core reset registers start as X in Icarus, because the
+asynchronous assertion at time zero reaches them in the same time step as
+their start. CKE is 0 from time zero, so an SDRAM ignores the command pins
+meanwhile. Chip select starts at the power-up value 1 of the OFS1P3BX model
+and is X for zero time at the first core edge, when its preset and its data
+both come from registers that were X until then.
+
+## Planted fault and missing tool
+
+`tests/gate/four_state.py --plant` leaves the test register of the control
+unit (`test_bits`) unknown at reset. The run reported `led[1]`, `led[2]` and
+`led[3]` as unknown at the end of the reset and passed as a caught fault.
+With `iverilog` removed from `PATH` the runner printed `FAIL iverilog not
+found` and `0 passed, 1 failed`.
+
+## Not checked
+
+* The SDRAM model cannot run under Icarus, so DQ floats, no read data is
+  checked and the SDRAM initialization sequence is not seen by a model.
+* Only the start-up is covered. No stripe was received or exposed, and no
+  output was watched through a domain reset, a lock loss or an outage.
+* Port B was not yet qualified at 150 µs (`led[2]` low), because only one
+  MDIO poll of each PHY fell inside the run.
+* The data, clock, address, bank and mask pins are not watched.
+* Icarus prints `internal error: 18vvp_fun_anyedge_aa: recv_object(...) not
+  implemented` once at the start. The model test `tb_icarus_smoke`, which
+  contains no RTL, prints it as well. The runner notes it once and would fail
+  on a second one.
