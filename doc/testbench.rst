@@ -1363,6 +1363,7 @@ Command or option         Use
                           Four-state: the test register left unknown at reset.
                           The run passes only when the fault is caught.
 ``--run-us``              four-state run length (150)
+``RTL_DIR``               four-state: run against a modified copy of ``rtl``
 ========================  =====================================================
 
 Each script prints its steps and ends with ``N passed, N failed``. A missing

@@ -12,6 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = ROOT / "tests" / "gate"
+RTL = Path(os.environ.get("RTL_DIR", ROOT / "rtl"))
 
 
 def say(message):
@@ -102,11 +103,14 @@ def main():
     copy = build / "src"
     if copy.exists():
         shutil.rmtree(copy)
-    files = [line for line in (ROOT / "rtl" / "files.f").read_text().split() if line]
+    if RTL != ROOT / "rtl":
+        say(f"RTL from {RTL}")
+    files = [line for line in (RTL / "files.f").read_text().split() if line]
     for name in files + [str(path.relative_to(ROOT)) for path in (ROOT / "sim" / "prim").glob("*.sv")]:
         target = copy / name
         target.parent.mkdir(parents=True, exist_ok=True)
-        shutil.copy(ROOT / name, target)
+        source = RTL / Path(name).relative_to("rtl") if name.startswith("rtl/") else ROOT / name
+        shutil.copy(source, target)
     for name, pattern, replace, count, reason in REWRITES + PRIMITIVE_REWRITES + ([PLANTED] if options.plant else []):
         rewrite(name, copy / name, pattern, replace, count, reason)
         say(f"rewrote {name}: {reason} ({count})")

@@ -82,13 +82,16 @@ meanwhile. Chip select starts at the power-up value 1 of the OFS1P3BX model
 and is X for zero time at the first core edge, when its preset and its data
 both come from registers that were X until then.
 
-## Planted fault and missing tool
+## Failing on bad input
 
-`tests/gate/four_state.py --plant` leaves the test register of the control
-unit (`test_bits`) unknown at reset. The run reported `led[1]`, `led[2]` and
-`led[3]` as unknown at the end of the reset and passed as a caught fault.
-With `iverilog` removed from `PATH` the runner printed `FAIL iverilog not
-found` and `0 passed, 1 failed`.
+| Bad input | Outcome |
+|---|---|
+| `--plant`, the test register of the control unit (`test_bits`) left unknown at reset | `led[1]`, `led[2]` and `led[3]` unknown at the end of the reset, planted fault caught |
+| `iverilog` not on `PATH` | `FAIL iverilog not found` |
+| `RTL_DIR` copy of `rtl` with one `'{default: FREE}` already rewritten | `FAIL rtl/ctl/ctl_unit.sv: 'default pattern of the two buffer states as a replication' matches 1 times, expected 2` |
+| `--run-us 5`, shorter than the reset | `FAIL four_state: the unit resets were still asserted or unknown at 5.0 us` |
+
+The `RTL_DIR` case ran with commit COMMIT_RTLDIR, which added that variable.
 
 ## Not checked
 
