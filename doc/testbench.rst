@@ -1231,7 +1231,8 @@ Netlist smoke test
 
 The netlist comes from the synthesis script of ``make synth`` with
 ``SIM_SHORT`` set to 1 and ``write_verilog -noattr`` added, because the full
-board timers hold the PHYs in reset for 42 ms. ``SIM_SHORT`` only shortens
+board timers keep both links unqualified for the first 42 ms (11 ms of PHY
+reset and 31 ms of settling). ``SIM_SHORT`` only shortens
 six timer constants, so the runner compares the netlist with the release
 netlist (the ``synth`` JSON written out as Verilog) and fails when a count of
 any hard cell differs. Counts of LUT4, TRELLIS_FF, CCU2C and TRELLIS_DPR16X4
@@ -1381,7 +1382,7 @@ Run                      Result  Figures
 =======================  ======  ==============================================
 DP16KD probe             pass    19,995 cycles, no read differs
 netlist smoke test       pass    32 of 32 lines equal to the model, 498
-                                 checks, 1,233.8 µs simulated in 145 s
+                                 checks, 1,233.8 µs simulated in 162 s
 four-state start-up      pass    21 outputs known from the end of the reset
                                  at 14.133 µs to 150 µs
 =======================  ======  ==============================================
