@@ -91,7 +91,8 @@ both come from registers that were X until then.
 | `RTL_DIR` copy of `rtl` with one `'{default: FREE}` already rewritten | `FAIL rtl/ctl/ctl_unit.sv: 'default pattern of the two buffer states as a replication' matches 1 times, expected 2` |
 | `--run-us 5`, shorter than the reset | `FAIL four_state: the unit resets were still asserted or unknown at 5.0 us` |
 
-The `RTL_DIR` case ran with commit 010264b, which added that variable.
+The check for 21 table rows was not provoked separately. The `RTL_DIR` case
+ran with commit 010264b, which added that variable.
 
 ## Not checked
 

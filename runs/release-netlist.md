@@ -103,6 +103,7 @@ case files. The runner first ran the model on the whole stripe and got
 | one expected pixel inverted (`--plant`) | `line 16 ... 1 pixels differ, first at column 2001`, planted fault caught |
 | `--release` given the probe netlist | `FAIL 1 CLKDIVF in the simulated netlist, 0 in the release netlist` |
 | netlist path that does not exist | `FAIL netlist build/gate/none.v not found` |
+| `--limit-us 100`, so the run stops during bring-up | `no line count of the exposed stripe in the log` |
 | case copy with bit 16 of one c0x word changed | `FAIL the model run on the case files does not give the case's bitmap.hex` |
 | DP16KD model with the 36-bit read halves swapped | probe fails on 19,938 of 19,995 cycles |
 
