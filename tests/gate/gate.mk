@@ -27,6 +27,7 @@ netlist-smoke: $(GATE_SYNTH)/ldi_short.v $(SYNTH)/ldi.v
 	$(PYTHON) tests/gate/dp16kd_probe.py --build $(GATE)/probe
 	$(PYTHON) tests/gate/netlist_smoke.py --netlist $(GATE_SYNTH)/ldi_short.v --release $(SYNTH)/ldi.v \
 	    --build $(GATE)/smoke
+	$(PYTHON) tests/gate/netlist_smoke.py --netlist $(SYNTH)/ldi.v --startup-us 300 --build $(GATE)/release
 
 # four-state start-up run
 four-state:

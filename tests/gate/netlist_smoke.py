@@ -253,6 +253,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=5400, help="wall seconds for the simulation")
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--plant", action="store_true", help="invert one expected pixel, which must be caught")
+    parser.add_argument("--startup-us", type=float,
+                        help="release netlist with full-length timers: check only the first microseconds")
     options = parser.parse_args()
 
     started = time.time()
@@ -269,7 +271,10 @@ def main():
         fail(f"case folder {case_dir} not found")
 
     # expected lines
-    params, short = model_bitmap(case_dir, options.lines)
+    if options.startup_us:
+        params, short = {}, np.zeros((0, 4096), dtype=np.uint8)
+    else:
+        params, short = model_bitmap(case_dir, options.lines)
     if options.plant:
         short[options.lines // 2, 2001] ^= 1
         say(f"planted: pixel 2001 of line {options.lines // 2} inverted in the expected bitmap")
@@ -329,8 +334,12 @@ def main():
         hooks(adapted.read_text(), build / "netlist_hooks.svh")
 
         # Verilator build, with sdram_trace taken from tb_top.sv, whose own module is left out
-        powerup = sdram_powerup()
-        say(f"SDRAM model power-up wait {powerup / 1000.0:.1f} us, as the channel's under SIM_SHORT")
+        if options.startup_us:
+            powerup = 100000.0
+            say("SDRAM model power-up wait 100.0 us, the model's own figure, for the full-length channel wait")
+        else:
+            powerup = sdram_powerup()
+            say(f"SDRAM model power-up wait {powerup / 1000.0:.1f} us, as the channel's under SIM_SHORT")
         sources = [str(path) for path in cells] + [str(HERE / "dp16kd.sv")]
         sources += [str(path) for path in prims]
         sources += sorted(str(path) for path in (ROOT / "sim" / "models").glob("*.sv"))
@@ -359,10 +368,15 @@ def main():
     # simulation
     arguments = [f"+case_dir={os.path.relpath(case_dir.resolve(), ROOT)}", f"+limit_us={options.limit_us}",
                  f"+lines={options.lines}", f"+bitmap={bitmap}"]
+    if options.startup_us:
+        arguments.append(f"+startup_us={options.startup_us}")
     for name, value in params.items():
         arguments.append(f"+{name}={int(value) if isinstance(value, bool) else value}")
     log = build / ("netlist_smoke_planted.log" if options.plant else "netlist_smoke.log")
-    say(f"simulating {options.lines} lines of {options.case}, log {os.path.relpath(log, ROOT)}")
+    if options.startup_us:
+        say(f"simulating the first {options.startup_us:.0f} us, log {os.path.relpath(log, ROOT)}")
+    else:
+        say(f"simulating {options.lines} lines of {options.case}, log {os.path.relpath(log, ROOT)}")
     run_started = time.time()
     with open(log, "w") as out:
         process = subprocess.Popen([str(sim)] + arguments, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -387,7 +401,15 @@ def main():
     passed = code == 0 and any(re.search(r"\bPASS netlist_smoke\b", line) for line in lines) and not problems
     figures = [re.search(r"(\d+) lines exposed, (\d+) differ from the model", line) for line in lines]
     figures = [match for match in figures if match]
-    if not figures:
+    if options.startup_us:
+        figures = [re.search(r"SDRAM initialized, (\d+) and (\d+) refreshes", line) for line in lines]
+        figures = [match for match in figures if match]
+        if figures:
+            say(f"SDRAM initialized, {figures[-1].group(1)} and {figures[-1].group(2)} refreshes")
+        else:
+            problems.append("no SDRAM initialization line in the log")
+            passed = False
+    elif not figures:
         problems.append("no line count of the exposed stripe in the log")
         passed = False
     else:

@@ -215,6 +215,25 @@ module tb_netlist;
       end
     endtask
 
+    // Release netlist, whose timers run at full length: initialization only
+    task automatic run_startup(input real startup_us);
+      step = "start-up";
+      note($sformatf("full-length timers, watching the first %0.1f us", startup_us));
+      #(startup_us * 1000.0);
+      check(eth0_reset_n === 1'b0 && eth1_reset_n === 1'b0,
+            $sformatf("PHY resets %b%b, both must still be low", eth1_reset_n, eth0_reset_n));
+      check(mod_shutter === 1'b0, "shutter not low");
+      check(sdram_a.init_state == 2 && sdram_b.init_state == 2,
+            $sformatf("SDRAM initialization stages %0d and %0d, both must be complete (2)", sdram_a.init_state,
+                      sdram_b.init_state));
+      check(sdram_a.refreshes > 2 && sdram_b.refreshes > 2,
+            $sformatf("%0d and %0d refreshes, periodic refresh must follow the initialization", sdram_a.refreshes,
+                      sdram_b.refreshes));
+      note($sformatf("SDRAM initialized, %0d and %0d refreshes, PHY resets low, shutter low", sdram_a.refreshes,
+                     sdram_b.refreshes));
+      finish_case();
+    endtask
+
     // bring-up, fit, one short stripe against the model's bitmap
     task automatic run();
       bytes_t short_a [$];
@@ -226,6 +245,11 @@ module tb_netlist;
       int rises;
       logic [31:0] value;
 
+      real startup_us;
+      if ($value$plusargs("startup_us=%f", startup_us)) begin
+        run_startup(startup_us);
+        return;
+      end
       load_parameters();
       note("cache ring checker not bound, the netlist has no warp_lane module");
       bring_up();
