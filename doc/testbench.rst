@@ -1291,6 +1291,13 @@ where the lanes insert zeros, so the runner computes the expected bitmap
 with the reference model from the case files. It first runs the model on the
 whole stripe and fails unless the result equals ``bitmap.hex``.
 
+The release netlist itself runs only through its start-up, because its
+timers keep the links unqualified. With ``--startup-us`` the same bench
+watches the first microseconds without a case. Both SDRAM models must see a
+complete initialization and periodic refresh after it, with no violation,
+while the PHY resets and the shutter stay low. The SDRAM models keep their
+own 100 µs power-up wait, which the channel's full 200 µs wait meets.
+
 The netlist has no ``warp_lane``, so the cache ring checker is not bound,
 and the trigger latency, fill stall and meet counter hooks are not used.
 
@@ -1355,14 +1362,16 @@ below.
 Command or option         Use
 ========================  =====================================================
 ``make netlist-smoke``    synthesizes the ``SIM_SHORT`` netlist, writes the
-                          release netlist as Verilog and runs
-                          ``tests/gate/netlist_smoke.py``
+                          release netlist as Verilog, runs the DP16KD probe,
+                          the short stripe on the ``SIM_SHORT`` netlist and
+                          300 µs of the release netlist
 ``make four-state``       runs ``tests/gate/four_state.py``
 ``--lines``               lines of the cut stripe (32)
 ``--no-build``            reuse the netlist binary
 ``--plant``               netlist: one pixel of the expected bitmap inverted.
                           Four-state: the test register left unknown at reset.
                           The run passes only when the fault is caught.
+``--startup-us``          netlist: start-up only, for full-length timers
 ``--run-us``              four-state run length (150)
 ``RTL_DIR``               four-state: run against a modified copy of ``rtl``
 ========================  =====================================================
@@ -1374,18 +1383,20 @@ tool, netlist or case file, a failed build, a crash, a time-out or a missing
 Results
 ~~~~~~~
 
-Both runs pass on the RTL of commit 45f8972. Each run record gives its
+Every run passes on the RTL of commit 45f8972. Each run record gives its
 commands, report lines and what was left unchecked.
 
-=======================  ======  ==============================================
-Run                      Result  Figures
-=======================  ======  ==============================================
-DP16KD probe             pass    19,995 cycles, no read differs
-netlist smoke test       pass    32 of 32 lines equal to the model, 498
-                                 checks, 1,233.8 µs simulated in 162 s
-four-state start-up      pass    21 outputs known from the end of the reset
-                                 at 14.133 µs to 150 µs
-=======================  ======  ==============================================
+==========================  ======  ===========================================
+Run                         Result  Figures
+==========================  ======  ===========================================
+DP16KD probe                pass    19,995 cycles, no read differs
+netlist smoke test          pass    32 of 32 lines equal to the model, 498
+                                    checks, 1,233.8 µs simulated in 162 s
+release netlist start-up    pass    both SDRAMs initialized, 28 refreshes each
+                                    in 300 µs, PHY resets and shutter low
+four-state start-up         pass    21 outputs known from the end of the reset
+                                    at 14.133 µs to 150 µs
+==========================  ======  ===========================================
 
 The figures come from the run records "Release run 3: netlist smoke test"
 and "Release run 4: four-state start-up under Icarus".

@@ -4,7 +4,8 @@ The netlist that yosys writes after `synth_ecp5` was simulated with Verilator
 5.046 on the board of the top-level testbench. The engine came up, fitted the
 `full_seams` fiducials, received stripe 7 cut to 32 lines on both links and
 exposed it. All 32 lines equal the reference model's bitmap of the cut stripe,
-and every other check of the case passes.
+and every other check of the case passes. The release netlist, whose timers
+run at full length, initialized both SDRAMs in its first 300 µs.
 
 ```
 make -f Makefile -f tests/gate/gate.mk netlist-smoke
@@ -12,9 +13,11 @@ make -f Makefile -f tests/gate/gate.mk netlist-smoke
   yosys -p "read_json ldi.json; delete t:$scopeinfo; write_verilog -noattr ldi.v"
   tests/gate/dp16kd_probe.py --build build/gate/probe
   tests/gate/netlist_smoke.py --netlist .../ldi_short.v --release .../ldi.v --build build/gate/smoke
+  tests/gate/netlist_smoke.py --netlist .../ldi.v --startup-us 300 --build build/gate/release
 ```
 
-The recorded run used commit 0abbd86, whose RTL is that of commit 45f8972.
+The recorded run of the short stripe used commit 0abbd86, whose RTL is that
+of commit 45f8972.
 `make` took 36 min 52 s of wall time on two cores. The Verilator build took
 2,023 s, the simulation of 1,233.8 µs took 162 s on one core (8.55 µs/s),
 and the probe about 25 s. Both netlists were already written by the same
@@ -96,6 +99,27 @@ insert zeros, so the expected lines come from the reference model run on the
 case files. The runner first ran the model on the whole stripe and got
 `bitmap.hex` exactly, and then computed the 32 lines of the cut stripe.
 
+## Release netlist start-up
+
+The release netlist itself was run for its first 300 µs, with the SDRAM
+models at their own 100 µs power-up wait. The run used commit 0e7e0d7 and
+the last command of the target above, called directly, because the short
+stripe binary was already built. It took 41 min 3 s, of which 2,429 s were
+the Verilator build and 25 s the simulation.
+
+```
+[300.000 us] netlist_smoke: SDRAM initialized, 28 and 28 refreshes, PHY resets low, shutter low
+sdram_a: 0 reads, 0 writes, 28 refreshes, 0 unwritten words read, 0 errors
+sdram_b: 0 reads, 0 writes, 28 refreshes, 0 unwritten words read, 0 errors
+[300.000 us] PASS netlist_smoke (4 checks)
+```
+
+Both SDRAM models saw the initialization in the required order after their
+power-up wait and then periodic refresh, with no timing violation. The PHY
+resets and the shutter were still low, as the 11 ms PHY reset requires. The
+same run cut to 150 µs, before the channels' 200 µs wait ends, failed on the
+initialization stage and the refresh count.
+
 ## Failing on bad input
 
 | Bad input | Outcome |
@@ -104,13 +128,15 @@ case files. The runner first ran the model on the whole stripe and got
 | `--release` given the probe netlist | `FAIL 1 CLKDIVF in the simulated netlist, 0 in the release netlist` |
 | netlist path that does not exist | `FAIL netlist build/gate/none.v not found` |
 | `--limit-us 100`, so the run stops during bring-up | `no line count of the exposed stripe in the log` |
+| release netlist with `--startup-us 150` | `SDRAM initialization stages 0 and 0, both must be complete (2)` |
 | case copy with bit 16 of one c0x word changed | `FAIL the model run on the case files does not give the case's bitmap.hex` |
 | DP16KD model with the 36-bit read halves swapped | probe fails on 19,938 of 19,995 cycles |
 
 ## Not checked
 
-* The release netlist (`SIM_SHORT` 0) itself was not simulated. Only its cell
-  counts were compared.
+* The release netlist (`SIM_SHORT` 0) ran only for its first 300 µs. No
+  frame, fit or stripe reached it, because its links stay unqualified for
+  42 ms.
 * The netlist has no `warp_lane`, so the cache ring checker was not bound. The
   trigger latency, the fill stall and the read and write meet counter of the
   top-level testbench were not used.
