@@ -223,7 +223,9 @@ What a reset of one domain alone does:
   chip selects are held inactive by the asynchronous reset of their output
   registers. The crossings on the core side refuse transfers, and each link
   reloads its expected number from its resume point. The ctrl domain times the
-  outage, and an outage above 30 ms sets both buffers to FREE.
+  outage. An outage above 100 µs moves each receiving link's resume point back
+  3 frames and turns a PRIMING or ARMED buffer BAD, and one above 30 ms sets
+  both buffers to FREE (Specification, SDRAM rows at a core stop).
 * rx0 or rx1: the receive logic of that port restarts, and the expected
   number returns to the resume point. The frames lost meanwhile are counted
   in ``DROP_CUT`` as the specification gives (section Frames lost in an rx
