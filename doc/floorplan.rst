@@ -97,18 +97,18 @@ therefore holds more logic than the lower one.
 Figures
 -------
 
-The figures below come from the twelfth full-size run (Full-size place and
-route 12, in runs/) on the netlist of commit 35f39c0, with the heap placer,
-router2 and the floorplan above. Seed 3 did not finish routing.
+The figures below come from the thirteenth full-size run (Full-size place and
+route 13, in runs/) on the netlist of commit 7cd2268, with the heap placer,
+router2 and the floorplan above. All four seeds routed.
 
-=====  ========  ========  ========  ========  ========  ========  ======
-Seed   core      ctrl      rx0       rx1       tx        routed    hold
-=====  ========  ========  ========  ========  ========  ========  ======
-1      89.45     62.01     126.33    126.92    165.23    yes       met
-2      105.12    67.53     128.42    139.00    155.55    yes       met
-3                                                        no
-4      111.05    54.36     126.20    127.36    154.25    yes       met
-=====  ========  ========  ========  ========  ========  ========  ======
+=====  ========  ========  ========  ========  ========  ======
+Seed   core      ctrl      rx0       rx1       tx        hold
+=====  ========  ========  ========  ========  ========  ======
+1      109.89    70.67     140.88    126.92    159.26    met
+2      115.10    68.18     121.73    143.29    162.89    met
+3      94.54     67.50     144.91    140.55    148.79    met
+4      103.94    68.18     151.35    144.15    153.35    met
+=====  ========  ========  ========  ========  ========  ======
 
 Frequencies are in MHz against 120, 60 and 125 MHz. The edge clock (240 MHz)
 loads only CLKDIVF, ECLKSYNCB and the ODDRX2F cells, and tx90 only the TXC
@@ -119,8 +119,8 @@ clock), and the report lists them as budget items.
 =========================  =========  ===========
 Resource (seed 1)          Used       Available
 =========================  =========  ===========
-LUT4 (TRELLIS_COMB)        40,925     83,640
-Registers                  38,306     83,640
+LUT4 (TRELLIS_COMB)        41,660     83,640
+Registers                  38,312     83,640
 Block RAM (DP16KD)         116        208
 Multipliers (MULT18X18D)   52         156
 I/O                        160        365 sites
@@ -129,8 +129,8 @@ I/O                        160        365 sites
 =====  ==========  ==========
 Half   LUT4        Registers
 =====  ==========  ==========
-Upper  25,604      21,809
-Lower  15,321      16,497
+Upper  24,657      23,122
+Lower  17,003      15,190
 =====  ==========  ==========
 
 The unit estimates of the requirements add up to 52,000 LUTs and 104
@@ -175,24 +175,26 @@ to 10 ns between registers that the placer puts 30 to 90 columns apart.
 What limits the core clock
 --------------------------
 
-Twelve full-size runs have each removed the path that the one before showed:
-router convergence, merged lane registers, the lane multipliers, the shared
-core reset, the chain insertion, the register request, the frame stream
-between the links and the SDRAM channels, the SDRAM reset, and the rx and tx
-crossing enables. The best core figure is 111.07 MHz (run 7, seed 2) and
-111.05 MHz (run 12, seed 4), against 120 MHz. The worst paths that remain
-have one to three LUT levels and 7 to 10 ns of routing:
+Thirteen full-size runs have each removed the path that the one before
+showed: router convergence, merged lane registers, the lane multipliers, the
+shared core reset, the chain insertion, the register request, the frame stream
+between the links and the SDRAM channels, the SDRAM reset, the rx and tx
+crossing enables and the ARM decision. The best core figure is 115.10 MHz
+(run 13, seed 2), against 120 MHz. The worst paths that remain have one to
+three LUT levels and 7 to 10 ns of routing:
 
-* inside a lane, from the group's stripe settings through the band compare
-  to a register that the placer put outside the lane's columns
-* inside the blender, which has no anchor and spreads over 30 to 40 rows
+* inside a lane, from the group's stripe settings or descriptor through the
+  band compare or the descriptor load to a register that the placer put
+  outside the lane's columns
+* inside the blender, which has no anchor and spreads over 30 to 40 rows, for
+  example from its lane table in distributed RAM
 * from the coefficient store's block RAM, which has no output register
-  (4.26 ns clock to out), to the blender 41 columns away
+  (4.26 ns clock to out), to the blender 41 columns away (run 12)
 
-The ctrl clock passes on four of the five routed seeds of runs 9 and 12, and
-its worst path crosses the congested tiles between the control unit and EBR
-row 46, where the register read multiplexers of the control unit and the
-fitter meet.
+The ctrl clock passes on every seed of run 13. In runs 5, 8 and 12 the last
+overused wires of the seeds that routed slowly sat between the control unit
+and EBR row 46, where the register read multiplexers of the control unit and
+the fitter meet.
 
 The changes below would remove these paths. None of them changes a rate,
 a clock or a pin.
