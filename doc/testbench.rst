@@ -586,8 +586,10 @@ Besides the checks of every model, the testbench fails a case on these:
   replaces is in the window of a lane of the channel
 
 A case that provokes a model check on purpose declares it with an ``ALLOW``
-line (one chip select setup per core reset, which the SDRAM channel design
-accepts, and ``refresh late`` after the long outage). The runner then passes
+line (one command setup or hold per core reset, because a core clock that
+stops in the middle of a cycle can cut the last command at the pins and the
+SDRAM channel's restart treats such a command as cut, and ``refresh late``
+after the long outage). The runner then passes
 the ``ERROR`` lines of that check only, and every other model count must
 still be zero.
 

@@ -259,9 +259,13 @@ class case_runner extends host_driver;
   endtask
 
   // A reset at the SDRAM clock edge may cut one chip select setup, which the channel design accepts.
+  // A core clock that stops in the middle of a cycle can cut the last command
+  // at the SDRAM pins, on its setup or on its hold side.
   function automatic void allow_select_setup();
     if (sdram_a.violation_count("setup") <= core_resets) allow("sdram_a", "setup", sdram_a.violation_count("setup"));
     if (sdram_b.violation_count("setup") <= core_resets) allow("sdram_b", "setup", sdram_b.violation_count("setup"));
+    if (sdram_a.violation_count("hold") <= core_resets) allow("sdram_a", "hold", sdram_a.violation_count("hold"));
+    if (sdram_b.violation_count("hold") <= core_resets) allow("sdram_b", "hold", sdram_b.violation_count("hold"));
   endfunction
 
   // Shutter must fall together with the core lock, with no clock needed
