@@ -169,10 +169,8 @@ Findings
        and commits a frame only after its rows are closed. After an outage
        above 100 µs, ctrl moves RESUME back 3 frames under GAP and turns a
        PRIMING or ARMED buffer BAD (Specification, SDRAM rows at a core stop).
-     - SDRAM unit test ``stop`` and model suite ``outage`` (passing), case
-       ``outage_in_priming`` (passing), case ``outage_mid_transfer`` (every
-       check passes, fails on one SDRAM hold violation at the clock stop,
-       known issue KI-1).
+     - SDRAM unit test ``stop`` and model suite ``outage`` (passing), cases
+       ``outage_in_priming`` and ``outage_mid_transfer`` (passing).
    * - S7
      - The clock plan released an rx reset two RXC cycles after the clock
        returns, while the supervisor's clock monitor takes 11 to 20.

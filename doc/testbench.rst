@@ -1070,10 +1070,11 @@ Case                      CI   Checks
                                exposed whole
 ========================  ===  ======================================================
 
-On commit 7cd2268 ``outage_in_priming`` passes. Every one of the 988 checks of
-``outage_mid_transfer`` passes, but the SDRAM models each report one hold
-violation at the instant the case stops the core clock while commands are in
-flight, so the case fails.
+On commit 7cd2268 ``outage_in_priming`` passes, and every one of the 988
+checks of ``outage_mid_transfer`` passes. The SDRAM models each report one
+hold violation at the instant that case stops the core clock while commands
+are in flight, which the case accepts as one command cut per core reset, so
+it passes from commit 08880ac on.
 
 
 Release runs
