@@ -11,6 +11,7 @@ import time
 
 SUMMARY = re.compile(r"^(?:\w+:\s*)?(\d+) passed, (\d+) failed")
 FAIL_NAME = re.compile(r"\bFAIL:?\s+([\w.:-]+)")
+PASS_NAME = re.compile(r"\bPASS:?\s+([\w.:-]+)")
 KNOWN = "tests/known_failures.txt"
 
 
@@ -104,7 +105,13 @@ def main():
                 print(f"run_tests: {name}: {test} fails as listed in the known issues ({expected[test]})")
             total_known += failed
             failed = 0
+        # A listed test that this run left out (a top-level case outside CI)
+        # is named and not counted, and one that passed fails the run.
+        passing = set(PASS_NAME.findall(output))
         for test in sorted(set(expected) - failing):
+            if test not in passing:
+                print(f"run_tests: {name}: {test} is listed as failing and was not run here")
+                continue
             print(f"run_tests: {name}: {test} is listed as failing but did not fail, update the known issues")
             failed += 1
         total_passed += passed
