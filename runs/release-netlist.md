@@ -23,7 +23,9 @@ of commit 45f8972.
 and the probe about 25 s. Both netlists were already written by the same
 rules in an earlier run of the target, in which the synthesis took 284 s.
 That earlier run, with the bench of commit 33db774, gave the same event
-times and figures.
+times and figures. A final run of the whole target at commit 0c197c0, with
+the start-up step below, passed all three steps again with the same figures
+in 81 min 48 s (builds of 2,120 s and about 2,400 s).
 
 ## Netlist and models
 
