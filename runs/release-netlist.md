@@ -25,7 +25,7 @@ rules in an earlier run of the target, in which the synthesis took 284 s.
 That earlier run, with the bench of commit 33db774, gave the same event
 times and figures. A final run of the whole target at commit 0c197c0, with
 the start-up step below, passed all three steps again with the same figures
-in 81 min 48 s (builds of 2,120 s and about 2,400 s).
+in 81 min 48 s (builds of 2,120 s and 2,575 s).
 
 ## Netlist and models
 
