@@ -145,28 +145,28 @@ Every unit was placed and routed alone with ``--out-of-context`` on two seeds,
 at a third above its clock: 160 MHz for the core clock, 80 MHz for ctrl and
 167 MHz for rx and tx. Each row names the run record that gives its commands.
 
-========================  =======  ===============  ==========  =================================
+========================  =======  ================  ==========  =================================
 Unit                      Clock    Seed 1 / 2 (MHz)  Target      Record
-========================  =======  ===============  ==========  =================================
-Warp lane                 core     180.64 / 183.02  160         runs/lane-ooc.md
-Seam blender              core     164.31 / 172.24  160         runs/fit-ooc.md
-Fitter                    ctrl     98.35 / 94.38    80          runs/fit-ooc.md
-Coefficient store         ctrl     202.02 / 200.36  80          runs/fit-ooc.md
-                          core     192.60 / 191.28  160
-SDRAM channel logic       core     182.45 / 180.93  160         runs/sdram-ooc.md
-Ethernet link             rx       182.52 / 200.84  167         runs/eth-ooc.md
-                          tx       185.77 / 194.70  167
-                          core     210.35 / 216.12  160
-                          ctrl     197.67 / 200.16  80
-Register unit             ctrl     133.99 / 133.28  80          runs/eth-ooc.md
-Link registers            ctrl     160.59 / 174.89  80          runs/eth-ooc.md
-Control unit              ctrl     137.72 / 139.08  80          runs/ctl-ooc.md
-                          core     320.62 / 333.89  160
-Supervisor                ctrl     276.85 / 254.65  80          runs/ctl-ooc.md
-                          core     741.84 / 742.94  160
-Line sequencer            core     185.22 / 176.87  160         runs/ctl-ooc.md
-Modulator line buffer     core     185.80 / 185.39  160         runs/ctl-ooc.md
-========================  =======  ===============  ==========  =================================
+========================  =======  ================  ==========  =================================
+Warp lane                 core     180.64 / 183.02   160         runs/lane-ooc.md
+Seam blender              core     164.31 / 172.24   160         runs/fit-ooc.md
+Fitter                    ctrl     98.35 / 94.38     80          runs/fit-ooc.md
+Coefficient store         ctrl     202.02 / 200.36   80          runs/fit-ooc.md
+                          core     192.60 / 191.28   160
+SDRAM channel logic       core     182.45 / 180.93   160         runs/sdram-ooc.md
+Ethernet link             rx       182.52 / 200.84   167         runs/eth-ooc.md
+                          tx       185.77 / 194.70   167
+                          core     210.35 / 216.12   160
+                          ctrl     197.67 / 200.16   80
+Register unit             ctrl     133.99 / 133.28   80          runs/eth-ooc.md
+Link registers            ctrl     160.59 / 174.89   80          runs/eth-ooc.md
+Control unit              ctrl     137.72 / 139.08   80          runs/ctl-ooc.md
+                          core     320.62 / 333.89   160
+Supervisor                ctrl     276.85 / 254.65   80          runs/ctl-ooc.md
+                          core     741.84 / 742.94   160
+Line sequencer            core     185.22 / 176.87   160         runs/ctl-ooc.md
+Modulator line buffer     core     185.80 / 185.39   160         runs/ctl-ooc.md
+========================  =======  ================  ==========  =================================
 
 Every unit keeps its third in hand alone. The full device takes it back and
 more, because the paths that set the core clock at full size are routes of 7
