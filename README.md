@@ -78,7 +78,7 @@ landed tree is that of commit 7cd2268 (no RTL file changed after it).
 | Utilization | inside the device | 41,660 LUT4 (50 %), 38,312 FF, 116 of 208 block RAMs, 52 of 156 multipliers; upper half 24,657 LUT4, lower half 17,003 | runs/pnr-13-final.md, seed 1 |
 | Every port with its pin and I/O standard | met | 160 port bits on 166 balls, checker self-test 9 of 9 | doc/pins.rst |
 | Planted faults caught in CI | met | 5 of 5 | tests/mutants.csv |
-| Unit and top-level tests | passing in CI; one all-cases failure listed | 533 passed, 0 failed in the unit suites and the CI cases; `reset_ctrl` listed (KI-16) | `make ci` on commit cd51df9, tests/known_failures.txt |
+| Unit and top-level tests | passing in CI; one all-cases failure listed | 533 passed, 0 failed in the unit suites and the CI cases, 5 of 5 planted faults caught, 28 min 20 s of wall time beside other runs; `reset_ctrl` listed (KI-16) | `make ci` on commit cd51df9, tests/known_failures.txt |
 | Full-length rate run | partly met | 60,000 of 240,000 lines in 2.22 h: 1.9200 Gpix/s, 954.54 and 954.42 Mb/s per link, 0.954 Gb/s written and 1.020 Gb/s read per channel, turnaround 35.20 ms derived for 240,000 lines (KI-11, KI-12) | runs/release-rate.md (RTL of commit 45f8972) |
 | RTL line coverage of 90 % | met | 94.23 % over 40 top-level cases | runs/release-coverage.md (RTL of commit 45f8972) |
 | Netlist smoke test | met | synthesized netlist under Verilator: 32 exposed lines equal the model's bitmap | runs/release-netlist.md (RTL of commit 45f8972) |
