@@ -2,9 +2,13 @@
 """Full-size place and route"""
 import argparse
 import os
+import re
 import subprocess
 import sys
 import time
+
+# clocks whose worst paths are listed from the SDF file, with their periods
+PATH_CLOCKS = [("core", "$glbnet$clk_core", 1000.0 / 120.0), ("ctrl", "$glbnet$clk_ctrl", 1000.0 / 60.0)]
 
 UNITS = [
     r"lanes_upper=u_lane\[[0-7]\]\.",
@@ -18,6 +22,32 @@ UNITS = [
     "sequencer=u_seq|u_mod",
     "clocks=u_clocks",
 ]
+
+
+def list_paths(folder, log, routed):
+    """List the worst paths of the core and ctrl clocks from the SDF file.
+
+    The listing is a reading aid for the run record; the verdict stays with
+    pnr_report.py. Each listing must agree with the worst path of its clock
+    in nextpnr's log, and a listing that cannot be made is reported as such.
+    """
+    sdf = os.path.join(folder, "ldi.sdf")
+    text = open(log).read()
+    for name, net, period in PATH_CLOCKS:
+        found = re.findall(r"Max frequency for clock +'" + re.escape(net) + r"': ([0-9.]+) MHz", text)
+        out = os.path.join(folder, f"paths_{name}.txt")
+        if not found or not os.path.exists(sdf):
+            print(f"pnr_run: paths of {name}: NOT LISTED (no final figure in the log or no SDF file)", flush=True)
+            continue
+        result = subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "sta_paths.py"),
+                                 "--sdf", sdf, "--routed", routed, "--clock", net, "--period", f"{period:.4f}",
+                                 "--worst", "60", "--expect-worst", f"{1000.0 / float(found[-1]):.4f}"],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        with open(out, "w") as handle:
+            handle.write(result.stdout)
+        state = "listed" if result.returncode == 0 else f"FAILED (exit {result.returncode})"
+        print(f"pnr_run: paths of {name}: {state} in {out}", flush=True)
+        print("\n".join(result.stdout.splitlines()[:12]), flush=True)
 
 
 def main():
@@ -59,6 +89,7 @@ def main():
                    "--report", os.path.join(folder, "report.json"),
                    "--write", os.path.join(folder, "routed.json"),
                    "--textcfg", os.path.join(folder, "ldi.config"),
+                   "--sdf", os.path.join(folder, "ldi.sdf"),
                    "-l", os.path.join(folder, "nextpnr.log")]
         print("pnr_run: " + " ".join(command), flush=True)
         output = open(os.path.join(folder, "stdout.log"), "w")
@@ -88,6 +119,7 @@ def main():
         print(f"pnr_run: seed {seed}", flush=True)
         print(report.stdout, flush=True)
         verdicts[seed] = "PASS" if report.returncode == 0 else "FAIL"
+        list_paths(folder, needed[0], needed[2])
 
     # draw the committed seed
     committed = os.path.join(args.out, f"seed{args.committed}")
