@@ -14,10 +14,18 @@ SEED ?= 1
 SEEDS ?= 1 2 3 4
 # unit copies of the core, ctrl and tx resets, three more in each SDRAM channel
 RESET_COPIES := 41
+# descriptor copies per half and per lane group, broadcast copies per lane group
+FANOUT_COPIES := 10
+
+# Keep the register copies apart that synthesis would otherwise merge: the
+# reset copies of the units, and the descriptor and broadcast copies next to
+# the lanes, which load on every cycle and are therefore equal.
+KEEP_COPIES = setattr -set keep 1 w:*.copy_hold %ci1 c:* %i; \
+    select -assert-count $(FANOUT_COPIES) w:*.fanout_copy; setattr -set keep 1 w:*.fanout_copy %ci1 c:* %i;
 
 # Stage folders are named after the content of their inputs, so a stage reruns
 # when a file changes and not when a checkout only touches its date.
-SYNTH_HASH = $(shell cat rtl/files.f $(RTL) | sha256sum | cut -c1-12)
+SYNTH_HASH = $(shell (cat rtl/files.f $(RTL); echo '$(KEEP_COPIES)') | sha256sum | cut -c1-12)
 SYNTH := $(BUILD)/synth-$(SYNTH_HASH)
 PLACER ?= heap
 FLOORPLAN ?= --lane-multipliers
@@ -53,7 +61,7 @@ $(SYNTH)/ldi.json:
 	yosys -q -l $(SYNTH)/yosys.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
 	    read_slang -v $(ECP5_BLACKBOXES) --empty-blackboxes $(RTL) --top $(TOP); \
 	    hierarchy -top $(TOP); proc; select -assert-count $(RESET_COPIES) w:*.copy_hold; \
-	    setattr -set keep 1 w:*.copy_hold %ci1 c:* %i; \
+	    $(KEEP_COPIES) \
 	    synth_ecp5 -top $(TOP) -nowidelut; select -assert-min $(RESET_COPIES) t:TRELLIS_FF a:keep %i; \
 	    write_json $@; tee -q -o $(SYNTH)/stat.txt stat"
 	sha256sum $@ | cut -c1-64 > $@.sha

@@ -121,11 +121,26 @@ g_ly, g_ry      24     slopes, y axis
 n0              10     signed band start, -255 to 256
 ==============  =====  ==============================================
 
-In the top level the descriptor bus, each line broadcast and the stripe's
-static settings pass through two register stages, with one copy for each
-group of four lanes, because the lanes spread over the whole fabric. Each copy
-loads only what its own lanes use, so that synthesis cannot merge the copies
-into one register again, and the sequencer counts the delayed line ends.
+In the top level the descriptor bus and each line broadcast pass through two
+register stages, one copy for each half and one for each group of four lanes,
+because the lanes spread over the whole fabric. The copies load on every cycle
+and have no clock enable. The synthesis script marks them to be kept
+(``fanout_copy`` registers), since copies that load the same word would
+otherwise be merged into one register again. The second stage also decodes
+one strobe per lane from the first stage's copy: ``desc_load`` for the lane
+whose descriptor it holds, and ``bc_own`` for the lanes whose cache words
+8k' to 8k'+11 it holds. A lane's descriptor registers and cache write
+registers take their clock enable straight from these registers, and the
+lanes are built with ``OWN_STROBE`` set, so that the cache takes the strobe
+in place of its own word compare. The sequencer counts the delayed line ends.
+
+The stripe's static settings (``seam_log2`` and the stripe's line count) pass
+through the same two stages, each copy loading a cycle after the last, and
+each lane copies them again with every descriptor it loads. The settings
+change only at a stripe setup, 5 cycles before the setup's first descriptor
+can reach a lane at the earliest, so every copy holds the stripe's values from
+its first line on. A lane assertion checks at every line start that the
+settings have not changed since the descriptor.
 
 Line timing (core)
 ~~~~~~~~~~~~~~~~~~

@@ -679,30 +679,41 @@ module ldi_top #(
     );
 
     // Pipeline the descriptor bus in a tree of two register stages, one copy
-    // per group of four lanes, because the lanes spread over the whole fabric.
-    // The delay only moves each descriptor later inside its lane's window.
-    // Each copy loads only the descriptors of its own lanes, so that the copies
-    // differ and synthesis cannot merge them back into one register.
+    // per half and one per group of four lanes, because the lanes spread over
+    // the whole fabric. The copies load on every cycle and have no clock
+    // enable, so that no compare sits in front of a wide enable net; the
+    // synthesis script keeps them apart. The second stage also decodes the
+    // lane into one load strobe per lane, so that each lane's descriptor
+    // registers take their enable straight from a register. A lane loads its
+    // descriptor from its group copy in the one cycle its strobe is high. The
+    // delay only moves each descriptor later inside its lane's window.
     localparam int DESC_WIDTH = 1 + 4 + 4 * 32 + 4 * 24 + 10;
 
-    logic [DESC_WIDTH-1:0] desc_word;
-    logic [DESC_WIDTH-1:0] desc_half [2];
-    logic [DESC_WIDTH-1:0] desc_group [4];
+    logic [DESC_WIDTH-1:0]      desc_word;
+    logic [1:0][DESC_WIDTH-1:0] desc_half;
+    logic [3:0][DESC_WIDTH-1:0] desc_group;
+    logic [15:0]                desc_load;
 
     assign desc_word = {desc_valid, desc_lane, v_lx, v_rx, g_lx, g_rx, v_ly, v_ry, g_ly, g_ry, n0};
 
-    always_ff @(posedge clk_core) begin
-        for (int half = 0; half < 2; half++)
-            if (desc_valid && desc_lane[3] == half[0])
-                desc_half[half] <= desc_word;
-            else
-                desc_half[half][DESC_WIDTH-1] <= 1'b0;
-        for (int group = 0; group < 4; group++)
-            if (desc_half[group / 2][DESC_WIDTH-1] && desc_half[group / 2][DESC_WIDTH-3] == group[0])
-                desc_group[group] <= desc_half[group / 2];
-            else
-                desc_group[group][DESC_WIDTH-1] <= 1'b0;
+    for (genvar half = 0; half < 2; half++) begin : desc_half_copy
+        logic [DESC_WIDTH-1:0] fanout_copy;
+        always_ff @(posedge clk_core)
+            fanout_copy <= {desc_valid && desc_lane[3] == 1'(half), desc_word[DESC_WIDTH-2:0]};
+        assign desc_half[half] = fanout_copy;
     end
+
+    for (genvar group = 0; group < 4; group++) begin : desc_group_copy
+        logic [DESC_WIDTH-1:0] fanout_copy;
+        always_ff @(posedge clk_core)
+            fanout_copy <= desc_half[group / 2];
+        assign desc_group[group] = fanout_copy;
+    end
+
+    always_ff @(posedge clk_core)
+        for (int lane = 0; lane < 16; lane++)
+            desc_load[lane] <= desc_half[lane / 8][DESC_WIDTH-1] &&
+                               desc_half[lane / 8][DESC_WIDTH-2 -: 4] == 4'(lane);
 
     // Copy the stripe's static settings next to each group of lanes. They
     // only change at a stripe setup, while no lane computes, and each copy
@@ -828,35 +839,41 @@ module ldi_top #(
     );
 
     // Pipeline each channel's line broadcast the same way, one copy per group
-    // of four lanes, each loading only the words its lanes cache (group h of a
-    // channel takes words 32h to 32h+35). The sequencer counts the delayed
-    // line ends, so the fill rules see a line exactly when the lanes do.
+    // of four lanes, loading on every cycle. The second stage also decodes one
+    // own-word strobe per lane (lane k of a channel caches words 8k to 8k+11),
+    // so that a lane's cache write registers take their enable straight from
+    // a register. The sequencer counts the delayed line ends, so the fill
+    // rules see a line exactly when the lanes do.
     localparam int BC_WIDTH = 1 + 8 + 7 + 32 + 1;
 
     logic [1:0][BC_WIDTH-1:0] bc_word_in;
-    logic [BC_WIDTH-1:0] bc_stage [2];
-    logic [BC_WIDTH-1:0] bc_group [4];
+    logic [BC_WIDTH-1:0]      bc_stage [2];
+    logic [3:0][BC_WIDTH-1:0] bc_group;
+    logic [15:0]              bc_own;
 
     for (genvar channel = 0; channel < 2; channel++) begin : bc_pack
         assign bc_word_in[channel] = {bc_valid[channel], bc_ring[channel], bc_word[channel],
                                       bc_data[channel], bc_line_done[channel]};
     end
 
-    always_ff @(posedge clk_core) begin
+    always_ff @(posedge clk_core)
         for (int channel = 0; channel < 2; channel++)
             bc_stage[channel] <= bc_word_in[channel];
-        for (int group = 0; group < 4; group++) begin
-            logic [6:0] word;
-            logic       wanted;
-            word   = bc_stage[group / 2][BC_WIDTH-10 -: 7];
-            wanted = bc_stage[group / 2][BC_WIDTH-1] &&
-                     word >= 7'(32 * (group % 2)) && word < 7'(32 * (group % 2) + 36);
-            if (wanted)
-                bc_group[group][BC_WIDTH-2:1] <= bc_stage[group / 2][BC_WIDTH-2:1];
-            bc_group[group][BC_WIDTH-1] <= wanted;
-            bc_group[group][0] <= bc_stage[group / 2][0];
-        end
+
+    for (genvar group = 0; group < 4; group++) begin : bc_group_copy
+        logic [BC_WIDTH-1:0] fanout_copy;
+        always_ff @(posedge clk_core)
+            fanout_copy <= bc_stage[group / 2];
+        assign bc_group[group] = fanout_copy;
     end
+
+    always_ff @(posedge clk_core)
+        for (int lane = 0; lane < 16; lane++) begin
+            logic [6:0] word;
+            word = bc_stage[lane / 8][BC_WIDTH-10 -: 7];
+            bc_own[lane] <= bc_stage[lane / 8][BC_WIDTH-1] &&
+                            word >= 7'(8 * (lane % 8)) && word < 7'(8 * (lane % 8) + 12);
+        end
 
     assign bc_line_done_lanes = {bc_group[2][0], bc_group[0][0]};
 
@@ -875,18 +892,19 @@ module ldi_top #(
 
     for (genvar lane = 0; lane < 16; lane++) begin : u_lane
         warp_lane #(
-            .LANE(lane)
+            .LANE(lane),
+            .OWN_STROBE(1'b1)
         ) lane_unit (
             .clk(clk_core),
             .rst(core_unit_rst[CORE_LANE + lane]),
             .seam_log2(static_group[lane / 4][20:18]),
             .stripe_lines(static_group[lane / 4][17:0]),
-            .bc_valid(bc_group[lane / 4][BC_WIDTH-1]),
+            .bc_valid(bc_own[lane]),
             .bc_ring(bc_group[lane / 4][BC_WIDTH-2 -: 8]),
             .bc_word(bc_group[lane / 4][BC_WIDTH-10 -: 7]),
             .bc_data(bc_group[lane / 4][32:1]),
-            .desc_valid(desc_group[lane / 4][DESC_WIDTH-1]),
-            .desc_lane(desc_group[lane / 4][DESC_WIDTH-2 -: 4]),
+            .desc_valid(desc_load[lane]),
+            .desc_lane(4'(lane)),
             .v_lx(desc_group[lane / 4][DESC_WIDTH-6 -: 32]),
             .v_rx(desc_group[lane / 4][DESC_WIDTH-38 -: 32]),
             .g_lx(desc_group[lane / 4][DESC_WIDTH-70 -: 24]),

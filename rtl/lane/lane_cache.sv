@@ -3,7 +3,10 @@
 `default_nettype none
 
 module lane_cache #(
-    parameter int unsigned CHANNEL_LANE = 0
+    parameter int unsigned CHANNEL_LANE = 0,
+    // With OWN_STROBE set, bc_valid is high only for this lane's own words,
+    // because the engine decodes them one register stage before the lane.
+    parameter bit OWN_STROBE = 1'b0
 ) (
     input  wire logic        clk,
     input  wire logic        rst,
@@ -36,7 +39,18 @@ module lane_cache #(
     // synthesis would merge them into one register driving eight lanes.
     logic own_word;
 
-    assign own_word = bc_valid && word_offset < 7'd12;
+    if (OWN_STROBE) begin : gen_own_strobe
+        assign own_word = bc_valid;
+    end else begin : gen_own_compare
+        assign own_word = bc_valid && word_offset < 7'd12;
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        if (!rst && OWN_STROBE && bc_valid && word_offset >= 7'd12)
+            $error("lane_cache %0d: own-word strobe on word %0d, which is not this lane's",
+                   CHANNEL_LANE, bc_word);
+`endif
 
     always_ff @(posedge clk) begin
         if (rst)

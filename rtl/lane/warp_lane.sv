@@ -3,7 +3,9 @@
 `default_nettype none
 
 module warp_lane #(
-    parameter int unsigned LANE = 0
+    parameter int unsigned LANE = 0,
+    // Set when bc_valid already marks only this lane's own words
+    parameter bit OWN_STROBE = 1'b0
 ) (
     input  wire logic        clk,
     input  wire logic        rst,
@@ -70,8 +72,18 @@ module warp_lane #(
     logic signed [9:0] next_n0;
     logic        next_loaded;
 
+    // Take a copy of the stripe settings with each descriptor. The settings
+    // only change at a stripe setup, before the stripe's first descriptor, so
+    // the copy holds the stripe's values from its first line on. The copy
+    // sits in the lane, so the band width and the seam shift start next to
+    // the logic they feed.
+    logic [2:0]  lane_seam_log2;
+    logic [17:0] lane_stripe_lines;
+
     always_ff @(posedge clk) begin
         if (desc_valid && desc_lane == LANE_INDEX) begin
+            lane_seam_log2 <= seam_log2;
+            lane_stripe_lines <= stripe_lines;
             next_v_lx <= v_lx;
             next_v_rx <= v_rx;
             next_v_ly <= v_ly;
@@ -122,7 +134,7 @@ module warp_lane #(
             step_ly <= next_g_ly;
             step_ry <= next_g_ry;
             band_start <= 11'(next_n0);
-            band_end <= 11'(next_n0) + (11'sd2 <<< seam_log2);
+            band_end <= 11'(next_n0) + (11'sd2 <<< lane_seam_log2);
         end
     end
 
@@ -134,7 +146,7 @@ module warp_lane #(
             go_delay <= '0;
         else
             go_delay <= {go_delay[4:0], line_go_in};
-        lines_limit <= $signed({2'b00, stripe_lines}) + 20'sd63;
+        lines_limit <= $signed({2'b00, lane_stripe_lines}) + 20'sd63;
         if (go_delay[0]) begin
             line_ring <= y_stage[7:0] - 8'd64;
             line_low <= y_stage >= 18'd64 ? 9'sd0 : 9'sd64 - $signed({1'b0, y_stage[7:0]});
@@ -258,8 +270,8 @@ module warp_lane #(
     logic signed [24:0] scaled_x6, scaled_y6;
 
     always_ff @(posedge clk) begin
-        scaled_x6 <= product_x5 >>> ({1'b0, seam_log2} + 4'd1);
-        scaled_y6 <= product_y5 >>> ({1'b0, seam_log2} + 4'd1);
+        scaled_x6 <= product_x5 >>> ({1'b0, lane_seam_log2} + 4'd1);
+        scaled_y6 <= product_y5 >>> ({1'b0, lane_seam_log2} + 4'd1);
     end
 
     // Blend the biased displacement
@@ -286,7 +298,8 @@ module warp_lane #(
     logic pixel_value;
 
     lane_cache #(
-        .CHANNEL_LANE(LANE % 8)
+        .CHANNEL_LANE(LANE % 8),
+        .OWN_STROBE(OWN_STROBE)
     ) cache (
         .clk,
         .rst,
@@ -401,6 +414,9 @@ module warp_lane #(
                        LANE, chain_in_addr);
             if (line_go_in && !next_loaded)
                 $error("warp_lane %0d: line %0d starts without a new descriptor", LANE, line_y_in);
+            if (line_go_in && (seam_log2 != lane_seam_log2 || stripe_lines != lane_stripe_lines))
+                $error("warp_lane %0d: line %0d starts with stripe settings that changed after its descriptor",
+                       LANE, line_y_in);
             if (line_go_in && active && pixel != 8'd255)
                 $error("warp_lane %0d: line %0d starts at pixel %0d of the previous line",
                        LANE, line_y_in, pixel);

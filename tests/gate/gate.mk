@@ -12,7 +12,7 @@ $(GATE_SYNTH)/ldi_short.v:
 	yosys -q -l $(GATE_SYNTH)/yosys.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
 	    read_slang -v $(ECP5_BLACKBOXES) --empty-blackboxes $(RTL) --top $(TOP) -G SIM_SHORT=1; \
 	    hierarchy -top $(TOP); proc; select -assert-count $(RESET_COPIES) w:*.copy_hold; \
-	    setattr -set keep 1 w:*.copy_hold %ci1 c:* %i; \
+	    $(KEEP_COPIES) \
 	    synth_ecp5 -top $(TOP) -nowidelut; select -assert-min $(RESET_COPIES) t:TRELLIS_FF a:keep %i; \
 	    tee -q -o $(GATE_SYNTH)/stat.txt stat; delete t:\$$scopeinfo; write_verilog -noattr $@.part"
 	mv $@.part $@

@@ -207,7 +207,7 @@ def main():
     mutant("fault stripe end", "rtl/lane/warp_lane.sv",
            "20'sd63", "20'sd64", lane_fails)
     mutant("fault band weight shift", "rtl/lane/warp_lane.sv",
-           "product_x5 >>> ({1'b0, seam_log2} + 4'd1)", "product_x5 >>> {1'b0, seam_log2}",
+           "product_x5 >>> ({1'b0, lane_seam_log2} + 4'd1)", "product_x5 >>> {1'b0, lane_seam_log2}",
            lane_fails)
     mutant("fault one-register stagger", "rtl/lane/warp_lane.sv",
            "line_go_out <= go_stage;", "line_go_out <= line_go_in;", chain_collides)
