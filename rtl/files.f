@@ -23,6 +23,7 @@ rtl/fit/fit_mac.sv
 rtl/fit/fit_div.sv
 rtl/fit/fit_unit.sv
 rtl/fit/coef_store.sv
+rtl/blend/blend_multiply.sv
 rtl/blend/blend_unit.sv
 rtl/sdram/sdram_io.sv
 rtl/sdram/sdram_ctrl.sv

@@ -77,26 +77,45 @@ module blend_unit #(
   assign right_column = on_right ? column + 5'd1 : column;
   assign base_now     = setup_lane == 0 ? left_column : column_base;
 
+  // The stripe setup starts from a registered copy of stripe_setup, so that
+  // the sequencer's pulse drives only a few registers here and not every
+  // setup register. The pulse itself clears setup_done at once, so a line
+  // start that follows it waits for the new setup. The setup then takes two
+  // cycles before the first step, so that every edge comes from one adder:
+  // the edges one zone on are formed from the registered column_hi in the
+  // second cycle.
+  logic setup_first, setup_second;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      setup_run  <= 1'b0;
-      setup_done <= 1'b0;
+      setup_run    <= 1'b0;
+      setup_first  <= 1'b0;
+      setup_second <= 1'b0;
+      setup_done   <= 1'b0;
     end else if (stripe_setup) begin
-      setup_run   <= 1'b1;
-      setup_done  <= 1'b0;
-      setup_phase <= 1'b0;
-      setup_lane  <= '0;
-      column      <= '0;
-      column_hi   <= CW'(origin_x) + CW'(pitch_x);
-      left_band   <= CW'(origin_x) + seam;
-      left_seam   <= CW'(origin_x) - seam;
-      right_band  <= CW'(origin_x) + CW'(pitch_x) - seam;
-      right_seam  <= CW'(origin_x) + CW'(pitch_x) - seam;
-      centre_prev <= CW'(origin_x) - half_x;
-      centre      <= CW'(origin_x) + half_x;
-      centre_next <= CW'(origin_x) + CW'(pitch_x) + half_x;
-      lane_x      <= CW'(stripe_x0);
-      lane_end    <= CW'(stripe_x0) + CW'(255);
+      setup_run    <= 1'b0;
+      setup_first  <= 1'b1;
+      setup_second <= 1'b0;
+      setup_done   <= 1'b0;
+    end else if (setup_first) begin
+      setup_first  <= 1'b0;
+      setup_second <= 1'b1;
+      setup_phase  <= 1'b0;
+      setup_lane   <= '0;
+      column       <= '0;
+      column_hi    <= CW'(origin_x) + CW'(pitch_x);
+      left_band    <= CW'(origin_x) + seam;
+      left_seam    <= CW'(origin_x) - seam;
+      centre_prev  <= CW'(origin_x) - half_x;
+      centre       <= CW'(origin_x) + half_x;
+      lane_x       <= CW'(stripe_x0);
+      lane_end     <= CW'(stripe_x0) + CW'(255);
+    end else if (setup_second) begin
+      setup_second <= 1'b0;
+      setup_run    <= 1'b1;
+      right_band   <= column_hi - seam;
+      right_seam   <= column_hi - seam;
+      centre_next  <= column_hi + half_x;
     end else if (setup_run && !setup_phase) begin
       step_on     <= column + 5'd1 < nx && lane_x >= column_hi;
       on_left     <= column != 0 && lane_x < left_band;
@@ -148,7 +167,11 @@ module blend_unit #(
 
   line_state_t          line_state;
   logic [1:0]           prep_phase;
-  logic                 row_phase, row_down, row_up;
+  logic [1:0]           row_phase;
+  logic                 row_down, row_up, row_apply;
+  logic signed [CW-1:0] row_step;
+  logic [ZONE_BITS-1:0] zone_step;
+  logic [4:0]           row_inc;
   logic signed [CW-1:0] line_y;
   logic [4:0]           row;
   logic [ZONE_BITS-1:0] row_zone;
@@ -186,34 +209,30 @@ module blend_unit #(
   logic                 stage_valid [DEPTH];
   tag_t                 stage_tag [DEPTH];
 
-  // Each multiplier gets its own copy of the operands, placed next to it,
-  // because the multiplier has no input register in this flow.
-  (* keep *) logic signed [17:0] coef_low0, coef_low1;
-  (* keep *) logic signed [6:0]  coef_high0, coef_high1;
-  (* keep *) logic signed [15:0] d_low0, d_low1, d_high0, d_high1;
-  logic [EW-1:0]                 base0_0, base1_0;
-  always_ff @(posedge clk) begin
-    coef_low0  <= $signed({1'b0, job_coef0[16:0]});
-    coef_low1  <= $signed({1'b0, job_coef1[16:0]});
-    coef_high0 <= job_coef0[23:17];
-    coef_high1 <= job_coef1[23:17];
-    d_low0     <= job_d0;
-    d_high0    <= job_d0;
-    d_low1     <= job_d1;
-    d_high1    <= job_d1;
-    base0_0    <= job_base0;
-    base1_0    <= job_base1;
-  end
-
-  // coefficient times offset, split over two multipliers each
+  // coefficient times offset, split over two multipliers each; the operand
+  // and product registers are the DSP block's own
+  logic signed [35:0]   low0_p, low1_p, high0_p, high1_p;
   logic signed [33:0]   low0, low1;
   logic signed [22:0]   high0, high1;
-  logic [EW-1:0]        base0_1, base1_1;
+  logic [EW-1:0]        base0_0, base1_0, base0_1, base1_1;
+
+  blend_multiply low0_multiply (
+    .clk, .a($signed({1'b0, job_coef0[16:0]})), .b(18'(job_d0)), .p(low0_p));
+  blend_multiply high0_multiply (
+    .clk, .a(18'($signed(job_coef0[23:17]))), .b(18'(job_d0)), .p(high0_p));
+  blend_multiply low1_multiply (
+    .clk, .a($signed({1'b0, job_coef1[16:0]})), .b(18'(job_d1)), .p(low1_p));
+  blend_multiply high1_multiply (
+    .clk, .a(18'($signed(job_coef1[23:17]))), .b(18'(job_d1)), .p(high1_p));
+
+  assign low0  = low0_p[33:0];
+  assign low1  = low1_p[33:0];
+  assign high0 = high0_p[22:0];
+  assign high1 = high1_p[22:0];
+
   always_ff @(posedge clk) begin
-    low0    <= coef_low0 * d_low0;
-    high0   <= coef_high0 * d_high0;
-    low1    <= coef_low1 * d_low1;
-    high1   <= coef_high1 * d_high1;
+    base0_0 <= job_base0;
+    base1_0 <= job_base1;
     base0_1 <= base0_0;
     base1_1 <= base1_0;
   end
@@ -239,14 +258,25 @@ module blend_unit #(
     e1_4   <= e1_3;
   end
 
-  // difference times weight in three pieces
+  // difference times weight in three pieces, each product registered in
+  // its DSP block
+  logic signed [35:0] weighted_low_p, weighted_mid_p, weighted_top_p;
   logic [24:0]   weighted_low, weighted_mid;
   logic [13:0]   weighted_top;
   logic [EW-1:0] e0_5, e1_5;
+
+  blend_multiply #(.INPUT_REGISTERS(1'b0)) weighted_low_multiply (
+    .clk, .a($signed({1'b0, diff_4[16:0]})), .b($signed({10'd0, weight})), .p(weighted_low_p));
+  blend_multiply #(.INPUT_REGISTERS(1'b0)) weighted_mid_multiply (
+    .clk, .a($signed({1'b0, diff_4[33:17]})), .b($signed({10'd0, weight})), .p(weighted_mid_p));
+  blend_multiply #(.INPUT_REGISTERS(1'b0)) weighted_top_multiply (
+    .clk, .a($signed({12'd0, diff_4[39:34]})), .b($signed({10'd0, weight})), .p(weighted_top_p));
+
+  assign weighted_low = 25'(weighted_low_p);
+  assign weighted_mid = 25'(weighted_mid_p);
+  assign weighted_top = 14'(weighted_top_p);
+
   always_ff @(posedge clk) begin
-    weighted_low <= diff_4[16:0] * weight;
-    weighted_mid <= diff_4[33:17] * weight;
-    weighted_top <= diff_4[39:34] * weight;
     e0_5 <= e0_4;
     e1_5 <= e1_4;
   end
@@ -323,8 +353,9 @@ module blend_unit #(
   logic [5:0]  count;
   logic [3:0]  drain;
   logic [79:0] word_top;
-  logic        read_valid1, read_valid2;
-  logic [5:0]  read_index1, read_index2;
+  logic        read_valid1, read_valid2, read_valid3;
+  logic [5:0]  read_index1, read_index2, read_index3;
+  logic [79:0] store_word;
   logic        slope_pending;
   logic [47:0] slope_pair;
   logic [4:0]  slope_entry;
@@ -348,6 +379,18 @@ module blend_unit #(
   logic [4:0]         pick_entry;
   logic [3:0]         pick_lane;
   logic signed [15:0] pick_d;
+
+  // The table reads of a lane job and the store's read word each get a
+  // register of their own before the job multiplexer, so that neither the
+  // distributed RAM nor the block RAM output drives a route to the job
+  // registers directly.
+  logic               lane_valid, lane_side;
+  logic [4:0]         lane_job_entry;
+  logic [3:0]         lane_job_lane;
+  logic signed [15:0] lane_d;
+  logic [79:0]        lane_rows;
+  logic [47:0]        lane_slopes;
+  logic [23:0]        lane_blended;
   assign job_lane   = count[5:2];
   assign job_side   = count[1];
   assign job_axis   = count[0];
@@ -360,11 +403,23 @@ module blend_unit #(
   always_ff @(posedge clk) begin
     blend_done  <= 1'b0;
     job_valid   <= 1'b0;
+    row_apply   <= 1'b0;
     slopes_we   <= 1'b0;
     read_valid1 <= 1'b0;
     pick_valid  <= 1'b0;
     read_valid2 <= read_valid1;
     read_index2 <= read_index1;
+    read_valid3 <= read_valid2;
+    read_index3 <= read_index2;
+    store_word  <= store_rdata;
+    lane_valid  <= pick_valid;
+    lane_job_entry <= pick_entry;
+    lane_job_lane  <= pick_lane;
+    lane_side      <= pick_side;
+    lane_d         <= pick_d;
+    lane_rows      <= table_rows[pick_entry];
+    lane_slopes    <= table_slopes[pick_entry];
+    lane_blended   <= table_blended[pick_entry];
 
     if (rst) begin
       line_state <= LINE_IDLE;
@@ -381,17 +436,32 @@ module blend_unit #(
       else if (line_state == LINE_IDLE && setup_done)
         start_held <= 1'b0;
 
-      if (stripe_setup) begin
+      // the row edges one zone on follow from row_hi in the second cycle
+      if (setup_first) begin
         row             <= '0;
         row_zone        <= '0;
         row_lo          <= CW'(origin_y);
         row_hi          <= CW'(origin_y) + CW'(pitch_y);
         row_band_lo     <= CW'(origin_y) + seam;
-        row_band_hi     <= CW'(origin_y) + CW'(pitch_y) - seam;
         row_seam_lo     <= CW'(origin_y) - seam;
         row_centre_up   <= CW'(origin_y) - half_y;
         row_centre      <= CW'(origin_y) + half_y;
-        row_centre_down <= CW'(origin_y) + CW'(pitch_y) + half_y;
+      end
+      if (setup_second) begin
+        row_band_hi     <= row_hi - seam;
+        row_centre_down <= row_hi + half_y;
+      end
+      if (row_apply) begin
+        row             <= row + row_inc;
+        row_zone        <= row_zone + zone_step;
+        row_lo          <= row_lo + row_step;
+        row_hi          <= row_hi + row_step;
+        row_band_lo     <= row_band_lo + row_step;
+        row_band_hi     <= row_band_hi + row_step;
+        row_seam_lo     <= row_seam_lo + row_step;
+        row_centre_up   <= row_centre_up + row_step;
+        row_centre      <= row_centre + row_step;
+        row_centre_down <= row_centre_down + row_step;
       end
 
       case (line_state)
@@ -399,44 +469,31 @@ module blend_unit #(
           if ((blend_start || start_held) && setup_done && !stripe_setup) begin
             blend_busy <= 1'b1;
             line_y     <= CW'(stripe_y0) + CW'(line);
-            row_phase  <= 1'b0;
+            row_phase  <= 2'd0;
             line_state <= LINE_ROW;
           end
 
-        // step one zone row a cycle until the line lies in it
-        // compare in one cycle and step in the next
+        // step one zone row at a time until the line lies in it: compare in
+        // the first cycle, choose the step in the second, and add it in the
+        // third, so that every edge register takes one adder from registers
         LINE_ROW:
-          if (!row_phase) begin
-            row_phase <= 1'b1;
+          if (row_phase == 2'd0) begin
+            row_phase <= 2'd1;
             row_down  <= row + 5'd1 < ny && line_y >= row_hi;
             row_up    <= row != 0 && line_y < row_lo;
-          end else if (row_down) begin
-            row_phase       <= 1'b0;
-            row             <= row + 5'd1;
-            row_zone        <= row_zone + ZONE_BITS'(GRID_MAX);
-            row_lo          <= row_lo + CW'(pitch_y);
-            row_hi          <= row_hi + CW'(pitch_y);
-            row_band_lo     <= row_band_lo + CW'(pitch_y);
-            row_band_hi     <= row_band_hi + CW'(pitch_y);
-            row_seam_lo     <= row_seam_lo + CW'(pitch_y);
-            row_centre_up   <= row_centre_up + CW'(pitch_y);
-            row_centre      <= row_centre + CW'(pitch_y);
-            row_centre_down <= row_centre_down + CW'(pitch_y);
-          end else if (row_up) begin
-            row_phase       <= 1'b0;
-            row             <= row - 5'd1;
-            row_zone        <= row_zone - ZONE_BITS'(GRID_MAX);
-            row_lo          <= row_lo - CW'(pitch_y);
-            row_hi          <= row_hi - CW'(pitch_y);
-            row_band_lo     <= row_band_lo - CW'(pitch_y);
-            row_band_hi     <= row_band_hi - CW'(pitch_y);
-            row_seam_lo     <= row_seam_lo - CW'(pitch_y);
-            row_centre_up   <= row_centre_up - CW'(pitch_y);
-            row_centre      <= row_centre - CW'(pitch_y);
-            row_centre_down <= row_centre_down - CW'(pitch_y);
+          end else if (row_phase == 2'd1) begin
+            if (row_down || row_up) begin
+              row_phase <= 2'd2;
+              row_apply <= 1'b1;
+              row_step  <= row_down ? CW'(pitch_y) : -CW'(pitch_y);
+              zone_step <= row_down ? ZONE_BITS'(GRID_MAX) : -ZONE_BITS'(GRID_MAX);
+              row_inc   <= row_down ? 5'd1 : -5'd1;
+            end else begin
+              prep_phase <= 2'd0;
+              line_state <= LINE_PREP;
+            end
           end else begin
-            prep_phase <= 2'd0;
-            line_state <= LINE_PREP;
+            row_phase <= 2'd0;
           end
 
         // compare, then choose the rows, then add the column base
@@ -486,7 +543,7 @@ module blend_unit #(
             read_valid1 <= 1'b1;
             read_index1 <= count;
             count       <= count + 6'd1;
-          end else if (!read_valid1 && !read_valid2 && !slope_pending) begin
+          end else if (!read_valid1 && !read_valid2 && !read_valid3 && !slope_pending) begin
             drain      <= '0;
             line_state <= LINE_DRAIN;
           end
@@ -524,41 +581,41 @@ module blend_unit #(
       endcase
 
       // lane jobs from the tables
-      if (pick_valid) begin
+      if (lane_valid) begin
         job_valid     <= 1'b1;
         job_tag.kind  <= JOB_LANE;
-        job_tag.entry <= pick_entry;
-        job_tag.lane  <= pick_lane;
-        job_tag.side  <= pick_side;
-        job_tag.slope <= table_blended[pick_entry];
-        job_base0     <= table_rows[pick_entry][39:0];
-        job_base1     <= table_rows[pick_entry][79:40];
-        job_coef0     <= table_slopes[pick_entry][23:0];
-        job_coef1     <= table_slopes[pick_entry][47:24];
-        job_d0        <= pick_d;
-        job_d1        <= pick_d;
+        job_tag.entry <= lane_job_entry;
+        job_tag.lane  <= lane_job_lane;
+        job_tag.side  <= lane_side;
+        job_tag.slope <= lane_blended;
+        job_base0     <= lane_rows[39:0];
+        job_base1     <= lane_rows[79:40];
+        job_coef0     <= lane_slopes[23:0];
+        job_coef1     <= lane_slopes[47:24];
+        job_d0        <= lane_d;
+        job_d1        <= lane_d;
       end
 
       // row and slope jobs from the words read
-      if (read_valid2) begin
-        if (!read_index2[0]) begin
-          word_top <= store_rdata;
+      if (read_valid3) begin
+        if (!read_index3[0]) begin
+          word_top <= store_word;
         end else begin
           job_valid     <= 1'b1;
           job_tag.kind  <= JOB_ROW;
-          job_tag.entry <= {read_index2[5:2], read_index2[1]};
+          job_tag.entry <= {read_index3[5:2], read_index3[1]};
           job_base0     <= EW'($signed(word_top[31:0]));
-          job_base1     <= EW'($signed(store_rdata[31:0]));
+          job_base1     <= EW'($signed(store_word[31:0]));
           job_coef0     <= word_top[79:56];
-          job_coef1     <= store_rdata[79:56];
+          job_coef1     <= store_word[79:56];
           job_d0        <= dy_top;
           job_d1        <= dy_bottom;
           slopes_we     <= 1'b1;
-          slopes_entry  <= {read_index2[5:2], read_index2[1]};
-          slopes_data   <= {store_rdata[55:32], word_top[55:32]};
+          slopes_entry  <= {read_index3[5:2], read_index3[1]};
+          slopes_data   <= {store_word[55:32], word_top[55:32]};
           slope_pending <= 1'b1;
-          slope_pair    <= {store_rdata[55:32], word_top[55:32]};
-          slope_entry   <= {read_index2[5:2], read_index2[1]};
+          slope_pair    <= {store_word[55:32], word_top[55:32]};
+          slope_entry   <= {read_index3[5:2], read_index3[1]};
         end
       end
       if (slope_pending) begin

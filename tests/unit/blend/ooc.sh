@@ -11,14 +11,13 @@ seeds=${*:-1 2}
 failed=0
 
 # unit and its sources
-units="blend_unit:rtl/blend/blend_unit.sv"
+units="blend_unit:rtl/blend/blend_multiply.sv rtl/blend/blend_unit.sv"
 
 while IFS=: read -r top sources; do
   # synthesize
   echo "ooc: $top synthesis"
   (cd "$root" && yosys -q -l "$out/$top.yosys.log" -p "
-      read_verilog -lib +/ecp5/cells_bb.v;
-      read_slang $sources --top $top;
+      read_slang -D SYNTHESIS --empty-blackboxes -v $(yosys-config --datdir)/lattice/cells_bb_ecp5.v $sources --top $top;
       synth_ecp5 -top $top -json $out/$top.json;
       tee -q -o $out/$top.stat.txt stat") > /dev/null 2>&1
   if [ $? -ne 0 ] || [ ! -s "$out/$top.json" ]; then
