@@ -85,15 +85,28 @@ word goes to the next word address. The address wraps inside the 2^24 words of
 the buffer, so a bad header can never write the other buffer. The word count in
 header word 2 is not used, because ``fs_last`` ends the frame.
 
-Data words enter a 16-word queue, so ``fs_ready`` falls only when the queue is
-full, for example while a line is read. The sequence number and last-frame flag
+Data words enter a 16-word queue. ``fs_ready`` comes from a register, which
+is set while the word queue holds at most 14 words and the commit queue at
+most 2 frames, in every phase of the frame. One word or header more can enter
+in the cycle the register looks at, so ``fs_ready`` never admits a word
+without room (an assertion checks this at every word taken). The queue
+therefore stalls the link at 15 words, for example while a line is read.
+
+The scheduler sees the queue's oldest word in one of two head registers and
+pops it with ``wr_pop``, which it forms in the same cycle from its command
+choice. The pop is registered (``pop_q``) and applied to the heads one cycle
+later: in the cycle after a pop the scheduler sees head 1, otherwise head 0,
+and the queue refills a free head from its RAM in every cycle. The scheduler
+can therefore still write one word a cycle, and no path runs from its command
+choice to the enables of the head registers. An assertion checks that the
+scheduler pops only a word it sees. The sequence number and last-frame flag
 of each frame wait in a four-entry commit queue. A frame is committed once the
 WRITE of its last word has reached the SDRAM and a later cycle has found every
 bank closed at the SDRAM (``rows_closed`` from ``sdram_ctrl``, the bank state
 delayed by the two output registers). ``commit_valid`` then pulses, one frame
 a cycle. Refresh closes every row at least every 452 cycles, so a commit waits
 at most that long, and a frame whose stream goes quiet is committed at most 14
-cycles after the scheduler issues its last WRITE. A header is not taken while four frames wait for
+cycles after the scheduler issues its last WRITE. A header or word is not taken while three frames wait for
 their commit.
 
 Line read and broadcast

@@ -39,10 +39,14 @@ module sdram_rdma (
   logic [6:0]  word;
   logic [7:0]  ring;
 
+  // at_last is word == LAST_WORD, kept in a register so that the start of
+  // the next line follows the scheduler's pop through one gate only
+  logic        at_last;
+
   assign fill_ready = !queue_valid[1];
 
   wire accept = fill_req && fill_ready;
-  wire start  = queue_valid[0] && (!rd_valid || (rd_pop && word == LAST_WORD));
+  wire start  = queue_valid[0] && (!rd_valid || (rd_pop && at_last));
 
   // queue the requests
   always_ff @(posedge clk or posedge rst)
@@ -80,18 +84,21 @@ module sdram_rdma (
       rd_newpage <= 1'b0;
       rd_addr    <= '0;
       word       <= '0;
+      at_last    <= 1'b0;
       ring       <= '0;
     end else if (start) begin
       rd_valid   <= 1'b1;
       rd_newpage <= 1'b1;
       rd_addr    <= queue_addr[0];
       word       <= '0;
+      at_last    <= 1'b0;
       ring       <= queue_ring[0];
     end else if (rd_pop) begin
-      rd_valid   <= word != LAST_WORD;
+      rd_valid   <= !at_last;
       rd_newpage <= rd_addr[9:0] == 10'h3FF;
       rd_addr    <= {rd_addr[24], rd_addr[23:0] + 1'b1};
       word       <= word + 1'b1;
+      at_last    <= word == LAST_WORD - 7'd1;
     end
 
   assign rd_tag = {word, ring};
@@ -112,6 +119,14 @@ module sdram_rdma (
 
   always_ff @(posedge clk)
     bc_data <= rd_return_data;
+
+`ifndef SYNTHESIS
+  // the register stands for the compare it replaces
+  always_ff @(posedge clk)
+    if (!rst && rd_valid)
+      assert (at_last == (word == LAST_WORD))
+        else $error("sdram_rdma: last-word flag %0b at word %0d", at_last, word);
+`endif
 
 endmodule
 

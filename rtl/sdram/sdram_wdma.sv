@@ -59,12 +59,17 @@ module sdram_wdma #(
   logic [$clog2(COMMITS)-1:0] commit_head, commit_tail;
   logic [$clog2(COMMITS):0]  commit_written, commit_closed;
 
-  always_comb
-    case (phase)
-      H_SEQ:   fs_ready = commit_count != ($clog2(COMMITS)+1)'(COMMITS);
-      H_DATA:  fs_ready = count != (FIFO_LOG2+1)'(DEPTH);
-      default: fs_ready = 1'b1;
-    endcase
+  // fs_ready comes from a register, so that the stream register and the
+  // header and data logic start from it and not from the counters. It is
+  // set while both the commit queue and the word queue have room for one
+  // more entry than the cycle can take, whatever the phase, so it never
+  // lets a word in that has no room (checked below).
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      fs_ready <= 1'b0;
+    else
+      fs_ready <= commit_count < ($clog2(COMMITS)+1)'(COMMITS - 1) &&
+                  count < (FIFO_LOG2+1)'(DEPTH - 1);
 
   // A crossing reset cuts the frame being taken. Drop it, its queued words
   // and every commit not yet sent, and ignore the scheduler's commits for a
@@ -134,6 +139,10 @@ module sdram_wdma #(
     if (push)
       mem[wr_ptr] <= {newpage, fs_last, next_addr, fs_data};
 
+  // The count holds every word not yet popped, the queued ones and the ones
+  // in the head registers. It steps down with the registered pop.
+  logic pop_q;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       wr_ptr <= '0;
@@ -144,33 +153,58 @@ module sdram_wdma #(
     end else begin
       if (push)
         wr_ptr <= wr_ptr + 1'b1;
-      // step the count from precomputed neighbours, keeping the adder out of the pop path
-      case ({push, wr_pop})
+      // step the count from precomputed neighbours
+      case ({push, pop_q})
         2'b10:   count <= count_up;
         2'b01:   count <= count_down;
         default: ;
       endcase
     end
 
-  // hold the queue head in a register
-  wire stored    = count != (FIFO_LOG2+1)'(wr_valid);
-  wire load_head = stored && (!wr_valid || wr_pop);
+  // Two head registers and a registered pop. The scheduler's pop (wr_pop)
+  // reaches only pop_q, so that no path runs from the scheduler's command
+  // choice to the enables of the head registers. The word the scheduler sees
+  // is head 1 in the cycle after a pop and head 0 otherwise, and the pop is
+  // applied to head 0 a cycle later. Head 1 is valid only while head 0 is.
+  logic        head_valid [2];
+  logic [58:0] head [2];
+
+  assign wr_valid = pop_q ? head_valid[1] : head_valid[0];
+  assign {wr_newpage, wr_last, wr_addr, wr_data} = pop_q ? head[1] : head[0];
+
+  // the heads after the pop of the last cycle, and a word from the queue
+  // when the queue holds one and a head is free
+  wire kept0  = pop_q ? head_valid[1] : head_valid[0];
+  wire kept1  = !pop_q && head_valid[1];
+  wire stored = count != (FIFO_LOG2+1)'(head_valid[0]) + (FIFO_LOG2+1)'(head_valid[1]);
+  wire fill   = stored && !(kept0 && kept1);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      rd_ptr   <= '0;
-      wr_valid <= 1'b0;
+      rd_ptr        <= '0;
+      pop_q         <= 1'b0;
+      head_valid[0] <= 1'b0;
+      head_valid[1] <= 1'b0;
     end else if (flushing) begin
-      wr_valid <= 1'b0;
-    end else if (load_head) begin
-      rd_ptr   <= rd_ptr + 1'b1;
-      wr_valid <= 1'b1;
-    end else if (wr_pop)
-      wr_valid <= 1'b0;
+      pop_q         <= 1'b0;
+      head_valid[0] <= 1'b0;
+      head_valid[1] <= 1'b0;
+    end else begin
+      pop_q         <= wr_pop;
+      if (fill)
+        rd_ptr <= rd_ptr + 1'b1;
+      head_valid[0] <= kept0 || fill;
+      head_valid[1] <= kept1 || (fill && kept0);
+    end
 
-  always_ff @(posedge clk)
-    if (load_head)
-      {wr_newpage, wr_last, wr_addr, wr_data} <= mem[rd_ptr];
+  always_ff @(posedge clk) begin
+    if (pop_q)
+      head[0] <= head[1];
+    if (fill && !kept0)
+      head[0] <= mem[rd_ptr];
+    if (fill && kept0)
+      head[1] <= mem[rd_ptr];
+  end
 
   // keep sequence numbers until commit
   always_ff @(posedge clk)
@@ -231,6 +265,18 @@ module sdram_wdma #(
     if (take)
       assert (fs_first == (phase == H_SEQ))
         else $error("sdram_wdma: first flag out of place");
+
+  // the scheduler pops only a word it sees
+  always_ff @(posedge clk)
+    if (!rst && wr_pop)
+      assert (wr_valid) else $error("sdram_wdma: pop without a word");
+
+  // check that the registered ready never takes a word without room
+  always_ff @(posedge clk)
+    if (!rst && take)
+      assert (phase == H_SEQ ? commit_count != ($clog2(COMMITS)+1)'(COMMITS) :
+              phase == H_DATA ? count != (FIFO_LOG2+1)'(DEPTH) : 1'b1)
+        else $error("sdram_wdma: word taken without room (phase %0d)", phase);
 `endif
 
 endmodule
