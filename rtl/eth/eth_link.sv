@@ -81,6 +81,8 @@ module eth_link
 
   logic                    rx_cfg_valid, rx_cfg_in_reset;
   logic [CONFIG_WIDTH-1:0] rx_cfg_data;
+  logic                    rx_cfg_valid_q;
+  logic [CONFIG_WIDTH-1:0] rx_cfg_data_q;
 
   cdc_handshake #(.WIDTH(CONFIG_WIDTH)) config_crossing (
     .src_clk      (ctrl_clk),
@@ -95,6 +97,21 @@ module eth_link
     .dst_data     (rx_cfg_data),
     .dst_in_reset (rx_cfg_in_reset)
   );
+
+  // One more register between the crossing and the receiver, because the
+  // crossing's registers and the receiver's decision logic are placed apart
+  // (the rx clock reached 121.73 MHz on a path from the crossing's valid flag
+  // into the frame verdict). A setting takes effect one rx cycle later.
+  // It is reset with the crossing's own destination registers.
+  always_ff @(posedge rx_clk or posedge rx_cfg_in_reset)
+    if (rx_cfg_in_reset) begin
+      rx_cfg_valid_q <= 1'b0;
+      rx_cfg_data_q  <= '0;
+    end else begin
+      rx_cfg_valid_q <= rx_cfg_valid;
+      if (rx_cfg_valid)
+        rx_cfg_data_q <= rx_cfg_data;
+    end
 
   logic        sd_valid, sd_ready, sd_commit, sd_discard, sd_cut, sd_in_reset;
   logic [33:0] sd_data;
@@ -111,8 +128,8 @@ module eth_link
     .rx_er        (rx_er),
     .rx_byte      (rx_byte),
     .qualified    (rx_qualified),
-    .cfg_valid    (rx_cfg_valid),
-    .cfg_data     (rx_cfg_data),
+    .cfg_valid    (rx_cfg_valid_q),
+    .cfg_data     (rx_cfg_data_q),
     .cfg_in_reset (rx_cfg_in_reset),
     .sd_valid     (sd_valid),
     .sd_ready     (sd_ready),
