@@ -93,11 +93,20 @@ module line_seq #(
     .q   (ready_sync)
   );
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) trigger_seen <= 1'b0;
-    else     trigger_seen <= trigger_sync;
+  // One more register after the synchronizer, because the synchronizer sits
+  // by the trigger pin and the start decision by the sequencer, far apart.
+  logic trigger_near;
 
-  assign trigger_rise = trigger_sync && !trigger_seen;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      trigger_near <= 1'b0;
+      trigger_seen <= 1'b0;
+    end else begin
+      trigger_near <= trigger_sync;
+      trigger_seen <= trigger_near;
+    end
+
+  assign trigger_rise = trigger_near && !trigger_seen;
 
   // command fields
   logic [1:0]  cmd_kind;
