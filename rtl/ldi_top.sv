@@ -158,8 +158,29 @@ module ldi_top #(
     logic [CTRL_COPIES-1:0] ctrl_unit_rst;
     logic [1:0]             tx_unit_rst;
 
+    // The core domain takes two levels of copies, one per region of the
+    // fabric and then one per unit, because a single register did not reach
+    // units 60 columns away within a core cycle (8.76 ns of routing to lane
+    // 12's copy). Every unit leaves reset in the same cycle, one cycle after
+    // the region copies.
+    localparam int CORE_REGIONS = 6;
+
+    function automatic int core_region(int unit);
+        if (unit >= CORE_LANE && unit < CORE_LANE + 16)
+            return (unit - CORE_LANE) / 4;
+        if (unit == CORE_SEQ || unit == CORE_BLEND || unit == CORE_MOD || unit == CORE_SDRAM + 1)
+            return 5;
+        return 4;
+    endfunction
+
+    logic [CORE_REGIONS-1:0] core_region_rst;
+
+    for (genvar region = 0; region < CORE_REGIONS; region++) begin : u_core_region_rst
+        reset_copy copy (.clk(clk_core), .arst(core_rst), .rst(core_region_rst[region]));
+    end
+
     for (genvar unit = 0; unit < CORE_COPIES; unit++) begin : u_core_rst
-        reset_copy copy (.clk(clk_core), .arst(core_rst), .rst(core_unit_rst[unit]));
+        reset_copy copy (.clk(clk_core), .arst(core_region_rst[core_region(unit)]), .rst(core_unit_rst[unit]));
     end
 
     for (genvar unit = 0; unit < CTRL_COPIES; unit++) begin : u_ctrl_rst
