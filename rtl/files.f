@@ -3,6 +3,7 @@ rtl/common/cdc_sync.sv
 rtl/common/cdc_reset.sv
 rtl/common/cdc_unit_reset.sv
 rtl/common/reset_copy.sv
+rtl/common/fanout_register.sv
 rtl/common/cdc_pulse.sv
 rtl/common/cdc_handshake.sv
 rtl/common/cdc_fifo.sv
@@ -23,7 +24,6 @@ rtl/fit/fit_mac.sv
 rtl/fit/fit_div.sv
 rtl/fit/fit_unit.sv
 rtl/fit/coef_store.sv
-rtl/blend/blend_multiply.sv
 rtl/blend/blend_unit.sv
 rtl/sdram/sdram_io.sv
 rtl/sdram/sdram_ctrl.sv
@@ -32,7 +32,7 @@ rtl/sdram/sdram_rdma.sv
 rtl/sdram/sdram_core.sv
 rtl/sdram/sdram_chan.sv
 rtl/lane/lane_cache.sv
-rtl/lane/lane_multiply.sv
+rtl/common/dsp_multiply.sv
 rtl/lane/warp_lane.sv
 rtl/seq/line_seq.sv
 rtl/mod/mod_link.sv

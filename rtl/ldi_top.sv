@@ -718,17 +718,23 @@ module ldi_top #(
     assign desc_word = {desc_valid, desc_lane, v_lx, v_rx, g_lx, g_rx, v_ly, v_ry, g_ly, g_ry, n0};
 
     for (genvar half = 0; half < 2; half++) begin : desc_half_copy
-        logic [DESC_WIDTH-1:0] fanout_copy;
-        always_ff @(posedge clk_core)
-            fanout_copy <= {desc_valid && desc_lane[3] == 1'(half), desc_word[DESC_WIDTH-2:0]};
-        assign desc_half[half] = fanout_copy;
+        fanout_register #(
+            .WIDTH(DESC_WIDTH)
+        ) copy (
+            .clk(clk_core),
+            .d({desc_valid && desc_lane[3] == 1'(half), desc_word[DESC_WIDTH-2:0]}),
+            .q(desc_half[half])
+        );
     end
 
     for (genvar group = 0; group < 4; group++) begin : desc_group_copy
-        logic [DESC_WIDTH-1:0] fanout_copy;
-        always_ff @(posedge clk_core)
-            fanout_copy <= desc_half[group / 2];
-        assign desc_group[group] = fanout_copy;
+        fanout_register #(
+            .WIDTH(DESC_WIDTH)
+        ) copy (
+            .clk(clk_core),
+            .d(desc_half[group / 2]),
+            .q(desc_group[group])
+        );
     end
 
     always_ff @(posedge clk_core)
@@ -882,10 +888,13 @@ module ldi_top #(
             bc_stage[channel] <= bc_word_in[channel];
 
     for (genvar group = 0; group < 4; group++) begin : bc_group_copy
-        logic [BC_WIDTH-1:0] fanout_copy;
-        always_ff @(posedge clk_core)
-            fanout_copy <= bc_stage[group / 2];
-        assign bc_group[group] = fanout_copy;
+        fanout_register #(
+            .WIDTH(BC_WIDTH)
+        ) copy (
+            .clk(clk_core),
+            .d(bc_stage[group / 2]),
+            .q(bc_group[group])
+        );
     end
 
     always_ff @(posedge clk_core)

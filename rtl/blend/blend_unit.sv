@@ -216,13 +216,13 @@ module blend_unit #(
   logic signed [22:0]   high0, high1;
   logic [EW-1:0]        base0_0, base1_0, base0_1, base1_1;
 
-  blend_multiply low0_multiply (
+  dsp_multiply low0_multiply (
     .clk, .a($signed({1'b0, job_coef0[16:0]})), .b(18'(job_d0)), .p(low0_p));
-  blend_multiply high0_multiply (
+  dsp_multiply high0_multiply (
     .clk, .a(18'($signed(job_coef0[23:17]))), .b(18'(job_d0)), .p(high0_p));
-  blend_multiply low1_multiply (
+  dsp_multiply low1_multiply (
     .clk, .a($signed({1'b0, job_coef1[16:0]})), .b(18'(job_d1)), .p(low1_p));
-  blend_multiply high1_multiply (
+  dsp_multiply high1_multiply (
     .clk, .a(18'($signed(job_coef1[23:17]))), .b(18'(job_d1)), .p(high1_p));
 
   assign low0  = low0_p[33:0];
@@ -265,11 +265,11 @@ module blend_unit #(
   logic [13:0]   weighted_top;
   logic [EW-1:0] e0_5, e1_5;
 
-  blend_multiply #(.INPUT_REGISTERS(1'b0)) weighted_low_multiply (
+  dsp_multiply #(.INPUT_REGISTERS(1'b0)) weighted_low_multiply (
     .clk, .a($signed({1'b0, diff_4[16:0]})), .b($signed({10'd0, weight})), .p(weighted_low_p));
-  blend_multiply #(.INPUT_REGISTERS(1'b0)) weighted_mid_multiply (
+  dsp_multiply #(.INPUT_REGISTERS(1'b0)) weighted_mid_multiply (
     .clk, .a($signed({1'b0, diff_4[33:17]})), .b($signed({10'd0, weight})), .p(weighted_mid_p));
-  blend_multiply #(.INPUT_REGISTERS(1'b0)) weighted_top_multiply (
+  dsp_multiply #(.INPUT_REGISTERS(1'b0)) weighted_top_multiply (
     .clk, .a($signed({12'd0, diff_4[39:34]})), .b($signed({10'd0, weight})), .p(weighted_top_p));
 
   assign weighted_low = 25'(weighted_low_p);

@@ -244,14 +244,14 @@ module warp_lane #(
     logic signed [35:0] full_x, full_y;
     logic signed [24:0] product_x4, product_y4, product_x5, product_y5;
 
-    lane_multiply multiply_x (
+    dsp_multiply multiply_x (
         .clk(clk),
         .a(18'(diff_x2)),
         .b({10'd0, alpha2}),
         .p(full_x)
     );
 
-    lane_multiply multiply_y (
+    dsp_multiply multiply_y (
         .clk(clk),
         .a(18'(diff_y2)),
         .b({10'd0, alpha2}),

@@ -19,7 +19,7 @@ failed=0
 # Synthesize one lane
 echo "ooc: synthesizing warp_lane (LANE=5)"
 TMPDIR=/tmp yosys -q -l "$out/synth.log" -p "
-    read_slang -D SYNTHESIS --empty-blackboxes -v $library rtl/lane/lane_cache.sv rtl/lane/lane_multiply.sv rtl/lane/warp_lane.sv --top warp_lane -G LANE=5;
+    read_slang -D SYNTHESIS --empty-blackboxes -v $library rtl/lane/lane_cache.sv rtl/common/dsp_multiply.sv rtl/lane/warp_lane.sv --top warp_lane -G LANE=5;
     synth_ecp5 -top warp_lane;
     tee -q -o $out/lane_stat.txt stat;
     write_json $out/lane.json"
@@ -27,7 +27,7 @@ TMPDIR=/tmp yosys -q -l "$out/synth.log" -p "
 # Synthesize sixteen chained lanes
 echo "ooc: synthesizing lanes16"
 TMPDIR=/tmp yosys -q -l "$out/synth16.log" -p "
-    read_slang -D SYNTHESIS --empty-blackboxes -v $library rtl/lane/lane_cache.sv rtl/lane/lane_multiply.sv rtl/lane/warp_lane.sv tests/unit/lane/lanes16.sv --top lanes16;
+    read_slang -D SYNTHESIS --empty-blackboxes -v $library rtl/lane/lane_cache.sv rtl/common/dsp_multiply.sv rtl/lane/warp_lane.sv tests/unit/lane/lanes16.sv --top lanes16;
     synth_ecp5 -top lanes16;
     tee -q -o $out/lanes16_stat.txt stat"
 

@@ -14,7 +14,7 @@ ROOT = Path(__file__).resolve().parents[3]
 HERE = Path(__file__).resolve().parent
 BUILD = ROOT / "build" / "lane" / "unit"
 
-RTL = ["rtl/lane/lane_cache.sv", "rtl/lane/lane_multiply.sv", "rtl/lane/warp_lane.sv"]
+RTL = ["rtl/lane/lane_cache.sv", "rtl/common/dsp_multiply.sv", "rtl/lane/warp_lane.sv"]
 MODEL = "sim/prim/pdpw16kd.sv"
 MULTIPLIER = "sim/prim/mult18x18d.sv"
 LANE_TB = "tests/unit/lane/tb_lane.sv"

@@ -33,7 +33,7 @@ echo "run: build"
 rm -rf "$out/obj"
 if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_lane_spec -Mdir "$out/obj" -o sim \
-    "$root/rtl/lane/warp_lane.sv" "$root/rtl/lane/lane_cache.sv" "$root/rtl/lane/lane_multiply.sv" "$root/sim/prim/pdpw16kd.sv" "$root/sim/prim/mult18x18d.sv" \
+    "$root/rtl/lane/warp_lane.sv" "$root/rtl/lane/lane_cache.sv" "$root/rtl/common/dsp_multiply.sv" "$root/sim/prim/pdpw16kd.sv" "$root/sim/prim/mult18x18d.sv" \
     "$here/tb_lane_spec.sv" > "$out/build.log" 2>&1; then
   echo "run: build FAILED, see build/lane_spec/build.log"
   echo "0 passed, 1 failed"

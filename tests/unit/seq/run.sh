@@ -15,7 +15,7 @@ verdict() {
 }
 
 common="$root/sim/prim/oddrx2f.sv $root/rtl/common/cdc_sync.sv $root/rtl/mod/mod_link.sv"
-lanes="$root/sim/prim/pdpw16kd.sv $root/sim/prim/mult18x18d.sv $root/rtl/lane/lane_multiply.sv $root/rtl/lane/lane_cache.sv $root/rtl/lane/warp_lane.sv $root/tests/unit/lane/lanes16.sv"
+lanes="$root/sim/prim/pdpw16kd.sv $root/sim/prim/mult18x18d.sv $root/rtl/common/dsp_multiply.sv $root/rtl/lane/lane_cache.sv $root/rtl/lane/warp_lane.sv $root/tests/unit/lane/lanes16.sv"
 
 # build and run a bench against a line_seq source, expect pass or fail
 run_bench() {

@@ -1,8 +1,8 @@
-// Seam blender multiplier
+// Registered DSP multiplier
 
 `default_nettype none
 
-module blend_multiply #(
+module dsp_multiply #(
     // register the operands inside the DSP block as well as the product
     parameter bit INPUT_REGISTERS = 1'b1
 ) (
@@ -13,10 +13,9 @@ module blend_multiply #(
 );
 
     // Keep the registers inside the DSP block, because the placer can put a
-    // multiplier of the blender tens of columns away from the blender's
-    // logic. With INPUT_REGISTERS the product appears two cycles after its
-    // operands, otherwise one cycle, as with fabric registers on the same
-    // stages.
+    // multiplier tens of rows or columns away from the logic it serves. With
+    // INPUT_REGISTERS the product appears two cycles after its operands,
+    // otherwise one cycle, as with fabric registers on the same stages.
     localparam string INPUT_CLOCK = INPUT_REGISTERS ? "CLK0" : "NONE";
 
     MULT18X18D #(
