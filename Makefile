@@ -12,9 +12,9 @@ PRIM := $(wildcard sim/prim/*.sv)
 ECP5_BLACKBOXES = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SEED ?= 1
 SEEDS ?= 1 2 3 4
-# unit copies of the core, ctrl and tx resets, three more in each SDRAM channel,
-# and six region copies of the core reset
-RESET_COPIES := 47
+# unit copies of the core, ctrl and tx resets, three more in each SDRAM channel
+# and five for its pins, and six region copies of the core reset
+RESET_COPIES := 57
 # descriptor copies per half and per lane group, broadcast copies per lane group
 FANOUT_COPIES := 10
 

@@ -109,6 +109,13 @@ at most that long, and a frame whose stream goes quiet is committed at most 14
 cycles after the scheduler issues its last WRITE. A header or word is not taken while three frames wait for
 their commit.
 
+A crossing reset of the link pulses ``fs_flush``. The queue then drops the
+frame being taken, its queued words and every commit not yet sent, and
+ignores the scheduler's commits for 15 cycles more. It acts from a register
+of ``fs_flush``, because the link's crossing sits far from the queue: in the
+cycle of the pulse itself only ``commit_valid`` is held low, and what the
+queue takes in that cycle is dropped with the rest in the next.
+
 Line read and broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -224,6 +231,11 @@ Chip select leaves the FPGA through an output register with an asynchronous
 preset on the core reset, so the SDRAM is deselected as soon as the reset is
 asserted and stays so while the core clock is missing. The DQ output enables
 are preset the same way, so the FPGA releases the data bus. CKE stays high.
+The preset comes from reset copies next to the pins, one for the chip select
+and one per byte lane, because a channel's pins can sit on opposite sides of
+the device (channel B's byte lanes 0 and 1 in bank 6, 2 and 3 in bank 3).
+Each copy asserts with the channel's reset at once and releases one cycle
+after it, long before the first command.
 A reset that lands close to an SDRAM clock edge can violate the chip select
 setup time at that edge. The other command pins are stable at that moment, so
 the SDRAM sees either a deselect or the complete command, and PRECHARGE ALL on

@@ -44,16 +44,26 @@ module sdram_io (
   end
   assign {sd_cke, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_addr, sd_dqm} = command_pin;
 
-  // Preset chip select asynchronously, so the SDRAM sees no command while the core is in reset.
-  OFS1P3BX select_out (.PD(rst), .D(cs_n), .SP(1'b1), .SCLK(clk), .Q(sd_cs_n));
+  // One reset copy for the chip select and one for each byte lane, each
+  // placed by its pins, because a channel's pins can sit on opposite sides
+  // of the device (channel B's byte lanes 0 and 1 in bank 6, 2 and 3 in
+  // bank 3). Each copy asserts with rst at once and releases a cycle after it.
+  logic [4:0] pin_rst;
 
-  // drive and capture DQ, sharing the IOLOGIC reset
+  for (genvar k = 0; k < 5; k++) begin : u_pin_rst
+    reset_copy copy (.clk, .arst(rst), .rst(pin_rst[k]));
+  end
+
+  // Preset chip select asynchronously, so the SDRAM sees no command while the core is in reset.
+  OFS1P3BX select_out (.PD(pin_rst[4]), .D(cs_n), .SP(1'b1), .SCLK(clk), .Q(sd_cs_n));
+
+  // drive and capture DQ, sharing the IOLOGIC reset of the byte lane
   for (genvar i = 0; i < 32; i++) begin : g_dq
     wire logic dq_o, dq_t, dq_i, unused_q1;
-    ODDRX1F   data_out    (.SCLK(clk), .RST(rst), .D0(dq_out[i]), .D1(dq_out[i]), .Q(dq_o));
-    OFS1P3BX  data_enable (.PD(rst), .D(!dq_oe), .SP(1'b1), .SCLK(clk), .Q(dq_t));
+    ODDRX1F   data_out    (.SCLK(clk), .RST(pin_rst[i / 8]), .D0(dq_out[i]), .D1(dq_out[i]), .Q(dq_o));
+    OFS1P3BX  data_enable (.PD(pin_rst[i / 8]), .D(!dq_oe), .SP(1'b1), .SCLK(clk), .Q(dq_t));
     BB        data_pad    (.I(dq_o), .T(dq_t), .O(dq_i), .B(sd_dq[i]));
-    IDDRX1F   data_in     (.D(dq_i), .SCLK(clk), .RST(rst), .Q0(dq_in[i]), .Q1(unused_q1));
+    IDDRX1F   data_in     (.D(dq_i), .SCLK(clk), .RST(pin_rst[i / 8]), .Q0(dq_in[i]), .Q1(unused_q1));
   end
 
 endmodule

@@ -75,12 +75,21 @@ module sdram_wdma #(
   // and every commit not yet sent, and ignore the scheduler's commits for a
   // few cycles more, so that no commit can move the resume point past the
   // point from which the link is told to expect frames again.
+  // The flush acts from a register (flush_q), because fs_flush comes from
+  // the link's crossing, placed far from this queue. In the cycle of
+  // fs_flush itself only the commit output is held back; whatever the queue
+  // takes in that cycle is dropped with the rest in the next.
+  logic       flush_q;
   logic [3:0] flush_count;
-  wire        flushing = fs_flush || flush_count != 0;
+  wire        flushing = flush_q || flush_count != 0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) flush_q <= 1'b0;
+    else     flush_q <= fs_flush;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)           flush_count <= '0;
-    else if (fs_flush) flush_count <= 4'd15;
+    else if (flush_q)  flush_count <= 4'd15;
     else if (flushing) flush_count <= flush_count - 1'b1;
 
   wire take = fs_valid && fs_ready && !flushing;
@@ -162,15 +171,20 @@ module sdram_wdma #(
     end
 
   // Two head registers and a registered pop. The scheduler's pop (wr_pop)
-  // reaches only pop_q, so that no path runs from the scheduler's command
-  // choice to the enables of the head registers. The word the scheduler sees
-  // is head 1 in the cycle after a pop and head 0 otherwise, and the pop is
-  // applied to head 0 a cycle later. Head 1 is valid only while head 0 is.
+  // reaches only pop_q and two flag registers, so that no path runs from the
+  // scheduler's command choice to the enables of the head registers. The
+  // word the scheduler sees is head 1 in the cycle after a pop and head 0
+  // otherwise, and the pop is applied to head 0 a cycle later. Head 1 is
+  // valid only while head 0 is. The seen word's valid and new-page flags,
+  // which start the scheduler's deepest logic, come from registers of their
+  // own (seen_valid, seen_newpage) that hold what the multiplexer would give.
   logic        head_valid [2];
   logic [58:0] head [2];
+  logic        seen_valid, seen_newpage;
 
-  assign wr_valid = pop_q ? head_valid[1] : head_valid[0];
-  assign {wr_newpage, wr_last, wr_addr, wr_data} = pop_q ? head[1] : head[0];
+  assign wr_valid   = seen_valid;
+  assign wr_newpage = seen_newpage;
+  assign {wr_last, wr_addr, wr_data} = pop_q ? head[1][57:0] : head[0][57:0];
 
   // the heads after the pop of the last cycle, and a word from the queue
   // when the queue holds one and a head is free
@@ -179,31 +193,39 @@ module sdram_wdma #(
   wire stored = count != (FIFO_LOG2+1)'(head_valid[0]) + (FIFO_LOG2+1)'(head_valid[1]);
   wire fill   = stored && !(kept0 && kept1);
 
+  // the heads of the next cycle
+  wire        valid_next0 = kept0 || fill;
+  wire        valid_next1 = kept1 || (fill && kept0);
+  wire [58:0] head_next0  = fill && !kept0 ? mem[rd_ptr] : pop_q ? head[1] : head[0];
+  wire [58:0] head_next1  = fill && kept0 ? mem[rd_ptr] : head[1];
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       rd_ptr        <= '0;
       pop_q         <= 1'b0;
       head_valid[0] <= 1'b0;
       head_valid[1] <= 1'b0;
+      seen_valid    <= 1'b0;
+      seen_newpage  <= 1'b0;
     end else if (flushing) begin
       pop_q         <= 1'b0;
       head_valid[0] <= 1'b0;
       head_valid[1] <= 1'b0;
+      seen_valid    <= 1'b0;
+      seen_newpage  <= head_next0[58];
     end else begin
       pop_q         <= wr_pop;
       if (fill)
         rd_ptr <= rd_ptr + 1'b1;
-      head_valid[0] <= kept0 || fill;
-      head_valid[1] <= kept1 || (fill && kept0);
+      head_valid[0] <= valid_next0;
+      head_valid[1] <= valid_next1;
+      seen_valid    <= wr_pop ? valid_next1 : valid_next0;
+      seen_newpage  <= wr_pop ? head_next1[58] : head_next0[58];
     end
 
   always_ff @(posedge clk) begin
-    if (pop_q)
-      head[0] <= head[1];
-    if (fill && !kept0)
-      head[0] <= mem[rd_ptr];
-    if (fill && kept0)
-      head[1] <= mem[rd_ptr];
+    head[0] <= head_next0;
+    head[1] <= head_next1;
   end
 
   // keep sequence numbers until commit
@@ -252,7 +274,7 @@ module sdram_wdma #(
         commit_head <= commit_head + 1'b1;
       commit_count <= commit_count + ($clog2(COMMITS)+1)'(take && phase == H_COUNT) -
                       ($clog2(COMMITS)+1)'(release_commit);
-      commit_valid <= release_commit;
+      commit_valid <= release_commit && !fs_flush;
       if (release_commit) begin
         commit_seq  <= commit_seq_q[commit_head];
         commit_last <= commit_last_q[commit_head];
@@ -270,6 +292,15 @@ module sdram_wdma #(
   always_ff @(posedge clk)
     if (!rst && wr_pop)
       assert (wr_valid) else $error("sdram_wdma: pop without a word");
+
+  // the flag registers hold what the head multiplexer gives
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (seen_valid == (pop_q ? head_valid[1] : head_valid[0]))
+        else $error("sdram_wdma: seen_valid differs from the head it stands for");
+      assert (!seen_valid || seen_newpage == (pop_q ? head[1][58] : head[0][58]))
+        else $error("sdram_wdma: seen_newpage differs from the head it stands for");
+    end
 
   // check that the registered ready never takes a word without room
   always_ff @(posedge clk)

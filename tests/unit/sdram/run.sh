@@ -71,7 +71,7 @@ build() {
       --top-module tb_sdram_chan -Mdir "$dir" -o sim \
       -DREFRESH_SOFT="$soft" -DREFRESH_HARD="$hard" -DROUND_TRIP="$trip" \
       "${prims[@]}" "$rtl"/sdram_ctrl.sv "$rtl"/sdram_wdma.sv "$rtl"/sdram_rdma.sv \
-      "$rtl"/sdram_core.sv "$rtl"/sdram_io.sv "$rtl"/sdram_chan.sv \
+      "$rtl"/sdram_core.sv "$rtl"/sdram_io.sv "$rtl"/sdram_chan.sv "$root"/rtl/common/reset_copy.sv \
       "$here"/sdram_standin.sv "$here"/tb_sdram_chan.sv > "$dir.build.log" 2>&1; then
     echo "run: build $name FAILED, see $dir.build.log"
     return 1
@@ -138,7 +138,7 @@ elif [ "$mode" = faults ]; then
     build fault-wrap "$dir" && check fault-wrap "$out/fault-wrap/sim" FAIL +test=straddle
   dir=$(mutant page sdram_rdma.sv "rd_newpage <= rd_addr[9:0] == 10'h3FF;" "rd_newpage <= 1'b0;") &&
     build fault-page "$dir" && check fault-page "$out/fault-page/sim" FAIL +test=crossing
-  dir=$(mutant select sdram_io.sv "OFS1P3BX select_out (.PD(rst)" "OFS1P3BX select_out (.PD(1'b0)") &&
+  dir=$(mutant select sdram_io.sv "OFS1P3BX select_out (.PD(pin_rst[4])" "OFS1P3BX select_out (.PD(1'b0)") &&
     build fault-select "$dir" && check fault-select "$out/fault-select/sim" FAIL +test=reset
   dir=$(mutant collide sdram_ctrl.sv "issue_read  = run && !hold && !prep_go &&" "issue_read  = run && !hold &&") &&
     build fault-collide "$dir" && check fault-collide "$out/fault-collide/sim" FAIL +test=crossing

@@ -120,11 +120,21 @@ module sdram_standin #(
       last_write[b] = -100;
     end
 
-  // input setup and hold at the pins
+  // input setup and hold at the pins; a bench that asserts the core reset at
+  // a clock edge may allow the one command that the chip select's
+  // asynchronous preset cuts there (SDRAM channel, restart after a reset)
+  bit hold_allowed = 0;
+
   always @(cs_n, ras_n, cas_n, we_n, ba, a) begin
     last_change = $realtime;
-    if (cycle > 2 && $realtime - last_edge < T_IH)
-      flag($sformatf("command hold %0.2f ns", $realtime - last_edge));
+    if (cycle > 2 && $realtime - last_edge < T_IH) begin
+      if (hold_allowed) begin
+        hold_allowed = 0;
+        $display("sdram_standin: command hold %0.2f ns where the reset cuts a command, allowed once",
+                 $realtime - last_edge);
+      end else
+        flag($sformatf("command hold %0.2f ns", $realtime - last_edge));
+    end
   end
 
   // read data, CAS latency 3

@@ -394,8 +394,12 @@ module tb_sdram_chan;
     repeat (20) @(negedge clk);
     $display("tb: banks open at reset %b", sdram.open);
     if (sdram.open == 0) fail("no row open at the reset, so the restart close is not tested");
+    // The reset rises at the SDRAM clock edge, so the chip select's preset
+    // may cut a command there once.
+    sdram.hold_allowed = 1;
     rst = 1;
     repeat (4) @(negedge clk);
+    sdram.hold_allowed = 0;
     lines_asked.delete();
     word_index = 0;
     keep_content = 0;

@@ -47,7 +47,7 @@ build() {
       --top-module tb_sdram_spec -Mdir "$dir" -o sim "$@" \
       "${prims[@]}" "$root/sim/models/sdram_model.sv" \
       "$rtl/sdram_ctrl.sv" "$rtl/sdram_wdma.sv" "$rtl/sdram_rdma.sv" \
-      "$rtl/sdram_core.sv" "$rtl/sdram_io.sv" "$rtl/sdram_chan.sv" \
+      "$rtl/sdram_core.sv" "$rtl/sdram_io.sv" "$rtl/sdram_chan.sv" "$root/rtl/common/reset_copy.sv" \
       "$here/tb_sdram_spec.sv" > "$dir.build.log" 2>&1; then
     echo "run: build $name FAILED, see build/sdram_spec/$name.build.log"
     return 1
@@ -208,11 +208,11 @@ run_faults() {
     "wire         read_mode  = rd_valid && !wr_valid;"
   fault priority "$out/fault-priority/sim" 2 "done .* cycles after its request" +test=fullrate
 
-  variant select sdram_io.sv "OFS1P3BX select_out (.PD(rst)" "OFS1P3BX select_out (.PD(1'b0)"
+  variant select sdram_io.sv "OFS1P3BX select_out (.PD(pin_rst[4])" "OFS1P3BX select_out (.PD(1'b0)"
   fault select "$out/fault-select/sim" 3 "chip select low at the pin during reset" +test=reset
   fault select-command "$out/fault-select/sim" 3 "reached the SDRAM while the core is in reset" +test=reset
 
-  variant dq-reset sdram_io.sv "OFS1P3BX  data_enable (.PD(rst)" "OFS1P3BX  data_enable (.PD(1'b0)"
+  variant dq-reset sdram_io.sv "OFS1P3BX  data_enable (.PD(pin_rst[i / 8])" "OFS1P3BX  data_enable (.PD(1'b0)"
   fault dq-reset "$out/fault-dq-reset/sim" 3 "FPGA drives DQ lanes .* during reset" +test=reset
 
   variant keep sdram_ctrl.sv "if (first_cycle && keep_content) begin" "if (first_cycle && 1'b0) begin"
