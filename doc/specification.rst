@@ -633,11 +633,12 @@ line time of the underrun. The buffer then becomes FREE, ``FAILURE`` bit 4 and
 that the channel has already taken is still served, and no other line is read.
 The next stripe is armed and exposed as usual.
 
-The encoder trigger is synchronized into the core domain by two registers and
-passes one more register next to the sequencer. The first bit of line 0 leaves
-the pins 48 core cycles plus one edge-clock period (404.2 ns) after the core
-edge that first samples the trigger high: three cycles for the synchronizer,
-the register and the start decision, 42 for the lanes and the output
+The encoder trigger is synchronized into the core domain by two registers,
+passes one more register on its way to the sequencer, and its rise is a
+register of its own. The first bit of line 0 leaves the pins 49 core cycles
+plus one edge-clock period (412.5 ns) after the core edge that first samples
+the trigger high: four cycles for the synchronizer, the two registers and the
+start decision, 42 for the lanes and the output
 chain, so that line 1 reaches the line buffer while line 0 is sent, and three
 for the line buffer read and the serializer word register. The delay from the
 trigger to the first pixel therefore varies only by where the trigger falls

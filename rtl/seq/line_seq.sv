@@ -93,20 +93,22 @@ module line_seq #(
     .q   (ready_sync)
   );
 
-  // One more register after the synchronizer, because the synchronizer sits
-  // by the trigger pin and the start decision by the sequencer, far apart.
+  // Two more registers after the synchronizer, because the synchronizer
+  // sits by the trigger pin and the start decision by the sequencer, far
+  // apart: the trigger passes one register on the way, and the rise itself
+  // is a register, so that the decision starts from it.
   logic trigger_near;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       trigger_near <= 1'b0;
       trigger_seen <= 1'b0;
+      trigger_rise <= 1'b0;
     end else begin
       trigger_near <= trigger_sync;
       trigger_seen <= trigger_near;
+      trigger_rise <= trigger_near && !trigger_seen;
     end
-
-  assign trigger_rise = trigger_near && !trigger_seen;
 
   // command fields
   logic [1:0]  cmd_kind;
@@ -142,11 +144,17 @@ module line_seq #(
   // The compute rule is registered, so it is checked on fill counts two
   // cycles before line_go rises. The counts only grow, so the check errs
   // towards an underrun by at most those two cycles of fill.
-  assign window_end = go_next + 18'(HALF_WINDOW + 1);
-
+  // The window end is a register of its own, so the sum and the compare
+  // take a cycle each. go_next changes only when a line starts, at least 256
+  // cycles before the next check.
   always_ff @(posedge clk or posedge rst)
-    if (rst) window_need <= '0;
-    else     window_need <= window_end > lines ? lines : window_end;
+    if (rst) begin
+      window_end  <= '0;
+      window_need <= '0;
+    end else begin
+      window_end  <= go_next + 18'(HALF_WINDOW + 1);
+      window_need <= window_end > lines ? lines : window_end;
+    end
 
   for (genvar channel = 0; channel < 2; channel++) begin : channels
     localparam int DONE_DELAY = channel == 0 ? DONE_DELAY_A : DONE_DELAY_B;
