@@ -83,7 +83,9 @@ module blend_unit #(
   // start that follows it waits for the new setup. The setup then takes two
   // cycles before the first step, so that every edge comes from one adder:
   // the edges one zone on are formed from the registered column_hi in the
-  // second cycle.
+  // second cycle. Only the four flags take the reset and the pulse; the
+  // edge and lane registers load on the flags alone, so that neither the
+  // reset nor the pulse reaches their enables.
   logic setup_first, setup_second;
 
   always_ff @(posedge clk) begin
@@ -100,6 +102,17 @@ module blend_unit #(
     end else if (setup_first) begin
       setup_first  <= 1'b0;
       setup_second <= 1'b1;
+    end else if (setup_second) begin
+      setup_second <= 1'b0;
+      setup_run    <= 1'b1;
+    end else if (setup_run && setup_phase && !step_on && setup_lane == 5'd15) begin
+      setup_run  <= 1'b0;
+      setup_done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_first) begin
       setup_phase  <= 1'b0;
       setup_lane   <= '0;
       column       <= '0;
@@ -111,8 +124,6 @@ module blend_unit #(
       lane_x       <= CW'(stripe_x0);
       lane_end     <= CW'(stripe_x0) + CW'(255);
     end else if (setup_second) begin
-      setup_second <= 1'b0;
-      setup_run    <= 1'b1;
       right_band   <= column_hi - seam;
       right_seam   <= column_hi - seam;
       centre_next  <= column_hi + half_x;
@@ -150,11 +161,8 @@ module blend_unit #(
         lane_x     <= lane_x + CW'(256);
         lane_end   <= lane_end + CW'(256);
         setup_lane <= setup_lane + 5'd1;
-        if (setup_lane == 5'd15) begin
+        if (setup_lane == 5'd15)
           column_last <= 4'(right_column - base_now);
-          setup_run   <= 1'b0;
-          setup_done  <= 1'b1;
-        end
       end
     end
   end
@@ -396,6 +404,38 @@ module blend_unit #(
   assign job_axis   = count[0];
   assign lane_entry = {job_side ? lane_right[job_lane] : lane_left[job_lane], job_axis};
 
+  // The zone row registers load on registered flags alone and take no
+  // reset, so that neither the reset nor stripe_setup reaches their enables.
+  // The row edges one zone on follow from row_hi in the second setup cycle.
+  always_ff @(posedge clk) begin
+    if (setup_first) begin
+      row             <= '0;
+      row_zone        <= '0;
+      row_lo          <= CW'(origin_y);
+      row_hi          <= CW'(origin_y) + CW'(pitch_y);
+      row_band_lo     <= CW'(origin_y) + seam;
+      row_seam_lo     <= CW'(origin_y) - seam;
+      row_centre_up   <= CW'(origin_y) - half_y;
+      row_centre      <= CW'(origin_y) + half_y;
+    end
+    if (setup_second) begin
+      row_band_hi     <= row_hi - seam;
+      row_centre_down <= row_hi + half_y;
+    end
+    if (row_apply) begin
+      row             <= row + row_inc;
+      row_zone        <= row_zone + zone_step;
+      row_lo          <= row_lo + row_step;
+      row_hi          <= row_hi + row_step;
+      row_band_lo     <= row_band_lo + row_step;
+      row_band_hi     <= row_band_hi + row_step;
+      row_seam_lo     <= row_seam_lo + row_step;
+      row_centre_up   <= row_centre_up + row_step;
+      row_centre      <= row_centre + row_step;
+      row_centre_down <= row_centre_down + row_step;
+    end
+  end
+
   // The sequencer may ask for line 0 before the lane setup is done, so a start
   // that finds the setup still running is held until it ends.
   logic start_held;
@@ -425,9 +465,6 @@ module blend_unit #(
       line_state <= LINE_IDLE;
       blend_busy <= 1'b0;
       start_held <= 1'b0;
-      row        <= '0;
-      row_lo     <= '0;
-      row_zone   <= '0;
     end else begin
       if (stripe_setup)
         start_held <= 1'b0;
@@ -435,34 +472,6 @@ module blend_unit #(
         start_held <= 1'b1;
       else if (line_state == LINE_IDLE && setup_done)
         start_held <= 1'b0;
-
-      // the row edges one zone on follow from row_hi in the second cycle
-      if (setup_first) begin
-        row             <= '0;
-        row_zone        <= '0;
-        row_lo          <= CW'(origin_y);
-        row_hi          <= CW'(origin_y) + CW'(pitch_y);
-        row_band_lo     <= CW'(origin_y) + seam;
-        row_seam_lo     <= CW'(origin_y) - seam;
-        row_centre_up   <= CW'(origin_y) - half_y;
-        row_centre      <= CW'(origin_y) + half_y;
-      end
-      if (setup_second) begin
-        row_band_hi     <= row_hi - seam;
-        row_centre_down <= row_hi + half_y;
-      end
-      if (row_apply) begin
-        row             <= row + row_inc;
-        row_zone        <= row_zone + zone_step;
-        row_lo          <= row_lo + row_step;
-        row_hi          <= row_hi + row_step;
-        row_band_lo     <= row_band_lo + row_step;
-        row_band_hi     <= row_band_hi + row_step;
-        row_seam_lo     <= row_seam_lo + row_step;
-        row_centre_up   <= row_centre_up + row_step;
-        row_centre      <= row_centre + row_step;
-        row_centre_down <= row_centre_down + row_step;
-      end
 
       case (line_state)
         LINE_IDLE:
