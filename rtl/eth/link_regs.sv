@@ -132,7 +132,13 @@ module link_regs
     logic [47:0] sent_mac;
     logic [47:0] link_mac;
 
-    assign link_mac = mac_address + 48'(link);
+    // The link's MAC address is a register, so that the 48-bit sum is not
+    // in the path from the control unit's MAC registers through the change
+    // compare into the configuration crossing. A new address is sent one
+    // cycle later.
+    always_ff @(posedge clk or posedge rst)
+      if (rst) link_mac <= '0;
+      else     link_mac <= mac_address + 48'(link);
 
     assign cfg_valid[link] = load_pending || sent_open != stripe_open ||
                              sent_stripe != stripe_number || sent_mac != link_mac;
