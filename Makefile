@@ -15,8 +15,9 @@ SEEDS ?= 1 2 3 4
 # unit copies of the core, ctrl and tx resets, three more in each SDRAM channel
 # and five for its pins, and six region copies of the core reset
 RESET_COPIES := 57
-# descriptor copies per half and per lane group, broadcast copies per lane group
-FANOUT_COPIES := 10
+# descriptor copies per half and per lane group, broadcast copies per lane
+# group, and the register request copies of the control unit and the fitter
+FANOUT_COPIES := 12
 
 # Keep the register copies apart that synthesis would otherwise merge: the
 # reset copies of the units, and the descriptor and broadcast copies next to

@@ -229,15 +229,24 @@ module ldi_top #(
             fit_req <= slave_req && !fit_ack && (reg_addr[15:12] == 4'h1 || reg_addr[15:12] == 4'h2);
         end
 
-    always_ff @(posedge clk_ctrl) begin
-        ctl_we    <= reg_we;
-        ctl_peek  <= reg_peek;
-        ctl_addr  <= reg_addr;
-        ctl_wdata <= reg_wdata;
-        fit_we    <= reg_we;
-        fit_addr  <= reg_addr;
-        fit_wdata <= reg_wdata;
-    end
+    // The two copies load the same word, so the synthesis script keeps them
+    // apart (fanout_copy); merged into one, they made the control unit's
+    // address decode start at a register by the fitter.
+    fanout_register #(
+        .WIDTH(1 + 1 + 16 + 32)
+    ) ctl_request_copy (
+        .clk(clk_ctrl),
+        .d({reg_we, reg_peek, reg_addr, reg_wdata}),
+        .q({ctl_we, ctl_peek, ctl_addr, ctl_wdata})
+    );
+
+    fanout_register #(
+        .WIDTH(1 + 16 + 32)
+    ) fit_request_copy (
+        .clk(clk_ctrl),
+        .d({reg_we, reg_addr, reg_wdata}),
+        .q({fit_we, fit_addr, fit_wdata})
+    );
 
     // answer addresses outside every block
     logic stray_ack;
