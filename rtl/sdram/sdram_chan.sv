@@ -53,7 +53,7 @@ module sdram_chan #(
   output logic             stat_refresh
 );
 
-  logic        pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_dqm, pin_dq_oe;
+  logic        pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n, pin_dqm, pin_dq_release;
   logic [1:0]  pin_ba;
   logic [12:0] pin_addr;
   logic [31:0] pin_dq_out, pin_dq_in;
@@ -68,14 +68,14 @@ module sdram_chan #(
     .fill_req, .fill_ready, .fill_line, .fill_buffer,
     .bc_valid, .bc_ring, .bc_word, .bc_data, .bc_line_done,
     .pin_cs_n, .pin_ras_n, .pin_cas_n, .pin_we_n, .pin_ba, .pin_addr, .pin_dqm,
-    .pin_dq_out, .pin_dq_oe, .pin_dq_in, .stat_refresh
+    .pin_dq_out, .pin_dq_release, .pin_dq_in, .stat_refresh
   );
 
   sdram_io io (
     .clk, .rst,
     .cs_n(pin_cs_n), .ras_n(pin_ras_n), .cas_n(pin_cas_n), .we_n(pin_we_n),
     .ba(pin_ba), .addr(pin_addr), .dqm(pin_dqm),
-    .dq_out(pin_dq_out), .dq_oe(pin_dq_oe), .dq_in(pin_dq_in),
+    .dq_out(pin_dq_out), .dq_release(pin_dq_release), .dq_in(pin_dq_in),
     .sd_clk, .sd_cke, .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_addr, .sd_dqm, .sd_dq
   );
 

@@ -47,7 +47,7 @@ module sdram_core #(
   output logic [12:0]      pin_addr,
   output logic             pin_dqm,
   output logic [31:0]      pin_dq_out,
-  output logic             pin_dq_oe,
+  output logic             pin_dq_release,
   input  wire logic [31:0] pin_dq_in,
 
   output logic             stat_refresh
@@ -108,7 +108,7 @@ module sdram_core #(
     .wr_valid, .wr_addr, .wr_newpage, .wr_last, .wr_data, .wr_pop, .wr_commit, .rows_closed,
     .rd_valid, .rd_addr, .rd_newpage, .rd_tag, .rd_pop, .rd_return, .rd_return_tag,
     .pin_cs_n, .pin_ras_n, .pin_cas_n, .pin_we_n, .pin_ba, .pin_addr, .pin_dqm,
-    .pin_dq_out, .pin_dq_oe, .stat_refresh
+    .pin_dq_out, .pin_dq_release, .stat_refresh
   );
 
   // register the IDDRX1F output

@@ -54,7 +54,7 @@ module sdram_ctrl #(
   output logic [12:0]              pin_addr,
   output logic                     pin_dqm,
   output logic [31:0]              pin_dq_out,
-  output logic                     pin_dq_oe,
+  output logic                     pin_dq_release,
 
   // statistics
   output logic                     stat_refresh
@@ -485,7 +485,7 @@ module sdram_ctrl #(
       pin_ba    <= '0;
       pin_addr  <= '0;
       pin_dqm   <= 1'b1;
-      pin_dq_oe <= 1'b0;
+      pin_dq_release <= 1'b1;
     end else begin
       logic [2:0]  cmd;
       logic [1:0]  other_ba;
@@ -521,7 +521,8 @@ module sdram_ctrl #(
       end
       pin_cs_n  <= cmd == CMD_NOP;
       {pin_ras_n, pin_cas_n, pin_we_n} <= cmd;
-      pin_dq_oe <= issue_write;
+      // kept inverted, so that the enables at the pins take it without a gate
+      pin_dq_release <= !issue_write;
       pin_dqm   <= state != S_RUN;
     end
 

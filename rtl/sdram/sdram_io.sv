@@ -15,7 +15,7 @@ module sdram_io (
   input  wire logic [12:0] addr,
   input  wire logic        dqm,
   input  wire logic [31:0] dq_out,
-  input  wire logic        dq_oe,
+  input  wire logic        dq_release,
   output logic [31:0]      dq_in,
 
   // pins
@@ -61,7 +61,7 @@ module sdram_io (
   for (genvar i = 0; i < 32; i++) begin : g_dq
     wire logic dq_o, dq_t, dq_i, unused_q1;
     ODDRX1F   data_out    (.SCLK(clk), .RST(pin_rst[i / 8]), .D0(dq_out[i]), .D1(dq_out[i]), .Q(dq_o));
-    OFS1P3BX  data_enable (.PD(pin_rst[i / 8]), .D(!dq_oe), .SP(1'b1), .SCLK(clk), .Q(dq_t));
+    OFS1P3BX  data_enable (.PD(pin_rst[i / 8]), .D(dq_release), .SP(1'b1), .SCLK(clk), .Q(dq_t));
     BB        data_pad    (.I(dq_o), .T(dq_t), .O(dq_i), .B(sd_dq[i]));
     IDDRX1F   data_in     (.D(dq_i), .SCLK(clk), .RST(pin_rst[i / 8]), .Q0(dq_in[i]), .Q1(unused_q1));
   end
