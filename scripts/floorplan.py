@@ -70,6 +70,7 @@ SHARED = [
     (r"^u_coef\.", SHARED_ROW, 21),
     (r"^u_mod\.", UPPER_LANE_ROW, 51),
 ]
+BOTTOM_ROW = 82
 
 
 def main():
@@ -77,7 +78,14 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("script", help="nextpnr pre-place script to write")
     parser.add_argument("--lane-multipliers", action="store_true", help="give each lane's multipliers sites")
+    parser.add_argument("--fitter-bottom", action="store_true",
+                        help="put the fitter's block RAMs in EBR row 82, below the lower lanes, and the "
+                             "coefficient store under the blender, from site 28 of EBR row 46")
     args = parser.parse_args()
+    shared = list(SHARED)
+    if args.fitter_bottom:
+        moved = {r"^u_fit\.": (BOTTOM_ROW, 16), r"^u_coef\.": (SHARED_ROW, 28)}
+        shared = [(pattern, *moved.get(pattern, (row, first))) for pattern, row, first in SHARED]
 
     # collect the block RAM cells
     with open(args.netlist) as handle:
@@ -90,7 +98,7 @@ def main():
     missing = [name for name in sites if name not in blocks]
     if missing:
         sys.exit(f"floorplan: FAIL: lane cache blocks not in the netlist: {missing[:4]}")
-    for pattern, row, first in SHARED:
+    for pattern, row, first in shared:
         members = [name for name in blocks if re.search(pattern, name)]
         if not members:
             sys.exit(f"floorplan: FAIL: no block RAM matches {pattern}")
