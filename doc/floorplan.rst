@@ -38,8 +38,8 @@ Lanes 8 to 15          caches in EBR row 70, from left to right, multipliers
                        in DSP row 58 in the lane's columns
 Links, register unit   EBR row 46, sites 0 to 15, next to the PHY pins in
                        bank 7
-Fitter, coefficient    EBR row 46, sites 16 to 25
-store
+Fitter                 EBR row 82, sites 16 to 20, below the lower lanes
+Coefficient store      EBR row 46, sites 28 to 32, under the blender
 Line buffer            EBR row 22, site 51, next to bank 2
 Blender, SDRAM,        no anchor, placed by connectivity and pins
 control, sequencer
@@ -51,11 +51,18 @@ right, next to the modulator pins in bank 2. Each hop of the chain is one
 register between neighboring lanes.
 
 The architecture plan put the fitter, the register unit and the blender
-below the lower lanes. They sit between the two lane rows instead (EBR row
-46), because the register unit and the links must stay near bank 7 and the
-fitter reads the register unit's fiducial table. The lower lanes moved from
-EBR row 82 (run 5) to row 70 so that both lane rows sit 24 rows from the
-middle row.
+below the lower lanes. The register unit and the blender sit between the two
+lane rows instead (EBR row 46), because the register unit and the links must
+stay near bank 7 and the blender feeds every lane. The fitter sat there too
+until run 16. In runs 14, 15 and 16, five of twelve seeds did not finish
+routing, each with its overused wires in the control unit's logic next to
+EBR row 46, where the fitter's table bus ran from its block RAMs at sites 16
+to 20 to the fitter's logic 10 to 40 columns to the right, while rows 83 to 93
+stayed empty. From run 17 the fitter's block RAMs take the same sites of EBR
+row 82, so the fitter, which runs on the ctrl clock, fills the empty bottom
+band, and the coefficient store sits at sites 28 to 32 of row 46, under the
+blender that reads it on the core clock. The lower lanes moved from EBR row
+82 (run 5) to row 70 so that both lane rows sit 24 rows from the middle row.
 
 Lane area
 ---------
@@ -144,27 +151,30 @@ Units out of context
 Every unit was placed and routed alone with ``--out-of-context`` on two seeds,
 at a third above its clock: 160 MHz for the core clock, 80 MHz for ctrl and
 167 MHz for rx and tx. Each row names the run record that gives its commands.
+The lane, blender, SDRAM, Ethernet link, link register and sequencer rows were
+timed again on the RTL of the full-size runs 16 and 17 (the records give the
+commit of each); the other rows are from their units' last change.
 
 ========================  =======  ================  ==========  =================================
 Unit                      Clock    Seed 1 / 2 (MHz)  Target      Record
 ========================  =======  ================  ==========  =================================
-Warp lane                 core     180.64 / 183.02   160         runs/lane-ooc.md
-Seam blender              core     164.31 / 172.24   160         runs/fit-ooc.md
+Warp lane                 core     222.82 / 225.89   160         runs/lane-ooc.md
+Seam blender              core     191.20 / 192.34   160         runs/fit-ooc.md
 Fitter                    ctrl     98.35 / 94.38     80          runs/fit-ooc.md
 Coefficient store         ctrl     202.02 / 200.36   80          runs/fit-ooc.md
                           core     192.60 / 191.28   160
-SDRAM channel logic       core     182.45 / 180.93   160         runs/sdram-ooc.md
-Ethernet link             rx       182.52 / 200.84   167         runs/eth-ooc.md
-                          tx       185.77 / 194.70   167
-                          core     210.35 / 216.12   160
-                          ctrl     197.67 / 200.16   80
+SDRAM channel logic       core     167.17 / 189.68   160         runs/sdram-ooc.md
+Ethernet link             rx       192.60 / 198.53   167         runs/eth-ooc.md
+                          tx       186.01 / 187.93   167
+                          core     214.45 / 228.57   160
+                          ctrl     212.99 / 217.72   80
 Register unit             ctrl     133.99 / 133.28   80          runs/eth-ooc.md
-Link registers            ctrl     160.59 / 174.89   80          runs/eth-ooc.md
+Link registers            ctrl     120.55 / 120.48   80          runs/eth-ooc.md
 Control unit              ctrl     137.72 / 139.08   80          runs/ctl-ooc.md
                           core     320.62 / 333.89   160
 Supervisor                ctrl     276.85 / 254.65   80          runs/ctl-ooc.md
                           core     741.84 / 742.94   160
-Line sequencer            core     185.22 / 176.87   160         runs/ctl-ooc.md
+Line sequencer            core     188.50 / 185.80   160         runs/ctl-ooc.md
 Modulator line buffer     core     185.80 / 185.39   160         runs/ctl-ooc.md
 ========================  =======  ================  ==========  =================================
 

@@ -202,3 +202,14 @@ gave:
 
 The ctrl figure rose from 114.59 and 120.58 MHz. The ctrl reset copy reaches
 923 pins with a slowest branch of 2.35 ns on seed 2.
+
+## Sequencer after the registered trigger rise and window end
+
+The sequencer now registers the synchronized trigger and its rise, and its
+window end (1684750, 8a75f01). `tests/unit/seq/ooc.sh` on the RTL of commit
+8a75f01, which the sequencer has not changed since:
+
+| Design | Seed 1 | Seed 2 | Target |
+|---|---|---|---|
+| `line_seq` | 188.50 MHz | 185.80 MHz | 160 MHz |
+| `mod_line_buffer` | 185.80 MHz | 185.39 MHz | 160 MHz |

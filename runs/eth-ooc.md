@@ -146,3 +146,22 @@ cycle on the tx90 clock, and both need the board-level budget. nextpnr does
 not report hold in these runs, so hold is unchecked. No full-size place and
 route was run with this netlist, so the rx0, rx1 and tx figures of the fifth
 full-size run (119.40, 122.10 and 124.94 MHz at worst) are not yet replaced.
+
+## After the full-size runs 14 to 16
+
+The link now registers the rx configuration once more after its crossing
+(3a67e76), and the link registers keep the link's MAC address sum in a
+register (202e0fc). `tests/unit/eth/ooc.sh` on the RTL of commit d3669d5:
+
+| Design | Seed | Clock | Fmax (MHz) | Target (MHz) |
+|---|---|---|---|---|
+| eth_link | 1 / 2 | rx_clk | 192.60 / 198.53 | 167 |
+| eth_link | 1 / 2 | tx_clk | 186.01 / 187.93 | 167 |
+| eth_link | 1 / 2 | core_clk | 214.45 / 228.57 | 160 |
+| eth_link | 1 / 2 | ctrl_clk | 212.99 / 217.72 | 80 |
+| reg_unit | 1 / 2 | clk | 133.99 / 133.28 | 80 |
+| link_regs | 1 / 2 | clk | 120.55 / 120.48 | 80 |
+
+Every build passes. The link registers reached 160.59 and 174.89 MHz in the
+earlier table. They have grown since (from 2,072 to 2,390 LUT4, 426 to 584
+CCU2C and 1,098 to 1,194 registers) and keep half again their 80 MHz target.

@@ -195,3 +195,18 @@ the static one. The ctrl clock of the full-size build was not rerun with the
 registered microcode word, so its gain there is not shown. Out of context,
 port-to-register paths are not timed, which leaves the bus inputs of the
 fitter and the store's address inputs to the full-size build.
+
+## Seam blender after the full-size runs 14 to 16
+
+The blender now registers the coefficient store's word and its lane table
+reads before the job multiplexer, starts its setup from a registered
+`stripe_setup` with one adder per edge, steps a zone row from a registered
+step, keeps its multiplier registers in the DSP blocks (8d6a776, dd93824) and
+keeps the reset and `stripe_setup` out of its data register enables
+(d7a1671). `tests/unit/blend/ooc.sh` on the RTL of commit d3669d5:
+
+| Design | LUT4 | CCU2C | TRELLIS_FF | MULT18X18D | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| `blend_unit` | 1,296 | 620 | 2,965 | 7 | 191.20 MHz | 192.34 MHz |
+
+Both seeds pass 160 MHz (164.31 and 172.24 MHz before these changes).

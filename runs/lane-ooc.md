@@ -181,3 +181,20 @@ made.
 - The fixed block RAM sites lie about 35 rows from where the static placer put
   the multipliers. The block RAM output paths did not show as critical, but
   their slack was not extracted.
+
+## After the full-size runs 14 to 16
+
+The lane now copies the stripe settings with each descriptor and, with
+`OWN_STROBE` set in the engine, takes the cache's own-word strobe from the
+top level (commit d1d3ad6); its multiplier is the shared
+`rtl/common/dsp_multiply.sv` (commit dd93824). The single-lane build
+(`warp_lane`, LANE=5, own-word compare as in the lane's tests) was timed again
+with `tests/unit/lane/ooc.sh` on the RTL of commit 8a75f01, which the lane
+files have not changed since:
+
+| Design | LUT4 | CCU2C | TRELLIS_FF | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|
+| One lane | 482 | 211 | 1,284 | 222.82 MHz | 225.89 MHz |
+| Sixteen lanes (synthesis only) | 7,591 | 3,429 | 20,451 | | |
+
+Both seeds pass 160 MHz.

@@ -270,3 +270,19 @@ full-size run 8. The channel logic was timed again with
 Both seeds pass 160 MHz. The sdram and sdram_spec suites pass (15 of 15),
 with the model suite's ready time after a restart with `keep_content` at 25
 cycles.
+
+## After the full-size runs 14 to 16
+
+The write queue now has a registered `fs_ready`, two head registers behind a
+registered pop with registered flags of the word the scheduler sees, and a
+register of `fs_flush`; the line read keeps its last-word compare in a
+register; the scheduler keeps the data output enable inverted (86b8cd6,
+9026e5d, be8f317). `tests/unit/sdram/ooc.sh` (`sdram_core`) on the RTL of
+commit d3669d5:
+
+| Item | Seed 1 | Seed 2 |
+|---|---|---|
+| Fmax after routing | 167.17 MHz | 189.68 MHz |
+| LUT4 / CCU2C / TRELLIS_FF / TRELLIS_DPR16X4 | 1,228 / 89 / 953 / 23 | same netlist |
+
+Both seeds pass 160 MHz.
