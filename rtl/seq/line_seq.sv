@@ -42,7 +42,9 @@ module line_seq #(
   input  wire logic         blend_done,
 
   // SDRAM channels A and B
+  /* verilator lint_off MULTIDRIVEN */
   output logic      [1:0]   fill_req,
+  /* verilator lint_on MULTIDRIVEN */
   input  wire logic [1:0]   fill_ready,
   output logic      [17:0]  fill_line_a,
   output logic      [17:0]  fill_line_b,
@@ -136,10 +138,13 @@ module line_seq #(
   logic        fill_enable;
   logic        blend_pending;
 
-  // fill pointers and finished lines per channel
+  // fill pointers and finished lines per channel; each channel's elements
+  // take that channel's reset copy
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][17:0] requested, filled, finished;
   logic [17:0] window_need, window_end, line_zero_need;
   logic [1:0]  window_ready, line_zero_ready, fill_drained;
+  /* verilator lint_on MULTIDRIVEN */
 
   // The compute rule is registered, so it is checked on fill counts two
   // cycles before line_go rises. The counts only grow, so the check errs
@@ -162,12 +167,21 @@ module line_seq #(
     logic [17:0] lead_limit;
     logic        request_allowed;
 
+    // Each channel's registers take their reset from a copy of their own,
+    // because they sit by their SDRAM channel, far from the sequencer's
+    // other registers (9.98 ns of routing from one copy in a full-size run).
+    // The copy asserts with rst at once and releases a cycle after it; the
+    // registers are cleared while the sequencer is IDLE anyway.
+    logic channel_rst;
+
+    reset_copy channel_reset (.clk, .arst(rst), .rst(channel_rst));
+
     assign lead_limit      = finished[channel] + 18'(FILL_LEAD);
     assign request_allowed = fill_enable && requested[channel] < lead_limit && requested[channel] < lines;
 
     // request the next line while the lead and the stripe allow
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+    always_ff @(posedge clk or posedge channel_rst)
+      if (channel_rst) begin
         fill_req[channel]  <= 1'b0;
         requested[channel] <= '0;
       end else if (state == IDLE) begin
@@ -182,8 +196,8 @@ module line_seq #(
         fill_req[channel] <= request_allowed;
       end
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst)                          filled[channel] <= '0;
+    always_ff @(posedge clk or posedge channel_rst)
+      if (channel_rst)                          filled[channel] <= '0;
       else if (state == IDLE)           filled[channel] <= '0;
       else if (bc_line_done[channel])   filled[channel] <= filled[channel] + 1'b1;
 
@@ -192,8 +206,8 @@ module line_seq #(
     logic [1:0][9:0] timer;
     logic            timer_select;
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+    always_ff @(posedge clk or posedge channel_rst)
+      if (channel_rst) begin
         timer             <= '0;
         timer_select      <= 1'b0;
         finished[channel] <= '0;
@@ -213,8 +227,8 @@ module line_seq #(
         end
       end
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
+    always_ff @(posedge clk or posedge channel_rst)
+      if (channel_rst) begin
         window_ready[channel]    <= 1'b0;
         line_zero_ready[channel] <= 1'b0;
         fill_drained[channel]    <= 1'b0;

@@ -9,7 +9,7 @@ export TMPDIR=${TMPDIR:-/tmp}
 rtl=$root/rtl
 seeds=${SEEDS:-1 2}
 builds=${BUILDS:-ctl_unit supervisor line_seq mod_line_buffer ctl_unit_reset}
-common="$rtl/common/cdc_sync.sv $rtl/common/cdc_reset.sv $rtl/common/cdc_unit_reset.sv"
+common="$rtl/common/cdc_sync.sv $rtl/common/cdc_reset.sv $rtl/common/cdc_unit_reset.sv $rtl/common/reset_copy.sv"
 common="$common $rtl/common/cdc_handshake.sv $rtl/common/reset_copy.sv"
 
 # sources, top and parameters of each build

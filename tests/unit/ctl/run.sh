@@ -14,7 +14,7 @@ verdict() {
   else echo "FAIL $1"; failed=$((failed + 1)); fi
 }
 
-common="$root/rtl/common/cdc_sync.sv $root/rtl/common/cdc_reset.sv $root/rtl/common/cdc_unit_reset.sv $root/rtl/common/cdc_handshake.sv"
+common="$root/rtl/common/cdc_sync.sv $root/rtl/common/cdc_reset.sv $root/rtl/common/cdc_unit_reset.sv $root/rtl/common/cdc_handshake.sv $root/rtl/common/reset_copy.sv"
 link_source=$root/rtl/eth/link_regs.sv
 
 # build and run a bench, expect pass or fail

@@ -11,7 +11,7 @@ seeds=${*:-1 2}
 failed=0
 
 # unit and its sources
-units="line_seq:rtl/common/cdc_sync.sv rtl/seq/line_seq.sv
+units="line_seq:rtl/common/cdc_sync.sv rtl/common/reset_copy.sv rtl/seq/line_seq.sv
 mod_line_buffer:rtl/mod/mod_link.sv"
 
 while IFS=: read -r top sources; do

@@ -14,7 +14,7 @@ verdict() {
   else echo "FAIL $1"; failed=$((failed + 1)); fi
 }
 
-common="$root/sim/prim/oddrx2f.sv $root/rtl/common/cdc_sync.sv $root/rtl/mod/mod_link.sv"
+common="$root/sim/prim/oddrx2f.sv $root/rtl/common/cdc_sync.sv $root/rtl/common/reset_copy.sv $root/rtl/mod/mod_link.sv"
 lanes="$root/sim/prim/pdpw16kd.sv $root/sim/prim/mult18x18d.sv $root/rtl/common/dsp_multiply.sv $root/rtl/lane/lane_cache.sv $root/rtl/lane/warp_lane.sv $root/tests/unit/lane/lanes16.sv"
 
 # build and run a bench against a line_seq source, expect pass or fail
@@ -55,14 +55,14 @@ fi
 
 # lint with both tools
 echo "seq: lint with verilator"
-verilator --lint-only -Wall -Wno-DECLFILENAME "$root/rtl/common/cdc_sync.sv" "$root/rtl/seq/line_seq.sv" \
+verilator --lint-only -Wall -Wno-DECLFILENAME "$root/rtl/common/cdc_sync.sv" "$root/rtl/common/reset_copy.sv" "$root/rtl/seq/line_seq.sv" \
   --top-module line_seq > "$out/lint.log" 2>&1
 status=$?
 [ $status -eq 0 ] || head -10 "$out/lint.log"
 verdict "lint_verilator" $status
 echo "seq: read with yosys read_slang"
 rm -f "$out/slang.log"
-yosys -q -l "$out/slang.log" -p "read_slang $root/rtl/common/cdc_sync.sv $root/rtl/seq/line_seq.sv --top line_seq; hierarchy -check -top line_seq" > /dev/null 2>&1
+yosys -q -l "$out/slang.log" -p "read_slang $root/rtl/common/cdc_sync.sv $root/rtl/common/reset_copy.sv $root/rtl/seq/line_seq.sv --top line_seq; hierarchy -check -top line_seq" > /dev/null 2>&1
 status=$?
 grep -q "Build succeeded: 0 errors, 0 warnings" "$out/slang.log" 2>/dev/null || status=1
 verdict "lint_slang" $status
