@@ -38,6 +38,20 @@ def struct_pattern(text, match):
     return "{" + ", ".join(items[name] for name in order) + "}"
 
 
+def unroll_lanes(text, match):
+    """Unroll a loop over the sixteen lanes into constant indices."""
+    body = match.group(2)
+    declarations = re.findall(r"^\s*logic [^;]*;\n", body, flags=re.M)
+    statements = body
+    for declaration in declarations:
+        statements = statements.replace(declaration, "")
+    unrolled = "".join(re.sub(r"\blane\b", str(lane), statements) for lane in range(16))
+    # a loop body with its own begin keeps the end that follows the match
+    closing = "" if match.group(0).rstrip("\n").split("\n")[1].rstrip().endswith("begin") else \
+        match.group(1) + "end\n"
+    return match.group(1) + "begin\n" + "".join(declarations) + unrolled + closing
+
+
 # Icarus 13 rejects these lines of the RTL. Each rewrite keeps the meaning and must match
 # exactly as often as given, so that a changed line stops the run instead of passing unseen.
 REWRITES = [
@@ -57,6 +71,14 @@ REWRITES = [
     ("rtl/eth/reg_unit.sv", r"(state\s*<= )(\w+ \? \w+ : \w+);",
      lambda text, match: f"{match.group(1)}state_t'({match.group(2)});", 4,
      "enum conditionals with an explicit cast"),
+    ("rtl/ldi_top.sv", r"(\n[ ]*)for \(int lane = 0; lane < 16; lane\+\+\)(?: begin)?\n((?:[^\n]*\n)*?)(?=[ ]*end\n\n|\n)",
+     unroll_lanes, 2, "loops over the lanes with a variable index into packed arrays as sixteen constant indices"),
+    ("rtl/common/dsp_multiply.sv", r"localparam string INPUT_CLOCK = ",
+     lambda text, match: "localparam INPUT_CLOCK = ", 1,
+     "string localparam from a conditional as an untyped localparam"),
+    ("rtl/sdram/sdram_ctrl.sv", r"idle_count(\s*)<= '\{default: '0\};",
+     lambda text, match: f"idle_count[0]{match.group(1)}<= '0; idle_count[1] <= '0;", 1,
+     "default pattern of the two idle counters as two assignments"),
     ("rtl/eth/link_regs.sv", r"(read_value = )counter\[link\]\[([^\]]+)\]",
      lambda text, match: f"{match.group(1)}(link ? counter[1][{match.group(2)}] : counter[0][{match.group(2)}])", 2,
      "read of a packed counter by a variable link as a select of two constants"),
