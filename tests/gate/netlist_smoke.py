@@ -242,6 +242,15 @@ def sdram_powerup():
     return int(match.group(1).replace("_", "")) * 1000.0 / 120.0
 
 
+def phy_reset_hold():
+    """The PHY reset hold after a ctrl reset under SIM_SHORT, in ns, which the reset cases check."""
+    text = (ROOT / "rtl" / "ldi_top.sv").read_text()
+    match = re.search(r"PHY_RESET_CYCLES\s*=\s*SIM_SHORT\s*\?\s*([\d_]+)", text)
+    if not match:
+        fail("ldi_top has no PHY_RESET_CYCLES chosen by SIM_SHORT, which the reset cases of the bench check")
+    return int(match.group(1).replace("_", "")) * 1000.0 / 60.0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="netlist written by write_verilog after synth_ecp5")
@@ -347,6 +356,7 @@ def main():
                     str(HERE / "tb_netlist.sv"), str(adapted)]
         command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "-Wno-MULTIDRIVEN", "-Wno-SPECIFYIGN", "-DNO_INCLUDES", f"-DSDRAM_POWERUP={powerup:.1f}",
+                   f"-DPHY_RESET_HOLD={phy_reset_hold():.1f}",
                    "-DSDRAM_A=unused", "-DSDRAM_B=unused", "-DTOP_CLOCKS=unused",
                    "--top-module", "tb_netlist", "-Mdir", str(build / "obj"), "-o", "sim",
                    f"-I{TOP}", f"-I{build}", f"-I{share}"] + sources

@@ -180,6 +180,13 @@ module tb_netlist;
   always @(posedge mod_shutter) shutter_rises.push_back($realtime);
   always @(negedge mod_shutter) shutter_falls.push_back($realtime);
 
+  // The host driver asks whether a frame was cut by a tx reset. The smoke
+  // run resets no domain after start-up, so it sees the tx reset low and no
+  // fall; the netlist has no named domain reset nets to watch.
+  localparam int DOMAIN_TX = 1;
+  wire [4:0] domain_reset = '0;
+  realtime reset_fall [5] = '{-1.0, -1.0, -1.0, -1.0, -1.0};
+
   `include "host_driver.svh"
 
   class netlist_runner extends host_driver;
