@@ -99,23 +99,29 @@ and 1 hold SDRAM A, bank 2 holds the modulator pins and bank 7 the PHYs, all
 of them in the upper half or beside it. The heap placer fills each area up to
 its target density of 0.9 before it spreads further, so the logic packs
 towards the pins and anchors and the bottom band stays empty. The upper half
-therefore holds more logic than the lower one.
+therefore held more logic than the lower one: 24,698 against 17,645 LUT4 in
+run 15. With the fitter's block RAMs in EBR row 82 (from run 17), the fitter
+fills part of the bottom band and the halves come closer: 21,750 against
+20,104 LUT4 in run 18, seed 4.
 
 Figures
 -------
 
-The figures below come from the thirteenth full-size run (Full-size place and
-route 13, in runs/) on the netlist of commit 7cd2268, with the heap placer,
-router2 and the floorplan above. All four seeds routed.
+The figures below come from the eighteenth full-size run (Full-size place
+and route 18, in runs/) on the netlist of commit 705efca, with the heap
+placer, router2 and the floorplan above. Only seed 4 routed; seeds 1 to 3
+stopped with overused wires in the control unit's logic (What limits the core
+clock). The seventeenth run, on the netlist of commit d3669d5 (the same but
+for the sequencer's channel reset copies), routed seeds 1 to 3.
 
-=====  ========  ========  ========  ========  ========  ======
-Seed   core      ctrl      rx0       rx1       tx        hold
-=====  ========  ========  ========  ========  ========  ======
-1      109.89    70.67     140.88    126.92    159.26    met
-2      115.10    68.18     121.73    143.29    162.89    met
-3      94.54     67.50     144.91    140.55    148.79    met
-4      103.94    68.18     151.35    144.15    153.35    met
-=====  ========  ========  ========  ========  ========  ======
+=====  =====  ========  ========  ========  ========  ========  ======
+Run    Seed   core      ctrl      rx0       rx1       tx        hold
+=====  =====  ========  ========  ========  ========  ========  ======
+18     4      114.63    64.72     124.98    120.48    123.58    met
+17     1      110.56    69.44     135.61    132.86    149.61    met
+17     2      104.03    69.10     133.89    136.61    157.85    met
+17     3      93.81     70.62     122.49    123.84    147.34    met
+=====  =====  ========  ========  ========  ========  ========  ======
 
 Frequencies are in MHz against 120, 60 and 125 MHz. The edge clock (240 MHz)
 loads only CLKDIVF, ECLKSYNCB and the ODDRX2F cells, and tx90 only the TXC
@@ -124,10 +130,10 @@ the pin budgets of the clock and reset plan (sections Edge clock and Transmit
 clock), and the report lists them as budget items.
 
 =========================  =========  ===========
-Resource (seed 1)          Used       Available
+Resource (run 18, seed 4)  Used       Available
 =========================  =========  ===========
-LUT4 (TRELLIS_COMB)        41,660     83,640
-Registers                  38,312     83,640
+LUT4 (TRELLIS_COMB)        41,854     83,640
+Registers                  39,473     83,640
 Block RAM (DP16KD)         116        208
 Multipliers (MULT18X18D)   52         156
 I/O                        160        365 sites
@@ -136,8 +142,8 @@ I/O                        160        365 sites
 =====  ==========  ==========
 Half   LUT4        Registers
 =====  ==========  ==========
-Upper  24,657      23,122
-Lower  17,003      15,190
+Upper  21,750      23,548
+Lower  20,104      15,925
 =====  ==========  ==========
 
 The unit estimates of the requirements add up to 52,000 LUTs and 104
@@ -185,45 +191,82 @@ to 10 ns between registers that the placer puts 30 to 90 columns apart.
 What limits the core clock
 --------------------------
 
-Thirteen full-size runs have each removed the path that the one before
-showed: router convergence, merged lane registers, the lane multipliers, the
-shared core reset, the chain insertion, the register request, the frame stream
-between the links and the SDRAM channels, the SDRAM reset, the rx and tx
-crossing enables and the ARM decision. The best core figure is 115.10 MHz
-(run 13, seed 2), against 120 MHz. The worst paths that remain have one to
-three LUT levels and 7 to 10 ns of routing:
+From run 14 on, every routed seed's core paths were listed from the SDF file
+that nextpnr writes (``scripts/sta_paths.py``, ``paths_core.txt`` of each
+seed), which times every endpoint and not only the worst one, and its worst
+path agrees with nextpnr's. Each run then removed what the listing showed:
 
-* inside a lane, from the group's stripe settings or descriptor through the
-  band compare or the descriptor load to a register that the placer put
-  outside the lane's columns
-* inside the blender, which has no anchor and spreads over 30 to 40 rows, for
-  example from its lane table in distributed RAM
-* from the coefficient store's block RAM, which has no output register
-  (4.26 ns clock to out), to the blender 41 columns away (run 12)
+* lane feeds: per-lane descriptor and cache enables from registers, and the
+  stripe settings copied into each lane (run 14, 146 of run 13's 218 failing
+  endpoints)
+* blender: registered coefficient store and lane table reads, one adder per
+  setup edge, a registered zone row step, the multiplier registers in the DSP
+  blocks, and neither the reset nor ``stripe_setup`` in its data register
+  enables (runs 14, 15 and 17)
+* SDRAM channels: a registered ``fs_ready``, a registered pop in front of two
+  head registers with registered flags of the seen word, a registered
+  ``fs_flush``, reset copies by the pins and an inverted output enable (runs
+  15 to 17)
+* sequencer: registered trigger rise and window end, and a reset copy per
+  channel block (runs 15, 16 and 18)
+* resets: the core reset copied per region and then per unit (run 15)
+* ctrl: the MAC sum registered and the two register request copies kept
+  apart (run 17)
 
-The ctrl clock passes on every seed of run 13. In runs 5, 8 and 12 the last
-overused wires of the seeds that routed slowly sat between the control unit
-and EBR row 46, where the register read multiplexers of the control unit and
-the fitter meet.
+========  =======  ====================================  ============  ======================
+Run       Commit   core, seeds 1 to 4 (MHz)              Seeds routed  Failing core endpoints
+========  =======  ====================================  ============  ======================
+13        7cd2268  109.89, 115.10, 94.54, 103.94         4             48, 6, 75, 89
+14        (note)   104.58, 104.43, -, -                  2             117, 100, -, -
+15        0386989  -, 107.25, 107.64, 98.77              3             -, 20, 13, 52
+16        8a75f01  -, 103.37, -, 109.40                  2             -, 55, -, 20
+17        d3669d5  110.56, 104.03, 93.81, -              3             14, 31, 52, -
+18        705efca  -, -, -, 114.63                       1             -, -, -, 8
+========  =======  ====================================  ============  ======================
 
-The changes below would remove these paths. None of them changes a rate,
-a clock or a pin.
+Run 14 placed a working state that was not committed (its record gives the
+commits that hold its changes). The best core figure is still 115.10 MHz
+(run 13, seed 2); run 18's seed 4 reached 114.63 MHz with 8 failing
+endpoints, the fewest of any seed.
 
-=====================================  ================================================  ==========================================
-Change                                 Effect                                            Cost
-=====================================  ================================================  ==========================================
-Lane, blender and control unit         keeps each lane's logic in its 286 to 330 tiles   a pre-place step that sees the packer's
-regions applied to packed clusters     and the blender and control unit in their own     clusters (not in the Python interface of
-                                       area                                              nextpnr-ecp5 0.11.1), no logic
-Output register of the coefficient     removes 4.26 ns of block RAM clock to out from    one cycle more per store read in the
-store's block RAMs                     the blender's store read                          blender's line setup, which has 119 of
-                                                                                         256 cycles spare
-One more register stage for each       lets the band compare start next to the lane      about 60 registers per lane, 1,000 in all
-lane's stripe settings
-Two-stage register read multiplexer    spreads the read logic of the control unit and    one more ctrl cycle per register access,
-in the control unit and the fitter     the fitter out of the congested tiles             about 100 registers
-=====================================  ================================================  ==========================================
+Two things now stop 120 MHz on four seeds:
 
-The blender figure of 119 spare cycles comes from its cases, in which a line
-took at most 137 of its 256 cycles (Fitter, coefficient store and seam blender
-out of context).
+* Routability. In runs 14 to 18, 9 of 20 seeds did not finish routing. Each
+  time the overused wires lay on the control unit's nets, with the links'
+  event and configuration buses and the register unit, in a few hundred tiles
+  where the control unit's register file (about 40 registers with one read
+  multiplexer and a full address decode per write), its buffer state logic
+  and the wide command and configuration words meet. Moving the fitter out
+  of that area (run 17) let three seeds route in 96 to 118 iterations, but
+  the cluster moved with the links, and router detours in that area also cost
+  the rx and tx clocks a few tenths of a nanosecond on some seeds.
+* Placement of registers that two distant anchors pull apart. The output
+  chain ends at lane 15 in the lower right and climbs 48 rows to the
+  modulator's line buffer in EBR row 22, and the heap placer draws the lower
+  lanes' chain registers towards it (lane 9's at column 103 while the lane
+  sits at column 43, run 17). Channel B's pins lie on both sides of the
+  device (banks 3 and 6), so its scheduler sits between them and its command
+  logic routes through crowded tiles.
+
+The ctrl clock passes on every routed seed of runs 17 and 18 (64.72 to 70.62
+MHz). The changes below would remove these causes. None of them changes a
+rate or a pin.
+
+=========================================  ================================================  ==========================================
+Change                                     Effect                                            Cost
+=========================================  ================================================  ==========================================
+Two-stage register read multiplexer and    spreads the control unit's read and write cones   one more ctrl cycle per register access,
+a registered write decode in the control   over more tiles, and splits the link registers'   about 200 registers
+unit; link registers split per link        converging buses
+Modulator line buffer by lane 15 (EBR      removes the 48-row hop at the end of the output   one more cycle of trigger latency (50
+row 70, sites 48 to 51), with one          chain, so the lower lanes' chain registers stay   core cycles), and the serializer words
+register on its way to the serializer      by their lanes                                    cross 48 rows between two registers
+Output register stage on every pin of      lets channel B's scheduler sit by its logic and   one cycle more of SDRAM round trip
+the SDRAM channels                         leaves the pin routes to registers                (READ_LATENCY + 1) and the interface
+                                                                                             budget of the SDRAM document re-derived
+Output register on the transmit            removes the block RAM's clock to out from the     one tx cycle more per word in the
+crossing's block RAM                       transmitter's fetch (tx 123.58 MHz, run 18)       crossing's read
+Regions applied to packed clusters         keeps each lane's and the control unit's logic    a pre-place step that sees the packer's
+                                           in its own area                                   clusters (not in the Python interface of
+                                                                                             nextpnr-ecp5 0.11.1), no logic
+=========================================  ================================================  ==========================================
