@@ -313,7 +313,7 @@ module ctl_unit #(
           st_expose_line, st_underrun_line, st_trigger_count} = status_word;
 
   // register bus and command decoding
-  typedef enum logic [1:0] { BUS_IDLE, BUS_LINK, BUS_COMMAND } bus_t;
+  typedef enum logic [1:0] { BUS_IDLE, BUS_DECODE, BUS_LINK, BUS_COMMAND } bus_t;
 
   bus_t       bus;
   logic [6:0] command_bits;
@@ -427,6 +427,33 @@ module ctl_unit #(
     write_refused = fit_busy && address >= 16'h0010 && address <= 16'h001B;
   end
 
+  // The register access takes two cycles: the first registers the read
+  // value and a one-hot decode of the address, the second answers and writes
+  // from those registers. The read multiplexer and the address decode then
+  // end at registers, and every write enable starts from one, so that the
+  // control unit's logic can spread instead of packing around one cycle.
+  localparam int WRITES = 21;
+  localparam logic [15:0] WRITE_ADDRESS [WRITES] = '{
+    16'h0010, 16'h0011, 16'h0012, 16'h0013, 16'h0014, 16'h0015, 16'h0016, 16'h0017, 16'h0018,
+    16'h0019, 16'h001A, 16'h001B, 16'h0020, 16'h0021, 16'h0022, 16'h0023, 16'h0024, 16'h0025,
+    16'h0026, 16'h0027, 16'h0028};
+
+  logic [31:0]       read_value_q;
+  logic              address_ok_q, write_refused_q, link_range_q, command_q, fit_range_q, failure_q;
+  logic [WRITES-1:0] write_select_q;
+
+  always_ff @(posedge clk) begin
+    read_value_q    <= read_value;
+    address_ok_q    <= address_ok;
+    write_refused_q <= write_refused;
+    link_range_q    <= address >= 16'h0030 && address <= 16'h004F;
+    command_q       <= address == 16'h0002;
+    fit_range_q     <= address >= 16'h0010 && address <= 16'h001B;
+    failure_q       <= address == 16'h0004;
+    for (int k = 0; k < WRITES; k++)
+      write_select_q[k] <= address == WRITE_ADDRESS[k];
+  end
+
   // register bus
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -471,56 +498,57 @@ module ctl_unit #(
 
       case (bus)
         BUS_IDLE:
-          if (reg_req && !reg_ack) begin
-            if (address >= 16'h0030 && address <= 16'h004F) begin
-              bus      <= BUS_LINK;
-              lr_req   <= 1'b1;
-              lr_we    <= reg_we;
-              lr_addr  <= address;
-              lr_wdata <= reg_wdata;
-            end else if (reg_we && address == 16'h0002) begin
-              bus             <= BUS_COMMAND;
-              command_bits    <= reg_wdata[6:0];
-              command_wait    <= 2'd3;
-              command_refused <= 1'b0;
-            end else begin
-              reg_ack    <= 1'b1;
-              reg_rdata  <= address_ok && !reg_we ? read_value : '0;
-              reg_status <= !address_ok ? 2'd1 : reg_we && write_refused ? 2'd2 : 2'd0;
+          if (reg_req && !reg_ack)
+            bus <= BUS_DECODE;
 
-              // read of FAILURE clears what it returned
-              if (address == 16'h0004 && !reg_we && !reg_peek) begin
-                failure_clear      <= 1'b1;
-                failure_clear_mask <= failure;
-              end
+        // the request is held until its answer, so the registered decode is its own
+        BUS_DECODE:
+          if (link_range_q) begin
+            bus      <= BUS_LINK;
+            lr_req   <= 1'b1;
+            lr_we    <= reg_we;
+            lr_addr  <= address;
+            lr_wdata <= reg_wdata;
+          end else if (reg_we && command_q) begin
+            bus             <= BUS_COMMAND;
+            command_bits    <= reg_wdata[6:0];
+            command_wait    <= 2'd3;
+            command_refused <= 1'b0;
+          end else begin
+            bus        <= BUS_IDLE;
+            reg_ack    <= 1'b1;
+            reg_rdata  <= address_ok_q && !reg_we ? read_value_q : '0;
+            reg_status <= !address_ok_q ? 2'd1 : reg_we && write_refused_q ? 2'd2 : 2'd0;
 
-              if (reg_we && address_ok && !write_refused) begin
-                if (address >= 16'h0010 && address <= 16'h001B) fit_clear <= 1'b1;
-                case (address)
-                  16'h0010: nx                <= reg_wdata[4:0];
-                  16'h0011: ny                <= reg_wdata[4:0];
-                  16'h0012: origin_x          <= reg_wdata[19:0];
-                  16'h0013: origin_y          <= reg_wdata[19:0];
-                  16'h0014: pitch_x           <= reg_wdata[14:0];
-                  16'h0015: pitch_y           <= reg_wdata[14:0];
-                  16'h0016: seam_log2         <= reg_wdata[2:0];
-                  16'h0017: margin_x          <= {reg_wdata[31], 16'd0, reg_wdata[14:0]};
-                  16'h0018: margin_y          <= {reg_wdata[31], 16'd0, reg_wdata[14:0]};
-                  16'h0019: fid_min           <= reg_wdata[10:0];
-                  16'h001A: resid_limit       <= reg_wdata[15:0];
-                  16'h001B: fid_count         <= reg_wdata[10:0];
-                  16'h0020: stripe_number_reg <= reg_wdata;
-                  16'h0021: stripe_lines      <= reg_wdata[17:0];
-                  16'h0022: stripe_x0         <= reg_wdata[19:0];
-                  16'h0023: stripe_y0         <= reg_wdata[19:0];
-                  16'h0024: seq_start[0]      <= reg_wdata;
-                  16'h0025: seq_start[1]      <= reg_wdata;
-                  16'h0026: mac_hi            <= reg_wdata[15:0];
-                  16'h0027: mac_lo            <= reg_wdata;
-                  16'h0028: test_bits         <= reg_wdata[1:0];
-                  default: ;
-                endcase
-              end
+            // read of FAILURE clears what it returned
+            if (failure_q && !reg_we && !reg_peek) begin
+              failure_clear      <= 1'b1;
+              failure_clear_mask <= read_value_q[5:0];
+            end
+
+            if (reg_we && address_ok_q && !write_refused_q) begin
+              if (fit_range_q) fit_clear <= 1'b1;
+              if (write_select_q[0])  nx                <= reg_wdata[4:0];
+              if (write_select_q[1])  ny                <= reg_wdata[4:0];
+              if (write_select_q[2])  origin_x          <= reg_wdata[19:0];
+              if (write_select_q[3])  origin_y          <= reg_wdata[19:0];
+              if (write_select_q[4])  pitch_x           <= reg_wdata[14:0];
+              if (write_select_q[5])  pitch_y           <= reg_wdata[14:0];
+              if (write_select_q[6])  seam_log2         <= reg_wdata[2:0];
+              if (write_select_q[7])  margin_x          <= {reg_wdata[31], 16'd0, reg_wdata[14:0]};
+              if (write_select_q[8])  margin_y          <= {reg_wdata[31], 16'd0, reg_wdata[14:0]};
+              if (write_select_q[9])  fid_min           <= reg_wdata[10:0];
+              if (write_select_q[10]) resid_limit       <= reg_wdata[15:0];
+              if (write_select_q[11]) fid_count         <= reg_wdata[10:0];
+              if (write_select_q[12]) stripe_number_reg <= reg_wdata;
+              if (write_select_q[13]) stripe_lines      <= reg_wdata[17:0];
+              if (write_select_q[14]) stripe_x0         <= reg_wdata[19:0];
+              if (write_select_q[15]) stripe_y0         <= reg_wdata[19:0];
+              if (write_select_q[16]) seq_start[0]      <= reg_wdata;
+              if (write_select_q[17]) seq_start[1]      <= reg_wdata;
+              if (write_select_q[18]) mac_hi            <= reg_wdata[15:0];
+              if (write_select_q[19]) mac_lo            <= reg_wdata;
+              if (write_select_q[20]) test_bits         <= reg_wdata[1:0];
             end
           end
 

@@ -90,7 +90,7 @@ plant outage_keeps_open tb_ctl_unit ctl_unit 's/^        stripe_open     <= 1.b0
 plant drain_rx_reset_short tb_ctl_unit ctl_unit 's/parameter int DRAIN_RESET_CYCLES = 4096/parameter int DRAIN_RESET_CYCLES = 1000/'
 plant drain_ignores_core_reset tb_ctl_unit ctl_unit 's/if (!core_running) core_reset_seen <= 1.b1;//'
 plant status_order tb_ctl_seq ctl_unit 's/assign {st_primed, st_started, st_ended,/assign {st_started, st_primed, st_ended,/'
-plant peek_clears_failure tb_ctl_unit ctl_unit 's/if (address == 16.h0004 \&\& !reg_we \&\& !reg_peek)/if (address == 16'"'"'h0004 \&\& !reg_we)/'
+plant peek_clears_failure tb_ctl_unit ctl_unit 's/if (failure_q \&\& !reg_we \&\& !reg_peek)/if (failure_q \&\& !reg_we)/'
 plant monitor_slow tb_supervisor supervisor 's/parameter int CORE_IDLE_LIMIT  = 16/parameter int CORE_IDLE_LIMIT  = 100/'
 plant latch_in_reset tb_supervisor supervisor 's/else if (!powered || (failure_clear/else if (!powered || ctrl_rst || (failure_clear/'
 plant outage_limit_low tb_supervisor supervisor 's/outage_time == 32.(LONG_OUTAGE_US)/outage_time == 32'"'"'(LONG_OUTAGE_US - 200)/'
