@@ -1328,7 +1328,7 @@ its value at the end of the reset and at the end of the run, and the number
 of unknown values after the reset. A run fails when the reset never ends,
 when a row is missing or when any output is X or Z after the reset.
 
-Icarus 13 rejects fourteen constructs in five RTL files and aborts on the
+Icarus 13 rejects nineteen constructs in eight RTL files and aborts on the
 chip select decode of the PDPW16KD model. The runner copies ``rtl`` and
 ``sim/prim`` into the build folder and rewrites those lines without changing
 their meaning. Each rewrite must match exactly as often as listed, so a changed
@@ -1345,6 +1345,16 @@ File                              N    Rewrite
 ``rtl/eth/reg_unit.sv``
 ``rtl/eth/link_regs.sv``          2    read of ``counter[link]`` by a variable
                                        as a choice of two constant selects
+``rtl/ldi_top.sv``                2    loops over the lanes that index packed
+                                       arrays by the lane as sixteen constant
+                                       indices
+``rtl/ctl/ctl_unit.sv``           1    the localparam array of write
+                                       addresses as constants in the write
+                                       select compares
+``rtl/common/dsp_multiply.sv``    1    the string localparam chosen by a
+                                       conditional as an untyped localparam
+``rtl/sdram/sdram_ctrl.sv``       1    ``'{default: '0}`` of the two idle
+                                       counters as two assignments
 ``sim/prim/pdpw16kd.sv``          2    chip select decode by shifts instead of
                                        bit selects of a string parameter
 ================================  ===  ========================================

@@ -52,6 +52,14 @@ def unroll_lanes(text, match):
     return match.group(1) + "begin\n" + "".join(declarations) + unrolled + closing
 
 
+def unrolled_addresses(text, match):
+    """The write address table as constants in sixteen-bit compares, one per write select."""
+    values = [value.strip() for value in match.group(1).split(",")]
+    compares = "".join(f"{match.group(3)}write_select_q[{k}] <= address == {value};\n"
+                       for k, value in enumerate(values))
+    return match.group(2) + compares.lstrip()
+
+
 # Icarus 13 rejects these lines of the RTL. Each rewrite keeps the meaning and must match
 # exactly as often as given, so that a changed line stops the run instead of passing unseen.
 REWRITES = [
@@ -73,6 +81,10 @@ REWRITES = [
      "enum conditionals with an explicit cast"),
     ("rtl/ldi_top.sv", r"(\n[ ]*)for \(int lane = 0; lane < 16; lane\+\+\)(?: begin)?\n((?:[^\n]*\n)*?)(?=[ ]*end\n\n|\n)",
      unroll_lanes, 2, "loops over the lanes with a variable index into packed arrays as sixteen constant indices"),
+    ("rtl/ctl/ctl_unit.sv",
+     r"localparam logic \[15:0\] WRITE_ADDRESS \[WRITES\] = '\{([^}]*)\};(.*?)for \(int k = 0; k < WRITES; k\+\+\)\n"
+     r"(\s*)write_select_q\[k\] <= address == WRITE_ADDRESS\[k\];\n",
+     unrolled_addresses, 1, "localparam array of write addresses as constants in the write select compares"),
     ("rtl/common/dsp_multiply.sv", r"localparam string INPUT_CLOCK = ",
      lambda text, match: "localparam INPUT_CLOCK = ", 1,
      "string localparam from a conditional as an untyped localparam"),
