@@ -101,26 +101,27 @@ its target density of 0.9 before it spreads further, so the logic packs
 towards the pins and anchors and the bottom band stays empty. The upper half
 therefore held more logic than the lower one: 24,698 against 17,645 LUT4 in
 run 15. With the fitter's block RAMs in EBR row 82 (from run 17), the fitter
-fills part of the bottom band and the halves come closer: 21,750 against
-20,104 LUT4 in run 18, seed 4.
+fills part of the bottom band and the halves come closer: 22,210 against
+19,667 LUT4 in run 19, seed 1.
 
 Figures
 -------
 
-The figures below come from the eighteenth full-size run (Full-size place
-and route 18, in runs/) on the netlist of commit 705efca, with the heap
-placer, router2 and the floorplan above. Only seed 4 routed; seeds 1 to 3
-stopped with overused wires in the control unit's logic (What limits the core
-clock). The seventeenth run, on the netlist of commit d3669d5 (the same but
-for the sequencer's channel reset copies), routed seeds 1 to 3.
+The figures below come from the nineteenth full-size run (Full-size place
+and route 19, in runs/) on the netlist of commit d7bd65f, the RTL of the
+landed tree, with the heap placer, router2 and the floorplan above. Seeds 1
+to 3 routed; seed 4 stopped with overused wires in the control unit's logic
+(What limits the core clock). The eighteenth run's only routed seed, on the
+netlist of commit 705efca (the same but for the control unit's two-cycle
+register access), is given for comparison.
 
 =====  =====  ========  ========  ========  ========  ========  ======
 Run    Seed   core      ctrl      rx0       rx1       tx        hold
 =====  =====  ========  ========  ========  ========  ========  ======
+19     1      110.35    75.89     123.96    143.74    155.38    met
+19     2      111.81    73.56     128.35    150.04    145.18    met
+19     3      105.27    67.39     130.79    125.16    159.01    met
 18     4      114.63    64.72     124.98    120.48    123.58    met
-17     1      110.56    69.44     135.61    132.86    149.61    met
-17     2      104.03    69.10     133.89    136.61    157.85    met
-17     3      93.81     70.62     122.49    123.84    147.34    met
 =====  =====  ========  ========  ========  ========  ========  ======
 
 Frequencies are in MHz against 120, 60 and 125 MHz. The edge clock (240 MHz)
@@ -130,10 +131,10 @@ the pin budgets of the clock and reset plan (sections Edge clock and Transmit
 clock), and the report lists them as budget items.
 
 =========================  =========  ===========
-Resource (run 18, seed 4)  Used       Available
+Resource (run 19, seed 1)  Used       Available
 =========================  =========  ===========
-LUT4 (TRELLIS_COMB)        41,854     83,640
-Registers                  39,473     83,640
+LUT4 (TRELLIS_COMB)        41,877     83,640
+Registers                  39,533     83,640
 Block RAM (DP16KD)         116        208
 Multipliers (MULT18X18D)   52         156
 I/O                        160        365 sites
@@ -142,8 +143,8 @@ I/O                        160        365 sites
 =====  ==========  ==========
 Half   LUT4        Registers
 =====  ==========  ==========
-Upper  21,750      23,548
-Lower  20,104      15,925
+Upper  22,210      23,221
+Lower  19,667      16,312
 =====  ==========  ==========
 
 The unit estimates of the requirements add up to 52,000 LUTs and 104
@@ -211,7 +212,8 @@ path agrees with nextpnr's. Each run then removed what the listing showed:
   channel block (runs 15, 16 and 18)
 * resets: the core reset copied per region and then per unit (run 15)
 * ctrl: the MAC sum registered and the two register request copies kept
-  apart (run 17)
+  apart (run 17), and the control unit's register access in two cycles (run
+  19)
 
 ========  =======  ====================================  ============  ======================
 Run       Commit   core, seeds 1 to 4 (MHz)              Seeds routed  Failing core endpoints
@@ -222,6 +224,7 @@ Run       Commit   core, seeds 1 to 4 (MHz)              Seeds routed  Failing c
 16        8a75f01  -, 103.37, -, 109.40                  2             -, 55, -, 20
 17        d3669d5  110.56, 104.03, 93.81, -              3             14, 31, 52, -
 18        705efca  -, -, -, 114.63                       1             -, -, -, 8
+19        d7bd65f  110.35, 111.81, 105.27, -             3             11, 17, 35, -
 ========  =======  ====================================  ============  ======================
 
 Run 14 placed a working state that was not committed (its record gives the
@@ -231,14 +234,15 @@ endpoints, the fewest of any seed.
 
 Two things now stop 120 MHz on four seeds:
 
-* Routability. In runs 14 to 18, 9 of 20 seeds did not finish routing. Each
+* Routability. In runs 14 to 19, 10 of 24 seeds did not finish routing. Each
   time the overused wires lay on the control unit's nets, with the links'
   event and configuration buses and the register unit, in a few hundred tiles
-  where the control unit's register file (about 40 registers with one read
-  multiplexer and a full address decode per write), its buffer state logic
-  and the wide command and configuration words meet. Moving the fitter out
-  of that area (run 17) let three seeds route in 96 to 118 iterations, but
-  the cluster moved with the links, and router detours in that area also cost
+  where the control unit's register file, its buffer state logic and the wide
+  command and configuration words meet. Moving the fitter out of that area
+  (run 17) let three seeds route in 96 to 118 iterations, but the cluster
+  moved with the links. Taking the register access in two cycles (run 19)
+  routed three seeds where run 18 had routed one, and the fourth still
+  stalled on the control unit's nets. Router detours in that area also cost
   the rx and tx clocks a few tenths of a nanosecond on some seeds.
 * Placement of registers that two distant anchors pull apart. The output
   chain ends at lane 15 in the lower right and climbs 48 rows to the
@@ -246,18 +250,20 @@ Two things now stop 120 MHz on four seeds:
   lanes' chain registers towards it (lane 9's at column 103 while the lane
   sits at column 43, run 17). Channel B's pins lie on both sides of the
   device (banks 3 and 6), so its scheduler sits between them and its command
-  logic routes through crowded tiles.
+  logic routes through crowded tiles. Both schedulers' command decisions take
+  seven or eight levels into the pin registers (-0.73 ns worst, run 19).
 
-The ctrl clock passes on every routed seed of runs 17 and 18 (64.72 to 70.62
+The ctrl clock passes on every routed seed of runs 17 to 19 (64.72 to 75.89
 MHz). The changes below would remove these causes. None of them changes a
 rate or a pin.
 
 =========================================  ================================================  ==========================================
 Change                                     Effect                                            Cost
 =========================================  ================================================  ==========================================
-Two-stage register read multiplexer and    spreads the control unit's read and write cones   one more ctrl cycle per register access,
-a registered write decode in the control   over more tiles, and splits the link registers'   about 200 registers
-unit; link registers split per link        converging buses
+The control unit's buffer and command      spreads the last dense cone of the ctrl domain    about 300 registers and one more ctrl cycle
+state logic split from its register file,  over more tiles                                   from a command to its effect
+with a register between them; the link
+registers split per link
 Modulator line buffer by lane 15 (EBR      removes the 48-row hop at the end of the output   one more cycle of trigger latency (50
 row 70, sites 48 to 51), with one          chain, so the lower lanes' chain registers stay   core cycles), and the serializer words
 register on its way to the serializer      by their lanes                                    cross 48 rows between two registers
@@ -266,6 +272,8 @@ the SDRAM channels                         leaves the pin routes to registers   
                                                                                              budget of the SDRAM document re-derived
 Output register on the transmit            removes the block RAM's clock to out from the     one tx cycle more per word in the
 crossing's block RAM                       transmitter's fetch (tx 123.58 MHz, run 18)       crossing's read
+The blender's descriptor output            takes the reset out of their enables, as in the   none
+registers loaded without the reset         blender's setup registers (-0.62 ns, run 19)
 Regions applied to packed clusters         keeps each lane's and the control unit's logic    a pre-place step that sees the packer's
                                            in its own area                                   clusters (not in the Python interface of
                                                                                              nextpnr-ecp5 0.11.1), no logic
