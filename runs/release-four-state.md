@@ -107,3 +107,26 @@ ran with commit 010264b, which added that variable.
   implemented` once at the start. The model test `tb_icarus_smoke`, which
   contains no RTL, prints it as well. The runner notes it once and would fail
   on a second one.
+
+## Run on the RTL of commit d7bd65f
+
+The run was repeated on the RTL of commit d7bd65f with the runner of commit
+635aaa6, which rewrites five more constructs that Icarus 13 rejects in the
+RTL added since (the lane loops of the top level, the control unit's write
+address table, the string localparam of `dsp_multiply`, the SDRAM
+controller's idle counter pattern); the testbench document lists all 21.
+
+```
+make four-state
+```
+
+It passed in 2 min 51 s of wall time beside other runs. The reset ended at
+14.142 µs, and every output was known at the end of the reset and stayed
+known to 150 µs, with the values of the table above. The planted fault (the
+control unit's test register left unknown at reset) was caught:
+
+```
+python3 tests/gate/four_state.py --plant --build build/gate/four-plant
+four_state: planted fault caught
+1 passed, 0 failed
+```
