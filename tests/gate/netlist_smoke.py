@@ -234,21 +234,22 @@ def hooks(netlist_text, out):
     out.write_text("// DQ output enables, written by tests/gate/netlist_smoke.py\n" + "\n".join(lines) + "\n")
 
 
-def sdram_powerup():
+def sim_short_time(name, clock_mhz, use):
+    """The time in ns of a cycle count that ldi_top chooses by SIM_SHORT, on a clock of clock_mhz."""
     text = (ROOT / "rtl" / "ldi_top.sv").read_text()
-    match = re.search(r"SDRAM_INIT_WAIT\s*=\s*SIM_SHORT\s*\?\s*([\d_]+)", text)
+    match = re.search(name + r"\s*=\s*SIM_SHORT\s*\?\s*([\d_]+)", text)
     if not match:
-        fail("ldi_top has no SDRAM_INIT_WAIT chosen by SIM_SHORT, which sets the SDRAM model's power-up wait")
-    return int(match.group(1).replace("_", "")) * 1000.0 / 120.0
+        fail(f"ldi_top has no {name} chosen by SIM_SHORT, which {use}")
+    return int(match.group(1).replace("_", "")) * 1000.0 / clock_mhz
+
+
+def sdram_powerup():
+    return sim_short_time("SDRAM_INIT_WAIT", 120.0, "sets the SDRAM model's power-up wait")
 
 
 def phy_reset_hold():
     """The PHY reset hold after a ctrl reset under SIM_SHORT, in ns, which the reset cases check."""
-    text = (ROOT / "rtl" / "ldi_top.sv").read_text()
-    match = re.search(r"PHY_RESET_CYCLES\s*=\s*SIM_SHORT\s*\?\s*([\d_]+)", text)
-    if not match:
-        fail("ldi_top has no PHY_RESET_CYCLES chosen by SIM_SHORT, which the reset cases of the bench check")
-    return int(match.group(1).replace("_", "")) * 1000.0 / 60.0
+    return sim_short_time("PHY_RESET_CYCLES", 60.0, "the reset cases of the bench check")
 
 
 def main():
