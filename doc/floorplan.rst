@@ -158,9 +158,10 @@ Units out of context
 Every unit was placed and routed alone with ``--out-of-context`` on two seeds,
 at a third above its clock: 160 MHz for the core clock, 80 MHz for ctrl and
 167 MHz for rx and tx. Each row names the run record that gives its commands.
-The lane, blender, SDRAM, Ethernet link, link register and sequencer rows were
-timed again on the RTL of the full-size runs 16 and 17 (the records give the
-commit of each); the other rows are from their units' last change.
+The lane, blender, SDRAM, Ethernet link, link register, sequencer and control
+unit rows were timed again on the RTL of the full-size runs 16, 17 and 19 (the
+records give the commit of each); the other rows are from their units' last
+change.
 
 ========================  =======  ================  ==========  =================================
 Unit                      Clock    Seed 1 / 2 (MHz)  Target      Record
@@ -177,8 +178,8 @@ Ethernet link             rx       192.60 / 198.53   167         runs/eth-ooc.md
                           ctrl     212.99 / 217.72   80
 Register unit             ctrl     133.99 / 133.28   80          runs/eth-ooc.md
 Link registers            ctrl     120.55 / 120.48   80          runs/eth-ooc.md
-Control unit              ctrl     137.72 / 139.08   80          runs/ctl-ooc.md
-                          core     320.62 / 333.89   160
+Control unit              ctrl     136.61 / 126.57   80          runs/ctl-ooc.md
+                          core     342.23 / 374.39   160
 Supervisor                ctrl     276.85 / 254.65   80          runs/ctl-ooc.md
                           core     741.84 / 742.94   160
 Line sequencer            core     188.50 / 185.80   160         runs/ctl-ooc.md

@@ -213,3 +213,16 @@ window end (1684750, 8a75f01). `tests/unit/seq/ooc.sh` on the RTL of commit
 |---|---|---|---|
 | `line_seq` | 188.50 MHz | 185.80 MHz | 160 MHz |
 | `mod_line_buffer` | 185.80 MHz | 185.39 MHz | 160 MHz |
+
+## Control unit after the two-cycle register access
+
+The control unit now registers its read value and a one-hot decode of the
+address before it answers (commit d7bd65f). `BUILDS=ctl_unit
+tests/unit/ctl/ooc.sh` on that RTL:
+
+| Design | LUT4 | TRELLIS_FF | Seed 1 | Seed 2 | Target |
+|---|---|---|---|---|---|
+| `ctl_unit`, ctrl clock | 1,884 | 1,502 | 136.61 MHz | 126.57 MHz | 80 MHz |
+| `ctl_unit`, core clock | | | 342.23 MHz | 374.39 MHz | 160 MHz |
+
+Both seeds pass.
