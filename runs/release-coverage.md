@@ -110,3 +110,35 @@ not run.
 
 The rule that fails a file with procedural code in an instantiated module and
 no point was not seen to fail, because no such file was at hand to plant.
+
+## Run on the RTL of commit d7bd65f
+
+The run was repeated on the RTL of commit d7bd65f, two cases at a time beside
+other runs:
+
+```
+make coverage COVERAGE_JOBS=2
+```
+
+All 44 cases ran in 2,458 s (40 min 59 s with the build); 43 passed and
+`reset_ctrl` failed two checks, as in the all-cases run (known issue KI-16).
+The runner merged 43 data files and counted only the files of `rtl/`:
+
+| Unit | Lines covered | Lines with a point | Coverage |
+|---|---|---|---|
+| blend | 334 | 336 | 99.4 % |
+| clocks | 44 | 44 | 100.0 % |
+| common | 108 | 108 | 100.0 % |
+| ctl | 517 | 533 | 97.0 % |
+| eth | 839 | 853 | 98.4 % |
+| fit | 490 | 608 | 80.6 % |
+| lane | 197 | 197 | 100.0 % |
+| mod | 43 | 43 | 100.0 % |
+| sdram | 501 | 501 | 100.0 % |
+| seq | 249 | 263 | 94.7 % |
+| top | 47 | 49 | 95.9 % |
+
+RTL line coverage is 95.30 % (3,369 of 3,535 lines with a coverage point),
+against a target of 90 %, and the run ends with `coverage PASS`. Eight files
+have no coverage point (only assignments, instances or declarations, or, for
+`cdc_pulse.sv`, no instance), and the runner lists each with its reason.
