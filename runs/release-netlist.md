@@ -146,3 +146,26 @@ initialization stage and the refresh count.
   the row seam at line 150 was not reached and the cache ring did not wrap.
 * The simulation has no delays. Timing of the netlist is the subject of the
   place-and-route runs.
+
+## Run on the RTL of commit d7bd65f
+
+The whole target was run again on the RTL of commit d7bd65f, beside other
+runs, after two fixes to the bench: the top-level host driver now asks for
+the domain resets and the PHY reset hold, which the netlist bench did not
+give it, so its build failed (commit 8c36cca gives the hold from ldi_top's
+SIM_SHORT constant and declares the tx reset as never cut after start-up).
+
+```
+make netlist-smoke
+```
+
+It passed all three steps in 90 min 36 s of wall time:
+
+| Step | Result |
+|---|---|
+| DP16KD probe | 20,000 cycles of random writes and reads, 0 mismatches |
+| Short stripe on the `SIM_SHORT` netlist | stripe 7 with 32 lines exposed, 0 differ from the model; 498 checks pass; marker to line start 415.288 ns |
+| First 300 µs of the release netlist | 4 checks pass |
+
+The simulations took 137 s and 35 s of wall time; the rest were the two
+syntheses and the Verilator builds.
