@@ -81,8 +81,8 @@ full-size run 19 placed.
 | Planted faults caught in CI | met | 5 of 5 | tests/mutants.csv |
 | Unit and top-level tests | passing in CI; one all-cases failure listed | 533 passed, 0 failed in the unit suites and the CI cases, 5 of 5 planted faults caught, 32 min 47 s of wall time beside other runs; all cases 43 of 44 in 33 min 50 s, `reset_ctrl` listed (KI-16) | `make ci` and `make top-all` on commit d7bd65f, tests/known_failures.txt |
 | Full-length rate run | partly met | 60,000 of 240,000 lines in 2.22 h: 1.9200 Gpix/s, 954.54 and 954.42 Mb/s per link, 0.954 Gb/s written and 1.020 Gb/s read per channel, turnaround 35.20 ms derived for 240,000 lines (KI-11, KI-12) | runs/release-rate.md (RTL of commit 45f8972) |
-| RTL line coverage of 90 % | met | 94.23 % over 40 top-level cases | runs/release-coverage.md (RTL of commit 45f8972) |
-| Netlist smoke test | met | synthesized netlist under Verilator: 32 exposed lines equal the model's bitmap | runs/release-netlist.md (RTL of commit 45f8972) |
+| RTL line coverage of 90 % | met | 95.30 % (3,369 of 3,535 lines) over 44 top-level cases | runs/release-coverage.md (RTL of commit d7bd65f) |
+| Netlist smoke test | met | synthesized netlist under Verilator: 32 exposed lines equal the model's bitmap, release netlist's first 300 µs pass | runs/release-netlist.md (RTL of commit d7bd65f) |
 | Four-state run | met | every control output known at the end of reset (14.142 µs) under Icarus, planted fault caught | runs/release-four-state.md (RTL of commit d7bd65f) |
 
 The all-cases run (`tests/top/run.py --all --jobs 3`, as `make top-all`) on

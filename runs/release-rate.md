@@ -182,3 +182,31 @@ log with one figure changed (`rate.py --judge`):
 The unchanged log judged `rate PASS`. The first 600-line log, made before the
 commit latency was reported, fails the judge with `FAIL figure
 next_commit_latency_a missing`.
+
+## Run on the RTL of commit 705efca
+
+The rate run was repeated with 60,000 lines on the RTL of commit 705efca,
+beside full-size runs and the other release runs. Commit d7bd65f, the landed
+RTL, changed only the control unit after it (the two-cycle register access);
+this run does not cover that change.
+
+```
+make rate RATE_LINES=60000
+```
+
+It passed in 7,782 s (2 h 10 min) of wall time. Every figure of the table
+above was met again:
+
+| Check | Figure |
+|---|---|
+| pixel rate at the modulator pins | 1.9200 Gpix/s |
+| lines checked by CRC against the model, lines that differ | 60,000, 0 |
+| payload rate, link A / link B, during the exposure | 954.5431 / 954.4200 Mb/s |
+| whole frame taken by SDRAM A / B, worst | 660 / 657 cycles (< 1,476) |
+| SDRAM A / B written | 0.9545 / 0.9544 Gb/s |
+| SDRAM A / B read | 1.0200 / 1.0200 Gb/s, 68 words a line |
+| SDRAM A / B cycles with a command | 53.07 / 53.06 % |
+| fill lead, least, A / B | 126 / 126 lines |
+| fill request to last broadcast word, worst, A / B | 109 / 110 cycles (< 256) |
+| reception / exposure / turnaround of 240,000 lines, derived | 547.2037 / 512.0000 / 35.2037 ms |
+| next stripe complete after this run's exposure | 8.7557 ms |
