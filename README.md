@@ -80,7 +80,7 @@ full-size run 19 placed.
 | Every port with its pin and I/O standard | met | 160 port bits on 166 balls, checker self-test 9 of 9 | doc/pins.rst |
 | Planted faults caught in CI | met | 5 of 5 | tests/mutants.csv |
 | Unit and top-level tests | passing in CI; one all-cases failure listed | 533 passed, 0 failed in the unit suites and the CI cases, 5 of 5 planted faults caught, 32 min 47 s of wall time beside other runs; all cases 43 of 44 in 33 min 50 s, `reset_ctrl` listed (KI-16) | `make ci` and `make top-all` on commit d7bd65f, tests/known_failures.txt |
-| Full-length rate run | partly met | 60,000 of 240,000 lines in 2.22 h: 1.9200 Gpix/s, 954.54 and 954.42 Mb/s per link, 0.954 Gb/s written and 1.020 Gb/s read per channel, turnaround 35.20 ms derived for 240,000 lines (KI-11, KI-12) | runs/release-rate.md (RTL of commit 45f8972) |
+| Full-length rate run | partly met | 60,000 of 240,000 lines in 2.16 h: 1.9200 Gpix/s, 0 lines differing from the model, 954.54 and 954.42 Mb/s per link, 0.954 Gb/s written and 1.020 Gb/s read per channel, turnaround 35.20 ms derived for 240,000 lines (KI-11, KI-12, KI-15) | runs/release-rate.md (RTL of commit 705efca) |
 | RTL line coverage of 90 % | met | 95.30 % (3,369 of 3,535 lines) over 44 top-level cases | runs/release-coverage.md (RTL of commit d7bd65f) |
 | Netlist smoke test | met | synthesized netlist under Verilator: 32 exposed lines equal the model's bitmap, release netlist's first 300 µs pass | runs/release-netlist.md (RTL of commit d7bd65f) |
 | Four-state run | met | every control output known at the end of reset (14.142 µs) under Icarus, planted fault caught | runs/release-four-state.md (RTL of commit d7bd65f) |
@@ -102,7 +102,7 @@ check of `reset_ctrl`.
 | KI-12 | Each SDRAM channel reads 1.02 Gb/s during exposure, not the 1.44 Gb/s of the requirements. | The channel reads each of the 68 source words of a line once and broadcasts it to its eight lanes. 1.44 Gb/s counts the lanes' overlapping 12-word windows separately. The channel offers 2.69 Gb/s, so the read load is lower than planned and the margin larger. |
 | KI-13 | Two losses in an rx reset are not counted in full. | A register frame cut in the same reset leaves `DROP_CUT` one short, and frames lost at the end of the host's queue are missed when the host resends from RESUME first. The specification states both (Frames lost in an rx reset). |
 | KI-14 | The four-state run needs 21 rewrites of the RTL for Icarus 13. | Icarus rejects assignment patterns, array parameters, a string localparam chosen by a conditional and packed arrays indexed by a loop variable, aborts on the PDPW16KD model and needs casts in enum conditionals. The runner rewrites them in a copy and fails when a rewrite no longer matches. |
-| KI-15 | The release runs of rate, coverage, netlist and four-state were recorded on the RTL of commit 45f8972. | The RTL changed after them (link timing, loss counting, SDRAM reset registers, the 100 µs outage rule, the registered ARM compare). `make release` runs them again on the current RTL. |
+| KI-15 | The rate run was recorded on the RTL of commit 705efca, one commit before the landed RTL. | Commit d7bd65f changed only the control unit (the two-cycle register access) after it; the coverage, netlist, four-state and all-cases runs were made on d7bd65f. `make release` runs them all again on the current RTL. |
 | KI-16 | After a ctrl reset, a link counts one frame more than the PHY put on the wire since the release. | Case `reset_ctrl` fails on these checks: on commit d7bd65f link A counts 17 frames against 16 and link B 3 against 2, two of 1,250 checks; on commit 705efca only link A was over. In each the extra frame is in `DROP_CUT`. The loss counting of an rx reset counts a burst under way at the reset once, and a ctrl reset also resets rx and clears the counters. Counting the wire from the start of the ctrl reset instead left link A one frame over and put link B one frame under, so which frame is counted twice is not yet known; the two-cycle register access of commit d7bd65f moved the ctrl reset's timing against link B's frames. The case stays listed. |
 
 ## Pins and tools
