@@ -63,7 +63,7 @@ full-size run 19 placed.
 
 | Target | State | Figure | Source |
 |---|---|---|---|
-| Datapath bit-exact to the reference model | met | 300 lines of 4,096 columns across column and row seams equal the model's bitmap, with the fit done by the RTL; 60,000 lines of the rate run equal the model's line CRCs | case `full_seams` in `make ci` on commit cd51df9, runs/release-rate.md (RTL of commit 45f8972) |
+| Datapath bit-exact to the reference model | met | 300 lines of 4,096 columns across column and row seams equal the model's bitmap, with the fit done by the RTL; 60,000 lines of the rate run equal the model's line CRCs | case `full_seams` in `make ci` on commit d7bd65f, runs/release-rate.md (RTL of commit 705efca) |
 | Model: 95 % of held-out points within 0.5 px | met | 100 % at 16 by 16 and 20 by 20, worst 0.489 px | runs/model-acceptance.md |
 | Model: no seam step above 0.25 px | met | worst 0.008 px | runs/model-acceptance.md |
 | Rejected zone, link drop, 100 Mb/s, trigger jitter with drifting PHY clocks | met | cases pass; the first bit leaves 413.22 to 416.60 ns after the trigger, 49 core cycles plus one edge period after its sampling edge, spread 0.41 core cycles | all-cases run on commit d7bd65f |
@@ -75,7 +75,7 @@ full-size run 19 placed.
 | edge 240 MHz, tx90 | covered by pin budgets | nextpnr times no register path in either; ODDRX2F gearing and TXC shift budgets in the clock and reset plan | doc/clocks.rst |
 | Hold | met on every routed seed | no violation reported | runs/pnr-05-block-ram-sites.md to runs/pnr-19-control-unit.md |
 | Every seed routes | not met (KI-9) | three of four seeds in 87 to 148 router iterations in run 19; 10 of 24 seeds in runs 14 to 19 did not finish, each on the control unit's nets | runs/pnr-19-control-unit.md, commit d7bd65f |
-| Units out of context, a third above their clock | met | every unit on both seeds, the changed units timed again on the RTL of runs 16 and 17 (table in doc/floorplan.rst) | runs/*-ooc.md |
+| Units out of context, a third above their clock | met | every unit on both seeds, the changed units timed again on the RTL of runs 16, 17 and 19 (table in doc/floorplan.rst) | runs/*-ooc.md |
 | Utilization | inside the device | 41,877 LUT4 (50 %), 39,533 FF, 116 of 208 block RAMs, 52 of 156 multipliers; upper half 22,210 LUT4, lower half 19,667 | runs/pnr-19-control-unit.md, seed 1 |
 | Every port with its pin and I/O standard | met | 160 port bits on 166 balls, checker self-test 9 of 9 | doc/pins.rst |
 | Planted faults caught in CI | met | 5 of 5 | tests/mutants.csv |
