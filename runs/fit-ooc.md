@@ -201,7 +201,7 @@ fitter and the store's address inputs to the full-size build.
 The blender now registers the coefficient store's word and its lane table
 reads before the job multiplexer, starts its setup from a registered
 `stripe_setup` with one adder per edge, steps a zone row from a registered
-step, keeps its multiplier registers in the DSP blocks (8d6a776, dd93824) and
+step, keeps its multiplier registers in the DSP blocks (98bf320, dd93824) and
 keeps the reset and `stripe_setup` out of its data register enables
 (d7a1671). `tests/unit/blend/ooc.sh` on the RTL of commit d3669d5:
 

@@ -6,7 +6,7 @@ each lane, one descriptor load strobe per lane, and registers after the
 blender's coefficient store read and lane table reads. The netlist (synthesis
 folder `synth-425a9b4afe43`) was built from a working state that was not
 committed: commit 1479726 with these changes in their first form. Commits
-d1d3ad6 and 8d6a776 hold them in the form that run 15 placed.
+d1d3ad6 and 98bf320 hold them in the form that run 15 placed.
 
 ```
 make pnr
@@ -78,7 +78,7 @@ loads the placer put 30 to 60 columns away.
   registered per-lane strobes (d1d3ad6)
 - the blender's setup starts from a registered `stripe_setup` and forms
   every edge with one adder, its zone row step takes a registered step, and
-  its multipliers keep their registers in the DSP blocks (8d6a776)
+  its multipliers keep their registers in the DSP blocks (98bf320)
 - the SDRAM write queue's `fs_ready` is a register and the scheduler's pop
   is registered in front of two head registers (86b8cd6)
 - the rx configuration passes one more register (3a67e76)
