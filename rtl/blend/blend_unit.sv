@@ -644,11 +644,11 @@ module blend_unit #(
 
   // descriptors, complete after the fourth job of a lane
 
+  // Keep the reset out of the data enables, so that they start from the
+  // pipeline's own registers. Only the valid flag is cleared in reset.
   always_ff @(posedge clk) begin
     desc_valid <= 1'b0;
-    if (rst) begin
-      desc_lane <= '0;
-    end else if (out_valid && out_tag.kind == JOB_LANE) begin
+    if (out_valid && out_tag.kind == JOB_LANE) begin
       case ({out_tag.side, out_tag.entry[0]})
         2'b00: begin
           v_lx <= blended_9[31:0];
@@ -665,7 +665,7 @@ module blend_unit #(
         default: begin
           v_ry       <= blended_9[31:0];
           g_ry       <= out_tag.slope;
-          desc_valid <= 1'b1;
+          desc_valid <= !rst;
           desc_lane  <= out_tag.lane;
           n0         <= lane_n0[out_tag.lane];
         end
