@@ -103,9 +103,9 @@ scheduler pops only a word it sees. The sequence number and last-frame flag
 of each frame wait in a four-entry commit queue. A frame is committed once the
 WRITE of its last word has reached the SDRAM and a later cycle has found every
 bank closed at the SDRAM (``rows_closed`` from ``sdram_ctrl``, the bank state
-delayed by the two output registers). ``commit_valid`` then pulses, one frame
+delayed by the three output registers). ``commit_valid`` then pulses, one frame
 a cycle. Refresh closes every row at least every 452 cycles, so a commit waits
-at most that long, and a frame whose stream goes quiet is committed at most 14
+at most that long, and a frame whose stream goes quiet is committed at most 15
 cycles after the scheduler issues its last WRITE. A header or word is not taken while three frames wait for
 their commit.
 
@@ -205,7 +205,7 @@ A later restart with ``keep_content`` low (after an outage of more than
 the 200 µs wait, because that would exceed tRAS max. The channel therefore
 waits 8 cycles for tRC and tWR of a command cut by the reset, issues PRECHARGE
 ALL, and only then waits 24,000 cycles before the eight AUTO REFRESH commands
-and MODE REGISTER SET. The PRECHARGE ALL reaches the SDRAM about 12 clock
+and MODE REGISTER SET. The PRECHARGE ALL reaches the SDRAM about 13 clock
 cycles after the reset is released.
 
 The channel tells the two cases apart with a flag in ``sdram_ctrl``
@@ -217,7 +217,8 @@ supervisor would carry nothing more and would change the channel's ports and
 the top level.
 
 When ``keep_content`` is high in the first cycle after reset, the channel
-waits 8 cycles so that tRC and tWR of a command cut by the reset are over,
+waits 7 cycles, which with the output stage's cycle is the 8 cycles of tRC and
+tWR of a command cut by the reset,
 issues PRECHARGE ALL to close the rows that the reset left open, one AUTO
 REFRESH at once and MODE REGISTER SET, and raises ``ready`` 25 cycles after
 reset. One of these cycles is taken by the reset registers of the controller
@@ -288,9 +289,12 @@ sd_dq (32)                       ODDRX1F (D0 = D1) for write data, OFS1P3BX for 
 
 nextpnr places all of these in the IOLOGIC. The four registers of a DQ pin
 share one reset, because the IOLOGIC has a single LSR. The scheduler's
-command, address, data and enable registers sit in the fabric one cycle ahead
-of the I/O registers, so every output reaches its pin on the second core edge
-after the decision.
+command, address, data and enable registers sit in the fabric by its logic,
+and a second fabric stage (the output stage of ``sdram_io``) follows them, so
+that the route to the pins starts from a register of its own. Every output
+therefore reaches its pin on the third core edge after the decision. The
+output stage's chip select, DQM and output enable registers are preset by the
+pin reset copies, one DQM and one enable register per byte lane.
 
 The SDRAM clock is low in the first half of each core cycle and high in the
 second, so the SDRAM samples commands and write data on the falling core edge,
@@ -298,7 +302,7 @@ half a cycle after they leave the FPGA. Read data is captured by the IDDRX1F on
 the rising core edge four cycles after the edge that launches the READ, and
 Q0 is used. The IDDRX1F simulation model presents Q0 on the following rising
 edge, and one fabric register follows, so the word reaches the broadcast
-stage eight cycles after the scheduler's decision (``READ_LATENCY`` = 8).
+stage nine cycles after the scheduler's decision (``READ_LATENCY`` = 9).
 This number follows the primitive's latency and must be changed with it.
 
 

@@ -6,7 +6,7 @@ module sdram_chan #(
   parameter int INIT_WAIT    = 24_000,
   parameter int REFRESH_SOFT = 400,
   parameter int REFRESH_HARD = 440,
-  parameter int READ_LATENCY = 8
+  parameter int READ_LATENCY = 9
 ) (
   input  wire logic        clk,
   input  wire logic        rst,

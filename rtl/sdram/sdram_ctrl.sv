@@ -16,7 +16,7 @@ module sdram_ctrl #(
   parameter int T_RFC          = 8,
   parameter int T_MRD          = 2,
   parameter int READ_TO_WRITE  = 5,
-  parameter int READ_LATENCY   = 8,
+  parameter int READ_LATENCY   = 9,
   parameter int PREP_WINDOW    = 8,
   parameter int IDLE_CLOSE     = 2,
   parameter int TAG_BITS       = 15
@@ -211,8 +211,9 @@ module sdram_ctrl #(
         S_POWER:
           // When the content is kept, wait out tRC of a command cut by the reset, then precharge and refresh.
           // Any other restart closes the rows after the same tRC and only then takes the power-up wait.
+          // The output stage adds a cycle before the pins, so one cycle less is waited here.
           if (first_cycle && keep_content) begin
-            wait_count   <= 16'(T_RC);
+            wait_count   <= 16'(T_RC - 1);
             refresh_left <= 4'd1;
           end else if (first_cycle && started) begin
             state      <= S_CLOSE;
@@ -236,10 +237,11 @@ module sdram_ctrl #(
               state <= S_MODE;
           end
         S_MODE:
+          // raise ready tMRD after MODE REGISTER SET reaches the pins
           if (wait_count == 0) begin
             state      <= S_RUN;
             run        <= 1'b1;
-            wait_count <= 16'(T_MRD - 1);
+            wait_count <= 16'(T_MRD);
           end
         default: ready <= wait_count == 0 || ready;
       endcase
@@ -531,18 +533,20 @@ module sdram_ctrl #(
       pin_dq_out <= wr_data;
 
   // commit once the last word's WRITE is at the pins
-  logic [1:0] commit_pipe;
+  logic [2:0] commit_pipe;
   always_ff @(posedge clk or posedge rst)
     if (rst) commit_pipe <= '0;
-    else     commit_pipe <= {commit_pipe[0], issue_write && wr_last};
-  assign wr_commit = commit_pipe[1];
+    else     commit_pipe <= {commit_pipe[1:0], issue_write && wr_last};
+  assign wr_commit = commit_pipe[2];
 
-  // Report a cycle with no row open at the SDRAM. The bank state leads the pins by two cycles.
-  logic [1:0] closed_pipe;
+  // Report a cycle with no row open at the SDRAM. The bank state leads the
+  // pins by three cycles: the command register, the output stage and the
+  // I/O register.
+  logic [2:0] closed_pipe;
   always_ff @(posedge clk or posedge rst)
     if (rst) closed_pipe <= '0;
-    else     closed_pipe <= {closed_pipe[0], ~|bank_open};
-  assign rows_closed = closed_pipe[1];
+    else     closed_pipe <= {closed_pipe[1:0], ~|bank_open};
+  assign rows_closed = closed_pipe[2];
 
   // delay read tags to meet the captured data
   logic [READ_LATENCY-1:0] tag_valid;
