@@ -635,12 +635,14 @@ The next stripe is armed and exposed as usual.
 
 The encoder trigger is synchronized into the core domain by two registers,
 passes one more register on its way to the sequencer, and its rise is a
-register of its own. The first bit of line 0 leaves the pins 49 core cycles
-plus one edge-clock period (412.5 ns) after the core edge that first samples
+register of its own. The first bit of line 0 leaves the pins 50 core cycles
+plus one edge-clock period (420.8 ns) after the core edge that first samples
 the trigger high: four cycles for the synchronizer, the two registers and the
 start decision, 42 for the lanes and the output
-chain, so that line 1 reaches the line buffer while line 0 is sent, and three
-for the line buffer read and the serializer word register. The delay from the
+chain, so that line 1 reaches the line buffer while line 0 is sent, and four
+for the line buffer read, its output register and the serializer word
+register. The output register is there because the line buffer sits by the
+last lane and the serializers by the modulator pins, 30 to 50 rows apart. The delay from the
 trigger to the first pixel therefore varies only by where the trigger falls
 within a core cycle, which is one core cycle of jitter. Lines then follow back
 to back without a gap, and ``line_go`` of line y+1 is issued 298 cycles

@@ -68,7 +68,7 @@ SHARED = [
     (r"^u_reg\.", SHARED_ROW, 8),
     (r"^u_fit\.", SHARED_ROW, 16),
     (r"^u_coef\.", SHARED_ROW, 21),
-    (r"^u_mod\.", UPPER_LANE_ROW, 51),
+    (r"^u_mod\.", LOWER_LANE_ROW, 48),
 ]
 BOTTOM_ROW = 82
 

@@ -126,7 +126,7 @@ module mod_line_buffer (
 
   // line double buffer
   logic [15:0] line_buffer [512];
-  logic [15:0] read_data;
+  logic [15:0] read_data, read_word;
 
   always_ff @(posedge clk)
     if (store_valid) line_buffer[{store_bank, store_addr}] <= store_data;
@@ -134,16 +134,25 @@ module mod_line_buffer (
   always_ff @(posedge clk)
     read_data <= line_buffer[{~write_bank, word}];
 
+  // Register the word once more, because the block RAM sits by the last lane
+  // and the serializers by the pins, 30 to 50 rows apart.
+  always_ff @(posedge clk)
+    read_word <= read_data;
+
   // follow the read latency
-  logic read_valid, read_first;
+  logic read_valid, read_first, word_valid, word_first;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       read_valid <= 1'b0;
       read_first <= 1'b0;
+      word_valid <= 1'b0;
+      word_first <= 1'b0;
     end else begin
       read_valid <= sending && !link_stop;
       read_first <= sending && !link_stop && word == 8'd0;
+      word_valid <= read_valid && !link_stop;
+      word_first <= read_first && !link_stop;
     end
 
   // Pair p sends column 16c + 4t + p at bit time t, and column 16c sits in
@@ -155,8 +164,8 @@ module mod_line_buffer (
     end else begin
       for (int pair = 0; pair < 4; pair++)
         for (int slot = 0; slot < 4; slot++)
-          pair_bits[pair][slot] <= read_valid && !link_stop && read_data[15 - 4 * slot - pair];
-      frame_bits <= {4{read_first && !link_stop}};
+          pair_bits[pair][slot] <= word_valid && !link_stop && read_word[15 - 4 * slot - pair];
+      frame_bits <= {4{word_first && !link_stop}};
     end
 
 endmodule

@@ -9,7 +9,7 @@ module line_seq #(
   parameter int LANE_LATENCY    = 27,
   parameter int LANE_READ_STAGE = 7,
   // cycles from line_start to the word entering the serializers
-  parameter int LINK_LATENCY    = 3,
+  parameter int LINK_LATENCY    = 4,
   parameter int HALF_WINDOW     = 64,
   parameter int FILL_LEAD       = 192,
   parameter int FLUSH_CYCLES    = 320

@@ -54,8 +54,8 @@ run_bench bit_order "$root/rtl/mod/mod_link.sv" pass
 
 # planted faults, each must fail
 mkdir -p "$out/faults"
-sed 's/read_data\[15 - 4 \* slot - pair\]/read_data[15 - slot - 4 * pair]/' "$root/rtl/mod/mod_link.sv" > "$out/faults/pair_order.sv"
-sed "s/frame_bits <= {4{read_first \&\& !link_stop}};/frame_bits <= {2'b00, {2{read_first \&\& !link_stop}}};/" "$root/rtl/mod/mod_link.sv" > "$out/faults/frame.sv"
+sed 's/read_word\[15 - 4 \* slot - pair\]/read_word[15 - slot - 4 * pair]/' "$root/rtl/mod/mod_link.sv" > "$out/faults/pair_order.sv"
+sed "s/frame_bits <= {4{word_first \&\& !link_stop}};/frame_bits <= {2'b00, {2{word_first \&\& !link_stop}}};/" "$root/rtl/mod/mod_link.sv" > "$out/faults/frame.sv"
 sed 's/write_bank <= ~write_bank;/write_bank <= write_bank;/' "$root/rtl/mod/mod_link.sv" > "$out/faults/bank.sv"
 for fault in pair_order frame bank; do
   if cmp -s "$out/faults/$fault.sv" "$root/rtl/mod/mod_link.sv"; then

@@ -4,7 +4,7 @@
 `default_nettype none
 
 module tb_mod_link #(
-  parameter int LATENCY = 4
+  parameter int LATENCY = 5
 );
 
   localparam real EDGE_PERIOD = 1000.0 / 240.0;
