@@ -13,9 +13,9 @@ ECP5_BLACKBOXES = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 # unit copies of the core, ctrl and tx resets, three more in each SDRAM channel
-# and five for its pins, six region copies of the core reset, and one for each
-# channel's registers in the sequencer
-RESET_COPIES := 59
+# and five for its pins, six region copies of the core reset, one for each
+# channel's registers in the sequencer, and one for each link's receiver
+RESET_COPIES := 61
 # descriptor copies per half and per lane group, broadcast copies per lane
 # group, and the register request copies of the control unit and the fitter
 FANOUT_COPIES := 12

@@ -121,9 +121,19 @@ module eth_link
   logic [EVENT_WIDTH-1:0] rx_ev_data;
   logic [31:0] rx_expect;
 
+  // Give the receiver a reset copy of its own, because it sits by the PHY
+  // pins and the crossings' write sides are placed further in.
+  logic receiver_reset;
+
+  reset_copy receiver_reset_copy (
+    .clk  (rx_clk),
+    .arst (rx_reset),
+    .rst  (receiver_reset)
+  );
+
   eth_rx receiver (
     .clk          (rx_clk),
-    .rst          (rx_reset),
+    .rst          (receiver_reset),
     .rx_dv        (rx_dv),
     .rx_er        (rx_er),
     .rx_byte      (rx_byte),

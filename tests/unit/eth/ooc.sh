@@ -8,7 +8,7 @@ designs="${DESIGNS:-eth_link reg_unit link_regs}"
 mkdir -p "$out"
 cd "$root"
 
-common="rtl/common/cdc_sync.sv rtl/common/cdc_reset.sv rtl/common/cdc_unit_reset.sv rtl/common/cdc_handshake.sv rtl/common/cdc_fifo.sv"
+common="rtl/common/cdc_sync.sv rtl/common/cdc_reset.sv rtl/common/reset_copy.sv rtl/common/cdc_unit_reset.sv rtl/common/cdc_handshake.sv rtl/common/cdc_fifo.sv"
 status=0
 
 # eth_link holds every fabric register of a port, the IOLOGIC stays outside

@@ -16,7 +16,7 @@ if [ -z "$prims" ]; then
 fi
 echo "using primitive models: $prims"
 
-rtl="$root/rtl/eth/eth_pkg.sv $root/rtl/common/cdc_sync.sv $root/rtl/common/cdc_reset.sv
+rtl="$root/rtl/eth/eth_pkg.sv $root/rtl/common/cdc_sync.sv $root/rtl/common/cdc_reset.sv $root/rtl/common/reset_copy.sv
   $root/rtl/common/cdc_unit_reset.sv $root/rtl/common/cdc_pulse.sv $root/rtl/common/cdc_handshake.sv
   $root/rtl/common/cdc_fifo.sv $root/rtl/eth/eth_rgmii_rx.sv $root/rtl/eth/eth_rgmii_tx.sv
   $root/rtl/eth/eth_rx.sv $root/rtl/eth/eth_tx.sv $root/rtl/eth/eth_link.sv $root/rtl/eth/eth_port.sv

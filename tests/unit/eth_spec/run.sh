@@ -58,7 +58,7 @@ build() {
   rm -rf "$dir"
   if ! timeout 600 verilator --binary --timing -j 2 --output-split 20000 -MAKEFLAGS OPT_FAST=-O1 \
       -Wno-fatal -Wno-lint -Wno-style --top-module "$top" --Mdir "$dir" -o sim \
-      "$tree/eth/eth_pkg.sv" "$tree/common/cdc_sync.sv" "$tree/common/cdc_reset.sv" \
+      "$tree/eth/eth_pkg.sv" "$tree/common/cdc_sync.sv" "$tree/common/cdc_reset.sv" "$tree/common/reset_copy.sv" \
       "$tree/common/cdc_unit_reset.sv" "$tree/common/cdc_pulse.sv" "$tree/common/cdc_handshake.sv" \
       "$tree/common/cdc_fifo.sv" "$tree/eth/eth_rgmii_rx.sv" "$tree/eth/eth_rgmii_tx.sv" \
       "$tree/eth/eth_rx.sv" "$tree/eth/eth_tx.sv" "$tree/eth/eth_link.sv" "$tree/eth/eth_port.sv" \
