@@ -72,6 +72,13 @@ SHARED = [
 ]
 BOTTOM_ROW = 82
 
+# Control unit region in the bottom band, below the lower lanes' EBR row. The
+# crossings to the core clock stay free, so that their core side can sit by
+# the sequencer, and so do the multipliers, because no DSP row crosses it.
+CONTROL_REGION = (2, 83, 44, 93)
+CONTROL_CELLS = r"^u_ctl\."
+CONTROL_FREE = r"^u_ctl\.(command_crossing|status_crossing|buffer_crossing)\."
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -81,6 +88,8 @@ def main():
     parser.add_argument("--fitter-bottom", action="store_true",
                         help="put the fitter's block RAMs in EBR row 82, below the lower lanes, and the "
                              "coefficient store under the blender, from site 28 of EBR row 46")
+    parser.add_argument("--control-region", action="store_true",
+                        help="keep the control unit's logic in the bottom band, columns 2 to 44, rows 83 to 93")
     args = parser.parse_args()
     shared = list(SHARED)
     if args.fitter_bottom:
@@ -128,6 +137,18 @@ def main():
         handle.write("        raise RuntimeError('floorplan: no cell ' + name)\n")
         handle.write("    ctx.cells[name].setAttr('BEL', place)\n")
         handle.write("print(f'floorplan: {len(SITES)} block RAMs and multipliers given sites')\n")
+        if args.control_region:
+            handle.write("import re\n")
+            handle.write(f"ctx.createRectangularRegion('control', {', '.join(str(v) for v in CONTROL_REGION)})\n")
+            handle.write("constrained = 0\n")
+            handle.write("for name, cell in ctx.cells:\n")
+            handle.write(f"    if re.match(r'{CONTROL_CELLS}', name) and not re.match(r'{CONTROL_FREE}', name) \\\n")
+            handle.write("            and cell.type != 'MULT18X18D':\n")
+            handle.write("        ctx.constrainCellToRegion(name, 'control')\n")
+            handle.write("        constrained += 1\n")
+            handle.write("if constrained == 0:\n")
+            handle.write("    raise RuntimeError('floorplan: no control unit cell to constrain')\n")
+            handle.write("print(f'floorplan: {constrained} control unit cells in the control region')\n")
     print(f"floorplan: {len(sites)} sites written to {args.script}")
 
 
