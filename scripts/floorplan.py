@@ -79,6 +79,51 @@ CONTROL_REGION = (2, 83, 44, 93)
 CONTROL_CELLS = r"^u_ctl\."
 CONTROL_FREE = r"^u_ctl\.(command_crossing|status_crossing|buffer_crossing)\."
 
+# The packer has already joined carry chains and the registers that their sums
+# feed into clusters, whose members must share a region. The script therefore
+# groups the cells that a carry link or a register's own LUT joins, and puts a
+# whole group in the region when any member belongs to the control unit.
+CONTROL_SCRIPT = """
+import re
+parent = {{}}
+
+def root(name):
+    while parent.get(name, name) != name:
+        name = parent[name]
+    return name
+
+def join(first, second):
+    first, second = root(first), root(second)
+    if first != second:
+        parent[first] = second
+
+for name, cell in ctx.cells:
+    for port_name, port in cell.ports:
+        net = port.net
+        if net is None or net.driver.cell is None:
+            continue
+        driver = net.driver.cell
+        if port_name == "FCI":
+            join(name, driver.name)
+        elif cell.type == "TRELLIS_FF" and port_name == "DI" and driver.type == "TRELLIS_COMB":
+            join(name, driver.name)
+
+groups = set()
+for name, cell in ctx.cells:
+    if re.match(r"{cells}", name) and not re.match(r"{free}", name) and cell.type != "MULT18X18D":
+        groups.add(root(name))
+
+ctx.createRectangularRegion("control", {region})
+constrained = 0
+for name, cell in ctx.cells:
+    if cell.type != "MULT18X18D" and root(name) in groups:
+        ctx.constrainCellToRegion(name, "control")
+        constrained += 1
+if constrained == 0:
+    raise RuntimeError("floorplan: no control unit cell to constrain")
+print(f"floorplan: {{constrained}} cells in {{len(groups)}} groups in the control region")
+"""
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -138,17 +183,8 @@ def main():
         handle.write("    ctx.cells[name].setAttr('BEL', place)\n")
         handle.write("print(f'floorplan: {len(SITES)} block RAMs and multipliers given sites')\n")
         if args.control_region:
-            handle.write("import re\n")
-            handle.write(f"ctx.createRectangularRegion('control', {', '.join(str(v) for v in CONTROL_REGION)})\n")
-            handle.write("constrained = 0\n")
-            handle.write("for name, cell in ctx.cells:\n")
-            handle.write(f"    if re.match(r'{CONTROL_CELLS}', name) and not re.match(r'{CONTROL_FREE}', name) \\\n")
-            handle.write("            and cell.type != 'MULT18X18D':\n")
-            handle.write("        ctx.constrainCellToRegion(name, 'control')\n")
-            handle.write("        constrained += 1\n")
-            handle.write("if constrained == 0:\n")
-            handle.write("    raise RuntimeError('floorplan: no control unit cell to constrain')\n")
-            handle.write("print(f'floorplan: {constrained} control unit cells in the control region')\n")
+            handle.write(CONTROL_SCRIPT.format(region=", ".join(str(v) for v in CONTROL_REGION),
+                                               cells=CONTROL_CELLS, free=CONTROL_FREE))
     print(f"floorplan: {len(sites)} sites written to {args.script}")
 
 
