@@ -567,7 +567,8 @@ ring model (Protocol models).
 
 Lane k puts word m of a line on its chain output 27 + 16m core cycles after
 it sees ``line_go``, so the line buffer receives word m of lane k at cycle
-L0 + 42 + k + 16m, where L0 is the cycle in which lane 0 sees ``line_go``. The
+L0 + 42 + k + 16m, where L0 is the cycle in which lane 0 sees ``line_go``, one
+cycle after the sequencer issues it. The
 descriptor of line y must reach lane k after it sees ``line_go`` of line y-1
 and before it sees that of line y. A pixel whose r_x or r_y lies outside -64
 to 64 is sent as zero, which an accepted fit never produces. Column 32w+p of a
@@ -624,7 +625,7 @@ y+64 inside the stripe is not fully in the ring when line y is due. Line y and
 every later line are then neither computed nor sent, the fill stops, and
 ``UNDERRUN_LINE`` holds y.
 
-The underrun at line y is decided at the ``line_go`` of line y, 298 core
+The underrun at line y is decided at the ``line_go`` of line y, 299 core
 cycles before line y would leave the pins. Lines y-2 and y-1 are already
 computed and are still sent. The shutter register falls one core cycle after
 the last word of line y-1, when line y would have started, which is within one
@@ -635,17 +636,19 @@ The next stripe is armed and exposed as usual.
 
 The encoder trigger is synchronized into the core domain by two registers,
 passes one more register on its way to the sequencer, and its rise is a
-register of its own. The first bit of line 0 leaves the pins 50 core cycles
-plus one edge-clock period (420.8 ns) after the core edge that first samples
-the trigger high: four cycles for the synchronizer, the two registers and the
-start decision, 42 for the lanes and the output
-chain, so that line 1 reaches the line buffer while line 0 is sent, and four
-for the line buffer read, its output register and the serializer word
-register. The output register is there because the line buffer sits by the
-last lane and the serializers by the modulator pins, 30 to 50 rows apart. The delay from the
+register of its own, followed by one more. The first bit of line 0 leaves the
+pins 52 core cycles plus one edge-clock period (437.5 ns) after the core edge
+that first samples the trigger high: five cycles for the synchronizer, the
+three registers and the start decision, 43 for lane 0's start register, the
+lanes and the output chain, so that line 1 reaches the line buffer while line
+0 is sent, and four for the line buffer read, its output register and the
+serializer word register. The registers after the rise and in front of lane
+0 are there because the trigger pin, the sequencer and lane 0 sit far apart,
+and the output register because the line buffer sits by the last lane and the
+serializers by the modulator pins, 30 to 50 rows apart. The delay from the
 trigger to the first pixel therefore varies only by where the trigger falls
 within a core cycle, which is one core cycle of jitter. Lines then follow back
-to back without a gap, and ``line_go`` of line y+1 is issued 298 cycles
+to back without a gap, and ``line_go`` of line y+1 is issued 299 cycles
 before line y+1 is sent.
 
 The shutter output is the AND of the sequencer's shutter register, the ctrl

@@ -629,7 +629,10 @@ module ldi_top #(
     logic        line_go, line_start, link_stop, shutter_register;
     logic [17:0] line_y;
 
-    line_seq u_seq (
+    line_seq #(
+        .LANE_LATENCY(28),
+        .LANE_READ_STAGE(8)
+    ) u_seq (
         .clk(clk_core),
         .rst(core_unit_rst[CORE_SEQ]),
         .cmd_valid(seq_cmd_valid),
@@ -926,8 +929,18 @@ module ldi_top #(
     assign chain_valid[0] = 1'b0;
     assign chain_data[0]  = '0;
     assign chain_addr[0]  = '0;
-    assign lane_go[0]     = line_go;
-    assign lane_y[0]      = line_y;
+
+    // Register lane 0's start, because the sequencer sits in the middle of
+    // the fabric and lane 0 at its right end. The sequencer counts this
+    // cycle in its lane latency and read stage.
+    always_ff @(posedge clk_core or posedge core_unit_rst[CORE_SEQ])
+        if (core_unit_rst[CORE_SEQ]) begin
+            lane_go[0] <= 1'b0;
+            lane_y[0]  <= '0;
+        end else begin
+            lane_go[0] <= line_go;
+            lane_y[0]  <= line_y;
+        end
 
     for (genvar lane = 0; lane < 16; lane++) begin : u_lane
         warp_lane #(

@@ -98,19 +98,27 @@ module eth_link
     .dst_in_reset (rx_cfg_in_reset)
   );
 
-  // One more register between the crossing and the receiver, because the
+  // Two more registers between the crossing and the receiver, because the
   // crossing's registers and the receiver's decision logic are placed apart
-  // (the rx clock reached 121.73 MHz on a path from the crossing's valid flag
-  // into the frame verdict). A setting takes effect one rx cycle later.
-  // It is reset with the crossing's own destination registers.
+  // (the rx clock reached 111.78 MHz with one register, whose valid flag the
+  // placer put 32 columns from the receiver). A setting takes effect two rx
+  // cycles later. Both are reset with the crossing's destination registers.
+  logic                    rx_cfg_valid_near;
+  logic [CONFIG_WIDTH-1:0] rx_cfg_data_near;
+
   always_ff @(posedge rx_clk or posedge rx_cfg_in_reset)
     if (rx_cfg_in_reset) begin
-      rx_cfg_valid_q <= 1'b0;
-      rx_cfg_data_q  <= '0;
+      rx_cfg_valid_near <= 1'b0;
+      rx_cfg_data_near  <= '0;
+      rx_cfg_valid_q    <= 1'b0;
+      rx_cfg_data_q     <= '0;
     end else begin
-      rx_cfg_valid_q <= rx_cfg_valid;
+      rx_cfg_valid_near <= rx_cfg_valid;
       if (rx_cfg_valid)
-        rx_cfg_data_q <= rx_cfg_data;
+        rx_cfg_data_near <= rx_cfg_data;
+      rx_cfg_valid_q <= rx_cfg_valid_near;
+      if (rx_cfg_valid_near)
+        rx_cfg_data_q <= rx_cfg_data_near;
     end
 
   logic        sd_valid, sd_ready, sd_commit, sd_discard, sd_cut, sd_in_reset;

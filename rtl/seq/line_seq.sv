@@ -95,21 +95,23 @@ module line_seq #(
     .q   (ready_sync)
   );
 
-  // Two more registers after the synchronizer, because the synchronizer
+  // Three more registers after the synchronizer, because the synchronizer
   // sits by the trigger pin and the start decision by the sequencer, far
-  // apart: the trigger passes one register on the way, and the rise itself
-  // is a register, so that the decision starts from it.
-  logic trigger_near;
+  // apart. The placer keeps the rise register by the pin as well, so the
+  // rise passes one more register before the decision takes it.
+  logic trigger_near, trigger_edge;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       trigger_near <= 1'b0;
       trigger_seen <= 1'b0;
+      trigger_edge <= 1'b0;
       trigger_rise <= 1'b0;
     end else begin
       trigger_near <= trigger_sync;
       trigger_seen <= trigger_near;
-      trigger_rise <= trigger_near && !trigger_seen;
+      trigger_edge <= trigger_near && !trigger_seen;
+      trigger_rise <= trigger_edge;
     end
 
   // command fields

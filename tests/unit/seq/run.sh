@@ -87,7 +87,7 @@ plant read_stage_early tb_lanes 's/parameter int LANE_READ_STAGE = 7/parameter i
 plant gate_short tb_line_seq 's/go_next + 18.(HALF_WINDOW + 1)/go_next + 18'"'"'(HALF_WINDOW)/'
 plant lead_plus_one tb_line_seq 's/finished\[channel\] + 18.(FILL_LEAD)/finished[channel] + 18'"'"'(FILL_LEAD + 1)/'
 plant lane0_oldest tb_line_seq 's/DONE_DELAY_A  = 2 \* 7 + /DONE_DELAY_A  = 2 * 0 + /'
-plant trigger_unsynchronized tb_line_seq 's/trigger_rise <= trigger_near \&\& !trigger_seen;/trigger_rise <= trigger \&\& !trigger_seen;/'
+plant trigger_unsynchronized tb_line_seq 's/trigger_edge <= trigger_near \&\& !trigger_seen;/trigger_edge <= trigger \&\& !trigger_seen;/'
 plant priming_trigger_silent tb_line_seq 's/else if (state != ARMED)/else if (state == IDLE)/'
 plant spacing tb_line_seq 's/if (phase == 8.(START_PHASE - 1) \&\& send_allowed)/if (phase[6:0] == 7'"'"'(START_PHASE - 1) \&\& send_allowed)/'
 plant no_underrun tb_line_seq 's/if (&window_ready) begin/if (1'"'"'b1) begin/'

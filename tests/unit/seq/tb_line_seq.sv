@@ -424,14 +424,14 @@ module tb_line_seq #(
       if (latencies[index] - latencies[0] > spread || latencies[0] - latencies[index] > spread)
         spread = latencies[index] > latencies[0] ? latencies[index] - latencies[0] : latencies[0] - latencies[index];
     $display("seq: latency spread from the sampling edge %.3f ns", spread);
-    // Four synchronizer, register, rise and decision cycles, the chain
+    // Five synchronizer, register, rise, edge and decision cycles, the chain
     // latency, four link cycles to the serializer edge, then one edge clock
     // period to D0. The 1 ps time step shortens the simulated periods a
     // little, so allow a quarter of a bit time.
-    check(latencies[0] - (real'(CHAIN_LATENCY + 8) * CORE_PERIOD + EDGE_PERIOD + EDGE_PERIOD / 4.0) < 0.5 &&
-          (real'(CHAIN_LATENCY + 8) * CORE_PERIOD + EDGE_PERIOD + EDGE_PERIOD / 4.0) - latencies[0] < 0.5,
+    check(latencies[0] - (real'(CHAIN_LATENCY + 9) * CORE_PERIOD + EDGE_PERIOD + EDGE_PERIOD / 4.0) < 0.5 &&
+          (real'(CHAIN_LATENCY + 9) * CORE_PERIOD + EDGE_PERIOD + EDGE_PERIOD / 4.0) - latencies[0] < 0.5,
           $sformatf("latency %.3f ns is not %0d core cycles plus one edge period", latencies[0],
-                    CHAIN_LATENCY + 8));
+                    CHAIN_LATENCY + 9));
     check(spread < 0.01, "latency from the sampling edge varies");
 
     $display("seq: trigger during priming");
