@@ -567,7 +567,7 @@ ring model (Protocol models).
 
 Lane k puts word m of a line on its chain output 27 + 16m core cycles after
 it sees ``line_go``, so the line buffer receives word m of lane k at cycle
-L0 + 42 + k + 16m, where L0 is the cycle in which lane 0 sees ``line_go``, one
+L0 + 43 + k + 16m, where L0 is the cycle in which lane 0 sees ``line_go``, one
 cycle after the sequencer issues it. The
 descriptor of line y must reach lane k after it sees ``line_go`` of line y-1
 and before it sees that of line y. A pixel whose r_x or r_y lies outside -64
@@ -581,10 +581,13 @@ Output chain
 
 Each lane packs its pixels into 16-bit words (word m holds pixels 16m to 16m+15
 with pixel 16m in bit 15) and puts each word on a chain that runs from lane 0
-to lane 15 and ends at the line buffer, with one register per lane. Lane k
-starts each line 2k cycles after lane 0. Its word m therefore reaches the end of
-the chain at cycle T + k + 16m for a fixed T, so the 256 words of a line arrive
-on 256 consecutive cycles, one per cycle. Because the stagger (2) minus the
+to lane 15 and ends at the line buffer, with one register per lane and one
+more where the chain turns from lane 7 to lane 8, because the two lane rows lie
+48 rows apart. Lane k starts each line 2k cycles after lane 0, and lanes 8 to
+15 one cycle later still, because their start passes the same turn register.
+Its word m therefore reaches the end of the chain at cycle T + k + 16m for a
+fixed T, so the 256 words of a line arrive on 256 consecutive cycles, one per
+cycle. Because the stagger (2) minus the
 registers per hop (1) is odd, no two words arrive together. The word from lane
 k with index m is written to line buffer address 16k + m, which is output
 columns 256k + 16m to 256k + 16m + 15.
@@ -625,7 +628,7 @@ y+64 inside the stripe is not fully in the ring when line y is due. Line y and
 every later line are then neither computed nor sent, the fill stops, and
 ``UNDERRUN_LINE`` holds y.
 
-The underrun at line y is decided at the ``line_go`` of line y, 299 core
+The underrun at line y is decided at the ``line_go`` of line y, 300 core
 cycles before line y would leave the pins. Lines y-2 and y-1 are already
 computed and are still sent. The shutter register falls one core cycle after
 the last word of line y-1, when line y would have started, which is within one
@@ -637,10 +640,10 @@ The next stripe is armed and exposed as usual.
 The encoder trigger is synchronized into the core domain by two registers,
 passes one more register on its way to the sequencer, and its rise is a
 register of its own, followed by one more. The first bit of line 0 leaves the
-pins 52 core cycles plus one edge-clock period (437.5 ns) after the core edge
+pins 53 core cycles plus one edge-clock period (445.8 ns) after the core edge
 that first samples the trigger high: five cycles for the synchronizer, the
-three registers and the start decision, 43 for lane 0's start register, the
-lanes and the output chain, so that line 1 reaches the line buffer while line
+three registers and the start decision, 44 for lane 0's start register, the
+lanes, the turn register and the output chain, so that line 1 reaches the line buffer while line
 0 is sent, and four for the line buffer read, its output register and the
 serializer word register. The registers after the rise and in front of lane
 0 are there because the trigger pin, the sequencer and lane 0 sit far apart,
@@ -648,7 +651,7 @@ and the output register because the line buffer sits by the last lane and the
 serializers by the modulator pins, 30 to 50 rows apart. The delay from the
 trigger to the first pixel therefore varies only by where the trigger falls
 within a core cycle, which is one core cycle of jitter. Lines then follow back
-to back without a gap, and ``line_go`` of line y+1 is issued 299 cycles
+to back without a gap, and ``line_go`` of line y+1 is issued 300 cycles
 before line y+1 is sent.
 
 The shutter output is the AND of the sequencer's shutter register, the ctrl

@@ -631,7 +631,8 @@ module ldi_top #(
 
     line_seq #(
         .LANE_LATENCY(28),
-        .LANE_READ_STAGE(8)
+        .LANE_READ_STAGE(8),
+        .TURN_STAGES(1)
     ) u_seq (
         .clk(clk_core),
         .rst(core_unit_rst[CORE_SEQ]),
@@ -942,6 +943,31 @@ module ldi_top #(
             lane_y[0]  <= line_y;
         end
 
+    // Register the chain and the start once more where they turn from lane 7
+    // to lane 8, because the two lane rows lie 48 rows apart. Lanes 8 to 15
+    // start a cycle later and their words skip this stage, so every word
+    // still reaches the line buffer on its own cycle. The sequencer counts
+    // the stage (TURN_STAGES).
+    logic        turn_valid, turn_go;
+    logic [15:0] turn_data;
+    logic [7:0]  turn_addr;
+    logic [17:0] turn_y;
+
+    always_ff @(posedge clk_core or posedge core_unit_rst[CORE_LANE + 8])
+        if (core_unit_rst[CORE_LANE + 8]) begin
+            turn_valid <= 1'b0;
+            turn_go    <= 1'b0;
+        end else begin
+            turn_valid <= chain_valid[8];
+            turn_go    <= lane_go[8];
+        end
+
+    always_ff @(posedge clk_core) begin
+        turn_data <= chain_data[8];
+        turn_addr <= chain_addr[8];
+        turn_y    <= lane_y[8];
+    end
+
     for (genvar lane = 0; lane < 16; lane++) begin : u_lane
         warp_lane #(
             .LANE(lane),
@@ -966,13 +992,13 @@ module ldi_top #(
             .g_ly(desc_group[lane / 4][DESC_WIDTH-182 -: 24]),
             .g_ry(desc_group[lane / 4][DESC_WIDTH-206 -: 24]),
             .n0(desc_group[lane / 4][9:0]),
-            .line_go_in(lane_go[lane]),
-            .line_y_in(lane_y[lane]),
+            .line_go_in(lane == 8 ? turn_go : lane_go[lane]),
+            .line_y_in(lane == 8 ? turn_y : lane_y[lane]),
             .line_go_out(lane_go[lane + 1]),
             .line_y_out(lane_y[lane + 1]),
-            .chain_in_valid(chain_valid[lane]),
-            .chain_in_data(chain_data[lane]),
-            .chain_in_addr(chain_addr[lane]),
+            .chain_in_valid(lane == 8 ? turn_valid : chain_valid[lane]),
+            .chain_in_data(lane == 8 ? turn_data : chain_data[lane]),
+            .chain_in_addr(lane == 8 ? turn_addr : chain_addr[lane]),
             .chain_out_valid(chain_valid[lane + 1]),
             .chain_out_data(chain_data[lane + 1]),
             .chain_out_addr(chain_addr[lane + 1])

@@ -589,63 +589,72 @@ module blend_unit #(
           line_state <= LINE_IDLE;
       endcase
 
-      // lane jobs from the tables
-      if (lane_valid) begin
+      // job flags, with their data loaded below without the reset
+      if (lane_valid)
+        job_valid <= 1'b1;
+      if (read_valid3 && read_index3[0]) begin
         job_valid     <= 1'b1;
-        job_tag.kind  <= JOB_LANE;
-        job_tag.entry <= lane_job_entry;
-        job_tag.lane  <= lane_job_lane;
-        job_tag.side  <= lane_side;
-        job_tag.slope <= lane_blended;
-        job_base0     <= lane_rows[39:0];
-        job_base1     <= lane_rows[79:40];
-        job_coef0     <= lane_slopes[23:0];
-        job_coef1     <= lane_slopes[47:24];
-        job_d0        <= lane_d;
-        job_d1        <= lane_d;
-      end
-
-      // row and slope jobs from the words read
-      if (read_valid3) begin
-        if (!read_index3[0]) begin
-          word_top <= store_word;
-        end else begin
-          job_valid     <= 1'b1;
-          job_tag.kind  <= JOB_ROW;
-          job_tag.entry <= {read_index3[5:2], read_index3[1]};
-          job_base0     <= EW'($signed(word_top[31:0]));
-          job_base1     <= EW'($signed(store_word[31:0]));
-          job_coef0     <= word_top[79:56];
-          job_coef1     <= store_word[79:56];
-          job_d0        <= dy_top;
-          job_d1        <= dy_bottom;
-          slopes_we     <= 1'b1;
-          slopes_entry  <= {read_index3[5:2], read_index3[1]};
-          slopes_data   <= {store_word[55:32], word_top[55:32]};
-          slope_pending <= 1'b1;
-          slope_pair    <= {store_word[55:32], word_top[55:32]};
-          slope_entry   <= {read_index3[5:2], read_index3[1]};
-        end
+        slopes_we     <= 1'b1;
+        slope_pending <= 1'b1;
       end
       if (slope_pending) begin
         job_valid     <= 1'b1;
-        job_tag.kind  <= JOB_SLOPE;
-        job_tag.entry <= slope_entry;
-        job_base0     <= EW'($signed(slope_pair[23:0]));
-        job_base1     <= EW'($signed(slope_pair[47:24]));
-        job_coef0     <= '0;
-        job_coef1     <= '0;
-        job_d0        <= '0;
-        job_d1        <= '0;
         slope_pending <= 1'b0;
       end
     end
   end
 
-  // descriptors, complete after the fourth job of a lane
+  // Load the job data without the reset, because the blender's reset copy
+  // would otherwise reach every job register through its enable.
+  always_ff @(posedge clk) begin
+    // lane jobs from the tables
+    if (lane_valid) begin
+      job_tag.kind  <= JOB_LANE;
+      job_tag.entry <= lane_job_entry;
+      job_tag.lane  <= lane_job_lane;
+      job_tag.side  <= lane_side;
+      job_tag.slope <= lane_blended;
+      job_base0     <= lane_rows[39:0];
+      job_base1     <= lane_rows[79:40];
+      job_coef0     <= lane_slopes[23:0];
+      job_coef1     <= lane_slopes[47:24];
+      job_d0        <= lane_d;
+      job_d1        <= lane_d;
+    end
 
-  // Keep the reset out of the data enables, so that they start from the
-  // pipeline's own registers. Only the valid flag is cleared in reset.
+    // row and slope jobs from the words read
+    if (read_valid3) begin
+      if (!read_index3[0]) begin
+        word_top <= store_word;
+      end else begin
+        job_tag.kind  <= JOB_ROW;
+        job_tag.entry <= {read_index3[5:2], read_index3[1]};
+        job_base0     <= EW'($signed(word_top[31:0]));
+        job_base1     <= EW'($signed(store_word[31:0]));
+        job_coef0     <= word_top[79:56];
+        job_coef1     <= store_word[79:56];
+        job_d0        <= dy_top;
+        job_d1        <= dy_bottom;
+        slopes_entry  <= {read_index3[5:2], read_index3[1]};
+        slopes_data   <= {store_word[55:32], word_top[55:32]};
+        slope_pair    <= {store_word[55:32], word_top[55:32]};
+        slope_entry   <= {read_index3[5:2], read_index3[1]};
+      end
+    end
+    if (slope_pending) begin
+      job_tag.kind  <= JOB_SLOPE;
+      job_tag.entry <= slope_entry;
+      job_base0     <= EW'($signed(slope_pair[23:0]));
+      job_base1     <= EW'($signed(slope_pair[47:24]));
+      job_coef0     <= '0;
+      job_coef1     <= '0;
+      job_d0        <= '0;
+      job_d1        <= '0;
+    end
+  end
+
+  // Complete a descriptor after the fourth job of its lane. The reset stays
+  // out of the data enables, and only the valid flag is cleared in reset.
   always_ff @(posedge clk) begin
     desc_valid <= 1'b0;
     if (out_valid && out_tag.kind == JOB_LANE) begin

@@ -8,6 +8,8 @@ module line_seq #(
   // stage of a lane that reads its cache, both as warp_lane has them
   parameter int LANE_LATENCY    = 27,
   parameter int LANE_READ_STAGE = 7,
+  // registers on the start and the chain between lanes 7 and 8
+  parameter int TURN_STAGES     = 0,
   // cycles from line_start to the word entering the serializers
   parameter int LINK_LATENCY    = 4,
   parameter int HALF_WINDOW     = 64,
@@ -68,9 +70,9 @@ module line_seq #(
   // Lane 0's first word passes fifteen more chain registers. Lane k starts
   // 2k cycles after lane 0 and reads its last cache word at LANE_READ_STAGE
   // + 255, so lanes 7 and 15 have finished a line one cycle later.
-  localparam int CHAIN_LATENCY = LANE_LATENCY + 15;
+  localparam int CHAIN_LATENCY = LANE_LATENCY + 15 + TURN_STAGES;
   localparam int DONE_DELAY_A  = 2 * 7 + LANE_READ_STAGE + LINE_CYCLES;
-  localparam int DONE_DELAY_B  = 2 * 15 + LANE_READ_STAGE + LINE_CYCLES;
+  localparam int DONE_DELAY_B  = 2 * 15 + LANE_READ_STAGE + LINE_CYCLES + TURN_STAGES;
   localparam int START_PHASE   = CHAIN_LATENCY - 1;
   localparam int SHUTTER_PHASE = START_PHASE + LINK_LATENCY;
 

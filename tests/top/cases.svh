@@ -159,7 +159,7 @@ class case_runner extends host_driver;
           $sformatf("latency from the sampling edge varies from %0.3f to %0.3f ns", edge_low, edge_high));
     // take the figure of the specification (Exposure) unless a run overrides it
     if (!$value$plusargs("trigger_latency_cycles=%f", stated))
-      stated = 52.0;
+      stated = 53.0;
     check(edge_low >= stated * CORE_PERIOD && edge_low < (stated + 1.0) * CORE_PERIOD,
           $sformatf("first pixel %0.2f core cycles after the sampling edge, the specification states %0.0f",
                     edge_low / CORE_PERIOD, stated));
