@@ -79,13 +79,26 @@ module sdram_wdma #(
   // the link's crossing, placed far from this queue. In the cycle of
   // fs_flush itself only the commit output is held back; whatever the queue
   // takes in that cycle is dropped with the rest in the next.
-  logic       flush_q;
+  logic       flush_q, flushing;
   logic [3:0] flush_count;
-  wire        flushing = flush_q || flush_count != 0;
 
+  // Register flushing (flush_q or a count left) from its next state, so that
+  // take and the queue logic start from one register.
   always_ff @(posedge clk or posedge rst)
-    if (rst) flush_q <= 1'b0;
-    else     flush_q <= fs_flush;
+    if (rst) begin
+      flush_q  <= 1'b0;
+      flushing <= 1'b0;
+    end else begin
+      flush_q  <= fs_flush;
+      flushing <= fs_flush || flush_q || flush_count > 4'd1;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (flushing == (flush_q || flush_count != 0))
+        else $error("sdram_wdma: registered flushing flag differs from its definition");
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst)           flush_count <= '0;
