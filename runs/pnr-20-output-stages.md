@@ -47,6 +47,29 @@ iteration 45, so both seeds were stopped. The nets with the most overuse were
 again the control unit's (`arm_index` and `write_refused_q` cones, the write
 data bus `ctl_wdata`), at columns 40 to 60, rows 40 to 80.
 
+## Control unit in the bottom band
+
+Seeds 1 and 2 were placed a third time with the control unit constrained to
+columns 2 to 44, rows 83 to 93 (`make pnr FLOORPLAN="--lane-multipliers
+--fitter-bottom --control-region" SEEDS="1 2"`, folder `pnr-73eda5ecdc3d`,
+floorplan of commit 657ebb8). The first attempt (commit aaf1a9a's script)
+stopped in legalisation on a carry chain whose root had no constraint; the
+script now constrains whole packer clusters, and both seeds then legalised.
+
+| Seed | Router iterations | core | ctrl | rx0 | rx1 | tx |
+|---|---|---|---|---|---|---|
+| 1 | stopped at 84 | | | | | |
+| 2 | 98 | 101.58 | 67.82 | 130.34 | 141.56 | 138.26 |
+
+Seed 1's overuse fell to 518 wires and rose to 1,125, again on the control
+unit's own nets. Mapped back to the synthesized netlist, most of the overuse
+on the last iteration lay on nets driven by the control unit's register file
+(the configuration registers and their read multiplexer, ctl_unit.sv line
+458) and by its buffer state block (line 588). The congestion is therefore
+inside the control unit's logic and moves with it, and the region is left
+off. Seed 2's core path ran from the blender's reset copy at (102,40) to its
+row logic at (74,16), 5.51 ns of routing.
+
 ## Worst paths
 
 | Seed | Clock | Start to end | Worst |
