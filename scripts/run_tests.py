@@ -2,9 +2,12 @@
 """Test suite runner"""
 import argparse
 import concurrent.futures
+import fcntl
 import glob
 import os
 import re
+import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -34,13 +37,60 @@ def runner_of(folder):
     return None
 
 
+def make_slots(folder, cores):
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    for index in range(cores):
+        open(os.path.join(folder, f"slot.{index}"), "w").close()
+
+
+def take_slot(folder):
+    """Hold one core slot until the returned file is closed."""
+    while True:
+        for name in sorted(os.listdir(folder)):
+            handle = open(os.path.join(folder, name))
+            try:
+                fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
+                return handle
+            except BlockingIOError:
+                handle.close()
+        time.sleep(1)
+
+
+def kill_session(session):
+    """End every process of a session. Note that coreutils timeout moves its
+    bench into a process group of its own, so killing the group is not enough."""
+    for entry in os.listdir("/proc"):
+        if not entry.isdigit():
+            continue
+        try:
+            with open(f"/proc/{entry}/stat") as handle:
+                fields = handle.read().rsplit(")", 1)[1].split()
+            if int(fields[3]) == session:
+                os.kill(int(entry), signal.SIGKILL)
+        except (OSError, IndexError, ValueError):
+            continue
+
+
+def previous_seconds(build, name):
+    try:
+        with open(os.path.join(build, name, "seconds.txt")) as handle:
+            return float(handle.read())
+    except (OSError, ValueError):
+        return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--only", nargs="*", help="suite folders to run")
     parser.add_argument("--timeout", type=int, default=1800)
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=4, help="suites at a time")
+    parser.add_argument("--cores", type=int, default=4,
+                        help="core slots shared by the suites and their benches")
     args = parser.parse_args()
+    if args.jobs < 1 or args.cores < 1:
+        parser.error("--jobs and --cores must be at least 1")
 
     suites = sorted(glob.glob("tests/unit/*/")) + sorted(glob.glob("tests/top/"))
     if args.only:
@@ -49,31 +99,56 @@ def main():
     broken = []
     known = read_known()
 
+    # Every running suite holds one core slot. A suite that runs benches side
+    # by side takes further slots from TEST_SLOTS for them, so the suites and
+    # their benches together keep to --cores.
+    slots = os.path.abspath(os.path.join(args.build, "slots"))
+    make_slots(slots, args.cores)
+    inner_jobs = min(args.cores, int(os.environ.get("TEST_JOBS", args.cores)))
+
     def run_suite(suite):
         name = os.path.basename(suite.rstrip("/"))
         command = runner_of(suite)
         if command is None:
             return name, None, "", 0.0
-        environment = dict(os.environ, BUILD=os.path.abspath(os.path.join(args.build, name)))
+        environment = dict(os.environ, BUILD=os.path.abspath(os.path.join(args.build, name)),
+                           TEST_SLOTS=slots, TEST_JOBS=str(inner_jobs))
         os.makedirs(environment["BUILD"], exist_ok=True)
+        slot = take_slot(slots)
         start = time.time()
         print(f"run_tests: {name}: running", flush=True)
+
+        # Run the suite in a session of its own, so that a time-out also ends
+        # the benches that it started in the background.
+        process = subprocess.Popen(command, env=environment, stdout=subprocess.PIPE,
+                                   stderr=subprocess.STDOUT, text=True, start_new_session=True)
         try:
-            result = subprocess.run(command, env=environment, stdout=subprocess.PIPE,
-                                    stderr=subprocess.STDOUT, text=True, timeout=args.timeout)
-            output, code = result.stdout, result.returncode
-        except subprocess.TimeoutExpired as expired:
-            partial = expired.stdout or ""
-            output = partial.decode(errors="replace") if isinstance(partial, bytes) else partial
+            output, _ = process.communicate(timeout=args.timeout)
+            code = process.returncode
+        except subprocess.TimeoutExpired:
+            kill_session(process.pid)
+            output, _ = process.communicate()
             output += f"\nrun_tests: timed out after {args.timeout} s\n"
             code = -1
+        seconds = time.time() - start
+        slot.close()
         with open(os.path.join(environment["BUILD"], "output.log"), "w") as handle:
             handle.write(output)
-        return name, code, output, time.time() - start
+        if code == 0:
+            with open(os.path.join(environment["BUILD"], "seconds.txt"), "w") as handle:
+                handle.write(f"{seconds:.0f}\n")
+        return name, code, output, seconds
 
-    # run the suites side by side, report them in order
+    # Start the suites that took longest on the last passing run first, so that
+    # a long one does not start last. Report them in their usual order.
+    def longest_first(suite):
+        seconds = previous_seconds(args.build, os.path.basename(suite.rstrip("/")))
+        return -(seconds or 0.0)
+
+    order = sorted(suites, key=longest_first)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(run_suite, suites))
+        finished = dict(zip(order, pool.map(run_suite, order)))
+    results = [finished[suite] for suite in suites]
 
     for name, code, output, seconds in results:
         if code is None:

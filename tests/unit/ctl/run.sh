@@ -10,8 +10,92 @@ passed=0
 failed=0
 
 verdict() {
-  if [ "$2" -eq 0 ]; then echo "PASS $1"; passed=$((passed + 1));
-  else echo "FAIL $1"; failed=$((failed + 1)); fi
+  if [ "$2" -eq 0 ]; then echo "PASS $1"; else echo "FAIL $1"; fi
+  echo "$2" > "$results/$job_index.verdict"
+  return "$2"
+}
+
+# Bench pool
+job_limit=${TEST_JOBS:-4}
+if ! [[ $job_limit =~ ^[1-9][0-9]*$ ]]; then
+  echo "ctl: TEST_JOBS must be a positive whole number, not '$job_limit'"
+  exit 1
+fi
+if [ -n "${TEST_SLOTS:-}" ] && ! command -v flock > /dev/null; then
+  echo "ctl: flock is missing, so the core slots in $TEST_SLOTS cannot be taken"
+  exit 1
+fi
+results=$out/results
+rm -rf "$results"
+mkdir -p "$results"
+: > "$out/own.slot"
+job_names=()
+next_report=0
+
+# Take a core slot before a job starts when run_tests hands them out. The
+# suite's own slot stands for the one that run_tests holds for the whole suite.
+# The lock stays with the job's processes, so a killed job frees its slot.
+take_slot() {
+  [ -n "${TEST_SLOTS:-}" ] || return 0
+  local file
+  while true; do
+    for file in "$out/own.slot" "$TEST_SLOTS"/slot.*; do
+      [ -e "$file" ] || continue
+      exec {slot}< "$file"
+      flock -n "$slot" && return 0
+      exec {slot}<&-
+    done
+    sleep 1
+  done
+}
+
+# Print the finished jobs in the order they were started. A job that ends
+# without a failing verdict of its own, for example a killed one, fails here.
+report_done() {
+  local status verdict_status
+  while [ "$next_report" -lt "${#job_names[@]}" ] && [ -e "$results/$next_report.status" ]; do
+    cat "$results/$next_report.log"
+    status=$(cat "$results/$next_report.status")
+    verdict_status=$(cat "$results/$next_report.verdict" 2>/dev/null)
+    if [ "$status" = 0 ] && [ "$verdict_status" = 0 ]; then
+      passed=$((passed + 1))
+    else
+      [ -n "$verdict_status" ] && [ "$verdict_status" != 0 ] ||
+        echo "FAIL ${job_names[$next_report]} (ended without a verdict, exit $status)"
+      failed=$((failed + 1))
+    fi
+    next_report=$((next_report + 1))
+  done
+}
+
+# Start a job once the pool has room: name, command
+start() {
+  local index=${#job_names[@]}
+  while [ "$(jobs -rp | wc -l)" -ge "$job_limit" ]; do
+    wait -n
+    report_done
+  done
+  job_names+=("$1")
+  shift
+  {
+    job_index=$index
+    ( take_slot; "$@" ) > "$results/$index.log" 2>&1
+    echo $? > "$results/$index.status.part"
+    mv "$results/$index.status.part" "$results/$index.status"
+  } &
+  report_done
+}
+
+# Wait for every job and fail the ones that ended without a verdict
+finish() {
+  wait
+  report_done
+  while [ "$next_report" -lt "${#job_names[@]}" ]; do
+    cat "$results/$next_report.log" 2>/dev/null
+    echo "FAIL ${job_names[$next_report]} (ended without a verdict)"
+    failed=$((failed + 1))
+    next_report=$((next_report + 1))
+  done
 }
 
 common="$root/rtl/common/cdc_sync.sv $root/rtl/common/cdc_reset.sv $root/rtl/common/cdc_unit_reset.sv $root/rtl/common/cdc_handshake.sv $root/rtl/common/reset_copy.sv"
@@ -28,11 +112,11 @@ run_bench() {
   esac
   echo "ctl: building $name ($bench)"
   rm -rf "$dir"
-  if ! verilator --binary --timing -j "${JOBS:-2}" -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
+  if ! verilator --binary --timing -j "${JOBS:-1}" -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
       --Mdir "$dir" -o tb $sources "$root/tests/unit/ctl/$bench.sv" > "$dir.build.log" 2>&1; then
     tail -5 "$dir.build.log"
     verdict "$name" 1
-    return
+    return 1
   fi
   echo "ctl: running $name"
   timeout 600 "$dir/tb" > "$dir.log" 2>&1
@@ -48,36 +132,51 @@ run_bench() {
 
 # lint with both tools; empty pins, unused status fields and the crossings'
 # mixed reset use are waived
-for top in ctl_unit supervisor; do
+lint_verilator() {
+  local top=$1 status
   echo "ctl: lint $top with verilator"
   verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET \
     $common "$root/rtl/ctl/$top.sv" --top-module "$top" > "$out/lint.$top.log" 2>&1
   status=$?
   [ $status -eq 0 ] || head -10 "$out/lint.$top.log"
   verdict "lint_verilator_$top" $status
+}
+
+lint_slang() {
+  local top=$1 status
   echo "ctl: read $top with yosys read_slang"
   rm -f "$out/slang.$top.log"
   yosys -q -l "$out/slang.$top.log" -p "read_slang $common $root/rtl/ctl/$top.sv --top $top; hierarchy -check -top $top" > /dev/null 2>&1
   status=$?
   grep -q "Build succeeded: 0 errors, 0 warnings" "$out/slang.$top.log" 2>/dev/null || status=1
   verdict "lint_slang_$top" $status
+}
+
+echo "ctl: up to $job_limit benches at a time"
+for top in ctl_unit supervisor; do
+  start "lint_verilator_$top" lint_verilator "$top"
+  start "lint_slang_$top" lint_slang "$top"
 done
 
-run_bench control tb_ctl_unit "$root/rtl/ctl/ctl_unit.sv" pass
-run_bench supervisor tb_supervisor "$root/rtl/ctl/supervisor.sv" pass
-run_bench control_sequencer tb_ctl_seq "$root/rtl/ctl/ctl_unit.sv" pass
+start control run_bench control tb_ctl_unit "$root/rtl/ctl/ctl_unit.sv" pass
+start supervisor run_bench supervisor tb_supervisor "$root/rtl/ctl/supervisor.sv" pass
+start control_sequencer run_bench control_sequencer tb_ctl_seq "$root/rtl/ctl/ctl_unit.sv" pass
 
 # planted faults: name, bench, unit, sed expression
-plant() {
+plant_fault() {
   local name=$1 bench=$2 unit=$3 expression=$4
   local source=$root/rtl/ctl/$unit.sv file=$out/faults/$1.sv
   sed "$expression" "$source" > "$file"
   if cmp -s "$file" "$source"; then
     echo "ctl: fault $name was not planted"
     verdict "fault_$name" 1
-    return
+    return 1
   fi
   run_bench "fault_$name" "$bench" "$file" fail
+}
+
+plant() {
+  start "fault_$1" plant_fault "$@"
 }
 
 plant open_takes_complete tb_ctl_unit ctl_unit 's/if (buffer_state\[index\] == BAD)  begin/if (buffer_state[index] == BAD || buffer_state[index] == COMPLETE) begin/'
@@ -104,16 +203,20 @@ plant row_marker_kept tb_ctl_unit ctl_unit 's/^        returned <= 1.b0;$//'
 plant row_bad_exposed tb_ctl_unit ctl_unit 's/<= buffer_state\[sequence_buffer\] != EXPOSING;/<= 1'"'"'b1;/;s/ \&\& buffer_state\[returned_buffer\] == COMPLETE) begin/) begin/'
 
 # planted faults in the link registers, run against the control unit bench
-plant_link() {
+plant_link_fault() {
   local name=$1 expression=$2
   local file=$out/faults/link_$1.sv
   sed "$expression" "$root/rtl/eth/link_regs.sv" > "$file"
   if cmp -s "$file" "$root/rtl/eth/link_regs.sv"; then
     echo "ctl: fault $name was not planted"
     verdict "fault_$name" 1
-    return
+    return 1
   fi
   link_source=$file run_bench "fault_$name" tb_ctl_unit "$root/rtl/ctl/ctl_unit.sv" fail
+}
+
+plant_link() {
+  start "fault_$1" plant_link_fault "$@"
 }
 
 plant_link step_unsigned 's/if (\$signed(resume\[link\] - seq_start\[link\]) >= 3)/if (resume[link] - 32'"'"'d3 >= seq_start[link])/'
@@ -123,5 +226,6 @@ plant_link ahead_unsigned 's/\$signed(resume\[link\] - 1.b1 - max_ahead\[link\])
 plant_link ahead_not_raised 's/if (!ahead_seen\[link\] || \$signed(resume\[link\] - 1.b1 - max_ahead\[link\]) > 0)/if (1'"'"'b0)/'
 plant_link step_when_closed 's/if (row_outage \&\& stripe_open)/if (row_outage)/'
 
+finish
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
