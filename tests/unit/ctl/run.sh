@@ -104,15 +104,18 @@ link_source=$root/rtl/eth/link_regs.sv
 # build and run a bench, expect pass or fail
 run_bench() {
   local name=$1 bench=$2 source=$3 expect=$4 dir=$out/$1
-  local sources ctl_sources="$root/rtl/eth/eth_pkg.sv $common $link_source"
+  local sources ctl_sources="$root/rtl/eth/eth_pkg.sv $common $link_source" optimize=""
   case $bench in
-    tb_ctl_unit) sources="$ctl_sources $source" ;;
+    # Compile tb_ctl_unit at -O0, because its C++ takes about a minute to
+    # build at the default -Os and then runs for well under a second.
+    tb_ctl_unit) sources="$ctl_sources $source"
+                 optimize="-MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O0" ;;
     tb_ctl_seq)  sources="$ctl_sources $source $root/rtl/seq/line_seq.sv" ;;
     *)           sources="$common $source" ;;
   esac
   echo "ctl: building $name ($bench)"
   rm -rf "$dir"
-  if ! verilator --binary --timing -j "${JOBS:-1}" -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
+  if ! verilator --binary --timing -j "${JOBS:-1}" $optimize -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
       --Mdir "$dir" -o tb $sources "$root/tests/unit/ctl/$bench.sv" > "$dir.build.log" 2>&1; then
     tail -5 "$dir.build.log"
     verdict "$name" 1

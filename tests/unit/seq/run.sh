@@ -104,11 +104,18 @@ lanes="$root/sim/prim/pdpw16kd.sv $root/sim/prim/mult18x18d.sv $root/rtl/common/
 # build and run a bench against a line_seq source, expect pass or fail
 run_bench() {
   local name=$1 bench=$2 source=$3 expect=$4 dir=$out/$1
-  local extra=""
-  [ "$bench" = tb_lanes ] && extra=$lanes
+  local extra="" optimize=""
+
+  # Compile the real lanes at -O0, which saves more build time than it adds
+  # to the run.
+  if [ "$bench" = tb_lanes ]; then
+    extra=$lanes
+    optimize="-MAKEFLAGS OPT_FAST=-O0"
+  fi
+
   echo "seq: building $name ($bench)"
   rm -rf "$dir"
-  if ! verilator --binary --timing -j "${JOBS:-1}" -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
+  if ! verilator --binary --timing -j "${JOBS:-1}" $optimize -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
       --Mdir "$dir" -o tb $common $extra "$source" "$root/tests/unit/seq/$bench.sv" \
       > "$dir.build.log" 2>&1; then
     tail -5 "$dir.build.log"
