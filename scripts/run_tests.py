@@ -140,10 +140,11 @@ def main():
         return name, code, output, seconds
 
     # Start the suites that took longest on the last passing run first, so that
-    # a long one does not start last. Report them in their usual order.
+    # a long one does not start last. A suite without a recorded time counts as
+    # the longest. Report them in their usual order.
     def longest_first(suite):
         seconds = previous_seconds(args.build, os.path.basename(suite.rstrip("/")))
-        return -(seconds or 0.0)
+        return -(float("inf") if seconds is None else seconds)
 
     order = sorted(suites, key=longest_first)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
