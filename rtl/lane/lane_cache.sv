@@ -6,7 +6,9 @@ module lane_cache #(
     parameter int unsigned CHANNEL_LANE = 0,
     // With OWN_STROBE set, bc_valid is high only for this lane's own words,
     // because the engine decodes them one register stage before the lane.
-    parameter bit OWN_STROBE = 1'b0
+    parameter bit OWN_STROBE = 1'b0,
+    // With ZERO_LATE set, read_zero comes one cycle after its read address.
+    parameter bit ZERO_LATE = 1'b0
 ) (
     input  wire logic        clk,
     input  wire logic        rst,
@@ -160,7 +162,7 @@ module lane_cache #(
     always_ff @(posedge clk) begin
         select_latch <= select_address;
         select_output <= select_latch;
-        zero_latch <= zero_address;
+        zero_latch <= ZERO_LATE ? read_zero : zero_address;
         zero_output <= zero_latch;
     end
 

@@ -286,20 +286,30 @@ module warp_lane #(
                   : 25'(left_y[6]) + scaled_y6;
     end
 
-    // Find the source column, ring line and window
+    // Find the source column and ring line
     logic signed [16:0] offset_x, offset_y;
-    logic in_window;
 
     assign offset_x = blend_x7[24:8];
     assign offset_y = blend_y7[24:8];
-    assign in_window = offset_x >= 17'sd0 && offset_x <= 17'sd128
-                    && offset_y >= 17'(low_y) && offset_y <= 17'(high_y);
+
+    // Register the four window compares and give the cache the pixel's zero
+    // flag a cycle after its address, so that the compares and the flag's
+    // route to the cache each take a cycle of their own.
+    logic [3:0] window_flags;
+    logic       outside_window;
+
+    always_ff @(posedge clk)
+        window_flags <= {offset_x >= 17'sd0, offset_x <= 17'sd128,
+                         offset_y >= 17'(low_y), offset_y <= 17'(high_y)};
+
+    assign outside_window = !(&window_flags);
 
     logic pixel_value;
 
     lane_cache #(
         .CHANNEL_LANE(LANE % 8),
-        .OWN_STROBE(OWN_STROBE)
+        .OWN_STROBE(OWN_STROBE),
+        .ZERO_LATE(1'b1)
     ) cache (
         .clk,
         .rst,
@@ -310,7 +320,7 @@ module warp_lane #(
         .read_enable(valid[7]),
         .read_ring(ring_base + offset_y[7:0]),
         .read_column(9'(pixel_index[7]) + offset_x[8:0]),
-        .read_zero(!in_window),
+        .read_zero(outside_window),
         .pixel(pixel_value)
     );
 
@@ -351,13 +361,14 @@ module warp_lane #(
     logic [255:0]      slot_open;
     int                closing_slot;
 
+    assign fetch_zero = outside_window;
+
     always_ff @(posedge clk) begin
         if (line_go_in)
             go_line <= int'(line_y_in);
         if (go_delay[5])
             read_line <= go_line;
         fetch_valid <= !rst && valid[7];
-        fetch_zero <= !in_window;
         fetch_ring <= ring_base + offset_y[7:0];
         fetch_base <= ring_base;
         fetch_low <= low_y;
