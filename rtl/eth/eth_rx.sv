@@ -353,6 +353,7 @@ module eth_rx
   // commit that a reset has cut in between, and the reset forces a reload.
   logic frame_format_ok, crc_ok, format_ok, address_ok, nosfd_end, cut_burst;
   logic qualified_at_end, sequence_equal, decide, stripe_match;
+  logic register_at_end, header_qualified_at_end, header_usable_at_end;
 
   assign frame_format_ok = count == 11'(FRAME_BYTES) && ethertype_ok && magic_ok &&
                            version_ok && type_known &&
@@ -369,6 +370,9 @@ module eth_rx
       stripe_match     <= 1'b0;
       sequence_equal   <= 1'b0;
       decide           <= 1'b0;
+      register_at_end         <= 1'b0;
+      header_qualified_at_end <= 1'b0;
+      header_usable_at_end    <= 1'b0;
     end else begin
       decide <= finish | finish_nosfd;
       if (finish | finish_nosfd) begin
@@ -379,6 +383,12 @@ module eth_rx
         cut_burst        <= burst_cut;
         qualified_at_end <= qualified;
         stripe_match     <= frame_type == TYPE_STRIPE && stripe == stripe_number;
+
+        // The header fields hold from byte 35 to the next burst, so these
+        // copies equal them when the decision is taken a cycle later.
+        register_at_end         <= frame_type != TYPE_STRIPE;
+        header_qualified_at_end <= header_qualified;
+        header_usable_at_end    <= header_open && header_match;
       end
       if (in_frame_byte && position[36]) sequence_equal <= sequence_difference == '0;
     end
@@ -411,9 +421,9 @@ module eth_rx
       else if (!crc_ok)                        decision = EV_FCS;
       else if (!address_ok)                    decision = EV_NONE;
       else if (!format_ok)                     decision = EV_FCS;
-      else if (!header_qualified)              decision = EV_UNQUAL;
-      else if (frame_type != TYPE_STRIPE)      decision = rf_cut ? EV_CUT : EV_REGISTER;
-      else if (!header_open || !header_match)  decision = EV_NOSTRIPE;
+      else if (!header_qualified_at_end)       decision = EV_UNQUAL;
+      else if (register_at_end)                decision = rf_cut ? EV_CUT : EV_REGISTER;
+      else if (!header_usable_at_end)          decision = EV_NOSTRIPE;
       else begin
         sequenced = 1'b1;
         if (need_reload || reload_during_frame || (cfg_valid && cfg_load))
@@ -429,6 +439,16 @@ module eth_rx
   end
 
   assign decision_match = decide && stripe_match;
+
+`ifndef SYNTHESIS
+  // the copies stand for the header fields they replace
+  always_ff @(posedge clk)
+    if (decide)
+      assert (register_at_end == (frame_type != TYPE_STRIPE) &&
+              header_qualified_at_end == header_qualified &&
+              header_usable_at_end == (header_open && header_match))
+        else $error("eth_rx: header copies differ from the header at the decision");
+`endif
 
   logic applied, verdict_match, verdict_sequenced, verdict_startup;
   logic verdict_accepted, verdict_register;
