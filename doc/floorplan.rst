@@ -40,15 +40,18 @@ Links, register unit   EBR row 46, sites 0 to 15, next to the PHY pins in
                        bank 7
 Fitter                 EBR row 82, sites 16 to 20, below the lower lanes
 Coefficient store      EBR row 46, sites 28 to 32, under the blender
-Line buffer            EBR row 22, site 51, next to bank 2
+Line buffer            EBR row 70, site 48, next to lane 15
 Blender, SDRAM,        no anchor, placed by connectivity and pins
 control, sequencer
 =====================  =====================================================
 
 The output chain runs from lane 0 at the right end of row 22 to the left
 edge, turns to lane 8 at the left end of row 70 and ends at lane 15 on the
-right, next to the modulator pins in bank 2. Each hop of the chain is one
-register between neighboring lanes.
+right, where the line buffer sits. Each hop of the chain is one register
+between neighboring lanes. The line buffer's read word passes two registers
+on its way up to the serializers in bank 2 (rows 14 to 38). Until run 19 the
+line buffer sat in EBR row 22 next to bank 2, 48 rows above the end of the
+chain, and the heap placer drew the lower lanes' chain registers towards it.
 
 The architecture plan put the fitter, the register unit and the blender
 below the lower lanes. The register unit and the blender sit between the two
