@@ -88,9 +88,17 @@ legalisation. With the legaliser capped at 10,000 attempts per cell, it named
 the cells it could not place: carry inputs that the packer adds, LUTs named
 after a neighboring lane's net, and LUTs packed with a constrained register.
 The packer of nextpnr-ecp5 0.11.1 builds these clusters before the pre-place
-script runs, and the script cannot read them. Regions are therefore not
-applied, and the fixed block RAM and multiplier sites hold each lane to its
-band instead.
+script runs, and its Python interface does not show them. Regions are
+therefore not applied, and the fixed block RAM and multiplier sites hold each
+lane to its band instead.
+
+``scripts/floorplan.py --control-region`` rebuilds the clusters that matter
+from the netlist instead: it joins the cells that a carry link or a
+register's own LUT connects, and constrains a whole group when one member
+belongs to the control unit. With it the control unit legalised in the bottom
+band (columns 2 to 44, rows 83 to 93) in run 20, but its router overuse
+stayed on its own nets, so the option is left off (What limits the core
+clock).
 
 Why the halves differ
 ---------------------
@@ -105,26 +113,24 @@ towards the pins and anchors and the bottom band stays empty. The upper half
 therefore held more logic than the lower one: 24,698 against 17,645 LUT4 in
 run 15. With the fitter's block RAMs in EBR row 82 (from run 17), the fitter
 fills part of the bottom band and the halves come closer: 22,210 against
-19,667 LUT4 in run 19, seed 1.
+19,667 LUT4 in run 19, seed 1, and 21,893 against 20,609 in run 23, seed 1.
 
 Figures
 -------
 
-The figures below come from the nineteenth full-size run (Full-size place
-and route 19, in runs/) on the netlist of commit d7bd65f, the RTL of the
-landed tree, with the heap placer, router2 and the floorplan above. Seeds 1
-to 3 routed; seed 4 stopped with overused wires in the control unit's logic
-(What limits the core clock). The eighteenth run's only routed seed, on the
-netlist of commit 705efca (the same but for the control unit's two-cycle
-register access), is given for comparison.
+The figures below come from the twenty-third full-size run (Full-size place
+and route 23, in runs/) on the netlist of commit bdb1d26, the RTL of the
+landed tree, with the heap placer, router2 and the floorplan above. All four
+seeds routed, none with a hold violation, and seeds 1 (the committed seed), 2
+and 4 meet every clock.
 
 =====  =====  ========  ========  ========  ========  ========  ======
 Run    Seed   core      ctrl      rx0       rx1       tx        hold
 =====  =====  ========  ========  ========  ========  ========  ======
-19     1      110.35    75.89     123.96    143.74    155.38    met
-19     2      111.81    73.56     128.35    150.04    145.18    met
-19     3      105.27    67.39     130.79    125.16    159.01    met
-18     4      114.63    64.72     124.98    120.48    123.58    met
+23     1      120.37    67.69     141.40    159.87    161.24    met
+23     2      121.29    65.60     141.20    135.72    150.35    met
+23     3      110.64    69.29     127.23    134.37    147.80    met
+23     4      126.17    69.74     129.74    154.04    155.62    met
 =====  =====  ========  ========  ========  ========  ========  ======
 
 Frequencies are in MHz against 120, 60 and 125 MHz. The edge clock (240 MHz)
@@ -134,10 +140,10 @@ the pin budgets of the clock and reset plan (sections Edge clock and Transmit
 clock), and the report lists them as budget items.
 
 =========================  =========  ===========
-Resource (run 19, seed 1)  Used       Available
+Resource (run 23, seed 1)  Used       Available
 =========================  =========  ===========
-LUT4 (TRELLIS_COMB)        41,877     83,640
-Registers                  39,533     83,640
+LUT4 (TRELLIS_COMB)        42,502     83,640
+Registers                  40,076     83,640
 Block RAM (DP16KD)         116        208
 Multipliers (MULT18X18D)   52         156
 I/O                        160        365 sites
@@ -146,8 +152,8 @@ I/O                        160        365 sites
 =====  ==========  ==========
 Half   LUT4        Registers
 =====  ==========  ==========
-Upper  22,210      23,221
-Lower  19,667      16,312
+Upper  21,893      23,957
+Lower  20,609      16,119
 =====  ==========  ==========
 
 The unit estimates of the requirements add up to 52,000 LUTs and 104
@@ -193,8 +199,8 @@ Every unit keeps its third in hand alone. The full device takes it back and
 more, because the paths that set the core clock at full size are routes of 7
 to 10 ns between registers that the placer puts 30 to 90 columns apart.
 
-What limits the core clock
---------------------------
+How the core clock was closed
+-----------------------------
 
 From run 14 on, every routed seed's core paths were listed from the SDF file
 that nextpnr writes (``scripts/sta_paths.py``, ``paths_core.txt`` of each
@@ -206,79 +212,91 @@ path agrees with nextpnr's. Each run then removed what the listing showed:
   endpoints)
 * blender: registered coefficient store and lane table reads, one adder per
   setup edge, a registered zone row step, the multiplier registers in the DSP
-  blocks, and neither the reset nor ``stripe_setup`` in its data register
-  enables (runs 14, 15 and 17)
+  blocks, and neither the reset nor ``stripe_setup`` in the enables of its
+  data, descriptor and job registers (runs 14, 15, 17, 20 and 22)
 * SDRAM channels: a registered ``fs_ready``, a registered pop in front of two
   head registers with registered flags of the seen word, a registered
-  ``fs_flush``, reset copies by the pins and an inverted output enable (runs
-  15 to 17)
-* sequencer: registered trigger rise and window end, and a reset copy per
-  channel block (runs 15, 16 and 18)
-* resets: the core reset copied per region and then per unit (run 15)
+  ``fs_flush`` and ``flushing``, reset copies by the pins, an inverted output
+  enable, and an output stage in front of every pin (runs 15 to 17, 20 and
+  22)
+* sequencer and chain: registered trigger rise and window end, a reset copy
+  per channel block, one more register after the rise, a register on lane 0's
+  start and one where the chain turns from lane 7 to lane 8 (runs 15, 16, 18,
+  21 and 22)
+* modulator link: the line buffer by lane 15 with one more register on its
+  read word (run 20)
+* lanes: the four window compares registered a cycle before the cache's zero
+  flag (run 23)
+* resets: the core reset copied per region and then per unit (run 15), and a
+  reset copy for each link's receiver (run 20)
+* rx: the configuration crossing's output through two registers (runs 17 and
+  21), and the receiver's header checks into its decision from registers (run
+  23)
 * ctrl: the MAC sum registered and the two register request copies kept
   apart (run 17), and the control unit's register access in two cycles (run
   19)
 
-========  =======  ====================================  ============  ======================
-Run       Commit   core, seeds 1 to 4 (MHz)              Seeds routed  Failing core endpoints
-========  =======  ====================================  ============  ======================
-13        7cd2268  109.89, 115.10, 94.54, 103.94         4             48, 6, 75, 89
-14        (note)   104.58, 104.43, -, -                  2             117, 100, -, -
-15        0386989  -, 107.25, 107.64, 98.77              3             -, 20, 13, 52
-16        8a75f01  -, 103.37, -, 109.40                  2             -, 55, -, 20
-17        d3669d5  110.56, 104.03, 93.81, -              3             14, 31, 52, -
-18        705efca  -, -, -, 114.63                       1             -, -, -, 8
-19        d7bd65f  110.35, 111.81, 105.27, -             3             11, 17, 35, -
-========  =======  ====================================  ============  ======================
+Every register added on the trigger path (the rise, lane 0's start, the turn
+and the line buffer's read word) adds one core cycle to the fixed delay from
+trigger to first bit, which went from 49 to 53 core cycles plus one edge
+period (Raster engine specification, section Exposure). The jitter stays one
+core cycle. The SDRAM output stage adds one cycle to the read round trip
+(``READ_LATENCY`` 9).
+
+===  =======  ==============================  ============  ======================  =========================
+Run  Commit   core, seeds 1 to 4 (MHz)        Seeds routed  Failing core endpoints  Seeds meeting every clock
+===  =======  ==============================  ============  ======================  =========================
+13   7cd2268  109.89, 115.10, 94.54, 103.94   4             48, 6, 75, 89           0
+14   (note)   104.58, 104.43, -, -            2             117, 100, -, -          0
+15   0386989  -, 107.25, 107.64, 98.77        3             -, 20, 13, 52           0
+16   8a75f01  -, 103.37, -, 109.40            2             -, 55, -, 20            0
+17   d3669d5  110.56, 104.03, 93.81, -        3             14, 31, 52, -           0
+18   705efca  -, -, -, 114.63                 1             -, -, -, 8              0
+19   d7bd65f  110.35, 111.81, 105.27, -       3             11, 17, 35, -           0
+20   1a1ca2c  115.33, 110.74, 120.18, 111.81  4             1, 15, 0, 4             1
+21   25261aa  121.58, 106.47, 104.22, 119.82  4             0, 11, 71, 1            1
+22   1e1eb12  112.35, 113.65, 118.51, 121.97  4             1, 5, 2, 0              1
+23   bdb1d26  120.37, 121.29, 110.64, 126.17  4             0, 0, 4, 0              3
+===  =======  ==============================  ============  ======================  =========================
 
 Run 14 placed a working state that was not committed (its record gives the
-commits that hold its changes). The best core figure is still 115.10 MHz
-(run 13, seed 2); run 18's seed 4 reached 114.63 MHz with 8 failing
-endpoints, the fewest of any seed.
+commits that hold its changes). Run 23 is the first in which the committed
+seed and at least one other meet every clock (``pnr_run: PASS``).
 
-Two things now stop 120 MHz on four seeds:
+Margin and what is left
+-----------------------
 
-* Routability. In runs 14 to 19, 10 of 24 seeds did not finish routing. Each
-  time the overused wires lay on the control unit's nets, with the links'
-  event and configuration buses and the register unit, in a few hundred tiles
-  where the control unit's register file, its buffer state logic and the wide
-  command and configuration words meet. Moving the fitter out of that area
-  (run 17) let three seeds route in 96 to 118 iterations, but the cluster
-  moved with the links. Taking the register access in two cycles (run 19)
-  routed three seeds where run 18 had routed one, and the fourth still
-  stalled on the control unit's nets. Router detours in that area also cost
-  the rx and tx clocks a few tenths of a nanosecond on some seeds.
-* Placement of registers that two distant anchors pull apart. The output
-  chain ends at lane 15 in the lower right and climbs 48 rows to the
-  modulator's line buffer in EBR row 22, and the heap placer draws the lower
-  lanes' chain registers towards it (lane 9's at column 103 while the lane
-  sits at column 43, run 17). Channel B's pins lie on both sides of the
-  device (banks 3 and 6), so its scheduler sits between them and its command
-  logic routes through crowded tiles. Both schedulers' command decisions take
-  seven or eight levels into the pin registers (-0.73 ns worst, run 19).
+The core clock passes with 0.3 % to 5 % in hand on the three passing seeds of
+run 23, so the design closes on most seeds but not on every one. The fourth
+seed failed on four endpoints, in SDRAM A's write queue and scheduler and in
+the sequencer's event flags, each seven to nine levels with 6.5 to 7.7 ns of
+routing. SDRAM A's logic sits under the top pins among the upper lanes, and
+each of runs 20 to 23 had one seed fail there. The ctrl clock passes on every
+routed seed from run 17 on (64.72 to 80.68 MHz).
 
-The ctrl clock passes on every routed seed of runs 17 to 19 (64.72 to 75.89
-MHz). The changes below would remove these causes. None of them changes a
-rate or a pin.
+Every seed has routed since run 20 (16 of 16). Until run 19, 10 of 24 seeds
+did not finish routing, each time with the overused wires on the control
+unit's nets, and the static placer's two seeds in run 20 still diverged there.
+Mapped back to the synthesized netlist, that overuse lies on the nets that
+the control unit's register file and its buffer state block drive. Moving the
+whole unit into the empty bottom band (``--control-region``, run 20) did not
+clear it, so the congestion is inside the unit's own logic.
+
+The changes below would add margin. None of them changes a rate or a pin.
 
 =========================================  ================================================  ==========================================
 Change                                     Effect                                            Cost
 =========================================  ================================================  ==========================================
-The control unit's buffer and command      spreads the last dense cone of the ctrl domain    about 300 registers and one more ctrl cycle
-state logic split from its register file,  over more tiles                                   from a command to its effect
-with a register between them; the link
-registers split per link
-Modulator line buffer by lane 15 (EBR      removes the 48-row hop at the end of the output   one more cycle of trigger latency (50
-row 70, sites 48 to 51), with one          chain, so the lower lanes' chain registers stay   core cycles), and the serializer words
-register on its way to the serializer      by their lanes                                    cross 48 rows between two registers
-Output register stage on every pin of      lets channel B's scheduler sit by its logic and   one cycle more of SDRAM round trip
-the SDRAM channels                         leaves the pin routes to registers                (READ_LATENCY + 1) and the interface
-                                                                                             budget of the SDRAM document re-derived
+The read queue's head registers chosen     the READ decision only enables the head           none; the logic is the same in every case
+from registers, with the pop only as       registers (-0.47 ns, run 22 seed 2); made and     (sdram 7/7, sdram_spec 8/8), but a full-size
+their enable (commit bffa9a3)              taken back after run 23's netlist                 run is still needed
+A registered pop in front of two head      removes the scheduler's decision from the read    one more register stage in the read
+registers in the read queue, as in the     queue's enables altogether                        queue, as in the write queue
+write queue
+The control unit's register file split     spreads the control unit's logic, where the       about 300 registers and one more ctrl cycle
+from its buffer and command state, with    router overuse of runs 14 to 20 sat               from a command to its effect
+a register between them, and a read
+multiplexer in two registered levels
 Output register on the transmit            removes the block RAM's clock to out from the     one tx cycle more per word in the
 crossing's block RAM                       transmitter's fetch (tx 123.58 MHz, run 18)       crossing's read
-The blender's descriptor output            takes the reset out of their enables, as in the   none
-registers loaded without the reset         blender's setup registers (-0.62 ns, run 19)
-Regions applied to packed clusters         keeps each lane's and the control unit's logic    a pre-place step that sees the packer's
-                                           in its own area                                   clusters (not in the Python interface of
-                                                                                             nextpnr-ecp5 0.11.1), no logic
 =========================================  ================================================  ==========================================

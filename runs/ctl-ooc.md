@@ -226,3 +226,18 @@ tests/unit/ctl/ooc.sh` on that RTL:
 | `ctl_unit`, core clock | | | 342.23 MHz | 374.39 MHz | 160 MHz |
 
 Both seeds pass.
+
+## Sequencer and line buffer after the full-size runs 19 and 20
+
+The sequencer registers the trigger rise once more (25261aa), and the line
+buffer registers its read word once more (aaab7a4). `BUILDS="line_seq
+mod_line_buffer" tests/unit/ctl/ooc.sh` on the RTL of commit 25261aa. The
+sequencer changed after it only by the `TURN_STAGES` parameter (5516a6a),
+whose default of 0, as in this build, adds no logic:
+
+| Design | LUT4 | TRELLIS_FF | EBR | Seed 1 | Seed 2 | Target |
+|---|---|---|---|---|---|---|
+| `line_seq` | 1,164 | 729 | 0 | 185.60 MHz | 190.15 MHz | 160 MHz |
+| `mod_line_buffer` | 87 | 116 | 1 | 185.98 MHz | 185.80 MHz | 160 MHz |
+
+Both seeds pass.

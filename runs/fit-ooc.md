@@ -210,3 +210,15 @@ keeps the reset and `stripe_setup` out of its data register enables
 | `blend_unit` | 1,296 | 620 | 2,965 | 7 | 191.20 MHz | 192.34 MHz |
 
 Both seeds pass 160 MHz (164.31 and 172.24 MHz before these changes).
+
+## Seam blender after the full-size runs 19 to 21
+
+The blender now loads its descriptor outputs (22a6785) and its job data
+(5516a6a) without the reset in their enables. `tests/unit/blend/ooc.sh 1 2`
+on the RTL of commit 5516a6a, which the blender has not changed since:
+
+| Design | LUT4 | CCU2C | TRELLIS_FF | MULT18X18D | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| `blend_unit` | 1,301 | 620 | 2,965 | 7 | 195.12 MHz | 200.32 MHz |
+
+Both seeds pass 160 MHz.

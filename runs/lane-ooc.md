@@ -198,3 +198,16 @@ files have not changed since:
 | Sixteen lanes (synthesis only) | 7,591 | 3,429 | 20,451 | | |
 
 Both seeds pass 160 MHz.
+
+## After the full-size run 22
+
+The lane registers its four window compares a cycle before the cache's zero
+flag, and the cache takes the flag a cycle after the read address
+(`ZERO_LATE`, commit d1a256f). `tests/unit/lane/ooc.sh 1 2` on that RTL:
+
+| Design | LUT4 | CCU2C | TRELLIS_FF | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|
+| One lane | 517 | 216 | 1,287 | 249.94 MHz | 236.35 MHz |
+| Sixteen lanes (synthesis only) | 8,585 | 3,456 | 20,499 | | |
+
+Both seeds pass 160 MHz.

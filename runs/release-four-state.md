@@ -130,3 +130,20 @@ python3 tests/gate/four_state.py --plant --build build/gate/four-plant
 four_state: planted fault caught
 1 passed, 0 failed
 ```
+
+## Run on the RTL of commit bdb1d26
+
+The run was repeated on the RTL of commit bdb1d26, the RTL that full-size run
+23 placed, with the same runner and the same 21 rewrites.
+
+```
+make four-state
+python3 tests/gate/four_state.py --plant --build build/gate/four-plant
+```
+
+It passed in 138 s of wall time beside other runs
+(`PASS four_state (21 outputs known from 14.142 us)`), with the values of the
+table above, and the planted fault was caught (`four_state: planted fault
+caught`). The SDRAM output stage's chip select, DQM and enable registers are
+preset with the pin reset copies, so the SDRAM pins are known from the same
+time as before.

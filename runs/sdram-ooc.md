@@ -286,3 +286,18 @@ commit d3669d5:
 | LUT4 / CCU2C / TRELLIS_FF / TRELLIS_DPR16X4 | 1,228 / 89 / 953 / 23 | same netlist |
 
 Both seeds pass 160 MHz.
+
+## After the full-size runs 19 to 21
+
+The scheduler's ready and restart wait follow the output stage of `sdram_io`
+(28db3d7), and the write queue keeps `flushing` in a register (1e1eb12).
+`tests/unit/sdram/ooc.sh` (`sdram_core`, which leaves `sdram_io` and so the
+output stage out) on the RTL of commit 1e1eb12, which the channel has not
+changed since:
+
+| Item | Seed 1 | Seed 2 |
+|---|---|---|
+| Fmax after routing | 178.48 MHz | 180.86 MHz |
+| LUT4 / CCU2C / TRELLIS_FF / TRELLIS_DPR16X4 | 1,148 / 89 / 972 / 23 | same netlist |
+
+Both seeds pass 160 MHz.
