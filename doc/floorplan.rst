@@ -167,37 +167,37 @@ Units out of context
 Every unit was placed and routed alone with ``--out-of-context`` on two seeds,
 at a third above its clock: 160 MHz for the core clock, 80 MHz for ctrl and
 167 MHz for rx and tx. Each row names the run record that gives its commands.
-The lane, blender, SDRAM, Ethernet link, link register, sequencer and control
-unit rows were timed again on the RTL of the full-size runs 16, 17 and 19 (the
-records give the commit of each); the other rows are from their units' last
-change.
+The lane, blender, SDRAM, Ethernet link, sequencer and line buffer rows were
+timed again on the RTL of full-size runs 20 to 23 (the records give the
+commit of each); the other rows are from their units' last change.
 
 ========================  =======  ================  ==========  =================================
 Unit                      Clock    Seed 1 / 2 (MHz)  Target      Record
 ========================  =======  ================  ==========  =================================
-Warp lane                 core     222.82 / 225.89   160         runs/lane-ooc.md
-Seam blender              core     191.20 / 192.34   160         runs/fit-ooc.md
+Warp lane                 core     249.94 / 236.35   160         runs/lane-ooc.md
+Seam blender              core     195.12 / 200.32   160         runs/fit-ooc.md
 Fitter                    ctrl     98.35 / 94.38     80          runs/fit-ooc.md
 Coefficient store         ctrl     202.02 / 200.36   80          runs/fit-ooc.md
                           core     192.60 / 191.28   160
-SDRAM channel logic       core     167.17 / 189.68   160         runs/sdram-ooc.md
-Ethernet link             rx       192.60 / 198.53   167         runs/eth-ooc.md
-                          tx       186.01 / 187.93   167
-                          core     214.45 / 228.57   160
-                          ctrl     212.99 / 217.72   80
+SDRAM channel logic       core     178.48 / 180.86   160         runs/sdram-ooc.md
+Ethernet link             rx       192.53 / 188.43   167         runs/eth-ooc.md
+                          tx       186.92 / 181.72   167
+                          core     214.45 / 230.73   160
+                          ctrl     206.44 / 208.64   80
 Register unit             ctrl     133.99 / 133.28   80          runs/eth-ooc.md
 Link registers            ctrl     120.55 / 120.48   80          runs/eth-ooc.md
 Control unit              ctrl     136.61 / 126.57   80          runs/ctl-ooc.md
                           core     342.23 / 374.39   160
 Supervisor                ctrl     276.85 / 254.65   80          runs/ctl-ooc.md
                           core     741.84 / 742.94   160
-Line sequencer            core     188.50 / 185.80   160         runs/ctl-ooc.md
-Modulator line buffer     core     185.80 / 185.39   160         runs/ctl-ooc.md
+Line sequencer            core     185.60 / 190.15   160         runs/ctl-ooc.md
+Modulator line buffer     core     185.98 / 185.80   160         runs/ctl-ooc.md
 ========================  =======  ================  ==========  =================================
 
-Every unit keeps its third in hand alone. The full device takes it back and
-more, because the paths that set the core clock at full size are routes of 7
-to 10 ns between registers that the placer puts 30 to 90 columns apart.
+Every unit keeps its third in hand alone. The full device takes nearly all of
+it back, because at full size the paths that set the core clock spend most of
+their 8.33 ns in routing (6.5 to 7.7 ns on the failing paths of run 23, seed
+3).
 
 How the core clock was closed
 -----------------------------

@@ -165,3 +165,21 @@ register (202e0fc). `tests/unit/eth/ooc.sh` on the RTL of commit d3669d5:
 Every build passes. The link registers reached 160.59 and 174.89 MHz in the
 earlier table. They have grown since (from 2,072 to 2,390 LUT4, 426 to 584
 CCU2C and 1,098 to 1,194 registers) and keep half again their 80 MHz target.
+
+## After the full-size runs 19 to 22
+
+Each receiver now has a reset copy of its own (1a1ca2c), takes its
+configuration through two registers (25261aa) and takes its header checks
+into the frame decision from registers (bdb1d26). `tests/unit/eth/ooc.sh` on
+the RTL of commit bdb1d26:
+
+| Design | Seed | Clock | Fmax (MHz) | Target (MHz) |
+|---|---|---|---|---|
+| eth_link | 1 / 2 | rx_clk | 192.53 / 188.43 | 167 |
+| eth_link | 1 / 2 | tx_clk | 186.92 / 181.72 | 167 |
+| eth_link | 1 / 2 | core_clk | 214.45 / 230.73 | 160 |
+| eth_link | 1 / 2 | ctrl_clk | 206.44 / 208.64 | 80 |
+| reg_unit | 1 / 2 | clk | 133.99 / 133.28 | 80 |
+| link_regs | 1 / 2 | clk | 120.55 / 120.48 | 80 |
+
+Every build passes. The register unit and the link registers did not change.
