@@ -709,7 +709,7 @@ never fall on one port, RESUME never passes EXPECT, and EXPECT minus
 first.
 
 In ``underrun_exact`` line 250 is requested when lane 7 has finished line 59,
-and it is needed when line 186 is due, 298 core cycles before line 186 would
+and it is needed when line 186 is due, 300 core cycles before line 186 would
 leave the pins. The SDRAM model's ``watch_read`` gives the time at which the
 last word of line 250 was read, so the case shows that the underrun was owed
 (the word came after line 186 was due) and that the short hold left at least
@@ -946,13 +946,15 @@ Case                        Result  Wall (s)
 ``underrun_exact``          pass    114
 ==========================  ======  ========
 
-In ``underrun_exact`` the fill of line 250 was held from 2,701.7 µs to
-3,101.7 µs. Line 186 was due at 2,972.5 µs and the last word of line 250 was
-read at 3,102.4 µs, so 186 lines were sent and ``UNDERRUN_LINE`` read 186. The
-shutter fell 3.2 ns after the end of line 185, which is 298.4 core cycles
-after line 186 was due, because lines 184 and 185 were already computed.
-Buffer 0 was then FREE and ``EVENT`` read 0x108. Stripe 8, held for 16,000
-cycles, read line 250 16,413.9 cycles before it was due and ran whole.
+In ``underrun_exact`` on the RTL of commit bdb1d26 (``tests/top/run.py
+underrun_exact``) the fill of line 250 was held from 2,711.4 µs to 3,111.4 µs.
+Line 186 was due at 2,982.1 µs and the last word of line 250 was read at
+3,112.0 µs, so 186 lines were sent and ``UNDERRUN_LINE`` read 186. The shutter
+fell 3.2 ns after the end of line 185, which is 300.4 core cycles after line
+186 was due, because
+lines 184 and 185 were already computed. Buffer 0 was then FREE and
+``EVENT`` read 0x108. Stripe 8, held for 16,000 cycles, read line 250
+16,414.9 cycles before it was due and ran whole.
 
 In ``registers_at_full_rate`` 63 register reads were checked while both links
 carried 112 stripe frames each, which took 2,085.6 µs because the register

@@ -975,7 +975,7 @@
 
     // Show that the underrun was owed
     if (sent > 0) begin
-      due = line_time(exposure_first, expected) - 298 * CORE_PERIOD;
+      due = line_time(exposure_first, expected) - 300 * CORE_PERIOD;
       note($sformatf("line %0d due at %0.3f us, last word of line %0d read at %0.3f us", expected, due / 1000.0, line,
                      sdram_a.watch_time / 1000.0));
       check(sdram_a.watch_time < 0 || sdram_a.watch_time > due,

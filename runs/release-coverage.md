@@ -142,3 +142,33 @@ RTL line coverage is 95.30 % (3,369 of 3,535 lines with a coverage point),
 against a target of 90 %, and the run ends with `coverage PASS`. Eight files
 have no coverage point (only assignments, instances or declarations, or, for
 `cdc_pulse.sv`, no instance), and the runner lists each with its reason.
+
+## Run on the RTL of commit bdb1d26
+
+The run was repeated on the RTL of commit bdb1d26, the RTL that full-size run
+23 placed, beside the other release runs.
+
+```
+make coverage COVERAGE_BUILD=build/release/coverage-bdb1d26
+```
+
+It took 1,654 s for the cases (27 min 34 s in all). 43 of the 44 cases
+passed; `reset_ctrl` failed 2 of its 1,250 checks as listed in the known
+issues. The runner merged 43 data files.
+
+| Unit | Lines covered | Lines with a point | Coverage |
+|---|---|---|---|
+| blend | 336 | 338 | 99.4 % |
+| clocks | 44 | 44 | 100.0 % |
+| common | 108 | 108 | 100.0 % |
+| ctl | 517 | 533 | 97.0 % |
+| eth | 852 | 866 | 98.4 % |
+| fit | 490 | 608 | 80.6 % |
+| lane | 199 | 199 | 100.0 % |
+| mod | 49 | 49 | 100.0 % |
+| sdram | 530 | 530 | 100.0 % |
+| seq | 251 | 265 | 94.7 % |
+| top | 65 | 67 | 97.0 % |
+
+RTL line coverage is 95.40 % (3,441 of 3,607 lines), and the run ends with
+`coverage PASS`.
