@@ -77,3 +77,21 @@ seed fail there.
 A change to SDRAM's read queue (commit bffa9a3, from run 22 seed 2) was
 made after this netlist and taken back (commit 6389c2f), so that the landed
 RTL is the one placed here.
+
+## Checks
+
+The receiver's header copies carry an assertion that compares them with the
+header fields when the decision is taken. With the stripe check planted
+wrong (`header_open || header_match` in a scratch copy of the tree), the
+Ethernet unit suite failed on it:
+
+```
+[537524000] %Error: eth_rx.sv:450: Assertion failed in tb_eth.port[0].dut.link.receiver:
+eth_rx: header copies differ from the header at the decision
+32 passed, 1 failed
+```
+
+The lane's registered window compares have no assertion of their own; the
+lane and lane specification suites compare every pixel with the lane's
+reference (29 and 38 tests pass), and the all-cases run on this RTL compares
+every exposed line with the model's bitmap.
