@@ -93,5 +93,5 @@ eth_rx: header copies differ from the header at the decision
 
 The lane's registered window compares have no assertion of their own; the
 lane and lane specification suites compare every pixel with the lane's
-reference (29 and 38 tests pass), and the all-cases run on this RTL compares
-every exposed line with the model's bitmap.
+reference (29 and 38 tests pass), and case `full_seams` of the all-cases run
+on this RTL compares its exposed lines with the model's bitmap.
