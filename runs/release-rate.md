@@ -210,3 +210,36 @@ above was met again:
 | fill request to last broadcast word, worst, A / B | 109 / 110 cycles (< 256) |
 | reception / exposure / turnaround of 240,000 lines, derived | 547.2037 / 512.0000 / 35.2037 ms |
 | next stripe complete after this run's exposure | 8.7557 ms |
+
+## Run on the RTL of commit 1e1eb12
+
+The rate run was repeated with 60,000 lines on the RTL of commit 1e1eb12,
+which has the SDRAM output stage (`READ_LATENCY` 9), the line buffer's read
+register, lane 0's start register and the chain's turn register, beside
+full-size runs and the other release runs. Commit bdb1d26, the landed RTL,
+changed only the lanes' window compares and the receivers' header checks
+after it.
+
+```
+make rate RATE_LINES=60000 RATE_BUILD=build/release/rate-1e1eb12
+```
+
+It passed (`rate PASS`) in 7,479 s of wall time. Every figure of the table
+above was met again:
+
+| Check | Figure |
+|---|---|
+| pixel rate at the modulator pins | 1.9200 Gpix/s |
+| lines checked by CRC against the model, lines that differ | 60,000, 0 |
+| payload rate, link A / link B, during the exposure | 954.5446 / 954.4200 Mb/s |
+| whole frame taken by SDRAM A / B, worst | 658 / 657 cycles (< 1,476) |
+| SDRAM A / B written | 0.9545 / 0.9544 Gb/s |
+| SDRAM A / B read | 1.0200 / 1.0200 Gb/s, 68 words a line |
+| SDRAM A / B cycles with a command | 53.07 / 53.06 % |
+| fill lead, least, A / B | 126 / 126 lines |
+| fill request to last broadcast word, worst, A / B | 110 / 113 cycles (< 256) |
+| reception / exposure / turnaround of 240,000 lines, derived | 547.2030 / 512.0000 / 35.2030 ms |
+| next stripe complete after this run's exposure | 8.7557 ms |
+
+The fill request to the last broadcast word grew by one to three cycles
+against the run on commit 705efca, from the SDRAM output stage.
