@@ -67,18 +67,23 @@ def run(command, log, cwd=ROOT, timeout=900):
     return code, output
 
 
-def build(job, name, top, sources, parameters, root=ROOT, optimize=()):
+def build(job, name, top, sources, parameters, root=ROOT):
     directory = BUILD / name
     if directory.exists():
         shutil.rmtree(directory)
     directory.mkdir(parents=True)
-    command = ["verilator", "--binary", "--timing", "-j", "1", "--timescale", "1ns/1ps",
-               "--top-module", top, "--Mdir", str(directory / "obj"), "-o", "sim", *optimize]
+
+    # Compile tb_lane and tb_ring at -O0, which takes 3 to 20 s off their
+    # builds and adds at most 3 s to their runs. tb_cache stays at -Os because
+    # it runs about 2 s longer at -O0, which is as much as its build saves.
+    optimize = [] if top == "tb_cache" else ["-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0"]
+    command = ["verilator", "--binary", "--timing", "-j", "1", "--timescale", "1ns/1ps", *optimize,
+               "--top-module", top, "--Mdir", str(directory / "obj"), "-o", "sim"]
     command += [f"-G{key}={value}" for key, value in parameters.items()]
     command += [str(root / source) for source in sources]
     start = time.time()
     code, _ = run(command, directory / "build.log")
-    job.say(f"lane: built {name} ({top}) in {time.time() - start:.0f} s")
+    job.say(f"lane: built {name} ({top}) in {time.time() - start:.1f} s")
     binary = directory / "obj" / "sim"
     return binary if code == 0 and binary.exists() else None
 
@@ -86,7 +91,7 @@ def build(job, name, top, sources, parameters, root=ROOT, optimize=()):
 def simulate(job, name, command, log):
     start = time.time()
     code, output = run(command, log)
-    job.say(f"lane: ran {name} in {time.time() - start:.0f} s")
+    job.say(f"lane: ran {name} in {time.time() - start:.1f} s")
     return code, output
 
 
@@ -276,15 +281,15 @@ def plan():
             Job("block RAM mapping", "ebr map probe", probe, 10)]
 
     for channel_lane in (0, 7):
-        jobs.append(Job("cache", f"cache k'={channel_lane}", cache_bench(channel_lane), 40))
+        jobs.append(Job("cache", f"cache k'={channel_lane}", cache_bench(channel_lane), 20))
 
     for vector_set in ("lane5", "lane13", "lane0", "lane15"):
-        jobs.append(Job("lane against the reference", f"lane {vector_set}", lane_bench(vector_set), 60))
-    for vector_set in ("chain0", "chain13", "chain16"):
-        jobs.append(Job("chain", f"chain {vector_set}", lane_bench(vector_set), 60))
+        jobs.append(Job("lane against the reference", f"lane {vector_set}", lane_bench(vector_set), 20))
+    for vector_set, seconds in (("chain0", 20), ("chain13", 20), ("chain16", 40)):
+        jobs.append(Job("chain", f"chain {vector_set}", lane_bench(vector_set), seconds))
     lane5 = next(job for job in jobs if job.name == "lane lane5")
 
-    jobs.append(Job("ring rules", "ring", ring_rules, 60))
+    jobs.append(Job("ring rules", "ring", ring_rules, 20))
     jobs.append(Job("reference model package", "ldimodel blend comparison", compare_model, 10))
     jobs.append(Job("missing input", "missing vectors fail", missing_vectors, 1, after=lane5))
 
@@ -309,7 +314,7 @@ def plan():
              "array[{write_address, 2'(group)}]", "array[{write_address, 2'(3 - group)}]", cache_fails)):
         jobs.append(Job("planted faults", name,
                         lambda job, path=path, old=old, new=new, check=check: mutant(job, path, old, new, check),
-                        40 if check is cache_fails else 60))
+                        20))
     jobs.append(Job("planted faults", "fault reference rounding",
                     lambda job: compare_model(job, plant=True), 10))
     jobs.append(Job("planted faults", "fault probe mapping", lambda job: probe(job, plant=True), 10))
