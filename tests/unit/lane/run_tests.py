@@ -220,6 +220,12 @@ def mutant(job, path, old, new, check):
     job.report(job.name, caught, reason)
 
 
+def planted(path, old, new, check):
+    def work(job):
+        mutant(job, path, old, new, check)
+    return work
+
+
 def lane_fails(job, folder, tree):
     passed, output = lane_test(job, folder, "lane5", tree)
     return not passed and "tb_lane: FAIL" in output, last_line(output, "tb_lane: ")
@@ -312,9 +318,7 @@ def plan():
              "write_data[9 * (p / 8) + p % 8]", "write_data[9 * (p / 8) + 7 - p % 8]", cache_fails),
             ("fault model group order", MODEL,
              "array[{write_address, 2'(group)}]", "array[{write_address, 2'(3 - group)}]", cache_fails)):
-        jobs.append(Job("planted faults", name,
-                        lambda job, path=path, old=old, new=new, check=check: mutant(job, path, old, new, check),
-                        20))
+        jobs.append(Job("planted faults", name, planted(path, old, new, check), 20))
     jobs.append(Job("planted faults", "fault reference rounding",
                     lambda job: compare_model(job, plant=True), 10))
     jobs.append(Job("planted faults", "fault probe mapping", lambda job: probe(job, plant=True), 10))
