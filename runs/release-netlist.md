@@ -169,3 +169,24 @@ It passed all three steps in 90 min 36 s of wall time:
 
 The simulations took 137 s and 35 s of wall time; the rest were the two
 syntheses and the Verilator builds.
+
+## Run on the RTL of commit bdb1d26
+
+The whole target was run again on the RTL of commit bdb1d26, the RTL that
+full-size run 23 placed, beside the other release runs.
+
+```
+make netlist-smoke
+```
+
+It passed all three steps in 89 min 38 s of wall time:
+
+| Step | Result |
+|---|---|
+| DP16KD probe | `PASS probe (19995 cycles compared)` |
+| Short stripe on the `SIM_SHORT` netlist | stripe 7 with 32 lines exposed, 0 differ from the model; 498 checks pass; marker to line start 448.622 ns |
+| First 300 µs of the release netlist | 4 checks pass |
+
+The marker to line start grew by 33.33 ns against the run on commit d7bd65f
+(415.288 ns), the four core cycles that the trigger path gained (53 instead
+of 49 core cycles plus one edge period).
