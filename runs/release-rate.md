@@ -243,3 +243,21 @@ above was met again:
 
 The fill request to the last broadcast word grew by one to three cycles
 against the run on commit 705efca, from the SDRAM output stage.
+
+## Run on the RTL of commit bdb1d26
+
+The rate run was repeated with 60,000 lines on the RTL of commit bdb1d26,
+the RTL that full-size run 23 placed and the landed tree holds, beside the
+other release runs.
+
+```
+make rate RATE_LINES=60000 RATE_BUILD=build/release/rate-bdb1d26
+```
+
+It passed (`rate PASS`) in 7,831 s of wall time, with every figure equal to
+that of the run on commit 1e1eb12 above: 1.9200 Gpix/s at the modulator pins,
+60,000 lines checked by CRC and none differing from the model, 954.5446 and
+954.4200 Mb/s on the links during the exposure, 658 and 657 cycles for a
+whole frame in SDRAM A and B, 1.0200 Gb/s read and 53.07 and 53.06 % of the
+cycles with a command in each channel, and a derived turnaround of 35.2030 ms
+for 240,000 lines.
