@@ -145,8 +145,10 @@ settings have not changed since the descriptor.
 Line timing (core)
 ~~~~~~~~~~~~~~~~~~
 
-The sequencer raises ``line_go`` with the line index for lane 0. The pulse
-travels the lanes through two registers per lane, so lane k sees it 2k cycles
-later. Lanes compute a line in 256 cycles and put 16 words on the output chain,
-which the line buffer receives on 256 consecutive cycles as stated in the
-specification.
+The sequencer raises ``line_go`` with the line index for lane 0, which takes
+it through one register in the top level. The pulse travels the lanes through
+two registers per lane, so lane k sees it 2k cycles after lane 0, and through
+one more where the chain turns from lane 7 to lane 8, so lanes 8 to 15 see it
+one cycle later still. Lanes compute a line in 256 cycles and put 16 words on
+the output chain, which the line buffer receives on 256 consecutive cycles as
+stated in the specification.
