@@ -80,7 +80,7 @@ landed tree is that of commit bdb1d26, which full-size run 23 placed; commit
 | Utilization | inside the device | 42,502 LUT4 (51 %), 40,076 FF, 116 of 208 block RAMs, 52 of 156 multipliers; upper half 21,893 LUT4, lower half 20,609 | runs/pnr-23-window-compares.md, seed 1 |
 | Every port with its pin and I/O standard | met | 160 port bits on 166 balls, checker self-test 9 of 9 | doc/pins.rst |
 | Planted faults caught in CI | met | 5 of 5 | tests/mutants.csv |
-| Unit and top-level tests | passing in CI; one all-cases failure listed | 533 passed, 0 failed in the unit suites and the CI cases, 5 of 5 planted faults caught; all cases 43 of 44 in 34 min 28 s, `reset_ctrl` listed (KI-16) | `make ci` and `tests/top/run.py --all --jobs 3` on commit bdb1d26, tests/known_failures.txt |
+| Unit and top-level tests | passing in CI; one all-cases failure listed | 533 passed, 0 failed in the unit suites and the CI cases, 5 of 5 planted faults caught; all cases 43 of 44 in 34 min 28 s, `reset_ctrl` listed (KI-16) | `make ci` (commit 0b6652c) and `tests/top/run.py --all --jobs 3` on the RTL of commit bdb1d26, tests/known_failures.txt |
 | CI within twenty minutes | not met (KI-17) | 27 min 8 s from an empty build folder, beside a rate run; the test stage took about 14 min, led by the ctl suite (729 s) | `make ci` on commit 0b6652c |
 | Full-length rate run | partly met | 60,000 of 240,000 lines in 2.18 h: 1.9200 Gpix/s, 0 lines differing from the model, 954.54 and 954.42 Mb/s per link, 0.954 Gb/s written and 1.020 Gb/s read per channel, turnaround 35.20 ms derived for 240,000 lines (KI-11, KI-12) | runs/release-rate.md (RTL of commit bdb1d26) |
 | RTL line coverage of 90 % | met | 95.40 % (3,441 of 3,607 lines) over 44 top-level cases | runs/release-coverage.md (RTL of commit bdb1d26) |
