@@ -23,8 +23,9 @@ SEEDS ?= 1 2 3 4
 # channel's registers in the sequencer, and one for each link's receiver
 RESET_COPIES := 61
 # descriptor copies per half and per lane group, broadcast copies per lane
-# group, and the register request copies of the control unit and the fitter
-FANOUT_COPIES := 12
+# group, the register request copies of the control unit and the fitter, and
+# the blender's job select copies, one for each group of job registers
+FANOUT_COPIES := 16
 
 # Keep the register copies apart that synthesis would otherwise merge: the
 # reset copies of the units, and the descriptor and broadcast copies next to

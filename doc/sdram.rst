@@ -128,6 +128,20 @@ in order, with ``bc_ring`` equal to the line index modulo 256 and
 ``bc_line_done`` in the cycle after word 67. A refresh can split a line, so
 ``bc_valid`` can have gaps inside a line.
 
+The read stream reaches the scheduler as the write stream does: through two
+head registers and a registered pop. Head 0 holds the word the scheduler saw
+in the last cycle and head 1 the word after it, which is the next word of the
+line or, after word 67, the first word of the next queued line. The scheduler
+sees head 1 in the cycle after a pop and head 0 otherwise, and the valid and
+new-page flags of that word come from registers of their own
+(``seen_valid``, ``seen_newpage``). ``rd_pop`` reaches only these three
+registers, so no path runs from the READ decision to the enables of the heads
+or of the request queue. A queued line leaves the queue when the pop of its
+first word is registered, or at once when it starts on an idle head. The
+scheduler can still read one word a cycle and a line start costs no cycle
+over a word. Assertions check the seen flags against the heads, the last-word
+flag against the word count, and that the scheduler pops only a word it sees.
+
 Arbitration
 ~~~~~~~~~~~
 

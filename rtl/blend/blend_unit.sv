@@ -604,54 +604,115 @@ module blend_unit #(
     end
   end
 
-  // Load the job data without the reset, because the blender's reset copy
-  // would otherwise reach every job register through its enable.
-  always_ff @(posedge clk) begin
-    // lane jobs from the tables
-    if (lane_valid) begin
-      job_tag.kind  <= JOB_LANE;
-      job_tag.entry <= lane_job_entry;
-      job_tag.lane  <= lane_job_lane;
-      job_tag.side  <= lane_side;
-      job_tag.slope <= lane_blended;
-      job_base0     <= lane_rows[39:0];
-      job_base1     <= lane_rows[79:40];
-      job_coef0     <= lane_slopes[23:0];
-      job_coef1     <= lane_slopes[47:24];
-      job_d0        <= lane_d;
-      job_d1        <= lane_d;
-    end
+  // Each group of job registers loads from select copies of its own, so that
+  // the three selects reach the 210 job bits from registers placed next to
+  // them and not from read_valid3 by the coefficient store (fanout_copy keeps
+  // the copies apart). Each copy holds what its flag holds: lane_valid,
+  // read_valid3 with an odd index, and slope_pending, whose next value it
+  // repeats, reset included. An assertion below checks every copy.
+  localparam int JOB_GROUPS = 4;
+  localparam int SEL_LANE = 2, SEL_ROW = 1, SEL_SLOPE = 0;
+  wire  row_take   = read_valid3 && read_index3[0];
+  wire  slope_next = rst ? slope_pending : !slope_pending && row_take;
+  logic [2:0] job_select [JOB_GROUPS];
 
-    // row and slope jobs from the words read
+  for (genvar g = 0; g < JOB_GROUPS; g++) begin : g_job_select
+    fanout_register #(
+      .WIDTH(3)
+    ) copy (
+      .clk,
+      .d({pick_valid, read_valid2 && read_index2[0], slope_next}),
+      .q(job_select[g])
+    );
+  end
+
+  // the words of a row job and the slope pair that follows it
+  always_ff @(posedge clk)
     if (read_valid3) begin
       if (!read_index3[0]) begin
         word_top <= store_word;
       end else begin
-        job_tag.kind  <= JOB_ROW;
-        job_tag.entry <= {read_index3[5:2], read_index3[1]};
-        job_base0     <= EW'($signed(word_top[31:0]));
-        job_base1     <= EW'($signed(store_word[31:0]));
-        job_coef0     <= word_top[79:56];
-        job_coef1     <= store_word[79:56];
-        job_d0        <= dy_top;
-        job_d1        <= dy_bottom;
         slopes_entry  <= {read_index3[5:2], read_index3[1]};
         slopes_data   <= {store_word[55:32], word_top[55:32]};
         slope_pair    <= {store_word[55:32], word_top[55:32]};
         slope_entry   <= {read_index3[5:2], read_index3[1]};
       end
     end
-    if (slope_pending) begin
+
+  // Load the job data without the reset, because the blender's reset copy
+  // would otherwise reach every job register through its enable. Lane jobs
+  // come from the tables, row jobs from the words read, and slope jobs from
+  // the slope pair. Outside reset one select at most is set in a cycle; in
+  // reset the order below, slope before row before lane, is the one that the
+  // flags had when they loaded these registers themselves.
+  always_ff @(posedge clk) begin
+    if (job_select[0][SEL_SLOPE])
+      job_base0 <= EW'($signed(slope_pair[23:0]));
+    else if (job_select[0][SEL_ROW])
+      job_base0 <= EW'($signed(word_top[31:0]));
+    else if (job_select[0][SEL_LANE])
+      job_base0 <= lane_rows[39:0];
+
+    if (job_select[1][SEL_SLOPE])
+      job_base1 <= EW'($signed(slope_pair[47:24]));
+    else if (job_select[1][SEL_ROW])
+      job_base1 <= EW'($signed(store_word[31:0]));
+    else if (job_select[1][SEL_LANE])
+      job_base1 <= lane_rows[79:40];
+
+    if (job_select[2][SEL_SLOPE]) begin
+      job_coef0 <= '0;
+      job_coef1 <= '0;
+    end else if (job_select[2][SEL_ROW]) begin
+      job_coef0 <= word_top[79:56];
+      job_coef1 <= store_word[79:56];
+    end else if (job_select[2][SEL_LANE]) begin
+      job_coef0 <= lane_slopes[23:0];
+      job_coef1 <= lane_slopes[47:24];
+    end
+
+    // the lane, side and slope fields of the tag change with lane jobs only
+    if (job_select[3][SEL_LANE]) begin
+      job_tag.lane  <= lane_job_lane;
+      job_tag.side  <= lane_side;
+      job_tag.slope <= lane_blended;
+    end
+    if (job_select[3][SEL_SLOPE]) begin
       job_tag.kind  <= JOB_SLOPE;
       job_tag.entry <= slope_entry;
-      job_base0     <= EW'($signed(slope_pair[23:0]));
-      job_base1     <= EW'($signed(slope_pair[47:24]));
-      job_coef0     <= '0;
-      job_coef1     <= '0;
       job_d0        <= '0;
       job_d1        <= '0;
+    end else if (job_select[3][SEL_ROW]) begin
+      job_tag.kind  <= JOB_ROW;
+      job_tag.entry <= {read_index3[5:2], read_index3[1]};
+      job_d0        <= dy_top;
+      job_d1        <= dy_bottom;
+    end else if (job_select[3][SEL_LANE]) begin
+      job_tag.kind  <= JOB_LANE;
+      job_tag.entry <= lane_job_entry;
+      job_d0        <= lane_d;
+      job_d1        <= lane_d;
     end
   end
+
+`ifndef SYNTHESIS
+  // every select copy holds its flag, from the first reset cycle on
+  logic select_checked;
+  initial select_checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      select_checked <= 1'b1;
+    if (select_checked)
+      for (int g = 0; g < JOB_GROUPS; g++)
+        assert (job_select[g] == {lane_valid, row_take, slope_pending})
+          else $error("blend_unit: job select copy %0d %b differs from its flags %b", g, job_select[g],
+                      {lane_valid, row_take, slope_pending});
+    if (select_checked && !rst)
+      assert (!(lane_valid && row_take) && !(lane_valid && slope_pending) && !(row_take && slope_pending))
+        else $error("blend_unit: two job selects in one cycle");
+  end
+`endif
 
   // Complete a descriptor after the fourth job of its lane. The reset stays
   // out of the data enables, and only the valid flag is cleared in reset.

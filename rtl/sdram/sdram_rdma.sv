@@ -36,23 +36,89 @@ module sdram_rdma (
   logic [24:0] queue_addr [2];
   logic [7:0]  queue_ring [2];
 
-  logic [6:0]  word;
-  logic [7:0]  ring;
-
-  // at_last is word == LAST_WORD, kept in a register so that the start of
-  // the next line follows the scheduler's pop through one gate only
-  logic        at_last;
-
   assign fill_ready = !queue_valid[1];
 
   wire accept = fill_req && fill_ready;
 
-  // A line starts on an idle head or with the pop of the last word. The head
-  // registers choose between the next line and the next word from registers
-  // alone, so that the pop only enables them.
-  wire idle_start = queue_valid[0] && !rd_valid;
-  wire last_start = queue_valid[0] && at_last;
-  wire start      = idle_start || (rd_pop && last_start);
+  // One read word: its valid and new-page flags, whether it is the line's
+  // last word (kept in a register, so that no compare follows the pop), its
+  // address, its word index and ring slot, and whether it was taken from the
+  // line queue and is still in it.
+  typedef struct packed {
+    logic        valid;
+    logic        newpage;
+    logic        last;
+    logic [24:0] addr;
+    logic [6:0]  word;
+    logic [7:0]  ring;
+    logic        start;
+  } head_t;
+
+  // Two head registers and a registered pop, as in the write queue. The
+  // scheduler's pop (rd_pop) reaches only pop_q and two flag registers, so
+  // that no path runs from the scheduler's READ decision to the enables of
+  // the head or line queue registers. Head 0 holds the word the scheduler saw
+  // a cycle ago and head 1 the word after it; the word the scheduler sees is
+  // head 1 in the cycle after a pop and head 0 otherwise. The valid and
+  // new-page flags of the seen word, which start the scheduler's deepest
+  // logic, come from registers of their own (seen_valid, seen_newpage) that
+  // hold what the multiplexer would give.
+  head_t head [2];
+  head_t head_data [2];
+  logic  head_valid [2], head_start [2];
+  logic  pop_q;
+
+  always_comb
+    for (int h = 0; h < 2; h++) begin
+      head[h]       = head_data[h];
+      head[h].valid = head_valid[h];
+      head[h].start = head_start[h];
+    end
+  logic  seen_valid, seen_newpage;
+
+  wire head_t seen = pop_q ? head[1] : head[0];
+
+  assign rd_valid   = seen_valid;
+  assign rd_newpage = seen_newpage;
+  assign rd_addr    = seen.addr;
+  assign rd_tag     = {seen.word, seen.ring};
+
+  // the first word of the line at the front of the queue
+  head_t line_first;
+  always_comb begin
+    line_first         = '0;
+    line_first.valid   = queue_valid[0];
+    line_first.newpage = 1'b1;
+    line_first.addr    = queue_addr[0];
+    line_first.ring    = queue_ring[0];
+    line_first.start   = queue_valid[0];
+  end
+
+  // A line starts on an idle head without a pop. Otherwise the front line
+  // leaves the queue once the scheduler has popped its first word, which head
+  // 1 took from the queue: the registered pop of that word ends it.
+  wire   idle_take = !seen.valid && queue_valid[0];
+  wire   start     = idle_take || (pop_q && head[1].start);
+
+  // the heads of the next cycle: the seen word kept, and the word after it
+  head_t head_next0, head_next1;
+  always_comb begin
+    head_next0 = idle_take ? line_first : seen;
+    head_next0.start = 1'b0;
+    head_next1 = '0;
+    if (head_next0.valid) begin
+      if (head_next0.last)
+        head_next1 = line_first;
+      else begin
+        head_next1.valid   = 1'b1;
+        head_next1.newpage = head_next0.addr[9:0] == 10'h3FF;
+        head_next1.last    = head_next0.word == LAST_WORD - 7'd1;
+        head_next1.addr    = {head_next0.addr[24], head_next0.addr[23:0] + 1'b1};
+        head_next1.word    = head_next0.word + 1'b1;
+        head_next1.ring    = head_next0.ring;
+      end
+    end
+  end
 
   // queue the requests
   always_ff @(posedge clk or posedge rst)
@@ -83,33 +149,31 @@ module sdram_rdma (
     end
   end
 
-  // generate the line's words
+  // step the heads
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      rd_valid   <= 1'b0;
-      rd_newpage <= 1'b0;
-      rd_addr    <= '0;
-      word       <= '0;
-      at_last    <= 1'b0;
-      ring       <= '0;
-    end else if (idle_start || rd_pop) begin
-      if (idle_start || last_start) begin
-        rd_valid   <= 1'b1;
-        rd_newpage <= 1'b1;
-        rd_addr    <= queue_addr[0];
-        word       <= '0;
-        at_last    <= 1'b0;
-        ring       <= queue_ring[0];
-      end else begin
-        rd_valid   <= !at_last;
-        rd_newpage <= rd_addr[9:0] == 10'h3FF;
-        rd_addr    <= {rd_addr[24], rd_addr[23:0] + 1'b1};
-        word       <= word + 1'b1;
-        at_last    <= word == LAST_WORD - 7'd1;
-      end
+      pop_q         <= 1'b0;
+      head_valid[0] <= 1'b0;
+      head_start[0] <= 1'b0;
+      head_valid[1] <= 1'b0;
+      head_start[1] <= 1'b0;
+      seen_valid    <= 1'b0;
+      seen_newpage  <= 1'b0;
+    end else begin
+      pop_q         <= rd_pop;
+      head_valid[0] <= head_next0.valid;
+      head_start[0] <= head_next0.start;
+      head_valid[1] <= head_next1.valid;
+      head_start[1] <= head_next1.start;
+      seen_valid    <= rd_pop ? head_next1.valid : head_next0.valid;
+      seen_newpage  <= rd_pop ? head_next1.newpage : head_next0.newpage;
     end
 
-  assign rd_tag = {word, ring};
+  // the data fields load without the reset; their valid and start flags above stand for them
+  always_ff @(posedge clk) begin
+    head_data[0] <= head_next0;
+    head_data[1] <= head_next1;
+  end
 
   // broadcast the words
   always_ff @(posedge clk or posedge rst)
@@ -129,11 +193,19 @@ module sdram_rdma (
     bc_data <= rd_return_data;
 
 `ifndef SYNTHESIS
-  // the register stands for the compare it replaces
+  // The flag registers stand for what they replace: the seen flags for the
+  // multiplexer, the last-word flag for its compare. The scheduler pops only
+  // a valid word.
   always_ff @(posedge clk)
-    if (!rst && rd_valid)
-      assert (at_last == (word == LAST_WORD))
-        else $error("sdram_rdma: last-word flag %0b at word %0d", at_last, word);
+    if (!rst) begin
+      assert (seen_valid == seen.valid && (!seen_valid || seen_newpage == seen.newpage))
+        else $error("sdram_rdma: seen flags %0b %0b differ from the head %0b %0b",
+                    seen_valid, seen_newpage, seen.valid, seen.newpage);
+      assert (!seen_valid || seen.last == (seen.word == LAST_WORD))
+        else $error("sdram_rdma: last-word flag %0b at word %0d", seen.last, seen.word);
+      assert (!rd_pop || seen_valid)
+        else $error("sdram_rdma: pop without a word");
+    end
 `endif
 
 endmodule

@@ -11,7 +11,7 @@ seeds=${*:-1 2}
 failed=0
 
 # unit and its sources
-units="blend_unit:rtl/common/dsp_multiply.sv rtl/blend/blend_unit.sv"
+units="blend_unit:rtl/common/dsp_multiply.sv rtl/common/fanout_register.sv rtl/blend/blend_unit.sv"
 
 while IFS=: read -r top sources; do
   # synthesize

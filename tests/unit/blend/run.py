@@ -9,7 +9,8 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 HERE = pathlib.Path(__file__).resolve().parent
-SOURCES = ["sim/prim/mult18x18d.sv", "rtl/common/dsp_multiply.sv", "rtl/blend/blend_unit.sv",
+SOURCES = ["sim/prim/mult18x18d.sv", "rtl/common/dsp_multiply.sv", "rtl/common/fanout_register.sv",
+           "rtl/blend/blend_unit.sv",
            "rtl/fit/coef_store.sv", "tests/unit/blend/blend_tb.sv"]
 
 

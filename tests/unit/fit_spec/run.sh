@@ -31,7 +31,7 @@ if ! verilator --binary --timing --assert -j 2 --timescale 1ps/1ps -Wno-fatal -W
     -Wno-style --top-module tb_fit_spec -Mdir "$out/obj" -o sim \
     "$root/rtl/fit/fit_mac.sv" "$root/rtl/fit/fit_div.sv" "$root/rtl/fit/fit_unit.sv" \
     "$root/rtl/fit/coef_store.sv" "$root/sim/prim/mult18x18d.sv" "$root/rtl/common/dsp_multiply.sv" \
-    "$root/rtl/blend/blend_unit.sv" \
+    "$root/rtl/common/fanout_register.sv" "$root/rtl/blend/blend_unit.sv" \
     "$here/tb_fit_spec.sv" > "$out/build.log" 2>&1; then
   echo "run: build FAILED, see build/fit_spec/build.log"
   echo "0 passed, 1 failed"
