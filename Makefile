@@ -17,7 +17,7 @@ RTL := $(shell cat rtl/files.f)
 PRIM := $(wildcard sim/prim/*.sv)
 ECP5_BLACKBOXES = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SEED ?= 1
-SEEDS ?= 1 2 3 4
+SEEDS ?= 1 2 3 4 5 6 7 8
 # unit copies of the core, ctrl and tx resets, three more in each SDRAM channel
 # and five for its pins, six region copies of the core reset, one for each
 # channel's registers in the sequencer, and one for each link's receiver
@@ -38,7 +38,7 @@ KEEP_COPIES = setattr -set keep 1 w:*.copy_hold %ci1 c:* %i; \
 SYNTH_HASH = $(shell (cat rtl/files.f $(RTL); echo '$(KEEP_COPIES)') | sha256sum | cut -c1-12)
 SYNTH := $(BUILD)/synth-$(SYNTH_HASH)
 PLACER ?= heap
-FLOORPLAN ?= --lane-multipliers --fitter-bottom --receiver-regions
+FLOORPLAN ?= --lane-multipliers --fitter-bottom
 PLACER_OPTIONS ?=
 PNR_HASH = $(shell (cat $(SYNTH)/ldi.json.sha $(LPF) scripts/floorplan.py scripts/pnr_run.py; \
     echo $(PLACER) $(FLOORPLAN) $(PLACER_OPTIONS)) \

@@ -263,6 +263,18 @@ Run 14 placed a working state that was not committed (its record gives the
 commits that hold its changes). Run 23 is the first in which the committed
 seed and at least one other meet every clock (``pnr_run: PASS``).
 
+Runs 24 to 28 (runs/pnr-24-margin-changes.md, runs/pnr-25-receiver-regions.md)
+tried registered decisions and regions for the receivers. Run 29 listed the
+release RTL without the regions on seeds 2 to 9: the READ decision reached the
+read queue's enables, and ``read_valid3`` reached the blender's job registers,
+over 7 to 8.5 ns of routing. Commit 98f4ed6 gives the read queue two head
+registers and a registered pop, and the job registers four copies of their
+selects. In run 31 on that commit seeds 1 and 5 meet every clock (core 121.48
+and 121.43 MHz, no hold violation), and the other routed seeds miss by one to
+three endpoints or on rx1 (runs/pnr-29-read-heads.md). The floorplan since
+then is that of run 23, without the receiver regions, and ``make pnr`` places
+seeds 1 to 8.
+
 Margin and what is left
 -----------------------
 
@@ -274,7 +286,7 @@ routing. SDRAM A's logic sits under the top pins among the upper lanes, and
 each of runs 20 to 23 had one seed fail there. The ctrl clock passes on every
 routed seed from run 17 on (64.72 to 80.68 MHz).
 
-Every seed has routed since run 20 (16 of 16). Until run 19, 10 of 24 seeds
+Every seed routed in runs 20 to 23 (16 of 16). Until run 19, 10 of 24 seeds
 did not finish routing, each time with the overused wires on the control
 unit's nets, and the static placer's two seeds in run 20 still diverged there.
 Mapped back to the synthesized netlist, that overuse lies on the nets that
@@ -299,9 +311,9 @@ d219aee, 9988a16 and f26c102)              188.96 / 191.79 MHz, ``tests/unit/seq
                                            200.80 / 198.33 MHz for ``line_seq`` on seeds
                                            1 / 2 (178.48 / 180.86 and 180.12 / 185.63 MHz
                                            before)
-A registered pop in front of two head      removes the scheduler's decision from the read    one more register stage in the read
-registers in the read queue, as in the     queue's enables altogether                        queue, as in the write queue
-write queue
+A registered pop in front of two head      removes the scheduler's decision from the read    two head registers and a pop register;
+registers in the read queue, as in the     queue's enables altogether (made in commit        no port moves by a cycle
+write queue                                98f4ed6, run 31)
 The control unit's register file split     spreads the control unit's logic, where the       about 300 registers and one more ctrl cycle
 from its buffer and command state, with    router overuse of runs 14 to 20 sat               from a command to its effect
 a register between them, and a read

@@ -32,6 +32,19 @@ one every iteration, to 986 after 1,300 iterations with free block RAMs and to
 489 after 724 iterations with fixed sites, and both runs were stopped. The
 store is therefore placed with `--placer heap`.
 
+## Blender with job select copies (commit 98f4ed6)
+
+The blender's job registers load from four copies of their three selects
+(`fanout_copy` in the full-size build). `tests/unit/blend/ooc.sh` on commit
+98f4ed6, whose synthesis merges the copies because it does not keep them:
+
+```
+ooc: blend_unit LUT4 1135 CCU2C 620 TRELLIS_FF 2967 EBR 0
+ooc: blend_unit seed 1: 201.21 MHz, PASS at 160 MHz
+ooc: blend_unit seed 2: 184.23 MHz, PASS at 160 MHz
+ooc: PASS
+```
+
 ## Results
 
 | Unit | Seed | LUT4 | FF | EBR | MULT18X18D | Clock | Fmax (MHz) | Target (MHz) |

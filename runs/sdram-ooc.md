@@ -13,6 +13,25 @@ tests/unit/sdram/ooc.sh
                --timing-allow-fail --seed 1 (and --seed 2)
 ```
 
+## Read queue with a registered pop (commit 98f4ed6)
+
+The read queue now has two head registers and a registered pop, as the write
+queue has (doc/sdram.rst, Line read and broadcast). `tests/unit/sdram/ooc.sh`
+on commit 98f4ed6:
+
+```
+ooc: seed 1 Max frequency for clock 'clk': 180.67 MHz (PASS at 160.00 MHz)
+ooc: seed 2 Max frequency for clock 'clk': 182.72 MHz (PASS at 160.00 MHz)
+ooc: PASS
+```
+
+Yosys counts 1,171 LUT4, 1,028 TRELLIS_FF, 89 CCU2C and 23 TRELLIS_DPR16X4.
+The seed 1 critical path has 1.98 ns of logic and 3.56 ns of routing. Both
+seeds stay above 160 MHz, a little below the 188.96 / 191.79 MHz of the
+registered decisions (doc/floorplan.rst, Margin and what is left); the change
+is made for the full-size runs, where the READ decision reached the queue's
+enables over 7 ns of routing (runs/pnr-29-read-heads.md).
+
 ## Result
 
 The figures below are those of commit a6f6da6, which closes a stream's rows
