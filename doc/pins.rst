@@ -169,6 +169,10 @@ speed grade 8 cell timing of the Trellis database (``cells.json``). Every
 other figure is marked as assumed. You can read a routed figure back by
 searching the SDF for the instance and pin given in the table, for example
 ``eth0_rxc$tr_io/O``.
+The routed committed seed of full-size run 31 (seed 1, RTL of commit 98f4ed6)
+gives the same arcs: 0.250 ns from each RXC pad to its clock buffer, 0.050 ns
+into every PADDI and IOLTO path and 0.100 ns from every IOLDO, and zero on
+every clock network, so the budgets below stand for it as well.
 
 ===============================  =================  ======================================
 Device figure                    Value (ns)         Source

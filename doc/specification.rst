@@ -845,6 +845,18 @@ Fit time                          each zone scans the whole table, 16 x 16
                                   (12.3 ms), between panels
 ================================  ============================================
 
+An accepted fit of Z zones over F fiducials takes 21 + Z (F + 542) + 28 M + E
+ctrl cycles at these grid sizes (20 in place of 21 for a small pitch product),
+where M is the sum of every zone's members and E counts the multiplies whose B
+operand has 18 bits or more. The 542 cycles of a zone contain the solve (532,
+with six divides of a fixed 40 cycles), and each member adds 28 for its two
+residual groups. E depends on the data, because a multiply whose B operand
+(Suv, Su, Sv, Svx or Svy of the zone) needs a second 18-bit digit takes one
+cycle more, so panels of the same size differ by a few hundred cycles. The
+panels above have M = 3,844 and give E = 1,314 and 2,324. The fit unit suite's
+panels (509,807 and 736,287 cycles) and the top-level ``grid16`` and
+``grid20`` cases (510,086 and 736,384) differ only in E.
+
 
 Verification
 ------------

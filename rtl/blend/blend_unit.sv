@@ -696,7 +696,7 @@ module blend_unit #(
   end
 
 `ifndef SYNTHESIS
-  // every select copy holds its flag, from the first reset cycle on
+  // check each copy against known flags (slope_pending has no reset)
   logic select_checked;
   initial select_checked = 1'b0;
 
@@ -705,7 +705,7 @@ module blend_unit #(
       select_checked <= 1'b1;
     if (select_checked)
       for (int g = 0; g < JOB_GROUPS; g++)
-        assert (job_select[g] == {lane_valid, row_take, slope_pending})
+        assert ($isunknown({lane_valid, row_take, slope_pending}) || job_select[g] == {lane_valid, row_take, slope_pending})
           else $error("blend_unit: job select copy %0d %b differs from its flags %b", g, job_select[g],
                       {lane_valid, row_take, slope_pending});
     if (select_checked && !rst)

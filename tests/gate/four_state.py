@@ -91,6 +91,17 @@ REWRITES = [
     ("rtl/sdram/sdram_ctrl.sv", r"idle_count(\s*)<= '\{default: '0\};",
      lambda text, match: f"idle_count[0]{match.group(1)}<= '0; idle_count[1] <= '0;", 1,
      "default pattern of the two idle counters as two assignments"),
+    ("rtl/sdram/sdram_rdma.sv", r"head_t head \[2\];", lambda text, match: "head_t head_0, head_1;", 1,
+     "array of the two read heads as two variables"),
+    ("rtl/sdram/sdram_rdma.sv",
+     r"always_comb\n\s*for \(int h = 0; h < 2; h\+\+\) begin\n\s*head\[h\]\s*= head_data\[h\];\n"
+     r"\s*head\[h\]\.valid = head_valid\[h\];\n\s*head\[h\]\.start = head_start\[h\];\n\s*end\n",
+     lambda text, match: "".join(f"  always_comb begin\n    head_{h} = head_data[{h}];\n"
+                                 f"    head_{h}.valid = head_valid[{h}];\n    head_{h}.start = head_start[{h}];\n  end\n"
+                                 for h in range(2)), 1,
+     "loop over the two read heads as two blocks"),
+    ("rtl/sdram/sdram_rdma.sv", r"\bhead\[([01])\]", lambda text, match: f"head_{match.group(1)}", 3,
+     "reads of the two read heads by name"),
     ("rtl/eth/link_regs.sv", r"(read_value = )counter\[link\]\[([^\]]+)\]",
      lambda text, match: f"{match.group(1)}(link ? counter[1][{match.group(2)}] : counter[0][{match.group(2)}])", 2,
      "read of a packed counter by a variable link as a select of two constants"),
