@@ -70,7 +70,8 @@ seeds 3 and 5 were stopped while routing to free their cores for run 31.
 | 5 | 121.43 | 68.69 | 145.35 | 159.36 | 166.03 | PASS, hold clean |
 | 7 | 119.93 | 64.98 | 151.70 | 134.77 | 151.91 | FAIL (core, 1 endpoint, -0.01 ns) |
 
-Seeds 6 and 8 were still routing when this record was written.
+Seeds 6 and 8 were stopped while routing to free their cores for the
+release run below, which repeats them.
 
 ```
 pnr_report: seed 1
@@ -94,6 +95,29 @@ sequencer, from `keep_content_q` into the wait count and state (seed 4, 26
 of the 30 worst endpoints), the scheduler's state into the command register
 (seed 3), and the read queue's heads (seed 7, 0.01 ns).
 
+## Release on commit 7288beb
+
+`make release` from a clean checkout placed the same netlist (the same
+`ldi.json` hash as run 31) on seeds 1 to 8, with the defaults of commit
+7288beb. Seeds 1 to 5 and 7 gave exactly the figures of run 31.
+
+```
+pnr_run: seed 1: PASS
+pnr_run: seed 2: FAIL
+pnr_run: seed 3: FAIL
+pnr_run: seed 4: FAIL
+pnr_run: seed 5: PASS
+pnr_run: seed 6: no routed result
+pnr_run: seed 7: FAIL
+pnr_run: seed 8: FAIL
+pnr_run: PASS
+```
+
+Seed 8 fails core (116.82 MHz, a fill request from the sequencer into SDRAM
+B's line queue over 4.65 ns of routing) and ctrl (50.62 MHz). Seed 6 was
+stopped at the 100-minute limit with 13,703 wires still overused at router
+iteration 43. The step took 105.0 min and `make bit` packed seed 1.
+
 ## Fix that followed
 
 The committed floorplan drops the receiver regions, which legalised on 2 of
@@ -103,7 +127,7 @@ The committed seed stays seed 1.
 
 ## Failed or unchecked
 
-* The core clock passes with 1.2 % in hand on seeds 1 and 5. Four of six
-  routed seeds of run 31 miss a clock, three of them by one to three core
-  endpoints.
+* The core clock passes with 1.2 % in hand on seeds 1 and 5. Five of the
+  seven routed seeds of the release miss a clock, four of them by one to
+  three core endpoints, and seed 6 does not finish routing.
 * The start-up sequencer's `keep_content_q` paths (seed 4) were not changed.

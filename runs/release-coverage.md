@@ -172,3 +172,14 @@ issues. The runner merged 43 data files.
 
 RTL line coverage is 95.40 % (3,441 of 3,607 lines), and the run ends with
 `coverage PASS`.
+
+## Release on commit 7288beb
+
+`make release` from a clean checkout ran the coverage step on commit 7288beb,
+which adds the read queue's heads and the blender's job select copies:
+
+```
+coverage: RTL line coverage 3565 of 3731 lines, 95.55 %, target 90 %
+coverage: wall time 2115 s
+coverage PASS
+```

@@ -147,3 +147,24 @@ table above, and the planted fault was caught (`four_state: planted fault
 caught`). The SDRAM output stage's chip select, DQM and enable registers are
 preset with the pin reset copies, so the SDRAM pins are known from the same
 time as before.
+
+## Release on commit 7288beb
+
+The four-state step of `make release` on commit 7288beb failed at once.
+Icarus 13 aborted on the new read queue (`failed assertion
+base_index.size()+1 == net->packed_dimensions()` at a member select of an
+element of the two heads' struct array). Commit b13c288 adds three rewrites
+for the two heads to `tests/gate/four_state.py`. The run then reached the new
+select copy assertion of the blender, which compared `slope_pending`, a flag
+without reset that stays unknown until the first row job, with its copy,
+which is known. The assertion now leaves out cycles with an unknown flag,
+because the job registers load in neither case. On commit b13c288:
+
+```
+    PASS four_state (21 outputs known from 14.142 us)
+four_state: simulation took 149 s of wall time, 150 s in all
+1 passed, 0 failed
+```
+
+The edits keep every source line in place, so the synthesized netlist of
+commit b13c288 has the same hash as that of the release.

@@ -190,3 +190,9 @@ It passed all three steps in 89 min 38 s of wall time:
 The marker to line start grew by 33.33 ns against the run on commit d7bd65f
 (415.288 ns), the four core cycles that the trigger path gained (53 instead
 of 49 core cycles plus one edge period).
+
+## Release on commit 7288beb
+
+`make release` from a clean checkout ran the netlist smoke test on the
+synthesized netlist of commit 7288beb. It passed (`1 passed, 0 failed`), with
+both SDRAM models initialized and 28 refreshes each, in 2,455 s of wall time.

@@ -546,3 +546,26 @@ The run finished in one segment, so no checkpoint was needed.
 `make release` from a clean checkout ran the same 240,000-line run on commit
 cb7d630, which adds the receiver's rx reset fix. It passed (`rate PASS`) with
 0 lines differing from the model and a measured turnaround of 35.1871 ms.
+
+## Release on commit 7288beb
+
+`make release` from a clean checkout started the same 240,000-line run on
+commit 7288beb, which adds the read queue's heads and the blender's job
+select copies. The run was stopped before its end, because it ran at 33 to
+41 µs of simulated time a second, against the 65.4 µs/s of release run 3,
+and would have needed about 4.3 hours for its 553.8 ms. The machine load
+stayed at load averages of 5 to 7 during the run, so the slower speed is the
+machine's and not the other release steps'. Lines from the log:
+
+```
+[     199 s] [5374.600 us] rate: SDRAM A and B buffer 0 preloaded with frames 0 to 44404 of stripe 21 (16296635 words a channel)
+[     224 s] [6164.400 us] rate: link A sent 64 frames, 12301.587 ns apart, 954.67 Mb/s of payload
+[     235 s] [6498.000 us] rate: stripe 21 ARMED in buffer 0
+[    7676 s] [271082.000 us] rate: line 124000 of 240000 exposed, 0 CRC mismatches
+```
+
+Every line exposed up to then equalled the model's CRC. No figure of the
+whole stripe (pixel rate, link payloads, SDRAM traffic, fill lead,
+turnaround) was reached, so the run does not count as passed. The bench has
+no checkpoint, so the next run must start from the beginning and needs a
+window of about 4.5 hours on this machine.
