@@ -67,7 +67,7 @@ the RTL before that change.
 
 | Target | State | Figure | Source |
 |---|---|---|---|
-| Datapath bit-exact to the reference model | met | every exposing case equals the model's bitmap with the fit done by the RTL, among them 16 by 16 and 20 by 20 zones from 1,024 fiducials sent as register frames; 240,000 lines of the rate run equal the model's line CRCs on commit cb7d630, and the first 124,000 lines of the unfinished run on commit 7288beb | top-all of the release on commit 7288beb, runs/release-rate.md |
+| Datapath bit-exact to the reference model | met | every exposing case equals the model's bitmap with the fit done by the RTL, among them 16 by 16 and 20 by 20 zones from 1,024 fiducials sent as register frames; 240,000 lines of the rate run equal the model's line CRCs on commit cb7d630, and the first 190,000 lines of the unfinished run on commit 7288beb | top-all of the release on commit 7288beb, runs/release-rate.md |
 | Model: 95 % of held-out points within 0.5 px | met | 100 % at 16 by 16 and 20 by 20 | `make accept` in the release on commit 7288beb, runs/model-acceptance.md |
 | Model: no seam step above 0.25 px | met | worst 0.0080 px | `make accept` in the release on commit 7288beb |
 | Rejected zone, link drop, 100 Mb/s, trigger jitter with drifting PHY clocks | met | cases pass, a rejected zone in each full-grid case among them | top-all of the release on commit 7288beb |
@@ -93,8 +93,9 @@ the RTL before that change.
 ## Release 1.0
 
 The release candidate is commit b13c288. `make release` ran from a clean
-checkout with an empty build folder on commit 7288beb, which has the same RTL
-and synthesizes to the same netlist:
+checkout with an empty build folder on commit 7288beb. Commit b13c288 changes
+only an assertion of the blender and the four-state runner, and synthesizes
+to the same netlist:
 
 | Step | Result on commit 7288beb |
 |---|---|
@@ -107,7 +108,7 @@ and synthesizes to the same netlist:
 | coverage | PASS, 95.55 % |
 | netlist-smoke | PASS |
 | four-state | FAIL, Icarus aborted on the new read queue; fixed in commit b13c288, where `make four-state` passes |
-| rate | not finished: 124,000 of 240,000 lines exposed with 0 CRC mismatches after 7,676 s, at 33 to 41 µs of simulated time a second against the 65.4 µs/s of release run 3 (KI-20) |
+| rate | not finished: 190,000 of 240,000 lines exposed with 0 CRC mismatches after 11,714 s, at 33 to 41 µs of simulated time a second against the 65.4 µs/s of release run 3 (KI-20) |
 
 The release therefore still lacks a complete `make release` on one commit:
 the four-state step passes only on commit b13c288 and the full-length rate
@@ -142,7 +143,7 @@ folder.
 | KI-13 | Frames lost at the end of the host's queue in an rx reset cannot be counted. | Nothing on the wire shows them. Case `rx_reset_tail_lost` shows that the stripe stays RECEIVING and can never complete with the gap, and the specification states the rule (Frames lost in an rx reset). A register frame cut in an rx reset is now counted (`rx_reset_register_cut`). |
 | KI-14 | The four-state run needs 21 rewrites of the RTL for Icarus 13. | Icarus rejects assignment patterns, array parameters, a string localparam chosen by a conditional and packed arrays indexed by a loop variable, aborts on the PDPW16KD model and needs casts in enum conditionals. The runner rewrites them in a copy and fails when a rewrite no longer matches. |
 | KI-18 | The RGMII receive window has no check of the clock network delay. | nextpnr gives the primary clock network no delay, so the 0.511 ns hold margin is also the most that the network may add. The window also rests on the PHY's receive delay strap, which MDIO neither sets nor reads (doc/pins.rst, Interface timing). |
-| KI-20 | The full-length rate run of the release did not finish on the new RTL. | On this machine the rate bench simulated 33 to 41 µs a second, against 65.4 µs/s in release run 3, so the 553.8 ms of the run take about 4.3 hours. The run on commit 7288beb had exposed 124,000 lines with 0 CRC mismatches when it was stopped. The bench has no checkpoint, so the run must be started again. |
+| KI-20 | The full-length rate run of the release did not finish on the new RTL. | On this machine the rate bench simulated 33 to 41 µs a second, against 65.4 µs/s in release run 3, so the 553.8 ms of the run take about 4.3 hours. A 2,000-line run side by side gave 43.2 µs/s before the RTL change and 40.4 µs/s after it (runs/release-rate.md). The run on commit 7288beb had exposed 190,000 lines with 0 CRC mismatches when it was stopped. The bench has no checkpoint, so the run must be started again. |
 
 ## Pins and tools
 

@@ -553,15 +553,18 @@ cb7d630, which adds the receiver's rx reset fix. It passed (`rate PASS`) with
 commit 7288beb, which adds the read queue's heads and the blender's job
 select copies. The run was stopped before its end, because it ran at 33 to
 41 µs of simulated time a second, against the 65.4 µs/s of release run 3,
-and would have needed about 4.3 hours for its 553.8 ms. The machine load
-stayed at load averages of 5 to 7 during the run, so the slower speed is the
-machine's and not the other release steps'. Lines from the log:
+and would have needed about 4.3 hours for its 553.8 ms. Load averages stayed
+at 5 to 7 during the run. A 2,000-line run of each RTL side by side on the
+same machine (`tests/release/rate.py --lines 2000`, both PASS) gave 43.2 µs/s
+for commit 9cfa018 and 40.4 µs/s for commit b13c288, so the new RTL costs
+about 7 % and the rest of the difference to release run 3 lies with the
+machine. Lines from the log:
 
 ```
 [     199 s] [5374.600 us] rate: SDRAM A and B buffer 0 preloaded with frames 0 to 44404 of stripe 21 (16296635 words a channel)
 [     224 s] [6164.400 us] rate: link A sent 64 frames, 12301.587 ns apart, 954.67 Mb/s of payload
 [     235 s] [6498.000 us] rate: stripe 21 ARMED in buffer 0
-[    7676 s] [271082.000 us] rate: line 124000 of 240000 exposed, 0 CRC mismatches
+[   11714 s] [411882.000 us] rate: line 190000 of 240000 exposed, 0 CRC mismatches
 ```
 
 Every line exposed up to then equalled the model's CRC. No figure of the
