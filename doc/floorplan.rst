@@ -294,6 +294,15 @@ the control unit's register file and its buffer state block drive. Moving the
 whole unit into the empty bottom band (``--control-region``, run 20) did not
 clear it, so the congestion is inside the unit's own logic.
 
+The router's heat maps of the release's eight seeds (runs/route-congestion.md)
+place the overuse in tile columns 8 to 47 and rows 40 to 63, on the ctrl
+domain's logic: the link counters' event decode (``link_regs``, fed by
+``ev_data``), the control unit's command and buffer state cone, its counter
+clear and read-back multiplexer, and the register unit's reply words. The
+same net groups lead on every seed. Seed 6 starts with about ten times the
+overuse of the others and diverges from router iteration 16 on; seeds 7 and
+8 route after 192 and 343 iterations.
+
 The changes below would add margin. None of them changes a rate or a pin.
 
 =========================================  ================================================  ==========================================

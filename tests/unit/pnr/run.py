@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Place-and-route report tests"""
+"""Place-and-route report and router heat map tests"""
 import json
 import os
 import subprocess
@@ -8,6 +8,7 @@ import tempfile
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 REPORT = os.path.join(ROOT, "scripts", "pnr_report.py")
+HEAT = os.path.join(ROOT, "scripts", "route_heat.py")
 
 CONSTRAINTS = [("clk_edge", 240), ("clk_core", 120), ("eth0_rxc", 125), ("eth1_rxc", 125),
                ("clk_tx", 125), ("clk_tx90", 125), ("clk_ctrl", 60)]
@@ -74,20 +75,53 @@ CASES = [
 ]
 
 
+# Write one seed folder of router heat maps: two iterations, the overuse on
+# one tile and one net, least at iteration 2
+def write_heat(folder, iteration_line="Info:     iter=2 wires=900 overused=3 overuse=3 archfail=NA",
+               grid_row="0,0,7,", net_line="u_ctl.arm_index_LUT4_B_Z,5", drop_grid=False):
+    with open(os.path.join(folder, "nextpnr.log"), "w") as handle:
+        handle.write("Info: Running router2...\n"
+                     "Info:     iter=1 wires=800 overused=40 overuse=44 archfail=NA\n"
+                     f"{iteration_line}\n")
+    for iteration in (1, 2):
+        if not (drop_grid and iteration == 2):
+            with open(os.path.join(folder, f"heat_congestion_by_coordinate_{iteration}.csv"), "w") as handle:
+                handle.write("0,0,0,\n" * 9 + f"{grid_row}\n")
+        with open(os.path.join(folder, f"heat_congestion_by_net_{iteration}.csv"), "w") as handle:
+            handle.write(f"{net_line}\nev_data[3],2\n")
+
+
+HEAT_CASES = [
+    ("heat_clean", {}, True, "| 8-15, 0-7 | 7 | 100.0 % |"),
+    ("heat_net_group", {}, True, "| `u_ctl.arm_index~` | 5 | 71.4 % |"),
+    ("heat_unparsed_iteration", {"iteration_line": "Info:     iter=2 wirez=900"}, False, "unparsed iteration line"),
+    ("heat_missing_map", {"drop_grid": True}, False, "no heatmap"),
+    ("heat_bad_grid", {"grid_row": "0,x,7,"}, False, "does not parse"),
+    ("heat_bad_net", {"net_line": "u_ctl.arm_index"}, False, "does not parse"),
+]
+
+
+# Run the heat map summary on one seed folder
+def run_heat(folder):
+    result = subprocess.run([sys.executable, HEAT, folder], stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True)
+    return result.returncode, result.stdout
+
+
 def main():
     passed = failed = 0
-    for name, change, should_pass, expected in CASES:
-        with tempfile.TemporaryDirectory() as folder:
-            write_inputs(folder, **change)
-            code, output = run_report(folder)
-        ok = (code == 0) == should_pass and expected in output
-        if ok:
-            passed += 1
-            print(f"  PASS  {name}", flush=True)
-        else:
-            failed += 1
-            print(f"  FAIL  {name}: exit {code}, expected '{expected}'", flush=True)
-            print("\n".join("        " + line for line in output.splitlines()[-4:]))
+    for cases, write, run in ((HEAT_CASES, write_heat, run_heat), (CASES, write_inputs, run_report)):
+        for name, change, should_pass, expected in cases:
+            with tempfile.TemporaryDirectory() as folder:
+                write(folder, **change)
+                code, output = run(folder)
+            if (code == 0) == should_pass and expected in output:
+                passed += 1
+                print(f"  PASS  {name}", flush=True)
+            else:
+                failed += 1
+                print(f"  FAIL  {name}: exit {code}, expected '{expected}'", flush=True)
+                print("\n".join("        " + line for line in output.splitlines()[-4:]))
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 

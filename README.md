@@ -137,7 +137,7 @@ folder.
 | Id | Issue | Reason and state |
 |---|---|---|
 | KI-5 | The core clock closes with little margin. | Seeds 1 and 5 meet every clock with the core at 121.48 and 121.43 MHz (1.2 % in hand), and the other routed seeds miss by one to three core endpoints, on rx1 or on ctrl (runs/pnr-29-read-heads.md). The remaining core paths are SDRAM A's start-up sequencer from `keep_content_q`, the READ decision into the read queue's seen flags, and a fill request from the sequencer into SDRAM B's line queue, each with 4.5 to 7 ns of routing. Four attempts were made: the registered decisions of run 24, the receiver regions of runs 25 to 28 (legal on 2 of 12 seeds, dropped), the heap placer timeout of run 27, and the read queue heads and job select copies of run 31, which met the requirement. |
-| KI-9 | Some seeds do not finish routing. | Seed 6 of the release stopped at the 100-minute limit with 13,703 wires overused, and seed 9 of run 29 with 14,528. Where that overuse lies was not mapped. Up to run 20 it sat on the control unit's nets, and splitting its register file from its buffer and command state (doc/floorplan.rst) is not done. |
+| KI-9 | Some seeds do not finish routing. | Seed 6 of the release stopped at the 100-minute limit; its overuse is least at router iteration 16 (2,812 wires, about ten times that of the other seeds) and grows from there. The router's heat maps place it in tile columns 8 to 47, rows 40 to 63, on the ctrl domain's logic: the link counters' event decode, the control unit's command and buffer state cone, its counter clear and read-back multiplexer (runs/route-congestion.md). The same nets lead on every seed, and seeds 7 and 8 needed 192 and 343 router iterations. Splitting the control unit's register file from its buffer and command state and registering the link counters' events (doc/floorplan.rst) is not done. |
 | KI-10 | The edge domain cannot be reset alone. | Its only reset, the gearbox reset, also holds CLKDIVF, which makes the core clock, so every edge reset is a core reset. The specification states this, and case `reset_edge` asserts the gearbox reset mid-stripe, checks the outcome and makes an access in the first cycle after it. |
 | KI-12 | Each SDRAM channel reads 1.02 Gb/s during exposure, not the 1.44 Gb/s of the requirements. | The channel reads each of the 68 source words of a line once and broadcasts it to its eight lanes. The SDRAM load unit case keeps 1.44 Gb/s of reads beside 0.95 Gb/s of writes on one channel for 16,384 line periods with no late line, so the stated figure is shown as capacity. |
 | KI-13 | Frames lost at the end of the host's queue in an rx reset cannot be counted. | Nothing on the wire shows them. Case `rx_reset_tail_lost` shows that the stripe stays RECEIVING and can never complete with the gap, and the specification states the rule (Frames lost in an rx reset). A register frame cut in an rx reset is now counted (`rx_reset_register_cut`). |
