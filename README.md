@@ -57,69 +57,76 @@ packs it for the device and runs the planted-fault table.
 ## Status
 
 The figures below come from the commits and runs named with them. Each run
-record in runs/ gives its commands and report excerpts. Commit 98f4ed6 gave
-the read queue two head registers and a registered pop and the blender's job
-registers copies of their selects. Commits 7288beb and b13c288 synthesize to
-the same netlist as 98f4ed6 (the same `ldi.json` hash), so the place-and-route
-figures of run 31 and of the release on commit 7288beb stand for them. The
-rate, coverage and netlist figures from commits cb7d630 and 5c1010e come from
-the RTL before that change.
+record in runs/ gives its commands and report excerpts. `make release` passed
+every step from a clean checkout with an empty build folder on commit
+c448786, the release commit (section Release 1.0). Commit 98f4ed6 gave the
+read queue two head registers and a registered pop and the blender's job
+registers copies of their selects; commits 98f4ed6, 7288beb, b13c288 and
+c448786 synthesize to the same netlist (`ldi.json` hash 755fd46f), so run 31
+and the release place the same design.
 
 | Target | State | Figure | Source |
 |---|---|---|---|
-| Datapath bit-exact to the reference model | met | every exposing case equals the model's bitmap with the fit done by the RTL, among them 16 by 16 and 20 by 20 zones from 1,024 fiducials sent as register frames; 240,000 lines of the rate run equal the model's line CRCs on commit cb7d630, and the first 190,000 lines of the unfinished run on commit 7288beb | top-all of the release on commit 7288beb, runs/release-rate.md |
-| Model: 95 % of held-out points within 0.5 px | met | 100 % at 16 by 16 and 20 by 20 | `make accept` in the release on commit 7288beb, runs/model-acceptance.md |
-| Model: no seam step above 0.25 px | met | worst 0.0080 px | `make accept` in the release on commit 7288beb |
-| Rejected zone, link drop, 100 Mb/s, trigger jitter with drifting PHY clocks | met | cases pass, a rejected zone in each full-grid case among them | top-all of the release on commit 7288beb |
-| Each reset domain alone, in traffic and with an access in the first cycle after it | met | `reset_core`, `reset_rx0`, `reset_rx1`, `reset_tx`, `reset_ctrl` and `reset_edge` pass; an edge reset is a core reset (Specification, Sequence rule) | top-all of the release on commit 7288beb |
-| Stripe protocol and cache ring model-checked | met | every case gives the expected result (`make model`, 25 cases) | `make model` in the release on commit 7288beb, runs/model-check.md |
-| Core clock 120 MHz | met on seeds 1 and 5 | 121.48 and 121.43 MHz; five other seeds miss a clock and one does not route (KI-5) | runs/pnr-29-read-heads.md, run 31 and the release on commit 7288beb |
-| ctrl clock 60 MHz | met on seeds 1 and 5 | 73.28 and 68.69 MHz | runs/pnr-29-read-heads.md |
-| rx0, rx1, tx at 125 MHz | met on seeds 1 and 5 | seed 1 144.34, 146.46 and 152.93 MHz; seed 5 145.35, 159.36 and 166.03 MHz | runs/pnr-29-read-heads.md |
+| Datapath bit-exact to the reference model | met | every exposing case equals the model's bitmap with the fit done by the RTL, among them 16 by 16 and 20 by 20 zones from 1,024 fiducials sent as register frames; all 240,000 lines of the full-length rate run equal the model's line CRCs | top-all and rate of the release on commit c448786, runs/release-rate.md |
+| Model: 95 % of held-out points within 0.5 px | met | 100 % at 16 by 16 and 20 by 20 | `make accept` in the release on commit c448786, runs/model-acceptance.md |
+| Model: no seam step above 0.25 px | met | worst 0.0080 px | `make accept` in the release on commit c448786 |
+| Rejected zone, link drop, 100 Mb/s, trigger jitter with drifting PHY clocks | met | cases pass, a rejected zone in each full-grid case among them | top-all of the release on commit c448786 |
+| Each reset domain alone, in traffic and with an access in the first cycle after it | met | `reset_core`, `reset_rx0`, `reset_rx1`, `reset_tx`, `reset_ctrl` and `reset_edge` pass; an edge reset is a core reset (Specification, Sequence rule) | top-all of the release on commit c448786 |
+| Fixed trigger-to-first-pixel delay, at most two core cycles of jitter | met | every exposing case checks the latency spread (two core cycles at most) and the edge-to-pixel delay (under 0.1 ns of variation) | top-all of the release on commit c448786, doc/testbench.rst (Checks) |
+| Underrun or core lock loss drops the shutter within one line time, reports it and recovers on the next stripe | met | `underrun_exact`: shutter falls within two core cycles after the last line, `FAILURE` bit 4, next stripe whole; `core_lock_loss`: shutter low 0.5 ns after the lock falls, next stripe whole; `all_locks_lost` and `long_outage` pass | top-all of the release on commit c448786 |
+| 20 by 20 zones on the same pins and clocks | met | `grid20` exposes against the model; one pin plan and one netlist serve both grids | top-all of the release on commit c448786 |
+| Stripe protocol and cache ring model-checked | met | every case gives the expected result (`make model`, 25 cases) | `make model` in the release on commit c448786, runs/model-check.md |
+| Core clock 120 MHz | met on seeds 1 and 5 | 121.48 and 121.43 MHz; five other seeds miss a clock and one does not route (KI-5, KI-9) | release on commit c448786, runs/pnr-29-read-heads.md |
+| ctrl clock 60 MHz | met on seeds 1 and 5 | 73.28 and 68.69 MHz | release on commit c448786, runs/pnr-29-read-heads.md |
+| rx0, rx1, tx at 125 MHz | met on seeds 1 and 5 | seed 1 144.34, 146.46 and 152.93 MHz; seed 5 145.35, 159.36 and 166.03 MHz | release on commit c448786, runs/pnr-29-read-heads.md |
 | edge 240 MHz, tx90 | covered by pin budgets | nextpnr times no register path in either; ODDRX2F gearing and TXC shift budgets in the clock and reset plan | doc/clocks.rst |
-| Hold | met on seeds 1 and 5 | no violation reported | runs/pnr-29-read-heads.md |
-| Committed seed and one other meet every clock | met | committed seed 1 and seed 5 (`pnr_run: PASS`) | `make release` step pnr on commit 7288beb |
+| Hold | met on seeds 1 and 5 | no violation reported | release on commit c448786, runs/pnr-29-read-heads.md |
+| Committed seed and one other meet every clock | met | committed seed 1 and seed 5 (`pnr_run: PASS`) | `make release` step pnr on commit c448786 |
 | Interface timing budgets | closed on the routed figures of runs 23 and 31 | RGMII receive 0.803 ns setup and 0.511 ns hold margin at 1000 Mb/s, 16.5 ns hold at 100 Mb/s; RGMII transmit 0.503 ns each side; modulator link 0.382 ns each side; SDRAM budget with its output stage | doc/pins.rst (Interface timing), doc/clocks.rst, doc/sdram.rst, cases `rx_window_early` and `rx_window_late` |
-| Utilization | inside the device | 41,842 LUT4 (50 %), 40,194 FF, 116 of 208 block RAMs, 52 of 156 multipliers, 160 I/O | runs/pnr-29-read-heads.md, run 31 seed 1 |
+| Utilization | inside the device | 41,842 LUT4 (50 %), 40,194 FF, 116 of 208 block RAMs, 52 of 156 multipliers, 160 I/O | release on commit c448786, seed 1 (as run 31) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 1 and 5 | `pnr_report.py` fails a seed on a crossing that the plan does not list or that exceeds its limit | release on commit c448786, doc/clocks.rst (Clock-domain crossings) |
 | Every port with its pin and I/O standard | met | 160 port bits on 166 balls, checker self-test 9 of 9 | doc/pins.rst |
 | Planted faults caught in CI | met | 5 of 5 | tests/mutants.csv |
-| Unit and top-level tests | met | 538 passed, 0 failed in the unit suites and the CI cases; every top-level case, 51 of 51, in 41.9 min | runs/ci-time.md (commit 8649d5b), top-all of the release on commit 7288beb |
+| Unit and top-level tests | met | 538 passed, 0 failed in the unit suites and the CI cases; every top-level case, 51 of 51, in 41.7 min | runs/ci-time.md (commit 8649d5b), top-all of the release on commit c448786 |
 | CI within twenty minutes | met | 3 min 30 s from an empty build folder | runs/ci-time.md, commit a252437 |
-| Full-length rate run | met on commit cb7d630, unfinished on commit 7288beb (KI-20) | 240,000 lines in one run: 1.9200 Gpix/s, 0 lines differing from the model, 954.54 and 954.42 Mb/s per link during the exposure, 0.9545 Gb/s written and 1.0200 Gb/s read per channel, least fill lead 126 lines, turnaround 35.19 ms measured | `make rate` in the release on commit cb7d630, and release run 3 of runs/release-rate.md on commit 5c1010e with the same figures |
-| RTL line coverage of 90 % | met | 95.55 % (3,565 of 3,731 lines) over every top-level case | `make coverage` in the release on commit 7288beb, runs/release-coverage.md |
-| Netlist smoke test | met | synthesized netlist under Verilator passes its case | `make netlist-smoke` in the release on commit 7288beb |
-| Four-state run | met on commit b13c288 | every control output known at the end of reset under Icarus (21 outputs from 14.142 us); the release step failed on commit 7288beb | runs/release-four-state.md |
+| SDRAM traffic per channel during exposure: 0.95 Gb/s written, 1.44 Gb/s read | writes met; reads shown as capacity (KI-12) | 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read in the rate run, since a line's 68 source words are read once for its eight lanes; one channel keeps 1.44 Gb/s of reads beside 0.95 Gb/s of writes for 16,384 line periods with no late line | `make rate` in the release on commit c448786; SDRAM load unit case (doc/sdram.rst) |
+| Full-length rate run | met | 240,000 lines in one run: 1.9200 Gpix/s, 0 lines differing from the model, 954.54 and 954.42 Mb/s per link during the exposure, 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read per channel, least fill lead 126 lines, turnaround 35.1871 ms measured | `make rate` in the release on commit c448786, runs/release-rate.md |
+| RTL line coverage of 90 % | met | 95.55 % (3,565 of 3,731 lines) over every top-level case | `make coverage` in the release on commit c448786, runs/release-coverage.md |
+| Netlist smoke test | met | synthesized netlist under Verilator passes its case | `make netlist-smoke` in the release on commit c448786, runs/release-netlist.md |
+| Four-state run | met | every control output known at the end of reset under Icarus (21 outputs from 14.142 us) | `make four-state` in the release on commit c448786, runs/release-four-state.md |
 
 ## Release 1.0
 
-The release candidate is commit b13c288. `make release` ran from a clean
-checkout with an empty build folder on commit 7288beb. Commit b13c288 changes
-only an assertion of the blender and the four-state runner, and synthesizes
-to the same netlist:
+The release commit is c448786. `make release` ran on it from a clean
+checkout with an empty build folder and passed every step (`release: PASS`,
+260.6 min of wall time, the rate run the longest step):
 
-| Step | Result on commit 7288beb |
+| Step | Result on commit c448786 |
 |---|---|
-| synth | PASS, 5.4 min |
-| pnr | PASS, seeds 1 and 5 meet every clock, seeds 2, 3, 4, 7 and 8 miss a clock, seed 6 stopped at the 100-minute limit (105.0 min) |
+| synth | PASS, 6.1 min, `ldi.json` hash 755fd46f |
+| pnr | PASS, 104.5 min; seeds 1 and 5 meet every clock with hold met; seeds 2, 3, 4, 7 and 8 miss a clock; seed 6 stopped at the 100-minute limit |
 | bit | PASS, seed 1 |
 | model | PASS, 25 cases |
 | accept | PASS, 100 % of held-out points, worst seam step 0.0080 px |
-| top-all | PASS, 51 of 51 in 41.9 min |
+| top-all | PASS, 51 of 51 in 41.7 min |
 | coverage | PASS, 95.55 % |
 | netlist-smoke | PASS |
-| four-state | FAIL, Icarus aborted on the new read queue; fixed in commit b13c288, where `make four-state` passes |
-| rate | not finished: 190,000 of 240,000 lines exposed with 0 CRC mismatches after 11,714 s, at 33 to 41 µs of simulated time a second against the 65.4 µs/s of release run 3 (KI-20) |
+| four-state | PASS, 21 outputs known from 14.142 us |
+| rate | PASS, 240,000 lines, 0 differing from the model, turnaround 35.1871 ms, 4.24 h of simulation |
 
-The release therefore still lacks a complete `make release` on one commit:
-the four-state step passes only on commit b13c288 and the full-length rate
-run on the new RTL did not finish. The last complete full-length rate run is
-that of commit cb7d630, with 0 lines differing from the model and a measured
-turnaround of 35.1871 ms (runs/release-rate.md).
+Status gives every target of the requirements beside its measured figure
+and the run that gave it. Each is met, with one difference in form: each
+SDRAM channel reads 1.02 Gb/s during exposure rather than the 1.44 Gb/s that
+the requirements work out, and the 1.44 Gb/s is shown as capacity in a unit
+case (KI-12). What is open is in Known issues: the core clock's margin of
+1.2 % on the two passing seeds (KI-5), seeds that do not route (KI-9), and
+the receive window's dependence on the clock network delay and the PHY strap
+(KI-18).
 
 To build the bitstream from a checkout, run `make pnr bit` with the tools
 of Building and testing. It synthesizes the design, places and routes seeds
 1 to 8, and packs the committed seed 1 into `ldi.bit` in the place-and-route
-folder.
+folder. `make release` repeats every step above.
 
 ### Hand-off documents
 
@@ -143,7 +150,6 @@ folder.
 | KI-13 | Frames lost at the end of the host's queue in an rx reset cannot be counted. | Nothing on the wire shows them. Case `rx_reset_tail_lost` shows that the stripe stays RECEIVING and can never complete with the gap, and the specification states the rule (Frames lost in an rx reset). A register frame cut in an rx reset is now counted (`rx_reset_register_cut`). |
 | KI-14 | The four-state run needs 21 rewrites of the RTL for Icarus 13. | Icarus rejects assignment patterns, array parameters, a string localparam chosen by a conditional and packed arrays indexed by a loop variable, aborts on the PDPW16KD model and needs casts in enum conditionals. The runner rewrites them in a copy and fails when a rewrite no longer matches. |
 | KI-18 | The RGMII receive window has no check of the clock network delay. | nextpnr gives the primary clock network no delay, so the 0.511 ns hold margin is also the most that the network may add. The window also rests on the PHY's receive delay strap, which MDIO neither sets nor reads (doc/pins.rst, Interface timing). |
-| KI-20 | The full-length rate run of the release did not finish on the new RTL. | On this machine the rate bench simulated 33 to 41 µs a second, against 65.4 µs/s in release run 3, so the 553.8 ms of the run take about 4.3 hours. A 2,000-line run side by side gave 43.2 µs/s before the RTL change and 40.4 µs/s after it (runs/release-rate.md). The run on commit 7288beb had exposed 190,000 lines with 0 CRC mismatches when it was stopped. The bench has no checkpoint, so the run must be started again. |
 
 ## Pins and tools
 

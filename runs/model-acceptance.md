@@ -189,3 +189,10 @@ script in the build folder that corrupts the exact descriptor path made
 * The model's arithmetic is compared only with its own plain-integer twin,
   written from the same specification. The comparison with the RTL belongs to
   the testbench.
+
+## Release on commit c448786
+
+`make release` from a clean checkout ran `make accept` on commit c448786 in
+17.1 min. All four settings passed, each with 100.00 % of its 100,000
+held-out points within 0.5 px and a worst seam step of 0.0079 or 0.0080 px
+(0.25 px bar); without blending (B = 1) the worst step was 0.2967 px.

@@ -117,3 +117,16 @@ Not checked: link B as a second sequence check, the crossing of commands from
 ctrl into the rx and core domains (taken as one step), depths above one, and
 read latency inside a lane. The state counts of failing cases change a little
 from run to run, because the verifier runs on two threads.
+
+## Release on commit c448786
+
+`make release` from a clean checkout ran `make model` on commit c448786 in
+4.5 min. Every one of the 25 cases gave the expected result, with the state
+counts above:
+
+```
+PASS stripe_protocol: no error, 1383202 states, 8648647 rules fired in 47s. (47 s)
+PASS stripe_no_long_outage: no error, 966694 states, 5746214 rules fired in 29s. (29 s)
+PASS cache_ring: no error, 6390 states, 25040 rules fired in 0s. (0 s)
+PASS: every case gave the expected result
+```

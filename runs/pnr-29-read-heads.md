@@ -118,6 +118,33 @@ B's line queue over 4.65 ns of routing) and ctrl (50.62 MHz). Seed 6 was
 stopped at the 100-minute limit with 13,703 wires still overused at router
 iteration 43. The step took 105.0 min and `make bit` packed seed 1.
 
+## Release on commit c448786
+
+`make release` from a clean checkout placed the same netlist (`ldi.json`
+hash 755fd46f, place-and-route folder `pnr-d5e1341258a9`) on seeds 1 to 8
+with the committed defaults. Every seed gave exactly the figures of the
+release on commit 7288beb, seeds 1 and 5 meet every clock with hold met, and
+the placement picture equals runs/pictures/pnr-31-seed1.png byte for byte.
+The step took 104.5 min.
+
+```
+pnr_run: seed 1 exited 0 after 25.0 min
+pnr_run: seed 5 exited 0 after 27.3 min
+pnr_run: seed 6 stopped at the 100 min limit
+| core | clk_core | 120.00 | 121.48 | PASS |
+| rx0 | eth0_rxc | 125.00 | 144.34 | PASS |
+| rx1 | eth1_rxc | 125.00 | 146.46 | PASS |
+| tx | clk_tx | 125.00 | 152.93 | PASS |
+| ctrl | clk_ctrl | 60.00 | 73.28 | PASS |
+Hold violations reported after routing: 0
+pnr_run: seed 1: PASS
+pnr_run: seed 5: PASS
+pnr_run: PASS
+```
+
+The router overuse of all eight seeds, seed 6's divergence among it, is
+mapped in runs/route-congestion.md.
+
 ## Fix that followed
 
 The committed floorplan drops the receiver regions, which legalised on 2 of

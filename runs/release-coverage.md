@@ -183,3 +183,14 @@ coverage: RTL line coverage 3565 of 3731 lines, 95.55 %, target 90 %
 coverage: wall time 2115 s
 coverage PASS
 ```
+
+## Release on commit c448786
+
+`make release` from a clean checkout ran the coverage step on commit c448786,
+whose RTL is that of commit b13c288:
+
+```
+coverage: RTL line coverage 3565 of 3731 lines, 95.55 %, target 90 %
+coverage: wall time 1927 s
+coverage PASS
+```

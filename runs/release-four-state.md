@@ -168,3 +168,14 @@ four_state: simulation took 149 s of wall time, 150 s in all
 
 The edits keep every source line in place, so the synthesized netlist of
 commit b13c288 has the same hash as that of the release.
+
+## Release on commit c448786
+
+The four-state step of `make release` from a clean checkout on commit
+c448786, with the rewrites of commit b13c288, passed in 2.1 min:
+
+```
+    PASS four_state (21 outputs known from 14.142 us)
+four_state: simulation took 124 s of wall time, 125 s in all
+1 passed, 0 failed
+```

@@ -196,3 +196,11 @@ of 49 core cycles plus one edge period).
 `make release` from a clean checkout ran the netlist smoke test on the
 synthesized netlist of commit 7288beb. It passed (`1 passed, 0 failed`), with
 both SDRAM models initialized and 28 refreshes each, in 2,455 s of wall time.
+
+## Release on commit c448786
+
+`make release` from a clean checkout ran the netlist smoke test on the
+synthesized netlist of commit c448786 (`ldi.json` hash 755fd46f, that of run
+31). It passed (`1 passed, 0 failed`) in 85.0 min of wall time, with both
+SDRAM models initialized and 28 refreshes each in the release netlist's
+first 300 µs.

@@ -572,3 +572,53 @@ whole stripe (pixel rate, link payloads, SDRAM traffic, fill lead,
 turnaround) was reached, so the run does not count as passed. The bench has
 no checkpoint, so the next run must start from the beginning and needs a
 window of about 4.5 hours on this machine.
+
+## Release on commit c448786
+
+`make release` from a clean checkout with an empty build folder ran the same
+240,000-line run on commit c448786, whose RTL is that of commit b13c288 (the
+read queue's heads and the blender's job select copies, with the netlist of
+run 31). It passed (`rate PASS`) in one segment. The simulation took
+15,270 s (4.24 h) at 36.3 µs/s, and the step 260.6 min with the build and the
+case. The other steps of the release shared the machine for its first
+1.8 hours, at load averages of up to 20.
+
+```
+rate: build with -O3 and 1 simulation thread(s) into build/release/rate/obj
+    [     206 s] [5374.600 us] rate: SDRAM A and B buffer 0 preloaded with frames 0 to 44404 of stripe 21 (16296635 words a channel)
+    [     236 s] [6164.400 us] rate: link A sent 64 frames, 12301.587 ns apart, 954.67 Mb/s of payload
+    [     236 s] [6164.400 us] rate: link B sent 64 frames, 12304.762 ns apart, 954.43 Mb/s of payload
+    [     248 s] [6498.000 us] rate: stripe 21 ARMED in buffer 0
+    [   14340 s] [518549.000 us] rate: line 240000 of 240000 exposed, 0 CRC mismatches
+    [   15251 s] [553743.367 us] rate: stripe 22 COMPLETE in buffer 1
+    [   15256 s] [553796.167 us] rate: SDRAM A buffer 1 holds the 240000 lines of stripe 22 from word 0
+    [   15260 s] [553823.567 us] rate: SDRAM B buffer 1 holds the 240000 lines of stripe 22 from word 0
+rate: simulation ended with status 0 after 15270 s (4.24 h)
+rate: speed 36.3 us/s over the run (553824 us in 15269 s), 36.4 us/s from the ARM on (547326 us in 15021 s), load average 1.0
+rate:   ok   pixel rate at the modulator pins: 1.9200 Gpix/s (>= 1.9199 Gpix/s)
+rate:   ok   lines that differ from the model: 0.0000 lines (= 0)
+rate:   ok   turnaround of this run, next stripe's reception less the exposure: 35.1871 ms (35.2000 ms +- 0.1000 ms)
+rate PASS
+```
+
+| Figure | Channel or link A | Channel or link B |
+|---|---|---|
+| Pixel rate at the modulator pins | 1.9200 Gpix/s | |
+| Lines equal to the model (CRC) | 240,000 of 240,000 | |
+| Payload of stripe 21's last 64 frames alone | 954.67 Mb/s | 954.43 Mb/s |
+| Payload during the exposure (stripe 22) | 954.54 Mb/s | 954.42 Mb/s |
+| SDRAM written during the exposure | 0.9545 Gb/s | 0.9544 Gb/s |
+| SDRAM read during the exposure | 1.0200 Gb/s | 1.0200 Gb/s |
+| Words read per line | 68.0000 | 68.0000 |
+| SDRAM cycles with any command | 53.07 % | 53.06 % |
+| Fill lead, least | 126 lines | 126 lines |
+| Fill request to last broadcast word, worst | 113 cycles | 110 cycles |
+| Whole frame taken by the write stream, worst | 661 cycles | 661 cycles |
+| Exposure of stripe 21, measured | 512.0000 ms | |
+| Stripe 22 complete after the exposure | 35.1366 ms | |
+| Turnaround, measured | 35.1871 ms | |
+| Turnaround of 240,000 lines from the periods | 35.2581 ms | |
+
+Every figure equals that of release run 3 and of the release on commit
+cb7d630, so the read queue's heads and the job select copies moved no cycle
+of the stream that the rate bench sees. The run needed no checkpoint.
