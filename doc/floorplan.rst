@@ -118,32 +118,37 @@ fills part of the bottom band and the halves come closer: 22,210 against
 Figures
 -------
 
-The figures below come from the twenty-third full-size run (Full-size place
-and route 23, in runs/) on the netlist of commit bdb1d26, the RTL of the
-landed tree, with the heap placer, router2 and the floorplan above. All four
-seeds routed, none with a hold violation, and seeds 1 (the committed seed), 2
-and 4 meet every clock.
+The figures below come from the thirty-fourth full-size run (Full-size place
+and route 34, in runs/), the place and route of the release 1.1 run on commit
+ed54671 (``ldi.json`` hash 11d62f8d), with the heap placer, router2 with
+timing-driven rip-up and the floorplan above. All eight seeds routed, none with
+a hold violation, and seeds 1, 2 (the committed seed), 3, 4, 6 and 8 meet
+every clock.
 
 =====  =====  ========  ========  ========  ========  ========  ======
 Run    Seed   core      ctrl      rx0       rx1       tx        hold
 =====  =====  ========  ========  ========  ========  ========  ======
-23     1      120.37    67.69     141.40    159.87    161.24    met
-23     2      121.29    65.60     141.20    135.72    150.35    met
-23     3      110.64    69.29     127.23    134.37    147.80    met
-23     4      126.17    69.74     129.74    154.04    155.62    met
+34     1      122.23    75.46     144.13    136.76    150.35    met
+34     2      120.28    73.80     131.53    142.96    142.51    met
+34     3      125.85    71.87     134.95    142.41    141.84    met
+34     4      123.59    70.57     143.93    125.87    141.16    met
+34     5      118.57    63.28     125.55    137.65    137.76    met
+34     6      121.51    71.20     141.36    129.45    149.14    met
+34     7      117.87    76.07     143.86    137.80    133.40    met
+34     8      122.77    78.70     144.09    133.99    141.40    met
 =====  =====  ========  ========  ========  ========  ========  ======
 
-Frequencies are in MHz against 120, 60 and 125 MHz. The edge clock (240 MHz)
-loads only CLKDIVF, ECLKSYNCB and the ODDRX2F cells, and tx90 only the TXC
-output cell, so nextpnr times no register path in either. Both are covered by
+Frequencies are in MHz against 120, 60 and 125 MHz; seeds 5 and 7 miss the
+core clock. The edge clock (240 MHz) loads only CLKDIVF, ECLKSYNCB and the
+ODDRX2F cells, and tx90 only the TXC output cell, so nextpnr times no register path in either. Both are covered by
 the pin budgets of the clock and reset plan (sections Edge clock and Transmit
 clock), and the report lists them as budget items.
 
 =========================  =========  ===========
-Resource (run 23, seed 1)  Used       Available
+Resource (run 34, seed 2)  Used       Available
 =========================  =========  ===========
-LUT4 (TRELLIS_COMB)        42,502     83,640
-Registers                  40,076     83,640
+LUT4 (TRELLIS_COMB)        42,277     83,640
+Registers                  40,701     83,640
 Block RAM (DP16KD)         116        208
 Multipliers (MULT18X18D)   52         156
 I/O                        160        365 sites
@@ -152,8 +157,8 @@ I/O                        160        365 sites
 =====  ==========  ==========
 Half   LUT4        Registers
 =====  ==========  ==========
-Upper  21,893      23,957
-Lower  20,609      16,119
+Upper  21,960      24,114
+Lower  20,317      16,587
 =====  ==========  ==========
 
 The unit estimates of the requirements add up to 52,000 LUTs and 104
@@ -310,6 +315,15 @@ transmit crossing's output register (commit 960e1d1). Every seed routed in
 under 31 minutes, and with nextpnr's timing-driven rip-up (run 33) seeds 2, 3,
 5 and 6 meet every clock. The four other seeds miss the core clock by 0.2 to
 1.4 % on SDRAM channel paths.
+
+Run 34 (runs/pnr-34-release-1.1.md) is the place and route of the release 1.1
+run on commit ed54671, whose netlist differs from run 33's by one MDIO poller
+statement. Seeds 1, 2, 3, 4, 6 and 8 meet every clock with hold met (core
++0.2 to +4.9 %). Seed 7 misses the core clock by 1.8 % on one SDRAM B command
+path, and seed 5 by 1.2 % on one path from link B's flush reset into its
+stripe crossing. Seven seeds routed in 16.5 to 24.2 minutes; seed 5 took
+81.6 minutes, because the timing-driven rip-up kept rerouting five arcs that
+it could not bring under their slack until its 1,500th iteration.
 
 The changes below were listed to add margin. None of them changes a rate or a
 pin, and the last two are now made.
