@@ -12,7 +12,7 @@ shown=${out#"$root"/}
 mdio_tests="delay_first_poll delay_strap delay_ignored delay_link delay_reset phy_power_cycle phy_writes_link_drop"
 all_tests="stripe_order commit_spacing drop_format drop_unqualified drop_nostripe drop_sequence addressing
   register_frames mdio_qualify drift_offset drift_triangle rx_reset_mid rx_reset_long fifo
-  $mdio_tests link_order"
+  $mdio_tests link_order link_count"
 
 passed=0
 failed=0
@@ -83,6 +83,8 @@ simulate() {
     (cd "$out" && timeout 300 "$out/$name-fifo/sim" "$@") > "$log" 2>&1
   elif [ "$test" = link_order ]; then
     (cd "$out" && timeout 300 "$out/$name-link/sim" "$@") > "$log" 2>&1
+  elif [ "$test" = link_count ]; then
+    (cd "$out" && timeout 300 "$out/$name-count/sim" "$@") > "$log" 2>&1
   elif [[ " $mdio_tests " == *" $test "* ]]; then
     (cd "$out" && timeout 300 "$out/$name-mdio/sim" +test="$test" "$@") > "$log" 2>&1
   else
@@ -125,6 +127,7 @@ build_tree() {
   build "$name-fifo" "$tree" tb_fifo_spec tb_fifo_spec.sv || return 1
   build "$name-mdio" "$tree" tb_mdio_spec tb_mdio_spec.sv || return 1
   build "$name-link" "$tree" tb_link_order tb_link_order.sv || return 1
+  build "$name-count" "$tree" tb_link_count tb_link_count.sv || return 1
 }
 
 mode=${1:-}
@@ -201,5 +204,6 @@ tag@eth/reg_unit.sv@status_count[port] : request_tag;@status_count[port] : ~requ
 duplex@eth/eth_mdio.sv@return value[2] && value[3] && value[5:4] == 2'b10;@return value[2] && value[5:4] == 2'b10;@mdio_qualify
 crossing_depth@eth/eth_link.sv@.WIDTH(34), .DEPTH_LOG2(10)@.WIDTH(34), .DEPTH_LOG2(8)@drift_offset
 cut_commit@common/cdc_fifo.sv@assign wr_pointer_rewind = wr_discard || (wr_commit && cut);@assign wr_pointer_rewind = wr_discard;@fifo
+saturation@eth/link_regs.sv@ && !unit_sum[32]@@link_count
 LIST
 finish
