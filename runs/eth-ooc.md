@@ -229,3 +229,31 @@ through the event decode.
 The out-of-context runs cannot show the routing congestion of the full-size
 design, which is what the registered decode and clears address. The full-size
 place and route with this RTL has not been run yet.
+
+## Count-by-one counters in a distributed RAM
+
+Commit 487c048 keeps each link's seven count-by-one counters in a RAM of 16
+words with a written flag (Raster engine design, section Link counters).
+`DESIGNS=link_regs tests/unit/eth/ooc.sh` on a clean checkout of commit
+3b5ef5c (before) and on the RTL of 487c048 (after):
+
+| Design | Seed | Clock | Target | Before | After |
+|---|---|---|---|---|---|
+| link_regs | 1 / 2 | clk | 80 | 120.09 / 121.62 | 110.24 / 115.69 |
+
+| Netlist | LUT4 | PFUMX | L6MUX21 | CCU2C | FF | DPR16X4 |
+|---|---|---|---|---|---|---|
+| `ooc.sh` (wide muxes allowed), before | 2,644 | 292 | 4 | 616 | 1,404 | 0 |
+| `ooc.sh` (wide muxes allowed), after | 2,252 | 425 | 197 | 412 | 976 | 32 |
+| `synth_ecp5 -nowidelut`, before | 2,708 | | | 616 | 1,404 | 0 |
+| `synth_ecp5 -nowidelut`, after | 2,015 | | | 414 | 988 | 32 |
+
+Both seeds pass and the script ends with `ooc: PASS`. The worst path after
+the change is still the one from RESUME into the MAX_AHEAD compare:
+
+    clk-to-q  0.40  0.40 Source resume_TRELLIS_FF_Q_4.Q
+    routing   1.34  1.73 Net ahead_seen_LUT4_B_1_Z_PFUMX_ALUT_Z_L6MUX21_D0_Z[2] (64,52) -> (55,55)
+
+The full design is synthesized with `-nowidelut`, so the last two rows are the
+ones that count there. The 32 DPR16X4 are two copies of 8 per link, because
+the register read is a second read port.
