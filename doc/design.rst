@@ -166,37 +166,6 @@ the output chain, which the line buffer receives on 256 consecutive cycles as
 stated in the specification.
 
 
-Link counters
--------------
-
-Each link keeps nine frame counters (Raster engine interface, section Links).
-The seven that count by one frame are words of a 16-word distributed RAM per
-link, at the address of their register offset less two (``REGISTER_FRAMES``
-at word 8), each with a written flag. An event bumps at most one of them, so
-one write port does. The word is read, incremented and written back in the
-decode cycle, and a counter shows its event two cycles after it arrives, as
-the specification states. A word at 2^32 - 1 is not written again. A clear
-resets the flags in one cycle, and a word whose flag is low reads zero.
-``DROP_CUT`` and ``STRIPE_LOST`` count by more than one frame, and
-``STRIPE_LOST`` counts together with another counter, so both stay
-registers. The register read takes the RAM's second read port, which
-synthesis builds as a copy of the RAM.
-
-The link registers were the largest logic in the ctrl block beside the RGMII
-pins, where four seeds of full-size run 40 diverged. The RAM removes 14
-counters of 32 bits with their adders, saturation and clear logic, and most
-of the read multiplexer:
-
-===========================  ======  =====  =====  =========
-``link_regs`` (both links)   LUT4    CCU2C  FF     DPR16X4
-===========================  ======  =====  =====  =========
-Counters in registers        2,708   616    1,404  0
-Counters in RAM              2,015   414    988    32
-===========================  ======  =====  =====  =========
-
-The figures are ``synth_ecp5 -nowidelut`` of the unit alone, as in the full
-design.
-
 Decisions taken from registers
 ------------------------------
 

@@ -359,7 +359,12 @@ was stopped by the stall rule, and seeds 2 and 7 diverged. Commit a83b377
 takes a level out of those loops, and in run 40 (runs/pnr-40-loop-levels.md)
 every routed seed meets the core clock (+1.6 to +6.1 %), while four seeds
 diverge on the ctrl logic beside the RGMII pins, the control unit's status
-read-back and the link registers leading.
+read-back and the link registers leading. Run 41 (runs/pnr-41-link-counter-ram.md)
+placed the link registers with their count-by-one counters in a distributed
+RAM, 693 LUT4, 202 CCU2C and 416 registers fewer. Five seeds diverged in the
+same tiles, now on the RAM's select and output nets, the control unit's
+command decode and the register unit's reply word, so the change was
+reverted.
 
 The changes below were listed to add margin. None of them changes a rate or a
 pin, and the last two are now made.

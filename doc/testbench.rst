@@ -2802,6 +2802,8 @@ File                              N    Rewrite
 ``rtl/fit/fit_unit.sv``,          7    enum conditionals with a cast to their
 ``rtl/eth/eth_rx.sv``,                 type
 ``rtl/eth/reg_unit.sv``
+``rtl/eth/link_regs.sv``          2    read of ``counter[link]`` by a variable
+                                       as a choice of two constant selects
 ``rtl/ldi_top.sv``                2    loops over the lanes that index packed
                                        arrays by the lane as sixteen constant
                                        indices

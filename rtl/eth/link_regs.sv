@@ -67,18 +67,7 @@ module link_regs
   localparam int C_LOST     = 7;
   localparam int C_REGISTER = 8;
 
-  // register reads
-  logic        read_link;
-  logic [3:0]  offset;
-  logic [31:0] read_value;
-  logic        in_range;
-
-  assign read_link = reg_addr[6];
-  assign offset    = reg_addr[3:0];
-  assign in_range  = (reg_addr[15:4] == 12'h003 || reg_addr[15:4] == 12'h004) && offset <= 4'hC;
-
-  // register read value of each link
-  logic [31:0] link_read [2];
+  logic [1:0][COUNTERS-1:0][31:0] counter;
 
   assign ev_ready = 2'b11;
 
@@ -165,82 +154,19 @@ module link_regs
     assign frame_accepted[link] = take && code == EV_ACCEPTED;
     assign frame_lost[link]     = bump[C_LOST];
 
-    // The cut and lost counters count by more than one frame, and the lost
-    // counter counts together with another one, so both are registers that
-    // saturate at 2^32 - 1.
-    logic [31:0] cut_count, lost_count;
-    logic [32:0] cut_sum, lost_sum;
+    // saturating counters, the cut and lost ones by more than one frame
+    for (genvar slot = 0; slot < COUNTERS; slot++) begin : count
+      logic [31:0] amount;
+      logic [32:0] sum;
 
-    assign cut_sum  = {1'b0, cut_count} + {1'b0, cut_amount};
-    assign lost_sum = {1'b0, lost_count} + {1'b0, lost_amount};
+      assign amount = slot == C_CUT ? cut_amount : slot == C_LOST ? lost_amount : 32'd1;
+      assign sum    = {1'b0, counter[link][slot]} + {1'b0, amount};
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        cut_count  <= '0;
-        lost_count <= '0;
-      end else begin
-        if (clear_late)        cut_count <= '0;
-        else if (bump[C_CUT])  cut_count <= cut_sum[32] ? '1 : cut_sum[31:0];
-        if (clear_late || open_late) lost_count <= '0;
-        else if (bump[C_LOST])       lost_count <= lost_sum[32] ? '1 : lost_sum[31:0];
-      end
-
-    // The seven counters that count by one are words of a distributed RAM,
-    // at the address of their slot. An event bumps at most one of them, so
-    // one write port does: the word is read, incremented and written back in
-    // the decode cycle, and a counter still shows its event two cycles after
-    // it arrives. A word at 2^32 - 1 is not written again. A flag per word
-    // marks it as written since the last clear, so that a clear takes one
-    // cycle and a word that was never written reads zero.
-    logic        unit_bump;
-    logic [3:0]  unit_slot;
-    logic [15:0] unit_written;
-    logic [31:0] unit_word [16];
-    logic [31:0] unit_base;
-    logic [32:0] unit_sum;
-
-    assign unit_bump = bump[C_ACCEPTED] || bump[C_FCS] || bump[C_UNQUAL] || bump[C_NOSTRIPE] ||
-                       bump[C_AHEAD] || bump[C_BEHIND] || bump[C_REGISTER];
-
-    always_comb
-      case (code)
-        EV_FCS:      unit_slot = 4'(C_FCS);
-        EV_UNQUAL:   unit_slot = 4'(C_UNQUAL);
-        EV_NOSTRIPE: unit_slot = 4'(C_NOSTRIPE);
-        EV_AHEAD:    unit_slot = 4'(C_AHEAD);
-        EV_BEHIND:   unit_slot = 4'(C_BEHIND);
-        EV_REGISTER: unit_slot = 4'(C_REGISTER);
-        default:     unit_slot = 4'(C_ACCEPTED);
-      endcase
-
-    assign unit_base = unit_written[unit_slot] ? unit_word[unit_slot] : 32'd0;
-    assign unit_sum  = {1'b0, unit_base} + 33'd1;
-
-    always_ff @(posedge clk)
-      if (unit_bump && !clear_late && !unit_sum[32]) unit_word[unit_slot] <= unit_sum[31:0];
-
-    always_ff @(posedge clk or posedge rst)
-      if (rst)             unit_written <= '0;
-      else if (clear_late) unit_written <= '0;
-      else if (unit_bump)  unit_written[unit_slot] <= 1'b1;
-
-    // register read of this link, offsets 0x2 to 0x7 and 0xB from the RAM
-    logic [3:0]  read_slot;
-    logic [31:0] unit_read;
-
-    assign read_slot = offset == 4'hB ? 4'(C_REGISTER) : offset - 4'h2;
-    assign unit_read = unit_written[read_slot] ? unit_word[read_slot] : 32'd0;
-
-    always_comb
-      case (offset)
-        4'h0:    link_read[link] = resume[link];
-        4'h1:    link_read[link] = expect_seq[link];
-        4'h8:    link_read[link] = cut_count;
-        4'h9:    link_read[link] = lost_count;
-        4'hA:    link_read[link] = {11'd0, phy_info[link], qualified[link], phy_status[link]};
-        4'hC:    link_read[link] = max_ahead[link];
-        default: link_read[link] = unit_read;
-      endcase
+      always_ff @(posedge clk or posedge rst)
+        if (rst) counter[link][slot] <= '0;
+        else if (clear_late || (slot == C_LOST && open_late)) counter[link][slot] <= '0;
+        else if (bump[slot]) counter[link][slot] <= sum[32] ? '1 : sum[31:0];
+    end
 
     // resume point, expected number and configuration for rx
     logic        load_pending;
@@ -348,7 +274,26 @@ module link_regs
       end
   end
 
-  assign read_value = read_link ? link_read[1] : link_read[0];
+  // register reads
+  logic        link;
+  logic [3:0]  offset;
+  logic [31:0] read_value;
+  logic        in_range;
+
+  assign link     = reg_addr[6];
+  assign offset   = reg_addr[3:0];
+  assign in_range = (reg_addr[15:4] == 12'h003 || reg_addr[15:4] == 12'h004) && offset <= 4'hC;
+
+  always_comb begin
+    case (offset)
+      4'h0:    read_value = resume[link];
+      4'h1:    read_value = expect_seq[link];
+      4'hA:    read_value = {11'd0, phy_info[link], qualified[link], phy_status[link]};
+      4'hB:    read_value = counter[link][C_REGISTER];
+      4'hC:    read_value = max_ahead[link];
+      default: read_value = counter[link][offset - 4'h2];
+    endcase
+  end
 
   // Writes to these read-only registers are ignored and answered as done.
   always_ff @(posedge clk or posedge rst)

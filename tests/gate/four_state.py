@@ -116,6 +116,9 @@ REWRITES = [
     ("rtl/sdram/sdram_ctrl.sv", r"\$countones\(\{([\w, ]+)\}\) <= 1",
      lambda text, match: " + ".join(f"3'({name.strip()})" for name in match.group(1).split(",")) + " <= 3'd1", 1,
      "one-command check as a sum, because Icarus 13 gives a wrong $countones inside an assertion"),
+    ("rtl/eth/link_regs.sv", r"(read_value = )counter\[link\]\[([^\]]+)\]",
+     lambda text, match: f"{match.group(1)}(link ? counter[1][{match.group(2)}] : counter[0][{match.group(2)}])", 2,
+     "read of a packed counter by a variable link as a select of two constants"),
 ]
 
 ICARUS_MODEL_MESSAGE = "internal error: 18vvp_fun_anyedge_aa: recv_object(...) not implemented"

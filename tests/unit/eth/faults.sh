@@ -103,11 +103,11 @@ plant short_gap eth tb_eth rtl/eth/eth_tx.sv "s/if (byte_count == 4'd10) state <
   back_to_back_gap
 plant transmit_crossing_not_reset eth tb_eth rtl/eth/eth_link.sv "s/    .rd_rst      (tx_rst),/    .rd_rst      (1'b0),/" \
   'tx_reset_cuts_one_frame reply_after_tx_reset'
-plant clear_ignored eth tb_eth rtl/eth/link_regs.sv "s/      else if (clear_late) unit_written <= '0;/      else if (1'b0) unit_written <= '0;/" \
+plant clear_ignored eth tb_eth rtl/eth/link_regs.sv "s/else if (clear_late || (slot == C_LOST \&\& open_late))/else if (slot == C_LOST \&\& open_late)/" \
   clear_counters
 plant rewind_no_load eth tb_eth rtl/eth/link_regs.sv "s/          load_value    <= seq_start\[link\];/          load_value    <= resume[link];/" \
   resume_rewind
-plant link_register_map eth tb_eth rtl/eth/link_regs.sv "s/assign read_link = reg_addr\[6\];/assign read_link = reg_addr[4];/" \
+plant link_register_map eth tb_eth rtl/eth/link_regs.sv "s/assign link     = reg_addr\[6\];/assign link     = reg_addr[4];/" \
   link_registers_read
 plant phy_status_bits eth tb_eth rtl/eth/link_regs.sv "s/{11'd0, phy_info\[link\], qualified/{11'd0, phy_info[link][1:0], phy_info[link][3:2], qualified/" \
   'link_registers_read phy_status_register_*'

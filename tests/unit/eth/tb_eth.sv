@@ -638,20 +638,8 @@ module tb_eth;
     return 1;
   endfunction
 
-  // A counter's value: slots 6 and 7 (cut and lost) are registers, the
-  // others RAM words that read zero until written after a clear.
   function automatic logic [31:0] count_of(input int p, input int slot);
-    if (p == 0)
-      case (slot)
-        6:       return links.per_link[0].cut_count;
-        7:       return links.per_link[0].lost_count;
-        default: return links.per_link[0].unit_written[slot] ? links.per_link[0].unit_word[slot] : 32'd0;
-      endcase
-    case (slot)
-      6:       return links.per_link[1].cut_count;
-      7:       return links.per_link[1].lost_count;
-      default: return links.per_link[1].unit_written[slot] ? links.per_link[1].unit_word[slot] : 32'd0;
-    endcase
+    return links.counter[p][slot];
   endfunction
 
   task automatic ctrl_pulse(ref logic signal);

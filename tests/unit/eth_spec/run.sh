@@ -204,6 +204,6 @@ tag@eth/reg_unit.sv@status_count[port] : request_tag;@status_count[port] : ~requ
 duplex@eth/eth_mdio.sv@return value[2] && value[3] && value[5:4] == 2'b10;@return value[2] && value[5:4] == 2'b10;@mdio_qualify
 crossing_depth@eth/eth_link.sv@.WIDTH(34), .DEPTH_LOG2(10)@.WIDTH(34), .DEPTH_LOG2(8)@drift_offset
 cut_commit@common/cdc_fifo.sv@assign wr_pointer_rewind = wr_discard || (wr_commit && cut);@assign wr_pointer_rewind = wr_discard;@fifo
-saturation@eth/link_regs.sv@ && !unit_sum[32]@@link_count
+saturation@eth/link_regs.sv@counter[link][slot] <= sum[32] ? '1 : sum[31:0];@counter[link][slot] <= sum[31:0];@link_count
 LIST
 finish

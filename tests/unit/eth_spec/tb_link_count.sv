@@ -67,7 +67,7 @@ module tb_link_count;
     endcase
   endfunction
 
-  // RAM slot of a counter that counts by one
+  // counter slot of a counter that counts by one
   function automatic int unit_slot(event_code_t code);
     return code == EV_REGISTER ? 8 : int'(unit_offset(code)) - 2;
   endfunction
@@ -186,25 +186,20 @@ module tb_link_count;
     int slot;
     slot = unit_slot(code);
     wait_quiet();
-    if (link == 0) begin
-      dut.per_link[0].unit_word[slot]    = value;
-      dut.per_link[0].unit_written[slot] = 1'b1;
-    end else begin
-      dut.per_link[1].unit_word[slot]    = value;
-      dut.per_link[1].unit_written[slot] = 1'b1;
-    end
+    if (link == 0) dut.counter[0][slot] = value;
+    else           dut.counter[1][slot] = value;
   endtask
 
   task automatic preset_cut(int link, logic [31:0] value);
     wait_quiet();
-    if (link == 0) dut.per_link[0].cut_count = value;
-    else           dut.per_link[1].cut_count = value;
+    if (link == 0) dut.counter[0][6] = value;
+    else           dut.counter[1][6] = value;
   endtask
 
   task automatic preset_lost(int link, logic [31:0] value);
     wait_quiet();
-    if (link == 0) dut.per_link[0].lost_count = value;
-    else           dut.per_link[1].lost_count = value;
+    if (link == 0) dut.counter[0][7] = value;
+    else           dut.counter[1][7] = value;
   endtask
 
   // register bus master, one request at a time, held until its answer

@@ -257,3 +257,8 @@ the change is still the one from RESUME into the MAX_AHEAD compare:
 The full design is synthesized with `-nowidelut`, so the last two rows are the
 ones that count there. The 32 DPR16X4 are two copies of 8 per link, because
 the register read is a second read port.
+
+Full-size run 41 placed this RTL, and five of eight seeds diverged in the
+ctrl block beside the RGMII pins, against four in run 40
+(runs/pnr-41-link-counter-ram.md). The change was reverted, and the link
+registers are again those of the before column.
