@@ -364,7 +364,10 @@ placed the link registers with their count-by-one counters in a distributed
 RAM, 693 LUT4, 202 CCU2C and 416 registers fewer. Five seeds diverged in the
 same tiles, now on the RAM's select and output nets, the control unit's
 command decode and the register unit's reply word, so the change was
-reverted.
+reverted. Run 42 (runs/pnr-42-wide-luts.md) synthesized the
+design without ``-nowidelut``, so that the read multiplexers could use PFUMX
+and L6MUX21. Four seeds diverged and one met every clock, so the flow keeps
+``-nowidelut``.
 
 The changes below were listed to add margin. None of them changes a rate or a
 pin, and the last two are now made.
