@@ -168,11 +168,20 @@ def main():
                         help="keep the bring-up register page's own logic in the bottom band")
     parser.add_argument("--receiver-regions", action="store_true",
                         help="keep each RGMII receiver's logic in a band of rows by its pins")
+    parser.add_argument("--spread-links", action="store_true",
+                        help="put link B's crossings from site 8 of EBR row 46 and the reply buffer at site 14, "
+                             "away from link A's")
     args = parser.parse_args()
     shared = list(SHARED)
     if args.fitter_bottom:
         moved = {r"^u_fit\.": (BOTTOM_ROW, 16), r"^u_coef\.": (SHARED_ROW, 28)}
         shared = [(pattern, *moved.get(pattern, (row, first))) for pattern, row, first in SHARED]
+
+    # Spread the link block RAMs, because with all nine Ethernet and reply
+    # blocks in columns 4 to 22 the logic around them was short of wires.
+    if args.spread_links:
+        moved = {r"^u_eth\[1\]\.": 8, r"^u_reg\.": 14}
+        shared = [(pattern, row, moved.get(pattern, first)) for pattern, row, first in shared]
 
     # collect the block RAM cells
     with open(args.netlist) as handle:
