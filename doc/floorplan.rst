@@ -369,6 +369,15 @@ design without ``-nowidelut``, so that the read multiplexers could use PFUMX
 and L6MUX21. Four seeds diverged and one met every clock, so the flow keeps
 ``-nowidelut``.
 
+The cause lay in the floorplan. Both links' register, stripe and transmit
+crossings and the register unit's reply buffer had fixed sites 0 to 8 of EBR
+row 46 (columns 4 to 22), inside the congested block. In run 43
+(runs/pnr-43-spread-links.md) the option ``--spread-links`` moves link B's
+crossings to sites 8 to 11 and the reply buffer to site 14. Seven of eight
+seeds route, in 12 to 14 minutes, with no overuse left in the ctrl block,
+but only three meet every clock and the best of them has 2.4 % on the core
+clock, so the default floorplan is still that of run 40.
+
 The changes below were listed to add margin. None of them changes a rate or a
 pin, and the last two are now made.
 
