@@ -70,3 +70,16 @@ best passing seed has 2.4 %, where run 40 committed seed 1 at 6.1 %. The
 release keeps the floorplan of run 40, and `--spread-links` stays an option
 of the script for the next attempt, which must also take the failing core
 paths above and the rx placement in hand.
+
+## Run 44: with the receiver regions
+
+To keep link A's receiver by its pins, run 44 placed the same netlist with
+`--spread-links --receiver-regions`. Every seed stopped in the heap placer's
+legalisation after 4.7 to 6.3 minutes, as every seed of run 25 did:
+
+```
+ERROR: Unable to find legal placement for cell 'u_eth[1].port.link.receiver.magic_TRELLIS_FF_Q_15' of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+```
+
+The receiver regions are therefore no way to hold the receivers by their
+pins with this placer, and the rx0 miss of seed 1 stays open.
