@@ -60,79 +60,83 @@ packs it for the device and runs the planted-fault table.
 
 The figures below come from the commits and runs named with them. Each run
 record in runs/ gives its commands and report excerpts. Release 1.2 is commit
-9a56f0a (section Release 1.2). The rows that name release 1.2 or run 38 come
-from its release run (runs/release-1.2.md), of which run 38 is the place and
-route (runs/pnr-38-release-1.2.md, `ldi.json` hash adaf3033). Two steps of
-that run failed in their runners and ran again from clean checkouts of the
-commits that fix the runners, on the RTL of commit 9a56f0a. The commits after
-9a56f0a, from c0e5d55 on, change the place-and-route flow and, from a83b377
-on, the timing of the SDRAM channel and the sequencer (section After release
-1.2); a row rests on them only where it names them. Rows that name release
-1.1 or run 34 come from the release 1.1 run on commit ed54671
-(runs/release-1.1.md). Release 1.0 is commit c448786.
+3b5ef5c (section Release 1.2). The rows that name release 1.2 come from its
+second release run (runs/release-1.2-second-run.md), whose place and route
+gave the results of run 40 seed for seed on the same netlist (`ldi.json` hash
+a67ea567, runs/pnr-40-loop-levels.md). Rows that name run 38 or commit
+9a56f0a come from the first release run of release 1.2 (runs/release-1.2.md).
+The commits after 3b5ef5c change no RTL (section After release 1.2), and the
+figures of this page come from commit 3b5ef5c unless a row names another.
+Rows that name release 1.1 or run 34 come from the release 1.1 run on commit
+ed54671 (runs/release-1.1.md). Release 1.0 is commit c448786.
 
 | Target | State | Figure | Source |
 |---|---|---|---|
-| Datapath bit-exact to the reference model | met | every exposing case equals the model's bitmap with the fit done by the RTL, among them 16 by 16 and 20 by 20 zones from 1,024 fiducials sent as register frames; all 240,000 lines of the full-length rate run equal the model's line CRCs | top-all and rate of release 1.2 on commit 9a56f0a, runs/release-1.2.md; top-all on commit a83b377 (65 of 65) |
-| Model: 95 % of held-out points within 0.5 px | met | 100.00 % at 16 by 16 and 20 by 20, PCB and fan-out profiles | `make accept` of release 1.2 on commit 9a56f0a, runs/release-1.2.md |
-| Model: no seam step above 0.25 px | met | worst 0.0080 px | `make accept` of release 1.2 on commit 9a56f0a |
-| Rejected zone, link drop, 100 Mb/s, trigger jitter with drifting PHY clocks | met | cases pass, a rejected zone in each full-grid case among them | top-all of release 1.2 on commit 9a56f0a (65 of 65) |
-| Each reset domain alone, in traffic and with an access in the first cycle after it | met | `reset_core`, `reset_rx0`, `reset_rx1`, `reset_tx`, `reset_ctrl` and `reset_edge` pass; an edge reset is a core reset (Specification, Sequence rule) | top-all of release 1.2 on commit 9a56f0a |
-| Fixed trigger-to-first-pixel delay, at most two core cycles of jitter | met | every exposing case checks the latency spread (two core cycles at most) and the edge-to-pixel delay (under 0.1 ns of variation) | top-all of release 1.2 on commit 9a56f0a, doc/testbench.rst (Checks) |
-| Underrun or core lock loss drops the shutter within one line time, reports it and recovers on the next stripe | met | `underrun_exact`: shutter falls within two core cycles after the last line, `FAILURE` bit 4, next stripe whole; `core_lock_loss`: shutter low 0.5 ns after the lock falls, next stripe whole; `all_locks_lost` and `long_outage` pass | top-all of release 1.2 on commit 9a56f0a |
-| 20 by 20 zones on the same pins and clocks | met | `grid20` exposes against the model; one pin plan and one netlist serve both grids | top-all of release 1.2 on commit 9a56f0a |
-| Stripe protocol and cache ring model-checked | met | every case gives the expected result (`make model`, 25 cases) | `make model` of release 1.2 on commit 9a56f0a, runs/model-check.md |
-| Core clock 120 MHz | met on two seeds of eight in release 1.2, and on every routed seed from commit a83b377 on | release 1.2 (run 38): seeds 6 and 8 at 121.80 and 124.12 MHz (+1.5 and +3.4 %), seeds 1, 4 and 5 miss by 0.2, 1.3 and 1.2 % on the SDRAM channel loops and the sequencer line enable, seed 3 stopped by the stall rule, seeds 2 and 7 diverged in the router (KI-25). Commit a83b377 (run 40): 127.34, 122.99, 123.56 and 121.89 MHz on seeds 1, 4, 6 and 8 (+6.1, +2.5, +3.0 and +1.6 %), seeds 2, 3, 5 and 7 stopped by the divergence rule | runs/pnr-38-release-1.2.md, runs/pnr-40-loop-levels.md |
-| ctrl clock 60 MHz | met on every routed seed of release 1.2, missed on one of four routed seeds of run 40 | run 38: 63.61 to 67.12 MHz on the five routed seeds; run 40: 66.94 to 69.24 MHz on seeds 1, 4 and 8, 59.43 MHz on seed 6, one path of the link registers (KI-25) | runs 38 and 40 |
-| rx0, rx1, tx at 125 MHz | met on every routed seed | run 38: rx0 126.47 to 137.04, rx1 131.96 to 148.85, tx 140.65 to 156.10 MHz; run 40: rx0 130.53 to 137.99, rx1 131.27 to 148.96, tx 142.98 to 154.56 MHz | runs 38 and 40 |
+| Datapath bit-exact to the reference model | met | every exposing case equals the model's bitmap with the fit done by the RTL, among them 16 by 16 and 20 by 20 zones from 1,024 fiducials sent as register frames; all 240,000 lines of the full-length rate run equal the model's line CRCs | top-all and rate of release 1.2 on commit 3b5ef5c, runs/release-1.2-second-run.md |
+| Model: 95 % of held-out points within 0.5 px | met | 100.00 % at 16 by 16 and 20 by 20, PCB and fan-out profiles | `make accept` of release 1.2 on commit 3b5ef5c, runs/release-1.2-second-run.md |
+| Model: no seam step above 0.25 px | met | worst 0.0080 px | `make accept` of release 1.2 on commit 3b5ef5c |
+| Rejected zone, link drop, 100 Mb/s, trigger jitter with drifting PHY clocks | met | cases pass, a rejected zone in each full-grid case among them | top-all of release 1.2 on commit 3b5ef5c (65 of 65) |
+| Each reset domain alone, in traffic and with an access in the first cycle after it | met | `reset_core`, `reset_rx0`, `reset_rx1`, `reset_tx`, `reset_ctrl` and `reset_edge` pass; an edge reset is a core reset (Specification, Sequence rule) | top-all of release 1.2 on commit 3b5ef5c |
+| Fixed trigger-to-first-pixel delay, at most two core cycles of jitter | met | every exposing case checks the latency spread (two core cycles at most) and the edge-to-pixel delay (under 0.1 ns of variation) | top-all of release 1.2 on commit 3b5ef5c, doc/testbench.rst (Checks) |
+| Underrun or core lock loss drops the shutter within one line time, reports it and recovers on the next stripe | met | `underrun_exact`: shutter falls within two core cycles after the last line, `FAILURE` bit 4, next stripe whole; `core_lock_loss`: shutter low 0.5 ns after the lock falls, next stripe whole; `all_locks_lost` and `long_outage` pass | top-all of release 1.2 on commit 3b5ef5c |
+| 20 by 20 zones on the same pins and clocks | met | `grid20` exposes against the model; one pin plan and one netlist serve both grids | top-all of release 1.2 on commit 3b5ef5c |
+| Stripe protocol and cache ring model-checked | met | every case gives the expected result (`make model`, 25 cases) | `make model` of release 1.2 on commit 3b5ef5c, runs/model-check.md |
+| Core clock 120 MHz | met on every routed seed of release 1.2 (four of eight) | release 1.2 (run 40's results): 127.34, 122.99, 123.56 and 121.89 MHz on seeds 1, 4, 6 and 8 (+6.1, +2.5, +3.0 and +1.6 %), seeds 2, 3, 5 and 7 stopped by the divergence rule (KI-25). First run (run 38, commit 9a56f0a): seeds 6 and 8 at +1.5 and +3.4 %, seeds 1, 4 and 5 missed on the SDRAM loops that commit a83b377 shortened. With the floorplan option `--spread-links` (run 43) seven seeds route and three pass, best +2.4 % | runs/release-1.2-second-run.md, runs/pnr-40-loop-levels.md, runs/pnr-38-release-1.2.md, runs/pnr-43-spread-links.md |
+| ctrl clock 60 MHz | met on three of the four routed seeds of release 1.2 | 66.94 to 69.24 MHz on seeds 1, 4 and 8, 59.43 MHz on seed 6 on one path of the link registers (KI-25); 63.61 to 67.12 MHz on the five routed seeds of run 38 | runs 40 and 38 |
+| rx0, rx1, tx at 125 MHz | met on every routed seed of release 1.2 | rx0 130.53 to 137.99, rx1 131.27 to 148.96, tx 142.98 to 154.56 MHz (run 40); run 38: rx0 126.47 to 137.04, rx1 131.96 to 148.85, tx 140.65 to 156.10 MHz | runs 40 and 38 |
 | edge 240 MHz, tx90 | covered by pin budgets | nextpnr times no register path in either; ODDRX2F gearing and TXC shift budgets in the clock and reset plan | doc/clocks.rst |
-| Hold | met on every routed seed | no violation reported on the five routed seeds of run 38 and the four of run 40 | runs 38 and 40 |
-| Release bar: every seed routed within the limit, six of eight meet every clock, 3 % core margin on the committed seed | not met (KI-25) | release 1.2 (run 38): five seeds routed, two meet every clock, committed seed 8 at +3.4 %. Run 40 (commit a83b377): four seeds routed, three meet every clock, committed seed 1 at +6.1 %. With the stop rules of commit c0e5d55 no seed reaches the 100-minute limit (KI-23); the longest seed of run 40 took 24.0 min | runs/pnr-38-release-1.2.md, runs/pnr-39-divergence-stop.md, runs/pnr-40-loop-levels.md |
+| Hold | met on every routed seed | no violation reported on the four routed seeds of release 1.2 (run 40), the five of run 38 and the seven of run 43 | runs 40, 38 and 43 |
+| Release bar: every seed routed within the limit, six of eight meet every clock, 3 % core margin on the committed seed | not met after eight attempts (KI-25) | release 1.2 on commit 3b5ef5c: four seeds routed, three meet every clock, committed seed 1 at +6.1 %, every seed ended within 29.3 min. Best routing, run 43 (`--spread-links`): seven seeds routed in 12 to 14 min, three meet every clock, best +2.4 %. With the stop rules no seed reaches the 100-minute limit (KI-23) | runs/release-1.2-second-run.md, runs/pnr-40-loop-levels.md, runs/pnr-43-spread-links.md |
 | Interface timing budgets | every budget written; none rests only on published device figures read here | Resting on routed figures (nextpnr SDF and the Trellis speed grade 8 timing): the FPGA side of the SDRAM budget, the modulator link's pair-to-pair skew and the MDIO paths. Resting on assumed figures: the FPGA's centered DDRX1 setup and hold (0.52 ns) and data valid (-0.67 ns + 0.5 UI) in both RGMII budgets (KI-18), the RTL8211F's RGMII figures, for which RGMII 2.0's are used, every SDRAM device figure (a 133 MHz-grade part at CAS latency 3), the modulator link's output skew, duty cycle, cable and receiver figures, and the PHY's MDIO figures from IEEE 802.3 clause 22. Margins: RGMII receive 0.480 ns setup and hold at 1000 and 100 Mb/s, RGMII transmit 0.130 ns each side, modulator link 0.382 ns each side | doc/pins.rst (Interface timing), doc/clocks.rst, doc/sdram.rst; `rx_window_early` and `rx_window_late` pass with the 0.52 ns window (release 1.1) and fail on it with the data edge at 0.1 and 3.6 ns (commit 960e1d1) |
-| Utilization | inside the device | 45,263 LUT4 (54 %), 42,736 FF, 117 of 208 block RAMs, 52 of 156 multipliers, 160 I/O, 10 DELAYF | run 38, seed 8 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed seed | `pnr_report.py` fails a seed on a crossing that the plan does not list or that exceeds its limit; the netlist crossing check of the common suite fails a bit that crosses through one plain flop | runs 38 and 40, doc/clocks.rst (Clock-domain crossings) |
-| PHY RGMII delays set and read back before a port is qualified | met | receive delay on and transmit delay off written on page 0xD08 and read back at every poll; cases `phy_strapped_wrong`, `phy_ignores_writes`, `phy_mdio_sequence` and `phy_power_cycle` pass | top-all of release 1.2 on commit 9a56f0a |
-| Receive inputs through centered input delays, moved at run time | met in the routed design | ten DELAYF in SCLK_CENTERED mode with LOADN, MOVE and DIRECTION driven and CFLAG read, delay value 39 in the IOLOGIC of every RXD and RX_CTL and in the configuration text, checked by `pnr_report.py`; the delay figures are assumed (KI-21) | run 38, seed 8 summary |
+| Utilization | inside the device | 45,227 LUT4 (54 %), 42,755 FF, 117 of 208 block RAMs, 52 of 156 multipliers, 160 I/O, 10 DELAYF | release 1.2, committed seed 1 (run 40) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed seed | `pnr_report.py` fails a seed on a crossing that the plan does not list or that exceeds its limit; the netlist crossing check of the common suite fails a bit that crosses through one plain flop | release 1.2 (run 40) and run 38, doc/clocks.rst (Clock-domain crossings) |
+| PHY RGMII delays set and read back before a port is qualified | met | receive delay on and transmit delay off written on page 0xD08 and read back at every poll; cases `phy_strapped_wrong`, `phy_ignores_writes`, `phy_mdio_sequence` and `phy_power_cycle` pass | top-all of release 1.2 on commit 3b5ef5c |
+| Receive inputs through centered input delays, moved at run time | met in the routed design | ten DELAYF in SCLK_CENTERED mode with LOADN, MOVE and DIRECTION driven and CFLAG read, delay value 39 in the IOLOGIC of every RXD and RX_CTL and in the configuration text, checked by `pnr_report.py`; the delay figures are assumed (KI-21) | release 1.2, committed seed 1 summary (run 40); run 38 seed 8 |
 | Every port with its pin and I/O standard | met | 160 port bits on 166 balls, checker self-test 9 of 9 | doc/pins.rst |
-| Planted faults caught | met | 5 of 5 in `make ci`; in release 1.2 the link suite's fault script 39 of 39 (`plain_cut_flop` caught by `plain_crossings_synchronized`), the SDRAM channel's 17 of 17 and 33 of 33 | `make ci` on commit a83b377, release 1.2 on commit 9a56f0a |
-| Unit and top-level tests | met | `make ci` 709 passed, 0 failed on commit 9a56f0a and 725 passed, 0 failed on commit a83b377, planted faults caught; top-all 65 of 65 in release 1.2 | `make ci` in clean clones owned by another user with an empty HOME, top-all of release 1.2 |
-| CI within twenty minutes | met | 7 min 42 s for `.ci/run` on commit a83b377 in a fresh clone with an empty build folder, beside a full-size run and the release run | runs/release-1.2.md |
-| SDRAM traffic per channel during exposure: 0.95 Gb/s written, 1.44 Gb/s read | writes met; reads shown as capacity (KI-12) | 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read in the rate run, since a line's 68 source words are read once for its eight lanes; one channel keeps 1.44 Gb/s of reads beside 0.95 Gb/s of writes for 16,384 line periods with no late line | `make rate` of release 1.2 on commit 9a56f0a; SDRAM load unit case (doc/sdram.rst) |
-| Full-length rate run | met | 240,000 lines in one run: 1.9200 Gpix/s, 0 lines differing from the model, 954.54 and 954.42 Mb/s per link during the exposure, 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read per channel, least fill lead 126 lines, turnaround 35.1871 ms measured | `make rate` of release 1.2 on commit 9a56f0a, runs/release-1.2.md |
-| RTL line coverage of 90 % | met | 96.05 % (4,106 of 4,275 lines) over all 65 top-level cases | `make coverage` on commit 65ec0bd with the RTL of 9a56f0a, runs/release-1.2.md |
-| Netlist smoke test | met | synthesized netlist under Verilator passes its case (4 checks) | `make netlist-smoke` of release 1.2 on commit 9a56f0a |
-| Board bring-up functions | met in simulation and in the built image; not run on a board (KI-27) | revision 0x9a56f0a2 in the block RAM and the USERCODE of the release bitstream, checked by `revision.py check`; flash image 1,380,364 bytes (44.7 ms to DONE at 62 MHz quad read); full-array SDRAM board test over 2^25 words PASS (139.7 M core cycles, 1.164 s at 120 MHz); the ten bring-up top-level cases pass | release 1.2 on commit 9a56f0a (bit, flash, sdram-full-array, top-all) |
-| Four-state run | met | every control output known at the end of reset under Icarus (21 outputs from 14.142 us) | `four_state.py` of commit a3b9853 on the RTL of 9a56f0a, and on commit e081521; the release step itself stopped in compilation (runs/release-1.2.md) |
+| Planted faults caught | met | 5 of 5 in `make ci`; in release 1.2 the link suite's fault script 39 of 39 (`plain_cut_flop` caught by `plain_crossings_synchronized`), the SDRAM channel's 17 of 17 and 33 of 33; the link specification suite's 34 of 34 with the new counter saturation fault | `make ci` on commit 7755375, release 1.2 on commit 3b5ef5c, `tests/unit/eth_spec/run.sh faults` on the tests and RTL of commit bc44e60 |
+| Unit and top-level tests | met | `make ci` 726 passed, 0 failed on commit 7755375, planted faults caught; top-all 65 of 65 in release 1.2 | `.ci/run` in a clean clone owned by another user with an empty HOME, top-all of release 1.2 on commit 3b5ef5c |
+| CI within twenty minutes | met | 6 min 27 s for `.ci/run` on commit 7755375 in a fresh clone with an empty build folder, beside a full-size run and the release run | runs/release-1.2-second-run.md |
+| SDRAM traffic per channel during exposure: 0.95 Gb/s written, 1.44 Gb/s read | writes met; reads shown as capacity (KI-12) | 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read in the rate run, since a line's 68 source words are read once for its eight lanes; one channel keeps 1.44 Gb/s of reads beside 0.95 Gb/s of writes for 16,384 line periods with no late line | `make rate` of release 1.2 on commit 3b5ef5c; SDRAM load unit case (doc/sdram.rst) |
+| Full-length rate run | met | 240,000 lines in one run: 1.9200 Gpix/s, 0 lines differing from the model, 954.54 and 954.42 Mb/s per link during the exposure, 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read per channel, least fill lead 126 lines, turnaround 35.1871 ms measured | `make rate` of release 1.2 on commit 3b5ef5c, runs/release-1.2-second-run.md |
+| RTL line coverage of 90 % | met | 96.19 % (4,140 of 4,304 lines) over all 65 top-level cases | `make coverage` of release 1.2 on commit 3b5ef5c |
+| Netlist smoke test | met | the short-timer netlist passes its case (522 checks) and the release netlist its start-up case (4 checks) under Verilator | `make netlist-smoke` of release 1.2 on commit 3b5ef5c |
+| Board bring-up functions | met in simulation and in the built image; not run on a board (KI-27) | revision 0x3b5ef5cf in the block RAM and the USERCODE of the release bitstream, checked by `revision.py check`; flash image 1,378,653 bytes (44.7 ms to DONE at 62 MHz quad read); full-array SDRAM board test over 2^25 words PASS (139.7 M core cycles, 1.164 s at 120 MHz); the ten bring-up top-level cases pass | release 1.2 on commit 3b5ef5c (bit, flash, sdram-full-array, top-all) |
+| Four-state run | met | every control output known at the end of reset under Icarus (21 outputs from 14.142 us) | `make four-state` of release 1.2 on commit 3b5ef5c |
 
 ## Release 1.2
 
-The release commit is 9a56f0a. `make release` ran on it from a clean
-checkout with an empty build folder and ended after 231.2 min, the rate run
-the longest step (runs/release-1.2.md). Every step passed except two, whose runners failed on the new RTL before they tested it: the
-coverage run stopped at once on the revision case's computed plusargs, and the
-four-state run stopped in compilation, because Icarus 13 rejects two lines of
-the SDRAM board test and miscounts the scheduler's one-command check. Both
-runners were fixed (commits 65ec0bd, 19a8106 and a3b9853, which change no RTL)
-and the two steps passed from clean checkouts on the RTL of 9a56f0a. The place
-and route step passed its own rule (the committed seed and one other meet
-every clock), but the release bar is not met (KI-25).
+The release commit is 3b5ef5c. `make release` ran on it from a clean
+checkout with an empty build folder and ended after 223.9 min, the rate run
+the longest step (runs/release-1.2-second-run.md). Every step passed except
+the place and route, which fails the release bar (KI-25). Its committed seed
+1 meets every clock with hold met and 6.1 % in hand on the core clock, and
+`make bit` and `make flash` packed it. The bar was missed after eight
+full-size attempts, and KI-25 keeps the best result and what limits it.
 
-| Step | Result on commit 9a56f0a |
+| Step | Result on commit 3b5ef5c |
 |---|---|
-| synth | PASS, 2.6 min, `ldi.json` hash adaf3033 |
-| pnr | PASS by its rule in 102.7 min (run 38): seeds 6 and 8 meet every clock with hold met, seeds 1, 4 and 5 miss the core clock by 0.2 to 1.3 %, seed 3 stopped by the stall rule, seeds 2 and 7 diverged and ran to the 100-minute limit. Release bar not met |
-| bit | PASS, committed seed 8 (+3.4 % core margin), revision 0x9a56f0a2 in the block RAM and the USERCODE, `revision.py check` PASS |
-| flash | PASS, `ldi_flash.bit` 1,380,364 bytes, quad read at 62 MHz, slot 1 at 0x250000 |
+| synth | PASS, 2.6 min, `ldi.json` hash a67ea567 |
+| pnr | FAIL on the release bar, 31.1 min, the results of run 40: seeds 1, 4 and 8 meet every clock with hold met (core +6.1, +2.5 and +1.6 %), seed 6 misses ctrl (59.43 MHz), seeds 2, 3, 5 and 7 stopped by the divergence rule |
+| bit | PASS, committed seed 1, revision 0x3b5ef5cf in the block RAM and the USERCODE, `revision.py check` PASS |
+| flash | PASS, `ldi_flash.bit` 1,378,653 bytes, quad read at 62 MHz, slot 1 at 0x250000 |
 | model | PASS, 25 cases |
 | accept | PASS, 100.00 % of held-out points, worst seam step 0.0080 px |
-| top-all | PASS, 65 of 65 in 47.3 min |
-| coverage | FAIL in the runner (TypeError on the revision case's plusargs); on commit 65ec0bd: PASS, 96.05 % over 65 cases, 41.3 min |
-| netlist-smoke | PASS, 57.8 min |
-| four-state | FAIL in compilation under Icarus 13; with the runner of commit a3b9853 on the same RTL: PASS, 21 outputs known from 14.142 us |
-| link-faults | PASS, 39 of 39, `plain_cut_flop` caught (KI-22 closed), 27.5 min |
-| sdram-faults | PASS, 17 of 17 and 33 of 33, 9.5 min |
-| sdram-full-array | PASS on the channel's own bench over 2^25 words: phases of 2,115, 413, 69,862,255 and 69,862,260 core cycles, 20.0 min |
-| rate | PASS, 240,000 lines, 0 differing from the model, 1.9200 Gpix/s, turnaround 35.1871 ms, 231.2 min |
+| top-all | PASS, 65 of 65 in 51.0 min |
+| coverage | PASS, 96.19 % over 65 cases, 33.3 min |
+| netlist-smoke | PASS, 60.9 min |
+| four-state | PASS, 21 outputs known from 14.142 us |
+| link-faults | PASS, 39 of 39, `plain_cut_flop` caught, 33.4 min |
+| sdram-faults | PASS, 17 of 17 and 33 of 33, 8.9 min |
+| sdram-full-array | PASS on the channel's own bench over 2^25 words, 26.3 min |
+| rate | PASS, 240,000 lines, 0 differing from the model, 1.9200 Gpix/s, turnaround 35.1871 ms, 223.9 min |
+
+The first release run, on commit 9a56f0a (runs/release-1.2.md), failed in
+the coverage and four-state runners before they ran a case, and its place
+and route passed two seeds with the committed one at +3.4 % (run 38).
+Commits 65ec0bd, 19a8106 and a3b9853 fixed the runners, c0e5d55 added the
+divergence stop and the bar check to the release, and a83b377 took a LUT
+level out of the SDRAM channel's head and decision loops and the sequencer's
+line start, with no port moved by a cycle.
 
 Against release 1.1 (commit ed54671) this release adds the board bring-up
 functions and changes:
@@ -157,10 +161,13 @@ functions and changes:
   stepped and reloaded through `RX_DELAY_A` and `RX_DELAY_B`.
 - Timing: the SDRAM scheduler feeds its pins from lookahead registers, DQM
   is formed after the scheduler's registers, each channel keeps its own
-  `keep_content` copy, and each link's flush comes from a register of its own
-  (one more core cycle in the flush release, in the specification).
+  `keep_content` copy, the channel's head and decision loops and the
+  sequencer's line start are a LUT level shorter, and each link's flush comes
+  from a register of its own (one more core cycle in the flush release, in
+  the specification).
 - Flow: `make pnr` commits the passing seed with the most core margin and
-  stops a seed whose rip-up stalls. The release also runs the link suite's
+  stops a seed whose rip-up stalls or whose overuse diverges, and
+  `make release` fails a place and route that misses the bar. The release also runs the link suite's
   whole fault script, the SDRAM channel's planted faults, the flash image, the
   revision check and the full-array board test.
 
@@ -172,26 +179,27 @@ the checkout.
 
 ## After release 1.2
 
-These commits follow the release commit:
+These commits follow the release commit. None changes the RTL or a test that
+the release runs.
 
-- c0e5d55: `pnr_run.py` also stops a seed whose overused wires climb back to
-  four times their least, replays its stop rules on finished logs
-  (`--replay`), and fails the place and route of a release that misses the
-  bar (`PNR_BAR=1`, set by `make release`). Run 39 shows the rule live.
-- 65ec0bd, 19a8106, a3b9853: the coverage and four-state runners (above).
-- a83b377 and e081521: one LUT level less in the SDRAM channel's head and
-  decision loops and in the sequencer's line start, with no port moved by a
-  cycle (doc/sdram.rst, Board test). On run 40 every routed seed meets the
-  core clock (+1.6 to +6.1 %), but four seeds of eight diverge (KI-25).
+- 487c048 and bc44e60: the link registers' count-by-one counters in a
+  distributed RAM, placed in run 41 and reverted, because five of eight seeds
+  diverged (runs/pnr-41-link-counter-ram.md). The new bench `link_count`
+  stays: it checks saturation at 2^32 - 1 for every counter of both links,
+  the clear of a saturated counter and its cycle edges, and `OPEN`, with the
+  planted fault `saturation`.
+- 7755375: run 42, synthesis with wide LUTs, not adopted
+  (runs/pnr-42-wide-luts.md).
+- 8305d81 and 9003a62: the floorplan option `--spread-links` and runs 43 and
+  44 (runs/pnr-43-spread-links.md). The option moves link B's crossings and
+  the reply buffer along EBR row 46, and seven of eight seeds then route, but
+  only three meet every clock. It is off by default.
 
 | Check | Result | Source |
 |---|---|---|
-| `make ci` | 725 passed, 0 failed, planted faults caught, 7 min 42 s | `.ci/run` on commit a83b377 in a fresh clone owned by another user, empty HOME |
-| Top-level cases | 65 passed, 0 failed | `tests/top/run.py --all` on commit a83b377 in a fresh clone |
-| Four-state run | PASS, 21 outputs known from 14.142 us | commit e081521 |
-| Netlist | commit e081521 synthesizes to the netlist of run 40 (`ldi.json` hash a67ea567), because its change is in simulation-only code | `make synth` on commit e081521 |
-| Out of context | `sdram_core` 175.10, 164.23, 169.15 and 166.92 MHz on seeds 1 to 4 at 160 MHz; `line_seq` 198.37 and 202.72 MHz on seeds 1 and 2 | `tests/unit/sdram/ooc.sh`, `tests/unit/seq/ooc.sh` |
-| Full size, run 40 | seeds 1, 4 and 8 meet every clock (core 127.34, 122.99 and 121.89 MHz), seed 6 misses ctrl at 59.43 MHz, seeds 2, 3, 5 and 7 stopped by the divergence rule after 20 to 24 min; committed seed 1 at +6.1 % | runs/pnr-40-loop-levels.md |
+| `make ci` | 726 passed, 0 failed, planted faults caught, 6 min 27 s | `.ci/run` on commit 7755375 in a fresh clone owned by another user, empty HOME |
+| Link specification suite | 23 passed, 0 failed in `make ci` on commit 7755375, `link_count` among them; planted faults 34 passed, 0 failed | `tests/unit/eth_spec/run.sh faults` on the tests and RTL of commit bc44e60 |
+| Full size, run 43 | seeds 2, 4 and 7 meet every clock (core 122.91, 121.79 and 121.95 MHz), seeds 1, 3, 6 and 8 miss rx0 or core by 0.06 to 0.18 ns, seed 5 diverged in the fitter's area; seven seeds routed in 11.8 to 13.8 min | runs/pnr-43-spread-links.md |
 
 ## Board bring-up
 

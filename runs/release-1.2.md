@@ -154,3 +154,9 @@ and the runners decode output with replacement. `.ci/run` then ran in fresh
 clones owned by another user with an empty HOME: on commit 9a56f0a 709
 passed, 0 failed, and on commit a83b377 725 passed, 0 failed in 7 min 42 s,
 beside the release run and a full-size run.
+
+## Second release run
+
+Release 1.2 ran again on commit 3b5ef5c, with the fixed runners, and every
+step passed there except the place and route on the release bar
+(runs/release-1.2-second-run.md).
