@@ -351,15 +351,16 @@ placement, without the rip-up or with router1, was tried and does not work
 with this nextpnr: a design that was written after placement and read back
 fails in packing, because the PLLs are placed again in another order.
 
-Run 38 (runs/pnr-38-release-1.2.md) is the place and route of the release 1.2
-run on commit 9a56f0a. Seeds 6 and 8 meet every clock (core +1.5 and
+Run 38 (runs/pnr-38-release-1.2.md) is the place and route of the first
+release 1.2 run, on commit 9a56f0a. Seeds 6 and 8 meet every clock (core +1.5 and
 +3.4 %), seeds 1, 4 and 5 miss the core clock by 0.2 to 1.3 % on the SDRAM
 channel's head and decision loops and on the sequencer's line enable, seed 3
 was stopped by the stall rule, and seeds 2 and 7 diverged. Commit a83b377
 takes a level out of those loops, and in run 40 (runs/pnr-40-loop-levels.md)
 every routed seed meets the core clock (+1.6 to +6.1 %), while four seeds
 diverge on the ctrl logic beside the RGMII pins, the control unit's status
-read-back and the link registers leading. Run 41 (runs/pnr-41-link-counter-ram.md)
+read-back and the link registers leading. The second release run, on commit
+3b5ef5c, placed the same netlist and repeated run 40 seed for seed. Run 41 (runs/pnr-41-link-counter-ram.md)
 placed the link registers with their count-by-one counters in a distributed
 RAM, 693 LUT4, 202 CCU2C and 416 registers fewer. Five seeds diverged in the
 same tiles, now on the RAM's select and output nets, the control unit's
