@@ -197,7 +197,7 @@ the release runs.
 
 | Check | Result | Source |
 |---|---|---|
-| `make ci` | 726 passed, 0 failed, planted faults caught, 6 min 27 s | `.ci/run` on commit 7755375 in a fresh clone owned by another user, empty HOME |
+| `make ci` | 726 passed, 0 failed, planted faults caught, 6 min 27 s on commit 7755375 and 7 min 38 s on commit 812e487 | `.ci/run` in fresh clones owned by another user, empty HOME |
 | Link specification suite | 23 passed, 0 failed in `make ci` on commit 7755375, `link_count` among them; planted faults 34 passed, 0 failed | `tests/unit/eth_spec/run.sh faults` on the tests and RTL of commit bc44e60 |
 | Full size, run 43 | seeds 2, 4 and 7 meet every clock (core 122.91, 121.79 and 121.95 MHz), seeds 1, 3, 6 and 8 miss rx0 or core by 0.06 to 0.18 ns, seed 5 diverged in the fitter's area; seven seeds routed in 11.8 to 13.8 min | runs/pnr-43-spread-links.md |
 
