@@ -171,6 +171,10 @@ def main():
             code = -1
         seconds = time.time() - start
         slot.close()
+        # Verilator's precompiled headers serve only a bench's build and take
+        # about 147 MB each, so they are removed when the suite ends.
+        for header in glob.glob(os.path.join(environment["BUILD"], "**", "*.gch"), recursive=True):
+            os.remove(header)
         with open(os.path.join(environment["BUILD"], "output.log"), "w") as handle:
             handle.write(output)
         if code == 0:

@@ -133,6 +133,9 @@ run_bench() {
     verdict "$name" 1
     return 1
   fi
+  # The precompiled headers take about 147 MB per bench and serve only the
+  # build, so they go before the run to keep the build folder small.
+  rm -f "$dir"/*.gch
   echo "ctl: running $name"
   timeout 600 "$dir/tb" > "$dir.log" 2>&1
   grep -E "^(ctl|ctl_seq|supervisor|PASS|FAIL)|%Error" "$dir.log" | head -30

@@ -27,6 +27,9 @@ run_bench() {
     verdict "$name" 1
     return
   fi
+  # The precompiled headers take about 147 MB per bench and serve only the
+  # build, so they go before the run to keep the build folder small.
+  rm -f "$dir"/*.gch
   echo "mod: running $name"
   timeout 300 "$dir/tb" > "$dir.log" 2>&1
   grep -E "^(mod_link|PASS|FAIL)" "$dir.log" | head -40
