@@ -41,13 +41,12 @@ SYNTH := $(BUILD)/synth-$(SYNTH_HASH)
 PLACER ?= heap
 FLOORPLAN ?= --lane-multipliers --fitter-bottom
 PLACER_OPTIONS ?=
-PLACE_CORE_MHZ ?=
 # Rip up and reroute the critical arcs after the router converges, because
 # the receivers' critical nets were left on detours of 3.5 to 4.6 ns across
 # one to six tiles once no wire was overused.
 ROUTER_OPTIONS ?= --tmg-ripup
 PNR_HASH = $(shell (cat $(SYNTH)/ldi.json.sha $(LPF) scripts/floorplan.py scripts/pnr_run.py; \
-    echo $(PLACER) $(FLOORPLAN) $(PLACER_OPTIONS) $(ROUTER_OPTIONS) $(PLACE_CORE_MHZ)) \
+    echo $(PLACER) $(FLOORPLAN) $(PLACER_OPTIONS) $(ROUTER_OPTIONS)) \
     2>/dev/null | sha256sum | cut -c1-12)
 
 .PHONY: ci lint pins test synth pack pnr bit bit-check flash model accept top-all mutants release clean
@@ -107,8 +106,7 @@ PNR_BAR ?=
 pnr: $(SYNTH)/ldi.json
 	$(PYTHON) scripts/pnr_run.py --json $< --lpf $(LPF) --out $(PNR) \
 	    --seeds $(SEEDS) $(if $(SEED),--committed $(SEED)) --placer $(PLACER) --floorplan="$(FLOORPLAN)" \
-	    --placer-options="$(PLACER_OPTIONS)" --router-options="$(ROUTER_OPTIONS)" \
-	    $(if $(PLACE_CORE_MHZ),--place-core-mhz $(PLACE_CORE_MHZ)) $(if $(PNR_BAR),--release-bar)
+	    --placer-options="$(PLACER_OPTIONS)" --router-options="$(ROUTER_OPTIONS)" $(if $(PNR_BAR),--release-bar)
 
 # bitstream of the committed seed, after make pnr, with the revision stamped in
 COMMITTED = $(or $(SEED),$(shell cat $(PNR)/committed.txt 2>/dev/null))

@@ -214,8 +214,6 @@ def main():
     parser.add_argument("--floorplan", default="", help="options of scripts/floorplan.py")
     parser.add_argument("--placer-options", default="", help="further nextpnr placer options")
     parser.add_argument("--router-options", default="", help="further nextpnr router options")
-    parser.add_argument("--place-core-mhz", type=float,
-                        help="core clock target of the placement alone; routing and the verdict keep 120 MHz")
     parser.add_argument("--report-only", action="store_true",
                         help="judge the seeds already routed in --out")
     parser.add_argument("--release-bar", action="store_true",
@@ -234,25 +232,6 @@ def main():
         subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "floorplan.py"), args.json, floorplan]
                        + args.floorplan.split(), check=True)
 
-    # A tighter core target for the placement alone. The placer weighs only
-    # the paths under their slack, so a core path that meets 120 MHz by a few
-    # tenths of a nanosecond after placement gets no weight and can miss after
-    # routing. The pre-place script constrains the core's global net to the
-    # tighter target, and a pre-route script sets 120 MHz back, so that the
-    # router, the timing report and the verdict see the plan's clock.
-    pre_route = []
-    if args.place_core_mhz is not None:
-        if args.place_core_mhz < CORE_MHZ:
-            sys.exit(f"pnr_run: --place-core-mhz {args.place_core_mhz} is below the core clock's {CORE_MHZ} MHz")
-        pre_route = ["--pre-route", os.path.join(args.out, "pre_route.py")]
-        if not args.report_only:
-            with open(floorplan, "a") as handle:
-                handle.write(f"\n# core target of the placement alone (pnr_run.py --place-core-mhz)\n"
-                             f"ctx.addClock('{CORE_NET}', {args.place_core_mhz})\n")
-            with open(pre_route[1], "w") as handle:
-                handle.write(f"# written by pnr_run.py: the plan's core clock for routing and timing\n"
-                             f"ctx.addClock('{CORE_NET}', {CORE_MHZ})\n")
-
     # start one nextpnr per seed
     runs = {}
     for seed in args.seeds:
@@ -264,7 +243,7 @@ def main():
                    "--json", args.json, "--lpf", args.lpf, "--seed", str(seed),
                    "--placer", args.placer, "--router", args.router, *args.placer_options.split(),
                    *args.router_options.split(),
-                   "--threads", str(args.threads), "--pre-place", floorplan, *pre_route,
+                   "--threads", str(args.threads), "--pre-place", floorplan,
                    "--router2-heatmap", os.path.join(folder, "heat"),
                    "--report", os.path.join(folder, "report.json"),
                    "--write", os.path.join(folder, "routed.json"),
