@@ -228,8 +228,12 @@ Address            Name                     Mode  Reset  Content
 0x0130             RX_DELAY_A               RW    0      write 1 to act: bit 0 one step later, bit 1
                                                          one step earlier, bit 2 reload the default;
                                                          read: bits 7:0 position in steps from the
-                                                         default (two's complement), bit 8 end of
-                                                         range reached, bit 9 busy
+                                                         default (two's complement, +88 to -39),
+                                                         bit 8 end of range reached, bit 9 busy,
+                                                         bit 10 the return guard reloaded the
+                                                         default since the last write, bit 11 the
+                                                         return guard is armed, bit 12 CFLAG seen
+                                                         after the last step
 0x0131             RX_DELAY_B               RW    0      as RX_DELAY_A, for port B
 =================  =======================  ====  =====  ==============================================
 

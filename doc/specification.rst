@@ -1075,14 +1075,21 @@ Select  Pattern    Rule                                        First bits
                    others
 ======  =========  ==========================================  ======================
 
+Pair 0 starts from all ones, and pair k starts k fifths of a period further
+along the same sequence, 25k bits for PRBS-7 and 429,496,729k bits for
+PRBS-31, so any two pairs are at least 25 bits (PRBS-7) or 429,496,729 bits
+(PRBS-31) apart in it. ``scripts/prbs_seeds.py`` computes the seeds and the
+check values below, and with ``--check`` compares them with ``mod_link`` and
+with these tables.
+
 ==========  ===========  ============
 Pair        PRBS-7 seed  PRBS-31 seed
 ==========  ===========  ============
 data 0      0x7F         0x7FFFFFFF
-data 1      0x55         0x55555555
-data 2      0x2A         0x2AAAAAAA
-data 3      0x33         0x33333333
-frame (4)   0x4C         0x4CCCCCCC
+data 1      0x45         0x1FCD80A0
+data 2      0x4A         0x3FFF3467
+data 3      0x32         0x7C0C0BEF
+frame (4)   0x4B         0x7129C446
 ==========  ===========  ============
 
 The bits below are given in send order, b[0] first, and serve as check
@@ -1093,10 +1100,10 @@ itself, the last column gives the first bits that the generator computes.
 Pair        PRBS-7 b[0..15]   PRBS-31 b[0..15]  PRBS-31 b[31..46]
 ==========  ================  ================  =================
 data 0      1111111000000100  1111111111111111  0000000000000000
-data 1      1010101111111000  1010101010101010  1111111111111111
-data 2      0101010111111100  0101010101010101  1111111111111111
-data 3      1100110010101011  1100110011001100  1010101010101010
-frame (4)   0011001010101111  0011001100110011  1010101010101010
+data 1      1010001111001000  0000010100000001  0010110100001100
+data 2      0101001111101000  1110011000101100  1101011101001011
+data 3      0100110110101101  1111011111010000  0100100101010001
+frame (4)   1101001011101110  0110001000100011  0111001100111111
 ==========  ================  ================  =================
 
 A receiver checks a PRBS by loading the first 7 or 31 bits of a pair into its
@@ -1106,10 +1113,9 @@ seed and count a mismatch as a seed error, which also finds swapped pairs,
 and load again after 8 errors within 64 bits and count the relock, because a
 gearbox reset stops the serializers while the generator goes on and the bits
 of that time are lost. The receiver model of the
-testbench works this way. Note that the seeds place neighbouring data pairs
-only a few bits apart in one sequence (pair 2 carries pair 1 delayed by one
-bit), so a slip of one bit between them can pass unseen. This is a known
-weakness of the seeds, which release 1.2 leaves as it is. In the alignment pattern the first cycle is the
+testbench works this way. Because the pairs lie far apart in the sequence,
+a pair that arrives on another pair's receiver fails the seed compare even
+with a slip of a few bits. In the alignment pattern the first cycle is the
 frame pair's 1111 cycle, so the receiver sees a rising frame edge at the
 start and then every 16 core cycles. The data pairs give the bit alignment
 from their transitions and the nibble boundary from their shape.
@@ -1181,15 +1187,51 @@ so every phase is made a whole ctrl cycle or more, and the testbench model
 assumes 10 ns for each. The tap size is not given here either.
 
 The DELAYF setting is taken as a 7-bit count from 0 to 127 taps, so from the
-default you can step 88 times later and 39 times earlier. A step sets the
-end flag from CFLAG, and the flag stays set until a step the other way or a
-reload. A step towards an end already reached, or one that would carry the
-position past 127 or -128, runs the same phases without a MOVE pulse. The
-position then does not change and the end flag is set. The position and the
-delay therefore agree at the ends as long as CFLAG rises on the step that
-reaches the end, which a board sweep must confirm. If it rose only on a
-step that tries to pass the end, the position would run one step beyond
-the delay.
+default you can step 88 times later and 39 times earlier. The controller
+keeps the position within +88 and -39 by itself. A step that reaches either
+of them sets the end flag, and so does a step after which CFLAG is seen. A
+step towards an end already reached, or one from +88 later or from -39
+earlier, runs the same phases without a MOVE pulse, so the position does not
+change and the end flag is set. The flag stays set until a step the other
+way or a reload. No MOVE pulse is ever given past the range, so the position
+and the delay agree whichever step CFLAG rises on. ``RX_DELAY`` bit 12 shows
+the CFLAG that the last step saw, so that a board sweep can tell whether
+CFLAG rises on the step that reaches an end or only on one that tries to
+pass it.
+
+Return guard
+''''''''''''
+
+A step that leaves the delay outside the receive window would also cut off
+the register write that steps it back, when the sweep runs over the port
+itself. Each port therefore has a return guard. A step arms it and starts
+its timer, and a frame that passes its FCS on the port disarms it. Once the
+timer has run 2^26 ctrl cycles (1.118 s) with the guard armed and at least
+one frame on the port has failed its FCS since the step, the controller
+reloads the default as a reload command does. It then sets the return flag
+(``RX_DELAY`` bit 10), which stays set until the next write to that
+register. A port that receives no frames at all is never returned, and a
+sweep that steps at least once every 1.118 s is never cut short, because
+every step starts the timer again. A reload disarms the guard, and a ctrl
+reset clears the guard and the flag. A step or reload command that arrives
+in the cycle in which the timer ends is carried out instead of the return.
+
+==============================  ==============================================
+Event on the port               Effect on the guard
+==============================  ==============================================
+step (moved or at an end)       armed, timer from 0, no failed frame seen
+frame passes its FCS            disarmed
+frame fails its FCS             failed frame seen, while armed
+timer at 2^26 cycles, armed,    reload of the default, return flag set,
+failed frame seen               disarmed
+reload command                  disarmed
+==============================  ==============================================
+
+A frame passes its FCS when the link's receiver reports it accepted or
+dropped for any reason but ``DROP_FCS``, so register frames and stripe
+frames dropped as unqualified, without a stripe, ahead or behind all count.
+The events reach the guard two ctrl cycles after they leave the link's event
+crossing, the cycle in which the link's counters take them.
 
 A move shifts the sampling point of RXD and RX_CTL by one tap at any moment
 of a frame, so a byte or the end of a frame can be taken wrongly. The
@@ -1205,14 +1247,18 @@ frames but never writes a wrong word.
 To find the receive window of a port, reload the delay, step 39 times
 earlier, then step later through the whole range while the host sends known
 frames, and read ``DROP_FCS`` after each step. Send the register writes of
-the sweep over the other port's link. Once a port's delay leaves its window,
-register frames on that port fail their FCS, the write that would step back
-included, and with only one port qualified a ctrl reset, which reloads the
-default, is the only way back. Leave the port in the middle
-of the range of clean settings. If that range does not include position 0,
-the ``SCLK_CENTERED`` default does not fit the board. Note at which step the
-end flag rises in each direction, which confirms the range of 39 and 88
-steps and the meaning of CFLAG. The sweep has not yet been run on a board.
+the sweep over the other port's link, and make at least one step every
+1.118 s, or the return guard reloads the default at a setting outside the
+window. Once a port's delay leaves its window, register frames on that port
+fail their FCS, the write that would step back included. With only one port
+qualified, the return guard brings the port back to its default 1.118 s
+after the last step, and the return flag then tells the host why the
+position reads 0. Leave the port in the middle of the range of clean
+settings and send one frame over it within 1.118 s of the last step. If
+that range does not include position 0, the ``SCLK_CENTERED`` default does
+not fit the board. Note at which step bit 12 of ``RX_DELAY`` first reads 1
+in each direction, which confirms the range of 39 and 88 steps and the
+meaning of CFLAG. The sweep has not yet been run on a board.
 
 Resets of the bring-up logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1240,9 +1286,10 @@ test engine in the channel          as a core reset                  the test en
                                                                      come back when the core restarts
 pattern generator and serializer    as a core reset                  pairs idle at once, a new
 word                                                                 ``PATTERN_START`` is needed
-``RX_DELAY_A``, ``RX_DELAY_B``      position 0, not busy, end flag   not affected
-                                    clear, LOADN low for the whole
-                                    reset (39 taps)
+``RX_DELAY_A``, ``RX_DELAY_B``      position 0, not busy, end flag,  not affected
+                                    CFLAG bit and return flag clear,
+                                    guard disarmed, LOADN low for
+                                    the whole reset (39 taps)
 ``REVISION``, ``REVISION_FLAGS``    from the image                   not affected
 ==================================  ===============================  ====================================
 

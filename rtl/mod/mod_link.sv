@@ -242,10 +242,10 @@ module mod_pattern (
   function automatic logic [30:0] seed_of(int pair, logic long_prbs);
     case (pair)
       0:       seed_of = long_prbs ? 31'h7FFFFFFF : 31'h7F;
-      1:       seed_of = long_prbs ? 31'h55555555 : 31'h55;
-      2:       seed_of = long_prbs ? 31'h2AAAAAAA : 31'h2A;
-      3:       seed_of = long_prbs ? 31'h33333333 : 31'h33;
-      default: seed_of = long_prbs ? 31'h4CCCCCCC : 31'h4C;
+      1:       seed_of = long_prbs ? 31'h1FCD80A0 : 31'h45;
+      2:       seed_of = long_prbs ? 31'h3FFF3467 : 31'h4A;
+      3:       seed_of = long_prbs ? 31'h7C0C0BEF : 31'h32;
+      default: seed_of = long_prbs ? 31'h7129C446 : 31'h4B;
     endcase
   endfunction
 

@@ -308,10 +308,10 @@ module modulator_rx #(
   function automatic logic [30:0] prbs_seed(input int pair);
     case (pair)
       0: return pattern_mode == PATTERN_PRBS7 ? 31'h7F : 31'h7FFFFFFF;
-      1: return pattern_mode == PATTERN_PRBS7 ? 31'h55 : 31'h55555555;
-      2: return pattern_mode == PATTERN_PRBS7 ? 31'h2A : 31'h2AAAAAAA;
-      3: return pattern_mode == PATTERN_PRBS7 ? 31'h33 : 31'h33333333;
-      default: return pattern_mode == PATTERN_PRBS7 ? 31'h4C : 31'h4CCCCCCC;
+      1: return pattern_mode == PATTERN_PRBS7 ? 31'h45 : 31'h1FCD80A0;
+      2: return pattern_mode == PATTERN_PRBS7 ? 31'h4A : 31'h3FFF3467;
+      3: return pattern_mode == PATTERN_PRBS7 ? 31'h32 : 31'h7C0C0BEF;
+      default: return pattern_mode == PATTERN_PRBS7 ? 31'h4B : 31'h7129C446;
     endcase
   endfunction
 

@@ -71,7 +71,7 @@ for fault in pair_order frame bank; do
 done
 
 # planted pattern faults in the link
-sed "s/31'h55555555 : 31'h55;/31'h55555555 : 31'h56;/" "$root/rtl/mod/mod_link.sv" > "$out/faults/seed.sv"
+sed "s/31'h1FCD80A0 : 31'h45;/31'h1FCD80A0 : 31'h46;/" "$root/rtl/mod/mod_link.sv" > "$out/faults/seed.sv"
 sed "s/else           advance\[3 + k\]  = window\[1 + k\] ^ window\[k\];/else           advance[3 + k]  = window[2 + k] ^ window[k];/" \
   "$root/rtl/mod/mod_link.sv" > "$out/faults/taps.sv"
 sed "s/      pattern_active <= 1'b0;\$/      pattern_active <= pattern_active;/" "$root/rtl/mod/mod_link.sv" > "$out/faults/active.sv"
@@ -88,7 +88,7 @@ done
 # planted faults in the receiver, which the same bench must notice
 sed "s/history\[pair\]\[5\] ^ history\[pair\]\[6\]/history[pair][4] ^ history[pair][6]/" "$receiver" > "$out/faults/rx_taps.sv"
 sed "s/        bits\[pair\] = ~bits\[pair\];/        bits[pair] = bits[pair];/" "$receiver" > "$out/faults/rx_flip.sv"
-sed "s/      1: return pattern_mode == PATTERN_PRBS7 ? 31'h55/      1: return pattern_mode == PATTERN_PRBS7 ? 31'h54/" "$receiver" > "$out/faults/rx_seed.sv"
+sed "s/      1: return pattern_mode == PATTERN_PRBS7 ? 31'h45/      1: return pattern_mode == PATTERN_PRBS7 ? 31'h44/" "$receiver" > "$out/faults/rx_seed.sv"
 sed "s/    if (recent_errors\[pair\] >= RELOCK_ERRORS) begin/    if (recent_errors[pair] < 0) begin/" "$receiver" > "$out/faults/rx_relock.sv"
 for fault in rx_taps rx_flip rx_seed rx_relock; do
   if cmp -s "$out/faults/$fault.sv" "$receiver"; then
@@ -98,6 +98,13 @@ for fault in rx_taps rx_flip rx_seed rx_relock; do
     run_bench "fault_$fault" "$root/rtl/mod/mod_link.sv" fail "$out/faults/$fault.sv"
   fi
 done
+
+# compare the seeds of the link and the specification with their generator
+echo "mod: seed table"
+python3 "$root/scripts/prbs_seeds.py" --check "$root/rtl/mod/mod_link.sv" "$root/doc/specification.rst" > "$out/seed_table.log" 2>&1
+status=$?
+tail -3 "$out/seed_table.log"
+verdict seed_table $status
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

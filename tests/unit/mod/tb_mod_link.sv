@@ -119,12 +119,14 @@ module tb_mod_link #(
     inputs_before = serializer_inputs;
   end
 
-  // First nibble of each pair, which is seed bits 0 to 3. The PRBS-7 and PRBS-31 seeds share them.
+  // First nibble of each pair, which is seed bits 0 to 3
   function automatic logic [3:0] first_nibble(input int select, input int pair);
-    logic [3:0] seeds [5];
-    seeds = '{4'hF, 4'h5, 4'hA, 4'h3, 4'hC};
+    logic [3:0] short_seeds [5];
+    logic [3:0] long_seeds [5];
+    short_seeds = '{4'hF, 4'h5, 4'hA, 4'h2, 4'hB};
+    long_seeds  = '{4'hF, 4'h0, 4'h7, 4'hF, 4'h6};
     if (select >= 2) return pair < 4 ? 4'b0011 : 4'b0000;
-    return seeds[pair];
+    return select == 1 ? long_seeds[pair] : short_seeds[pair];
   endfunction
 
   // check the pins at every bit for a number of core cycles
