@@ -433,9 +433,12 @@ release run.
        in the sequence.
      - low
      - The rule now compares the first load with the pair's seed and
-       relocks after 8 errors in 64 bits. The seeds are unchanged.
-     - Modulator suite (14 passed); the seed spacing is listed in the known
-       issues.
+       relocks after 8 errors in 64 bits. Pair k starts k fifths of a
+       period along the all-ones sequence, so any two pairs are 25 bits
+       (PRBS-7) or 429,496,729 bits (PRBS-31) apart.
+     - Modulator suite (15 passed), whose ``seed_table`` check compares
+       the link and the specification with ``scripts/prbs_seeds.py``, and
+       top-level case ``mod_pattern``.
    * - B11
      - An image packed without the stamp reads the placeholder, which looks
        like a clean build.

@@ -1212,7 +1212,9 @@ reloads the default as a reload command does. It then sets the return flag
 (``RX_DELAY`` bit 10), which stays set until the next write to that
 register. A port that receives no frames at all is never returned, and a
 sweep that steps at least once every 1.118 s is never cut short, because
-every step starts the timer again. A reload disarms the guard, and a ctrl
+every step starts the timer again. A frame that fails its FCS after the
+timer has run out, while the guard is still armed, returns the port at
+once. A reload disarms the guard, and a ctrl
 reset clears the guard and the flag. A step or reload command that arrives
 in the cycle in which the timer ends is carried out instead of the return.
 

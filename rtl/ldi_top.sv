@@ -78,6 +78,7 @@ module ldi_top #(
     localparam int SDRAM_INIT_WAIT   = SIM_SHORT ? sim_short_pkg::SDRAM_INIT_WAIT : 24_000;
     localparam int LONG_OUTAGE_US    = SIM_SHORT ? sim_short_pkg::LONG_OUTAGE_US : 30_000;
     localparam int GEARBOX_SETTLE    = SIM_SHORT ? sim_short_pkg::GEARBOX_SETTLE : 1024;
+    localparam int RX_RETURN_CYCLES  = SIM_SHORT ? sim_short_pkg::RX_RETURN_CYCLES : 2**26;
 
     // Shorten the array phases of the SDRAM board test to 4,096 words.
     localparam int ARRAY_WORDS_LOG2  = SIM_SHORT ? 12 : 25;
@@ -431,7 +432,7 @@ module ldi_top #(
     logic              open_stripe, close_stripe, resume_rewind, clear_counters, stripe_open;
     logic [31:0]       stripe_number;
     logic [1:0][31:0]  seq_start, resume, expect_seq, max_ahead, last_seq;
-    logic [1:0]        ahead_seen, last_accepted, frame_accepted, frame_lost;
+    logic [1:0]        ahead_seen, last_accepted, frame_accepted, frame_lost, frame_passed, frame_failed;
 
     link_regs u_link (
         .clk(clk_ctrl),
@@ -470,7 +471,9 @@ module ldi_top #(
         .last_accepted(last_accepted),
         .last_seq(last_seq),
         .frame_accepted(frame_accepted),
-        .frame_lost(frame_lost)
+        .frame_lost(frame_lost),
+        .frame_passed(frame_passed),
+        .frame_failed(frame_failed)
     );
 
     // fitter and coefficient store
@@ -653,7 +656,9 @@ module ldi_top #(
     logic             pattern_on, pattern_active;
     logic [1:0]       pattern_select;
 
-    bringup_regs u_bringup (
+    bringup_regs #(
+        .RX_RETURN_CYCLES(RX_RETURN_CYCLES)
+    ) u_bringup (
         .clk(clk_ctrl),
         .rst(ctrl_unit_rst[CTRL_BRINGUP]),
         .reg_req(bringup_req),
@@ -673,6 +678,8 @@ module ldi_top #(
         .delay_move(delay_move),
         .delay_direction(delay_direction),
         .delay_cflag(delay_cflag),
+        .frame_passed(frame_passed),
+        .frame_failed(frame_failed),
         .core_clk(clk_core),
         .channel_rst({core_unit_rst[CORE_SDRAM + 1], core_unit_rst[CORE_SDRAM]}),
         .channel_start(test_start),

@@ -11,6 +11,7 @@ package sim_short_pkg;
   localparam int PHY_SETTLE_CYCLES = 600;
   localparam int PHY_POLL_CYCLES   = 3_000;
   localparam int GEARBOX_SETTLE    = 64;
+  localparam int RX_RETURN_CYCLES  = 20_000;
 
   // core clock cycles
   localparam int SDRAM_INIT_WAIT   = 2_400;

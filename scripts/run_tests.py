@@ -28,7 +28,7 @@ CORE_LIMIT = 4
 TYPICAL_SECONDS = {
     "ctl": 1173, "top": 1012, "seq": 549, "sdram_spec": 310, "eth_spec": 280, "eth": 257, "lane": 232,
     "models": 219, "lane_spec": 166, "fit_spec": 91, "common": 70, "prim": 49, "mod": 360, "sdram": 41,
-    "fit": 23, "blend": 20, "model": 6, "pnr": 2, "rx_delay": 21, "sdram_test": 60,
+    "fit": 23, "blend": 20, "model": 6, "pnr": 2, "rx_delay": 35, "sdram_test": 60,
 }
 
 

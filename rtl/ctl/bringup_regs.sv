@@ -2,7 +2,9 @@
 
 `default_nettype none
 
-module bringup_regs (
+module bringup_regs #(
+  parameter int RX_RETURN_CYCLES = 2**26
+) (
   input  wire logic              clk,
   input  wire logic              rst,
 
@@ -28,6 +30,8 @@ module bringup_regs (
   output logic      [1:0]        delay_move,
   output logic      [1:0]        delay_direction,
   input  wire logic [1:0]        delay_cflag,
+  input  wire logic [1:0]        frame_passed,
+  input  wire logic [1:0]        frame_failed,
 
   // SDRAM channel tests, core clock, each on its channel's reset
   input  wire logic              core_clk,
@@ -234,19 +238,28 @@ module bringup_regs (
     end
 
   // receive delay controllers
-  logic [1:0]      step_later, step_earlier, reload, delay_busy, delay_at_end;
+  logic [1:0]      step_later, step_earlier, reload, clear_returned;
+  logic [1:0]      delay_busy, delay_at_end, delay_returned, delay_armed, delay_step_cflag;
   logic [1:0][7:0] delay_position;
 
   for (genvar port = 0; port < 2; port++) begin : delays
-    rx_delay_ctl delay (
+    rx_delay_ctl #(
+      .RETURN_CYCLES (RX_RETURN_CYCLES)
+    ) delay (
       .clk             (clk),
       .rst             (rst),
       .step_later      (step_later[port]),
       .step_earlier    (step_earlier[port]),
       .reload          (reload[port]),
+      .frame_passed    (frame_passed[port]),
+      .frame_failed    (frame_failed[port]),
+      .clear_returned  (clear_returned[port]),
       .busy            (delay_busy[port]),
       .position        (delay_position[port]),
       .at_end          (delay_at_end[port]),
+      .returned        (delay_returned[port]),
+      .guard_armed     (delay_armed[port]),
+      .step_cflag      (delay_step_cflag[port]),
       .delay_loadn     (delay_loadn[port]),
       .delay_move      (delay_move[port]),
       .delay_direction (delay_direction[port]),
@@ -289,7 +302,8 @@ module bringup_regs (
       8'h13, 8'h1B: read_value = test_read[offset[3]];
       8'h14, 8'h1C: read_value = test_expected[offset[3]] ^ test_read[offset[3]];
       8'h20:        read_value = {23'd0, pattern_running, 6'd0, pattern_register};
-      8'h30, 8'h31: read_value = {22'd0, delay_busy[offset[0]], delay_at_end[offset[0]], delay_position[offset[0]]};
+      8'h30, 8'h31: read_value = {19'd0, delay_step_cflag[offset[0]], delay_armed[offset[0]], delay_returned[offset[0]],
+                                  delay_busy[offset[0]], delay_at_end[offset[0]], delay_position[offset[0]]};
       default:      address_ok = 1'b0;
     endcase
   end
@@ -322,11 +336,13 @@ module bringup_regs (
       step_later       <= '0;
       step_earlier     <= '0;
       reload           <= '0;
+      clear_returned   <= '0;
     end else begin
-      reg_ack      <= 1'b0;
-      step_later   <= '0;
-      step_earlier <= '0;
-      reload       <= '0;
+      reg_ack        <= 1'b0;
+      step_later     <= '0;
+      step_earlier   <= '0;
+      reload         <= '0;
+      clear_returned <= '0;
 
       if (!bus_decode) begin
         if (reg_req && !reg_ack) bus_decode <= 1'b1;
@@ -340,9 +356,10 @@ module bringup_regs (
         if (reg_we && address_ok_q) begin
           if (pattern_q) pattern_register <= reg_wdata[1:0];
           if (delay_q && !delay_busy[delay_port_q]) begin
-            step_later[delay_port_q]   <= delay_action[0];
-            step_earlier[delay_port_q] <= delay_action[1];
-            reload[delay_port_q]       <= delay_action[2];
+            step_later[delay_port_q]     <= delay_action[0];
+            step_earlier[delay_port_q]   <= delay_action[1];
+            reload[delay_port_q]         <= delay_action[2];
+            clear_returned[delay_port_q] <= 1'b1;
           end
         end
       end

@@ -51,7 +51,11 @@ module link_regs
   output logic      [1:0]        last_accepted,
   output logic      [1:0][31:0]  last_seq,
   output logic      [1:0]        frame_accepted,
-  output logic      [1:0]        frame_lost
+  output logic      [1:0]        frame_lost,
+
+  // to the receive delay controllers
+  output logic      [1:0]        frame_passed,
+  output logic      [1:0]        frame_failed
 );
 
   localparam int COUNTERS = 9;
@@ -153,6 +157,20 @@ module link_regs
 
     assign frame_accepted[link] = take && code == EV_ACCEPTED;
     assign frame_lost[link]     = bump[C_LOST];
+
+    // Every frame that the counters take as accepted or dropped has passed
+    // its FCS, but those in DROP_FCS and DROP_CUT. The pulses are registered
+    // off the counters' paths and come in the cycle in which the counters
+    // show the event.
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        frame_passed[link] <= 1'b0;
+        frame_failed[link] <= 1'b0;
+      end else begin
+        frame_passed[link] <= bump[C_ACCEPTED] || bump[C_UNQUAL] || bump[C_NOSTRIPE] || bump[C_AHEAD] ||
+                              bump[C_BEHIND] || bump[C_REGISTER];
+        frame_failed[link] <= bump[C_FCS];
+      end
 
     // saturating counters, the cut and lost ones by more than one frame
     for (genvar slot = 0; slot < COUNTERS; slot++) begin : count

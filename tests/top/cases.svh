@@ -1082,6 +1082,7 @@ class case_runner extends host_driver;
       "sdram_test_cut": case_sdram_test_cut();
       "mod_pattern": case_mod_pattern();
       "rx_delay": case_rx_delay();
+      "rx_delay_return": case_rx_delay_return();
       default: abort($sformatf("no case named '%s'", case_name));
     endcase
     finish_case();

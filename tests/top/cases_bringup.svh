@@ -561,8 +561,9 @@
     int lowest;
     int highest;
     read_rx_delay(port, value, 1 - port);
+    // The guard's armed bit depends on the frames of the case, so only the return flag is checked here.
     verify(delay_position(value) == position && value[DELAY_AT_END] == at_end && !value[DELAY_BUSY] &&
-           value[31:10] == 0,
+           !value[DELAY_RETURNED] && value[DELAY_CFLAG] == at_end && value[31:13] == 0,
            $sformatf("RX_DELAY_%s %s reads %08h (position %0d, end %0d, busy %0d), expected position %0d, end %0d",
                      link_name(port), when, value, delay_position(value), value[DELAY_AT_END], value[DELAY_BUSY],
                      position, at_end));
@@ -678,6 +679,128 @@
     check_buffer(1, buffer, stripe_lines);
     verify(failures == failures_before, "SDRAM holds the source words of every frame accepted while the delays moved");
     expose_and_compare(stripe_number, stripe_lines);
+    violations = 0;
+    for (int port = 0; port < 2; port++)
+      for (int pin = 0; pin < 5; pin++) violations += delay_violations[port][pin];
+    verify(violations == 0, $sformatf("DELAYF control timing violated %0d times", violations));
+  endtask
+
+  // Return guard length in ns at the 60 MHz ctrl clock, and the slack of a return against it
+  localparam real RETURN_TIME = sim_short_pkg::RX_RETURN_CYCLES * 1000.0 / 60.0;
+  localparam real RETURN_SLACK = 30 * 1000.0 / 60.0;
+
+  // Register bits and cells of one port's delay, read over the other link
+  task automatic expect_guard(input int port, input int position, input bit returned, input bit armed,
+                              input string when);
+    logic [31:0] value;
+    int lowest;
+    int highest;
+    read_rx_delay(port, value, 1 - port);
+    verify(delay_position(value) == position && !value[DELAY_BUSY] && value[DELAY_RETURNED] == returned &&
+           value[DELAY_ARMED] == armed && value[31:13] == 0,
+           $sformatf("RX_DELAY_%s %s reads %08h (position %0d, busy %0d, returned %0d, armed %0d), expected position %0d, returned %0d, armed %0d",
+                     link_name(port), when, value, delay_position(value), value[DELAY_BUSY], value[DELAY_RETURNED],
+                     value[DELAY_ARMED], position, returned, armed));
+    lowest = delay_taps[port][0];
+    highest = lowest;
+    for (int pin = 1; pin < 5; pin++) begin
+      if (delay_taps[port][pin] < lowest) lowest = delay_taps[port][pin];
+      if (delay_taps[port][pin] > highest) highest = delay_taps[port][pin];
+    end
+    check(lowest == highest && lowest == 39 + position,
+          $sformatf("DELAYF cells of port %s %s hold %0d to %0d taps, expected %0d", link_name(port), when, lowest,
+                    highest, 39 + position));
+  endtask
+
+  // Time at which a port's first cell reaches a tap count, or -1 at the deadline
+  task automatic wait_taps(input int port, input int taps, input realtime deadline, output realtime reached);
+    reached = -1.0;
+    while (delay_taps[port][0] != taps && $realtime < deadline) #10;
+    if (delay_taps[port][0] == taps) reached = $realtime;
+  endtask
+
+  // Step a port's delay later once over the other link, and take the time of the move
+  task automatic step_timed(input int port, output realtime moved);
+    fork
+      wait_taps(port, 40, $realtime + 200000.0, moved);
+      move_delay(port, DELAY_LATER, 1);
+    join
+    check(moved >= 0.0, $sformatf("DELAYF cells of port %s did not move to 40 taps", link_name(port)));
+  endtask
+
+  // Queue a register read on a port with one data byte flipped, so that it fails its FCS
+  task automatic send_bad_frame(input int port);
+    bytes_t frame;
+    words_t none;
+    frame = register_frame(port, TYPE_READ, next_tag++, REG_ID, 1, none);
+    frame[40] ^= 8'h01;
+    queue_frame(port, frame);
+  endtask
+
+  // Failed frames after a step bring the default back, and a passed frame keeps the step
+  task automatic delay_return(input int port);
+    logic [31:0] words [$];
+    logic [31:0] value;
+    realtime moved;
+    realtime back;
+    longint failed_before;
+    step = $sformatf("return of port %s", link_name(port));
+    expect_guard(port, 0, 0, 0, "before the step");
+
+    // one step, then three frames that fail their FCS
+    read_link(port, words, 1 - port);
+    failed_before = words[LINK_DROP_FCS];
+    step_timed(port, moved);
+    expect_guard(port, 1, 0, 1, "after one step later");
+    send_bad_frame(port);
+    #100000;
+    send_bad_frame(port);
+    #100000;
+    send_bad_frame(port);
+    wait_taps(port, 39, moved + RETURN_TIME + 10 * RETURN_SLACK, back);
+    check(back >= 0.0, $sformatf("port %s delay not back at 39 taps %0.1f us after the step", link_name(port),
+                                 (RETURN_TIME + 10 * RETURN_SLACK) / 1000.0));
+    if (back >= 0.0)
+      verify(back - moved >= RETURN_TIME - RETURN_SLACK && back - moved <= RETURN_TIME + RETURN_SLACK,
+             $sformatf("port %s delay returned %0.3f us after the step, expected %0.3f us within %0.3f us",
+                       link_name(port), (back - moved) / 1000.0, RETURN_TIME / 1000.0, RETURN_SLACK / 1000.0));
+    #1000;
+    expect_guard(port, 0, 1, 0, "after the failed frames");
+    read_link(port, words, 1 - port);
+    check(words[LINK_DROP_FCS] - failed_before == 3,
+          $sformatf("link %s DROP_FCS rose by %0d, 3 frames were sent with a bad FCS", link_name(port),
+                    words[LINK_DROP_FCS] - failed_before));
+
+    // a reload write clears the return flag
+    move_delay(port, DELAY_RELOAD, 1);
+    expect_guard(port, 0, 0, 0, "after a reload write");
+
+    // one step, a failed frame, then a frame that passes
+    step = $sformatf("no return of port %s", link_name(port));
+    step_timed(port, moved);
+    send_bad_frame(port);
+    read_register(REG_ID, value, port);
+    check(value == 32'h4C44_4931, $sformatf("ID read on port %s gives %08h", link_name(port), value));
+    expect_guard(port, 1, 0, 0, "after a passed frame");
+    wait_taps(port, 39, moved + RETURN_TIME + 10 * RETURN_SLACK, back);
+    if (back < 0.0)
+      verify(1, $sformatf("port %s delay kept %0.1f us after the step and a passed frame", link_name(port),
+                          ($realtime - moved) / 1000.0));
+    else
+      verify(0, $sformatf("port %s delay returned %0.3f us after the step and a passed frame", link_name(port),
+                          (back - moved) / 1000.0));
+    expect_guard(port, 1, 0, 0, "after the wait");
+    move_delay(port, DELAY_RELOAD, 1);
+    expect_guard(port, 0, 0, 0, "after the last reload");
+  endtask
+
+  // rx_delay_return: the return guard of each port, driven over the other link
+  task automatic case_rx_delay_return();
+    int violations;
+    start_case(1, 0);
+    note($sformatf("return guard of %0d ctrl cycles, %0.3f us", sim_short_pkg::RX_RETURN_CYCLES, RETURN_TIME / 1000.0));
+    delay_return(0);
+    delay_return(1);
     violations = 0;
     for (int port = 0; port < 2; port++)
       for (int pin = 0; pin < 5; pin++) violations += delay_violations[port][pin];

@@ -59,6 +59,9 @@ package host_pkg;
   localparam logic [31:0] DELAY_RELOAD = 32'h4;
   localparam int DELAY_AT_END = 8;
   localparam int DELAY_BUSY = 9;
+  localparam int DELAY_RETURNED = 10;
+  localparam int DELAY_ARMED = 11;
+  localparam int DELAY_CFLAG = 12;
 
   // link register offsets
   localparam int LINK_RESUME = 0;

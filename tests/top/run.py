@@ -106,6 +106,7 @@ CASES = [
     ("sdram_test_cut", "full_seams", False, 12000, ["+short_outage_us=60"]),
     ("mod_pattern", "full_seams", False, 12000, []),
     ("rx_delay", "full_seams", False, 20000, []),
+    ("rx_delay_return", "full_seams", False, 6000, []),
 ]
 
 def say(message):

@@ -27,6 +27,8 @@ module bringup_regs_ooc (
   output logic      [1:0]        delay_move,
   output logic      [1:0]        delay_direction,
   input  wire logic [1:0]        delay_cflag,
+  input  wire logic [1:0]        frame_passed,
+  input  wire logic [1:0]        frame_failed,
 
   input  wire logic              core_clk,
   input  wire logic              core_arst,

@@ -83,7 +83,7 @@ module tb_ctl_seq #(
     .cfg_valid, .cfg_ready(2'b11), .cfg_data,
     .resume_valid, .resume_seq,
     .resume, .expect_seq, .max_ahead, .ahead_seen, .last_accepted, .last_seq,
-    .frame_accepted(), .frame_lost()
+    .frame_accepted(), .frame_lost(), .frame_passed(), .frame_failed()
   );
 
   line_seq sequencer (

@@ -122,7 +122,7 @@ module tb_ctl_unit;
     .reg_status(bringup_status),
     .core_running, .test_start_command, .pattern_start_command, .pattern_stop_command,
     .test_running, .pattern_running,
-    .delay_loadn, .delay_move, .delay_direction, .delay_cflag(2'b00),
+    .delay_loadn, .delay_move, .delay_direction, .delay_cflag(2'b00), .frame_passed(2'b00), .frame_failed(2'b00),
     .core_clk, .channel_rst({core_rst, core_rst}), .channel_start, .channel_running, .channel_result,
     .channel_phase, .channel_address, .channel_expected, .channel_read,
     .mod_rst(core_rst), .pattern_on, .pattern_select, .pattern_active
@@ -145,7 +145,7 @@ module tb_ctl_unit;
     .cfg_valid, .cfg_ready, .cfg_data,
     .resume_valid, .resume_seq,
     .resume, .expect_seq, .max_ahead, .ahead_seen, .last_accepted, .last_seq,
-    .frame_accepted, .frame_lost
+    .frame_accepted, .frame_lost, .frame_passed(), .frame_failed()
   );
 
   int errors = 0;
@@ -1098,19 +1098,20 @@ module tb_ctl_unit;
     write_reg(16'h0130, 32'd1, status);
     check(status == 2'd0, $sformatf("RX_DELAY_A step later answered status %0d", status));
     wait_delay(0);
-    expect_read(16'h0130, 32'h001, "RX_DELAY_A one step later");
+    // bit 11: the step arms the return guard, and this bench sends no frames
+    expect_read(16'h0130, 32'h801, "RX_DELAY_A one step later");
     write_reg(16'h0130, 32'd2, status);
     wait_delay(0);
     write_reg(16'h0130, 32'd6, status);
     wait_delay(0);
-    expect_read(16'h0130, 32'h0FF, "RX_DELAY_A one step earlier than the default");
+    expect_read(16'h0130, 32'h8FF, "RX_DELAY_A one step earlier than the default");
     write_reg(16'h0130, 32'd4, status);
     wait_delay(0);
     expect_read(16'h0130, 32'h000, "RX_DELAY_A reloaded");
     expect_read(16'h0131, 32'h000, "RX_DELAY_B untouched by port A's writes");
     write_reg(16'h0131, 32'd7, status);
     wait_delay(1);
-    expect_read(16'h0131, 32'h001, "RX_DELAY_B write of three bits acts on the lowest");
+    expect_read(16'h0131, 32'h801, "RX_DELAY_B write of three bits acts on the lowest");
     force bringup.delay_busy = 2'b01;
     begin
       int pulses;

@@ -219,7 +219,9 @@ module tb_eth;
     .last_accepted  (last_accepted),
     .last_seq       (last_seq),
     .frame_accepted (frame_accepted),
-    .frame_lost     (frame_lost)
+    .frame_lost     (frame_lost),
+    .frame_passed   (),
+    .frame_failed   ()
   );
 
   // bus slave stand-in: links forwarded, a memory elsewhere

@@ -136,7 +136,7 @@ module tb_eth_spec;
     .cfg_valid(cfg_valid), .cfg_ready(cfg_ready), .cfg_data(cfg_data),
     .resume_valid(resume_valid), .resume_seq(resume_seq),
     .resume(), .expect_seq(), .max_ahead(), .ahead_seen(), .last_accepted(), .last_seq(),
-    .frame_accepted(), .frame_lost());
+    .frame_accepted(), .frame_lost(), .frame_passed(), .frame_failed());
 
   // Control unit stand-in: the interface document's registers 0x0000 to 0x0028,
   // a fiducial memory and a zero coefficient store, with one address that can

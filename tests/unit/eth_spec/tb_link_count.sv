@@ -40,7 +40,7 @@ module tb_link_count;
     .cfg_valid, .cfg_ready(2'b11), .cfg_data,
     .resume_valid(2'b00), .resume_seq('0),
     .resume, .expect_seq, .max_ahead, .ahead_seen, .last_accepted, .last_seq,
-    .frame_accepted, .frame_lost
+    .frame_accepted, .frame_lost, .frame_passed(), .frame_failed()
   );
 
   // register offsets of a link

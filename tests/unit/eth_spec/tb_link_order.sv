@@ -45,7 +45,7 @@ module tb_link_order;
     .cfg_valid, .cfg_ready, .cfg_data,
     .resume_valid, .resume_seq,
     .resume, .expect_seq, .max_ahead, .ahead_seen, .last_accepted, .last_seq,
-    .frame_accepted, .frame_lost
+    .frame_accepted, .frame_lost, .frame_passed(), .frame_failed()
   );
 
   // register offsets of a link

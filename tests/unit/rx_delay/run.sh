@@ -75,6 +75,8 @@ fi
 run_icarus tb_rx_delay tb_rx_delay pass "$models/delayf.sv" "$control" "$synchronizer" "$tests/tb_rx_delay.sv"
 run_verilator tb_rx_delay tb_rx_delay "$models/delayf.sv" "$control" "$synchronizer" "$tests/tb_rx_delay.sv"
 run_icarus tb_delay tb_delay pass "$models/delayf.sv" "$models/delayg.sv" "$root/tests/unit/prim/tb_delay.sv"
+run_icarus tb_rx_guard tb_rx_guard pass "$models/delayf.sv" "$control" "$synchronizer" "$tests/tb_rx_guard.sv"
+run_verilator tb_rx_guard tb_rx_guard "$models/delayf.sv" "$control" "$synchronizer" "$tests/tb_rx_guard.sv"
 
 # Planted model faults, which both benches must catch
 plant() {
@@ -116,6 +118,35 @@ if plant no_checks "s/        violations++;/        violations += 0;/"; then
     run_icarus fault_no_checks_model tb_delay fail "$out/faults/no_checks.sv" "$models/delayg.sv" \
         "$root/tests/unit/prim/tb_delay.sv"
 fi
+
+# Planted control faults, which the guard bench must catch
+plant_control() {
+    local name=$1 expression=$2
+    sed "$expression" "$control" > "$out/faults/control_$name.sv"
+    if cmp -s "$out/faults/control_$name.sv" "$control"; then
+        echo "rx_delay: fault $name was not planted"
+        verdict "fault_$name" 1
+        return 1
+    fi
+}
+
+control_faults=(
+    "pass_ignored:s/if (frame_passed || (!busy \&\& reload) || returning) guard_armed/if ((!busy \&\& reload) || returning) guard_armed/"
+    "no_clamp:s/ || position == LATEST\$//; s/ || position == EARLIEST;/;/; s/assign reaches_end = .*/assign reaches_end = 1'b0;/"
+    "no_return_flag:s/if (returning)      returned <= 1'b1;/if (returning)      returned <= 1'b0;/"
+    "no_restart:s/        timer       <= TIMER_START;/        timer       <= timer;/"
+    "failure_kept:s/^        failed_seen <= 1'b0;/        failed_seen <= failed_seen;/"
+    "reload_armed:s/if (frame_passed || (!busy \&\& reload) || returning) guard_armed/if (frame_passed || returning) guard_armed/"
+    "return_wins:s/assign returning = !busy \&\& !step_later \&\& !step_earlier \&\& !reload \&\&/assign returning = !busy \&\&/"
+    "cflag_bit:s/step_cflag <= cflag;/step_cflag <= skip || reaching || cflag;/"
+    "long_timer:s/(2\*\*TIMER_BITS - RETURN_CYCLES)/(2**TIMER_BITS - RETURN_CYCLES - 20)/"
+)
+for entry in "${control_faults[@]}"; do
+    name=${entry%%:*}
+    plant_control "$name" "${entry#*:}" || continue
+    run_icarus "fault_${name}_guard" tb_rx_guard fail "$models/delayf.sv" "$out/faults/control_$name.sv" \
+        "$synchronizer" "$tests/tb_rx_guard.sv"
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -27,7 +27,9 @@ module tb_rx_delay #(
     rx_delay_ctl dut (
         .clk, .rst,
         .step_later, .step_earlier, .reload,
+        .frame_passed(1'b0), .frame_failed(1'b0), .clear_returned(1'b0),
         .busy, .position, .at_end,
+        .returned(), .guard_armed(), .step_cflag(),
         .delay_loadn, .delay_move, .delay_direction, .delay_cflag
     );
 
