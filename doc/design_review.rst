@@ -410,10 +410,12 @@ release run.
        out of the window and lose the write that would step back.
      - medium
      - The sweep procedure sends its register frames over the other port
-       (Board bring-up, Receive delay). A timed return to the default is
-       not built.
-     - Top-level case ``rx_delay`` sweeps over the other port. The guard is
-       open (known issues).
+       (Board bring-up, Receive delay). A return guard per port reloads the
+       default 2^26 ctrl cycles after a step once a frame has failed its
+       FCS on the port and none has passed (Specification, Return guard).
+     - Top-level cases ``rx_delay`` (sweeps over the other port) and
+       ``rx_delay_return`` (both ports), and the receive delay suite's
+       bench ``tb_rx_guard`` with nine planted faults.
    * - B8
      - The flash image named slot 1 as its next boot address, so a
        reconfiguration while slot 1 was blank left the FPGA unconfigured.
@@ -452,8 +454,13 @@ release run.
      - If CFLAG rises only on a move past the end, the position can read one
        step beyond the range.
      - low
-     - Not changed; the CFLAG meaning is an assumption of the specification.
-     - Open, listed with the receive delay in the known issues.
+     - The controller keeps the position within +88 and -39 by itself and
+       never pulses MOVE past them, so the position and the delay agree
+       whichever step CFLAG rises on. ``RX_DELAY`` bit 12 shows the CFLAG
+       of the last step, for a board sweep to read.
+     - Bench ``tb_rx_guard`` with CFLAG rising at the end and only past it
+       (receive delay suite, 23 passed). The 128-tap range itself is still
+       an assumption (known issues).
    * - B13
      - A flash slot sized from the present image leaves room for only about
        12 more initialized block RAMs.

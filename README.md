@@ -330,12 +330,12 @@ the receive window's dependence on the clock network delay and the PHY strap
 | KI-13 | Frames lost at the end of the host's queue in an rx reset cannot be counted. | Nothing on the wire shows them. Case `rx_reset_tail_lost` shows that the stripe stays RECEIVING and can never complete with the gap, and the specification states the rule (Frames lost in an rx reset). A register frame cut in an rx reset is now counted (`rx_reset_register_cut`). |
 | KI-14 | The four-state run needs 29 rewrites of the RTL for Icarus 13. | Icarus rejects assignment patterns, array parameters, a string localparam chosen by a conditional, packed arrays indexed by a loop variable and `inside`, aborts on the PDPW16KD model, needs casts in enum conditionals and gives a wrong `$countones` of a concatenation inside an assertion (9 for six zero bits). The runner rewrites them in a copy and fails when a rewrite no longer matches. In the release 1.2 run it stopped on two new lines of the SDRAM board test and on the one-command check, so the step failed, and it passed once the runner was fixed (commits 19a8106 and a3b9853). |
 | KI-18 | The RGMII budgets rest on data sheet figures that were not read from the data sheet. | The receive input is built as the centered DDRX1 receive interface, and both budgets take the data sheet's figures for the centered DDRX1 interfaces, so no term rests on nextpnr's zero clock network delay and the PHY strap no longer matters. The figures themselves (setup and hold 0.52 ns, data valid -0.67 ns plus half a unit interval) were not found in a published document here and are marked assumed, as are the RTL8211F's own RGMII figures, for which RGMII 2.0's are used (doc/pins.rst, Interface timing). |
-| KI-21 | The receive delay default and the DELAYF control figures are not confirmed. | nextpnr writes 39 taps for SCLK_CENTERED, and neither the SDF nor the simulation has the delay. From commit 8a7591a the delay is a DELAYF that you can step and reload at run time (`RX_DELAY_A`, `RX_DELAY_B`), so a board can sweep it without a new build: reload, step 39 times earlier, then step later through the range while the host sends known frames over the other port's link, read `DROP_FCS` after each step, and leave the port in the middle of the clean settings (Specification, Board bring-up). The technical note's figures for the MOVE pulse, the DIRECTION setup and the LOADN pulse were not found, so every phase lasts whole ctrl cycles and the model assumes 10 ns; the tap size, the range of 128 taps and the meaning of CFLAG at the ends (design review B12) come from a simulation model, not from the device. No sweep has run on a board. |
+| KI-21 | The receive delay default and the DELAYF control figures are not confirmed. | nextpnr writes 39 taps for SCLK_CENTERED, and neither the SDF nor the simulation has the delay. From commit 8a7591a the delay is a DELAYF that you can step and reload at run time (`RX_DELAY_A`, `RX_DELAY_B`), so a board can sweep it without a new build: reload, step 39 times earlier, then step later through the range while the host sends known frames over the other port's link, read `DROP_FCS` after each step, and leave the port in the middle of the clean settings (Specification, Board bring-up). The technical note's figures for the MOVE pulse, the DIRECTION setup and the LOADN pulse were not found, so every phase lasts whole ctrl cycles and the model assumes 10 ns; the tap size and the range of 128 taps come from a simulation model, not from the device. From commit 9f52c84 the controller keeps the position within that range by itself, so the position no longer rests on the meaning of CFLAG (design review B12), and `RX_DELAY` bit 12 shows the CFLAG of the last step for a sweep to read. No sweep has run on a board. |
 | KI-22 | The link suite's fault `plain_cut_flop` was not caught (release 1.1). | Closed in release 1.2: the netlist crossing check (`scripts/cdc_check.py`, commit 238573e) catches it with `plain_crossings_synchronized`, and the link suite's whole fault script passed 39 of 39 in the release run on commit 9a56f0a. |
 | KI-23 | A seed that keeps a few arcs under their slack routed for about an hour longer, and a diverging seed ran to the 100-minute limit. | Bounded from commit c0e5d55. `pnr_run.py` stops a seed whose rip-up has had no overused wire and no fall in failing arcs for 50 iterations, or that is 100 iterations past its first iteration without overuse, and a seed whose overused wires climb back to four times their least (at least 50) 20 iterations after it. Replayed on run 38 the rules stop seeds 2, 3 and 7 at iterations 68, 511 and 73, and run 39 stops seeds 2 and 7 live after 15.6 min; on run 40 the longest seed took 24.0 min. A seed that keeps one or two overused wires is left to router2's own end at iteration 1,500, about 57 min at run 38's pace. A stopped seed is judged failing and has no routed result, because a design written after placement cannot be read back for routing by this nextpnr (runs/pnr-39-divergence-stop.md). The divergence rule rests on runs 38 to 40 only. On run 40 it stopped seeds 5 and 7 at 212 and 225 overused wires against a least of 28 and 20; routed again without the rule, both climbed on to 950 and 3,076 (runs/pnr-40-loop-levels.md). |
 | KI-24 | The SDRAM channel with its board test missed its out-of-context target. | Closed: with one `keep_content_q` per channel and DQM formed after the registers (commit a4f2874) `sdram_core` reaches 170.04, 165.76, 171.09 and 164.66 MHz on seeds 1 to 4 against 160 MHz, and with the loop changes of commit a83b377 175.10, 164.23, 169.15 and 166.92 MHz (runs/sdram-ooc.md). |
 | KI-25 | The bring-up netlist does not meet the release bar (every seed routed within the limit, six of eight meeting every clock, 3 % on the committed seed). | Best result, release 1.2 (run 38, commit 9a56f0a): five seeds routed, two meet every clock, committed seed 8 at +3.4 %. Commit a83b377 (run 40): four seeds routed, three meet every clock, committed seed 1 at +6.1 %. Attempts: the first bring-up netlist (run 35, five of six seeds diverged), the board test loading the DMA heads with and without a bottom-band region for the bring-up page (run 36), routing without the rip-up (run 37), the per-channel `keep_content` copy and DQM after the registers (run 38), a LUT level less in the SDRAM loops and the sequencer line start (run 40), and the link registers' count-by-one counters in a distributed RAM, 693 LUT4, 202 CCU2C and 416 registers fewer (run 41: three seeds routed, two pass, reverted), and synthesis with wide LUTs so that the read multiplexers use PFUMX and L6MUX21 (run 42: four seeds routed, one passes, not adopted), and link B's crossings and the reply buffer moved along EBR row 46 away from link A's (run 43, floorplan option `--spread-links`: seven seeds routed in 12 to 14 min, three pass, best passing seed +2.4 %, not the default). What limits it: the core clock misses of run 38 sit in the SDRAM channel's single-cycle head and decision loops (6 to 9 levels, 6 to 7 ns of routing) with the board test's load select in them, and every routed seed of run 40 meets the core clock; the seeds that do not route diverge on the ctrl domain's logic beside the RGMII pins, the control unit's status read-back multiplexer (`status_value`), the register unit's reply word and the link registers' logic (the cones that synthesis names after the MDIO unit's `receive_seen` and `transmit_seen`), whose overuse leads in every diverging seed of runs 36 to 40, and seed 6 of run 40 misses the ctrl clock by 0.16 ns on a 33-level path of the link registers. The cause of the divergence was the floorplan: the nine Ethernet and reply block RAMs had fixed sites side by side in columns 4 to 22 of EBR row 46, inside that block, whose most congested 8-by-8 tiles hold 265 of 512 LUT slots and give 52 % of their wire segments to nets entering them (run 40 seed 1). Spreading them (run 43) leaves no overuse in the ctrl block on any routed seed, but its core misses (the sequencer's shutter enable, SDRAM B's write head, link B's crossing compare, 1 to 4 endpoints per seed, 0.06 to 0.18 ns) and link A's receiver placed near column 52 keep it at three passing seeds. The next step is to fix those paths on the spread floorplan and to keep each receiver by its pins in some other way than the receiver regions, which leave no legal placement (run 44). |
-| KI-26 | Review findings left open. | From the review of the bring-up plan (design review B4, B7, B9, B10, B12): the data line phase reads a level that the FPGA drove itself, so an open DQ line, a DQM stuck high or A10 stuck high show up only in a later phase; nothing returns a receive delay to its default when a sweep loses its own port; the master SPI read budget rests only on assumed figures and the flash's quad-enable bit is a programming step that nothing checks; the PRBS-7 seeds of data pairs 1 and 2 (0x55 and 0x2A) are one bit apart in the sequence, as are their PRBS-31 seeds; and the position of the receive delay relies on CFLAG rising on the step that reaches an end. |
+| KI-26 | Review findings left open. | From the review of the bring-up plan (design review B4 and B9): the data line phase reads a level that the FPGA drove itself, so an open DQ line, a DQM stuck high or A10 stuck high show up only in a later phase; the master SPI read budget rests only on assumed figures and the flash's quad-enable bit is a programming step that nothing checks. B7, B10 and B12 are closed on main after release 1.2: a return guard reloads a receive delay that a sweep has moved out of its own port's window (commit 9f52c84), the PRBS seeds lie a fifth of a period apart (commit 363df59), and the receive delay's position no longer depends on which step CFLAG rises on (commit 9f52c84). Release 1.2 itself still has all five. |
 | KI-27 | The bring-up functions have not run on a board. | The SDRAM board test, the link test pattern, the receive delay sweep, the flash image and the revision have run only in simulation and, for the flash and the revision, on a block RAM test design packed and unpacked with the Trellis tools. |
 
 ## Pins and tools
