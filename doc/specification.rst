@@ -966,8 +966,8 @@ and then reads them back in the same order:
 =======================  =====  ================================================
 Phase                    Code   Words
 =======================  =====  ================================================
-Data lines               0      68 items at word address 0, each two WRITEs and
-                                one READ (table below)
+Data lines               0      68 items at word address 0, each three WRITEs
+                                and one READ (table below)
 Address and bank lines   1      not P(a) at a = 0 and at a = 2^i for i = 0 to
                                 24, 26 words
 Array with pattern       2      P(a) at every even word address a of the
@@ -1004,6 +1004,14 @@ byte mask, lane j = 0 to 3   0x3CA55AC3   0xC35AA53C    every lane      lane j o
 For example the item of lane 0 expects 0x3CA55A3C. Byte lane n is DQ 8n+7 to
 8n with its DQM n, and a masked lane must keep its old value.
 
+After its two WRITEs to word address 0, each item writes the inverse of its
+expected word to word address 1, with no lane masked, and then reads word
+address 0. The third WRITE leaves the inverse of the expected word on the DQ
+lines just before the READ. A line that the SDRAM does not drive in the READ
+therefore holds the inverse and fails in phase 0. This covers an open DQ
+line, a lane whose DQM is stuck high, and every line when A10 stuck high has
+closed the row with an auto-precharge.
+
 The test stops at the first word that reads back wrong. The engine then
 presents no more words, waits until every READ in flight has returned and
 hands the streams back. ``SDRAM_TEST_STATUS`` shows the state and the phase
@@ -1013,8 +1021,9 @@ start. A start clears them, and they stay zero after a pass, after which the
 status reads 0x32 (phase 3, passed).
 
 The difference word names the faulty line. In phase 0 every set bit is a DQ
-line that is stuck or shorted, or lies in the lane of a DQM that does not
-mask. In phase 1 a faulty address or bank line makes two of the 26 words
+line that is stuck, shorted or open, or lies in the lane of a DQM that does
+not mask or never lets the lane through. A difference of 0xFFFFFFFF in
+every item points to A10 stuck high or to the CAS latency. In phase 1 a faulty address or bank line makes two of the 26 words
 share a location, and bits 24:0 of the difference are the address bits in
 which the two words' addresses differ. A[p] carries word address bit p
 (column, p up to 9) and bit 11 + p (row), BA0 carries bit 10 and BA1 bit 24.
@@ -1040,13 +1049,8 @@ nothing, because the next bank is opened ahead of the stream. The commands
 of the controller do not depend on the SDRAM, so a clean board should take
 the same number of cycles. The test has not yet run on a board.
 
-Some faults are found later than their phase. An open DQ line, a DQM stuck
-high or A10 stuck high can pass phase 0, because the line may still hold the
-level that the FPGA drove a few cycles before the READ, or the second WRITE
-and the READ go to a closed row. Such a fault then shows in phase 1 or 2 with
-a difference word that reads like an address or array fault. A phase 0
-failure with every bit wrong or the word of another item points to the CAS
-latency in the mode register (A4 to A6) rather than to the DQ lines.
+A phase 0 failure with the word of another item points to the CAS latency
+in the mode register (A4 to A6) rather than to the DQ lines.
 
 Link test pattern
 ~~~~~~~~~~~~~~~~~
