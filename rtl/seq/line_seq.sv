@@ -208,26 +208,35 @@ module line_seq #(
 
     // Lines start at least LINE_CYCLES apart and the delay is below two line
     // times, so two timers cover every line still being read.
-    logic [1:0][9:0] timer;
+    logic [1:0][9:0] timer, timer_next;
     logic            timer_select;
+    logic            line_ending;
 
+    always_comb begin
+      for (int slot = 0; slot < 2; slot++)
+        timer_next[slot] = timer[slot] != '0 ? timer[slot] - 1'b1 : '0;
+      if (line_go) timer_next[timer_select] = 10'(DONE_DELAY);
+      if (state == IDLE) timer_next = '0;
+    end
+
+    // The finished count sits by the SDRAM channel and the timers by the
+    // sequencer. A timer reaching 1 is therefore flagged a cycle ahead in a
+    // register of its own, so that no compare lies on the long route into
+    // the count's enable.
     always_ff @(posedge clk or posedge channel_rst)
       if (channel_rst) begin
         timer             <= '0;
         timer_select      <= 1'b0;
+        line_ending       <= 1'b0;
         finished[channel] <= '0;
       end else begin
-        for (int slot = 0; slot < 2; slot++)
-          if (timer[slot] != '0) timer[slot] <= timer[slot] - 1'b1;
-        if (line_go) begin
-          timer[timer_select] <= 10'(DONE_DELAY);
-          timer_select        <= ~timer_select;
-        end
+        timer       <= timer_next;
+        line_ending <= timer_next[0] == 10'd1 || timer_next[1] == 10'd1;
+        if (line_go) timer_select <= ~timer_select;
         if (state == IDLE) begin
-          timer             <= '0;
           timer_select      <= 1'b0;
           finished[channel] <= '0;
-        end else if (timer[0] == 10'd1 || timer[1] == 10'd1) begin
+        end else if (line_ending) begin
           finished[channel] <= finished[channel] + 1'b1;
         end
       end
