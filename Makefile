@@ -39,7 +39,10 @@ KEEP_COPIES = setattr -set keep 1 w:*.copy_hold %ci1 c:* %i; \
 SYNTH_HASH = $(shell (cat rtl/files.f $(RTL); echo '$(KEEP_COPIES)') | sha256sum | cut -c1-12)
 SYNTH := $(BUILD)/synth-$(SYNTH_HASH)
 PLACER ?= heap
-FLOORPLAN ?= --lane-multipliers --fitter-bottom
+# Link B's crossings and the reply buffer sit apart from link A's on EBR
+# row 46, because with all nine side by side the ctrl logic around them was
+# short of wires and most diverging seeds of runs 35 to 46 failed there.
+FLOORPLAN ?= --lane-multipliers --fitter-bottom --spread-links
 PLACER_OPTIONS ?=
 # Rip up and reroute the critical arcs after the router converges, because
 # the receivers' critical nets were left on detours of 3.5 to 4.6 ns across

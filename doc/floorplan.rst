@@ -377,7 +377,16 @@ row 46 (columns 4 to 22), inside the congested block. In run 43
 crossings to sites 8 to 11 and the reply buffer to site 14. Seven of eight
 seeds route, in 12 to 14 minutes, with no overuse left in the ctrl block,
 but only three meet every clock and the best of them has 2.4 % on the core
-clock, so the default floorplan is still that of run 40.
+clock. Run 46 (runs/pnr-46-receive-guard.md) placed the netlist of commit
+9f52c84, with the receive delay guard, on the floorplan of run 40: five
+seeds routed and four met every clock, and the three others diverged again,
+two of them in the ctrl block. Run 47 (runs/pnr-47-spread-links.md) placed
+the same netlist with ``--spread-links``. Every seed routed in 14 to 19
+minutes, six met every clock with hold met, and the committed seed had
+5.0 % on the core clock, which meets the release bar. The two failing seeds
+miss the core clock by 0.08 and 0.16 ns in the SDRAM channels' read and
+write heads. ``--spread-links`` is now part of the default
+floorplan.
 
 The changes below were listed to add margin. None of them changes a rate or a
 pin, and the last two are now made.
