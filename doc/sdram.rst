@@ -294,7 +294,8 @@ with the word expected. At the first mismatch the engine stops presenting
 words, waits until every READ in flight has returned, and only then lowers
 ``test_running``.
 
-A word is new-page on the first word of a pass, on every word of phase 0 and
+A word is new-page on the first word of a pass, on the first WRITE and the
+READ of every item of phase 0 and
 at every 1,024-word page start of the array phases, so these run as page
 bursts that alternate banks as the DMAs' do. The parameter
 ``ARRAY_WORDS_LOG2`` (25 by default) sets the words of the array phases, from

@@ -1008,9 +1008,11 @@ After its two WRITEs to word address 0, each item writes the inverse of its
 expected word to word address 1, with no lane masked, and then reads word
 address 0. The third WRITE leaves the inverse of the expected word on the DQ
 lines just before the READ. A line that the SDRAM does not drive in the READ
-therefore holds the inverse and fails in phase 0. This covers an open DQ
-line, a lane whose DQM is stuck high, and every line when A10 stuck high has
-closed the row with an auto-precharge.
+therefore holds the inverse and fails in the first item, which covers an
+open DQ line and a lane whose DQM is stuck high. A10 stuck high gives every
+WRITE an auto-precharge, so the second and third WRITEs find the row closed
+and the READ returns the first word, the inverse of the expected one, which
+also fails in the first item.
 
 The test stops at the first word that reads back wrong. The engine then
 presents no more words, waits until every READ in flight has returned and
@@ -1035,11 +1037,11 @@ The time of each phase comes from a simulation of the whole array at the
 =======================  ============  =========
 Phase                    Core cycles   Time
 =======================  ============  =========
-Data lines               2,115         17.6 µs
-Address and bank lines   413           3.4 µs
+Data lines               2,112         17.6 µs
+Address and bank lines   410           3.4 µs
 Array with pattern       69,862,255    0.582 s
 Array with inverse       69,862,260    0.582 s
-Whole test               139,727,044   1.164 s
+Whole test               139,727,038   1.164 s
 =======================  ============  =========
 
 Each array phase moves 2 x 2^25 words at 1.041 cycles a word. The 4.1 % above
@@ -1293,9 +1295,10 @@ test engine in the channel          as a core reset                  the test en
 pattern generator and serializer    as a core reset                  pairs idle at once, a new
 word                                                                 ``PATTERN_START`` is needed
 ``RX_DELAY_A``, ``RX_DELAY_B``      position 0, not busy, end flag,  not affected
-                                    CFLAG bit and return flag clear,
-                                    guard disarmed, LOADN low for
-                                    the whole reset (39 taps)
+                                    CFLAG bit and return flag
+                                    clear, guard disarmed, LOADN
+                                    low for the whole reset
+                                    (39 taps)
 ``REVISION``, ``REVISION_FLAGS``    from the image                   not affected
 ==================================  ===============================  ====================================
 

@@ -400,23 +400,37 @@ Parameter        Plusarg                    Default  Meaning
 ``FULL_SIZE``    none                       0        flat store of all 2^25 words
 ===============  =========================  =======  =============================================
 
-================  ==========================  ==============================================
-Fault             Lines                       Model
-================  ==========================  ==============================================
-``dq_stuck_0``    DQ[LINE]                    the line reads 0 in both directions, in the
-                                              stored write data and in the read data
-``dq_stuck_1``    DQ[LINE]                    the line reads 1 in both directions
-``dq_short``      DQ[LINE], DQ[OTHER]         both lines carry the AND of the two driven
-                                              values, in both directions
-``address_open``  A[LINE]                     the SDRAM sees A[LINE] at ``FAULT_LEVEL`` on
-                                              every command, LOAD MODE and the A10 of
-                                              PRECHARGE included
-``bank_short``    BA[LINE], A[OTHER]          both lines carry the AND of the two driven
-                                              values on every command
-``dqm_ignored``   DQM[LINE]                   the SDRAM sees DQM[LINE] low when it takes
-                                              write data, so a masked WRITE still writes
-                                              that lane, and read enables are unchanged
-================  ==========================  ==============================================
+==================  ==========================  ==============================================
+Fault               Lines                       Model
+==================  ==========================  ==============================================
+``dq_stuck_0``      DQ[LINE]                    the line reads 0 in both directions, in the
+                                                stored write data and in the read data
+``dq_stuck_1``      DQ[LINE]                    the line reads 1 in both directions
+``dq_short``        DQ[LINE], DQ[OTHER]         both lines carry the AND of the two driven
+                                                values, in both directions
+``address_open``    A[LINE]                     the SDRAM sees A[LINE] at ``FAULT_LEVEL`` on
+                                                every command, LOAD MODE and the A10 of
+                                                PRECHARGE included
+``bank_short``      BA[LINE], A[OTHER]          both lines carry the AND of the two driven
+                                                values on every command
+``dqm_ignored``     DQM[LINE]                   the SDRAM sees DQM[LINE] low when it takes
+                                                write data, so a masked WRITE still writes
+                                                that lane, and read enables are unchanged
+``dq_open``         DQ[LINE]                    the SDRAM takes the line in at
+                                                ``FAULT_LEVEL`` and never drives it
+``dqm_stuck_high``  DQM[LINE]                   every WRITE to the lane is masked, and in a
+                                                READ the lane is not driven, two cycles
+                                                after the DQM as for a real mask
+``a10_stuck_high``  A10                         A10 reads high on every command, so rows get
+                                                bit 10 and every READ and WRITE has an
+                                                auto-precharge, and an access to the closed
+                                                bank that follows counts as a bank state error
+==================  ==========================  ==============================================
+
+A DQ line that neither the FPGA nor the SDRAM drives keeps the last level
+driven on it. The model records that level at each clock edge and drives it
+back while both sides release the line, because Verilator does not resolve
+drive strengths across modules, so a weak keeper cannot be used.
 
 The AND is the case in which the driver of the low level wins. The channel
 drives A11 and A12 low in column commands, so a ``bank_short`` on one of them
@@ -1110,11 +1124,14 @@ model      the SDRAM model flags an error (fault cases count them and go on), or
 =========  ========================================================================
 
 A clean run must also pass (result 2), show the phases in the order 0, 1, 2,
-3, reach at least 2 x 2^ARRAY_WORDS_LOG2 + 90 writes and as many reads at the
-SDRAM, and see at least one REFRESH during the test. A planted fault must
-give result 3 in the phase that covers its lines (phase 0 for DQ and DQM
-faults, phase 1 for address and bank faults) with a nonzero difference, and
-the failing line is then named by these rules:
+3, give exactly 2 x 2^ARRAY_WORDS_LOG2 + 230 writes and 2 x
+2^ARRAY_WORDS_LOG2 + 94 reads at the SDRAM, put out the 272 column commands
+of phase 0 as the items table gives them (WRITE 0, WRITE 0 with its mask,
+WRITE 1 with the inverse, READ 0), and see at least one REFRESH during the
+test. A planted fault must give result 3 in the phase that covers its lines
+(phase 0 for DQ, DQM and A10 faults, phase 1 for address and bank faults)
+with a nonzero difference, every phase 0 failure at word address 0, and the
+failing line is then named by these rules:
 
 ==================================  ==========================================================
 Fault                               Rule
@@ -1122,13 +1139,16 @@ Fault                               Rule
 ``dq_stuck_0``, ``dq_stuck_1``,     every set bit of the difference is a faulty DQ bit
 ``dq_short``
 ``dqm_ignored``                     every set bit of the difference lies in the ignored lane
+``dq_open``                         the difference is exactly the open line, in the first item
+``dqm_stuck_high``                  the difference is exactly the lane, in the first item
+``a10_stuck_high``                  the difference is 0xFFFFFFFF, in the first item
 ``address_open``, ``bank_short``    the expected word is the word that the shadow holds at the
                                     failing address, the word read is the word written at
                                     exactly one other address of phase 1, the two addresses
                                     differ in one bit, and a faulty pin carries that bit
 ==================================  ==========================================================
 
-``tests/unit/sdram_test/run.sh`` builds both benches and runs 44 cases with
+``tests/unit/sdram_test/run.sh`` builds both benches and runs 60 cases with
 ``ARRAY_WORDS_LOG2`` of 13. The environment variables ``ARRAY_WORDS_LOG2``,
 ``SDRAM_RTL`` (another copy of ``rtl/sdram``) and ``BUILD`` change the size,
 the RTL and the build folder. A missing tool or a failed build fails every

@@ -122,11 +122,12 @@ module sdram_test #(
     next.newpage = now.next_newpage;
     next.addr    = now.step;
     case (phase)
+      // second WRITE to word 0, third to word 1
       PHASE_DATA: begin
-        next.step = now.step;
+        next.step = 25'd1;
         next.data = word;
         next.mask = mask;
-        next.last = 1'b1;
+        next.last = !now.first;
       end
       PHASE_ADDRESS: begin
         next.step    = {now.step[23:0], 1'b0};
@@ -165,11 +166,31 @@ module sdram_test #(
   wire   take = state == S_LOAD;
   wire   stop = state == S_DRAIN;
 
+  // Keep the phase 0 data and mask of the word after each head in
+  // registers, so that a pop select alone picks them on the way into the
+  // DMA heads. Head 1 is only ever followed by an item's third WRITE.
+  // The select takes wr_pop_q, which is the only pop in a write pass,
+  // because an OR of both pops here put a LUT level on the read DMA's
+  // seen_valid.
+  logic [31:0] after_word [2];
+  logic [3:0]  after_mask;
+
+  always_ff @(posedge clk) begin
+    after_word[1] <= ~item_expected;
+    if (take) begin
+      after_word[0] <= item_word;
+      after_mask    <= item_mask;
+    end else if (wr_pop_q) begin
+      after_word[0] <= after_word[1];
+      after_mask    <= 4'b0000;
+    end
+  end
+
   always_comb begin
     seen       = pop_q ? head[1] : head[0];
     seen.valid = pop_q ? head_valid[1] : head_valid[0];
     next0      = take ? start_word : seen;
-    next1      = follow(seen, test_phase, item_word, item_mask);
+    next1      = follow(seen, test_phase, wr_pop_q ? after_word[1] : after_word[0], wr_pop_q ? 4'b0000 : after_mask);
     next1.valid = pop_q ? head_more[1] : head_more[0];
     if (stop) begin
       next0.valid = 1'b0;
@@ -217,7 +238,7 @@ module sdram_test #(
     if (take && reading)
       check <= start_word;
     else if (rd_return)
-      check <= follow(check, test_phase, item_word, item_mask);
+      check <= follow(check, test_phase, '0, '0);
 
   // Register each returned word as its difference from the one expected,
   // with a flag per byte lane, so that the mismatch that stops the test is a
@@ -334,10 +355,14 @@ module sdram_test #(
       assert (!seen.valid || seen.next_newpage == (test_phase == PHASE_ADDRESS ||
                                                    test_phase != PHASE_DATA && &seen.addr[9:0]))
         else $error("sdram_test: next new-page flag differs from the seen address");
-      assert (!seen.valid || seen.step == (test_phase == PHASE_DATA ? seen.addr :
+      assert (!seen.valid || seen.step == (test_phase == PHASE_DATA ? 25'(!seen.first) :
                                            test_phase == PHASE_ADDRESS ? {seen.addr[23:0], seen.first} :
                                            seen.addr + 1'b1))
         else $error("sdram_test: next address differs from the seen address");
+      assert (!seen.valid || seen.last || test_phase != PHASE_DATA ||
+              next1.data == (seen.first ? item_word : ~item_expected) &&
+              next1.mask == (seen.first ? item_mask : 4'b0000))
+        else $error("sdram_test: data line word after the seen one differs from the item");
     end
 `endif
 

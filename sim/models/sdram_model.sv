@@ -80,7 +80,10 @@ module sdram_model #(
   localparam int FAULT_ADDRESS_OPEN = 4;
   localparam int FAULT_BANK_SHORT = 5;
   localparam int FAULT_DQM_IGNORED = 6;
-  localparam int FAULT_COUNT = 7;
+  localparam int FAULT_DQ_OPEN = 7;
+  localparam int FAULT_DQM_STUCK_HIGH = 8;
+  localparam int FAULT_A10_STUCK_HIGH = 9;
+  localparam int FAULT_COUNT = 10;
 
   string check_names [CHECK_COUNT] = '{
     "setup", "hold", "dq setup", "dq hold", "tRCD", "tRP", "tRAS", "tRAS max",
@@ -152,9 +155,17 @@ module sdram_model #(
   logic [3:0] drive_enable;
   bit contention;
 
+  // Bus hold
+  logic [31:0] held;
+  logic [31:0] hold_value;
+  logic [31:0] open_mask;
+  wire [31:0] board_enable;
+  wire [31:0] keep_enable;
+
   // Board fault
   string fault_names [FAULT_COUNT] = '{
-    "none", "dq_stuck_0", "dq_stuck_1", "dq_short", "address_open", "bank_short", "dqm_ignored"};
+    "none", "dq_stuck_0", "dq_stuck_1", "dq_short", "address_open", "bank_short", "dqm_ignored", "dq_open",
+    "dqm_stuck_high", "a10_stuck_high"};
   string fault;
   int fault_code;
   int fault_line;
@@ -167,8 +178,14 @@ module sdram_model #(
   longint unwritten_reads;
   longint refreshes;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign dq[8*lane +: 8] = drive_enable[lane] ? drive_value[8*lane +: 8] : 8'bz;
+  // Drive the lines
+  // A line that neither side drives keeps the last level driven on it, as a bus hold would. The model drives
+  // the level that it sampled at the last clock edge while the FPGA's enable of the lane is low, and an open
+  // line carries this level in place of the SDRAM's drive.
+  for (genvar line = 0; line < 32; line++) begin : g_line
+    assign board_enable[line] = drive_enable[line / 8] && !open_mask[line];
+    assign keep_enable[line] = !board_enable[line] && fpga_dq_oe[line / 8] !== 1'b1;
+    assign dq[line] = board_enable[line] ? drive_value[line] : keep_enable[line] ? hold_value[line] : 1'bz;
   end
 
   initial begin
@@ -209,11 +226,14 @@ module sdram_model #(
     drive_value = 32'b0;
     drive_enable = 4'b0;
     contention = 0;
+    held = 32'b0;
+    open_mask = 32'b0;
     reads = 0;
     writes = 0;
     unwritten_reads = 0;
     refreshes = 0;
     choose_fault();
+    hold_value = board_line(held);
   end
 
   // Select the board fault
@@ -233,10 +253,10 @@ module sdram_model #(
     for (int code = 0; code < FAULT_COUNT; code++)
       if (fault == fault_names[code]) fault_code = code;
     case (fault_code)
-      FAULT_DQ_STUCK_0, FAULT_DQ_STUCK_1, FAULT_DQ_SHORT: limit = 32;
+      FAULT_DQ_STUCK_0, FAULT_DQ_STUCK_1, FAULT_DQ_SHORT, FAULT_DQ_OPEN: limit = 32;
       FAULT_ADDRESS_OPEN: limit = 13;
       FAULT_BANK_SHORT: limit = 2;
-      FAULT_DQM_IGNORED: limit = 4;
+      FAULT_DQM_IGNORED, FAULT_DQM_STUCK_HIGH: limit = 4;
       default: limit = 1;
     endcase
     if (fault_code < 0)
@@ -246,6 +266,7 @@ module sdram_model #(
         (fault_code == FAULT_BANK_SHORT && (fault_other < 0 || fault_other > 12)))
       $fatal(1, "%s: board fault %s has no line %0d (other %0d, level %0d)", NAME, fault, fault_line,
              fault_other, fault_level);
+    if (fault_code == FAULT_DQ_OPEN) open_mask[fault_line] = 1'b1;
     case (fault_code)
       FAULT_NONE: ;
       FAULT_DQ_STUCK_0, FAULT_DQ_STUCK_1:
@@ -258,13 +279,20 @@ module sdram_model #(
         $display("%s: board fault, BA%0d shorted to A%0d", NAME, fault_line, fault_other);
       FAULT_DQM_IGNORED:
         $display("%s: board fault, DQM%0d ignored on writes", NAME, fault_line);
+      FAULT_DQ_OPEN:
+        $display("%s: board fault, DQ%0d open at the SDRAM, which takes it in at %0d", NAME, fault_line,
+                 fault_level);
+      FAULT_DQM_STUCK_HIGH:
+        $display("%s: board fault, DQM%0d stuck high", NAME, fault_line);
+      FAULT_A10_STUCK_HIGH:
+        $display("%s: board fault, A10 stuck high", NAME);
       default: ;
     endcase
   endfunction
 
   // Apply the fault to the lines
   // Shorted lines both carry the AND of the two driven values, as when the low driver wins.
-  function automatic logic [31:0] board_data(input logic [31:0] value);
+  function automatic logic [31:0] board_line(input logic [31:0] value);
     logic [31:0] seen;
     seen = value;
     case (fault_code)
@@ -279,10 +307,19 @@ module sdram_model #(
     return seen;
   endfunction
 
-  function automatic logic [3:0] board_mask(input logic [3:0] mask);
+  // The SDRAM takes an open line in at FAULT_LEVEL.
+  function automatic logic [31:0] board_data(input logic [31:0] value);
+    logic [31:0] seen;
+    seen = board_line(value);
+    if (fault_code == FAULT_DQ_OPEN) seen[fault_line] = 1'(fault_level);
+    return seen;
+  endfunction
+
+  function automatic logic [3:0] board_mask(input logic [3:0] mask, input bit writing);
     logic [3:0] seen;
     seen = mask;
-    if (fault_code == FAULT_DQM_IGNORED) seen[fault_line] = 1'b0;
+    if (fault_code == FAULT_DQM_IGNORED && writing) seen[fault_line] = 1'b0;
+    if (fault_code == FAULT_DQM_STUCK_HIGH) seen[fault_line] = 1'b1;
     return seen;
   endfunction
 
@@ -290,6 +327,7 @@ module sdram_model #(
     logic [12:0] seen;
     seen = address;
     if (fault_code == FAULT_ADDRESS_OPEN) seen[fault_line] = 1'(fault_level);
+    if (fault_code == FAULT_A10_STUCK_HIGH) seen[10] = 1'b1;
     if (fault_code == FAULT_BANK_SHORT) seen[fault_other] = address[fault_other] & bank[fault_line];
     return seen;
   endfunction
@@ -493,8 +531,8 @@ module sdram_model #(
   always @(negedge clk) begin
     bit clash;
     clash = 0;
-    for (int lane = 0; lane < 4; lane++)
-      if (drive_enable[lane] && dq[8*lane +: 8] !== drive_value[8*lane +: 8]) clash = 1;
+    for (int line = 0; line < 32; line++)
+      if (board_enable[line] && dq[line] !== drive_value[line]) clash = 1;
     if (clash && !contention)
       flag(CHECK_CONTENTION, $sformatf("DQ reads %h while the SDRAM drives %h on lanes %b", dq, drive_value,
                                        drive_enable));
@@ -510,7 +548,7 @@ module sdram_model #(
     check_minimum(CHECK_DQ_SETUP, now - last_dq_change, T_SETUP, "write data setup");
     dq_captured = 1;
     column = burst_column(write_column, write_index, write_length);
-    write_word(write_base | column, board_data(dq), board_mask(dqm));
+    write_word(write_base | column, board_data(dq), board_mask(dqm, 1));
     last_write_time[write_bank] = now;
     bank_written[write_bank] = 1;
     write_index++;
@@ -724,6 +762,15 @@ module sdram_model #(
     last_edge = now;
     dq_captured = 0;
 
+    // Sample the driven lines for the bus hold
+    for (int line = 0; line < 32; line++)
+      if (fpga_dq_oe[line / 8] === 1'b1) begin
+        if (dq[line] === 1'b0 || dq[line] === 1'b1) held[line] = dq[line];
+      end else if (board_enable[line] && (drive_value[line] === 1'b0 || drive_value[line] === 1'b1)) begin
+        held[line] = drive_value[line];
+      end
+    hold_value = board_line(held);
+
     // Check command setup
     check_minimum(CHECK_SETUP, now - last_command_change, T_SETUP, "command or address setup");
 
@@ -832,7 +879,7 @@ module sdram_model #(
       drive_enable <= #(T_OH) 4'b0000;
       driving_previous = 0;
     end
-    dqm_previous = dqm;
+    dqm_previous = board_mask(dqm, 0);
   end
 
 endmodule

@@ -112,7 +112,13 @@ run_case model-address-open-high board PASS "" +test=address_open +level=1 \
   +sdram_fault=address_open +sdram_fault_line=12 +sdram_fault_level=1
 run_case model-bank-short board PASS "" +test=bank_short +sdram_fault=bank_short +sdram_fault_line=1 \
   +sdram_fault_other=12
+run_case model-dq-open board PASS "" +test=dq_open +sdram_fault=dq_open +sdram_fault_line=9
+run_case model-dq-open-high board PASS "" +test=dq_open +level=1 +sdram_fault=dq_open +sdram_fault_line=9 \
+  +sdram_fault_level=1
+run_case model-dqm-stuck-high board PASS "" +test=dqm_stuck_high +sdram_fault=dqm_stuck_high +sdram_fault_line=1
+run_case model-a10-stuck-high board PASS "" +test=a10_stuck_high +sdram_fault=a10_stuck_high
 run_case model-missing-fault board FAIL "FAIL word 0 stored" +test=dq_stuck_0
+run_case model-missing-open board FAIL "FAIL word 0 (stored|read)" +test=dq_open
 run_case model-unplanned-fault board FAIL "FAIL word 1 at" +test=none +sdram_fault=bank_short \
   +sdram_fault_line=1 +sdram_fault_other=12
 
@@ -142,20 +148,34 @@ caught dqm-ignored dqm_ignored 2 0
 caught dqm-ignored-lane-0 dqm_ignored 0 0
 caught dqm-ignored-lane-3 dqm_ignored 3 0
 caught dq-stuck-0-top dq_stuck_0 31 0
+caught dq-open dq_open 9 0
+caught dq-open-line-0 dq_open 0 0
+caught dq-open-high dq_open 31 0 +sdram_fault_level=1
+caught dqm-stuck-high dqm_stuck_high 1 0
+caught dqm-stuck-high-lane-0 dqm_stuck_high 0 0
+caught dqm-stuck-high-lane-3 dqm_stuck_high 3 0
+caught a10-stuck-high a10_stuck_high 0 0
 
 # Each check rejects a bad input
 run_case bad-start chan FAIL "test_running not high in the cycle after test_start" +test=clean +plant=no_start
 run_case bad-running-result chan FAIL "result 2 while running" +test=clean +plant=running_result
 run_case bad-end-result chan FAIL "result 1 after the test ended" +test=clean +plant=end_result
 run_case bad-order chan FAIL "ran in place" +test=clean +plant=order
-run_case bad-count chan FAIL "at least .* each for 2\^$((array_log2 + 1)) words" +test=clean \
+run_case bad-count chan FAIL "expected .* for 2\^$((array_log2 + 1)) words" +test=clean \
   "+array_log2=$((array_log2 + 1))"
+run_case bad-item chan FAIL "item 0 command 2 is WRITE 0000000 data fffffffe" +test=clean +plant=item
 run_case bad-glitch chan FAIL "outputs changed with no test running" +test=clean +plant=glitch
 run_case bad-no-fault chan FAIL "expected 3 \(failed\)" +test=fault +expect=dq_stuck_0 +expect_line=5
 run_case bad-dq-line chan FAIL "reaches beyond the faulty lines" +test=fault +expect=dq_stuck_0 +expect_line=6 \
   +sdram_fault=dq_stuck_0 +sdram_fault_line=5
 run_case bad-dqm-lane chan FAIL "reaches beyond the faulty lines" +test=fault +expect=dqm_ignored +expect_line=1 \
   +sdram_fault=dqm_ignored +sdram_fault_line=2
+run_case bad-open-line chan FAIL "expected exactly the undriven lines" +test=fault +expect=dq_open +expect_line=10 \
+  +sdram_fault=dq_open +sdram_fault_line=9
+run_case bad-stuck-lane chan FAIL "expected exactly the undriven lines" +test=fault +expect=dqm_stuck_high \
+  +expect_line=2 +sdram_fault=dqm_stuck_high +sdram_fault_line=1
+run_case bad-first-item chan FAIL "expected the first item" +test=fault +expect=dq_open +expect_line=5 \
+  +sdram_fault=dq_stuck_0 +sdram_fault_line=5
 run_case bad-phase chan FAIL "failed in phase 0, expected phase 1" +test=fault +expect=dq_stuck_1 +expect_line=30 \
   +expect_phase=1 +sdram_fault=dq_stuck_1 +sdram_fault_line=30
 run_case bad-address-line chan FAIL "does not differ in a faulty line" +test=fault +expect=address_open \

@@ -77,15 +77,31 @@ module tb_board_faults;
     nop(2);
   endtask
 
+  // Bus state for the expectations
+  // A10 stuck high closes the row after every READ and WRITE, so the next access finds the bank closed. The held
+  // level is the last level driven on each line.
+  string fault;
+  int level;
+  bit row_open = 0;
+  int closed_accesses = 0;
+  logic [31:0] held = 0;
+
+  task automatic access_done();
+    if (!row_open) closed_accesses++;
+    if (fault == "a10_stuck_high") row_open = 0;
+  endtask
+
   task automatic open_row(input int bank, input int row);
     command(ACTIVE, bank, row);
     nop(2);
+    row_open = 1;
   endtask
 
   task automatic close_all();
     nop(4);
     command(PRECHARGE, 0, 13'h400);
     nop(3);
+    row_open = 0;
   endtask
 
   task automatic write(input int bank, input int column, input logic [31:0] data, input logic [3:0] mask = 0);
@@ -96,15 +112,21 @@ module tb_board_faults;
     nop();
     dqm = 0;
     dq_oe = 0;
+    held = data;
+    access_done();
     nop(2);
   endtask
 
-  task automatic read(input int bank, input int column, output logic [31:0] data);
+  // Hold DQM through the whole READ, so that its latency of two cycles is met
+  task automatic read(input int bank, input int column, output logic [31:0] data, input logic [3:0] mask = 0);
     command(READ, bank, column);
+    dqm = mask;
     nop(3);
     #(PERIOD - CLOCK_TO_OUT + 1.0);
     data = dq;
     nop(2);
+    dqm = 0;
+    access_done();
   endtask
 
   function automatic int unsigned word_address(input int bank, input int row, input int column);
@@ -112,8 +134,12 @@ module tb_board_faults;
   endfunction
 
   // Expected effect of each planted fault, with the lines that run.sh plants
-  string fault;
-  int level;
+  localparam int OPEN_LINE = 9;
+  localparam int STUCK_LANE = 1;
+
+  function automatic logic [31:0] lane_bits(input logic [3:0] lanes);
+    return {{8{lanes[3]}}, {8{lanes[2]}}, {8{lanes[1]}}, {8{lanes[0]}}};
+  endfunction
 
   function automatic logic [31:0] seen_data(input logic [31:0] value);
     logic [31:0] seen;
@@ -127,12 +153,48 @@ module tb_board_faults;
     return seen;
   endfunction
 
+  // Word that the SDRAM keeps after a WRITE over old, where an open line is taken in at its level
+  function automatic logic [31:0] after_write(input logic [31:0] old, input logic [31:0] data, input logic [3:0] mask);
+    logic [31:0] taken;
+    logic [3:0] lanes;
+    if (!row_open) return old;
+    taken = seen_data(data);
+    if (fault == "dq_open") taken[OPEN_LINE] = level[0];
+    lanes = mask;
+    if (fault == "dqm_ignored") lanes[2] = 0;
+    if (fault == "dqm_stuck_high") lanes[STUCK_LANE] = 1;
+    return (old & lane_bits(lanes)) | (taken & ~lane_bits(lanes));
+  endfunction
+
+  // Word on the bus in a READ of word, where the lines that the SDRAM leaves undriven keep their level
+  function automatic logic [31:0] on_bus(input logic [31:0] word, input logic [3:0] mask);
+    logic [31:0] undriven;
+    logic [3:0] lanes;
+    lanes = mask;
+    if (fault == "dqm_stuck_high") lanes[STUCK_LANE] = 1;
+    undriven = lane_bits(lanes);
+    if (fault == "dq_open") undriven[OPEN_LINE] = 1;
+    if (!row_open) undriven = '1;
+    return (seen_data(word) & ~undriven) | (seen_data(held) & undriven);
+  endfunction
+
+  task automatic expect_read(input string what, input int bank, input int column, input logic [31:0] word,
+                             input logic [3:0] mask = 0);
+    logic [31:0] back;
+    logic [31:0] wanted;
+    wanted = on_bus(word, mask);
+    read(bank, column, back, mask);
+    expect_word(what, back, wanted);
+    held = wanted;
+  endtask
+
   function automatic int unsigned landing(input int bank, input int row, input int column);
     logic [12:0] seen_row;
     logic [1:0] seen_bank;
     seen_row = 13'(row);
     seen_bank = 2'(bank);
     if (fault == "address_open") seen_row[12] = level[0];
+    if (fault == "a10_stuck_high") seen_row[10] = 1;
 
     // The column command drives A12 low, so a write to bank 2 or 3 lands in bank 0 or 1.
     if (fault == "bank_short") begin
@@ -144,26 +206,25 @@ module tb_board_faults;
 
   // Data lines in both directions
   task automatic check_data();
-    logic [31:0] back;
     logic [31:0] written [3] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h0000_0008};
     logic [31:0] clean [2] = '{32'hFFFF_FFFF, 32'h0002_0000};
+    logic [31:0] kept [3];
 
     // write through the lines
     open_row(0, 1);
-    for (int index = 0; index < 3; index++)
-      write(0, 2 + index, written[index]);
     for (int index = 0; index < 3; index++) begin
-      expect_word($sformatf("word %0d stored", index), sdram.peek(landing(0, 1, 2 + index)),
-                  seen_data(written[index]));
-      read(0, 2 + index, back);
-      expect_word($sformatf("word %0d read", index), back, seen_data(written[index]));
+      kept[index] = after_write(sdram.FILL_WORD, written[index], 4'b0000);
+      write(0, 2 + index, written[index]);
+    end
+    for (int index = 0; index < 3; index++) begin
+      expect_word($sformatf("word %0d stored", index), sdram.peek(landing(0, 1, 2 + index)), kept[index]);
+      expect_read($sformatf("word %0d read", index), 0, 2 + index, kept[index]);
     end
 
     // read clean words through the lines
     for (int index = 0; index < 2; index++) begin
       sdram.poke(landing(0, 1, 5 + index), clean[index]);
-      read(0, 5 + index, back);
-      expect_word($sformatf("clean word %0d read", index), back, seen_data(clean[index]));
+      expect_read($sformatf("clean word %0d read", index), 0, 5 + index, clean[index]);
     end
     close_all();
   endtask
@@ -171,12 +232,25 @@ module tb_board_faults;
   // Byte masks
   task automatic check_mask();
     logic [31:0] wanted;
-    wanted = seen_data(32'hFFFF_FFFF);
-    if (fault != "dqm_ignored") wanted[23:16] = 0;
     open_row(0, 1);
     sdram.poke(landing(0, 1, 7), 32'h0000_0000);
+    wanted = after_write(32'h0000_0000, 32'hFFFF_FFFF, 4'b0100);
     write(0, 7, 32'hFFFF_FFFF, 4'b0100);
     expect_word("word written with lane 2 masked", sdram.peek(landing(0, 1, 7)), wanted);
+    close_all();
+  endtask
+
+  // Bus hold on the lines that nobody drives
+  task automatic check_hold();
+    logic [31:0] kept;
+    open_row(0, 2);
+    kept = after_write(sdram.FILL_WORD, 32'h1122_3344, 4'b0000);
+    write(0, 9, 32'h1122_3344);
+    sdram.poke(landing(0, 2, 10), 32'hCAFE_F00D);
+    expect_read("word read with lane 1 masked", 0, 10, 32'hCAFE_F00D, 4'b0010);
+    expect_read("word read with lane 3 masked", 0, 9, kept, 4'b1000);
+    nop(2);
+    expect_word("idle bus", dq, seen_data(held));
     close_all();
   endtask
 
@@ -188,13 +262,15 @@ module tb_board_faults;
       int unsigned intended;
       int unsigned landed;
       logic [31:0] value;
+      logic [31:0] wanted;
       intended = word_address(banks[index], rows[index], 8);
       landed = landing(banks[index], rows[index], 8);
       value = 32'hA000_0000 + index;
       open_row(banks[index], rows[index]);
+      wanted = after_write(sdram.FILL_WORD, value, 4'b0000);
       write(banks[index], 8, value);
       close_all();
-      expect_word($sformatf("word %0d at %h", index, landed), sdram.peek(landed), seen_data(value));
+      expect_word($sformatf("word %0d at %h", index, landed), sdram.peek(landed), wanted);
       if (landed != intended)
         expect_word($sformatf("word %0d at its own address %h", index, intended), sdram.peek(intended),
                     sdram.FILL_WORD);
@@ -214,6 +290,7 @@ module tb_board_faults;
   endtask
 
   initial begin
+    int allowed;
     if (!$value$plusargs("test=%s", test)) test = "none";
     if (!$value$plusargs("level=%d", level)) level = 0;
     fault = test;
@@ -222,11 +299,25 @@ module tb_board_faults;
     check_data();
     check_mask();
     check_address();
+    check_hold();
     if (`FULL_SIZE) check_corners();
+
+    // Count the model checks, where A10 stuck high trips the bank state check on every access to a closed bank
+    // and the tRAS check when the early auto precharge closes a row
     checks++;
-    if (sdram.error_count() != 0) begin
+    allowed = 0;
+    if (fault == "a10_stuck_high") begin
+      checks++;
+      if (sdram.violation_count("bank state") != closed_accesses) begin
+        failures++;
+        $display("tb: FAIL %0d bank state errors, expected one for each of %0d accesses to a closed bank",
+                 sdram.violation_count("bank state"), closed_accesses);
+      end
+      allowed = sdram.violation_count("bank state") + sdram.violation_count("tRAS");
+    end
+    if (sdram.error_count() != allowed) begin
       failures++;
-      $display("tb: FAIL %0d model check errors", sdram.error_count());
+      $display("tb: FAIL %0d model check errors", sdram.error_count() - allowed);
     end
     sdram.report();
     if (failures == 0) $display("tb: PASS %s, %0d checks", test, checks);

@@ -18,6 +18,7 @@ module tb_sdram_test;
   localparam int  ARRAY_LOG2  = `ARRAY_WORDS_LOG2;
   localparam int  LINE_WORDS  = 68;
   localparam int  RESET_LIMIT = 2;
+  localparam int  ITEMS       = 68;
 
   string test;
   string plant;
@@ -109,15 +110,22 @@ module tb_sdram_test;
   logic [31:0] out_value = 0;
   logic [3:0]  out_enable = 0;
   logic [31:0] back_value = 0;
-  logic [3:0]  back_enable = 0;
+  logic [31:0] back_enable = 0;
+  logic [31:0] back_hold = 0;
 
   always @(fpga_value, fpga_enable) {out_value, out_enable} <= #(WIRE) {fpga_value, fpga_enable};
-  always @(sdram.drive_value, sdram.drive_enable)
-    {back_enable, back_value} <= #(WIRE) {sdram.drive_enable, sdram.drive_value};
+  always @(sdram.drive_value, sdram.board_enable, sdram.hold_value)
+    {back_enable, back_value, back_hold} <= #(WIRE) {sdram.board_enable, sdram.drive_value, sdram.hold_value};
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_drive
-    assign m_dq[8 * lane +: 8]  = out_enable[lane] ? out_value[8 * lane +: 8] : 8'bz;
-    assign sd_dq[8 * lane +: 8] = back_enable[lane] ? back_value[8 * lane +: 8] : 8'bz;
+    assign m_dq[8 * lane +: 8] = out_enable[lane] ? out_value[8 * lane +: 8] : 8'bz;
+  end
+
+  // Hold undriven lines at the FPGA's end as well
+  // The hold gives way to the FPGA's own enable without the trace delay, so that it never overlaps the FPGA's
+  // drive. Its level comes from the model, which sees both sides.
+  for (genvar i = 0; i < 32; i++) begin : g_back
+    assign sd_dq[i] = back_enable[i] ? back_value[i] : !fpga_enable[i / 8] ? back_hold[i] : 1'bz;
   end
 
   sdram_model #(.NAME("sdram"), .T_POWERUP(INIT_WAIT * PERIOD), .FULL_SIZE(`FULL_SIZE)) sdram (
@@ -132,6 +140,25 @@ module tb_sdram_test;
     if (trace_pins && m_cke === 1'b1 && m_cs_n === 1'b0 && {m_ras_n, m_cas_n, m_we_n} != 3'b111)
       $display("[%0.3f ns] tb: pins %b%b%b ba %0d a %h dqm %b dq %h", $realtime, m_ras_n, m_cas_n, m_we_n, m_ba,
                m_a, m_dqm, m_dq);
+
+  // Record the READ and WRITE commands at the SDRAM pins from the start of a test
+  int          rows [4] = '{0, 0, 0, 0};
+  bit          recording = 0;
+  bit          pin_write [$];
+  logic [24:0] pin_address [$];
+  logic [31:0] pin_data [$];
+  logic [3:0]  pin_mask [$];
+
+  always @(posedge m_clk)
+    if (m_cke === 1'b1 && m_cs_n === 1'b0) begin
+      if ({m_ras_n, m_cas_n, m_we_n} == 3'b011) rows[m_ba] = int'(m_a);
+      if (recording && pin_write.size() < 4 * ITEMS && m_ras_n === 1'b1 && m_cas_n === 1'b0) begin
+        pin_write.push_back(m_we_n === 1'b0);
+        pin_address.push_back({m_ba[1], 13'(rows[m_ba]), m_ba[0], m_a[9:0]});
+        pin_data.push_back(m_dq);
+        pin_mask.push_back(m_dqm);
+      end
+    end
 
   // A fault-free copy on the same pins records what the FPGA meant to write at each address.
   // It sees only the FPGA's drive, and its own read data goes nowhere.
@@ -235,6 +262,11 @@ module tb_sdram_test;
     reads_before = sdram.reads;
     writes_before = sdram.writes;
     refreshes_before = sdram.refreshes;
+    pin_write.delete();
+    pin_address.delete();
+    pin_data.delete();
+    pin_mask.delete();
+    recording = 1;
     say("test_start");
     @(negedge clk);
     test_start = plant != "no_start";
@@ -290,22 +322,97 @@ module tb_sdram_test;
                   sdram.reads - reads_before, sdram.refreshes - refreshes_before));
   endtask
 
+  // Words of each phase 0 item: the two WRITEs to word address 0, the mask of the second and the word expected
+  function automatic void item_words(input int item, output logic [31:0] first, output logic [31:0] second,
+                                     output logic [3:0] mask, output logic [31:0] expected);
+    int lane;
+    mask = 4'b0000;
+    if (item < 32) begin
+      second = 32'd1 << item;
+      first = ~second;
+      expected = second;
+    end else if (item < 64) begin
+      first = 32'd1 << (item - 32);
+      second = ~first;
+      expected = second;
+    end else begin
+      lane = item - 64;
+      first = 32'h3CA5_5AC3;
+      second = 32'hC35A_A53C;
+      mask = ~(4'b0001 << lane);
+      expected = first;
+      expected[8 * lane +: 8] = second[8 * lane +: 8];
+    end
+  endfunction
+
+  function automatic logic [31:0] lane_bits(input logic [3:0] lanes);
+    return {{8{lanes[3]}}, {8{lanes[2]}}, {8{lanes[1]}}, {8{lanes[0]}}};
+  endfunction
+
+  function automatic string access_text(input bit write, input logic [24:0] address, input logic [31:0] data,
+                                        input logic [3:0] mask);
+    if (!write) return $sformatf("READ %h", address);
+    return $sformatf("WRITE %h data %h mask %b", address, data, mask);
+  endfunction
+
+  // Phase 0 runs its items in order, each as WRITE 0, WRITE 0, WRITE 1 of the inverse and READ 0
+  task automatic check_items();
+    if (pin_write.size() < 4 * ITEMS) begin
+      fail($sformatf("%0d READ and WRITE commands from the start, phase 0 alone has %0d", pin_write.size(),
+                     4 * ITEMS));
+      return;
+    end
+    if (plant == "item") pin_address[2] = 25'd0;
+    for (int item = 0; item < ITEMS; item++) begin
+      logic [31:0] first;
+      logic [31:0] second;
+      logic [3:0]  mask;
+      logic [31:0] expected;
+      item_words(item, first, second, mask, expected);
+      for (int step = 0; step < 4; step++) begin
+        int          index;
+        bit          write;
+        logic [24:0] address;
+        logic [31:0] data;
+        logic [3:0]  lanes;
+        bit          wrong;
+        index = 4 * item + step;
+        write = step < 3;
+        address = step == 2 ? 25'd1 : 25'd0;
+        data = step == 0 ? first : step == 1 ? second : ~expected;
+        lanes = step == 1 ? mask : 4'b0000;
+        wrong = pin_write[index] != write || pin_address[index] !== address;
+        if (write && (pin_mask[index] !== lanes || ((pin_data[index] ^ data) & ~lane_bits(lanes)) != 0)) wrong = 1;
+        if (wrong) begin
+          fail($sformatf("phase 0 item %0d command %0d is %s, expected %s", item, step,
+                         access_text(pin_write[index], pin_address[index], pin_data[index], pin_mask[index]),
+                         access_text(write, address, data, lanes)));
+          return;
+        end
+      end
+    end
+    say($sformatf("phase 0 ran %0d items of three WRITEs and one READ", ITEMS));
+  endtask
+
   // A clean run passes every phase in order and reaches every word
   task automatic expect_pass(input int array_log2);
     int  wanted [4] = '{0, 1, 2, 3};
-    longint words;
+    longint writes;
+    longint reads;
     if (plant == "order") wanted = '{0, 2, 1, 3};
-    words = 2 * (longint'(1) << array_log2) + 26 + 64;
+    writes = 2 * (longint'(1) << array_log2) + 26 + 3 * ITEMS;
+    reads = 2 * (longint'(1) << array_log2) + 26 + ITEMS;
     if (test_result !== 2'd2) fail($sformatf("result %0d, expected 2 (passed)", test_result));
     if (phase_order.size() != 4) fail($sformatf("%0d phase changes seen, expected 4", phase_order.size()));
     else
       foreach (wanted[index])
         if (phase_order[index] != wanted[index])
           fail($sformatf("phase %0d ran in place %0d, expected phase %0d", phase_order[index], index, wanted[index]));
-    if (sdram.writes - writes_before < words || sdram.reads - reads_before < words)
-      fail($sformatf("%0d writes and %0d reads, at least %0d each for 2^%0d words", sdram.writes - writes_before,
-                     sdram.reads - reads_before, words, array_log2));
+    if (sdram.writes - writes_before != writes || sdram.reads - reads_before != reads)
+      fail($sformatf("%0d writes and %0d reads, expected %0d and %0d for 2^%0d words", sdram.writes - writes_before,
+                     sdram.reads - reads_before, writes, reads, array_log2));
     if (sdram.refreshes == refreshes_before) fail("no refresh during the test");
+    check_items();
   endtask
 
   // Lines that a fault touches, and the word address bits that each pin carries
@@ -337,6 +444,8 @@ module tb_sdram_test;
     if (test_phase !== 2'(expect_phase))
       fail($sformatf("failed in phase %0d, expected phase %0d for %s", test_phase, expect_phase, expect_fault));
     if (differ == 0) fail("expected and read words are equal");
+    if (expect_phase == 0 && test_address !== 25'd0)
+      fail($sformatf("failing address %h, phase 0 reads only word address 0", test_address));
     case (expect_fault)
       "dq_stuck_0", "dq_stuck_1", "dq_short", "dqm_ignored": begin
         logic [31:0] lines;
@@ -350,6 +459,19 @@ module tb_sdram_test;
           fail($sformatf("differ %h reaches beyond the faulty lines %h", differ, lines));
         else
           say($sformatf("differ %h lies on the faulty lines %h", differ, lines));
+      end
+      // The third WRITE of each item leaves the inverse of its word on the lines, so every item reads an
+      // undriven line wrong and the first item fails.
+      "dq_open", "dqm_stuck_high", "a10_stuck_high": begin
+        logic [31:0] lines;
+        lines = expect_fault == "dq_open" ? 32'd1 << expect_line :
+                expect_fault == "dqm_stuck_high" ? 32'hFF << (8 * expect_line) : 32'hFFFF_FFFF;
+        if (differ !== lines)
+          fail($sformatf("differ %h, expected exactly the undriven lines %h", differ, lines));
+        else
+          say($sformatf("differ %h is exactly the undriven lines", differ));
+        if (test_expected !== 32'h0000_0001)
+          fail($sformatf("failed at the item that expects %h, expected the first item (00000001)", test_expected));
       end
       "address_open", "bank_short": begin
         logic [24:0] lines;
