@@ -210,31 +210,36 @@ module line_seq #(
     // times, so two timers cover every line still being read.
     logic [1:0][9:0] timer, timer_next;
     logic            timer_select;
-    logic            line_ending;
+    logic            line_go_q, idle_q, line_ending;
 
+    // The timers take the line start and the idle state from registers of
+    // their own, so that they can sit by the SDRAM channel with the finished
+    // count. A timer loaded a cycle later with one less ends in the same
+    // cycle as before.
     always_comb begin
       for (int slot = 0; slot < 2; slot++)
         timer_next[slot] = timer[slot] != '0 ? timer[slot] - 1'b1 : '0;
-      if (line_go) timer_next[timer_select] = 10'(DONE_DELAY);
-      if (state == IDLE) timer_next = '0;
+      if (line_go_q) timer_next[timer_select] = 10'(DONE_DELAY - 1);
+      if (idle_q) timer_next = '0;
     end
 
-    // The finished count sits by the SDRAM channel and the timers by the
-    // sequencer. A timer reaching 1 is therefore flagged a cycle ahead in a
-    // register of its own, so that no compare lies on the long route into
-    // the count's enable.
+    // flag a timer reaching 1 a cycle ahead
     always_ff @(posedge clk or posedge channel_rst)
       if (channel_rst) begin
+        line_go_q         <= 1'b0;
+        idle_q            <= 1'b1;
         timer             <= '0;
         timer_select      <= 1'b0;
         line_ending       <= 1'b0;
         finished[channel] <= '0;
       end else begin
+        line_go_q   <= line_go;
+        idle_q      <= state == IDLE;
         timer       <= timer_next;
         line_ending <= timer_next[0] == 10'd1 || timer_next[1] == 10'd1;
-        if (line_go) timer_select <= ~timer_select;
+        if (line_go_q) timer_select <= ~timer_select;
+        if (idle_q) timer_select <= 1'b0;
         if (state == IDLE) begin
-          timer_select      <= 1'b0;
           finished[channel] <= '0;
         end else if (line_ending) begin
           finished[channel] <= finished[channel] + 1'b1;
