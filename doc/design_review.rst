@@ -385,10 +385,12 @@ release run.
        cycles before, so an open DQ line, a DQM stuck high or A10 stuck high
        pass it and show up later as an array or address fault.
      - medium
-     - Not changed. The specification states which faults the test finds
-       later than their phase (Board bring-up).
-     - Open, listed in the known issues. No model fault leaves a line
-       undriven.
+     - Each data line item writes the inverse of its expected word to word
+       address 1 before its READ, so a line that the SDRAM does not drive
+       holds the inverse and fails the first item.
+     - Board test suite (60 passed) with a bus-hold model of undriven lines
+       and the faults ``dq_open``, ``dqm_stuck_high`` and
+       ``a10_stuck_high``; 12 of its cases fail on the old item.
    * - B5
      - Consecutive words of the array passes differed in 4.0 of 32 bits on
        average, far less switching than stripe data.
