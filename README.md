@@ -99,8 +99,8 @@ ed54671 (runs/release-1.1.md). Release 1.0 is commit c448786.
 | Receive inputs through centered input delays, moved at run time | met in the routed design | ten DELAYF in SCLK_CENTERED mode with LOADN, MOVE and DIRECTION driven and CFLAG read, delay value 39 in the IOLOGIC of every RXD and RX_CTL and in the configuration text, checked by `pnr_report.py`; the delay figures are assumed (KI-21) | release 1.2, committed seed 1 summary (run 40); run 38 seed 8 |
 | Every port with its pin and I/O standard | met | 160 port bits on 166 balls, checker self-test 9 of 9 | doc/pins.rst |
 | Planted faults caught | met | 5 of 5 in `make ci`; in release 1.2 the link suite's fault script 39 of 39 (`plain_cut_flop` caught by `plain_crossings_synchronized`), the SDRAM channel's 17 of 17 and 33 of 33; the link specification suite's 34 of 34 with the new counter saturation fault; on main the receive delay guard's nine faults and the modulator suite's seed table check, in `make ci` | `make ci` on commits 7755375 and 15c216c, release 1.2 on commit 3b5ef5c, `tests/unit/eth_spec/run.sh faults` on the tests and RTL of commit bc44e60 |
-| Unit and top-level tests | met | `make ci` 754 passed, 0 failed on commit 15c216c (726 on 7755375), planted faults caught; top-all 65 of 65 in release 1.2, not rerun on main | `.ci/run` in a clean clone owned by another user with an empty HOME, top-all of release 1.2 on commit 3b5ef5c |
-| CI within twenty minutes | met | 7 min 38 s for `.ci/run` on commit 15c216c in a fresh clone with an empty build folder, beside a full-size run; the build folder stays near 4 GB | `.ci/run` on commit 15c216c |
+| Unit and top-level tests | met | `make ci` 754 passed, 0 failed on commits 15c216c and 2192088 (726 on 7755375), planted faults caught; top-all 65 of 65 in release 1.2, not rerun on main | `.ci/run` in a clean clone owned by another user with an empty HOME, top-all of release 1.2 on commit 3b5ef5c |
+| CI within twenty minutes | met | 7 min 38 s for `.ci/run` on commit 15c216c beside a full-size run and 8 min 25 s on commit 2192088, each in a fresh clone with an empty build folder; the build folder stays near 4 GB | `.ci/run` on commits 15c216c and 2192088 |
 | SDRAM traffic per channel during exposure: 0.95 Gb/s written, 1.44 Gb/s read | writes met; reads shown as capacity (KI-12) | 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read in the rate run, since a line's 68 source words are read once for its eight lanes; one channel keeps 1.44 Gb/s of reads beside 0.95 Gb/s of writes for 16,384 line periods with no late line | `make rate` of release 1.2 on commit 3b5ef5c; SDRAM load unit case (doc/sdram.rst) |
 | Full-length rate run | met | 240,000 lines in one run: 1.9200 Gpix/s, 0 lines differing from the model, 954.54 and 954.42 Mb/s per link during the exposure, 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read per channel, least fill lead 126 lines, turnaround 35.1871 ms measured | `make rate` of release 1.2 on commit 3b5ef5c, runs/release-1.2-second-run.md |
 | RTL line coverage of 90 % | met | 96.19 % (4,140 of 4,304 lines) over all 65 top-level cases | `make coverage` of release 1.2 on commit 3b5ef5c |
@@ -233,7 +233,7 @@ Full-size runs of main, each on the default floorplan of its time:
 
 | Check | Result | Source |
 |---|---|---|
-| `make ci` | 754 passed, 0 failed, planted faults caught, 7 min 38 s on commit 15c216c; 738 passed on 9f52c84 | `.ci/run` in fresh clones owned by another user, empty HOME |
+| `make ci` | 754 passed, 0 failed, planted faults caught, 7 min 38 s on commit 15c216c and 8 min 25 s on 2192088; 738 passed on 9f52c84 | `.ci/run` in fresh clones owned by another user, empty HOME |
 | Receive delay suite | 23 passed, 0 failed, with the guard bench `tb_rx_guard` and its nine planted faults caught | `make ci` on commit 15c216c |
 | SDRAM board test suite | 60 passed, 0 failed; 12 of its cases fail on the old two-WRITE item | `tests/unit/sdram_test/run.sh` on commit 60eedd6 and on its predecessor with the new cases |
 | Modulator suite | 15 passed, 0 failed, `seed_table` among them, which gave 12 errors on the old seeds | `make ci` on commit 15c216c |
