@@ -25,7 +25,9 @@ Access timing
 Every register request reaches the control unit from the register unit,
 which takes it from a register frame. The table gives the ctrl cycles from the
 cycle in which the control unit first sees a request. A value that a read
-returns is the one of that first cycle.
+returns is the one of that first cycle. A request reaches the control unit
+once the register unit has finished the frame before it on either port, a
+status frame included.
 
 ==============================  ================================================  ===============
 Access                          Answer and effect                                 Since release
@@ -84,10 +86,11 @@ Address  Name             Mode  Reset       Content
 0x0006   REFUSE           R     0           reason of the last refused command: 1 no free
                                             buffer, 2 no complete stripe of that number,
                                             3 fit not accepted, 4 stripe outside the grid,
-                                            5 busy exposing or arming, 6 modulator not
-                                            ready, 7 fit running, 8 core not running,
-                                            9 SDRAM board test running, 10 modulator
-                                            link test pattern running
+                                            5 busy exposing, arming, opening or
+                                            closing, 6 modulator not ready, 7 fit
+                                            running, 8 core not running, 9 SDRAM
+                                            board test running, 10 modulator link
+                                            test pattern running
 0x0007   UNDERRUN_LINE    R     0           line index of the last underrun
 0x0008   BUFFER0_STRIPE   R     0           stripe number held in buffer 0
 0x0009   BUFFER1_STRIPE   R     0           stripe number held in buffer 1

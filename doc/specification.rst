@@ -53,7 +53,8 @@ byte order, as in the raw recorder reference (section Raw Ethernet protocol).
 The FCS is checked in hardware before anything in a frame takes effect. A frame
 whose FCS fails, whose length is not exactly 1,518 bytes from destination
 address to FCS, whose EtherType or magic differs, or whose type is unknown is
-dropped and counted.
+dropped and counted. The receiver takes a frame from its SFD after any number
+of 0x55 preamble bytes, none included.
 
 A port accepts frames addressed to its own MAC address or to the broadcast
 address. Port A's address is the ``MAC_HI``/``MAC_LO`` value and port B's is
@@ -103,7 +104,9 @@ half-stripe, so its line index is floor(1,468n / 272) and its byte offset is
 1,468n mod 272. Both 1,468 and 272 are multiples of four, so every frame starts
 on a word and carries 367 whole words. Only the last frame may carry fewer valid
 bytes. Its padding is zero and is not written. A half-stripe of L lines takes
-ceil(272L / 1,468) frames.
+ceil(272L / 1,468) frames. The last-frame flag alone ends a half-stripe. The
+engine does not check it against ``STRIPE_LINES``, so the host sets it on the
+last frame only.
 
 The engine writes a data word to SDRAM word address
 ``buffer_base + 68 * line + offset / 4``, so the header decides the address and
@@ -115,7 +118,8 @@ Frame checks
 A frame with a good FCS addressed to neither the port's MAC address nor the
 broadcast address is ignored and not counted. Every other frame is counted once.
 A bad FCS or RX_ER, a length other than 1,518 bytes, another EtherType or magic,
-a version other than 0x01, a reply or status type arriving from the host, and a
+a version other than 0x01, a reply or status type arriving from the host, a
+type that the type table does not list, and a
 stripe data frame with a byte offset that is not a multiple of 4 or not below
 272, a line index of 2^18 or more, or a valid byte count outside 1 to 1,468 all
 count in ``DROP_FCS``. "Ahead" and "behind" use the 32-bit difference between
@@ -125,7 +129,8 @@ an unqualified port and in ``DROP_FCS`` on a qualified one. A stripe data
 frame that arrives before EXPECT has been reloaded after a crossing reset
 counts in ``DROP_CUT``. ``STRIPE_LOST`` counts the stripe data frames of the
 open or last stripe dropped as not qualified, no open stripe, ahead or cut,
-and clears at ``OPEN`` and ``CLEAR_COUNTERS``.
+and clears at ``OPEN`` and ``CLEAR_COUNTERS``. After an outage above 30 ms
+cancels a pending ``OPEN``, the last stripe is the one that ``OPEN`` named.
 
 A link counts each event from its event crossing two ctrl cycles after the
 event leaves the crossing, and EXPECT, ``MAX_AHEAD`` and the last-frame flag
@@ -220,7 +225,9 @@ Status frames
 
 A status frame carries the status block (registers 0x0003 to 0x000F and 0x0030
 to 0x004F, 45 registers) in its data bytes, at 4 bytes a register in address
-order, with a word count of 45 and 180 valid bytes. Its sequence field counts
+order, with a word count of 45 and 180 valid bytes. The six addresses of the
+block that hold no register (0x003D to 0x003F and 0x004D to 0x004F) carry
+zero. Its sequence field counts
 the status frames of that port. It is sent on every qualified port when any bit
 of ``EVENT`` newly sets, at most once every 65,536 ctrl cycles (1.09 ms) per
 port, and an event during that hold-off is sent when it ends. Reading the block
@@ -237,7 +244,7 @@ comes 31 ms after their release. Each PHY is then polled about every
 millisecond: page 0xA43 is selected with register 0x1F, the PHY specific status
 register 0x1A is read and page 0 is restored, as in the raw recorder reference
 (section Ethernet hardware). MDC never exceeds 2.5 MHz, and the PHY addresses
-are 1 and 2.
+are 1 for port A and 2 for port B.
 
 The receive window of the FPGA needs the PHY's receive delay on and its
 transmit delay off, whatever the PHY's straps say, because the FPGA makes the
@@ -331,12 +338,13 @@ in order, and the crossing to ctrl may merge several into the latest, so a
 commit at or past RESUME is taken, a commit behind RESUME changes nothing, and
 no commit arrives while no stripe is receiving. GAP is a level: the receiving buffer is in GAP exactly while some
 link's RESUME is at or below the highest sequence number that the link dropped
-as ahead since ``OPEN`` (``MAX_AHEAD``). Only a COMPLETE stripe can be armed.
+as ahead since the last ``OPEN`` or ``CLOSE`` (``MAX_AHEAD``). Only a COMPLETE stripe can be armed.
 
 ``CLOSE`` stops acceptance on both links at once. Because the frame stream
 carries no stripe number, the close then waits until RESUME equals EXPECT on
 each link, or until a reset has emptied the frame path. Only then does the
-buffer become BAD, EXPECT and RESUME are loaded from ``SEQ_START``, and an
+buffer become BAD, EXPECT and RESUME are loaded from ``SEQ_START``,
+``MAX_AHEAD`` is cleared, and an
 ``OPEN`` that caused the close takes its buffer. An ``OPEN`` or ``CLOSE`` that
 arrives during the wait is refused with reason 5, and a stripe whose last frame
 commits during the wait still ends BAD. A link that lost the last frame of a
@@ -742,9 +750,9 @@ every later line are then neither computed nor sent, the fill stops, and
 
 The underrun at line y is decided at the ``line_go`` of line y, 300 core
 cycles before line y would leave the pins. Lines y-2 and y-1 are already
-computed and are still sent. The shutter register falls one core cycle after
-the last word of line y-1, when line y would have started, which is within one
-line time of the underrun. The buffer then becomes FREE, ``FAILURE`` bit 4 and
+computed and are still sent. The shutter register falls two core cycles after
+the edge that loads the last word of line y-1, half a core cycle after its last
+bit has left the pins, which is within one line time of the underrun. The buffer then becomes FREE, ``FAILURE`` bit 4 and
 ``EVENT`` bits 3 and 8 are set, and ``EXPOSE_LINE`` reads y. A fill request
 that the channel has already taken is still served, and no other line is read.
 The next stripe is armed and exposed as usual.
@@ -769,12 +777,14 @@ before line y+1 is sent.
 The shutter output is the AND of the sequencer's shutter register, the ctrl
 domain's enable, and the lock outputs of the core and control PLLs. The register
 rises at the core edge that loads word 0 of line 0 into the serializers and
-falls one core cycle after the edge that loads the last word of the last line.
+falls two core cycles after the edge that loads the last word of the last line,
+half a core cycle after its last bit has left the pins.
 
 A trigger while the sequencer is idle, priming or arming sets ``EVENT`` bit 4,
 and every trigger counts in ``TRIGGER_COUNT``. ``ABORT`` returns a PRIMING or
 ARMED buffer to COMPLETE and ends an EXPOSING stripe with its buffer FREE and
-the shutter cleared at once. It does nothing without a stripe and is never
+the shutter cleared as the command acts (Raster engine interface, Access
+timing). It does nothing without a stripe and is never
 refused. Modulator not ready in PRIMING, ARMED or EXPOSING ends the stripe the
 same way and sets ``FAILURE`` bit 5.
 
@@ -808,8 +818,12 @@ reason 5 while a buffer is PRIMING, ARMED or EXPOSING, or while the
 sequencer has not yet reported the end of the last armed stripe. Section Board bring-up describes
 what these commands start.
 
-``OPEN`` takes the lowest FREE buffer, or else the lowest BAD one. ``CLOSE``
-with no receiving stripe only reloads EXPECT and RESUME from ``SEQ_START``.
+``OPEN`` and ``CLOSE`` are refused with reason 5 while an ``OPEN`` is taking
+its buffer or a close drain runs, so a ``CLOSE`` in the same write as an
+``OPEN`` is refused. ``OPEN`` takes the lowest FREE buffer, or else the lowest
+BAD one. ``CLOSE``
+with no receiving stripe only reloads EXPECT and RESUME from ``SEQ_START`` and
+clears ``MAX_AHEAD``.
 The close drain ends when each link's rx side has acknowledged its new
 configuration, or is in reset, and RESUME equals EXPECT 64 ctrl cycles later.
 A core reset during the wait also ends it, and so do 4,096 ctrl cycles with
@@ -1025,7 +1039,10 @@ status reads 0x32 (phase 3, passed).
 The difference word names the faulty line. In phase 0 every set bit is a DQ
 line that is stuck, shorted or open, or lies in the lane of a DQM that does
 not mask or never lets the lane through. A difference of 0xFFFFFFFF in
-every item points to A10 stuck high or to the CAS latency. In phase 1 a faulty address or bank line makes two of the 26 words
+every item points to A0 stuck at either level, A10 stuck high or the CAS
+latency. With A0 stuck, word addresses 0 and 1 share a location, so the third
+WRITE of each item overwrites word 0 and phase 1 is never reached. In phase 1
+a faulty address or bank line other than A0 makes two of the 26 words
 share a location, and bits 24:0 of the difference are the address bits in
 which the two words' addresses differ. A[p] carries word address bit p
 (column, p up to 9) and bit 11 + p (row), BA0 carries bit 10 and BA1 bit 24.
@@ -1049,7 +1066,10 @@ one word per cycle is refresh, one REFRESH about every 425 cycles at about
 17 cycles each for the close, tRP, tRFC and the new ACTIVE. Page changes cost
 nothing, because the next bank is opened ahead of the stream. The commands
 of the controller do not depend on the SDRAM, so a clean board should take
-the same number of cycles. The test has not yet run on a board.
+the same number of cycles to within one refresh. A refresh falls inside the
+data line or address line phase or not, depending on the refresh timer when
+the test starts, so those phase times vary by up to about 25 cycles (2,136
+and 404 cycles were also seen). The test has not yet run on a board.
 
 A phase 0 failure with the word of another item points to the CAS latency
 in the mode register (A4 to A6) rather than to the DQ lines.
