@@ -165,14 +165,16 @@ Offset  Name             Mode  Content
                                SDRAM
 0x1     EXPECT           R     next sequence number the link accepts
 0x2     ACCEPTED         R     stripe data frames accepted
-0x3     DROP_FCS         R     frames with a bad FCS, length, EtherType or magic
+0x3     DROP_FCS         R     frames that fail the frame checks
+                               (Specification, Frame checks)
 0x4     DROP_UNQUAL      R     frames received while the port is not qualified
 0x5     DROP_NOSTRIPE    R     stripe data frames with no open stripe or another
                                stripe number
 0x6     DROP_AHEAD       R     stripe data frames ahead of EXPECT
 0x7     DROP_BEHIND      R     stripe data frames behind EXPECT
 0x8     DROP_CUT         R     frames cut or lost by a reset, or cut by a full
-                               crossing
+                               crossing (a register frame then gets a busy
+                               reply)
 0x9     STRIPE_LOST      R     frames dropped from the open or last stripe
 0xA     PHY_STATUS       R     bits 15:0 last PHY specific status value read
                                over MDIO, bit 16 qualified, bits 18:17 reason

@@ -204,16 +204,46 @@ frame is four times the data words that it carries, so a read request and a
 write reply carry zero. The range of 1 to 1,468 applies to stripe data frames. A register read carries A and N and
 its reply carries the N words read. Every register write is answered with a
 reply of zero words that carries the tag and the status. A frame with any
-address out of range, a word count of 0 or above 367, or a range that leaves a
-block of the register map is answered with status 1 and changes nothing. A
+address outside every block of the register map, a word count of 0 or above
+367, or a range that leaves a block of the register map is answered with
+status 1 and changes nothing. An address inside a block that holds no register
+answers status 1 as its own access, so a write stops there with the earlier
+words written. A
 write stops at the first access that answers a non-zero status and replies
 with that status, and the earlier words stay written. A read reads every word
 and replies with the first non-zero status. A reply carries the port in its
-link byte, the request's first address and word count (zero for a write), and
+link byte, the request's first address and word count (zero for a write, and
+for a request answered with status 1 as a whole or with status 2 busy), and
 four times that count as its valid bytes. When both ports hold a register
 frame, the port served less recently goes first. Register
 frames are not subject to the stripe sequence rule, so a command always gets
 through on a qualified port.
+
+Each port's register frames reach the register unit through a crossing of
+4,096 words, in which a frame is a record of five header words and its data
+words (372 for a full write). The register unit applies a write at about seven
+ctrl cycles a word, so a write of 367 words takes about 2,600 ctrl cycles
+(43 µs) against 12.3 µs for a frame on the wire. A register frame is taken
+while it leaves 400 words of the crossing free. One that finds too little room
+is answered with status 2 (busy) and changes nothing. The receiver then
+writes its five header words as a busy record into the 400 words kept back,
+so its reply carries the tag, the first address and a word count of 0, and
+the frame counts in ``DROP_CUT``. The register unit serves a busy record
+before any other record, because it needs no bus access. A busy record waits
+only for the 3,696 words or fewer ahead of it on its port, about ten records
+that take up to 54,600 ctrl cycles with the other port's records between
+them, and at most 74 frames reach a port in that time, so the 80 busy records
+that the reserve holds are never used up. Sent back to back, 13 full writes on
+one port, or 10 on each port at once, are all applied, and further frames get
+busy replies until the register unit catches up. The host resends a frame
+answered busy.
+
+An rx reset of a port empties its register crossing, because both sides of a
+crossing are reset together. A write that the register unit is applying stops
+before its next word and is answered with status 2, and the words before it
+stay written. A record cut within its five header words, and the records
+behind it in the crossing, are lost without a reply. No record ever continues
+with the words of another frame.
 
 The transmit crossing has a register on its block RAM's read data, so a reply
 or status frame whose first word reaches an empty transmit FIFO starts one tx

@@ -303,7 +303,7 @@ module ldi_top #(
     logic [1:0][eth_pkg::CONFIG_WIDTH-1:0] cfg_data;
     logic [1:0]        ev_valid, ev_ready;
     logic [1:0][eth_pkg::EVENT_WIDTH-1:0] ev_data;
-    logic [1:0]        rf_valid, rf_ready;
+    logic [1:0]        rf_valid, rf_ready, rf_in_reset;
     logic [1:0][32:0]  rf_data;
     logic [1:0]        tf_valid, tf_ready, tf_commit, tf_discard, tf_cut, tf_in_reset;
     logic [32:0]       tf_data;
@@ -362,6 +362,7 @@ module ldi_top #(
             .rf_valid(rf_valid[link]),
             .rf_ready(rf_ready[link]),
             .rf_data(rf_data[link]),
+            .rf_in_reset(rf_in_reset[link]),
             .tf_valid(tf_valid[link]),
             .tf_ready(tf_ready[link]),
             .tf_data(tf_data),
@@ -394,6 +395,7 @@ module ldi_top #(
         .rf_valid(rf_valid),
         .rf_ready(rf_ready),
         .rf_data(rf_data),
+        .rf_in_reset(rf_in_reset),
         .tf_valid(tf_valid),
         .tf_ready(tf_ready),
         .tf_data(tf_data),

@@ -15,6 +15,16 @@ SHARED_ROW = 46
 CACHE_BLOCKS = 6
 
 
+# Order of a unit's blocks along its row: a link's stripe and transmit
+# crossings first, by the pins, and its register crossing after them.
+BLOCK_ORDER = ["stripe_crossing", "transmit_crossing", "register_crossing"]
+
+
+def block_order(name):
+    rank = next((index for index, part in enumerate(BLOCK_ORDER) if f".{part}." in name), len(BLOCK_ORDER))
+    return rank, name
+
+
 def site(row, index):
     return f"X{EBR_COLUMNS[index]}/Y{row}/EBR{index % 4}"
 
@@ -64,8 +74,8 @@ def lane_multipliers():
 # other block RAMs: unit pattern, row, first site index
 SHARED = [
     (r"^u_eth\[0\]\.", SHARED_ROW, 0),
-    (r"^u_eth\[1\]\.", SHARED_ROW, 4),
-    (r"^u_reg\.", SHARED_ROW, 8),
+    (r"^u_eth\[1\]\.", SHARED_ROW, 11),
+    (r"^u_reg\.", SHARED_ROW, 22),
     (r"^u_fit\.", SHARED_ROW, 16),
     (r"^u_coef\.", SHARED_ROW, 21),
     (r"^u_mod\.", LOWER_LANE_ROW, 48),
@@ -169,7 +179,7 @@ def main():
     parser.add_argument("--receiver-regions", action="store_true",
                         help="keep each RGMII receiver's logic in a band of rows by its pins")
     parser.add_argument("--spread-links", action="store_true",
-                        help="put link B's crossings from site 8 of EBR row 46 and the reply buffer at site 14, "
+                        help="put link B's crossings from site 12 of EBR row 46 and the reply buffer at site 24, "
                              "away from link A's")
     args = parser.parse_args()
     shared = list(SHARED)
@@ -180,7 +190,7 @@ def main():
     # Spread the link block RAMs, because with all nine Ethernet and reply
     # blocks in columns 4 to 22 the logic around them was short of wires.
     if args.spread_links:
-        moved = {r"^u_eth\[1\]\.": 8, r"^u_reg\.": 14}
+        moved = {r"^u_eth\[1\]\.": 12, r"^u_reg\.": 24}
         shared = [(pattern, row, moved.get(pattern, first)) for pattern, row, first in shared]
 
     # collect the block RAM cells
@@ -199,7 +209,7 @@ def main():
     if missing:
         sys.exit(f"floorplan: FAIL: lane cache blocks not in the netlist: {missing[:4]}")
     for pattern, row, first in shared:
-        members = [name for name in blocks if re.search(pattern, name)]
+        members = sorted((name for name in blocks if re.search(pattern, name)), key=block_order)
         if not members:
             sys.exit(f"floorplan: FAIL: no block RAM matches {pattern}")
         for offset, name in enumerate(members):

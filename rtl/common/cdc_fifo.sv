@@ -6,11 +6,13 @@ module cdc_fifo #(
   parameter int WIDTH  = 32,
   parameter int DEPTH_LOG2 = 4,
   parameter bit FRAMED = 1'b0,
-  parameter bit OUTPUT_REGISTER = 1'b0
+  parameter bit OUTPUT_REGISTER = 1'b0,
+  parameter int RESERVE = 0
 ) (
   input  wire logic             wr_clk,
   input  wire logic             wr_rst,
   input  wire logic             wr_valid,
+  input  wire logic             wr_reserve,
   output logic                  wr_ready,
   input  wire logic [WIDTH-1:0] wr_data,
   input  wire logic             wr_commit,
@@ -74,22 +76,42 @@ module cdc_fifo #(
     .q   (rd_gray_sync)
   );
 
-  assign wr_ready = ~wr_unit_rst & ~full & ~cut;
+  // Hold the last RESERVE words back from writes without wr_reserve. The
+  // level is registered from last cycle's pointers and counts a write of this
+  // cycle as made, so it can only err towards holding back.
+  logic held_back;
+
+  if (RESERVE > 0) begin : reserve_level
+    pointer_t used;
+
+    assign used = wr_pointer - rd_pointer_wr;
+
+    always_ff @(posedge wr_clk or posedge wr_unit_rst)
+      if (wr_unit_rst) held_back <= 1'b0;
+      else             held_back <= used >= pointer_t'(DEPTH - RESERVE - 1);
+  end else begin : no_reserve
+    assign held_back = 1'b0;
+  end
+
+  assign wr_ready = ~wr_unit_rst & ~full & ~cut & (~held_back | wr_reserve);
+
   assign write    = wr_valid & wr_ready;
 
   always_ff @(posedge wr_clk)
     if (write) memory[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
 
   // Full is registered from the pointer after this cycle's write and a read
-  // pointer one cycle older, so it can only err towards full. The adder and
-  // the three compares start at registers, and the write and the rewind
-  // only select among them.
+  // pointer one cycle older, so it can only err towards full. The pointer
+  // plus one has a register of its own, so the three compares start at
+  // registers, and the write and the rewind only select among them.
   function automatic logic full_at(pointer_t pointer);
     return pointer[DEPTH_LOG2] != rd_pointer_wr[DEPTH_LOG2] &&
            pointer[DEPTH_LOG2-1:0] == rd_pointer_wr[DEPTH_LOG2-1:0];
   endfunction
 
-  assign wr_pointer_plus_one = wr_pointer + 1'b1;
+  pointer_t wr_pointer_after;
+
+  assign wr_pointer_plus_one = wr_pointer_after;
   assign wr_pointer_next     = write ? wr_pointer_plus_one : wr_pointer;
   assign wr_pointer_new      = wr_pointer_rewind ? wr_published : wr_pointer_next;
   assign full_now            = full_at(wr_pointer);
@@ -98,16 +120,31 @@ module cdc_fifo #(
 
   always_ff @(posedge wr_clk or posedge wr_unit_rst)
     if (wr_unit_rst) begin
-      wr_pointer    <= '0;
-      wr_gray       <= '0;
-      rd_pointer_wr <= '0;
-      full          <= 1'b0;
+      wr_pointer       <= '0;
+      wr_pointer_after <= pointer_t'(1);
+      wr_gray          <= '0;
+      rd_pointer_wr    <= '0;
+      full             <= 1'b0;
     end else begin
-      wr_pointer    <= wr_pointer_new;
-      wr_gray       <= to_gray(wr_published);
-      rd_pointer_wr <= from_gray(rd_gray_sync);
-      full          <= wr_pointer_rewind ? full_at_published : write ? full_after_write : full_now;
+      wr_pointer       <= wr_pointer_new;
+      wr_pointer_after <= wr_pointer_new + 1'b1;
+      wr_gray          <= to_gray(wr_published);
+      rd_pointer_wr    <= from_gray(rd_gray_sync);
+      full             <= wr_pointer_rewind ? full_at_published : write ? full_after_write : full_now;
     end
+
+`ifndef SYNTHESIS
+  // check the pointer pair once the write side has been reset
+  logic pointers_reset;
+
+  initial pointers_reset = 1'b0;
+
+  always_ff @(posedge wr_clk or posedge wr_unit_rst)
+    if (wr_unit_rst) pointers_reset <= 1'b1;
+    else
+      assert (!pointers_reset || wr_pointer_after == wr_pointer + 1'b1)
+        else $error("cdc_fifo: pointer register differs from the write pointer plus one");
+`endif
 
   // publish whole frames only, or every word when not framed
   if (FRAMED) begin : framed_publish

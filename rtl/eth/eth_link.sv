@@ -47,6 +47,7 @@ module eth_link
   output logic             rf_valid,
   input  wire logic        rf_ready,
   output logic [32:0]      rf_data,
+  output logic             rf_in_reset,
 
   input  wire logic        tf_valid,
   output logic             tf_ready,
@@ -123,7 +124,7 @@ module eth_link
 
   logic        sd_valid, sd_ready, sd_commit, sd_discard, sd_cut, sd_in_reset;
   logic [33:0] sd_data;
-  logic        rx_rf_valid, rx_rf_ready, rf_commit, rf_discard, rf_cut;
+  logic        rx_rf_valid, rx_rf_ready, rf_commit, rf_discard, rf_cut, rf_reserve;
   logic [32:0] rx_rf_data;
   logic        rx_ev_valid, rx_ev_ready, ev_in_reset;
   logic [EVENT_WIDTH-1:0] rx_ev_data;
@@ -163,6 +164,7 @@ module eth_link
     .rf_commit    (rf_commit),
     .rf_discard   (rf_discard),
     .rf_cut       (rf_cut),
+    .rf_reserve   (rf_reserve),
     .ev_valid     (rx_ev_valid),
     .ev_ready     (rx_ev_ready),
     .ev_data      (rx_ev_data),
@@ -198,6 +200,7 @@ module eth_link
     .wr_clk      (rx_clk),
     .wr_rst      (rx_reset),
     .wr_valid    (sd_valid),
+    .wr_reserve  (1'b0),
     .wr_ready    (sd_ready),
     .wr_data     (sd_data),
     .wr_commit   (sd_commit),
@@ -214,13 +217,14 @@ module eth_link
 
   assign {fs_first, fs_last, fs_data} = fs_word;
 
-  // register frames to ctrl
-  logic rf_in_reset, rf_wr_in_reset;
+  // register frames to ctrl, with a reserve for busy records
+  logic rf_wr_in_reset;
 
-  cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .FRAMED(1'b1)) register_crossing (
+  cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(12), .FRAMED(1'b1), .RESERVE(REGISTER_RESERVE)) register_crossing (
     .wr_clk      (rx_clk),
     .wr_rst      (rx_reset),
     .wr_valid    (rx_rf_valid),
+    .wr_reserve  (rf_reserve),
     .wr_ready    (rx_rf_ready),
     .wr_data     (rx_rf_data),
     .wr_commit   (rf_commit),
@@ -242,6 +246,7 @@ module eth_link
     .wr_clk      (rx_clk),
     .wr_rst      (rx_reset),
     .wr_valid    (rx_ev_valid),
+    .wr_reserve  (1'b0),
     .wr_ready    (rx_ev_ready),
     .wr_data     (rx_ev_data),
     .wr_commit   (1'b0),
@@ -266,6 +271,7 @@ module eth_link
     .wr_clk      (ctrl_clk),
     .wr_rst      (ctrl_rst),
     .wr_valid    (tf_valid),
+    .wr_reserve  (1'b0),
     .wr_ready    (tf_ready),
     .wr_data     (tf_data),
     .wr_commit   (tf_commit),

@@ -12,6 +12,12 @@ package eth_pkg;
   localparam int          DATA_WORDS  = 367;
   localparam int          LINE_BYTES  = 272;
 
+  // register crossing words kept for busy records, five words a frame
+  localparam int REGISTER_RESERVE = 5 * 80;
+
+  // busy flag in the type word of a register record
+  localparam int BUSY_BIT = 16;
+
   localparam logic [7:0] TYPE_STRIPE = 8'h01;
   localparam logic [7:0] TYPE_WRITE  = 8'h02;
   localparam logic [7:0] TYPE_READ   = 8'h03;

@@ -56,6 +56,7 @@ module eth_port
   output logic             rf_valid,
   input  wire logic        rf_ready,
   output logic [32:0]      rf_data,
+  output logic             rf_in_reset,
 
   input  wire logic        tf_valid,
   output logic             tf_ready,
@@ -118,6 +119,7 @@ module eth_port
     .rf_valid     (rf_valid),
     .rf_ready     (rf_ready),
     .rf_data      (rf_data),
+    .rf_in_reset  (rf_in_reset),
     .tf_valid     (tf_valid),
     .tf_ready     (tf_ready),
     .tf_data      (tf_data),

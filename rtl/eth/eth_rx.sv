@@ -32,6 +32,7 @@ module eth_rx
   output logic             rf_commit,
   output logic             rf_discard,
   input  wire logic        rf_cut,
+  output logic             rf_reserve,
 
   output logic             ev_valid,
   input  wire logic        ev_ready,
@@ -129,8 +130,11 @@ module eth_rx
           if (!rx_dv) begin
             state        <= IDLE;
             finish_nosfd <= 1'b1;
-          end else if (rx_byte == 8'hD5) state <= FRAME;
-          else if (rx_byte != 8'h55)     state <= NOSFD;
+          end else begin
+            if (rx_er) error_seen <= 1'b1;
+            if (rx_byte == 8'hD5)      state <= FRAME;
+            else if (rx_byte != 8'h55) state <= NOSFD;
+          end
         FRAME:
           if (!rx_dv) begin
             state  <= IDLE;
@@ -349,6 +353,25 @@ module eth_rx
       data_word_near    <= data_word;
     end
 
+  // Keep the header of each frame as a busy record, which replaces a
+  // register frame that the crossing could not take. It is written from the
+  // reserve of the crossing once the frame is discarded.
+  logic [4:0][32:0] busy_words;
+  logic [2:0]       busy_left;
+  logic             busy_send, busy_verdict, rf_busy_last;
+
+  always_ff @(posedge clk)
+    if (finish)
+      busy_words <= {{1'b1, 16'd0, offset},
+                     {1'b0, address},
+                     {1'b0, sequence_number},
+                     {1'b0, src_mac[31:0]},
+                     {1'b0, frame_type, 7'd0, 1'b1, src_mac[47:32]}};
+    else if (busy_send)
+      busy_words <= busy_words >> 33;
+
+  assign busy_send = busy_left != '0;
+
   // Load the word registers in every cycle, so that they need no enable.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -365,8 +388,9 @@ module eth_rx
         default:       sd_data <= {1'b0, sd_take_last_near, data_word_near};
       endcase
 
-      rf_valid <= rf_take_near;
-      case (rf_slot_near)
+      rf_valid <= rf_take_near || busy_send;
+      if (busy_send) rf_data <= busy_words[0];
+      else case (rf_slot_near)
         SLOT_TYPE:     rf_data <= {1'b0, frame_type, 8'd0, src_mac[47:32]};
         SLOT_SOURCE:   rf_data <= {1'b0, src_mac[31:0]};
         SLOT_SEQUENCE: rf_data <= {1'b0, sequence_number};
@@ -382,6 +406,7 @@ module eth_rx
   logic frame_format_ok, crc_ok, format_ok, address_ok, nosfd_end, cut_burst;
   logic qualified_at_end, sequence_equal, decide, stripe_match;
   logic register_at_end, header_qualified_at_end, header_usable_at_end;
+  logic write_stripe_at_end, reload_at_end, burst_at_finish;
 
   assign frame_format_ok = count == 11'(FRAME_BYTES) && ethertype_ok && magic_ok &&
                            version_ok && type_known &&
@@ -401,8 +426,12 @@ module eth_rx
       register_at_end         <= 1'b0;
       header_qualified_at_end <= 1'b0;
       header_usable_at_end    <= 1'b0;
+      write_stripe_at_end     <= 1'b0;
+      reload_at_end           <= 1'b0;
+      burst_at_finish         <= 1'b0;
     end else begin
-      decide <= finish | finish_nosfd;
+      decide          <= finish | finish_nosfd;
+      burst_at_finish <= burst_start;
       if (finish | finish_nosfd) begin
         crc_ok           <= crc == CRC_RESIDUE && !error_seen;
         format_ok        <= frame_format_ok;
@@ -412,11 +441,13 @@ module eth_rx
         qualified_at_end <= qualified;
         stripe_match     <= frame_type == TYPE_STRIPE && stripe == stripe_number;
 
-        // The header fields hold from byte 35 to the next burst, so these
-        // copies equal them when the decision is taken a cycle later.
+        // Copy every header field that the decision reads, because the
+        // next burst can start in this cycle and clear them.
         register_at_end         <= frame_type != TYPE_STRIPE;
         header_qualified_at_end <= header_qualified;
         header_usable_at_end    <= header_open && header_match;
+        write_stripe_at_end     <= write_stripe;
+        reload_at_end           <= reload_during_frame || (cfg_valid && cfg_load);
       end
       if (in_frame_byte && position[36]) sequence_equal <= sequence_difference == '0;
     end
@@ -445,7 +476,7 @@ module eth_rx
   always_ff @(posedge clk)
     if (counters_cleared)               burst_open <= 1'b0;
     else if (burst_start)               burst_open <= 1'b1;
-    else if (decide || release_counted) burst_open <= 1'b0;
+    else if ((decide && !burst_at_finish) || release_counted) burst_open <= 1'b0;
 
   // Note a burst whose type showed it not to be stripe data, so that a cut
   // register frame is not taken for one of the stripe frames in the gap.
@@ -462,11 +493,12 @@ module eth_rx
   assign release_cut = reset_held && burst_open && !rx_dv;
 
   event_code_t decision, verdict;
-  logic        sequenced, decision_match;
+  logic        sequenced, decision_match, decision_busy;
 
   always_comb begin
-    decision  = EV_NONE;
-    sequenced = 1'b0;
+    decision      = EV_NONE;
+    sequenced     = 1'b0;
+    decision_busy = 1'b0;
     if (decide) begin
       if (nosfd_end)                           decision = cut_burst ? EV_CUT :
                                                          qualified_at_end ? EV_FCS : EV_UNQUAL;
@@ -474,15 +506,18 @@ module eth_rx
       else if (!address_ok)                    decision = EV_NONE;
       else if (!format_ok)                     decision = EV_FCS;
       else if (!header_qualified_at_end)       decision = EV_UNQUAL;
-      else if (register_at_end)                decision = rf_cut ? EV_CUT : EV_REGISTER;
+      else if (register_at_end) begin
+        decision      = rf_cut ? EV_CUT : EV_REGISTER;
+        decision_busy = rf_cut;
+      end
       else if (!header_usable_at_end)          decision = EV_NOSTRIPE;
       else begin
         sequenced = 1'b1;
-        if (need_reload || reload_during_frame || (cfg_valid && cfg_load))
+        if (need_reload || reload_at_end || (cfg_valid && cfg_load))
                                                decision = EV_CUT;
         else if (sequence_difference[31])      decision = EV_BEHIND;
         else if (!sequence_equal)              decision = EV_AHEAD;
-        else if (sd_cut || !write_stripe)      decision = EV_CUT;
+        else if (sd_cut || !write_stripe_at_end) decision = EV_CUT;
         else                                   decision = EV_ACCEPTED;
       end
     end else if (release_cut) begin
@@ -493,12 +528,14 @@ module eth_rx
   assign decision_match = decide && stripe_match;
 
 `ifndef SYNTHESIS
-  // the copies stand for the header fields they replace
+  // Check the copies against the header fields they replace, unless the
+  // next burst started as the frame ended and cleared the fields.
   always_ff @(posedge clk)
-    if (decide)
+    if (decide && !burst_at_finish)
       assert (register_at_end == (frame_type != TYPE_STRIPE) &&
               header_qualified_at_end == header_qualified &&
-              header_usable_at_end == (header_open && header_match))
+              header_usable_at_end == (header_open && header_match) &&
+              write_stripe_at_end == write_stripe)
         else $error("eth_rx: header copies differ from the header at the decision");
 `endif
 
@@ -517,6 +554,7 @@ module eth_rx
       startup_stripe    <= 1'b0;
       verdict_accepted  <= 1'b0;
       verdict_register  <= 1'b0;
+      busy_verdict      <= 1'b0;
     end else begin
       verdict           <= decision;
       applied           <= decide;
@@ -526,13 +564,28 @@ module eth_rx
       startup_stripe    <= !(release_cut && burst_not_stripe);
       verdict_accepted  <= decision == EV_ACCEPTED;
       verdict_register  <= decision == EV_REGISTER;
+      busy_verdict      <= decision_busy;
+    end
+
+  // Send the busy record after the discard of its frame, its words aligned
+  // with rf_valid.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      busy_left    <= '0;
+      rf_reserve   <= 1'b0;
+      rf_busy_last <= 1'b0;
+    end else begin
+      if (applied && busy_verdict) busy_left <= 3'd5;
+      else if (busy_send)          busy_left <= busy_left - 1'b1;
+      rf_reserve   <= busy_send;
+      rf_busy_last <= busy_left == 3'd1;
     end
 
   // Discard once on leaving reset, so that a frame left open in a crossing
   // by the reset is dropped before the first new word.
   assign sd_commit  = applied && verdict_accepted;
   assign sd_discard = (applied && !verdict_accepted) || leaving_reset;
-  assign rf_commit  = applied && verdict_register;
+  assign rf_commit  = (applied && verdict_register) || rf_busy_last;
   assign rf_discard = (applied && !verdict_register) || leaving_reset;
 
   // Frames lost inside an rx reset show as a gap in the sequence numbers

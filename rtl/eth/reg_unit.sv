@@ -21,6 +21,7 @@ module reg_unit
   input  wire logic [1:0]       rf_valid,
   output logic      [1:0]       rf_ready,
   input  wire logic [1:0][32:0] rf_data,
+  input  wire logic [1:0]       rf_in_reset,
 
   // transmit records to each port
   output logic      [1:0]       tf_valid,
@@ -131,6 +132,7 @@ module reg_unit
   logic        port, last_port, sending_status;
   logic [2:0]  header_index;
   logic [7:0]  request_type;
+  logic        request_busy, record_lost;
   logic [47:0] request_source;
   logic [31:0] request_tag, request_address;
   logic [15:0] request_count;
@@ -153,6 +155,10 @@ module reg_unit
 
   logic [32:0] word_in;
   assign word_in = rf_data[port];
+
+  // busy record at the head of a crossing
+  logic [1:0] busy_head;
+  assign busy_head = rf_valid & {rf_data[1][BUSY_BIT], rf_data[0][BUSY_BIT]};
 
   logic [47:0] port_mac, destination;
   assign port_mac    = mac_address + 48'(port);
@@ -221,6 +227,8 @@ module reg_unit
       sending_status       <= 1'b0;
       header_index         <= '0;
       request_type         <= '0;
+      request_busy         <= 1'b0;
+      record_lost          <= 1'b0;
       request_source       <= '0;
       request_tag          <= '0;
       request_address      <= '0;
@@ -246,6 +254,10 @@ module reg_unit
       buffer_write <= 1'b0;
       if (reg_ack) reg_req <= 1'b0;
 
+      // note a record cut by a reset of its crossing
+      if (state == IDLE)            record_lost <= 1'b0;
+      else if (rf_in_reset[port])   record_lost <= 1'b1;
+
       case (state)
         IDLE: begin
           header_index   <= '0;
@@ -253,8 +265,13 @@ module reg_unit
           reply_status   <= '0;
           word_index     <= '0;
           sending_status <= 1'b0;
-          // serve the other port first when both wait
-          if (rf_valid[!last_port]) begin
+          // Serve a busy record first, because it needs no bus access and
+          // the crossing's reserve holds a bounded number of them. Otherwise
+          // serve the other port first when both wait.
+          if (busy_head != '0) begin
+            port  <= !busy_head[0];
+            state <= HEADER;
+          end else if (rf_valid[!last_port]) begin
             port      <= !last_port;
             last_port <= !last_port;
             state     <= HEADER;
@@ -269,14 +286,17 @@ module reg_unit
           end
         end
 
-        // take the five header words
+        // Take the five header words. A record cut by a crossing reset
+        // before its header is whole is dropped without a reply.
         HEADER:
-          if (rf_valid[port]) begin
+          if (record_lost || rf_in_reset[port]) state <= IDLE;
+          else if (rf_valid[port]) begin
             header_index <= header_index + 1'b1;
             record_end   <= word_in[32];
             case (header_index)
               3'd0: begin
                 request_type          <= word_in[31:24];
+                request_busy          <= word_in[BUSY_BIT];
                 request_source[47:32] <= word_in[15:0];
               end
               3'd1: request_source[31:0] <= word_in[31:0];
@@ -292,19 +312,23 @@ module reg_unit
         CHECK: begin
           status_destination[port] <= request_source;
           has_destination[port]    <= 1'b1;
-          reply_status             <= range_ok ? 2'd0 : 2'd1;
+          reply_status             <= request_busy ? 2'd2 : range_ok ? 2'd0 : 2'd1;
           reply_words              <= '0;
           reg_addr                 <= request_address[15:0];
-          if (!range_ok)                       state <= record_end ? SEND_FETCH : DRAIN;
+          if (request_busy || !range_ok)       state <= record_end ? SEND_FETCH : DRAIN;
           else if (request_type == TYPE_WRITE) state <= WRITE;
           else                                 state <= READ;
           send_index <= '0;
         end
 
-        // one bus write per data word, stopping at the first refusal
+        // One bus write per data word, stopping at the first refusal. A
+        // write cut by a crossing reset stops with status 2.
         WRITE:
           if (record_end) state <= SEND_FETCH;
-          else if (rf_valid[port]) begin
+          else if (record_lost || rf_in_reset[port]) begin
+            reply_status <= 2'd2;
+            state        <= SEND_FETCH;
+          end else if (rf_valid[port]) begin
             reg_req    <= 1'b1;
             reg_we     <= 1'b1;
             reg_peek   <= 1'b0;
@@ -325,7 +349,7 @@ module reg_unit
           end
 
         DRAIN:
-          if (record_end) state <= SEND_FETCH;
+          if (record_end || record_lost || rf_in_reset[port]) state <= SEND_FETCH;
           else if (rf_valid[port]) record_end <= word_in[32];
 
         // read every word, keeping the first non-zero status

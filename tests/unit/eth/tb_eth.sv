@@ -61,7 +61,7 @@ module tb_eth;
   logic [1:0][CONFIG_WIDTH-1:0] cfg_data;
   logic [1:0]       ev_valid, ev_ready;
   logic [1:0][EVENT_WIDTH-1:0] ev_data;
-  logic [1:0]       rf_valid, rf_ready;
+  logic [1:0]       rf_valid, rf_ready, rf_in_reset;
   logic [1:0][32:0] rf_data;
   logic [1:0]       tf_valid, tf_ready, tf_commit, tf_discard, tf_cut, tf_in_reset;
   logic [32:0]      tf_data;
@@ -106,6 +106,7 @@ module tb_eth;
       .rf_valid     (rf_valid[p]),
       .rf_ready     (rf_ready[p]),
       .rf_data      (rf_data[p]),
+      .rf_in_reset  (rf_in_reset[p]),
       .tf_valid     (tf_valid[p]),
       .tf_ready     (tf_ready[p]),
       .tf_data      (tf_data),
@@ -145,6 +146,7 @@ module tb_eth;
     .rf_valid    (rf_valid),
     .rf_ready    (rf_ready),
     .rf_data     (rf_data),
+    .rf_in_reset (rf_in_reset),
     .tf_valid    (tf_valid),
     .tf_ready    (tf_ready),
     .tf_data     (tf_data),

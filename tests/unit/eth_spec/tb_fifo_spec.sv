@@ -25,7 +25,7 @@ module tb_fifo_spec;
   logic [15:0] rd_data;
 
   cdc_fifo #(.WIDTH(16), .DEPTH_LOG2(5), .FRAMED(1'b1)) framed (
-    .wr_clk(fast_clk), .wr_rst(framed_wr_rst), .wr_valid(wr_valid), .wr_ready(wr_ready),
+    .wr_clk(fast_clk), .wr_rst(framed_wr_rst), .wr_valid(wr_valid), .wr_reserve(1'b0), .wr_ready(wr_ready),
     .wr_data(wr_data), .wr_commit(wr_commit), .wr_discard(wr_discard), .wr_cut(wr_cut),
     .wr_in_reset(wr_in_reset),
     .rd_clk(slow_clk), .rd_rst(framed_rd_rst), .rd_valid(rd_valid), .rd_ready(rd_ready),
@@ -38,7 +38,7 @@ module tb_fifo_spec;
   logic [15:0] plain_rd_data;
 
   cdc_fifo #(.WIDTH(16), .DEPTH_LOG2(4), .FRAMED(1'b0)) plain (
-    .wr_clk(slow_clk), .wr_rst(plain_wr_rst), .wr_valid(plain_wr_valid), .wr_ready(plain_wr_ready),
+    .wr_clk(slow_clk), .wr_rst(plain_wr_rst), .wr_valid(plain_wr_valid), .wr_reserve(1'b0), .wr_ready(plain_wr_ready),
     .wr_data(plain_wr_data), .wr_commit(1'b0), .wr_discard(1'b0), .wr_cut(),
     .wr_in_reset(plain_wr_in_reset),
     .rd_clk(mid_clk), .rd_rst(plain_rd_rst), .rd_valid(plain_rd_valid), .rd_ready(plain_rd_ready),
