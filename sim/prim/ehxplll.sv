@@ -96,12 +96,12 @@ module EHXPLLL #(
         endcase
     endfunction
 
-    function automatic real phase_steps(input integer index);
+    function automatic integer phase_eighths(input integer index);
         case (index)
-            0: phase_steps = CLKOP_CPHASE + CLKOP_FPHASE / 8.0;
-            1: phase_steps = CLKOS_CPHASE + CLKOS_FPHASE / 8.0;
-            2: phase_steps = CLKOS2_CPHASE + CLKOS2_FPHASE / 8.0;
-            default: phase_steps = CLKOS3_CPHASE + CLKOS3_FPHASE / 8.0;
+            0: phase_eighths = 8 * CLKOP_CPHASE + CLKOP_FPHASE;
+            1: phase_eighths = 8 * CLKOS_CPHASE + CLKOS_FPHASE;
+            2: phase_eighths = 8 * CLKOS2_CPHASE + CLKOS2_FPHASE;
+            default: phase_eighths = 8 * CLKOS3_CPHASE + CLKOS3_FPHASE;
         endcase
     endfunction
 
@@ -176,28 +176,42 @@ module EHXPLLL #(
                   stable_edges >= lock_delay_cycles;
 
     // output generator
+    //
+    // Every output edge sits on one VCO phase count, in eighths of a VCO
+    // period, and is timed from the last feedback rise. A new CLKI period is
+    // taken up only at a feedback rise, because outputs that each follow it at
+    // their own edges drift apart by a step at every change.
     logic [3:0] clocks;
-    real half_period [4];
-    real next_toggle [4];
+    logic [3:0] levels;
+    longint next_phase [4];
+    longint anchor_phase;
+    real anchor_time;
     real vco_period;
-    real period_used;
+
+    function automatic real feedback_vco_period();
+        return reference_period * CLKI_DIV / (CLKFB_DIV * divider(FEEDBACK_INDEX));
+    endfunction
 
     task automatic plan_outputs(input real start);
-        real delay;
-        vco_period = reference_period * CLKI_DIV / (CLKFB_DIV * divider(FEEDBACK_INDEX));
-        period_used = reference_period;
+        longint offset;
+        vco_period = feedback_vco_period();
+        anchor_time = start;
+        anchor_phase = 0;
+        levels = 4'b0000;
         for (int i = 0; i < 4; i++) begin
-            half_period[i] = vco_period * divider(i) / 2.0;
-            delay = (phase_steps(i) - phase_steps(FEEDBACK_INDEX)) * vco_period;
-            while (delay < 0.0)
-                delay = delay + 2.0 * half_period[i];
-            next_toggle[i] = start + delay;
+            offset = phase_eighths(i) - phase_eighths(FEEDBACK_INDEX);
+            while (offset < 0)
+                offset = offset + 8 * divider(i);
+            next_phase[i] = offset;
         end
     endtask
 
     initial begin : generate_outputs
-        real earliest;
+        longint phase;
+        real edge_time;
+        logic feedback_rise;
         clocks = 4'b0000;
+        levels = 4'b0000;
         forever begin
             if (outputs_on !== 1'b1) begin
                 clocks = 4'b0000;
@@ -205,26 +219,36 @@ module EHXPLLL #(
                 @(posedge CLKI);
                 plan_outputs($realtime);
             end
-            if (reference_period != period_used && reference_period > 0.0) begin
-                vco_period = reference_period * CLKI_DIV / (CLKFB_DIV * divider(FEEDBACK_INDEX));
-                period_used = reference_period;
-                for (int i = 0; i < 4; i++)
-                    half_period[i] = vco_period * divider(i) / 2.0;
-            end
-            earliest = -1.0;
-            for (int i = 0; i < 4; i++)
-                if (ENABLED[i] && (earliest < 0.0 || next_toggle[i] < earliest))
-                    earliest = next_toggle[i];
-            if (earliest < 0.0)
+            if (ENABLED == 4'b0000)
                 @(negedge outputs_on);
             else begin
-                if (earliest > $realtime)
-                    #(earliest - $realtime);
+                // find the next edge on the phase count
+                phase = next_phase[FEEDBACK_INDEX];
                 for (int i = 0; i < 4; i++)
-                    if (ENABLED[i] && next_toggle[i] <= $realtime + 0.0005) begin
-                        clocks[i] = ~clocks[i];
-                        next_toggle[i] = next_toggle[i] + half_period[i];
+                    if (ENABLED[i] && next_phase[i] < phase)
+                        phase = next_phase[i];
+                edge_time = anchor_time + (phase - anchor_phase) * vco_period / 8.0;
+                if (edge_time > $realtime)
+                    #(edge_time - $realtime);
+
+                // toggle every divider on this phase
+                feedback_rise = 1'b0;
+                for (int i = 0; i < 4; i++)
+                    if ((ENABLED[i] || i == FEEDBACK_INDEX) && next_phase[i] == phase) begin
+                        levels[i] = ~levels[i];
+                        next_phase[i] = next_phase[i] + 4 * divider(i);
+                        if (i == FEEDBACK_INDEX && levels[i])
+                            feedback_rise = 1'b1;
                     end
+                clocks = levels & ENABLED;
+
+                // move the anchor on a feedback rise
+                if (feedback_rise) begin
+                    anchor_time = edge_time;
+                    anchor_phase = phase;
+                    if (reference_period > 0.0)
+                        vco_period = feedback_vco_period();
+                end
             end
         end
     end
