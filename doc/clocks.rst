@@ -427,12 +427,18 @@ Model          Behaviour
 EHXPLLL        Measures the CLKI period and produces every enabled output at
                f_VCO / CLKOx_DIV with a 50 % duty cycle. The feedback output
                rises with CLKI, and every other output is delayed by its
-               CPHASE and FPHASE difference to the feedback output. LOCK rises
-               after ``lock_delay_cycles`` stable reference cycles (64) and
-               falls, with every output stopped, when CLKI stops for 2.5
-               periods, when RST or STDBY is high, or through the test hooks.
-               Dynamic phase shift and ``USERCLOCK`` feedback stop the
-               simulation with an error.
+               CPHASE and FPHASE difference to the feedback output. Every
+               output is counted from one VCO phase, and a new CLKI period
+               takes effect only at the next rising edge of the feedback
+               output. Each delay therefore stays at its number of VCO periods
+               for any reference frequency and across a change of it. Edges
+               are rounded to the 1 ps time step, which can put a measured
+               delay up to 1 ps off its exact value. LOCK rises after
+               ``lock_delay_cycles`` stable reference cycles (64) and falls,
+               with every output stopped, when CLKI stops for 2.5 periods,
+               when RST or STDBY is high, or through the test hooks. Dynamic
+               phase shift and ``USERCLOCK`` feedback stop the simulation with
+               an error.
 ECLKSYNCB      STOP is taken on two falling edges of ECLKI and gates ECLKO
                while ECLKI is low, so ECLKO carries no runt pulse.
 CLKDIVF        DIV 2.0, 3.5 and 4.0, of which the test covers 2.0. RST holds
