@@ -68,6 +68,10 @@ module rgmii_phy_model #(
   byte unsigned corrupt_masks [$];
   int error_ids [$];
   int error_positions [$];
+  int stop_ids [$];
+  int stop_positions [$];
+  int stop_idle_bytes [$];
+  real stop_durations [$];
 
   // Receive statistics
   int frames_sent = 0;
@@ -77,6 +81,8 @@ module rgmii_phy_model #(
   int last_sent_id = -1;
   realtime last_start_time = -1.0;
   realtime last_sent_time = -1.0;
+  int rxc_stops = 0;
+  realtime rxc_stop_times [$];
 
   // Transmit collection
   byte unsigned received_bytes [$];
@@ -240,7 +246,7 @@ module rgmii_phy_model #(
     drop_ids.push_back(id);
   endtask
 
-  // Positions count from the first destination address byte
+  // Positions count from the first destination address byte, so -8 to -1 are the preamble and SFD
   task automatic corrupt_byte(input int id, input int position, input byte unsigned mask);
     corrupt_ids.push_back(id);
     corrupt_positions.push_back(position);
@@ -250,6 +256,17 @@ module rgmii_phy_model #(
   task automatic error_byte(input int id, input int position);
     error_ids.push_back(id);
     error_positions.push_back(position);
+  endtask
+
+  // Stop RXC low before a byte of a frame, cutting it there, or after the
+  // whole frame when the position is at or past its end. The idle bytes go
+  // out before the stop, and the next queued frame starts at the first RXC
+  // edge after it without the usual gap.
+  task automatic stop_rxc(input int id, input int position, input int idle_bytes, input real duration);
+    stop_ids.push_back(id);
+    stop_positions.push_back(position);
+    stop_idle_bytes.push_back(idle_bytes);
+    stop_durations.push_back(duration);
   endtask
 
   function automatic int hex_digit(input byte character);
@@ -389,19 +406,38 @@ module rgmii_phy_model #(
     end
   endtask
 
+  // Send idle bytes, then hold RXC low with the line idle
+  task automatic hold_rxc(input int idle_bytes, input real duration);
+    repeat (idle_bytes) emit_byte(8'h00, 1'b0, 1'b0);
+    rxd = 0;
+    rx_ctl = 0;
+    rxc_stops++;
+    rxc_stop_times.push_back($realtime);
+    next_time += duration;
+    #(next_time - $realtime);
+  endtask
+
   // Receive path
   initial begin
     byte unsigned frame [$];
     bit errors [$];
     bit in_frame;
+    bit at_once;
     int position;
     int idle;
+    int stop_at;
+    int stop_idle;
+    real stop_duration;
     rxc = 0;
     rx_ctl = 0;
     rxd = 0;
     in_frame = 0;
+    at_once = 0;
     position = 0;
     idle = 0;
+    stop_at = -1;
+    stop_idle = 0;
+    stop_duration = 0.0;
     forever begin
       if (reset_n !== 1'b1) begin
         if (in_frame) frames_cut++;
@@ -412,10 +448,11 @@ module rgmii_phy_model #(
         wait (reset_n === 1'b1);
         next_time = $realtime;
         idle = 0;
+        at_once = 0;
       end
 
       // Start the next frame
-      if (!in_frame && link_up && idle >= minimum_gap() && pending_lengths.size() > 0) begin
+      if (!in_frame && link_up && (idle >= minimum_gap() || at_once) && pending_lengths.size() > 0) begin
         int length;
         int id;
         length = pending_lengths.pop_front();
@@ -427,10 +464,17 @@ module rgmii_phy_model #(
           errors.push_back(1'b0);
         end
         foreach (corrupt_ids[index])
-          if (corrupt_ids[index] == id && corrupt_positions[index] + 8 < length)
+          if (corrupt_ids[index] == id && corrupt_positions[index] + 8 >= 0 && corrupt_positions[index] + 8 < length)
             frame[corrupt_positions[index] + 8] ^= corrupt_masks[index];
         foreach (error_ids[index])
-          if (error_ids[index] == id && error_positions[index] + 8 < length) errors[error_positions[index] + 8] = 1'b1;
+          if (error_ids[index] == id && error_positions[index] + 8 >= 0 && error_positions[index] + 8 < length) errors[error_positions[index] + 8] = 1'b1;
+        stop_at = -1;
+        foreach (stop_ids[index])
+          if (stop_ids[index] == id) begin
+            stop_at = stop_positions[index] + 8 < length ? stop_positions[index] + 8 : length;
+            stop_idle = stop_idle_bytes[index];
+            stop_duration = stop_durations[index];
+          end
         in_frame = 1;
         position = 0;
         foreach (drop_ids[index])
@@ -441,9 +485,17 @@ module rgmii_phy_model #(
           last_start_time = $realtime;
         end
       end
+      at_once = 0;
 
-      // Send one byte time
-      if (in_frame) begin
+      // Send one byte time, or cut the frame where RXC stops
+      if (in_frame && position == stop_at) begin
+        in_frame = 0;
+        frames_cut++;
+        idle = 0;
+        stop_at = -1;
+        hold_rxc(stop_idle, stop_duration);
+        at_once = 1;
+      end else if (in_frame) begin
         emit_byte(frame[position], 1'b1, errors[position]);
         position++;
         if (position == frame.size()) begin
@@ -452,6 +504,11 @@ module rgmii_phy_model #(
           last_sent_id = last_started_id;
           last_sent_time = $realtime;
           idle = 0;
+          if (stop_at == frame.size()) begin
+            stop_at = -1;
+            hold_rxc(stop_idle, stop_duration);
+            at_once = 1;
+          end
         end else if (!link_up) begin
           in_frame = 0;
           frames_cut++;

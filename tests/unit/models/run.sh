@@ -91,7 +91,7 @@ run_bench tb_sdram "$models/sdram_model.sv" "$tests/tb_sdram.sv" \
   +refresh_late
 
 run_bench tb_rgmii_phy "$models/rgmii_phy_model.sv" "$tests/tb_rgmii_phy.sv" \
-  +receive +clock_offset +clock_drift +faults +link_drop +fast_ethernet +hex_file +transmit +transmit_fcs \
+  +receive +clock_offset +clock_drift +faults +preamble_error +rxc_stop +link_drop +fast_ethernet +hex_file +transmit +transmit_fcs \
   +transmit_fast_ethernet +transmit_nibble +transmit_error \
   +transmit_preamble +transmit_short +transmit_gap +transmit_setup +transmit_hold +mdio +mdio_turnaround +reset
 

@@ -294,6 +294,87 @@ module tb_rgmii_phy;
     expect_only("");
   endtask
 
+  task automatic test_preamble_error();
+    byte unsigned frames [2][$];
+    byte unsigned seen [$];
+    int first;
+    first = phy.frames_queued;
+    for (int index = 0; index < 2; index++) begin
+      make_frame(64, 20 + index, frames[index]);
+      phy.send_frame(frames[index]);
+    end
+    phy.error_byte(first, -6);
+    phy.error_byte(first + 1, -1);
+    phy.error_byte(first + 1, -9);
+    #3000;
+    expect_true(mac_lengths.size() == 2, $sformatf("%0d frames received, 2 expected", mac_lengths.size()));
+    mac_take(seen);
+    expect_true(wire_matches(seen, frames[0]), "frame with RX_ER on preamble byte 2 differs on the wire");
+    mac_take(seen);
+    expect_true(wire_matches(seen, frames[1]), "frame with RX_ER on the SFD differs on the wire");
+    expect_true(mac_error_positions.size() == 2 && mac_error_positions[0] == 2 && mac_error_positions[1] == 7,
+                $sformatf("RX_ER at wire bytes %p, 2 and 7 expected", mac_error_positions));
+    expect_only("");
+  endtask
+
+  // Gaps between rising RXC edges
+  realtime last_rise = -1.0;
+  real rise_gaps [$];
+
+  always @(posedge rxc) begin
+    if (last_rise >= 0.0) rise_gaps.push_back($realtime - last_rise);
+    last_rise = $realtime;
+  end
+
+  task automatic test_rxc_stop();
+    byte unsigned frames [4][$];
+    byte unsigned seen [$];
+    byte unsigned joined [$];
+    real stops [$];
+    int first;
+    first = phy.frames_queued;
+    for (int index = 0; index < 4; index++) begin
+      make_frame(80, 30 + index, frames[index]);
+      phy.send_frame(frames[index]);
+    end
+
+    // stop after frame 0 and one idle byte, inside frame 1 before byte 20, after frame 3 and two idle bytes
+    phy.stop_rxc(first, 80, 1, 300.0);
+    phy.stop_rxc(first + 1, 20, 0, 500.0);
+    phy.stop_rxc(first + 3, 200, 2, 100.0);
+    rise_gaps = {};
+    #6000;
+    expect_true(phy.rxc_stops == 3 && phy.frames_cut == 1 && phy.frames_sent == 3,
+                $sformatf("%0d stops, %0d cut, %0d sent", phy.rxc_stops, phy.frames_cut, phy.frames_sent));
+    expect_true(mac_lengths.size() == 3, $sformatf("%0d bursts received, 3 expected", mac_lengths.size()));
+    mac_take(seen);
+    expect_true(wire_matches(seen, frames[0]), "frame before the stop differs on the wire");
+
+    // the cut frame runs straight into the next one
+    mac_take(seen);
+    joined = {};
+    for (int index = 0; index < 20; index++) joined.push_back(frames[1][index]);
+    repeat (7) joined.push_back(8'h55);
+    joined.push_back(8'hD5);
+    foreach (frames[2][index]) joined.push_back(frames[2][index]);
+    expect_true(wire_matches(seen, joined), "cut frame and the next one differ on the wire");
+    mac_take(seen);
+    expect_true(wire_matches(seen, frames[3]), "frame after the stop differs on the wire");
+    expect_true(mac_gaps.size() == 3 && mac_gaps[1] == 1 && mac_gaps[2] == 12,
+                $sformatf("idle bytes before each burst %p, 1 and 12 expected after the first", mac_gaps));
+    expect_true(phy.pending_lengths.size() == 0 && phy.last_sent_id == first + 3, "last frame not sent");
+
+    // each stop holds RXC low for its duration on top of one period
+    foreach (rise_gaps[index]) if (rise_gaps[index] > 8.5) stops.push_back(rise_gaps[index]);
+    expect_true(stops.size() == 3, $sformatf("%0d long RXC periods, 3 expected", stops.size()));
+    if (stops.size() == 3)
+      expect_true(stops[0] > 307.99 && stops[0] < 308.01 && stops[1] > 507.99 && stops[1] < 508.01 &&
+                  stops[2] > 107.99 && stops[2] < 108.01,
+                  $sformatf("RXC periods of %0.3f, %0.3f and %0.3f ns, 308, 508 and 108 expected", stops[0],
+                            stops[1], stops[2]));
+    expect_only("");
+  endtask
+
   task automatic test_link_drop();
     byte unsigned frame [$];
     byte unsigned other [$];
@@ -559,6 +640,8 @@ module tb_rgmii_phy;
       "clock_offset": test_clock_offset();
       "clock_drift": test_clock_drift();
       "faults": test_faults();
+      "preamble_error": test_preamble_error();
+      "rxc_stop": test_rxc_stop();
       "link_drop": test_link_drop();
       "fast_ethernet": test_fast_ethernet();
       "hex_file": test_hex_file();
