@@ -1027,6 +1027,7 @@ class case_runner extends host_driver;
   `include "cases_phy.svh"
   `include "cases_grid.svh"
   `include "cases_bringup.svh"
+  `include "cases_receiver.svh"
 
   task automatic run();
     case (case_name)
@@ -1083,6 +1084,9 @@ class case_runner extends host_driver;
       "mod_pattern": case_mod_pattern();
       "rx_delay": case_rx_delay();
       "rx_delay_return": case_rx_delay_return();
+      "rxc_pause_after_frame": case_rxc_pause_after_frame();
+      "rxc_stop_mid_frame": case_rxc_stop_mid_frame();
+      "rx_error_in_preamble": case_rx_error_in_preamble();
       default: abort($sformatf("no case named '%s'", case_name));
     endcase
     finish_case();

@@ -107,6 +107,9 @@ CASES = [
     ("mod_pattern", "full_seams", False, 12000, []),
     ("rx_delay", "full_seams", False, 20000, []),
     ("rx_delay_return", "full_seams", False, 6000, []),
+    ("rxc_pause_after_frame", "full_seams", True, 3000, []),
+    ("rxc_stop_mid_frame", "full_seams", False, 3000, []),
+    ("rx_error_in_preamble", "full_seams", True, 3000, []),
 ]
 
 def say(message):
