@@ -103,9 +103,9 @@
     check(earlier[LINK_ACCEPTED] == CUT_FRAME, $sformatf("link A accepted %0d frames before the stop, expected %0d",
                                                          earlier[LINK_ACCEPTED], CUT_FRAME));
 
-    // The PHY ends the cut frame with one idle byte, as a PHY does when it
-    // ends a burst, and then stops RXC. The frame behind starts at the first
-    // edge after the stop.
+    // End the cut frame with one idle byte before RXC stops, so the receiver
+    // sees one cycle without RX_DV before the next frame. Without it the cut
+    // frame and the next one would reach the receiver as one burst.
     step = "RXC stop inside a frame";
     mark_resets();
     stops = phy_a.rxc_stops;
