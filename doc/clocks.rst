@@ -495,7 +495,13 @@ Testbench          Checks
 ``tb_pll``         lock delay, output periods of the three PLL settings, CLKOS
                    lag of 2.0 ns, CLKOP rising with CLKI, ``lose_lock``,
                    forced ``hold_unlocked``, ``stop_outputs`` with LOCK held,
-                   loss and return of the reference
+                   loss and return of the reference, then the Ethernet
+                   setting and a PLL with dividers 6 (feedback), 3, 12 and 8
+                   on a reference at +28, -41, +50, -28 and -37 ppm for
+                   200 µs each, entered by relocks and by steps while
+                   locked: every edge of every output at its programmed
+                   phase to the last feedback rise and every CLKI rise on a
+                   feedback rise, within 2 ps
 ``tb_gearbox``     ECLKSYNCB stop without runt pulses, CDIVX held in reset and
                    rising with the first ECLKO edge, period of two ECLK cycles,
                    800 ODDRX2F bits in the order D0 to D3, pattern 1010 as a
