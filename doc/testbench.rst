@@ -1439,7 +1439,8 @@ Top-level testbench
 
 ``tb_top`` in ``tests/top`` places ``ldi_top`` on a model board and runs one
 case per simulation. The board has one 25 MHz oscillator on all three PLL
-references, PHY A and PHY B on one MDIO bus with a pull-up, an SDRAM model on
+references (or one of its own at an offset for each, see Reference clocks
+below), PHY A and PHY B on one MDIO bus with a pull-up, an SDRAM model on
 each channel behind a trace of 2.0 ns transport delay each way, the modulator
 receiver on the link pins and the trigger source on ``encoder_trigger``, which
 also drives the receiver's ``marker``. ``ldi_top`` is built with
@@ -1451,7 +1452,8 @@ otherwise flag their first command.
 =========================  ===================================================
 Connection                 Testbench side
 =========================  ===================================================
-``ref_clk_*``              one oscillator, which a case can stop
+``ref_clk_*``              one oscillator, which a case can stop, or an
+                           oscillator per reference given an offset
 ``eth0_*``, ``eth1_*``     PHY models at MDIO addresses 1 and 2, each RXC
                            gated low by the testbench to stop it cleanly
 ``eth_mdio``               both PHY models and a pull-up
@@ -2152,6 +2154,16 @@ five registers of a channel as one read, decoded), ``decode_sdram_test``,
 ``describe_sdram_test``, ``sdram_test_base``, ``read_rx_delay``,
 ``rx_delay_register`` and ``delay_position``.
 
+Reference clocks
+~~~~~~~~~~~~~~~~
+
+By default the three references run from the one oscillator of exactly
+25 MHz. Give ``+ref_clk_core_ppm``, ``+ref_clk_eth_ppm`` or
+``+ref_clk_ctrl_ppm`` to run that reference from an oscillator of its own,
+whose frequency is 25 MHz scaled by (1 + ppm / 10^6), as for the PHY model's
+RXC. Its edge times are accumulated in real numbers and rounded to the 1 ps
+step, so the period seen by a PLL changes by 1 ps from edge to edge. Stopping
+the oscillator stops every reference.
 
 Running
 ~~~~~~~

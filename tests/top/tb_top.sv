@@ -127,6 +127,42 @@ module tb_top;
     oscillator = oscillator_on ? !oscillator : 1'b0;
   end
 
+  // A reference given +ref_clk_<name>_ppm runs from an oscillator of its own
+  // at that offset. Its edge times are accumulated in real numbers, so an
+  // offset far below the 1 ps time step still shows in the mean period.
+  real reference_ppm [3] = '{0.0, 0.0, 0.0};
+  bit reference_own [3] = '{0, 0, 0};
+  logic reference_clock [3] = '{0, 0, 0};
+
+  function automatic string reference_name(input int index);
+    return index == 0 ? "ref_clk_core" : index == 1 ? "ref_clk_eth" : "ref_clk_ctrl";
+  endfunction
+
+  for (genvar index = 0; index < 3; index++) begin : g_reference
+    initial begin
+      real ppm;
+      real half;
+      realtime next_edge;
+      if ($value$plusargs({reference_name(index), "_ppm=%f"}, ppm)) begin
+        reference_ppm[index] = ppm;
+        reference_own[index] = 1;
+        half = OSCILLATOR_HALF / (1.0 + ppm * 1.0e-6);
+        $display("[%0.3f us] %s: own oscillator at %0.3f ppm, half period %0.6f ns", $realtime / 1000.0,
+                 reference_name(index), ppm, half);
+        next_edge = 0.0;
+        forever begin
+          next_edge += half;
+          #(next_edge - $realtime);
+          reference_clock[index] = oscillator_on ? !reference_clock[index] : 1'b0;
+        end
+      end
+    end
+  end
+
+  wire ref_clk_core = reference_own[0] ? reference_clock[0] : oscillator;
+  wire ref_clk_eth = reference_own[1] ? reference_clock[1] : oscillator;
+  wire ref_clk_ctrl = reference_own[2] ? reference_clock[2] : oscillator;
+
   // pins
   wire [3:0] mod_data_p;
   wire mod_frame_p;
@@ -177,9 +213,9 @@ module tb_top;
   wire eth1_rxc = phy1_rxc & rxc_gate[1];
 
   ldi_top #(.SIM_SHORT(1)) dut (
-    .ref_clk_core(oscillator),
-    .ref_clk_eth(oscillator),
-    .ref_clk_ctrl(oscillator),
+    .ref_clk_core(ref_clk_core),
+    .ref_clk_eth(ref_clk_eth),
+    .ref_clk_ctrl(ref_clk_ctrl),
     .mod_data_p(mod_data_p),
     .mod_frame_p(mod_frame_p),
     .mod_clk_p(mod_clk_p),
