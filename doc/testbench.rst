@@ -2162,8 +2162,30 @@ By default the three references run from the one oscillator of exactly
 ``+ref_clk_ctrl_ppm`` to run that reference from an oscillator of its own,
 whose frequency is 25 MHz scaled by (1 + ppm / 10^6), as for the PHY model's
 RXC. Its edge times are accumulated in real numbers and rounded to the 1 ps
-step, so the period seen by a PLL changes by 1 ps from edge to edge. Stopping
-the oscillator stops every reference.
+step, so the period that a PLL measures moves by 1 ps between some edges.
+Stopping the oscillator (``oscillator_on``) stops every reference.
+
+=========================  ===  =================================================================
+Case                       CI   Checks
+=========================  ===  =================================================================
+``reference_offset_txc``   yes  with ``ref_clk_eth`` at +28 ppm, ``ref_clk_core`` at +37 ppm and
+                                ``ref_clk_ctrl`` at -45 ppm: bring-up, configuration and 1 ms of
+                                register reads and writes on port A, while every TXD and TX_CTL
+                                change at port A's pins is followed by a TXC edge 2.000 ns later
+                                and follows the TXC edge before it by 2.000 ns, each within
+                                3 ps, and the mean TXC frequency matches ``ref_clk_eth`` within
+                                0.05 ppm
+=========================  ===  =================================================================
+
+The 3 ps allow for the 1 ps time step at both edges. A phase that walks by
+0.3 ps per µs leaves them within 10 µs of the first frame, which port A sends
+at about 315 µs. The case prints the range of both delays after the bring-up
+and after every round of traffic that ends past a further 100 µs, so a walk
+shows in the log. Note that whether a model with a fault of this kind walks
+depends on the offset. The EHXPLLL model of commit e724f12 walks at +28 ppm
+(a trail of 1,906 ps at 315 µs and 1,435 ps at 1,883 µs) and also at -45,
+-41, -37, -23, -7 and +13 ppm, but it holds 2.000 ns at -50, -28 and -13 ppm.
+
 
 Running
 ~~~~~~~
@@ -2221,8 +2243,8 @@ Limit (µs)  Cases
 ==========  ==================================================================
 1,000       ``selftest``
 2,000       ``revision``
-3,000       ``meet_both_links_write``, ``phy_mdio_sequence`` and the five
-            ``sdram_fault_*`` cases
+3,000       ``meet_both_links_write``, ``phy_mdio_sequence``,
+            ``reference_offset_txc`` and the five ``sdram_fault_*`` cases
 4,000       ``sdram_test``
 6,000       ``reject_residual``, ``window_limit``, ``reject_few``,
             ``degenerate`` and ``meet_read_in_fit``
@@ -2244,7 +2266,8 @@ The case parameters come from ``case.json`` as plusargs. The runner adds
 ``+short_outage_us=60`` to ``reset_core`` and ``sdram_test_cut``, the fault
 and revision plusargs of section Bring-up cases to those cases,
 ``+long_outage_us=1000`` to
-``late_commit_after_long_outage`` and ``frames_after_long_outage``, and
+``late_commit_after_long_outage`` and ``frames_after_long_outage``, the three
+reference offsets to ``reference_offset_txc``, and
 ``+stall_line=250``, ``+stall_long=48000`` and ``+stall_short=16000`` to
 ``underrun_exact``. A case also takes ``+short_outage_us``,
 ``+long_outage_us``, ``+outage_us``, ``+link_down_us``, ``+rx_skew_ns``,

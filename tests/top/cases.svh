@@ -1028,6 +1028,7 @@ class case_runner extends host_driver;
   `include "cases_grid.svh"
   `include "cases_bringup.svh"
   `include "cases_receiver.svh"
+  `include "cases_clocking.svh"
 
   task automatic run();
     case (case_name)
@@ -1087,6 +1088,7 @@ class case_runner extends host_driver;
       "rxc_pause_after_frame": case_rxc_pause_after_frame();
       "rxc_stop_mid_frame": case_rxc_stop_mid_frame();
       "rx_error_in_preamble": case_rx_error_in_preamble();
+      "reference_offset_txc": case_reference_offset_txc();
       default: abort($sformatf("no case named '%s'", case_name));
     endcase
     finish_case();

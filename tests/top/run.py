@@ -110,6 +110,8 @@ CASES = [
     ("rxc_pause_after_frame", "full_seams", True, 3000, []),
     ("rxc_stop_mid_frame", "full_seams", False, 3000, []),
     ("rx_error_in_preamble", "full_seams", True, 3000, []),
+    ("reference_offset_txc", "full_seams", True, 3000,
+     ["+ref_clk_core_ppm=37", "+ref_clk_eth_ppm=28", "+ref_clk_ctrl_ppm=-45"]),
 ]
 
 def say(message):
