@@ -2181,10 +2181,9 @@ The 3 ps allow for the 1 ps time step at both edges. A phase that walks by
 0.3 ps per µs leaves them within 10 µs of the first frame, which port A sends
 at about 315 µs. The case prints the range of both delays after the bring-up
 and after every round of traffic that ends past a further 100 µs, so a walk
-shows in the log. Note that whether a model with a fault of this kind walks
-depends on the offset. The EHXPLLL model of commit e724f12 walks at +28 ppm
-(a trail of 1,906 ps at 315 µs and 1,435 ps at 1,883 µs) and also at -45,
--41, -37, -23, -7 and +13 ppm, but it holds 2.000 ns at -50, -28 and -13 ppm.
+shows in the log. A model whose outputs each follow the reference period at
+their own edges walks at some offsets only, +28 ppm among them and -28 ppm
+not, which is why the case runs ``ref_clk_eth`` at +28 ppm.
 
 
 Running
