@@ -683,4 +683,85 @@ class host_driver;
     read_register(rx_delay_register(port), value, link);
   endtask
 
+  // Value that a fiducial table register reads back after a write
+  function automatic logic [31:0] fiducial_readback(input logic [15:0] address, input logic [31:0] value);
+    case (address[1:0])
+      2'd0, 2'd1: return {12'd0, value[19:0]};
+      2'd2: return value;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // Test word whose low 20 bits are unique for each seed below 256 and table address
+  function automatic logic [31:0] pattern_word(input int seed, input logic [15:0] address);
+    logic [31:0] mixed;
+    mixed = (32'(seed) * 32'h9E37_79B9) ^ (32'(address) * 32'h85EB_CA6B);
+    return {mixed[31:20], 8'(seed), address[11:0]};
+  endfunction
+
+  // Wait for the replies to queued frames in any order, until all have come or none has come for quiet ns
+  task automatic gather_replies(input int link, input logic [31:0] tags [$], input real quiet,
+                                output frame_t answers [$], output bit answered [$]);
+    frame_t reply;
+    realtime last;
+    int waiting;
+    int found;
+    answers = {};
+    answered = {};
+    foreach (tags[index]) begin
+      answers.push_back(reply);
+      answered.push_back(1'b0);
+    end
+    waiting = tags.size();
+    last = $realtime;
+    while (waiting > 0 && $realtime - last < quiet) begin
+      while (replies[link].size() > 0) begin
+        reply = replies[link].pop_front();
+        found = -1;
+        foreach (tags[index]) if (tags[index] == reply.tag) found = index;
+        if (found >= 0 && !answered[found]) begin
+          answers[found] = reply;
+          answered[found] = 1'b1;
+          waiting--;
+          last = $realtime;
+        end else if (found >= 0) begin
+          fail($sformatf("port %s answered tag %0d twice", link_name(link), reply.tag));
+        end else if (was_abandoned(reply.tag)) begin
+          late_tags.push_back(reply.tag);
+          note($sformatf("late reply with tag %0d on port %s, status %0d", reply.tag, link_name(link), reply.status));
+        end else begin
+          fail($sformatf("port %s reply with tag %0d, which no waiting frame carries", link_name(link), reply.tag));
+        end
+      end
+      if (waiting > 0) #200;
+    end
+    foreach (tags[index]) if (!answered[index]) abandoned.push_back(tags[index]);
+  endtask
+
+  // Check the header of a write reply: first address, no words
+  function automatic void check_write_reply(input int link, input frame_t reply, input logic [15:0] address,
+                                            input string what);
+    check(reply.frame_type == TYPE_REPLY && reply.address == 32'(address) && reply.count == 0 &&
+          reply.valid_bytes == 0 && reply.words.size() == 0,
+          $sformatf("port %s reply to %s (tag %0d) gives type %02h, address %04h, count %0d, %0d valid bytes, expected address %04h and no words",
+                    link_name(link), what, reply.tag, reply.frame_type, reply.address, reply.count, reply.valid_bytes,
+                    address));
+  endfunction
+
+  // Read part of the fiducial table in frames of up to 367 words
+  task automatic read_table(input logic [15:0] first, input int count, output logic [31:0] words [$],
+                            input int link = 0);
+    logic [31:0] part [$];
+    int status;
+    int size;
+    words = {};
+    for (int offset = 0; offset < count; offset += DATA_BYTES / 4) begin
+      size = count - offset < DATA_BYTES / 4 ? count - offset : DATA_BYTES / 4;
+      read_registers(first + 16'(offset), size, part, status, link);
+      check(status == STATUS_DONE, $sformatf("read of %0d table words at %04h answered status %0d", size,
+                                             first + 16'(offset), status));
+      foreach (part[index]) words.push_back(part[index]);
+    end
+  endtask
+
 endclass
