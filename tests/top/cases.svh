@@ -1029,6 +1029,7 @@ class case_runner extends host_driver;
   `include "cases_bringup.svh"
   `include "cases_receiver.svh"
   `include "cases_clocking.svh"
+  `include "cases_register.svh"
 
   task automatic run();
     case (case_name)
@@ -1089,6 +1090,9 @@ class case_runner extends host_driver;
       "rxc_stop_mid_frame": case_rxc_stop_mid_frame();
       "rx_error_in_preamble": case_rx_error_in_preamble();
       "reference_offset_txc": case_reference_offset_txc();
+      "register_write_burst": case_register_write_burst();
+      "register_write_burst_both": case_register_write_burst_both();
+      "register_write_flood": case_register_write_flood();
       default: abort($sformatf("no case named '%s'", case_name));
     endcase
     finish_case();

@@ -112,6 +112,9 @@ CASES = [
     ("rx_error_in_preamble", "full_seams", True, 3000, []),
     ("reference_offset_txc", "full_seams", True, 3000,
      ["+ref_clk_core_ppm=37", "+ref_clk_eth_ppm=28", "+ref_clk_ctrl_ppm=-45"]),
+    ("register_write_burst", "full_seams", False, 6000, []),
+    ("register_write_burst_both", "full_seams", False, 4000, []),
+    ("register_write_flood", "full_seams", True, 4000, []),
 ]
 
 def say(message):
