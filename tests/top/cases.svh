@@ -1093,6 +1093,8 @@ class case_runner extends host_driver;
       "register_write_burst": case_register_write_burst();
       "register_write_burst_both": case_register_write_burst_both();
       "register_write_flood": case_register_write_flood();
+      "register_rx_reset_in_write": case_register_rx_reset_in_write();
+      "register_rx_reset_in_header": case_register_rx_reset_in_header();
       default: abort($sformatf("no case named '%s'", case_name));
     endcase
     finish_case();

@@ -6,6 +6,10 @@
   localparam logic [15:0] BOTH_B_FIRST = 16'(TABLE_FIRST + TABLE_WORDS - 6 * FULL_WRITE);
   localparam int FLOOD_FRAMES = 30;
   localparam int FLOOD_PARTS = 10;
+  localparam int SHORT_WORDS = 2;
+  localparam int PLACEMENTS = 27;
+  localparam real PLACEMENT_STEP = 2000.0 / 60.0;
+  localparam real REPLY_WIRE = 8.0 * (FRAME_BYTES + 8);
 
   // expected table content by offset from TABLE_FIRST
   logic [31:0] table_expected [TABLE_WORDS];
@@ -352,4 +356,229 @@
           $sformatf("link A REGISTER_FRAMES grew by %0d, %0d writes answered 0",
                     later[LINK_REGISTER_FRAMES] - earlier[LINK_REGISTER_FRAMES], done));
     check_table(TABLE_FIRST, FLOOD_PARTS * FULL_WRITE, "after the flood", none, taken);
+  endtask
+
+  // Expect an answered ID read on a port
+  function automatic void check_id_reply(input int link, input bit ok, input frame_t reply, input string when);
+    check(ok, $sformatf("no reply on port %s to the ID read %s", link_name(link), when));
+    if (ok)
+      check(reply.status == STATUS_DONE && reply.count == 1 && reply.words.size() == 1 &&
+            reply.words[0] == 32'h4C44_4931 && reply.address == 32'(REG_ID),
+            $sformatf("ID read on port %s %s answered status %0d, address %04h, %0d words, first %08h", link_name(link),
+                      when, reply.status, reply.address, reply.words.size(),
+                      reply.words.size() > 0 ? reply.words[0] : 32'h0));
+  endfunction
+
+  // Stop RXC of port A at a given time for a given length, with an ID read queued on port B meanwhile
+  task automatic stop_rxc_a(input realtime at, input real length, output logic [31:0] during_tag,
+                            output real detect);
+    realtime stopped;
+    if (at > $realtime) #(at - $realtime);
+    mark_resets();
+    rxc_enable[0] = 0;
+    stopped = $realtime;
+    wait_reset_rise(DOMAIN_RX, pulses_before[DOMAIN_RX], 5000.0);
+    detect = reset_rise[DOMAIN_RX] - stopped;
+    queue_read(1, REG_ID, 1, during_tag);
+    #(stopped + length - $realtime);
+    rxc_enable[0] = 1;
+    wait_reset_fall(DOMAIN_RX, 5000.0);
+    check_resets_alone(DOMAIN_RX);
+  endtask
+
+  // register_rx_reset_in_write: RXC of port A stopped while the engine applies a full write from it
+  task automatic case_register_rx_reset_in_write();
+    write_t cut;
+    write_t four_words;
+    write_t partial [$];
+    logic [31:0] during_tag;
+    logic [31:0] after_tag;
+    logic [31:0] read_tag;
+    logic [31:0] tags [$];
+    logic [31:0] later [$];
+    frame_t answers [$];
+    bit answered [$];
+    frame_t reply;
+    bit ok;
+    int taken [$];
+    int id;
+    real detect;
+    realtime ended;
+    start_case(1, 0);
+    step = "table before the reset";
+    write_pattern(0, part_address(0), FULL_WRITE, 1, reply);
+    write_pattern(0, part_address(1), FULL_WRITE, 2, reply);
+
+    // cut the write 4 us after it has left the PHY
+    step = "rx reset in a write";
+    queue_pattern(0, part_address(0), FULL_WRITE, 3, cut);
+    id = phy_last_id(0);
+    wait_frame_end(0, id, 100000.0, ended);
+    stop_rxc_a(ended + 4000.0, 4000.0, during_tag, detect);
+    note($sformatf("RXC of port A stopped for 4 us from 4 us after the write left PHY A, rx reset %0.3f us after the stop",
+                   detect / 1000.0));
+
+    // port B answers during and after the reset
+    step = "port B after the reset";
+    await_reply(1, during_tag, reply_timeout, reply, ok);
+    check_id_reply(1, ok, reply, "sent during the rx reset of port A");
+    queue_read(1, REG_ID, 1, after_tag);
+    await_reply(1, after_tag, reply_timeout, reply, ok);
+    check_id_reply(1, ok, reply, "sent after the rx reset of port A");
+
+    // The cut write may go unanswered, and every later frame of port A is a frame of its own.
+    step = "port A after the reset";
+    queue_read(0, REG_ID, 1, read_tag);
+    tags = {cut.tag, read_tag};
+    gather_replies(0, tags, 50000.0, answers, answered);
+    if (answered[0]) begin
+      check_write_reply(0, answers[0], cut.first, "the cut write");
+      check(answers[0].status == STATUS_BUSY, $sformatf("cut write answered status %0d, expected 2 or no reply",
+                                                        answers[0].status));
+    end
+    note($sformatf("cut write %s", answered[0] ? $sformatf("answered status %0d", answers[0].status) :
+                   "not answered"));
+    check_id_reply(0, answered[1], answers[1], "after the rx reset");
+    queue_pattern(0, part_address(2), 4, 4, four_words);
+    tags = {four_words.tag};
+    gather_replies(0, tags, reply_timeout, answers, answered);
+    check(answered[0], "no reply to the write of four words after the rx reset");
+    if (answered[0]) begin
+      check_write_reply(0, answers[0], four_words.first, "the write of four words");
+      check(answers[0].status == STATUS_DONE, $sformatf("write of four words after the rx reset answered status %0d",
+                                                        answers[0].status));
+    end
+    apply_write(four_words);
+
+    // only the cut write's own words may have changed
+    partial = {cut};
+    check_table(TABLE_FIRST, 2 * FULL_WRITE + 4, "after the rx reset", partial, taken);
+    note($sformatf("%0d of the %0d words of the cut write were applied", taken[0], FULL_WRITE));
+    read_link(0, later, 1);
+    dump_link(0, later);
+  endtask
+
+  // register_rx_reset_in_header: the rx reset placed in steps around the start of a short write queued behind a
+  // full one, until one placement leaves the short write unapplied and the next applies it in part or whole
+  task automatic case_register_rx_reset_in_header();
+    write_t long_write;
+    write_t short_write;
+    write_t partial [$];
+    logic [31:0] during_tag;
+    logic [31:0] read_tag;
+    logic [31:0] tags [$];
+    frame_t answers [$];
+    bit answered [$];
+    frame_t reply;
+    bit ok;
+    int taken [$];
+    int id;
+    int outcome;
+    int previous;
+    int starts;
+    int long_taken;
+    int short_taken;
+    bit long_done;
+    bit bracketed;
+    real detect;
+    real lead;
+    real offset;
+    realtime ended;
+    string outcomes [4] = '{"long write cut", "short write lost whole", "short write cut", "both applied"};
+    start_case(1, 0);
+
+    // time a full write from its end at the PHY to the end of its reply
+    step = "table before the resets";
+    queue_pattern(0, part_address(2), FULL_WRITE, 1, long_write);
+    id = phy_last_id(0);
+    wait_frame_end(0, id, 100000.0, ended);
+    tags = {long_write.tag};
+    gather_replies(0, tags, reply_timeout, answers, answered);
+    if (!answered[0]) abort("no reply to the first full write");
+    check(answers[0].status == STATUS_DONE, $sformatf("first full write answered status %0d", answers[0].status));
+    apply_write(long_write);
+    lead = answers[0].received - ended;
+    write_pattern(0, part_address(3), SHORT_WORDS, 2, reply);
+
+    // measure how long the supervisor takes to see RXC stopped
+    stop_rxc_a($realtime, 4000.0, during_tag, detect);
+    await_reply(1, during_tag, reply_timeout, reply, ok);
+    check_id_reply(1, ok, reply, "sent during the idle rx reset");
+    note($sformatf("full write answered %0.3f us after it left PHY A, rx reset %0.3f us after RXC stops",
+                   lead / 1000.0, detect / 1000.0));
+
+    // The unit takes the short write's header as the full write's reply leaves it, about one reply frame
+    // (12.2 us) before that reply has arrived. The placements start 250 ns ahead of that.
+    previous = -1;
+    bracketed = 0;
+    for (int placement = 0; placement < PLACEMENTS && !bracketed; placement++) begin
+      offset = -250.0 + PLACEMENT_STEP * placement;
+      step = $sformatf("placement %0d", placement);
+      queue_pattern(0, part_address(2), FULL_WRITE, 10 + 2 * placement, long_write);
+      queue_pattern(0, part_address(3), SHORT_WORDS, 11 + 2 * placement, short_write);
+      id = phy_last_id(0) - 1;
+      wait_frame_end(0, id, 100000.0, ended);
+      starts = tx_starts[0].size();
+      stop_rxc_a(ended + lead - REPLY_WIRE + offset - detect, 4000.0, during_tag, detect);
+
+      // Port B answers, and a read of the short write's words on port A is a frame of its own. The read waits
+      // 1 us, because a frame that is already running as the rx logic leaves reset is counted as cut.
+      #1000;
+      queue_read(0, part_address(3), SHORT_WORDS, read_tag);
+      await_reply(1, during_tag, reply_timeout, reply, ok);
+      check_id_reply(1, ok, reply, $sformatf("sent during the rx reset of placement %0d", placement));
+      tags = {long_write.tag, short_write.tag, read_tag};
+      gather_replies(0, tags, 20000.0, answers, answered);
+      check(answered[2], $sformatf("no reply on port A to the table read after the rx reset of placement %0d",
+                                   placement));
+      if (!ok && !answered[2]) abort($sformatf("register access hung on both ports after placement %0d", placement));
+      for (int index = 0; index < 2; index++)
+        if (answered[index]) begin
+          check_write_reply(0, answers[index], index == 0 ? long_write.first : short_write.first,
+                            pick(index == 0, "the full write", "the short write"));
+          check(answers[index].status == STATUS_DONE || answers[index].status == STATUS_BUSY,
+                $sformatf("%s of placement %0d answered status %0d", pick(index == 0, "full write", "short write"),
+                          placement, answers[index].status));
+        end
+
+      // the table holds old or own words only
+      long_done = answered[0] && answers[0].status == STATUS_DONE;
+      if (long_done) apply_write(long_write);
+      short_taken = 0;
+      if (answered[2]) begin
+        check(answers[2].status == STATUS_DONE && answers[2].address == 32'(part_address(3)) &&
+              answers[2].count == SHORT_WORDS && answers[2].words.size() == SHORT_WORDS,
+              $sformatf("table read of placement %0d answered status %0d, address %04h, %0d words", placement,
+                        answers[2].status, answers[2].address, answers[2].words.size()));
+        partial = {short_write};
+        compare_table(part_address(3), SHORT_WORDS, answers[2].words, $sformatf("after placement %0d", placement),
+                      partial, taken);
+        short_taken = taken[0];
+      end
+      long_taken = -1;
+      if (!long_done) begin
+        partial = {long_write};
+        check_table(part_address(2), FULL_WRITE, $sformatf("after placement %0d", placement), partial, taken);
+        long_taken = taken[0];
+      end
+      if (answered[1] && answers[1].status == STATUS_DONE)
+        check(short_taken == SHORT_WORDS, $sformatf("short write of placement %0d answered 0 with %0d of its words",
+                                                    placement, short_taken));
+      outcome = !long_done ? 0 : short_taken == 0 ? 1 : answered[1] && answers[1].status == STATUS_DONE ? 3 : 2;
+      note($sformatf("placement %0d, %0.0f ns: %s, rx reset %s (full write %s%s, short write %s with %0d words)",
+                     placement, offset, outcomes[outcome],
+                     tx_starts[0].size() > starts ? $sformatf("%0.0f ns from the start of the next reply at the pins",
+                                                              reset_rise[DOMAIN_RX] - tx_starts[0][starts]) :
+                                                    "before any reply",
+                     answered[0] ? $sformatf("status %0d", answers[0].status) : "unanswered",
+                     long_taken < 0 ? "" : $sformatf(" with %0d words", long_taken),
+                     answered[1] ? $sformatf("status %0d", answers[1].status) : "unanswered", short_taken));
+      bracketed = previous == 1 && outcome >= 2;
+      previous = outcome;
+    end
+    step = "table after the resets";
+    partial = {};
+    check_table(part_address(2), FULL_WRITE + SHORT_WORDS, "after the last placement", partial, taken);
+    check(bracketed, $sformatf("no placement left the short write unapplied just before one that applied some of it, in %0d steps of %0.1f ns from -250 ns",
+                               PLACEMENTS, PLACEMENT_STEP));
   endtask

@@ -115,6 +115,8 @@ CASES = [
     ("register_write_burst", "full_seams", False, 6000, []),
     ("register_write_burst_both", "full_seams", False, 4000, []),
     ("register_write_flood", "full_seams", True, 4000, []),
+    ("register_rx_reset_in_write", "full_seams", True, 3000, []),
+    ("register_rx_reset_in_header", "full_seams", False, 6000, []),
 ]
 
 def say(message):
