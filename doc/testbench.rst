@@ -205,6 +205,13 @@ Task, function or variable                 Use
                                            count from 0
 ``corrupt_byte(id, position, mask)``       XOR a byte of a queued frame
 ``error_byte(id, position)``               assert RX_ER during a byte
+``stop_rxc(id, position, idle, time)``     send ``idle`` idle bytes and stop
+                                           RXC low for ``time``, before
+                                           byte ``position`` of a frame (which
+                                           cuts it) or after the whole frame,
+                                           and start the next frame at the
+                                           first edge after the stop
+``rxc_stops``, ``rxc_stop_times``          stops so far and their times
 ``drop_frame(id)``                         remove a queued frame from the wire
 ``receive_frame(bytes, good)``             wait for the next frame from the
                                            FPGA, from destination address to
@@ -221,7 +228,8 @@ Task, function or variable                 Use
 ``mdio_reads``, ``mdio_writes``            answered MDIO frames
 =========================================  ====================================
 
-Byte positions count from the first destination address byte. A wire-byte file
+Byte positions count from the first destination address byte, so positions -8
+to -1 are the preamble and SFD. A wire-byte file
 holds one frame a line as hex bytes, with spaces or colons allowed between
 bytes and ``#`` starting a comment. Each line must begin with the preamble and
 SFD (``55 55 55 55 55 55 55 d5``), and it is sent exactly as written. Two
@@ -2154,6 +2162,54 @@ five registers of a channel as one read, decoded), ``decode_sdram_test``,
 ``describe_sdram_test``, ``sdram_test_base``, ``read_rx_delay``,
 ``rx_delay_register`` and ``delay_position``.
 
+Register path and receiver cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases hold the register path and the receiver to the rules of the
+specification (sections Register frames, Frame checks and Sequence rule) with
+frames sent back to back, RXC stopped between or inside frames for less than
+the supervisor's detection or longer, and RX_ER on the preamble.
+
+=================================  ===  ==============================================================
+Case                               CI   Checks
+=================================  ===  ==============================================================
+``register_write_burst``           no   2, 4, 6 and 12 full writes back to back on port A to
+                                        consecutive parts of the fiducial table, then ``OPEN``: every
+                                        write answered 0, the table read back equal, ``DROP_CUT`` and
+                                        ``REGISTER_FRAMES`` as counted
+``register_write_burst_both``      no   six full writes back to back on each port at once, every one
+                                        answered 0 and applied, the ports served in turn
+``register_write_flood``           yes  30 full writes back to back on port A: every frame answered, 0
+                                        and applied or 2 (busy) with its tag, address and a count of 0
+                                        and nothing written, ``DROP_CUT`` grows by the busy replies
+``register_rx_reset_in_write``     yes  RXC of port A stopped for about 4 µs while a full write from it
+                                        is applied: ID reads on port B answered during and after the
+                                        reset, the cut write answered 2 or not at all, no word of
+                                        another frame in the table, the next requests on port A served
+                                        as frames of their own
+``register_rx_reset_in_header``    no   the rx reset placed in steps around the start of a short write
+                                        queued behind a full one, until one placement leaves it
+                                        unapplied and the next applies it: no reply or table word ever
+                                        mixes two frames
+``rxc_pause_after_frame``          yes  a 64-line stripe with RXC stopped for 0.2 to 0.6 µs after every
+                                        frame on link A, after 3, 2 and 1 idle bytes in turn: every
+                                        frame accepted, no domain reset, the stripe COMPLETE with its
+                                        SDRAM content
+``rxc_stop_mid_frame``             no   frame 4 cut before byte 700 by a 0.95 µs stop after one idle
+                                        byte, the next frame at once after it: ``DROP_FCS`` +1, no rx
+                                        reset, frames 5 to 11 ahead, then the resend from RESUME
+                                        completes the stripe
+``rx_error_in_preamble``           yes  ID reads with RX_ER on preamble byte 0, 1, 3 or 6 or on the
+                                        SFD, each dropped into ``DROP_FCS`` without a reply, and a read
+                                        without RX_ER answered
+=================================  ===  ==============================================================
+
+A stop inside a frame of 0.95 µs stays below the detection of 64 ctrl cycles
+(1.067 µs), because the activity bit that the supervisor watches toggles every
+eight RXC cycles. The host driver gained ``fiducial_readback``,
+``pattern_word``, ``gather_replies``, ``check_write_reply`` and
+``read_table``, and the PHY model ``stop_rxc``.
+
 Reference clocks
 ~~~~~~~~~~~~~~~~
 
@@ -2243,10 +2299,15 @@ Limit (µs)  Cases
 1,000       ``selftest``
 2,000       ``revision``
 3,000       ``meet_both_links_write``, ``phy_mdio_sequence``,
-            ``reference_offset_txc`` and the five ``sdram_fault_*`` cases
-4,000       ``sdram_test``
+            ``reference_offset_txc``, ``rxc_pause_after_frame``,
+            ``rxc_stop_mid_frame``, ``rx_error_in_preamble``,
+            ``register_rx_reset_in_write`` and the five ``sdram_fault_*``
+            cases
+4,000       ``sdram_test``, ``register_write_burst_both`` and
+            ``register_write_flood``
 6,000       ``reject_residual``, ``window_limit``, ``reject_few``,
-            ``degenerate`` and ``meet_read_in_fit``
+            ``degenerate``, ``meet_read_in_fit``, ``register_write_burst``
+            and ``register_rx_reset_in_header``
 8,000       ``link_100m``, ``link_1000_half``, ``rx_window_early``,
             ``rx_window_late``, ``phy_strapped_wrong`` and
             ``phy_ignores_writes``
