@@ -12,6 +12,7 @@ shown=${out#"$root"/}
 mdio_tests="delay_first_poll delay_strap delay_ignored delay_link delay_reset phy_power_cycle phy_writes_link_drop"
 all_tests="stripe_order commit_spacing drop_format drop_unqualified drop_nostripe drop_sequence addressing
   register_frames mdio_qualify drift_offset drift_triangle rx_reset_mid rx_reset_long fifo
+  fifo_reserve fifo_reserve_link fifo_commit_refused
   $mdio_tests link_order link_count"
 
 passed=0
@@ -79,8 +80,8 @@ build() {
 simulate() {
   local name=$1 test=$2 log=$3
   shift 3
-  if [ "$test" = fifo ]; then
-    (cd "$out" && timeout 300 "$out/$name-fifo/sim" "$@") > "$log" 2>&1
+  if [[ "$test" == fifo* ]]; then
+    (cd "$out" && timeout 300 "$out/$name-fifo/sim" +test="$test" "$@") > "$log" 2>&1
   elif [ "$test" = link_order ]; then
     (cd "$out" && timeout 300 "$out/$name-link/sim" "$@") > "$log" 2>&1
   elif [ "$test" = link_count ]; then
@@ -204,6 +205,7 @@ tag@eth/reg_unit.sv@status_count[port] : request_tag;@status_count[port] : ~requ
 duplex@eth/eth_mdio.sv@return value[2] && value[3] && value[5:4] == 2'b10;@return value[2] && value[5:4] == 2'b10;@mdio_qualify
 crossing_depth@eth/eth_link.sv@.WIDTH(34), .DEPTH_LOG2(10)@.WIDTH(34), .DEPTH_LOG2(8)@drift_offset
 cut_commit@common/cdc_fifo.sv@assign wr_pointer_rewind = wr_discard || (wr_commit && cut);@assign wr_pointer_rewind = wr_discard;@fifo
+reserve_compare@common/cdc_fifo.sv@used >= pointer_t'(DEPTH - RESERVE - 1)@used >= pointer_t'(DEPTH - RESERVE)@fifo_reserve fifo_reserve_link
 saturation@eth/link_regs.sv@counter[link][slot] <= sum[32] ? '1 : sum[31:0];@counter[link][slot] <= sum[31:0];@link_count
 LIST
 finish
