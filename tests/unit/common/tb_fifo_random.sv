@@ -79,6 +79,26 @@ module tb_fifo_random #(
     .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(f_rd_valid), .rd_ready(f_rd_ready), .rd_data(f_rd_data),
     .rd_in_reset(f_rd_in_reset));
 
+  // framed FIFO of 32 words with a reserve of 10, words {last, reserve, frame[14:0], index[15:0]}
+  localparam int RESERVE = 10;
+
+  logic        r_want = 0, r_wait = 0, r_reserve = 0, r_commit_now = 0, r_discard_now = 0, r_with_word = 0;
+  logic [32:0] r_wr_data = 0;
+  logic        r_wr_valid, r_wr_ready, r_commit, r_discard, r_cut, r_wr_in_reset;
+  logic        r_rd_valid, r_rd_ready = 0, r_rd_in_reset;
+  logic [32:0] r_rd_data;
+
+  assign r_wr_valid = r_want && (!r_wait || r_wr_ready);
+  assign r_commit   = r_commit_now && (!r_with_word || r_wr_valid);
+  assign r_discard  = r_discard_now && (!r_with_word || r_wr_valid);
+
+  cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(5), .FRAMED(1'b1), .OUTPUT_REGISTER(OUTPUT_REGISTER), .RESERVE(RESERVE)) reserved (
+    .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(r_wr_valid), .wr_reserve(r_reserve), .wr_ready(r_wr_ready),
+    .wr_data(r_wr_data), .wr_commit(r_commit), .wr_discard(r_discard), .wr_cut(r_cut),
+    .wr_in_reset(r_wr_in_reset),
+    .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(r_rd_valid), .rd_ready(r_rd_ready), .rd_data(r_rd_data),
+    .rd_in_reset(r_rd_in_reset));
+
   // traffic settings of the current phase
   bit run = 0;
   int p_write_percent = 70, p_read_percent = 70, f_read_percent = 70, mac_percent = 30;
@@ -110,6 +130,62 @@ module tb_fifo_random #(
   int f_full_refusals = 0, f_words_published = 0, max_depth = 0;
   int ready_in_reset = 0, valid_in_reset = 0;
   bit f_frame_cut = 0;
+
+  // reserve reference
+  logic [32:0] r_queue [$];
+  logic [32:0] r_frame [$];
+  bit r_frame_cut = 0, r_taken = 0;
+  int r_read = 0, r_wrong = 0, r_extra = 0, r_commits = 0, r_cuts = 0, r_cut_wrong = 0;
+  int r_normal_refused = 0, r_reserved_in_reserve = 0, r_normal_in_reserve = 0;
+
+  // Memory words in use at a write: committed words not yet read and the
+  // open frame. The word on rd_data and the word in the output register have
+  // already left the memory.
+  function automatic int r_held();
+    int outside;
+    outside = int'(r_rd_valid) + int'(OUTPUT_REGISTER);
+    if (outside > r_queue.size()) outside = r_queue.size();
+    return r_queue.size() + r_frame.size() - outside;
+  endfunction
+
+  always @(posedge wr_clk) begin
+    r_taken <= r_wr_valid && r_wr_ready;
+    if (r_wr_ready && (r_wr_in_reset || r_rd_in_reset)) ready_in_reset++;
+    if (r_wr_valid && r_wr_ready) begin
+      if (r_held() >= DEPTH - RESERVE) begin
+        if (r_reserve) r_reserved_in_reserve++;
+        else begin
+          r_normal_in_reserve++;
+          if (r_normal_in_reserve <= 5)
+            $display("[%0.3f ns] reserved: word 0x%09h without wr_reserve taken with %0d of %0d words in use",
+                     $realtime, r_wr_data, r_held(), DEPTH);
+        end
+      end
+      r_frame.push_back(r_wr_data);
+    end
+    if (r_wr_valid && !r_wr_ready) begin
+      if (!r_wr_in_reset && !r_frame_cut && !r_reserve) r_normal_refused++;
+      r_frame_cut = 1;
+    end
+    if (r_wr_in_reset && r_frame.size() != 0) r_frame_cut = 1;
+    if (r_commit) begin
+      if (r_cut !== r_frame_cut) begin
+        r_cut_wrong++;
+        if (r_cut_wrong <= 5)
+          $display("[%0.3f ns] reserved: wr_cut %b at the commit of frame %0d, expected %b", $realtime, r_cut,
+                   r_wr_data[30:16], r_frame_cut);
+      end
+      if (r_frame_cut) r_cuts++;
+      else begin
+        r_commits++;
+        foreach (r_frame[index]) r_queue.push_back(r_frame[index]);
+      end
+    end
+    if (r_commit || r_discard) begin
+      r_frame.delete();
+      r_frame_cut = 0;
+    end
+  end
 
   // plain writer and reference
   always @(posedge wr_clk) begin
@@ -168,6 +244,8 @@ module tb_fifo_random #(
     f_last_take = rd_edges;
   end
 
+  always @(posedge r_wr_in_reset or posedge r_rd_in_reset) r_queue.delete();
+
   function automatic longint waiting(longint visible, longint last_take);
     return rd_edges - (visible > last_take ? visible : last_take);
   endfunction
@@ -225,6 +303,25 @@ module tb_fifo_random #(
     end
     if (f_rd_valid && f_rd_in_reset) valid_in_reset++;
     f_rd_ready <= $urandom_range(99) < f_read_percent;
+  end
+
+  always @(posedge rd_clk) begin
+    if (r_rd_valid && r_rd_ready) begin
+      r_read++;
+      if (r_queue.size() == 0) begin
+        r_extra++;
+        if (r_extra <= 5) $display("[%0.3f ns] reserved: read 0x%09h with nothing committed", $realtime, r_rd_data);
+      end else begin
+        if (r_queue[0] !== r_rd_data) begin
+          r_wrong++;
+          if (r_wrong <= 5)
+            $display("[%0.3f ns] reserved: read 0x%09h, expected 0x%09h", $realtime, r_rd_data, r_queue[0]);
+        end
+        void'(r_queue.pop_front());
+      end
+    end
+    if (r_rd_valid && r_rd_in_reset) valid_in_reset++;
+    r_rd_ready <= $urandom_range(99) < f_read_percent;
   end
 
   // Framed writer. A writer that does not wait (like the receive MAC) writes
@@ -295,6 +392,70 @@ module tb_fifo_random #(
       if ($urandom_range(3) == 0) repeat ($urandom_range(1, 8)) @(negedge wr_clk);
     end
 
+  // Writer of the FIFO with a reserve, each frame without wr_reserve, with it
+  // or with it on random words. A waiting writer keeps its frames to
+  // DEPTH - RESERVE - 3 words, because a longer open frame can wait for room
+  // that never comes. It ends a frame that a reset has cut, like the framed
+  // writer.
+  bit r_frame_running = 0;
+  int r_frame_number = 0;
+
+  task automatic write_reserved_frame();
+    int length, mode, commit_delay;
+    bit keep, mac;
+    r_frame_running = 1;
+    mac    = $urandom_range(99) < mac_percent;
+    mode   = $urandom_range(2);
+    length = mac ? $urandom_range(1, DEPTH + 4) : $urandom_range(1, DEPTH - RESERVE - 3);
+    keep   = $urandom_range(9) != 0;
+    commit_delay = mac ? $urandom_range(1, 4) : $urandom_range(0, 3);
+    @(negedge wr_clk);
+    r_wait = !mac;
+    for (int index = 0; index < length; index++) begin
+      while (!mac && $urandom_range(99) < 15) begin
+        r_want = 0;
+        @(negedge wr_clk);
+      end
+      r_want    = 1;
+      r_reserve = mode == 1 || (mode == 2 && $urandom_range(1));
+      r_wr_data = {index == length - 1, r_reserve, 15'(r_frame_number), 16'(index)};
+      if (index == length - 1 && commit_delay == 0) begin
+        r_with_word   = 1;
+        r_commit_now  = keep;
+        r_discard_now = !keep;
+      end
+      @(negedge wr_clk);
+      while (r_wait && !r_taken && !r_cut) @(negedge wr_clk);
+      if (r_wait && r_cut && !r_taken) begin
+        r_with_word   = 0;
+        r_commit_now  = 0;
+        r_discard_now = 0;
+        if (commit_delay == 0) commit_delay = 1;
+        break;
+      end
+    end
+    r_want = 0;
+    if (commit_delay != 0) begin
+      repeat (commit_delay - 1) @(negedge wr_clk);
+      r_with_word   = 0;
+      r_commit_now  = keep;
+      r_discard_now = !keep;
+      @(negedge wr_clk);
+    end
+    r_with_word   = 0;
+    r_commit_now  = 0;
+    r_discard_now = 0;
+    r_frame_number++;
+    r_frame_running = 0;
+  endtask
+
+  initial
+    forever begin
+      wait (run);
+      write_reserved_frame();
+      if ($urandom_range(3) == 0) repeat ($urandom_range(1, 8)) @(negedge wr_clk);
+    end
+
   // Reset the write side while a waiting writer holds a frame open, and
   // check that wr_cut shows the cut at once.
   bit cut_at_reset = 0;
@@ -343,7 +504,7 @@ module tb_fifo_random #(
     // stop the writers and drain
     run = 0;
     repeat (2) @(negedge wr_clk);
-    wait (!frame_running);
+    wait (!frame_running && !r_frame_running);
     p_read_percent = 100;
     f_read_percent = 100;
     repeat (400) @(posedge rd_clk);
@@ -351,6 +512,9 @@ module tb_fifo_random #(
     $display("framed: %0d frames published (%0d words), %0d discarded, %0d cut (%0d by the reset), %0d read, %0d left",
              f_commits, f_words_published, f_discards, f_cuts, f_reset_cuts, f_read, f_queue.size());
     $display("framed: %0d writes refused on a full FIFO, highest fill %0d words", f_full_refusals, max_depth);
+    $display("reserved: %0d frames published, %0d cut, %0d refused a word without wr_reserve, %0d read, %0d left",
+             r_commits, r_cuts, r_normal_refused, r_read, r_queue.size());
+    $display("reserved: %0d reserved words among the last %0d words", r_reserved_in_reserve, RESERVE);
 
     check("plain_words_in_order", p_wrong == 0, $sformatf("%0d words wrong", p_wrong));
     check("plain_no_word_lost_or_added", p_queue.size() == 0 && p_extra == 0,
@@ -367,6 +531,14 @@ module tb_fifo_random #(
           "too few commits, discards, cuts or refused writes");
     check("reset_cuts_the_open_frame", cut_at_reset && f_reset_cuts > mark,
           $sformatf("wr_cut %0d at the reset", cut_at_reset));
+    check("reserved_words_in_order", r_wrong == 0, $sformatf("%0d words wrong", r_wrong));
+    check("reserved_no_word_lost_or_added", r_queue.size() == 0 && r_extra == 0,
+          $sformatf("%0d words never read, %0d read beyond the committed ones", r_queue.size(), r_extra));
+    check("reserved_cut_flag_at_commit", r_cut_wrong == 0, $sformatf("%0d commits with a wrong wr_cut", r_cut_wrong));
+    check("reserved_normal_words_outside_reserve", r_normal_in_reserve == 0,
+          $sformatf("%0d words without wr_reserve among the last %0d", r_normal_in_reserve, RESERVE));
+    check("reserved_traffic_covered", r_commits > 500 && r_cuts > 20 && r_normal_refused > 20 && r_reserved_in_reserve > 100,
+          "too few commits, cuts, refused words without wr_reserve or reserved words in the reserve");
     check("not_ready_in_reset", ready_in_reset == 0, $sformatf("%0d cycles ready in reset", ready_in_reset));
     check("no_word_offered_in_reset", valid_in_reset == 0, $sformatf("%0d cycles", valid_in_reset));
 
