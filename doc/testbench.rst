@@ -898,11 +898,12 @@ Crossing FIFO random bench
 --------------------------
 
 ``tb_fifo_random`` in ``tests/unit/common`` sends random traffic through a
-plain ``cdc_fifo`` of 16 words and a framed one of 32 words, and compares every
-word that is read with a reference queue. Its expectations come from the
-README of ``rtl/common``. Both FIFOs share a write clock and a read clock whose
-half periods drift on their own between 3.0 and 6.5 ns and between 2.9 and
-7.1 ns, with up to 40 and 60 ps of jitter on every edge. The clocks are
+plain ``cdc_fifo`` of 16 words, a framed one of 32 words and a framed one of
+32 words with ``RESERVE`` = 10, and compares every word that is read with a
+reference queue. Its expectations come from the README of ``rtl/common``. The
+FIFOs share a write clock and a read clock whose half periods drift on their
+own between 3.0 and 6.5 ns and between 2.9 and 7.1 ns, with up to 40 and 60 ps
+of jitter on every edge. The clocks are
 therefore unrelated, and either one can be the faster. You run the bench with
 ``tests/unit/common/run.sh random``, which builds it with ``OUTPUT_REGISTER``
 0 and 1 and runs each build with seeds 1 and 2. The plain run of
@@ -919,10 +920,21 @@ discarded. At the start of phase 12 the write side is reset while a waiting
 writer holds a frame open. The writer then ends that frame with its commit or
 discard as soon as it sees ``wr_cut``.
 
+The writer of the FIFO with the reserve gives each frame no ``wr_reserve``,
+``wr_reserve`` on every word or ``wr_reserve`` on random words. It waits or not
+in the same shares and with the same commit delays as the framed writer. A
+waiting writer writes frames of 1 to 19 words (``DEPTH - RESERVE - 3``),
+because a longer open frame could wait for room that never comes, and a writer
+that does not wait writes frames of 1 to 36 words. Its reader follows the
+framed read rate. At every write the reference counts the memory words in use,
+which are the committed words not yet read and the words of the open frame. The
+word on ``rd_data`` and the word in the output register are not counted,
+because they have already left the memory.
+
 A framed word enters the reference queue when its frame is committed. The
 reference cuts a frame when a write was attempted while ``wr_ready`` was low,
 or when the crossing was in reset with words of the frame written. A reset of
-either side empties both queues.
+either side empties every queue.
 
 ==============================================  =========================================
 Check                                           Fails when
@@ -944,6 +956,17 @@ Check                                           Fails when
 ``framed_traffic_covered``                      the run published 500 frames or fewer, or
                                                 had 20 or fewer discards, cuts or writes
                                                 refused on a full FIFO
+``reserved_words_in_order``,                    as the framed checks, for the FIFO with
+``reserved_no_word_lost_or_added``,             the reserve
+``reserved_cut_flag_at_commit``
+``reserved_normal_words_outside_reserve``       a word without ``wr_reserve`` is taken
+                                                while ``DEPTH - RESERVE`` or more memory
+                                                words are in use
+``reserved_traffic_covered``                    the run published 500 frames or fewer, or
+                                                had 20 or fewer cuts or frames refused a
+                                                word without ``wr_reserve``, or 100 or
+                                                fewer reserved words taken with
+                                                ``DEPTH - RESERVE`` or more words in use
 ``reset_cuts_the_open_frame``                   ``wr_cut`` is low 0.5 ns after the reset
                                                 is asserted, or the reference saw no frame
                                                 cut by the reset
