@@ -75,16 +75,12 @@ module EHXPLLL #(
     output wire CLKINTFB
 );
 
-    // test hooks, set or forced by a testbench through the hierarchy
-    integer lock_delay_cycles;
-    logic hold_unlocked;
-    logic hold_stopped;
-
-    initial begin
-        lock_delay_cycles = 64;
-        hold_unlocked = 1'b0;
-        hold_stopped = 1'b0;
-    end
+    // Test hooks, set or forced by a testbench through the hierarchy. They
+    // are initialised in their declarations, because a testbench can set
+    // them at time zero and an initial block here could overwrite that.
+    integer lock_delay_cycles = 64;
+    logic hold_unlocked = 1'b0;
+    logic hold_stopped = 1'b0;
 
     // divider and phase tables
     function automatic integer divider(input integer index);
