@@ -202,12 +202,59 @@ module EHXPLLL #(
         end
     endtask
 
+    // phase detector
+    //
+    // Every CLKFB_DIV-th feedback rise meets the phase detector and is moved
+    // onto its CLKI rise, which keeps the feedback output on CLKI after a
+    // step of the reference period. Such a rise waits for CLKI up to a
+    // sixteenth of a VCO period past the due time, and a CLKI rise up to that
+    // much early releases it at once. No other edge can fall in this window,
+    // because edges are an eighth apart. The rise is held past the due time
+    // only when the next CLKI rise is expected in the window, so a stopped or
+    // far-off reference leaves it at the due time.
+
+    // Keep the window start at module level, because a forked wait on an
+    // automatic variable dereferences a null pointer under Verilator 5.
+    real window_start;
+
+    task automatic meet_reference(inout real edge_time);
+        real window;
+        real expected;
+        real deadline;
+
+        // open the window
+        window = vco_period / 16.0;
+        if (edge_time - window > $realtime)
+            #(edge_time - window - $realtime);
+        window_start = $realtime;
+
+        // set the latest release
+        expected = last_edge + reference_period;
+        deadline = edge_time;
+        if (reference_ok && expected >= window_start && expected <= edge_time + window)
+            deadline = edge_time + window;
+
+        // Wait on last_edge rather than on CLKI. The measure block sets it
+        // after the new period, so a CLKI rise earlier in this time step is
+        // not missed and its period is already taken.
+        if (last_edge < window_start && deadline > $realtime) begin
+            fork
+                #(deadline - $realtime);
+                wait (last_edge >= window_start);
+            join_any
+            disable fork;
+        end
+        edge_time = (last_edge >= window_start) ? last_edge : deadline;
+    endtask
+
     initial begin : generate_outputs
         longint phase;
+        longint compare_span;
         real edge_time;
         logic feedback_rise;
         clocks = 4'b0000;
         levels = 4'b0000;
+        compare_span = 8 * CLKFB_DIV * divider(FEEDBACK_INDEX);
         forever begin
             if (outputs_on !== 1'b1) begin
                 clocks = 4'b0000;
@@ -224,7 +271,9 @@ module EHXPLLL #(
                     if (ENABLED[i] && next_phase[i] < phase)
                         phase = next_phase[i];
                 edge_time = anchor_time + (phase - anchor_phase) * vco_period / 8.0;
-                if (edge_time > $realtime)
+                if (phase > 0 && phase == next_phase[FEEDBACK_INDEX] && phase % compare_span == 0)
+                    meet_reference(edge_time);
+                else if (edge_time > $realtime)
                     #(edge_time - $realtime);
 
                 // toggle every divider on this phase
