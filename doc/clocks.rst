@@ -431,14 +431,20 @@ EHXPLLL        Measures the CLKI period and produces every enabled output at
                output is counted from one VCO phase, and a new CLKI period
                takes effect only at the next rising edge of the feedback
                output. Each delay therefore stays at its number of VCO periods
-               for any reference frequency and across a change of it. Edges
-               are rounded to the 1 ps time step, which can put a measured
-               delay up to 1 ps off its exact value. LOCK rises after
-               ``lock_delay_cycles`` stable reference cycles (64) and falls,
-               with every output stopped, when CLKI stops for 2.5 periods,
-               when RST or STDBY is high, or through the test hooks. Dynamic
-               phase shift and ``USERCLOCK`` feedback stop the simulation with
-               an error.
+               for any reference frequency and across a change of it. Every
+               CLKFB_DIV-th feedback rise meets the phase detector. It is
+               placed on the CLKI rise that comes within 1/16 of a VCO period
+               of its due time, held for it or released early, and the other
+               outputs follow. Without such a CLKI rise, as with a stopped
+               reference, it keeps its due time, so after a larger jump of the
+               reference the feedback output stays off CLKI until the outputs
+               stop and start again. Edges are rounded to the 1 ps time step,
+               which can put a measured delay up to 1 ps off its exact value.
+               LOCK rises after ``lock_delay_cycles`` stable reference cycles
+               (64) and falls, with every output stopped, when CLKI stops for
+               2.5 periods, when RST or STDBY is high, or through the test
+               hooks. Dynamic phase shift and ``USERCLOCK`` feedback stop the
+               simulation with an error.
 ECLKSYNCB      STOP is taken on two falling edges of ECLKI and gates ECLKO
                while ECLKI is low, so ECLKO carries no runt pulse.
 CLKDIVF        DIV 2.0, 3.5 and 4.0, of which the test covers 2.0. RST holds
