@@ -279,8 +279,10 @@ Case                                           Outcome
 =============================================  ==============================================
 Both links write one register                  Register frames are applied whole, one at a
                                                time. When frames of both links wait, the
-                                               port served less recently goes first, and
-                                               the later frame's value stays.
+                                               port that has had less of the register
+                                               unit's time goes first, the port served less
+                                               recently on a tie (Specification, Register
+                                               frames), and the later frame's value stays.
 FIT_START during exposure                      Refused with reason 5 while a stripe is
                                                PRIMING, ARMED or EXPOSING, so the store
                                                never changes under the lanes.

@@ -132,6 +132,13 @@ open or last stripe dropped as not qualified, no open stripe, ahead or cut,
 and clears at ``OPEN`` and ``CLEAR_COUNTERS``. After an outage above 30 ms
 cancels a pending ``OPEN``, the last stripe is the one that ``OPEN`` named.
 
+RXC can stop for less than the supervisor's detection (Clock and reset plan,
+Resets) without an rx reset. The receiver then takes the frames as they come,
+and a burst may start one RXC cycle after the last one ended. A frame cut by
+such a stop counts in ``DROP_FCS``. When the next frame follows it with RX_DV
+held high, with no idle byte between them, the receiver sees one burst, and
+the two frames count once.
+
 A link counts each event from its event crossing two ctrl cycles after the
 event leaves the crossing, and EXPECT, ``MAX_AHEAD`` and the last-frame flag
 follow by the same two cycles. ``CLEAR_COUNTERS`` clears the counters, and
@@ -215,35 +222,52 @@ and replies with the first non-zero status. A reply carries the port in its
 link byte, the request's first address and word count (zero for a write, and
 for a request answered with status 1 as a whole or with status 2 busy), and
 four times that count as its valid bytes. When both ports hold a register
-frame, the port served less recently goes first. Register
+frame, the order follows the time shared between the ports (below), which
+for frames of equal work is the port served less recently first. Register
 frames are not subject to the stripe sequence rule, so a command always gets
 through on a qualified port.
 
 Each port's register frames reach the register unit through a crossing of
-4,096 words, in which a frame is a record of five header words and its data
-words (372 for a full write). The register unit applies a write at about seven
-ctrl cycles a word, so a write of 367 words takes about 2,600 ctrl cycles
-(43 µs) against 12.3 µs for a frame on the wire. A register frame is taken
-while it leaves 400 words of the crossing free. One that finds too little room
-is answered with status 2 (busy) and changes nothing. The receiver then
-writes its five header words as a busy record into the 400 words kept back,
-so its reply carries the tag, the first address and a word count of 0, and
-the frame counts in ``DROP_CUT``. The register unit serves a busy record
-before any other record, because it needs no bus access. A busy record waits
-only for the 3,696 words or fewer ahead of it on its port, about ten records
-that take up to 54,600 ctrl cycles with the other port's records between
-them, and at most 74 frames reach a port in that time, so the 80 busy records
-that the reserve holds are never used up. Sent back to back, 13 full writes on
-one port, or 10 on each port at once, are all applied, and further frames get
-busy replies until the register unit catches up. The host resends a frame
-answered busy.
+4,096 words, in which a frame is a record of five header words and the data
+words that its count gives, capped at 367, for a read as for a write (372 for
+a full one). A read's words are skipped before it is served, so a record's
+length follows its work. The register unit takes about seven ctrl cycles a
+word for a bus access and two for a reply word, so a full write takes about
+2,600 ctrl cycles (43 µs) and a full read about 3,700 (62 µs), against
+12.3 µs for a frame on the wire, and no record takes more than about ten
+cycles a crossing word.
+
+A register frame is taken while it leaves 640 words of the crossing free.
+One that finds too little room is answered with status 2 (busy) and changes
+nothing, and from then on every register frame of that port is answered busy
+until the register unit has taken every record of the port's crossing. The
+host resends from the first frame answered busy, so the frames take effect
+in the order sent. A busy frame counts in ``DROP_CUT``, and the receiver
+writes its five header words as a busy record into the 640 words kept back,
+so its reply carries the tag, the first address and a word count of 0.
+
+The register unit serves a busy record before anything else, because it
+needs no bus access, then a status frame that is due, then the records. While
+both ports hold records, it shares its time between them: it counts the
+cycles spent on each port's records while the other port waits, up to
+8,191 cycles either way, and the port that has had less goes first, the port
+served less recently on a tie. A busy reply does not count as serving a port.
+The busy records of a port therefore wait at most for the 3,456 words of
+records ahead of them, at most 34,560 cycles of work, the same again for the
+other port, one more record and the counting limit, 81,011 ctrl cycles
+(1.35 ms) in all. At most 110 frames reach a port in that time, and the
+reserve holds 128 busy records, so every register frame that passes the frame
+checks on a qualified port is answered. Sent back to back, 12 full writes on
+one port (the whole fiducial table) or 10 on each port at once are all
+applied.
 
 An rx reset of a port empties its register crossing, because both sides of a
 crossing are reset together. A write that the register unit is applying stops
 before its next word and is answered with status 2, and the words before it
-stay written. A record cut within its five header words, and the records
-behind it in the crossing, are lost without a reply. No record ever continues
-with the words of another frame.
+stay written. A read whose header is whole is answered in full. A record cut
+within its five header words, and the records behind it in the crossing, are
+lost without a reply. No record ever continues with the words of another
+frame.
 
 The transmit crossing has a register on its block RAM's read data, so a reply
 or status frame whose first word reaches an empty transmit FIFO starts one tx
@@ -264,7 +288,8 @@ port, and an event during that hold-off is sent when it ends. Reading the block
 for a status frame does not clear ``FAILURE``. The first status frame of a port
 carries sequence 0, and its address field is 0. The block is read when the
 frame is built, so a frame sent at the end of a hold-off shows the registers at
-that moment.
+that moment. A status frame that is due waits only for a busy record and the
+frame that the register unit is serving.
 
 MDIO
 ~~~~
@@ -968,7 +993,7 @@ gives its word one ctrl cycle after the address.
 The revision enters the image at bitstream time and is not an input of
 synthesis or of place and route. The netlist and every routed configuration
 hold a fixed placeholder in that block RAM, which the floorplan places at
-X22/Y82/EBR0. ``make bit`` then works on a copy of the committed seed's
+X53/Y82/EBR1. ``make bit`` then works on a copy of the committed seed's
 configuration:
 
 1. ``scripts/revision.py stamp`` reads the commit and the tree status, checks

@@ -18,6 +18,7 @@ module cdc_fifo #(
   input  wire logic             wr_commit,
   input  wire logic             wr_discard,
   output logic                  wr_cut,
+  output logic                  wr_drained,
   output logic                  wr_in_reset,
 
   input  wire logic             rd_clk,
@@ -146,13 +147,18 @@ module cdc_fifo #(
         else $error("cdc_fifo: pointer register differs from the write pointer plus one");
 `endif
 
-  // publish whole frames only, or every word when not framed
+  // Publish whole frames only, or every word when not framed. A word refused
+  // in the commit cycle cuts the frame as well.
+  logic refused;
+
+  assign refused = wr_valid & ~wr_ready;
+
   if (FRAMED) begin : framed_publish
-    assign wr_pointer_rewind = wr_discard || (wr_commit && cut);
+    assign wr_pointer_rewind = wr_discard || (wr_commit && (cut || refused));
 
     always_ff @(posedge wr_clk or posedge wr_unit_rst)
       if (wr_unit_rst) wr_published <= '0;
-      else if (wr_commit && !cut) wr_published <= wr_pointer_next;
+      else if (wr_commit && !cut && !refused) wr_published <= wr_pointer_next;
   end else begin : plain_publish
     assign wr_pointer_rewind = 1'b0;
     assign wr_published      = wr_pointer;
@@ -176,7 +182,7 @@ module cdc_fifo #(
         cut        <= 1'b0;
       end else begin
         if (write) frame_open <= 1'b1;
-        if ((wr_valid && !wr_ready) || (wr_unit_rst && frame_open)) cut <= 1'b1;
+        if (refused || (wr_unit_rst && frame_open)) cut <= 1'b1;
       end
     /* verilator lint_on SYNCASYNCNET */
   end else begin : plain_cut
@@ -184,7 +190,13 @@ module cdc_fifo #(
     assign cut        = 1'b0;
   end
 
-  assign wr_cut = cut | (wr_unit_rst & frame_open);
+  assign wr_cut = cut | (wr_unit_rst & frame_open) | (FRAMED & refused);
+
+  // Show that the reader has taken every published word, from the older
+  // read pointer, so the flag can only rise late.
+  always_ff @(posedge wr_clk or posedge wr_unit_rst)
+    if (wr_unit_rst) wr_drained <= 1'b1;
+    else             wr_drained <= wr_published == rd_pointer_wr;
 
   // read side
   pointer_t rd_pointer, wr_gray_sync, wr_pointer_rd;

@@ -124,7 +124,7 @@ module eth_link
 
   logic        sd_valid, sd_ready, sd_commit, sd_discard, sd_cut, sd_in_reset;
   logic [33:0] sd_data;
-  logic        rx_rf_valid, rx_rf_ready, rf_commit, rf_discard, rf_cut, rf_reserve;
+  logic        rx_rf_valid, rx_rf_ready, rf_commit, rf_discard, rf_cut, rf_reserve, rf_drained;
   logic [32:0] rx_rf_data;
   logic        rx_ev_valid, rx_ev_ready, ev_in_reset;
   logic [EVENT_WIDTH-1:0] rx_ev_data;
@@ -165,6 +165,7 @@ module eth_link
     .rf_discard   (rf_discard),
     .rf_cut       (rf_cut),
     .rf_reserve   (rf_reserve),
+    .rf_drained   (rf_drained),
     .ev_valid     (rx_ev_valid),
     .ev_ready     (rx_ev_ready),
     .ev_data      (rx_ev_data),
@@ -206,6 +207,7 @@ module eth_link
     .wr_commit   (sd_commit),
     .wr_discard  (sd_discard),
     .wr_cut      (sd_cut),
+    .wr_drained  (),
     .wr_in_reset (sd_in_reset),
     .rd_clk      (core_clk),
     .rd_rst      (core_rst),
@@ -230,6 +232,7 @@ module eth_link
     .wr_commit   (rf_commit),
     .wr_discard  (rf_discard),
     .wr_cut      (rf_cut),
+    .wr_drained  (rf_drained),
     .wr_in_reset (rf_wr_in_reset),
     .rd_clk      (ctrl_clk),
     .rd_rst      (ctrl_rst),
@@ -252,6 +255,7 @@ module eth_link
     .wr_commit   (1'b0),
     .wr_discard  (1'b0),
     .wr_cut      (ev_cut),
+    .wr_drained  (),
     .wr_in_reset (ev_in_reset),
     .rd_clk      (ctrl_clk),
     .rd_rst      (ctrl_rst),
@@ -277,6 +281,7 @@ module eth_link
     .wr_commit   (tf_commit),
     .wr_discard  (tf_discard),
     .wr_cut      (tf_cut),
+    .wr_drained  (),
     .wr_in_reset (tf_in_reset),
     .rd_clk      (tx_clk),
     .rd_rst      (tx_rst),

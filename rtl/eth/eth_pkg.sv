@@ -13,7 +13,7 @@ package eth_pkg;
   localparam int          LINE_BYTES  = 272;
 
   // register crossing words kept for busy records, five words a frame
-  localparam int REGISTER_RESERVE = 5 * 80;
+  localparam int REGISTER_RESERVE = 5 * 128;
 
   // busy flag in the type word of a register record
   localparam int BUSY_BIT = 16;

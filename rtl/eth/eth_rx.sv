@@ -33,6 +33,7 @@ module eth_rx
   output logic             rf_discard,
   input  wire logic        rf_cut,
   output logic             rf_reserve,
+  input  wire logic        rf_drained,
 
   output logic             ev_valid,
   input  wire logic        ev_ready,
@@ -233,8 +234,7 @@ module eth_rx
         write_register <= dst_ok && ethertype_ok && magic_ok && version_ok && qualified &&
                           (frame_type == TYPE_WRITE || frame_type == TYPE_READ);
       if (position[33])
-        register_words <= frame_type != TYPE_WRITE ? 9'd0 :
-                          offset > 16'(DATA_WORDS) ? 9'(DATA_WORDS) : offset[8:0];
+        register_words <= offset > 16'(DATA_WORDS) ? 9'(DATA_WORDS) : offset[8:0];
       if (position[35]) begin
         stripe_header_ok    <= offset[1:0] == 2'b00 && offset < 16'(LINE_BYTES) &&
                                address[31:18] == '0 && valid_bytes != '0 &&
@@ -358,10 +358,11 @@ module eth_rx
   // reserve of the crossing once the frame is discarded.
   logic [4:0][32:0] busy_words;
   logic [2:0]       busy_left;
-  logic             busy_send, busy_verdict, rf_busy_last;
+  logic             busy_send, busy_verdict, rf_busy_last, busy_pending;
+  logic [1:0]       busy_done;
 
   always_ff @(posedge clk)
-    if (finish)
+    if (finish && !busy_pending)
       busy_words <= {{1'b1, 16'd0, offset},
                      {1'b0, address},
                      {1'b0, sequence_number},
@@ -406,7 +407,7 @@ module eth_rx
   logic frame_format_ok, crc_ok, format_ok, address_ok, nosfd_end, cut_burst;
   logic qualified_at_end, sequence_equal, decide, stripe_match;
   logic register_at_end, header_qualified_at_end, header_usable_at_end;
-  logic write_stripe_at_end, reload_at_end, burst_at_finish;
+  logic write_stripe_at_end, reload_at_end, burst_at_finish, register_written_at_end;
 
   assign frame_format_ok = count == 11'(FRAME_BYTES) && ethertype_ok && magic_ok &&
                            version_ok && type_known &&
@@ -429,6 +430,7 @@ module eth_rx
       write_stripe_at_end     <= 1'b0;
       reload_at_end           <= 1'b0;
       burst_at_finish         <= 1'b0;
+      register_written_at_end <= 1'b0;
     end else begin
       decide          <= finish | finish_nosfd;
       burst_at_finish <= burst_start;
@@ -448,6 +450,7 @@ module eth_rx
         header_usable_at_end    <= header_open && header_match;
         write_stripe_at_end     <= write_stripe;
         reload_at_end           <= reload_during_frame || (cfg_valid && cfg_load);
+        register_written_at_end <= write_register;
       end
       if (in_frame_byte && position[36]) sequence_equal <= sequence_difference == '0;
     end
@@ -493,7 +496,7 @@ module eth_rx
   assign release_cut = reset_held && burst_open && !rx_dv;
 
   event_code_t decision, verdict;
-  logic        sequenced, decision_match, decision_busy;
+  logic        sequenced, decision_match, decision_busy, busy_latched;
 
   always_comb begin
     decision      = EV_NONE;
@@ -506,9 +509,11 @@ module eth_rx
       else if (!address_ok)                    decision = EV_NONE;
       else if (!format_ok)                     decision = EV_FCS;
       else if (!header_qualified_at_end)       decision = EV_UNQUAL;
+      else if (register_at_end && !register_written_at_end)
+                                               decision = EV_UNQUAL;
       else if (register_at_end) begin
-        decision      = rf_cut ? EV_CUT : EV_REGISTER;
-        decision_busy = rf_cut;
+        decision      = rf_cut || busy_latched ? EV_CUT : EV_REGISTER;
+        decision_busy = rf_cut || busy_latched;
       end
       else if (!header_usable_at_end)          decision = EV_NOSTRIPE;
       else begin
@@ -569,14 +574,27 @@ module eth_rx
 
   // Send the busy record after the discard of its frame, its words aligned
   // with rf_valid.
+  // Once a frame is answered busy, answer every later register frame busy
+  // until the register unit has taken every record, so the host can resend
+  // from the first busy frame in order. Hold the busy words from the
+  // decision to the last word, so a runt ending meanwhile cannot load them.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       busy_left    <= '0;
+      busy_done    <= '0;
+      busy_pending <= 1'b0;
+      busy_latched <= 1'b0;
       rf_reserve   <= 1'b0;
       rf_busy_last <= 1'b0;
     end else begin
       if (applied && busy_verdict) busy_left <= 3'd5;
       else if (busy_send)          busy_left <= busy_left - 1'b1;
+      // clear the pending flag once the drained flag has seen the commit
+      busy_done <= {busy_done[0], rf_busy_last};
+      if (decision_busy)     busy_pending <= 1'b1;
+      else if (busy_done[1]) busy_pending <= 1'b0;
+      if (decision_busy)                      busy_latched <= 1'b1;
+      else if (rf_drained && !busy_pending)   busy_latched <= 1'b0;
       rf_reserve   <= busy_send;
       rf_busy_last <= busy_left == 3'd1;
     end

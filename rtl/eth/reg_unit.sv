@@ -124,7 +124,7 @@ module reg_unit
 
   // frame sequencer
   typedef enum logic [3:0] {
-    IDLE, HEADER, CHECK, WRITE, WRITE_WAIT, DRAIN, READ, READ_WAIT,
+    IDLE, HEADER, CHECK, WRITE, WRITE_WAIT, DRAIN, READ_SKIP, READ, READ_WAIT,
     STATUS_READ, STATUS_WAIT, SEND_FETCH, SEND_WORD, SEND_NEXT
   } state_t;
 
@@ -159,6 +159,25 @@ module reg_unit
   // busy record at the head of a crossing
   logic [1:0] busy_head;
   assign busy_head = rf_valid & {rf_data[1][BUSY_BIT], rf_data[0][BUSY_BIT]};
+
+  // Share the register unit's time between the ports while both wait. The
+  // balance counts the cycles spent on port A's records less those on port
+  // B's while the other port holds a record, and the port behind goes next,
+  // the port served less recently on a tie.
+  localparam int BALANCE_BITS = 14;
+
+  logic signed [BALANCE_BITS-1:0] balance;
+  logic                           next_port, contended;
+
+  assign next_port = balance > 0 ? 1'b1 : balance < 0 ? 1'b0 : !last_port;
+  assign contended = state != IDLE && !sending_status && !request_busy && rf_valid[!port];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) balance <= '0;
+    else if (contended) begin
+      if (!port && balance != {1'b0, {(BALANCE_BITS - 1){1'b1}}}) balance <= balance + 1'b1;
+      if (port && balance != {1'b1, {(BALANCE_BITS - 1){1'b0}}})  balance <= balance - 1'b1;
+    end
 
   logic [47:0] port_mac, destination;
   assign port_mac    = mac_address + 48'(port);
@@ -212,11 +231,11 @@ module reg_unit
 
   always_comb begin
     rf_ready = '0;
-    if ((state == HEADER || state == DRAIN) && !record_end) rf_ready[port] = 1'b1;
+    if ((state == HEADER || state == DRAIN || state == READ_SKIP) && !record_end) rf_ready[port] = 1'b1;
     if (state == WRITE && !reg_req && !record_end) rf_ready[port] = 1'b1;
   end
 
-  assign status_start = state == IDLE && rf_valid == '0 && status_pending &&
+  assign status_start = state == IDLE && busy_head == '0 && status_pending &&
                         holdoff == '0 && qualified != '0;
 
   always_ff @(posedge clk or posedge rst)
@@ -271,18 +290,19 @@ module reg_unit
           if (busy_head != '0) begin
             port  <= !busy_head[0];
             state <= HEADER;
-          end else if (rf_valid[!last_port]) begin
-            port      <= !last_port;
-            last_port <= !last_port;
-            state     <= HEADER;
-          end else if (rf_valid[last_port]) begin
-            port  <= last_port;
-            state <= HEADER;
           end else if (status_start) begin
             sending_status <= 1'b1;
             status_ports   <= qualified;
             reply_words    <= 9'(STATUS_WORDS);
             state          <= STATUS_READ;
+          end else if (rf_valid == 2'b11) begin
+            port      <= next_port;
+            last_port <= next_port;
+            state     <= HEADER;
+          end else if (rf_valid != '0) begin
+            port      <= rf_valid[1];
+            last_port <= rf_valid[1];
+            state     <= HEADER;
           end
         end
 
@@ -317,7 +337,7 @@ module reg_unit
           reg_addr                 <= request_address[15:0];
           if (request_busy || !range_ok)       state <= record_end ? SEND_FETCH : DRAIN;
           else if (request_type == TYPE_WRITE) state <= WRITE;
-          else                                 state <= READ;
+          else                                 state <= record_end ? READ : READ_SKIP;
           send_index <= '0;
         end
 
@@ -352,7 +372,13 @@ module reg_unit
           if (record_end || record_lost || rf_in_reset[port]) state <= SEND_FETCH;
           else if (rf_valid[port]) record_end <= word_in[32];
 
-        // read every word, keeping the first non-zero status
+        // Skip the words that a read carries through the crossing, then read
+        // every word, keeping the first non-zero status. A read cut by a
+        // crossing reset is answered in full, as its header is whole.
+        READ_SKIP:
+          if (record_end || record_lost || rf_in_reset[port]) state <= READ;
+          else if (rf_valid[port]) record_end <= word_in[32];
+
         READ: begin
           reg_req  <= 1'b1;
           reg_we   <= 1'b0;

@@ -49,7 +49,7 @@ module cdc_bench (
 
   cdc_fifo #(.WIDTH(16), .DEPTH_LOG2(4), .FRAMED(1'b0)) plain (
     .wr_clk (wr_clk), .wr_rst (wr_rst), .wr_valid (f_wr_valid), .wr_reserve(1'b0), .wr_ready (f_wr_ready),
-    .wr_data (f_wr_data), .wr_commit (1'b0), .wr_discard (1'b0), .wr_cut (f_cut),
+    .wr_data (f_wr_data), .wr_commit (1'b0), .wr_discard (1'b0), .wr_cut (f_cut), .wr_drained(),
     .wr_in_reset (f_wr_in_reset),
     .rd_clk (rd_clk), .rd_rst (rd_rst), .rd_valid (f_rd_valid), .rd_ready (f_rd_ready),
     .rd_data (f_rd_data), .rd_in_reset (f_rd_in_reset)
@@ -57,7 +57,7 @@ module cdc_bench (
 
   cdc_fifo #(.WIDTH(16), .DEPTH_LOG2(5), .FRAMED(1'b1)) framed (
     .wr_clk (wr_clk), .wr_rst (wr_rst), .wr_valid (g_wr_valid), .wr_reserve(1'b0), .wr_ready (g_wr_ready),
-    .wr_data (g_wr_data), .wr_commit (g_commit), .wr_discard (g_discard), .wr_cut (g_cut),
+    .wr_data (g_wr_data), .wr_commit (g_commit), .wr_discard (g_discard), .wr_cut (g_cut), .wr_drained(),
     .wr_in_reset (g_wr_in_reset),
     .rd_clk (rd_clk), .rd_rst (rd_rst), .rd_valid (g_rd_valid), .rd_ready (g_rd_ready),
     .rd_data (g_rd_data), .rd_in_reset (g_rd_in_reset)

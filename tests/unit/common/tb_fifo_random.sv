@@ -54,7 +54,7 @@ module tb_fifo_random #(
 
   cdc_fifo #(.WIDTH(16), .DEPTH_LOG2(4), .FRAMED(1'b0), .OUTPUT_REGISTER(OUTPUT_REGISTER)) plain (
     .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(p_wr_valid), .wr_reserve(1'b0), .wr_ready(p_wr_ready), .wr_data(p_wr_data),
-    .wr_commit(1'b0), .wr_discard(1'b0), .wr_cut(), .wr_in_reset(p_wr_in_reset),
+    .wr_commit(1'b0), .wr_discard(1'b0), .wr_cut(), .wr_drained(), .wr_in_reset(p_wr_in_reset),
     .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(p_rd_valid), .rd_ready(p_rd_ready), .rd_data(p_rd_data),
     .rd_in_reset(p_rd_in_reset));
 
@@ -75,7 +75,7 @@ module tb_fifo_random #(
 
   cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(5), .FRAMED(1'b1), .OUTPUT_REGISTER(OUTPUT_REGISTER)) framed (
     .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(f_wr_valid), .wr_reserve(1'b0), .wr_ready(f_wr_ready), .wr_data(f_wr_data),
-    .wr_commit(f_commit), .wr_discard(f_discard), .wr_cut(f_cut), .wr_in_reset(f_wr_in_reset),
+    .wr_commit(f_commit), .wr_discard(f_discard), .wr_cut(f_cut), .wr_drained(), .wr_in_reset(f_wr_in_reset),
     .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(f_rd_valid), .rd_ready(f_rd_ready), .rd_data(f_rd_data),
     .rd_in_reset(f_rd_in_reset));
 
@@ -94,7 +94,7 @@ module tb_fifo_random #(
 
   cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(5), .FRAMED(1'b1), .OUTPUT_REGISTER(OUTPUT_REGISTER), .RESERVE(RESERVE)) reserved (
     .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(r_wr_valid), .wr_reserve(r_reserve), .wr_ready(r_wr_ready),
-    .wr_data(r_wr_data), .wr_commit(r_commit), .wr_discard(r_discard), .wr_cut(r_cut),
+    .wr_data(r_wr_data), .wr_commit(r_commit), .wr_discard(r_discard), .wr_cut(r_cut), .wr_drained(),
     .wr_in_reset(r_wr_in_reset),
     .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(r_rd_valid), .rd_ready(r_rd_ready), .rd_data(r_rd_data),
     .rd_in_reset(r_rd_in_reset));

@@ -26,7 +26,7 @@ module tb_fifo_spec;
 
   cdc_fifo #(.WIDTH(16), .DEPTH_LOG2(5), .FRAMED(1'b1)) framed (
     .wr_clk(fast_clk), .wr_rst(framed_wr_rst), .wr_valid(wr_valid), .wr_reserve(1'b0), .wr_ready(wr_ready),
-    .wr_data(wr_data), .wr_commit(wr_commit), .wr_discard(wr_discard), .wr_cut(wr_cut),
+    .wr_data(wr_data), .wr_commit(wr_commit), .wr_discard(wr_discard), .wr_cut(wr_cut), .wr_drained(),
     .wr_in_reset(wr_in_reset),
     .rd_clk(slow_clk), .rd_rst(framed_rd_rst), .rd_valid(rd_valid), .rd_ready(rd_ready),
     .rd_data(rd_data), .rd_in_reset(rd_in_reset));
@@ -39,7 +39,7 @@ module tb_fifo_spec;
 
   cdc_fifo #(.WIDTH(16), .DEPTH_LOG2(4), .FRAMED(1'b0)) plain (
     .wr_clk(slow_clk), .wr_rst(plain_wr_rst), .wr_valid(plain_wr_valid), .wr_reserve(1'b0), .wr_ready(plain_wr_ready),
-    .wr_data(plain_wr_data), .wr_commit(1'b0), .wr_discard(1'b0), .wr_cut(),
+    .wr_data(plain_wr_data), .wr_commit(1'b0), .wr_discard(1'b0), .wr_cut(), .wr_drained(),
     .wr_in_reset(plain_wr_in_reset),
     .rd_clk(mid_clk), .rd_rst(plain_rd_rst), .rd_valid(plain_rd_valid), .rd_ready(plain_rd_ready),
     .rd_data(plain_rd_data), .rd_in_reset(plain_rd_in_reset));
@@ -407,7 +407,7 @@ module reserve_lane #(
 
   cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(DEPTH_LOG2), .FRAMED(1'b1), .RESERVE(RESERVE)) fifo (
     .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid), .wr_reserve(wr_reserve), .wr_ready(wr_ready),
-    .wr_data(wr_data), .wr_commit(wr_commit), .wr_discard(wr_discard), .wr_cut(wr_cut),
+    .wr_data(wr_data), .wr_commit(wr_commit), .wr_discard(wr_discard), .wr_cut(wr_cut), .wr_drained(),
     .wr_in_reset(wr_in_reset),
     .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid), .rd_ready(rd_ready),
     .rd_data(rd_data), .rd_in_reset(rd_in_reset));
