@@ -36,9 +36,12 @@ Lanes 0 to 7           caches in EBR row 22, from right to left, six blocks
                        each, multipliers in DSP row 34 in the lane's columns
 Lanes 8 to 15          caches in EBR row 70, from left to right, multipliers
                        in DSP row 58 in the lane's columns
-Links, register unit   EBR row 46, link A at sites 0 to 10, link B at
-                       sites 12 to 22 and the reply buffer at site 24, next
-                       to the PHY pins in bank 7
+Links, register unit   stripe and transmit crossings in EBR row 46, link A
+                       at sites 0 to 2 and link B at sites 8 to 10, reply
+                       buffer at site 14, next to the PHY pins in bank 7.
+                       Register crossings in EBR row 82, link A at sites 0
+                       to 7 and link B at sites 8 to 15
+Revision ROM           EBR row 82, site 21
 Fitter                 EBR row 82, sites 16 to 20, below the lower lanes
 Coefficient store      EBR row 46, sites 28 to 32, under the blender
 Line buffer            EBR row 70, site 48, next to lane 15
@@ -387,10 +390,10 @@ minutes, six met every clock with hold met, and the committed seed had
 5.0 % on the core clock, which meets the release bar. The two failing seeds
 miss the core clock by 0.08 and 0.16 ns in the SDRAM channels' read and
 write heads. ``--spread-links`` is now part of the default
-floorplan. Each register crossing now takes eight blocks, so every link
-takes eleven, in the order stripe crossing, transmit crossing, register
-crossing from the left. With ``--spread-links`` link B starts at site 12 and
-the reply buffer sits at site 24 (columns 33 to 58).
+floorplan. Each register crossing takes eight blocks, which sit in EBR
+row 82 above the control unit region, where the register bus runs, so EBR
+row 46 keeps the stripe and transmit crossings and the reply buffer at the
+sites of run 47. The revision ROM moved to site 21 of EBR row 82 to make room.
 
 The changes below were listed to add margin. None of them changes a rate or a
 pin, and the last two are now made.

@@ -15,16 +15,6 @@ SHARED_ROW = 46
 CACHE_BLOCKS = 6
 
 
-# Order of a unit's blocks along its row: a link's stripe and transmit
-# crossings first, by the pins, and its register crossing after them.
-BLOCK_ORDER = ["stripe_crossing", "transmit_crossing", "register_crossing"]
-
-
-def block_order(name):
-    rank = next((index for index, part in enumerate(BLOCK_ORDER) if f".{part}." in name), len(BLOCK_ORDER))
-    return rank, name
-
-
 def site(row, index):
     return f"X{EBR_COLUMNS[index]}/Y{row}/EBR{index % 4}"
 
@@ -71,22 +61,27 @@ def lane_multipliers():
     return sites
 
 
-# other block RAMs: unit pattern, row, first site index
+# Other block RAMs: unit pattern, row, first site index. A block takes the
+# first pattern that it matches. The links' register crossings, eight blocks
+# each, sit in the bottom EBR row above the control unit region, where the
+# register bus runs, and keep EBR row 46 to the other crossings.
+BOTTOM_ROW = 82
 SHARED = [
+    (r"^u_eth\[0\]\.port\.link\.register_crossing\.", BOTTOM_ROW, 0),
+    (r"^u_eth\[1\]\.port\.link\.register_crossing\.", BOTTOM_ROW, 8),
     (r"^u_eth\[0\]\.", SHARED_ROW, 0),
-    (r"^u_eth\[1\]\.", SHARED_ROW, 11),
-    (r"^u_reg\.", SHARED_ROW, 22),
+    (r"^u_eth\[1\]\.", SHARED_ROW, 4),
+    (r"^u_reg\.", SHARED_ROW, 8),
     (r"^u_fit\.", SHARED_ROW, 16),
     (r"^u_coef\.", SHARED_ROW, 21),
     (r"^u_mod\.", LOWER_LANE_ROW, 48),
 ]
-BOTTOM_ROW = 82
 
-# The revision ROM sits in the EBR row above the control unit region, in the
-# middle of its columns. The site is fixed because scripts/revision.py finds
-# the block by it in the configuration.
+# The revision ROM sits in the bottom EBR row, right of the register
+# crossings and the fitter. The site is fixed because scripts/revision.py
+# finds the block by it in the configuration.
 REVISION_CELL = "revision_rom.sv"
-REVISION_SITE = "X22/Y82/EBR0"
+REVISION_SITE = "X53/Y82/EBR1"
 
 # Control unit region in the bottom band, below the lower lanes' EBR row. The
 # crossings to the core clock stay free, so that their core side can sit by
@@ -179,8 +174,8 @@ def main():
     parser.add_argument("--receiver-regions", action="store_true",
                         help="keep each RGMII receiver's logic in a band of rows by its pins")
     parser.add_argument("--spread-links", action="store_true",
-                        help="put link B's crossings from site 12 of EBR row 46 and the reply buffer at site 24, "
-                             "away from link A's")
+                        help="put link B's stripe and transmit crossings from site 8 of EBR row 46 and the reply "
+                             "buffer at site 14, away from link A's")
     args = parser.parse_args()
     shared = list(SHARED)
     if args.fitter_bottom:
@@ -190,7 +185,7 @@ def main():
     # Spread the link block RAMs, because with all nine Ethernet and reply
     # blocks in columns 4 to 22 the logic around them was short of wires.
     if args.spread_links:
-        moved = {r"^u_eth\[1\]\.": 12, r"^u_reg\.": 24}
+        moved = {r"^u_eth\[1\]\.": 8, r"^u_reg\.": 14}
         shared = [(pattern, row, moved.get(pattern, first)) for pattern, row, first in shared]
 
     # collect the block RAM cells
@@ -209,7 +204,7 @@ def main():
     if missing:
         sys.exit(f"floorplan: FAIL: lane cache blocks not in the netlist: {missing[:4]}")
     for pattern, row, first in shared:
-        members = sorted((name for name in blocks if re.search(pattern, name)), key=block_order)
+        members = [name for name in blocks if re.search(pattern, name) and name not in sites]
         if not members:
             sys.exit(f"floorplan: FAIL: no block RAM matches {pattern}")
         for offset, name in enumerate(members):
