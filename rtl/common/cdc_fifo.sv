@@ -102,17 +102,19 @@ module cdc_fifo #(
     if (write) memory[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
 
   // Full is registered from the pointer after this cycle's write and a read
-  // pointer one cycle older, so it can only err towards full. The pointer
-  // plus one has a register of its own, so the three compares start at
-  // registers, and the write and the rewind only select among them.
+  // pointer one cycle older, so it can only err towards full. The write and
+  // published pointers plus one have registers of their own, so the compares
+  // and the adder start at registers, and the write and the rewind only
+  // select among them.
   function automatic logic full_at(pointer_t pointer);
     return pointer[DEPTH_LOG2] != rd_pointer_wr[DEPTH_LOG2] &&
            pointer[DEPTH_LOG2-1:0] == rd_pointer_wr[DEPTH_LOG2-1:0];
   endfunction
 
-  pointer_t wr_pointer_after;
+  pointer_t wr_pointer_after, wr_pointer_after_write, wr_published_after;
 
-  assign wr_pointer_plus_one = wr_pointer_after;
+  assign wr_pointer_plus_one    = wr_pointer_after;
+  assign wr_pointer_after_write = wr_pointer_after + 1'b1;
   assign wr_pointer_next     = write ? wr_pointer_plus_one : wr_pointer;
   assign wr_pointer_new      = wr_pointer_rewind ? wr_published : wr_pointer_next;
   assign full_now            = full_at(wr_pointer);
@@ -128,7 +130,8 @@ module cdc_fifo #(
       full             <= 1'b0;
     end else begin
       wr_pointer       <= wr_pointer_new;
-      wr_pointer_after <= wr_pointer_new + 1'b1;
+      wr_pointer_after <= wr_pointer_rewind ? wr_published_after :
+                          write ? wr_pointer_after_write : wr_pointer_after;
       wr_gray          <= to_gray(wr_published);
       rd_pointer_wr    <= from_gray(rd_gray_sync);
       full             <= wr_pointer_rewind ? full_at_published : write ? full_after_write : full_now;
@@ -143,7 +146,8 @@ module cdc_fifo #(
   always_ff @(posedge wr_clk or posedge wr_unit_rst)
     if (wr_unit_rst) pointers_reset <= 1'b1;
     else
-      assert (!pointers_reset || wr_pointer_after == wr_pointer + 1'b1)
+      assert (!pointers_reset || (wr_pointer_after == wr_pointer + 1'b1 &&
+                                  wr_published_after == wr_published + 1'b1))
         else $error("cdc_fifo: pointer register differs from the write pointer plus one");
 `endif
 
@@ -157,11 +161,17 @@ module cdc_fifo #(
     assign wr_pointer_rewind = wr_discard || (wr_commit && (cut || refused));
 
     always_ff @(posedge wr_clk or posedge wr_unit_rst)
-      if (wr_unit_rst) wr_published <= '0;
-      else if (wr_commit && !cut && !refused) wr_published <= wr_pointer_next;
+      if (wr_unit_rst) begin
+        wr_published       <= '0;
+        wr_published_after <= pointer_t'(1);
+      end else if (wr_commit && !cut && !refused) begin
+        wr_published       <= wr_pointer_next;
+        wr_published_after <= write ? wr_pointer_after_write : wr_pointer_after;
+      end
   end else begin : plain_publish
-    assign wr_pointer_rewind = 1'b0;
-    assign wr_published      = wr_pointer;
+    assign wr_pointer_rewind  = 1'b0;
+    assign wr_published       = wr_pointer;
+    assign wr_published_after = wr_pointer_after;
   end
 
   // The open-frame and cut flags have no reset, so that a frame left open by
