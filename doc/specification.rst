@@ -993,7 +993,7 @@ gives its word one ctrl cycle after the address.
 The revision enters the image at bitstream time and is not an input of
 synthesis or of place and route. The netlist and every routed configuration
 hold a fixed placeholder in that block RAM, which the floorplan places at
-X53/Y82/EBR1. ``make bit`` then works on a copy of the committed seed's
+X51/Y82/EBR1. ``make bit`` then works on a copy of the committed seed's
 configuration:
 
 1. ``scripts/revision.py stamp`` reads the commit and the tree status, checks

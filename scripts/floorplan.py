@@ -81,7 +81,7 @@ SHARED = [
 # crossings and the fitter. The site is fixed because scripts/revision.py
 # finds the block by it in the configuration.
 REVISION_CELL = "revision_rom.sv"
-REVISION_SITE = "X53/Y82/EBR1"
+REVISION_SITE = site(BOTTOM_ROW, 21)
 
 # Control unit region in the bottom band, below the lower lanes' EBR row. The
 # crossings to the core clock stay free, so that their core side can sit by
