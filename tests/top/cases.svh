@@ -1030,6 +1030,7 @@ class case_runner extends host_driver;
   `include "cases_receiver.svh"
   `include "cases_clocking.svh"
   `include "cases_register.svh"
+  `include "cases_register_load.svh"
 
   task automatic run();
     case (case_name)
@@ -1095,6 +1096,11 @@ class case_runner extends host_driver;
       "register_write_flood": case_register_write_flood();
       "register_rx_reset_in_write": case_register_rx_reset_in_write();
       "register_rx_reset_in_header": case_register_rx_reset_in_header();
+      "register_read_flood": case_register_read_flood();
+      "register_mixed_flood": case_register_mixed_flood();
+      "register_busy_order": case_register_busy_order();
+      "status_during_register_flood": case_status_during_register_flood();
+      "register_busy_then_runt": case_register_busy_then_runt();
       default: abort($sformatf("no case named '%s'", case_name));
     endcase
     finish_case();

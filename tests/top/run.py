@@ -117,6 +117,11 @@ CASES = [
     ("register_write_flood", "full_seams", True, 4000, []),
     ("register_rx_reset_in_write", "full_seams", True, 3000, []),
     ("register_rx_reset_in_header", "full_seams", False, 6000, []),
+    ("register_read_flood", "full_seams", False, 4000, []),
+    ("register_mixed_flood", "full_seams", False, 6000, []),
+    ("register_busy_order", "full_seams", False, 4000, []),
+    ("status_during_register_flood", "full_seams", False, 4000, []),
+    ("register_busy_then_runt", "full_seams", False, 4000, []),
 ]
 
 def say(message):
