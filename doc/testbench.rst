@@ -2225,6 +2225,26 @@ Case                               CI   Checks
 ``rx_error_in_preamble``           yes  ID reads with RX_ER on preamble byte 0, 1, 3 or 6 or on the
                                         SFD, each dropped into ``DROP_FCS`` without a reply, and a read
                                         without RX_ER answered
+``register_read_flood``            no   96 full reads of known table words back to back on port A:
+                                        every read answered 0 with the table words or busy, the flood
+                                        rules below, ``DROP_CUT`` grows by the busy replies, a read
+                                        after the flood answered 0
+``register_mixed_flood``           no   2 ms of full writes back to back on port B and one-word writes
+                                        back to back on port A: every frame answered, the flood rules
+                                        on both ports, each port A reply within 89.0 µs of its frame,
+                                        ``DROP_CUT`` per port and the table as applied
+``register_busy_order``            no   16 full writes, a write of 0x0010 to 0x001B and
+                                        ``CLEAR_EVENTS`` back to back on port A, resent from the first
+                                        busy frame until all are applied: once a frame is busy every
+                                        later one is, the table and configuration as sent
+``status_during_register_flood``   no   an ``ARM`` refused on port B while 30 full writes flood port
+                                        A: a status frame with ``EVENT`` bit 6 on each port within the
+                                        bound below, long before the flood's last reply
+``register_busy_then_runt``        no   24 full writes back to back on port A with a runt (SFD and 0 to
+                                        4 bytes, 1 to 5 cycles after the frame) after frames 9 to 22:
+                                        each busy frame answered with its own tag and address, the
+                                        frames after a runt answered as frames of their own, the runts
+                                        in ``DROP_FCS``, conservation and the table
 =================================  ===  ==============================================================
 
 A stop inside a frame of 0.95 µs stays below the detection of 64 ctrl cycles
@@ -2232,6 +2252,55 @@ A stop inside a frame of 0.95 µs stays below the detection of 64 ctrl cycles
 eight RXC cycles. The host driver gained ``fiducial_readback``,
 ``pattern_word``, ``gather_replies``, ``check_write_reply`` and
 ``read_table``, and the PHY model ``stop_rxc``.
+
+The flood cases judge every run of replies to frames sent back to back on one
+port with two rules that follow from the specification (section Register
+frames). A full record of 372 words is answered busy only when more than
+3,084 words are queued, that is at least eight whole records, and the
+crossing takes a frame again only after all of them have been served. A busy
+run that starts at frame b may therefore end with an applied frame f only if
+f leaves the PHY at least seven record times after frame b started on the
+wire. The record time is the least spacing of the replies to the full records
+applied before the first busy one (43.3 µs for writes and 61.7 µs for reads in
+the runs so far). After the crossing has drained, at least 9 full records fit
+in the 3,456 words that it takes, so a run of applied frames that follows a
+busy run holds at least 9 frames unless the flood ends first. Frames sent back
+to back never let the crossing drain while the register unit still has
+applied records of them to serve, so a host that floods a port sees one run
+of applied frames, one long run of busy frames and applied frames again only
+after a pause.
+
+The bounds of two cases are derived from the specification, with every
+record taken at its limit of ten ctrl cycles a crossing word (16.67 ns a
+cycle):
+
+=================================  ====  ======================================  =========
+Case                               Port  Bound                                   Value
+=================================  ====  ======================================  =========
+``register_mixed_flood``           A     one full record of port B (3,720        89.0 µs
+                                         cycles), seven busy records of port B
+                                         (50 cycles each), eight one-word
+                                         records of port A (60 cycles each),
+                                         one reply frame on the wire (12.2 µs)
+                                         and 1 µs
+``status_during_register_flood``   B     the rest of the hold-off (none,         102.2 µs
+                                         because the case waits 1.2 ms after
+                                         the last status frame), one record,
+                                         seven busy records, the status block
+                                         build (539 cycles), the ``ARM`` reply
+                                         and the status frame on the wire and
+                                         1 µs
+``status_during_register_flood``   A     as port B without the ``ARM`` reply,    176.2 µs
+                                         plus seven frame slots of 12.3 µs for
+                                         busy replies that may wait ahead of it
+                                         in the transmit FIFO
+=================================  ====  ======================================  =========
+
+The event time is taken as 2 µs before the ``ARM`` reply starts on the wire,
+which is no later than the command acts, so the measured delay is never short.
+The runts of ``register_busy_then_runt`` are sent with a stop of no length
+after 1 to 5 idle bytes, which starts the next queued frame at once without
+the usual gap.
 
 Reference clocks
 ~~~~~~~~~~~~~~~~
@@ -2326,11 +2395,13 @@ Limit (µs)  Cases
             ``rxc_stop_mid_frame``, ``rx_error_in_preamble``,
             ``register_rx_reset_in_write`` and the five ``sdram_fault_*``
             cases
-4,000       ``sdram_test``, ``register_write_burst_both`` and
-            ``register_write_flood``
+4,000       ``sdram_test``, ``register_write_burst_both``,
+            ``register_write_flood``, ``register_read_flood``,
+            ``register_busy_order``, ``status_during_register_flood`` and
+            ``register_busy_then_runt``
 6,000       ``reject_residual``, ``window_limit``, ``reject_few``,
-            ``degenerate``, ``meet_read_in_fit``, ``register_write_burst``
-            and ``register_rx_reset_in_header``
+            ``degenerate``, ``meet_read_in_fit``, ``register_write_burst``,
+            ``register_rx_reset_in_header`` and ``register_mixed_flood``
 8,000       ``link_100m``, ``link_1000_half``, ``rx_window_early``,
             ``rx_window_late``, ``phy_strapped_wrong`` and
             ``phy_ignores_writes``
