@@ -2264,11 +2264,13 @@ wire. The record time is the least spacing of the replies to the full records
 applied before the first busy one (43.3 µs for writes and 61.7 µs for reads in
 the runs so far). After the crossing has drained, at least 9 full records fit
 in the 3,456 words that it takes, so a run of applied frames that follows a
-busy run holds at least 9 frames unless the flood ends first. Frames sent back
-to back never let the crossing drain while the register unit still has
-applied records of them to serve, so a host that floods a port sees one run
-of applied frames, one long run of busy frames and applied frames again only
-after a pause.
+busy run holds at least 9 frames unless the flood ends first. In
+``register_mixed_flood`` the busy runs of port B ended after 34 frames and
+were followed by 12 applied frames. In ``register_read_flood`` every read
+after the first 12 was busy to the end of the flood, because each busy reply
+also needs a frame slot on the transmit wire and the replies of the applied
+reads had already filled it, so the crossing drained only once the flood
+stopped. The read after the flood shows that the port takes frames again.
 
 The bounds of two cases are derived from the specification, with every
 record taken at its limit of ten ctrl cycles a crossing word (16.67 ns a
