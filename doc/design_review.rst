@@ -8,7 +8,9 @@ PHY delay setup over MDIO were reviewed again on their own, from the
 requirements and the changed plan, which added I4 to I9. The board bring-up
 functions of release 1.2 and its two timing fixes were reviewed from the
 requirements and their plan by a reviewer who had no part in them, which
-added B1 to B13 (section Bring-up review). Each row gives the failing case, its
+added B1 to B13 (section Bring-up review). The register path after release
+1.2 was reviewed the same way, which added P1 to P6 (section Register path
+review). Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers it.
 The last column names the covering test or run and gives its state in the
 committed tree. Top-level states come from the run of every case named in the
@@ -470,3 +472,78 @@ release run.
      - Each slot holds the uncompressed image with all 208 block RAMs
        initialized, so slot 1 starts at 0x250000.
      - The size check of ``make flash``.
+
+Register path review
+--------------------
+
+The register path after release 1.2, with its 4,096-word register crossings,
+busy replies and the register unit's handling of an rx reset, was reviewed
+from the requirements and its specification by a reviewer who had no part in
+it, working floods, resets and mixed traffic through it with a model of the
+crossings and of the register unit's state costs. The reviewer found the
+crossing figures, the kept-back level, floods of full writes alone, the busy
+record's rewind and the rx reset rules sound. The fixes below are in the
+specification (Register frames, Status frames and Frame checks), and the
+states in the last column are those of the working tree of this change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Back-to-back full reads on one port, or one-word frames on one port
+       while the other floods full writes. A read took five crossing words
+       but about 3,700 ctrl cycles, and the ports were served a record each
+       in turn, so hundreds of records could wait ahead of a busy record and
+       the reserve ran out, leaving frames without a reply.
+     - medium
+     - A read carries its count of words through the crossing, and the
+       register unit skips them, so a record's length follows its work.
+       While both ports hold records, the port that has had less of the
+       register unit's time goes first. The reserve holds 128 busy records,
+       against at most 110 frames in the longest wait of 81,011 ctrl cycles.
+     - Top-level cases ``register_read_flood`` and ``register_mixed_flood``,
+       both passing.
+   * - P2
+     - Fourteen full writes back to back, then a configuration write and a
+       command. Between busy replies a later frame fitted and was applied,
+       so the command acted before the resent data landed.
+     - medium
+     - Once a frame is answered busy, every later register frame of that
+       port is answered busy until the register unit has taken every record
+       of its crossing, and the host resends from the first busy frame.
+     - Top-level case ``register_busy_order``, passing.
+   * - P3
+     - An ``EVENT`` bit sets during a flood of register frames. The status
+       frame waited until both crossings were empty.
+     - medium
+     - A status frame that is due goes after any busy record and before the
+       waiting records.
+     - Top-level case ``status_during_register_flood``, passing.
+   * - P4
+     - A port qualifies between bytes 18 and 35 of a register frame. The
+       frame was counted as a register frame with no record and got no
+       reply.
+     - low
+     - Such a frame counts as not qualified.
+     - No test produces that timing (known issues).
+   * - P5
+     - A runt burst ends while the busy record of the frame before it is
+       written. Its header reloaded the busy words, and the register unit
+       took the next record's words as the count.
+     - low
+     - The busy words hold from the decision to the last word.
+     - Top-level case ``register_busy_then_runt``, passing.
+   * - P6
+     - Port B was served last and port A's head is a busy record. Whether
+       the busy reply counts as serving port A decides which of two later
+       writes to one register stays.
+     - low
+     - The specification states that a busy reply does not count as serving
+       a port and that busy records go first.
+     - Document only.
