@@ -219,20 +219,45 @@ module eth_link
 
   assign {fs_first, fs_last, fs_data} = fs_word;
 
-  // register frames to ctrl, with a reserve for busy records
-  logic rf_wr_in_reset;
+  // Carry the register frame writes to their crossing through a register,
+  // and its cut and drained flags back through one, because the crossing's
+  // block RAMs sit in EBR row 82, 40 to 60 rows from the receiver by the
+  // RGMII pins. The receiver decides at least four rx cycles after a frame's
+  // last word, so the cut flag that it reads is still that frame's.
+  logic        rf_wr_in_reset, rf_stage_valid, rf_stage_commit, rf_stage_discard, rf_stage_reserve;
+  logic        rf_fifo_cut, rf_fifo_drained;
+  logic [32:0] rf_stage_data;
+
+  always_ff @(posedge rx_clk or posedge receiver_reset)
+    if (receiver_reset) begin
+      rf_stage_valid   <= 1'b0;
+      rf_stage_data    <= '0;
+      rf_stage_commit  <= 1'b0;
+      rf_stage_discard <= 1'b0;
+      rf_stage_reserve <= 1'b0;
+      rf_cut           <= 1'b0;
+      rf_drained       <= 1'b1;
+    end else begin
+      rf_stage_valid   <= rx_rf_valid;
+      rf_stage_data    <= rx_rf_data;
+      rf_stage_commit  <= rf_commit;
+      rf_stage_discard <= rf_discard;
+      rf_stage_reserve <= rf_reserve;
+      rf_cut           <= rf_fifo_cut;
+      rf_drained       <= rf_fifo_drained;
+    end
 
   cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(12), .FRAMED(1'b1), .RESERVE(REGISTER_RESERVE)) register_crossing (
     .wr_clk      (rx_clk),
     .wr_rst      (rx_reset),
-    .wr_valid    (rx_rf_valid),
-    .wr_reserve  (rf_reserve),
+    .wr_valid    (rf_stage_valid),
+    .wr_reserve  (rf_stage_reserve),
     .wr_ready    (rx_rf_ready),
-    .wr_data     (rx_rf_data),
-    .wr_commit   (rf_commit),
-    .wr_discard  (rf_discard),
-    .wr_cut      (rf_cut),
-    .wr_drained  (rf_drained),
+    .wr_data     (rf_stage_data),
+    .wr_commit   (rf_stage_commit),
+    .wr_discard  (rf_stage_discard),
+    .wr_cut      (rf_fifo_cut),
+    .wr_drained  (rf_fifo_drained),
     .wr_in_reset (rf_wr_in_reset),
     .rd_clk      (ctrl_clk),
     .rd_rst      (ctrl_rst),

@@ -359,7 +359,7 @@ module eth_rx
   logic [4:0][32:0] busy_words;
   logic [2:0]       busy_left;
   logic             busy_send, busy_verdict, rf_busy_last, busy_pending;
-  logic [1:0]       busy_done;
+  logic [3:0]       busy_done;
 
   always_ff @(posedge clk)
     if (finish && !busy_pending)
@@ -590,9 +590,9 @@ module eth_rx
       if (applied && busy_verdict) busy_left <= 3'd5;
       else if (busy_send)          busy_left <= busy_left - 1'b1;
       // clear the pending flag once the drained flag has seen the commit
-      busy_done <= {busy_done[0], rf_busy_last};
+      busy_done <= {busy_done[2:0], rf_busy_last};
       if (decision_busy)     busy_pending <= 1'b1;
-      else if (busy_done[1]) busy_pending <= 1'b0;
+      else if (busy_done[3]) busy_pending <= 1'b0;
       if (decision_busy)                      busy_latched <= 1'b1;
       else if (rf_drained && !busy_pending)   busy_latched <= 1'b0;
       rf_reserve   <= busy_send;
