@@ -61,6 +61,20 @@ def lane_multipliers():
     return sites
 
 
+def fitter_multipliers(names, taken):
+    # Keep the fitter's multipliers together in the lower lanes' DSP row, on
+    # the free sites nearest its block RAMs, because placed freely they
+    # spread over two DSP rows and 50 columns into the lanes' area.
+    centre = 51
+    free = [(abs(x - centre), x, index) for base in DSP_BASES for x, index in
+            ((base, 0), (base + 1, 1), (base + 4, 4), (base + 5, 5))
+            if f"X{x}/Y{LOWER_DSP_ROW}/MULT18_{index}" not in taken]
+    free.sort()
+    if len(free) < len(names):
+        sys.exit(f"floorplan: FAIL: {len(names)} fitter multipliers, {len(free)} free sites")
+    return {name: f"X{x}/Y{LOWER_DSP_ROW}/MULT18_{index}" for name, (_, x, index) in zip(sorted(names), free)}
+
+
 # Other block RAMs: unit pattern, row, first site index. A block takes the
 # first pattern that it matches. The links' register crossings, eight blocks
 # each, sit in the bottom EBR row above the control unit region, where the
@@ -164,6 +178,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("script", help="nextpnr pre-place script to write")
     parser.add_argument("--lane-multipliers", action="store_true", help="give each lane's multipliers sites")
+    parser.add_argument("--fitter-multipliers", action="store_true",
+                        help="give the fitter's multipliers the free sites of DSP row 58 nearest its block RAMs")
     parser.add_argument("--fitter-bottom", action="store_true",
                         help="put the fitter's block RAMs in EBR row 82, below the lower lanes, and the "
                              "coefficient store under the blender, from site 28 of EBR row 46")
@@ -218,6 +234,12 @@ def main():
         if absent or len(multipliers) != 32:
             sys.exit(f"floorplan: FAIL: lane multipliers not found: {absent[:4]}")
         sites.update(multipliers)
+    if args.fitter_multipliers:
+        names = [name for name, cell in module["cells"].items()
+                 if cell["type"] == "MULT18X18D" and name.startswith("u_fit.")]
+        if not names:
+            sys.exit("floorplan: FAIL: no fitter multipliers in the netlist")
+        sites.update(fitter_multipliers(names, set(sites.values())))
     taken = {}
     for name, place in sites.items():
         if place in taken:
