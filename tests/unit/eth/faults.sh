@@ -71,7 +71,7 @@ plant gap_not_counted eth tb_eth rtl/eth/eth_rx.sv "s/assign gap_found = verdict
   rx_reset_gap_not_counted_twice
 plant no_reload eth tb_eth rtl/eth/eth_rx.sv "s/assign crossing_reset = sd_in_reset | ev_in_reset | cfg_in_reset;/assign crossing_reset = ev_in_reset | cfg_in_reset;/" \
   expect_back_to_resume
-plant commit_ignores_cut common rtl rtl/common/cdc_fifo.sv "s/else if (wr_commit \&\& !cut) wr_published/else if (wr_commit) wr_published/" \
+plant commit_ignores_cut common rtl rtl/common/cdc_fifo.sv "s/end else if (wr_commit \&\& !cut \&\& !refused) begin/end else if (wr_commit) begin/" \
   'framed_*'
 plant qualify_half_duplex eth tb_eth rtl/eth/eth_mdio.sv "s/return value\[2\] \&\& value\[3\] \&\&/return value[2] \&\&/" \
   mdio_reject_1000_half
