@@ -42,7 +42,7 @@ PLACER ?= heap
 # Link B's crossings and the reply buffer sit apart from link A's on EBR
 # row 46, because with all nine side by side the ctrl logic around them was
 # short of wires and most diverging seeds of runs 35 to 46 failed there.
-FLOORPLAN ?= --lane-multipliers --fitter-bottom --spread-links
+FLOORPLAN ?= --lane-multipliers --fitter-bottom --spread-links --fitter-multipliers
 PLACER_OPTIONS ?=
 # Rip up and reroute the critical arcs after the router converges, because
 # the receivers' critical nets were left on detours of 3.5 to 4.6 ns across

@@ -42,7 +42,9 @@ Links, register unit   stripe and transmit crossings in EBR row 46, link A
                        Register crossings in EBR row 82, link A at sites 0
                        to 7 and link B at sites 8 to 15
 Revision ROM           EBR row 82, site 21
-Fitter                 EBR row 82, sites 16 to 20, below the lower lanes
+Fitter                 EBR row 82, sites 16 to 20, below the lower lanes,
+                       multipliers on the free sites of DSP row 58 nearest
+                       them (columns 35 to 69)
 Coefficient store      EBR row 46, sites 28 to 32, under the blender
 Line buffer            EBR row 70, site 48, next to lane 15
 Blender, SDRAM,        no anchor, placed by connectivity and pins
@@ -394,6 +396,12 @@ floorplan. Each register crossing takes eight blocks, which sit in EBR
 row 82 above the control unit region, where the register bus runs, so EBR
 row 46 keeps the stripe and transmit crossings and the reply buffer at the
 sites of run 47. The revision ROM moved to site 21 of EBR row 82 to make room.
+Placed freely, the fitter's eleven multipliers spread over DSP rows 34 and
+58 from column 41 to 91, into the area where three seeds of run 53 diverged
+(runs/pnr-53-register-stage.md). With ``--fitter-multipliers``, now part of
+the default floorplan, they take the free sites of DSP row 58 nearest the
+fitter's block RAMs, and every seed of run 54 routed, four meeting every
+clock (runs/pnr-54-fitter-multipliers.md).
 
 The changes below were listed to add margin. None of them changes a rate or a
 pin, and the last two are now made.
