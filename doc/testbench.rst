@@ -2926,8 +2926,8 @@ TRELLIS_IO                               BB or OB of ``sim/prim``
 
 Note that the DP16KD in the ``cells_sim.v`` of yosys 0.69 is an empty
 blackbox, so the bench takes the two files that ``cells_sim.v`` includes and
-the DP16KD model of ``sim/prim``. That model covers the 18/18 and 36/36 bit
-configurations that the netlist uses, with the pin mapping of the yosys ECP5
+the DP16KD model of ``sim/prim``. That model covers the 9/9, 18/18 and 36/36
+bit configurations that the netlist uses (the register crossings take 9/9), with the pin mapping of the yosys ECP5
 memory library, and stops at any other. Since release 1.2 it also loads
 ``INITVAL_00`` to ``INITVAL_3F`` at time 0, because the revision ROM is a
 DP16KD with contents, and the RTL benches that take every file of

@@ -5,9 +5,11 @@
 
 // The DP16KD of the installed yosys cell library is an empty blackbox, so the
 // benches bring this model. It covers the revision ROM and what synth_ecp5
-// writes for the design: both ports 18 bits wide, or 36 bits in pseudo dual-port use with
-// port A writing {DIB, DIA} and port B reading {DOB, DOA}, as the yosys ECP5
-// memory library maps them. Byte enables come on AD[1:0] (AD[3:0] at 36 bits).
+// writes for the design: both ports 18 bits wide, both 9 bits wide, or 36 bits in pseudo
+// dual-port use with port A writing {DIB, DIA} and port B reading {DOB, DOA}, as the yosys
+// ECP5 memory library maps them. Byte enables come on AD[1:0] (AD[3:0] at 36 bits). A 9-bit
+// word takes DI[8:0] and DO[8:0], its address is AD[13:3], and it is the low (AD[3] = 0) or
+// high half of the 18-bit word at AD[13:4].
 // Contents start from the INITVAL parameters, sixteen 18-bit words in each,
 // every word padded to 20 bits, word 0 in the lowest bits of INITVAL_00.
 /* verilator lint_off UNUSEDPARAM */
@@ -83,6 +85,7 @@ module DP16KD #(
     localparam logic [2:0] SELECT_A = 3'(((CSDECODE_A >> 14) & 4) | ((CSDECODE_A >> 7) & 2) | (CSDECODE_A & 1));
     localparam logic [2:0] SELECT_B = 3'(((CSDECODE_B >> 14) & 4) | ((CSDECODE_B >> 7) & 2) | (CSDECODE_B & 1));
     localparam bit WIDE = DATA_WIDTH_A == 36;
+    localparam bit NINE = DATA_WIDTH_A == 9;
 
     wire [17:0] data_a = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
                           DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
@@ -108,8 +111,9 @@ module DP16KD #(
 
     // Reject other configurations
     initial begin
-        if (!(DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) && !(DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36))
-            $fatal(1, "DP16KD model: only widths 18/18 and 36/36 are modelled");
+        if (!(DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) && !(DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36) &&
+            !(DATA_WIDTH_A == 9 && DATA_WIDTH_B == 9))
+            $fatal(1, "DP16KD model: only widths 9/9, 18/18 and 36/36 are modelled");
         if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
             $fatal(1, "DP16KD model: only REGMODE NOREG is modelled");
         if (CLKAMUX != "CLKA" || CLKBMUX != "CLKB")
@@ -199,12 +203,28 @@ module DP16KD #(
         if (enable[1]) merge[17:9] = incoming[17:9];
     endfunction
 
+    // Replace one 9-bit half of a word
+    function automatic logic [17:0] merge_half(input logic [17:0] old, input logic [8:0] incoming, input logic high);
+        merge_half = old;
+        if (high) merge_half[17:9] = incoming;
+        else      merge_half[8:0] = incoming;
+    endfunction
+
+    // Take one 9-bit half of a word
+    function automatic logic [8:0] half(input logic [17:0] word, input logic high);
+        half = high ? word[17:9] : word[8:0];
+    endfunction
+
     // Write on port A, read back at 18 bits
     always @(posedge CLKA or posedge reset_now_a) begin
         if (RSTA) begin
             if (!WIDE) out_a <= '0;
         end else if (CEA && selected_a) begin
-            if (WIDE) begin
+            if (NINE) begin
+                if (WEA) words[address_a[13:4]] <= merge_half(words[address_a[13:4]], data_a[8:0], address_a[3]);
+                if (!WEA || WRITEMODE_A == "READBEFOREWRITE") out_a <= {9'd0, half(words[address_a[13:4]], address_a[3])};
+                else if (WRITEMODE_A == "WRITETHROUGH") out_a <= {9'd0, data_a[8:0]};
+            end else if (WIDE) begin
                 if (WEA) begin
                     words[{address_a[13:5], 1'b0}] <= merge(words[{address_a[13:5], 1'b0}], data_a, address_a[1:0]);
                     words[{address_a[13:5], 1'b1}] <= merge(words[{address_a[13:5], 1'b1}], data_b, address_a[3:2]);
@@ -223,7 +243,11 @@ module DP16KD #(
             out_b <= '0;
             if (WIDE) out_a <= '0;
         end else if (CEB && selected_b) begin
-            if (WIDE) begin
+            if (NINE) begin
+                if (WEB) words[address_b[13:4]] <= merge_half(words[address_b[13:4]], data_b[8:0], address_b[3]);
+                if (!WEB || WRITEMODE_B == "READBEFOREWRITE") out_b <= {9'd0, half(words[address_b[13:4]], address_b[3])};
+                else if (WRITEMODE_B == "WRITETHROUGH") out_b <= {9'd0, data_b[8:0]};
+            end else if (WIDE) begin
                 if (WEB) $fatal(1, "DP16KD model: port B writes at 36 bits are not modelled");
                 out_a <= words[{address_b[13:5], 1'b0}];
                 out_b <= words[{address_b[13:5], 1'b1}];
