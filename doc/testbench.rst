@@ -2939,8 +2939,12 @@ Before the netlist run, ``tests/gate/dp16kd_probe.py`` checks the DP16KD
 model. It synthesizes an 18-bit and a 36-bit memory with byte enables
 (``tests/gate/dp16kd_probe.sv``) with ``synth_ecp5``, simulates the netlist
 beside the RTL under random writes and reads on a few addresses and compares
-every read. With ``--plant`` it swaps the two halves of a 36-bit read in a
-copy of the model, which must fail.
+every read. A third memory of 4,096 words by 33 bits is written on one clock
+and read on another, like the memory of ``cdc_fifo``, and the probe fails
+unless it becomes eight blocks with both ports at 9 bits. With ``--plant``
+the probe swaps the two halves of a 36-bit read and the two 9-bit halves of
+a word read in 9-bit mode in a copy of the model, and each fault must show on
+its own memory.
 
 Before the build the runner copies the netlist and removes every parameter
 and pin that a model does not declare, and it prints each one. A removed pin

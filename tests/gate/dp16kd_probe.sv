@@ -15,7 +15,14 @@ module dp16kd_probe (
     input  wire logic [8:0]  write_address_wide,
     input  wire logic [35:0] write_data_wide,
     input  wire logic [8:0]  read_address_wide,
-    output logic      [35:0] read_data_wide
+    output logic      [35:0] read_data_wide,
+    input  wire logic        read_clk,
+    input  wire logic        write_deep,
+    input  wire logic [11:0] write_address_deep,
+    input  wire logic [32:0] write_data_deep,
+    input  wire logic        read_deep,
+    input  wire logic [11:0] read_address_deep,
+    output logic      [32:0] read_data_deep
 );
 
     // 1,024 words of 18 bits with two 9-bit byte enables
@@ -38,6 +45,15 @@ module dp16kd_probe (
                 if (enable_wide[lane]) wide[write_address_wide][9 * lane +: 9] <= write_data_wide[9 * lane +: 9];
         read_data_wide <= wide[read_address_wide];
     end
+
+    // 4,096 words of 33 bits on two clocks, as in cdc_fifo
+    logic [32:0] deep [0:4095];
+
+    always_ff @(posedge clk)
+        if (write_deep) deep[write_address_deep] <= write_data_deep;
+
+    always_ff @(posedge read_clk)
+        if (read_deep) read_data_deep <= deep[read_address_deep];
 
 endmodule
 
