@@ -395,7 +395,8 @@ write heads. ``--spread-links`` is now part of the default
 floorplan. Each register crossing takes eight blocks, which sit in EBR
 row 82 above the control unit region, where the register bus runs, so EBR
 row 46 keeps the stripe and transmit crossings and the reply buffer at the
-sites of run 47. The revision ROM moved to site 21 of EBR row 82 to make room.
+sites of run 47. The revision ROM sits at site 21 of EBR row 82, right of the
+fitter's blocks.
 Placed freely, the fitter's eleven multipliers spread over DSP rows 34 and
 58 from column 41 to 91, into the area where three seeds of run 53 diverged
 (runs/pnr-53-register-stage.md). With ``--fitter-multipliers``, now part of

@@ -68,10 +68,13 @@ a67ea567, runs/pnr-40-loop-levels.md). Rows that name run 38 or commit
 The figures of this page come from commit 3b5ef5c unless a row names
 another. From commit 363df59 the RTL of main differs from the release: the
 PRBS seeds, the receive delay range and return guard, the board test's
-data line inverse and the sequencer's line-end timers (section After
-release 1.2). Main has had full-size runs 46 to 50, CI and the unit and
-top-level cases named there, but no release run, so the rows that name
-release 1.2 have not been repeated on it.
+data line inverse, the sequencer's line-end timers and, from commit 25da25f,
+the register path and the receiver (section After release 1.2). Main has
+had full-size runs 46 to 54, CI, `make top-all`, coverage, the four-state
+and netlist runs and the unit and top-level cases named there, but no
+release run and no rate run, so the rows that name release 1.2 have not all
+been repeated on it. Main's figures for its register path come from the
+netlist of commit eea5959 (run 54, committed seed 4).
 Rows that name release 1.1 or run 34 come from the release 1.1 run on commit
 ed54671 (runs/release-1.1.md). Release 1.0 is commit c448786.
 
@@ -86,27 +89,27 @@ ed54671 (runs/release-1.1.md). Release 1.0 is commit c448786.
 | Underrun or core lock loss drops the shutter within one line time, reports it and recovers on the next stripe | met | `underrun_exact`: shutter falls within two core cycles after the last line, `FAILURE` bit 4, next stripe whole; `core_lock_loss`: shutter low 0.5 ns after the lock falls, next stripe whole; `all_locks_lost` and `long_outage` pass | top-all of release 1.2 on commit 3b5ef5c |
 | 20 by 20 zones on the same pins and clocks | met | `grid20` exposes against the model; one pin plan and one netlist serve both grids | top-all of release 1.2 on commit 3b5ef5c |
 | Stripe protocol and cache ring model-checked | met | every case gives the expected result (`make model`, 25 cases) | `make model` of release 1.2 on commit 3b5ef5c, runs/model-check.md |
-| Core clock 120 MHz | met on every routed seed of release 1.2 (four of eight) | release 1.2 (run 40's results): 127.34, 122.99, 123.56 and 121.89 MHz on seeds 1, 4, 6 and 8 (+6.1, +2.5, +3.0 and +1.6 %), seeds 2, 3, 5 and 7 stopped by the divergence rule (KI-25). First run (run 38, commit 9a56f0a): seeds 6 and 8 at +1.5 and +3.4 %, seeds 1, 4 and 5 missed on the SDRAM loops that commit a83b377 shortened. With the floorplan option `--spread-links` (run 43) seven seeds route and three pass, best +2.4 %. On main: run 47 121.36 to 126.02 MHz on the six passing seeds, runs 46 to 50 in section After release 1.2 | runs/release-1.2-second-run.md, runs/pnr-40-loop-levels.md, runs/pnr-38-release-1.2.md, runs/pnr-43-spread-links.md |
+| Core clock 120 MHz | met on every routed seed of release 1.2 (four of eight) | release 1.2 (run 40's results): 127.34, 122.99, 123.56 and 121.89 MHz on seeds 1, 4, 6 and 8 (+6.1, +2.5, +3.0 and +1.6 %), seeds 2, 3, 5 and 7 stopped by the divergence rule (KI-25). First run (run 38, commit 9a56f0a): seeds 6 and 8 at +1.5 and +3.4 %, seeds 1, 4 and 5 missed on the SDRAM loops that commit a83b377 shortened. With the floorplan option `--spread-links` (run 43) seven seeds route and three pass, best +2.4 %. On main: run 47 121.36 to 126.02 MHz on the six passing seeds; on main's register path, run 54 117.29 to 123.08 MHz on eight routed seeds, committed seed 4 at 123.08 MHz (+2.6 %), every miss in the SDRAM channels; runs 46 to 54 in section After release 1.2 | runs/release-1.2-second-run.md, runs/pnr-40-loop-levels.md, runs/pnr-38-release-1.2.md, runs/pnr-43-spread-links.md, runs/pnr-54-fitter-multipliers.md |
 | ctrl clock 60 MHz | met on three of the four routed seeds of release 1.2 | 66.94 to 69.24 MHz on seeds 1, 4 and 8, 59.43 MHz on seed 6 on one path of the link registers (KI-25); 63.61 to 67.12 MHz on the five routed seeds of run 38. On main with `--spread-links`: 67.42 to 78.60 MHz on all eight seeds of run 47 | runs 40, 38 and 47 |
-| rx0, rx1, tx at 125 MHz | met on every routed seed of release 1.2 | rx0 130.53 to 137.99, rx1 131.27 to 148.96, tx 142.98 to 154.56 MHz (run 40); run 38: rx0 126.47 to 137.04, rx1 131.96 to 148.85, tx 140.65 to 156.10 MHz | runs 40 and 38 |
+| rx0, rx1, tx at 125 MHz | met on every routed seed of release 1.2 | rx0 130.53 to 137.99, rx1 131.27 to 148.96, tx 142.98 to 154.56 MHz (run 40); run 38: rx0 126.47 to 137.04, rx1 131.96 to 148.85, tx 140.65 to 156.10 MHz. On main's register path (run 54): rx0 124.15 to 145.60 (seed 1 misses), rx1 132.68 to 149.19, tx 152.32 to 165.21 MHz; committed seed 4 129.68, 149.19 and 154.54 MHz | runs 40, 38 and 54 |
 | edge 240 MHz, tx90 | covered by pin budgets | nextpnr times no register path in either; ODDRX2F gearing and TXC shift budgets in the clock and reset plan | doc/clocks.rst |
-| Hold | met on every routed seed | no violation reported on the four routed seeds of release 1.2 (run 40), the five of run 38 and the seven of run 43 | runs 40, 38 and 43 |
-| Release bar: every seed routed within the limit, six of eight meet every clock, 3 % core margin on the committed seed | not met by release 1.2 after eight attempts; met on main by run 47 on the netlist of commit 9f52c84, missed narrowly by the later netlists (KI-25) | release 1.2 on commit 3b5ef5c: four seeds routed, three meet every clock, committed seed 1 at +6.1 %, every seed ended within 29.3 min. Run 47 (`--spread-links`, now the default): eight seeds routed in 14 to 19 min, six meet every clock, committed seed 6 at +5.0 %. Runs 48 to 50 on the later netlists: see section After release 1.2. With the stop rules no seed reaches the 100-minute limit (KI-23) | runs/release-1.2-second-run.md, runs/pnr-47-spread-links.md, runs/pnr-48-line-end-flag.md, runs/pnr-49-data-line-inverse.md, runs/pnr-50-line-end-registers.md |
+| Hold | met on every routed seed | no violation reported on the four routed seeds of release 1.2 (run 40), the five of run 38, the seven of run 43 and the eight of run 54 | runs 40, 38, 43 and 54 |
+| Release bar: every seed routed within the limit, six of eight meet every clock, 3 % core margin on the committed seed | not met by release 1.2 after eight attempts; met on main by run 47 on the netlist of commit 9f52c84, missed narrowly by the later netlists (KI-25) | release 1.2 on commit 3b5ef5c: four seeds routed, three meet every clock, committed seed 1 at +6.1 %, every seed ended within 29.3 min. Run 47 (`--spread-links`, now the default): eight seeds routed in 14 to 19 min, six meet every clock, committed seed 6 at +5.0 %. Runs 48 to 54 on the later netlists: see section After release 1.2; the best on main's register path is run 54 (eight seeds routed in 21.7 to 24.9 min, four meet every clock, committed seed 4 at +2.6 %). With the stop rules no seed reaches the 100-minute limit (KI-23) | runs/release-1.2-second-run.md, runs/pnr-47-spread-links.md, runs/pnr-48-line-end-flag.md, runs/pnr-49-data-line-inverse.md, runs/pnr-50-line-end-registers.md, runs/pnr-54-fitter-multipliers.md |
 | Interface timing budgets | every budget written; none rests only on published device figures read here | Resting on routed figures (nextpnr SDF and the Trellis speed grade 8 timing): the FPGA side of the SDRAM budget, the modulator link's pair-to-pair skew and the MDIO paths. Resting on assumed figures: the FPGA's centered DDRX1 setup and hold (0.52 ns) and data valid (-0.67 ns + 0.5 UI) in both RGMII budgets (KI-18), the RTL8211F's RGMII figures, for which RGMII 2.0's are used, every SDRAM device figure (a 133 MHz-grade part at CAS latency 3), the modulator link's output skew, duty cycle, cable and receiver figures, and the PHY's MDIO figures from IEEE 802.3 clause 22. Margins: RGMII receive 0.480 ns setup and hold at 1000 and 100 Mb/s, RGMII transmit 0.130 ns each side, modulator link 0.382 ns each side | doc/pins.rst (Interface timing), doc/clocks.rst, doc/sdram.rst; `rx_window_early` and `rx_window_late` pass with the 0.52 ns window (release 1.1) and fail on it with the data edge at 0.1 and 3.6 ns (commit 960e1d1) |
-| Utilization | inside the device | 45,227 LUT4 (54 %), 42,755 FF, 117 of 208 block RAMs, 52 of 156 multipliers, 160 I/O, 10 DELAYF | release 1.2, committed seed 1 (run 40) |
+| Utilization | inside the device | 45,227 LUT4 (54 %), 42,755 FF, 117 of 208 block RAMs, 52 of 156 multipliers, 160 I/O, 10 DELAYF; on main's register path 46,275 LUT4 (55 %), 43,604 FF, 131 of 208 block RAMs | release 1.2, committed seed 1 (run 40); run 54 seed 4 |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed seed | `pnr_report.py` fails a seed on a crossing that the plan does not list or that exceeds its limit; the netlist crossing check of the common suite fails a bit that crosses through one plain flop | release 1.2 (run 40) and run 38, doc/clocks.rst (Clock-domain crossings) |
 | PHY RGMII delays set and read back before a port is qualified | met | receive delay on and transmit delay off written on page 0xD08 and read back at every poll; cases `phy_strapped_wrong`, `phy_ignores_writes`, `phy_mdio_sequence` and `phy_power_cycle` pass | top-all of release 1.2 on commit 3b5ef5c |
 | Receive inputs through centered input delays, moved at run time | met in the routed design | ten DELAYF in SCLK_CENTERED mode with LOADN, MOVE and DIRECTION driven and CFLAG read, delay value 39 in the IOLOGIC of every RXD and RX_CTL and in the configuration text, checked by `pnr_report.py`; the delay figures are assumed (KI-21) | release 1.2, committed seed 1 summary (run 40); run 38 seed 8 |
 | Every port with its pin and I/O standard | met | 160 port bits on 166 balls, checker self-test 9 of 9 | doc/pins.rst |
 | Planted faults caught | met | 5 of 5 in `make ci`; in release 1.2 the link suite's fault script 39 of 39 (`plain_cut_flop` caught by `plain_crossings_synchronized`), the SDRAM channel's 17 of 17 and 33 of 33; the link specification suite's 34 of 34 with the new counter saturation fault; on main the receive delay guard's nine faults and the modulator suite's seed table check, in `make ci` | `make ci` on commits 7755375 and 15c216c, release 1.2 on commit 3b5ef5c, `tests/unit/eth_spec/run.sh faults` on the tests and RTL of commit bc44e60 |
-| Unit and top-level tests | met | `make ci` 754 passed, 0 failed on commits 15c216c and 2192088 (726 on 7755375), planted faults caught; top-all 65 of 65 in release 1.2, not rerun on main | `.ci/run` in a clean clone owned by another user with an empty HOME, top-all of release 1.2 on commit 3b5ef5c |
-| CI within twenty minutes | met | 7 min 38 s for `.ci/run` on commit 15c216c beside a full-size run and 8 min 25 s on commit 2192088, each in a fresh clone with an empty build folder; the build folder stays near 4 GB | `.ci/run` on commits 15c216c and 2192088 |
+| Unit and top-level tests | met, with one case that failed once on main (KI-29) | `make ci` 784 passed, 0 failed on commit 497c9b7 (754 on 15c216c and 2192088), planted faults caught; top-all 65 of 65 in release 1.2, and on main 79 of 80 on commit 212313e (`reset_tx` failed, KI-29), which passes on the RTL of commit eea5959 | `.ci/run` in a clean clone owned by another user with an empty HOME, top-all of release 1.2 on commit 3b5ef5c |
+| CI within twenty minutes | met | 15 min 1 s for `.ci/run` on commit 497c9b7 beside the netlist smoke build, 7 min 38 s on commit 15c216c beside a full-size run and 8 min 25 s on commit 2192088, each in a fresh clone with an empty build folder | `.ci/run` on commits 497c9b7, 15c216c and 2192088 |
 | SDRAM traffic per channel during exposure: 0.95 Gb/s written, 1.44 Gb/s read | writes met; reads shown as capacity (KI-12) | 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read in the rate run, since a line's 68 source words are read once for its eight lanes; one channel keeps 1.44 Gb/s of reads beside 0.95 Gb/s of writes for 16,384 line periods with no late line | `make rate` of release 1.2 on commit 3b5ef5c; SDRAM load unit case (doc/sdram.rst) |
 | Full-length rate run | met | 240,000 lines in one run: 1.9200 Gpix/s, 0 lines differing from the model, 954.54 and 954.42 Mb/s per link during the exposure, 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read per channel, least fill lead 126 lines, turnaround 35.1871 ms measured | `make rate` of release 1.2 on commit 3b5ef5c, runs/release-1.2-second-run.md |
-| RTL line coverage of 90 % | met | 96.19 % (4,140 of 4,304 lines) over all 65 top-level cases | `make coverage` of release 1.2 on commit 3b5ef5c |
+| RTL line coverage of 90 % | met | 96.19 % (4,140 of 4,304 lines) over all 65 top-level cases; on main 96.31 % (4,286 of 4,450 lines) over 80 cases | `make coverage` of release 1.2 on commit 3b5ef5c; on commit eea5959 |
 | Netlist smoke test | met | the short-timer netlist passes its case (522 checks) and the release netlist its start-up case (4 checks) under Verilator | `make netlist-smoke` of release 1.2 on commit 3b5ef5c |
 | Board bring-up functions | met in simulation and in the built image; not run on a board (KI-27) | revision 0x3b5ef5cf in the block RAM and the USERCODE of the release bitstream, checked by `revision.py check`; flash image 1,378,653 bytes (44.7 ms to DONE at 62 MHz quad read); full-array SDRAM board test over 2^25 words PASS (139.7 M core cycles, 1.164 s at 120 MHz); the ten bring-up top-level cases pass | release 1.2 on commit 3b5ef5c (bit, flash, sdram-full-array, top-all) |
-| Four-state run | met | every control output known at the end of reset under Icarus (21 outputs from 14.142 us) | `make four-state` of release 1.2 on commit 3b5ef5c |
+| Four-state run | met | every control output known at the end of reset under Icarus (21 outputs from 14.142 us), the same on main | `make four-state` of release 1.2 on commit 3b5ef5c; on commit d6c5513 |
 
 ## Release 1.2
 
@@ -220,6 +223,40 @@ no release run has been made on it.
   registers of their own in each channel.
 - 681fe25: `--spread-links` is part of the default floorplan, after run 47
   met the release bar (runs/pnr-47-spread-links.md).
+- e0d089b: the specification and the interface correct four statements
+  (the shutter's fall, `MAX_AHEAD` at a close, the board test's phase times
+  and the A0 difference word) and close ten gaps, documents only.
+- 25da25f, 7a51f3c, fe5ba29 and eea5959: the register path answers every
+  register frame. Each register crossing holds 4,096 words with 640 kept for
+  busy records, a frame that finds too little room is answered with status 2
+  and every later one of its port until the crossing has drained, a read
+  carries its count of words through the crossing, the register unit shares
+  its time between the ports and serves a due status frame before waiting
+  records, and a record cut by a crossing reset stops with status 2 or is
+  dropped whole (Specification, Register frames). The receiver takes the
+  inputs of its decision that the next burst can change from copies made at
+  the frame's end and flags RX_ER
+  on any preamble byte and the SFD. The crossing FIFO cuts a frame whose last
+  word is refused in the commit cycle. Synthesis: 131 block RAMs, 14 more.
+- b68a3ee, d4aa0fa and 927695d: the EHXPLLL model times every output from
+  one VCO phase and moves the feedback rises at the phase detector onto CLKI,
+  so TXC trails TXD by 2.0 ns with the reference off 25 MHz. The model's
+  test runs the reference at offsets from -41 to +50 ppm, and the top-level
+  testbench gives each reference an offset of its own (case
+  `reference_offset_txc`).
+- 41be39f and a1f6b03: the register crossings sit in EBR row 82 and the
+  revision ROM at site 21 of that row, after run 51 diverged on every seed
+  with them in EBR row 46 (runs/pnr-51-register-crossings-row46.md).
+  eea5959 carries the writes to them and their flags back through a
+  register, after the rx clocks failed in run 52
+  (runs/pnr-52-register-crossings-row82.md), and 7772442 and ed41607 give
+  the fitter's multipliers fixed sites (`--fitter-multipliers`, now a
+  default option), after three seeds of run 53 diverged in the fitter's area
+  (runs/pnr-53-register-stage.md, runs/pnr-54-fitter-multipliers.md).
+- Tests: thirteen top-level cases for the register path and the receiver
+  (doc/testbench.rst, Register path and receiver cases), FIFO reserve tests
+  in the link specification and crossing suites, and the register path
+  review P1 to P6 (doc/design_review.rst).
 
 Full-size runs of main, each on the default floorplan of its time:
 
@@ -230,14 +267,27 @@ Full-size runs of main, each on the default floorplan of its time:
 | 48 | 681fe25 (7aea7c45) | `--spread-links` | 7 of 8 | 6 (1, 2, 3, 5, 6, 7) | 3, +8.4 % | not met, seed 4 diverged in the fitter's area |
 | 49 | 60eedd6 (5b8df9bb) | `--spread-links` | 8 of 8 | 6 (1, 2, 4, 6, 7, 8) | 1, +2.8 % | not met, 0.2 % short on the committed seed |
 | 50 | 8e790fc (9b4afcf9) | `--spread-links` | 7 of 8 | 7 (2 to 8) | 6, +2.7 % | not met, seed 1 diverged after 65.3 min and the committed seed is 0.3 % short |
+| 51 | 7b48b6d (d1c607e7) | register crossings in EBR row 46 | 0 of 8 | none | none | not met, every seed diverged or was stopped (runs/pnr-51-register-crossings-row46.md) |
+| 52 | a1f6b03 (2e043abd) | register crossings in EBR row 82 | 0 of 8 | none | none | not met, five seeds stopped with 23 to 53 arcs under their slack, three diverged (runs/pnr-52-register-crossings-row82.md) |
+| 53 | eea5959 (58d835c9) | as run 52 | 5 of 8 | 2 (1, 8) | 1, +0.3 % | not met, three seeds diverged in the fitter's area (runs/pnr-53-register-stage.md) |
+| 54 | eea5959 (58d835c9) | as run 52 with `--fitter-multipliers`, now the default | 8 of 8 | 4 (4, 6, 7, 8) | 4, +2.6 % | not met, two seeds and 0.4 % short, every core miss in the SDRAM channels (runs/pnr-54-fitter-multipliers.md) |
 
 | Check | Result | Source |
 |---|---|---|
-| `make ci` | 754 passed, 0 failed, planted faults caught, 7 min 38 s on commit 15c216c and 8 min 25 s on 2192088; 738 passed on 9f52c84 | `.ci/run` in fresh clones owned by another user, empty HOME |
+| `make ci` | 784 passed, 0 failed, the five planted faults caught, 15 min 1 s on commit 497c9b7 beside the netlist smoke build; 754 passed, 7 min 38 s on commit 15c216c and 8 min 25 s on 2192088; 738 passed on 9f52c84 | `.ci/run` in fresh clones owned by another user, empty HOME |
 | Receive delay suite | 23 passed, 0 failed, with the guard bench `tb_rx_guard` and its nine planted faults caught | `make ci` on commit 15c216c |
+| Link, link specification and crossing suites | 103, 26 and 118 passed, 0 failed, with the FIFO reserve tests `fifo_reserve`, `fifo_reserve_link` and `fifo_commit_refused`, the last of which failed before commit 7a51f3c | `tests/unit/eth/run.sh`, `tests/unit/eth_spec/run.sh` and `tests/unit/common/run.sh` on commits eea5959, fe5ba29 and 7a51f3c |
+| Primitive model suite | 14 passed, 0 failed, `tb_pll` with the reference at +28 to -41 ppm and steps while locked, which gave 14 errors on each simulator with the model of commit e724f12 and 4 (its CLKI checks) with that of commit b68a3ee | `tests/unit/prim/run.sh` on commit 927695d |
 | SDRAM board test suite | 60 passed, 0 failed; 12 of its cases fail on the old two-WRITE item | `tests/unit/sdram_test/run.sh` on commit 60eedd6 and on its predecessor with the new cases |
 | Modulator suite | 15 passed, 0 failed, `seed_table` among them, which gave 12 errors on the old seeds | `make ci` on commit 15c216c |
-| Top-level cases | `rx_delay` and `rx_delay_return` pass, and the seven bring-up SDRAM cases and `mod_pattern` pass; `make top-all` has not been run on main since the release | top-level runner on commits 9f52c84, 60eedd6 and 363df59 |
+| Top-level cases | `rx_delay` and `rx_delay_return` pass, and the seven bring-up SDRAM cases and `mod_pattern` pass | top-level runner on commits 9f52c84, 60eedd6 and 363df59 |
+| `make top-all` | 79 passed, 1 failed (`reset_tx`, KI-29) on commit 212313e, 40 min with six at a time; the 80 cases under coverage on the RTL of commit eea5959: 80 passed, `reset_tx` among them | `python3 tests/top/run.py --all` in a fresh clone; `make coverage` |
+| Register path and receiver cases | the thirteen cases of doc/testbench.rst (Register path and receiver cases) and `reference_offset_txc` pass on the RTL of commit eea5959 with the EHXPLLL model of commit 927695d; eight of them failed on the RTL of commit e724f12, the five flood cases on that of commit 25da25f, and `reference_offset_txc` on the model of commit e724f12 | top-level runner and coverage run; the runs that the cases were written against |
+| RTL line coverage | 96.31 % (4,286 of 4,450 lines) over the 80 top-level cases, the link units 98.6 % | `make coverage` on commit eea5959 |
+| Four-state run | PASS, 21 outputs known from 14.142 us | `tests/gate/four_state.py` on commit d6c5513 |
+| Link suite planted faults | 38 of 39 caught on commit eea5959, the 39th (`commit_ignores_cut`) no longer applied to its rewritten line; following the line (commit 82b65b3) it is caught by `framed_overflow_frame_whole` | `make link-faults`; `ONLY=commit_ignores_cut tests/unit/eth/faults.sh` |
+| Units out of context | `eth_link` rx 199.36 / 178.60, tx 198.02 / 197.01, ctrl 216.97 / 196.62, core 223.02 / 227.12 MHz on seeds 1 and 2 (targets 167, 80 and 160); `reg_unit` 126.87 / 124.72 MHz (target 80) | `tests/unit/eth/ooc.sh` on commits 0a8f8cd (the RTL of eea5959) and 7a51f3c |
+| Bitstream of run 54 | `ldi.bit` 1,428,834 bytes, revision 0x7772442e in the block RAM at X51/Y82/EBR1 and the USERCODE, flags 0; `ldi_flash.bit` 1,428,838 bytes; `revision.py check` PASS | `make bit flash` on run 54 (commit 7772442) |
 
 ## Board bring-up
 
@@ -375,9 +425,11 @@ the receive window's dependence on the clock network delay and the PHY strap
 | KI-22 | The link suite's fault `plain_cut_flop` was not caught (release 1.1). | Closed in release 1.2: the netlist crossing check (`scripts/cdc_check.py`, commit 238573e) catches it with `plain_crossings_synchronized`, and the link suite's whole fault script passed 39 of 39 in the release run on commit 9a56f0a. |
 | KI-23 | A seed that keeps a few arcs under their slack routed for about an hour longer, and a diverging seed ran to the 100-minute limit. | Bounded from commit c0e5d55. `pnr_run.py` stops a seed whose rip-up has had no overused wire and no fall in failing arcs for 50 iterations, or that is 100 iterations past its first iteration without overuse, and a seed whose overused wires climb back to four times their least (at least 50) 20 iterations after it. Replayed on run 38 the rules stop seeds 2, 3 and 7 at iterations 68, 511 and 73, and run 39 stops seeds 2 and 7 live after 15.6 min; on run 40 the longest seed took 24.0 min. A seed that keeps one or two overused wires is left to router2's own end at iteration 1,500, about 57 min at run 38's pace. A stopped seed is judged failing and has no routed result, because a design written after placement cannot be read back for routing by this nextpnr (runs/pnr-39-divergence-stop.md). The divergence rule rests on runs 38 to 40 only. On run 40 it stopped seeds 5 and 7 at 212 and 225 overused wires against a least of 28 and 20; routed again without the rule, both climbed on to 950 and 3,076 (runs/pnr-40-loop-levels.md). On main, seed 1 of run 50 took 65.3 min to cross the divergence rule, because its late iterations took about 5 min each at more than 20,000 overused wires, so the rule bounds the iterations but leaves such a seed 35 min short of the limit. |
 | KI-24 | The SDRAM channel with its board test missed its out-of-context target. | Closed: with one `keep_content_q` per channel and DQM formed after the registers (commit a4f2874) `sdram_core` reaches 170.04, 165.76, 171.09 and 164.66 MHz on seeds 1 to 4 against 160 MHz, and with the loop changes of commit a83b377 175.10, 164.23, 169.15 and 166.92 MHz (runs/sdram-ooc.md). |
-| KI-25 | The bring-up netlist does not meet the release bar (every seed routed within the limit, six of eight meeting every clock, 3 % on the committed seed). | Best result, release 1.2 (run 38, commit 9a56f0a): five seeds routed, two meet every clock, committed seed 8 at +3.4 %. Commit a83b377 (run 40): four seeds routed, three meet every clock, committed seed 1 at +6.1 %. Attempts: the first bring-up netlist (run 35, five of six seeds diverged), the board test loading the DMA heads with and without a bottom-band region for the bring-up page (run 36), routing without the rip-up (run 37), the per-channel `keep_content` copy and DQM after the registers (run 38), a LUT level less in the SDRAM loops and the sequencer line start (run 40), and the link registers' count-by-one counters in a distributed RAM, 693 LUT4, 202 CCU2C and 416 registers fewer (run 41: three seeds routed, two pass, reverted), and synthesis with wide LUTs so that the read multiplexers use PFUMX and L6MUX21 (run 42: four seeds routed, one passes, not adopted), and link B's crossings and the reply buffer moved along EBR row 46 away from link A's (run 43, floorplan option `--spread-links`: seven seeds routed in 12 to 14 min, three pass, best passing seed +2.4 %, not the default). What limits it: the core clock misses of run 38 sit in the SDRAM channel's single-cycle head and decision loops (6 to 9 levels, 6 to 7 ns of routing) with the board test's load select in them, and every routed seed of run 40 meets the core clock; the seeds that do not route diverge on the ctrl domain's logic beside the RGMII pins, the control unit's status read-back multiplexer (`status_value`), the register unit's reply word and the link registers' logic (the cones that synthesis names after the MDIO unit's `receive_seen` and `transmit_seen`), whose overuse leads in every diverging seed of runs 36 to 40, and seed 6 of run 40 misses the ctrl clock by 0.16 ns on a 33-level path of the link registers. The cause of the divergence was the floorplan: the nine Ethernet and reply block RAMs had fixed sites side by side in columns 4 to 22 of EBR row 46, inside that block, whose most congested 8-by-8 tiles hold 265 of 512 LUT slots and give 52 % of their wire segments to nets entering them (run 40 seed 1). Spreading them (run 43) leaves no overuse in the ctrl block on any routed seed, but its core misses (the sequencer's shutter enable, SDRAM B's write head, link B's crossing compare, 1 to 4 endpoints per seed, 0.06 to 0.18 ns) and link A's receiver placed near column 52 keep it at three passing seeds. The receiver regions leave no legal placement (run 44). On main, a tighter core target for the placement alone changed nothing (run 45). With the receive delay guard netlist of commit 9f52c84 the floorplan of run 40 routed five seeds and passed four (run 46), and `--spread-links` met the bar: every seed routed, six met every clock, committed seed 6 at +5.0 % (run 47), so that floorplan is now the default. The result belongs to that netlist. The later netlists of main missed it narrowly: commit 681fe25 by one seed diverging in the fitter's area (run 48: seven routed, six pass, +8.4 %), commit 60eedd6 by 0.2 % of margin on the committed seed (run 49: eight routed, six pass, +2.8 %), and commit 8e790fc by seed 1 diverging and 0.3 % of margin (run 50: seven routed, all seven pass, +2.7 %). What limits it now: the fitter's divider area (columns 72 to 95, rows 48 to 71), where one seed in most runs diverges, and core paths that are single nets of 7.4 to 7.7 ns into the lanes or 5 to 7 level decisions of the SDRAM channels, which leave the passing seeds 0.3 to 3 % in hand. Release 1.2 itself keeps its result above, and no release run has been made on a netlist that met the bar. |
+| KI-25 | The bring-up netlist does not meet the release bar (every seed routed within the limit, six of eight meeting every clock, 3 % on the committed seed). | Best result, release 1.2 (run 38, commit 9a56f0a): five seeds routed, two meet every clock, committed seed 8 at +3.4 %. Commit a83b377 (run 40): four seeds routed, three meet every clock, committed seed 1 at +6.1 %. Attempts: the first bring-up netlist (run 35, five of six seeds diverged), the board test loading the DMA heads with and without a bottom-band region for the bring-up page (run 36), routing without the rip-up (run 37), the per-channel `keep_content` copy and DQM after the registers (run 38), a LUT level less in the SDRAM loops and the sequencer line start (run 40), and the link registers' count-by-one counters in a distributed RAM, 693 LUT4, 202 CCU2C and 416 registers fewer (run 41: three seeds routed, two pass, reverted), and synthesis with wide LUTs so that the read multiplexers use PFUMX and L6MUX21 (run 42: four seeds routed, one passes, not adopted), and link B's crossings and the reply buffer moved along EBR row 46 away from link A's (run 43, floorplan option `--spread-links`: seven seeds routed in 12 to 14 min, three pass, best passing seed +2.4 %, not the default). What limits it: the core clock misses of run 38 sit in the SDRAM channel's single-cycle head and decision loops (6 to 9 levels, 6 to 7 ns of routing) with the board test's load select in them, and every routed seed of run 40 meets the core clock; the seeds that do not route diverge on the ctrl domain's logic beside the RGMII pins, the control unit's status read-back multiplexer (`status_value`), the register unit's reply word and the link registers' logic (the cones that synthesis names after the MDIO unit's `receive_seen` and `transmit_seen`), whose overuse leads in every diverging seed of runs 36 to 40, and seed 6 of run 40 misses the ctrl clock by 0.16 ns on a 33-level path of the link registers. The cause of the divergence was the floorplan: the nine Ethernet and reply block RAMs had fixed sites side by side in columns 4 to 22 of EBR row 46, inside that block, whose most congested 8-by-8 tiles hold 265 of 512 LUT slots and give 52 % of their wire segments to nets entering them (run 40 seed 1). Spreading them (run 43) leaves no overuse in the ctrl block on any routed seed, but its core misses (the sequencer's shutter enable, SDRAM B's write head, link B's crossing compare, 1 to 4 endpoints per seed, 0.06 to 0.18 ns) and link A's receiver placed near column 52 keep it at three passing seeds. The receiver regions leave no legal placement (run 44). On main, a tighter core target for the placement alone changed nothing (run 45). With the receive delay guard netlist of commit 9f52c84 the floorplan of run 40 routed five seeds and passed four (run 46), and `--spread-links` met the bar: every seed routed, six met every clock, committed seed 6 at +5.0 % (run 47), so that floorplan is now the default. The result belongs to that netlist. The later netlists of main missed it narrowly: commit 681fe25 by one seed diverging in the fitter's area (run 48: seven routed, six pass, +8.4 %), commit 60eedd6 by 0.2 % of margin on the committed seed (run 49: eight routed, six pass, +2.8 %), and commit 8e790fc by seed 1 diverging and 0.3 % of margin (run 50: seven routed, all seven pass, +2.7 %). What limits it now: the fitter's divider area (columns 72 to 95, rows 48 to 71), where one seed in most runs diverges, and core paths that are single nets of 7.4 to 7.7 ns into the lanes or 5 to 7 level decisions of the SDRAM channels, which leave the passing seeds 0.3 to 3 % in hand. Release 1.2 itself keeps its result above, and no release run has been made on a netlist that met the bar. On main's register path (4,096-word register crossings, 131 block RAMs), with the crossings in EBR row 46 no seed routed (run 51), in EBR row 82 the rx paths failed until the writes passed a register stage (runs 52 and 53), and with the fitter's multipliers on fixed sites every seed routes and four meet every clock, committed seed 4 at +2.6 % (run 54, commit eea5959's netlist). What limits it there: the SDRAM channels' 6-level decisions (`issue_write`, `issue_read`) on the core clock, which every failing seed of run 54 misses by 0.1 to 2.3 %. |
 | KI-26 | Review findings left open. | From the review of the bring-up plan (design review B9): the master SPI read budget rests only on assumed figures, and the flash's quad-enable bit is a programming step that nothing checks. B4, B7, B10 and B12 are closed on main after release 1.2: each data line item of the SDRAM board test writes the inverse of its expected word before its READ, so an open DQ line, a DQM stuck high or A10 stuck high fails the first item (commit 60eedd6); a return guard reloads a receive delay that a sweep has moved out of its own port's window (commit 9f52c84); the PRBS seeds lie a fifth of a period apart (commit 363df59); and the receive delay's position no longer depends on which step CFLAG rises on (commit 9f52c84). Release 1.2 itself still has all five. In the board test suite's bus-hold model the old two-WRITE item already caught an open line or a stuck DQM within phase 0, at the first byte mask item, so the model does not reproduce the later phase that the review expected. |
 | KI-27 | The bring-up functions have not run on a board. | The SDRAM board test, the link test pattern, the receive delay sweep, the flash image and the revision have run only in simulation and, for the flash and the revision, on a block RAM test design packed and unpacked with the Trellis tools. |
+| KI-28 | Register frames that the design loses without a reply, and the limits of the register path. | An rx reset empties the port's register crossing. The record being applied is answered (a write with status 2, a read in full), but a record cut within its header and the whole records behind it, up to about ten, are lost without a reply, after they counted in `REGISTER_FRAMES` (Specification, Register frames). A frame cut by an RXC stop below the supervisor's detection that runs into the next frame with RX_DV held high counts once with it (Specification, Frame checks). A register frame whose port qualifies between its bytes 18 and 35 counts as unqualified without a reply, and no test produces that timing. The bound of 110 busy frames per wait counts the register unit's work but not the transmit wire, which carries one reply for every request and the status frames, so a long flood at a host clock faster than the engine's could fill the transmit crossing and stall the register unit. No case has run one. Back-to-back full writes beyond 12 on one port or 10 on each port at once get busy replies, and the host resends from the first busy frame: 30 on port A gave 12 applied and 18 busy (case `register_write_flood`), 96 full reads gave 12 applied and 84 busy (`register_read_flood`). |
+| KI-29 | Case `reset_tx` failed once on the register path before its register stage, with the EHXPLLL model's phase detector. | `make top-all` on commit 212313e: of the replies that the case places around the tx reset release, one placed 65.3 tx cycles after the release was lost after one placed 64.6 cycles after it had been sent. On that RTL the case passes with the models of commits e724f12 and 7b48b6d. On the RTL of commit eea5959, which adds the register stage, it passes with the phase detector (coverage run, and `reset_tx` alone on commit 0a8f8cd: lost up to 63.5 cycles, sent from 64.6 cycles on). The cause of the lost placement has not been found, so it may return when the tx reset's timing to the ctrl clock shifts. |
 
 ## Pins and tools
 
