@@ -235,9 +235,9 @@ no release run has been made on it.
   records, and a record cut by a crossing reset stops with status 2 or is
   dropped whole (Specification, Register frames). The receiver takes the
   inputs of its decision that the next burst can change from copies made at
-  the frame's end and flags RX_ER
-  on any preamble byte and the SFD. The crossing FIFO cuts a frame whose last
-  word is refused in the commit cycle. Synthesis: 131 block RAMs, 14 more.
+  the frame's end and flags RX_ER on any preamble byte and the SFD. The
+  crossing FIFO cuts a frame whose last word is refused in the commit cycle.
+  Synthesis: 131 block RAMs, 14 more.
 - b68a3ee, d4aa0fa and 927695d: the EHXPLLL model times every output from
   one VCO phase and moves the feedback rises at the phase detector onto CLKI,
   so TXC trails TXD by 2.0 ns with the reference off 25 MHz. The model's
