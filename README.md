@@ -102,8 +102,8 @@ ed54671 (runs/release-1.1.md). Release 1.0 is commit c448786.
 | Receive inputs through centered input delays, moved at run time | met in the routed design | ten DELAYF in SCLK_CENTERED mode with LOADN, MOVE and DIRECTION driven and CFLAG read, delay value 39 in the IOLOGIC of every RXD and RX_CTL and in the configuration text, checked by `pnr_report.py`; the delay figures are assumed (KI-21) | release 1.2, committed seed 1 summary (run 40); run 38 seed 8 |
 | Every port with its pin and I/O standard | met | 160 port bits on 166 balls, checker self-test 9 of 9 | doc/pins.rst |
 | Planted faults caught | met | 5 of 5 in `make ci`; in release 1.2 the link suite's fault script 39 of 39 (`plain_cut_flop` caught by `plain_crossings_synchronized`), the SDRAM channel's 17 of 17 and 33 of 33; the link specification suite's 34 of 34 with the new counter saturation fault; on main the receive delay guard's nine faults and the modulator suite's seed table check, in `make ci` | `make ci` on commits 7755375 and 15c216c, release 1.2 on commit 3b5ef5c, `tests/unit/eth_spec/run.sh faults` on the tests and RTL of commit bc44e60 |
-| Unit and top-level tests | met, with one case that failed once on main (KI-29) | `make ci` 784 passed, 0 failed on commit 497c9b7 (754 on 15c216c and 2192088), planted faults caught; top-all 65 of 65 in release 1.2, and on main 79 of 80 on commit 212313e (`reset_tx` failed, KI-29), which passes on the RTL of commit eea5959 | `.ci/run` in a clean clone owned by another user with an empty HOME, top-all of release 1.2 on commit 3b5ef5c |
-| CI within twenty minutes | met | 15 min 1 s for `.ci/run` on commit 497c9b7 beside the netlist smoke build, 7 min 38 s on commit 15c216c beside a full-size run and 8 min 25 s on commit 2192088, each in a fresh clone with an empty build folder | `.ci/run` on commits 497c9b7, 15c216c and 2192088 |
+| Unit and top-level tests | met, with one case that failed once on main (KI-29) | `make ci` 784 passed, 0 failed on commits 497c9b7 and 14c7893 (754 on 15c216c and 2192088), planted faults caught; top-all 65 of 65 in release 1.2, and on main 79 of 80 on commit 212313e (`reset_tx` failed, KI-29), which passes on the RTL of commit eea5959 | `.ci/run` in a clean clone owned by another user with an empty HOME, top-all of release 1.2 on commit 3b5ef5c |
+| CI within twenty minutes | met | 15 min 46 s for `.ci/run` on commit 14c7893 and 15 min 1 s on 497c9b7, each beside the netlist smoke build, 7 min 38 s on commit 15c216c beside a full-size run and 8 min 25 s on commit 2192088, each in a fresh clone with an empty build folder | `.ci/run` on commits 14c7893, 497c9b7, 15c216c and 2192088 |
 | SDRAM traffic per channel during exposure: 0.95 Gb/s written, 1.44 Gb/s read | writes met; reads shown as capacity (KI-12) | 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read in the rate run, since a line's 68 source words are read once for its eight lanes; one channel keeps 1.44 Gb/s of reads beside 0.95 Gb/s of writes for 16,384 line periods with no late line | `make rate` of release 1.2 on commit 3b5ef5c; SDRAM load unit case (doc/sdram.rst) |
 | Full-length rate run | met | 240,000 lines in one run: 1.9200 Gpix/s, 0 lines differing from the model, 954.54 and 954.42 Mb/s per link during the exposure, 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read per channel, least fill lead 126 lines, turnaround 35.1871 ms measured | `make rate` of release 1.2 on commit 3b5ef5c, runs/release-1.2-second-run.md |
 | RTL line coverage of 90 % | met | 96.19 % (4,140 of 4,304 lines) over all 65 top-level cases; on main 96.31 % (4,286 of 4,450 lines) over 80 cases | `make coverage` of release 1.2 on commit 3b5ef5c; on commit eea5959 |
@@ -274,7 +274,7 @@ Full-size runs of main, each on the default floorplan of its time:
 
 | Check | Result | Source |
 |---|---|---|
-| `make ci` | 784 passed, 0 failed, the five planted faults caught, 15 min 1 s on commit 497c9b7 beside the netlist smoke build; 754 passed, 7 min 38 s on commit 15c216c and 8 min 25 s on 2192088; 738 passed on 9f52c84 | `.ci/run` in fresh clones owned by another user, empty HOME |
+| `make ci` | 784 passed, 0 failed, the five planted faults caught, 15 min 46 s on commit 14c7893 and 15 min 1 s on 497c9b7, each beside the netlist smoke build; 754 passed, 7 min 38 s on commit 15c216c and 8 min 25 s on 2192088; 738 passed on 9f52c84 | `.ci/run` in fresh clones owned by another user, empty HOME |
 | Receive delay suite | 23 passed, 0 failed, with the guard bench `tb_rx_guard` and its nine planted faults caught | `make ci` on commit 15c216c |
 | Link, link specification and crossing suites | 103, 26 and 118 passed, 0 failed, with the FIFO reserve tests `fifo_reserve`, `fifo_reserve_link` and `fifo_commit_refused`, the last of which failed before commit 7a51f3c | `tests/unit/eth/run.sh`, `tests/unit/eth_spec/run.sh` and `tests/unit/common/run.sh` on commits eea5959, fe5ba29 and 7a51f3c |
 | Primitive model suite | 14 passed, 0 failed, `tb_pll` with the reference at +28 to -41 ppm and steps while locked, which gave 14 errors on each simulator with the model of commit e724f12 and 4 (its CLKI checks) with that of commit b68a3ee | `tests/unit/prim/run.sh` on commit 927695d |
