@@ -107,7 +107,7 @@ ed54671 (runs/release-1.1.md). Release 1.0 is commit c448786.
 | SDRAM traffic per channel during exposure: 0.95 Gb/s written, 1.44 Gb/s read | writes met; reads shown as capacity (KI-12) | 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read in the rate run, since a line's 68 source words are read once for its eight lanes; one channel keeps 1.44 Gb/s of reads beside 0.95 Gb/s of writes for 16,384 line periods with no late line | `make rate` of release 1.2 on commit 3b5ef5c; SDRAM load unit case (doc/sdram.rst) |
 | Full-length rate run | met | 240,000 lines in one run: 1.9200 Gpix/s, 0 lines differing from the model, 954.54 and 954.42 Mb/s per link during the exposure, 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read per channel, least fill lead 126 lines, turnaround 35.1871 ms measured | `make rate` of release 1.2 on commit 3b5ef5c, runs/release-1.2-second-run.md |
 | RTL line coverage of 90 % | met | 96.19 % (4,140 of 4,304 lines) over all 65 top-level cases; on main 96.31 % (4,286 of 4,450 lines) over 80 cases | `make coverage` of release 1.2 on commit 3b5ef5c; on commit eea5959 |
-| Netlist smoke test | met | the short-timer netlist passes its case (522 checks) and the release netlist its start-up case (4 checks) under Verilator; on main's register path the short-timer netlist passes its case (522 checks, with the DP16KD model's 9-bit configuration), and the release netlist's start-up case had not finished when these figures were taken | `make netlist-smoke` of release 1.2 on commit 3b5ef5c; on the RTL of commit eea5959 with the model of commit 497c9b7 |
+| Netlist smoke test | met | the short-timer netlist passes its case (522 checks) and the release netlist its start-up case (4 checks) under Verilator; on main's register path the same, 522 and 4 checks, with the DP16KD model's 9-bit configuration (92 min 47 s) | `make netlist-smoke` of release 1.2 on commit 3b5ef5c; on the RTL of commit eea5959 with the model of commit 497c9b7 |
 | Board bring-up functions | met in simulation and in the built image; not run on a board (KI-27) | revision 0x3b5ef5cf in the block RAM and the USERCODE of the release bitstream, checked by `revision.py check`; flash image 1,378,653 bytes (44.7 ms to DONE at 62 MHz quad read); full-array SDRAM board test over 2^25 words PASS (139.7 M core cycles, 1.164 s at 120 MHz); the ten bring-up top-level cases pass | release 1.2 on commit 3b5ef5c (bit, flash, sdram-full-array, top-all) |
 | Four-state run | met | every control output known at the end of reset under Icarus (21 outputs from 14.142 us), the same on main | `make four-state` of release 1.2 on commit 3b5ef5c; on commit d6c5513 |
 
