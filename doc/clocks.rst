@@ -157,6 +157,7 @@ rx0, rx1 to core     accepted stripe data frames                     asynchronou
                                                                      two registers on each pointer
 rx0, rx1 to ctrl     register frames and per-frame drop reasons      asynchronous FIFO, Gray-coded pointers
 ctrl to tx           reply and status frames                         asynchronous FIFO, Gray-coded pointers
+tx to rx0, rx1       end of a reply with status 2 (busy)             toggle pulse (``cdc_pulse``)
 ctrl to core         configuration, commands                         request and acknowledge handshake, two
                                                                      registers on each of the two levels
 core to ctrl         status, events, resume points                   request and acknowledge handshake

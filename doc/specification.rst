@@ -239,12 +239,20 @@ cycles a crossing word.
 
 A register frame is taken while it leaves 640 words of the crossing free.
 One that finds too little room is answered with status 2 (busy) and changes
-nothing, and from then on every register frame of that port is answered busy
-until the register unit has taken every record of the port's crossing. The
-host resends from the first frame answered busy, so the frames take effect
-in the order sent. A busy frame counts in ``DROP_CUT``, and the receiver
-writes its five header words as a busy record into the 640 words kept back,
-so its reply carries the tag, the first address and a word count of 0.
+nothing. From then on every register frame of that port is answered busy
+until the register unit has taken every record of the port's crossing and
+the first reply with status 2 that the port has sent since has been on the
+wire for 65.5 µs (8,192 rx cycles). The host resends from the first frame
+answered busy once it has the reply to every frame sent, so the frames take
+effect in the order sent. For that, the host must send no new register frame
+on the port later than 50 µs after a busy reply of the port has reached it.
+A frame that it still starts by then ends within the 65.5 µs, with 12.3 µs
+for the frame and up to 2 µs for the PHYs, the cable and the crossing of
+the transmitter's mark into the rx clock. A frame resent within the 65.5 µs
+is answered busy again, and the host resends it in the same way. A busy frame
+counts in ``DROP_CUT``, and the receiver writes its five header words as a
+busy record into the 640 words kept back, so its reply carries the tag, the
+first address and a word count of 0.
 
 The register unit serves a busy record before anything else, because it
 needs no bus access, then a status frame that is due, then the records. While
@@ -256,10 +264,12 @@ The busy records of a port therefore wait at most for the 3,456 words of
 records ahead of them, at most 34,560 cycles of work, the same again for the
 other port, one more record and the counting limit, 81,011 ctrl cycles
 (1.35 ms) in all. At most 110 frames reach a port in that time, and the
-reserve holds 128 busy records, so every register frame that passes the frame
-checks on a qualified port is answered. Sent back to back, 12 full writes on
-one port (the whole fiducial table) or 10 on each port at once are all
-applied.
+reserve holds 128 busy records. Once the register unit has reached them, it
+takes each busy record as it arrives while the transmit crossing has room
+for its reply, so the rest of the busy state adds nothing to that count, and
+every register frame that passes the frame checks on a qualified port is
+answered. Sent back to back, 12 full writes on one port (the whole fiducial
+table) or 10 on each port at once are all applied.
 
 An rx reset of a port empties its register crossing, because both sides of a
 crossing are reset together. A write that the register unit is applying stops

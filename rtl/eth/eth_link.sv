@@ -129,6 +129,7 @@ module eth_link
   logic        rx_ev_valid, rx_ev_ready, ev_in_reset;
   logic [EVENT_WIDTH-1:0] rx_ev_data;
   logic [31:0] rx_expect;
+  logic        rx_busy_sent;
 
   // Give the receiver a reset copy of its own, because it sits by the PHY
   // pins and the crossings' write sides are placed further in.
@@ -166,6 +167,7 @@ module eth_link
     .rf_cut       (rf_cut),
     .rf_reserve   (rf_reserve),
     .rf_drained   (rf_drained),
+    .busy_sent    (rx_busy_sent),
     .ev_valid     (rx_ev_valid),
     .ev_ready     (rx_ev_ready),
     .ev_data      (rx_ev_data),
@@ -316,14 +318,28 @@ module eth_link
     .rd_in_reset (tx_rd_in_reset)
   );
 
+  logic busy_sent;
+
   eth_tx transmitter (
-    .clk      (tx_clk),
-    .rst      (tx_rst),
-    .rd_valid (tx_rd_valid),
-    .rd_ready (tx_rd_ready),
-    .rd_data  (tx_rd_data),
-    .tx_en    (tx_en),
-    .tx_byte  (tx_byte)
+    .clk       (tx_clk),
+    .rst       (tx_rst),
+    .rd_valid  (tx_rd_valid),
+    .rd_ready  (tx_rd_ready),
+    .rd_data   (tx_rd_data),
+    .tx_en     (tx_en),
+    .tx_byte   (tx_byte),
+    .busy_sent (busy_sent)
+  );
+
+  // busy replies sent, to the receiver
+  cdc_pulse busy_sent_crossing (
+    .src_clk   (tx_clk),
+    .src_rst   (tx_rst),
+    .src_pulse (busy_sent),
+    .src_ready (),
+    .dst_clk   (rx_clk),
+    .dst_rst   (rx_reset),
+    .dst_pulse (rx_busy_sent)
   );
 
   // Keep only the latest commit while the handshake is busy, because the

@@ -34,6 +34,7 @@ module eth_rx
   input  wire logic        rf_cut,
   output logic             rf_reserve,
   input  wire logic        rf_drained,
+  input  wire logic        busy_sent,
 
   output logic             ev_valid,
   input  wire logic        ev_ready,
@@ -575,17 +576,27 @@ module eth_rx
   // Send the busy record after the discard of its frame, its words aligned
   // with rf_valid.
   // Once a frame is answered busy, answer every later register frame busy
-  // until the register unit has taken every record, so the host can resend
-  // from the first busy frame in order. Hold the busy words from the
-  // decision to the last word, so a runt ending meanwhile cannot load them.
+  // until the register unit has taken every record and the first busy reply
+  // sent since then has been on the wire for BUSY_HOLD cycles. The host
+  // resends from the first busy frame once it has every reply, and the hold
+  // covers the frames it started before the busy reply reached it. Hold the
+  // busy words from the decision to the last word, so a runt ending
+  // meanwhile cannot load them.
+  localparam int HOLD_BITS = $clog2(BUSY_HOLD);
+
+  logic                 busy_reply_seen;
+  logic [HOLD_BITS-1:0] busy_hold;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      busy_left    <= '0;
-      busy_done    <= '0;
-      busy_pending <= 1'b0;
-      busy_latched <= 1'b0;
-      rf_reserve   <= 1'b0;
-      rf_busy_last <= 1'b0;
+      busy_left       <= '0;
+      busy_done       <= '0;
+      busy_pending    <= 1'b0;
+      busy_latched    <= 1'b0;
+      busy_reply_seen <= 1'b0;
+      busy_hold       <= '0;
+      rf_reserve      <= 1'b0;
+      rf_busy_last    <= 1'b0;
     end else begin
       if (applied && busy_verdict) busy_left <= 3'd5;
       else if (busy_send)          busy_left <= busy_left - 1'b1;
@@ -593,8 +604,21 @@ module eth_rx
       busy_done <= {busy_done[2:0], rf_busy_last};
       if (decision_busy)     busy_pending <= 1'b1;
       else if (busy_done[3]) busy_pending <= 1'b0;
-      if (decision_busy)                      busy_latched <= 1'b1;
-      else if (rf_drained && !busy_pending)   busy_latched <= 1'b0;
+
+      // start the hold at the first busy reply of the busy state
+      if (!busy_latched) begin
+        busy_reply_seen <= 1'b0;
+        busy_hold       <= '0;
+      end else if (busy_sent && !busy_reply_seen) begin
+        busy_reply_seen <= 1'b1;
+        busy_hold       <= HOLD_BITS'(BUSY_HOLD - 1);
+      end else if (busy_hold != '0) begin
+        busy_hold <= busy_hold - 1'b1;
+      end
+
+      if (decision_busy) busy_latched <= 1'b1;
+      else if (rf_drained && !busy_pending && busy_reply_seen && busy_hold == '0)
+        busy_latched <= 1'b0;
       rf_reserve   <= busy_send;
       rf_busy_last <= busy_left == 3'd1;
     end
