@@ -699,43 +699,71 @@ class host_driver;
     return {mixed[31:20], 8'(seed), address[11:0]};
   endfunction
 
-  // Wait for the replies to queued frames in any order, until all have come or none has come for quiet ns
-  task automatic gather_replies(input int link, input logic [31:0] tags [$], input real quiet,
-                                output frame_t answers [$], output bit answered [$]);
+  // Sort the replies that have arrived into the answers to a list of tags, without waiting, and return how many
+  // were found. A reply to an abandoned tag is noted as late, any other stray reply fails.
+  function automatic int take_replies(input int link, input logic [31:0] tags [$], ref frame_t answers [$],
+                                      ref bit answered [$]);
     frame_t reply;
-    realtime last;
-    int waiting;
     int found;
-    answers = {};
-    answered = {};
-    foreach (tags[index]) begin
+    int taken;
+    taken = 0;
+    while (answers.size() < tags.size()) begin
       answers.push_back(reply);
       answered.push_back(1'b0);
     end
+    while (replies[link].size() > 0) begin
+      reply = replies[link].pop_front();
+      found = -1;
+      foreach (tags[index]) if (tags[index] == reply.tag) found = index;
+      if (found >= 0 && !answered[found]) begin
+        answers[found] = reply;
+        answered[found] = 1'b1;
+        taken++;
+      end else if (found >= 0) begin
+        fail($sformatf("port %s answered tag %0d twice", link_name(link), reply.tag));
+      end else if (was_abandoned(reply.tag)) begin
+        late_tags.push_back(reply.tag);
+        note($sformatf("late reply with tag %0d on port %s, status %0d", reply.tag, link_name(link), reply.status));
+      end else begin
+        fail($sformatf("port %s reply with tag %0d, which no waiting frame carries", link_name(link), reply.tag));
+      end
+    end
+    return taken;
+  endfunction
+
+  // Wait for the replies to queued frames in any order, until all have come or none has come for quiet ns
+  task automatic gather_replies(input int link, input logic [31:0] tags [$], input real quiet,
+                                output frame_t answers [$], output bit answered [$]);
+    realtime last;
+    int waiting;
+    int taken;
+    answers = {};
+    answered = {};
     waiting = tags.size();
     last = $realtime;
     while (waiting > 0 && $realtime - last < quiet) begin
-      while (replies[link].size() > 0) begin
-        reply = replies[link].pop_front();
-        found = -1;
-        foreach (tags[index]) if (tags[index] == reply.tag) found = index;
-        if (found >= 0 && !answered[found]) begin
-          answers[found] = reply;
-          answered[found] = 1'b1;
-          waiting--;
-          last = $realtime;
-        end else if (found >= 0) begin
-          fail($sformatf("port %s answered tag %0d twice", link_name(link), reply.tag));
-        end else if (was_abandoned(reply.tag)) begin
-          late_tags.push_back(reply.tag);
-          note($sformatf("late reply with tag %0d on port %s, status %0d", reply.tag, link_name(link), reply.status));
-        end else begin
-          fail($sformatf("port %s reply with tag %0d, which no waiting frame carries", link_name(link), reply.tag));
-        end
-      end
+      taken = take_replies(link, tags, answers, answered);
+      waiting -= taken;
+      if (taken > 0) last = $realtime;
       if (waiting > 0) #200;
     end
     foreach (tags[index]) if (!answered[index]) abandoned.push_back(tags[index]);
+  endtask
+
+  // A port's PHY holds no frame, queued or on the wire
+  function automatic bit phy_idle(input int link);
+    if (link == 0) return phy_a.frames_sent + phy_a.frames_dropped + phy_a.frames_cut == phy_a.frames_queued;
+    return phy_b.frames_sent + phy_b.frames_dropped + phy_b.frames_cut == phy_b.frames_queued;
+  endfunction
+
+  // Wait until a port's PHY has sent its frames. The PHY is polled every byte time, so a frame queued on return
+  // still follows the last one with the 12-byte gap.
+  task automatic wait_phy_idle(input int link, input real timeout);
+    realtime deadline;
+    deadline = $realtime + timeout;
+    while (!phy_idle(link) && $realtime < deadline) #8;
+    if (!phy_idle(link))
+      abort($sformatf("PHY %s still holds frames after %0.1f us", link_name(link), timeout / 1000.0));
   endtask
 
   // Check the header of a write reply: first address, no words
