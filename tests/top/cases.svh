@@ -1099,6 +1099,7 @@ class case_runner extends host_driver;
       "register_read_flood": case_register_read_flood();
       "register_mixed_flood": case_register_mixed_flood();
       "register_busy_order": case_register_busy_order();
+      "register_busy_resend": case_register_busy_resend();
       "status_during_register_flood": case_status_during_register_flood();
       "register_busy_then_runt": case_register_busy_then_runt();
       default: abort($sformatf("no case named '%s'", case_name));

@@ -582,3 +582,215 @@
     check(bracketed, $sformatf("no placement left the short write unapplied just before one that applied some of it, in %0d steps of %0.1f ns from -250 ns",
                                PLACEMENTS, PLACEMENT_STEP));
   endtask
+
+  localparam int RESEND_FRAMES = 52;
+  localparam int RESEND_STEP = 64;
+  localparam int RESEND_SEED = 200;
+  localparam int RESEND_ROUNDS = 20;
+  localparam real RESEND_REACTION = 50000.0;
+  localparam real WIRE_SLOT = 8.0 * (FRAME_BYTES + 8 + 12);
+
+  function automatic logic [15:0] resend_address(input int frame);
+    return TABLE_FIRST + 16'(RESEND_STEP * frame);
+  endfunction
+
+  // Position of the busy reply that arrived first, or -1
+  function automatic int first_busy_reply(input bit answered [$], input frame_t answers [$]);
+    int position;
+    position = -1;
+    foreach (answered[index])
+      if (answered[index] && answers[index].status == STATUS_BUSY &&
+          (position < 0 || answers[index].received < answers[position].received))
+        position = index;
+    return position;
+  endfunction
+
+  // register_busy_resend: 52 overlapping full writes sent one at a time and back to back on port A. Each round
+  // stops at the first busy reply, waits for every reply and resends from the first frame answered busy.
+  task automatic case_register_busy_resend();
+    write_t items [RESEND_FRAMES];
+    write_t item;
+    write_t none [$];
+    logic [31:0] tags [$];
+    logic [31:0] waiting [$];
+    int waiting_at [$];
+    int sent [$];
+    realtime ends [$];
+    frame_t answers [$];
+    bit answered [$];
+    frame_t more [$];
+    bit more_answered [$];
+    logic [31:0] earlier [$];
+    logic [31:0] later [$];
+    int applied [RESEND_FRAMES];
+    int taken [$];
+    int round;
+    int first;
+    int next;
+    int frame;
+    int seen;
+    int first_busy;
+    int resend_from;
+    int done;
+    int busy;
+    int busy_total;
+    int sends;
+    int wrong;
+    real spacing;
+    real least;
+    real most;
+    realtime decided;
+    realtime busy_reply_time;
+    string pattern;
+    start_case(1, 0);
+    step = "counters before";
+    read_link(0, earlier, 1);
+    foreach (applied[index]) applied[index] = 0;
+    busy_total = 0;
+    sends = 0;
+    busy_reply_time = -1.0;
+    note($sformatf("%0d full writes of %0d words to the table from %04h, %0d words apart", RESEND_FRAMES, FULL_WRITE,
+                   TABLE_FIRST, RESEND_STEP));
+
+    first = 0;
+    for (round = 0; round < RESEND_ROUNDS && first < RESEND_FRAMES; round++) begin
+      step = $sformatf("round %0d", round);
+      tags = {};
+      answers = {};
+      answered = {};
+      sent = {};
+      ends = {};
+      next = first;
+      if (busy_reply_time >= 0.0)
+        note($sformatf("round %0d: resend from frame %0d, %0.3f us after the first busy reply of the last round",
+                       round, first, ($realtime - busy_reply_time) / 1000.0));
+
+      // send one frame at a time until a busy reply has come
+      forever begin
+        wait_phy_idle(0, 100000.0);
+        if (ends.size() < sent.size()) ends.push_back(phy_a.last_sent_time);
+        void'(take_replies(0, tags, answers, answered));
+        seen = first_busy_reply(answered, answers);
+        if (seen >= 0 || next == RESEND_FRAMES) break;
+        queue_pattern(0, resend_address(next), FULL_WRITE, RESEND_SEED + next, item);
+        items[next] = item;
+        tags.push_back(item.tag);
+        sent.push_back(next);
+        next++;
+      end
+      decided = $realtime;
+      sends += sent.size();
+      if (seen >= 0) begin
+        note($sformatf("round %0d: busy reply to frame %0d came at %0.3f us, frames %0d to %0d sent, the last left PHY A at %0.3f us",
+                       round, sent[seen], answers[seen].received / 1000.0, first, next - 1,
+                       ends[ends.size() - 1] / 1000.0));
+        check(decided - answers[seen].received < RESEND_REACTION,
+              $sformatf("round %0d: the host stopped %0.3f us after the busy reply, later than %0.1f us", round,
+                        (decided - answers[seen].received) / 1000.0, RESEND_REACTION / 1000.0));
+      end else begin
+        note($sformatf("round %0d: frames %0d to %0d sent without a busy reply", round, first, next - 1));
+      end
+
+      // frames left back to back
+      least = 0.0;
+      most = 0.0;
+      for (int position = 1; position < ends.size(); position++) begin
+        spacing = ends[position] - ends[position - 1];
+        if (position == 1 || spacing < least) least = spacing;
+        if (position == 1 || spacing > most) most = spacing;
+      end
+      if (ends.size() > 1) begin
+        note($sformatf("round %0d: frames left PHY A %0.3f to %0.3f us apart", round, least / 1000.0, most / 1000.0));
+        check(least > WIRE_SLOT - 4.0 && most < WIRE_SLOT + 4.0,
+              $sformatf("round %0d: frames left PHY A %0.3f to %0.3f us apart, expected %0.3f us", round,
+                        least / 1000.0, most / 1000.0, WIRE_SLOT / 1000.0));
+      end
+
+      // wait for the rest of the replies
+      waiting = {};
+      waiting_at = {};
+      foreach (tags[position])
+        if (!answered[position]) begin
+          waiting.push_back(tags[position]);
+          waiting_at.push_back(position);
+        end
+      gather_replies(0, waiting, reply_timeout, more, more_answered);
+      foreach (waiting_at[index])
+        if (more_answered[index]) begin
+          answers[waiting_at[index]] = more[index];
+          answered[waiting_at[index]] = 1;
+        end
+
+      // every frame answered once, 0 or busy, and none applied after a busy one
+      pattern = "";
+      done = 0;
+      busy = 0;
+      first_busy = -1;
+      resend_from = -1;
+      foreach (sent[position]) begin
+        frame = sent[position];
+        if (!answered[position]) begin
+          fail($sformatf("round %0d: frame %0d (tag %0d) got no reply", round, frame, tags[position]));
+          pattern = {pattern, "-"};
+          if (resend_from < 0) resend_from = position;
+          continue;
+        end
+        pattern = {pattern, $sformatf("%0d", answers[position].status)};
+        check_write_reply(0, answers[position], items[frame].first, $sformatf("round %0d frame %0d", round, frame));
+        check(answers[position].status == STATUS_DONE || answers[position].status == STATUS_BUSY,
+              $sformatf("round %0d: frame %0d answered status %0d, expected 0 or 2", round, frame,
+                        answers[position].status));
+        if (answers[position].status != STATUS_DONE && resend_from < 0) resend_from = position;
+        if (answers[position].status == STATUS_BUSY) begin
+          busy++;
+          if (first_busy < 0) first_busy = position;
+        end
+        if (answers[position].status == STATUS_DONE) begin
+          done++;
+          applied[frame]++;
+          check(first_busy < 0, $sformatf("round %0d: frame %0d answered 0 after frame %0d of the round was busy",
+                                           round, frame, first_busy < 0 ? -1 : sent[first_busy]));
+        end
+      end
+      busy_total += busy;
+      note($sformatf("round %0d: replies to frames %0d to %0d in order sent (- for none): %s", round, first, next - 1,
+                     pattern));
+      note($sformatf("round %0d: %0d answered 0, %0d busy", round, done, busy));
+      if (first_busy >= 0) begin
+        busy_reply_time = answers[first_busy].received;
+        note($sformatf("round %0d: first busy frame %0d left PHY A at %0.3f us, its reply came at %0.3f us",
+                       round, sent[first_busy], ends[first_busy] / 1000.0, answers[first_busy].received / 1000.0));
+      end
+      if (round == 0) check(first_busy >= 0, "no frame of the first round was busy, so the resend went untested");
+      first = resend_from < 0 ? next : sent[resend_from];
+    end
+    check(first == RESEND_FRAMES, $sformatf("frames from %0d on still not applied after %0d rounds", first, round));
+
+    // each frame applied once
+    wrong = 0;
+    foreach (applied[index]) begin
+      check(applied[index] == 1, $sformatf("frame %0d answered 0 %0d times over all rounds, expected once", index,
+                                           applied[index]));
+      if (applied[index] != 1) wrong++;
+    end
+    note($sformatf("%0d rounds, %0d frames sent, %0d busy replies, %0d of %0d frames not answered 0 exactly once",
+                   round, sends, busy_total, wrong, RESEND_FRAMES));
+
+    // counters and table
+    step = "counters and table";
+    read_link(0, later, 1);
+    note($sformatf("link A %s", counter_change(earlier, later)));
+    check(later[LINK_REGISTER_FRAMES] - earlier[LINK_REGISTER_FRAMES] == RESEND_FRAMES,
+          $sformatf("link A REGISTER_FRAMES grew by %0d, expected %0d", later[LINK_REGISTER_FRAMES] -
+                    earlier[LINK_REGISTER_FRAMES], RESEND_FRAMES));
+    check(later[LINK_DROP_CUT] - earlier[LINK_DROP_CUT] == busy_total,
+          $sformatf("link A DROP_CUT grew by %0d, %0d busy replies", later[LINK_DROP_CUT] - earlier[LINK_DROP_CUT],
+                    busy_total));
+    for (int index = 0; index < RESEND_FRAMES; index++) begin
+      item.first = resend_address(index);
+      item.count = FULL_WRITE;
+      item.seed = RESEND_SEED + index;
+      apply_write(item);
+    end
+    check_table(TABLE_FIRST, RESEND_STEP * (RESEND_FRAMES - 1) + FULL_WRITE, "after the resends", none, taken);
+  endtask

@@ -120,6 +120,7 @@ CASES = [
     ("register_read_flood", "full_seams", False, 4000, []),
     ("register_mixed_flood", "full_seams", False, 6000, []),
     ("register_busy_order", "full_seams", False, 4000, []),
+    ("register_busy_resend", "full_seams", False, 8000, []),
     ("status_during_register_flood", "full_seams", False, 4000, []),
     ("register_busy_then_runt", "full_seams", False, 4000, []),
 ]
