@@ -2237,6 +2237,13 @@ Case                               CI   Checks
                                         ``CLEAR_EVENTS`` back to back on port A, resent from the first
                                         busy frame until all are applied: once a frame is busy every
                                         later one is, the table and configuration as sent
+``register_busy_resend``           no   52 overlapping full writes sent one at a time and back to back
+                                        on port A, each round stopped at the first busy reply and
+                                        resent from the first busy frame: every frame sent answered
+                                        once, 0 or 2 with its tag and address, none answered 0 after
+                                        a busy frame of its round, each write answered 0 once in all,
+                                        ``REGISTER_FRAMES`` +52, ``DROP_CUT`` by the busy replies, the
+                                        table as the writes in order
 ``status_during_register_flood``   no   an ``ARM`` refused on port B while 30 full writes flood port
                                         A: a status frame with ``EVENT`` bit 6 on each port within the
                                         bound below, long before the flood's last reply
@@ -2271,6 +2278,25 @@ after the first 12 was busy to the end of the flood, because each busy reply
 also needs a frame slot on the transmit wire and the replies of the applied
 reads had already filled it, so the crossing drained only once the flood
 stopped. The read after the flood shows that the port takes frames again.
+
+In ``register_busy_resend`` the host looks at the replies before it starts
+each frame. Once a busy reply has come it sends nothing new, waits for every
+reply and resends from the first frame answered busy, and the next round goes
+on in the same way. It stops within one frame slot (12.3 µs) of the busy
+reply, well inside the 50 µs that a host may take. A frame of a round that is
+answered 0 after a busy one has taken effect before the busy frame was
+resent, and will take effect again when it is resent, so the case fails it.
+The busy reply comes only after the records queued ahead of the busy record
+have been served, about 400 µs after its frame in the runs so far, so the
+busy phase must last beyond the moment the crossing drains. An RTL that ends
+it there fails the case: round 0 gave
+``0000000000002222222222222222222222222222222200`` for frames 0 to 45, frames
+44 and 45 were answered 0 before the host saw the first busy reply, and
+``REGISTER_FRAMES`` grew by 54. The host driver gained ``take_replies``, which
+sorts the replies that have arrived without waiting and which
+``gather_replies`` now uses, and ``wait_phy_idle``, which returns within a
+byte time of the PHY model's last frame, so a frame queued then still follows
+with the 12-byte gap.
 
 The bounds of two cases are derived from the specification, with every
 record taken at its limit of ten ctrl cycles a crossing word (16.67 ns a
@@ -2405,8 +2431,8 @@ Limit (µs)  Cases
             ``degenerate``, ``meet_read_in_fit``, ``register_write_burst``,
             ``register_rx_reset_in_header`` and ``register_mixed_flood``
 8,000       ``link_100m``, ``link_1000_half``, ``rx_window_early``,
-            ``rx_window_late``, ``phy_strapped_wrong`` and
-            ``phy_ignores_writes``
+            ``rx_window_late``, ``phy_strapped_wrong``,
+            ``phy_ignores_writes`` and ``register_busy_resend``
 12,000      the remaining cases except ``ring_selftest``
 15,000      ``reset_edge``, ``rx_reset_tail_lost``, ``core_lock_loss`` and
             ``edge_clock_stop``
