@@ -156,8 +156,9 @@ From, to             Data                                            Kind and sy
 rx0, rx1 to core     accepted stripe data frames                     asynchronous FIFO, Gray-coded pointers,
                                                                      two registers on each pointer
 rx0, rx1 to ctrl     register frames and per-frame drop reasons      asynchronous FIFO, Gray-coded pointers
+rx0, rx1 to ctrl     first busy record of a busy state: source, tag  request and acknowledge handshake
+                     and first address (112 bits)
 ctrl to tx           reply and status frames                         asynchronous FIFO, Gray-coded pointers
-tx to rx0, rx1       end of a reply with status 2 (busy)             toggle pulse (``cdc_pulse``)
 ctrl to core         configuration, commands                         request and acknowledge handshake, two
                                                                      registers on each of the two levels
 core to ctrl         status, events, resume points                   request and acknowledge handshake

@@ -516,8 +516,8 @@ states in the last column are those of the working tree of this change.
      - medium
      - Once a frame is answered busy, every later register frame of that
        port is answered busy until the register unit has taken every record
-       of its crossing and the port's first busy reply has been on the wire
-       for 65.5 µs, and the host resends from the first busy frame.
+       of its crossing, the first busy reply goes ahead of the waiting
+       records, and the host resends from the first busy frame.
      - Top-level cases ``register_busy_order`` and ``register_busy_resend``.
    * - P3
      - An ``EVENT`` bit sets during a flood of register frames. The status

@@ -239,20 +239,35 @@ cycles a crossing word.
 
 A register frame is taken while it leaves 640 words of the crossing free.
 One that finds too little room is answered with status 2 (busy) and changes
-nothing. From then on every register frame of that port is answered busy
-until the register unit has taken every record of the port's crossing and
-the first reply with status 2 that the port has sent since has been on the
-wire for 65.5 µs (8,192 rx cycles). The host resends from the first frame
-answered busy once it has the reply to every frame sent, so the frames take
-effect in the order sent. For that, the host must send no new register frame
-on the port later than 50 µs after a busy reply of the port has reached it.
-A frame that it still starts by then ends within the 65.5 µs, with 12.3 µs
-for the frame and up to 2 µs for the PHYs, the cable and the crossing of
-the transmitter's mark into the rx clock. A frame resent within the 65.5 µs
-is answered busy again, and the host resends it in the same way. A busy frame
-counts in ``DROP_CUT``, and the receiver writes its five header words as a
-busy record into the 640 words kept back, so its reply carries the tag, the
-first address and a word count of 0.
+nothing, and from then on every register frame of that port is answered busy
+until the register unit has taken every record of the port's crossing. The
+host resends from the first frame answered busy once it has the reply to
+every frame sent, so the frames take effect in the order sent. A busy frame
+counts in ``DROP_CUT``. The receiver hands the source, tag and first address
+of the first busy frame to the register unit on a path of its own, and
+writes the five header words of every later one as a busy record into the
+640 words kept back. Every busy reply carries the tag, the first address and
+a word count of 0. The first one goes ahead of the records waiting in the
+crossing, so replies do not always come in the order of their frames, and
+the host matches them by their tags.
+
+The first busy reply tells the host to stop long before the crossing
+drains. The register unit takes the first busy record once it has finished
+the record it is working on, at most about 3,700 ctrl cycles (62 µs), and
+the reply then waits in the transmit crossing behind the replies already
+there. The frame that found too little room leaves at least 3,084 words
+ahead of it, which take at least 257 µs to drain at no less than five ctrl
+cycles a word for a write or a read. While full records wait, the transmit
+crossing holds at most two frames ahead of the reply, so the reply has left
+the wire within about 100 µs. While short records wait, the transmit wire
+paces the register unit, and the more than 500 records that fill the
+crossing take over 6 ms to drain, against at most 46 replies (566 µs) ahead
+of the busy reply. A host that sends no new register frame on that port
+later than 100 µs after a busy reply has reached it therefore keeps the
+order, with 12.3 µs for a frame that it started just before and 2 µs for the
+PHYs and the cable. Records answered with status 1 as a whole are skipped at
+one cycle a word, so a crossing filled with them drains sooner, and a host
+that floods such frames must stop at once.
 
 The register unit serves a busy record before anything else, because it
 needs no bus access, then a status frame that is due, then the records. While
@@ -264,12 +279,10 @@ The busy records of a port therefore wait at most for the 3,456 words of
 records ahead of them, at most 34,560 cycles of work, the same again for the
 other port, one more record and the counting limit, 81,011 ctrl cycles
 (1.35 ms) in all. At most 110 frames reach a port in that time, and the
-reserve holds 128 busy records. Once the register unit has reached them, it
-takes each busy record as it arrives while the transmit crossing has room
-for its reply, so the rest of the busy state adds nothing to that count, and
-every register frame that passes the frame checks on a qualified port is
-answered. Sent back to back, 12 full writes on one port (the whole fiducial
-table) or 10 on each port at once are all applied.
+reserve holds 128 busy records, so every register frame that passes the frame
+checks on a qualified port is answered. Sent back to back, 12 full writes on
+one port (the whole fiducial table) or 10 on each port at once are all
+applied.
 
 An rx reset of a port empties its register crossing, because both sides of a
 crossing are reset together. A write that the register unit is applying stops

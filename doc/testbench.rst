@@ -2283,20 +2283,14 @@ In ``register_busy_resend`` the host looks at the replies before it starts
 each frame. Once a busy reply has come it sends nothing new, waits for every
 reply and resends from the first frame answered busy, and the next round goes
 on in the same way. It stops within one frame slot (12.3 µs) of the busy
-reply, well inside the 50 µs that a host may take. A frame of a round that is
-answered 0 after a busy one has taken effect before the busy frame was
-resent, and will take effect again when it is resent, so the case fails it.
-The busy reply comes only after the records queued ahead of the busy record
-have been served, about 400 µs after its frame in the runs so far, so the
-busy phase must last beyond the moment the crossing drains. An RTL that ends
-it there fails the case: round 0 gave
-``0000000000002222222222222222222222222222222200`` for frames 0 to 45, frames
-44 and 45 were answered 0 before the host saw the first busy reply, and
-``REGISTER_FRAMES`` grew by 54. The host driver gained ``take_replies``, which
-sorts the replies that have arrived without waiting and which
-``gather_replies`` now uses, and ``wait_phy_idle``, which returns within a
-byte time of the PHY model's last frame, so a frame queued then still follows
-with the 12-byte gap.
+reply, well inside the 100 µs that a host may take. A frame of a round that
+is answered 0 after a busy one has taken effect before the busy frame was
+resent, and would take effect again when resent, so the case fails it. The
+table check alone cannot show a wrong order here, because the resent writes
+overwrite the early ones, so the reply pattern and the counters decide. The
+host driver's ``take_replies`` sorts the replies that have arrived without
+waiting, and ``wait_phy_idle`` returns within a byte time of the PHY model's
+last frame, so a frame queued then still follows with the 12-byte gap.
 
 The bounds of two cases are derived from the specification, with every
 record taken at its limit of ten ctrl cycles a crossing word (16.67 ns a

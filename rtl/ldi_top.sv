@@ -305,6 +305,8 @@ module ldi_top #(
     logic [1:0][eth_pkg::EVENT_WIDTH-1:0] ev_data;
     logic [1:0]        rf_valid, rf_ready, rf_in_reset;
     logic [1:0][32:0]  rf_data;
+    logic [1:0]        early_valid;
+    logic [1:0][111:0] early_data;
     logic [1:0]        tf_valid, tf_ready, tf_commit, tf_discard, tf_cut, tf_in_reset;
     logic [32:0]       tf_data;
     logic [1:0]        resume_valid;
@@ -363,6 +365,8 @@ module ldi_top #(
             .rf_ready(rf_ready[link]),
             .rf_data(rf_data[link]),
             .rf_in_reset(rf_in_reset[link]),
+            .early_valid(early_valid[link]),
+            .early_data(early_data[link]),
             .tf_valid(tf_valid[link]),
             .tf_ready(tf_ready[link]),
             .tf_data(tf_data),
@@ -396,6 +400,8 @@ module ldi_top #(
         .rf_ready(rf_ready),
         .rf_data(rf_data),
         .rf_in_reset(rf_in_reset),
+        .early_valid(early_valid),
+        .early_data(early_data),
         .tf_valid(tf_valid),
         .tf_ready(tf_ready),
         .tf_data(tf_data),

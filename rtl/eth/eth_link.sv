@@ -48,6 +48,8 @@ module eth_link
   input  wire logic        rf_ready,
   output logic [32:0]      rf_data,
   output logic             rf_in_reset,
+  output logic             early_valid,
+  output logic [111:0]     early_data,
 
   input  wire logic        tf_valid,
   output logic             tf_ready,
@@ -129,7 +131,8 @@ module eth_link
   logic        rx_ev_valid, rx_ev_ready, ev_in_reset;
   logic [EVENT_WIDTH-1:0] rx_ev_data;
   logic [31:0] rx_expect;
-  logic        rx_busy_sent;
+  logic        rx_early_valid, rx_early_ready;
+  logic [111:0] rx_early_data;
 
   // Give the receiver a reset copy of its own, because it sits by the PHY
   // pins and the crossings' write sides are placed further in.
@@ -167,12 +170,29 @@ module eth_link
     .rf_cut       (rf_cut),
     .rf_reserve   (rf_reserve),
     .rf_drained   (rf_drained),
-    .busy_sent    (rx_busy_sent),
+    .early_valid    (rx_early_valid),
+    .early_ready    (rx_early_ready),
+    .early_data     (rx_early_data),
     .ev_valid     (rx_ev_valid),
     .ev_ready     (rx_ev_ready),
     .ev_data      (rx_ev_data),
     .ev_in_reset  (ev_in_reset),
     .expect_seq   (rx_expect)
+  );
+
+  // first busy record of a busy state, to ctrl
+  cdc_handshake #(.WIDTH(112)) early_busy_crossing (
+    .src_clk      (rx_clk),
+    .src_rst      (rx_reset),
+    .src_valid    (rx_early_valid),
+    .src_ready    (rx_early_ready),
+    .src_data     (rx_early_data),
+    .src_in_reset (),
+    .dst_clk      (ctrl_clk),
+    .dst_rst      (ctrl_rst),
+    .dst_valid    (early_valid),
+    .dst_data     (early_data),
+    .dst_in_reset ()
   );
 
   // stripe frames to core, 1,024 words for two whole frames and more
@@ -318,28 +338,14 @@ module eth_link
     .rd_in_reset (tx_rd_in_reset)
   );
 
-  logic busy_sent;
-
   eth_tx transmitter (
-    .clk       (tx_clk),
-    .rst       (tx_rst),
-    .rd_valid  (tx_rd_valid),
-    .rd_ready  (tx_rd_ready),
-    .rd_data   (tx_rd_data),
-    .tx_en     (tx_en),
-    .tx_byte   (tx_byte),
-    .busy_sent (busy_sent)
-  );
-
-  // busy replies sent, to the receiver
-  cdc_pulse busy_sent_crossing (
-    .src_clk   (tx_clk),
-    .src_rst   (tx_rst),
-    .src_pulse (busy_sent),
-    .src_ready (),
-    .dst_clk   (rx_clk),
-    .dst_rst   (rx_reset),
-    .dst_pulse (rx_busy_sent)
+    .clk      (tx_clk),
+    .rst      (tx_rst),
+    .rd_valid (tx_rd_valid),
+    .rd_ready (tx_rd_ready),
+    .rd_data  (tx_rd_data),
+    .tx_en    (tx_en),
+    .tx_byte  (tx_byte)
   );
 
   // Keep only the latest commit while the handshake is busy, because the

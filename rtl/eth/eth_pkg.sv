@@ -15,10 +15,6 @@ package eth_pkg;
   // register crossing words kept for busy records, five words a frame
   localparam int REGISTER_RESERVE = 5 * 128;
 
-  // rx cycles (65.5 us) that a port stays busy after its first busy reply
-  // has left the transmitter
-  localparam int BUSY_HOLD = 8192;
-
   // busy flag in the type word of a register record
   localparam int BUSY_BIT = 16;
 

@@ -57,6 +57,8 @@ module eth_port
   input  wire logic        rf_ready,
   output logic [32:0]      rf_data,
   output logic             rf_in_reset,
+  output logic             early_valid,
+  output logic [111:0]     early_data,
 
   input  wire logic        tf_valid,
   output logic             tf_ready,
@@ -120,6 +122,8 @@ module eth_port
     .rf_ready     (rf_ready),
     .rf_data      (rf_data),
     .rf_in_reset  (rf_in_reset),
+    .early_valid  (early_valid),
+    .early_data   (early_data),
     .tf_valid     (tf_valid),
     .tf_ready     (tf_ready),
     .tf_data      (tf_data),

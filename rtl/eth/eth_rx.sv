@@ -34,7 +34,10 @@ module eth_rx
   input  wire logic        rf_cut,
   output logic             rf_reserve,
   input  wire logic        rf_drained,
-  input  wire logic        busy_sent,
+
+  output logic             early_valid,
+  input  wire logic        early_ready,
+  output logic [111:0]     early_data,
 
   output logic             ev_valid,
   input  wire logic        ev_ready,
@@ -545,7 +548,7 @@ module eth_rx
         else $error("eth_rx: header copies differ from the header at the decision");
 `endif
 
-  logic applied, verdict_match, verdict_sequenced, verdict_startup;
+  logic applied, verdict_match, verdict_sequenced, verdict_startup, first_busy;
   logic verdict_accepted, verdict_register, startup_stripe;
 
   assign release_counted = verdict_startup && !applied;
@@ -561,6 +564,7 @@ module eth_rx
       verdict_accepted  <= 1'b0;
       verdict_register  <= 1'b0;
       busy_verdict      <= 1'b0;
+      first_busy        <= 1'b0;
     end else begin
       verdict           <= decision;
       applied           <= decide;
@@ -571,53 +575,44 @@ module eth_rx
       verdict_accepted  <= decision == EV_ACCEPTED;
       verdict_register  <= decision == EV_REGISTER;
       busy_verdict      <= decision_busy;
+      first_busy        <= decision_busy && !busy_latched;
     end
 
-  // Send the busy record after the discard of its frame, its words aligned
-  // with rf_valid.
+  // Send the first busy record of a busy state to the register unit on a
+  // path of its own, so that its reply goes ahead of the records waiting in
+  // the crossing and reaches the host long before the crossing drains. Send
+  // every later one after the discard of its frame, its words aligned with
+  // rf_valid.
   // Once a frame is answered busy, answer every later register frame busy
-  // until the register unit has taken every record and the first busy reply
-  // sent since then has been on the wire for BUSY_HOLD cycles. The host
-  // resends from the first busy frame once it has every reply, and the hold
-  // covers the frames it started before the busy reply reached it. Hold the
-  // busy words from the decision to the last word, so a runt ending
-  // meanwhile cannot load them.
-  localparam int HOLD_BITS = $clog2(BUSY_HOLD);
-
-  logic                 busy_reply_seen;
-  logic [HOLD_BITS-1:0] busy_hold;
+  // until the register unit has taken the first busy record and every
+  // record of the crossing, so the host can resend from the first busy frame
+  // in order. Hold the busy words from the decision to the last word, so a
+  // runt ending meanwhile cannot load them.
+  always_ff @(posedge clk)
+    if (applied && first_busy)
+      early_data <= {busy_words[0][15:0], busy_words[1][31:0], busy_words[2][31:0],
+                     busy_words[3][31:0]};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      busy_left       <= '0;
-      busy_done       <= '0;
-      busy_pending    <= 1'b0;
-      busy_latched    <= 1'b0;
-      busy_reply_seen <= 1'b0;
-      busy_hold       <= '0;
-      rf_reserve      <= 1'b0;
-      rf_busy_last    <= 1'b0;
+      busy_left    <= '0;
+      busy_done    <= '0;
+      busy_pending <= 1'b0;
+      busy_latched <= 1'b0;
+      early_valid  <= 1'b0;
+      rf_reserve   <= 1'b0;
+      rf_busy_last <= 1'b0;
     end else begin
-      if (applied && busy_verdict) busy_left <= 3'd5;
-      else if (busy_send)          busy_left <= busy_left - 1'b1;
+      if (applied && busy_verdict && !first_busy) busy_left <= 3'd5;
+      else if (busy_send)                         busy_left <= busy_left - 1'b1;
+      if (applied && first_busy)             early_valid <= 1'b1;
+      else if (early_ready)                  early_valid <= 1'b0;
       // clear the pending flag once the drained flag has seen the commit
       busy_done <= {busy_done[2:0], rf_busy_last};
-      if (decision_busy)     busy_pending <= 1'b1;
-      else if (busy_done[3]) busy_pending <= 1'b0;
-
-      // start the hold at the first busy reply of the busy state
-      if (!busy_latched) begin
-        busy_reply_seen <= 1'b0;
-        busy_hold       <= '0;
-      end else if (busy_sent && !busy_reply_seen) begin
-        busy_reply_seen <= 1'b1;
-        busy_hold       <= HOLD_BITS'(BUSY_HOLD - 1);
-      end else if (busy_hold != '0) begin
-        busy_hold <= busy_hold - 1'b1;
-      end
-
+      if (decision_busy)                                 busy_pending <= 1'b1;
+      else if (busy_done[3] || (applied && first_busy)) busy_pending <= 1'b0;
       if (decision_busy) busy_latched <= 1'b1;
-      else if (rf_drained && !busy_pending && busy_reply_seen && busy_hold == '0)
+      else if (rf_drained && !busy_pending && !early_valid && early_ready)
         busy_latched <= 1'b0;
       rf_reserve   <= busy_send;
       rf_busy_last <= busy_left == 3'd1;

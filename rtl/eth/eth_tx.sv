@@ -13,8 +13,7 @@ module eth_tx
   input  wire logic [32:0] rd_data,
 
   output logic             tx_en,
-  output logic [7:0]       tx_byte,
-  output logic             busy_sent
+  output logic [7:0]       tx_byte
 );
 
   typedef enum logic [2:0] {IDLE, PREAMBLE, ADDRESS, ETHERTYPE_BYTES, HEADER, DATA, FCS, GAP} state_t;
@@ -135,23 +134,6 @@ module eth_tx
         default:
           if (byte_count == 4'd10) state <= IDLE;
       endcase
-    end
-
-  // Mark the end of every reply that carries status 2, from its type word
-  // and its status word, for the receiver's hold of the busy state.
-  logic reply_frame, busy_status;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      reply_frame <= 1'b0;
-      busy_status <= 1'b0;
-      busy_sent   <= 1'b0;
-    end else begin
-      if (state == HEADER && word_load && word_count == 9'd0)
-        reply_frame <= staged_valid && staged[7:0] == TYPE_REPLY;
-      if (state == HEADER && word_load && word_count == 9'd5)
-        busy_status <= staged_valid && staged[9:8] == 2'd2;
-      busy_sent <= state == FCS && byte_count == 4'd3 && reply_frame && busy_status;
     end
 
   // stage B: CRC over stage A and the FCS after it

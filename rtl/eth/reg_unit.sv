@@ -23,6 +23,10 @@ module reg_unit
   input  wire logic [1:0][32:0] rf_data,
   input  wire logic [1:0]       rf_in_reset,
 
+  // first busy record of a busy state: source, tag and address
+  input  wire logic [1:0]       early_valid,
+  input  wire logic [1:0][111:0] early_data,
+
   // transmit records to each port
   output logic      [1:0]       tf_valid,
   input  wire logic [1:0]       tf_ready,
@@ -160,6 +164,19 @@ module reg_unit
   logic [1:0] busy_head;
   assign busy_head = rf_valid & {rf_data[1][BUSY_BIT], rf_data[0][BUSY_BIT]};
 
+  // First busy record of each port, held until served. The crossing keeps
+  // its words until the next one, which the receiver sends only after this
+  // one is served.
+  logic [1:0] early_pending;
+  logic       early_take, early_port;
+
+  assign early_take = state == IDLE && early_pending != '0;
+  assign early_port = !early_pending[0];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) early_pending <= '0;
+    else     early_pending <= early_valid | (early_pending & ~({early_port, !early_port} & {2{early_take}}));
+
   // Share the register unit's time between the ports while both wait. The
   // balance counts the cycles spent on port A's records less those on port
   // B's while the other port holds a record, and the port behind goes next,
@@ -235,7 +252,7 @@ module reg_unit
     if (state == WRITE && !reg_req && !record_end) rf_ready[port] = 1'b1;
   end
 
-  assign status_start = state == IDLE && busy_head == '0 && status_pending &&
+  assign status_start = state == IDLE && early_pending == '0 && busy_head == '0 && status_pending &&
                         holdoff == '0 && qualified != '0;
 
   always_ff @(posedge clk or posedge rst)
@@ -285,9 +302,17 @@ module reg_unit
           word_index     <= '0;
           sending_status <= 1'b0;
           // Serve a busy record first, because it needs no bus access and
-          // the crossing's reserve holds a bounded number of them. Otherwise
-          // serve the other port first when both wait.
-          if (busy_head != '0) begin
+          // the crossing's reserve holds a bounded number of them, and the
+          // first one of a busy state ahead of every other. Otherwise serve
+          // the other port first when both wait.
+          if (early_take) begin
+            port            <= early_port;
+            request_busy    <= 1'b1;
+            request_count   <= '0;
+            record_end      <= 1'b1;
+            {request_source, request_tag, request_address} <= early_data[early_port];
+            state           <= CHECK;
+          end else if (busy_head != '0) begin
             port  <= !busy_head[0];
             state <= HEADER;
           end else if (status_start) begin

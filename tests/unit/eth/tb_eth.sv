@@ -63,6 +63,8 @@ module tb_eth;
   logic [1:0][EVENT_WIDTH-1:0] ev_data;
   logic [1:0]       rf_valid, rf_ready, rf_in_reset;
   logic [1:0][32:0] rf_data;
+  logic [1:0]       early_valid;
+  logic [1:0][111:0] early_data;
   logic [1:0]       tf_valid, tf_ready, tf_commit, tf_discard, tf_cut, tf_in_reset;
   logic [32:0]      tf_data;
   logic [1:0]       resume_valid;
@@ -107,6 +109,8 @@ module tb_eth;
       .rf_ready     (rf_ready[p]),
       .rf_data      (rf_data[p]),
       .rf_in_reset  (rf_in_reset[p]),
+      .early_valid  (early_valid[p]),
+      .early_data   (early_data[p]),
       .tf_valid     (tf_valid[p]),
       .tf_ready     (tf_ready[p]),
       .tf_data      (tf_data),
@@ -147,6 +151,8 @@ module tb_eth;
     .rf_ready    (rf_ready),
     .rf_data     (rf_data),
     .rf_in_reset (rf_in_reset),
+    .early_valid (early_valid),
+    .early_data  (early_data),
     .tf_valid    (tf_valid),
     .tf_ready    (tf_ready),
     .tf_data     (tf_data),

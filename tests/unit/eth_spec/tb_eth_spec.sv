@@ -69,6 +69,8 @@ module tb_eth_spec;
   logic [1:0][EVENT_WIDTH-1:0] ev_data;
   logic [1:0] rf_valid, rf_ready, rf_in_reset;
   logic [1:0][32:0] rf_data;
+  logic [1:0] early_valid;
+  logic [1:0][111:0] early_data;
   logic [1:0] tf_valid, tf_ready, tf_commit, tf_discard, tf_cut, tf_in_reset;
   logic [32:0] tf_data;
   logic [1:0] resume_valid;
@@ -90,6 +92,7 @@ module tb_eth_spec;
       .cfg_in_reset(cfg_in_reset[port]),
       .ev_valid(ev_valid[port]), .ev_ready(ev_ready[port]), .ev_data(ev_data[port]),
       .rf_valid(rf_valid[port]), .rf_ready(rf_ready[port]), .rf_data(rf_data[port]), .rf_in_reset(rf_in_reset[port]),
+      .early_valid(early_valid[port]), .early_data(early_data[port]),
       .tf_valid(tf_valid[port]), .tf_ready(tf_ready[port]), .tf_data(tf_data),
       .tf_commit(tf_commit[port]), .tf_discard(tf_discard[port]), .tf_cut(tf_cut[port]),
       .tf_in_reset(tf_in_reset[port]),
@@ -106,6 +109,7 @@ module tb_eth_spec;
   reg_unit #(.RESET_CYCLES(600), .SETTLE_CYCLES(1200), .POLL_CYCLES(6000)) registers (
     .clk(ctrl_clk), .rst(ctrl_rst),
     .rf_valid(rf_valid), .rf_ready(rf_ready), .rf_data(rf_data), .rf_in_reset(rf_in_reset),
+    .early_valid(early_valid), .early_data(early_data),
     .tf_valid(tf_valid), .tf_ready(tf_ready), .tf_data(tf_data), .tf_commit(tf_commit),
     .tf_discard(tf_discard), .tf_cut(tf_cut), .tf_in_reset(tf_in_reset),
     .reg_req(reg_req), .reg_we(reg_we), .reg_peek(reg_peek), .reg_addr(reg_addr),
