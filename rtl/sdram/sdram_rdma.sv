@@ -111,25 +111,55 @@ module sdram_rdma (
   wire   idle_take = !seen.valid && queue_valid[0];
   wire   start     = (idle_take && !load) || (pop_q && head[1].start);
 
+  // the word after a given one in its line
+  function automatic head_t follow(input head_t now, input head_t first);
+    head_t next;
+    next = '0;
+    if (now.valid) begin
+      if (now.last)
+        next = first;
+      else begin
+        next.valid   = 1'b1;
+        next.last    = now.word == LAST_WORD - 7'd1;
+        next.addr    = {now.addr[24], now.addr[23:0] + 1'b1};
+        next.word    = now.word + 1'b1;
+        next.ring    = now.ring;
+        next.next_newpage = next.last || now.addr[9:0] == 10'h3FE;
+      end
+      next.newpage = now.next_newpage;
+    end
+    return next;
+  endfunction
+
+  // Form both next heads for either value of the registered pop, each from
+  // its own head, and let pop_q pick among them last. A head that is not
+  // valid takes the front line instead, which is idle_take for that head.
+  // The keep attribute stops synthesis from moving the pop select back in
+  // front of the increments and compares, which put two more LUT levels
+  // behind pop_q out of context.
+  head_t kept [2];
+  (* keep *) head_t after [2];
+  head_t after_first;
+
+  always_comb begin
+    after_first = follow(line_first, line_first);
+    for (int h = 0; h < 2; h++) begin
+      if (!head[h].valid && queue_valid[0]) begin
+        kept[h]  = line_first;
+        after[h] = after_first;
+      end else begin
+        kept[h]  = head[h];
+        after[h] = follow(head[h], line_first);
+      end
+      kept[h].start = 1'b0;
+    end
+  end
+
   // the heads of the next cycle: the seen word kept, and the word after it
   head_t head_next0, head_next1;
   always_comb begin
-    head_next0 = idle_take ? line_first : seen;
-    head_next0.start = 1'b0;
-    head_next1 = '0;
-    if (head_next0.valid) begin
-      if (head_next0.last)
-        head_next1 = line_first;
-      else begin
-        head_next1.valid   = 1'b1;
-        head_next1.last    = head_next0.word == LAST_WORD - 7'd1;
-        head_next1.addr    = {head_next0.addr[24], head_next0.addr[23:0] + 1'b1};
-        head_next1.word    = head_next0.word + 1'b1;
-        head_next1.ring    = head_next0.ring;
-        head_next1.next_newpage = head_next1.last || head_next0.addr[9:0] == 10'h3FE;
-      end
-      head_next1.newpage = head_next0.next_newpage;
-    end
+    head_next0 = pop_q ? kept[1] : kept[0];
+    head_next1 = pop_q ? after[1] : after[0];
 
     // take the board test's words instead
     if (load) begin

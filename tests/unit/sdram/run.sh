@@ -137,9 +137,9 @@ elif [ "$mode" = faults ]; then
 
   dir=$(mutant buffer sdram_wdma.sv "next_addr <= {wr_buffer," "next_addr <= {1'b0,") &&
     build fault-buffer "$dir" && check fault-buffer "$out/fault-buffer/sim" FAIL +test=data
-  dir=$(mutant wrap sdram_rdma.sv "head_next1.addr    = {head_next0.addr[24], head_next0.addr[23:0] + 1'b1};" "head_next1.addr    = {head_next0.addr[24:10], head_next0.addr[9:0] + 1'b1};") &&
+  dir=$(mutant wrap sdram_rdma.sv "next.addr    = {now.addr[24], now.addr[23:0] + 1'b1};" "next.addr    = {now.addr[24:10], now.addr[9:0] + 1'b1};") &&
     build fault-wrap "$dir" && check fault-wrap "$out/fault-wrap/sim" FAIL +test=straddle
-  dir=$(mutant page sdram_rdma.sv "head_next1.newpage = head_next0.next_newpage;" "head_next1.newpage = 1'b0;") &&
+  dir=$(mutant page sdram_rdma.sv "next.newpage = now.next_newpage;" "next.newpage = 1'b0;") &&
     build fault-page "$dir" && check fault-page "$out/fault-page/sim" FAIL +test=crossing
   dir=$(mutant select sdram_io.sv "OFS1P3BX select_out (.PD(pin_rst[4])" "OFS1P3BX select_out (.PD(1'b0)") &&
     build fault-select "$dir" && check fault-select "$out/fault-select/sim" FAIL +test=reset

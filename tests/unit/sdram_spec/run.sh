@@ -196,8 +196,8 @@ run_faults() {
   variant buffer sdram_wdma.sv "next_addr <= {wr_buffer," "next_addr <= {1'b0,"
   fault buffer "$out/fault-buffer/sim" 2 "commit of sequence .* reads" +test=write
 
-  variant wrap sdram_rdma.sv "head_next1.addr    = {head_next0.addr[24], head_next0.addr[23:0] + 1'b1};" \
-    "head_next1.addr    = {head_next0.addr[24:10], head_next0.addr[9:0] + 1'b1};"
+  variant wrap sdram_rdma.sv "next.addr    = {now.addr[24], now.addr[23:0] + 1'b1};" \
+    "next.addr    = {now.addr[24:10], now.addr[9:0] + 1'b1};"
   fault wrap "$out/fault-wrap/sim" 2 "line .* read .* expected" +test=lines
 
   variant ring sdram_rdma.sv "queue_ring[0] <= fill_line[7:0];" "queue_ring[0] <= fill_line[8:1];"
