@@ -169,9 +169,7 @@ module sdram_test #(
   // Keep the phase 0 data and mask of the word after each head in
   // registers, so that a pop select alone picks them on the way into the
   // DMA heads. Head 1 is only ever followed by an item's third WRITE.
-  // The select takes wr_pop_q, which is the only pop in a write pass,
-  // because an OR of both pops here put a LUT level on the read DMA's
-  // seen_valid.
+  // Only wr_pop_q, the one pop of a write pass, moves them.
   logic [31:0] after_word [2];
   logic [3:0]  after_mask;
 
@@ -186,11 +184,30 @@ module sdram_test #(
     end
   end
 
+  // Form the word after each head from registers, and let the pops pick
+  // among the results, because a select in front of follow() put five LUT
+  // levels between the pop registers and the DMA heads. A read pop sees
+  // head 1 but keeps head 0's phase 0 word, so that case has a data word of
+  // its own (read_after). The keep attributes stop synthesis from sharing
+  // the adders through a select in front of them.
+  (* keep *) word_t after [2];
+  (* keep *) logic [31:0] read_after;
+
+  always_comb begin
+    word_t read_next;
+    after[0]   = follow(head[0], test_phase, after_word[0], after_mask);
+    after[1]   = follow(head[1], test_phase, after_word[1], 4'b0000);
+    read_next  = follow(head[1], test_phase, after_word[0], after_mask);
+    read_after = read_next.data;
+  end
+
   always_comb begin
     seen       = pop_q ? head[1] : head[0];
     seen.valid = pop_q ? head_valid[1] : head_valid[0];
     next0      = take ? start_word : seen;
-    next1      = follow(seen, test_phase, wr_pop_q ? after_word[1] : after_word[0], wr_pop_q ? 4'b0000 : after_mask);
+    next1      = pop_q ? after[1] : after[0];
+    next1.data = wr_pop_q ? after[1].data : rd_pop_q ? read_after : after[0].data;
+    next1.mask = wr_pop_q ? after[1].mask : after[0].mask;
     next1.valid = pop_q ? head_more[1] : head_more[0];
     if (stop) begin
       next0.valid = 1'b0;
