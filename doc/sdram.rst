@@ -152,7 +152,10 @@ registers, so no path runs from the READ decision to the enables of the heads
 or of the request queue. A queued line leaves the queue when the pop of its
 first word is registered, or at once when it starts on an idle head. The
 scheduler can still read one word a cycle and a line start costs no cycle
-over a word. Assertions check the seen flags against the heads, the last-word
+over a word. The word after each head, and the word after the front line's
+first word, are formed from registers with their own address and word
+increments and last-word compares, so ``pop_q`` only picks a finished word on
+its way into the head registers and no carry chain follows it. Assertions check the seen flags against the heads, the last-word
 flag against the word count, and that the scheduler pops only a word it sees.
 
 Arbitration
@@ -284,9 +287,11 @@ the control unit starts a test only with no stripe received or exposed. With
 ``load`` low the DMAs work exactly as before, with a zero mask.
 
 The engine computes its next two heads in every cycle, the kept word and the
-word after it, with the next address held beside each word (``step``), so
-the word after the seen one needs no carry chain before the DMA head
-registers. Each of its pops has a register of its own (``wr_pop_q``,
+word after it, with the next address held beside each word (``step``). The
+word after each of its heads is formed from registers, and the registered
+pops pick among the finished words one LUT level ahead of the DMA head
+multiplexers. A read pop sees head 1 but keeps the phase 0 data of head 0, so
+that case has a data word of its own. Each of its pops has a register of its own (``wr_pop_q``,
 ``rd_pop_q``), because a shared register fed by the OR of both pops was
 merged into the chip select decode. Read data is matched in order: a checker
 steps through the same word sequence as the reads and compares each return
@@ -719,6 +724,13 @@ registers that drive the pins with ``scripts/sta_paths.py``. It fails when
 the log of nextpnr has no critical path report or when no path into the pin
 registers is found. The board test has a suite of its own against the SDRAM
 model (Testbench, section SDRAM board test bench).
+
+A change that only restructures the channel logic must keep its registers
+and their next-state functions. ``tests/unit/sdram/equiv.sh COMMIT`` reads
+the channel logic of ``COMMIT`` and of the working tree into yosys, checks
+that both have the same registers by name, and proves every register input
+and output of the two equal (``equiv_make``, ``equiv_simple``,
+``equiv_induct``). It fails on any unproven signal.
 
 ==========  ===============================================================
 Test        Check
