@@ -155,8 +155,9 @@ scheduler can still read one word a cycle and a line start costs no cycle
 over a word. The word after each head, and the word after the front line's
 first word, are formed from registers with their own address and word
 increments and last-word compares, so ``pop_q`` only picks a finished word on
-its way into the head registers and no carry chain follows it. Assertions check the seen flags against the heads, the last-word
-flag against the word count, and that the scheduler pops only a word it sees.
+its way into the head registers and no carry chain follows it. Assertions
+check the seen flags against the heads, the last-word flag against the word
+count, and that the scheduler pops only a word it sees.
 
 Arbitration
 ~~~~~~~~~~~
@@ -289,13 +290,13 @@ the control unit starts a test only with no stripe received or exposed. With
 The engine computes its next two heads in every cycle, the kept word and the
 word after it, with the next address held beside each word (``step``). The
 word after each of its heads is formed from registers, and the registered
-pops pick among the finished words one LUT level ahead of the DMA head
+pops only pick among the finished words on their way into the DMA head
 multiplexers. A read pop sees head 1 but keeps the phase 0 data of head 0, so
-that case has a data word of its own. Each of its pops has a register of its own (``wr_pop_q``,
-``rd_pop_q``), because a shared register fed by the OR of both pops was
-merged into the chip select decode. Read data is matched in order: a checker
-steps through the same word sequence as the reads and compares each return
-with the word expected. At the first mismatch the engine stops presenting
+that case has a data word of its own. Each of its pops has a register of its
+own (``wr_pop_q``, ``rd_pop_q``), because a shared register fed by the OR
+of both pops was merged into the chip select decode. Read data is matched in
+order: a checker steps through the same word sequence as the reads and
+compares each return with the word expected. At the first mismatch the engine stops presenting
 words, waits until every READ in flight has returned, and only then lowers
 ``test_running``.
 
