@@ -296,9 +296,9 @@ that case has a data word of its own. Each of its pops has a register of its
 own (``wr_pop_q``, ``rd_pop_q``), because a shared register fed by the OR
 of both pops was merged into the chip select decode. Read data is matched in
 order: a checker steps through the same word sequence as the reads and
-compares each return with the word expected. At the first mismatch the engine stops presenting
-words, waits until every READ in flight has returned, and only then lowers
-``test_running``.
+compares each return with the word expected. At the first mismatch the
+engine stops presenting words, waits until every READ in flight has
+returned, and only then lowers ``test_running``.
 
 A word is new-page on the first word of a pass, on the first WRITE and the
 READ of every item of phase 0 and

@@ -185,7 +185,7 @@ module sdram_test #(
   end
 
   // Form the word after each head from registers, and let the pops pick
-  // among the results, because a select in front of follow() put five LUT
+  // among the results, because a select in front of follow() put six LUT
   // levels between the pop registers and the DMA heads. A read pop sees
   // head 1 but keeps head 0's phase 0 word, so that case has a data word of
   // its own (read_after). The keep attributes stop synthesis from sharing
