@@ -344,3 +344,77 @@ All four seeds pass 160 MHz, against 165.51, 148.41, 158.28 and 157.63 MHz on
 commit af78a6e. Seed 3's worst path runs from the read DMA's pop register
 through the close decision into the board test's result enable (5.84 ns,
 6 levels, 4.37 ns of it routing).
+
+## Pop select after the next heads
+
+The full-size runs missed the core clock on paths from the channels'
+registered pops into the DMA head registers. In the board test the pop
+select formed the seen head in front of `follow()`, so the address step
+adder, the address pattern and the flags of the next word all waited for the
+pop before the DMA head multiplexers. In the read DMA the pop and
+`idle_take` selected the kept head in front of the address increment and
+the last-word compare. Both now form the word after each head (and in the
+read DMA after the front line's first word) from registers, and the pop only
+picks among the finished words. A read pop in the board test keeps head 0's
+phase 0 data word, so that case has a data word of its own. `(* keep *)` on
+the formed words stops synthesis from moving the select back. Every register
+and every cycle stays as it was.
+
+`tests/unit/sdram/equiv.sh 3f8c7b5` proves the channel logic of commit
+b756a0a equal to that of 3f8c7b5 with yosys:
+
+```
+equiv:   165 register signals alike
+equiv:   Found 5179 $equiv cells in equiv:
+equiv:   Of those cells 5179 are proven and 0 are unproven.
+equiv: PASS
+```
+
+It was shown to fail twice on uncommitted copies: with the read pop's data
+word replaced by head 0's (160 of 5179 cells unproven, on `load_data[63:32]`
+among others) and with the read DMA's pop select swapped (39 unproven, on
+`rdma.head_next1`).
+
+`tests/unit/sdram/ooc.sh` at 160 MHz on 3f8c7b5 (before) and on the RTL of
+b756a0a (after, later commits change only a comment). A pop register path
+is counted where it is the worst path of its endpoint in the
+`scripts/sta_paths.py` listing.
+
+| Item | Before, seed 1 | Before, seed 2 | After, seed 1 | After, seed 2 |
+|---|---|---|---|---|
+| Fmax after routing | 171.38 MHz | 163.77 MHz | 179.95 MHz | 175.28 MHz |
+| Critical path | 5.84 ns, 5 levels | 6.11 ns, 15 steps (carry chain) | 5.56 ns, 6 levels | 5.71 ns, 6 levels |
+| Worst slack of a path from a pop register | 0.415 ns | 0.491 ns | 1.049 ns | 0.822 ns |
+| Most levels from a pop register into `wdma.head` | 6 | 6 | no endpoint's worst path | 4 |
+| LUT4 / CCU2C / TRELLIS_FF (yosys) | 2,071 / 122 / 1,612 | same netlist | 2,335 / 151 / 1,614 | same netlist |
+
+Before, seed 1's critical path ran from the read pop register through the
+board test's seen head and the read DMA's load address into the test's head
+registers, and seed 2's from the fill request queue through the read DMA's
+head select into the carry chain of `head_next1`. After, both critical paths
+lie in the scheduler's page logic (`row_pair`, `row_hit` into `run_next`).
+
+```
+ooc: seed 1 Max frequency for clock 'clk': 179.95 MHz (PASS at 160.00 MHz)
+ooc: seed 1 critical path 6 logic steps
+ooc: seed 2 Max frequency for clock 'clk': 175.28 MHz (PASS at 160.00 MHz)
+ooc: seed 2 critical path 6 logic steps
+ooc: PASS
+```
+
+The formed words cost 264 LUT4 and 29 CCU2C in the channel, far more than
+the duplicated adders alone, because the keep attribute makes every field of
+each formed word a LUT output. Without any keep the channel took 2,242 LUT4
+but still had 6 levels from a pop register into `wdma.head`. Without the keep
+on the read DMA's formed words the pop reached `rdma.head_data` over 5
+levels instead of 3. Yosys also gives 2 TRELLIS_FF more, although the RTL
+registers are the same by name and function; the cause was not looked into.
+`make synth` of the whole design gives 27,523 LUT4, 7,309 CCU2C and 43,674
+TRELLIS_FF, against 26,993, 7,242 and 43,670 on 3f8c7b5 (530 LUT4 more for
+the two channels).
+
+Not changed: the board test's state enables still take the pops 5 levels
+deep (`test_running`, `test_result`, slack 1.31 ns on seed 2), and a keep
+on the register part of the drain condition did not shorten them. The
+scheduler's `target_bank` to `write_ready` path was not worked on. No
+full-size place and route was run on the change.
