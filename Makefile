@@ -25,8 +25,9 @@ RESET_COPIES := 62
 # descriptor copies per half and per lane group, broadcast copies per lane
 # group, the register request copies of the control unit, the fitter and the
 # bring-up page, the blender's job select copies, one for each group of job
-# registers, and each SDRAM channel's copy of keep_content
-FANOUT_COPIES := 19
+# registers, each SDRAM channel's copy of keep_content, and in each channel's
+# board test three copies of the phase and two of the running flag
+FANOUT_COPIES := 29
 
 # Keep the register copies apart that synthesis would otherwise merge: the
 # reset copies of the units, and the descriptor and broadcast copies next to

@@ -292,7 +292,11 @@ word after it, with the next address held beside each word (``step``). The
 word after each of its heads is formed from registers, and the registered
 pops only pick among the finished words on their way into the DMA head
 multiplexers. A read pop sees head 1 but keeps the phase 0 data of head 0, so
-that case has a data word of its own. Each of its pops has a register of its
+that case has a data word of its own. Each of these three word forms takes
+the phase from a copy of its own, and each DMA's ``load`` is a copy of
+``test_running``. Every copy is loaded with the same next value and reset as
+its register, so it equals the register in every cycle, and an assertion of
+the engine checks that. Each of its pops has a register of its
 own (``wr_pop_q``, ``rd_pop_q``), because a shared register fed by the OR
 of both pops was merged into the chip select decode. Read data is matched in
 order: a checker steps through the same word sequence as the reads and

@@ -73,6 +73,7 @@ module sdram_core #(
   logic [31:0] capture;
 
   // board test words for the DMA heads
+  logic             load_wr, load_rd;
   logic [1:0]       load_wr_valid, load_rd_valid, load_newpage;
   logic [1:0][24:0] load_addr;
   logic [1:0][31:0] load_data;
@@ -111,7 +112,7 @@ module sdram_core #(
     .clk, .rst(wdma_rst),
     .fs_valid, .fs_ready, .fs_data, .fs_first, .fs_last, .fs_flush, .wr_buffer,
     .wr_valid, .wr_addr, .wr_newpage, .wr_last, .wr_data, .wr_mask, .wr_pop, .wr_commit, .rows_closed,
-    .load(test_running), .load_valid(load_wr_valid), .load_newpage, .load_addr, .load_data, .load_mask,
+    .load(load_wr), .load_valid(load_wr_valid), .load_newpage, .load_addr, .load_data, .load_mask,
     .commit_valid, .commit_seq, .commit_last
   );
 
@@ -120,14 +121,14 @@ module sdram_core #(
     .fill_req, .fill_ready, .fill_line, .fill_buffer,
     .rd_valid, .rd_addr, .rd_newpage, .rd_tag, .rd_pop,
     .rd_return(rd_return && !test_running), .rd_return_tag, .rd_return_data(capture),
-    .load(test_running), .load_valid(load_rd_valid), .load_newpage, .load_addr,
+    .load(load_rd), .load_valid(load_rd_valid), .load_newpage, .load_addr,
     .bc_valid, .bc_ring, .bc_word, .bc_data, .bc_line_done
   );
 
   sdram_test #(.ARRAY_WORDS_LOG2(ARRAY_WORDS_LOG2)) test (
     .clk, .rst(ctrl_rst),
     .test_start, .test_running, .test_result, .test_phase, .test_address, .test_expected, .test_read,
-    .load_wr_valid, .load_rd_valid, .load_newpage, .load_addr, .load_data, .load_mask,
+    .load_wr, .load_rd, .load_wr_valid, .load_rd_valid, .load_newpage, .load_addr, .load_data, .load_mask,
     .wr_pop, .rd_pop, .rd_return(rd_return && test_running), .rd_return_data(capture)
   );
 

@@ -18,6 +18,8 @@ module sdram_test #(
   output logic [31:0]      test_read,
 
   // words for the DMAs' head registers, a cycle ahead
+  output logic             load_wr,
+  output logic             load_rd,
   output logic [1:0]       load_wr_valid,
   output logic [1:0]       load_rd_valid,
   output logic [1:0]       load_newpage,
@@ -195,9 +197,9 @@ module sdram_test #(
 
   always_comb begin
     word_t read_next;
-    after[0]   = follow(head[0], test_phase, after_word[0], after_mask);
-    after[1]   = follow(head[1], test_phase, after_word[1], 4'b0000);
-    read_next  = follow(head[1], test_phase, after_word[0], after_mask);
+    after[0]   = follow(head[0], phase_copy[0].fanout_copy, after_word[0], after_mask);
+    after[1]   = follow(head[1], phase_copy[1].fanout_copy, after_word[1], 4'b0000);
+    read_next  = follow(head[1], phase_copy[2].fanout_copy, after_word[0], after_mask);
     read_after = read_next.data;
   end
 
@@ -289,6 +291,50 @@ module sdram_test #(
     else
       outstanding <= outstanding + 5'(rd_pop_q) - 5'(rd_return);
 
+  // Form the phase and the running flag of the next cycle once, for the
+  // registers and for their copies below.
+  logic [1:0] phase_next;
+  logic       running_next, pass_done;
+
+  assign pass_done = state == S_READ && !mismatch && returned && returned_last &&
+                     !(test_phase == PHASE_DATA && item != LAST_ITEM);
+
+  always_comb begin
+    phase_next   = test_phase;
+    running_next = test_running;
+    if (state == S_IDLE && test_start) begin
+      phase_next   = PHASE_DATA;
+      running_next = 1'b1;
+    end
+    if (pass_done && test_phase != PHASE_INVERSE) phase_next = test_phase + 1'b1;
+    if (pass_done && test_phase == PHASE_INVERSE) running_next = 1'b0;
+    if (state == S_DRAIN && !rd_valid && !pop_q && outstanding == 0) running_next = 1'b0;
+  end
+
+  // Copy the phase for each of the three next-word forms and the running
+  // flag for each DMA's load select, because the single registers fanned
+  // out over the channel and their nets reached 2.8 ns (phase) and 6.7 ns
+  // (running) in the full-size runs. Each copy takes the same next value
+  // and reset as its register, so it equals it in every cycle.
+  for (genvar copy = 0; copy < 3; copy++) begin : phase_copy
+    logic [1:0] fanout_copy;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) fanout_copy <= PHASE_DATA;
+      else     fanout_copy <= phase_next;
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : running_copy
+    logic fanout_copy;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) fanout_copy <= 1'b0;
+      else     fanout_copy <= running_next;
+  end
+
+  assign load_wr = running_copy[0].fanout_copy;
+  assign load_rd = running_copy[1].fanout_copy;
+
   // step through the items and phases
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -302,7 +348,9 @@ module sdram_test #(
       test_address  <= '0;
       test_expected <= '0;
       test_read     <= '0;
-    end else
+    end else begin
+      test_phase   <= phase_next;
+      test_running <= running_next;
       case (state)
         S_IDLE:
           if (test_start) begin
@@ -310,9 +358,7 @@ module sdram_test #(
             reading       <= 1'b0;
             item          <= '0;
             walk          <= 32'd1;
-            test_running  <= 1'b1;
             test_result   <= RESULT_RUNNING;
-            test_phase    <= PHASE_DATA;
             test_address  <= '0;
             test_expected <= '0;
             test_read     <= '0;
@@ -337,30 +383,31 @@ module sdram_test #(
               item  <= item + 1'b1;
               walk  <= {walk[30:0], walk[31]};
             end else if (test_phase != PHASE_INVERSE) begin
-              state      <= S_LOAD;
-              test_phase <= test_phase + 1'b1;
+              state <= S_LOAD;
             end else begin
-              state        <= S_IDLE;
-              test_running <= 1'b0;
-              test_result  <= RESULT_PASSED;
+              state       <= S_IDLE;
+              test_result <= RESULT_PASSED;
             end
           end
         S_DRAIN:
           // hand the streams back once every READ in flight has returned
           if (!rd_valid && !pop_q && outstanding == 0) begin
-            state        <= S_IDLE;
-            reading      <= 1'b0;
-            test_running <= 1'b0;
-            test_result  <= RESULT_FAILED;
+            state       <= S_IDLE;
+            reading     <= 1'b0;
+            test_result <= RESULT_FAILED;
           end
         default:
           state <= S_IDLE;
       endcase
+    end
 
 `ifndef SYNTHESIS
   // the flag registers hold what the head multiplexer gives
   always_ff @(posedge clk)
     if (!rst) begin
+      assert (phase_copy[0].fanout_copy == test_phase && phase_copy[1].fanout_copy == test_phase &&
+              phase_copy[2].fanout_copy == test_phase && load_wr == test_running && load_rd == test_running)
+        else $error("sdram_test: a phase or running copy differs from its register");
       assert ((wr_valid || rd_valid) == seen.valid && !(wr_valid && rd_valid))
         else $error("sdram_test: stream valid flags differ from the seen head");
       assert ((pop_q ? head_more[1] : head_more[0]) == (seen.valid && !seen.last))

@@ -1,12 +1,16 @@
 #!/usr/bin/env bash
 # Equivalence of the SDRAM channel logic with an earlier commit
-#   equiv.sh [COMMIT]    compare the working tree with COMMIT
+#   equiv.sh COMMIT    compare the working tree with COMMIT
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/sdram
 out=${OUT:-$root/build/sdram/equiv}
-commit=${1:-3f8c7b5eae9bace8deaf73488d40d973590da5e0}
+if [ $# -ne 1 ]; then
+  echo "equiv: FAIL, give the commit to compare with"
+  exit 1
+fi
+commit=$1
 
 for tool in yosys git; do
   if ! command -v "$tool" > /dev/null; then
