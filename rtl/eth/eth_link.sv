@@ -180,13 +180,10 @@ module eth_link
     .expect_seq   (rx_expect)
   );
 
-  // First busy record of a busy state, to ctrl. Its source side takes the
-  // receiver's reset copy, because on rx_reset its unit reset registers
-  // matched the register crossing's and were merged with them, which drew
-  // that crossing's write reset towards the receiver (rx0 at 125.22 MHz).
+  // first busy record of a busy state, to ctrl
   cdc_handshake #(.WIDTH(112)) early_busy_crossing (
     .src_clk      (rx_clk),
-    .src_rst      (receiver_reset),
+    .src_rst      (rx_reset),
     .src_valid    (rx_early_valid),
     .src_ready    (rx_early_ready),
     .src_data     (rx_early_data),
