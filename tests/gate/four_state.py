@@ -107,6 +107,27 @@ REWRITES = [
      "loop over the two read heads as two blocks"),
     ("rtl/sdram/sdram_rdma.sv", r"\bhead\[([01])\]", lambda text, match: f"head_{match.group(1)}", 3,
      "reads of the two read heads by name"),
+    ("rtl/sdram/sdram_rdma.sv", r"head_t kept \[2\];\n(\s*)\(\* keep \*\) head_t after \[2\];",
+     lambda text, match: f"head_t kept_0, kept_1;\n{match.group(1)}(* keep *) head_t after_0, after_1;", 1,
+     "arrays of the two kept and following read heads as two variables each"),
+    ("rtl/sdram/sdram_rdma.sv",
+     r"(\s*)for \(int h = 0; h < 2; h\+\+\) begin\n\s*if \(!head\[h\]\.valid && queue_valid\[0\]\) begin\n"
+     r"\s*kept\[h\]  = line_first;\n\s*after\[h\] = after_first;\n\s*end else begin\n"
+     r"\s*kept\[h\]  = head\[h\];\n\s*after\[h\] = follow\(head\[h\], line_first\);\n\s*end\n"
+     r"\s*kept\[h\]\.start = 1'b0;\n\s*end\n",
+     lambda text, match: "".join(f"{match.group(1)}if (!head_{h}.valid && queue_valid[0]) begin\n"
+                                 f"      kept_{h}  = line_first;\n      after_{h} = after_first;\n"
+                                 f"    end else begin\n      kept_{h}  = head_{h};\n"
+                                 f"      after_{h} = follow(head_{h}, line_first);\n    end\n"
+                                 f"    kept_{h}.start = 1'b0;\n" for h in range(2)), 1,
+     "loop over the two kept and following read heads as two blocks"),
+    ("rtl/sdram/sdram_rdma.sv", r"\b(kept|after)\[([01])\]", lambda text, match: f"{match.group(1)}_{match.group(2)}", 4,
+     "reads of the kept and following read heads by name"),
+    ("rtl/sdram/sdram_test.sv", r"\(\* keep \*\) word_t after \[2\];",
+     lambda text, match: "(* keep *) word_t after_0, after_1;", 1,
+     "array of the two following words as two variables"),
+    ("rtl/sdram/sdram_test.sv", r"\bafter\[([01])\]", lambda text, match: f"after_{match.group(1)}", 8,
+     "reads of the two following words by name"),
     ("rtl/sdram/sdram_test.sv", r"(state\s*<= )(reading \? S_READ : S_WRITE);",
      lambda text, match: f"{match.group(1)}state_t'({match.group(2)});", 1,
      "enum conditional with an explicit cast"),
