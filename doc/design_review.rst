@@ -518,7 +518,8 @@ states in the last column are those of the working tree of this change.
        port is answered busy until the register unit has taken every record
        of its crossing, the first busy reply goes ahead of the waiting
        records, and the host resends from the first busy frame.
-     - Top-level cases ``register_busy_order`` and ``register_busy_resend``.
+     - Top-level cases ``register_busy_order`` and ``register_busy_resend``,
+       both passing.
    * - P3
      - An ``EVENT`` bit sets during a flood of register frames. The status
        frame waited until both crossings were empty.

@@ -70,11 +70,11 @@ another. From commit 363df59 the RTL of main differs from the release: the
 PRBS seeds, the receive delay range and return guard, the board test's
 data line inverse, the sequencer's line-end timers and, from commit 25da25f,
 the register path and the receiver (section After release 1.2). Main has
-had full-size runs 46 to 54, CI, `make top-all`, coverage, the four-state
+had full-size runs 46 to 57, CI, `make top-all`, coverage, the four-state
 and netlist runs and the unit and top-level cases named there, but no
 release run and no rate run, so the rows that name release 1.2 have not all
 been repeated on it. Main's figures for its register path come from the
-netlist of commit eea5959 (run 54, committed seed 4).
+netlist of commit 3e80c99 (run 57, committed seed 7).
 Rows that name release 1.1 or run 34 come from the release 1.1 run on commit
 ed54671 (runs/release-1.1.md). Release 1.0 is commit c448786.
 
@@ -89,21 +89,21 @@ ed54671 (runs/release-1.1.md). Release 1.0 is commit c448786.
 | Underrun or core lock loss drops the shutter within one line time, reports it and recovers on the next stripe | met | `underrun_exact`: shutter falls within two core cycles after the last line, `FAILURE` bit 4, next stripe whole; `core_lock_loss`: shutter low 0.5 ns after the lock falls, next stripe whole; `all_locks_lost` and `long_outage` pass | top-all of release 1.2 on commit 3b5ef5c |
 | 20 by 20 zones on the same pins and clocks | met | `grid20` exposes against the model; one pin plan and one netlist serve both grids | top-all of release 1.2 on commit 3b5ef5c |
 | Stripe protocol and cache ring model-checked | met | every case gives the expected result (`make model`, 25 cases) | `make model` of release 1.2 on commit 3b5ef5c, runs/model-check.md |
-| Core clock 120 MHz | met on every routed seed of release 1.2 (four of eight) | release 1.2 (run 40's results): 127.34, 122.99, 123.56 and 121.89 MHz on seeds 1, 4, 6 and 8 (+6.1, +2.5, +3.0 and +1.6 %), seeds 2, 3, 5 and 7 stopped by the divergence rule (KI-25). First run (run 38, commit 9a56f0a): seeds 6 and 8 at +1.5 and +3.4 %, seeds 1, 4 and 5 missed on the SDRAM loops that commit a83b377 shortened. With the floorplan option `--spread-links` (run 43) seven seeds route and three pass, best +2.4 %. On main: run 47 121.36 to 126.02 MHz on the six passing seeds; on main's register path, run 54 117.29 to 123.08 MHz on eight routed seeds, committed seed 4 at 123.08 MHz (+2.6 %), every miss in the SDRAM channels; runs 46 to 54 in section After release 1.2 | runs/release-1.2-second-run.md, runs/pnr-40-loop-levels.md, runs/pnr-38-release-1.2.md, runs/pnr-43-spread-links.md, runs/pnr-54-fitter-multipliers.md |
+| Core clock 120 MHz | met on every routed seed of release 1.2 (four of eight) | release 1.2 (run 40's results): 127.34, 122.99, 123.56 and 121.89 MHz on seeds 1, 4, 6 and 8 (+6.1, +2.5, +3.0 and +1.6 %), seeds 2, 3, 5 and 7 stopped by the divergence rule (KI-25). First run (run 38, commit 9a56f0a): seeds 6 and 8 at +1.5 and +3.4 %, seeds 1, 4 and 5 missed on the SDRAM loops that commit a83b377 shortened. With the floorplan option `--spread-links` (run 43) seven seeds route and three pass, best +2.4 %. On main: run 47 121.36 to 126.02 MHz on the six passing seeds; on main's register path, run 57 120.35 to 123.73 MHz on four routed seeds, committed seed 7 at 123.73 MHz (+3.1 %), four seeds diverged; run 54 (before the first busy record's path) 117.29 to 123.08 MHz on eight routed seeds, every miss in the SDRAM channels; runs 46 to 57 in section After release 1.2 | runs/release-1.2-second-run.md, runs/pnr-40-loop-levels.md, runs/pnr-38-release-1.2.md, runs/pnr-43-spread-links.md, runs/pnr-54-fitter-multipliers.md, runs/pnr-57-state-copies-merged-reset.md |
 | ctrl clock 60 MHz | met on three of the four routed seeds of release 1.2 | 66.94 to 69.24 MHz on seeds 1, 4 and 8, 59.43 MHz on seed 6 on one path of the link registers (KI-25); 63.61 to 67.12 MHz on the five routed seeds of run 38. On main with `--spread-links`: 67.42 to 78.60 MHz on all eight seeds of run 47 | runs 40, 38 and 47 |
-| rx0, rx1, tx at 125 MHz | met on every routed seed of release 1.2 | rx0 130.53 to 137.99, rx1 131.27 to 148.96, tx 142.98 to 154.56 MHz (run 40); run 38: rx0 126.47 to 137.04, rx1 131.96 to 148.85, tx 140.65 to 156.10 MHz. On main's register path (run 54): rx0 124.15 to 145.60 (seed 1 misses), rx1 132.68 to 149.19, tx 152.32 to 165.21 MHz; committed seed 4 129.68, 149.19 and 154.54 MHz | runs 40, 38 and 54 |
+| rx0, rx1, tx at 125 MHz | met on every routed seed of release 1.2 | rx0 130.53 to 137.99, rx1 131.27 to 148.96, tx 142.98 to 154.56 MHz (run 40); run 38: rx0 126.47 to 137.04, rx1 131.96 to 148.85, tx 140.65 to 156.10 MHz. On main's register path (run 57): rx0 124.32 to 128.09 (seeds 2 and 6 miss on link A's configuration and stripe cut path), rx1 125.91 to 143.84, tx 140.29 to 161.97 MHz on the four routed seeds; committed seed 7 128.09, 125.91 and 160.54 MHz | runs 40, 38 and 57 |
 | edge 240 MHz, tx90 | covered by pin budgets | nextpnr times no register path in either; ODDRX2F gearing and TXC shift budgets in the clock and reset plan | doc/clocks.rst |
-| Hold | met on every routed seed | no violation reported on the four routed seeds of release 1.2 (run 40), the five of run 38, the seven of run 43 and the eight of run 54 | runs 40, 38, 43 and 54 |
-| Release bar: every seed routed within the limit, six of eight meet every clock, 3 % core margin on the committed seed | not met by release 1.2 after eight attempts; met on main by run 47 on the netlist of commit 9f52c84, missed narrowly by the later netlists (KI-25) | release 1.2 on commit 3b5ef5c: four seeds routed, three meet every clock, committed seed 1 at +6.1 %, every seed ended within 29.3 min. Run 47 (`--spread-links`, now the default): eight seeds routed in 14 to 19 min, six meet every clock, committed seed 6 at +5.0 %. Runs 48 to 54 on the later netlists: see section After release 1.2; the best on main's register path is run 54 (eight seeds routed in 21.7 to 24.9 min, four meet every clock, committed seed 4 at +2.6 %). With the stop rules no seed reaches the 100-minute limit (KI-23) | runs/release-1.2-second-run.md, runs/pnr-47-spread-links.md, runs/pnr-48-line-end-flag.md, runs/pnr-49-data-line-inverse.md, runs/pnr-50-line-end-registers.md, runs/pnr-54-fitter-multipliers.md |
+| Hold | met on every routed seed | no violation reported on the four routed seeds of release 1.2 (run 40), the five of run 38, the seven of run 43, the eight of run 54 and the four of run 57 | runs 40, 38, 43, 54 and 57 |
+| Release bar: every seed routed within the limit, six of eight meet every clock, 3 % core margin on the committed seed | not met by release 1.2 after eight attempts; met on main by run 47 on the netlist of commit 9f52c84, missed by the later netlists (KI-25) | release 1.2 on commit 3b5ef5c: four seeds routed, three meet every clock, committed seed 1 at +6.1 %, every seed ended within 29.3 min. Run 47 (`--spread-links`, now the default): eight seeds routed in 14 to 19 min, six meet every clock, committed seed 6 at +5.0 %. Runs 48 to 57 on the later netlists: see section After release 1.2. On main's register path, run 54 routed eight seeds with four meeting every clock (committed +2.6 %), and with the first busy record's path run 55 routed six with four (+2.3 %) and run 57, main's netlist, four with two (committed seed 7 at +3.1 %). With the stop rules no seed reaches the 100-minute limit (KI-23) | runs/release-1.2-second-run.md, runs/pnr-47-spread-links.md, runs/pnr-48-line-end-flag.md, runs/pnr-49-data-line-inverse.md, runs/pnr-50-line-end-registers.md, runs/pnr-54-fitter-multipliers.md, runs/pnr-55-pop-selects.md, runs/pnr-57-state-copies-merged-reset.md |
 | Interface timing budgets | every budget written; none rests only on published device figures read here | Resting on routed figures (nextpnr SDF and the Trellis speed grade 8 timing): the FPGA side of the SDRAM budget, the modulator link's pair-to-pair skew and the MDIO paths. Resting on assumed figures: the FPGA's centered DDRX1 setup and hold (0.52 ns) and data valid (-0.67 ns + 0.5 UI) in both RGMII budgets (KI-18), the RTL8211F's RGMII figures, for which RGMII 2.0's are used, every SDRAM device figure (a 133 MHz-grade part at CAS latency 3), the modulator link's output skew, duty cycle, cable and receiver figures, and the PHY's MDIO figures from IEEE 802.3 clause 22. Margins: RGMII receive 0.480 ns setup and hold at 1000 and 100 Mb/s, RGMII transmit 0.130 ns each side, modulator link 0.382 ns each side | doc/pins.rst (Interface timing), doc/clocks.rst, doc/sdram.rst; `rx_window_early` and `rx_window_late` pass with the 0.52 ns window (release 1.1) and fail on it with the data edge at 0.1 and 3.6 ns (commit 960e1d1) |
-| Utilization | inside the device | 45,227 LUT4 (54 %), 42,755 FF, 117 of 208 block RAMs, 52 of 156 multipliers, 160 I/O, 10 DELAYF; on main's register path 46,275 LUT4 (55 %), 43,604 FF, 131 of 208 block RAMs | release 1.2, committed seed 1 (run 40); run 54 seed 4 |
+| Utilization | inside the device | 45,227 LUT4 (54 %), 42,755 FF, 117 of 208 block RAMs, 52 of 156 multipliers, 160 I/O, 10 DELAYF; on main's register path 47,283 LUT4 (57 %), 44,310 FF, 131 of 208 block RAMs | release 1.2, committed seed 1 (run 40); run 57 seed 7 |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed seed | `pnr_report.py` fails a seed on a crossing that the plan does not list or that exceeds its limit; the netlist crossing check of the common suite fails a bit that crosses through one plain flop | release 1.2 (run 40) and run 38, doc/clocks.rst (Clock-domain crossings) |
 | PHY RGMII delays set and read back before a port is qualified | met | receive delay on and transmit delay off written on page 0xD08 and read back at every poll; cases `phy_strapped_wrong`, `phy_ignores_writes`, `phy_mdio_sequence` and `phy_power_cycle` pass | top-all of release 1.2 on commit 3b5ef5c |
 | Receive inputs through centered input delays, moved at run time | met in the routed design | ten DELAYF in SCLK_CENTERED mode with LOADN, MOVE and DIRECTION driven and CFLAG read, delay value 39 in the IOLOGIC of every RXD and RX_CTL and in the configuration text, checked by `pnr_report.py`; the delay figures are assumed (KI-21) | release 1.2, committed seed 1 summary (run 40); run 38 seed 8 |
 | Every port with its pin and I/O standard | met | 160 port bits on 166 balls, checker self-test 9 of 9 | doc/pins.rst |
 | Planted faults caught | met | 5 of 5 in `make ci`; in release 1.2 the link suite's fault script 39 of 39 (`plain_cut_flop` caught by `plain_crossings_synchronized`), the SDRAM channel's 17 of 17 and 33 of 33; the link specification suite's 34 of 34 with the new counter saturation fault; on main the receive delay guard's nine faults and the modulator suite's seed table check, in `make ci` | `make ci` on commits 7755375 and 15c216c, release 1.2 on commit 3b5ef5c, `tests/unit/eth_spec/run.sh faults` on the tests and RTL of commit bc44e60 |
-| Unit and top-level tests | met, with one case that failed once on main (KI-29) | `make ci` 784 passed, 0 failed on commits 497c9b7 and 14c7893 (754 on 15c216c and 2192088), planted faults caught; top-all 65 of 65 in release 1.2, and on main 79 of 80 on commit 212313e (`reset_tx` failed, KI-29), which passes on the RTL of commit eea5959 | `.ci/run` in a clean clone owned by another user with an empty HOME, top-all of release 1.2 on commit 3b5ef5c |
-| CI within twenty minutes | met | 15 min 46 s for `.ci/run` on commit 14c7893 and 15 min 1 s on 497c9b7, each beside the netlist smoke build, 7 min 38 s on commit 15c216c beside a full-size run and 8 min 25 s on commit 2192088, each in a fresh clone with an empty build folder | `.ci/run` on commits 14c7893, 497c9b7, 15c216c and 2192088 |
+| Unit and top-level tests | met, with one case that failed once on main (KI-29) | `make ci` 784 passed, 0 failed on commits 3e80c99, 595d801 and c4beba9 (754 on 15c216c and 2192088), planted faults caught; top-all 65 of 65 in release 1.2, and on main 79 of 80 on commit 212313e (`reset_tx` failed, KI-29), which passes on the RTL of commit eea5959 | `.ci/run` in a clean clone owned by another user with an empty HOME, top-all of release 1.2 on commit 3b5ef5c |
+| CI within twenty minutes | met | 17 min 49 s for `.ci/run` on commit 3e80c99 beside a full-size run, the coverage run and the netlist smoke build, 16 min 10 s on 595d801 and 13 min 44 s on c4beba9 beside full-size runs, 15 min 46 s on commit 14c7893 beside the netlist smoke build, 7 min 38 s on commit 15c216c beside a full-size run and 8 min 25 s on commit 2192088, each in a fresh clone with an empty build folder | `.ci/run` on commits 3e80c99, 595d801, c4beba9, 14c7893, 15c216c and 2192088 |
 | SDRAM traffic per channel during exposure: 0.95 Gb/s written, 1.44 Gb/s read | writes met; reads shown as capacity (KI-12) | 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read in the rate run, since a line's 68 source words are read once for its eight lanes; one channel keeps 1.44 Gb/s of reads beside 0.95 Gb/s of writes for 16,384 line periods with no late line | `make rate` of release 1.2 on commit 3b5ef5c; SDRAM load unit case (doc/sdram.rst) |
 | Full-length rate run | met | 240,000 lines in one run: 1.9200 Gpix/s, 0 lines differing from the model, 954.54 and 954.42 Mb/s per link during the exposure, 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read per channel, least fill lead 126 lines, turnaround 35.1871 ms measured | `make rate` of release 1.2 on commit 3b5ef5c, runs/release-1.2-second-run.md |
 | RTL line coverage of 90 % | met | 96.19 % (4,140 of 4,304 lines) over all 65 top-level cases; on main 96.31 % (4,286 of 4,450 lines) over 80 cases | `make coverage` of release 1.2 on commit 3b5ef5c; on commit eea5959 |
@@ -257,6 +257,24 @@ no release run has been made on it.
   (doc/testbench.rst, Register path and receiver cases), FIFO reserve tests
   in the link specification and crossing suites, and the register path
   review P1 to P6 (doc/design_review.rst).
+- f63daf8: the first busy reply of a busy state goes ahead of the records
+  waiting in the register crossing, so the host stops long before the
+  crossing drains and the busy state ends (Specification, Register frames).
+  Case `register_busy_resend`: a host that stops at the first busy reply
+  and resends from the first busy frame, 52 overlapping full writes, every
+  write applied once and in order.
+- c3e5702 and adca106: the SDRAM channels form the next head words before
+  the registered pops pick them, so the pops reach the DMA heads through
+  fewer LUT levels, proven equal to the channel logic of commit 3f8c7b5 by
+  `tests/unit/sdram/equiv.sh` (doc/sdram.rst, Verification), 530 LUT4 more
+  (run 55, runs/pnr-55-pop-selects.md).
+- 595d801: the board test keeps three copies of its phase and one copy of
+  its running flag per DMA, each equal to its register in every cycle
+  (doc/sdram.rst, Board test). Commit cb1d36f gave the first busy record's
+  handshake a reset of its own and 3e80c99 reverted it, after five seeds of
+  run 56 failed (runs/pnr-56-state-copies.md, runs/pnr-57-state-copies-merged-reset.md).
+- b7050bf: the four-state runner rewrites the channel's new head arrays for
+  Icarus (KI-14).
 
 Full-size runs of main, each on the default floorplan of its time:
 
@@ -271,23 +289,27 @@ Full-size runs of main, each on the default floorplan of its time:
 | 52 | a1f6b03 (2e043abd) | register crossings in EBR row 82 | 0 of 8 | none | none | not met, five seeds stopped with 23 to 53 arcs under their slack, three diverged (runs/pnr-52-register-crossings-row82.md) |
 | 53 | eea5959 (58d835c9) | as run 52 | 5 of 8 | 2 (1, 8) | 1, +0.3 % | not met, three seeds diverged in the fitter's area (runs/pnr-53-register-stage.md) |
 | 54 | eea5959 (58d835c9) | as run 52 with `--fitter-multipliers`, now the default | 8 of 8 | 4 (4, 6, 7, 8) | 4, +2.6 % | not met, two seeds and 0.4 % short, every core miss in the SDRAM channels (runs/pnr-54-fitter-multipliers.md) |
+| 55 | c4beba9 (f294c7db) | as run 54 | 6 of 8 | 4 (4, 5, 6, 7) | 4, +2.3 % | not met, one seed diverged and one stalled, the misses in SDRAM B (runs/pnr-55-pop-selects.md) |
+| 56 | 595d801 (329a4c7d) | as run 54 | 1 of 8 | 1 (5) | 5, +0.4 % | not met, five seeds diverged, four of them in the ctrl block beside the register unit (runs/pnr-56-state-copies.md) |
+| 57 | 3e80c99 (666d5fb5) | as run 54 | 4 of 8 | 2 (7, 8) | 7, +3.1 % | not met, four seeds diverged in the ctrl block, seeds 2 and 6 miss rx0 (runs/pnr-57-state-copies-merged-reset.md) |
 
 | Check | Result | Source |
 |---|---|---|
-| `make ci` | 784 passed, 0 failed, the five planted faults caught, 15 min 46 s on commit 14c7893 and 15 min 1 s on 497c9b7, each beside the netlist smoke build; 754 passed, 7 min 38 s on commit 15c216c and 8 min 25 s on 2192088; 738 passed on 9f52c84 | `.ci/run` in fresh clones owned by another user, empty HOME |
+| `make ci` | 784 passed, 0 failed, the five planted faults caught, 17 min 49 s on commit 3e80c99, 16 min 10 s on 595d801 and 13 min 44 s on c4beba9, each beside full-size runs, 15 min 46 s on commit 14c7893 and 15 min 1 s on 497c9b7, each beside the netlist smoke build; 754 passed, 7 min 38 s on commit 15c216c and 8 min 25 s on 2192088; 738 passed on 9f52c84 | `.ci/run` in fresh clones owned by another user, empty HOME |
 | Receive delay suite | 23 passed, 0 failed, with the guard bench `tb_rx_guard` and its nine planted faults caught | `make ci` on commit 15c216c |
-| Link, link specification and crossing suites | 103, 26 and 118 passed, 0 failed, with the FIFO reserve tests `fifo_reserve`, `fifo_reserve_link` and `fifo_commit_refused`, the last of which failed before commit 7a51f3c | `tests/unit/eth/run.sh`, `tests/unit/eth_spec/run.sh` and `tests/unit/common/run.sh` on commits eea5959, fe5ba29 and 7a51f3c |
+| Link, link specification and crossing suites | 103, 26 and 118 passed, 0 failed, with the FIFO reserve tests `fifo_reserve`, `fifo_reserve_link` and `fifo_commit_refused`, the last of which failed before commit 7a51f3c | `tests/unit/eth/run.sh`, `tests/unit/eth_spec/run.sh` and `tests/unit/common/run.sh` on commits eea5959, fe5ba29 and 7a51f3c; the link and link specification suites again on the register path of commit 3e80c99 (103 and 26 passed) |
 | Primitive model suite | 14 passed, 0 failed, `tb_pll` with the reference at +28 to -41 ppm and steps while locked, which gave 14 errors on each simulator with the model of commit e724f12 and 4 (its CLKI checks) with that of commit b68a3ee | `tests/unit/prim/run.sh` on commit 927695d |
-| SDRAM board test suite | 60 passed, 0 failed; 12 of its cases fail on the old two-WRITE item | `tests/unit/sdram_test/run.sh` on commit 60eedd6 and on its predecessor with the new cases |
+| SDRAM board test suite | 60 passed, 0 failed; 12 of its cases fail on the old two-WRITE item | `tests/unit/sdram_test/run.sh` on commit 60eedd6 and on its predecessor with the new cases, and on commit 595d801 with the phase and running copies |
+| SDRAM channel suites | channel 7 and 17 planted faults, specification 8 and 33 planted faults, load 1, all passed or caught; `equiv.sh 3f8c7b5` proves the pop select change (165 register signals alike, 5,179 of 5,179 cells) and fails on two planted wrong selects | `tests/unit/sdram/run.sh`, `tests/unit/sdram_spec/run.sh`, `tests/unit/sdram_load/run.sh` on commit 595d801, whose SDRAM RTL main keeps, and the planted faults of both on the same RTL; `tests/unit/sdram/equiv.sh` on commit 2d33036 |
 | Modulator suite | 15 passed, 0 failed, `seed_table` among them, which gave 12 errors on the old seeds | `make ci` on commit 15c216c |
 | Top-level cases | `rx_delay` and `rx_delay_return` pass, and the seven bring-up SDRAM cases and `mod_pattern` pass | top-level runner on commits 9f52c84, 60eedd6 and 363df59 |
 | `make top-all` | 79 passed, 1 failed (`reset_tx`, KI-29) on commit 212313e, 40 min with six at a time; the 80 cases under coverage on the RTL of commit eea5959: 80 passed, `reset_tx` among them | `python3 tests/top/run.py --all` in a fresh clone; `make coverage` |
-| Register path and receiver cases | the thirteen cases of doc/testbench.rst (Register path and receiver cases) and `reference_offset_txc` pass on the RTL of commit eea5959 with the EHXPLLL model of commit 927695d; eight of them failed on the RTL of commit e724f12, the five flood cases on that of commit 25da25f, and `reference_offset_txc` on the model of commit e724f12 | top-level runner and coverage run; the runs that the cases were written against |
+| Register path and receiver cases | the thirteen cases of doc/testbench.rst (Register path and receiver cases) and `reference_offset_txc` pass on the RTL of commit eea5959 with the EHXPLLL model of commit 927695d; eight of them failed on the RTL of commit e724f12, the five flood cases on that of commit 25da25f, and `reference_offset_txc` on the model of commit e724f12. `register_busy_resend` (52 overlapping full writes from a host that stops at the first busy reply) fails on commit 3f8c7b5 (5 of 901 checks) and on the hold of commit 95aff02 (3 of 917), and passes with the ten other register flood, burst and rx reset cases on the RTL of commit f63daf8: five rounds, 74 frames sent, 22 busy replies | top-level runner and coverage run; the runs that the cases were written against |
 | RTL line coverage | 96.31 % (4,286 of 4,450 lines) over the 80 top-level cases, the link units 98.6 % | `make coverage` on commit eea5959 |
-| Four-state run | PASS, 21 outputs known from 14.142 us | `tests/gate/four_state.py` on commit d6c5513 |
+| Four-state run | PASS, 21 outputs known from 14.142 us | `tests/gate/four_state.py` on commits d6c5513 and b7050bf (RTL of 3e80c99) |
 | Link suite planted faults | 38 of 39 caught on commit eea5959, the 39th (`commit_ignores_cut`) no longer applied to its rewritten line; following the line (commit 82b65b3) it is caught by `framed_overflow_frame_whole` | `make link-faults`; `ONLY=commit_ignores_cut tests/unit/eth/faults.sh` |
-| Units out of context | `eth_link` rx 199.36 / 178.60, tx 198.02 / 197.01, ctrl 216.97 / 196.62, core 223.02 / 227.12 MHz on seeds 1 and 2 (targets 167, 80 and 160); `reg_unit` 126.87 / 124.72 MHz (target 80) | `tests/unit/eth/ooc.sh` on commits 0a8f8cd (the RTL of eea5959) and 7a51f3c |
-| Bitstream of run 54 | `ldi.bit` 1,428,834 bytes, revision 0x7772442e in the block RAM at X51/Y82/EBR1 and the USERCODE, flags 0; `ldi_flash.bit` 1,428,838 bytes; `revision.py check` PASS | `make bit flash` on run 54 (commit 7772442) |
+| Units out of context | `eth_link` rx 186.15 / 201.98, tx 191.20 / 188.82, ctrl 217.20 / 215.66, core 221.04 / 202.31 MHz on seeds 1 and 2 (targets 167, 80 and 160); `reg_unit` 117.65 / 119.30 MHz (target 80) | `tests/unit/eth/ooc.sh` on the link RTL of commit 3e80c99 |
+| Bitstream of run 57 | `ldi.bit` 1,443,928 bytes, revision 0x3e80c995 in the block RAM at X51/Y82/EBR1 and the USERCODE, flags 0; `ldi_flash.bit` 1,443,932 bytes; `revision.py check` PASS | `make bit flash` on run 57 (commit 3e80c99) |
 
 ## Board bring-up
 
@@ -419,16 +441,16 @@ the receive window's dependence on the clock network delay and the PHY strap
 | KI-10 | The edge domain cannot be reset alone. | Its only reset, the gearbox reset, also holds CLKDIVF, which makes the core clock, so every edge reset is a core reset. The specification states this, and case `reset_edge` asserts the gearbox reset mid-stripe, checks the outcome and makes an access in the first cycle after it. |
 | KI-12 | Each SDRAM channel reads 1.02 Gb/s during exposure, not the 1.44 Gb/s of the requirements. | The channel reads each of the 68 source words of a line once and broadcasts it to its eight lanes. The SDRAM load unit case keeps 1.44 Gb/s of reads beside 0.95 Gb/s of writes on one channel for 16,384 line periods with no late line, so the stated figure is shown as capacity. |
 | KI-13 | Frames lost at the end of the host's queue in an rx reset cannot be counted. | Nothing on the wire shows them. Case `rx_reset_tail_lost` shows that the stripe stays RECEIVING and can never complete with the gap, and the specification states the rule (Frames lost in an rx reset). A register frame cut in an rx reset is now counted (`rx_reset_register_cut`). |
-| KI-14 | The four-state run needs 29 rewrites of the RTL for Icarus 13. | Icarus rejects assignment patterns, array parameters, a string localparam chosen by a conditional, packed arrays indexed by a loop variable and `inside`, aborts on the PDPW16KD model, needs casts in enum conditionals and gives a wrong `$countones` of a concatenation inside an assertion (9 for six zero bits). The runner rewrites them in a copy and fails when a rewrite no longer matches. In the release 1.2 run it stopped on two new lines of the SDRAM board test and on the one-command check, so the step failed, and it passed once the runner was fixed (commits 19a8106 and a3b9853). |
+| KI-14 | The four-state run needs 44 rewrites of the RTL for Icarus 13. | Icarus rejects assignment patterns, array parameters, a string localparam chosen by a conditional, packed arrays and arrays of structures indexed by a loop variable and `inside`, aborts on the PDPW16KD model, needs casts in enum conditionals and gives a wrong `$countones` of a concatenation inside an assertion (9 for six zero bits). The runner rewrites them in a copy and fails when a rewrite no longer matches. In the release 1.2 run it stopped on two new lines of the SDRAM board test and on the one-command check, so the step failed, and it passed once the runner was fixed (commits 19a8106 and a3b9853). On commit 3e80c99 Icarus failed on the SDRAM channel's new head arrays until the runner rewrote them (commit b7050bf). |
 | KI-18 | The RGMII budgets rest on data sheet figures that were not read from the data sheet. | The receive input is built as the centered DDRX1 receive interface, and both budgets take the data sheet's figures for the centered DDRX1 interfaces, so no term rests on nextpnr's zero clock network delay and the PHY strap no longer matters. The figures themselves (setup and hold 0.52 ns, data valid -0.67 ns plus half a unit interval) were not found in a published document here and are marked assumed, as are the RTL8211F's own RGMII figures, for which RGMII 2.0's are used (doc/pins.rst, Interface timing). |
 | KI-21 | The receive delay default and the DELAYF control figures are not confirmed. | nextpnr writes 39 taps for SCLK_CENTERED, and neither the SDF nor the simulation has the delay. From commit 8a7591a the delay is a DELAYF that you can step and reload at run time (`RX_DELAY_A`, `RX_DELAY_B`), so a board can sweep it without a new build: reload, step 39 times earlier, then step later through the range while the host sends known frames over the other port's link, read `DROP_FCS` after each step, and leave the port in the middle of the clean settings (Specification, Board bring-up). The technical note's figures for the MOVE pulse, the DIRECTION setup and the LOADN pulse were not found, so every phase lasts whole ctrl cycles and the model assumes 10 ns; the tap size and the range of 128 taps come from a simulation model, not from the device. From commit 9f52c84 the controller keeps the position within that range by itself, so the position no longer rests on the meaning of CFLAG (design review B12), and `RX_DELAY` bit 12 shows the CFLAG of the last step for a sweep to read. No sweep has run on a board. |
 | KI-22 | The link suite's fault `plain_cut_flop` was not caught (release 1.1). | Closed in release 1.2: the netlist crossing check (`scripts/cdc_check.py`, commit 238573e) catches it with `plain_crossings_synchronized`, and the link suite's whole fault script passed 39 of 39 in the release run on commit 9a56f0a. |
 | KI-23 | A seed that keeps a few arcs under their slack routed for about an hour longer, and a diverging seed ran to the 100-minute limit. | Bounded from commit c0e5d55. `pnr_run.py` stops a seed whose rip-up has had no overused wire and no fall in failing arcs for 50 iterations, or that is 100 iterations past its first iteration without overuse, and a seed whose overused wires climb back to four times their least (at least 50) 20 iterations after it. Replayed on run 38 the rules stop seeds 2, 3 and 7 at iterations 68, 511 and 73, and run 39 stops seeds 2 and 7 live after 15.6 min; on run 40 the longest seed took 24.0 min. A seed that keeps one or two overused wires is left to router2's own end at iteration 1,500, about 57 min at run 38's pace. A stopped seed is judged failing and has no routed result, because a design written after placement cannot be read back for routing by this nextpnr (runs/pnr-39-divergence-stop.md). The divergence rule rests on runs 38 to 40 only. On run 40 it stopped seeds 5 and 7 at 212 and 225 overused wires against a least of 28 and 20; routed again without the rule, both climbed on to 950 and 3,076 (runs/pnr-40-loop-levels.md). On main, seed 1 of run 50 took 65.3 min to cross the divergence rule, because its late iterations took about 5 min each at more than 20,000 overused wires, so the rule bounds the iterations but leaves such a seed 35 min short of the limit. |
 | KI-24 | The SDRAM channel with its board test missed its out-of-context target. | Closed: with one `keep_content_q` per channel and DQM formed after the registers (commit a4f2874) `sdram_core` reaches 170.04, 165.76, 171.09 and 164.66 MHz on seeds 1 to 4 against 160 MHz, and with the loop changes of commit a83b377 175.10, 164.23, 169.15 and 166.92 MHz (runs/sdram-ooc.md). |
-| KI-25 | The bring-up netlist does not meet the release bar (every seed routed within the limit, six of eight meeting every clock, 3 % on the committed seed). | Best result, release 1.2 (run 38, commit 9a56f0a): five seeds routed, two meet every clock, committed seed 8 at +3.4 %. Commit a83b377 (run 40): four seeds routed, three meet every clock, committed seed 1 at +6.1 %. Attempts: the first bring-up netlist (run 35, five of six seeds diverged), the board test loading the DMA heads with and without a bottom-band region for the bring-up page (run 36), routing without the rip-up (run 37), the per-channel `keep_content` copy and DQM after the registers (run 38), a LUT level less in the SDRAM loops and the sequencer line start (run 40), and the link registers' count-by-one counters in a distributed RAM, 693 LUT4, 202 CCU2C and 416 registers fewer (run 41: three seeds routed, two pass, reverted), and synthesis with wide LUTs so that the read multiplexers use PFUMX and L6MUX21 (run 42: four seeds routed, one passes, not adopted), and link B's crossings and the reply buffer moved along EBR row 46 away from link A's (run 43, floorplan option `--spread-links`: seven seeds routed in 12 to 14 min, three pass, best passing seed +2.4 %, not the default). What limits it: the core clock misses of run 38 sit in the SDRAM channel's single-cycle head and decision loops (6 to 9 levels, 6 to 7 ns of routing) with the board test's load select in them, and every routed seed of run 40 meets the core clock; the seeds that do not route diverge on the ctrl domain's logic beside the RGMII pins, the control unit's status read-back multiplexer (`status_value`), the register unit's reply word and the link registers' logic (the cones that synthesis names after the MDIO unit's `receive_seen` and `transmit_seen`), whose overuse leads in every diverging seed of runs 36 to 40, and seed 6 of run 40 misses the ctrl clock by 0.16 ns on a 33-level path of the link registers. The cause of the divergence was the floorplan: the nine Ethernet and reply block RAMs had fixed sites side by side in columns 4 to 22 of EBR row 46, inside that block, whose most congested 8-by-8 tiles hold 265 of 512 LUT slots and give 52 % of their wire segments to nets entering them (run 40 seed 1). Spreading them (run 43) leaves no overuse in the ctrl block on any routed seed, but its core misses (the sequencer's shutter enable, SDRAM B's write head, link B's crossing compare, 1 to 4 endpoints per seed, 0.06 to 0.18 ns) and link A's receiver placed near column 52 keep it at three passing seeds. The receiver regions leave no legal placement (run 44). On main, a tighter core target for the placement alone changed nothing (run 45). With the receive delay guard netlist of commit 9f52c84 the floorplan of run 40 routed five seeds and passed four (run 46), and `--spread-links` met the bar: every seed routed, six met every clock, committed seed 6 at +5.0 % (run 47), so that floorplan is now the default. The result belongs to that netlist. The later netlists of main missed it narrowly: commit 681fe25 by one seed diverging in the fitter's area (run 48: seven routed, six pass, +8.4 %), commit 60eedd6 by 0.2 % of margin on the committed seed (run 49: eight routed, six pass, +2.8 %), and commit 8e790fc by seed 1 diverging and 0.3 % of margin (run 50: seven routed, all seven pass, +2.7 %). What limits it now: the fitter's divider area (columns 72 to 95, rows 48 to 71), where one seed in most runs diverges, and core paths that are single nets of 7.4 to 7.7 ns into the lanes or 5 to 7 level decisions of the SDRAM channels, which leave the passing seeds 0.3 to 3 % in hand. Release 1.2 itself keeps its result above, and no release run has been made on a netlist that met the bar. On main's register path (4,096-word register crossings, 131 block RAMs), with the crossings in EBR row 46 no seed routed (run 51), in EBR row 82 the rx paths failed until the writes passed a register stage (runs 52 and 53), and with the fitter's multipliers on fixed sites every seed routes and four meet every clock, committed seed 4 at +2.6 % (run 54, commit eea5959's netlist). What limits it there: the SDRAM channels' 6-level decisions (`issue_write`, `issue_read`) on the core clock, which every failing seed of run 54 misses by 0.1 to 2.3 %. |
+| KI-25 | The bring-up netlist does not meet the release bar (every seed routed within the limit, six of eight meeting every clock, 3 % on the committed seed). | Best result, release 1.2 (run 38, commit 9a56f0a): five seeds routed, two meet every clock, committed seed 8 at +3.4 %. Commit a83b377 (run 40): four seeds routed, three meet every clock, committed seed 1 at +6.1 %. Attempts: the first bring-up netlist (run 35, five of six seeds diverged), the board test loading the DMA heads with and without a bottom-band region for the bring-up page (run 36), routing without the rip-up (run 37), the per-channel `keep_content` copy and DQM after the registers (run 38), a LUT level less in the SDRAM loops and the sequencer line start (run 40), and the link registers' count-by-one counters in a distributed RAM, 693 LUT4, 202 CCU2C and 416 registers fewer (run 41: three seeds routed, two pass, reverted), and synthesis with wide LUTs so that the read multiplexers use PFUMX and L6MUX21 (run 42: four seeds routed, one passes, not adopted), and link B's crossings and the reply buffer moved along EBR row 46 away from link A's (run 43, floorplan option `--spread-links`: seven seeds routed in 12 to 14 min, three pass, best passing seed +2.4 %, not the default). What limits it: the core clock misses of run 38 sit in the SDRAM channel's single-cycle head and decision loops (6 to 9 levels, 6 to 7 ns of routing) with the board test's load select in them, and every routed seed of run 40 meets the core clock; the seeds that do not route diverge on the ctrl domain's logic beside the RGMII pins, the control unit's status read-back multiplexer (`status_value`), the register unit's reply word and the link registers' logic (the cones that synthesis names after the MDIO unit's `receive_seen` and `transmit_seen`), whose overuse leads in every diverging seed of runs 36 to 40, and seed 6 of run 40 misses the ctrl clock by 0.16 ns on a 33-level path of the link registers. The cause of the divergence was the floorplan: the nine Ethernet and reply block RAMs had fixed sites side by side in columns 4 to 22 of EBR row 46, inside that block, whose most congested 8-by-8 tiles hold 265 of 512 LUT slots and give 52 % of their wire segments to nets entering them (run 40 seed 1). Spreading them (run 43) leaves no overuse in the ctrl block on any routed seed, but its core misses (the sequencer's shutter enable, SDRAM B's write head, link B's crossing compare, 1 to 4 endpoints per seed, 0.06 to 0.18 ns) and link A's receiver placed near column 52 keep it at three passing seeds. The receiver regions leave no legal placement (run 44). On main, a tighter core target for the placement alone changed nothing (run 45). With the receive delay guard netlist of commit 9f52c84 the floorplan of run 40 routed five seeds and passed four (run 46), and `--spread-links` met the bar: every seed routed, six met every clock, committed seed 6 at +5.0 % (run 47), so that floorplan is now the default. The result belongs to that netlist. The later netlists of main missed it narrowly: commit 681fe25 by one seed diverging in the fitter's area (run 48: seven routed, six pass, +8.4 %), commit 60eedd6 by 0.2 % of margin on the committed seed (run 49: eight routed, six pass, +2.8 %), and commit 8e790fc by seed 1 diverging and 0.3 % of margin (run 50: seven routed, all seven pass, +2.7 %). What limits it now: the fitter's divider area (columns 72 to 95, rows 48 to 71), where one seed in most runs diverges, and core paths that are single nets of 7.4 to 7.7 ns into the lanes or 5 to 7 level decisions of the SDRAM channels, which leave the passing seeds 0.3 to 3 % in hand. Release 1.2 itself keeps its result above, and no release run has been made on a netlist that met the bar. On main's register path (4,096-word register crossings, 131 block RAMs), with the crossings in EBR row 46 no seed routed (run 51), in EBR row 82 the rx paths failed until the writes passed a register stage (runs 52 and 53), and with the fitter's multipliers on fixed sites every seed routes and four meet every clock, committed seed 4 at +2.6 % (run 54, commit eea5959's netlist), every core miss on a path from the SDRAM pops into the DMA heads. With the first busy record's own path to the register unit, three attempts followed: the pops moved behind the formed head words (run 55: six seeds routed, four meet every clock, +2.3 %, the misses moved to SDRAM B's board test phase and read DMA flags), copies of the board test's phase and running flag together with a separate handshake reset (run 56: one seed routed), and the copies alone (run 57, main's netlist of commit 3e80c99: four seeds routed, two meet every clock, committed seed 7 at +3.1 %). The earlier figures of main (run 50: seven seeds meeting every clock, +2.7 %) are not reached. What limits it now: the ctrl block beside the register unit (columns 24 to 55, rows 16 to 39), where four of the eight seeds of runs 56 and 57 diverged on the register unit's reply cone, whose inputs grew with the first busy record's 112-bit path; link A's rx0 paths from its configuration register through the stripe crossing's cut flag (124.32 and 124.70 MHz on two seeds of run 57); and SDRAM B, whose pins sit on both side edges, so that its logic spreads over rows 38 to 80. |
 | KI-26 | Review findings left open. | From the review of the bring-up plan (design review B9): the master SPI read budget rests only on assumed figures, and the flash's quad-enable bit is a programming step that nothing checks. B4, B7, B10 and B12 are closed on main after release 1.2: each data line item of the SDRAM board test writes the inverse of its expected word before its READ, so an open DQ line, a DQM stuck high or A10 stuck high fails the first item (commit 60eedd6); a return guard reloads a receive delay that a sweep has moved out of its own port's window (commit 9f52c84); the PRBS seeds lie a fifth of a period apart (commit 363df59); and the receive delay's position no longer depends on which step CFLAG rises on (commit 9f52c84). Release 1.2 itself still has all five. In the board test suite's bus-hold model the old two-WRITE item already caught an open line or a stuck DQM within phase 0, at the first byte mask item, so the model does not reproduce the later phase that the review expected. |
 | KI-27 | The bring-up functions have not run on a board. | The SDRAM board test, the link test pattern, the receive delay sweep, the flash image and the revision have run only in simulation and, for the flash and the revision, on a block RAM test design packed and unpacked with the Trellis tools. |
-| KI-28 | Register frames that the design loses without a reply, and the limits of the register path. | An rx reset empties the port's register crossing. The record being applied is answered (a write with status 2, a read in full), but a record cut within its header and the whole records behind it, up to about ten, are lost without a reply, after they counted in `REGISTER_FRAMES` (Specification, Register frames). A frame cut by an RXC stop below the supervisor's detection that runs into the next frame with RX_DV held high counts once with it (Specification, Frame checks). A register frame whose port qualifies between its bytes 18 and 35 counts as unqualified without a reply, and no test produces that timing. The bound of 110 busy frames per wait counts the register unit's work but not the transmit wire, which carries one reply for every request and the status frames, so a long flood at a host clock faster than the engine's could fill the transmit crossing and stall the register unit. No case has run one. Back-to-back full writes beyond 12 on one port or 10 on each port at once get busy replies, and the host resends from the first busy frame: 30 on port A gave 12 applied and 18 busy (case `register_write_flood`), 96 full reads gave 12 applied and 84 busy (`register_read_flood`). |
+| KI-28 | Register frames that the design loses without a reply, and the limits of the register path. | An rx reset empties the port's register crossing. The record being applied is answered (a write with status 2, a read in full), but a record cut within its header and the whole records behind it, up to about ten, are lost without a reply, after they counted in `REGISTER_FRAMES` (Specification, Register frames). A frame cut by an RXC stop below the supervisor's detection that runs into the next frame with RX_DV held high counts once with it (Specification, Frame checks). A register frame whose port qualifies between its bytes 18 and 35 counts as unqualified without a reply, and no test produces that timing. The bound of 110 busy frames per wait counts the register unit's work but not the transmit wire, which carries one reply for every request and the status frames, so a long flood at a host clock faster than the engine's could fill the transmit crossing and stall the register unit. Busy records of port A go before those of port B, so while port A's transmit crossing is full port B's busy records wait. No case has run either. The order around a busy state holds for a host that stops within 100 µs of a busy reply, because the first busy reply leaves within about 100 µs while the crossing takes at least 257 µs to drain. A crossing filled with frames answered status 1 as a whole drains sooner, so a host that floods them must stop at once, and no case runs that mix (Specification, Register frames). Case `register_busy_resend` checks the order for a host that stops within one frame slot, not the 100 µs limit itself. Back-to-back full writes beyond 12 on one port or 10 on each port at once get busy replies, and the host resends from the first busy frame: 30 on port A gave 12 applied and 18 busy (case `register_write_flood`), 96 full reads gave 12 applied and 84 busy (`register_read_flood`), and 52 overlapping full writes from a host that stops at the first busy reply took five rounds, 74 frames sent and 22 busy replies (`register_busy_resend`). |
 | KI-29 | Case `reset_tx` failed once on the register path before its register stage, with the EHXPLLL model's phase detector. | `make top-all` on commit 212313e: of the replies that the case places around the tx reset release, one placed 65.3 tx cycles after the release was lost after one placed 64.6 cycles after it had been sent. On that RTL the case passes with the models of commits e724f12 and 7b48b6d. On the RTL of commit eea5959, which adds the register stage, it passes with the phase detector (coverage run, and `reset_tx` alone on commit 0a8f8cd: lost up to 63.5 cycles, sent from 64.6 cycles on). The cause of the lost placement has not been found, so it may return when the tx reset's timing to the ctrl clock shifts. |
 
 ## Pins and tools
