@@ -51,7 +51,12 @@ Seed 7's report, excerpted from its summary:
 | DP16KD | 131 | 208 |
 | TRELLIS_COMB | 47283 | 83640 |
 | TRELLIS_FF | 44310 | 83640 |
+pnr_report: PASS
 ```
+
+Every cross-domain path of seed 7 is a crossing of the plan within its
+limit, the first busy record's handshake among them (rx0 to ctrl 3.08 ns
+against 8.00 ns).
 
 `make bit flash` packed seed 7: `ldi.bit` 1,443,928 bytes with revision
 0x3e80c995 in the block RAM at X51/Y82/EBR1 and in the USERCODE (flags 0),
