@@ -102,11 +102,11 @@ ed54671 (runs/release-1.1.md). Release 1.0 is commit c448786.
 | Receive inputs through centered input delays, moved at run time | met in the routed design | ten DELAYF in SCLK_CENTERED mode with LOADN, MOVE and DIRECTION driven and CFLAG read, delay value 39 in the IOLOGIC of every RXD and RX_CTL and in the configuration text, checked by `pnr_report.py`; the delay figures are assumed (KI-21) | release 1.2, committed seed 1 summary (run 40); run 38 seed 8 |
 | Every port with its pin and I/O standard | met | 160 port bits on 166 balls, checker self-test 9 of 9 | doc/pins.rst |
 | Planted faults caught | met | 5 of 5 in `make ci`; in release 1.2 the link suite's fault script 39 of 39 (`plain_cut_flop` caught by `plain_crossings_synchronized`), the SDRAM channel's 17 of 17 and 33 of 33; the link specification suite's 34 of 34 with the new counter saturation fault; on main the receive delay guard's nine faults and the modulator suite's seed table check, in `make ci` | `make ci` on commits 7755375 and 15c216c, release 1.2 on commit 3b5ef5c, `tests/unit/eth_spec/run.sh faults` on the tests and RTL of commit bc44e60 |
-| Unit and top-level tests | met, with one case that failed once on main (KI-29) | `make ci` 784 passed, 0 failed on commits 3e80c99, 595d801 and c4beba9 (754 on 15c216c and 2192088), planted faults caught; top-all 65 of 65 in release 1.2, and on main 79 of 80 on commit 212313e (`reset_tx` failed, KI-29), which passes on the RTL of commit eea5959 | `.ci/run` in a clean clone owned by another user with an empty HOME, top-all of release 1.2 on commit 3b5ef5c |
+| Unit and top-level tests | met, with one case that failed once on main (KI-29) | `make ci` 784 passed, 0 failed on commits 3e80c99, 595d801 and c4beba9 (754 on 15c216c and 2192088), planted faults caught; top-all 65 of 65 in release 1.2, and on main 79 of 80 on commit 212313e (`reset_tx` failed, KI-29), which passes on the RTL of commit eea5959; all 81 cases pass under coverage on the RTL of commit 3e80c99 | `.ci/run` in a clean clone owned by another user with an empty HOME, top-all of release 1.2 on commit 3b5ef5c, `make coverage` on the RTL of 3e80c99 |
 | CI within twenty minutes | met | 17 min 49 s for `.ci/run` on commit 3e80c99 beside a full-size run, the coverage run and the netlist smoke build, 16 min 10 s on 595d801 and 13 min 44 s on c4beba9 beside full-size runs, 15 min 46 s on commit 14c7893 beside the netlist smoke build, 7 min 38 s on commit 15c216c beside a full-size run and 8 min 25 s on commit 2192088, each in a fresh clone with an empty build folder | `.ci/run` on commits 3e80c99, 595d801, c4beba9, 14c7893, 15c216c and 2192088 |
 | SDRAM traffic per channel during exposure: 0.95 Gb/s written, 1.44 Gb/s read | writes met; reads shown as capacity (KI-12) | 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read in the rate run, since a line's 68 source words are read once for its eight lanes; one channel keeps 1.44 Gb/s of reads beside 0.95 Gb/s of writes for 16,384 line periods with no late line | `make rate` of release 1.2 on commit 3b5ef5c; SDRAM load unit case (doc/sdram.rst) |
 | Full-length rate run | met | 240,000 lines in one run: 1.9200 Gpix/s, 0 lines differing from the model, 954.54 and 954.42 Mb/s per link during the exposure, 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read per channel, least fill lead 126 lines, turnaround 35.1871 ms measured | `make rate` of release 1.2 on commit 3b5ef5c, runs/release-1.2-second-run.md |
-| RTL line coverage of 90 % | met | 96.19 % (4,140 of 4,304 lines) over all 65 top-level cases; on main 96.31 % (4,286 of 4,450 lines) over 80 cases | `make coverage` of release 1.2 on commit 3b5ef5c; on commit eea5959 |
+| RTL line coverage of 90 % | met | 96.19 % (4,140 of 4,304 lines) over all 65 top-level cases; on main 96.36 % (4,340 of 4,504 lines) over 81 cases | `make coverage` of release 1.2 on commit 3b5ef5c; on the RTL of commit 3e80c99 |
 | Netlist smoke test | met | the short-timer netlist passes its case (522 checks) and the release netlist its start-up case (4 checks) under Verilator; on main's register path the same, 522 and 4 checks, with the DP16KD model's 9-bit configuration (92 min 47 s) | `make netlist-smoke` of release 1.2 on commit 3b5ef5c; on the RTL of commit eea5959 with the model of commit 497c9b7 |
 | Board bring-up functions | met in simulation and in the built image; not run on a board (KI-27) | revision 0x3b5ef5cf in the block RAM and the USERCODE of the release bitstream, checked by `revision.py check`; flash image 1,378,653 bytes (44.7 ms to DONE at 62 MHz quad read); full-array SDRAM board test over 2^25 words PASS (139.7 M core cycles, 1.164 s at 120 MHz); the ten bring-up top-level cases pass | release 1.2 on commit 3b5ef5c (bit, flash, sdram-full-array, top-all) |
 | Four-state run | met | every control output known at the end of reset under Icarus (21 outputs from 14.142 us), the same on main | `make four-state` of release 1.2 on commit 3b5ef5c; on commit d6c5513 |
@@ -303,9 +303,9 @@ Full-size runs of main, each on the default floorplan of its time:
 | SDRAM channel suites | channel 7 and 17 planted faults, specification 8 and 33 planted faults, load 1, all passed or caught; `equiv.sh 3f8c7b5` proves the pop select change (165 register signals alike, 5,179 of 5,179 cells) and fails on two planted wrong selects | `tests/unit/sdram/run.sh`, `tests/unit/sdram_spec/run.sh`, `tests/unit/sdram_load/run.sh` on commit 595d801, whose SDRAM RTL main keeps, and the planted faults of both on the same RTL; `tests/unit/sdram/equiv.sh` on commit 2d33036 |
 | Modulator suite | 15 passed, 0 failed, `seed_table` among them, which gave 12 errors on the old seeds | `make ci` on commit 15c216c |
 | Top-level cases | `rx_delay` and `rx_delay_return` pass, and the seven bring-up SDRAM cases and `mod_pattern` pass | top-level runner on commits 9f52c84, 60eedd6 and 363df59 |
-| `make top-all` | 79 passed, 1 failed (`reset_tx`, KI-29) on commit 212313e, 40 min with six at a time; the 80 cases under coverage on the RTL of commit eea5959: 80 passed, `reset_tx` among them | `python3 tests/top/run.py --all` in a fresh clone; `make coverage` |
-| Register path and receiver cases | the thirteen cases of doc/testbench.rst (Register path and receiver cases) and `reference_offset_txc` pass on the RTL of commit eea5959 with the EHXPLLL model of commit 927695d; eight of them failed on the RTL of commit e724f12, the five flood cases on that of commit 25da25f, and `reference_offset_txc` on the model of commit e724f12. `register_busy_resend` (52 overlapping full writes from a host that stops at the first busy reply) fails on commit 3f8c7b5 (5 of 901 checks) and on the hold of commit 95aff02 (3 of 917), and passes with the ten other register flood, burst and rx reset cases on the RTL of commit f63daf8: five rounds, 74 frames sent, 22 busy replies | top-level runner and coverage run; the runs that the cases were written against |
-| RTL line coverage | 96.31 % (4,286 of 4,450 lines) over the 80 top-level cases, the link units 98.6 % | `make coverage` on commit eea5959 |
+| `make top-all` | 79 passed, 1 failed (`reset_tx`, KI-29) on commit 212313e, 40 min with six at a time; the 81 cases under coverage on the RTL of commit 3e80c99: 81 passed, `reset_tx` and `register_busy_resend` among them | `python3 tests/top/run.py --all` in a fresh clone; `make coverage` |
+| Register path and receiver cases | the thirteen cases of doc/testbench.rst (Register path and receiver cases) and `reference_offset_txc` pass on the RTL of commit eea5959 with the EHXPLLL model of commit 927695d; eight of them failed on the RTL of commit e724f12, the five flood cases on that of commit 25da25f, and `reference_offset_txc` on the model of commit e724f12. `register_busy_resend` (52 overlapping full writes from a host that stops at the first busy reply) fails on commit 3f8c7b5 (5 of 901 checks) and on the hold of commit 95aff02 (3 of 917), and passes with the ten other register flood, burst and rx reset cases on the RTL of commit f63daf8 (five rounds, 74 frames sent, 22 busy replies) and under coverage on that of 3e80c99 | top-level runner and coverage run; the runs that the cases were written against |
+| RTL line coverage | 96.36 % (4,340 of 4,504 lines) over the 81 top-level cases, the link units 98.6 %, the SDRAM channels 99.8 %, the fitter 80.6 % | `make coverage` on the RTL of commit 3e80c99 (`COVERAGE_JOBS=10`, 31 min 38 s) |
 | Four-state run | PASS, 21 outputs known from 14.142 us | `tests/gate/four_state.py` on commits d6c5513 and b7050bf (RTL of 3e80c99) |
 | Link suite planted faults | 38 of 39 caught on commit eea5959, the 39th (`commit_ignores_cut`) no longer applied to its rewritten line; following the line (commit 82b65b3) it is caught by `framed_overflow_frame_whole` | `make link-faults`; `ONLY=commit_ignores_cut tests/unit/eth/faults.sh` |
 | Units out of context | `eth_link` rx 186.15 / 201.98, tx 191.20 / 188.82, ctrl 217.20 / 215.66, core 221.04 / 202.31 MHz on seeds 1 and 2 (targets 167, 80 and 160); `reg_unit` 117.65 / 119.30 MHz (target 80) | `tests/unit/eth/ooc.sh` on the link RTL of commit 3e80c99 |
