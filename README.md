@@ -307,7 +307,7 @@ Full-size runs of main, each on the default floorplan of its time:
 | Register path and receiver cases | the thirteen cases of doc/testbench.rst (Register path and receiver cases) and `reference_offset_txc` pass on the RTL of commit eea5959 with the EHXPLLL model of commit 927695d; eight of them failed on the RTL of commit e724f12, the five flood cases on that of commit 25da25f, and `reference_offset_txc` on the model of commit e724f12. `register_busy_resend` (52 overlapping full writes from a host that stops at the first busy reply) fails on commit 3f8c7b5 (5 of 901 checks) and on the hold of commit 95aff02 (3 of 917), and passes with the ten other register flood, burst and rx reset cases on the RTL of commit f63daf8 (five rounds, 74 frames sent, 22 busy replies) and under coverage on that of 3e80c99 | top-level runner and coverage run; the runs that the cases were written against |
 | RTL line coverage | 96.36 % (4,340 of 4,504 lines) over the 81 top-level cases, the link units 98.6 %, the SDRAM channels 99.8 %, the fitter 80.6 % | `make coverage` on the RTL of commit 3e80c99 (`COVERAGE_JOBS=10`, 31 min 38 s) |
 | Four-state run | PASS, 21 outputs known from 14.142 us | `tests/gate/four_state.py` on commits d6c5513 and b7050bf (RTL of 3e80c99) |
-| Link suite planted faults | 38 of 39 caught on commit eea5959, the 39th (`commit_ignores_cut`) no longer applied to its rewritten line; following the line (commit 82b65b3) it is caught by `framed_overflow_frame_whole` | `make link-faults`; `ONLY=commit_ignores_cut tests/unit/eth/faults.sh` |
+| Link suite planted faults | 39 of 39 caught on the link RTL of commit 3e80c99 (47 min 45 s); on commit eea5959 38 of 39, the 39th (`commit_ignores_cut`) no longer applied to its rewritten line, and following the line (commit 82b65b3) it is caught by `framed_overflow_frame_whole` | `make link-faults`; `ONLY=commit_ignores_cut tests/unit/eth/faults.sh` |
 | Units out of context | `eth_link` rx 186.15 / 201.98, tx 191.20 / 188.82, ctrl 217.20 / 215.66, core 221.04 / 202.31 MHz on seeds 1 and 2 (targets 167, 80 and 160); `reg_unit` 117.65 / 119.30 MHz (target 80) | `tests/unit/eth/ooc.sh` on the link RTL of commit 3e80c99 |
 | Bitstream of run 57 | `ldi.bit` 1,443,928 bytes, revision 0x3e80c995 in the block RAM at X51/Y82/EBR1 and the USERCODE, flags 0; `ldi_flash.bit` 1,443,932 bytes; `revision.py check` PASS | `make bit flash` on run 57 (commit 3e80c99) |
 
@@ -451,7 +451,7 @@ the receive window's dependence on the clock network delay and the PHY strap
 | KI-26 | Review findings left open. | From the review of the bring-up plan (design review B9): the master SPI read budget rests only on assumed figures, and the flash's quad-enable bit is a programming step that nothing checks. B4, B7, B10 and B12 are closed on main after release 1.2: each data line item of the SDRAM board test writes the inverse of its expected word before its READ, so an open DQ line, a DQM stuck high or A10 stuck high fails the first item (commit 60eedd6); a return guard reloads a receive delay that a sweep has moved out of its own port's window (commit 9f52c84); the PRBS seeds lie a fifth of a period apart (commit 363df59); and the receive delay's position no longer depends on which step CFLAG rises on (commit 9f52c84). Release 1.2 itself still has all five. In the board test suite's bus-hold model the old two-WRITE item already caught an open line or a stuck DQM within phase 0, at the first byte mask item, so the model does not reproduce the later phase that the review expected. |
 | KI-27 | The bring-up functions have not run on a board. | The SDRAM board test, the link test pattern, the receive delay sweep, the flash image and the revision have run only in simulation and, for the flash and the revision, on a block RAM test design packed and unpacked with the Trellis tools. |
 | KI-28 | Register frames that the design loses without a reply, and the limits of the register path. | An rx reset empties the port's register crossing. The record being applied is answered (a write with status 2, a read in full), but a record cut within its header and the whole records behind it, up to about ten, are lost without a reply, after they counted in `REGISTER_FRAMES` (Specification, Register frames). A frame cut by an RXC stop below the supervisor's detection that runs into the next frame with RX_DV held high counts once with it (Specification, Frame checks). A register frame whose port qualifies between its bytes 18 and 35 counts as unqualified without a reply, and no test produces that timing. The bound of 110 busy frames per wait counts the register unit's work but not the transmit wire, which carries one reply for every request and the status frames, so a long flood at a host clock faster than the engine's could fill the transmit crossing and stall the register unit. Busy records of port A go before those of port B, so while port A's transmit crossing is full port B's busy records wait. No case has run either. The order around a busy state holds for a host that stops within 100 µs of a busy reply, because the first busy reply leaves within about 100 µs while the crossing takes at least 257 µs to drain. A crossing filled with frames answered status 1 as a whole drains sooner, so a host that floods them must stop at once, and no case runs that mix (Specification, Register frames). Case `register_busy_resend` checks the order for a host that stops within one frame slot, not the 100 µs limit itself. Back-to-back full writes beyond 12 on one port or 10 on each port at once get busy replies, and the host resends from the first busy frame: 30 on port A gave 12 applied and 18 busy (case `register_write_flood`), 96 full reads gave 12 applied and 84 busy (`register_read_flood`), and 52 overlapping full writes from a host that stops at the first busy reply took five rounds, 74 frames sent and 22 busy replies (`register_busy_resend`). |
-| KI-29 | Case `reset_tx` failed once on the register path before its register stage, with the EHXPLLL model's phase detector. | `make top-all` on commit 212313e: of the replies that the case places around the tx reset release, one placed 65.3 tx cycles after the release was lost after one placed 64.6 cycles after it had been sent. On that RTL the case passes with the models of commits e724f12 and 7b48b6d. On the RTL of commit eea5959, which adds the register stage, it passes with the phase detector (coverage run, and `reset_tx` alone on commit 0a8f8cd: lost up to 63.5 cycles, sent from 64.6 cycles on). The cause of the lost placement has not been found, so it may return when the tx reset's timing to the ctrl clock shifts. |
+| KI-29 | Case `reset_tx` failed once on the register path before its register stage, with the EHXPLLL model's phase detector. | `make top-all` on commit 212313e: of the replies that the case places around the tx reset release, one placed 65.3 tx cycles after the release was lost after one placed 64.6 cycles after it had been sent. On that RTL the case passes with the models of commits e724f12 and 7b48b6d. On the RTL of commit eea5959, which adds the register stage, it passes with the phase detector (coverage run, and `reset_tx` alone on commit 0a8f8cd: lost up to 63.5 cycles, sent from 64.6 cycles on), and it passes in the coverage run on the RTL of commit 3e80c99. The cause of the lost placement has not been found, so it may return when the tx reset's timing to the ctrl clock shifts. |
 
 ## Pins and tools
 
