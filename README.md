@@ -107,9 +107,9 @@ ed54671 (runs/release-1.1.md). Release 1.0 is commit c448786.
 | SDRAM traffic per channel during exposure: 0.95 Gb/s written, 1.44 Gb/s read | writes met; reads shown as capacity (KI-12) | 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read in the rate run, since a line's 68 source words are read once for its eight lanes; one channel keeps 1.44 Gb/s of reads beside 0.95 Gb/s of writes for 16,384 line periods with no late line | `make rate` of release 1.2 on commit 3b5ef5c; SDRAM load unit case (doc/sdram.rst) |
 | Full-length rate run | met | 240,000 lines in one run: 1.9200 Gpix/s, 0 lines differing from the model, 954.54 and 954.42 Mb/s per link during the exposure, 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read per channel, least fill lead 126 lines, turnaround 35.1871 ms measured | `make rate` of release 1.2 on commit 3b5ef5c, runs/release-1.2-second-run.md |
 | RTL line coverage of 90 % | met | 96.19 % (4,140 of 4,304 lines) over all 65 top-level cases; on main 96.36 % (4,340 of 4,504 lines) over 81 cases | `make coverage` of release 1.2 on commit 3b5ef5c; on the RTL of commit 3e80c99 |
-| Netlist smoke test | met | the short-timer netlist passes its case (522 checks) and the release netlist its start-up case (4 checks) under Verilator; on main's register path the same, 522 and 4 checks, with the DP16KD model's 9-bit configuration (92 min 47 s) | `make netlist-smoke` of release 1.2 on commit 3b5ef5c; on the RTL of commit eea5959 with the model of commit 497c9b7 |
+| Netlist smoke test | met | the short-timer netlist passes its case (522 checks) and the release netlist its start-up case (4 checks) under Verilator; on main's register path the same, 522 and 4 checks, with the DP16KD model's 9-bit configuration (92 min 47 s on the RTL of commit eea5959, 112 min 21 s on that of 3e80c99) | `make netlist-smoke` of release 1.2 on commit 3b5ef5c; on the RTL of commits eea5959 and 3e80c99 |
 | Board bring-up functions | met in simulation and in the built image; not run on a board (KI-27) | revision 0x3b5ef5cf in the block RAM and the USERCODE of the release bitstream, checked by `revision.py check`; flash image 1,378,653 bytes (44.7 ms to DONE at 62 MHz quad read); full-array SDRAM board test over 2^25 words PASS (139.7 M core cycles, 1.164 s at 120 MHz); the ten bring-up top-level cases pass | release 1.2 on commit 3b5ef5c (bit, flash, sdram-full-array, top-all) |
-| Four-state run | met | every control output known at the end of reset under Icarus (21 outputs from 14.142 us), the same on main | `make four-state` of release 1.2 on commit 3b5ef5c; on commit d6c5513 |
+| Four-state run | met | every control output known at the end of reset under Icarus (21 outputs from 14.142 us), the same on main | `make four-state` of release 1.2 on commit 3b5ef5c; on commits d6c5513 and b7050bf (RTL of 3e80c99) |
 
 ## Release 1.2
 
@@ -306,6 +306,7 @@ Full-size runs of main, each on the default floorplan of its time:
 | `make top-all` | 79 passed, 1 failed (`reset_tx`, KI-29) on commit 212313e, 40 min with six at a time; the 81 cases under coverage on the RTL of commit 3e80c99: 81 passed, `reset_tx` and `register_busy_resend` among them | `python3 tests/top/run.py --all` in a fresh clone; `make coverage` |
 | Register path and receiver cases | the thirteen cases of doc/testbench.rst (Register path and receiver cases) and `reference_offset_txc` pass on the RTL of commit eea5959 with the EHXPLLL model of commit 927695d; eight of them failed on the RTL of commit e724f12, the five flood cases on that of commit 25da25f, and `reference_offset_txc` on the model of commit e724f12. `register_busy_resend` (52 overlapping full writes from a host that stops at the first busy reply) fails on commit 3f8c7b5 (5 of 901 checks) and on the hold of commit 95aff02 (3 of 917), and passes with the ten other register flood, burst and rx reset cases on the RTL of commit f63daf8 (five rounds, 74 frames sent, 22 busy replies) and under coverage on that of 3e80c99 | top-level runner and coverage run; the runs that the cases were written against |
 | RTL line coverage | 96.36 % (4,340 of 4,504 lines) over the 81 top-level cases, the link units 98.6 %, the SDRAM channels 99.8 %, the fitter 80.6 % | `make coverage` on the RTL of commit 3e80c99 (`COVERAGE_JOBS=10`, 31 min 38 s) |
+| Netlist smoke | PASS on the RTL of commit 3e80c99: the DP16KD probe (19,995 cycles), the short-timer netlist's case (522 checks) and the release netlist's start-up (4 checks), 112 min 21 s beside the coverage run and the link faults | `make netlist-smoke` |
 | Four-state run | PASS, 21 outputs known from 14.142 us | `tests/gate/four_state.py` on commits d6c5513 and b7050bf (RTL of 3e80c99) |
 | Link suite planted faults | 39 of 39 caught on the link RTL of commit 3e80c99 (47 min 45 s); on commit eea5959 38 of 39, the 39th (`commit_ignores_cut`) no longer applied to its rewritten line, and following the line (commit 82b65b3) it is caught by `framed_overflow_frame_whole` | `make link-faults`; `ONLY=commit_ignores_cut tests/unit/eth/faults.sh` |
 | Units out of context | `eth_link` rx 186.15 / 201.98, tx 191.20 / 188.82, ctrl 217.20 / 215.66, core 221.04 / 202.31 MHz on seeds 1 and 2 (targets 167, 80 and 160); `reg_unit` 117.65 / 119.30 MHz (target 80) | `tests/unit/eth/ooc.sh` on the link RTL of commit 3e80c99 |
