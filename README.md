@@ -68,8 +68,9 @@ a67ea567, runs/pnr-40-loop-levels.md). Rows that name run 38 or commit
 The figures of this page come from commit 3b5ef5c unless a row names
 another. From commit 363df59 the RTL of main differs from the release: the
 PRBS seeds, the receive delay range and return guard, the board test's
-data line inverse, the sequencer's line-end timers and, from commit 25da25f,
-the register path and the receiver (section After release 1.2). Main has
+data line inverse, the sequencer's line-end timers, from commit 25da25f
+the register path and the receiver, and from commit c3e5702 the SDRAM
+channels' head logic (section After release 1.2). Main has
 had full-size runs 46 to 57, CI, `make top-all`, coverage, the four-state
 and netlist runs and the unit and top-level cases named there, but no
 release run and no rate run, so the rows that name release 1.2 have not all
