@@ -113,6 +113,14 @@ BRINGUP_REGION = (2, 83, 44, 93)
 BRINGUP_CELLS = r"^u_bringup\."
 BRINGUP_FREE = r"^u_bringup\.(tests\[\d\]\.(start_crossing|status_crossing|start_core|run_toggle)|pattern_crossing|active_synchronizer|delays\[\d\]\.delay)"
 
+# Fitter region: the lower lanes' rows and the bottom band below EBR row 82,
+# which holds the fitter's block RAMs. The heap placer leaves the bottom band
+# (rows 83 to 93, 10,824 LUT4 sites) empty, because nothing pulls logic
+# there, and packs the middle rows instead. The coefficient store keeps its
+# block RAMs in EBR row 46 and stays free.
+FITTER_REGION = (24, 59, 104, 93)
+FITTER_CELLS = r"^u_fit\."
+
 # Receiver regions by the RGMII pins (both ports' RXC, RX_CTL and RXD sit in
 # rows 38 to 44 of the left edge), one band of rows for each port between the
 # DSP and EBR rows, so that the logic of each rx domain stays within a few
@@ -187,6 +195,8 @@ def main():
                         help="keep the control unit's logic in the bottom band, columns 2 to 44, rows 83 to 93")
     parser.add_argument("--bringup-region", action="store_true",
                         help="keep the bring-up register page's own logic in the bottom band")
+    parser.add_argument("--fitter-region", action="store_true",
+                        help="keep the fitter's logic in columns 24 to 104, rows 59 to 93, the bottom band among them")
     parser.add_argument("--receiver-regions", action="store_true",
                         help="keep each RGMII receiver's logic in a band of rows by its pins")
     parser.add_argument("--spread-links", action="store_true",
@@ -260,6 +270,8 @@ def main():
             regions = regions + [("control", CONTROL_REGION, CONTROL_CELLS, CONTROL_FREE)]
         if args.bringup_region:
             regions = regions + [("bringup", BRINGUP_REGION, BRINGUP_CELLS, BRINGUP_FREE)]
+        if args.fitter_region:
+            regions = regions + [("fitter", FITTER_REGION, FITTER_CELLS, None)]
         if regions:
             handle.write(REGION_HEAD)
         for region, box, cells, free in regions:

@@ -38,6 +38,15 @@ BAR_SEEDS = 8
 BAR_PASSING = 6
 BAR_MARGIN = 3.0
 
+# Written before routing, so that a seed stopped by a rule still leaves its
+# placement (cell, site and cell type per line) for the record.
+PLACED_SCRIPT = """import os
+with open(os.environ["PNR_PLACED"], "w") as handle:
+    for name, cell in ctx.cells:
+        handle.write(f"{name}\\t{cell.bel}\\t{cell.type}\\n")
+print("pnr_run: placement written to " + os.environ["PNR_PLACED"])
+"""
+
 # clocks whose worst paths are listed from the SDF file, with their periods
 PATH_CLOCKS = [("core", "$glbnet$clk_core", 1000.0 / 120.0), ("ctrl", "$glbnet$clk_ctrl", 1000.0 / 60.0)]
 
@@ -141,7 +150,8 @@ class SeedRun:
         if os.path.exists(self.log):
             os.remove(self.log)
         output = open(os.path.join(self.folder, "stdout.log"), "w")
-        self.process = subprocess.Popen(self.command, stdout=output, stderr=subprocess.STDOUT)
+        environment = dict(os.environ, PNR_PLACED=os.path.join(self.folder, "placed.tsv"))
+        self.process = subprocess.Popen(self.command, stdout=output, stderr=subprocess.STDOUT, env=environment)
         self.offset, self.partial = 0, ""
 
     def stalled(self):
@@ -232,6 +242,11 @@ def main():
         subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "floorplan.py"), args.json, floorplan]
                        + args.floorplan.split(), check=True)
 
+    placed = os.path.join(args.out, "placed.py")
+    if not args.report_only:
+        with open(placed, "w") as handle:
+            handle.write(PLACED_SCRIPT)
+
     # start one nextpnr per seed
     runs = {}
     for seed in args.seeds:
@@ -243,14 +258,14 @@ def main():
                    "--json", args.json, "--lpf", args.lpf, "--seed", str(seed),
                    "--placer", args.placer, "--router", args.router, *args.placer_options.split(),
                    *args.router_options.split(),
-                   "--threads", str(args.threads), "--pre-place", floorplan,
+                   "--threads", str(args.threads), "--pre-place", floorplan, "--pre-route", placed,
                    "--router2-heatmap", os.path.join(folder, "heat"),
                    "--report", os.path.join(folder, "report.json"),
                    "--write", os.path.join(folder, "routed.json"),
                    "--textcfg", os.path.join(folder, "ldi.config"),
                    "--sdf", os.path.join(folder, "ldi.sdf"),
                    "-l", os.path.join(folder, "nextpnr.log")]
-        for stale in ("stopped.txt", "ripup_stalled.txt", "routed.json", "report.json"):
+        for stale in ("stopped.txt", "ripup_stalled.txt", "routed.json", "report.json", "placed.tsv"):
             if os.path.exists(os.path.join(folder, stale)):
                 os.remove(os.path.join(folder, stale))
         runs[seed] = SeedRun(seed, folder, command, args.stall_iterations)
