@@ -25,6 +25,8 @@ import re
 import sys
 
 ITER_RE = re.compile(r"^Info:\s+iter=(\d+) wires=(\d+) overused=(\d+) overuse=(\d+)")
+# the static placer's own iteration lines, which come before routing
+PLACER_ITER_RE = re.compile(r"^Info:\s+iter=\d+ steplen=")
 CELL_SUFFIX_RE = re.compile(r"_(LUT4|TRELLIS|CCU2C|PFUMX|L6MUX).*")
 
 
@@ -39,7 +41,7 @@ def read_iterations(log_path):
     iterations = []
     with open(log_path) as log:
         for line in log:
-            if "iter=" not in line:
+            if "iter=" not in line or PLACER_ITER_RE.match(line):
                 continue
             match = ITER_RE.match(line)
             if not match:
