@@ -404,6 +404,23 @@ the default floorplan, they take the free sites of DSP row 58 nearest the
 fitter's block RAMs, and every seed of run 54 routed, four meeting every
 clock (runs/pnr-54-fitter-multipliers.md).
 
+With the first busy record's path (runs 55 to 57) four to seven of the eight
+seeds diverged again, in the ctrl block beside the register unit, the link
+registers' counters leading. ``pnr_run.py`` writes each seed's placement
+before routing (``placed.tsv``), and ``scripts/placement_map.py`` counts
+the LUT4 per 8-by-8 block of tiles from it or from a routed design. On run
+57 it finds the heap placer leaving rows 83 to 93 below EBR row 82 empty (14
+LUT4 on 10,824 sites) while the ctrl block holds up to 498 LUT4 of 512 a
+block. Two runs on main's netlist used that band. The static placer (run 58,
+runs/pnr-58-static-placer.md) spread the logic evenly, 6,021 LUT4 in the band
+and at most 411 a block, but placed the control unit in the middle of the
+fabric, where six seeds diverged on its status read-back. A region that keeps
+the fitter in rows 59 to 93 (``--fitter-region``, run 59,
+runs/pnr-59-fitter-region.md) did not move it into the band, because the heap
+placer keeps a region's cells at the edge nearest their connections, and
+seven seeds diverged. Each run routed one seed. Neither option is the
+default, and main keeps run 57's layout.
+
 The changes below were listed to add margin. None of them changes a rate or a
 pin, and the last two are now made.
 

@@ -71,7 +71,7 @@ PRBS seeds, the receive delay range and return guard, the board test's
 data line inverse, the sequencer's line-end timers, from commit 25da25f
 the register path and the receiver, and from commit c3e5702 the SDRAM
 channels' head logic (section After release 1.2). Main has
-had full-size runs 46 to 57, CI, `make top-all`, coverage, the four-state
+had full-size runs 46 to 59, CI, `make top-all`, coverage, the four-state
 and netlist runs and the unit and top-level cases named there, but no
 release run and no rate run, so the rows that name release 1.2 have not all
 been repeated on it. Main's figures for its register path come from the
@@ -90,12 +90,12 @@ ed54671 (runs/release-1.1.md). Release 1.0 is commit c448786.
 | Underrun or core lock loss drops the shutter within one line time, reports it and recovers on the next stripe | met | `underrun_exact`: shutter falls within two core cycles after the last line, `FAILURE` bit 4, next stripe whole; `core_lock_loss`: shutter low 0.5 ns after the lock falls, next stripe whole; `all_locks_lost` and `long_outage` pass | top-all of release 1.2 on commit 3b5ef5c |
 | 20 by 20 zones on the same pins and clocks | met | `grid20` exposes against the model; one pin plan and one netlist serve both grids | top-all of release 1.2 on commit 3b5ef5c |
 | Stripe protocol and cache ring model-checked | met | every case gives the expected result (`make model`, 25 cases) | `make model` of release 1.2 on commit 3b5ef5c, runs/model-check.md |
-| Core clock 120 MHz | met on every routed seed of release 1.2 (four of eight) | release 1.2 (run 40's results): 127.34, 122.99, 123.56 and 121.89 MHz on seeds 1, 4, 6 and 8 (+6.1, +2.5, +3.0 and +1.6 %), seeds 2, 3, 5 and 7 stopped by the divergence rule (KI-25). First run (run 38, commit 9a56f0a): seeds 6 and 8 at +1.5 and +3.4 %, seeds 1, 4 and 5 missed on the SDRAM loops that commit a83b377 shortened. With the floorplan option `--spread-links` (run 43) seven seeds route and three pass, best +2.4 %. On main: run 47 121.36 to 126.02 MHz on the six passing seeds; on main's register path, run 57 120.35 to 123.73 MHz on four routed seeds, committed seed 7 at 123.73 MHz (+3.1 %), four seeds diverged; run 54 (before the first busy record's path) 117.29 to 123.08 MHz on eight routed seeds, every miss in the SDRAM channels; runs 46 to 57 in section After release 1.2 | runs/release-1.2-second-run.md, runs/pnr-40-loop-levels.md, runs/pnr-38-release-1.2.md, runs/pnr-43-spread-links.md, runs/pnr-54-fitter-multipliers.md, runs/pnr-57-state-copies-merged-reset.md |
+| Core clock 120 MHz | met on every routed seed of release 1.2 (four of eight) | release 1.2 (run 40's results): 127.34, 122.99, 123.56 and 121.89 MHz on seeds 1, 4, 6 and 8 (+6.1, +2.5, +3.0 and +1.6 %), seeds 2, 3, 5 and 7 stopped by the divergence rule (KI-25). First run (run 38, commit 9a56f0a): seeds 6 and 8 at +1.5 and +3.4 %, seeds 1, 4 and 5 missed on the SDRAM loops that commit a83b377 shortened. With the floorplan option `--spread-links` (run 43) seven seeds route and three pass, best +2.4 %. On main: run 47 121.36 to 126.02 MHz on the six passing seeds; on main's register path, run 57 120.35 to 123.73 MHz on four routed seeds, committed seed 7 at 123.73 MHz (+3.1 %), four seeds diverged; runs 58 and 59 on the same netlist 123.95 and 123.44 MHz on their one routed seed each; run 54 (before the first busy record's path) 117.29 to 123.08 MHz on eight routed seeds, every miss in the SDRAM channels; runs 46 to 59 in section After release 1.2 | runs/release-1.2-second-run.md, runs/pnr-40-loop-levels.md, runs/pnr-38-release-1.2.md, runs/pnr-43-spread-links.md, runs/pnr-54-fitter-multipliers.md, runs/pnr-57-state-copies-merged-reset.md |
 | ctrl clock 60 MHz | met on three of the four routed seeds of release 1.2 | 66.94 to 69.24 MHz on seeds 1, 4 and 8, 59.43 MHz on seed 6 on one path of the link registers (KI-25); 63.61 to 67.12 MHz on the five routed seeds of run 38. On main with `--spread-links`: 67.42 to 78.60 MHz on all eight seeds of run 47 | runs 40, 38 and 47 |
 | rx0, rx1, tx at 125 MHz | met on every routed seed of release 1.2 | rx0 130.53 to 137.99, rx1 131.27 to 148.96, tx 142.98 to 154.56 MHz (run 40); run 38: rx0 126.47 to 137.04, rx1 131.96 to 148.85, tx 140.65 to 156.10 MHz. On main's register path (run 57): rx0 124.32 to 128.09 (seeds 2 and 6 miss on link A's configuration and stripe cut path), rx1 125.91 to 143.84, tx 140.29 to 161.97 MHz on the four routed seeds; committed seed 7 128.09, 125.91 and 160.54 MHz | runs 40, 38 and 57 |
 | edge 240 MHz, tx90 | covered by pin budgets | nextpnr times no register path in either; ODDRX2F gearing and TXC shift budgets in the clock and reset plan | doc/clocks.rst |
 | Hold | met on every routed seed | no violation reported on the four routed seeds of release 1.2 (run 40), the five of run 38, the seven of run 43, the eight of run 54 and the four of run 57 | runs 40, 38, 43, 54 and 57 |
-| Release bar: every seed routed within the limit, six of eight meet every clock, 3 % core margin on the committed seed | not met by release 1.2 after eight attempts; met on main by run 47 on the netlist of commit 9f52c84, missed by the later netlists (KI-25) | release 1.2 on commit 3b5ef5c: four seeds routed, three meet every clock, committed seed 1 at +6.1 %, every seed ended within 29.3 min. Run 47 (`--spread-links`, now the default): eight seeds routed in 14 to 19 min, six meet every clock, committed seed 6 at +5.0 %. Runs 48 to 57 on the later netlists: see section After release 1.2. On main's register path, run 54 routed eight seeds with four meeting every clock (committed +2.6 %), and with the first busy record's path run 55 routed six with four (+2.3 %) and run 57, main's netlist, four with two (committed seed 7 at +3.1 %). With the stop rules no seed reaches the 100-minute limit (KI-23) | runs/release-1.2-second-run.md, runs/pnr-47-spread-links.md, runs/pnr-48-line-end-flag.md, runs/pnr-49-data-line-inverse.md, runs/pnr-50-line-end-registers.md, runs/pnr-54-fitter-multipliers.md, runs/pnr-55-pop-selects.md, runs/pnr-57-state-copies-merged-reset.md |
+| Release bar: every seed routed within the limit, six of eight meet every clock, 3 % core margin on the committed seed | not met by release 1.2 after eight attempts; met on main by run 47 on the netlist of commit 9f52c84, missed by the later netlists (KI-25) | release 1.2 on commit 3b5ef5c: four seeds routed, three meet every clock, committed seed 1 at +6.1 %, every seed ended within 29.3 min. Run 47 (`--spread-links`, now the default): eight seeds routed in 14 to 19 min, six meet every clock, committed seed 6 at +5.0 %. Runs 48 to 59 on the later netlists: see section After release 1.2. On main's register path, run 54 routed eight seeds with four meeting every clock (committed +2.6 %), and with the first busy record's path run 55 routed six with four (+2.3 %) and run 57, main's netlist, four with two (committed seed 7 at +3.1 %); runs 58 (static placer) and 59 (`--fitter-region`) on that netlist routed one seed each. With the stop rules no seed reaches the 100-minute limit (KI-23) | runs/release-1.2-second-run.md, runs/pnr-47-spread-links.md, runs/pnr-48-line-end-flag.md, runs/pnr-49-data-line-inverse.md, runs/pnr-50-line-end-registers.md, runs/pnr-54-fitter-multipliers.md, runs/pnr-55-pop-selects.md, runs/pnr-57-state-copies-merged-reset.md, runs/pnr-58-static-placer.md, runs/pnr-59-fitter-region.md |
 | Interface timing budgets | every budget written; none rests only on published device figures read here | Resting on routed figures (nextpnr SDF and the Trellis speed grade 8 timing): the FPGA side of the SDRAM budget, the modulator link's pair-to-pair skew and the MDIO paths. Resting on assumed figures: the FPGA's centered DDRX1 setup and hold (0.52 ns) and data valid (-0.67 ns + 0.5 UI) in both RGMII budgets (KI-18), the RTL8211F's RGMII figures, for which RGMII 2.0's are used, every SDRAM device figure (a 133 MHz-grade part at CAS latency 3), the modulator link's output skew, duty cycle, cable and receiver figures, and the PHY's MDIO figures from IEEE 802.3 clause 22. Margins: RGMII receive 0.480 ns setup and hold at 1000 and 100 Mb/s, RGMII transmit 0.130 ns each side, modulator link 0.382 ns each side | doc/pins.rst (Interface timing), doc/clocks.rst, doc/sdram.rst; `rx_window_early` and `rx_window_late` pass with the 0.52 ns window (release 1.1) and fail on it with the data edge at 0.1 and 3.6 ns (commit 960e1d1) |
 | Utilization | inside the device | 45,227 LUT4 (54 %), 42,755 FF, 117 of 208 block RAMs, 52 of 156 multipliers, 160 I/O, 10 DELAYF; on main's register path 47,283 LUT4 (57 %), 44,310 FF, 131 of 208 block RAMs | release 1.2, committed seed 1 (run 40); run 57 seed 7 |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed seed | `pnr_report.py` fails a seed on a crossing that the plan does not list or that exceeds its limit; the netlist crossing check of the common suite fails a bit that crosses through one plain flop | release 1.2 (run 40) and run 38, doc/clocks.rst (Clock-domain crossings) |
@@ -276,6 +276,13 @@ no release run has been made on it.
   run 56 failed (runs/pnr-56-state-copies.md, runs/pnr-57-state-copies-merged-reset.md).
 - b7050bf: the four-state runner rewrites the channel's new head arrays for
   Icarus (KI-14).
+- 95fd922 and 9029f9d: `pnr_run.py` writes each seed's placement before
+  routing (`placed.tsv`), so that a stopped seed leaves it too, and
+  `scripts/placement_map.py` counts the LUT4 per 8-by-8 block of tiles and
+  lists the units in a rectangle. The floorplan option `--fitter-region`
+  (off) keeps the fitter in rows 59 to 93. Runs 58 (static placer) and 59
+  (`--fitter-region`) tried the empty bottom band below EBR row 82 on main's
+  netlist; each routed one seed (doc/floorplan.rst).
 
 Full-size runs of main, each on the default floorplan of its time:
 
@@ -293,6 +300,8 @@ Full-size runs of main, each on the default floorplan of its time:
 | 55 | c4beba9 (f294c7db) | as run 54 | 6 of 8 | 4 (4, 5, 6, 7) | 4, +2.3 % | not met, one seed diverged and one stalled, the misses in SDRAM B (runs/pnr-55-pop-selects.md) |
 | 56 | 595d801 (329a4c7d) | as run 54 | 1 of 8 | 1 (5) | 5, +0.4 % | not met, five seeds diverged, four of them in the ctrl block beside the register unit (runs/pnr-56-state-copies.md) |
 | 57 | 3e80c99 (666d5fb5) | as run 54 | 4 of 8 | 2 (7, 8) | 7, +3.1 % | not met, four seeds diverged in the ctrl block, seeds 2 and 6 miss rx0 (runs/pnr-57-state-copies-merged-reset.md) |
+| 58 | 3e80c99 (666d5fb5) | as run 54, static placer | 1 of 8 | 1 (4) | 4, +3.3 % | not met, six seeds diverged on the control unit's status read-back in the middle of the fabric, one stalled (runs/pnr-58-static-placer.md) |
+| 59 | 3e80c99 (666d5fb5) | as run 54 with `--fitter-region` | 1 of 8 | 1 (4) | 4, +2.9 % | not met, seven seeds diverged in the ctrl block and the fitter's divider (runs/pnr-59-fitter-region.md) |
 
 | Check | Result | Source |
 |---|---|---|
@@ -449,7 +458,7 @@ the receive window's dependence on the clock network delay and the PHY strap
 | KI-22 | The link suite's fault `plain_cut_flop` was not caught (release 1.1). | Closed in release 1.2: the netlist crossing check (`scripts/cdc_check.py`, commit 238573e) catches it with `plain_crossings_synchronized`, and the link suite's whole fault script passed 39 of 39 in the release run on commit 9a56f0a. |
 | KI-23 | A seed that keeps a few arcs under their slack routed for about an hour longer, and a diverging seed ran to the 100-minute limit. | Bounded from commit c0e5d55. `pnr_run.py` stops a seed whose rip-up has had no overused wire and no fall in failing arcs for 50 iterations, or that is 100 iterations past its first iteration without overuse, and a seed whose overused wires climb back to four times their least (at least 50) 20 iterations after it. Replayed on run 38 the rules stop seeds 2, 3 and 7 at iterations 68, 511 and 73, and run 39 stops seeds 2 and 7 live after 15.6 min; on run 40 the longest seed took 24.0 min. A seed that keeps one or two overused wires is left to router2's own end at iteration 1,500, about 57 min at run 38's pace. A stopped seed is judged failing and has no routed result, because a design written after placement cannot be read back for routing by this nextpnr (runs/pnr-39-divergence-stop.md). The divergence rule rests on runs 38 to 40 only. On run 40 it stopped seeds 5 and 7 at 212 and 225 overused wires against a least of 28 and 20; routed again without the rule, both climbed on to 950 and 3,076 (runs/pnr-40-loop-levels.md). On main, seed 1 of run 50 took 65.3 min to cross the divergence rule, because its late iterations took about 5 min each at more than 20,000 overused wires, so the rule bounds the iterations but leaves such a seed 35 min short of the limit. |
 | KI-24 | The SDRAM channel with its board test missed its out-of-context target. | Closed: with one `keep_content_q` per channel and DQM formed after the registers (commit a4f2874) `sdram_core` reaches 170.04, 165.76, 171.09 and 164.66 MHz on seeds 1 to 4 against 160 MHz, and with the loop changes of commit a83b377 175.10, 164.23, 169.15 and 166.92 MHz (runs/sdram-ooc.md). |
-| KI-25 | The bring-up netlist does not meet the release bar (every seed routed within the limit, six of eight meeting every clock, 3 % on the committed seed). | Best result, release 1.2 (run 38, commit 9a56f0a): five seeds routed, two meet every clock, committed seed 8 at +3.4 %. Commit a83b377 (run 40): four seeds routed, three meet every clock, committed seed 1 at +6.1 %. Attempts: the first bring-up netlist (run 35, five of six seeds diverged), the board test loading the DMA heads with and without a bottom-band region for the bring-up page (run 36), routing without the rip-up (run 37), the per-channel `keep_content` copy and DQM after the registers (run 38), a LUT level less in the SDRAM loops and the sequencer line start (run 40), and the link registers' count-by-one counters in a distributed RAM, 693 LUT4, 202 CCU2C and 416 registers fewer (run 41: three seeds routed, two pass, reverted), and synthesis with wide LUTs so that the read multiplexers use PFUMX and L6MUX21 (run 42: four seeds routed, one passes, not adopted), and link B's crossings and the reply buffer moved along EBR row 46 away from link A's (run 43, floorplan option `--spread-links`: seven seeds routed in 12 to 14 min, three pass, best passing seed +2.4 %, not the default). What limits it: the core clock misses of run 38 sit in the SDRAM channel's single-cycle head and decision loops (6 to 9 levels, 6 to 7 ns of routing) with the board test's load select in them, and every routed seed of run 40 meets the core clock; the seeds that do not route diverge on the ctrl domain's logic beside the RGMII pins, the control unit's status read-back multiplexer (`status_value`), the register unit's reply word and the link registers' logic (the cones that synthesis names after the MDIO unit's `receive_seen` and `transmit_seen`), whose overuse leads in every diverging seed of runs 36 to 40, and seed 6 of run 40 misses the ctrl clock by 0.16 ns on a 33-level path of the link registers. The cause of the divergence was the floorplan: the nine Ethernet and reply block RAMs had fixed sites side by side in columns 4 to 22 of EBR row 46, inside that block, whose most congested 8-by-8 tiles hold 265 of 512 LUT slots and give 52 % of their wire segments to nets entering them (run 40 seed 1). Spreading them (run 43) leaves no overuse in the ctrl block on any routed seed, but its core misses (the sequencer's shutter enable, SDRAM B's write head, link B's crossing compare, 1 to 4 endpoints per seed, 0.06 to 0.18 ns) and link A's receiver placed near column 52 keep it at three passing seeds. The receiver regions leave no legal placement (run 44). On main, a tighter core target for the placement alone changed nothing (run 45). With the receive delay guard netlist of commit 9f52c84 the floorplan of run 40 routed five seeds and passed four (run 46), and `--spread-links` met the bar: every seed routed, six met every clock, committed seed 6 at +5.0 % (run 47), so that floorplan is now the default. The result belongs to that netlist. The later netlists of main missed it narrowly: commit 681fe25 by one seed diverging in the fitter's area (run 48: seven routed, six pass, +8.4 %), commit 60eedd6 by 0.2 % of margin on the committed seed (run 49: eight routed, six pass, +2.8 %), and commit 8e790fc by seed 1 diverging and 0.3 % of margin (run 50: seven routed, all seven pass, +2.7 %). What limits it now: the fitter's divider area (columns 72 to 95, rows 48 to 71), where one seed in most runs diverges, and core paths that are single nets of 7.4 to 7.7 ns into the lanes or 5 to 7 level decisions of the SDRAM channels, which leave the passing seeds 0.3 to 3 % in hand. Release 1.2 itself keeps its result above, and no release run has been made on a netlist that met the bar. On main's register path (4,096-word register crossings, 131 block RAMs), with the crossings in EBR row 46 no seed routed (run 51), in EBR row 82 the rx paths failed until the writes passed a register stage (runs 52 and 53), and with the fitter's multipliers on fixed sites every seed routes and four meet every clock, committed seed 4 at +2.6 % (run 54, commit eea5959's netlist), every core miss on a path from the SDRAM pops into the DMA heads. With the first busy record's own path to the register unit, three attempts followed: the pops moved behind the formed head words (run 55: six seeds routed, four meet every clock, +2.3 %, the misses moved to SDRAM B's board test phase and read DMA flags), copies of the board test's phase and running flag together with a separate handshake reset (run 56: one seed routed), and the copies alone (run 57, main's netlist of commit 3e80c99: four seeds routed, two meet every clock, committed seed 7 at +3.1 %). The earlier figures of main (run 50: seven seeds meeting every clock, +2.7 %) are not reached. What limits it now: the ctrl block beside the register unit (columns 24 to 55, rows 16 to 39), where four of the eight seeds of runs 56 and 57 diverged on the register unit's reply cone, whose inputs grew with the first busy record's 112-bit path; link A's rx0 paths from its configuration register through the stripe crossing's cut flag (124.32 and 124.70 MHz on two seeds of run 57); and SDRAM B, whose pins sit on both side edges, so that its logic spreads over rows 38 to 80. |
+| KI-25 | The bring-up netlist does not meet the release bar (every seed routed within the limit, six of eight meeting every clock, 3 % on the committed seed). | Best result, release 1.2 (run 38, commit 9a56f0a): five seeds routed, two meet every clock, committed seed 8 at +3.4 %. Commit a83b377 (run 40): four seeds routed, three meet every clock, committed seed 1 at +6.1 %. Attempts: the first bring-up netlist (run 35, five of six seeds diverged), the board test loading the DMA heads with and without a bottom-band region for the bring-up page (run 36), routing without the rip-up (run 37), the per-channel `keep_content` copy and DQM after the registers (run 38), a LUT level less in the SDRAM loops and the sequencer line start (run 40), and the link registers' count-by-one counters in a distributed RAM, 693 LUT4, 202 CCU2C and 416 registers fewer (run 41: three seeds routed, two pass, reverted), and synthesis with wide LUTs so that the read multiplexers use PFUMX and L6MUX21 (run 42: four seeds routed, one passes, not adopted), and link B's crossings and the reply buffer moved along EBR row 46 away from link A's (run 43, floorplan option `--spread-links`: seven seeds routed in 12 to 14 min, three pass, best passing seed +2.4 %, not the default). What limits it: the core clock misses of run 38 sit in the SDRAM channel's single-cycle head and decision loops (6 to 9 levels, 6 to 7 ns of routing) with the board test's load select in them, and every routed seed of run 40 meets the core clock; the seeds that do not route diverge on the ctrl domain's logic beside the RGMII pins, the control unit's status read-back multiplexer (`status_value`), the register unit's reply word and the link registers' logic (the cones that synthesis names after the MDIO unit's `receive_seen` and `transmit_seen`), whose overuse leads in every diverging seed of runs 36 to 40, and seed 6 of run 40 misses the ctrl clock by 0.16 ns on a 33-level path of the link registers. The cause of the divergence was the floorplan: the nine Ethernet and reply block RAMs had fixed sites side by side in columns 4 to 22 of EBR row 46, inside that block, whose most congested 8-by-8 tiles hold 265 of 512 LUT slots and give 52 % of their wire segments to nets entering them (run 40 seed 1). Spreading them (run 43) leaves no overuse in the ctrl block on any routed seed, but its core misses (the sequencer's shutter enable, SDRAM B's write head, link B's crossing compare, 1 to 4 endpoints per seed, 0.06 to 0.18 ns) and link A's receiver placed near column 52 keep it at three passing seeds. The receiver regions leave no legal placement (run 44). On main, a tighter core target for the placement alone changed nothing (run 45). With the receive delay guard netlist of commit 9f52c84 the floorplan of run 40 routed five seeds and passed four (run 46), and `--spread-links` met the bar: every seed routed, six met every clock, committed seed 6 at +5.0 % (run 47), so that floorplan is now the default. The result belongs to that netlist. The later netlists of main missed it narrowly: commit 681fe25 by one seed diverging in the fitter's area (run 48: seven routed, six pass, +8.4 %), commit 60eedd6 by 0.2 % of margin on the committed seed (run 49: eight routed, six pass, +2.8 %), and commit 8e790fc by seed 1 diverging and 0.3 % of margin (run 50: seven routed, all seven pass, +2.7 %). What limits it now: the fitter's divider area (columns 72 to 95, rows 48 to 71), where one seed in most runs diverges, and core paths that are single nets of 7.4 to 7.7 ns into the lanes or 5 to 7 level decisions of the SDRAM channels, which leave the passing seeds 0.3 to 3 % in hand. Release 1.2 itself keeps its result above, and no release run has been made on a netlist that met the bar. On main's register path (4,096-word register crossings, 131 block RAMs), with the crossings in EBR row 46 no seed routed (run 51), in EBR row 82 the rx paths failed until the writes passed a register stage (runs 52 and 53), and with the fitter's multipliers on fixed sites every seed routes and four meet every clock, committed seed 4 at +2.6 % (run 54, commit eea5959's netlist), every core miss on a path from the SDRAM pops into the DMA heads. With the first busy record's own path to the register unit, three attempts followed: the pops moved behind the formed head words (run 55: six seeds routed, four meet every clock, +2.3 %, the misses moved to SDRAM B's board test phase and read DMA flags), copies of the board test's phase and running flag together with a separate handshake reset (run 56: one seed routed), and the copies alone (run 57, main's netlist of commit 3e80c99: four seeds routed, two meet every clock, committed seed 7 at +3.1 %). Two more runs on that netlist used the bottom band below EBR row 82, which the heap placer leaves empty (14 LUT4 on 10,824 sites on run 57's seed 7) while the ctrl block holds up to 498 LUT4 of 512 per 8-by-8 block: the static placer (run 58) filled the band and kept every block at or below 411 LUT4, but placed the control unit in the middle of the fabric, where six seeds diverged on its status read-back, and a region for the fitter over the band (run 59) left the fitter at the region's upper edge, and seven seeds diverged; each routed one seed (+3.3 and +2.9 %). The earlier figures of main (run 50: seven seeds meeting every clock, +2.7 %) are not reached. What limits it now: the ctrl domain's read-back and counter logic, which diverges wherever a placer puts it: the ctrl block beside the register unit (columns 24 to 55, rows 16 to 39), where four of the eight seeds of runs 56 and 57 and six of run 59 diverged on the link registers' counters (the nets that synthesis names `u_reg.mdio.receive_seen~`, driven from the saturating counters of `link_regs.sv`; the first busy record's 483 cells sit by the receivers, around column 10, row 41 on seed 1 of run 59) and the control unit's stripe read-back, and under the static placer the control unit's status read-back in columns 40 to 55, rows 48 to 63 (run 58); link A's rx0 paths from its configuration register through the stripe crossing's cut flag (124.32 and 124.70 MHz on two seeds of run 57); and SDRAM B, whose pins sit on both side edges, so that its logic spreads over rows 38 to 80. |
 | KI-26 | Review findings left open. | From the review of the bring-up plan (design review B9): the master SPI read budget rests only on assumed figures, and the flash's quad-enable bit is a programming step that nothing checks. B4, B7, B10 and B12 are closed on main after release 1.2: each data line item of the SDRAM board test writes the inverse of its expected word before its READ, so an open DQ line, a DQM stuck high or A10 stuck high fails the first item (commit 60eedd6); a return guard reloads a receive delay that a sweep has moved out of its own port's window (commit 9f52c84); the PRBS seeds lie a fifth of a period apart (commit 363df59); and the receive delay's position no longer depends on which step CFLAG rises on (commit 9f52c84). Release 1.2 itself still has all five. In the board test suite's bus-hold model the old two-WRITE item already caught an open line or a stuck DQM within phase 0, at the first byte mask item, so the model does not reproduce the later phase that the review expected. |
 | KI-27 | The bring-up functions have not run on a board. | The SDRAM board test, the link test pattern, the receive delay sweep, the flash image and the revision have run only in simulation and, for the flash and the revision, on a block RAM test design packed and unpacked with the Trellis tools. |
 | KI-28 | Register frames that the design loses without a reply, and the limits of the register path. | An rx reset empties the port's register crossing. The record being applied is answered (a write with status 2, a read in full), but a record cut within its header and the whole records behind it, up to about ten, are lost without a reply, after they counted in `REGISTER_FRAMES` (Specification, Register frames). A frame cut by an RXC stop below the supervisor's detection that runs into the next frame with RX_DV held high counts once with it (Specification, Frame checks). A register frame whose port qualifies between its bytes 18 and 35 counts as unqualified without a reply, and no test produces that timing. The bound of 110 busy frames per wait counts the register unit's work but not the transmit wire, which carries one reply for every request and the status frames, so a long flood at a host clock faster than the engine's could fill the transmit crossing and stall the register unit. Busy records of port A go before those of port B, so while port A's transmit crossing is full port B's busy records wait. No case has run either. The order around a busy state holds for a host that stops within 100 µs of a busy reply, because the first busy reply leaves within about 100 µs while the crossing takes at least 257 µs to drain. A crossing filled with frames answered status 1 as a whole drains sooner, so a host that floods them must stop at once, and no case runs that mix (Specification, Register frames). Case `register_busy_resend` checks the order for a host that stops within one frame slot, not the 100 µs limit itself. Back-to-back full writes beyond 12 on one port or 10 on each port at once get busy replies, and the host resends from the first busy frame: 30 on port A gave 12 applied and 18 busy (case `register_write_flood`), 96 full reads gave 12 applied and 84 busy (`register_read_flood`), and 52 overlapping full writes from a host that stops at the first busy reply took five rounds, 74 frames sent and 22 busy replies (`register_busy_resend`). |

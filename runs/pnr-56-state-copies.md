@@ -31,7 +31,7 @@ pnr_run: committed seed 5 (the most core margin among the passing seeds, core ma
 One seed routed, against six in run 55. At their least overuse
 (`scripts/route_heat.py`), seeds 1, 2, 3 and 6 overused wires in the ctrl
 block beside the register unit, columns 32 to 55 and rows 16 to 31, led by
-the register unit's reply cone (`u_reg.mdio.receive_seen~`, 45 % of seed
+the net group `u_reg.mdio.receive_seen~` (45 % of seed
 3's overuse), and seed 7 in the fitter's area (columns 80 to 87, rows 64 to
 71). The board test copies sit in the SDRAM channels, far from that block.
 The separate handshake reset adds ctrl registers inside it.
@@ -43,3 +43,8 @@ The separate handshake reset adds ctrl registers inside it.
 Commit 3e80c99 reverts cb1d36f, so the netlist keeps the merged reset
 registers with which every routed seed of run 55 met the rx clocks. The
 board test copies stay (run 57).
+
+The net group `u_reg.mdio.receive_seen~` was first read here as the register
+unit's reply cone. Mapped back to the netlist after run 58, its nets are
+driven by the link registers' saturating counters (`link_regs.sv`), whose
+cells synthesis names after the MDIO unit (runs/pnr-59-fitter-region.md).

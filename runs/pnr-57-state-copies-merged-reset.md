@@ -30,7 +30,7 @@ pnr_run: release bar NOT MET: 4 of 8 seeds routed (all of at least 8), 2 meet ev
 
 The four diverging seeds overused wires in the ctrl block beside the
 register unit at their least overuse (columns 24 to 47, rows 24 to 39), led
-by the register unit's reply cone (`u_reg.mdio.receive_seen~`, 18 to 21 %
+by the net group `u_reg.mdio.receive_seen~` (18 to 21 %
 of the overuse on seeds 3, 4 and 5), as in run 56. Seeds 2 and 6 miss rx0
 by 0.7 and 0.3 MHz on link A's path from its configuration register through
 the receiver's crossing reset and the stripe crossing's cut flag into the
@@ -70,3 +70,8 @@ against +2.6 %), but fewer seeds route (four against eight) and pass (two
 against four). What limits it is the routing of the ctrl block beside the
 register unit, whose input cone grew with the first busy record's path, and
 the rx0 paths of link A's receiver.
+
+The net group `u_reg.mdio.receive_seen~` was first read here as the register
+unit's reply cone. Mapped back to the netlist after run 58, its nets are
+driven by the link registers' saturating counters (`link_regs.sv`), whose
+cells synthesis names after the MDIO unit (runs/pnr-59-fitter-region.md).

@@ -51,6 +51,16 @@ divider (`u_fit.div.magnitude~`, columns 80 to 87, rows 64 to 71), now
 squeezed into the lanes' rows. Seeds 1, 2, 6, 7 and 8 reached 486 to 998
 arcs under their slack while diverging (run 57's seeds reached 7 to 761).
 
+The net group `u_reg.mdio.receive_seen~` belongs to the link registers, not
+to the register unit. Mapped back through the driver cells' source lines in
+the routed design of run 58's seed 4, its 3,498 nets are driven by
+`link_regs.sv` lines 181 and 183 (the saturating counters' sum and register,
+1,331 bits), the LUT4 and carry cells that synthesis mapped them to, and a
+few other lines of the same file; synthesis named these cells after the MDIO
+unit. The first busy record's 483 cells (eth_rx, its handshake and the
+register unit's early record) sit by the receivers, around column 10, row 41
+on seed 1, away from the congested block.
+
 ![placement of seed 4](pictures/pnr-59-seed4.png)
 
 Seed 4's report, excerpted from its summary:
