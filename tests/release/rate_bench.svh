@@ -72,19 +72,20 @@
     end
   end
 
-  // End times of the frames that each PHY sent
-  realtime frame_ends [2][$];
+  // End times of the frames that each PHY sent. The name differs from the
+  // case runner's frame_ends, which the rate runner's methods would see first.
+  realtime phy_frame_ends [2][$];
 
   initial begin
     int seen [2] = '{0, 0};
     forever begin
       #200;
       while (seen[0] < phy_a.frames_sent) begin
-        frame_ends[0].push_back($realtime);
+        phy_frame_ends[0].push_back($realtime);
         seen[0]++;
       end
       while (seen[1] < phy_b.frames_sent) begin
-        frame_ends[1].push_back($realtime);
+        phy_frame_ends[1].push_back($realtime);
         seen[1]++;
       end
     end
@@ -253,10 +254,10 @@ class rate_runner extends case_runner;
   task automatic wait_streamed(input int sent_before [2], input int count, input real timeout);
     realtime deadline;
     deadline = $realtime + timeout;
-    while ((streaming[0] != 0 || streaming[1] != 0 || frame_ends[0].size() < sent_before[0] + count ||
-            frame_ends[1].size() < sent_before[1] + count) && $realtime < deadline)
+    while ((streaming[0] != 0 || streaming[1] != 0 || phy_frame_ends[0].size() < sent_before[0] + count ||
+            phy_frame_ends[1].size() < sent_before[1] + count) && $realtime < deadline)
       #1000;
-    if (frame_ends[0].size() < sent_before[0] + count || frame_ends[1].size() < sent_before[1] + count)
+    if (phy_frame_ends[0].size() < sent_before[0] + count || phy_frame_ends[1].size() < sent_before[1] + count)
       abort($sformatf("stripe frames not sent within %0.1f us", timeout / 1000.0));
   endtask
 
@@ -381,7 +382,7 @@ class rate_runner extends case_runner;
       value.writes[channel] = sdram_writes(channel);
       value.commands[channel] = command_cycles[channel];
       value.clocks[channel] = clock_cycles[channel];
-      value.frames[channel] = frame_ends[channel].size();
+      value.frames[channel] = phy_frame_ends[channel].size();
     end
     return value;
   endfunction
@@ -389,7 +390,7 @@ class rate_runner extends case_runner;
   // Payload rate from the end times of frames a to b of a link
   function automatic real payload_rate(input int link, input int first, input int last);
     if (last <= first) return 0.0;
-    return (last - first) * DATA_BYTES * 8.0 / (frame_ends[link][last] - frame_ends[link][first]);
+    return (last - first) * DATA_BYTES * 8.0 / (phy_frame_ends[link][last] - phy_frame_ends[link][first]);
   endfunction
 
   // Name the stripe that ARM takes
@@ -452,7 +453,7 @@ class rate_runner extends case_runner;
     wait_stripe(stripe_number, ST_RECEIVING, 2.0e6, buffer);
     preload(buffer, stripe_number);
     for (int link = 0; link < 2; link++) begin
-      sent[link] = frame_ends[link].size();
+      sent[link] = phy_frame_ends[link].size();
       base[link] = sdram_writes(link);
     end
     note($sformatf("stripe %0d of %0d lines opened, streaming frames %0d to %0d on each link", stripe_number, lines,
@@ -461,7 +462,7 @@ class rate_runner extends case_runner;
     wait_streamed(sent, tail_frames, 1.5 * 12304.0 * (tail_frames + 20));
     wait_written(base, 68 * longint'(lines) - DATA_BYTES / 4 * tail_first, 200000.0, written);
     for (int link = 0; link < 2; link++) begin
-      frame_period[link] = (frame_ends[link][sent[link] + tail_frames - 1] - frame_ends[link][sent[link]]) /
+      frame_period[link] = (phy_frame_ends[link][sent[link] + tail_frames - 1] - phy_frame_ends[link][sent[link]]) /
                            (tail_frames - 1);
       note($sformatf("link %s sent %0d frames, %0.3f ns apart, %0.2f Mb/s of payload", link_name(link), tail_frames,
                      frame_period[link], payload_rate(link, sent[link], sent[link] + tail_frames - 1) * 1000.0));
@@ -469,7 +470,7 @@ class rate_runner extends case_runner;
       result($sformatf("receive_payload_rate_%s", link == 0 ? "a" : "b"),
              payload_rate(link, sent[link], sent[link] + tail_frames - 1) * 1000.0, "Mb/s");
     end
-    next_start = frame_ends[0][sent[0]] - frame_period[0];
+    next_start = phy_frame_ends[0][sent[0]] - frame_period[0];
     result("tail_frames", tail_frames, "frames");
     result("receive_first_tail", (written - next_start) / 1.0e6, "ms");
     wait_stripe(stripe_number, ST_COMPLETE, 2.0e6, complete_buffer);
@@ -491,12 +492,12 @@ class rate_runner extends case_runner;
     // The trigger follows a few frames of the next stripe, so the whole exposure overlaps reception.
     step = "expose while receiving";
     for (int link = 0; link < 2; link++) begin
-      sent[link] = frame_ends[link].size();
+      sent[link] = phy_frame_ends[link].size();
       base[link] = sdram_writes(link);
     end
     start_stream(stripe_number + 1, 0);
-    while (frame_ends[0].size() < sent[0] + 4 || frame_ends[1].size() < sent[1] + 4) #1000;
-    next_start = frame_ends[0][sent[0]] - frame_period[0];
+    while (phy_frame_ends[0].size() < sent[0] + 4 || phy_frame_ends[1].size() < sent[1] + 4) #1000;
+    next_start = phy_frame_ends[0][sent[0]] - frame_period[0];
     modulator.compare_enable = 0;
     first_line = modulator.lines;
     exposure_first = first_line;
@@ -607,11 +608,11 @@ class rate_runner extends case_runner;
     result("next_complete_status_after_exposure", (next_complete - exposure_end) / 1.0e6, "ms");
     result("trigger_to_next_start", (next_start - trigger_time) / 1.0e6, "ms");
     for (int link = 0; link < 2; link++) begin
-      frame_period[link] = (frame_ends[link][sent[link] + frame_count - 1] - frame_ends[link][sent[link]]) /
+      frame_period[link] = (phy_frame_ends[link][sent[link] + frame_count - 1] - phy_frame_ends[link][sent[link]]) /
                            (frame_count > 1 ? frame_count - 1 : 1);
       result($sformatf("next_frame_period_%s", link == 0 ? "a" : "b"), frame_period[link], "ns");
       result($sformatf("next_commit_latency_%s", link == 0 ? "a" : "b"),
-             next_written - frame_ends[link][sent[link] + frame_count - 1], "ns");
+             next_written - phy_frame_ends[link][sent[link] + frame_count - 1], "ns");
     end
 
     // links, content and the frames accepted
