@@ -71,10 +71,12 @@ PRBS seeds, the receive delay range and return guard, the board test's
 data line inverse, the sequencer's line-end timers, from commit 25da25f
 the register path and the receiver, and from commit c3e5702 the SDRAM
 channels' head logic (section After release 1.2). Main has
-had full-size runs 46 to 59, CI, `make top-all`, coverage, the four-state
-and netlist runs and the unit and top-level cases named there, but no
-release run and no rate run, so the rows that name release 1.2 have not all
-been repeated on it. Main's figures for its register path come from the
+had full-size runs 46 to 59, and every step of `make release` ran on its
+RTL of commit 3e80c99 (commits 6db4974 and 9029f9d). Each passed but two:
+the place and route misses the release bar as run 57 did, and the
+full-length rate run on commit 9029f9d failed in its bench. After the bench
+fix of commit d04f752 runs of 6,000 and 30,000 lines pass, and the full
+length was not repeated (KI-30, runs/main-release-steps-6db4974.md). Main's figures for its register path come from the
 netlist of commit 3e80c99 (run 57, committed seed 7).
 Rows that name release 1.1 or run 34 come from the release 1.1 run on commit
 ed54671 (runs/release-1.1.md). Release 1.0 is commit c448786.
@@ -103,13 +105,13 @@ ed54671 (runs/release-1.1.md). Release 1.0 is commit c448786.
 | Receive inputs through centered input delays, moved at run time | met in the routed design | ten DELAYF in SCLK_CENTERED mode with LOADN, MOVE and DIRECTION driven and CFLAG read, delay value 39 in the IOLOGIC of every RXD and RX_CTL and in the configuration text, checked by `pnr_report.py`; the delay figures are assumed (KI-21) | release 1.2, committed seed 1 summary (run 40); run 38 seed 8 |
 | Every port with its pin and I/O standard | met | 160 port bits on 166 balls, checker self-test 9 of 9 | doc/pins.rst |
 | Planted faults caught | met | 5 of 5 in `make ci`; in release 1.2 the link suite's fault script 39 of 39 (`plain_cut_flop` caught by `plain_crossings_synchronized`), the SDRAM channel's 17 of 17 and 33 of 33; the link specification suite's 34 of 34 with the new counter saturation fault; on main the receive delay guard's nine faults and the modulator suite's seed table check, in `make ci` | `make ci` on commits 7755375 and 15c216c, release 1.2 on commit 3b5ef5c, `tests/unit/eth_spec/run.sh faults` on the tests and RTL of commit bc44e60 |
-| Unit and top-level tests | met, with one case that failed once on main (KI-29) | `make ci` 784 passed, 0 failed on commits 3e80c99, 595d801 and c4beba9 (754 on 15c216c and 2192088), planted faults caught; top-all 65 of 65 in release 1.2, and on main 79 of 80 on commit 212313e (`reset_tx` failed, KI-29), which passes on the RTL of commit eea5959; all 81 cases pass under coverage on the RTL of commit 3e80c99 | `.ci/run` in a clean clone owned by another user with an empty HOME, top-all of release 1.2 on commit 3b5ef5c, `make coverage` on the RTL of 3e80c99 |
-| CI within twenty minutes | met | 17 min 49 s for `.ci/run` on commit 3e80c99 beside a full-size run, the coverage run and the netlist smoke build, 16 min 10 s on 595d801 and 13 min 44 s on c4beba9 beside full-size runs, 15 min 46 s on commit 14c7893 beside the netlist smoke build, 7 min 38 s on commit 15c216c beside a full-size run and 8 min 25 s on commit 2192088, each in a fresh clone with an empty build folder | `.ci/run` on commits 3e80c99, 595d801, c4beba9, 14c7893, 15c216c and 2192088 |
+| Unit and top-level tests | met, with one case that failed once on main (KI-29) | `make ci` 784 passed, 0 failed on commits 3e80c99, 595d801 and c4beba9 (754 on 15c216c and 2192088), planted faults caught; top-all 65 of 65 in release 1.2, and on main 79 of 80 on commit 212313e (`reset_tx` failed, KI-29), which passes on the RTL of commit eea5959; all 81 cases pass under coverage on the RTL of commit 3e80c99, and `make top-all` passes all 81 on commit 6db4974 (RTL of 3e80c99); `make ci` 784 passed on d04f752 | `.ci/run` in a clean clone owned by another user with an empty HOME, top-all of release 1.2 on commit 3b5ef5c, `make coverage` on the RTL of 3e80c99, release steps on commit 6db4974 (runs/main-release-steps-6db4974.md) |
+| CI within twenty minutes | met | 13 min 4 s for `.ci/run` on commit d04f752 beside the coverage run and a rate run, 17 min 49 s on commit 3e80c99 beside a full-size run, the coverage run and the netlist smoke build, 16 min 10 s on 595d801 and 13 min 44 s on c4beba9 beside full-size runs, 15 min 46 s on commit 14c7893 beside the netlist smoke build, 7 min 38 s on commit 15c216c beside a full-size run and 8 min 25 s on commit 2192088, each in a fresh clone with an empty build folder | `.ci/run` on commits d04f752, 3e80c99, 595d801, c4beba9, 14c7893, 15c216c and 2192088 |
 | SDRAM traffic per channel during exposure: 0.95 Gb/s written, 1.44 Gb/s read | writes met; reads shown as capacity (KI-12) | 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read in the rate run, since a line's 68 source words are read once for its eight lanes; one channel keeps 1.44 Gb/s of reads beside 0.95 Gb/s of writes for 16,384 line periods with no late line | `make rate` of release 1.2 on commit 3b5ef5c; SDRAM load unit case (doc/sdram.rst) |
-| Full-length rate run | met | 240,000 lines in one run: 1.9200 Gpix/s, 0 lines differing from the model, 954.54 and 954.42 Mb/s per link during the exposure, 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read per channel, least fill lead 126 lines, turnaround 35.1871 ms measured | `make rate` of release 1.2 on commit 3b5ef5c, runs/release-1.2-second-run.md |
-| RTL line coverage of 90 % | met | 96.19 % (4,140 of 4,304 lines) over all 65 top-level cases; on main 96.36 % (4,340 of 4,504 lines) over 81 cases | `make coverage` of release 1.2 on commit 3b5ef5c; on the RTL of commit 3e80c99 |
-| Netlist smoke test | met | the short-timer netlist passes its case (522 checks) and the release netlist its start-up case (4 checks) under Verilator; on main's register path the same, 522 and 4 checks, with the DP16KD model's 9-bit configuration (92 min 47 s on the RTL of commit eea5959, 112 min 21 s on that of 3e80c99) | `make netlist-smoke` of release 1.2 on commit 3b5ef5c; on the RTL of commits eea5959 and 3e80c99 |
-| Board bring-up functions | met in simulation and in the built image; not run on a board (KI-27) | revision 0x3b5ef5cf in the block RAM and the USERCODE of the release bitstream, checked by `revision.py check`; flash image 1,378,653 bytes (44.7 ms to DONE at 62 MHz quad read); full-array SDRAM board test over 2^25 words PASS (139.7 M core cycles, 1.164 s at 120 MHz); the ten bring-up top-level cases pass | release 1.2 on commit 3b5ef5c (bit, flash, sdram-full-array, top-all) |
+| Full-length rate run | met by release 1.2; on main 30,000 lines | 240,000 lines in one run: 1.9200 Gpix/s, 0 lines differing from the model, 954.54 and 954.42 Mb/s per link during the exposure, 0.9545 and 0.9544 Gb/s written and 1.0200 Gb/s read per channel, least fill lead 126 lines, turnaround 35.1871 ms measured. On main's RTL the full length was not repeated: its run on commit 9029f9d failed in the bench (the case runner's `frame_ends` hid the bench's own queue, fixed in commit d04f752), and runs of 6,000 and 30,000 lines pass after the fix (30,000 lines: 1.9200 Gpix/s, 0 lines differing, 954.54 and 954.42 Mb/s, turnaround 35.1955 ms computed for 240,000 lines); at the 25 us per second of that run the full length takes about 12 hours | `make rate` of release 1.2 on commit 3b5ef5c, runs/release-1.2-second-run.md; on main runs/main-release-steps-6db4974.md |
+| RTL line coverage of 90 % | met | 96.19 % (4,140 of 4,304 lines) over all 65 top-level cases; on main 96.36 % (4,340 of 4,504 lines) over 81 cases, again in the release steps on commit 6db4974 | `make coverage` of release 1.2 on commit 3b5ef5c; on the RTL of commit 3e80c99 and on commit 6db4974 |
+| Netlist smoke test | met | the short-timer netlist passes its case (522 checks) and the release netlist its start-up case (4 checks) under Verilator; on main's register path the same, 522 and 4 checks, with the DP16KD model's 9-bit configuration (92 min 47 s on the RTL of commit eea5959, 112 min 21 s on that of 3e80c99, 98.1 min on commit 6db4974) | `make netlist-smoke` of release 1.2 on commit 3b5ef5c; on the RTL of commits eea5959 and 3e80c99, and on commit 6db4974 |
+| Board bring-up functions | met in simulation and in the built image; not run on a board (KI-27) | revision 0x3b5ef5cf in the block RAM and the USERCODE of the release bitstream, checked by `revision.py check`; flash image 1,378,653 bytes (44.7 ms to DONE at 62 MHz quad read); full-array SDRAM board test over 2^25 words PASS (139.7 M core cycles, 1.164 s at 120 MHz); the ten bring-up top-level cases pass. On main: revision 0x6db4974a in run 57's committed seed, flash image 1,443,932 bytes, full-array test PASS on commit 9029f9d | release 1.2 on commit 3b5ef5c (bit, flash, sdram-full-array, top-all); release steps on commits 6db4974 and 9029f9d |
 | Four-state run | met | every control output known at the end of reset under Icarus (21 outputs from 14.142 us), the same on main | `make four-state` of release 1.2 on commit 3b5ef5c; on commits d6c5513 and b7050bf (RTL of 3e80c99) |
 
 ## Release 1.2
@@ -276,6 +278,10 @@ no release run has been made on it.
   run 56 failed (runs/pnr-56-state-copies.md, runs/pnr-57-state-copies-merged-reset.md).
 - b7050bf: the four-state runner rewrites the channel's new head arrays for
   Icarus (KI-14).
+- d04f752: the rate bench's queue of frame end times is `phy_frame_ends`,
+  because the case runner's member `frame_ends` (commit da9085c) hid it
+  inside the rate runner, and the rate run failed with its frames sent
+  (runs/main-release-steps-6db4974.md).
 - 95fd922 and 9029f9d: `pnr_run.py` writes each seed's placement before
   routing (`placed.tsv`), so that a stopped seed leaves it too, and
   `scripts/placement_map.py` counts the LUT4 per 8-by-8 block of tiles and
@@ -313,14 +319,15 @@ Full-size runs of main, each on the default floorplan of its time:
 | SDRAM channel suites | channel 7 and 17 planted faults, specification 8 and 33 planted faults, load 1, all passed or caught; `equiv.sh 3f8c7b5` proves the pop select change (165 register signals alike, 5,179 of 5,179 cells) and fails on two planted wrong selects | `tests/unit/sdram/run.sh`, `tests/unit/sdram_spec/run.sh`, `tests/unit/sdram_load/run.sh` on commit 595d801, whose SDRAM RTL main keeps, and the planted faults of both on the same RTL; `tests/unit/sdram/equiv.sh` on commit 2d33036 |
 | Modulator suite | 15 passed, 0 failed, `seed_table` among them, which gave 12 errors on the old seeds | `make ci` on commit 15c216c |
 | Top-level cases | `rx_delay` and `rx_delay_return` pass, and the seven bring-up SDRAM cases and `mod_pattern` pass | top-level runner on commits 9f52c84, 60eedd6 and 363df59 |
-| `make top-all` | 79 passed, 1 failed (`reset_tx`, KI-29) on commit 212313e, 40 min with six at a time; the 81 cases under coverage on the RTL of commit 3e80c99: 81 passed, `reset_tx` and `register_busy_resend` among them | `python3 tests/top/run.py --all` in a fresh clone; `make coverage` |
+| `make top-all` | 81 passed, 0 failed on commit 6db4974 (RTL of 3e80c99), 117.2 min beside the other release steps; 79 passed, 1 failed (`reset_tx`, KI-29) on commit 212313e, 40 min with six at a time; the 81 cases under coverage on the RTL of commit 3e80c99: 81 passed, `reset_tx` and `register_busy_resend` among them | release steps (runs/main-release-steps-6db4974.md); `python3 tests/top/run.py --all` in a fresh clone; `make coverage` |
 | Register path and receiver cases | the thirteen cases of doc/testbench.rst (Register path and receiver cases) and `reference_offset_txc` pass on the RTL of commit eea5959 with the EHXPLLL model of commit 927695d; eight of them failed on the RTL of commit e724f12, the five flood cases on that of commit 25da25f, and `reference_offset_txc` on the model of commit e724f12. `register_busy_resend` (52 overlapping full writes from a host that stops at the first busy reply) fails on commit 3f8c7b5 (5 of 901 checks) and on the hold of commit 95aff02 (3 of 917), and passes with the ten other register flood, burst and rx reset cases on the RTL of commit f63daf8 (five rounds, 74 frames sent, 22 busy replies) and under coverage on that of 3e80c99 | top-level runner and coverage run; the runs that the cases were written against |
 | RTL line coverage | 96.36 % (4,340 of 4,504 lines) over the 81 top-level cases, the link units 98.6 %, the SDRAM channels 99.8 %, the fitter 80.6 % | `make coverage` on the RTL of commit 3e80c99 (`COVERAGE_JOBS=10`, 31 min 38 s) |
-| Netlist smoke | PASS on the RTL of commit 3e80c99: the DP16KD probe (19,995 cycles), the short-timer netlist's case (522 checks) and the release netlist's start-up (4 checks), 112 min 21 s beside the coverage run and the link faults | `make netlist-smoke` |
-| Four-state run | PASS, 21 outputs known from 14.142 us | `tests/gate/four_state.py` on commits d6c5513 and b7050bf (RTL of 3e80c99) |
-| Link suite planted faults | 39 of 39 caught on the link RTL of commit 3e80c99 (47 min 45 s); on commit eea5959 38 of 39, the 39th (`commit_ignores_cut`) no longer applied to its rewritten line, and following the line (commit 82b65b3) it is caught by `framed_overflow_frame_whole` | `make link-faults`; `ONLY=commit_ignores_cut tests/unit/eth/faults.sh` |
+| Netlist smoke | PASS on the RTL of commit 3e80c99: the DP16KD probe (19,995 cycles), the short-timer netlist's case (522 checks) and the release netlist's start-up (4 checks), 112 min 21 s beside the coverage run and the link faults, and again on commit 6db4974 (98.1 min) | `make netlist-smoke` |
+| Four-state run | PASS, 21 outputs known from 14.142 us | `tests/gate/four_state.py` on commits d6c5513 and b7050bf (RTL of 3e80c99), `make four-state` on commit 6db4974 |
+| Link suite planted faults | 39 of 39 caught on the link RTL of commit 3e80c99 (47 min 45 s), and on commit 6db4974 (46.2 min); the SDRAM channel's 17 of 17 and 33 of 33 on commit 6db4974; on commit eea5959 38 of 39, the 39th (`commit_ignores_cut`) no longer applied to its rewritten line, and following the line (commit 82b65b3) it is caught by `framed_overflow_frame_whole` | `make link-faults`; `ONLY=commit_ignores_cut tests/unit/eth/faults.sh` |
 | Units out of context | `eth_link` rx 186.15 / 201.98, tx 191.20 / 188.82, ctrl 217.20 / 215.66, core 221.04 / 202.31 MHz on seeds 1 and 2 (targets 167, 80 and 160); `reg_unit` 117.65 / 119.30 MHz (target 80) | `tests/unit/eth/ooc.sh` on the link RTL of commit 3e80c99 |
-| Bitstream of run 57 | `ldi.bit` 1,443,928 bytes, revision 0x3e80c995 in the block RAM at X51/Y82/EBR1 and the USERCODE, flags 0; `ldi_flash.bit` 1,443,932 bytes; `revision.py check` PASS | `make bit flash` on run 57 (commit 3e80c99) |
+| Models, acceptance and full-array test | `make model` 25 cases PASS, `make accept` PASS (100.00 % of held-out points, worst seam step 0.0080 px), `make sdram-full-array` PASS (51.9 min) | commit 9029f9d |
+| Bitstream of run 57 | `ldi.bit` 1,443,928 bytes, revision 0x3e80c995 in the block RAM at X51/Y82/EBR1 and the USERCODE, flags 0; `ldi_flash.bit` 1,443,932 bytes; `revision.py check` PASS. Placed again from a fresh clone in the release steps on commit 6db4974, with the same result seed for seed: `ldi.bit` 1,443,928 bytes with revision 0x6db4974a, `ldi_flash.bit` 1,443,932 bytes, both checks PASS | `make bit flash` on run 57 (commit 3e80c99); release steps on commit 6db4974 |
 
 ## Board bring-up
 
@@ -462,7 +469,8 @@ the receive window's dependence on the clock network delay and the PHY strap
 | KI-26 | Review findings left open. | From the review of the bring-up plan (design review B9): the master SPI read budget rests only on assumed figures, and the flash's quad-enable bit is a programming step that nothing checks. B4, B7, B10 and B12 are closed on main after release 1.2: each data line item of the SDRAM board test writes the inverse of its expected word before its READ, so an open DQ line, a DQM stuck high or A10 stuck high fails the first item (commit 60eedd6); a return guard reloads a receive delay that a sweep has moved out of its own port's window (commit 9f52c84); the PRBS seeds lie a fifth of a period apart (commit 363df59); and the receive delay's position no longer depends on which step CFLAG rises on (commit 9f52c84). Release 1.2 itself still has all five. In the board test suite's bus-hold model the old two-WRITE item already caught an open line or a stuck DQM within phase 0, at the first byte mask item, so the model does not reproduce the later phase that the review expected. |
 | KI-27 | The bring-up functions have not run on a board. | The SDRAM board test, the link test pattern, the receive delay sweep, the flash image and the revision have run only in simulation and, for the flash and the revision, on a block RAM test design packed and unpacked with the Trellis tools. |
 | KI-28 | Register frames that the design loses without a reply, and the limits of the register path. | An rx reset empties the port's register crossing. The record being applied is answered (a write with status 2, a read in full), but a record cut within its header and the whole records behind it, up to about ten, are lost without a reply, after they counted in `REGISTER_FRAMES` (Specification, Register frames). A frame cut by an RXC stop below the supervisor's detection that runs into the next frame with RX_DV held high counts once with it (Specification, Frame checks). A register frame whose port qualifies between its bytes 18 and 35 counts as unqualified without a reply, and no test produces that timing. The bound of 110 busy frames per wait counts the register unit's work but not the transmit wire, which carries one reply for every request and the status frames, so a long flood at a host clock faster than the engine's could fill the transmit crossing and stall the register unit. Busy records of port A go before those of port B, so while port A's transmit crossing is full port B's busy records wait. No case has run either. The order around a busy state holds for a host that stops within 100 µs of a busy reply, because the first busy reply leaves within about 100 µs while the crossing takes at least 257 µs to drain. A crossing filled with frames answered status 1 as a whole drains sooner, so a host that floods them must stop at once, and no case runs that mix (Specification, Register frames). Case `register_busy_resend` checks the order for a host that stops within one frame slot, not the 100 µs limit itself. Back-to-back full writes beyond 12 on one port or 10 on each port at once get busy replies, and the host resends from the first busy frame: 30 on port A gave 12 applied and 18 busy (case `register_write_flood`), 96 full reads gave 12 applied and 84 busy (`register_read_flood`), and 52 overlapping full writes from a host that stops at the first busy reply took five rounds, 74 frames sent and 22 busy replies (`register_busy_resend`). |
-| KI-29 | Case `reset_tx` failed once on the register path before its register stage, with the EHXPLLL model's phase detector. | `make top-all` on commit 212313e: of the replies that the case places around the tx reset release, one placed 65.3 tx cycles after the release was lost after one placed 64.6 cycles after it had been sent. On that RTL the case passes with the models of commits e724f12 and 7b48b6d. On the RTL of commit eea5959, which adds the register stage, it passes with the phase detector (coverage run, and `reset_tx` alone on commit 0a8f8cd: lost up to 63.5 cycles, sent from 64.6 cycles on), and it passes in the coverage run on the RTL of commit 3e80c99. The cause of the lost placement has not been found, so it may return when the tx reset's timing to the ctrl clock shifts. |
+| KI-29 | Case `reset_tx` failed once on the register path before its register stage, with the EHXPLLL model's phase detector. | `make top-all` on commit 212313e: of the replies that the case places around the tx reset release, one placed 65.3 tx cycles after the release was lost after one placed 64.6 cycles after it had been sent. On that RTL the case passes with the models of commits e724f12 and 7b48b6d. On the RTL of commit eea5959, which adds the register stage, it passes with the phase detector (coverage run, and `reset_tx` alone on commit 0a8f8cd: lost up to 63.5 cycles, sent from 64.6 cycles on), and it passes in the coverage run on the RTL of commit 3e80c99 and in `make top-all` on commit 6db4974. The cause of the lost placement has not been found, so it may return when the tx reset's timing to the ctrl clock shifts. |
+| KI-30 | The full-length rate run has not run on main's RTL. | Its run on commit 9029f9d failed in the bench after both links had sent every tail frame: the case runner's member `frame_ends`, added for the register load cases, hid the rate bench's own queue of frame end times. Commit d04f752 renames the queue, and runs of 6,000 and 30,000 lines pass on main's RTL (30,000 lines: 1.9200 Gpix/s, no line differing from the model, every rate and turnaround figure in its bound). At the 25 us of simulated time per second of those runs the 240,000 lines take about 12 hours, so the full length was not repeated. No CI case runs the rate bench, which is how the break stayed unseen from commit da9085c on (runs/main-release-steps-6db4974.md). |
 
 ## Pins and tools
 
